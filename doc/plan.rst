@@ -1,0 +1,540 @@
+Hainan-TWTT ranging engine
+==========================
+
+The engine measures the code delay of the partner satellite's signal and the
+terminal's own transmit-plus-receive delay, and filters both into clock offset,
+range and hardware delay drift. It is one flat block, ``twtt``, in sky130hd,
+clocked at 81.84 MHz, with six SRAM macros. This document is its
+specification. Ports and registers are specified in the interface document
+(``doc/interface.rst``), and the review of the plan in ``doc/design_review.rst``.
+
+Normal operation
+----------------
+
+Samples enter on two source-synchronous ADC ports, receive (rx) and loopback
+(lb). Each port is captured in its forwarded clock domain and crosses into
+core_clk through its own elastic buffer. One front end and one correlator bank
+serve both channels. Time is divided into epochs of 8,184 core cycles (100 us,
+one 2,046-chip code period at four samples per chip). Each epoch belongs to one
+channel: the partner channel (rx) by default, and the loopback channel (lb) in
+the calibration epochs that the schedule selects.
+
+At the end of an epoch the bank's sums are written to the correlation history
+of that channel. When a channel has collected a block of N consecutive valid
+epochs, the discriminator sums their correlation power, interpolates the peak,
+turns it into a delay and corrects it with the temperature-indexed delay
+tables. The Kalman filter runs a time update at every epoch end and a
+measurement update for each new measurement, and raises the solution interrupt
+within 2,000 cycles of the epoch end. Software reads results over AHB-Lite.
+
+You normally program the engine in this order:
+
+#. Write the delay tables, the code selections and rates, the carrier
+   frequencies, the filter noise settings and the calibration schedule.
+#. Set ``CTRL.RX_EN`` to start the receive buffer, and ``CTRL.CAL_EN`` to run
+   calibration epochs.
+#. Service the solution interrupt: read the measurement and the filter state,
+   and write the partner's measurement of this terminal's code as it arrives
+   over the crosslink.
+
+Main sizes
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - value
+     - derivation
+   * - epoch
+     - 8,184 cycles
+     - 2,046 chips x 4 samples a chip, at 81.84 MHz
+   * - sample
+     - 7 bits, -63 to +63
+     - requantizer output, saturated symmetrically
+   * - tap accumulator
+     - 20 bits signed
+     - 8,184 x 63 = 515,592 < 2^19
+   * - history word
+     - 16-bit I and Q
+     - accumulator rounded by 4 bits: at most 32,225, so no saturation
+   * - correlation power
+     - 36 bits unsigned
+     - 16 epochs x 2 x 2^30
+   * - delay
+     - 21 bits, samples with 8 fraction bits
+     - 8,184 x 256 < 2^21
+   * - filter state
+     - 32 bits signed, samples with 8 fraction bits
+     - about 8.4 million samples, 100 s of light time
+
+The tap count NUM_TAPS is the sizing parameter (planned 48, accepted from 32 to
+64, a multiple of 4). The history address map keeps 64 tap slots for every
+epoch, so the memories do not change with NUM_TAPS.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - functional period
+     - shift period
+   * - core_clk
+     - chip synthesizer, times the transmitter
+     - 12.218 ns
+     - 50 ns
+   * - rx_fclk
+     - receive ADC, asynchronous
+     - 12.218 ns
+     - 50 ns
+   * - lb_fclk
+     - loopback ADC, asynchronous, stopped outside calibration
+     - 12.218 ns
+     - 50 ns
+   * - hclk
+     - fabric, asynchronous
+     - 20.0 ns
+     - 50 ns
+
+The constraints use 12.218 ns, slightly shorter than 1/81.84 MHz.
+
+Each domain has its own active-low reset. core_rst_n, rx_rst_n and lb_rst_n are
+asserted asynchronously and released through a two-stage reset synchronizer in
+their own domain. hresetn is released synchronously by the fabric, as AHB-Lite
+requires, and resets the AHB slave directly.
+
+The core logic that feeds SRAM pins (correlator bank, history controller,
+discriminator, register file and the core side of the bridge) takes a second
+core reset that is asserted and released on core_clk edges. It is the
+synchronized core reset delayed by one register. An asynchronous assertion
+there could clear an address register's source ahead of the chip-select
+register's and write a wrong word. The SRAM address, data and mask registers
+have no reset, and the chip-select and write-enable registers are reset
+synchronously.
+
+.. list-table:: What each reset does alone
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - effect
+   * - core_rst_n
+     - 16 core_clk cycles and 4 hclk cycles
+     - Every core_clk register returns to its reset value. The epoch counter
+       restarts: the first epoch starts in the third core cycle after the
+       release. Both buffers' read sides go idle and hold their write sides in
+       reset. The slot records of both histories are cleared (every slot
+       invalid), while the memories keep their contents. lb_adc_en,
+       mod_epoch and mod_chip fall at once. The AHB slave answers every access
+       with ERROR while it sees the core in reset, and abandons an access in
+       progress with ERROR.
+   * - rx_rst_n
+     - 4 rx_fclk cycles with the clock running, and at least 4 core_clk cycles
+     - The receive write side and its capture flops' pointer logic clear. The
+       read side sees the write side in reset, goes idle, reports
+       ``STATUS.RX_RUNNING`` low and marks the current receive epoch invalid.
+       It restarts on its own after the release.
+   * - lb_rst_n
+     - 4 lb_fclk cycles with the clock running, and at least 4 core_clk cycles
+     - As rx_rst_n, for the loopback buffer. With lb_fclk stopped the reset
+       asserts at once and is released at the second lb_fclk edge after
+       lb_rst_n rises.
+   * - hresetn
+     - 2 hclk cycles
+     - The AHB slave and the hclk side of the bridge clear. An access that the
+       core had already received is completed in the core; one that it had
+       not is not performed. The first transfer after the release is accepted
+       and completed.
+
+Every minimum length covers the reset synchronizer, the buffer pointer
+synchronizers and the bridge handshake that the reset must clear. All four
+resets may be asserted together in any order.
+
+Modes
+-----
+
+In the functional mode ``func`` scan_en and scan_mode are 0. In the shift mode
+``shift`` both are 1 and every clock runs at 20 MHz. With scan_mode high every
+clock gate is open and every reset synchronizer passes its raw reset port.
+Scan uses 8 chains (ports scan_in[7:0] and scan_out[7:0]): chains 0 to 5 are
+core_clk, chain 6 is hclk, and chain 7 is rx_fclk then lb_fclk through a
+lockup latch. No chain ends on a synchronizer's first stage.
+
+Epoch timer
+-----------
+
+The epoch counter counts core cycles 0 to 8,183 and then wraps. Cycle 0 is the
+epoch start, cycle 8,183 the epoch end. ``EPOCH_COUNT`` counts epochs from 0,
+the first epoch after core reset.
+
+- ``mod_epoch`` is high for the whole of cycle 0 of every epoch, from a
+  register.
+- ``mod_chip`` is high in every cycle whose number is a multiple of 4, from a
+  register.
+- PPS: ``pps_in`` is registered once, and a rising edge latches the epoch count
+  and cycle number of the cycle in which the register first reads 1 into
+  ``PPS_EPOCH`` and ``PPS_CYCLE`` and sets ``IRQ_STATUS.PPS``.
+
+Calibration schedule. With ``CTRL.CAL_EN`` set and ``CAL_PERIOD`` = P not 0,
+epoch n is a calibration epoch when n mod P equals P - 1. The decision for an
+epoch is taken at the start of the epoch before it, from the registers as they
+stand then.
+
+Loopback ADC request. lb_adc_en rises in cycle 8,184 - ``LB_LEAD`` of the epoch
+before each calibration epoch and falls at the end of the calibration epoch,
+unless the next epoch is a calibration epoch too. ``LB_LEAD`` is clamped to 64
+to 8,183 cycles (default 256). The loopback ADC must deliver lb_fclk and data
+no later than ``LB_LEAD`` - 32 core cycles after lb_adc_en rises. That leaves
+32 cycles for the write side's reset release (2 lb_fclk edges), three samples
+to fill the buffer to its centre and the pointer synchronizer. If it starts
+later, the buffer is not centred at the epoch start and the epoch is invalid.
+
+The receive buffer is enabled by ``CTRL.RX_EN``, the loopback buffer by
+lb_adc_en. A buffer whose enable is low holds its write side in reset, so
+between calibration epochs the loopback buffer is empty in both domains and a
+restart never reads stale samples.
+
+ADC capture
+-----------
+
+Each port registers {ovr, q[9:0], i[9:0]} (a 21-bit word) on every rising edge
+of its forwarded clock, with no logic ahead of the flops and no reset.
+
+Elastic buffer
+--------------
+
+Each buffer has 8 entries of 21 bits, with 4-bit Gray pointers.
+
+Write side. While out of reset it writes the captured word at every edge of
+its clock and advances its pointer. Its reset is the port's reset or the
+buffer's enable being low, asserted asynchronously and released through a
+reset synchronizer in the write clock's domain.
+
+Read side. The write pointer crosses through a two-stage synchronizer, and the
+visible count V is the synchronized write pointer minus the read pointer,
+modulo 16. The write side's reset state crosses through its own synchronizer.
+
+- Idle: while the enable is low, the write side is in reset, or the buffer has
+  not started, the read pointer is 0, ``running`` is low and the read
+  register holds 0. The buffer starts, and sets ``running``, in the first cycle
+  in which V is at least 3.
+- Running: the read register takes the entry at the read pointer in every
+  cycle. The pointer advances by 1, except in the epoch's first cycle, where it
+  advances by V - 2 clamped to 0 to 3. That drops or repeats up to two samples
+  and brings V back to 3. This re-centring is the only place where the
+  latency from pin to accumulator changes.
+- Occupancy: V in the cycle after the epoch start, saturated at 7, is the
+  epoch's occupancy. It is held for the rest of the epoch.
+- Fault: the buffer marks the epoch faulty if it is not running in the
+  epoch's first cycle, if its occupancy is outside 2 to 4, or if V leaves 1 to
+  5 in any later cycle of the epoch. The fault is cleared at each epoch start.
+
+Centred at 3, the buffer absorbs up to 2 entries of drift within an epoch,
+which is 244 ppm between the ADC clock and core_clk. A larger offset drives V
+out of 1 to 5 and marks the epoch invalid.
+
+Pin-to-accumulator latency
+--------------------------
+
+The fixed latency is 7 register stages: capture flop, FIFO write, FIFO read
+register, mixer product, mixer sum and requantizer (the central sample
+register), group sample register and accumulator. The forwarded clock's phase
+against core_clk adds less than one cycle, so a sample reaches its accumulator
+at most 8 core cycles beyond the reported occupancy after it is at the pin.
+Both ports pass the same stages, and the front end and bank are shared, so the
+latency is equal on both ports.
+
+Front end
+---------
+
+Channel select. The word in the FIFO read register in cycle 0 of an epoch is
+the epoch's first sample. From then on the front end takes the words of the
+epoch's channel (lb in a calibration epoch, else rx), together with that
+buffer's ``running`` as the sample's ``live`` bit.
+
+Carrier wipeoff. Each channel has a 32-bit carrier phase and a frequency word.
+At every epoch start both channels' phases are loaded from their
+``CARR_PHASE`` registers and their frequencies from ``CARR_FREQ``; then each
+phase advances by its frequency every cycle. The phase in the cycle in which a
+word sits in the read register mixes that word. With k the phase's top six
+bits, the tables are COS[k] = round(127 cos(2 pi k/64)) and
+SIN[k] = round(127 sin(2 pi k/64)), rounding halves away from zero. The mixer
+rotates by minus the phase:
+
+    I' = I COS[k] + Q SIN[k]
+    Q' = Q COS[k] - I SIN[k]
+
+Because the discriminator sums power, not amplitude, across epochs, a carrier
+phase that restarts at every epoch costs nothing.
+
+Requantizer. Each of I' and Q' becomes (v + 2^(s-1)) >> s, with an arithmetic
+shift, saturated to -63 to +63, where s is ``CTRL.REQUANT_SHIFT`` (4 to 15,
+default 10). The result is the 7-bit sample in the central sample register.
+
+Code replica. Each channel has its own code NCO and code generator, and both
+run in every cycle whatever the epoch's channel, so the partner's code phase
+keeps advancing through calibration epochs. While ranging is off
+(``CTRL.RX_EN`` and ``CTRL.CAL_EN`` both clear) both are held in their reset
+state with their clock gated, and they start at the first epoch start after
+ranging is turned on, so the first ranging epoch has a replica phase of 0.
+
+- The NCO is a 32-bit fraction with an 11-bit chip count (0 to 2,045). Each
+  cycle it adds the channel's rate word (default 0x4000_0000, a quarter chip a
+  sample). A carry out advances the chip count and steps the generator.
+- The generator is a Gold code of two 11-bit shift registers. G1 has the
+  feedback G1[10] xor G1[1] and G2 has G2[10] xor G2[7] xor G2[4] xor G2[1];
+  each shifts left and takes its feedback into bit 0. The chip is G1[10] xor
+  G2[10], and chip 1 multiplies the sample by -1.
+- When the chip count wraps from 2,045 to 0, G1 is loaded with all ones and G2
+  with the channel's ``CODE_SEL``. Core reset sets the fraction and the chip
+  count to 0 and loads the generators in the same way.
+- The rate word and ``CODE_SEL`` are taken from their registers at every epoch
+  start.
+- The replica chip paired with the word in the read register in cycle n is the
+  generator's chip in cycle n. Tap k uses the chip of k cycles earlier, from a
+  delay line per channel that shifts every cycle.
+
+Code slew. Writing ``CODE_SLEW`` with k (1 to 8,183) delays the channel's
+replica by exactly k samples: from the next epoch start the NCO holds still for
+k cycles. To advance the replica by j samples, write 8,184 - j. The epoch in
+which a slew runs is marked invalid for that channel, since its correlation is
+smeared. A write during a slew replaces any slew not yet started.
+
+Replica phase. At every epoch start, each channel's replica phase is latched as
+REP = (-X) mod (8,184 x 256), with X = 1,024 x (chip count) + fraction[31:22],
+in samples with 8 fraction bits. REP is where the replica's code period begins,
+in samples after the core epoch start.
+
+Correlator bank
+---------------
+
+The central sample register (7-bit I and Q, ``first``, ``live`` and the
+channel's NUM_TAPS delayed chips) is registered again in each of the four tap
+groups, each of which drives NUM_TAPS/4 taps. These group registers are kept
+apart in synthesis.
+
+Each tap holds two slots, each of a 20-bit I and a 20-bit Q accumulator. For a
+sample with ``live`` set, the active slot adds the sample, negated when the
+tap's chip is 1. A sample with ``live`` clear adds nothing. When the sample
+flagged ``first`` reaches the accumulators, the slots swap and the sample goes
+into the newly active slot, which is clear.
+
+Dump. In the NUM_TAPS cycles after the swap the idle slots shift towards tap 0,
+one tap a cycle, and the bank presents tap 0's word first. Each word is
+{round(I), round(Q)}, with round(a) = (a + 8) >> 4 in 20-bit arithmetic, I in
+the upper half. Zeros shift in from the last tap, so the idle slots are clear
+when the dump ends.
+
+Clock gates. Each group has a gate for each slot. A slot's gate opens while it
+is active and a live sample is in its group register, or while the bank dumps.
+The group registers have a gate that opens while a live sample or a first flag
+is in the central sample register.
+
+History controller
+------------------
+
+The history controller owns port 0 of the six macros. Port 1 is tied off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - instance
+     - macro
+     - use
+   * - u_hist_rx0, u_hist_rx1
+     - sky130_sram_2kbyte_1rw1r_32x512_8
+     - partner history; slot bit 3 selects the macro
+   * - u_hist_lb0, u_hist_lb1
+     - sky130_sram_2kbyte_1rw1r_32x512_8
+     - loopback history
+   * - u_tab_tx, u_tab_rx
+     - sky130_sram_1kbyte_1rw1r_32x256_8
+     - transmit and receive delay tables
+
+Each channel's history is a ring of 16 epoch slots of 64 words. Word (slot, tap)
+lies at address {slot[2:0], tap[5:0]} of macro slot[3].
+
+Epoch record. At the epoch end the controller records the epoch's channel, its
+occupancy, its validity, the low 16 bits of ``EPOCH_COUNT`` and the channel's
+replica phase. The epoch is valid if the channel's buffer was running at the
+end, the buffer reported no fault, and no slew ran for that channel.
+
+Dump. The dump goes to the next slot of the epoch's channel. When the last word
+is written, that slot becomes the channel's newest, its record holds
+{valid, occupancy}, and the controller signals the discriminator.
+
+Port priority. Each macro serves one access a cycle, in this order: dump
+writes, register window accesses, discriminator reads. A window access waits
+for the dump to finish and then takes one cycle from the discriminator, which
+waits. The macros give read data after the falling edge, and every data output
+goes straight into a register beside its macro.
+
+Discriminator
+-------------
+
+Block. After each dump the discriminator counts the channel's consecutive valid
+epochs. An invalid epoch restarts the count. When the count reaches
+N = ``CTRL.BLOCK_LEN`` + 1 (1 to 16), the channel's newest N slots form a block
+and the count restarts at 0. Blocks therefore never overlap, because
+overlapping blocks would give correlated measurements.
+
+Non-coherent sum. With e the block's slots and n its newest slot, and
+d(e) = occ(e) - occ(n):
+
+    P[k] = sum over e of I_e[k + d(e)]^2 + Q_e[k + d(e)]^2,   k = 0 .. NUM_TAPS-1
+
+where a tap outside 0 to NUM_TAPS-1 reads as 0. A re-centring between the
+block's epochs therefore does not move the peak.
+
+Peak. kmax is the lowest k with the largest P[k]. With a = P[kmax-1],
+b = P[kmax] and c = P[kmax+1], num = c - a and den = 2(2b - a - c), the
+interpolation is delta = sign(num) floor(256 |num| / den), in 1/256 sample,
+from a sequential divider. delta is 0 when den is 0 and when kmax is the first
+or last tap, which also sets the edge flag. Since b is the largest, |delta| is
+at most 128.
+
+Raw delay. In samples with 8 fraction bits:
+
+    raw = (REP(n) + 256 kmax + delta - 256 occ(n) - 256 x 7) mod (8,184 x 256)
+
+REP(n) places the replica, the peak and the occupancy subtract the crossing,
+and 7 is the fixed latency. With the peak at tap 20 + 7 + 3 for a delay of
+20 samples beyond the replica, the raw delay is REP + 20.
+
+Table correction. ``TEMP`` is a temperature index with 8 fraction bits (i its
+integer and f its fraction). For each table X, with entries in samples with 8
+fraction bits, signed:
+
+    corr(X) = X[i] + ((X[min(i+1, 255)] - X[i]) f) >> 8
+
+with an arithmetic shift. The measurement is raw - corr(rx) on the partner
+channel and raw - corr(tx) - corr(rx) on the loopback channel, as a 32-bit
+signed number. It goes to the filter with the channel and the newest epoch's
+number.
+
+Budget, in core cycles from the epoch end:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - 32 taps
+     - 48 taps
+     - 64 taps
+   * - pipeline to the accumulators
+     - 5
+     - 5
+     - 5
+   * - dump to history
+     - 32
+     - 48
+     - 64
+   * - non-coherent sum, 16 epochs
+     - 512
+     - 768
+     - 1,024
+   * - read pipeline, interpolation, divider
+     - 80
+     - 80
+     - 80
+   * - four table reads and interpolation
+     - 20
+     - 20
+     - 20
+   * - filter time update and up to two measurement updates
+     - 400
+     - 400
+     - 400
+   * - window accesses, one in 12 cycles at most
+     - 50
+     - 70
+     - 90
+   * - total
+     - about 1,100
+     - about 1,390
+     - about 1,680
+
+Kalman filter
+-------------
+
+The filter has three states, clock offset o, range r and hardware delay h, all
+in samples with 8 fraction bits. Each is a random walk, so the time update only
+adds the process noise ``KF_Q_*`` to the diagonal of the covariance. There are
+three kinds of scalar measurement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - measurement
+     - row h
+     - source
+   * - partner code delay
+     - [1 1 1]
+     - discriminator, partner channel
+   * - loopback delay
+     - [0 0 1]
+     - discriminator, loopback channel
+   * - partner's measurement of this terminal's code
+     - [-1 1 1]
+     - ``PARTNER_MEAS`` with ``PARTNER_EPOCH``
+
+Every measurement is ambiguous by one code period, so each innovation is
+wrapped into -4,092 to +4,092 samples before use.
+
+The partner's value arrives late, after crossing the link. At each partner
+channel measurement update the filter stores the predicted third measurement,
+-o + r + h after the update, with the epoch number of the block's newest
+epoch, in a ring of 16 entries. A partner value is compared with the entry of
+the same epoch number. If no entry matches (the value is older than 16 blocks,
+or its epoch ended no block), it is rejected and counted in ``KF_REJECTS``.
+
+The fixed-point formats, the update sequence and the divider are given in
+`Filter arithmetic`_.
+
+Filter arithmetic
+~~~~~~~~~~~~~~~~~
+
+This section is completed with the filter's implementation.
+
+Register interface and interrupts
+---------------------------------
+
+Software reaches the engine through a 32-bit AHB-Lite slave in the hclk
+domain. Each access crosses into core_clk through a four-phase request and
+acknowledge handshake, and the register file carries it out in the core
+domain. The registers, windows and access outcomes are in the interface
+document.
+
+Floorplan
+---------
+
+The outline is 1.5:1, wider than tall. Starting utilization is the standard-cell
+area of the synthesized netlist, scan flops and taps included, over the core
+area that the macros and their halos leave free, and is 45%. The six macros
+take most of the core: 1.52 mm2 against about 0.40 mm2 of cells, which gives a
+core of about 1,960 by 1,310 um.
+
+::
+
+                     north: AHB pins above channel C
+ +---------------+-A-+---------------+--C--+-----------+
+ | u_hist_lb0 MY |   | u_hist_lb1 R0 |     | u_tab_rx  |   port 0 down
+ +---------------+   +---------------+     +-----------+
+ | rx cap/EB | front end | tap groups 0..3 | discrim | kalman | epoch | east pins
+ | lb cap/EB |           |                 | hist_ctrl | ahb, regfile |
+ +---------------+   +---------------+     +-----------+
+ | u_hist_rx0    |   | u_hist_rx1 MX |     | u_tab_tx  |   port 0 up
+ |  R180         |   |               |     |  MX       |
+ +---------------+-A-+---------------+-----+-----------+
+   west: ADC pins and lb_adc_en            south: core_clk, scan
+
+Both macro rows sit flush with the core edges, with their port 0 pins facing the
+logic band. The core sits 15 um inside the die, and that margin holds no rows,
+so pins that face outward can still be wired. The west history macros are
+mirrored to face channel A, at least 25 um wide, because port 0's control pins
+lie on the macro's left edge. The band carries the data west to east. Each
+capture unit is fenced within 50 um of its pins. core_clk enters through the
+south channel nearest the middle.
