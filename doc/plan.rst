@@ -497,7 +497,137 @@ The fixed-point formats, the update sequence and the divider are given in
 Filter arithmetic
 ~~~~~~~~~~~~~~~~~
 
-This section is completed with the filter's implementation.
+The filter works in exact integer arithmetic. Values are rounded or saturated
+only where this section says so.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - format
+     - unit of one LSB
+   * - state x_o, x_r, x_h
+     - 32 bits signed
+     - 2^-8 sample (the state format)
+   * - covariance P_oo, P_rr, P_hh, P_or, P_oh, P_rh
+     - 32 bits signed
+     - 2^-16 sample^2 (the covariance format)
+   * - ``KF_Q_*``, ``KF_R_*``, ``KF_P0``
+     - 32 bits signed
+     - covariance format
+   * - column g = P h'
+     - 32 bits signed, saturated
+     - covariance format
+   * - innovation variance S
+     - exact, below 2^33
+     - covariance format
+   * - gain K
+     - 18 bits signed, 16 fraction bits, -(2^17 - 1) to 2^17 - 1
+     - 2^-16
+   * - innovation nu
+     - 21 bits signed, -1,047,552 to +1,047,551
+     - state format
+   * - prediction ring entry
+     - valid bit, 16-bit epoch tag, 32-bit prediction
+     - state format
+
+The covariance LSB is the square of the state LSB, so the default ``KF_R_RX``
+of 0x0001_0000 is 1 sample^2 and the default ``KF_P0`` of 0x0100_0000 is
+256 sample^2. Three operators are used below, on integers:
+
+- sat(v) clamps v to -2^31 .. 2^31 - 1.
+- rnd(v) = floor((v + 2^15) / 2^16), which rounds a product to the nearest
+  integer with halves going up.
+- wrap(d) = ((d + 1,047,552) mod 2,095,104) - 1,047,552, where mod gives a
+  result from 0 to 2,095,103 for every d. 2,095,104 is 8,184 x 256, one code
+  period in the state format.
+
+Run. The filter runs once for each pulse of meas_valid or meas_none from the
+discriminator. In the cycle of the pulse it takes ``KF_EN``, and with
+meas_valid the measurement z, its channel and the low 16 bits of its epoch
+number. It also takes the pending partner pair, if there is one. A run then
+performs these steps in order:
+
+#. Time update. P_oo = sat(P_oo + Q_o), P_rr = sat(P_rr + Q_r) and
+   P_hh = sat(P_hh + Q_h), with Q from ``KF_Q_OFFSET``, ``KF_Q_RANGE`` and
+   ``KF_Q_HW``. The state and the off-diagonal terms do not change.
+#. Channel measurement, with meas_valid and ``KF_EN`` set. The update below
+   runs with h = [1 1 1] and R = ``KF_R_RX`` on the partner channel, or
+   h = [0 0 1] and R = ``KF_R_LB`` on the loopback channel, and with
+   nu = wrap(z - (h_o x_o + h_r x_r + h_h x_h)).
+#. Prediction, after a partner channel measurement only. The filter writes
+   sat(-x_o + x_r + x_h), from the state after step 2, into the ring with the
+   measurement's epoch tag.
+#. Partner measurement, with a pair taken and ``KF_EN`` set. The ring is
+   searched for a valid entry whose tag equals ``PARTNER_EPOCH[15:0]``,
+   from the newest entry to the oldest, and the first match is used. The
+   update below then runs with h = [-1 1 1], R = ``KF_R_PARTNER`` and
+   nu = wrap(``PARTNER_MEAS`` - stored prediction), on the state after
+   step 3. If no entry matches, the pair is rejected: the filter pulses
+   reject, ``KF_REJECTS`` counts up (it holds at 65,535) and the state does
+   not change.
+#. End. The filter pulses solution and loads ``KF_EPOCH``, then applies
+   LOAD if it is set.
+
+Measurement update. For a row h with elements in {-1, 0, 1}, noise R and
+innovation nu, the filter computes every value from x and P as they stand
+before the update:
+
+#. g_i = sat(h_o P_io + h_r P_ir + h_h P_ih) for i = o, r, h, where P_ro
+   stands for P_or and so on. Because h has no other values, hPh' and hP
+   need no multiplication.
+#. S = h_o g_o + h_r g_r + h_h g_h + R. If S is 0 or negative, the update
+   ends here and x and P keep their values.
+#. K_i = sign(g_i) min(floor(2^16 abs(g_i) / S + 1/2), 2^17 - 1).
+#. x_i = sat(x_i + rnd(K_i nu)) for i = o, r, h.
+#. P_ab = sat(P_ab - rnd(K_a g_b)) for ab = oo, rr, hh, or, oh, rh. The gain
+   of the first index is used, so P_or takes K_o g_r.
+
+The multiply-accumulate unit forms each 18 x 32-bit product exactly in 50
+bits, rounds it once with rnd and saturates only the sum. The divider is a
+restoring divider that gives one quotient bit a cycle. For a gain it first
+compares abs(g_i) with 4S. If abs(g_i) is at least 4S the gain saturates at once.
+Otherwise 19 steps give q = floor(2^17 abs(g_i) / S), and the gain magnitude
+is (q + 1) / 2, rounded down, limited to 2^17 - 1. A quotient that would
+exceed the gain range therefore saturates and never wraps. S of 0 or below
+never reaches the divider. The same divider forms wrap(d) from the remainder
+of d + 1,047,552 + 2,095,104 x 2^13, which is positive and below 2^35 for
+every d the filter can form, divided by 2,095,104.
+
+Prediction ring. The ring holds the 16 most recent predictions. Each write
+goes to the entry after the previous one, replacing the oldest. Core reset
+and LOAD mark every entry invalid, and an entry is not consumed when a
+partner pair uses it. A pair whose epoch is older than the 16 newest partner
+blocks, or whose epoch was not the newest epoch of a partner block, finds no
+entry and is rejected.
+
+Partner pairs. A write to ``PARTNER_EPOCH`` submits the pair, with
+``PARTNER_MEAS`` as it stands at that write. A pair submitted before a run
+starts is taken by that run, and one submitted during a run is taken by the
+next. A second pair submitted before that run replaces the first.
+
+Filter off. With ``KF_EN`` clear a run performs the time update only. The
+measurement is not used, no prediction is written, and a pair that the run
+takes is dropped without counting as a rejection.
+
+LOAD. When ``KF_CTRL.LOAD`` is set in the cycle of the solution pulse, the
+filter sets x_o, x_r and x_h from ``KF_X_OFFSET``, ``KF_X_RANGE`` and
+``KF_X_HW``, sets P_oo, P_rr and P_hh to ``KF_P0`` and the off-diagonal terms
+to 0, and marks the ring invalid. The updates of that run are overwritten, so
+after the solution interrupt the state reads exactly the initial values. The
+register file clears LOAD on the same pulse. LOAD is applied whatever
+``KF_EN`` holds.
+
+Timing. A run starts on the discriminator's pulse, which follows the dump of
+the epoch that just ended, and it ends with the solution pulse at most 400
+cycles later. busy is high from the cycle after the start pulse to the cycle
+of the solution pulse. ``KF_EPOCH`` is loaded with ``EPOCH_COUNT`` - 1 in the
+cycle of the solution pulse. A run starts and ends in the epoch after the one
+whose end caused it, so this is the count of that ending epoch. The state and
+covariance registers change while a run proceeds, so you should read them
+after the solution interrupt. A start pulse that arrives during a run is
+ignored, which cannot happen in normal operation because the discriminator
+gives one pulse an epoch.
 
 Register interface and interrupts
 ---------------------------------
