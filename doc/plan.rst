@@ -372,6 +372,17 @@ for the dump to finish and then takes one cycle from the discriminator, which
 waits. The macros give read data after the falling edge, and every data output
 goes straight into a register beside its macro.
 
+Timing of the ports. A record is armed at the epoch end and used by the next
+dump, so a dump that no epoch end preceded (the first one after core reset) is
+not written. After core reset every newest slot is 0, and the first dump of a
+channel goes to slot 1. Read data reaches the register window and the
+discriminator exactly three cycles after the access is issued or granted.
+``win_done`` also comes three cycles after issue for a write, and a window write
+to a history never reaches the macro. The dump of a history blocks window
+accesses to both of its macros from its first word to its last. ``done`` is
+high in the cycle after the last word, when the newest slot, epoch, replica
+phase and slot record already hold the new values.
+
 Discriminator
 -------------
 
