@@ -333,6 +333,20 @@ is active and a live sample is in its group register, or while the bank dumps.
 The group registers have a gate that opens while a live sample or a first flag
 is in the central sample register.
 
+Slot roles. In the implementation each tap keeps its running sum in an active
+slot and the finished sum in an idle slot. At the swap the active slot's sum
+moves to the idle slot and the active slot restarts with the sample, which has
+the effect of the swap described above without a slot select in the
+accumulate loop. The active slots' gate therefore opens for a live sample or a
+first flag in the group register, and the idle slots' gate for the first flag
+and during the dump. The idle slots hold the upper 17 bits of each sum, which
+are all that the rounding needs. Each group gates its own group register.
+
+Dump timing. dump_valid rises three cycles after sample_first with tap 0's
+word, and the following taps come one a cycle, with dump_tap counting from 0.
+The first swap after core reset ends no epoch, so its dump is shifted out with
+dump_valid low.
+
 History controller
 ------------------
 
