@@ -1,0 +1,139 @@
+# Kalman filter
+
+LIMIT = 1 << 31
+GAIN_MAX = (1 << 17) - 1
+HALF_PERIOD = 1047552
+PERIOD = 2095104
+ROWS = {"rx": (1, 1, 1), "lb": (0, 0, 1), "partner": (-1, 1, 1)}
+PAIRS = (("o", "o"), ("r", "r"), ("h", "h"), ("o", "r"), ("o", "h"), ("r", "h"))
+STATES = ("o", "r", "h")
+
+
+def sat(value):
+    return max(-LIMIT, min(LIMIT - 1, value))
+
+
+def rnd(value):
+    return (value + (1 << 15)) >> 16
+
+
+def wrap(value):
+    return (value + HALF_PERIOD) % PERIOD - HALF_PERIOD
+
+
+def gain(g, s):
+    """Gain of one state, as the restoring divider forms it."""
+    magnitude = abs(g)
+    if magnitude >= 4 * s:
+        quotient = GAIN_MAX
+    else:
+        quotient = min((((magnitude << 17) // s) + 1) >> 1, GAIN_MAX)
+    return -quotient if g < 0 else quotient
+
+
+def signed32(value):
+    value &= 0xFFFFFFFF
+    return value - (1 << 32) if value >> 31 else value
+
+
+class Settings:
+    """Filter registers of a scenario."""
+
+    def __init__(self, q=(0, 0, 0), r=(0x10000, 0x10000, 0x10000), p0=0x01000000,
+                 x0=(0, 0, 0)):
+        self.q = q
+        self.r = dict(zip(("rx", "lb", "partner"), r))
+        self.p0 = p0
+        self.x0 = x0
+        self.enable_from = None
+        self.load_at = None
+        self.pairs = {}
+
+    def partner_values(self, epoch):
+        return self.pairs.get(epoch)
+
+    def build(self):
+        return Filter(self)
+
+
+class Filter:
+
+    def __init__(self, settings):
+        self.settings = settings
+        self.x = dict.fromkeys(STATES, 0)
+        self.p = {pair: 0 for pair in PAIRS}
+        self.ring = [None] * 16
+        self.ring_next = 0
+        self.rejects = 0
+        self.epoch = 0
+
+    def covariance(self, a, b):
+        if (a, b) in self.p:
+            return self.p[(a, b)]
+        return self.p[(b, a)]
+
+    def update(self, row, noise, innovation):
+        h = dict(zip(STATES, row))
+        g = {i: sat(sum(h[j] * self.covariance(i, j) for j in STATES)) for i in STATES}
+        s = sum(h[i] * g[i] for i in STATES) + noise
+        if s <= 0:
+            return
+        k = {i: gain(g[i], s) for i in STATES}
+        for i in STATES:
+            self.x[i] = sat(self.x[i] + rnd(k[i] * innovation))
+        for a, b in PAIRS:
+            self.p[(a, b)] = sat(self.p[(a, b)] - rnd(k[a] * g[b]))
+
+    def predict(self, row):
+        return sum(c * self.x[i] for c, i in zip(row, STATES))
+
+    def run(self, epoch, measurement, pair):
+        """One run after the end of an epoch. Return the events it raised."""
+        settings = self.settings
+        enabled = settings.enable_from is not None and epoch >= settings.enable_from
+        events = set()
+
+        # add the process noise
+        for name, q in zip(STATES, settings.q):
+            self.p[(name, name)] = sat(self.p[(name, name)] + q)
+
+        # update with the channel measurement
+        if enabled and measurement:
+            row = ROWS[measurement.channel]
+            innovation = wrap(measurement.value - self.predict(row))
+            self.update(row, settings.r[measurement.channel], innovation)
+            if measurement.channel == "rx":
+                prediction = sat(self.predict(ROWS["partner"]))
+                self.ring[self.ring_next] = (measurement.epoch & 0xFFFF, prediction)
+                self.ring_next = (self.ring_next + 1) % 16
+
+        # update with the partner pair
+        if enabled and pair:
+            value, tag = pair
+            match = None
+            for step in range(1, 17):
+                entry = self.ring[(self.ring_next - step) % 16]
+                if entry and entry[0] == tag & 0xFFFF:
+                    match = entry
+                    break
+            if match:
+                innovation = wrap(signed32(value) - match[1])
+                self.update(ROWS["partner"], settings.r["partner"], innovation)
+            else:
+                self.rejects = min(self.rejects + 1, 0xFFFF)
+                events.add("PARTNER_REJECT")
+
+        # finish the run
+        self.epoch = epoch
+        events.add("SOLUTION")
+        if settings.load_at == epoch:
+            for name, value in zip(STATES, settings.x0):
+                self.x[name] = signed32(value)
+            for pair_name in PAIRS:
+                self.p[pair_name] = settings.p0 if pair_name[0] == pair_name[1] else 0
+            self.ring = [None] * 16
+        return events
+
+    def registers(self):
+        values = [self.x[i] for i in STATES] + [self.p[pair] for pair in PAIRS]
+        return [v & 0xFFFFFFFF for v in values] + [self.epoch & 0xFFFFFFFF, self.rejects]

@@ -1,0 +1,243 @@
+# Reference model checks
+
+import random
+
+import numpy as np
+import pytest
+
+from model import scenario as engine_model
+from model.discriminator import LATENCY_FIXED, interpolate, table_correction
+from model.front_end import CHIPS, EPOCH, CodeReplica, gold_chips, gold_step
+from model.kalman import STATES, Filter, Settings, wrap
+from model.scenario import Engine, Scenario
+from model.signal import Signal, lfsr_step
+
+PAIRING_OFFSET = LATENCY_FIXED - engine_model.READ_LATENCY
+
+
+def register_period(feedback_taps):
+    state = 1
+    for step in range(1, 4096):
+        feedback = 0
+        for tap in feedback_taps:
+            feedback ^= (state >> tap) & 1
+        state = ((state << 1) | feedback) & 0x7FF
+        if state == 1:
+            return step
+    return None
+
+
+def test_gold_registers_are_maximal():
+    print("G1 and G2 periods")
+    assert register_period((10, 1)) == 2047
+    assert register_period((10, 7, 4, 1)) == 2047
+
+
+@pytest.mark.parametrize("sel", [0x001, 0x2A5, 0x3C1, 0x0F5, 0x2F3, 0x7FF])
+def test_gold_code_balance(sel):
+    # Run the registers through a whole 2,047-chip period for the Gold bound.
+    g1, g2 = 0x7FF, sel
+    bits = []
+    for _ in range(2047):
+        bits.append(((g1 >> 10) ^ (g2 >> 10)) & 1)
+        g1, g2 = gold_step(g1, g2)
+    ones = sum(bits)
+    print(f"code 0x{sel:03x}: {ones} ones in 2047 chips")
+    assert abs(2 * ones - 2047) <= 65
+    assert gold_chips(sel) == bits[:CHIPS]
+
+
+def full_period(sel):
+    g1, g2 = 0x7FF, sel
+    bits = []
+    for _ in range(2047):
+        bits.append(((g1 >> 10) ^ (g2 >> 10)) & 1)
+        g1, g2 = gold_step(g1, g2)
+    return 1 - 2 * np.asarray(bits)
+
+
+def test_gold_cross_correlation_bound():
+    first = full_period(0x001)
+    second = full_period(0x2A5)
+    worst = max(abs(int(np.dot(first, np.roll(second, shift)))) for shift in range(2047))
+    print(f"largest cross-correlation {worst}")
+    assert worst <= 65
+
+
+def test_replica_repeats_every_epoch():
+    replica = CodeReplica(0x001)
+    first_rep, first = replica.run_epoch(0x40000000, 0x001)
+    second_rep, second = replica.run_epoch(0x40000000, 0x001)
+    expected = np.repeat(np.asarray(gold_chips(0x001), dtype=np.int8), 4)
+    assert first_rep == second_rep == 0
+    assert np.array_equal(first, expected)
+    assert np.array_equal(second, expected)
+
+
+def test_slew_moves_replica_phase():
+    replica = CodeReplica(0x001)
+    replica.run_epoch(0x40000000, 0x001, slew=4980)
+    rep, _ = replica.run_epoch(0x40000000, 0x001)
+    assert rep == 4980 * 256
+
+
+def test_lfsr_period():
+    state = 0xACE1
+    for step in range(1, 70000):
+        state = lfsr_step(state)
+        if state == 0xACE1:
+            break
+    assert step == 65535
+
+
+def test_signal_check_words():
+    signal = Signal(sel=0x001, delay=5, frac=1, freq=0x02000000, phase=0x40000000, amp=200, seed=0xACE1)
+    i_words, q_words = signal.words([0, 1, 2, 3, 4, 5, 6, 7, 100000, 100001, 100002, 100003])
+    assert list(i_words) == [1, 3, -12, -20, -42, 15, 50, 59, -203, 91, 196, 196]
+    assert list(q_words) == [194, 191, 199, 203, 193, -102, -199, -191, -7, 2, 23, 12]
+
+
+def parabola(vertex, curvature, peak, taps=48):
+    # Build an exact integer parabola with its vertex at vertex / 4096 taps.
+    return [peak - curvature * (4096 * k - vertex) ** 2 for k in range(taps)]
+
+
+def test_interpolation_against_vertex():
+    rng = random.Random(7)
+    worst = 0.0
+    for _ in range(2000):
+        vertex = rng.randrange(4096 * 2, 4096 * 45)
+        power = parabola(vertex, rng.randrange(1, 50), 1 << 40)
+        kmax, delta, edge = interpolate(power)
+        assert not edge
+        error = abs(kmax + delta / 256 - vertex / 4096)
+        worst = max(worst, error)
+        assert abs(delta) <= 128
+    print(f"worst interpolation error {worst * 256:.3f}/256 sample")
+    assert worst < 1 / 256
+
+
+def test_interpolation_edges():
+    power = [10] * 48
+    power[0] = 100
+    assert interpolate(power) == (0, 0, True)
+    power = [10] * 48
+    power[47] = 100
+    assert interpolate(power) == (47, 0, True)
+    assert interpolate([5] * 48) == (0, 0, True)
+    flat = [0] * 48
+    flat[19] = flat[20] = flat[21] = 9
+    assert interpolate(flat) == (19, 128, False)
+
+
+def test_table_interpolation():
+    table = [None] * 256
+    table[100], table[101] = 1000, -600
+    table[255] = 300
+    table[10], table[11] = -50, 77
+    assert table_correction(table, 0x6400) == 1000
+    assert table_correction(table, 0x6440) == 1000 + ((-1600 * 64) >> 8)
+    assert table_correction(table, 0x6440) == 600
+    assert table_correction(table, 0x64FF) == 1000 + ((-1600 * 255) >> 8)
+    assert table_correction(table, 0xFFC0) == 300
+    assert table_correction(table, 0x0A01) == -50 + ((127 * 1) >> 8)
+    assert table_correction(table, 0x0A80) == -50 + 63
+    # check that a negative slope rounds towards minus infinity
+    table[20], table[21] = 0, -1
+    assert table_correction(table, 0x1401) == -1
+
+
+@pytest.mark.parametrize("delay,frac", [(3, 0), (5, 1), (17, 2), (30, 3)])
+def test_known_delay_recovered(delay, frac):
+    case = Scenario("delay", 2, Signal(sel=0x001, delay=delay, frac=frac, amp=150, seed=0x1234))
+    case.tables["rx"] = {0: 0, 1: 0}
+    results = Engine(case).run()
+    measurement = results[-1][1]
+    measured = (measurement.raw / 256 + PAIRING_OFFSET + EPOCH / 2) % EPOCH - EPOCH / 2
+    print(f"delay {delay + frac / 4}: measured {measured:.4f}")
+    assert abs(measured - (delay + frac / 4)) <= 0.25
+
+
+def test_slewed_delay_recovered():
+    case = Scenario("slew", 4, Signal(sel=0x001, delay=5000, amp=150, seed=0x1D2C), block_length=2)
+    case.slews = {("rx", 2): 4980}
+    case.tables["rx"] = {0: 0, 1: 0}
+    measurements = [result[1] for result in Engine(case).run() if result[1]]
+    assert [m.epoch for m in measurements] == [4]
+    measured = measurements[0].raw / 256 + PAIRING_OFFSET
+    print(f"slewed delay measured {measured:.4f}")
+    assert measurements[0].kmax == 5000 + engine_model.READ_LATENCY + 3 - 4980
+    assert abs(measured - 5000) <= 0.25
+
+
+def test_recentring_inside_block():
+    case = Scenario("occupancy", 4, Signal(sel=0x001, delay=20, frac=2, amp=150, seed=0x4321), block_length=4)
+    case.tables["rx"] = {0: 0, 1: 0}
+    steady = [r[1] for r in Engine(case).run() if r[1]][0]
+    case.occupancy = {("rx", 2): 4, ("rx", 3): 2}
+    moved = [r[1] for r in Engine(case).run() if r[1]][0]
+    print(f"raw steady {steady.raw}, with re-centring {moved.raw}")
+    assert abs(moved.raw - steady.raw) <= 8
+
+
+class Synthetic:
+
+    def __init__(self, channel, epoch, value):
+        self.channel = channel
+        self.epoch = epoch
+        self.value = value
+
+
+def test_filter_separates_offset_and_range():
+    rng = random.Random(11)
+    settings = Settings(q=(0x400, 0x400, 0x10), r=(0x10000, 0x10000, 0x10000), p0=0x01000000)
+    settings.enable_from = 0
+    kalman = Filter(settings)
+    kalman.x = dict.fromkeys(STATES, 0)
+    kalman.p = {pair: (settings.p0 if pair[0] == pair[1] else 0) for pair in kalman.p}
+
+    # Offset and range move in opposite directions, so only the partner value can split them.
+    def truth(epoch):
+        return 512 + 2 * epoch, 3000 - 3 * epoch, 640
+
+    def noisy(value):
+        return int(round(value + rng.gauss(0, 64)))
+
+    pending = None
+    for epoch in range(1, 400):
+        offset, range_, hardware = truth(epoch)
+        if epoch % 5 == 4:
+            measurement = Synthetic("lb", epoch, noisy(hardware))
+        else:
+            measurement = Synthetic("rx", epoch, noisy(offset + range_ + hardware))
+        kalman.run(epoch, measurement, pending)
+        pending = None
+        if measurement.channel == "rx":
+            pending = (noisy(-offset + range_ + hardware), epoch)
+
+    offset, range_, hardware = truth(399)
+    errors = [kalman.x["o"] - offset, kalman.x["r"] - range_, kalman.x["h"] - hardware]
+    print(f"final errors in 1/256 sample: {errors}, rejects {kalman.rejects}")
+    assert kalman.rejects == 0
+    assert all(abs(error) <= 96 for error in errors)
+
+
+def test_filter_rejects_old_and_unknown_epochs():
+    settings = Settings()
+    settings.enable_from = 0
+    kalman = Filter(settings)
+    for epoch in range(1, 18):
+        kalman.run(epoch, Synthetic("rx", epoch, 100), None)
+    kalman.run(18, None, (100, 1))
+    assert kalman.rejects == 1
+    kalman.run(19, None, (100, 2))
+    assert kalman.rejects == 1
+    kalman.run(20, None, (100, 999))
+    assert kalman.rejects == 2
+
+
+def test_wrap_range():
+    assert wrap(1047551) == 1047551
+    assert wrap(1047552) == -1047552
+    assert wrap(-1047553) == 1047551
+    assert wrap(EPOCH * 256 * 5 + 7) == 7
