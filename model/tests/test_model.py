@@ -241,3 +241,38 @@ def test_wrap_range():
     assert wrap(1047552) == -1047552
     assert wrap(-1047553) == 1047551
     assert wrap(EPOCH * 256 * 5 + 7) == 7
+
+
+def test_filter_covariance_matches_spread():
+    # Feed a fixed truth with the noise that R states, so P must match the spread of the runs.
+    runs = 200
+    errors = {name: [] for name in STATES}
+    covariance = None
+    for seed in range(runs):
+        rng = random.Random(1000 + seed)
+        settings = Settings(q=(0, 0, 0), r=(0x10000, 0x10000, 0x10000), p0=0x01000000)
+        settings.enable_from = 0
+        kalman = Filter(settings)
+        kalman.p = {pair: (settings.p0 if pair[0] == pair[1] else 0) for pair in kalman.p}
+        offset, range_, hardware = 500, 3000, 640
+        pending = None
+        for epoch in range(1, 61):
+            if epoch % 4 == 3:
+                value = hardware + rng.gauss(0, 256)
+                measurement = Synthetic("lb", epoch, int(round(value)))
+            else:
+                value = offset + range_ + hardware + rng.gauss(0, 256)
+                measurement = Synthetic("rx", epoch, int(round(value)))
+            kalman.run(epoch, measurement, pending)
+            pending = None
+            if measurement.channel == "rx":
+                pending = (int(round(-offset + range_ + hardware + rng.gauss(0, 256))), epoch)
+        for name, truth in zip(STATES, (offset, range_, hardware)):
+            errors[name].append(kalman.x[name] - truth)
+        covariance = kalman.p
+
+    for name in STATES:
+        spread = float(np.std(errors[name]))
+        reported = covariance[(name, name)] ** 0.5
+        print(f"state {name}: spread {spread:.1f}, reported {reported:.1f} (1/256 sample)")
+        assert 0.75 <= spread / reported <= 1.33
