@@ -236,6 +236,19 @@ Centred at 3, the buffer absorbs up to 2 entries of drift within an epoch,
 which is 244 ppm between the ADC clock and core_clk. A larger offset drives V
 out of 1 to 5 and marks the epoch invalid.
 
+Re-centring below 2. The step in the epoch's first cycle is V - 2 clamped to
+-1 to 3. A step of -1 reads the last two words again and raises V by 2, so a
+buffer that a slow ADC clock has drained to V = 1 returns to 3 just as a full
+one does. With the step clamped at 0, a slow ADC clock would be held to about
+half of the 244 ppm.
+
+Implementation notes. The write side writes from the second write-clock edge
+after its reset is released, and a register that rises at the first edge
+carries its reset state across. The ``fault`` output includes the current
+cycle's V, so the value in the epoch's last cycle covers that cycle too. A word
+reaches the read register V + 2 cycles after its capture edge, plus the write
+clock's phase, which is less than one cycle.
+
 Pin-to-accumulator latency
 --------------------------
 
