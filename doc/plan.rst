@@ -453,6 +453,21 @@ channel and raw - corr(tx) - corr(rx) on the loopback channel, as a 32-bit
 signed number. It goes to the filter with the channel and the newest epoch's
 number.
 
+Run. A block is counted at every ``done`` of the history controller, with N as
+``CTRL.BLOCK_LEN`` stands then, and forms once the count since the last block
+is at least N. Each ``done`` that starts no run gives a ``meas_none`` pulse in
+the next cycle, so the filter runs once for every dumped epoch. A run takes N,
+``TEMP`` and the newest slot, epoch, replica phase and occupancy at its start.
+It reads the four table entries first and then the history, tap by tap with the
+block's epochs inside, one read a cycle. A tap shifted outside the bank is read
+all the same and counts as zero. P[k] is kept only for the running maximum and
+its two neighbours, so the sum needs no array. The measurement is the exact
+difference taken modulo 2^32. At 48 taps and N = 16 a run takes about 800
+cycles from ``done`` to ``meas_valid``, and the result outputs hold their
+values until the next run starts. A block that completes while a run is busy
+is dropped and reported as ``meas_none``, which at one dump an epoch does not
+happen.
+
 Budget, in core cycles from the epoch end:
 
 .. list-table::
