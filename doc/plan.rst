@@ -436,11 +436,16 @@ at most 128.
 
 Raw delay. In samples with 8 fraction bits:
 
-    raw = (REP(n) + 256 kmax + delta - 256 occ(n) - 256 x 7) mod (8,184 x 256)
+    raw = (REP(n) + 256 kmax + delta - 256 occ(n) - 256 x 3) mod (8,184 x 256)
 
 REP(n) places the replica, the peak and the occupancy subtract the crossing,
-and 7 is the fixed latency. With the peak at tap 20 + 7 + 3 for a delay of
-20 samples beyond the replica, the raw delay is REP + 20.
+and 3 is the fixed part of the latency up to the FIFO read register (capture
+flop, FIFO write and the pointer synchronizer's lag beyond the occupancy).
+The replica chip is paired with the sample in the read register, and both pass
+the later stages together, so only the stages up to that register enter the
+delay. A sample at the pin in core cycle m is in the read register in cycle
+m + 3 + occ. With the peak at tap 20 + 3 + 3 for a delay of 20 samples beyond
+the replica, the raw delay is REP + 20.
 
 Table correction. ``TEMP`` is a temperature index with 8 fraction bits (i its
 integer and f its fraction). For each table X, with entries in samples with 8
@@ -448,7 +453,8 @@ fraction bits, signed:
 
     corr(X) = X[i] + ((X[min(i+1, 255)] - X[i]) f) >> 8
 
-with an arithmetic shift. The measurement is raw - corr(rx) on the partner
+with an arithmetic shift. The difference and the product are exact (33 and 41
+bits), and the sum is taken modulo 2^32. The measurement is raw - corr(rx) on the partner
 channel and raw - corr(tx) - corr(rx) on the loopback channel, as a 32-bit
 signed number. It goes to the filter with the channel and the newest epoch's
 number.

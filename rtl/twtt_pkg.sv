@@ -13,6 +13,7 @@ package twtt_pkg;
   localparam int ACC_BITS = 20;
   localparam int HIST_BITS = 16;
   localparam int LATENCY_FIXED = 7;
+  localparam int LATENCY_ALIGN = 3;
   localparam int OCC_CENTRE = 3;
 
   // history and tables
