@@ -494,7 +494,7 @@ module discriminator
   // place the peak against the replica and the crossing
   always_ff @(posedge clk) begin
     if (state == OFFSET) begin
-      peak_offset <= $signed({3'b0, kmax, 8'b0}) - $signed({6'b0, newest_occ, 8'b0}) - 17'sd1792 + 17'(delta);
+      peak_offset <= $signed({3'b0, kmax, 8'b0}) - $signed({6'b0, newest_occ, 8'b0}) - 17'(LATENCY_ALIGN * 256) + 17'(delta);
     end
   end
 
