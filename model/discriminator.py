@@ -2,7 +2,7 @@
 
 from model.front_end import PHASE_UNITS
 
-LATENCY_FIXED = 7
+LATENCY_ALIGN = 3
 TABLE_DEPTH = 256
 
 
@@ -44,7 +44,7 @@ def interpolate(power):
 
 
 def raw_delay(rep, kmax, delta, occupancy):
-    return (rep + 256 * kmax + delta - 256 * occupancy - 256 * LATENCY_FIXED) % PHASE_UNITS
+    return (rep + 256 * kmax + delta - 256 * occupancy - 256 * LATENCY_ALIGN) % PHASE_UNITS
 
 
 def table_correction(table, temp):

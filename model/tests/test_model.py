@@ -6,13 +6,13 @@ import numpy as np
 import pytest
 
 from model import scenario as engine_model
-from model.discriminator import LATENCY_FIXED, interpolate, table_correction
+from model.discriminator import LATENCY_ALIGN, interpolate, table_correction
 from model.front_end import CHIPS, EPOCH, CodeReplica, gold_chips, gold_step
 from model.kalman import STATES, Filter, Settings, wrap
 from model.scenario import Engine, Scenario
 from model.signal import Signal, lfsr_step
 
-PAIRING_OFFSET = LATENCY_FIXED - engine_model.READ_LATENCY
+PAIRING_OFFSET = LATENCY_ALIGN - engine_model.READ_LATENCY
 
 
 def register_period(feedback_taps):
