@@ -1,0 +1,160 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had no part in it and
+were given only the statement of work and the plan. Each worked concrete cases
+through it and reported only faults that a failing case could show. The plan
+was then fixed. A second reading of the plan followed, and its cases are listed
+after the first round's. The last column names the testbench run or layout run
+that covers each row.
+
+First round
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix, or reason for none
+     - covered by
+   * - DR1
+     - high
+     - lb_fclk starts with the calibration epoch, so the occupancy was latched
+       while the loopback buffer was empty or stale, and the loopback delay
+       read 3 to 4 cycles off depending on the restart phase.
+     - lb_adc_en is raised a programmable lead (``LB_LEAD``) before each
+       calibration epoch; the loopback buffer is held empty in both domains
+       between calibration epochs; an epoch whose buffer is not centred at its
+       first cycle is invalid.
+     - testbench run ``test=loopback``
+   * - DR2
+     - high
+     - A slip of a 10 to 50 ppm ADC clock fell in mid-epoch, so half the epoch
+       ran one cycle later than the reported occupancy said, an unreported
+       6.1 ns.
+     - The buffer re-centres only in an epoch's first cycle and latches the
+       occupancy in the next. It absorbs 2 entries (244 ppm) within an epoch,
+       and leaving 1 to 5 marks the epoch invalid.
+     - testbench run ``test=ppm``
+   * - DR3
+     - high
+     - The occupancy took no part in the measurement, and a block straddling a
+       re-centring moved the peak by up to half a sample.
+     - Each epoch's occupancy is kept beside its history, the sum reads each
+       epoch shifted by its occupancy difference, and the measured delay
+       subtracts the newest occupancy.
+     - testbench run ``test=ppm``; reference model
+   * - DR4
+     - high
+     - hresetn through a reset synchronizer kept the AHB slave in reset for a
+       cycle after the fabric released it, so a write in that cycle was
+       dropped and answered OKAY.
+     - hresetn resets the AHB slave directly and is timed against hclk.
+     - testbench run ``test=resets``
+   * - DR5
+     - medium
+     - A sliding 16-epoch sum fed the filter every epoch, so successive
+       measurements shared 15 of 16 epochs and the filter's variance was about
+       three times too optimistic in standard deviation.
+     - The filter runs a time update every epoch and a measurement update only
+       for each new, non-overlapping block of N epochs.
+     - reference model tests
+   * - DR6
+     - medium
+     - The partner row [1 1 1] and the loopback row [0 0 1] leave offset and
+       range inseparable.
+     - The partner terminal's measurement of this terminal's code, written
+       over AHB with its epoch number, is a third scalar update [-1 1 1].
+     - testbench run ``test=filter``; reference model tests
+   * - DR7
+     - medium
+     - The west history macros faced their port 0 control pins, clk0 among
+       them, into the core boundary, and every macro's port 1 ties faced it
+       too.
+     - The core sits 15 um inside the die with no rows in the margin, and the
+       west history macros are mirrored to face channel A (at least 25 um).
+     - floorplan check in CI; routed design
+   * - DR8
+     - medium
+     - An asynchronous reset reaching an SRAM address register before its chip
+       select let the macro write a word at a wrong address.
+     - Address, data and mask registers at the macros have no reset, chip
+       select and write enable are reset synchronously, and the logic that
+       feeds them takes a reset asserted on clock edges (row S5).
+     - testbench run ``test=tablereset``
+   * - DR9
+     - medium
+     - The locked cell ceiling (72,000) lets a netlist of three times the
+       planned size pass the size check.
+     - None to the limits: the figure is a ceiling at twice the estimate. The
+       36,000 target is held by choosing NUM_TAPS from the first placed count,
+       and placed cells are reported against it at every run.
+     - runs table
+   * - DR10
+     - medium
+     - core_clk insertion (3.5 ns) and skew (0.6 ns) stand in no locked limit.
+     - None to the limits: the sign-off figures cover every clock together.
+       The project's clock script measures both at the slow corner, and a miss
+       stands in the pending list.
+     - clock script on every routed run
+
+Second reading
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix, or reason for none
+     - covered by
+   * - S1
+     - high
+     - The measured delay left out the replica's code phase, so a partner
+       5,000 samples late was either outside the 48-tap bank or, with the
+       replica moved to follow it, reported without the 4,980 samples of that
+       move.
+     - The replica phase is latched at every epoch start and enters the raw
+       delay modulo 8,184 samples. A replica move (code slew) invalidates the
+       epoch in which it runs, so a summed block never spans one and the
+       history alignment needs only the occupancy.
+     - testbench run ``test=slew``; reference model
+   * - S2
+     - high
+     - The plan added the occupancy to the peak, but a higher occupancy puts
+       the peak on a higher tap, so the correction doubled the error.
+     - The raw delay subtracts the newest occupancy, and the history alignment
+       shifts by the occupancy difference in the same sense.
+     - testbench run ``test=latency`` with different occupancies on the two
+       ports
+   * - S3
+     - high
+     - One code NCO state served both channels, so a calibration epoch
+       correlated the loopback signal thousands of samples from its peak, or
+       the partner's phase was lost.
+     - Each channel has its own code NCO, generator, rate, code selection and
+       delay line, and both run in every epoch.
+     - testbench run ``test=loopback``
+   * - S4
+     - medium
+     - The partner's measurement arrives many epochs late and was combined with
+       the current state, which with no range-rate state put half the range
+       change into the clock offset.
+     - The filter keeps its predicted partner measurement for each of its last
+       16 partner blocks, tagged with the epoch number, forms the innovation
+       against the matching entry and rejects values with no match.
+     - testbench run ``test=filter``; reference model tests
+   * - S5
+     - medium
+     - An asynchronous core reset cleared the sources of the SRAM address
+       registers at times spread by the reset tree while chip select still
+       captured an active write.
+     - The correlator, history controller, discriminator, register file and
+       bridge take a reset asserted and released on core_clk edges; the
+       minimum core reset length includes the added cycle.
+     - testbench run ``test=tablereset``
