@@ -197,6 +197,17 @@ lb_adc_en. A buffer whose enable is low holds its write side in reset, so
 between calibration epochs the loopback buffer is empty in both domains and a
 restart never reads stale samples.
 
+Schedule timing. The timer keeps ``EPOCH_COUNT`` mod ``CAL_PERIOD`` and steps
+it at every epoch start, so the decision is ready in cycle 0. When
+``CAL_PERIOD`` changes, the remainder is recomputed by a 32-step division of
+the epoch count. A decision that falls within those 32 cycles waits for the
+result. ``epoch_cal`` is still exact, but in that one epoch lb_adc_en can rise
+up to 34 cycles late when ``LB_LEAD`` exceeds 8,150. ``LB_LEAD`` is taken in
+the last cycle of each epoch for the epoch that follows. The pps_in register
+and its edge detector reset high, so a pulse that is already high when reset
+is released is not taken for an edge. The receive buffer enable is
+``CTRL.RX_EN`` through one register, so it is low in reset.
+
 ADC capture
 -----------
 
