@@ -332,6 +332,27 @@ REP = (-X) mod (8,184 x 256), with X = 1,024 x (chip count) + fraction[31:22],
 in samples with 8 fraction bits. REP is where the replica's code period begins,
 in samples after the core epoch start.
 
+Implementation notes. Settings taken at an epoch start act from cycle 0: the
+phase in cycle 0 is ``CARR_PHASE``, the step from cycle 0 to cycle 1 uses the
+new frequency and code rate, and the new requantizer shift applies to the
+epoch's first sample. epoch_cal must therefore be valid from cycle 0 of its
+epoch. One carrier NCO serves both channels, because its phase is reloaded at
+every epoch start and only the epoch's channel is mixed. The over-range bit is
+not used.
+
+The code delay lines hold NUM_TAPS + 1 chips, so that their outputs line up
+with the central sample register. They shift while the replica runs, hold
+while ranging is off and are cleared by core reset. A slew is queued by the
+one-cycle pulse on cfg_rx_slew_wr, with the value that cfg_rx_slew shows in
+that cycle. A pulse in cycle 0 starts its slew at that epoch start, since its
+write was completed in the cycle before. rx_slewing changes at the end of
+cycle 0 and is valid from cycle 1 to the epoch end (lb alike).
+
+Since each chip is paired with its word in the read register, the stages after
+it do not move the correlation peak. A word captured D samples after the
+replica chip that it carries peaks at tap D + V + 2 plus the write clock's
+phase, with V the occupancy.
+
 Correlator bank
 ---------------
 
