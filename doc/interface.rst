@@ -182,15 +182,18 @@ OKAY, or ERROR over two cycles as AHB-Lite requires.
      - ERROR
      - none
    * - a transfer in progress when core_rst_n asserts
-     - ERROR
-     - a write may or may not have been performed
+     - ERROR, or OKAY if the core had already answered it
+     - a write may or may not have been performed (it has been under OKAY)
    * - a transfer in the first cycle after hresetn is released
      - as above
      - performed
 
-The slave sees the core in reset from core_rst_n falling until 4 hclk cycles
-after the core's synchronized reset is released, which is itself 3 core cycles
-after core_rst_n rises.
+The slave sees the core in reset from core_rst_n falling until the core's
+synchronized reset, which is released 3 core cycles after core_rst_n rises, has
+passed a two-stage synchronizer into hclk. A transfer whose address phase ends
+at the fourth rising edge of hclk after that release, or later, is accepted.
+One that ends at the second edge or earlier is answered with ERROR, and one
+that ends at the third edge can get either response.
 
 Register map
 ------------

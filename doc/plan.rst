@@ -729,6 +729,32 @@ acknowledge handshake, and the register file carries it out in the core
 domain. The registers, windows and access outcomes are in the interface
 document.
 
+The slave takes the address phase, takes HWDATA in the first data cycle and
+holds HREADYOUT low while the request crosses. The bridge captures the request
+in core_clk only after the synchronized request has risen, and the response in
+hclk only after the synchronized acknowledge has risen, so no word is sampled
+while it changes. The register file answers a register access in the cycle
+after the request and passes a window access to the history controller,
+holding win_req until win_done.
+
+hresetn clears the slave and the response registers, but not the acknowledge
+and core-ready synchronizers, because the first transfer after the release
+must see the core's true state. A request that an AHB reset withdraws can
+still be answered by the core, and that late acknowledge could complete the
+next request. Each request therefore carries a tag bit that flips whenever the
+request drops, and the slave takes only an acknowledge that echoes the current
+tag. The scheme needs the hclk period to be shorter than three core_clk
+periods (hclk above 27.3 MHz), because the acknowledge of a withdrawn request
+can last a single core cycle and the next response follows it three cycles
+later at the earliest.
+
+``KF_CTRL.LOAD`` reads 1 from the write until the end of the first filter run
+that starts after it. ``IRQ_STATUS.EPOCH_INVALID`` is set when the history
+controller records an invalid epoch of a channel whose enable is set at that
+time (``CTRL.RX_EN`` for the partner channel, ``CTRL.CAL_EN`` for loopback).
+irq passes through a synchronizer that hresetn does not clear, so it keeps
+following ``IRQ_STATUS`` across an AHB reset.
+
 Floorplan
 ---------
 
