@@ -42,10 +42,11 @@ module elastic_buffer
 
   // release the write side after the port reset and the enable
   // The enable comes from core_clk and resets the write side asynchronously,
-  // so a disabled buffer holds both pointers at zero.
+  // so a disabled buffer holds both pointers at zero. Scan ignores it, since
+  // it comes from a scan flop and would clear the chain while shifting.
   reset_sync u_wr_rst (
     .clk       (wr_clk),
-    .rst_in_n  (wr_rst_n & enable),
+    .rst_in_n  (wr_rst_n & (enable | scan_mode)),
     .scan_mode (scan_mode),
     .rst_out_n (wr_arst_n)
   );
