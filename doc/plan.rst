@@ -701,13 +701,13 @@ Filter off. With ``KF_EN`` clear a run performs the time update only. The
 measurement is not used, no prediction is written, and a pair that the run
 takes is dropped without counting as a rejection.
 
-LOAD. When ``KF_CTRL.LOAD`` is set in the cycle of the solution pulse, the
-filter sets x_o, x_r and x_h from ``KF_X_OFFSET``, ``KF_X_RANGE`` and
-``KF_X_HW``, sets P_oo, P_rr and P_hh to ``KF_P0`` and the off-diagonal terms
-to 0, and marks the ring invalid. The updates of that run are overwritten, so
-after the solution interrupt the state reads exactly the initial values. The
-register file clears LOAD on the same pulse. LOAD is applied whatever
-``KF_EN`` holds.
+LOAD. A write of 1 to ``KF_CTRL.LOAD`` requests a load, which the first run
+that starts after the write applies at its end. The filter then sets x_o, x_r
+and x_h from ``KF_X_OFFSET``, ``KF_X_RANGE`` and ``KF_X_HW``, sets P_oo, P_rr
+and P_hh to ``KF_P0`` and the off-diagonal terms to 0, and marks the ring
+invalid. The updates of that run are overwritten, so after its solution
+interrupt the state reads exactly the initial values, and LOAD reads 0 again.
+LOAD is applied whatever ``KF_EN`` holds.
 
 Timing. A run starts on the discriminator's pulse, which follows the dump of
 the epoch that just ended, and it ends with the solution pulse at most 400
@@ -719,6 +719,11 @@ covariance registers change while a run proceeds, so you should read them
 after the solution interrupt. A start pulse that arrives during a run is
 ignored, which cannot happen in normal operation because the discriminator
 gives one pulse an epoch.
+
+At the ports, meas_channel is 1 for the loopback channel. kf_load and
+partner_wr are one-cycle pulses from the register file. The filter holds a
+LOAD request from kf_load, and it reads partner_meas and partner_epoch in the
+cycle after partner_wr, when both registers hold the new pair.
 
 Register interface and interrupts
 ---------------------------------

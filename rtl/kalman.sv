@@ -1,0 +1,891 @@
+// Offset, range and hardware delay filter
+module kalman
+  import twtt_pkg::*;
+(
+  input  logic        clk,
+  input  logic        rst_n,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic        scan_mode,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [31:0] epoch_count,
+  input  logic        kf_en,
+  input  logic        kf_load,
+  input  logic [31:0] init_offset,
+  input  logic [31:0] init_range,
+  input  logic [31:0] init_hw,
+  input  logic [31:0] q_offset,
+  input  logic [31:0] q_range,
+  input  logic [31:0] q_hw,
+  input  logic [31:0] r_rx,
+  input  logic [31:0] r_lb,
+  input  logic [31:0] r_partner,
+  input  logic [31:0] p0,
+  input  logic        meas_valid,
+  input  logic        meas_none,
+  input  logic        meas_channel,
+  input  logic [31:0] meas_value,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [31:0] meas_epoch,
+  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic        partner_wr,
+  input  logic [31:0] partner_meas,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [31:0] partner_epoch,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic        busy,
+  output logic        solution,
+  output logic        reject,
+  output logic [31:0] x_offset,
+  output logic [31:0] x_range,
+  output logic [31:0] x_hw,
+  output logic [31:0] p_oo,
+  output logic [31:0] p_rr,
+  output logic [31:0] p_hh,
+  output logic [31:0] p_or,
+  output logic [31:0] p_oh,
+  output logic [31:0] p_rh,
+  output logic [31:0] solution_epoch,
+  output logic [15:0] rejects
+);
+
+  typedef enum logic [3:0] {
+    PHASE_IDLE,
+    PHASE_TIME,
+    PHASE_GATHER,
+    PHASE_WRAP,
+    PHASE_GAIN,
+    PHASE_DRAIN,
+    PHASE_PREDICT,
+    PHASE_SEARCH,
+    PHASE_FINISH
+  } phase_t;
+
+  typedef enum logic [2:0] {
+    SOURCE_ROW_O,
+    SOURCE_ROW_R,
+    SOURCE_ROW_H,
+    SOURCE_COLUMN,
+    SOURCE_STATE,
+    SOURCE_RING,
+    SOURCE_RESULT
+  } source_t;
+
+  typedef enum logic [2:0] {
+    EXTRA_ZERO,
+    EXTRA_MEAS,
+    EXTRA_NOISE,
+    EXTRA_PROCESS,
+    EXTRA_WRAP
+  } extra_t;
+
+  typedef enum logic [3:0] {
+    SUM_NONE,
+    SUM_COLUMN_O,
+    SUM_COLUMN_R,
+    SUM_COLUMN_H,
+    SUM_VARIANCE,
+    SUM_P_OO,
+    SUM_P_RR,
+    SUM_P_HH,
+    SUM_RING,
+    SUM_DIVIDER
+  } sum_dest_t;
+
+  typedef enum logic [3:0] {
+    ACC_X_O,
+    ACC_X_R,
+    ACC_X_H,
+    ACC_P_OO,
+    ACC_P_RR,
+    ACC_P_HH,
+    ACC_P_OR,
+    ACC_P_OH,
+    ACC_P_RH
+  } acc_dest_t;
+
+  // weights are {use, negate} for o, r and h
+  localparam logic [5:0] ROW_PARTNER = 6'b11_10_10;
+  localparam logic [5:0] ROW_RX = 6'b10_10_10;
+  localparam logic [5:0] ROW_LB = 6'b00_00_10;
+
+  // half a code period plus 2^13 periods, so that every wrap dividend is positive
+  localparam logic [35:0] PERIOD = 36'(EPOCH_CYCLES) << FRAC_BITS;
+  localparam logic [35:0] WRAP_OFFSET = (PERIOD >> 1) + (PERIOD << 13);
+
+  // sequencer
+  phase_t      phase;
+  logic [2:0]  step;
+  logic [1:0]  index;
+  logic        partner_kind;
+  logic [3:0]  search_index;
+  logic        start;
+  logic        advance;
+  phase_t      next_phase;
+  logic [2:0]  next_step;
+  logic [1:0]  next_index;
+  logic        next_partner_kind;
+  phase_t      after_update;
+  phase_t      after_channel;
+
+  // run inputs
+  logic        run_enable;
+  logic        run_has_meas;
+  logic        run_channel;
+  logic [31:0] run_meas;
+  logic [15:0] run_tag;
+
+  // partner pairs
+  logic        partner_strobe;
+  logic        pending;
+  logic [31:0] pending_meas;
+  logic [15:0] pending_tag;
+  logic        taken;
+  logic [31:0] taken_meas;
+  logic [15:0] taken_tag;
+
+  // working values
+  logic [31:0] column_o;
+  logic [31:0] column_r;
+  logic [31:0] column_h;
+  logic [33:0] variance;
+  logic [20:0] innovation;
+  logic        variance_positive;
+  logic [5:0]  row;
+  logic [5:0]  negated_row;
+
+  // adder controls
+  logic        sum_issue;
+  source_t     sum_source;
+  logic [5:0]  sum_weights;
+  extra_t      sum_extra;
+  logic        sum_saturate;
+  sum_dest_t   sum_dest;
+  logic [35:0] triple_a;
+  logic [35:0] triple_b;
+  logic [35:0] triple_c;
+  logic [35:0] extra;
+  logic [31:0] process_noise;
+  logic [31:0] meas_noise;
+  logic        sum_valid;
+  logic [3:0]  sum_result_dest;
+  logic [35:0] sum_result;
+  logic        adder_busy;
+
+  // divider controls
+  logic        divide_gain;
+  logic        divide_start;
+  logic        divide_wrap;
+  logic [34:0] dividend;
+  logic        divider_busy;
+  logic [17:0] gain;
+  logic [20:0] wrapped;
+
+  // multiply-accumulate controls
+  logic        mac_issue;
+  logic [31:0] mac_multiplicand;
+  logic        mac_subtract;
+  acc_dest_t   mac_dest;
+  logic [3:0]  mac_addend_dest;
+  logic [31:0] mac_addend;
+  logic        mac_valid;
+  logic [3:0]  mac_result_dest;
+  logic [31:0] mac_result;
+  logic        mac_busy;
+  logic        mac_last;
+  logic [1:0]  product;
+
+  // ring
+  logic        ring_clear;
+  logic        ring_write;
+  logic [3:0]  ring_newest;
+  logic [3:0]  ring_oldest;
+  logic        ring_valid;
+  logic [15:0] ring_tag;
+  logic [31:0] ring_prediction;
+  logic        ring_match;
+
+  // end of run
+  logic        load_request;
+  logic        load_taken;
+  logic        finish;
+  logic        load;
+  logic        reject_event;
+
+  assign start = (phase == PHASE_IDLE) && (meas_valid || meas_none);
+  assign finish = (phase == PHASE_FINISH);
+  assign load = finish && load_taken;
+  assign busy = (phase != PHASE_IDLE);
+  assign solution = finish;
+  assign advance = start || busy;
+
+  // latch the run's inputs
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      run_enable <= 1'b0;
+      run_has_meas <= 1'b0;
+    end else if (start) begin
+      run_enable <= kf_en;
+      run_has_meas <= meas_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start && meas_valid) begin
+      run_channel <= meas_channel;
+      run_meas <= meas_value;
+      run_tag <= meas_epoch[15:0];
+    end
+  end
+
+  // hold a LOAD request for the first run that starts after it
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      load_request <= 1'b0;
+    end else if (kf_load) begin
+      load_request <= 1'b1;
+    end else if (start) begin
+      load_request <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      load_taken <= 1'b0;
+    end else if (start) begin
+      load_taken <= load_request;
+    end
+  end
+
+  // take a submitted pair one cycle after its strobe, when the registers hold it
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      partner_strobe <= 1'b0;
+    end else if (partner_wr || partner_strobe) begin
+      partner_strobe <= partner_wr;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pending <= 1'b0;
+    end else if (partner_strobe) begin
+      pending <= 1'b1;
+    end else if (start) begin
+      pending <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (partner_strobe) begin
+      pending_meas <= partner_meas;
+      pending_tag <= partner_epoch[15:0];
+    end
+  end
+
+  // hand the pending pair to the run
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      taken <= 1'b0;
+    end else if (start) begin
+      taken <= pending;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start && pending) begin
+      taken_meas <= pending_meas;
+      taken_tag <= pending_tag;
+    end
+  end
+
+  // select the measurement row and its noise
+  always_comb begin
+    if (partner_kind) begin
+      row = ROW_PARTNER;
+      meas_noise = r_partner;
+    end else if (run_channel) begin
+      row = ROW_LB;
+      meas_noise = r_lb;
+    end else begin
+      row = ROW_RX;
+      meas_noise = r_rx;
+    end
+  end
+
+  assign negated_row = row ^ {1'b0, row[5], 1'b0, row[3], 1'b0, row[1]};
+  assign variance_positive = !variance[33] && (variance != '0);
+  assign ring_match = ring_valid && (ring_tag == taken_tag);
+
+  // choose what follows an update
+  assign after_channel = (run_enable && taken) ? PHASE_SEARCH : PHASE_FINISH;
+
+  always_comb begin
+    if (partner_kind) begin
+      after_update = PHASE_FINISH;
+    end else if (!run_channel) begin
+      after_update = PHASE_PREDICT;
+    end else begin
+      after_update = after_channel;
+    end
+  end
+
+  // sequence the run
+  always_comb begin
+    next_phase = phase;
+    next_step = step;
+    next_index = index;
+    next_partner_kind = partner_kind;
+    sum_issue = 1'b0;
+    sum_source = SOURCE_ROW_O;
+    sum_weights = '0;
+    sum_extra = EXTRA_ZERO;
+    sum_saturate = 1'b0;
+    sum_dest = SUM_NONE;
+    divide_gain = 1'b0;
+    mac_issue = 1'b0;
+    reject_event = 1'b0;
+
+    case (phase)
+      PHASE_IDLE: begin
+        if (start) begin
+          next_phase = PHASE_TIME;
+          next_step = 3'd0;
+          next_partner_kind = 1'b0;
+        end
+      end
+
+      // add the process noise to the diagonal
+      PHASE_TIME: begin
+        if (step != 3'd3) begin
+          sum_issue = 1'b1;
+          sum_extra = EXTRA_PROCESS;
+          sum_saturate = 1'b1;
+          next_step = step + 3'd1;
+          case (step[1:0])
+            2'd0: begin
+              sum_source = SOURCE_ROW_O;
+              sum_weights = 6'b10_00_00;
+              sum_dest = SUM_P_OO;
+            end
+            2'd1: begin
+              sum_source = SOURCE_ROW_R;
+              sum_weights = 6'b00_10_00;
+              sum_dest = SUM_P_RR;
+            end
+            default: begin
+              sum_source = SOURCE_ROW_H;
+              sum_weights = 6'b00_00_10;
+              sum_dest = SUM_P_HH;
+            end
+          endcase
+        end else if (!adder_busy) begin
+          next_step = 3'd0;
+          next_phase = (run_enable && run_has_meas) ? PHASE_GATHER : after_channel;
+        end
+      end
+
+      // form the column, the innovation and the variance
+      PHASE_GATHER: begin
+        next_step = step + 3'd1;
+        case (step)
+          3'd0: begin
+            sum_issue = 1'b1;
+            sum_source = SOURCE_ROW_O;
+            sum_weights = row;
+            sum_saturate = 1'b1;
+            sum_dest = SUM_COLUMN_O;
+          end
+          3'd1: begin
+            sum_issue = 1'b1;
+            sum_source = SOURCE_ROW_R;
+            sum_weights = row;
+            sum_saturate = 1'b1;
+            sum_dest = SUM_COLUMN_R;
+          end
+          3'd2: begin
+            sum_issue = 1'b1;
+            sum_source = SOURCE_ROW_H;
+            sum_weights = row;
+            sum_saturate = 1'b1;
+            sum_dest = SUM_COLUMN_H;
+          end
+          3'd3: begin
+            sum_issue = 1'b1;
+            sum_source = partner_kind ? SOURCE_RING : SOURCE_STATE;
+            sum_weights = partner_kind ? 6'b11_00_00 : negated_row;
+            sum_extra = EXTRA_MEAS;
+          end
+          3'd4: begin
+            // wait for the difference
+          end
+          3'd5: begin
+            sum_issue = 1'b1;
+            sum_source = SOURCE_RESULT;
+            sum_weights = 6'b10_00_00;
+            sum_extra = EXTRA_WRAP;
+            sum_dest = SUM_DIVIDER;
+          end
+          3'd6: begin
+            sum_issue = 1'b1;
+            sum_source = SOURCE_COLUMN;
+            sum_weights = row;
+            sum_extra = EXTRA_NOISE;
+            sum_dest = SUM_VARIANCE;
+          end
+          default: begin
+            next_step = step;
+            if (!adder_busy) begin
+              next_phase = PHASE_WRAP;
+              next_step = 3'd0;
+            end
+          end
+        endcase
+      end
+
+      // wait for the wrapped innovation, then skip a variance that is not positive
+      PHASE_WRAP: begin
+        if (!divider_busy) begin
+          next_index = 2'd0;
+          next_phase = variance_positive ? PHASE_GAIN : after_update;
+        end
+      end
+
+      // divide each gain and apply it
+      PHASE_GAIN: begin
+        case (step)
+          3'd0: begin
+            divide_gain = 1'b1;
+            next_step = 3'd1;
+          end
+          3'd1: begin
+            if (!divider_busy) begin
+              next_step = 3'd2;
+            end
+          end
+          default: begin
+            mac_issue = 1'b1;
+            next_step = step + 3'd1;
+            if (mac_last) begin
+              next_step = 3'd0;
+              next_index = index + 2'd1;
+              if (index == 2'd2) begin
+                next_phase = PHASE_DRAIN;
+              end
+            end
+          end
+        endcase
+      end
+
+      PHASE_DRAIN: begin
+        if (!mac_busy) begin
+          next_phase = after_update;
+          next_step = 3'd0;
+        end
+      end
+
+      // store the predicted partner measurement
+      PHASE_PREDICT: begin
+        if (step == 3'd0) begin
+          sum_issue = 1'b1;
+          sum_source = SOURCE_STATE;
+          sum_weights = ROW_PARTNER;
+          sum_saturate = 1'b1;
+          sum_dest = SUM_RING;
+          next_step = 3'd1;
+        end else if (!adder_busy) begin
+          next_phase = after_channel;
+          next_step = 3'd0;
+        end
+      end
+
+      // look for the partner pair's epoch, newest entry first
+      PHASE_SEARCH: begin
+        if (ring_match) begin
+          next_phase = PHASE_GATHER;
+          next_partner_kind = 1'b1;
+        end else if (search_index == ring_oldest) begin
+          reject_event = 1'b1;
+          next_phase = PHASE_FINISH;
+        end
+      end
+
+      default: begin
+        next_phase = PHASE_IDLE;
+      end
+    endcase
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phase <= PHASE_IDLE;
+      step <= '0;
+      index <= '0;
+      partner_kind <= 1'b0;
+    end else if (advance) begin
+      phase <= next_phase;
+      step <= next_step;
+      index <= next_index;
+      partner_kind <= next_partner_kind;
+    end
+  end
+
+  // start each search at the newest entry
+  always_ff @(posedge clk) begin
+    if ((next_phase == PHASE_SEARCH) && (phase != PHASE_SEARCH)) begin
+      search_index <= ring_newest;
+    end else if ((phase == PHASE_SEARCH) && !ring_match) begin
+      search_index <= search_index - 4'd1;
+    end
+  end
+
+  // gather the adder's terms
+  always_comb begin
+    case (sum_source)
+      SOURCE_ROW_O: begin
+        triple_a = {{4{p_oo[31]}}, p_oo};
+        triple_b = {{4{p_or[31]}}, p_or};
+        triple_c = {{4{p_oh[31]}}, p_oh};
+      end
+      SOURCE_ROW_R: begin
+        triple_a = {{4{p_or[31]}}, p_or};
+        triple_b = {{4{p_rr[31]}}, p_rr};
+        triple_c = {{4{p_rh[31]}}, p_rh};
+      end
+      SOURCE_ROW_H: begin
+        triple_a = {{4{p_oh[31]}}, p_oh};
+        triple_b = {{4{p_rh[31]}}, p_rh};
+        triple_c = {{4{p_hh[31]}}, p_hh};
+      end
+      SOURCE_COLUMN: begin
+        triple_a = {{4{column_o[31]}}, column_o};
+        triple_b = {{4{column_r[31]}}, column_r};
+        triple_c = {{4{column_h[31]}}, column_h};
+      end
+      SOURCE_STATE: begin
+        triple_a = {{4{x_offset[31]}}, x_offset};
+        triple_b = {{4{x_range[31]}}, x_range};
+        triple_c = {{4{x_hw[31]}}, x_hw};
+      end
+      SOURCE_RING: begin
+        triple_a = {{4{ring_prediction[31]}}, ring_prediction};
+        triple_b = '0;
+        triple_c = '0;
+      end
+      default: begin
+        triple_a = sum_result;
+        triple_b = '0;
+        triple_c = '0;
+      end
+    endcase
+  end
+
+  always_comb begin
+    case (step[1:0])
+      2'd0: process_noise = q_offset;
+      2'd1: process_noise = q_range;
+      default: process_noise = q_hw;
+    endcase
+  end
+
+  always_comb begin
+    case (sum_extra)
+      EXTRA_MEAS: extra = partner_kind ? {{4{taken_meas[31]}}, taken_meas} : {{4{run_meas[31]}}, run_meas};
+      EXTRA_NOISE: extra = {{4{meas_noise[31]}}, meas_noise};
+      EXTRA_PROCESS: extra = {{4{process_noise[31]}}, process_noise};
+      EXTRA_WRAP: extra = WRAP_OFFSET;
+      default: extra = '0;
+    endcase
+  end
+
+  kalman_adder u_adder (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .issue        (sum_issue),
+    .operand_a    (sum_weights[5] ? triple_a : 36'd0),
+    .operand_b    (sum_weights[3] ? triple_b : 36'd0),
+    .operand_c    (sum_weights[1] ? triple_c : 36'd0),
+    .operand_d    (extra),
+    .negate       ({sum_weights[0], sum_weights[2], sum_weights[4]}),
+    .saturate     (sum_saturate),
+    .dest         (sum_dest),
+    .busy         (adder_busy),
+    .result_valid (sum_valid),
+    .result_dest  (sum_result_dest),
+    .result       (sum_result)
+  );
+
+  // store the adder's results
+  always_ff @(posedge clk) begin
+    if (sum_valid && (sum_result_dest == SUM_COLUMN_O)) begin
+      column_o <= sum_result[31:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (sum_valid && (sum_result_dest == SUM_COLUMN_R)) begin
+      column_r <= sum_result[31:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (sum_valid && (sum_result_dest == SUM_COLUMN_H)) begin
+      column_h <= sum_result[31:0];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (sum_valid && (sum_result_dest == SUM_VARIANCE)) begin
+      variance <= sum_result[33:0];
+    end
+  end
+
+  // divide the wrap dividend or a column term
+  assign divide_start = divide_gain || (sum_valid && (sum_result_dest == SUM_DIVIDER));
+  assign divide_wrap = !divide_gain;
+
+  always_comb begin
+    if (!divide_gain) begin
+      dividend = sum_result[34:0];
+    end else if (index == 2'd0) begin
+      dividend = {{3{column_o[31]}}, column_o};
+    end else if (index == 2'd1) begin
+      dividend = {{3{column_r[31]}}, column_r};
+    end else begin
+      dividend = {{3{column_h[31]}}, column_h};
+    end
+  end
+
+  kalman_divider u_divider (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .start      (divide_start),
+    .wrap       (divide_wrap),
+    .dividend   (dividend),
+    .variance   (variance[32:0]),
+    .busy       (divider_busy),
+    .gain       (gain),
+    .innovation (wrapped)
+  );
+
+  always_ff @(posedge clk) begin
+    if ((phase == PHASE_WRAP) && !divider_busy) begin
+      innovation <= wrapped;
+    end
+  end
+
+  // pick each product of the gain
+  assign product = step[1:0] - 2'd2;
+
+  always_comb begin
+    mac_multiplicand = {{11{innovation[20]}}, innovation};
+    mac_subtract = (product != 2'd0);
+    mac_dest = ACC_X_O;
+    mac_last = 1'b0;
+    case ({index, product})
+      4'b00_00: mac_dest = ACC_X_O;
+      4'b00_01: begin
+        mac_multiplicand = column_o;
+        mac_dest = ACC_P_OO;
+      end
+      4'b00_10: begin
+        mac_multiplicand = column_r;
+        mac_dest = ACC_P_OR;
+      end
+      4'b00_11: begin
+        mac_multiplicand = column_h;
+        mac_dest = ACC_P_OH;
+        mac_last = 1'b1;
+      end
+      4'b01_00: mac_dest = ACC_X_R;
+      4'b01_01: begin
+        mac_multiplicand = column_r;
+        mac_dest = ACC_P_RR;
+      end
+      4'b01_10: begin
+        mac_multiplicand = column_h;
+        mac_dest = ACC_P_RH;
+        mac_last = 1'b1;
+      end
+      4'b10_00: mac_dest = ACC_X_H;
+      default: begin
+        mac_multiplicand = column_h;
+        mac_dest = ACC_P_HH;
+        mac_last = 1'b1;
+      end
+    endcase
+  end
+
+  always_comb begin
+    case (mac_addend_dest)
+      ACC_X_O: mac_addend = x_offset;
+      ACC_X_R: mac_addend = x_range;
+      ACC_X_H: mac_addend = x_hw;
+      ACC_P_OO: mac_addend = p_oo;
+      ACC_P_RR: mac_addend = p_rr;
+      ACC_P_HH: mac_addend = p_hh;
+      ACC_P_OR: mac_addend = p_or;
+      ACC_P_OH: mac_addend = p_oh;
+      default: mac_addend = p_rh;
+    endcase
+  end
+
+  kalman_mac u_mac (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .issue        (mac_issue),
+    .multiplicand (mac_multiplicand),
+    .multiplier   (gain),
+    .subtract     (mac_subtract),
+    .dest         (mac_dest),
+    .busy         (mac_busy),
+    .addend_dest  (mac_addend_dest),
+    .addend       (mac_addend),
+    .result_valid (mac_valid),
+    .result_dest  (mac_result_dest),
+    .result       (mac_result)
+  );
+
+  // update the state
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      x_offset <= '0;
+    end else if (load) begin
+      x_offset <= init_offset;
+    end else if (mac_valid && (mac_result_dest == ACC_X_O)) begin
+      x_offset <= mac_result;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      x_range <= '0;
+    end else if (load) begin
+      x_range <= init_range;
+    end else if (mac_valid && (mac_result_dest == ACC_X_R)) begin
+      x_range <= mac_result;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      x_hw <= '0;
+    end else if (load) begin
+      x_hw <= init_hw;
+    end else if (mac_valid && (mac_result_dest == ACC_X_H)) begin
+      x_hw <= mac_result;
+    end
+  end
+
+  // update the diagonal
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      p_oo <= '0;
+    end else if (load) begin
+      p_oo <= p0;
+    end else if (sum_valid && (sum_result_dest == SUM_P_OO)) begin
+      p_oo <= sum_result[31:0];
+    end else if (mac_valid && (mac_result_dest == ACC_P_OO)) begin
+      p_oo <= mac_result;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      p_rr <= '0;
+    end else if (load) begin
+      p_rr <= p0;
+    end else if (sum_valid && (sum_result_dest == SUM_P_RR)) begin
+      p_rr <= sum_result[31:0];
+    end else if (mac_valid && (mac_result_dest == ACC_P_RR)) begin
+      p_rr <= mac_result;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      p_hh <= '0;
+    end else if (load) begin
+      p_hh <= p0;
+    end else if (sum_valid && (sum_result_dest == SUM_P_HH)) begin
+      p_hh <= sum_result[31:0];
+    end else if (mac_valid && (mac_result_dest == ACC_P_HH)) begin
+      p_hh <= mac_result;
+    end
+  end
+
+  // update the off-diagonal terms
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      p_or <= '0;
+    end else if (load) begin
+      p_or <= '0;
+    end else if (mac_valid && (mac_result_dest == ACC_P_OR)) begin
+      p_or <= mac_result;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      p_oh <= '0;
+    end else if (load) begin
+      p_oh <= '0;
+    end else if (mac_valid && (mac_result_dest == ACC_P_OH)) begin
+      p_oh <= mac_result;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      p_rh <= '0;
+    end else if (load) begin
+      p_rh <= '0;
+    end else if (mac_valid && (mac_result_dest == ACC_P_RH)) begin
+      p_rh <= mac_result;
+    end
+  end
+
+  // keep the predictions
+  assign ring_write = sum_valid && (sum_result_dest == SUM_RING);
+  assign ring_clear = load;
+
+  kalman_ring u_ring (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .clear            (ring_clear),
+    .write            (ring_write),
+    .write_tag        (run_tag),
+    .write_prediction (sum_result[31:0]),
+    .read_index       (search_index),
+    .newest           (ring_newest),
+    .oldest           (ring_oldest),
+    .read_valid       (ring_valid),
+    .read_tag         (ring_tag),
+    .read_prediction  (ring_prediction)
+  );
+
+  // report the run
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      solution_epoch <= '0;
+    end else if (finish) begin
+      solution_epoch <= epoch_count - 32'd1;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reject <= 1'b0;
+    end else if (reject_event || reject) begin
+      reject <= reject_event;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rejects <= '0;
+    end else if (reject_event && (rejects != 16'hFFFF)) begin
+      rejects <= rejects + 16'd1;
+    end
+  end
+
+endmodule

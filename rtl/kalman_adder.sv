@@ -1,0 +1,89 @@
+// Filter four-term adder
+module kalman_adder (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        issue,
+  input  logic [35:0] operand_a,
+  input  logic [35:0] operand_b,
+  input  logic [35:0] operand_c,
+  input  logic [35:0] operand_d,
+  input  logic [2:0]  negate,
+  input  logic        saturate,
+  input  logic [3:0]  dest,
+  output logic        busy,
+  output logic        result_valid,
+  output logic [3:0]  result_dest,
+  output logic [35:0] result
+);
+
+  logic [35:0] term_a;
+  logic [35:0] term_b;
+  logic [35:0] term_c;
+  logic [35:0] first_sum;
+  logic [35:0] first_carry;
+  logic [35:0] second_sum;
+  logic [35:0] second_carry;
+
+  logic        partial_valid;
+  logic [35:0] partial_sum;
+  logic [35:0] partial_carry;
+  logic        partial_carry_in;
+  logic        partial_saturate;
+  logic [3:0]  partial_dest;
+
+  logic [35:0] total;
+  logic        overflow;
+  logic [35:0] limited;
+
+  // complement the negated terms
+  assign term_a = operand_a ^ {36{negate[0]}};
+  assign term_b = operand_b ^ {36{negate[1]}};
+  assign term_c = operand_c ^ {36{negate[2]}};
+
+  // compress four terms to two, the increments in the free carry bits
+  assign first_sum = term_a ^ term_b ^ term_c;
+  assign first_carry = {((term_a[34:0] & term_b[34:0]) | (term_a[34:0] & term_c[34:0]) | (term_b[34:0] & term_c[34:0])), negate[0]};
+  assign second_sum = first_sum ^ first_carry ^ operand_d;
+  assign second_carry = {((first_sum[34:0] & first_carry[34:0]) | (first_sum[34:0] & operand_d[34:0]) | (first_carry[34:0] & operand_d[34:0])), negate[1]};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      partial_valid <= 1'b0;
+    end else if (issue || partial_valid) begin
+      partial_valid <= issue;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue) begin
+      partial_sum <= second_sum;
+      partial_carry <= second_carry;
+      partial_carry_in <= negate[2];
+      partial_saturate <= saturate;
+      partial_dest <= dest;
+    end
+  end
+
+  assign busy = partial_valid || result_valid;
+
+  // add and clamp to 32 bits where asked
+  assign total = partial_sum + partial_carry + {35'd0, partial_carry_in};
+  assign overflow = (total[35:31] != 5'b00000) && (total[35:31] != 5'b11111);
+  assign limited = total[35] ? 36'hF_8000_0000 : 36'h0_7FFF_FFFF;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      result_valid <= 1'b0;
+    end else if (partial_valid || result_valid) begin
+      result_valid <= partial_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (partial_valid) begin
+      result <= (partial_saturate && overflow) ? limited : total;
+      result_dest <= partial_dest;
+    end
+  end
+
+endmodule
