@@ -140,7 +140,7 @@ module discriminator
 
   // interpolation
   logic signed [POWER_BITS:0] slope_num;
-  logic [DEN_BITS-1:0]        slope_den;
+  logic [DEN_BITS-2:0]        slope_half_den;
   logic [DEN_BITS-2:0]        curvature;
   logic [DEN_BITS-1:0]        num_magnitude;
   logic                       edge_peak;
@@ -457,7 +457,7 @@ module discriminator
   always_ff @(posedge clk) begin
     if (state == SLOPE) begin
       slope_num <= $signed({1'b0, power_c}) - $signed({1'b0, power_a});
-      slope_den <= {curvature, 1'b0};
+      slope_half_den <= curvature;
       edge_peak <= (kmax == '0) | (kmax == LAST_TAP);
     end
   end
@@ -473,7 +473,7 @@ module discriminator
     .rst_n       (rst_n),
     .start       (divider_start),
     .numerator   (num_magnitude),
-    .denominator (slope_den),
+    .denominator ({slope_half_den, 1'b0}),
     .done        (divider_done),
     .quotient    (quotient)
   );
@@ -481,7 +481,7 @@ module discriminator
   // sign the fraction, zero at an edge or a flat top
   always_ff @(posedge clk) begin
     if (divider_done) begin
-      if (edge_peak || slope_den == '0) begin
+      if (edge_peak || slope_half_den == '0) begin
         delta <= '0;
       end else if (slope_num[POWER_BITS]) begin
         delta <= -$signed({1'b0, quotient});
