@@ -9,9 +9,15 @@ module adc_capture
   output logic [WORD_BITS-1:0] word
 );
 
+  // Every lane, the unread over-range lane included, keeps a flop of its own
+  // beside the pin, so that the port's lanes can be matched.
+  (* keep *) logic [WORD_BITS-1:0] lanes;
+
   // capture every lane straight from its pin
   always_ff @(posedge fclk) begin
-    word <= {ovr, q, i};
+    lanes <= {ovr, q, i};
   end
+
+  assign word = lanes;
 
 endmodule
