@@ -1,0 +1,40 @@
+# Synthesis of the block
+
+set threads $::env(NUM_CORES)
+set_thread_count $threads
+
+# libraries, slow corner first and the macros last
+foreach lib $::env(SYNTH_LIBS) {
+  read_liberty $lib
+}
+read_lef -tech $::env(SYNTH_TECH_LEF)
+foreach lef $::env(SYNTH_LEFS) {
+  read_lef -library $lef
+}
+set_dont_use $::env(SYNTH_DONT_USE)
+
+# sources
+set parameters {}
+foreach {name value} $::env(SYNTH_PARAMETERS) {
+  lappend parameters -parameter $name=$value
+}
+read_rtl -top $::env(SYNTH_TOP) {*}$parameters {*}$::env(SYNTH_FILES)
+
+# Keep every register of the source, flattened under dotted names, so that sign-off can pair them.
+set_flatten_separator .
+set_design_rules -same_polarity
+set_register_policy keep
+set_keep_registers
+set_tie_cells -high {sky130_fd_sc_hd__conb_1 HI} -low {sky130_fd_sc_hd__conb_1 LO} -per_port
+
+# constraints
+read_sdc -read_dir /opt/signoff -read_dir [file dirname $::env(FUNC_SDC)] $::env(SYNTH_SDC)
+
+synthesize -effort $::env(SYNTH_EFFORT)
+
+report_results
+report_results > $::env(SYNTH_REPORTS)/synth_results.txt
+report_cell_usage -flat > $::env(SYNTH_REPORTS)/synth_stat.txt
+report_estimate -path_count 4 > $::env(SYNTH_REPORTS)/synth_estimate.txt
+report_checks -path_count 20 > $::env(SYNTH_REPORTS)/synth_paths.txt
+write_netlist -flat $::env(SYNTH_NETLIST)
