@@ -1,0 +1,191 @@
+# Build of the twtt block
+
+include tools/tools.mk
+
+DESIGN := twtt
+NUM_TAPS ?= 48
+NUM_CORES ?= 8
+SYNTH_EFFORT ?= medium
+RTL_DIR ?= rtl
+RTL_FILES ?= $(RTL_DIR)/twtt_pkg.sv $(sort $(filter-out $(RTL_DIR)/twtt_pkg.sv,$(wildcard $(RTL_DIR)/*.sv)))
+
+BUILD ?= build/$(DESIGN)
+KIT := $(abspath $(BUILD)/kit)
+STAMPS := $(BUILD)/stamps
+WORK := $(abspath $(BUILD)/orfs)
+RESULTS := $(WORK)/results/sky130hd/$(DESIGN)/base
+LOGS := $(WORK)/logs/sky130hd/$(DESIGN)/base
+REPORTS := $(WORK)/reports/sky130hd/$(DESIGN)/base
+VIEWS := $(BUILD)/views
+
+SRAM_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
+SRAM_NAMES := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
+SRAM_VIEWS := $(foreach name,$(SRAM_NAMES),$(KIT)/$(name).lef $(KIT)/$(name)_TT_1p8V_25C.lib)
+CELL_LIBS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
+	WORK_HOME=$(WORK) FLOW_VARIANT=base NUM_CORES=$(NUM_CORES) OPENROAD_EXE=$(PNR_EXE) TWTT_KIT=$(KIT)
+
+.PHONY: all synth floorplan place cts grt route final gds eco check-floorplan early signoff ci pictures clean FORCE
+all: place
+
+# Take a stage's settings from its own sections of the flow configuration.
+settings = awk '/^\# /{section=substr($$0, 3)} $(foreach s,design SRAM corners $(1),section ~ /^$(s)/ ||) 0' flow/config.mk
+
+# Rewrite a stamp only when its inputs' content changes, so that a stage reruns on content alone.
+define stamp
+	@mkdir -p $(@D)
+	@{ $(2); sha256sum $(1); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(@F): inputs changed"; fi
+endef
+
+# SRAM views
+# Drop the 0.04 ns slew limit on the SRAM pins, which no cell meets, and let the constraints set one.
+$(KIT)/%_TT_1p8V_25C.lib: $(SRAM_DIR)/lib/%_TT_1p8V_25C.lib flow/macro_views.py
+	@mkdir -p $(@D)
+	python3 flow/macro_views.py lib $< $@
+
+# Give each SRAM input an antenna gate area, which the kit's LEF lacks, so that antenna repair sees it.
+$(KIT)/%.lef: $(SRAM_DIR)/lef/%.lef flow/macro_views.py
+	@mkdir -p $(@D)
+	python3 flow/macro_views.py lef $< $@
+
+# synthesis
+SYNTH_DIR := $(BUILD)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN).v
+SYNTH_INPUTS = $(RTL_FILES) constraints/func.sdc flow/flow.sdc tools/synth.tcl $(SRAM_VIEWS)
+
+$(STAMPS)/synth.sum: FORCE $(SRAM_VIEWS)
+	$(call stamp,$(SYNTH_INPUTS),echo NUM_TAPS=$(NUM_TAPS) SYNTH_EFFORT=$(SYNTH_EFFORT))
+
+$(SYNTH_NETLIST): $(STAMPS)/synth.sum
+	@mkdir -p $(@D)
+	cd $(@D) && env DESIGN_HOME=$(CURDIR) NUM_CORES=$(NUM_CORES) SYNTH_TOP=$(DESIGN) \
+	  SYNTH_FILES="$(abspath $(RTL_FILES))" SYNTH_PARAMETERS="NUM_TAPS $(NUM_TAPS)" \
+	  SYNTH_LIBS="$(CELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib $(filter %.lib,$(SRAM_VIEWS))" \
+	  SYNTH_TECH_LEF=$(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef \
+	  SYNTH_LEFS="$(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(filter %.lef,$(SRAM_VIEWS))" \
+	  SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	  SYNTH_SDC=$(abspath flow/flow.sdc) FUNC_SDC=$(abspath constraints/func.sdc) \
+	  SYNTH_REPORTS=$(abspath $(@D)) SYNTH_NETLIST=$(abspath $@).new \
+	  $(SYNTH_RUN) > $(SYNTH_LOG_NAME) 2>&1 || { tail -30 $(SYNTH_LOG_NAME); exit 1; }
+	mv $@.new $@
+	@grep -E "cells|slack|FLOW-04" $(@D)/$(SYNTH_LOG_NAME) | tail -8
+
+# Keep cells that have no scan twin, the slow enable flops and the kit's special cells out of the netlist.
+SYNTH_DONT_USE = sky130_fd_sc_hd__edf* sky130_fd_sc_hd__dfbb* sky130_fd_sc_hd__probe* \
+	sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__*dlygate* sky130_fd_sc_hd__dlymetal* sky130_fd_sc_hd__clkdly*
+
+synth: $(SYNTH_NETLIST)
+
+# floorplan, macros, taps, grid and scan flops
+FLOORPLAN_SCRIPTS = flow/floorplan.tcl flow/floorplan_post.tcl flow/scan_swap.tcl flow/queries.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl flow/flow.sdc constraints/func.sdc
+
+$(STAMPS)/floorplan.sum: FORCE $(SYNTH_NETLIST)
+	$(call stamp,$(SYNTH_NETLIST) $(FLOORPLAN_SCRIPTS),$(call settings,floorplan ADC macros taps))
+
+$(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.sum
+	@mkdir -p $(RESULTS)
+	cp $(SYNTH_NETLIST) $(RESULTS)/1_2_yosys.v
+	cp flow/flow.sdc $(RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth do-2_1_floorplan do-2_2_floorplan_macro do-2_3_floorplan_tapcell do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
+
+floorplan: $(RESULTS)/2_floorplan.odb
+
+# placement, with the scan chains stitched after the first pass
+$(STAMPS)/place.sum: FORCE $(RESULTS)/2_floorplan.odb
+	$(call stamp,$(RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flow/pins.tcl flow/padding.tcl,$(call settings,scan placement))
+
+$(RESULTS)/3_place.odb: $(STAMPS)/place.sum
+	$(ORFS) do-place
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/report.tcl) RUN_LOG_NAME_STEM=3_report REPORT_ODB=3_place.odb REPORT_SDC=3_place.sdc > /dev/null
+	@grep "^Summary" $(LOGS)/3_report.log
+	@mkdir -p $(VIEWS)
+	EXPORT_ODB=$@ EXPORT_DEF=$(abspath $(VIEWS))/place.def $(PNR_EXE) -exit -no_init flow/export.tcl > $(LOGS)/3_6_export.log 2>&1
+
+place: $(RESULTS)/3_place.odb
+
+# clock tree
+$(STAMPS)/cts.sum: FORCE $(RESULTS)/3_place.odb
+	$(call stamp,$(RESULTS)/3_place.odb flow/cts_post.tcl flow/padding.tcl,$(call settings,clock))
+
+$(RESULTS)/4_cts.odb: $(STAMPS)/cts.sum
+	$(ORFS) do-cts
+
+cts: $(RESULTS)/4_cts.odb
+
+# global route and antennas
+$(STAMPS)/grt.sum: FORCE $(RESULTS)/4_cts.odb
+	$(call stamp,$(RESULTS)/4_cts.odb flow/grt_pre.tcl flow/grt_post.tcl,$(call settings,routing))
+
+$(RESULTS)/5_1_grt.odb: $(STAMPS)/grt.sum
+	$(ORFS) do-5_1_grt
+
+grt: $(RESULTS)/5_1_grt.odb
+
+# detailed route
+$(STAMPS)/route.sum: FORCE $(RESULTS)/5_1_grt.odb
+	$(call stamp,$(RESULTS)/5_1_grt.odb,$(call settings,routing))
+
+$(RESULTS)/5_route.odb: $(STAMPS)/route.sum
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+route: $(RESULTS)/5_route.odb
+
+# fill, final report and GDS
+$(STAMPS)/final.sum: FORCE $(RESULTS)/5_route.odb
+	$(call stamp,$(RESULTS)/5_route.odb,$(call settings,finishing))
+
+$(RESULTS)/6_final.odb: $(STAMPS)/final.sum
+	$(ORFS) do-finish
+	@mkdir -p $(VIEWS)
+	EXPORT_ODB=$@ EXPORT_DEF=$(abspath $(VIEWS))/final.def $(PNR_EXE) -exit -no_init flow/export.tcl > $(LOGS)/6_export.log 2>&1
+
+final: $(RESULTS)/6_final.odb
+
+gds: $(RESULTS)/6_final.odb
+	$(ORFS) do-gds
+
+# ECO on the final database
+$(STAMPS)/eco.sum: FORCE $(RESULTS)/6_final.odb
+	$(call stamp,$(RESULTS)/6_final.odb flow/eco.tcl flow/liberty.tcl flow/padding.tcl,true)
+
+$(BUILD)/eco/$(DESIGN).odb: $(STAMPS)/eco.sum
+	@mkdir -p $(@D)
+	env PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(abspath flow) FLOW_SDC=$(abspath flow/flow.sdc) FUNC_SDC=$(abspath constraints/func.sdc) \
+	  SLOW_LIB_FILES="$(CELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib $(filter %.lib,$(SRAM_VIEWS))" \
+	  FAST_LIB_FILES="$(CELL_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(filter %.lib,$(SRAM_VIEWS))" \
+	  ECO_IN=$(RESULTS)/6_final.odb ECO_OUT=$(abspath $@) $(PNR_EXE) -exit -no_init flow/eco.tcl > $(@D)/eco.log 2>&1
+
+eco: $(BUILD)/eco/$(DESIGN).odb
+
+# checks
+check-floorplan: $(VIEWS)/place.def
+	CHECK_DEF=$(abspath $(VIEWS))/place.def CHECK_CONFIG=$(abspath flow/config.mk) CHECK_KIT=$(KIT) \
+	  $(VIEW_EXE) -exit -no_init scripts/check_floorplan.tcl
+
+$(VIEWS)/place.def: $(RESULTS)/3_place.odb
+
+# pictures
+$(VIEWS)/%.png: $(VIEWS)/%.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $<) PICTURE_KIT=$(KIT) PICTURE_PNG=$(abspath $@) PICTURE_RESOLUTION=2.0 \
+	  $(VIEW_EXE) -exit -no_init flow/picture.tcl > $(@:.png=.picture.log) 2>&1
+
+pictures: $(VIEWS)/place.png
+
+early: $(VIEWS)/place.def
+	signoff run signoff/$(DESIGN).toml --early $(VIEWS)/place.def
+
+signoff: gds
+	signoff run signoff/$(DESIGN).toml
+
+# continuous integration: bench, placement, floorplan check and early sign-off
+ci:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench
+	$(MAKE) place
+	$(MAKE) check-floorplan
+	$(MAKE) early
+
+clean:
+	rm -rf $(BUILD)/orfs $(BUILD)/stamps $(BUILD)/synth $(BUILD)/views $(BUILD)/eco

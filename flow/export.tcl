@@ -1,0 +1,4 @@
+# Layout export
+
+read_db $::env(EXPORT_ODB)
+write_def $::env(EXPORT_DEF)

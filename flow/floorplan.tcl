@@ -1,0 +1,113 @@
+# Die and core from the netlist
+
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$tech getDbUnitsPerMicron]
+foreach lib [[ord::get_db] getLibs] {
+  set found [$lib findSite $::env(PLACE_SITE)]
+  if {$found ne "NULL"} {
+    set site $found
+  }
+}
+set site_width [expr {double([$site getWidth]) / $dbu}]
+set row_height [expr {double([$site getHeight]) / $dbu}]
+
+# sum standard cells at their scan size
+set cell_area 0.0
+set macro_masters {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    lappend macro_masters [$master getName]
+    continue
+  }
+  set name [$master getName]
+  if {[regexp {^(sky130_fd_sc_hd__)(e?df\w+)$} $name -> prefix flop]} {
+    set twin [[ord::get_db] findMaster "${prefix}s$flop"]
+    if {$twin ne "NULL"} {
+      set master $twin
+    }
+  }
+  set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+
+# size the macros
+set macro_2k [[ord::get_db] findMaster sky130_sram_2kbyte_1rw1r_32x512_8]
+set macro_1k [[ord::get_db] findMaster sky130_sram_1kbyte_1rw1r_32x256_8]
+set w2 [expr {double([$macro_2k getWidth]) / $dbu}]
+set h2 [expr {double([$macro_2k getHeight]) / $dbu}]
+set w1 [expr {double([$macro_1k getWidth]) / $dbu}]
+set h1 [expr {double([$macro_1k getHeight]) / $dbu}]
+set halo $::env(MACRO_HALO_UM)
+set channel_a $::env(CHANNEL_A_UM)
+
+# Count the halos only on the sides that face the core, since every macro sits on the core's edge.
+set macro_area [expr {2 * ($w2 + $halo) * ($h2 + $halo) + 2 * ($w2 + 2 * $halo) * ($h2 + $halo) + 2 * ($w1 + $halo) * ($h1 + $halo)}]
+
+# Reserve the taps (one 0.46 um cell every 28 um of row) in the free area.
+set tap_share [expr {0.46 / 28.0}]
+set utilization [expr {$::env(CORE_UTILIZATION_FREE) / 100.0}]
+set free_area [expr {$cell_area / ($utilization - $tap_share)}]
+set aspect $::env(OUTLINE_ASPECT)
+set margin $::env(CORE_MARGIN_UM)
+
+# Solve for the core width that gives the outline its aspect, margins included.
+set a [expr {1.0 / $aspect}]
+set b [expr {2.0 * $margin * (1.0 / $aspect - 1.0)}]
+set core_width [expr {(-$b + sqrt($b * $b + 4.0 * $a * ($free_area + $macro_area))) / (2.0 * $a)}]
+
+# Keep channel C at least as wide as its halos.
+set least_width [expr {2 * $w2 + $w1 + $channel_a + 2 * $halo + $::env(CHANNEL_C_MIN_UM)}]
+if {$core_width < $least_width} {
+  utl::warn FLW 901 "core width [format %.1f $core_width] raised to [format %.1f $least_width] to fit the macros"
+  set core_width $least_width
+}
+set core_width [expr {ceil($core_width / $site_width) * $site_width}]
+set core_llx [expr {ceil($margin / $site_width) * $site_width}]
+set core_urx [expr {$core_llx + $core_width}]
+set die_urx [expr {$core_urx + $margin}]
+set die_height [expr {$die_urx / $aspect}]
+
+# Put each macro edge that faces the band just above a global-route grid line, where the channels routed.
+proc grid_miss {edge} {
+  set pitch $::env(GRT_GRID_UM)
+  set offset [expr {fmod($edge, $pitch)}]
+  if {$offset > $pitch / 2} {
+    set offset [expr {$offset - $pitch}]
+  }
+  return [expr {abs($offset - $::env(SRAM_EDGE_ABOVE_GRID_UM))}]
+}
+
+# pick the bottom margin on the row grid
+set best_miss 1e9
+for {set rows [expr {int(ceil($margin / $row_height))}]} {$rows < [expr {int(ceil($margin / $row_height)) + 8}]} {incr rows} {
+  set lly [expr {$rows * $row_height}]
+  set miss [expr {max([grid_miss [expr {$lly + $h2}]], [grid_miss [expr {$lly + $h1}]])}]
+  if {$miss < $best_miss} {
+    set best_miss $miss
+    set core_lly $lly
+  }
+}
+
+# pick the core top on the row grid, which the rows snap it to
+set best_miss 1e9
+set rows [expr {int(round(($die_height - $margin - $core_lly) / $row_height))}]
+for {set extra -2} {$extra <= 2} {incr extra} {
+  set ury [expr {$core_lly + ($rows + $extra) * $row_height}]
+  set miss [expr {max([grid_miss [expr {$ury - $h2}]], [grid_miss [expr {$ury - $h1}]])}]
+  if {$miss < $best_miss} {
+    set best_miss $miss
+    set core_ury $ury
+  }
+}
+
+set die_ury [expr {$core_ury + $margin}]
+if {$core_ury - $core_lly < 2 * $h2 + $::env(BAND_MIN_UM)} {
+  utl::error FLW 902 "core height [format %.1f [expr {$core_ury - $core_lly}]] leaves the logic band under $::env(BAND_MIN_UM) um"
+}
+set ::env(CORE_AREA) [format "%.2f %.2f %.2f %.2f" $core_llx $core_lly $core_urx $core_ury]
+set ::env(DIE_AREA) [format "%.2f %.2f %.2f %.2f" 0 0 $die_urx $die_ury]
+
+puts "Floorplan: standard cells [format %.0f $cell_area] um2 at scan size, macros with halos [format %.0f $macro_area] um2"
+puts "Floorplan: free area [format %.0f $free_area] um2 for $::env(CORE_UTILIZATION_FREE)% with taps"
+puts "Floorplan: die $::env(DIE_AREA), core $::env(CORE_AREA)"

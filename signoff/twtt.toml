@@ -1,0 +1,41 @@
+# Sign-off configuration of the twtt block
+
+include = "signoff/twtt.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/twtt/synth/twtt.v"
+def = "build/twtt/views/final.def"
+gds = "build/twtt/orfs/results/sky130hd/twtt/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# The layout was made with run-time copies of the SRAM LEFs, which add an antenna gate area to every input.
+[[macro]]
+name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/twtt/kit/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+
+[[macro]]
+name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "build/twtt/kit/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
+
+[[timing.macro_pin]]
+name = ["u_hist.*.u_sram/addr0", "u_hist.*.u_sram/wmask0", "u_hist.*.u_sram/addr1"]
+reason = "the SRAM views limit slew to 0.04 ns on these pins, which no cell of the kit meets; the constraints hold them to 1.0 ns"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan flops are swapped in after the floorplan and stitched after the first global placement"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup"]
+reason = "the lockup latch of scan chain 7 holds the last rx_fclk bit for half a cycle before the lb_fclk part"
