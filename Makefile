@@ -95,7 +95,7 @@ floorplan: $(RESULTS)/2_floorplan.odb
 
 # placement, with the scan chains stitched after the first pass
 $(STAMPS)/place.sum: FORCE $(RESULTS)/2_floorplan.odb
-	$(call stamp,$(RESULTS)/2_floorplan.odb flow/scan_stitch.tcl flow/pins.tcl flow/padding.tcl,$(call settings,scan placement))
+	$(call stamp,$(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc flow/scan_stitch.tcl flow/pins.tcl flow/padding.tcl,$(call settings,scan placement))
 
 $(RESULTS)/3_place.odb: $(STAMPS)/place.sum
 	$(ORFS) do-place
@@ -108,7 +108,7 @@ place: $(RESULTS)/3_place.odb
 
 # clock tree
 $(STAMPS)/cts.sum: FORCE $(RESULTS)/3_place.odb
-	$(call stamp,$(RESULTS)/3_place.odb flow/cts_post.tcl flow/padding.tcl,$(call settings,clock))
+	$(call stamp,$(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc flow/cts_post.tcl flow/padding.tcl flow/flow.sdc constraints/func.sdc,$(call settings,clock))
 
 $(RESULTS)/4_cts.odb: $(STAMPS)/cts.sum
 	$(ORFS) do-cts
@@ -117,7 +117,7 @@ cts: $(RESULTS)/4_cts.odb
 
 # global route and antennas
 $(STAMPS)/grt.sum: FORCE $(RESULTS)/4_cts.odb
-	$(call stamp,$(RESULTS)/4_cts.odb flow/grt_pre.tcl flow/grt_post.tcl,$(call settings,routing))
+	$(call stamp,$(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc flow/grt_pre.tcl flow/grt_post.tcl,$(call settings,routing))
 
 $(RESULTS)/5_1_grt.odb: $(STAMPS)/grt.sum
 	$(ORFS) do-5_1_grt
@@ -126,7 +126,7 @@ grt: $(RESULTS)/5_1_grt.odb
 
 # detailed route
 $(STAMPS)/route.sum: FORCE $(RESULTS)/5_1_grt.odb
-	$(call stamp,$(RESULTS)/5_1_grt.odb,$(call settings,routing))
+	$(call stamp,$(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt.sdc,$(call settings,routing))
 
 $(RESULTS)/5_route.odb: $(STAMPS)/route.sum
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
@@ -135,7 +135,7 @@ route: $(RESULTS)/5_route.odb
 
 # fill, final report and GDS
 $(STAMPS)/final.sum: FORCE $(RESULTS)/5_route.odb
-	$(call stamp,$(RESULTS)/5_route.odb,$(call settings,finishing))
+	$(call stamp,$(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc,$(call settings,finishing))
 
 $(RESULTS)/6_final.odb: $(STAMPS)/final.sum
 	$(ORFS) do-finish

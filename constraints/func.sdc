@@ -88,5 +88,20 @@ set_max_delay 12.0 -ignore_clock_latency -from [get_clocks rx_fclk] -to [get_clo
 # Drop the hold check of that hop, which the lockup latch covers in shift.
 set_false_path -hold -from [get_clocks rx_fclk] -to [get_clocks lb_fclk]
 
-# Cut the scan outputs, which carry no functional data. The shift mode times them.
-set_false_path -to [get_ports {scan_out[*]}]
+# scan chains, a fifth of each period outside
+set scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]}]
+set scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]}]
+set_input_delay {*}$core_outside -min 0.0 $scan_inputs
+set_input_delay {*}$core_outside -max 2.4 $scan_inputs
+set_output_delay {*}$core_outside -min 0.0 $scan_outputs
+set_output_delay {*}$core_outside -max 2.4 $scan_outputs
+set_input_delay {*}$ahb_outside -min 0.0 [get_ports {scan_in[6]}]
+set_input_delay {*}$ahb_outside -max 4.0 [get_ports {scan_in[6]}]
+set_output_delay {*}$ahb_outside -min 0.0 [get_ports {scan_out[6]}]
+set_output_delay {*}$ahb_outside -max 4.0 [get_ports {scan_out[6]}]
+set rx_outside [at_mean_arrival rx_fclk]
+set_input_delay {*}$rx_outside -min 0.0 [get_ports {scan_in[7]}]
+set_input_delay {*}$rx_outside -max 2.4 [get_ports {scan_in[7]}]
+set lb_outside [at_mean_arrival lb_fclk]
+set_output_delay {*}$lb_outside -min 0.0 [get_ports {scan_out[7]}]
+set_output_delay {*}$lb_outside -max 2.4 [get_ports {scan_out[7]}]

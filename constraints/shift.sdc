@@ -29,18 +29,21 @@ set_timing_derate -cell_delay -late 1.10 [get_lib_cells */sky130_sram_*]
 # Limit slew everywhere, which also bounds the SRAM address and mask pins whose own 0.04 ns limit no cell meets.
 set_max_transition 1.0 [current_design]
 
-# receive ADC, timed at the pin against rx_fclk
-set rx_lanes [get_ports {rx_i[*] rx_q[*] rx_ovr}]
-set_input_delay -clock rx_fclk -min 1.0 $rx_lanes
-set_input_delay -clock rx_fclk -max 6.1 $rx_lanes
+source /opt/signoff/sdc.tcl
 
-# loopback ADC, timed at the pin against lb_fclk
+# receive ADC, counted from the mean arrival of rx_fclk, since the tester drives it in this mode
+set rx_outside [at_mean_arrival rx_fclk]
+set rx_lanes [get_ports {rx_i[*] rx_q[*] rx_ovr}]
+set_input_delay {*}$rx_outside -min 1.0 $rx_lanes
+set_input_delay {*}$rx_outside -max 6.1 $rx_lanes
+
+# loopback ADC, likewise on lb_fclk
+set lb_outside [at_mean_arrival lb_fclk]
 set lb_lanes [get_ports {lb_i[*] lb_q[*] lb_ovr}]
-set_input_delay -clock lb_fclk -min 1.0 $lb_lanes
-set_input_delay -clock lb_fclk -max 6.1 $lb_lanes
+set_input_delay {*}$lb_outside -min 1.0 $lb_lanes
+set_input_delay {*}$lb_outside -max 6.1 $lb_lanes
 
 # modulator, loopback request and PPS on core_clk
-source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]
 set core_outputs [get_ports {mod_epoch mod_chip lb_adc_en}]
 set_output_delay {*}$core_outside -min 0.0 $core_outputs
@@ -76,19 +79,18 @@ set_max_delay 12.0 -ignore_clock_latency -from [get_clocks {rx_fclk lb_fclk hclk
 # Drop the hold checks of the functional crossings into core_clk.
 set_false_path -hold -from [get_clocks {rx_fclk lb_fclk hclk}] -to [get_clocks core_clk]
 
-# scan chains
-set scan_outside [at_mean_arrival core_clk]
-set_input_delay {*}$scan_outside -min 0.0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]}]
-set_input_delay {*}$scan_outside -max 10.0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]}]
-set_output_delay {*}$scan_outside -min 0.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]}]
-set_output_delay {*}$scan_outside -max 10.0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]}]
+# scan chains, a fifth of the period outside
+set scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]}]
+set scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]}]
+set_input_delay {*}$core_outside -min 0.0 $scan_inputs
+set_input_delay {*}$core_outside -max 10.0 $scan_inputs
+set_output_delay {*}$core_outside -min 0.0 $scan_outputs
+set_output_delay {*}$core_outside -max 10.0 $scan_outputs
 set_input_delay {*}$ahb_outside -min 0.0 [get_ports {scan_in[6]}]
 set_input_delay {*}$ahb_outside -max 10.0 [get_ports {scan_in[6]}]
 set_output_delay {*}$ahb_outside -min 0.0 [get_ports {scan_out[6]}]
 set_output_delay {*}$ahb_outside -max 10.0 [get_ports {scan_out[6]}]
-set rx_outside [at_mean_arrival rx_fclk]
 set_input_delay {*}$rx_outside -min 0.0 [get_ports {scan_in[7]}]
 set_input_delay {*}$rx_outside -max 10.0 [get_ports {scan_in[7]}]
-set lb_outside [at_mean_arrival lb_fclk]
 set_output_delay {*}$lb_outside -min 0.0 [get_ports {scan_out[7]}]
 set_output_delay {*}$lb_outside -max 10.0 [get_ports {scan_out[7]}]

@@ -16,6 +16,95 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# Functional budgets of ports that the specification times without naming them.
+[[timing.port]]
+name = "hresetn"
+modes = ["func"]
+input_ns = [0.0, 9.0]
+
+[[timing.port]]
+name = "lb_adc_en"
+modes = ["func"]
+output_ns = [0.0, 5.5]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["func"]
+input_ns = [0.0, 2.4]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 2.4]
+
+# Shift budgets, with the functional ports as in the functional mode but counted from the mean clock
+# arrival, and a fifth of the period on scan.
+[[timing.port]]
+name = "rx_i*"
+modes = ["shift"]
+input_ns = [1.0, 6.1]
+
+[[timing.port]]
+name = "rx_q*"
+modes = ["shift"]
+input_ns = [1.0, 6.1]
+
+[[timing.port]]
+name = "rx_ovr"
+modes = ["shift"]
+input_ns = [1.0, 6.1]
+
+[[timing.port]]
+name = "lb_i*"
+modes = ["shift"]
+input_ns = [1.0, 6.1]
+
+[[timing.port]]
+name = "lb_q*"
+modes = ["shift"]
+input_ns = [1.0, 6.1]
+
+[[timing.port]]
+name = "lb_ovr"
+modes = ["shift"]
+input_ns = [1.0, 6.1]
+
+[[timing.port]]
+name = "mod_*"
+modes = ["shift"]
+output_ns = [0.0, 5.5]
+
+[[timing.port]]
+name = "lb_adc_en"
+modes = ["shift"]
+output_ns = [0.0, 5.5]
+
+[[timing.port]]
+name = "pps_in"
+modes = ["shift"]
+input_ns = [0.0, 4.9]
+
+[[timing.port]]
+name = "h*"
+modes = ["shift"]
+input_ns = [0.0, 9.0]
+output_ns = [0.0, 9.0]
+
+[[timing.port]]
+name = "irq"
+modes = ["shift"]
+output_ns = [0.0, 9.0]
+
+[[timing.port]]
+name = "scan_in*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "scan_out*"
+modes = ["shift"]
+output_ns = [0.0, 10.0]
+
 # The layout was made with run-time copies of the SRAM LEFs, which add an antenna gate area to every input.
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
