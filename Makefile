@@ -27,11 +27,11 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
 	WORK_HOME=$(WORK) FLOW_VARIANT=base NUM_CORES=$(NUM_CORES) OPENROAD_EXE=$(PNR_EXE) TWTT_KIT=$(KIT)
 
-.PHONY: all synth floorplan place cts grt route final gds eco check-floorplan early signoff ci pictures clean FORCE
+.PHONY: all synth floorplan place cts grt route final gds eco check-floorplan early signoff ci pictures check-floorplan-cases clean FORCE
 all: place
 
 # Take a stage's settings from its own sections of the flow configuration.
-settings = awk '/^\# /{section=substr($$0, 3)} $(foreach s,design SRAM corners $(1),section ~ /^$(s)/ ||) 0' flow/config.mk
+settings = awk 'blank && /^\# /{section=substr($$0, 3)} {blank = ($$0 == "")} $(foreach s,design SRAM corners $(1),section ~ /^$(s)/ ||) 0' flow/config.mk
 
 # Rewrite a stamp only when its inputs' content changes, so that a stage reruns on content alone.
 define stamp
@@ -139,6 +139,9 @@ $(STAMPS)/final.sum: FORCE $(RESULTS)/5_route.odb
 
 $(RESULTS)/6_final.odb: $(STAMPS)/final.sum
 	$(ORFS) do-finish
+	$(ORFS) run RUN_SCRIPT=$(abspath flow/report.tcl) RUN_LOG_NAME_STEM=6_timing REPORT_ODB=6_final.odb REPORT_SDC=6_final.sdc \
+	  REPORT_SPEF=$(RESULTS)/6_final.spef > /dev/null
+	@grep "^Summary" $(LOGS)/6_timing.log
 	@mkdir -p $(VIEWS)
 	EXPORT_ODB=$@ EXPORT_DEF=$(abspath $(VIEWS))/final.def $(PNR_EXE) -exit -no_init flow/export.tcl > $(LOGS)/6_export.log 2>&1
 
@@ -167,6 +170,17 @@ check-floorplan: $(VIEWS)/place.def
 
 $(VIEWS)/place.def: $(RESULTS)/3_place.odb
 
+# Run the check on a configuration that must fail, then on the flow's own.
+check-floorplan-cases: $(VIEWS)/place.def
+	@echo "check-floorplan-cases: tests/cases/check_floorplan/bad_config.mk must fail"
+	@if CHECK_DEF=$(abspath $(VIEWS))/place.def CHECK_CONFIG=$(abspath tests/cases/check_floorplan/bad_config.mk) CHECK_KIT=$(KIT) \
+	  $(VIEW_EXE) -exit -no_init scripts/check_floorplan.tcl > $(VIEWS)/check_bad.log 2>&1; then \
+	  echo "check-floorplan-cases: the bad configuration passed"; exit 1; fi
+	@grep "^MISS" $(VIEWS)/check_bad.log
+	@echo "check-floorplan-cases: flow/config.mk must pass"
+	@$(MAKE) --no-print-directory check-floorplan > $(VIEWS)/check_good.log 2>&1 || { grep "^MISS" $(VIEWS)/check_good.log; exit 1; }
+	@echo "check-floorplan-cases: 2 passed, 0 failed"
+
 # pictures
 $(VIEWS)/%.png: $(VIEWS)/%.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $<) PICTURE_KIT=$(KIT) PICTURE_PNG=$(abspath $@) PICTURE_RESOLUTION=2.0 \
@@ -184,7 +198,7 @@ signoff: gds
 ci:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench
 	$(MAKE) place
-	$(MAKE) check-floorplan
+	$(MAKE) check-floorplan-cases
 	$(MAKE) early
 
 clean:

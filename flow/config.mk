@@ -68,6 +68,8 @@ export GPL_TIMING_DRIVEN = 1
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/padding.tcl
 
 # clock tree
+# Bound the skew, since the tree builder otherwise spends skew on timing.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 0.4
 export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = $(FLOW_DIR)/padding.tcl
 export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl

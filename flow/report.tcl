@@ -2,10 +2,15 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(REPORT_ODB) $::env(REPORT_SDC)
-if {[string match 5_* $::env(REPORT_ODB)] || [string match 6_* $::env(REPORT_ODB)]} {
+if {[info exists ::env(REPORT_SPEF)]} {
+  read_spef $::env(REPORT_SPEF)
+} elseif {[string match 5_* $::env(REPORT_ODB)]} {
   estimate_parasitics -global_routing
 } else {
   estimate_parasitics -placement
+}
+if {![string match 1_* $::env(REPORT_ODB)] && ![string match 2_* $::env(REPORT_ODB)] && ![string match 3_* $::env(REPORT_ODB)]} {
+  set_propagated_clock [all_clocks]
 }
 
 # Sum the slack of every failing endpoint of one clock at one corner.
@@ -39,3 +44,5 @@ report_checks -path_delay max -corner slow -group_path_count 5 -fields {slew cap
 report_checks -path_delay min -corner fast -group_path_count 2 -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_design_area
+report_clock_skew -setup -corner slow
+report_clock_latency -clock core_clk -corner slow
