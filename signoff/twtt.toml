@@ -128,3 +128,41 @@ reason = "the scan flops are swapped in after the floorplan and stitched after t
 what = "latch"
 names = ["scan_lockup"]
 reason = "the lockup latch of scan chain 7 holds the last rx_fclk bit for half a cycle before the lb_fclk part"
+
+# crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rx_buf.wr_gray", "u_lb_buf.wr_gray", "u_rx_buf.wr_alive", "u_lb_buf.wr_alive", "u_ahb.state[0]", "u_bridge.state[0]", "u_regs.irq", "core_srst_n"]
+reason = "Gray write pointers and single-bit handshake, interrupt and ready levels, each into a sync_2ff of the reading clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_rx_buf.entry", "u_lb_buf.entry"]
+to = ["u_rx_buf.rd_word", "u_lb_buf.rd_word"]
+reason = "elastic buffer words, read only once the synchronized write pointer shows them written"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb.req_write", "u_ahb.req_wdata", "u_ahb.addr_word", "u_bridge.tag", "u_bridge.tag_hold", "u_bridge.rdata_hold", "u_bridge.error_hold"]
+reason = "request and answer words held still through the four-phase handshake and taken only after its synchronized edge"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["core_rst_n"]
+to = ["u_core_rst.stage1", "u_core_rst.stage2"]
+reason = "the asynchronous core reset, released through its reset_sync"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["rx_rst_n", "u_epoch.rx_buf_enable"]
+to = ["u_rx_buf.u_wr_rst.stage1", "u_rx_buf.u_wr_rst.stage2"]
+reason = "the receive port reset and the buffer enable, which together clear the write side through its reset_sync"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["lb_rst_n", "u_epoch.lb_adc_en"]
+to = ["u_lb_buf.u_wr_rst.stage1", "u_lb_buf.u_wr_rst.stage2"]
+reason = "the loopback port reset and the buffer enable, which together clear the write side through its reset_sync"
