@@ -1,0 +1,6 @@
+run,record,stage,num_taps,wns_core_clk_ns,tns_ns,hold_ns,overflow_tracks,drc,cell_area_um2,synth_cells,placed_cells
+1,01_first_placement.rst,place,48,1.070,0.000,0.169,,,507433,39905,44883
+2,02_capture_fence.rst,detailed placement failed,48,,,,,,,39905,
+3,02_capture_fence.rst,place,48,0.691,0.000,0.179,,,507344,39905,44883
+4,03_early_signoff.rst,place,48,0.623,0.000,0.173,,,506224,39899,44883
+5,04_routed.rst,final,48,1.055,0.000,0.099,3086,0,519650,39899,45752
