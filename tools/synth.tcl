@@ -30,7 +30,9 @@ set_tie_cells -high {sky130_fd_sc_hd__conb_1 HI} -low {sky130_fd_sc_hd__conb_1 L
 # constraints
 read_sdc -read_dir /opt/signoff -read_dir [file dirname $::env(FUNC_SDC)] $::env(SYNTH_SDC)
 
-synthesize -effort $::env(SYNTH_EFFORT)
+# Write the inner stages, which guide the equivalence checker and leave the netlist as it is.
+file delete -force $::env(SYNTH_STAGES)
+synthesize -effort $::env(SYNTH_EFFORT) -stages $::env(SYNTH_STAGES)
 
 report_results
 report_results > $::env(SYNTH_REPORTS)/synth_results.txt
