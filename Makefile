@@ -1,6 +1,6 @@
 # Build of the twtt block
 
-include tools/tools.mk
+comma := ,
 
 DESIGN := twtt
 NUM_TAPS ?= 48
@@ -27,7 +27,7 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
 	WORK_HOME=$(WORK) FLOW_VARIANT=base NUM_CORES=$(NUM_CORES) OPENROAD_EXE=$(PNR_EXE) TWTT_KIT=$(KIT)
 
-.PHONY: all synth floorplan place cts grt route final gds eco check-floorplan early signoff ci pictures check-floorplan-cases clean FORCE
+.PHONY: all synth floorplan place cts grt route final gds eco check-floorplan early signoff ci pictures check-floorplan-cases equivalence clean FORCE
 all: place
 
 # Take a stage's settings from its own sections of the flow configuration.
@@ -68,7 +68,7 @@ $(SYNTH_NETLIST): $(STAMPS)/synth.sum
 	  SYNTH_LEFS="$(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(filter %.lef,$(SRAM_VIEWS))" \
 	  SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_EFFORT=$(SYNTH_EFFORT) \
 	  SYNTH_SDC=$(abspath flow/flow.sdc) FUNC_SDC=$(abspath constraints/func.sdc) \
-	  SYNTH_REPORTS=$(abspath $(@D)) SYNTH_NETLIST=$(abspath $@).new \
+	  SYNTH_REPORTS=$(abspath $(@D)) SYNTH_NETLIST=$(abspath $@).new SYNTH_STAGES=$(abspath $(@D))/stages \
 	  $(SYNTH_RUN) > $(SYNTH_LOG_NAME) 2>&1 || { tail -30 $(SYNTH_LOG_NAME); exit 1; }
 	mv $@.new $@
 	@grep -E "cells|slack|FLOW-04" $(@D)/$(SYNTH_LOG_NAME) | tail -8
@@ -198,8 +198,12 @@ signoff: gds
 ci:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench
 	$(MAKE) place
+	$(MAKE) equivalence
 	$(MAKE) check-floorplan-cases
 	$(MAKE) early
 
 clean:
-	rm -rf $(BUILD)/orfs $(BUILD)/stamps $(BUILD)/synth $(BUILD)/views $(BUILD)/eco
+	rm -rf $(BUILD)/orfs $(BUILD)/stamps $(BUILD)/synth $(BUILD)/views $(BUILD)/eco $(BUILD)/equiv
+
+# tools, last so that their rules see the paths above
+include tools/tools.mk
