@@ -42,14 +42,19 @@ endef
 
 # SRAM views
 # Drop the 0.04 ns slew limit on the SRAM pins, which no cell meets, and let the constraints set one.
-$(KIT)/%_TT_1p8V_25C.lib: $(SRAM_DIR)/lib/%_TT_1p8V_25C.lib flow/macro_views.py
+$(KIT)/%_TT_1p8V_25C.lib: $(SRAM_DIR)/lib/%_TT_1p8V_25C.lib flow/kit_copies.py
 	@mkdir -p $(@D)
-	python3 flow/macro_views.py lib $< $@
+	python3 flow/kit_copies.py lib $< $@
 
 # Give each SRAM input an antenna gate area, which the kit's LEF lacks, so that antenna repair sees it.
-$(KIT)/%.lef: $(SRAM_DIR)/lef/%.lef flow/macro_views.py
+$(KIT)/%.lef: $(SRAM_DIR)/lef/%.lef flow/kit_copies.py
 	@mkdir -p $(@D)
-	python3 flow/macro_views.py lef $< $@
+	python3 flow/kit_copies.py lef $< $@
+
+# Map metal fill to the kit's fill layers in a copy of the layout technology, so that fill reaches the GDS.
+$(KIT)/sky130hd.lyt: $(PLATFORM_DIR)/sky130hd.lyt flow/kit_copies.py
+	@mkdir -p $(@D)
+	python3 flow/kit_copies.py lyt $< $@
 
 # synthesis
 SYNTH_DIR := $(BUILD)/synth
@@ -147,7 +152,7 @@ $(RESULTS)/6_final.odb: $(STAMPS)/final.sum
 
 final: $(RESULTS)/6_final.odb
 
-gds: $(RESULTS)/6_final.odb
+gds: $(RESULTS)/6_final.odb $(KIT)/sky130hd.lyt
 	$(ORFS) do-gds
 
 # ECO on the final database

@@ -37,7 +37,6 @@ export GRT_GRID_UM = 6.9
 export SRAM_EDGE_ABOVE_GRID_UM = 0.8
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/floorplan_post.tcl
-export REMOVE_ABC_BUFFERS = 0
 
 # ADC pins and capture fences
 export ADC_PIN_LAYER = met3
@@ -90,4 +89,5 @@ export SKIP_INCREMENTAL_REPAIR = 0
 
 # finishing
 export USE_FILL = 1
+export KLAYOUT_TECH_FILE = $(TWTT_KIT)/sky130hd.lyt
 export SKIP_REPORT_METRICS = 1

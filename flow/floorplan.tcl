@@ -1,8 +1,7 @@
 # Die and core from the netlist
 
 set block [ord::get_db_block]
-set tech [ord::get_db_tech]
-set dbu [$tech getDbUnitsPerMicron]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 foreach lib [[ord::get_db] getLibs] {
   set found [$lib findSite $::env(PLACE_SITE)]
   if {$found ne "NULL"} {
@@ -14,11 +13,9 @@ set row_height [expr {double([$site getHeight]) / $dbu}]
 
 # sum standard cells at their scan size
 set cell_area 0.0
-set macro_masters {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock]} {
-    lappend macro_masters [$master getName]
     continue
   }
   set name [$master getName]
@@ -68,7 +65,8 @@ set core_urx [expr {$core_llx + $core_width}]
 set die_urx [expr {$core_urx + $margin}]
 set die_height [expr {$die_urx / $aspect}]
 
-# Put each macro edge that faces the band just above a global-route grid line, where the channels routed.
+# Put each macro edge that faces the band about 0.8 um above a global-route grid line. Channels beside
+# such edges routed, where edges higher up the grid cell overflowed.
 proc grid_miss {edge} {
   set pitch $::env(GRT_GRID_UM)
   set offset [expr {fmod($edge, $pitch)}]

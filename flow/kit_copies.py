@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Run-time copies of the SRAM views."""
+"""Run-time copies of the SRAM views and the layout technology."""
 import re
 import sys
 
@@ -9,8 +9,16 @@ if kind == "lib":
     # replace the pin slew limit that no standard cell meets by one that repair can reach
     text, count = re.subn(r"max_transition\s*:\s*0\.04\s*;", "max_transition : 0.5 ;", text)
     print(f"{target}: {count} slew limits of 0.04 ns raised to 0.5 ns")
-else:
+elif kind == "lef":
     # give every input pin an antenna gate area
     text, count = re.subn(r"(\n(\s*)DIRECTION INPUT ;)", r"\1\n\2ANTENNAGATEAREA 0.06 ;", text)
     print(f"{target}: antenna gate area on {count} input pins")
+else:
+    # stream metal fill to the kit's fill layers, which the stock map leaves out
+    fills = {"met1": "36/28", "met2": "41/28", "met3": "34/28", "met4": "51/28", "met5": "59/28"}
+    entries = "".join(f"'{layer}.FILL : {gds}';" for layer, gds in fills.items())
+    text, count = re.subn(r"<layer-map>layer_map\('", "<layer-map>layer_map(" + entries + "'", text, count=1)
+    text = text.replace("<produce-fills>true</produce-fills>",
+                        "<produce-fills>true</produce-fills>\n   <fills-suffix-string>.FILL</fills-suffix-string>\n   <fills-datatype-string>28</fills-datatype-string>")
+    print(f"{target}: {len(fills) * count} fill layers mapped")
 open(target, "w").write(text)
