@@ -25,7 +25,8 @@ CELL_LIBS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
-	WORK_HOME=$(WORK) FLOW_VARIANT=base NUM_CORES=$(NUM_CORES) OPENROAD_EXE=$(PNR_EXE) TWTT_KIT=$(KIT)
+	WORK_HOME=$(WORK) FLOW_VARIANT=base NUM_CORES=$(NUM_CORES) OPENROAD_EXE=$(PNR_EXE) TWTT_KIT=$(KIT) \
+	KLAYOUT_TECH_FILE=$(KIT)/sky130hd.lyt
 
 .PHONY: all synth floorplan place cts grt route final gds eco check-floorplan early signoff ci pictures check-floorplan-cases equivalence clean FORCE
 all: place
@@ -191,7 +192,7 @@ $(VIEWS)/%.png: $(VIEWS)/%.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $<) PICTURE_KIT=$(KIT) PICTURE_PNG=$(abspath $@) PICTURE_RESOLUTION=2.0 \
 	  $(VIEW_EXE) -exit -no_init flow/picture.tcl > $(@:.png=.picture.log) 2>&1
 
-pictures: $(VIEWS)/place.png
+pictures: $(VIEWS)/place.png $(VIEWS)/final.png
 
 early: $(VIEWS)/place.def
 	signoff run signoff/$(DESIGN).toml --early $(VIEWS)/place.def

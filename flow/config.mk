@@ -89,5 +89,4 @@ export SKIP_INCREMENTAL_REPAIR = 0
 
 # finishing
 export USE_FILL = 1
-export KLAYOUT_TECH_FILE = $(TWTT_KIT)/sky130hd.lyt
 export SKIP_REPORT_METRICS = 1
