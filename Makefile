@@ -28,7 +28,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abs
 	WORK_HOME=$(WORK) FLOW_VARIANT=base NUM_CORES=$(NUM_CORES) OPENROAD_EXE=$(PNR_EXE) TWTT_KIT=$(KIT) \
 	KLAYOUT_TECH_FILE=$(KIT)/sky130hd.lyt
 
-.PHONY: all synth floorplan place cts grt route final gds eco check-floorplan early signoff ci pictures check-floorplan-cases equivalence clean FORCE
+.PHONY: all synth floorplan place cts grt route final gds eco check-floorplan early signoff ci ci-bench ci-place ci-equivalence ci-check-floorplan-cases ci-early pictures check-floorplan-cases equivalence clean FORCE
 all: place
 
 # Take a stage's settings from its own sections of the flow configuration.
@@ -200,13 +200,25 @@ early: $(VIEWS)/place.def
 signoff: gds
 	signoff run signoff/$(DESIGN).toml
 
-# continuous integration: bench, placement, floorplan check and early sign-off
+# continuous integration: bench, placement, equivalence, floorplan check and early sign-off
+CI_STEPS = bench place equivalence check-floorplan-cases early
+
 ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "ci: $$step"; \
+	  if $(MAKE) --no-print-directory ci-$$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+ci-bench:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench
-	$(MAKE) place
-	$(MAKE) equivalence
-	$(MAKE) check-floorplan-cases
-	$(MAKE) early
+
+ci-place: place
+ci-equivalence: equivalence
+ci-check-floorplan-cases: check-floorplan-cases
+ci-early: early
 
 clean:
 	rm -rf $(BUILD)/orfs $(BUILD)/stamps $(BUILD)/synth $(BUILD)/views $(BUILD)/eco $(BUILD)/equiv
