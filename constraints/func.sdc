@@ -27,9 +27,8 @@ set_load 0.010 [all_outputs]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
-# Derate the SRAMs by 10%, because they have a typical view only.
+# Derate the SRAMs by 10% early and late, because they have a typical view only.
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells */sky130_sram_*]
-# Derate the SRAMs late by 10% too.
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */sky130_sram_*]
 
 # Limit slew everywhere, which also bounds the SRAM address and mask pins whose own 0.04 ns limit no cell meets.

@@ -35,4 +35,5 @@ Placed cells (no taps, fill)  45,752
 Failed at this stage, for reasons outside the layout: rtl (the RTL file list of the design
 description leaves out six modules), structure (rx_ovr, lb_ovr and htrans[0] are read by nothing)
 and power and ir (the testbench does not build). The crossings check failed until the crossings
-were listed in the sign-off configuration, and passes since. DRC and LVS decks had not run yet.
+were listed in the sign-off configuration, and passes since. The DRC and LVS decks failed on
+metal fill missing from the GDS, which the next record covers.

@@ -4,3 +4,4 @@ run,record,stage,num_taps,wns_core_clk_ns,tns_ns,hold_ns,overflow_tracks,drc,cel
 3,02_capture_fence.rst,place,48,0.691,0.000,0.179,,,507344,39905,44883
 4,03_early_signoff.rst,place,48,0.623,0.000,0.173,,,506224,39899,44883
 5,04_routed.rst,final,48,1.055,0.000,0.099,3086,0,519650,39899,45752
+6,05_fill_layers.rst,gds,48,1.055,0.000,0.099,3086,0,519650,39899,45752
