@@ -3,7 +3,7 @@
 comma := ,
 
 DESIGN := twtt
-NUM_TAPS ?= 48
+NUM_TAPS ?= 32
 NUM_CORES ?= 8
 SYNTH_EFFORT ?= medium
 RTL_DIR ?= rtl

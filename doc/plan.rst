@@ -69,7 +69,12 @@ Main sizes
      - about 8.4 million samples, 100 s of light time
 
 The tap count NUM_TAPS is the sizing parameter (planned 48, accepted from 32 to
-64, a multiple of 4). The history address map keeps 64 tap slots for every
+64, a multiple of 4). It is 32. The first placed netlist, at 48 taps, had
+44,883 placed cells (runs table, run 1), and each tap costs about 277
+synthesized cells. With clock gates inferred, synthesis gave 37,320 cells at 48
+taps and 32,886 at 32, and placement adds about 12%, so even 32 taps lie above
+the planned 36,000 placed cells and 32 is the value nearest to it. The bank
+then spans 32 samples (390 m of range) around the replica. The history address map keeps 64 tap slots for every
 epoch, so the memories do not change with NUM_TAPS.
 
 Clocks and resets

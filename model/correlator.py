@@ -2,7 +2,7 @@
 
 import numpy as np
 
-NUM_TAPS = 48
+NUM_TAPS = 32
 
 
 def correlate(i_samples, q_samples, live, chips, earlier_chips, num_taps=NUM_TAPS):

@@ -79,7 +79,7 @@ def occupancy():
 
 
 def block16():
-    rx = Signal(sel=0x2F3, delay=30, frac=3, freq=0x00400000, amp=40, seed=0x3141)
+    rx = Signal(sel=0x2F3, delay=20, frac=3, freq=0x00400000, amp=40, seed=0x3141)
     case = Scenario("block16", 16, rx, rx=Channel(carr_freq=0x00400000, code_sel=0x2F3),
                     block_length=16, requant_shift=8)
     case.temps = {0: 0x0180}

@@ -2,7 +2,7 @@
 module twtt
   import twtt_pkg::*;
 #(
-  parameter int NUM_TAPS = 48
+  parameter int NUM_TAPS = 32
 ) (
   // receive ADC
   input  logic        rx_fclk,

@@ -147,7 +147,7 @@ def test_table_interpolation():
     assert table_correction(table, 0x1401) == -1
 
 
-@pytest.mark.parametrize("delay,frac", [(3, 0), (5, 1), (17, 2), (30, 3)])
+@pytest.mark.parametrize("delay,frac", [(3, 0), (5, 1), (17, 2), (23, 3)])
 def test_known_delay_recovered(delay, frac):
     case = Scenario("delay", 2, Signal(sel=0x001, delay=delay, frac=frac, amp=150, seed=0x1234))
     case.tables["rx"] = {0: 0, 1: 0}
