@@ -166,6 +166,7 @@ $(BUILD)/eco/$(DESIGN).odb: $(STAMPS)/eco.sum
 	  SLOW_LIB_FILES="$(CELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib $(filter %.lib,$(SRAM_VIEWS))" \
 	  FAST_LIB_FILES="$(CELL_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(filter %.lib,$(SRAM_VIEWS))" \
 	  ECO_IN=$(RESULTS)/6_final.odb ECO_OUT=$(abspath $@) $(PNR_EXE) -exit -no_init flow/eco.tcl > $(@D)/eco.log 2>&1
+	EXPORT_ODB=$(abspath $@) EXPORT_DEF=$(abspath $(@D))/$(DESIGN).def $(PNR_EXE) -exit -no_init flow/export.tcl > $(@D)/export.log 2>&1
 
 eco: $(BUILD)/eco/$(DESIGN).odb
 
