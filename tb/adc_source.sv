@@ -67,6 +67,7 @@ module adc_source
 
   // Change the period from the next edge on
   task automatic retime(input real period);
+    if (next_edge < $realtime) next_edge = $realtime + period;
     first_edge = next_edge;
     edges = 0;
     period_ns = period;
@@ -130,7 +131,7 @@ module adc_source
         #1.5;
         fclk = 0;
       end else begin
-        #((next_edge - $realtime) / 2.0);
+        if (next_edge > $realtime) #((next_edge - $realtime) / 2.0);
         fclk = 0;
       end
     end

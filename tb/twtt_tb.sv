@@ -907,7 +907,6 @@ module twtt_tb;
       if (st != 32'(epoch)) fail($sformatf("EPOCH_COUNT reads %0d in epoch %0d", st, epoch));
     end
     set_schedule(1, 0, 1, 9000);
-    lead_of[epoch] = lead_used();
     wait_ecycle(4000);
     wait_ecycle(4000);
     reg_read(STATUS, st);
@@ -957,6 +956,7 @@ module twtt_tb;
       #1.5;
       core_rst_n = 1;
       wait (timing_known);
+      repeat (8) @(posedge hclk);
       reg_read((t == 0 ? WIN_TX_TABLE : WIN_RX_TABLE) + 16'(4 * entry), got);
       if (got !== shadow[t][entry] && got !== fresh)
         fail($sformatf("table %0d entry %0d reads 0x%08h after a core reset %0d cycles into its write, expected 0x%08h or 0x%08h",
@@ -1149,20 +1149,23 @@ module twtt_tb;
     start_ranging(1, 1, 2, leads[0]);
     first = int'(range_start / EPOCH);
     v = 0;
+    delays[3] = leads[3] + 20;
     last_cal = -1;
     forever begin
       wait_ecycle(2000);
+      // LB_LEAD is written a whole epoch ahead of the request it sets
       if (v < 4 && is_cal(epoch + 1)) begin
         lb_lag_ns = lags[v];
         lb_start_delay = delays[v];
-        reg_write(LB_LEAD, leads[v]);
-        m_lb_lead = leads[v];
-        lead_of[epoch] = lead_used();
         if (delays[v] > leads[v]) expect_valid_override[epoch + 1] = 0;
         note($sformatf("calibration epoch %0d: lead %0d, ADC start %0d cycles after the request, lag %0.1f ns",
-                       epoch + 1, leads[v], delays[v], lags[v]));
+                       epoch + 1, lead_of[epoch], delays[v], lags[v]));
         last_cal = epoch + 1;
         v++;
+        if (v < 4) begin
+          reg_write(LB_LEAD, leads[v]);
+          m_lb_lead = leads[v];
+        end
       end
       wait_ecycle(2600);
       e = epoch - 1;
@@ -1243,6 +1246,7 @@ module twtt_tb;
     #2;
     core_rst_n = 1;
     wait (timing_known);
+    repeat (8) @(posedge hclk);
   endtask
 
   // Writes that the bench mirrors for its schedule checks
@@ -1256,7 +1260,6 @@ module twtt_tb;
       CAL_PERIOD: m_cal_period = int'(data[15:0]);
       LB_LEAD: begin
         m_lb_lead = int'(data[15:0]);
-        lead_of[epoch] = lead_used();
       end
       default: ;
     endcase
@@ -1511,13 +1514,13 @@ module twtt_tb;
     follow_epochs(2, first, 1);
 
     // receive port reset in a partner epoch
-    if (is_cal(epoch)) follow_epochs(1, first, 1);
+    while (is_cal(epoch)) follow_epochs(1, first, 1);
     wait_ecycle(3000);
     port_reset_alone(RX);
     follow_epochs(3, first, 1);
 
     // loopback port reset in a calibration epoch
-    if (!is_cal(epoch)) follow_epochs(1, first, 1);
+    while (!is_cal(epoch)) follow_epochs(1, first, 1);
     wait_ecycle(3000);
     port_reset_alone(LB);
     follow_epochs(3, first, 1);
@@ -1683,7 +1686,6 @@ module twtt_tb;
     reg_write(IRQ_ENABLE, $urandom_range(0, 63));
     ctrl = {20'd0, 4'($urandom_range(4, 15)), 4'($urandom_range(0, 15)), 2'b00, m_cal_en, 1'($urandom_range(0, 1))};
     reg_write(CTRL, ctrl);
-    lead_of[epoch] = lead_used();
   endtask
 
   task automatic test_reset_min();
