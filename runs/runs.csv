@@ -5,3 +5,5 @@ run,record,stage,num_taps,wns_core_clk_ns,tns_ns,hold_ns,overflow_tracks,drc,cel
 4,03_early_signoff.rst,place,48,0.623,0.000,0.173,,,506224,39899,44883
 5,04_routed.rst,final,48,1.055,0.000,0.099,3086,0,519650,39899,45752
 6,05_fill_layers.rst,gds,48,1.055,0.000,0.099,3086,0,519650,39899,45752
+7,06_thirty_two_taps.rst,place,32,0.709,0.000,0.173,,,448644,35744,40961
+8,06_thirty_two_taps.rst,gds,32,1.018,0.000,0.136,2125,0,465220,35744,41634

@@ -129,6 +129,11 @@ what = "latch"
 names = ["scan_lockup"]
 reason = "the lockup latch of scan chain 7 holds the last rx_fclk bit for half a cycle before the lb_fclk part"
 
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "the AHB-Lite slave takes NONSEQ and SEQ transfers alike, by htrans[1] alone"
+
 # crossings
 [[crossing]]
 scheme = "synchroniser"
