@@ -7,3 +7,4 @@ run,record,stage,num_taps,wns_core_clk_ns,tns_ns,hold_ns,overflow_tracks,drc,cel
 6,05_fill_layers.rst,gds,48,1.055,0.000,0.099,3086,0,519650,39899,45752
 7,06_thirty_two_taps.rst,place,32,0.709,0.000,0.173,,,448644,35744,40961
 8,06_thirty_two_taps.rst,gds,32,1.018,0.000,0.136,2125,0,465220,35744,41634
+9,07_untimed_placement.rst,final,32,0.380,0.000,0.149,,,,35744,39503
