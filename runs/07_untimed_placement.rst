@@ -19,6 +19,6 @@ core_clk WNS at the end, ss     +0.943 ns        +0.380 ns
 ==============================  ===============  ==============
 
 The untimed placement saves 2,100 cells, but it misses the clock by 0.73 ns at placement, past the
--0.61 ns that the flow aims at for that stage, and it leaves under half the final margin. The flow keeps timing-driven
-placement. The figures at the end are from the flow's own report on the extracted design, not
-from sign-off, which was not run on the untimed layout.
+-0.61 ns that the flow aims at for that stage, and it leaves under half the final margin. The flow
+keeps timing-driven placement. The figures at the end are from the flow's own report on the
+extracted design, not from sign-off, which was not run on the untimed layout.
