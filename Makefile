@@ -42,7 +42,8 @@ define stamp
 endef
 
 # SRAM views
-# Drop the 0.04 ns slew limit on the SRAM pins, which no cell meets, and let the constraints set one.
+# Raise the SRAM pins' 0.04 ns slew limit, which no cell meets, to one that repair reaches. The
+# constraints set the limit that sign-off holds these pins to.
 $(KIT)/%_TT_1p8V_25C.lib: $(SRAM_DIR)/lib/%_TT_1p8V_25C.lib flow/kit_copies.py
 	@mkdir -p $(@D)
 	python3 flow/kit_copies.py lib $< $@
