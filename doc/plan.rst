@@ -284,6 +284,10 @@ the epoch's first sample. From then on the front end takes the words of the
 epoch's channel (lb in a calibration epoch, else rx), together with that
 buffer's ``running`` as the sample's ``live`` bit.
 
+Over-range blanking. A word whose over-range flag is set is blanked: its
+``live`` bit is cleared, so it adds nothing to any tap. A clipped sample would
+otherwise bias the sums towards the interferer that clipped it.
+
 Carrier wipeoff. Each channel has a 32-bit carrier phase and a frequency word.
 At every epoch start both channels' phases are loaded from their
 ``CARR_PHASE`` registers and their frequencies from ``CARR_FREQ``; then each

@@ -6,13 +6,12 @@ module front_end
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
-  // The unit has no clock gate of its own, and the over-range bit crosses
-  // with each word but takes no part in the mix.
+  // The unit has no clock gate of its own.
   // verilator lint_off UNUSEDSIGNAL
   input  logic                   scan_mode,
+  // verilator lint_on UNUSEDSIGNAL
   input  logic [WORD_BITS-1:0]   rx_word,
   input  logic [WORD_BITS-1:0]   lb_word,
-  // verilator lint_on UNUSEDSIGNAL
   input  logic                   epoch_start,
   input  logic                   epoch_cal,
   input  logic                   cfg_ranging,
@@ -113,7 +112,8 @@ module front_end
   assign lb_epoch = epoch_cal;
   assign word_i = lb_epoch ? lb_word[9:0] : rx_word[9:0];
   assign word_q = lb_epoch ? lb_word[19:10] : rx_word[19:10];
-  assign word_live = lb_epoch ? lb_running : rx_running;
+  // Blank a word flagged over range, because its clipped value would bias the sums.
+  assign word_live = lb_epoch ? lb_running & ~lb_word[WORD_BITS-1] : rx_running & ~rx_word[WORD_BITS-1];
 
   // load the carrier at the epoch start, then advance every cycle
   // One NCO serves both channels, since the phase is reloaded at every epoch
