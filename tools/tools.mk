@@ -27,3 +27,28 @@ equivalence: $(SYNTH_NETLIST)
 	  tools/equivalence.yaml > $(EQUIV_DIR)/job.yaml
 	cd $(EQUIV_DIR) && eqcheck --config job.yaml > out/stdout.txt 2>&1 || { tail -3 out/stdout.txt; exit 1; }
 	@grep -o "Verdict: [A-Z-]*" $(EQUIV_DIR)/out/stdout.txt
+
+# Simulator runs of the own checks, in four states with the kit's cell and SRAM models.
+SIM_EXE ?= poppy
+SIM_MODELS = -DFUNCTIONAL -DUNIT_DELAY= -v $(CELL_MODELS)/primitives.v -v $(CELL_MODELS)/sky130_fd_sc_hd.v \
+	$(foreach model,$(SRAM_MODELS),-v $(model))
+XCHECK_FILES ?= $(RTL_FILES)
+WORKLOAD_FILES = $(RTL_FILES) tb/twtt_tb_pkg.sv tb/adc_source.sv tb/ahb_master.sv tb/twtt_tb.sv
+
+# Check that no control output is unknown after the resets.
+xcheck:
+	@mkdir -p $(BUILD)/checks
+	@printf '%s\n' $(abspath $(XCHECK_FILES) tb/xcheck_tb.sv) > $(BUILD)/checks/xcheck.f
+	@echo "xcheck: $(words $(XCHECK_FILES)) design files, four-state simulation"
+	@cd $(BUILD)/checks && $(SIM_EXE) sim $(SIM_MODELS) -f xcheck.f --top xcheck_tb --seed 1 > xcheck.log 2>&1; \
+	  status=$$?; grep -E "^xcheck:|unknown output|^FIGURE|^XCHECK" xcheck.log; \
+	  [ $$status -eq 0 ] && grep -q "^XCHECK PASS" xcheck.log
+
+# Run the workload on the RTL for the times of its windows. The log is kept whatever the bench's
+# verdict, which the power check prints.
+$(BUILD)/checks/workload.log: $(WORKLOAD_FILES)
+	@mkdir -p $(@D)
+	@printf '%s\n' $(abspath $(WORKLOAD_FILES)) > $(@D)/workload.f
+	cd $(@D) && $(SIM_EXE) sim $(SIM_MODELS) -I$(abspath tb) -f workload.f --top twtt_tb --seed 1 \
+	  +test=workload +period_ns=12.218 > workload.log.new 2>&1 || echo "simulator exit status $$?" >> workload.log.new
+	mv $@.new $@
