@@ -227,3 +227,126 @@ clean:
 
 # tools, last so that their rules see the paths above
 include tools/tools.mk
+
+# own checks of the targets that sign-off does not measure
+CHECKS := $(BUILD)/checks
+ROUTED_DEF ?= $(RESULTS)/6_final.def
+ROUTED_ODB ?= $(RESULTS)/6_final.odb
+ROUTED_NETLIST ?= $(RESULTS)/6_final.v
+CELL_MODELS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
+SRAM_MODELS := $(foreach name,$(SRAM_NAMES),$(SRAM_DIR)/verilog/$(name).v)
+TIMING_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+CHECK_ENV = CHECK_LIBS=$(CELL_LIBS) CHECK_PLATFORM=$(PLATFORM_DIR) CHECK_KIT=$(KIT) \
+	CHECK_RC_DIR=$(PDK_ROOT)/sky130A/libs.tech/openlane CHECK_WORK=$(abspath $(CHECKS)) CHECK_DEF=$(abspath $(ROUTED_DEF))
+
+# limits of the specification
+LANE_SPREAD_MAX_NS := 0.5
+CLOCK_INSERTION_MAX_NS := 3.5
+CLOCK_SKEW_MAX_NS := 0.6
+IDLE_POWER_MAX_PCT := 15
+GATED_SHARE_MIN_PCT := 85
+
+.PHONY: lane-spread clock-tree gated-share idle-power scan-shift xcheck check-scripts own-checks
+
+# Time every ADC lane at each corner, one session a corner.
+LANE_SPREAD_SDC ?= constraints/func.sdc
+lane-spread:
+	@mkdir -p $(CHECKS)
+	@pids=""; \
+	for corner in $(TIMING_CORNERS); do \
+	  $(CHECK_ENV) CHECK_SDC="$(abspath $(LANE_SPREAD_SDC))" CHECK_CORNER=$$corner LANE_SPREAD_MAX_NS=$(LANE_SPREAD_MAX_NS) \
+	    $(VIEW_EXE) -exit -no_init scripts/lane_spread.tcl > $(CHECKS)/lane_spread.$$corner.log 2>&1 & \
+	  pids="$$pids $$!"; \
+	done; \
+	status=0; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for corner in $(TIMING_CORNERS); do \
+	  grep -E "^(lane_spread|lane |rx_|lb_|FIGURE|Error)" $(CHECKS)/lane_spread.$$corner.log | grep -v "^lane_spread: reading"; \
+	done; \
+	exit $$status
+
+# Measure core_clk insertion and skew at the slow corner.
+CLOCK_TREE_SDC ?= constraints/func.sdc
+clock-tree:
+	@mkdir -p $(CHECKS)
+	@$(CHECK_ENV) CHECK_SDC="$(abspath $(CLOCK_TREE_SDC))" CHECK_CORNER=ss_100C_1v60 \
+	  CLOCK_INSERTION_MAX_NS=$(CLOCK_INSERTION_MAX_NS) CLOCK_SKEW_MAX_NS=$(CLOCK_SKEW_MAX_NS) \
+	  $(VIEW_EXE) -exit -no_init scripts/clock_tree.tcl > $(CHECKS)/clock_tree.log 2>&1; \
+	  status=$$?; grep -v -E "^\[|^OpenROAD|^Features|^This program|^Components" $(CHECKS)/clock_tree.log; exit $$status
+
+# Count the flops behind clock gates in the routed database, or in a netlist given as GATED_NETLIST.
+gated-share:
+	@mkdir -p $(CHECKS)
+	@if [ -n "$(GATED_NETLIST)" ]; then \
+	  CHECK_PLATFORM=$(PLATFORM_DIR) CHECK_KIT=$(KIT) CHECK_NETLIST=$(abspath $(GATED_NETLIST)) CHECK_TOP=$(GATED_TOP) \
+	    GATED_SHARE_MIN_PCT=$(GATED_SHARE_MIN_PCT) $(VIEW_EXE) -exit -no_init scripts/gated_share.tcl > $(CHECKS)/gated_share.log 2>&1; \
+	else \
+	  CHECK_ODB=$(abspath $(ROUTED_ODB)) GATED_SHARE_MIN_PCT=$(GATED_SHARE_MIN_PCT) \
+	    $(PNR_EXE) -exit -no_init scripts/gated_share.tcl > $(CHECKS)/gated_share.log 2>&1; \
+	fi; \
+	status=$$?; grep -E "^(gated_share|FIGURE|u_|Error)" $(CHECKS)/gated_share.log; exit $$status
+
+# gate-level simulation of the routed netlist
+GATE_SIM_JOBS ?= 4
+GATE_SIM = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	-Wno-MODDUP -Wno-TIMESCALEMOD -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique -j $(GATE_SIM_JOBS)
+GATE_MODELS = $(CELL_MODELS)/primitives.v $(CELL_MODELS)/sky130_fd_sc_hd.v $(SRAM_MODELS)
+
+$(CHECKS)/scan/obj/scan_shift: $(ROUTED_NETLIST) tb/scan_shift_tb.sv
+	@mkdir -p $(CHECKS)/scan
+	$(GATE_SIM) --Mdir $(@D) --top-module scan_shift_tb -o scan_shift $(GATE_MODELS) $(ROUTED_NETLIST) tb/scan_shift_tb.sv \
+	  > $(CHECKS)/scan/build.log 2>&1 || { grep -m 20 Error $(CHECKS)/scan/build.log; exit 1; }
+
+# Shift a pattern through every chain, with the lengths that the stitching reported.
+SCAN_LENGTHS ?= $(LOGS)/3_1_place_gp_skip_io.log
+scan-shift: $(CHECKS)/scan/obj/scan_shift
+	@lengths=$$(sed -n -E 's/^Scan: chain ([0-9]+) has ([0-9]+) flops.*/+chain\1=\2/p' $(SCAN_LENGTHS)); \
+	echo "scan-shift: chain lengths from $(SCAN_LENGTHS): $$lengths"; \
+	[ -n "$$lengths" ] || { echo "scan-shift: no chain lengths found"; exit 1; }; \
+	$< +verilator+rand+reset+2 $$lengths > $(CHECKS)/scan/scan_shift.log 2>&1; \
+	grep -E "^(scan:|ERROR|FIGURE|SCAN|%)" $(CHECKS)/scan/scan_shift.log; \
+	grep -q "^SCAN PASS" $(CHECKS)/scan/scan_shift.log
+
+$(CHECKS)/activity/obj/activity: $(ROUTED_NETLIST) $(WORKLOAD_FILES) tb/activity_tb.sv
+	@mkdir -p $(CHECKS)/activity
+	$(GATE_SIM) --trace --trace-underscore --Mdir $(@D) --top-module activity_tb -o activity -Itb $(GATE_MODELS) \
+	  $(ROUTED_NETLIST) $(filter tb/%,$(WORKLOAD_FILES)) tb/activity_tb.sv \
+	  > $(CHECKS)/activity/build.log 2>&1 || { grep -m 20 Error $(CHECKS)/activity/build.log; exit 1; }
+
+# Compare standard-cell power over the workload's idle window with the same length of ranging just
+# before it, each window dumped by its own run of the routed netlist.
+POWER_WINDOWS ?= $(CHECKS)/workload.log
+idle-power: $(CHECKS)/activity/obj/activity $(POWER_WINDOWS)
+	@grep -E "^(BENCH|simulator)" $(POWER_WINDOWS) | sed 's/^/idle-power: workload run ended with /' || true
+	@figure() { awk -v name=$$1 '$$1 == "FIGURE" && $$2 == name {value = $$3} END {print value}' $(POWER_WINDOWS); }; \
+	idle_from=$$(figure idle_start_ns); idle_to=$$(figure idle_end_ns); \
+	load_from=$$(figure load_start_ns); load_to=$$(figure load_end_ns); \
+	[ -n "$$idle_from" ] && [ -n "$$idle_to" ] || { echo "idle-power: no idle window in $(POWER_WINDOWS)"; exit 1; }; \
+	if [ -z "$$load_from" ]; then load_to=$$idle_from; load_from=$$((2 * idle_from - idle_to)); fi; \
+	echo "idle-power: full load from $$load_from to $$load_to ns, idle from $$idle_from to $$idle_to ns"; \
+	for window in "$$load_from $$load_to" "$$idle_from $$idle_to"; do \
+	  set -- $$window; run=$(abspath $(CHECKS))/activity/window_$$1_$$2; \
+	  if [ ! -s $$run.vcd ] || [ $$run.vcd -ot $< ] || ! grep -q "^ACTIVITY DONE" $$run.log; then \
+	    echo "idle-power: simulating the routed netlist to $$2 ns"; \
+	    $< +verilator+rand+reset+2 +test=workload +period_ns=12.218 +activity_file=$$run.vcd \
+	      +activity_from_ns=$$1 +activity_to_ns=$$2 > $$run.log 2>&1 & \
+	  fi; \
+	done; \
+	wait; \
+	for window in "$$load_from $$load_to" "$$idle_from $$idle_to"; do \
+	  set -- $$window; run=$(abspath $(CHECKS))/activity/window_$$1_$$2; \
+	  grep -q "^ACTIVITY DONE" $$run.log || { echo "idle-power: the run for $$1 to $$2 ns did not finish"; tail -5 $$run.log; exit 1; }; \
+	done; \
+	$(CHECK_ENV) CHECK_SDC="$(abspath constraints/func.sdc)" CHECK_CORNER=tt_025C_1v80 IDLE_POWER_MAX_PCT=$(IDLE_POWER_MAX_PCT) \
+	  POWER_VCD_SCOPE=TOP/activity_tb/bench/dut CHECK_THREADS=4 \
+	  POWER_LOAD_VCD=$(abspath $(CHECKS))/activity/window_$${load_from}_$${load_to}.vcd \
+	  POWER_IDLE_VCD=$(abspath $(CHECKS))/activity/window_$${idle_from}_$${idle_to}.vcd \
+	  $(VIEW_EXE) -exit -no_init scripts/idle_power.tcl > $(CHECKS)/idle_power.log 2>&1; \
+	status=$$?; grep -E "^(idle_power|FIGURE|Annotated|Group|Sequential|Combinational|Clock|Macro|Pad|Total|Error)" $(CHECKS)/idle_power.log; \
+	exit $$status
+
+own-checks: lane-spread clock-tree gated-share idle-power scan-shift xcheck
+
+# Show each check failing on its bad input in tests/cases, then judge the routed design.
+check-scripts:
+	@bash scripts/check_scripts.sh "$(MAKE) --no-print-directory" $(CHECKS)/cases

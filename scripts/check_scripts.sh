@@ -1,0 +1,65 @@
+#!/usr/bin/env bash
+# Own checks on bad and real inputs
+
+make_command=$1
+logs=$2
+mkdir -p "$logs"
+passed=0
+failed=0
+
+# Run one make target that must fail on its bad input and print the expected miss.
+expect_miss() {
+  local name=$1 pattern=$2
+  shift 2
+  echo "check-scripts: $name on its bad input must fail"
+  if $make_command "$@" > "$logs/$name.bad.log" 2>&1; then
+    echo "check-scripts: MISS $name passed on its bad input"
+    failed=$((failed + 1))
+  elif grep -E -m 3 "$pattern" "$logs/$name.bad.log"; then
+    passed=$((passed + 1))
+  else
+    echo "check-scripts: MISS $name failed without the expected line ($pattern)"
+    tail -5 "$logs/$name.bad.log"
+    failed=$((failed + 1))
+  fi
+}
+
+# Run one make target that must pass.
+expect_pass() {
+  local name=$1
+  shift
+  echo "check-scripts: $name on the routed design"
+  if $make_command "$@" > "$logs/$name.log" 2>&1; then
+    grep -E "^FIGURE" "$logs/$name.log"
+    passed=$((passed + 1))
+  else
+    grep -E "^FIGURE|MISS|FAIL|Error|unknown output" "$logs/$name.log" | head -20
+    echo "check-scripts: MISS $name fails on the routed design"
+    failed=$((failed + 1))
+  fi
+}
+
+# bad inputs
+expect_miss lane_spread "MISS rx port" lane-spread \
+  LANE_SPREAD_SDC="constraints/func.sdc tests/cases/lane_spread/late_lane.sdc"
+expect_miss clock_tree "MISS skew" clock-tree \
+  CLOCK_TREE_SDC="constraints/func.sdc tests/cases/clock_tree/slow_leaf.sdc"
+expect_miss gated_share "is below" gated-share \
+  GATED_NETLIST=tests/cases/gated_share/register_banks.v GATED_TOP=ungated_bank
+expect_miss scan_shift "SCAN FAIL|wrong" scan-shift SCAN_LENGTHS=tests/cases/scan_shift/short_chain.log
+expect_miss xcheck "XCHECK FAIL" xcheck XCHECK_FILES=tests/cases/xcheck/twtt_unreset.sv
+expect_miss idle_power "over 15%" idle-power POWER_WINDOWS=tests/cases/idle_power/busy_idle.txt
+
+# The gated bank passes, so the share check is seen to pass on a small input too.
+expect_pass gated_share_case gated-share GATED_NETLIST=tests/cases/gated_share/register_banks.v GATED_TOP=gated_banks
+
+# real design
+expect_pass lane_spread lane-spread
+expect_pass clock_tree clock-tree
+expect_pass gated_share gated-share
+expect_pass scan_shift scan-shift
+expect_pass xcheck xcheck
+expect_pass idle_power idle-power
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]

@@ -1,0 +1,55 @@
+# core_clk insertion and skew
+
+set check_name clock_tree
+source [file join [file dirname [info script]] routed_design.tcl]
+set insertion_limit [setting CLOCK_INSERTION_MAX_NS]
+set skew_limit [setting CLOCK_SKEW_MAX_NS]
+
+# collect the clock pins of the core_clk flops
+set clock [get_clocks -quiet core_clk]
+if {$clock eq ""} {
+  fail "the constraints define no core_clk"
+}
+set arrivals {}
+foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+  set master [get_property [get_cells -of_objects $pin] ref_name]
+  if {[string match sky130_sram_* $master] || [string match *dlclkp* $master]} {
+    continue
+  }
+  set arrival [get_property $pin arrival_max_rise]
+  if {$arrival eq "" || ![string is double $arrival]} {
+    fail "no clock arrival at [get_full_name $pin]"
+  }
+  lappend arrivals [list $arrival [get_full_name $pin]]
+}
+if {[llength $arrivals] == 0} {
+  fail "no flops on core_clk"
+}
+puts "$check_name: [llength $arrivals] flops on core_clk, late arrivals at $corner"
+
+# report the earliest and latest registers
+set arrivals [lsort -real -index 0 $arrivals]
+foreach entry [concat [lrange $arrivals 0 2] [lrange $arrivals end-2 end]] {
+  puts [format "%8.3f  %s" {*}$entry]
+}
+set earliest [lindex $arrivals 0 0]
+set latest [lindex $arrivals end 0]
+set skew [expr {$latest - $earliest}]
+puts [format "FIGURE core_clk_insertion_ns %.3f" $latest]
+puts [format "FIGURE core_clk_skew_ns %.3f" $skew]
+
+# judge both limits
+set misses 0
+if {$latest > $insertion_limit} {
+  puts [format "$check_name: MISS insertion %.3f ns over %.3f ns" $latest $insertion_limit]
+  incr misses
+}
+if {$skew > $skew_limit} {
+  puts [format "$check_name: MISS skew %.3f ns over %.3f ns" $skew $skew_limit]
+  incr misses
+}
+if {$misses > 0} {
+  fail "$misses misses"
+}
+puts [format "$check_name: PASS, insertion %.3f ns within %.3f ns, skew %.3f ns within %.3f ns" \
+  $latest $insertion_limit $skew $skew_limit]
