@@ -9,7 +9,7 @@ tenth more wire load than the flow's estimate::
                      rebuffer6177/Y 1.123 ns (at most 1)
 
 The flow's slew and load repairs now keep 20% of each limit in hand (``SLEW_MARGIN`` and
-``CAP_MARGIN``). The layout was rebuilt from synthesis with no other change.
+``CAP_MARGIN``). The layout was rebuilt from placement on, with no other change.
 
 =============================  ==========  ==========
 Figure                         No margin   20% margin
@@ -20,5 +20,6 @@ Setup slack, ss (sign-off)     +1.257 ns   +0.810 ns
 Hold slack, ff (sign-off)      +0.111 ns   +0.114 ns
 =============================  ==========  ==========
 
-The lower setup slack comes with a different placement of the same netlist, not with the margin,
-which changed one cell. Only electrical, slack and clocks were run again on the new layout.
+The setup slack moved with the placement, which the repairs inside timing-driven placement shape
+too, and it stays well above zero. Only electrical, slack and clocks were run again on the new
+layout.
