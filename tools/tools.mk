@@ -52,3 +52,10 @@ $(BUILD)/checks/workload.log: $(WORKLOAD_FILES)
 	cd $(@D) && $(SIM_EXE) sim $(SIM_MODELS) -I$(abspath tb) -f workload.f --top twtt_tb --seed 1 \
 	  +test=workload +period_ns=12.218 > workload.log.new 2>&1 || echo "simulator exit status $$?" >> workload.log.new
 	mv $@.new $@
+
+# Gate-level runs of the routed netlist, from X and without specify blocks. The simulator is
+# event-driven, so a zero-delay clock tree delivers every edge before any flop takes new data.
+GATE_RUN = $(SIM_EXE) sim -nospecify $(SIM_MODELS) --seed 1
+SCAN_RUN = $(GATE_RUN) $(abspath $(ROUTED_NETLIST) tb/scan_shift_tb.sv) --top scan_shift_tb
+ACTIVITY_RUN = $(GATE_RUN) -I$(abspath tb) $(abspath $(ROUTED_NETLIST) $(filter tb/%,$(WORKLOAD_FILES)) tb/activity_tb.sv) \
+	--top activity_tb +test=workload +period_ns=12.218
