@@ -286,37 +286,22 @@ gated-share:
 	fi; \
 	status=$$?; grep -E "^(gated_share|FIGURE|u_|Error)" $(CHECKS)/gated_share.log; exit $$status
 
-# gate-level simulation of the routed netlist
-GATE_SIM_JOBS ?= 4
-GATE_SIM = verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
-	-Wno-MODDUP -Wno-TIMESCALEMOD -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique --x-assign unique -j $(GATE_SIM_JOBS)
-GATE_MODELS = $(CELL_MODELS)/primitives.v $(CELL_MODELS)/sky130_fd_sc_hd.v $(SRAM_MODELS)
-
-$(CHECKS)/scan/obj/scan_shift: $(ROUTED_NETLIST) tb/scan_shift_tb.sv
-	@mkdir -p $(CHECKS)/scan
-	$(GATE_SIM) --Mdir $(@D) --top-module scan_shift_tb -o scan_shift $(GATE_MODELS) $(ROUTED_NETLIST) tb/scan_shift_tb.sv \
-	  > $(CHECKS)/scan/build.log 2>&1 || { grep -m 20 Error $(CHECKS)/scan/build.log; exit 1; }
-
 # Shift a pattern through every chain, with the lengths that the stitching reported.
 SCAN_LENGTHS ?= $(LOGS)/3_1_place_gp_skip_io.log
-scan-shift: $(CHECKS)/scan/obj/scan_shift
+scan-shift:
+	@mkdir -p $(CHECKS)/scan
 	@lengths=$$(sed -n -E 's/^Scan: chain ([0-9]+) has ([0-9]+) flops.*/+chain\1=\2/p' $(SCAN_LENGTHS)); \
-	echo "scan-shift: chain lengths from $(SCAN_LENGTHS): $$lengths"; \
+	echo "scan-shift: chain lengths from $(SCAN_LENGTHS):" $$lengths; \
 	[ -n "$$lengths" ] || { echo "scan-shift: no chain lengths found"; exit 1; }; \
-	$< +verilator+rand+reset+2 $$lengths > $(CHECKS)/scan/scan_shift.log 2>&1; \
-	grep -E "^(scan:|ERROR|FIGURE|SCAN|%)" $(CHECKS)/scan/scan_shift.log; \
-	grep -q "^SCAN PASS" $(CHECKS)/scan/scan_shift.log
-
-$(CHECKS)/activity/obj/activity: $(ROUTED_NETLIST) $(WORKLOAD_FILES) tb/activity_tb.sv
-	@mkdir -p $(CHECKS)/activity
-	$(GATE_SIM) --trace --trace-underscore --Mdir $(@D) --top-module activity_tb -o activity -Itb $(GATE_MODELS) \
-	  $(ROUTED_NETLIST) $(filter tb/%,$(WORKLOAD_FILES)) tb/activity_tb.sv \
-	  > $(CHECKS)/activity/build.log 2>&1 || { grep -m 20 Error $(CHECKS)/activity/build.log; exit 1; }
+	cd $(CHECKS)/scan && $(SCAN_RUN) $$lengths > scan_shift.log 2>&1; \
+	grep -E "^(scan:|ERROR|FIGURE|SCAN)" scan_shift.log; \
+	grep -q "^SCAN PASS" scan_shift.log
 
 # Compare standard-cell power over the workload's idle window with the same length of ranging just
-# before it, each window dumped by its own run of the routed netlist.
+# before it, each window dumped by its own gate-level run of the routed netlist.
 POWER_WINDOWS ?= $(CHECKS)/workload.log
-idle-power: $(CHECKS)/activity/obj/activity $(POWER_WINDOWS)
+idle-power: $(POWER_WINDOWS)
+	@mkdir -p $(CHECKS)/activity
 	@grep -E "^(BENCH|simulator)" $(POWER_WINDOWS) | sed 's/^/idle-power: workload run ended with /' || true
 	@figure() { awk -v name=$$1 '$$1 == "FIGURE" && $$2 == name {value = $$3} END {print value}' $(POWER_WINDOWS); }; \
 	idle_from=$$(figure idle_start_ns); idle_to=$$(figure idle_end_ns); \
@@ -324,21 +309,23 @@ idle-power: $(CHECKS)/activity/obj/activity $(POWER_WINDOWS)
 	[ -n "$$idle_from" ] && [ -n "$$idle_to" ] || { echo "idle-power: no idle window in $(POWER_WINDOWS)"; exit 1; }; \
 	if [ -z "$$load_from" ]; then load_to=$$idle_from; load_from=$$((2 * idle_from - idle_to)); fi; \
 	echo "idle-power: full load from $$load_from to $$load_to ns, idle from $$idle_from to $$idle_to ns"; \
+	previous=""; \
 	for window in "$$load_from $$load_to" "$$idle_from $$idle_to"; do \
+	  [ "$$window" = "$$previous" ] && continue; previous=$$window; \
 	  set -- $$window; run=$(abspath $(CHECKS))/activity/window_$$1_$$2; \
-	  if [ ! -s $$run.vcd ] || [ $$run.vcd -ot $< ] || ! grep -q "^ACTIVITY DONE" $$run.log; then \
+	  if [ ! -s $$run.vcd ] || [ $$run.vcd -ot $(ROUTED_NETLIST) ] || ! grep -qs "^ACTIVITY DONE" $$run.log; then \
 	    echo "idle-power: simulating the routed netlist to $$2 ns"; \
-	    $< +verilator+rand+reset+2 +test=workload +period_ns=12.218 +activity_file=$$run.vcd \
-	      +activity_from_ns=$$1 +activity_to_ns=$$2 > $$run.log 2>&1 & \
+	    (cd $(CHECKS)/activity && $(ACTIVITY_RUN) +activity_file=$$run.vcd \
+	      +activity_from_ns=$$1 +activity_to_ns=$$2 > $$run.log 2>&1) & \
 	  fi; \
 	done; \
 	wait; \
 	for window in "$$load_from $$load_to" "$$idle_from $$idle_to"; do \
 	  set -- $$window; run=$(abspath $(CHECKS))/activity/window_$$1_$$2; \
-	  grep -q "^ACTIVITY DONE" $$run.log || { echo "idle-power: the run for $$1 to $$2 ns did not finish"; tail -5 $$run.log; exit 1; }; \
+	  grep -qs "^ACTIVITY DONE" $$run.log || { echo "idle-power: the run for $$1 to $$2 ns did not finish"; tail -5 $$run.log; exit 1; }; \
 	done; \
 	$(CHECK_ENV) CHECK_SDC="$(abspath constraints/func.sdc)" CHECK_CORNER=tt_025C_1v80 IDLE_POWER_MAX_PCT=$(IDLE_POWER_MAX_PCT) \
-	  POWER_VCD_SCOPE=TOP/activity_tb/bench/dut CHECK_THREADS=4 \
+	  POWER_VCD_SCOPE=activity_tb/bench/dut CHECK_THREADS=4 \
 	  POWER_LOAD_VCD=$(abspath $(CHECKS))/activity/window_$${load_from}_$${load_to}.vcd \
 	  POWER_IDLE_VCD=$(abspath $(CHECKS))/activity/window_$${idle_from}_$${idle_to}.vcd \
 	  $(VIEW_EXE) -exit -no_init scripts/idle_power.tcl > $(CHECKS)/idle_power.log 2>&1; \

@@ -24,17 +24,17 @@ expect_miss() {
   fi
 }
 
-# Run one make target that must pass.
+# Run one make target that must pass on the input it names.
 expect_pass() {
-  local name=$1
-  shift
-  echo "check-scripts: $name on the routed design"
+  local name=$1 input=$2
+  shift 2
+  echo "check-scripts: $name on $input"
   if $make_command "$@" > "$logs/$name.log" 2>&1; then
     grep -E "^FIGURE" "$logs/$name.log"
     passed=$((passed + 1))
   else
     grep -E "^FIGURE|MISS|FAIL|Error|unknown output" "$logs/$name.log" | head -20
-    echo "check-scripts: MISS $name fails on the routed design"
+    echo "check-scripts: MISS $name fails on $input"
     failed=$((failed + 1))
   fi
 }
@@ -46,20 +46,20 @@ expect_miss clock_tree "MISS skew" clock-tree \
   CLOCK_TREE_SDC="constraints/func.sdc tests/cases/clock_tree/slow_leaf.sdc"
 expect_miss gated_share "is below" gated-share \
   GATED_NETLIST=tests/cases/gated_share/register_banks.v GATED_TOP=ungated_bank
-expect_miss scan_shift "SCAN FAIL|wrong" scan-shift SCAN_LENGTHS=tests/cases/scan_shift/short_chain.log
+expect_miss scan_shift "^ERROR: chain|SCAN FAIL" scan-shift SCAN_LENGTHS=tests/cases/scan_shift/short_chain.log
 expect_miss xcheck "XCHECK FAIL" xcheck XCHECK_FILES=tests/cases/xcheck/twtt_unreset.sv
 expect_miss idle_power "over 15%" idle-power POWER_WINDOWS=tests/cases/idle_power/busy_idle.txt
 
 # The gated bank passes, so the share check is seen to pass on a small input too.
-expect_pass gated_share_case gated-share GATED_NETLIST=tests/cases/gated_share/register_banks.v GATED_TOP=gated_banks
+expect_pass gated_share "its gated case" gated-share GATED_NETLIST=tests/cases/gated_share/register_banks.v GATED_TOP=gated_banks
 
 # real design
-expect_pass lane_spread lane-spread
-expect_pass clock_tree clock-tree
-expect_pass gated_share gated-share
-expect_pass scan_shift scan-shift
-expect_pass xcheck xcheck
-expect_pass idle_power idle-power
+expect_pass lane_spread "the routed design" lane-spread
+expect_pass clock_tree "the routed design" clock-tree
+expect_pass gated_share "the routed design" gated-share
+expect_pass scan_shift "the routed design" scan-shift
+expect_pass xcheck "the RTL" xcheck
+expect_pass idle_power "the routed design" idle-power
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

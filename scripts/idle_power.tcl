@@ -5,7 +5,7 @@ source [file join [file dirname [info script]] routed_design.tcl]
 package require json
 set limit [setting IDLE_POWER_MAX_PCT]
 set scope [setting POWER_VCD_SCOPE]
-set design_pins [llength [get_pins -hierarchical *]]
+set design_pins [expr {[llength [get_pins -hierarchical *]] + [llength [get_ports *]]}]
 
 # Read one window's activity and return the standard-cell power in watts.
 proc window_power {name vcd} {
