@@ -30,9 +30,11 @@ module adc_source
   longint impulse_m2 = 0;
   int impulse_value = 0;
 
-  // one-off slips: no edge, or a second edge, in the given core cycle
+  // One-off slips: no edge, or a second edge extra_ns after the first, in the given core cycle.
+  // The second edge comes before the data changes, so it takes the same word again.
   longint skip_cycle = -1;
   longint extra_cycle = -1;
+  real extra_ns = 1.0;
 
   // noise state, advanced lazily to the sample index
   logic [15:0] noise;
@@ -77,6 +79,12 @@ module adc_source
     running = 0;
   endtask
 
+  // Number samples by edge from the next edge on
+  task automatic follow_edges();
+    sample_edges = 0;
+    by_edge = 1;
+  endtask
+
   function automatic void word_of(input longint m, output int wi, output int wq);
     if (impulse) begin
       wi = (m == impulse_m) ? impulse_value : 0;
@@ -108,7 +116,11 @@ module adc_source
       wait (running);
       if ($realtime < next_edge) #(next_edge - $realtime);
       if (!running) continue;
+      // the words keep to the sample grid while an edge is missing
       if (cycle == skip_cycle) begin
+        word_of(cycle + 1, wi, wq);
+        i <= #(data_delay_ns) 10'(wi);
+        q <= #(data_delay_ns) 10'(wq);
         edges++;
         next_edge = first_edge + edges * period_ns;
         continue;
@@ -123,11 +135,10 @@ module adc_source
       edges++;
       next_edge = first_edge + edges * period_ns;
       if (cycle == extra_cycle) begin
-        #2.0;
+        #(extra_ns / 2.0);
         fclk = 0;
-        #3.0;
+        #(extra_ns / 2.0);
         fclk = 1;
-        word_of(m, wi, wq);
         #1.5;
         fclk = 0;
       end else begin

@@ -27,11 +27,20 @@ module ahb_master (
 
   real period_ns = 20.0;
   int wait_limit = 64;
+
+  // drive the next transfer at once instead of after the next edge
+  bit start_now = 0;
   bit busy = 0;
   int errors = 0;
   longint transfers = 0;
   int last_wait_states = 0;
   realtime last_address_time = 0;
+
+  // hclk edges, and the edge that ended the last address phase
+  longint edges = 0;
+  longint last_address_edge = 0;
+
+  always @(posedge hclk) edges++;
 
   // sampled a little before each rising edge
   logic        ready_s;
@@ -80,7 +89,8 @@ module ahb_master (
     bit prev_error;
     rdata = new[count];
     resp = new[count];
-    acquire();
+    if (!start_now) acquire();
+    start_now = 0;
     a = 0;
     d = -1;
     waits = 0;
@@ -115,6 +125,7 @@ module ahb_master (
         if (a < count) begin
           a++;
           last_address_time = $realtime - 1.0;
+          last_address_edge = edges;
         end
         if (a < count) begin
           hsel = 1;

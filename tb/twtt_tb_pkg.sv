@@ -192,7 +192,7 @@ package twtt_tb_pkg;
         r.delta = int'(num < 0 ? -mag : mag);
       end
     end
-    r.raw = mod_floor(longint'(rep) + 256 * r.kmax + r.delta - 256 * occ - 256 * 7, DELAY_MOD);
+    r.raw = mod_floor(longint'(rep) + 256 * r.kmax + r.delta - 256 * occ - 256 * 3, DELAY_MOD);
     return r;
   endfunction
 
