@@ -50,7 +50,7 @@ $(BUILD)/checks/workload.log: $(WORKLOAD_FILES)
 	@mkdir -p $(@D)
 	@printf '%s\n' $(abspath $(WORKLOAD_FILES)) > $(@D)/workload.f
 	cd $(@D) && $(SIM_EXE) sim $(SIM_MODELS) -I$(abspath tb) -f workload.f --top twtt_tb --seed 1 \
-	  +test=workload +period_ns=12.218 > workload.log.new 2>&1 || echo "simulator exit status $$?" >> workload.log.new
+	  +test=workload +period_ns=$(CORE_PERIOD_NS) > workload.log.new 2>&1 || echo "simulator exit status $$?" >> workload.log.new
 	mv $@.new $@
 
 # Gate-level runs of the routed netlist, from X and without specify blocks. The simulator is
@@ -58,4 +58,4 @@ $(BUILD)/checks/workload.log: $(WORKLOAD_FILES)
 GATE_RUN = $(SIM_EXE) sim -nospecify $(SIM_MODELS) --seed 1
 SCAN_RUN = $(GATE_RUN) $(abspath $(ROUTED_NETLIST) tb/scan_shift_tb.sv) --top scan_shift_tb
 ACTIVITY_RUN = $(GATE_RUN) -I$(abspath tb) $(abspath $(ROUTED_NETLIST) $(filter tb/%,$(WORKLOAD_FILES)) tb/activity_tb.sv) \
-	--top activity_tb +test=workload +period_ns=12.218
+	--top activity_tb +test=workload +period_ns=$(CORE_PERIOD_NS)
