@@ -236,6 +236,7 @@ ROUTED_NETLIST ?= $(RESULTS)/6_final.v
 CELL_MODELS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 SRAM_MODELS := $(foreach name,$(SRAM_NAMES),$(SRAM_DIR)/verilog/$(name).v)
 TIMING_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+CORE_PERIOD_NS := 12.218
 CHECK_ENV = CHECK_LIBS=$(CELL_LIBS) CHECK_PLATFORM=$(PLATFORM_DIR) CHECK_KIT=$(KIT) \
 	CHECK_RC_DIR=$(PDK_ROOT)/sky130A/libs.tech/openlane CHECK_WORK=$(abspath $(CHECKS)) CHECK_DEF=$(abspath $(ROUTED_DEF))
 
@@ -297,9 +298,14 @@ scan-shift:
 	grep -E "^(scan:|ERROR|FIGURE|SCAN)" scan_shift.log; \
 	grep -q "^SCAN PASS" scan_shift.log
 
-# Compare standard-cell power over the workload's idle window with the same length of ranging just
-# before it, each window dumped by its own gate-level run of the routed netlist.
+# Compare standard-cell power over the workload's idle window with a full-load window of the same
+# length, each dumped by its own gate-level run of the routed netlist. The testbench switches ranging
+# off during the epoch before the idle window, so the full-load window ends one epoch (8,184 core
+# cycles) before the idle window starts. A windows file with load_start_ns and load_end_ns figures
+# sets the full-load window instead.
 POWER_WINDOWS ?= $(CHECKS)/workload.log
+ACTIVITY_SOURCES = $(filter tb/%,$(WORKLOAD_FILES)) tb/activity_tb.sv
+EPOCH_NS := $(shell awk 'BEGIN {printf "%d", 8184 * $(CORE_PERIOD_NS) + 0.5}')
 idle-power: $(POWER_WINDOWS)
 	@mkdir -p $(CHECKS)/activity
 	@grep -E "^(BENCH|simulator)" $(POWER_WINDOWS) | sed 's/^/idle-power: workload run ended with /' || true
@@ -307,13 +313,14 @@ idle-power: $(POWER_WINDOWS)
 	idle_from=$$(figure idle_start_ns); idle_to=$$(figure idle_end_ns); \
 	load_from=$$(figure load_start_ns); load_to=$$(figure load_end_ns); \
 	[ -n "$$idle_from" ] && [ -n "$$idle_to" ] || { echo "idle-power: no idle window in $(POWER_WINDOWS)"; exit 1; }; \
-	if [ -z "$$load_from" ]; then load_to=$$idle_from; load_from=$$((2 * idle_from - idle_to)); fi; \
+	if [ -z "$$load_from" ]; then load_to=$$((idle_from - $(EPOCH_NS))); load_from=$$((load_to - idle_to + idle_from)); fi; \
 	echo "idle-power: full load from $$load_from to $$load_to ns, idle from $$idle_from to $$idle_to ns"; \
 	previous=""; \
 	for window in "$$load_from $$load_to" "$$idle_from $$idle_to"; do \
 	  [ "$$window" = "$$previous" ] && continue; previous=$$window; \
 	  set -- $$window; run=$(abspath $(CHECKS))/activity/window_$$1_$$2; \
-	  if [ ! -s $$run.vcd ] || [ $$run.vcd -ot $(ROUTED_NETLIST) ] || ! grep -qs "^ACTIVITY DONE" $$run.log; then \
+	  if [ ! -s $$run.vcd ] || [ -n "$$(find $(ROUTED_NETLIST) $(ACTIVITY_SOURCES) -newer $$run.vcd)" ] \
+	    || ! grep -qs "^ACTIVITY DONE" $$run.log; then \
 	    echo "idle-power: simulating the routed netlist to $$2 ns"; \
 	    (cd $(CHECKS)/activity && $(ACTIVITY_RUN) +activity_file=$$run.vcd \
 	      +activity_from_ns=$$1 +activity_to_ns=$$2 > $$run.log 2>&1) & \
