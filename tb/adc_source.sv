@@ -36,6 +36,9 @@ module adc_source
   longint extra_cycle = -1;
   real extra_ns = 1.0;
 
+  // over-range flag on every sample whose index is a multiple of ovr_every (0 for none)
+  int ovr_every = 0;
+
   // noise state, advanced lazily to the sample index
   logic [15:0] noise;
   longint noise_m = 0;
@@ -121,6 +124,7 @@ module adc_source
         word_of(cycle + 1, wi, wq);
         i <= #(data_delay_ns) 10'(wi);
         q <= #(data_delay_ns) 10'(wq);
+        ovr <= #(data_delay_ns) over_range(ovr_every, cycle + 1);
         edges++;
         next_edge = first_edge + edges * period_ns;
         continue;
@@ -132,6 +136,7 @@ module adc_source
       word_of(m, wi, wq);
       i <= #(data_delay_ns) 10'(wi);
       q <= #(data_delay_ns) 10'(wq);
+      ovr <= #(data_delay_ns) over_range(ovr_every, m);
       edges++;
       next_edge = first_edge + edges * period_ns;
       if (cycle == extra_cycle) begin

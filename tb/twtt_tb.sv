@@ -150,6 +150,7 @@ module twtt_tb;
   int tab[2][256];
   channel_t chan[2];
   signal_t sig[2];
+  int ovr_every[2] = '{0, 0};
   longint range_start = -1;
   bit line_cleared = 1;
   longint slew_start[2][$];
@@ -555,6 +556,12 @@ module twtt_tb;
       else u_lb_adc.set_signal(s);
     endfunction
 
+    static function automatic void set_over_range(input int c, input int every);
+      ovr_every[c] = every;
+      if (c == RX) u_rx_adc.ovr_every = every;
+      else u_lb_adc.ovr_every = every;
+    endfunction
+
     // Table entries around the temperature index
     static task automatic write_tables(input int temp, input int seed_value);
       int i;
@@ -593,6 +600,7 @@ module twtt_tb;
 
     // Accumulators of one epoch, from the pins by the plan's alignment. The code delay line
     // holds zeros from core reset until the replica first runs, so those chips count as 0.
+    // Over-range words add nothing.
     static function automatic void reference_taps(input int c, input int e, input int occ_before, input int occ,
                                                   output logic [31:0] words[NUM_TAPS]);
       int acc_i[NUM_TAPS];
@@ -628,6 +636,10 @@ module twtt_tb;
         signal_word(sig[c], x_sig, m, noise, wi, wq);
         phase = chan[c].carr_phase + chan[c].carr_freq * 32'(n);
         front_end(wi, wq, phase, chan[c].shift, si, sq);
+        if (over_range(ovr_every[c], m)) begin
+          si = 0;
+          sq = 0;
+        end
         for (int k = 0; k < taps; k++) begin
           pos = replica_pos(c, n0 + n - k);
           chip = (pos < 0) ? 1 : x_rep[mod_floor(pos >>> 2, CHIPS)];
@@ -1617,6 +1629,8 @@ module twtt_tb;
       set_signal(LB, '{sel: 16'h2A5, delay: 14, frac: 0, freq: 0, phase: 0, amp: 250, seed: 16'h0FAB});
       set_channel(RX, 32'h0100_0000, 0, 16'h001);
       set_channel(LB, 0, 0, 16'h2A5);
+      set_over_range(RX, 101);
+      set_over_range(LB, 67);
       start_ranging(1, 1, 2, 256);
       first = int'(range_start / EPOCH);
       traffic_on = 1;
@@ -1697,6 +1711,7 @@ module twtt_tb;
         if (resp2 == OKAY) break;
       end
       if (resp2 != OKAY) fail("no access accepted 12 transfers after the core reset");
+      note($sformatf("first access after the core reset accepted at hclk edge %0d after the release", address_edge()));
       if (resp == OKAY && rd !== 32'h7777) fail($sformatf("TEMP reads 0x%08h after a write answered OKAY", rd));
       if (resp != OKAY && rd !== 0) fail($sformatf("TEMP reads 0x%08h after core reset", rd));
       expect_reg(CTRL, 32'h0A00, "CTRL after core reset");
@@ -1830,6 +1845,8 @@ module twtt_tb;
       lb_auto = 1;
       lb_start_delay = 10;
       for (int which = 0; which < 5; which++) begin
+        int answers[3];
+        answers = '{0, 0, 0};
         note($sformatf("%s at minimum length in each cycle of a transfer", names[which]));
         for (int k = 0; k < 14; k++) begin
           what = $sformatf("%s %0d hclk cycles into a table write", names[which], k);
@@ -1856,6 +1873,7 @@ module twtt_tb;
             end
           join
           done_before = (answered != 0 && answered - 1.0 < reset_at);
+          if (resp >= OKAY && resp <= ABORTED) answers[resp]++;
 
           // the transfer cut by the reset; the core cannot answer before the request has crossed
           if (which == 1 || which == 2 || done_before) begin
@@ -1896,6 +1914,7 @@ module twtt_tb;
           if (got !== fresh && got !== value)
             fail($sformatf("%s: entry reads 0x%08h, expected 0x%08h or 0x%08h", what, got, value, fresh));
         end
+        note($sformatf("cut writes answered OKAY %0d, with an error %0d, not at all %0d", answers[OKAY], answers[ERROR], answers[ABORTED]));
       end
     endtask
 

@@ -109,6 +109,11 @@ package twtt_tb_pkg;
     q = saturate(((w * s.amp * SIN_TABLE[k]) >>> 9) + nibble(noise[11:8]), -512, 511);
   endfunction
 
+  // Over-range flag of sample m
+  function automatic bit over_range(input int every, input longint m);
+    return every > 0 && m >= 0 && m % every == 0;
+  endfunction
+
   // Mixer and requantizer of one word
   function automatic void front_end(input int i, input int q, input logic [31:0] phase,
                                     input int shift, output int si, output int sq);
