@@ -28,9 +28,10 @@ equivalence: $(SYNTH_NETLIST)
 	cd $(EQUIV_DIR) && eqcheck --config job.yaml > out/stdout.txt 2>&1 || { tail -3 out/stdout.txt; exit 1; }
 	@grep -o "Verdict: [A-Z-]*" $(EQUIV_DIR)/out/stdout.txt
 
-# Simulator runs of the own checks, in four states with the kit's cell and SRAM models.
+# Simulator runs of the own checks, in four states with the kit's cell and SRAM models. Each run
+# takes one simulation thread, because the two power windows run side by side.
 SIM_EXE ?= poppy
-SIM_MODELS = -DFUNCTIONAL -DUNIT_DELAY= -v $(CELL_MODELS)/primitives.v -v $(CELL_MODELS)/sky130_fd_sc_hd.v \
+SIM_MODELS = --threads 1 --build-threads 2 -DFUNCTIONAL -DUNIT_DELAY= -v $(CELL_MODELS)/primitives.v -v $(CELL_MODELS)/sky130_fd_sc_hd.v \
 	$(foreach model,$(SRAM_MODELS),-v $(model))
 XCHECK_FILES ?= $(RTL_FILES)
 WORKLOAD_FILES = $(RTL_FILES) tb/twtt_tb_pkg.sv tb/adc_source.sv tb/ahb_master.sv tb/twtt_tb.sv
