@@ -34,7 +34,6 @@ module ahb_master (
   int errors = 0;
   longint transfers = 0;
   int last_wait_states = 0;
-  realtime last_address_time = 0;
 
   // hclk edges, and the edge that ended the last address phase
   longint edges = 0;
@@ -124,7 +123,6 @@ module ahb_master (
         d = (a < count) ? a : -1;
         if (a < count) begin
           a++;
-          last_address_time = $realtime - 1.0;
           last_address_edge = edges;
         end
         if (a < count) begin

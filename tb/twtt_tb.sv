@@ -115,7 +115,6 @@ module twtt_tb;
   longint epoch_edge = 0;
   longint release_edge = -1;
   int release_to_epoch = -1;
-  int release_to_epoch_first = -1;
   bit check_strobes = 1;
 
   // core reset release as the AHB slave sees it, in hclk edges of the master
@@ -175,8 +174,6 @@ module twtt_tb;
   int epochs_checked[2] = '{0, 0};
   int fewest_samples = 1 << 30;
   int blocks_checked[2] = '{0, 0};
-  peak_t last_peak[2];
-  int last_meas[2];
   bit expect_valid_override[int];
 
   // registers of an epoch record, in the order of its words
@@ -195,7 +192,6 @@ module twtt_tb;
   // background traffic
   bit traffic_on = 0;
   bit traffic_hold = 0;
-  int traffic_done = 0;
 
   // time and kind of the last reset pulse
   realtime reset_at = 0;
@@ -298,10 +294,9 @@ module twtt_tb;
           cycle = 1;
           epoch_edge = core_edges - 1;
           release_to_epoch = int'(epoch_edge - release_edge + 1);
-          if (release_to_epoch_first < 0) release_to_epoch_first = release_to_epoch;
-          if (release_to_epoch != release_to_epoch_first || release_to_epoch < 3 || release_to_epoch > 8)
-            fail($sformatf("first epoch began in core cycle %0d after the reset release (before resets: %0d)",
-                           release_to_epoch, release_to_epoch_first));
+          if (release_to_epoch != 3)
+            fail($sformatf("first epoch began in core cycle %0d after the reset release, expected the third",
+                           release_to_epoch));
           if (mod_chip !== 1'b1) fail("mod_chip low in cycle 0 of epoch 0");
           on_epoch_start(0);
         end
@@ -765,10 +760,8 @@ module twtt_tb;
       if (valid_run[c] == block_n) begin
         valid_run[c] = 0;
         pk = block_peak(c, block_n);
-        last_peak[c] = pk;
         meas = pk.raw - table_value(1, temp_index);
         if (c == LB) meas -= table_value(0, temp_index);
-        last_meas[c] = meas;
         expect_reg(RX_RAW + 16'(16 * c), pk.raw, $sformatf("%s_RAW after epoch %0d", name, e));
         expect_reg(RX_PEAK + 16'(16 * c), {7'd0, pk.edge_flag, 7'd0, 9'(pk.delta), 2'd0, 6'(pk.kmax)},
                    $sformatf("%s_PEAK after epoch %0d", name, e));
@@ -1577,7 +1570,6 @@ module twtt_tb;
         wait (!traffic_hold);
         bus(ID, 0, 0, 3'd2, rd, resp);
         if (resp == OKAY && rd !== 32'h5457_0100) fail($sformatf("ID read 0x%08h during traffic", rd));
-        traffic_done++;
         repeat ($urandom_range(0, 3)) @(posedge hclk);
       end
     endtask
