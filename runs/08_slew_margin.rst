@@ -21,5 +21,15 @@ Hold slack, ff (sign-off)      +0.111 ns   +0.114 ns
 =============================  ==========  ==========
 
 The setup slack moved with the placement, which the repairs inside timing-driven placement shape
-too, and it stays well above zero. Only electrical, slack and clocks were run again on the new
-layout.
+too, and it stays well above zero.
+
+A whole sign-off run on this layout then passed 25 checks, among them slack, clocks, electrical,
+routing, antenna, power, ir, rtl, equiv, crossings, DRC and LVS::
+
+  figures: setup_slack_ns=0.810292 hold_slack_ns=0.113858 power_mw=82.16 ir_drop_pct=0.036
+           clock_latency_ns=2.362 clock_skew_ns=0.255 placed_cells=42100 drc_violations=0
+
+It failed the bench (one case, an occupancy that differs from the model by one), and with it
+coverage, mutants and gate simulation, and the record, which takes a run with ``--record``. The IR
+drop is fed over every met5 pin of the block, not over the chip's own supply points, so it is a
+lower bound.
