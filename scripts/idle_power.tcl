@@ -13,6 +13,13 @@ proc window_power {name vcd} {
   read_vcd -scope $::scope [input_file $vcd]
   set log [sta::redirect_string_end]
   puts [string trim $log]
+
+  # A clock whose dumped period is off by more than a tenth means a window or time unit read wrongly.
+  if {[regexp {vcd period \S+ differs} $log]} {
+    fail "a clock in $vcd does not run at its constrained period"
+  }
+
+  # count the annotated pins
   if {![regexp {Annotated (\d+) pin activities} $log -> annotated]} {
     fail "cannot read the annotation count of $vcd"
   }
