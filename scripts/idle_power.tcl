@@ -29,6 +29,7 @@ proc window_power {name vcd} {
     fail [format "the %s window annotates only %.1f%% of the pins" $name $coverage]
   }
 
+  # sum the groups of the power report
   report_power
   sta::redirect_string_begin
   report_power -format json -digits 6
