@@ -502,6 +502,8 @@ module twtt_tb;
       rx_rst_n = 0;
       lb_rst_n = 0;
       hresetn = 0;
+      u_rx_adc.period_ns = core_period;
+      u_lb_adc.period_ns = core_period;
       start_rx_adc(rx_lag_ns);
       repeat (20) @(posedge core_clk);
       #2;
@@ -512,6 +514,7 @@ module twtt_tb;
       #1;
       hresetn = 1;
       wait (timing_known);
+      wait (u_ahb.edges >= ready_edge + 3);
       note($sformatf("out of reset; epoch 0 began in core cycle %0d after the release", release_to_epoch));
     endtask
 
