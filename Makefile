@@ -203,7 +203,7 @@ signoff: gds
 	signoff run signoff/$(DESIGN).toml
 
 # continuous integration: bench, placement, equivalence, floorplan check and early sign-off
-CI_STEPS = bench place equivalence check-floorplan-cases early
+CI_STEPS = model bench place equivalence check-floorplan-cases early
 
 ci:
 	@passed=0; failed=0; \
@@ -216,6 +216,9 @@ ci:
 
 ci-bench:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench
+
+ci-model:
+	/usr/bin/python3 -m pytest -q model/tests
 
 ci-place: place
 ci-equivalence: equivalence
