@@ -193,7 +193,7 @@ module twtt_tb;
   bit traffic_on = 0;
   bit traffic_hold = 0;
 
-  // time and kind of the last reset pulse
+  // time at which the last reset pulse began
   realtime reset_at = 0;
 
   // ------------------------------------------------------------------
