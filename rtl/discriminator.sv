@@ -84,6 +84,11 @@ module discriminator
   logic [7:0]            temp_fraction;
   logic [63:0]           slot_meta;
   logic [3:0]            start_slot;
+  // Only the occupancy field of the shifted slot records is read.
+  // verilator lint_off UNUSEDSIGNAL
+  logic [63:0]           start_meta;
+  logic [63:0]           next_meta;
+  // verilator lint_on UNUSEDSIGNAL
   logic [2:0]            start_occ;
 
   // read issue
@@ -215,7 +220,8 @@ module discriminator
 
   // take the block's parameters
   assign start_slot = hist_done_channel ? lb_newest_slot : rx_newest_slot;
-  assign start_occ = hist_done_channel ? lb_slot_meta[4*start_slot +: 3] : rx_slot_meta[4*start_slot +: 3];
+  assign start_meta = (hist_done_channel ? lb_slot_meta : rx_slot_meta) >> {start_slot, 2'b00};
+  assign start_occ = start_meta[2:0];
 
   always_ff @(posedge clk) begin
     if (start) begin
@@ -231,6 +237,7 @@ module discriminator
   end
 
   assign slot_meta = channel ? lb_slot_meta : rx_slot_meta;
+  assign next_meta = slot_meta >> {next_slot, 2'b00};
 
   // walk the table entries, then every tap and block epoch
   assign issue_last_epoch = issue_epoch == block_len_m1;
@@ -281,7 +288,7 @@ module discriminator
       issue_base <= -{5'b0, start_occ};
     end else if (load_request && issue_sum) begin
       issue_slot <= next_slot;
-      issue_occ <= slot_meta[4*next_slot +: 3];
+      issue_occ <= next_meta[2:0];
       if (issue_last_epoch) begin
         issue_base <= issue_base + 1'b1;
       end

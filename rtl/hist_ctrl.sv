@@ -189,7 +189,11 @@ module hist_ctrl
       rx_newest_slot <= rec_slot;
       rx_newest_epoch <= rec_epoch;
       rx_newest_rep <= rec_rep;
-      rx_slot_meta[4*rec_slot +: 4] <= {rec_valid, rec_occ};
+      for (int slot = 0; slot < HIST_SLOTS; slot++) begin
+        if (rec_slot == 4'(slot)) begin
+          rx_slot_meta[4*slot +: 4] <= {rec_valid, rec_occ};
+        end
+      end
     end
   end
 
@@ -203,7 +207,11 @@ module hist_ctrl
       lb_newest_slot <= rec_slot;
       lb_newest_epoch <= rec_epoch;
       lb_newest_rep <= rec_rep;
-      lb_slot_meta[4*rec_slot +: 4] <= {rec_valid, rec_occ};
+      for (int slot = 0; slot < HIST_SLOTS; slot++) begin
+        if (rec_slot == 4'(slot)) begin
+          lb_slot_meta[4*slot +: 4] <= {rec_valid, rec_occ};
+        end
+      end
     end
   end
 

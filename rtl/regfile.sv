@@ -279,9 +279,9 @@ module regfile
       REG_KF_REJECTS: read_word = {16'd0, kf_rejects};
       default: begin
         if (rx_slot_hit) begin
-          read_word = {28'd0, rx_slot_meta[4 * addr[5:2] +: 4]};
+          read_word = {28'd0, 4'(rx_slot_meta >> {addr[5:2], 2'b00})};
         end else if (lb_slot_hit) begin
-          read_word = {28'd0, lb_slot_meta[4 * addr[5:2] +: 4]};
+          read_word = {28'd0, 4'(lb_slot_meta >> {addr[5:2], 2'b00})};
         end else if (hist_hit || table_hit) begin
           read_word = win_rdata;
         end else begin
