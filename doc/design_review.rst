@@ -29,7 +29,7 @@ First round
        calibration epoch; the loopback buffer is held empty in both domains
        between calibration epochs; an epoch whose buffer is not centred at its
        first cycle is invalid.
-     - testbench run ``test=loopback``
+     - testbench run ``test=lb_restart``
    * - DR2
      - high
      - A slip of a 10 to 50 ppm ADC clock fell in mid-epoch, so half the epoch
@@ -38,7 +38,7 @@ First round
      - The buffer re-centres only in an epoch's first cycle and latches the
        occupancy in the next. It absorbs 2 entries (244 ppm) within an epoch,
        and leaving 1 to 5 marks the epoch invalid.
-     - testbench run ``test=ppm``
+     - testbench run ``test=drift``
    * - DR3
      - high
      - The occupancy took no part in the measurement, and a block straddling a
@@ -46,14 +46,14 @@ First round
      - Each epoch's occupancy is kept beside its history, the sum reads each
        epoch shifted by its occupancy difference, and the measured delay
        subtracts the newest occupancy.
-     - testbench run ``test=ppm``; reference model
+     - testbench case ``occupancy``; reference model tests
    * - DR4
      - high
      - hresetn through a reset synchronizer kept the AHB slave in reset for a
        cycle after the fabric released it, so a write in that cycle was
        dropped and answered OKAY.
      - hresetn resets the AHB slave directly and is timed against hclk.
-     - testbench run ``test=resets``
+     - testbench runs ``test=resets`` and ``test=reset_min``
    * - DR5
      - medium
      - A sliding 16-epoch sum fed the filter every epoch, so successive
@@ -68,7 +68,7 @@ First round
        range inseparable.
      - The partner terminal's measurement of this terminal's code, written
        over AHB with its epoch number, is a third scalar update [-1 1 1].
-     - testbench run ``test=filter``; reference model tests
+     - testbench case ``filter``; reference model tests
    * - DR7
      - medium
      - The west history macros faced their port 0 control pins, clk0 among
@@ -84,7 +84,7 @@ First round
      - Address, data and mask registers at the macros have no reset, chip
        select and write enable are reset synchronously, and the logic that
        feeds them takes a reset asserted on clock edges (row S5).
-     - testbench run ``test=tablereset``
+     - testbench runs ``test=regs`` and ``test=reset_min``
    * - DR9
      - medium
      - The locked cell ceiling (72,000) lets a netlist of three times the
@@ -123,15 +123,15 @@ Second reading
        delay modulo 8,184 samples. A replica move (code slew) invalidates the
        epoch in which it runs, so a summed block never spans one and the
        history alignment needs only the occupancy.
-     - testbench run ``test=slew``; reference model
+     - testbench case ``slew``; reference model tests
    * - S2
      - high
      - The plan added the occupancy to the peak, but a higher occupancy puts
        the peak on a higher tap, so the correction doubled the error.
      - The raw delay subtracts the newest occupancy, and the history alignment
        shifts by the occupancy difference in the same sense.
-     - testbench run ``test=latency`` with different occupancies on the two
-       ports
+     - testbench run ``test=latency`` and case ``occupancy``, with
+       different occupancies on the two ports
    * - S3
      - high
      - One code NCO state served both channels, so a calibration epoch
@@ -139,7 +139,7 @@ Second reading
        the partner's phase was lost.
      - Each channel has its own code NCO, generator, rate, code selection and
        delay line, and both run in every epoch.
-     - testbench run ``test=loopback``
+     - testbench case ``calibration``
    * - S4
      - medium
      - The partner's measurement arrives many epochs late and was combined with
@@ -148,7 +148,7 @@ Second reading
      - The filter keeps its predicted partner measurement for each of its last
        16 partner blocks, tagged with the epoch number, forms the innovation
        against the matching entry and rejects values with no match.
-     - testbench run ``test=filter``; reference model tests
+     - testbench case ``filter``; reference model tests
    * - S5
      - medium
      - An asynchronous core reset cleared the sources of the SRAM address
@@ -157,4 +157,4 @@ Second reading
      - The correlator, history controller, discriminator, register file and
        bridge take a reset asserted and released on core_clk edges; the
        minimum core reset length includes the added cycle.
-     - testbench run ``test=tablereset``
+     - testbench runs ``test=regs`` and ``test=reset_min``
