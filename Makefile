@@ -6,6 +6,7 @@ DESIGN := twtt
 NUM_TAPS ?= 32
 NUM_CORES ?= 8
 SYNTH_EFFORT ?= medium
+SYNTH_CLOCK_GATING ?= 0
 RTL_DIR ?= rtl
 RTL_FILES ?= $(RTL_DIR)/twtt_pkg.sv $(sort $(filter-out $(RTL_DIR)/twtt_pkg.sv,$(wildcard $(RTL_DIR)/*.sv)))
 
@@ -28,7 +29,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abs
 	WORK_HOME=$(WORK) FLOW_VARIANT=base NUM_CORES=$(NUM_CORES) OPENROAD_EXE=$(PNR_EXE) TWTT_KIT=$(KIT) \
 	KLAYOUT_TECH_FILE=$(KIT)/sky130hd.lyt
 
-.PHONY: all synth floorplan place cts grt route final gds eco check-floorplan early signoff ci ci-bench ci-place ci-equivalence ci-check-floorplan-cases ci-early pictures check-floorplan-cases equivalence clean FORCE
+.PHONY: all synth floorplan place cts grt route final gds views eco check-floorplan early signoff ci ci-bench ci-place ci-equivalence ci-check-floorplan-cases ci-early pictures check-floorplan-cases equivalence clean FORCE
 all: place
 
 # Take a stage's settings from its own sections of the flow configuration.
@@ -64,7 +65,7 @@ SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN).v
 SYNTH_INPUTS = $(RTL_FILES) constraints/func.sdc flow/flow.sdc tools/synth.tcl $(SRAM_VIEWS)
 
 $(STAMPS)/synth.sum: FORCE $(SRAM_VIEWS)
-	$(call stamp,$(SYNTH_INPUTS),echo NUM_TAPS=$(NUM_TAPS) SYNTH_EFFORT=$(SYNTH_EFFORT))
+	$(call stamp,$(SYNTH_INPUTS),echo NUM_TAPS=$(NUM_TAPS) SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_CLOCK_GATING=$(SYNTH_CLOCK_GATING))
 
 $(SYNTH_NETLIST): $(STAMPS)/synth.sum
 	@mkdir -p $(@D)
@@ -73,7 +74,7 @@ $(SYNTH_NETLIST): $(STAMPS)/synth.sum
 	  SYNTH_LIBS="$(CELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib $(filter %.lib,$(SRAM_VIEWS))" \
 	  SYNTH_TECH_LEF=$(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef \
 	  SYNTH_LEFS="$(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(filter %.lef,$(SRAM_VIEWS))" \
-	  SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	  SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_CLOCK_GATING=$(SYNTH_CLOCK_GATING) \
 	  SYNTH_SDC=$(abspath flow/flow.sdc) FUNC_SDC=$(abspath constraints/func.sdc) \
 	  SYNTH_REPORTS=$(abspath $(@D)) SYNTH_NETLIST=$(abspath $@).new SYNTH_STAGES=$(abspath $(@D))/stages \
 	  $(SYNTH_RUN) > $(SYNTH_LOG_NAME) 2>&1 || { tail -30 $(SYNTH_LOG_NAME); exit 1; }
@@ -157,6 +158,49 @@ final: $(RESULTS)/6_final.odb
 gds: $(RESULTS)/6_final.odb $(KIT)/sky130hd.lyt
 	$(ORFS) do-gds
 
+# hand-off views: GDS, abstract, netlist, SPEF and Liberty per corner, SDC per mode
+PYTHON_EXE ?= python3
+HANDOFF := $(BUILD)/handoff
+VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+VIEW_ENV = VIEW_ODB=$(RESULTS)/6_final.odb VIEW_DESIGN=$(DESIGN) VIEW_OUT=$(abspath $(HANDOFF)) \
+	VIEW_MACRO_LIBS="$(abspath $(filter %.lib,$(SRAM_VIEWS)))"
+
+# Write the corners' Liberty from constraints without the driving cells, which would otherwise be
+# counted into every arc of the model.
+$(HANDOFF)/func_views.sdc: constraints/func.sdc
+	@mkdir -p $(@D)
+	grep -v "^set_driving_cell" $< > $@
+
+views: gds $(HANDOFF)/func_views.sdc
+	@mkdir -p $(HANDOFF)
+	VIEW_GDS_IN=$(RESULTS)/6_final.gds VIEW_GDS_OUT=$(abspath $(HANDOFF))/$(DESIGN).gds $(PYTHON_EXE) flow/gds_pins.py > $(HANDOFF)/gds.log 2>&1
+	$(VIEW_ENV) $(PNR_EXE) -exit -no_init flow/view_block.tcl > $(HANDOFF)/block.log 2>&1
+	cp $(RESULTS)/6_final.v $(HANDOFF)/$(DESIGN).v
+	@pids=""; \
+	for corner in $(VIEW_CORNERS); do \
+	  case $$corner in ss*) rc=max;; tt*) rc=nom;; ff*) rc=min;; esac; \
+	  $(VIEW_ENV) VIEW_CORNER=$$corner VIEW_CELL_LIB=$(CELL_LIBS)/sky130_fd_sc_hd__$$corner.lib \
+	    VIEW_RC_RULES=$(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$$rc.calibre \
+	    VIEW_SDC=$(abspath $(HANDOFF))/func_views.sdc \
+	    $(PNR_EXE) -exit -no_init flow/view_corner.tcl > $(HANDOFF)/corner.$$corner.log 2>&1 & \
+	  pids="$$pids $$!"; \
+	done; \
+	for mode in func shift; do \
+	  $(VIEW_ENV) VIEW_MODE=$$mode VIEW_CELL_LIB=$(CELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib \
+	    VIEW_SDC=$(abspath constraints)/$$mode.sdc \
+	    $(PNR_EXE) -exit -no_init flow/view_mode.tcl > $(HANDOFF)/mode.$$mode.log 2>&1 & \
+	  pids="$$pids $$!"; \
+	done; \
+	status=0; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	grep -h "^Views:" $(HANDOFF)/*.log; \
+	exit $$status
+	@for file in $(DESIGN).gds $(DESIGN).lef $(DESIGN).v $(foreach corner,$(VIEW_CORNERS),$(DESIGN).$(corner).lib $(DESIGN).$(corner).spef) \
+	  $(DESIGN).func.sdc $(DESIGN).shift.sdc; do \
+	  [ -s $(HANDOFF)/$$file ] || { echo "views: $$file is missing"; exit 1; }; \
+	done; \
+	echo "views: every view written to $(HANDOFF)"
+
 # ECO on the final database
 $(STAMPS)/eco.sum: FORCE $(RESULTS)/6_final.odb
 	$(call stamp,$(RESULTS)/6_final.odb flow/eco.tcl flow/liberty.tcl flow/padding.tcl,true)
@@ -199,8 +243,12 @@ pictures: $(VIEWS)/place.png $(VIEWS)/final.png
 early: $(VIEWS)/place.def
 	signoff run signoff/$(DESIGN).toml --early $(VIEWS)/place.def
 
-signoff: gds
-	signoff run signoff/$(DESIGN).toml
+# Rebuild every result through the views, then run sign-off and the own checks, both whatever the other says.
+signoff: views
+	@status=0; \
+	signoff run signoff/$(DESIGN).toml || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
 
 # continuous integration: bench, placement, equivalence, floorplan check and early sign-off
 CI_STEPS = model bench place equivalence check-floorplan-cases early
@@ -215,7 +263,7 @@ ci:
 	test $$failed -eq 0
 
 ci-bench:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage
 
 ci-model:
 	/usr/bin/python3 -m pytest -q model/tests
