@@ -27,12 +27,23 @@ set_register_policy keep
 set_keep_registers
 set_tie_cells -high {sky130_fd_sc_hd__conb_1 HI} -low {sky130_fd_sc_hd__conb_1 LO} -per_port
 
+# Turn register enables into latch-based clock gates. Their test enable is tied low here and moved
+# to scan_mode when the scan flops are swapped in.
+if {$::env(SYNTH_CLOCK_GATING)} {
+  set_clock_gating -cells sky130_fd_sc_hd__sdlclkp_1
+}
+
 # constraints
 read_sdc -read_dir /opt/signoff -read_dir [file dirname $::env(FUNC_SDC)] $::env(SYNTH_SDC)
 
 # Write the inner stages, which guide the equivalence checker and leave the netlist as it is.
 file delete -force $::env(SYNTH_STAGES)
 synthesize -effort $::env(SYNTH_EFFORT) -stages $::env(SYNTH_STAGES)
+
+# Write the hints that let the equivalence checker follow the clock gates, with the stages inside.
+set hints [file join [file dirname $::env(SYNTH_STAGES)] hints]
+file delete -force $hints
+write_hints $hints
 
 report_results
 report_results > $::env(SYNTH_REPORTS)/synth_results.txt

@@ -22,7 +22,7 @@ equivalence: $(SYNTH_NETLIST)
 	gatesyn ref --top $(DESIGN) $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) -G NUM_TAPS=$(NUM_TAPS) \
 	  --findings $(EQUIV_DIR)/in/ref.findings -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) > $(EQUIV_DIR)/out/ref.log 2>&1
 	cp $(SYNTH_NETLIST) $(EQUIV_DIR)/in/net.v
-	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
+	cp -r $(SYNTH_DIR)/hints $(EQUIV_DIR)/in/hints
 	sed -e "s|@TOP@|$(DESIGN)|" -e "s|@LIBS@|$(subst $(eval) ,$(comma) ,$(foreach lib,$(EQUIV_LIBS),'$(abspath $(lib))'))|" \
 	  tools/equivalence.yaml > $(EQUIV_DIR)/job.yaml
 	cd $(EQUIV_DIR) && eqcheck --config job.yaml > out/stdout.txt 2>&1 || { tail -3 out/stdout.txt; exit 1; }
