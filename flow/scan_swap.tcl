@@ -39,3 +39,57 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 puts "Scan: $swapped flops swapped for their scan twins"
+
+# Move the test enable of every clock gate that synthesis tied low onto scan_mode, so that scan
+# shift clocks every flop behind the gate.
+set scan_mode_net [[$block findBTerm scan_mode] getNet]
+if {$scan_mode_net eq "NULL"} {
+  utl::error FLW 911 "scan_mode drives nothing, so the clock gates cannot be opened in scan"
+}
+set moved 0
+set tie_nets {}
+foreach inst [$block getInsts] {
+  if {![string match *__sdlclkp_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set sce [$inst findITerm SCE]
+  set net [$sce getNet]
+  if {$net eq "NULL"} {
+    $sce connect $scan_mode_net
+    incr moved
+    continue
+  }
+  foreach driver [$net getITerms] {
+    if {![$driver isOutputSignal]} {
+      continue
+    }
+    set pin [[$driver getMTerm] getName]
+    if {[string match *conb* [[[$driver getInst] getMaster] getName]]} {
+      if {$pin ne "LO"} {
+        utl::error FLW 912 "[$inst getName] has its test enable tied high"
+      }
+      $sce disconnect
+      $sce connect $scan_mode_net
+      lappend tie_nets $net
+      incr moved
+    }
+  }
+}
+
+# remove tie nets left with no load
+foreach net [lsort -unique $tie_nets] {
+  if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+    set tie [[lindex [$net getITerms] 0] getInst]
+    odb::dbNet_destroy $net
+    set used 0
+    foreach iterm [$tie getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getMTerm] getSigType] eq "SIGNAL"} {
+        set used 1
+      }
+    }
+    if {!$used} {
+      odb::dbInst_destroy $tie
+    }
+  }
+}
+puts "Scan: $moved clock gate test enables moved from a tie to scan_mode"

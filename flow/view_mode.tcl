@@ -1,0 +1,12 @@
+# Constraints of one mode
+
+read_db $::env(VIEW_ODB)
+read_liberty $::env(VIEW_CELL_LIB)
+foreach lib $::env(VIEW_MACRO_LIBS) {
+  read_liberty $lib
+}
+
+# Write the constraints as the timer holds them, so that they stand without the helper they source.
+read_sdc $::env(VIEW_SDC)
+write_sdc $::env(VIEW_OUT)/$::env(VIEW_DESIGN).$::env(VIEW_MODE).sdc
+puts "Views: wrote $::env(VIEW_DESIGN).$::env(VIEW_MODE).sdc from [file tail $::env(VIEW_SDC)]"
