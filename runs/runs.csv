@@ -10,3 +10,5 @@ run,record,stage,num_taps,wns_core_clk_ns,tns_ns,hold_ns,overflow_tracks,drc,cel
 9,07_untimed_placement.rst,final,32,0.380,0.000,0.149,,,,35744,39503
 10,08_slew_margin.rst,gds,32,1.257,0.000,0.111,,0,466270,35731,41108
 11,08_slew_margin.rst,gds,32,0.810,0.000,0.114,,0,461400,35731,41107
+12,09_clock_gating.rst,detailed placement failed,32,,,,,,,32760,
+13,09_clock_gating.rst,detailed placement failed,32,,,,,,,32760,
