@@ -171,6 +171,7 @@ module twtt_tb;
   record_t records[2][16];
   int newest_slot[2] = '{-1, -1};
   int valid_run[2] = '{0, 0};
+  int valid_streak[2] = '{0, 0};
   int epochs_checked[2] = '{0, 0};
   int fewest_samples = 1 << 30;
   int blocks_checked[2] = '{0, 0};
@@ -690,6 +691,18 @@ module twtt_tb;
       return table_corr(tab[t][i], tab[t][j], temp);
     endfunction
 
+    // Compare NEWEST.VALID_RUN with the channel's consecutive valid epochs. A run longer than
+    // the 16 history slots may read as 16 or more.
+    static task automatic check_valid_run(input int c, input logic [31:0] newest, input bit valid, input int e);
+      int got;
+      if (valid) valid_streak[c]++;
+      else valid_streak[c] = 0;
+      got = int'(newest[8:4]);
+      if (valid_streak[c] < 16 ? got != valid_streak[c] : got < 16)
+        fail($sformatf("%s_NEWEST.VALID_RUN is %0d after epoch %0d, expected %0d", c ? "LB" : "RX", got, e,
+                       valid_streak[c]));
+    endtask
+
     // Check the record, history and results of an epoch that has ended
     static task automatic check_epoch(input int e, input int want_valid);
       int c;
@@ -760,7 +773,7 @@ module twtt_tb;
       // block and its measurement
       if (valid) valid_run[c]++;
       else valid_run[c] = 0;
-      if (valid_run[c] == block_n) begin
+      if (valid_run[c] >= block_n) begin
         valid_run[c] = 0;
         pk = block_peak(c, block_n);
         meas = pk.raw - table_value(1, temp_index);
@@ -775,6 +788,7 @@ module twtt_tb;
         note($sformatf("%s block ending at epoch %0d: kmax %0d delta %0d raw %0.2f samples", name, e,
                        pk.kmax, pk.delta, real'(pk.raw) / 256.0));
       end
+      check_valid_run(c, newest, valid, e);
     endtask
 
     // Service the interrupt status of an epoch end and clear it
@@ -982,6 +996,11 @@ module twtt_tb;
       pps_in = 0;
       expect_reg(PPS_EPOCH, want_epoch, $sformatf("PPS_EPOCH for a pulse driven in cycle %0d", c));
       expect_reg(PPS_CYCLE, want_cycle, $sformatf("PPS_CYCLE for a pulse driven in cycle %0d", c));
+
+      // read the tag again an epoch later
+      wait_epoch(want_epoch + 1, 300);
+      expect_reg(PPS_EPOCH, want_epoch, $sformatf("PPS_EPOCH an epoch after a pulse driven in cycle %0d", c));
+      expect_reg(PPS_CYCLE, want_cycle, $sformatf("PPS_CYCLE an epoch after a pulse driven in cycle %0d", c));
     endtask
 
     static task automatic check_pps_and_irq();
@@ -1441,6 +1460,8 @@ module twtt_tb;
       if (st[EPOCH_INVALID] !== !flags[1])
         fail($sformatf("case %s: IRQ_STATUS.EPOCH_INVALID %b after epoch %0d recorded valid %b", name, st[EPOCH_INVALID], d, flags[1]));
       reg_write(IRQ_STATUS, st);
+
+      check_valid_run(c, newest, flags[1], d);
       for (int w = 0; w < record_words; w++) begin
         tight = strict || (record_regs[w] != RX_PEAK && record_regs[w] != RX_POWER &&
                            record_regs[w] != 16'h098 && record_regs[w] != 16'h09C);
@@ -1498,6 +1519,7 @@ module twtt_tb;
       m_lb_lead = 256;
       core_reset(20);
       newest_slot = '{-1, -1};
+      valid_streak = '{0, 0};
       reg_write(IRQ_ENABLE, 1);
       for (int n = 0; n < setups; n++) mirrored_write(scenario_word(12'h100 + 2 * n), scenario_word(12'h101 + 2 * n));
       if (epoch != 0 || ecycle >= 8000) fail($sformatf("case %s: setup writes ran into cycle %0d of epoch %0d", name, ecycle, epoch));
@@ -1726,6 +1748,7 @@ module twtt_tb;
       // ranging again from the reset state
       newest_slot = '{-1, -1};
       valid_run = '{0, 0};
+      valid_streak = '{0, 0};
       start_ranging(1, 1, 2, 256);
       first = int'(range_start / EPOCH);
       follow_epochs(3, first);
