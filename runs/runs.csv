@@ -12,3 +12,4 @@ run,record,stage,num_taps,wns_core_clk_ns,tns_ns,hold_ns,overflow_tracks,drc,cel
 11,08_slew_margin.rst,gds,32,0.810,0.000,0.114,,0,461400,35731,41107
 12,09_clock_gating.rst,detailed placement failed,32,,,,,,,32760,
 13,09_clock_gating.rst,detailed placement failed,32,,,,,,,32760,
+14,,views,32,1.074,0.000,0.156,,,,35684,
