@@ -152,6 +152,9 @@ module twtt_tb;
   int ovr_every[2] = '{0, 0};
   longint range_start = -1;
   bit line_cleared = 1;
+  longint held_at = -1;
+  longint held_start = -1;
+  bit no_reference[int];
   longint slew_start[2][$];
   int slew_len[2][$];
   bit reference_on = 1;
@@ -193,6 +196,7 @@ module twtt_tb;
   // background traffic
   bit traffic_on = 0;
   bit traffic_hold = 0;
+  bit window_traffic_on = 0;
 
   // time at which the last reset pulse began
   realtime reset_at = 0;
@@ -280,6 +284,8 @@ module twtt_tb;
         occ_of[RX].delete();
         occ_of[LB].delete();
         line_cleared = 1;
+        held_at = -1;
+        no_reference.delete();
       end
       timing_known = 0;
       release_edge = -1;
@@ -575,12 +581,35 @@ module twtt_tb;
       temp_index = temp;
     endtask
 
-    // Code position of a channel's replica in a core cycle
+    // Four table entries unlike each other in every field, at a fractional index
+    static task automatic write_wide_tables(input int temp, input logic [31:0] tx_low, input logic [31:0] tx_high,
+                                            input logic [31:0] rx_low, input logic [31:0] rx_high);
+      int i;
+      i = (temp >> 8) & 255;
+      tab[0][i] = tx_low;
+      tab[0][i + 1] = tx_high;
+      tab[1][i] = rx_low;
+      tab[1][i + 1] = rx_high;
+      for (int t = 0; t < 2; t++)
+        for (int j = i; j <= i + 1; j++)
+          reg_write((t == 0 ? WIN_TX_TABLE : WIN_RX_TABLE) + 16'(4 * j), tab[t][j]);
+      reg_write(TEMP, temp);
+      temp_index = temp;
+      note($sformatf("tables at TEMP 0x%04h: tx %0d, %0d and rx %0d, %0d", temp, tab[0][i], tab[0][i + 1],
+                     tab[1][i], tab[1][i + 1]));
+    endtask
+
+    // Code position of a channel's replica in a core cycle. After ranging was turned off at
+    // held_at and on again, the delay lines hold the chips of the cycles before held_at.
     static function automatic longint replica_pos(input int c, input longint n);
       longint p;
       longint held;
-      p = n - range_start;
+      bit earlier;
+      earlier = held_at >= 0 && n < range_start;
+      if (earlier && n >= held_at) n = held_at - (range_start - n);
+      p = n - (earlier ? held_start : range_start);
       foreach (slew_start[c][s]) begin
+        if ((slew_start[c][s] < range_start) != earlier) continue;
         held = n - slew_start[c][s];
         if (held < 0) held = 0;
         if (held > slew_len[c][s]) held = slew_len[c][s];
@@ -746,7 +775,8 @@ module twtt_tb;
       // history words against the reference
       read_block(WIN_HIST + 16'(c * 16'h1000) + 16'(slot * 256), NUM_TAPS, data);
       for (int k = 0; k < taps; k++) records[c][slot].words[k] = data[k];
-      if (valid && reference_on && (line_cleared || longint'(e) * EPOCH - NUM_TAPS >= range_start)) begin
+      if (valid && reference_on && !no_reference.exists(e) &&
+          (line_cleared || longint'(e) * EPOCH - NUM_TAPS >= range_start)) begin
         reference_taps(c, e, occ_expected(c, e - 1), occ_expected(c, e), ref_words);
         mismatches = 0;
         for (int k = 0; k < taps; k++) begin
@@ -1263,6 +1293,32 @@ module twtt_tb;
         note($sformatf("pin-to-accumulator latency %0d cycles beyond the occupancy on both ports", rx_read + 4 - 3));
     endtask
 
+    // Window reads of the table entries in use and of the history, while the discriminator runs
+    static task automatic window_traffic();
+      logic [31:0] rd;
+      int resp;
+      int i;
+      int n;
+      while (window_traffic_on) begin
+        wait_ecycle(0);
+        n = 0;
+        while (window_traffic_on && ecycle < 1500) begin
+          i = ((temp_index >> 8) & 255) + n % 2;
+          bus((n % 4 < 2 ? WIN_TX_TABLE : WIN_RX_TABLE) + 16'(4 * i), 0, 0, 3'd2, rd, resp);
+          if (resp != OKAY || rd !== tab[n % 4 < 2 ? 0 : 1][i])
+            fail($sformatf("window read of table entry %0d answered %0d with 0x%08h during a discriminator run", i, resp, rd));
+          bus((n % 4 < 2 ? WIN_RX_TABLE : WIN_TX_TABLE) + 16'(4 * i), 1, tab[n % 4 < 2 ? 1 : 0][i], 3'd2, rd, resp);
+          bus(WIN_HIST + 16'(c_of_traffic(n) * 16'h1000) + 16'(4 * (n % 64)), 0, 0, 3'd2, rd, resp);
+          if (resp != OKAY) fail($sformatf("window read of a history answered %0d during a discriminator run", resp));
+          n++;
+        end
+      end
+    endtask
+
+    static function automatic int c_of_traffic(input int n);
+      return (n / 4) % 2;
+    endfunction
+
     // ----------------------------------------------------------------
     // loopback clock restarts: phases, leads and a late start
 
@@ -1285,6 +1341,11 @@ module twtt_tb;
       set_channel(RX, 32'h0040_0000, 0, 16'h001);
       set_channel(LB, 32'hFF00_0000, 0, 16'h2A5);
       start_ranging(1, 1, 2, leads[0]);
+      write_wide_tables(16'h5A6B, 32'h6A5C_3E91, 32'h95A3_C16E, 32'h0F1E_2D3C, 32'hF0E1_D2C3);
+      window_traffic_on = 1;
+      fork
+        window_traffic();
+      join_none
       first = int'(range_start / EPOCH);
       v = 0;
       delays[3] = leads[3] + 20;
@@ -1317,6 +1378,64 @@ module twtt_tb;
       foreach (raws[n])
         if (raws[n] != raws[0]) fail($sformatf("loopback raw delay %0d after restart %0d, %0d after the first", raws[n], n, raws[0]));
       note($sformatf("%0d on-time restarts gave the loopback raw delay %0.4f samples", raws.size(), real'(raws[0]) / 256.0));
+      ranging_off_and_on(first, raws[0]);
+    endtask
+
+    // Ranging off and on again inside the epoch before a calibration epoch. The loopback replica
+    // is slewed by 8 samples two epochs ahead and stands still (rate 0) in that epoch, so its
+    // delay line holds one known chip, which differs from the chip of its generator in reset.
+    // Both slews set bit 11 of the replica phase.
+    static task automatic ranging_off_and_on(input int first, input int lb_raw);
+      int f;
+      logic [31:0] got;
+      lb_start_delay = 20;
+      lb_lag_ns = 4.0;
+      reg_write(LB_LEAD, 256);
+      m_lb_lead = 256;
+      f = epoch + 4;
+      if (!is_cal(epoch + 1)) fail("ranging off and on: the schedule is not in step");
+      note($sformatf("ranging off and on in epoch %0d, before calibration epoch %0d", f, f + 1));
+
+      // slew the partner replica during a calibration epoch
+      reg_write(RX_CODE_SLEW, 8);
+      slew_start[RX].push_back(longint'(f - 3) * EPOCH);
+      slew_len[RX].push_back(8);
+
+      // slew the loopback replica, then stop it for the whole epoch
+      wait_epoch(f - 3, 2000);
+      reg_write(16'h05C, 8);
+      slew_start[LB].push_back(longint'(f - 2) * EPOCH);
+      slew_len[LB].push_back(8);
+      check_last_epoch(first);
+      wait_ecycle(2000);
+      check_last_epoch(first);
+      wait_ecycle(2000);
+      reg_write(16'h054, 0);
+      slew_start[LB].push_back(longint'(f) * EPOCH);
+      slew_len[LB].push_back(EPOCH);
+      check_last_epoch(first);
+      wait_ecycle(2000);
+      check_last_epoch(first);
+      reg_read(16'h090, got);
+      if (int'(got) != lb_raw) fail($sformatf("loopback raw delay %0d with the replica slewed by 8, expected %0d", got, lb_raw));
+
+      // turn ranging off and on again; the partner epoch is cut
+      if (epoch != f) fail($sformatf("ranging off and on: checks ran into epoch %0d", epoch));
+      expect_valid_override[f] = 2;
+      no_reference[f] = 1;
+      reg_write(CTRL, {20'd0, 4'(ctrl_shift), 4'(block_n - 1), 4'b0000});
+      held_start = range_start;
+      held_at = cycle;
+      wait_ecycle(4000);
+      reg_write(16'h054, 32'h4000_0000);
+      reg_write(CTRL, {20'd0, 4'(ctrl_shift), 4'(block_n - 1), 4'b0011});
+      range_start = longint'(f + 1) * EPOCH;
+      if (epoch != f) fail($sformatf("ranging off and on: writes ran into epoch %0d", epoch));
+
+      // the calibration epoch and the partner epoch after it
+      follow_epochs(3, first);
+      reg_read(16'h090, got);
+      if (int'(got) != lb_raw) fail($sformatf("loopback raw delay %0d after ranging off and on, expected %0d", got, lb_raw));
     endtask
 
     // ----------------------------------------------------------------
