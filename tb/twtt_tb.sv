@@ -1319,6 +1319,18 @@ module twtt_tb;
       return (n / 4) % 2;
     endfunction
 
+    // Words above the bank in slots 1 and 8 of both histories, in each of their four macros
+    static task automatic read_upper_taps(output logic [31:0] words[32]);
+      int resp;
+      int slot;
+      for (int n = 0; n < 32; n++) begin
+        slot = (n / 8) % 2 ? 8 : 1;
+        bus(WIN_HIST + 16'((n / 16) * 16'h1000) + 16'(slot * 256) + 16'(4 * (NUM_TAPS + (n % 8) * 4 + n % 4)),
+            0, 0, 3'd2, words[n], resp);
+        if (resp != OKAY) fail($sformatf("history read above the bank answered %0d", resp));
+      end
+    endtask
+
     // ----------------------------------------------------------------
     // loopback clock restarts: phases, leads and a late start
 
@@ -1332,6 +1344,8 @@ module twtt_tb;
       int last_cal;
       int raws[$];
       logic [31:0] got;
+      logic [31:0] upper[32];
+      logic [31:0] upper_later[32];
       lags = '{1.3, 6.1, 9.7, 4.0};
       leads = '{64, 256, 1000, 300};
       delays = '{30, 200, 5, 320};
@@ -1340,6 +1354,7 @@ module twtt_tb;
       set_signal(LB, '{sel: 16'h2A5, delay: 20, frac: 1, freq: 32'hFF00_0000, phase: 32'h8000_0000, amp: 220, seed: 16'h5A5A});
       set_channel(RX, 32'h0040_0000, 0, 16'h001);
       set_channel(LB, 32'hFF00_0000, 0, 16'h2A5);
+      read_upper_taps(upper);
       start_ranging(1, 1, 2, leads[0]);
       write_wide_tables(16'h5A6B, 32'h6A5C_3E91, 32'h95A3_C16E, 32'h0F1E_2D3C, 32'hF0E1_D2C3);
       window_traffic_on = 1;
@@ -1379,6 +1394,16 @@ module twtt_tb;
         if (raws[n] != raws[0]) fail($sformatf("loopback raw delay %0d after restart %0d, %0d after the first", raws[n], n, raws[0]));
       note($sformatf("%0d on-time restarts gave the loopback raw delay %0.4f samples", raws.size(), real'(raws[0]) / 256.0));
       ranging_off_and_on(first, raws[0]);
+
+      // nothing writes the tap slots above the bank, so dumps leave them as they were
+      note("history words above the bank after slots 1 and 8 were dumped");
+      if (newest_slot[RX] < 8 || newest_slot[LB] < 8)
+        fail($sformatf("slot 8 not yet dumped (newest %0d and %0d)", newest_slot[RX], newest_slot[LB]));
+      read_upper_taps(upper_later);
+      foreach (upper[n])
+        if (upper_later[n] !== upper[n])
+          fail($sformatf("%s slot %0d word %0d above the bank changed from 0x%08h to 0x%08h", n / 16 ? "LB" : "RX",
+                         (n / 8) % 2 ? 8 : 1, n % 8, upper[n], upper_later[n]));
     endtask
 
     // Ranging off and on again inside the epoch before a calibration epoch. The loopback replica
@@ -1432,8 +1457,8 @@ module twtt_tb;
       range_start = longint'(f + 1) * EPOCH;
       if (epoch != f) fail($sformatf("ranging off and on: writes ran into epoch %0d", epoch));
 
-      // the calibration epoch and the partner epoch after it
-      follow_epochs(3, first);
+      // the calibration epoch, and epochs until slot 8 of the loopback history is dumped
+      follow_epochs(5, first);
       reg_read(16'h090, got);
       if (int'(got) != lb_raw) fail($sformatf("loopback raw delay %0d after ranging off and on, expected %0d", got, lb_raw));
     endtask
