@@ -301,7 +301,7 @@ module twtt_tb;
           cycle = 1;
           epoch_edge = core_edges - 1;
           release_to_epoch = int'(epoch_edge - release_edge + 1);
-          if (release_to_epoch != 3)
+          if (release_to_epoch != 3 && !scan_mode)
             fail($sformatf("first epoch began in core cycle %0d after the reset release, expected the third",
                            release_to_epoch));
           if (mod_chip !== 1'b1) fail("mod_chip low in cycle 0 of epoch 0");
@@ -1896,6 +1896,43 @@ module twtt_tb;
       start_ranging(1, 1, 2, 256);
       first = int'(range_start / EPOCH);
       follow_epochs(3, first);
+      scan_mode_reset();
+    endtask
+
+    // With scan_mode high the reset synchronizers pass their ports, so the core leaves reset
+    // earlier than through them. scan_en stays low, so every flop captures as in func.
+    static task automatic scan_mode_reset();
+      logic [31:0] got;
+      note("core reset with scan_mode high");
+      set_schedule(0, 0, 0, 256);
+      wait (!u_ahb.busy);
+      scan_mode = 1;
+      @(posedge core_clk);
+      #2;
+      core_rst_n = 0;
+      repeat (16) @(posedge core_clk);
+      #2;
+      core_rst_n = 1;
+
+      // wait a bounded time, so a core held in reset fails at once
+      for (int n = 0; n < 100 && !timing_known; n++) @(posedge core_clk);
+      if (!timing_known) begin
+        fail("no epoch began within 100 core cycles of a core reset release in scan mode");
+      end else begin
+        note($sformatf("scan mode: epoch 0 began in core cycle %0d after the release", release_to_epoch));
+        if (release_to_epoch >= 3)
+          fail($sformatf("with scan_mode high the first epoch began in core cycle %0d after the release, before the third expected",
+                         release_to_epoch));
+        repeat (8) @(posedge hclk);
+        expect_reg(ID, 32'h5457_0100, "ID after a core reset in scan mode");
+        reg_read(EPOCH_COUNT, got);
+        if (got != 32'(epoch)) fail($sformatf("EPOCH_COUNT %0d in epoch %0d in scan mode", got, epoch));
+      end
+
+      // back to func through a core reset
+      scan_mode = 0;
+      core_reset(16);
+      expect_reg(CTRL, 32'h0A00, "CTRL after leaving scan mode");
     endtask
 
     // ----------------------------------------------------------------
