@@ -95,7 +95,7 @@
       "+test=reset_min +seed=2",
       "+test=lb_restart",
       "+test=drift",
-      "+test=cases +cases=near,slew,calibration",
+      "+test=cases +cases=near,slew,replica_phase,calibration",
       "+test=cases +cases=occupancy,block16",
       "+test=cases +cases=filter"
     ]

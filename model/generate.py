@@ -53,6 +53,18 @@ def slew():
     return case
 
 
+def replica_phase():
+    rx = Signal(sel=0x001, delay=20, amp=160, seed=0x4B1D)
+    lb = Signal(sel=0x2A5, delay=22, frac=2, amp=200, seed=0x6C0F)
+    case = Scenario("replica_phase", 6, rx, lb, lb=Channel(code_sel=0x2A5), cal_period=3)
+    case.slews = {("rx", 3): 8, ("lb", 4): 24}
+    case.temps = {0: 0x5AC7}
+    case.tables["tx"] = {90: 0x3C5A7E19, 91: -0x52B19C47}
+    case.tables["rx"] = {90: -0x0E3D5B6A, 91: 0x7A1B2C3D}
+    case.history_epochs = [4, 5]
+    return case
+
+
 def calibration():
     rx = Signal(sel=0x001, delay=13, frac=3, freq=0x00800000, amp=180, seed=0xBEEF)
     lb = Signal(sel=0x2A5, delay=20, frac=1, freq=0xFF000000, phase=0x80000000, amp=220, seed=0x5A5A)
@@ -117,7 +129,7 @@ def kalman():
     return case
 
 
-SCENARIOS = [near, slew, calibration, occupancy, block16, kalman]
+SCENARIOS = [near, slew, replica_phase, calibration, occupancy, block16, kalman]
 
 
 def setup_writes(case):

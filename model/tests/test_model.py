@@ -170,6 +170,21 @@ def test_slewed_delay_recovered():
     assert abs(measured - 5000) <= 0.25
 
 
+def test_slews_of_both_channels():
+    from model.generate import replica_phase
+    case = replica_phase()
+    results = Engine(case).run()
+    registers = {record.epoch: values for record, _, values, *_ in results}
+    measurements = {m.epoch: m for m in (result[1] for result in results) if m}
+    assert registers[4]["RX_REP"] == 8 * 256
+    assert registers[5]["LB_REP"] == 24 * 256
+    assert 3 not in measurements and set(measurements) == {1, 2, 4, 5, 6}
+    for epoch, delay in ((4, 20), (6, 20), (5, 22.5)):
+        measured = measurements[epoch].raw / 256 + PAIRING_OFFSET
+        print(f"epoch {epoch}: delay {delay}, measured {measured:.4f}")
+        assert abs(measured - delay) <= 0.25
+
+
 def test_recentring_inside_block():
     case = Scenario("occupancy", 4, Signal(sel=0x001, delay=20, frac=2, amp=150, seed=0x4321), block_length=4)
     case.tables["rx"] = {0: 0, 1: 0}
