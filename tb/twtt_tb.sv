@@ -9,9 +9,9 @@ module twtt_tb;
   localparam logic [15:0] IRQ_ENABLE = 16'h010, CAL_PERIOD = 16'h014, LB_LEAD = 16'h018;
   localparam logic [15:0] EPOCH_COUNT = 16'h01C, PPS_EPOCH = 16'h020, PPS_CYCLE = 16'h024, TEMP = 16'h028;
   localparam logic [15:0] RX_CARR_FREQ = 16'h040, RX_CODE_RATE = 16'h044, RX_CODE_SEL = 16'h048, RX_CODE_SLEW = 16'h04C;
-  localparam logic [15:0] RX_CARR_PHASE = 16'h060;
+  localparam logic [15:0] LB_CODE_RATE = 16'h054, LB_CODE_SLEW = 16'h05C, RX_CARR_PHASE = 16'h060;
   localparam logic [15:0] RX_RAW = 16'h080, RX_MEAS = 16'h084, RX_PEAK = 16'h088, RX_POWER = 16'h08C;
-  localparam logic [15:0] RX_REP = 16'h0A0, RX_MEAS_EPOCH = 16'h0A8, RX_NEWEST = 16'h0B0;
+  localparam logic [15:0] LB_RAW = 16'h090, RX_REP = 16'h0A0, RX_MEAS_EPOCH = 16'h0A8, RX_NEWEST = 16'h0B0;
   localparam logic [15:0] PARTNER_MEAS = 16'h0C0, PARTNER_EPOCH = 16'h0C4;
   localparam logic [15:0] KF_CTRL = 16'h0E0, KF_Q_OFFSET = 16'h0E4, KF_R_RX = 16'h0F0, KF_P0 = 16'h0FC;
   localparam logic [15:0] RX_SLOT = 16'h100, LB_SLOT = 16'h140;
@@ -1293,7 +1293,8 @@ module twtt_tb;
         note($sformatf("pin-to-accumulator latency %0d cycles beyond the occupancy on both ports", rx_read + 4 - 3));
     endtask
 
-    // Window reads of the table entries in use and of the history, while the discriminator runs
+    // Window reads of the table entries in use, rewrites of them with the same values, and
+    // history reads, while the discriminator runs
     static task automatic window_traffic();
       logic [31:0] rd;
       int resp;
@@ -1308,16 +1309,13 @@ module twtt_tb;
           if (resp != OKAY || rd !== tab[n % 4 < 2 ? 0 : 1][i])
             fail($sformatf("window read of table entry %0d answered %0d with 0x%08h during a discriminator run", i, resp, rd));
           bus((n % 4 < 2 ? WIN_RX_TABLE : WIN_TX_TABLE) + 16'(4 * i), 1, tab[n % 4 < 2 ? 1 : 0][i], 3'd2, rd, resp);
-          bus(WIN_HIST + 16'(c_of_traffic(n) * 16'h1000) + 16'(4 * (n % 64)), 0, 0, 3'd2, rd, resp);
+          if (resp != OKAY) fail($sformatf("window write of table entry %0d answered %0d during a discriminator run", i, resp));
+          bus(WIN_HIST + 16'(((n / 4) % 2) * 16'h1000) + 16'(4 * (n % 64)), 0, 0, 3'd2, rd, resp);
           if (resp != OKAY) fail($sformatf("window read of a history answered %0d during a discriminator run", resp));
           n++;
         end
       end
     endtask
-
-    static function automatic int c_of_traffic(input int n);
-      return (n / 4) % 2;
-    endfunction
 
     // Words above the bank in slots 1 and 8 of both histories, in each of their four macros
     static task automatic read_upper_taps(output logic [31:0] words[32]);
@@ -1428,20 +1426,20 @@ module twtt_tb;
 
       // slew the loopback replica, then stop it for the whole epoch
       wait_epoch(f - 3, 2000);
-      reg_write(16'h05C, 8);
+      reg_write(LB_CODE_SLEW, 8);
       slew_start[LB].push_back(longint'(f - 2) * EPOCH);
       slew_len[LB].push_back(8);
       check_last_epoch(first);
       wait_ecycle(2000);
       check_last_epoch(first);
       wait_ecycle(2000);
-      reg_write(16'h054, 0);
+      reg_write(LB_CODE_RATE, 0);
       slew_start[LB].push_back(longint'(f) * EPOCH);
       slew_len[LB].push_back(EPOCH);
       check_last_epoch(first);
       wait_ecycle(2000);
       check_last_epoch(first);
-      reg_read(16'h090, got);
+      reg_read(LB_RAW, got);
       if (int'(got) != lb_raw) fail($sformatf("loopback raw delay %0d with the replica slewed by 8, expected %0d", got, lb_raw));
 
       // turn ranging off and on again; the partner epoch is cut
@@ -1452,14 +1450,14 @@ module twtt_tb;
       held_start = range_start;
       held_at = cycle;
       wait_ecycle(4000);
-      reg_write(16'h054, 32'h4000_0000);
+      reg_write(LB_CODE_RATE, 32'h4000_0000);
       reg_write(CTRL, {20'd0, 4'(ctrl_shift), 4'(block_n - 1), 4'b0011});
       range_start = longint'(f + 1) * EPOCH;
       if (epoch != f) fail($sformatf("ranging off and on: writes ran into epoch %0d", epoch));
 
       // the calibration epoch, and epochs until slot 8 of the loopback history is dumped
       follow_epochs(5, first);
-      reg_read(16'h090, got);
+      reg_read(LB_RAW, got);
       if (int'(got) != lb_raw) fail($sformatf("loopback raw delay %0d after ranging off and on, expected %0d", got, lb_raw));
     endtask
 
@@ -1921,7 +1919,7 @@ module twtt_tb;
       end else begin
         note($sformatf("scan mode: epoch 0 began in core cycle %0d after the release", release_to_epoch));
         if (release_to_epoch >= 3)
-          fail($sformatf("with scan_mode high the first epoch began in core cycle %0d after the release, before the third expected",
+          fail($sformatf("with scan_mode high the first epoch began in core cycle %0d after the release, not before the third",
                          release_to_epoch));
         repeat (8) @(posedge hclk);
         expect_reg(ID, 32'h5457_0100, "ID after a core reset in scan mode");
