@@ -64,11 +64,13 @@ set_output_delay {*}$ahb_outside -max 9.0 $ahb_outputs
 
 # asynchronous resets
 set async_resets [get_ports {core_rst_n rx_rst_n lb_rst_n}]
-# Bound the asynchronous resets to one core period. They are asserted at any time and released
-# through a reset_sync in their own domain.
-set_max_delay 12.0 -ignore_clock_latency -from $async_resets
-# Drop the hold checks of the asynchronous resets, which have no launching clock.
-set_false_path -hold -from $async_resets
+if {![info exists ::synth_resets_timed]} {
+  # Bound the asynchronous resets to one core period. They are asserted at any time and released
+  # through a reset_sync in their own domain.
+  set_max_delay 12.0 -ignore_clock_latency -from $async_resets
+  # Drop the hold checks of the asynchronous resets, which have no launching clock.
+  set_false_path -hold -from $async_resets
+}
 
 # Bound the crossings out of core_clk to one core period. Each ends on a synchronizer or on a
 # word that a synchronized pointer or handshake qualifies.

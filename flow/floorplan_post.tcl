@@ -34,13 +34,15 @@ foreach port {rx lb} {
     set high [expr {max($high, [$box yMax])}]
   }
 
-  # Fence the capture flops and the buffer's write side within reach of the pins.
+  # Fence the capture flops and the write pointer within reach of the pins.
+  # The buffer's entries stay outside the fence, because with them both fences need more rows
+  # than the logic band has at the west edge, and no lane's timing runs through them.
   set members {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[string match u_${port}_cap.* $name]} {
       lappend members $inst
-    } elseif {[string match u_${port}_buf.* $name] && [$inst findITerm CLK] ne "NULL" && [clock_root [$inst findITerm CLK]] eq "${port}_fclk"} {
+    } elseif {[string match u_${port}_buf.* $name] && ![string match *entry* $name] && [$inst findITerm CLK] ne "NULL" && [clock_root [$inst findITerm CLK]] eq "${port}_fclk"} {
       lappend members $inst
     }
   }
