@@ -348,7 +348,7 @@ registers read back what was written, except where noted.
      - RX_NEWEST
      - RO
      - 0
-     - [3:0] SLOT, [8:4] VALID_RUN, [31:16] EPOCH (low 16 bits of its epoch number)
+     - [3:0] SLOT, [8:4] VALID_RUN (consecutive valid epochs of the channel up to the newest, 0 to 16, held at 16 and not restarted when a block forms), [31:16] EPOCH (low 16 bits of its epoch number)
    * - 0x0B4
      - LB_NEWEST
      - RO

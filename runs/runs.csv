@@ -13,3 +13,4 @@ run,record,stage,num_taps,wns_core_clk_ns,tns_ns,hold_ns,overflow_tracks,drc,cel
 12,09_clock_gating.rst,detailed placement failed,32,,,,,,,32760,
 13,09_clock_gating.rst,detailed placement failed,32,,,,,,,32760,
 14,,views,32,1.074,0.000,0.156,,,,35684,
+15,10_inferred_gates.rst,gds,32,0.374,0.000,0.126,,0,,29921,35284
