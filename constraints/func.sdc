@@ -10,11 +10,12 @@ set_clock_uncertainty -setup 0.37 [get_clocks {core_clk rx_fclk lb_fclk}]
 set_clock_uncertainty -setup 0.6 [get_clocks hclk]
 set_clock_uncertainty -hold 0.05 [all_clocks]
 
-# Hold scan_mode low, because the functional mode runs every clock gate and reset synchronizer normally.
-set_case_analysis 0 [get_ports scan_mode]
-
-# scan enable
+# scan mode and scan enable
 if {![info exists ::flow_scan_free]} {
+  # Hold scan_mode low, because the functional mode runs every clock gate and reset synchronizer normally.
+  # The flow leaves it free, because its repair skips a net held constant, and scan_mode drives the
+  # test enable of every clock gate.
+  set_case_analysis 0 [get_ports scan_mode]
   # Hold scan_en low in sign-off only. The flow leaves it free, so that hold is repaired on the shift paths too.
   set_case_analysis 0 [get_ports scan_en]
 }

@@ -40,12 +40,9 @@ foreach inst [$block getInsts] {
 }
 puts "Scan: $swapped flops swapped for their scan twins"
 
-# Move the test enable of every clock gate that synthesis tied low onto scan_mode, so that scan
-# shift clocks every flop behind the gate.
-set scan_mode_net [[$block findBTerm scan_mode] getNet]
-if {$scan_mode_net eq "NULL"} {
-  utl::error FLW 911 "scan_mode drives nothing, so the clock gates cannot be opened in scan"
-}
+# Move the test enable of every clock gate that synthesis tied low onto scan_en, so that scan
+# shift clocks every flop behind the gate. scan_en rather than scan_mode, because in capture
+# these gates must still act on their enables, as the registers' enables do in the RTL.
 set moved 0
 set tie_nets {}
 foreach inst [$block getInsts] {
@@ -55,7 +52,7 @@ foreach inst [$block getInsts] {
   set sce [$inst findITerm SCE]
   set net [$sce getNet]
   if {$net eq "NULL"} {
-    $sce connect $scan_mode_net
+    $sce connect $scan_en_net
     incr moved
     continue
   }
@@ -69,7 +66,7 @@ foreach inst [$block getInsts] {
         utl::error FLW 912 "[$inst getName] has its test enable tied high"
       }
       $sce disconnect
-      $sce connect $scan_mode_net
+      $sce connect $scan_en_net
       lappend tie_nets $net
       incr moved
     }
@@ -92,4 +89,4 @@ foreach net [lsort -unique $tie_nets] {
     }
   }
 }
-puts "Scan: $moved clock gate test enables moved from a tie to scan_mode"
+puts "Scan: $moved clock gate test enables moved from a tie to scan_en"

@@ -119,10 +119,10 @@ name = ["u_hist.*.u_sram/addr0", "u_hist.*.u_sram/wmask0", "u_hist.*.u_sram/addr
 reason = "the SRAM views limit slew to 0.04 ns on these pins, which no cell of the kit meets; the constraints hold them to 1.0 ns"
 
 [[inserted]]
-hold = { scan_en = 0, scan_mode = 0 }
+hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the scan flops are swapped in after the floorplan and stitched after the first global placement, and the test enables of the inferred clock gates are moved from a tie to scan_mode then"
+reason = "the scan flops are swapped in after the floorplan and stitched after the first global placement, and the test enables of the inferred clock gates are moved from a tie to scan_en then"
 
 [[allow]]
 what = "latch"
