@@ -248,7 +248,7 @@ early: $(VIEWS)/place.def
 signoff: views
 	@status=0; \
 	signoff run signoff/$(DESIGN).toml || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) -k --no-print-directory own-checks || status=1; \
 	exit $$status
 
 # continuous integration: bench, placement, equivalence, floorplan check and early sign-off

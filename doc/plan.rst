@@ -163,10 +163,36 @@ Modes
 
 In the functional mode ``func`` scan_en and scan_mode are 0. In the shift mode
 ``shift`` both are 1 and every clock runs at 20 MHz. With scan_mode high every
-clock gate is open and every reset synchronizer passes its raw reset port.
-Scan uses 8 chains (ports scan_in[7:0] and scan_out[7:0]): chains 0 to 5 are
-core_clk, chain 6 is hclk, and chain 7 is rx_fclk then lb_fclk through a
+clock gate of the RTL is open and every reset synchronizer passes its raw reset
+port. Scan uses 8 chains (ports scan_in[7:0] and scan_out[7:0]): chains 0 to 5
+are core_clk, chain 6 is hclk, and chain 7 is rx_fclk then lb_fclk through a
 lockup latch. No chain ends on a synchronizer's first stage.
+
+Clock gating
+------------
+
+Two kinds of clock gate are used, both sky130_fd_sc_hd__sdlclkp cells. The
+correlator instantiates its own through the ``clock_gate`` wrapper, one for
+each tap group slot and one for each group register, with scan_mode on the
+test enable. Every other register that is written with an enable gets a gate
+from synthesis (sdlclkp_4, about 400 of them), and the layout flow connects
+their test enables to scan_en. They then open while shifting and act on their
+enables in capture, exactly as the registers' enables do in the RTL. Each
+register sits behind one gate at most, so gating adds one gate delay to the
+core_clk insertion.
+
+At least 85% of the flops must sit behind a gate. The gated share, the
+insertion and the skew are measured by the project's own scripts on the routed
+design (runs table).
+
+The idle-power target is not met yet. With ranging idle the leaf gates are
+closed, but the tree above them, which reaches some 400 gates spread over the
+core, still toggles in every cycle. The cure is a gate high in the tree in
+front of each ranging unit, opened by ranging, by the epoch's processing window
+and by register strobes. It needs a registered boundary between the units
+behind it and those on the free clock, because a zero-delay simulation of the
+gate otherwise lets a free-running unit sample a gated unit's outputs after
+they have changed.
 
 Epoch timer
 -----------

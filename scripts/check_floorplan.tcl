@@ -300,7 +300,7 @@ proc driver_of {net} {
     }
     set inst [$driver getInst]
     set master [[$inst getMaster] getName]
-    if {[regexp {__(buf|bufinv|clkbuf|inv|clkinv|dlygate|dlymetal)_} $master]} {
+    if {[regexp {__(buf|bufbuf|bufinv|clkbuf|inv|clkinv|dlygate|dlymetal)_} $master]} {
       set net [[$inst findITerm A] getNet]
       continue
     }

@@ -26,7 +26,7 @@ proc capture_end {port_name clock_name} {
   foreach point [lrange [get_property $end points] 1 end-1] {
     set cell [get_cells -of_objects [get_property $point pin]]
     set master [get_property $cell ref_name]
-    if {![regexp {__(buf|clkbuf|dlygate\w*|dlymetal\w*)_\d+$} $master]} {
+    if {![regexp {__(buf|bufbuf|clkbuf|dlygate\w*|dlymetal\w*)_\d+$} $master]} {
       error "$port_name passes [get_full_name $cell] ($master) ahead of its capture flop"
     }
   }
