@@ -241,6 +241,10 @@ $(VIEWS)/%.png: $(VIEWS)/%.def flow/picture.tcl
 
 pictures: $(VIEWS)/place.png $(VIEWS)/final.png
 
+# Scale the routed picture down for the README.
+doc/layout.png: $(VIEWS)/final.png
+	convert $< -resize 640x -colors 64 $@
+
 early: $(VIEWS)/place.def
 	signoff run signoff/$(DESIGN).toml --early $(VIEWS)/place.def
 
