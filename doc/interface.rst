@@ -485,6 +485,9 @@ Where requests meet
        takes effect at the next epoch start.
    * - CODE_SLEW write while a slew runs
      - The running slew completes; the new one starts at the next epoch start.
+       The register file's strobe reaches the front end one cycle after the
+       write completes, and a strobe in an epoch's cycle 0 starts the slew in
+       that same epoch.
    * - CAL_PERIOD or CAL_EN write
      - Takes effect for epochs decided after it, at the start of the
        following epoch.

@@ -825,3 +825,10 @@ mirrored to face channel A, at least 25 um wide, because port 0's control pins
 lie on the macro's left edge. The band carries the data west to east. Each
 capture unit is fenced within 50 um of its pins. core_clk enters through the
 south channel nearest the middle.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 258c32e, its last change. From there on a change to
+the RTL needs a reason from a report, a review or a failing test, and the
+sign-off run that follows it.
