@@ -8,6 +8,8 @@ NUM_CORES ?= 8
 SYNTH_EFFORT ?= medium
 SYNTH_CLOCK_GATING ?= 1
 SYNTH_CLOCK_GATE ?= sky130_fd_sc_hd__sdlclkp_4
+# Infer no gates behind the ranging clock's gate, so that every register sits behind one gate at most.
+SYNTH_CLOCK_GATE_EXCEPT ?= u_front.* u_hist.* u_disc.* u_kalman.* u_rx_buf.* u_lb_buf.*
 RTL_DIR ?= rtl
 RTL_FILES ?= $(RTL_DIR)/twtt_pkg.sv $(sort $(filter-out $(RTL_DIR)/twtt_pkg.sv,$(wildcard $(RTL_DIR)/*.sv)))
 
@@ -66,7 +68,7 @@ SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN).v
 SYNTH_INPUTS = $(RTL_FILES) constraints/func.sdc flow/synth.sdc tools/synth.tcl $(SRAM_VIEWS)
 
 $(STAMPS)/synth.sum: FORCE $(SRAM_VIEWS)
-	$(call stamp,$(SYNTH_INPUTS),echo NUM_TAPS=$(NUM_TAPS) SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_CLOCK_GATING=$(SYNTH_CLOCK_GATING) SYNTH_CLOCK_GATE=$(SYNTH_CLOCK_GATE))
+	$(call stamp,$(SYNTH_INPUTS),echo NUM_TAPS=$(NUM_TAPS) SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_CLOCK_GATING=$(SYNTH_CLOCK_GATING) SYNTH_CLOCK_GATE=$(SYNTH_CLOCK_GATE) SYNTH_CLOCK_GATE_EXCEPT="$(SYNTH_CLOCK_GATE_EXCEPT)")
 
 $(SYNTH_NETLIST): $(STAMPS)/synth.sum
 	@mkdir -p $(@D)
@@ -75,7 +77,7 @@ $(SYNTH_NETLIST): $(STAMPS)/synth.sum
 	  SYNTH_LIBS="$(CELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib $(filter %.lib,$(SRAM_VIEWS))" \
 	  SYNTH_TECH_LEF=$(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef \
 	  SYNTH_LEFS="$(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(filter %.lef,$(SRAM_VIEWS))" \
-	  SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_CLOCK_GATING=$(SYNTH_CLOCK_GATING) SYNTH_CLOCK_GATE=$(SYNTH_CLOCK_GATE) \
+	  SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_CLOCK_GATING=$(SYNTH_CLOCK_GATING) SYNTH_CLOCK_GATE=$(SYNTH_CLOCK_GATE) SYNTH_CLOCK_GATE_EXCEPT="$(SYNTH_CLOCK_GATE_EXCEPT)" \
 	  SYNTH_SDC=$(abspath flow/synth.sdc) FUNC_SDC=$(abspath constraints/func.sdc) \
 	  SYNTH_REPORTS=$(abspath $(@D)) SYNTH_NETLIST=$(abspath $@).new SYNTH_STAGES=$(abspath $(@D))/stages \
 	  $(SYNTH_RUN) > $(SYNTH_LOG_NAME) 2>&1 || { tail -30 $(SYNTH_LOG_NAME); exit 1; }

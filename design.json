@@ -10,6 +10,7 @@
     "rtl/adc_capture.sv",
     "rtl/elastic_buffer.sv",
     "rtl/epoch_timer.sv",
+    "rtl/ranging_clock.sv",
     "rtl/code_replica.sv",
     "rtl/front_end.sv",
     "rtl/corr_tap.sv",

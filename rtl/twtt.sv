@@ -209,6 +209,10 @@ module twtt
   logic [31:0] ahb_rdata;
   logic        ahb_core_ready;
 
+  // ranging clock
+  logic ranging_en;
+  logic ranging_clk;
+
   // scan outputs until chains are stitched
   assign scan_out = '0;
 
@@ -224,6 +228,33 @@ module twtt
   always_ff @(posedge core_clk) begin
     core_srst_n <= core_arst_n;
   end
+
+  // gate the ranging units' clock while ranging is idle
+  // The front end, history controller, discriminator, filter and the buffers'
+  // read sides stop between idle epochs' processing windows. The correlator
+  // keeps the free clock, because its own group gates already stop it.
+  ranging_clock u_ranging_clock (
+    .clk        (core_clk),
+    .rst_n      (core_arst_n),
+    .sync_rst_n (core_srst_n),
+    .ranging_on (cfg_rx_en | cfg_cal_en | lb_adc_en),
+    .epoch_end  (epoch_end),
+    .solution   (kf_solution),
+    .reject     (kf_reject),
+    .win_req    (win_req),
+    .win_done   (win_done),
+    .partner_wr (partner_wr),
+    .kf_load    (kf_load),
+    .slew_wr    (cfg_rx_slew_wr | cfg_lb_slew_wr),
+    .enable     (ranging_en)
+  );
+
+  clock_gate u_ranging_gate (
+    .clk       (core_clk),
+    .enable    (ranging_en),
+    .scan_mode (scan_mode),
+    .gclk      (ranging_clk)
+  );
 
   // capture the receive port
   adc_capture u_rx_cap (
@@ -248,7 +279,7 @@ module twtt
     .wr_clk      (rx_fclk),
     .wr_rst_n    (rx_rst_n),
     .wr_word     (rx_cap_word),
-    .rd_clk      (core_clk),
+    .rd_clk      (ranging_clk),
     .rd_rst_n    (core_arst_n),
     .scan_mode   (scan_mode),
     .enable      (rx_buf_enable),
@@ -264,7 +295,7 @@ module twtt
     .wr_clk      (lb_fclk),
     .wr_rst_n    (lb_rst_n),
     .wr_word     (lb_cap_word),
-    .rd_clk      (core_clk),
+    .rd_clk      (ranging_clk),
     .rd_rst_n    (core_arst_n),
     .scan_mode   (scan_mode),
     .enable      (lb_buf_enable),
@@ -304,7 +335,7 @@ module twtt
   front_end #(
     .NUM_TAPS (NUM_TAPS)
   ) u_front (
-    .clk               (core_clk),
+    .clk               (ranging_clk),
     .rst_n             (core_arst_n),
     .scan_mode         (scan_mode),
     .epoch_start       (epoch_start),
@@ -359,7 +390,7 @@ module twtt
   hist_ctrl #(
     .NUM_TAPS (NUM_TAPS)
   ) u_hist (
-    .clk              (core_clk),
+    .clk              (ranging_clk),
     .rst_n            (core_srst_n),
     .scan_mode        (scan_mode),
     .epoch_end        (epoch_end),
@@ -408,7 +439,7 @@ module twtt
   discriminator #(
     .NUM_TAPS (NUM_TAPS)
   ) u_disc (
-    .clk              (core_clk),
+    .clk              (ranging_clk),
     .rst_n            (core_srst_n),
     .scan_mode        (scan_mode),
     .cfg_block_len_m1 (cfg_block_len_m1),
@@ -445,7 +476,7 @@ module twtt
 
   // filter offset, range and hardware delay
   kalman u_kalman (
-    .clk            (core_clk),
+    .clk            (ranging_clk),
     .rst_n          (core_arst_n),
     .scan_mode      (scan_mode),
     .epoch_count    (epoch_count),
