@@ -171,28 +171,45 @@ lockup latch. No chain ends on a synchronizer's first stage.
 Clock gating
 ------------
 
-Two kinds of clock gate are used, both sky130_fd_sc_hd__sdlclkp cells. The
-correlator instantiates its own through the ``clock_gate`` wrapper, one for
-each tap group slot and one for each group register, with scan_mode on the
-test enable. Every other register that is written with an enable gets a gate
-from synthesis (sdlclkp_4, about 400 of them), and the layout flow connects
-their test enables to scan_en. They then open while shifting and act on their
-enables in capture, exactly as the registers' enables do in the RTL. Each
-register sits behind one gate at most, so gating adds one gate delay to the
-core_clk insertion.
+Every gate is a sky130_fd_sc_hd__sdlclkp cell, and every register sits behind
+one gate at most, so gating adds one gate delay to the core_clk insertion.
+
+Ranging gate. The front end, history controller, discriminator, filter and the
+elastic buffers' read sides run on ``ranging_clk``, which one gate high in the
+core_clk tree (``u_ranging_gate``, behind the ``clock_gate`` wrapper) derives
+from core_clk. The gate is open:
+
+- while ranging is on (``CTRL.RX_EN``, ``CTRL.CAL_EN`` or lb_adc_en), and to
+  the end of the epoch in which it goes off;
+- from each epoch's end until the filter's solution pulse, which covers the
+  dump, the discriminator and the filter's run of every epoch, idle or not;
+- from core reset until the first solution, so that the first epoch starts
+  with the correlator's first swap as every later one does;
+- in the cycles of a window access and of the register strobes that these
+  units take (partner value, filter load, code slews), and in the cycle after
+  each strobe;
+- throughout either core reset, because the units behind it that reset on
+  clock edges need edges then.
+
+With ranging idle the gate is therefore open for about 700 of the 8,184 cycles
+of each epoch. Only the epoch timer, the register file, the bus path, the
+capture side of the buffers and the correlator's own gates stay on the free
+clock.
+
+Correlator gates. The correlator instantiates its own gates through the
+``clock_gate`` wrapper, one for each tap group slot and one for each group
+register, on the free clock.
+
+Inferred gates. Synthesis turns the register enables of the units on the free
+clock (register file, epoch timer, bridge and correlator) into gates
+(sdlclkp_4), and infers none behind the ranging gate. The layout flow connects
+their test enables to scan_en, so that they open while shifting and act on
+their enables in capture, as the registers' enables do in the RTL. The
+``clock_gate`` wrapper's test enable is scan_mode.
 
 At least 85% of the flops must sit behind a gate. The gated share, the
-insertion and the skew are measured by the project's own scripts on the routed
-design (runs table).
-
-The idle-power target is not met yet. With ranging idle the leaf gates are
-closed, but the tree above them, which reaches some 400 gates spread over the
-core, still toggles in every cycle. The cure is a gate high in the tree in
-front of each ranging unit, opened by ranging, by the epoch's processing window
-and by register strobes. It needs a registered boundary between the units
-behind it and those on the free clock, because a zero-delay simulation of the
-gate otherwise lets a free-running unit sample a gated unit's outputs after
-they have changed.
+insertion, the skew and the idle-power ratio are measured by the project's own
+scripts on the routed design (runs table).
 
 Epoch timer
 -----------
@@ -829,6 +846,6 @@ south channel nearest the middle.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 258c32e, its last change. From there on a change to
+The RTL is frozen at commit 61c2587, its last change. From there on a change to
 the RTL needs a reason from a report, a review or a failing test, and the
 sign-off run that follows it.

@@ -88,9 +88,10 @@ for {set rows [expr {int(ceil($margin / $row_height))}]} {$rows < [expr {int(cei
 }
 
 # pick the core top on the row grid, which the rows snap it to
+# Search upwards only, so that the grid alignment never takes free area below the sized 45%.
 set best_miss 1e9
 set rows [expr {int(round(($die_height - $margin - $core_lly) / $row_height))}]
-for {set extra -2} {$extra <= 2} {incr extra} {
+for {set extra 0} {$extra <= 4} {incr extra} {
   set ury [expr {$core_lly + ($rows + $extra) * $row_height}]
   set miss [expr {max([grid_miss [expr {$ury - $h2}]], [grid_miss [expr {$ury - $h1}]])}]
   if {$miss < $best_miss} {

@@ -60,12 +60,8 @@ standard-cell power, because the tree above the 409 leaf gates keeps toggling::
 
   idle_power: idle window, 7.339 mW of cells; load window, 20.163 mW of cells
 
-The architecture's cure is a gate high in the tree in front of each ranging unit. A gate in
-front of the front end, history controller, discriminator, filter and the buffers' read sides,
-opened by ranging, the epoch's processing window and register strobes, was tried in the RTL and
-taken out again. In the sign-off simulator, which evaluates the gate with no delay, the
-correlator bank on the free clock sampled the front end's first-sample flag after the gated clock
-had already updated it, so the bank's flags and its gated group registers fell a cycle apart and
-no dump followed. Seven of eleven testbench runs failed on the first epoch. The gate needs every
-unit on one side of it, or a registered boundary between the gated and the free units, before it
-can go in.
+The architecture's cure is a gate high in the tree in front of the ranging units. A first try,
+with the gate opened by ranging, the epoch's processing window and the register strobes, was
+taken out again after seven of eleven testbench runs failed on the first epoch: no dump was
+written after epoch 0, so no solution followed. The cause, found in run 17
+(``runs/12_ranging_gate.rst``), was that the gate stayed shut through the start of epoch 0.
