@@ -158,3 +158,29 @@ Second reading
        bridge take a reset asserted and released on core_clk edges; the
        minimum core reset length includes the added cycle.
      - testbench runs ``test=regs`` and ``test=reset_min``
+
+Changes since the review
+------------------------
+
+The change below alters the clock structure that the review read. It has not
+been through a review round yet, and is listed for the next one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix, or reason for none
+     - covered by
+   * - C1
+     - medium
+     - With a clock gate at every register enable, the core_clk tree above
+       some 400 leaf gates toggled in every idle cycle, and the idle
+       standard-cell power was 36.9% of full load against 15%.
+     - One gate high in the tree (the ranging gate) stops the front end,
+       history controller, discriminator, filter and buffer read sides
+       between idle epochs' processing windows; no gate is inferred behind
+       it, so each register sits behind one gate.
+     - all testbench runs; the project's idle-power and clock scripts
