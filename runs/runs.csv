@@ -15,3 +15,4 @@ run,record,stage,num_taps,wns_core_clk_ns,tns_ns,hold_ns,overflow_tracks,drc,cel
 14,,views,32,1.074,0.000,0.156,,,,35684,
 15,10_inferred_gates.rst,gds,32,0.374,0.000,0.126,,0,,29921,35284
 16,11_signoff_pass.rst,signoff,32,1.270,0.000,0.130,,0,433717,29874,35356
+17,12_ranging_gate.rst,signoff,32,1.049,0.000,0.118,,0,455951,34394,40168

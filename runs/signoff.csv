@@ -4,16 +4,16 @@ twtt,bench_idle_end_ns,2.63203e+06
 twtt,bench_idle_start_ns,2.50009e+06
 twtt,bench_samples_per_epoch,8184
 twtt,bench_solution_cycles,696
-twtt,cell_area_um2,433717
-twtt,core_area_um2,2.49869e+06
-twtt,die_area_um2,2.61546e+06
-twtt,excepted_endpoints,2774
+twtt,cell_area_um2,455951
+twtt,core_area_um2,2.54425e+06
+twtt,die_area_um2,2.66202e+06
+twtt,excepted_endpoints,2782
 twtt,exceptions,17
-twtt,hold_slack_ns,0.130305
+twtt,hold_slack_ns,0.11797
 twtt,max_delays_ns,12
 twtt,period_ns,12.218
-twtt,power_mw,60.9637
-twtt,setup_slack_ns,1.26997
-twtt,synth_cells,29874
-twtt,timed_endpoints,36941
-twtt,wire_length_um,1.73982e+06
+twtt,power_mw,74.597
+twtt,setup_slack_ns,1.04898
+twtt,synth_cells,34394
+twtt,timed_endpoints,36343
+twtt,wire_length_um,1.89794e+06
