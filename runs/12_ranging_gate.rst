@@ -39,3 +39,18 @@ Idle over full load             36.9%         not measured    11.9%
 The larger netlist then missed the floorplan check's utilization bound (46.6% of the free core
 area, against 44 to 46.5%), because the search for a grid-aligned top edge could take two rows
 off the sized core. The search now only adds rows, which gives 45.2%.
+
+Clean checkout
+--------------
+
+``make signoff`` was then run in a fresh clone of commit 234641f, with an empty HOME and no build
+folder, and rebuilt everything from synthesis to the hand-off views before judging it::
+
+  PASS  record       20 of 20 items passed, 0 s
+  SIGNOFF PASS twtt: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+  idle_power: PASS, idle power 11.3% of full load, within 15%
+  SCAN PASS
+  XCHECK PASS
+
+The record check found all 20 recorded figures within 2% of run 17's, so the flow repeats. The
+lock check had nothing to compare there, since that clone had no locked files beside it.
