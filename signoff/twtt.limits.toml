@@ -188,3 +188,8 @@ min = 8184
 [[goal]]
 figure = "bench_solution_cycles"
 max = 2000
+
+# outline at the frozen RTL: 1.5:1 with a starting utilization of 45%
+[[goal]]
+figure = "die_area_um2"
+max = 2690000
