@@ -7,6 +7,8 @@ PERIOD = 2095104
 ROWS = {"rx": (1, 1, 1), "lb": (0, 0, 1), "partner": (-1, 1, 1)}
 PAIRS = (("o", "o"), ("r", "r"), ("h", "h"), ("o", "r"), ("o", "h"), ("r", "h"))
 STATES = ("o", "r", "h")
+RING_ENTRIES = 32
+EPOCH_MASK = 0xFFFFFFFF
 
 
 def sat(value):
@@ -62,10 +64,11 @@ class Filter:
         self.settings = settings
         self.x = dict.fromkeys(STATES, 0)
         self.p = {pair: 0 for pair in PAIRS}
-        self.ring = [None] * 16
+        self.ring = [None] * RING_ENTRIES
         self.ring_next = 0
         self.rejects = 0
         self.epoch = 0
+        self.fresh = True
 
     def covariance(self, a, b):
         if (a, b) in self.p:
@@ -93,9 +96,10 @@ class Filter:
         enabled = settings.enable_from is not None and epoch >= settings.enable_from
         events = set()
 
-        # add the process noise
+        # add the process noise of every epoch since the previous run
+        gap = 1 if self.fresh else (epoch - self.epoch) & EPOCH_MASK
         for name, q in zip(STATES, settings.q):
-            self.p[(name, name)] = sat(self.p[(name, name)] + q)
+            self.p[(name, name)] = sat(self.p[(name, name)] + gap * signed32(q))
 
         # update with the channel measurement
         if enabled and measurement:
@@ -104,16 +108,16 @@ class Filter:
             self.update(row, settings.r[measurement.channel], innovation)
             if measurement.channel == "rx":
                 prediction = sat(self.predict(ROWS["partner"]))
-                self.ring[self.ring_next] = (measurement.epoch & 0xFFFF, prediction)
-                self.ring_next = (self.ring_next + 1) % 16
+                self.ring[self.ring_next] = (measurement.epoch & EPOCH_MASK, prediction)
+                self.ring_next = (self.ring_next + 1) % RING_ENTRIES
 
         # update with the partner pair
         if enabled and pair:
             value, tag = pair
             match = None
-            for step in range(1, 17):
-                entry = self.ring[(self.ring_next - step) % 16]
-                if entry and entry[0] == tag & 0xFFFF:
+            for step in range(1, RING_ENTRIES + 1):
+                entry = self.ring[(self.ring_next - step) % RING_ENTRIES]
+                if entry and entry[0] == tag & EPOCH_MASK:
                     match = entry
                     break
             if match:
@@ -124,14 +128,16 @@ class Filter:
                 events.add("PARTNER_REJECT")
 
         # finish the run
-        self.epoch = epoch
+        self.epoch = epoch & EPOCH_MASK
+        self.fresh = False
         events.add("SOLUTION")
         if settings.load_at == epoch:
             for name, value in zip(STATES, settings.x0):
                 self.x[name] = signed32(value)
             for pair_name in PAIRS:
                 self.p[pair_name] = settings.p0 if pair_name[0] == pair_name[1] else 0
-            self.ring = [None] * 16
+            self.ring = [None] * RING_ENTRIES
+            self.fresh = True
         return events
 
     def registers(self):

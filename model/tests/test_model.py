@@ -241,14 +241,65 @@ def test_filter_rejects_old_and_unknown_epochs():
     settings = Settings()
     settings.enable_from = 0
     kalman = Filter(settings)
-    for epoch in range(1, 18):
+    for epoch in range(1, 34):
         kalman.run(epoch, Synthetic("rx", epoch, 100), None)
-    kalman.run(18, None, (100, 1))
+    kalman.run(34, None, (100, 1))
     assert kalman.rejects == 1
-    kalman.run(19, None, (100, 2))
+    kalman.run(35, None, (100, 2))
     assert kalman.rejects == 1
-    kalman.run(20, None, (100, 999))
+    kalman.run(36, None, (100, 999))
     assert kalman.rejects == 2
+
+
+def test_filter_tags_are_whole_epoch_numbers():
+    settings = Settings()
+    settings.enable_from = 0
+    kalman = Filter(settings)
+    kalman.run(5, Synthetic("rx", 5, 100), None)
+
+    # An idle stretch of 65,536 epochs leaves the entry in the ring.
+    kalman.run(5 + 65536, None, (100, 5 + 65536))
+    assert kalman.rejects == 1
+    kalman.run(5 + 65537, None, (100, 5))
+    assert kalman.rejects == 1
+
+
+def test_time_update_covers_idle_epochs():
+    q = (0x123, 0x4567, 0x7FFFFFFF)
+    gapped = Filter(Settings(q=q))
+    stepped = Filter(Settings(q=q))
+    for kalman in (gapped, stepped):
+        kalman.p = {pair: (-(1 << 30) if pair[0] == pair[1] else 0) for pair in kalman.p}
+    gapped.run(3, None, None)
+    stepped.run(3, None, None)
+    for gap in (1, 2, 7, 1000):
+        gapped.run(gapped.epoch + gap, None, None)
+        for _ in range(gap):
+            stepped.run(stepped.epoch + 1, None, None)
+        print(f"gap {gap}: P diagonal {[gapped.p[(name, name)] for name in STATES]}")
+        assert gapped.p == stepped.p
+
+
+def test_time_update_gap_after_reset_load_and_wrap():
+    settings = Settings(q=(1, 2, 3))
+    settings.load_at = 20
+    kalman = Filter(settings)
+    kalman.run(9, None, None)
+    assert [kalman.p[(name, name)] for name in STATES] == [1, 2, 3]
+    kalman.run(20, None, None)
+    assert [kalman.p[(name, name)] for name in STATES] == [settings.p0] * 3
+    kalman.run(26, None, None)
+    assert [kalman.p[(name, name)] for name in STATES] == [settings.p0 + 1, settings.p0 + 2, settings.p0 + 3]
+
+    # A gap of nearly the whole count saturates the sum.
+    kalman.run(25, None, None)
+    assert [kalman.p[(name, name)] for name in STATES] == [(1 << 31) - 1] * 3
+
+    # The epoch count wraps, and the gap is taken modulo 2^32.
+    kalman = Filter(Settings(q=(1, 2, 3)))
+    kalman.run(0xFFFFFFFE, None, None)
+    kalman.run(1, None, None)
+    assert [kalman.p[(name, name)] for name in STATES] == [4, 8, 12]
 
 
 def test_wrap_range():
