@@ -283,7 +283,7 @@ registers read back what was written, except where noted.
      - RX_CODE_SLEW
      - RW
      - 0
-     - [12:0] replica delay in samples; a write of 1 to 8,183 starts a slew at the next epoch start
+     - [12:0] replica delay in samples; a write of 1 to 8,183 starts a slew at the next epoch start at which the replica runs
    * - 0x050 to 0x05C
      - LB_CARR_FREQ, LB_CODE_RATE, LB_CODE_SEL, LB_CODE_SLEW
      - RW
@@ -420,7 +420,9 @@ An event in the same cycle as the clearing write leaves the bit set. irq is
 high while any enabled status bit is set, and follows IRQ_STATUS through a
 two-stage synchronizer into hclk. The events are:
 
-- SOLUTION: the filter finished its run after an epoch end.
+- SOLUTION: the filter finished its run after the end of a ranging epoch (an
+  epoch in which ranging was on) or of the first epoch after core reset. Idle
+  epochs raise none.
 - RX_MEAS, LB_MEAS: the discriminator produced a measurement on that channel.
 - PARTNER_REJECT: a partner value found no stored prediction.
 - EPOCH_INVALID: an epoch of an enabled channel was recorded invalid.
@@ -491,3 +493,20 @@ Where requests meet
    * - CAL_PERIOD or CAL_EN write
      - Takes effect for epochs decided after it, at the start of the
        following epoch.
+   * - CAL_EN cleared, with RX_EN clear, in the epoch before a scheduled
+       calibration epoch
+     - The calibration epoch still runs, with lb_adc_en and the loopback
+       buffer. If the write completes before lb_adc_en rises, the replicas are
+       held from the write until lb_adc_en rises and start from phase 0 at the
+       calibration epoch's start, so the move flag records that epoch invalid
+       and no measurement comes from it. A later write leaves ranging on and
+       the replicas running.
+   * - CTRL write that turns ranging off, then one that turns it on
+     - The replicas return to phase 0 at the first epoch start with ranging
+       on. Earlier slews are lost, and a slew written while ranging was off
+       runs from that epoch start. The move flags make the epoch in which
+       ranging comes back on invalid, and the next epoch of each channel after
+       it, so every block count restarts.
+   * - register strobe or window access in an idle epoch
+     - Performed. The ranging gate opens for it, but no dump, record,
+       discriminator or filter run follows, and it raises no interrupt.

@@ -23,9 +23,11 @@ At the end of an epoch the bank's sums are written to the correlation history
 of that channel. When a channel has collected a block of N consecutive valid
 epochs, the discriminator sums their correlation power, interpolates the peak,
 turns it into a delay and corrects it with the temperature-indexed delay
-tables. The Kalman filter runs a time update at every epoch end and a
-measurement update for each new measurement, and raises the solution interrupt
-within 2,000 cycles of the epoch end. Software reads results over AHB-Lite.
+tables. The Kalman filter runs after the end of every epoch in which ranging
+was on. Its time update covers every epoch since its previous run, it makes a
+measurement update for each new measurement, and it raises the solution
+interrupt within 2,000 cycles of the epoch end. Epochs with ranging off are not
+processed at all. Software reads results over AHB-Lite.
 
 You normally program the engine in this order:
 
@@ -66,7 +68,7 @@ Main sizes
      - 8,184 x 256 < 2^21
    * - filter state
      - 32 bits signed, samples with 8 fraction bits
-     - about 8.4 million samples, 100 s of light time
+     - about 8.4 million samples, 102 ms of light time
 
 The tap count NUM_TAPS is the sizing parameter (planned 48, accepted from 32 to
 64, a multiple of 4). It is 32. The first placed netlist, at 48 taps, had
@@ -132,7 +134,8 @@ synchronously.
        restarts: the first epoch starts in the third core cycle after the
        release. Both buffers' read sides go idle and hold their write sides in
        reset. The slot records of both histories are cleared (every slot
-       invalid), while the memories keep their contents. lb_adc_en,
+       invalid), while the memories keep their contents, and both move flags
+       are set. lb_adc_en,
        mod_epoch and mod_chip fall at once. The AHB slave answers every access
        with ERROR while it sees the core in reset, and abandons an access in
        progress with ERROR.
@@ -177,22 +180,41 @@ one gate at most, so gating adds one gate delay to the core_clk insertion.
 Ranging gate. The front end, history controller, discriminator, filter and the
 elastic buffers' read sides run on ``ranging_clk``, which one gate high in the
 core_clk tree (``u_ranging_gate``, behind the ``clock_gate`` wrapper) derives
-from core_clk. The gate is open:
+from core_clk. Ranging is on in every cycle in which ``CTRL.RX_EN``,
+``CTRL.CAL_EN`` or lb_adc_en is set. An epoch in which ranging is on in at
+least one cycle is a ranging epoch, and any other epoch is idle. The gate is
+open:
 
-- while ranging is on (``CTRL.RX_EN``, ``CTRL.CAL_EN`` or lb_adc_en), and to
-  the end of the epoch in which it goes off;
-- from each epoch's end until the filter's solution pulse, which covers the
-  dump, the discriminator and the filter's run of every epoch, idle or not;
-- from core reset until the first solution, so that the first epoch starts
-  with the correlator's first swap as every later one does;
+- in every cycle of an epoch from the first cycle in which ranging is on to
+  the epoch's end, whether or not ranging stays on;
+- from the end of each ranging epoch until the filter's solution pulse, which
+  covers the dump, the discriminator and the filter's run of that epoch;
+- from core reset until the first solution pulse after it, so that the first
+  epoch starts with the correlator's first swap as every later one does;
 - in the cycles of a window access and of the register strobes that these
   units take (partner value, filter load, code slews), and in the cycle after
   each strobe;
 - throughout either core reset, because the units behind it that reset on
   clock edges need edges then.
 
-With ranging idle the gate is therefore open for about 700 of the 8,184 cycles
-of each epoch. Only the epoch timer, the register file, the bus path, the
+Only the end of a ranging epoch is processed. An idle epoch does not open the
+gate at its end, so no dump is written for it, the discriminator and the filter
+do not run, and no ``SOLUTION`` interrupt is raised. The first epoch after core
+reset is the one exception. It is always processed, because the gate is still
+open from the reset when it ends. The filter's next run covers the idle epochs
+in its time update (`Filter arithmetic`_).
+
+The units behind the gate take an epoch start only while the gate is open for
+ranging or for the previous epoch's processing, and an epoch end only at the
+end of a ranging epoch (or of the first epoch). A window access or a register
+strobe that opens the gate in an idle epoch therefore never starts a swap, a
+record or a dump.
+
+With ranging idle and no register traffic to these units, the gate is closed in
+every cycle of an idle epoch, which is 0 open cycles of 8,184. The one
+exception is the first idle epoch after ranging, whose first cycles still carry
+the processing of the ranging epoch before it, within the 2,000-cycle budget
+(`Discriminator`_). Only the epoch timer, the register file, the bus path, the
 capture side of the buffers and the correlator's own gates stay on the free
 clock.
 
@@ -350,12 +372,15 @@ Requantizer. Each of I' and Q' becomes (v + 2^(s-1)) >> s, with an arithmetic
 shift, saturated to -63 to +63, where s is ``CTRL.REQUANT_SHIFT`` (4 to 15,
 default 10). The result is the 7-bit sample in the central sample register.
 
-Code replica. Each channel has its own code NCO and code generator, and both
-run in every cycle whatever the epoch's channel, so the partner's code phase
-keeps advancing through calibration epochs. While ranging is off
-(``CTRL.RX_EN`` and ``CTRL.CAL_EN`` both clear) both are held in their reset
-state with their clock gated, and they start at the first epoch start after
-ranging is turned on, so the first ranging epoch has a replica phase of 0.
+Code replica. Each channel has its own code NCO and code generator. Both run
+while ranging is on (``CTRL.RX_EN``, ``CTRL.CAL_EN`` or lb_adc_en, the
+condition that opens the ranging gate), whatever the epoch's channel, so the
+partner's code phase keeps advancing through calibration epochs. While ranging
+is off both are held in their reset state. They start at the first epoch start
+at which ranging is on, so the first epoch after a start has a replica phase of
+0, and they return to the reset state in the cycle after ranging goes off. A
+hold loses the replica's position, and with it every slew that has run, so
+after you turn ranging on again you must write the slews again.
 
 - The NCO is a 32-bit fraction with an 11-bit chip count (0 to 2,045). Each
   cycle it adds the channel's rate word (default 0x4000_0000, a quarter chip a
@@ -375,9 +400,57 @@ ranging is turned on, so the first ranging epoch has a replica phase of 0.
 
 Code slew. Writing ``CODE_SLEW`` with k (1 to 8,183) delays the channel's
 replica by exactly k samples: from the next epoch start the NCO holds still for
-k cycles. To advance the replica by j samples, write 8,184 - j. The epoch in
-which a slew runs is marked invalid for that channel, since its correlation is
-smeared. A write during a slew replaces any slew not yet started.
+k cycles. To advance the replica by j samples, write 8,184 - j. A write during
+a slew replaces any slew not yet started. A slew written while the replicas are
+held waits for the epoch start at which they start, and runs from there.
+
+Move flag. Each channel has a move flag. It is set in every cycle in which the
+channel's replica does not advance normally: while a slew holds its NCO, while
+the replica is held in its reset state (ranging off) and throughout core
+reset. It is set whatever channel the current epoch belongs to. The history
+controller reads and clears the flag when it records an epoch of that channel
+(`History controller`_), so every epoch whose correlation or block a replica
+move could smear is recorded invalid. This covers the epoch in which a
+channel's own slew runs, the channel's next epoch after a slew that runs in an
+epoch of the other channel, and the epochs around each start of the replicas.
+
+Example. After core reset, you set ``CTRL.RX_EN`` and ``CTRL.CAL_EN`` in
+cycle 4,000 of epoch 0, with ``CAL_PERIOD`` 3 and N = 1. Epoch 2 is then the
+first calibration epoch. The replicas are held until the start of epoch 1, and
+the flags give these records:
+
+.. list-table::
+   :header-rows: 1
+
+   * - epoch
+     - channel
+     - replicas
+     - record
+   * - 0
+     - rx
+     - held in every cycle, the last one included
+     - invalid, and the rx flag stays set, because it is set again in the
+       recording cycle
+   * - 1
+     - rx
+     - run from phase 0
+     - invalid (rx flag still set), rx flag cleared
+   * - 2
+     - lb
+     - run
+     - invalid (lb flag set since reset), lb flag cleared
+   * - 3, 4
+     - rx
+     - run
+     - valid, first partner measurement after epoch 3
+   * - 5
+     - lb
+     - run
+     - valid, first loopback measurement
+
+Turning ranging off and on again works in the same way. The epoch in which
+ranging comes back on takes the place of epoch 0, and the next epoch of each
+channel after it is recorded invalid.
 
 Replica phase. At every epoch start, each channel's replica phase is latched as
 REP = (-X) mod (8,184 x 256), with X = 1,024 x (chip count) + fraction[31:22],
@@ -397,8 +470,9 @@ with the central sample register. They shift while the replica runs, hold
 while ranging is off and are cleared by core reset. A slew is queued by the
 one-cycle pulse on cfg_rx_slew_wr, with the value that cfg_rx_slew shows in
 that cycle. A pulse in cycle 0 starts its slew at that epoch start, since its
-write was completed in the cycle before. rx_slewing changes at the end of
-cycle 0 and is valid from cycle 1 to the epoch end (lb alike).
+write was completed in the cycle before. rx_moving is high in every cycle in
+which the rx NCO does not step, whether a slew or a hold stops it, and the
+history controller's rx flag takes it in the same cycle (lb alike).
 
 Since each chip is paired with its word in the read register, the stages after
 it do not move the correlation peak. A word captured D samples after the
@@ -468,10 +542,15 @@ The history controller owns port 0 of the six macros. Port 1 is tied off.
 Each channel's history is a ring of 16 epoch slots of 64 words. Word (slot, tap)
 lies at address {slot[2:0], tap[5:0]} of macro slot[3].
 
-Epoch record. At the epoch end the controller records the epoch's channel, its
-occupancy, its validity, the low 16 bits of ``EPOCH_COUNT`` and the channel's
-replica phase. The epoch is valid if the channel's buffer was running at the
-end, the buffer reported no fault, and no slew ran for that channel.
+Epoch record. At the end of each ranging epoch (and of the first epoch after
+core reset) the controller records the epoch's channel c, its occupancy, its
+validity, the low 16 bits of ``EPOCH_COUNT`` and c's replica phase. The epoch
+is valid if c's buffer was running at the end, the buffer reported no fault,
+and c's move flag is clear. A flag set in the epoch-end cycle itself counts as
+set. Recording the epoch clears c's flag, unless the flag is set again in that
+same cycle, and leaves the other channel's flag as it is. Core reset sets both
+flags. The end of an idle epoch records nothing, and both flags keep their
+values through it.
 
 Dump. The dump goes to the next slot of the epoch's channel. When the last word
 is written, that slot becomes the channel's newest, its record holds
@@ -501,7 +580,10 @@ Block. After each dump the discriminator counts the channel's consecutive valid
 epochs. An invalid epoch restarts the count. When the count reaches
 N = ``CTRL.BLOCK_LEN`` + 1 (1 to 16), the channel's newest N slots form a block
 and the count restarts at 0. Blocks therefore never overlap, because
-overlapping blocks would give correlated measurements.
+overlapping blocks would give correlated measurements. Every replica move makes
+the channel's next recorded epoch invalid (move flag), so no block spans a
+move, and a count does not survive ranging off and on. Idle epochs are not
+recorded and do not change the count.
 
 Non-coherent sum. With e the block's slots and n its newest slot, and
 d(e) = occ(e) - occ(n):
@@ -513,9 +595,9 @@ block's epochs therefore does not move the peak.
 
 Peak. kmax is the lowest k with the largest P[k]. With a = P[kmax-1],
 b = P[kmax] and c = P[kmax+1], num = c - a and den = 2(2b - a - c), the
-interpolation is delta = sign(num) floor(256 |num| / den), in 1/256 sample,
+interpolation is delta = sign(num) floor(256 abs(num) / den), in 1/256 sample,
 from a sequential divider. delta is 0 when den is 0 and when kmax is the first
-or last tap, which also sets the edge flag. Since b is the largest, |delta| is
+or last tap, which also sets the edge flag. Since b is the largest, abs(delta) is
 at most 128.
 
 Raw delay. In samples with 8 fraction bits:
