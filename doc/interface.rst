@@ -363,7 +363,7 @@ registers read back what was written, except where noted.
      - PARTNER_EPOCH
      - RW
      - 0
-     - [15:0] epoch number of that measurement; a write submits the pair
+     - epoch number of that measurement, all 32 bits compared with the stored tags; a write submits the pair
    * - 0x0E0
      - KF_CTRL
      - RW
@@ -373,7 +373,7 @@ registers read back what was written, except where noted.
      - KF_Q_OFFSET, KF_Q_RANGE, KF_Q_HW
      - RW
      - 0
-     - process noise added each epoch, in the covariance format
+     - process noise of one epoch, in the covariance format; a filter run adds it once for every epoch since the previous run
    * - 0x0F0 to 0x0F8
      - KF_R_RX, KF_R_LB, KF_R_PARTNER
      - RW
@@ -408,7 +408,7 @@ registers read back what was written, except where noted.
      - KF_EPOCH
      - RO
      - 0
-     - epoch count of the epoch whose end the last solution followed
+     - EPOCH_COUNT - 1 at the start of the last filter run: the epoch whose end started it
    * - 0x228
      - KF_REJECTS
      - RO

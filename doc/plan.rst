@@ -711,10 +711,68 @@ wrapped into -4,092 to +4,092 samples before use.
 
 The partner's value arrives late, after crossing the link. At each partner
 channel measurement update the filter stores the predicted third measurement,
--o + r + h after the update, with the epoch number of the block's newest
-epoch, in a ring of 16 entries. A partner value is compared with the entry of
-the same epoch number. If no entry matches (the value is older than 16 blocks,
-or its epoch ended no block), it is rejected and counted in ``KF_REJECTS``.
+-o + r + h after the update, in a ring of 32 entries, tagged with the full
+32-bit number of the block's newest epoch. A partner value is compared with the
+entries whose tag equals its 32-bit ``PARTNER_EPOCH``, and the newest of them is
+used. If none matches, because the value's block is older than the 32 newest
+partner blocks or its epoch ended no partner block, the value is rejected and
+counted in ``KF_REJECTS``.
+
+Link range. A partner value is accepted only while its block is among the 32
+newest partner blocks. With N = ``CTRL.BLOCK_LEN`` + 1 and no calibration epochs
+that reach is 32 N epochs. Calibration epochs lengthen it, because they add no
+partner block. The value can reach the bus no earlier than two one-way light
+times after its epoch (this terminal's code out to the partner, and the
+partner's measurement back over the crosslink), plus the partner's own block of
+N epochs and its processing. With 10 ms allowed for the partner's processing
+and the software path, the longest one-way light time that the ring serves is
+(3.2 N - 0.1 N - 10) / 2 ms. You must choose ``CTRL.BLOCK_LEN`` for the link's
+range from this table:
+
+.. list-table::
+   :header-rows: 1
+
+   * - N (``CTRL.BLOCK_LEN``)
+     - reach
+     - longest one-way light time
+     - one-way link range
+   * - 1 to 3 (0 to 2)
+     - 32 to 96 epochs, 3.2 to 9.6 ms
+     - none
+     - none
+   * - 4 (3)
+     - 128 epochs, 12.8 ms
+     - 1.2 ms
+     - 360 km
+   * - 5 (4)
+     - 160 epochs, 16.0 ms
+     - 2.75 ms
+     - 824 km
+   * - 6 (5)
+     - 192 epochs, 19.2 ms
+     - 4.3 ms
+     - 1,289 km
+   * - 8 (7)
+     - 256 epochs, 25.6 ms
+     - 7.4 ms
+     - 2,218 km
+   * - 10 (9)
+     - 320 epochs, 32.0 ms
+     - 10.5 ms
+     - 3,148 km
+   * - 12 (11)
+     - 384 epochs, 38.4 ms
+     - 13.6 ms
+     - 4,077 km
+   * - 16 (15)
+     - 512 epochs, 51.2 ms
+     - 19.8 ms
+     - 5,936 km
+
+Beyond about 5,900 km no value of N serves the link, and every partner value is
+rejected. Ranging off and on does not clear the ring, but a stale entry cannot
+match a later value, because its tag is the full epoch number, which repeats
+only after 2^32 epochs (about 5 days).
 
 The fixed-point formats, the update sequence and the divider are given in
 `Filter arithmetic`_.
@@ -752,8 +810,11 @@ only where this section says so.
    * - innovation nu
      - 21 bits signed, -1,047,552 to +1,047,551
      - state format
+   * - epoch gap g
+     - 32 bits unsigned
+     - one epoch
    * - prediction ring entry
-     - valid bit, 16-bit epoch tag, 32-bit prediction
+     - valid bit, 32-bit epoch tag, 32-bit prediction
      - state format
 
 The covariance LSB is the square of the state LSB, so the default ``KF_R_RX``
@@ -768,31 +829,41 @@ of 0x0001_0000 is 1 sample^2 and the default ``KF_P0`` of 0x0100_0000 is
   period in the state format.
 
 Run. The filter runs once for each pulse of meas_valid or meas_none from the
-discriminator. In the cycle of the pulse it takes ``KF_EN``, and with
-meas_valid the measurement z, its channel and the low 16 bits of its epoch
-number. It also takes the pending partner pair, if there is one. A run then
-performs these steps in order:
+discriminator. In the cycle of the pulse it takes ``KF_EN``, the run's epoch
+number E = ``EPOCH_COUNT`` - 1, and with meas_valid the measurement z and its
+channel. E is the epoch whose end started the run, and for a measurement it is
+also the newest epoch of its block. The run also takes the pending partner
+pair, if there is one. A run then performs these steps in order:
 
-#. Time update. P_oo = sat(P_oo + Q_o), P_rr = sat(P_rr + Q_r) and
-   P_hh = sat(P_hh + Q_h), with Q from ``KF_Q_OFFSET``, ``KF_Q_RANGE`` and
-   ``KF_Q_HW``. The state and the off-diagonal terms do not change.
+#. Time update. The epoch gap is g = (E - E') mod 2^32, where E' is the previous
+   run's E (the value that ``KF_EPOCH`` holds). The first run after core reset
+   and the first run after a LOAD take g = 1. Then P_oo = sat(P_oo + g Q_o),
+   P_rr = sat(P_rr + g Q_r) and P_hh = sat(P_hh + g Q_h), with Q from
+   ``KF_Q_OFFSET``, ``KF_Q_RANGE`` and ``KF_Q_HW``, and with each product g Q
+   exact. The state and the off-diagonal terms do not change.
 #. Channel measurement, with meas_valid and ``KF_EN`` set. The update below
    runs with h = [1 1 1] and R = ``KF_R_RX`` on the partner channel, or
    h = [0 0 1] and R = ``KF_R_LB`` on the loopback channel, and with
    nu = wrap(z - (h_o x_o + h_r x_r + h_h x_h)).
 #. Prediction, after a partner channel measurement only. The filter writes
    sat(-x_o + x_r + x_h), from the state after step 2, into the ring with the
-   measurement's epoch tag.
+   tag E.
 #. Partner measurement, with a pair taken and ``KF_EN`` set. The ring is
-   searched for a valid entry whose tag equals ``PARTNER_EPOCH[15:0]``,
-   from the newest entry to the oldest, and the first match is used. The
-   update below then runs with h = [-1 1 1], R = ``KF_R_PARTNER`` and
-   nu = wrap(``PARTNER_MEAS`` - stored prediction), on the state after
-   step 3. If no entry matches, the pair is rejected: the filter pulses
-   reject, ``KF_REJECTS`` counts up (it holds at 65,535) and the state does
-   not change.
+   searched for valid entries whose tag equals ``PARTNER_EPOCH``, all 32 bits,
+   and the newest of them is used. The update below then runs with
+   h = [-1 1 1], R = ``KF_R_PARTNER`` and nu = wrap(``PARTNER_MEAS`` - stored
+   prediction), on the state after step 3. If no entry matches, the pair is
+   rejected: the filter pulses reject, ``KF_REJECTS`` counts up (it holds at
+   65,535) and the state does not change.
 #. End. The filter pulses solution and loads ``KF_EPOCH``, then applies
    LOAD if it is set.
+
+In steady ranging every epoch end starts a run and g is 1. The filter does not
+run after an idle epoch, and the next run's g counts the idle epochs too. The
+terms g Q_i of one run all have the sign of Q_i, so sat(P_ii + g Q_i) equals g
+one-epoch time updates in a row, and the filter's result does not depend on
+which epochs ran. A gap of 2^32 epochs or more (about 5 days) is counted modulo
+2^32.
 
 Measurement update. For a row h with elements in {-1, 0, 1}, noise R and
 innovation nu, the filter computes every value from x and P as they stand
@@ -818,13 +889,18 @@ exceed the gain range therefore saturates and never wraps. S of 0 or below
 never reaches the divider. The same divider forms wrap(d) from the remainder
 of d + 1,047,552 + 2,095,104 x 2^13, which is positive and below 2^35 for
 every d the filter can form, divided by 2,095,104.
+The time update forms g Q_i in a serial multiplier, one bit of g a cycle from
+the top, and limits the partial product to -2^32 .. 2^32 - 1. The limit changes
+no result, because a term of that size saturates the sum whatever P_ii holds.
+With g of 0 or 1 the multiplier takes the last bit only.
 
-Prediction ring. The ring holds the 16 most recent predictions. Each write
-goes to the entry after the previous one, replacing the oldest. Core reset
-and LOAD mark every entry invalid, and an entry is not consumed when a
-partner pair uses it. A pair whose epoch is older than the 16 newest partner
-blocks, or whose epoch was not the newest epoch of a partner block, finds no
-entry and is rejected.
+Prediction ring. The ring holds the 32 most recent predictions, each with a
+valid bit and its 32-bit tag. Each write replaces the oldest entry. Core reset
+and LOAD mark every entry invalid, and ranging off and on leaves the entries as
+they are. An entry is not consumed when a partner pair uses it. A pair whose
+block is older than the 32 newest partner blocks, or whose epoch was not the
+newest epoch of a partner block, finds no entry and is rejected. The search
+reads all 32 entries, one a cycle, whatever it finds.
 
 Partner pairs. A write to ``PARTNER_EPOCH`` submits the pair, with
 ``PARTNER_MEAS`` as it stands at that write. A pair submitted before a run
@@ -838,21 +914,19 @@ takes is dropped without counting as a rejection.
 LOAD. A write of 1 to ``KF_CTRL.LOAD`` requests a load, which the first run
 that starts after the write applies at its end. The filter then sets x_o, x_r
 and x_h from ``KF_X_OFFSET``, ``KF_X_RANGE`` and ``KF_X_HW``, sets P_oo, P_rr
-and P_hh to ``KF_P0`` and the off-diagonal terms to 0, and marks the ring
-invalid. The updates of that run are overwritten, so after its solution
+and P_hh to ``KF_P0`` and the off-diagonal terms to 0, marks the ring invalid,
+and makes the next run take g = 1. The updates of that run are overwritten, so after its solution
 interrupt the state reads exactly the initial values, and LOAD reads 0 again.
 LOAD is applied whatever ``KF_EN`` holds.
 
 Timing. A run starts on the discriminator's pulse, which follows the dump of
 the epoch that just ended, and it ends with the solution pulse at most 400
 cycles later. busy is high from the cycle after the start pulse to the cycle
-of the solution pulse. ``KF_EPOCH`` is loaded with ``EPOCH_COUNT`` - 1 in the
-cycle of the solution pulse. A run starts and ends in the epoch after the one
-whose end caused it, so this is the count of that ending epoch. The state and
-covariance registers change while a run proceeds, so you should read them
-after the solution interrupt. A start pulse that arrives during a run is
-ignored, which cannot happen in normal operation because the discriminator
-gives one pulse an epoch.
+of the solution pulse. ``KF_EPOCH`` is loaded with E in the cycle of the
+solution pulse. The state and covariance registers change while a run
+proceeds, so you should read them after the solution interrupt. A start pulse
+that arrives during a run is ignored, which cannot happen in normal operation
+because the discriminator gives one pulse for each processed epoch.
 
 At the ports, meas_channel is 1 for the loopback channel. kf_load and
 partner_wr are one-cycle pulses from the register file. The filter holds a
