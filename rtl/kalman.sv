@@ -29,9 +29,7 @@ module kalman
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic        partner_wr,
   input  logic [31:0] partner_meas,
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [31:0] partner_epoch,
-  /* verilator lint_on UNUSEDSIGNAL */
   output logic        busy,
   output logic        solution,
   output logic        reject,
@@ -57,6 +55,7 @@ module kalman
     PHASE_DRAIN,
     PHASE_PREDICT,
     PHASE_SEARCH,
+    PHASE_MATCH,
     PHASE_FINISH
   } phase_t;
 
@@ -117,12 +116,13 @@ module kalman
   logic [2:0]  step;
   logic [1:0]  index;
   logic        partner_kind;
-  logic [3:0]  search_index;
+  logic [4:0]  count;
   logic        start;
   logic        advance;
   phase_t      next_phase;
   logic [2:0]  next_step;
   logic [1:0]  next_index;
+  logic [4:0]  next_count;
   logic        next_partner_kind;
   phase_t      after_update;
   phase_t      after_channel;
@@ -132,16 +132,25 @@ module kalman
   logic        run_has_meas;
   logic        run_channel;
   logic [31:0] run_meas;
-  logic [15:0] run_tag;
+  logic [31:0] run_epoch;
+
+  // time update over the epoch gap
+  logic        fresh;
+  logic [31:0] gap;
+  logic        gap_short;
+  logic [4:0]  gap_top;
+  logic [32:0] scaled;
+  logic [34:0] scaled_sum;
+  logic [32:0] scaled_next;
 
   // partner pairs
   logic        partner_strobe;
   logic        pending;
   logic [31:0] pending_meas;
-  logic [15:0] pending_tag;
+  logic [31:0] pending_tag;
   logic        taken;
   logic [31:0] taken_meas;
-  logic [15:0] taken_tag;
+  logic [31:0] taken_tag;
 
   // working values
   logic [31:0] column_o;
@@ -197,12 +206,13 @@ module kalman
   // ring
   logic        ring_clear;
   logic        ring_write;
-  logic [3:0]  ring_newest;
-  logic [3:0]  ring_oldest;
+  logic        ring_rotate;
   logic        ring_valid;
-  logic [15:0] ring_tag;
+  logic [31:0] ring_tag;
   logic [31:0] ring_prediction;
-  logic        ring_match;
+  logic        ring_hit;
+  logic        matched;
+  logic [31:0] match_prediction;
 
   // end of run
   logic        load_request;
@@ -233,9 +243,34 @@ module kalman
     if (start && meas_valid) begin
       run_channel <= meas_channel;
       run_meas <= meas_value;
-      run_tag <= meas_epoch[15:0];
     end
   end
+
+  // number the run by the epoch whose end started it
+  always_ff @(posedge clk) begin
+    if (start) begin
+      run_epoch <= epoch_count - 32'd1;
+    end
+  end
+
+  // count the epochs since the previous run, 1 after reset or LOAD
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      fresh <= 1'b1;
+    end else if (finish) begin
+      fresh <= load_taken;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start) begin
+      gap <= fresh ? 32'd1 : (epoch_count + ~solution_epoch);
+    end
+  end
+
+  // start the multiplier at the last bit in steady ranging
+  assign gap_short = (gap[31:1] == '0);
+  assign gap_top = gap_short ? 5'd0 : 5'd31;
 
   // hold a LOAD request for the first run that starts after it
   always_ff @(posedge clk or negedge rst_n) begin
@@ -278,7 +313,7 @@ module kalman
   always_ff @(posedge clk) begin
     if (partner_strobe) begin
       pending_meas <= partner_meas;
-      pending_tag <= partner_epoch[15:0];
+      pending_tag <= partner_epoch;
     end
   end
 
@@ -314,7 +349,7 @@ module kalman
 
   assign negated_row = row ^ {1'b0, row[5], 1'b0, row[3], 1'b0, row[1]};
   assign variance_positive = !variance[33] && (variance != '0);
-  assign ring_match = ring_valid && (ring_tag == taken_tag);
+  assign ring_hit = ring_valid && (ring_tag == taken_tag);
 
   // choose what follows an update
   assign after_channel = (run_enable && taken) ? PHASE_SEARCH : PHASE_FINISH;
@@ -334,6 +369,7 @@ module kalman
     next_phase = phase;
     next_step = step;
     next_index = index;
+    next_count = count;
     next_partner_kind = partner_kind;
     sum_issue = 1'b0;
     sum_source = SOURCE_ROW_O;
@@ -343,6 +379,7 @@ module kalman
     sum_dest = SUM_NONE;
     divide_gain = 1'b0;
     mac_issue = 1'b0;
+    ring_rotate = 1'b0;
     reject_event = 1'b0;
 
     case (phase)
@@ -350,38 +387,58 @@ module kalman
         if (start) begin
           next_phase = PHASE_TIME;
           next_step = 3'd0;
+          next_index = 2'd0;
           next_partner_kind = 1'b0;
         end
       end
 
-      // add the process noise to the diagonal
+      // add g times the process noise to the diagonal, one term after the other
       PHASE_TIME: begin
-        if (step != 3'd3) begin
-          sum_issue = 1'b1;
-          sum_extra = EXTRA_PROCESS;
-          sum_saturate = 1'b1;
-          next_step = step + 3'd1;
-          case (step[1:0])
-            2'd0: begin
-              sum_source = SOURCE_ROW_O;
-              sum_weights = 6'b10_00_00;
-              sum_dest = SUM_P_OO;
+        case (step)
+          3'd0: begin
+            next_count = gap_top;
+            next_step = 3'd1;
+          end
+          3'd1: begin
+            next_count = count - 5'd1;
+            if (count == 5'd0) begin
+              next_step = 3'd2;
             end
-            2'd1: begin
-              sum_source = SOURCE_ROW_R;
-              sum_weights = 6'b00_10_00;
-              sum_dest = SUM_P_RR;
+          end
+          3'd2: begin
+            sum_issue = 1'b1;
+            sum_extra = EXTRA_PROCESS;
+            sum_saturate = 1'b1;
+            next_count = gap_top;
+            next_index = index + 2'd1;
+            next_step = (index == 2'd2) ? 3'd3 : 3'd1;
+            case (index)
+              2'd0: begin
+                sum_source = SOURCE_ROW_O;
+                sum_weights = 6'b10_00_00;
+                sum_dest = SUM_P_OO;
+              end
+              2'd1: begin
+                sum_source = SOURCE_ROW_R;
+                sum_weights = 6'b00_10_00;
+                sum_dest = SUM_P_RR;
+              end
+              default: begin
+                sum_source = SOURCE_ROW_H;
+                sum_weights = 6'b00_00_10;
+                sum_dest = SUM_P_HH;
+              end
+            endcase
+          end
+          default: begin
+            if (!adder_busy) begin
+              next_step = 3'd0;
+              next_index = 2'd0;
+              next_count = 5'd0;
+              next_phase = (run_enable && run_has_meas) ? PHASE_GATHER : after_channel;
             end
-            default: begin
-              sum_source = SOURCE_ROW_H;
-              sum_weights = 6'b00_00_10;
-              sum_dest = SUM_P_HH;
-            end
-          endcase
-        end else if (!adder_busy) begin
-          next_step = 3'd0;
-          next_phase = (run_enable && run_has_meas) ? PHASE_GATHER : after_channel;
-        end
+          end
+        endcase
       end
 
       // form the column, the innovation and the variance
@@ -498,12 +555,21 @@ module kalman
         end
       end
 
-      // look for the partner pair's epoch, newest entry first
+      // read all 32 entries at the tail, oldest first, so the last hit is the newest
       PHASE_SEARCH: begin
-        if (ring_match) begin
+        ring_rotate = 1'b1;
+        next_count = count + 5'd1;
+        if (count == 5'd31) begin
+          next_phase = PHASE_MATCH;
+        end
+      end
+
+      PHASE_MATCH: begin
+        if (matched) begin
           next_phase = PHASE_GATHER;
+          next_step = 3'd0;
           next_partner_kind = 1'b1;
-        end else if (search_index == ring_oldest) begin
+        end else begin
           reject_event = 1'b1;
           next_phase = PHASE_FINISH;
         end
@@ -520,21 +586,59 @@ module kalman
       phase <= PHASE_IDLE;
       step <= '0;
       index <= '0;
+      count <= '0;
       partner_kind <= 1'b0;
     end else if (advance) begin
       phase <= next_phase;
       step <= next_step;
       index <= next_index;
+      count <= next_count;
       partner_kind <= next_partner_kind;
     end
   end
 
-  // start each search at the newest entry
+  // multiply the process noise by the gap, top bit first
+  always_comb begin
+    scaled_sum = {scaled[32], scaled, 1'b0};
+    if (gap[count]) begin
+      scaled_sum = scaled_sum + {{3{process_noise[31]}}, process_noise};
+    end
+  end
+
+  // Limit the partial product to -2^32 .. 2^32 - 1. Every partial product has the sign of Q, so
+  // a limited one stays limited, and a term that large saturates the diagonal whatever it holds.
+  always_comb begin
+    if (scaled_sum[34:32] == 3'b000 || scaled_sum[34:32] == 3'b111) begin
+      scaled_next = scaled_sum[32:0];
+    end else if (scaled_sum[34]) begin
+      scaled_next = {1'b1, 32'd0};
+    end else begin
+      scaled_next = {1'b0, {32{1'b1}}};
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if ((next_phase == PHASE_SEARCH) && (phase != PHASE_SEARCH)) begin
-      search_index <= ring_newest;
-    end else if ((phase == PHASE_SEARCH) && !ring_match) begin
-      search_index <= search_index - 4'd1;
+    if ((phase == PHASE_TIME) && (step != 3'd1)) begin
+      scaled <= '0;
+    end else if (phase == PHASE_TIME) begin
+      scaled <= scaled_next;
+    end
+  end
+
+  // keep the newest entry that matches the pair
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      matched <= 1'b0;
+    end else if (start) begin
+      matched <= 1'b0;
+    end else if ((phase == PHASE_SEARCH) && ring_hit) begin
+      matched <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if ((phase == PHASE_SEARCH) && ring_hit) begin
+      match_prediction <= ring_prediction;
     end
   end
 
@@ -567,7 +671,7 @@ module kalman
         triple_c = {{4{x_hw[31]}}, x_hw};
       end
       SOURCE_RING: begin
-        triple_a = {{4{ring_prediction[31]}}, ring_prediction};
+        triple_a = {{4{match_prediction[31]}}, match_prediction};
         triple_b = '0;
         triple_c = '0;
       end
@@ -580,7 +684,7 @@ module kalman
   end
 
   always_comb begin
-    case (step[1:0])
+    case (index)
       2'd0: process_noise = q_offset;
       2'd1: process_noise = q_range;
       default: process_noise = q_hw;
@@ -591,7 +695,7 @@ module kalman
     case (sum_extra)
       EXTRA_MEAS: extra = partner_kind ? {{4{taken_meas[31]}}, taken_meas} : {{4{run_meas[31]}}, run_meas};
       EXTRA_NOISE: extra = {{4{meas_noise[31]}}, meas_noise};
-      EXTRA_PROCESS: extra = {{4{process_noise[31]}}, process_noise};
+      EXTRA_PROCESS: extra = {{3{scaled[32]}}, scaled};
       EXTRA_WRAP: extra = WRAP_OFFSET;
       default: extra = '0;
     endcase
@@ -853,14 +957,12 @@ module kalman
     .rst_n            (rst_n),
     .clear            (ring_clear),
     .write            (ring_write),
-    .write_tag        (run_tag),
+    .rotate           (ring_rotate),
+    .write_tag        (run_epoch),
     .write_prediction (sum_result[31:0]),
-    .read_index       (search_index),
-    .newest           (ring_newest),
-    .oldest           (ring_oldest),
-    .read_valid       (ring_valid),
-    .read_tag         (ring_tag),
-    .read_prediction  (ring_prediction)
+    .tail_valid       (ring_valid),
+    .tail_tag         (ring_tag),
+    .tail_prediction  (ring_prediction)
   );
 
   // report the run
@@ -868,7 +970,7 @@ module kalman
     if (!rst_n) begin
       solution_epoch <= '0;
     end else if (finish) begin
-      solution_epoch <= epoch_count - 32'd1;
+      solution_epoch <= run_epoch;
     end
   end
 

@@ -4,49 +4,57 @@ module kalman_ring (
   input  logic        rst_n,
   input  logic        clear,
   input  logic        write,
-  input  logic [15:0] write_tag,
+  input  logic        rotate,
+  input  logic [31:0] write_tag,
   input  logic [31:0] write_prediction,
-  input  logic [3:0]  read_index,
-  output logic [3:0]  newest,
-  output logic [3:0]  oldest,
-  output logic        read_valid,
-  output logic [15:0] read_tag,
-  output logic [31:0] read_prediction
+  output logic        tail_valid,
+  output logic [31:0] tail_tag,
+  output logic [31:0] tail_prediction
 );
 
-  logic [15:0] valid;
-  logic [3:0]  pointer;
-  logic [15:0] tags [16];
-  logic [31:0] predictions [16];
+  localparam int ENTRIES = 32;
 
-  // advance the write pointer, or clear every entry
+  // Entry 0 is the newest and the last entry the oldest. A write shifts every entry one place
+  // older and drops the oldest; a rotation moves the oldest to the front instead, so 32 rotations
+  // present every entry at the tail once, oldest first, and leave the order as it was.
+  logic [ENTRIES-1:0] valid;
+  logic [31:0]        tags [ENTRIES];
+  logic [31:0]        predictions [ENTRIES];
+  logic               shift;
+
+  assign shift = write || rotate;
+
+  // shift the valid bits, or clear them
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       valid <= '0;
-      pointer <= '0;
     end else if (clear) begin
       valid <= '0;
-      pointer <= '0;
-    end else if (write) begin
-      valid[pointer] <= 1'b1;
-      pointer <= pointer + 4'd1;
+    end else if (shift) begin
+      valid <= {valid[ENTRIES-2:0], write || valid[ENTRIES-1]};
     end
   end
 
-  // store the entry at the pointer
-  for (genvar entry = 0; entry < 16; entry++) begin : g_entry
+  // fill the front entry
+  always_ff @(posedge clk) begin
+    if (shift) begin
+      tags[0] <= write ? write_tag : tags[ENTRIES-1];
+      predictions[0] <= write ? write_prediction : predictions[ENTRIES-1];
+    end
+  end
+
+  // shift the rest
+  for (genvar entry = 1; entry < ENTRIES; entry++) begin : g_entry
     always_ff @(posedge clk) begin
-      if (write && (pointer == 4'(entry))) begin
-        tags[entry] <= write_tag;
-        predictions[entry] <= write_prediction;
+      if (shift) begin
+        tags[entry] <= tags[entry-1];
+        predictions[entry] <= predictions[entry-1];
       end
     end
   end
 
-  assign newest = pointer - 4'd1;
-  assign oldest = pointer;
-  assign read_valid = valid[read_index];
-  assign read_tag = tags[read_index];
-  assign read_prediction = predictions[read_index];
+  assign tail_valid = valid[ENTRIES-1];
+  assign tail_tag = tags[ENTRIES-1];
+  assign tail_prediction = predictions[ENTRIES-1];
 
 endmodule
