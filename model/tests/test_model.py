@@ -9,7 +9,7 @@ from model import scenario as engine_model
 from model.discriminator import LATENCY_ALIGN, interpolate, table_correction
 from model.front_end import CHIPS, EPOCH, CodeReplica, gold_chips, gold_step
 from model.kalman import STATES, Filter, Settings, wrap
-from model.scenario import Engine, Scenario
+from model.scenario import Channel, Engine, Scenario
 from model.signal import Signal, lfsr_step
 
 PAIRING_OFFSET = LATENCY_ALIGN - engine_model.READ_LATENCY
@@ -170,26 +170,135 @@ def test_slewed_delay_recovered():
     assert abs(measured - 5000) <= 0.25
 
 
+def two_channel_case(last_epoch, slews):
+    rx = Signal(sel=0x001, delay=20, amp=160, seed=0x4B1D)
+    lb = Signal(sel=0x2A5, delay=22, frac=2, amp=200, seed=0x6C0F)
+    case = Scenario("two_channel", last_epoch, rx, lb, lb=Channel(code_sel=0x2A5), cal_period=3)
+    case.slews = slews
+    case.tables["tx"] = {0: 0, 1: 0}
+    case.tables["rx"] = {0: 0, 1: 0}
+    return case
+
+
+def validity(results):
+    return {record.epoch: (record.channel, record.valid) for record, *_ in results if record.processed}
+
+
+def test_first_records_follow_the_move_flags():
+    # Both flags are set from core reset, and the replicas are still held in epoch 0's last cycle.
+    results = Engine(two_channel_case(8, {})).run()
+    print(f"records {validity(results)}")
+    assert validity(results) == {1: ("rx", False), 2: ("lb", False), 3: ("rx", True), 4: ("rx", True),
+                                 5: ("lb", True), 6: ("rx", True), 7: ("rx", True), 8: ("lb", True)}
+    assert {m.epoch for _, m, *_ in results if m} == {3, 4, 5, 6, 7, 8}
+
+
 def test_slews_of_both_channels():
-    from model.generate import replica_phase
-    case = replica_phase()
-    results = Engine(case).run()
+    # The loopback slew runs in partner epoch 4, so its flag makes loopback epoch 5 invalid.
+    results = Engine(two_channel_case(6, {("rx", 3): 8, ("lb", 4): 24})).run()
     registers = {record.epoch: values for record, _, values, *_ in results}
     measurements = {m.epoch: m for m in (result[1] for result in results) if m}
     assert registers[4]["RX_REP"] == 8 * 256
     assert registers[5]["LB_REP"] == 24 * 256
-    assert 3 not in measurements and set(measurements) == {1, 2, 4, 5, 6}
-    for epoch, delay in ((4, 20), (6, 20), (5, 22.5)):
+    assert validity(results)[5] == ("lb", False)
+    assert set(measurements) == {4, 6}
+
+    # A loopback slew in its own epoch invalidates that epoch only.
+    results = Engine(two_channel_case(8, {("rx", 3): 8, ("lb", 5): 24})).run()
+    measurements = {m.epoch: m for m in (result[1] for result in results) if m}
+    assert set(measurements) == {4, 6, 7, 8}
+    for epoch, delay in ((4, 20), (6, 20), (8, 22.5)):
         measured = measurements[epoch].raw / 256 + PAIRING_OFFSET
         print(f"epoch {epoch}: delay {delay}, measured {measured:.4f}")
         assert abs(measured - delay) <= 0.25
 
 
+def test_slew_in_the_other_channel_epoch():
+    # An rx slew of 100 written in epoch 8 runs in calibration epoch 9.
+    rx = Signal(sel=0x001, delay=110, amp=160, seed=0x2D2D)
+    lb = Signal(sel=0x2A5, delay=20, amp=160, seed=0x5E5E)
+    case = Scenario("slew_cross", 19, rx, lb, lb=Channel(code_sel=0x2A5), block_length=4, cal_period=10)
+    case.slews = {("rx", 9): 100, ("lb", 12): 40}
+    case.tables["tx"] = {0: 0, 1: 0}
+    case.tables["rx"] = {0: 0, 1: 0}
+    results = Engine(case).run()
+    records = validity(results)
+    measurements = {m.epoch: m for _, m, *_ in results if m and m.channel == "rx"}
+    print(f"records {records}")
+    assert records[10] == ("rx", False) and records[11] == ("rx", True)
+    assert records[19] == ("lb", False)
+    assert set(measurements) == {5, 14, 18}
+    for epoch in (14, 18):
+        measured = measurements[epoch].raw / 256 + PAIRING_OFFSET
+        print(f"block ending at epoch {epoch}: measured {measured:.4f}")
+        assert abs(measured - 110) <= 0.25
+
+
+def test_calibration_clear_before_scheduled_epoch():
+    # CAL_EN and RX_EN are cleared in epoch 8; calibration epoch 9 was decided at its start.
+    case = two_channel_case(16, {})
+    case.cal_period = 5
+    case.controls = {8: (False, False), 12: (True, True)}
+    results = Engine(case).run()
+    records = {record.epoch: record for record, *_ in results}
+    events = {record.epoch: found for record, _, _, _, found in results}
+    assert records[8].processed and not records[8].valid
+    assert records[9].processed and records[9].channel == "lb" and not records[9].valid
+    assert records[9].rep == 0
+    assert "LB_MEAS" not in events[9] and "SOLUTION" in events[9]
+    for epoch in (10, 11):
+        assert not records[epoch].processed and not events[epoch]
+
+    # Ranging comes back on in epoch 12, and the next epoch of each channel is invalid.
+    print(f"records {validity(results)}")
+    assert validity(results)[12] == ("rx", False)
+    assert validity(results)[13] == ("rx", False)
+    assert validity(results)[14] == ("lb", False)
+    assert validity(results)[15] == ("rx", True)
+
+
+def test_ranging_restart_loses_slews_and_counts():
+    case = two_channel_case(20, {("lb", 5): 24})
+    case.block_length = 2
+    case.controls = {9: (False, False), 11: (True, True)}
+    results = Engine(case).run()
+    records = validity(results)
+    measurements = [m for _, m, *_ in results if m and m.channel == "lb"]
+    print(f"records {records}")
+
+    # Loopback epoch 8 leaves a block half full, and epoch 14 after the restart is invalid.
+    assert records[8] == ("lb", True) and records[14] == ("lb", False)
+    assert 10 not in records and records[11] == ("rx", False)
+    assert [m.epoch for m in measurements] == [20]
+
+    # The slew of epoch 5 is lost with the replica's position.
+    assert results[7][2]["LB_REP"] == 24 * 256
+    assert measurements[0].rep == 0
+    measured = measurements[0].raw / 256 + PAIRING_OFFSET
+    assert abs(measured - 22.5) <= 0.25
+
+
+def test_idle_epochs_are_not_processed():
+    case = two_channel_case(9, {})
+    case.cal_period = 0
+    case.controls = {3: (False, False), 7: (True, False)}
+    case.filter = Settings(q=(0x100, 0x200, 0x300))
+    results = Engine(case).run()
+    processed = [record.epoch for record, *_ in results if record.processed]
+    solutions = [record.epoch for record, _, _, _, found in results if "SOLUTION" in found]
+    assert processed == solutions == [1, 2, 3, 7, 8, 9]
+
+    # The run after epoch 7 covers the three idle epochs and its own.
+    covariance = {record.epoch: values[3:6] for record, _, _, values, _ in results}
+    assert covariance[3] == [4 * q for q in (0x100, 0x200, 0x300)]
+    assert covariance[7] == [8 * q for q in (0x100, 0x200, 0x300)]
+
+
 def test_recentring_inside_block():
-    case = Scenario("occupancy", 4, Signal(sel=0x001, delay=20, frac=2, amp=150, seed=0x4321), block_length=4)
+    case = Scenario("occupancy", 5, Signal(sel=0x001, delay=20, frac=2, amp=150, seed=0x4321), block_length=4)
     case.tables["rx"] = {0: 0, 1: 0}
     steady = [r[1] for r in Engine(case).run() if r[1]][0]
-    case.occupancy = {("rx", 2): 4, ("rx", 3): 2}
+    case.occupancy = {("rx", 3): 4, ("rx", 4): 2}
     moved = [r[1] for r in Engine(case).run() if r[1]][0]
     print(f"raw steady {steady.raw}, with re-centring {moved.raw}")
     assert abs(moved.raw - steady.raw) <= 8
