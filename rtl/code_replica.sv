@@ -16,7 +16,7 @@ module code_replica
   input  logic                  cfg_slew_wr,
   output logic [NUM_TAPS-1:0]   chips,
   output logic [DELAY_BITS-1:0] rep_phase,
-  output logic                  slewing
+  output logic                  moving
 );
 
   localparam int LINE = NUM_TAPS + LAG - 1;
@@ -111,19 +111,13 @@ module code_replica
 
   assign hold = slew_go | (slew_count != '0);
 
-  // mark the epochs in which a slew runs
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      slewing <= 1'b0;
-    end else if (epoch_start) begin
-      slewing <= hold;
-    end
-  end
-
   // advance the fraction and step the generator on its carry
   assign sum = {1'b0, now_fraction} + {1'b0, now_rate};
   assign wrap = (now_count == LAST_CHIP);
   assign step = live & ~hold;
+
+  // flag every cycle in which a slew or a hold stops the replica
+  assign moving = ~step;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -37,8 +37,8 @@ module front_end
   output logic [NUM_TAPS-1:0]    sample_chips,
   output logic [DELAY_BITS-1:0]  rx_rep_phase,
   output logic [DELAY_BITS-1:0]  lb_rep_phase,
-  output logic                   rx_slewing,
-  output logic                   lb_slewing
+  output logic                   rx_moving,
+  output logic                   lb_moving
 );
 
   // round(127 cos(2 pi k / 64)), halves away from zero
@@ -98,6 +98,8 @@ module front_end
   logic [NUM_TAPS-1:0]    lb_chips;
 
   // start both replicas at the first epoch start with ranging on
+  // Ranging includes lb_adc_en, so the replicas run through every calibration
+  // epoch that the schedule has decided, even after CAL_EN is cleared.
   assign code_start = epoch_start & cfg_ranging & ~code_run;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -229,7 +231,7 @@ module front_end
     .cfg_slew_wr   (cfg_rx_slew_wr),
     .chips         (rx_chips),
     .rep_phase     (rx_rep_phase),
-    .slewing       (rx_slewing)
+    .moving        (rx_moving)
   );
 
   code_replica #(
@@ -246,7 +248,7 @@ module front_end
     .cfg_slew_wr   (cfg_lb_slew_wr),
     .chips         (lb_chips),
     .rep_phase     (lb_rep_phase),
-    .slewing       (lb_slewing)
+    .moving        (lb_moving)
   );
 
   // pair the taps' chips with the sample of the same channel

@@ -18,11 +18,11 @@ module hist_ctrl
   input  logic                  rx_running,
   input  logic [2:0]            rx_occupancy,
   input  logic                  rx_fault,
-  input  logic                  rx_slewing,
+  input  logic                  rx_moving,
   input  logic                  lb_running,
   input  logic [2:0]            lb_occupancy,
   input  logic                  lb_fault,
-  input  logic                  lb_slewing,
+  input  logic                  lb_moving,
   input  logic [DELAY_BITS-1:0] rx_rep_phase,
   input  logic [DELAY_BITS-1:0] lb_rep_phase,
 
@@ -66,6 +66,12 @@ module hist_ctrl
   localparam logic [2:0] MAC_LB1 = 3'd3;
   localparam logic [2:0] MAC_TX_TABLE = 3'd4;
   localparam logic [2:0] MAC_RX_TABLE = 3'd5;
+
+  // move flags
+  logic                  rx_moved;
+  logic                  lb_moved;
+  logic                  rx_record;
+  logic                  lb_record;
 
   // epoch record
   logic                  rec_armed;
@@ -130,6 +136,22 @@ module hist_ctrl
     return mac;
   endfunction
 
+  // hold each channel's move flag until an epoch of that channel is recorded
+  // A move in the recording cycle counts for the epoch and also stays set for
+  // the next one, because the replica is still held when the epoch ends.
+  assign rx_record = epoch_end & ~epoch_cal;
+  assign lb_record = epoch_end & epoch_cal;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rx_moved <= 1'b1;
+      lb_moved <= 1'b1;
+    end else begin
+      rx_moved <= rx_moving | (rx_moved & ~rx_record);
+      lb_moved <= lb_moving | (lb_moved & ~lb_record);
+    end
+  end
+
   // record the ending epoch
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -143,12 +165,12 @@ module hist_ctrl
       rec_channel <= epoch_cal;
       rec_epoch <= epoch_count[15:0];
       if (epoch_cal) begin
-        rec_valid <= lb_running & ~lb_fault & ~lb_slewing;
+        rec_valid <= lb_running & ~lb_fault & ~lb_moved & ~lb_moving;
         rec_occ <= lb_occupancy;
         rec_rep <= lb_rep_phase;
         rec_slot <= lb_newest_slot + 4'd1;
       end else begin
-        rec_valid <= rx_running & ~rx_fault & ~rx_slewing;
+        rec_valid <= rx_running & ~rx_fault & ~rx_moved & ~rx_moving;
         rec_occ <= rx_occupancy;
         rec_rep <= rx_rep_phase;
         rec_slot <= rx_newest_slot + 4'd1;

@@ -109,8 +109,8 @@ module twtt
   logic [NUM_TAPS-1:0]    sample_chips;
   logic [DELAY_BITS-1:0]  rx_rep_phase;
   logic [DELAY_BITS-1:0]  lb_rep_phase;
-  logic                   rx_slewing;
-  logic                   lb_slewing;
+  logic                   rx_moving;
+  logic                   lb_moving;
 
   // correlator dump
   logic        dump_valid;
@@ -210,6 +210,7 @@ module twtt
   logic        ahb_core_ready;
 
   // ranging clock
+  logic ranging_on;
   logic ranging_en;
   logic ranging_clk;
 
@@ -233,11 +234,13 @@ module twtt
   // The front end, history controller, discriminator, filter and the buffers'
   // read sides stop between idle epochs' processing windows. The correlator
   // keeps the free clock, because its own group gates already stop it.
+  assign ranging_on = cfg_rx_en | cfg_cal_en | lb_adc_en;
+
   ranging_clock u_ranging_clock (
     .clk        (core_clk),
     .rst_n      (core_arst_n),
     .sync_rst_n (core_srst_n),
-    .ranging_on (cfg_rx_en | cfg_cal_en | lb_adc_en),
+    .ranging_on (ranging_on),
     .epoch_end  (epoch_end),
     .solution   (kf_solution),
     .reject     (kf_reject),
@@ -340,7 +343,7 @@ module twtt
     .scan_mode         (scan_mode),
     .epoch_start       (epoch_start),
     .epoch_cal         (epoch_cal),
-    .cfg_ranging       (cfg_rx_en | cfg_cal_en),
+    .cfg_ranging       (ranging_on),
     .rx_word           (rx_rd_word),
     .rx_running        (rx_running),
     .lb_word           (lb_rd_word),
@@ -365,8 +368,8 @@ module twtt
     .sample_chips      (sample_chips),
     .rx_rep_phase      (rx_rep_phase),
     .lb_rep_phase      (lb_rep_phase),
-    .rx_slewing        (rx_slewing),
-    .lb_slewing        (lb_slewing)
+    .rx_moving         (rx_moving),
+    .lb_moving         (lb_moving)
   );
 
   // correlate every tap
@@ -399,11 +402,11 @@ module twtt
     .rx_running       (rx_running),
     .rx_occupancy     (rx_occupancy),
     .rx_fault         (rx_fault),
-    .rx_slewing       (rx_slewing),
+    .rx_moving        (rx_moving),
     .lb_running       (lb_running),
     .lb_occupancy     (lb_occupancy),
     .lb_fault         (lb_fault),
-    .lb_slewing       (lb_slewing),
+    .lb_moving        (lb_moving),
     .rx_rep_phase     (rx_rep_phase),
     .lb_rep_phase     (lb_rep_phase),
     .dump_valid       (dump_valid),
