@@ -211,6 +211,8 @@ module twtt
 
   // ranging clock
   logic ranging_on;
+  logic ranging_start;
+  logic ranging_end;
   logic ranging_en;
   logic ranging_clk;
 
@@ -232,24 +234,27 @@ module twtt
 
   // gate the ranging units' clock while ranging is idle
   // The front end, history controller, discriminator, filter and the buffers'
-  // read sides stop between idle epochs' processing windows. The correlator
-  // keeps the free clock, because its own group gates already stop it.
+  // read sides stop in idle epochs. The correlator keeps the free clock,
+  // because its own group gates already stop it.
   assign ranging_on = cfg_rx_en | cfg_cal_en | lb_adc_en;
 
   ranging_clock u_ranging_clock (
-    .clk        (core_clk),
-    .rst_n      (core_arst_n),
-    .sync_rst_n (core_srst_n),
-    .ranging_on (ranging_on),
-    .epoch_end  (epoch_end),
-    .solution   (kf_solution),
-    .reject     (kf_reject),
-    .win_req    (win_req),
-    .win_done   (win_done),
-    .partner_wr (partner_wr),
-    .kf_load    (kf_load),
-    .slew_wr    (cfg_rx_slew_wr | cfg_lb_slew_wr),
-    .enable     (ranging_en)
+    .clk           (core_clk),
+    .rst_n         (core_arst_n),
+    .sync_rst_n    (core_srst_n),
+    .ranging_on    (ranging_on),
+    .epoch_start   (epoch_start),
+    .epoch_end     (epoch_end),
+    .solution      (kf_solution),
+    .reject        (kf_reject),
+    .win_req       (win_req),
+    .win_done      (win_done),
+    .partner_wr    (partner_wr),
+    .kf_load       (kf_load),
+    .slew_wr       (cfg_rx_slew_wr | cfg_lb_slew_wr),
+    .ranging_start (ranging_start),
+    .ranging_end   (ranging_end),
+    .enable        (ranging_en)
   );
 
   clock_gate u_ranging_gate (
@@ -286,7 +291,7 @@ module twtt
     .rd_rst_n    (core_arst_n),
     .scan_mode   (scan_mode),
     .enable      (rx_buf_enable),
-    .epoch_start (epoch_start),
+    .epoch_start (ranging_start),
     .rd_word     (rx_rd_word),
     .running     (rx_running),
     .occupancy   (rx_occupancy),
@@ -302,7 +307,7 @@ module twtt
     .rd_rst_n    (core_arst_n),
     .scan_mode   (scan_mode),
     .enable      (lb_buf_enable),
-    .epoch_start (epoch_start),
+    .epoch_start (ranging_start),
     .rd_word     (lb_rd_word),
     .running     (lb_running),
     .occupancy   (lb_occupancy),
@@ -341,7 +346,7 @@ module twtt
     .clk               (ranging_clk),
     .rst_n             (core_arst_n),
     .scan_mode         (scan_mode),
-    .epoch_start       (epoch_start),
+    .epoch_start       (ranging_start),
     .epoch_cal         (epoch_cal),
     .cfg_ranging       (ranging_on),
     .rx_word           (rx_rd_word),
@@ -396,7 +401,7 @@ module twtt
     .clk              (ranging_clk),
     .rst_n            (core_srst_n),
     .scan_mode        (scan_mode),
-    .epoch_end        (epoch_end),
+    .epoch_end        (ranging_end),
     .epoch_cal        (epoch_cal),
     .epoch_count      (epoch_count),
     .rx_running       (rx_running),
