@@ -5,8 +5,9 @@ The plan was reviewed before design work by readers who had no part in it and
 were given only the statement of work and the plan. Each worked concrete cases
 through it and reported only faults that a failing case could show. The plan
 was then fixed. A second reading of the plan followed, and its cases are listed
-after the first round's. The last column names the testbench run or layout run
-that covers each row.
+after the first round's. The changes made after that, up to run 17, had a
+review of their own, whose cases close this document. The last column names
+the testbench run or layout run that covers each row.
 
 First round
 -----------
@@ -162,8 +163,9 @@ Second reading
 Changes since the review
 ------------------------
 
-The change below alters the clock structure that the review read. It has not
-been through a review round yet, and is listed for the next one.
+The change below alters the clock structure that the first review read. The
+review of the later changes read it, and its row LR3 holds what that review
+found.
 
 .. list-table::
    :header-rows: 1
@@ -184,3 +186,75 @@ been through a review round yet, and is listed for the next one.
        between idle epochs' processing windows; no gate is inferred behind
        it, so each register sits behind one gate.
      - all testbench runs; the project's idle-power and clock scripts
+
+Review of the later changes
+---------------------------
+
+This review read the plan as it stood at run 17 against the statement of work.
+It covered the ranging gate high in the core_clk tree, the code replica of each
+channel, the ring of predicted partner measurements and the reset asserted on
+clock edges, and worked cases through budgets and mode changes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix, or reason for none
+     - covered by
+   * - LR1
+     - high
+     - With calibration every tenth epoch and N = 4, a partner slew of 100
+       samples written in epoch 8 ran in calibration epoch 9, whose record
+       looked only at the loopback slew. Partner epochs 10 and 11 stayed
+       valid, so the block of epochs 7, 8, 10 and 11 summed across the move
+       and the filter took a delay 1.22 us off as valid. A loopback slew run
+       in a partner epoch did the same on the loopback channel.
+     - Each channel has a move flag, set in every cycle in which its replica
+       does not step (slew, hold or reset) and cleared when an epoch of that
+       channel is recorded. An epoch recorded with its flag set is invalid and
+       restarts the block count, so no block spans a move.
+     - testbench run ``test=slew_cross``; reference model tests
+   * - LR2
+     - high
+     - CAL_EN cleared in the epoch before a scheduled calibration epoch, with
+       RX_EN clear. The calibration epoch still ran with lb_adc_en while both
+       replicas sat in reset, every tap held the same power, and the epoch was
+       recorded valid, so a delay without a peak reached the hardware delay
+       state. A loopback block count also survived ranging off and on, while
+       the replica came back at phase 0 without an earlier slew.
+     - The replicas run while RX_EN, CAL_EN or lb_adc_en is set, the gate's
+       own condition. A hold or reset sets the move flag, so that calibration
+       epoch and the next epoch of each channel after a restart are invalid
+       and every count restarts. Software writes its slews again after a
+       restart.
+     - testbench runs ``test=cal_clear`` and ``test=ranging_restart``;
+       reference model tests
+   * - LR3
+     - high
+     - Against run 16, run 17 cut idle standard-cell power by 3.3 mW but added
+       15.6 mW at full load and 4,526 synthesized cells, because the flops
+       behind the ranging gate lost their leaf gates. The idle ratio met 15%
+       only because full load had grown, and orbit energy was worse whenever
+       ranging ran more than 17.5% of the time. Idle epochs also opened the
+       gate to dump an empty epoch and run the discriminator and filter.
+     - The gate opens at an epoch end only if ranging was on in that epoch,
+       so it stays closed through an idle epoch, and the filter's next run
+       adds g epochs of process noise. Leaf gating behind the ranging gate,
+       with its subtree built apart within the 3.5 ns insertion, and idle and
+       full-load power in mW are the layout's part.
+     - testbench run ``test=idle_gate``; the project's power, gated-share and
+       clock-tree checks on the routed run
+   * - LR4
+     - medium
+     - The 16-entry ring reached 16 N partner epochs, 1.6 ms at N = 1, less
+       than the light time to a partner 1,000 km away, so every partner value
+       was rejected at small N, and beyond about 7,700 km at any N. The 16-bit
+       tags repeated every 6.55 s and could match a stale entry after ranging
+       off and on. The state format's light time read 100 s for 102 ms.
+     - The ring holds 32 entries tagged with the full 32-bit epoch number,
+       and the plan gives the ring's reach against BLOCK_LEN as the supported
+       link range, about 5,900 km at N = 16. The figure is corrected.
+     - testbench run ``test=partner_reach``; reference model tests
