@@ -452,10 +452,15 @@ Turning ranging off and on again works in the same way. The epoch in which
 ranging comes back on takes the place of epoch 0, and the next epoch of each
 channel after it is recorded invalid.
 
-Replica phase. At every epoch start, each channel's replica phase is latched as
-REP = (-X) mod (8,184 x 256), with X = 1,024 x (chip count) + fraction[31:22],
-in samples with 8 fraction bits. REP is where the replica's code period begins,
-in samples after the core epoch start.
+Replica phase. At every epoch start that the front end takes, each channel's
+replica phase is latched as REP = (-X) mod (8,184 x 256), with
+X = 1,024 x (chip count) + fraction[31:22], in samples with 8 fraction bits.
+REP is where the replica's code period begins, in samples after the core epoch
+start. A replica that is held at that start gives 0, and one that starts there
+gives 0 too. The front end takes the start of every epoch that begins with
+ranging on or follows a ranging epoch, so only an epoch in which ranging comes
+back on after an idle epoch records an older value, the one latched at the
+last start that the front end took (see `Clock gating`_).
 
 Implementation notes. Settings taken at an epoch start act from cycle 0: the
 phase in cycle 0 is ``CARR_PHASE``, the step from cycle 0 to cycle 1 uses the
