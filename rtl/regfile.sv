@@ -167,7 +167,6 @@ module regfile
   logic [5:0]  irq_enable;
   logic [5:0]  irq_event;
   logic [5:0]  irq_clear;
-  logic [15:0] partner_epoch_word;
   result_t     rx_result;
   result_t     lb_result;
   result_t     meas_result;
@@ -447,13 +446,11 @@ module regfile
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      partner_epoch_word <= '0;
+      partner_epoch <= '0;
     end else if (write && addr == REG_PARTNER_EPOCH) begin
-      partner_epoch_word <= bus_wdata[15:0];
+      partner_epoch <= bus_wdata;
     end
   end
-
-  assign partner_epoch = {16'd0, partner_epoch_word};
 
   // submit the pair with the stored epoch
   always_ff @(posedge clk) begin
