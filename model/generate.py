@@ -29,16 +29,16 @@ REGISTERS = {
 TABLE_WINDOWS = {"tx": 0x3000, "rx": 0x3400}
 RESULT_ORDER = ["RX_RAW", "RX_MEAS", "RX_PEAK", "RX_POWER", "LB_RAW", "LB_MEAS", "LB_PEAK",
                 "LB_POWER", "RX_REP", "LB_REP", "RX_MEAS_EPOCH", "LB_MEAS_EPOCH"]
-EVENT_BITS = {"RX_MEAS": 16, "LB_MEAS": 17, "PARTNER_REJECT": 18}
+EVENT_BITS = {"RX_MEAS": 16, "LB_MEAS": 17, "PARTNER_REJECT": 18, "SOLUTION": 19}
 
 
 def near():
     rx = Signal(sel=0x001, delay=5, frac=1, freq=0x01234567, phase=0x10000000, amp=200, seed=0xACE1)
-    case = Scenario("near", 3, rx, rx=Channel(carr_freq=0x01234567))
-    case.temps = {0: 0x6440, 2: 0xFFC0, 3: 0x0A01}
+    case = Scenario("near", 4, rx, rx=Channel(carr_freq=0x01234567))
+    case.temps = {0: 0x6440, 3: 0xFFC0, 4: 0x0A01}
     case.tables["rx"] = {100: 1000, 101: -600, 255: 300, 10: -50, 11: 77}
     case.tables["tx"] = {100: 40, 101: 41, 255: -2, 10: 0, 11: 0}
-    case.history_epochs = [1, 2, 3]
+    case.history_epochs = [2, 3, 4]
     return case
 
 
@@ -56,19 +56,19 @@ def slew():
 def replica_phase():
     rx = Signal(sel=0x001, delay=20, amp=160, seed=0x4B1D)
     lb = Signal(sel=0x2A5, delay=22, frac=2, amp=200, seed=0x6C0F)
-    case = Scenario("replica_phase", 6, rx, lb, lb=Channel(code_sel=0x2A5), cal_period=3)
-    case.slews = {("rx", 3): 8, ("lb", 4): 24}
+    case = Scenario("replica_phase", 8, rx, lb, lb=Channel(code_sel=0x2A5), cal_period=3)
+    case.slews = {("rx", 3): 8, ("lb", 5): 24}
     case.temps = {0: 0x5AC7}
     case.tables["tx"] = {90: 0x3C5A7E19, 91: -0x52B19C47}
     case.tables["rx"] = {90: -0x0E3D5B6A, 91: 0x7A1B2C3D}
-    case.history_epochs = [4, 5]
+    case.history_epochs = [4, 8]
     return case
 
 
 def calibration():
     rx = Signal(sel=0x001, delay=13, frac=3, freq=0x00800000, amp=180, seed=0xBEEF)
     lb = Signal(sel=0x2A5, delay=20, frac=1, freq=0xFF000000, phase=0x80000000, amp=220, seed=0x5A5A)
-    case = Scenario("calibration", 7, rx, lb,
+    case = Scenario("calibration", 8, rx, lb,
                     rx=Channel(carr_freq=0x00800000, code_rate=0x40004000),
                     lb=Channel(carr_freq=0xFF000000, code_sel=0x2A5), cal_period=3)
     case.temps = {0: 0x3080}
@@ -81,8 +81,8 @@ def calibration():
 def occupancy():
     rx = Signal(sel=0x001, delay=20, amp=160, seed=0x0F0F)
     lb = Signal(sel=0x3C1, delay=20, frac=1, amp=160, seed=0x7777)
-    case = Scenario("occupancy", 8, rx, lb, lb=Channel(code_sel=0x3C1), block_length=2, cal_period=4)
-    case.occupancy = {("rx", 2): 4, ("rx", 5): 2, ("lb", 3): 2, ("lb", 7): 4}
+    case = Scenario("occupancy", 11, rx, lb, lb=Channel(code_sel=0x3C1), block_length=2, cal_period=4)
+    case.occupancy = {("rx", 2): 4, ("rx", 5): 2, ("lb", 7): 2, ("lb", 11): 4}
     case.temps = {0: 0x0000}
     case.tables["tx"] = {0: 0, 1: 0}
     case.tables["rx"] = {0: 0, 1: 0}
@@ -92,12 +92,12 @@ def occupancy():
 
 def block16():
     rx = Signal(sel=0x2F3, delay=20, frac=3, freq=0x00400000, amp=40, seed=0x3141)
-    case = Scenario("block16", 16, rx, rx=Channel(carr_freq=0x00400000, code_sel=0x2F3),
+    case = Scenario("block16", 17, rx, rx=Channel(carr_freq=0x00400000, code_sel=0x2F3),
                     block_length=16, requant_shift=8)
     case.temps = {0: 0x0180}
     case.tables["rx"] = {1: 64, 2: -64}
     case.tables["tx"] = {1: 0, 2: 0}
-    case.history_epochs = [1, 16]
+    case.history_epochs = [2, 17]
     return case
 
 
@@ -112,7 +112,7 @@ def kalman():
     settings.load_at = 1
     settings.enable_from = 1
 
-    # submit partner values one partner epoch late, plus one untagged and one too old
+    # submit partner values one partner epoch late, plus one untagged and one 65,536 epochs late
     truth = 1392
     previous = None
     for epoch in range(2, 23):
@@ -123,13 +123,52 @@ def kalman():
         previous = epoch
     settings.pairs[8] = (truth, 5)
     settings.pairs[12] = (truth + 3, 4)
-    settings.pairs[21] = (truth, 2)
+    settings.pairs[21] = (truth, 12 + 0x10000)
     case.filter = settings
     case.history_epochs = [11]
     return case
 
 
-SCENARIOS = [near, slew, replica_phase, calibration, occupancy, block16, kalman]
+def slew_cross():
+    rx = Signal(sel=0x001, delay=110, amp=160, seed=0x51E7)
+    lb = Signal(sel=0x2A5, delay=14, amp=200, seed=0x7E57)
+    case = Scenario("slew_cross", 69, rx, lb, lb=Channel(code_sel=0x2A5), block_length=4, cal_period=10)
+
+    # each slew runs in an epoch of the other channel
+    case.slews = {("rx", 9): 100, ("lb", 25): 12}
+    case.temps = {0: 0x1000}
+    case.tables["rx"] = {16: 200, 17: 210}
+    case.tables["tx"] = {16: -50, 17: -40}
+    settings = Settings(q=(0x100, 0x100, 0x40))
+    settings.load_at = 1
+    settings.enable_from = 1
+    case.filter = settings
+    case.history_epochs = [10, 29]
+    return case
+
+
+def partner_reach():
+    rx = Signal(sel=0x0C3, delay=15, amp=150, seed=0x3C3C)
+    case = Scenario("partner_reach", 37, rx, rx=Channel(code_sel=0x0C3))
+    case.temps = {0: 0x0800}
+    case.tables["rx"] = {8: 100, 9: 120}
+    case.tables["tx"] = {8: 0, 9: 0}
+    settings = Settings(q=(0x100, 0x100, 0x40))
+    settings.load_at = 1
+    settings.enable_from = 1
+
+    # tag the 32nd newest partner block, then the 33rd, twice over
+    settings.pairs[10] = (6250, 9)
+    settings.pairs[11] = (6260, 1)
+    settings.pairs[34] = (6240, 3)
+    settings.pairs[35] = (6270, 3)
+    settings.pairs[36] = (6255, 5)
+    settings.pairs[37] = (6245, 5)
+    case.filter = settings
+    return case
+
+
+SCENARIOS = [near, slew, replica_phase, calibration, occupancy, block16, kalman, slew_cross, partner_reach]
 
 
 def setup_writes(case):
@@ -148,9 +187,12 @@ def setup_writes(case):
                        (settings.r["rx"], settings.r["lb"], settings.r["partner"])))
     writes.append(("KF_P0", settings.p0))
     writes += list(zip(("KF_X_OFFSET", "KF_X_RANGE", "KF_X_HW"), settings.x0))
-    control = 1 | (int(bool(case.cal_period)) << 1) | ((case.block_length - 1) << 4) | (case.requant_shift << 8)
-    writes.append(("CTRL", control))
+    writes.append(("CTRL", control_word(case, True, bool(case.cal_period))))
     return [(REGISTERS.get(name, name), value & 0xFFFFFFFF) for name, value in writes]
+
+
+def control_word(case, rx_enable, cal_enable):
+    return int(rx_enable) | (int(cal_enable) << 1) | ((case.block_length - 1) << 4) | (case.requant_shift << 8)
 
 
 def timed_writes(case):
@@ -160,6 +202,8 @@ def timed_writes(case):
     for epoch, value in case.temps.items():
         if epoch:
             writes.append((epoch, "TEMP", value))
+    for epoch, (rx_enable, cal_enable) in case.controls.items():
+        writes.append((epoch, "CTRL", control_word(case, rx_enable, cal_enable)))
     settings = case.filter
     if settings.load_at is not None:
         writes.append((settings.load_at, "KF_CTRL", 3))
@@ -242,7 +286,7 @@ def main():
         # write the history words
         history = {}
         for record, *_ in results:
-            if record.epoch in case.history_epochs:
+            if record.epoch in case.history_epochs and record.words() is not None:
                 for tap, word in enumerate(record.words()):
                     history[HISTORY_RECORD * record.epoch + tap] = word
         write_hex(out / f"{case.name}_history.hex", f"history words of scenario {case.name}", history)
