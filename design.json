@@ -96,9 +96,10 @@
       "+test=reset_min +seed=2",
       "+test=lb_restart",
       "+test=drift",
-      "+test=cases +cases=near,slew,replica_phase,calibration",
-      "+test=cases +cases=occupancy,block16",
-      "+test=cases +cases=filter"
+      "+test=cases +cases=near,slew,replica_phase,calibration,occupancy,block16,filter",
+      "+test=slew_cross",
+      "+test=cal_clear,ranging_restart",
+      "+test=partner_reach,idle_gate"
     ]
   },
   "spec": "doc/plan.rst",

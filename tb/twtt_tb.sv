@@ -190,8 +190,37 @@ module twtt_tb;
                               "KF_P_RH", "KF_EPOCH", "KF_REJECTS"};
 
   // scenario files; bit 32 marks a word that the file did not set
-  logic [32:0] scenario[2048];
-  logic [32:0] expected_words[2048];
+  localparam int CASE_WORDS = 8192;
+  logic [32:0] scenario[CASE_WORDS];
+  logic [32:0] expected_words[CASE_WORDS];
+
+  // register mirrors that the move flags and the filter checks follow
+  bit m_rx_en = 0;
+  bit m_kf_en = 0;
+
+  // move flag mirror: the replicas' run state, each channel's moves and flag, and what an
+  // epoch end recorded
+  bit replica_run = 0;
+  bit moved_any[2] = '{0, 0};
+  bit moved_end[2] = '{0, 0};
+  bit move_flag[2] = '{1, 1};
+  bit moved_in[2][int];
+  bit flag_invalid[int];
+  bit ranging_in[int];
+  bit enabled_at_end[int];
+  bit kf_en_at_end[int];
+  bit slew_moves[2][$];
+
+  // measurements that the last checked epoch raised, as the bench expects them
+  bit block_formed[2] = '{0, 0};
+
+  // partner blocks in the filter's ring, and the pairs and loads written in each epoch
+  int partner_blocks[$];
+  logic [31:0] pair_tag_of[int];
+  bit load_of[int];
+
+  // idle epochs whose ranging gate cycles a probe may count
+  bit idle_watch[int];
 
   // background traffic
   bit traffic_on = 0;
@@ -274,6 +303,48 @@ module twtt_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // move flags
+
+  function automatic bit in_slew(input int c, input longint n);
+    foreach (slew_start[c][s])
+      if (slew_moves[c][s] && n >= slew_start[c][s] && n < slew_start[c][s] + slew_len[c][s]) return 1;
+    return 0;
+  endfunction
+
+  // Follow the cycle that has just ended. A replica steps while ranging is on, from the first
+  // epoch start with ranging on, and every cycle in which it does not step, or a slew holds
+  // it, is a move of that channel.
+  function automatic void track_moves();
+    bit ranging;
+    bit advance;
+    int owner;
+    ranging = m_rx_en || m_cal_en || lb_adc_en === 1'b1;
+    advance = ranging && (replica_run || ecycle == 0);
+    replica_run = advance;
+    if (ranging) ranging_in[epoch] = 1;
+    for (int c = 0; c < 2; c++) begin
+      if (!advance || in_slew(c, cycle)) begin
+        moved_any[c] = 1;
+        moved_in[c][epoch] = 1;
+        if (ecycle == EPOCH - 1) moved_end[c] = 1;
+      end
+    end
+    if (ecycle != EPOCH - 1) return;
+
+    // record a ranging epoch, or the first epoch after core reset
+    owner = is_cal(epoch) ? LB : RX;
+    for (int c = 0; c < 2; c++) move_flag[c] |= moved_any[c];
+    if (ranging_in.exists(epoch) || epoch == 0) begin
+      flag_invalid[epoch] = move_flag[owner];
+      move_flag[owner] = moved_end[owner];
+    end
+    enabled_at_end[epoch] = owner == LB ? m_cal_en : m_rx_en;
+    kf_en_at_end[epoch] = m_kf_en;
+    moved_any = '{0, 0};
+    moved_end = '{0, 0};
+  endfunction
+
+  // ------------------------------------------------------------------
   // epoch timing seen at the strobes
 
   always @(posedge core_clk) begin
@@ -291,6 +362,21 @@ module twtt_tb;
       release_edge = -1;
       epoch = -1;
       cycle = -1000000;
+      m_rx_en = 0;
+      m_cal_en = 0;
+      m_kf_en = 0;
+      m_cal_period = 0;
+      m_lb_lead = 256;
+      replica_run = 0;
+      move_flag = '{1, 1};
+      moved_any = '{0, 0};
+      moved_end = '{0, 0};
+      moved_in[RX].delete();
+      moved_in[LB].delete();
+      flag_invalid.delete();
+      ranging_in.delete();
+      enabled_at_end.delete();
+      kf_en_at_end.delete();
     end else begin
       if (release_edge < 0) release_edge = core_edges;
       if (!timing_known) begin
@@ -312,6 +398,7 @@ module twtt_tb;
           if (mod_epoch !== (ecycle == 0)) fail($sformatf("mod_epoch is %b", mod_epoch));
           if (mod_chip !== (ecycle % 4 == 0)) fail($sformatf("mod_chip is %b", mod_chip));
         end
+        track_moves();
         cycle++;
         ecycle++;
         if (ecycle == EPOCH) begin
@@ -396,6 +483,12 @@ module twtt_tb;
       do @(tick); while (!(timing_known && epoch == e && ecycle == c));
     endtask
 
+    // Wait for a later cycle of the current epoch
+    static task automatic wait_later(input int c, input string what);
+      if (ecycle >= c) fail($sformatf("%s: already in cycle %0d, past cycle %0d", what, ecycle, c));
+      else wait_ecycle(c);
+    endtask
+
     // Start the receive ADC on core_clk's period with a fixed lag
     static task automatic start_rx_adc(input real lag_ns);
       @(posedge core_clk);
@@ -477,9 +570,25 @@ module twtt_tb;
       reg_write(LB_LEAD, lead);
       reg_write(CTRL, {20'd0, 4'(ctrl_shift), 4'(block_n - 1), 2'b00, cal_en, rx_en});
       m_cal_en = cal_en;
+      m_rx_en = rx_en;
       m_cal_period = period;
       m_lb_lead = lead;
     endtask
+
+    // Write CTRL's enables with the current block length and shift
+    static task automatic set_enables(input bit rx_en, input bit cal_en);
+      reg_write(CTRL, {20'd0, 4'(ctrl_shift), 4'(block_n - 1), 2'b00, cal_en, rx_en});
+      m_cal_en = cal_en;
+      m_rx_en = rx_en;
+    endtask
+
+    // Queue a replica hold from a given core cycle. Only slews count as moves: a rate of 0
+    // steps the replica normally.
+    static function automatic void add_slew(input int c, input longint start, input int length, input bit moves);
+      slew_start[c].push_back(start);
+      slew_len[c].push_back(length);
+      slew_moves[c].push_back(moves);
+    endfunction
 
     // Hclk edge, counted from the core's synchronized release, that ended the last address phase
     static function automatic longint address_edge();
@@ -618,8 +727,12 @@ module twtt_tb;
       return p;
     endfunction
 
+    // A replica held in its reset state shows phase 0 at an epoch start
     static function automatic int expected_rep(input int c, input int e);
-      return replica_phase(replica_pos(c, longint'(e) * EPOCH));
+      longint n;
+      n = longint'(e) * EPOCH;
+      if (n < range_start && (held_at < 0 || n >= held_at)) return 0;
+      return replica_phase(replica_pos(c, n));
     endfunction
 
     static function automatic int occ_expected(input int c, input int e);
@@ -732,6 +845,28 @@ module twtt_tb;
                        valid_streak[c]));
     endtask
 
+    // A block of n epochs of a channel, the newest d, must not contain a move of that channel's
+    // replica from the start of its oldest epoch to the end of d. Idle epochs are not recorded.
+    static task automatic check_block_span(input int c, input int d, input int n, input string what);
+      int oldest;
+      int found;
+      oldest = d;
+      found = 0;
+      for (int x = d; x >= 0 && found < n; x--) begin
+        if (is_cal(x) == (c == LB) && (ranging_in.exists(x) || x == 0)) begin
+          found++;
+          oldest = x;
+        end
+      end
+      for (int x = oldest; x <= d; x++) begin
+        if (moved_in[c].exists(x)) begin
+          fail($sformatf("%s: %s block of epochs %0d to %0d spans a move of its replica in epoch %0d", what,
+                         c ? "LB" : "RX", oldest, d, x));
+          return;
+        end
+      end
+    endtask
+
     // Check the record, history and results of an epoch that has ended
     static task automatic check_epoch(input int e, input int want_valid);
       int c;
@@ -749,6 +884,7 @@ module twtt_tb;
       string name;
       c = is_cal(e) ? LB : RX;
       name = c ? "LB" : "RX";
+      block_formed = '{0, 0};
       reg_read(RX_NEWEST + 16'(4 * c), newest);
       slot = int'(newest[3:0]);
       if (newest[31:16] !== 16'(e))
@@ -814,6 +950,8 @@ module twtt_tb;
         expect_reg(RX_POWER + 16'(16 * c), pk.power[35:4], $sformatf("%s_POWER after epoch %0d", name, e));
         expect_reg(RX_MEAS + 16'(16 * c), meas, $sformatf("%s_MEAS after epoch %0d", name, e));
         expect_reg(RX_MEAS_EPOCH + 16'(4 * c), e & 16'hFFFF, $sformatf("%s_MEAS_EPOCH after epoch %0d", name, e));
+        check_block_span(c, e, block_n, $sformatf("after epoch %0d", e));
+        block_formed[c] = 1;
         blocks_checked[c]++;
         note($sformatf("%s block ending at epoch %0d: kmax %0d delta %0d raw %0.2f samples", name, e,
                        pk.kmax, pk.delta, real'(pk.raw) / 256.0));
@@ -828,6 +966,9 @@ module twtt_tb;
       if (!st[SOLUTION]) fail($sformatf("IRQ_STATUS 0x%02h has no SOLUTION after epoch %0d", st, e));
       if (want_invalid != 2 && st[EPOCH_INVALID] !== want_invalid[0])
         fail($sformatf("IRQ_STATUS.EPOCH_INVALID is %b after epoch %0d, expected %0d", st[EPOCH_INVALID], e, want_invalid));
+      if (st[RX_MEAS_BIT] !== block_formed[RX] || st[LB_MEAS_BIT] !== block_formed[LB])
+        fail($sformatf("IRQ_STATUS 0x%02h after epoch %0d: RX_MEAS %b and LB_MEAS %b, expected %b and %b", st, e,
+                       st[RX_MEAS_BIT], st[LB_MEAS_BIT], block_formed[RX], block_formed[LB]));
       reg_write(IRQ_STATUS, st);
     endtask
 
@@ -844,9 +985,16 @@ module twtt_tb;
     // Expected validity of an ended epoch
     static function automatic int want_of(input int e, input int first_valid_rx);
       int want;
+      if (expect_valid_override.exists(e)) return expect_valid_override[e];
       want = is_cal(e) ? 1 : (e >= first_valid_rx);
-      if (expect_valid_override.exists(e)) want = expect_valid_override[e];
+      if (flag_invalid.exists(e) && flag_invalid[e]) want = 0;
       return want;
+    endfunction
+
+    // EPOCH_INVALID after an epoch, which only a channel enabled at the epoch end raises
+    static function automatic int invalid_irq_of(input int e, input int want);
+      if (want == 2) return 2;
+      return !want[0] && enabled_at_end.exists(e) && enabled_at_end[e];
     endfunction
 
     // Check the epoch that ended last, in the next epoch after its solution
@@ -857,7 +1005,7 @@ module twtt_tb;
       e = epoch - 1;
       want = want_of(e, first_valid_rx);
       check_epoch(e, want);
-      check_status(e, want == 2 ? 2 : !want[0]);
+      check_status(e, invalid_irq_of(e, want));
     endtask
 
     // Follow epochs and check each as it ends
@@ -934,7 +1082,7 @@ module twtt_tb;
 
     static task automatic check_readback();
       logic [15:0] full[$];
-      full = '{16'h040, 16'h044, 16'h050, 16'h054, 16'h060, 16'h064, PARTNER_MEAS,
+      full = '{16'h040, 16'h044, 16'h050, 16'h054, 16'h060, 16'h064, PARTNER_MEAS, PARTNER_EPOCH,
                16'h0E4, 16'h0E8, 16'h0EC, 16'h0F0, 16'h0F4, 16'h0F8, 16'h0FC};
       rw_check(CTRL, 32'hFFFF_FFFC, 32'h0000_0FF0, "CTRL with every bit set");
       rw_check(CTRL, 32'h0000_0300, 32'h0000_0400, "CTRL with REQUANT_SHIFT 3");
@@ -1185,8 +1333,6 @@ module twtt_tb;
       note("partner channel alone, blocks of 16");
       wait_ecycle(4000);
       block_n = 16;
-      valid_run[RX] = 0;
-      valid_run[LB] = 0;
       set_schedule(0, 1, 0, 256);
       follow_epochs(epochs_long, 0);
       note("idle window");
@@ -1340,6 +1486,7 @@ module twtt_tb;
       int v;
       int e;
       int last_cal;
+      int first_cal;
       int raws[$];
       logic [31:0] got;
       logic [31:0] upper[32];
@@ -1363,11 +1510,17 @@ module twtt_tb;
       v = 0;
       delays[3] = leads[3] + 20;
       last_cal = -1;
+      first_cal = -1;
       forever begin
         wait_ecycle(2000);
 
-        // LB_LEAD is written a whole epoch ahead of the request it sets
-        if (v < 4 && is_cal(epoch + 1)) begin
+        // LB_LEAD is written a whole epoch ahead of the request it sets. The first calibration
+        // epoch is recorded invalid whatever its start, since the loopback flag is still set from
+        // the replicas' hold.
+        if (first_cal < 0 && is_cal(epoch + 1)) begin
+          first_cal = epoch + 1;
+          note($sformatf("calibration epoch %0d: first after the start, invalid by the loopback move flag", first_cal));
+        end else if (v < 4 && is_cal(epoch + 1)) begin
           lb_lag_ns = lags[v];
           lb_start_delay = delays[v];
           if (delays[v] > leads[v] - 32) expect_valid_override[epoch + 1] = 0;
@@ -1421,21 +1574,18 @@ module twtt_tb;
 
       // slew the partner replica during a calibration epoch
       reg_write(RX_CODE_SLEW, 8);
-      slew_start[RX].push_back(longint'(f - 3) * EPOCH);
-      slew_len[RX].push_back(8);
+      add_slew(RX, longint'(f - 3) * EPOCH, 8, 1);
 
       // slew the loopback replica, then stop it for the whole epoch
       wait_epoch(f - 3, 2000);
       reg_write(LB_CODE_SLEW, 8);
-      slew_start[LB].push_back(longint'(f - 2) * EPOCH);
-      slew_len[LB].push_back(8);
+      add_slew(LB, longint'(f - 2) * EPOCH, 8, 1);
       check_last_epoch(first);
       wait_ecycle(2000);
       check_last_epoch(first);
       wait_ecycle(2000);
       reg_write(LB_CODE_RATE, 0);
-      slew_start[LB].push_back(longint'(f) * EPOCH);
-      slew_len[LB].push_back(EPOCH);
+      add_slew(LB, longint'(f) * EPOCH, EPOCH, 0);
       check_last_epoch(first);
       wait_ecycle(2000);
       check_last_epoch(first);
@@ -1444,14 +1594,13 @@ module twtt_tb;
 
       // turn ranging off and on again; the partner epoch is cut
       if (epoch != f) fail($sformatf("ranging off and on: checks ran into epoch %0d", epoch));
-      expect_valid_override[f] = 2;
       no_reference[f] = 1;
-      reg_write(CTRL, {20'd0, 4'(ctrl_shift), 4'(block_n - 1), 4'b0000});
+      set_enables(0, 0);
       held_start = range_start;
       held_at = cycle;
       wait_ecycle(4000);
       reg_write(LB_CODE_RATE, 32'h4000_0000);
-      reg_write(CTRL, {20'd0, 4'(ctrl_shift), 4'(block_n - 1), 4'b0011});
+      set_enables(1, 1);
       range_start = longint'(f + 1) * EPOCH;
       if (epoch != f) fail($sformatf("ranging off and on: writes ran into epoch %0d", epoch));
 
@@ -1466,12 +1615,15 @@ module twtt_tb;
 
     static task automatic drift_epochs(input int count, input int want_valid);
       int e;
+      int want;
       for (int n = 0; n < count; n++) begin
         wait_ecycle(2600);
         e = epoch - 1;
+        want = want_valid;
+        if (want == 1 && flag_invalid.exists(e) && flag_invalid[e]) want = 0;
         occ_of[is_cal(e) ? LB : RX][e] = -1;
-        check_epoch(e, want_valid);
-        check_status(e, want_valid == 2 ? 2 : !want_valid[0]);
+        check_epoch(e, want);
+        check_status(e, invalid_irq_of(e, want));
       end
     endtask
 
@@ -1517,11 +1669,19 @@ module twtt_tb;
       reg_write(addr, data);
       case (addr)
         CTRL: begin
+          m_rx_en = data[0];
           m_cal_en = data[1];
           block_n = int'(data[7:4]) + 1;
         end
         CAL_PERIOD: m_cal_period = int'(data[15:0]);
         LB_LEAD: m_lb_lead = int'(data[15:0]);
+        RX_CODE_SLEW: if (data[12:0] != 0) add_slew(RX, longint'(epoch + 1) * EPOCH, int'(data[12:0]), 1);
+        LB_CODE_SLEW: if (data[12:0] != 0) add_slew(LB, longint'(epoch + 1) * EPOCH, int'(data[12:0]), 1);
+        KF_CTRL: begin
+          m_kf_en = data[0];
+          if (data[1]) load_of[epoch] = 1;
+        end
+        PARTNER_EPOCH: pair_tag_of[epoch] = data;
         default: ;
       endcase
     endtask
@@ -1585,6 +1745,16 @@ module twtt_tb;
       if (scenario[12'h400 + 32 * d] !== 33'(d)) fail($sformatf("case %s: record %0d holds epoch %0d", name, d, scenario[12'h400 + 32 * d]));
       if (flags[0] !== is_cal(d)) fail($sformatf("case %s: epoch %0d calibration %b, the schedule gives %b", name, d, flags[0], is_cal(d)));
       c = flags[0] ? LB : RX;
+
+      // an idle epoch leaves no record and starts no filter run
+      if (!flags[19]) begin
+        reg_read(IRQ_STATUS, st);
+        if (st[5:0] & 6'h1F) fail($sformatf("case %s: IRQ_STATUS 0x%02h after idle epoch %0d", name, st, d));
+        reg_write(IRQ_STATUS, st);
+        block_formed = '{0, 0};
+        return;
+      end
+
       reg_read(RX_NEWEST + 16'(4 * c), newest);
       slot = int'(newest[3:0]);
       if (newest[31:16] !== 16'(d)) fail($sformatf("%s_NEWEST holds epoch %0d after epoch %0d", c ? "LB" : "RX", newest[31:16], d));
@@ -1595,6 +1765,7 @@ module twtt_tb;
         fail($sformatf("case %s: epoch %0d occupancy %0d, the model gives %0d", name, d, slot_word[2:0],
                        c == RX ? flags[6:4] : flags[10:8]));
       reg_read(IRQ_STATUS, st);
+      block_formed = '{st[RX_MEAS_BIT] === 1'b1, st[LB_MEAS_BIT] === 1'b1};
       if (!st[SOLUTION]) fail($sformatf("case %s: no SOLUTION after epoch %0d", name, d));
       if (st[RX_MEAS_BIT] !== flags[16] || st[LB_MEAS_BIT] !== flags[17] || st[PARTNER_REJECT] !== flags[18])
         fail($sformatf("case %s: IRQ_STATUS 0x%02h after epoch %0d, the model raises RX_MEAS %b LB_MEAS %b PARTNER_REJECT %b",
@@ -1602,6 +1773,13 @@ module twtt_tb;
       if (st[EPOCH_INVALID] !== !flags[1])
         fail($sformatf("case %s: IRQ_STATUS.EPOCH_INVALID %b after epoch %0d recorded valid %b", name, st[EPOCH_INVALID], d, flags[1]));
       reg_write(IRQ_STATUS, st);
+      for (int m = 0; m < 2; m++) begin
+        if (block_formed[m]) begin
+          check_block_span(m, d, block_n, $sformatf("case %s", name));
+          blocks_checked[m]++;
+        end
+      end
+      check_ring_reach(name, d, st[PARTNER_REJECT]);
 
       check_valid_run(c, newest, flags[1], d);
       for (int w = 0; w < record_words; w++) begin
@@ -1629,6 +1807,34 @@ module twtt_tb;
       end
     endtask
 
+    // Follow the partner blocks that the filter's ring holds, and judge a pair taken by the run
+    // after epoch d by its reach: it must name one of the 32 newest partner blocks.
+    static task automatic check_ring_reach(input string name, input int d, input logic rejected);
+      int place;
+      bit kf_en;
+      kf_en = kf_en_at_end.exists(d) && kf_en_at_end[d];
+      if (kf_en && block_formed[RX]) partner_blocks.push_back(d);
+      if (kf_en && pair_tag_of.exists(d)) begin
+        place = 0;
+        for (int n = partner_blocks.size() - 1; n >= 0 && n >= partner_blocks.size() - 32; n--) begin
+          if (32'(partner_blocks[n]) == pair_tag_of[d]) begin
+            place = partner_blocks.size() - n;
+            break;
+          end
+        end
+        if (place == 0) begin
+          note($sformatf("case %s: pair tagged %0d after epoch %0d names no partner block of the ring", name,
+                         pair_tag_of[d], d));
+          if (rejected !== 1'b1) fail($sformatf("case %s: pair tagged %0d after epoch %0d was not rejected", name, pair_tag_of[d], d));
+        end else begin
+          note($sformatf("case %s: pair tagged %0d after epoch %0d names the partner block %0d from the newest", name,
+                         pair_tag_of[d], d, place));
+          if (rejected !== 1'b0) fail($sformatf("case %s: pair tagged %0d after epoch %0d was rejected", name, pair_tag_of[d], d));
+        end
+      end
+      if (load_of.exists(d)) partner_blocks.delete();
+    endtask
+
     static task automatic run_case(input string name);
       int last;
       int setups;
@@ -1639,6 +1845,14 @@ module twtt_tb;
       bit strict;
       foreach (scenario[n]) scenario[n] = {1'b1, 32'd0};
       foreach (expected_words[n]) expected_words[n] = {1'b1, 32'd0};
+      partner_blocks.delete();
+      pair_tag_of.delete();
+      load_of.delete();
+      for (int c = 0; c < 2; c++) begin
+        slew_start[c].delete();
+        slew_len[c].delete();
+        slew_moves[c].delete();
+      end
       $readmemh({"tests/cases/", name, ".hex"}, scenario);
       $readmemh({"tests/cases/", name, "_history.hex"}, expected_words);
       if (scenario[0][32] || scenario[0] != NUM_TAPS || scenario[12'h012] != 3) begin
@@ -1711,19 +1925,382 @@ module twtt_tb;
 
     static task automatic test_cases();
       string list;
-      string name;
+      string names[$];
       list = "near";
       void'($value$plusargs("cases=%s", list));
-      name = "";
-      for (int n = 0; n <= list.len(); n++) begin
-        if (n == list.len() || list[n] == ",") begin
-          if (name.len() > 0) run_case(name);
-          name = "";
-        end else begin
-          name = {name, string'(list[n])};
-        end
-      end
+      split_list(list, names);
+      foreach (names[n]) run_case(names[n]);
       $display("FIGURE solution_cycles %0d", solution_worst);
+    endtask
+
+    // ----------------------------------------------------------------
+    // replica moves, restarts and idle epochs
+
+    // Clear the bench's view of the design and reset the core, between the tests of one run
+    static task automatic fresh_start();
+      note("core reset before the next test");
+      window_traffic_on = 0;
+      traffic_on = 0;
+      wait (!u_ahb.busy);
+      u_lb_adc.stop();
+      lb_auto = 1;
+      lb_start_delay = 20;
+      lb_lag_ns = 4.0;
+      set_over_range(RX, 0);
+      set_over_range(LB, 0);
+      u_rx_adc.skip_cycle = -1;
+      u_rx_adc.extra_cycle = -1;
+      u_lb_adc.skip_cycle = -1;
+      u_lb_adc.extra_cycle = -1;
+      ctrl_shift = 10;
+      block_n = 1;
+      temp_index = 0;
+      reference_on = 1;
+      range_start = -1;
+      held_at = -1;
+      held_start = -1;
+      no_reference.delete();
+      for (int c = 0; c < 2; c++) begin
+        slew_start[c].delete();
+        slew_len[c].delete();
+        slew_moves[c].delete();
+      end
+      idle_watch.delete();
+      core_reset(20);
+      newest_slot = '{-1, -1};
+      valid_run = '{0, 0};
+      valid_streak = '{0, 0};
+    endtask
+
+    // Read the filter's state and covariance: x_o, x_r, x_h, then P_oo .. P_rh
+    static task automatic read_filter(output logic [31:0] values[9]);
+      for (int n = 0; n < 9; n++) reg_read(KF_X_OFFSET + 16'(4 * n), values[n]);
+    endtask
+
+    static function automatic logic [31:0] sat_add(input logic [31:0] p, input longint term);
+      longint sum;
+      sum = longint'($signed(p)) + term;
+      if (sum > 64'sh7FFF_FFFF) return 32'h7FFF_FFFF;
+      if (sum < -64'sh8000_0000) return 32'h8000_0000;
+      return 32'(sum);
+    endfunction
+
+    // The diagonal after a run that made only its time update over g epochs
+    static task automatic expect_time_update(input logic [31:0] previous[9], input logic [31:0] q[3], input int g,
+                                             input string what);
+      logic [31:0] after[9];
+      logic [31:0] want;
+      string names[9];
+      names = '{"KF_X_OFFSET", "KF_X_RANGE", "KF_X_HW", "KF_P_OO", "KF_P_RR", "KF_P_HH", "KF_P_OR", "KF_P_OH", "KF_P_RH"};
+      read_filter(after);
+      for (int n = 0; n < 9; n++) begin
+        want = previous[n];
+        if (n >= 3 && n < 6) want = sat_add(previous[n], longint'(g) * longint'($signed(q[n - 3])));
+        if (after[n] !== want)
+          fail($sformatf("%s: %s reads 0x%08h, expected 0x%08h (g = %0d)", what, names[n], after[n], want, g));
+      end
+    endtask
+
+    // An RX_CODE_SLEW that runs in a calibration epoch and an LB_CODE_SLEW that runs in a
+    // partner epoch; no block may span either move
+    static task automatic test_slew_cross();
+      if (!cal_rule_of(10, 9) || cal_rule_of(10, 25))
+        fail("slew_cross: epoch 9 must be a calibration epoch and epoch 25 a partner epoch");
+      note("slew_cross: rx slew of 100 in calibration epoch 9, lb slew of 12 in partner epoch 25");
+      run_case("slew_cross");
+      note($sformatf("slew_cross: %0d rx and %0d lb blocks checked for spans", blocks_checked[RX], blocks_checked[LB]));
+    endtask
+
+    static function automatic bit cal_rule_of(input int period, input int n);
+      return n % period == period - 1;
+    endfunction
+
+    // CAL_EN cleared in cycle 100 of the epoch before a scheduled calibration epoch, with
+    // RX_EN clear. The calibration epoch still runs, on replicas that start from phase 0.
+    static task automatic test_cal_clear();
+      logic [31:0] q[3];
+      logic [31:0] previous[9];
+      logic [31:0] lb_meas_epoch;
+      logic [31:0] lb_raw;
+      logic [31:0] got;
+      logic [31:0] st;
+      int lb_blocks;
+      int x;
+      int never;
+      never = 1 << 30;
+      ctrl_shift = 10;
+      block_n = 1;
+      set_signal(RX, '{sel: 16'h001, delay: 12, frac: 0, freq: 0, phase: 0, amp: 200, seed: 16'h1234});
+      set_signal(LB, '{sel: 16'h2A5, delay: 18, frac: 0, freq: 32'h0080_0000, phase: 0, amp: 220, seed: 16'h4321});
+      set_channel(RX, 0, 0, 16'h001);
+      set_channel(LB, 32'h0080_0000, 0, 16'h2A5);
+      q = '{32'h0000_0400, 32'h0000_0300, 32'h0000_0200};
+      for (int n = 0; n < 3; n++) reg_write(KF_Q_OFFSET + 16'(4 * n), q[n]);
+      reg_write(KF_CTRL, 3);
+      m_kf_en = 1;
+      note("cal_clear: calibration only, every third epoch, blocks of 1");
+      start_ranging(0, 1, 3, 256);
+
+      // a loopback measurement, then stop in the epoch before the next calibration epoch but one
+      lb_blocks = blocks_checked[LB];
+      do check_last_epoch(never); while (blocks_checked[LB] == lb_blocks || !cal_rule(epoch + 2));
+      reg_read(LB_RAW, lb_raw);
+      reg_read(16'h0AC, lb_meas_epoch);
+      x = epoch + 2;
+      wait_epoch(x - 1, 100);
+      if (!is_cal(x)) fail($sformatf("cal_clear: epoch %0d is not a calibration epoch", x));
+      note($sformatf("cal_clear: CAL_EN cleared in cycle %0d of epoch %0d, before calibration epoch %0d", ecycle, x - 1, x));
+      set_enables(0, 0);
+      held_start = range_start;
+      held_at = cycle;
+      range_start = longint'(x) * EPOCH;
+
+      // the receive epoch before it, and the filter as it stands before the calibration epoch's run
+      check_last_epoch(never);
+      check_last_epoch(never);
+      if (epoch != x) fail($sformatf("cal_clear: checks ran into epoch %0d", epoch));
+      read_filter(previous);
+
+      // the calibration epoch: recorded invalid, no measurement, a time update only
+      wait_epoch(x + 1, 2600);
+      if (!flag_invalid.exists(x) || !flag_invalid[x]) fail($sformatf("cal_clear: the move flag mirror leaves epoch %0d valid", x));
+      check_epoch(x, want_of(x, never));
+      check_status(x, invalid_irq_of(x, want_of(x, never)));
+      expect_reg(16'h0AC, lb_meas_epoch, "LB_MEAS_EPOCH after the calibration epoch");
+      expect_reg(LB_RAW, lb_raw, "LB_RAW after the calibration epoch");
+      expect_reg(KF_EPOCH, x, "KF_EPOCH after the calibration epoch");
+      expect_time_update(previous, q, 1, $sformatf("cal_clear: filter after epoch %0d", x));
+      note($sformatf("cal_clear: record of calibration epoch %0d and the filter after it checked", x));
+
+      // the next epoch is idle
+      wait_epoch(x + 2, 2600);
+      reg_read(IRQ_STATUS, st);
+      if (st[SOLUTION] || st[EPOCH_INVALID] || st[LB_MEAS_BIT])
+        fail($sformatf("cal_clear: IRQ_STATUS 0x%02h after idle epoch %0d", st, x + 1));
+      expect_reg(KF_EPOCH, x, "KF_EPOCH after an idle epoch");
+      reg_read(16'h0B4, got);
+      if (got[31:16] !== 16'(x)) fail($sformatf("cal_clear: LB_NEWEST holds epoch %0d after idle epoch %0d", got[31:16], x + 1));
+      reg_write(IRQ_STATUS, st);
+    endtask
+
+    // Ranging off and on with two of three loopback epochs of a block collected and a loopback
+    // slew run before them. The count restarts, the slew is lost, and no block spans the restart.
+    static task automatic test_ranging_restart();
+      int first;
+      int lb_blocks;
+      int restart;
+      logic [31:0] got;
+      ctrl_shift = 10;
+      block_n = 3;
+      set_signal(RX, '{sel: 16'h001, delay: 12, frac: 0, freq: 0, phase: 0, amp: 220, seed: 16'h2468});
+      set_signal(LB, '{sel: 16'h3C1, delay: 16, frac: 0, freq: 0, phase: 0, amp: 220, seed: 16'h1357});
+      set_channel(RX, 0, 0, 16'h001);
+      set_channel(LB, 0, 0, 16'h3C1);
+      note("ranging_restart: both channels, calibration every other epoch, blocks of 3");
+      start_ranging(1, 1, 2, 256);
+      first = int'(range_start / EPOCH);
+
+      // a loopback block, then a slew that runs in the next loopback epoch
+      lb_blocks = blocks_checked[LB];
+      do check_last_epoch(first); while (blocks_checked[LB] == lb_blocks || !is_cal(epoch + 1));
+      reg_write(LB_CODE_SLEW, 6);
+      add_slew(LB, longint'(epoch + 1) * EPOCH, 6, 1);
+      note($sformatf("ranging_restart: loopback slew of 6 in epoch %0d", epoch + 1));
+
+      // two valid loopback epochs after it
+      do check_last_epoch(first); while (valid_run[LB] < 2 || !is_cal(epoch + 1));
+      restart = epoch;
+      note($sformatf("ranging_restart: %0d loopback epochs of a block collected, ranging off and on in epoch %0d",
+                     valid_run[LB], restart));
+
+      // off and on inside a partner epoch, before a calibration epoch
+      wait_later(4000, "ranging_restart");
+      set_enables(0, 0);
+      held_start = range_start;
+      held_at = cycle;
+      wait_ecycle(5000);
+      set_enables(1, 1);
+      range_start = longint'(restart + 1) * EPOCH;
+      if (epoch != restart) fail($sformatf("ranging_restart: writes ran into epoch %0d", epoch));
+
+      // the restart epoch and each channel's next epoch are invalid, then three loopback epochs
+      lb_blocks = blocks_checked[LB];
+      for (int n = 0; n < 12 && blocks_checked[LB] == lb_blocks; n++) check_last_epoch(first);
+      if (blocks_checked[LB] == lb_blocks) fail("ranging_restart: no loopback block after the restart");
+      if (flag_invalid.exists(restart + 1) && !flag_invalid[restart + 1])
+        fail($sformatf("ranging_restart: calibration epoch %0d after the restart counts as valid", restart + 1));
+      reg_read(LB_RAW, got);
+      note($sformatf("ranging_restart: first loopback block after the restart ends at epoch %0d, raw %0.2f samples",
+                     epoch - 1, real'(got) / 256.0));
+      if (got !== 32'(16 * 256)) fail($sformatf("ranging_restart: LB_RAW 0x%08h after the restart, expected 16 samples", got));
+      follow_epochs(1, first);
+    endtask
+
+    // A partner value at the ring's reach and one beyond it (scenario), then one 65,536 epochs
+    // after a stored epoch across ranging off and on, rejected, and the stored epoch accepted
+    static task automatic test_partner_reach();
+      int stored;
+      int off;
+      logic [31:0] ctrl;
+      logic [31:0] rejects;
+      logic [31:0] previous[9];
+      logic [31:0] after[9];
+      logic [31:0] st;
+      bit changed;
+      run_case("partner_reach");
+      if (partner_blocks.size() == 0) begin
+        fail("partner_reach: no partner block in the ring");
+        return;
+      end
+      stored = partner_blocks[$];
+      off = epoch;
+      reg_read(CTRL, ctrl);
+      reg_read(KF_REJECTS, rejects);
+      note($sformatf("partner_reach: ranging off in epoch %0d and on in epoch %0d, newest stored block %0d",
+                     off, off + 2, stored));
+      wait_later(4000, "partner_reach");
+      mirrored_write(CTRL, ctrl & ~32'h3);
+      wait_epoch(off + 2, 4000);
+      mirrored_write(CTRL, ctrl);
+
+      // 65,536 epochs after the stored block: no match
+      read_filter(previous);
+      reg_write(PARTNER_MEAS, 32'd6300);
+      reg_write(PARTNER_EPOCH, 32'(stored) + 32'h0001_0000);
+      wait_epoch(off + 3, 2600);
+      reg_read(IRQ_STATUS, st);
+      if (!st[SOLUTION] || !st[PARTNER_REJECT])
+        fail($sformatf("partner_reach: IRQ_STATUS 0x%02h after a pair tagged %0d, expected SOLUTION and PARTNER_REJECT",
+                       st, stored + 65536));
+      expect_reg(KF_REJECTS, rejects + 1, "KF_REJECTS after a pair 65,536 epochs late");
+      read_filter(after);
+      for (int n = 0; n < 3; n++)
+        if (after[n] !== previous[n]) fail($sformatf("partner_reach: state %0d changed by a rejected pair", n));
+      reg_write(IRQ_STATUS, st);
+
+      // the stored block itself: still in the ring
+      reg_write(PARTNER_MEAS, 32'(int'(previous[1]) + int'(previous[2]) - int'(previous[0]) + 4000));
+      reg_write(PARTNER_EPOCH, stored);
+      wait_epoch(off + 4, 2600);
+      reg_read(IRQ_STATUS, st);
+      if (!st[SOLUTION] || st[PARTNER_REJECT])
+        fail($sformatf("partner_reach: IRQ_STATUS 0x%02h after a pair tagged %0d, expected SOLUTION alone", st, stored));
+      expect_reg(KF_REJECTS, rejects + 1, "KF_REJECTS after a pair of a stored block");
+      read_filter(after);
+      changed = 0;
+      for (int n = 0; n < 3; n++) if (after[n] !== previous[n]) changed = 1;
+      if (!changed) fail("partner_reach: a pair of a stored block left the state as it was");
+      reg_write(IRQ_STATUS, st);
+      note($sformatf("partner_reach: tags %0d and %0d checked after ranging off and on", stored + 65536, stored));
+    endtask
+
+    // Ranging idle for whole epochs: nothing is recorded or filtered, and after a gap of g idle
+    // epochs the covariance has grown by g time updates
+    static task automatic test_idle_gate();
+      logic [31:0] q[3];
+      logic [31:0] previous[9];
+      logic [31:0] p0[9];
+      logic [31:0] st;
+      int first;
+      int off;
+      int on;
+      ctrl_shift = 10;
+      block_n = 1;
+      set_signal(RX, '{sel: 16'h0A5, delay: 9, frac: 0, freq: 0, phase: 0, amp: 200, seed: 16'h0F0F});
+      set_channel(RX, 0, 0, 16'h0A5);
+      set_channel(LB, 0, 0, 16'h001);
+
+      // the third term's gap product exceeds 32 bits
+      q = '{32'h0000_1234, 32'h0123_4567, 32'h2000_0000};
+      for (int n = 0; n < 3; n++) reg_write(KF_Q_OFFSET + 16'(4 * n), q[n]);
+      reg_write(KF_CTRL, 3);
+      m_kf_en = 1;
+      for (int c = 0; c < 2; c++) write_channel(c);
+      write_tables(16'h0480, 5);
+
+      // epoch 0 is processed after core reset and applies the load; epochs 1 and 2 are idle
+      if (epoch != 0) fail($sformatf("idle_gate: setup ran into epoch %0d", epoch));
+      idle_watch[2] = 1;
+      wait_epoch(1, 2600);
+      reg_read(IRQ_STATUS, st);
+      if (!st[SOLUTION]) fail($sformatf("idle_gate: IRQ_STATUS 0x%02h after epoch 0, expected SOLUTION", st));
+      reg_write(IRQ_STATUS, st);
+      expect_reg(KF_EPOCH, 0, "KF_EPOCH after epoch 0");
+      read_filter(p0);
+      for (int n = 3; n < 6; n++) if (p0[n] !== 32'h0100_0000) fail($sformatf("idle_gate: P term %0d 0x%08h after the load", n - 3, p0[n]));
+      wait_epoch(2, 2600);
+      check_idle(1, 0, -1);
+      wait_epoch(3, 2600);
+      check_idle(2, 0, -1);
+
+      // ranging on in epoch 3: the first run after the load takes g = 1
+      wait_later(4000, "idle_gate");
+      note("idle_gate: receive ranging from epoch 4");
+      set_schedule(0, 1, 0, 256);
+      range_start = longint'(epoch + 1) * EPOCH;
+      first = epoch + 1;
+      wait_epoch(4, 2600);
+      check_epoch(3, want_of(3, first));
+      check_status(3, invalid_irq_of(3, want_of(3, first)));
+      expect_reg(KF_EPOCH, 3, "KF_EPOCH after epoch 3");
+      expect_time_update(p0, q, 1, "idle_gate: first run after the load, three epochs later");
+      follow_epochs(4, first);
+
+      // ranging off: the epoch is processed, then idle epochs with the gate closed
+      off = epoch;
+      wait_later(4000, "idle_gate");
+      note($sformatf("idle_gate: ranging off in epoch %0d", off));
+      set_enables(0, 0);
+      held_start = range_start;
+      held_at = cycle;
+      idle_watch[off + 2] = 1;
+      idle_watch[off + 3] = 1;
+      check_last_epoch(first);
+      read_filter(previous);
+      expect_reg(KF_EPOCH, off, "KF_EPOCH after the last ranging epoch");
+      for (int e = off + 2; e <= off + 4; e++) begin
+        wait_epoch(e, 2600);
+        check_idle(e - 1, off, off);
+      end
+
+      // on again after g = 5 epochs
+      on = off + 5;
+      wait_epoch(on, 4000);
+      note($sformatf("idle_gate: ranging on in epoch %0d, %0d epochs after the last run", on, on - off));
+      set_enables(1, 0);
+      range_start = longint'(on + 1) * EPOCH;
+      wait_epoch(on + 1, 2600);
+      check_epoch(on, want_of(on, first));
+      check_status(on, invalid_irq_of(on, want_of(on, first)));
+      expect_reg(KF_EPOCH, on, "KF_EPOCH after ranging came back");
+      expect_time_update(previous, q, on - off, "idle_gate: first run after the gap");
+
+      // steady ranging again: g = 1
+      read_filter(previous);
+      wait_epoch(on + 2, 2600);
+      check_epoch(on + 1, want_of(on + 1, first));
+      check_status(on + 1, invalid_irq_of(on + 1, want_of(on + 1, first)));
+      expect_time_update(previous, q, 1, "idle_gate: run after the next epoch");
+      follow_epochs(2, first);
+    endtask
+
+    // After idle epoch e: no run, no record, no interrupt, and the filter still at epoch kf
+    static task automatic check_idle(input int e, input int kf, input int newest);
+      logic [31:0] st;
+      logic [31:0] got;
+      if (ranging_in.exists(e)) fail($sformatf("idle_gate: epoch %0d had ranging on", e));
+      reg_read(IRQ_STATUS, st);
+      if (st[SOLUTION] || st[EPOCH_INVALID] || st[RX_MEAS_BIT] || st[LB_MEAS_BIT])
+        fail($sformatf("idle_gate: IRQ_STATUS 0x%02h after idle epoch %0d", st, e));
+      reg_write(IRQ_STATUS, st);
+      reg_read(STATUS, st);
+      if (st[3:2] != 0) fail($sformatf("idle_gate: STATUS 0x%02h in the epoch after idle epoch %0d", st, e));
+      expect_reg(KF_EPOCH, kf, $sformatf("KF_EPOCH after idle epoch %0d", e));
+      if (newest >= 0) begin
+        reg_read(RX_NEWEST, got);
+        if (got[31:16] !== 16'(newest)) fail($sformatf("idle_gate: RX_NEWEST holds epoch %0d after idle epoch %0d", got[31:16], e));
+      end
+      note($sformatf("idle_gate: idle epoch %0d checked", e));
     endtask
 
     // ----------------------------------------------------------------
@@ -2120,15 +2697,51 @@ module twtt_tb;
   // ------------------------------------------------------------------
   // run
 
+  // Split a comma-separated list
+  function automatic void split_list(input string list, output string names[$]);
+    string name;
+    names.delete();
+    name = "";
+    for (int n = 0; n <= list.len(); n++) begin
+      if (n == list.len() || list[n] == ",") begin
+        if (name.len() > 0) names.push_back(name);
+        name = "";
+      end else begin
+        name = {name, string'(list[n])};
+      end
+    end
+  endfunction
+
+  // Simulated time that a test may take, for the watchdog
+  function automatic real budget_us(input string name);
+    string cases[$];
+    string list;
+    case (name)
+      "cases": begin
+        list = "near";
+        void'($value$plusargs("cases=%s", list));
+        split_list(list, cases);
+        return 2500.0 * cases.size();
+      end
+      "slew_cross": return 9000.0;
+      "partner_reach": return 6000.0;
+      default: return 4000.0;
+    endcase
+  endfunction
+
+  // A run is one test or a comma-separated list of them, each after a core reset
   initial begin
     real limit_us;
+    string tests[$];
     taps = NUM_TAPS;
     slot_records = 32;
     record_words = 23;
     void'($value$plusargs("test=%s", test));
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
-    limit_us = 4000.0;
+    split_list(test, tests);
+    limit_us = 0.0;
+    foreach (tests[n]) limit_us += budget_us(tests[n]);
     void'($value$plusargs("limit_us=%f", limit_us));
     fork
       begin
@@ -2140,17 +2753,27 @@ module twtt_tb;
     note($sformatf("run %s, seed %0d, core_clk period %0.3f ns", test, seed, core_period));
     steps::check_generator();
     steps::power_on();
-    case (test)
-      "regs": steps::test_regs();
-      "workload": steps::test_workload();
-      "latency": steps::test_latency();
-      "resets": steps::test_resets();
-      "reset_min": steps::test_reset_min();
-      "lb_restart": steps::test_lb_restart();
-      "drift": steps::test_drift();
-      "cases": steps::test_cases();
-      default: fail($sformatf("no run named %s", test));
-    endcase
+    if (tests.size() == 0) fail("no test named");
+    foreach (tests[n]) begin
+      if (n > 0) steps::fresh_start();
+      note($sformatf("test %s", tests[n]));
+      case (tests[n])
+        "regs": steps::test_regs();
+        "workload": steps::test_workload();
+        "latency": steps::test_latency();
+        "resets": steps::test_resets();
+        "reset_min": steps::test_reset_min();
+        "lb_restart": steps::test_lb_restart();
+        "drift": steps::test_drift();
+        "cases": steps::test_cases();
+        "slew_cross": steps::test_slew_cross();
+        "cal_clear": steps::test_cal_clear();
+        "ranging_restart": steps::test_ranging_restart();
+        "partner_reach": steps::test_partner_reach();
+        "idle_gate": steps::test_idle_gate();
+        default: fail($sformatf("no test named %s", tests[n]));
+      endcase
+    end
     finish_bench();
   end
 
