@@ -222,6 +222,9 @@ module twtt_tb;
   // idle epochs whose ranging gate cycles a probe may count
   bit idle_watch[int];
 
+  // epochs whose delay line starts with chips that a hold of uncertain cycle leaves exact
+  bit exact_line[int];
+
   // background traffic
   bit traffic_on = 0;
   bit traffic_hold = 0;
@@ -377,6 +380,7 @@ module twtt_tb;
       ranging_in.delete();
       enabled_at_end.delete();
       kf_en_at_end.delete();
+      exact_line.delete();
     end else begin
       if (release_edge < 0) release_edge = core_edges;
       if (!timing_known) begin
@@ -868,7 +872,7 @@ module twtt_tb;
     endtask
 
     // Check the record, history and results of an epoch that has ended
-    static task automatic check_epoch(input int e, input int want_valid);
+    static task automatic check_epoch(input int e, input int want_valid, input bit flagged = 0);
       int c;
       logic [31:0] newest;
       logic [31:0] slot_word;
@@ -879,6 +883,7 @@ module twtt_tb;
       bit valid;
       int mismatches;
       int best;
+      bit defined;
       peak_t pk;
       int meas;
       string name;
@@ -911,7 +916,12 @@ module twtt_tb;
       // history words against the reference
       read_block(WIN_HIST + 16'(c * 16'h1000) + 16'(slot * 256), NUM_TAPS, data);
       for (int k = 0; k < taps; k++) records[c][slot].words[k] = data[k];
-      if (valid && reference_on && !no_reference.exists(e) &&
+
+      // An epoch that only its move flag makes invalid still has defined words, unless its
+      // replica moved in it or its delay line starts with chips from before a hold.
+      defined = valid || (flagged && !moved_in[c].exists(e) &&
+                          (longint'(e) * EPOCH - NUM_TAPS >= range_start || exact_line.exists(e)));
+      if (defined && reference_on && !no_reference.exists(e) &&
           (line_cleared || longint'(e) * EPOCH - NUM_TAPS >= range_start)) begin
         reference_taps(c, e, occ_expected(c, e - 1), occ_expected(c, e), ref_words);
         mismatches = 0;
@@ -1004,7 +1014,7 @@ module twtt_tb;
       wait_ecycle(2600);
       e = epoch - 1;
       want = want_of(e, first_valid_rx);
-      check_epoch(e, want);
+      check_epoch(e, want, want == 0 && !expect_valid_override.exists(e) && (is_cal(e) || e >= first_valid_rx));
       check_status(e, invalid_irq_of(e, want));
     endtask
 
@@ -1595,6 +1605,7 @@ module twtt_tb;
       // turn ranging off and on again; the partner epoch is cut
       if (epoch != f) fail($sformatf("ranging off and on: checks ran into epoch %0d", epoch));
       no_reference[f] = 1;
+      exact_line[f + 1] = 1;
       set_enables(0, 0);
       held_start = range_start;
       held_at = cycle;
