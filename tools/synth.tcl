@@ -30,7 +30,11 @@ set_tie_cells -high {sky130_fd_sc_hd__conb_1 HI} -low {sky130_fd_sc_hd__conb_1 L
 # Turn register enables into latch-based clock gates. Their test enable is tied low here and moved
 # to scan_mode when the scan flops are swapped in.
 if {$::env(SYNTH_CLOCK_GATING)} {
-  set_clock_gating -cells $::env(SYNTH_CLOCK_GATE) -except $::env(SYNTH_CLOCK_GATE_EXCEPT)
+  set gating [list -cells $::env(SYNTH_CLOCK_GATE) -max_bits $::env(SYNTH_CLOCK_GATE_MAX_BITS)]
+  if {$::env(SYNTH_CLOCK_GATE_EXCEPT) ne ""} {
+    lappend gating -except $::env(SYNTH_CLOCK_GATE_EXCEPT)
+  }
+  set_clock_gating {*}$gating
 }
 
 # constraints
