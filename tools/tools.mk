@@ -60,3 +60,16 @@ GATE_RUN = $(SIM_EXE) sim -nospecify $(SIM_MODELS) --seed 1
 SCAN_RUN = $(GATE_RUN) $(abspath $(ROUTED_NETLIST) tb/scan_shift_tb.sv) --top scan_shift_tb
 ACTIVITY_RUN = $(GATE_RUN) -I$(abspath tb) $(abspath $(ROUTED_NETLIST) $(filter tb/%,$(WORKLOAD_FILES)) tb/activity_tb.sv) \
 	--top activity_tb +test=workload +period_ns=$(CORE_PERIOD_NS)
+
+# Count the ranging gate's open cycles in the idle epochs of the idle_gate run, from a wrapper around
+# the testbench, because the sign-off testbench stays at the ports.
+GATE_PROBE_RTL ?= $(RTL_FILES)
+GATE_PROBE_FILES = $(GATE_PROBE_RTL) tb/twtt_tb_pkg.sv tb/adc_source.sv tb/ahb_master.sv tb/twtt_tb.sv tb/gate_probe_tb.sv
+gate-probe:
+	@mkdir -p $(BUILD)/checks
+	@printf '%s\n' $(abspath $(GATE_PROBE_FILES)) > $(BUILD)/checks/gate_probe.f
+	@echo "gate-probe: idle_gate run with the gate's enable counted in idle epochs"
+	@cd $(BUILD)/checks && $(SIM_EXE) sim $(SIM_MODELS) -I$(abspath tb) -f gate_probe.f --top gate_probe_tb --seed 1 \
+	  +test=idle_gate +period_ns=$(CORE_PERIOD_NS) > gate_probe.log 2>&1; \
+	  status=$$?; grep -E "gate probe:|GATE PROBE|BENCH|Error|error" gate_probe.log | head -20; \
+	  [ $$status -eq 0 ] && grep -q "^GATE PROBE DONE" gate_probe.log && ! grep -q "ranging gate open" gate_probe.log
