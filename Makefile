@@ -8,8 +8,11 @@ NUM_CORES ?= 8
 SYNTH_EFFORT ?= medium
 SYNTH_CLOCK_GATING ?= 1
 SYNTH_CLOCK_GATE ?= sky130_fd_sc_hd__sdlclkp_4
-# Infer no gates behind the ranging clock's gate, so that every register sits behind one gate at most.
-SYNTH_CLOCK_GATE_EXCEPT ?= u_front.* u_hist.* u_disc.* u_kalman.* u_rx_buf.* u_lb_buf.*
+SYNTH_CLOCK_GATE_EXCEPT ?=
+# Put at most six register bits behind one inferred gate, so that each gate sits among its registers
+# and drives them without a buffer level of its own, which keeps core_clk insertion within its limit
+# with the inferred gates nested behind the ranging gate.
+SYNTH_CLOCK_GATE_MAX_BITS ?= 6
 RTL_DIR ?= rtl
 RTL_FILES ?= $(RTL_DIR)/twtt_pkg.sv $(sort $(filter-out $(RTL_DIR)/twtt_pkg.sv,$(wildcard $(RTL_DIR)/*.sv)))
 
@@ -32,7 +35,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abs
 	WORK_HOME=$(WORK) FLOW_VARIANT=base NUM_CORES=$(NUM_CORES) OPENROAD_EXE=$(PNR_EXE) TWTT_KIT=$(KIT) \
 	KLAYOUT_TECH_FILE=$(KIT)/sky130hd.lyt
 
-.PHONY: all synth floorplan place cts grt route final gds views eco check-floorplan early signoff ci ci-bench ci-place ci-equivalence ci-check-floorplan-cases ci-early pictures check-floorplan-cases equivalence clean FORCE
+.PHONY: all synth floorplan place cts grt route final gds views eco check-floorplan early signoff ci ci-gate-probe ci-bench ci-place ci-equivalence ci-check-floorplan-cases ci-early pictures check-floorplan-cases equivalence clean FORCE
 all: place
 
 # Take a stage's settings from its own sections of the flow configuration.
@@ -46,11 +49,16 @@ define stamp
 endef
 
 # SRAM views
-# Raise the SRAM pins' 0.04 ns slew limit, which no cell meets, to one that repair reaches. The
-# constraints set the limit that sign-off holds these pins to.
-$(KIT)/%_TT_1p8V_25C.lib: $(SRAM_DIR)/lib/%_TT_1p8V_25C.lib flow/kit_copies.py
+# Hold the SRAM inputs to the plan's slew bound in place of the views' 0.04 ns, which no cell meets,
+# so that repair drives them from beside the pins. The own check sram-slew judges the same bound.
+SRAM_INPUT_SLEW_NS := 0.15
+
+$(STAMPS)/kit.sum: FORCE
+	$(call stamp,flow/kit_copies.py,echo SRAM_INPUT_SLEW_NS=$(SRAM_INPUT_SLEW_NS))
+
+$(KIT)/%_TT_1p8V_25C.lib: $(SRAM_DIR)/lib/%_TT_1p8V_25C.lib $(STAMPS)/kit.sum
 	@mkdir -p $(@D)
-	python3 flow/kit_copies.py lib $< $@
+	python3 flow/kit_copies.py lib $< $@ $(SRAM_INPUT_SLEW_NS)
 
 # Give each SRAM input an antenna gate area, which the kit's LEF lacks, so that antenna repair sees it.
 $(KIT)/%.lef: $(SRAM_DIR)/lef/%.lef flow/kit_copies.py
@@ -68,7 +76,7 @@ SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN).v
 SYNTH_INPUTS = $(RTL_FILES) constraints/func.sdc flow/synth.sdc tools/synth.tcl $(SRAM_VIEWS)
 
 $(STAMPS)/synth.sum: FORCE $(SRAM_VIEWS)
-	$(call stamp,$(SYNTH_INPUTS),echo NUM_TAPS=$(NUM_TAPS) SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_CLOCK_GATING=$(SYNTH_CLOCK_GATING) SYNTH_CLOCK_GATE=$(SYNTH_CLOCK_GATE) SYNTH_CLOCK_GATE_EXCEPT="$(SYNTH_CLOCK_GATE_EXCEPT)")
+	$(call stamp,$(SYNTH_INPUTS),echo NUM_TAPS=$(NUM_TAPS) SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_CLOCK_GATING=$(SYNTH_CLOCK_GATING) SYNTH_CLOCK_GATE=$(SYNTH_CLOCK_GATE) SYNTH_CLOCK_GATE_EXCEPT="$(SYNTH_CLOCK_GATE_EXCEPT)" SYNTH_CLOCK_GATE_MAX_BITS=$(SYNTH_CLOCK_GATE_MAX_BITS))
 
 $(SYNTH_NETLIST): $(STAMPS)/synth.sum
 	@mkdir -p $(@D)
@@ -77,7 +85,7 @@ $(SYNTH_NETLIST): $(STAMPS)/synth.sum
 	  SYNTH_LIBS="$(CELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib $(filter %.lib,$(SRAM_VIEWS))" \
 	  SYNTH_TECH_LEF=$(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef \
 	  SYNTH_LEFS="$(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(filter %.lef,$(SRAM_VIEWS))" \
-	  SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_CLOCK_GATING=$(SYNTH_CLOCK_GATING) SYNTH_CLOCK_GATE=$(SYNTH_CLOCK_GATE) SYNTH_CLOCK_GATE_EXCEPT="$(SYNTH_CLOCK_GATE_EXCEPT)" \
+	  SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_CLOCK_GATING=$(SYNTH_CLOCK_GATING) SYNTH_CLOCK_GATE=$(SYNTH_CLOCK_GATE) SYNTH_CLOCK_GATE_EXCEPT="$(SYNTH_CLOCK_GATE_EXCEPT)" SYNTH_CLOCK_GATE_MAX_BITS=$(SYNTH_CLOCK_GATE_MAX_BITS) \
 	  SYNTH_SDC=$(abspath flow/synth.sdc) FUNC_SDC=$(abspath constraints/func.sdc) \
 	  SYNTH_REPORTS=$(abspath $(@D)) SYNTH_NETLIST=$(abspath $@).new SYNTH_STAGES=$(abspath $(@D))/stages \
 	  $(SYNTH_RUN) > $(SYNTH_LOG_NAME) 2>&1 || { tail -30 $(SYNTH_LOG_NAME); exit 1; }
@@ -119,7 +127,7 @@ place: $(RESULTS)/3_place.odb
 
 # clock tree
 $(STAMPS)/cts.sum: FORCE $(RESULTS)/3_place.odb
-	$(call stamp,$(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc flow/cts_post.tcl flow/padding.tcl flow/flow.sdc constraints/func.sdc,$(call settings,clock))
+	$(call stamp,$(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc flow/cts_pre.tcl flow/cts_post.tcl flow/padding.tcl flow/flow.sdc constraints/func.sdc,$(call settings,clock))
 
 $(RESULTS)/4_cts.odb: $(STAMPS)/cts.sum
 	$(ORFS) do-cts
@@ -258,7 +266,7 @@ signoff: views
 	exit $$status
 
 # continuous integration: bench, placement, equivalence, floorplan check and early sign-off
-CI_STEPS = model bench place equivalence check-floorplan-cases early
+CI_STEPS = model bench gate-probe place equivalence check-floorplan-cases early
 
 ci:
 	@passed=0; failed=0; \
@@ -271,6 +279,8 @@ ci:
 
 ci-bench:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage
+
+ci-gate-probe: gate-probe
 
 ci-model:
 	/usr/bin/python3 -m pytest -q model/tests
@@ -303,9 +313,12 @@ LANE_SPREAD_MAX_NS := 0.5
 CLOCK_INSERTION_MAX_NS := 3.5
 CLOCK_SKEW_MAX_NS := 0.6
 IDLE_POWER_MAX_PCT := 15
+# The specification's corner is judged; the typical corner is reported beside it.
+POWER_JUDGED_CORNER := ss_100C_1v60
+POWER_CORNERS := ss_100C_1v60 tt_025C_1v80
 GATED_SHARE_MIN_PCT := 85
 
-.PHONY: lane-spread clock-tree gated-share idle-power scan-shift xcheck check-scripts own-checks
+.PHONY: lane-spread clock-tree gated-share idle-power sram-slew scan-shift xcheck check-scripts own-checks
 
 # Time every ADC lane at each corner, one session a corner.
 LANE_SPREAD_SDC ?= constraints/func.sdc
@@ -389,15 +402,29 @@ idle-power: $(POWER_WINDOWS)
 	  set -- $$window; run=$(abspath $(CHECKS))/activity/window_$$1_$$2; \
 	  grep -qs "^ACTIVITY DONE" $$run.log || { echo "idle-power: the run for $$1 to $$2 ns did not finish"; tail -5 $$run.log; exit 1; }; \
 	done; \
-	$(CHECK_ENV) CHECK_SDC="$(abspath constraints/func.sdc)" CHECK_CORNER=tt_025C_1v80 IDLE_POWER_MAX_PCT=$(IDLE_POWER_MAX_PCT) \
-	  POWER_VCD_SCOPE=activity_tb/bench/dut CHECK_THREADS=4 \
-	  POWER_LOAD_VCD=$(abspath $(CHECKS))/activity/window_$${load_from}_$${load_to}.vcd \
-	  POWER_IDLE_VCD=$(abspath $(CHECKS))/activity/window_$${idle_from}_$${idle_to}.vcd \
-	  $(VIEW_EXE) -exit -no_init scripts/idle_power.tcl > $(CHECKS)/idle_power.log 2>&1; \
-	status=$$?; grep -E "^(idle_power|FIGURE|Annotated|Group|Sequential|Combinational|Clock|Macro|Pad|Total|Error)" $(CHECKS)/idle_power.log; \
+	status=0; \
+	for corner in $(POWER_CORNERS); do \
+	  $(CHECK_ENV) CHECK_SDC="$(abspath constraints/func.sdc)" CHECK_CORNER=$$corner IDLE_POWER_MAX_PCT=$(IDLE_POWER_MAX_PCT) \
+	    POWER_JUDGED=$$([ $$corner = $(POWER_JUDGED_CORNER) ] && echo 1 || echo 0) POWER_VCD_SCOPE=activity_tb/bench/dut CHECK_THREADS=4 \
+	    POWER_LOAD_VCD=$(abspath $(CHECKS))/activity/window_$${load_from}_$${load_to}.vcd \
+	    POWER_IDLE_VCD=$(abspath $(CHECKS))/activity/window_$${idle_from}_$${idle_to}.vcd \
+	    $(VIEW_EXE) -exit -no_init scripts/idle_power.tcl > $(CHECKS)/idle_power.$$corner.log 2>&1 || status=1; \
+	  grep -E "^(idle_power|FIGURE|Group|Sequential|Combinational|Clock|Macro|Pad|Total|Error)" $(CHECKS)/idle_power.$$corner.log | grep -v "^idle_power: reading"; \
+	done; \
 	exit $$status
 
-own-checks: lane-spread clock-tree gated-share idle-power scan-shift xcheck
+# Hold the SRAM data and control inputs to the plan's slew bound at the slow corner, in each mode.
+sram-slew:
+	@mkdir -p $(CHECKS)
+	@status=0; \
+	for mode in func shift; do \
+	  $(CHECK_ENV) CHECK_SDC="$(abspath constraints/$$mode.sdc)" CHECK_CORNER=ss_100C_1v60 SRAM_INPUT_SLEW_MAX_NS=$(SRAM_INPUT_SLEW_NS) \
+	    $(VIEW_EXE) -exit -no_init scripts/sram_slew.tcl > $(CHECKS)/sram_slew.$$mode.log 2>&1 || status=1; \
+	  echo "sram-slew: $$mode mode"; grep -E "^(sram_slew|FIGURE|Error)" $(CHECKS)/sram_slew.$$mode.log | grep -v "^sram_slew: reading"; \
+	done; \
+	exit $$status
+
+own-checks: lane-spread clock-tree gated-share idle-power sram-slew scan-shift xcheck gate-probe
 
 # Show each check failing on its bad input in tests/cases, then judge the routed design.
 check-scripts:

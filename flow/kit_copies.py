@@ -6,9 +6,18 @@ import sys
 kind, source, target = sys.argv[1:4]
 text = open(source).read()
 if kind == "lib":
-    # replace the pin slew limit that no standard cell meets by one that repair can reach
-    text, count = re.subn(r"max_transition\s*:\s*0\.04\s*;", "max_transition : 0.5 ;", text)
-    print(f"{target}: {count} slew limits of 0.04 ns raised to 0.5 ns")
+    # Hold every data and control input to the plan's bound, in place of the 0.04 ns limit that no
+    # standard cell meets, so that repair drives these pins from beside them.
+    bound = sys.argv[4]
+    text, raised = re.subn(r"\n\s*max_transition\s*:\s*0\.04\s*;", "", text)
+    limited = 0
+    for name in ("addr0", "din0", "wmask0", "csb0", "web0", "addr1", "csb1"):
+        pattern = r"((?:bus|pin)\(" + name + r"\)\s*\{[^{}]*?\n(\s*)capacitance\s*:[^;]*;)"
+        text, count = re.subn(pattern, r"\1\n\2max_transition : " + bound + " ;", text, count=1)
+        limited += count
+    if limited != 7:
+        sys.exit(f"{source}: found {limited} of the 7 SRAM input groups")
+    print(f"{target}: {raised} slew limits of 0.04 ns replaced, {limited} input groups held to {bound} ns")
 elif kind == "lef":
     # give every input pin an antenna gate area
     text, count = re.subn(r"(\n(\s*)DIRECTION INPUT ;)", r"\1\n\2ANTENNAGATEAREA 0.06 ;", text)

@@ -49,6 +49,10 @@ expect_miss gated_share "is below" gated-share \
 expect_miss scan_shift "^ERROR: chain|SCAN FAIL" scan-shift SCAN_LENGTHS=tests/cases/scan_shift/short_chain.log
 expect_miss xcheck "XCHECK FAIL" xcheck XCHECK_FILES=tests/cases/xcheck/twtt_unreset.sv
 expect_miss idle_power "over 15%" idle-power POWER_WINDOWS=tests/cases/idle_power/busy_idle.txt
+expect_miss gate_probe "open cycles in idle epoch" gate-probe \
+  GATE_PROBE_RTL='$(filter-out rtl/ranging_clock.sv,$(RTL_FILES)) tests/cases/gate_probe/ranging_clock_open.sv'
+# The kit's own 0.04 ns limit, which no cell meets, must fail on the routed design.
+expect_miss sram_slew "pin groups over 0.040" sram-slew SRAM_INPUT_SLEW_NS=0.04
 
 # The gated bank passes, so the share check is seen to pass on a small input too.
 expect_pass gated_share "its gated case" gated-share GATED_NETLIST=tests/cases/gated_share/register_banks.v GATED_TOP=gated_banks
@@ -60,6 +64,8 @@ expect_pass gated_share "the routed design" gated-share
 expect_pass scan_shift "the routed design" scan-shift
 expect_pass xcheck "the RTL" xcheck
 expect_pass idle_power "the routed design" idle-power
+expect_pass sram_slew "the routed design" sram-slew
+expect_pass gate_probe "the RTL" gate-probe
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

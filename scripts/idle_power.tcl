@@ -19,6 +19,21 @@ proc window_power {name vcd} {
     fail "a clock in $vcd does not run at its constrained period"
   }
 
+  # Read the window again without a clock that it leaves stopped (lb_fclk outside calibration),
+  # because the timer otherwise runs that clock's network at its constrained rate.
+  set stopped {}
+  foreach {match clock} [regexp -all -inline {clock (\S+) pin \S+ has no vcd transitions} $log] {
+    lappend stopped $clock
+  }
+  if {[llength $stopped] > 0} {
+    puts "$::check_name: $name window: [join $stopped {, }] stopped, so its network is taken from the dump"
+    delete_clock [get_clocks $stopped]
+    sta::redirect_string_begin
+    read_vcd -scope $::scope $vcd
+    set log [sta::redirect_string_end]
+    puts [string trim $log]
+  }
+
   # count the annotated pins
   if {![regexp {Annotated (\d+) pin activities} $log -> annotated]} {
     fail "cannot read the annotation count of $vcd"
@@ -43,6 +58,7 @@ proc window_power {name vcd} {
   set cells [expr {$total - [dict get $groups Macro total] - [dict get $groups Pad total]}]
   puts [format "$::check_name: %s window, %.3f mW of cells (clock tree %.3f mW), %.3f mW of macros" \
     $name [expr {$cells * 1e3}] [expr {[dict get $groups Clock total] * 1e3}] [expr {[dict get $groups Macro total] * 1e3}]]
+  set ::clock_power [dict get $groups Clock total]
   if {!($cells > 0.0)} {
     fail "no standard-cell power in the $name window"
   }
@@ -51,12 +67,22 @@ proc window_power {name vcd} {
 
 # compare the two windows
 set load [window_power load [setting POWER_LOAD_VCD]]
+set load_clock $::clock_power
 set idle [window_power idle [setting POWER_IDLE_VCD]]
+set idle_clock $::clock_power
 set ratio [expr {100.0 * $idle / $load}]
-puts [format "FIGURE load_cell_power_mw %.3f" [expr {$load * 1e3}]]
-puts [format "FIGURE idle_cell_power_mw %.3f" [expr {$idle * 1e3}]]
-puts [format "FIGURE idle_power_pct %.1f" $ratio]
-if {$ratio > $limit} {
-  fail [format "idle power is %.1f%% of full load, over %s%%" $ratio $limit]
+puts [format "FIGURE load_cell_power_mw_%s %.3f" $corner_short [expr {$load * 1e3}]]
+puts [format "FIGURE idle_cell_power_mw_%s %.3f" $corner_short [expr {$idle * 1e3}]]
+puts [format "FIGURE load_clock_share_pct_%s %.1f" $corner_short [expr {100.0 * $load_clock / $load}]]
+puts [format "FIGURE idle_clock_share_pct_%s %.1f" $corner_short [expr {100.0 * $idle_clock / $idle}]]
+puts [format "FIGURE idle_power_pct_%s %.1f" $corner_short $ratio]
+
+# Judge the ratio only at the specification's corner, and report it at the others.
+if {![setting POWER_JUDGED]} {
+  puts [format "$check_name: %s reported, idle power %.1f%% of full load (judged at another corner)" $corner $ratio]
+  exit 0
 }
-puts [format "$check_name: PASS, idle power %.1f%% of full load, within %s%%" $ratio $limit]
+if {$ratio > $limit} {
+  fail [format "idle power is %.1f%% of full load at %s, over %s%%" $ratio $corner $limit]
+}
+puts [format "$check_name: PASS, idle power %.1f%% of full load at %s, within %s%%" $ratio $corner $limit]
