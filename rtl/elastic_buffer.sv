@@ -20,6 +20,7 @@ module elastic_buffer
 
   // write side
   logic                 wr_arst_n;
+  logic                 wr_gated_clk;
   logic                 wr_alive;
   logic [3:0]           wr_bin;
   logic [3:0]           wr_bin_next;
@@ -51,10 +52,21 @@ module elastic_buffer
     .rst_out_n (wr_arst_n)
   );
 
+  // gate the write side's clock while it is in reset
+  // The gate's latch takes the release in the low phase after it, so the first
+  // edge after the release still reaches the write side. The synchronizer above
+  // stays on the free clock, because it needs edges to release the reset.
+  clock_gate u_wr_gate (
+    .clk       (wr_clk),
+    .enable    (wr_arst_n),
+    .scan_mode (scan_mode),
+    .gclk      (wr_gated_clk)
+  );
+
   // advance the write pointer at every edge out of reset
   assign wr_bin_next = wr_bin + 4'd1;
 
-  always_ff @(posedge wr_clk or negedge wr_arst_n) begin
+  always_ff @(posedge wr_gated_clk or negedge wr_arst_n) begin
     if (!wr_arst_n) begin
       wr_alive <= 1'b0;
       wr_bin <= '0;
@@ -69,7 +81,7 @@ module elastic_buffer
   end
 
   // write the captured word
-  always_ff @(posedge wr_clk) begin
+  always_ff @(posedge wr_gated_clk) begin
     for (int e = 0; e < DEPTH; e++) begin
       if (wr_alive && wr_bin[2:0] == 3'(e)) begin
         entry[e] <= wr_word;
