@@ -4,6 +4,7 @@ module epoch_timer
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        sync_rst_n,
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic        scan_mode,
   /* verilator lint_on UNUSEDSIGNAL */
@@ -86,8 +87,12 @@ module epoch_timer
   end
 
   // count epochs
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // The registers that load only on events take the synchronous core reset,
+  // because an enable that is unknown in an asynchronous reset keeps its
+  // multiplexer and gets no clock gate. The strobes, the cycle counter and
+  // lb_adc_en keep the asynchronous reset.
+  always_ff @(posedge clk) begin
+    if (!sync_rst_n) begin
       epoch_count <= '0;
     end else if (epoch_end) begin
       epoch_count <= epoch_count + 1'b1;
@@ -102,8 +107,8 @@ module epoch_timer
   assign trial = {sched_rem, epoch_count[divide_bit]};
   assign sched_ready = ~dividing & (cfg_cal_period == sched_period);
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk) begin
+    if (!sync_rst_n) begin
       sched_rem <= '0;
       sched_period <= '0;
       dividing <= 1'b0;
@@ -129,8 +134,8 @@ module epoch_timer
   assign decision = cfg_cal_en & (sched_period != '0) & (rem_next == sched_period - 1'b1);
   assign ahead = decided ? next_cal : ((epoch_start | pending) & sched_ready & decision);
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk) begin
+    if (!sync_rst_n) begin
       next_cal <= 1'b0;
       decided <= 1'b0;
       pending <= 1'b0;
@@ -146,8 +151,8 @@ module epoch_timer
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk) begin
+    if (!sync_rst_n) begin
       epoch_cal <= 1'b0;
     end else if (epoch_end) begin
       epoch_cal <= ahead;
@@ -157,8 +162,8 @@ module epoch_timer
   // take the clamped lead for the next epoch
   assign lead_clamped = (cfg_lb_lead < LEAD_MIN) ? LEAD_MIN[12:0] : (cfg_lb_lead > LEAD_MAX) ? LEAD_MAX[12:0] : cfg_lb_lead[12:0];
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk) begin
+    if (!sync_rst_n) begin
       threshold <= THRESHOLD_RESET;
     end else if (epoch_end) begin
       threshold <= LAST_CYCLE - lead_clamped;

@@ -318,6 +318,7 @@ module twtt
   epoch_timer u_epoch (
     .clk            (core_clk),
     .rst_n          (core_arst_n),
+    .sync_rst_n     (core_srst_n),
     .scan_mode      (scan_mode),
     .cfg_rx_en      (cfg_rx_en),
     .cfg_cal_en     (cfg_cal_en),
