@@ -674,18 +674,18 @@ Budget, in core cycles from the epoch end:
      - 20
      - 20
      - 20
-   * - filter time update and up to two measurement updates
-     - 400
-     - 400
-     - 400
+   * - filter run at the largest g, with a channel and a partner update (measured)
+     - 347
+     - 347
+     - 347
    * - window accesses, one in 12 cycles at most
      - 50
      - 70
      - 90
    * - total
-     - about 1,100
-     - about 1,390
-     - about 1,680
+     - about 1,050
+     - about 1,340
+     - about 1,630
 
 Kalman filter
 -------------
@@ -926,7 +926,10 @@ LOAD is applied whatever ``KF_EN`` holds.
 
 Timing. A run starts on the discriminator's pulse, which follows the dump of
 the epoch that just ended, and it ends with the solution pulse at most 400
-cycles later. busy is high from the cycle after the start pulse to the cycle
+cycles later. A run with a partner channel update and a partner update takes
+254 cycles from its start pulse to its solution pulse with g of 0 or 1, and 347
+cycles with any larger g, because the multiplier then takes all 32 bits of g.
+Without a partner pair the 32-cycle ring search is left out. busy is high from the cycle after the start pulse to the cycle
 of the solution pulse. ``KF_EPOCH`` is loaded with E in the cycle of the
 solution pulse. The state and covariance registers change while a run
 proceeds, so you should read them after the solution interrupt. A start pulse
