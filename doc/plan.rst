@@ -174,8 +174,9 @@ lockup latch. No chain ends on a synchronizer's first stage.
 Clock gating
 ------------
 
-Every gate is a sky130_fd_sc_hd__sdlclkp cell, and every register sits behind
-one gate at most, so gating adds one gate delay to the core_clk insertion.
+Every gate is a sky130_fd_sc_hd__sdlclkp cell. A register sits behind two
+gates at most, the ranging gate and a gate inferred from its own enable below
+it, so gating adds up to two gate delays to the core_clk insertion.
 
 Ranging gate. The front end, history controller, discriminator, filter and the
 elastic buffers' read sides run on ``ranging_clk``, which one gate high in the
@@ -222,16 +223,27 @@ Correlator gates. The correlator instantiates its own gates through the
 ``clock_gate`` wrapper, one for each tap group slot and one for each group
 register, on the free clock.
 
-Inferred gates. Synthesis turns the register enables of the units on the free
-clock (register file, epoch timer, bridge and correlator) into gates
-(sdlclkp_4), and infers none behind the ranging gate. The layout flow connects
-their test enables to scan_en, so that they open while shifting and act on
-their enables in capture, as the registers' enables do in the RTL. The
+Inferred gates. Synthesis turns register enables into gates (sdlclkp) in every
+unit, behind the ranging gate as well as on the free clock, with at most six
+register bits behind one gate. A gate of six bits lies among its registers and
+drives them with no buffer of its own, where a gate of sixteen needed one more
+buffer level. That level is what two gate levels cannot afford within the
+3.5 ns insertion limit (runs table, run 18). The layout flow connects the test
+enables of the inferred gates to scan_en, so that they open while shifting and
+act on their enables in capture, as the registers' enables do in the RTL. The
 ``clock_gate`` wrapper's test enable is scan_mode.
+
+Clock tree. The ranging gate is placed beside the core_clk pin and driven by the
+root buffer, so its subtree starts where the free one does, and the tree
+builder balances the two subtrees against each other. The tree is built from
+clock buffers and inverters of drive 8 and 16 only, with its levels under a
+non-default rule.
 
 At least 85% of the flops must sit behind a gate. The gated share, the
 insertion, the skew and the idle-power ratio are measured by the project's own
-scripts on the routed design (runs table).
+scripts on the routed design (runs table). The idle-power ratio is judged at
+ss_100C_1v60, the specification's corner, and the typical corner is reported
+beside it.
 
 Epoch timer
 -----------
@@ -1006,6 +1018,20 @@ mirrored to face channel A, at least 25 um wide, because port 0's control pins
 lie on the macro's left edge. The band carries the data west to east. Each
 capture unit is fenced within 50 um of its pins. core_clk enters through the
 south channel nearest the middle.
+
+SRAM input slew. The SRAM views limit the slew at the address and mask pins to
+0.04 ns, which no cell of the library meets at ss: a buf_8 beside the pin gives
+about 0.05 ns. The bound used instead is 0.15 ns. A drive-4 scan flop
+(sdfxtp_4) beside a pin, driving the pin's 6.9 fF and about 8 fF of wire, gives
+0.106 ns at ss_100C_1v60 by the library's tables, and the rest is margin for
+extraction. Every data and control input of both ports (addr, din, wmask, csb
+and web) is held to the bound. The layout's run-time copies of the SRAM views
+carry it, so repair places a driver beside each pin, and the project's check
+sram-slew judges the routed design at ss in both modes. The constraints cannot
+name these pins, because the timer takes a slew limit only on the design, its
+ports and its clocks. The SRAMs' setup and hold tables do not change with slew,
+and every path through a macro is an estimate, because the views are typical
+only.
 
 RTL freeze
 ----------
