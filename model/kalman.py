@@ -9,6 +9,8 @@ PAIRS = (("o", "o"), ("r", "r"), ("h", "h"), ("o", "r"), ("o", "h"), ("r", "h"))
 STATES = ("o", "r", "h")
 RING_ENTRIES = 32
 EPOCH_MASK = 0xFFFFFFFF
+TAG_MASK = 0xFFF
+AGE_LIMIT = 2048
 
 
 def sat(value):
@@ -101,23 +103,32 @@ class Filter:
         for name, q in zip(STATES, settings.q):
             self.p[(name, name)] = sat(self.p[(name, name)] + gap * signed32(q))
 
+        # drop the ring entries that are 2,048 epochs old or more, by their 12-bit tags
+        if gap >= AGE_LIMIT:
+            self.ring = [None] * RING_ENTRIES
+        else:
+            for place, entry in enumerate(self.ring):
+                if entry and (epoch - entry[0]) & TAG_MASK >= AGE_LIMIT:
+                    self.ring[place] = None
+
         # update with the channel measurement
         if enabled and measurement:
             row = ROWS[measurement.channel]
             innovation = wrap(measurement.value - self.predict(row))
             self.update(row, settings.r[measurement.channel], innovation)
             if measurement.channel == "rx":
-                prediction = sat(self.predict(ROWS["partner"]))
-                self.ring[self.ring_next] = (measurement.epoch & EPOCH_MASK, prediction)
+                prediction = wrap(sat(self.predict(ROWS["partner"])))
+                self.ring[self.ring_next] = (epoch & TAG_MASK, prediction)
                 self.ring_next = (self.ring_next + 1) % RING_ENTRIES
 
         # update with the partner pair
         if enabled and pair:
             value, tag = pair
             match = None
+            recent = (epoch - tag) & EPOCH_MASK < AGE_LIMIT
             for step in range(1, RING_ENTRIES + 1):
                 entry = self.ring[(self.ring_next - step) % RING_ENTRIES]
-                if entry and entry[0] == tag & EPOCH_MASK:
+                if recent and entry and entry[0] == tag & TAG_MASK:
                     match = entry
                     break
             if match:

@@ -360,17 +360,64 @@ def test_filter_rejects_old_and_unknown_epochs():
     assert kalman.rejects == 2
 
 
-def test_filter_tags_are_whole_epoch_numbers():
+def test_filter_rejects_a_tag_65536_epochs_later():
     settings = Settings()
     settings.enable_from = 0
     kalman = Filter(settings)
     kalman.run(5, Synthetic("rx", 5, 100), None)
 
-    # An idle stretch of 65,536 epochs leaves the entry in the ring.
+    # An idle stretch of 65,536 epochs clears the ring, and the stored epoch is then too old.
     kalman.run(5 + 65536, None, (100, 5 + 65536))
     assert kalman.rejects == 1
     kalman.run(5 + 65537, None, (100, 5))
+    assert kalman.rejects == 2
+
+
+def test_filter_age_limit():
+    settings = Settings()
+    settings.enable_from = 0
+
+    # accept the stored epoch up to 2,047 epochs later, over gaps below the limit
+    kalman = Filter(settings)
+    kalman.run(5, Synthetic("rx", 5, 100), None)
+    kalman.run(1005, None, None)
+    kalman.run(2005, None, None)
+    kalman.run(5 + 2047, None, (100, 5))
+    assert kalman.rejects == 0
+    kalman.run(5 + 2048, None, (100, 5))
+    print(f"age 2,047 accepted, age 2,048 rejects {kalman.rejects}")
     assert kalman.rejects == 1
+
+    # a gap of 2,048 epochs or more clears the ring
+    kalman = Filter(settings)
+    kalman.run(5, Synthetic("rx", 5, 100), None)
+    kalman.run(5 + 2048, None, (100, 5))
+    assert kalman.rejects == 1
+    assert kalman.ring == [None] * len(kalman.ring)
+
+    # an entry whose 12-bit tag comes round again has been dropped before then
+    kalman = Filter(settings)
+    kalman.run(5, Synthetic("rx", 5, 100), None)
+    for epoch in range(1005, 5 + 4096, 1000):
+        kalman.run(epoch, None, None)
+    kalman.run(5 + 4096, None, (100, 5 + 4096))
+    assert kalman.rejects == 1
+
+    # a pair from a later epoch than the run's finds nothing
+    kalman = Filter(settings)
+    kalman.run(5, Synthetic("rx", 5, 100), None)
+    kalman.run(6, None, (100, 7))
+    assert kalman.rejects == 1
+    kalman.run(7, None, (100, 5))
+    assert kalman.rejects == 1
+
+
+def test_wrapped_prediction_keeps_the_innovation():
+    rng = random.Random(5)
+    for _ in range(2000):
+        prediction = rng.randint(-(1 << 31), (1 << 31) - 1)
+        value = rng.randint(-(1 << 31), (1 << 31) - 1)
+        assert wrap(value - prediction) == wrap(value - wrap(prediction))
 
 
 def test_time_update_covers_idle_epochs():
