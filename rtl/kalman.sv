@@ -86,7 +86,6 @@ module kalman
     SUM_P_OO,
     SUM_P_RR,
     SUM_P_HH,
-    SUM_RING,
     SUM_DIVIDER
   } sum_dest_t;
 
@@ -138,6 +137,7 @@ module kalman
   logic        fresh;
   logic [31:0] gap;
   logic        gap_short;
+  logic        gap_long;
   logic [4:0]  gap_top;
   logic [32:0] scaled;
   logic [34:0] scaled_sum;
@@ -148,9 +148,13 @@ module kalman
   logic        pending;
   logic [31:0] pending_meas;
   logic [31:0] pending_tag;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [31:0] pair_age;
+  /* verilator lint_on UNUSEDSIGNAL */
   logic        taken;
+  logic        taken_recent;
   logic [31:0] taken_meas;
-  logic [31:0] taken_tag;
+  logic [11:0] taken_tag;
 
   // working values
   logic [31:0] column_o;
@@ -204,15 +208,18 @@ module kalman
   logic [1:0]  product;
 
   // ring
+  logic        sweeping;
+  logic [4:0]  sweep_count;
+  logic        search_rotate;
   logic        ring_clear;
   logic        ring_write;
   logic        ring_rotate;
   logic        ring_valid;
-  logic [31:0] ring_tag;
-  logic [31:0] ring_prediction;
+  logic [11:0] ring_tag;
+  logic [20:0] ring_prediction;
   logic        ring_hit;
   logic        matched;
-  logic [31:0] match_prediction;
+  logic [20:0] match_prediction;
 
   // end of run
   logic        load_request;
@@ -222,7 +229,7 @@ module kalman
   logic        reject_event;
 
   assign start = (phase == PHASE_IDLE) && (meas_valid || meas_none);
-  assign finish = (phase == PHASE_FINISH);
+  assign finish = (phase == PHASE_FINISH) && !sweeping;
   assign load = finish && load_taken;
   assign busy = (phase != PHASE_IDLE);
   assign solution = finish;
@@ -270,6 +277,7 @@ module kalman
 
   // start the multiplier at the last bit in steady ranging
   assign gap_short = (gap[31:1] == '0);
+  assign gap_long = (gap[31:11] != '0);
   assign gap_top = gap_short ? 5'd0 : 5'd31;
 
   // hold a LOAD request for the first run that starts after it
@@ -326,10 +334,15 @@ module kalman
     end
   end
 
+  assign pair_age = epoch_count + ~pending_tag;
+
+  // Keep 12 bits of the pair's epoch, and whether it lies 0 to 2,047 epochs before the run's own
+  // epoch, because the ring holds nothing older and a later epoch cannot have been stored.
   always_ff @(posedge clk) begin
     if (start && pending) begin
       taken_meas <= pending_meas;
-      taken_tag <= pending_tag;
+      taken_tag <= pending_tag[11:0];
+      taken_recent <= (pair_age[31:11] == '0);
     end
   end
 
@@ -349,7 +362,7 @@ module kalman
 
   assign negated_row = row ^ {1'b0, row[5], 1'b0, row[3], 1'b0, row[1]};
   assign variance_positive = !variance[33] && (variance != '0);
-  assign ring_hit = ring_valid && (ring_tag == taken_tag);
+  assign ring_hit = taken_recent && ring_valid && (ring_tag == taken_tag);
 
   // choose what follows an update
   assign after_channel = (run_enable && taken) ? PHASE_SEARCH : PHASE_FINISH;
@@ -379,7 +392,7 @@ module kalman
     sum_dest = SUM_NONE;
     divide_gain = 1'b0;
     mac_issue = 1'b0;
-    ring_rotate = 1'b0;
+    search_rotate = 1'b0;
     reject_event = 1'b0;
 
     case (phase)
@@ -540,27 +553,46 @@ module kalman
         end
       end
 
-      // store the predicted partner measurement
+      // store the wrapped prediction once the age check has passed the whole ring
       PHASE_PREDICT: begin
-        if (step == 3'd0) begin
-          sum_issue = 1'b1;
-          sum_source = SOURCE_STATE;
-          sum_weights = ROW_PARTNER;
-          sum_saturate = 1'b1;
-          sum_dest = SUM_RING;
-          next_step = 3'd1;
-        end else if (!adder_busy) begin
-          next_phase = after_channel;
-          next_step = 3'd0;
-        end
+        case (step)
+          3'd0: begin
+            if (!sweeping) begin
+              sum_issue = 1'b1;
+              sum_source = SOURCE_STATE;
+              sum_weights = ROW_PARTNER;
+              sum_saturate = 1'b1;
+              next_step = 3'd1;
+            end
+          end
+          3'd1: begin
+            next_step = 3'd2;
+          end
+          3'd2: begin
+            sum_issue = 1'b1;
+            sum_source = SOURCE_RESULT;
+            sum_weights = 6'b10_00_00;
+            sum_extra = EXTRA_WRAP;
+            sum_dest = SUM_DIVIDER;
+            next_step = 3'd3;
+          end
+          default: begin
+            if (!adder_busy && !divider_busy) begin
+              next_phase = after_channel;
+              next_step = 3'd0;
+            end
+          end
+        endcase
       end
 
       // read all 32 entries at the tail, oldest first, so the last hit is the newest
       PHASE_SEARCH: begin
-        ring_rotate = 1'b1;
-        next_count = count + 5'd1;
-        if (count == 5'd31) begin
-          next_phase = PHASE_MATCH;
+        if (!sweeping) begin
+          search_rotate = 1'b1;
+          next_count = count + 5'd1;
+          if (count == 5'd31) begin
+            next_phase = PHASE_MATCH;
+          end
         end
       end
 
@@ -576,7 +608,9 @@ module kalman
       end
 
       default: begin
-        next_phase = PHASE_IDLE;
+        if (!sweeping) begin
+          next_phase = PHASE_IDLE;
+        end
       end
     endcase
   end
@@ -625,19 +659,35 @@ module kalman
     end
   end
 
+  // Rotate the ring once round from the start of every run, beside the other phases, so that the
+  // age check reaches every entry. The prediction write, the search and the end of the run wait
+  // for it. After a gap of 2,048 epochs or more the ring is cleared instead.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sweeping <= 1'b0;
+      sweep_count <= '0;
+    end else if (start) begin
+      sweeping <= 1'b1;
+      sweep_count <= '0;
+    end else if (sweeping) begin
+      sweeping <= (sweep_count != 5'd31);
+      sweep_count <= sweep_count + 5'd1;
+    end
+  end
+
   // keep the newest entry that matches the pair
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       matched <= 1'b0;
     end else if (start) begin
       matched <= 1'b0;
-    end else if ((phase == PHASE_SEARCH) && ring_hit) begin
+    end else if (search_rotate && ring_hit) begin
       matched <= 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if ((phase == PHASE_SEARCH) && ring_hit) begin
+    if (search_rotate && ring_hit) begin
       match_prediction <= ring_prediction;
     end
   end
@@ -671,7 +721,7 @@ module kalman
         triple_c = {{4{x_hw[31]}}, x_hw};
       end
       SOURCE_RING: begin
-        triple_a = {{4{match_prediction[31]}}, match_prediction};
+        triple_a = {{15{match_prediction[20]}}, match_prediction};
         triple_b = '0;
         triple_c = '0;
       end
@@ -949,8 +999,9 @@ module kalman
   end
 
   // keep the predictions
-  assign ring_write = sum_valid && (sum_result_dest == SUM_RING);
-  assign ring_clear = load;
+  assign ring_write = (phase == PHASE_PREDICT) && (step == 3'd3) && !adder_busy && !divider_busy;
+  assign ring_rotate = sweeping || search_rotate;
+  assign ring_clear = load || (sweeping && gap_long);
 
   kalman_ring u_ring (
     .clk              (clk),
@@ -958,8 +1009,8 @@ module kalman
     .clear            (ring_clear),
     .write            (ring_write),
     .rotate           (ring_rotate),
-    .write_tag        (run_epoch),
-    .write_prediction (sum_result[31:0]),
+    .run_tag          (run_epoch[11:0]),
+    .write_prediction (wrapped),
     .tail_valid       (ring_valid),
     .tail_tag         (ring_tag),
     .tail_prediction  (ring_prediction)
