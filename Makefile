@@ -9,10 +9,10 @@ SYNTH_EFFORT ?= medium
 SYNTH_CLOCK_GATING ?= 1
 SYNTH_CLOCK_GATE ?= sky130_fd_sc_hd__sdlclkp_4
 SYNTH_CLOCK_GATE_EXCEPT ?=
-# Put at most six register bits behind one inferred gate, so that each gate sits among its registers
+# Put at most eight register bits behind one inferred gate, so that each gate sits among its registers
 # and drives them without a buffer level of its own, which keeps core_clk insertion within its limit
 # with the inferred gates nested behind the ranging gate.
-SYNTH_CLOCK_GATE_MAX_BITS ?= 6
+SYNTH_CLOCK_GATE_MAX_BITS ?= 8
 RTL_DIR ?= rtl
 RTL_FILES ?= $(RTL_DIR)/twtt_pkg.sv $(sort $(filter-out $(RTL_DIR)/twtt_pkg.sv,$(wildcard $(RTL_DIR)/*.sv)))
 
@@ -114,7 +114,7 @@ floorplan: $(RESULTS)/2_floorplan.odb
 
 # placement, with the scan chains stitched after the first pass
 $(STAMPS)/place.sum: FORCE $(RESULTS)/2_floorplan.odb
-	$(call stamp,$(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc flow/scan_stitch.tcl flow/pins.tcl flow/padding.tcl,$(call settings,scan placement))
+	$(call stamp,$(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc flow/scan_stitch.tcl flow/pins.tcl flow/padding.tcl flow/place_gates.tcl,$(call settings,scan placement))
 
 $(RESULTS)/3_place.odb: $(STAMPS)/place.sum
 	$(ORFS) do-place

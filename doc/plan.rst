@@ -224,11 +224,12 @@ Correlator gates. The correlator instantiates its own gates through the
 register, on the free clock.
 
 Inferred gates. Synthesis turns register enables into gates (sdlclkp) in every
-unit, behind the ranging gate as well as on the free clock, with at most six
-register bits behind one gate. A gate of six bits lies among its registers and
-drives them with no buffer of its own, where a gate of sixteen needed one more
-buffer level. That level is what two gate levels cannot afford within the
-3.5 ns insertion limit (runs table, run 18). The layout flow connects the test
+unit, behind the ranging gate as well as on the free clock, with at most eight
+register bits behind one gate. Global placement weights the net from each
+inferred gate to its registers, so that a gate lies among its registers and
+drives them with no buffer of its own. A gate of sixteen bits, or one whose
+registers were spread, needed one more buffer level, which two gate levels
+cannot afford within the 3.5 ns insertion limit (runs table, runs 18 to 20). The layout flow connects the test
 enables of the inferred gates to scan_en, so that they open while shifting and
 act on their enables in capture, as the registers' enables do in the RTL. The
 ``clock_gate`` wrapper's test enable is scan_mode.

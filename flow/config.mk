@@ -65,6 +65,10 @@ export PLACE_DENSITY = 0.62
 export GPL_ROUTABILITY_DRIVEN = 0
 export GPL_TIMING_DRIVEN = 1
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/padding.tcl
+# Keep each inferred gate's registers together (flow/place_gates.tcl).
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place_gates.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place_gates.tcl
+export GATE_NET_WEIGHT = 16
 # Keep a fifth of each slew and load limit in hand, since sign-off extracts about a tenth more
 # wire load than the flow's estimate.
 export SLEW_MARGIN = 20
