@@ -34,5 +34,11 @@ $gate setPlacementStatus PLACED
 puts "ranging gate [$gate getName] ([$master getName]) moved to [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] um"
 detailed_placement
 
+# Repair slew and load again, because the gate's enable and scan_mode nets now reach the block's edge.
+source $::env(PLATFORM_DIR)/setRC.tcl
+estimate_parasitics -placement
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+detailed_placement
+
 # Keep the tree builder from resizing the gate.
 set_dont_touch [get_cells [$gate getName]]
