@@ -230,8 +230,8 @@ clock edges, and worked cases through budgets and mode changes.
        epoch and the next epoch of each channel after a restart are invalid
        and every count restarts. Software writes its slews again after a
        restart.
-     - testbench runs ``test=cal_clear`` and ``test=ranging_restart``;
-       reference model tests
+     - testbench run ``test=cal_clear,ranging_restart``; reference model
+       tests
    * - LR3
      - high
      - Against run 16, run 17 cut idle standard-cell power by 3.3 mW but added
@@ -245,7 +245,9 @@ clock edges, and worked cases through budgets and mode changes.
        adds g epochs of process noise. Leaf gating behind the ranging gate,
        with its subtree built apart within the 3.5 ns insertion, and idle and
        full-load power in mW are the layout's part.
-     - testbench run ``test=idle_gate``; the project's power, gated-share and
+     - testbench run ``test=partner_reach,idle_gate``; the gate probe
+       (``make gate-probe``), which counts the ranging gate's open cycles in
+       the idle epochs and expects none; the project's power, gated-share and
        clock-tree checks on the routed run
    * - LR4
      - medium
@@ -254,7 +256,10 @@ clock edges, and worked cases through budgets and mode changes.
        was rejected at small N, and beyond about 7,700 km at any N. The 16-bit
        tags repeated every 6.55 s and could match a stale entry after ranging
        off and on. The state format's light time read 100 s for 102 ms.
-     - The ring holds 32 entries tagged with the full 32-bit epoch number,
-       and the plan gives the ring's reach against BLOCK_LEN as the supported
-       link range, about 5,900 km at N = 16. The figure is corrected.
-     - testbench run ``test=partner_reach``; reference model tests
+     - The ring holds 32 entries, each with a 12-bit epoch tag and the
+       prediction wrapped to 21 bits, and drops an entry once it is 2,048
+       epochs old, so a tag names one epoch and a value 65,536 epochs after a
+       stored one is rejected. The plan gives the ring's reach against
+       BLOCK_LEN as the supported link range, about 5,900 km at N = 16. The
+       figure is corrected.
+     - testbench run ``test=partner_reach,idle_gate``; reference model tests

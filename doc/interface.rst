@@ -363,7 +363,9 @@ registers read back what was written, except where noted.
      - PARTNER_EPOCH
      - RW
      - 0
-     - epoch number of that measurement, all 32 bits compared with the stored tags; a write submits the pair
+     - epoch number of that measurement, all 32 bits; a write submits the pair.
+       The pair is used only if this epoch lies 0 to 2,047 epochs before the
+       run's epoch, and then matches a stored tag by its low 12 bits
    * - 0x0E0
      - KF_CTRL
      - RW
@@ -413,7 +415,9 @@ registers read back what was written, except where noted.
      - KF_REJECTS
      - RO
      - 0
-     - [15:0] partner values rejected since reset
+     - [15:0] partner values rejected since reset, because no stored
+       prediction matched or ``PARTNER_EPOCH`` lay 2,048 or more epochs
+       before the run's epoch or after it; holds at 65,535
 
 Interrupts. A status bit is set by its event and cleared by writing 1 to it.
 An event in the same cycle as the clearing write leaves the bit set. irq is

@@ -122,6 +122,19 @@ register's and write a wrong word. The SRAM address, data and mask registers
 have no reset, and the chip-select and write-enable registers are reset
 synchronously.
 
+The epoch timer's registers that load only at epoch boundaries or when the
+schedule changes take the same reset: ``EPOCH_COUNT``, the schedule remainder
+and period with their division, the calibration decision, epoch_cal and the
+loopback request threshold. Under an asynchronous reset their enables would be
+unknown while the reset is asserted, and synthesis would keep their
+multiplexers instead of turning the enables into clock gates. These registers
+reach their reset values at the second core_clk edge after core_rst_n is
+asserted. They leave reset one cycle after the epoch counter, so they take the
+first epoch start. The epoch counter, the epoch and chip strobes, lb_adc_en,
+the receive buffer enable, the PPS edge detector, ``PPS_EPOCH`` and
+``PPS_CYCLE`` keep the asynchronous reset, so mod_epoch, mod_chip and lb_adc_en
+fall as soon as the reset is asserted.
+
 .. list-table:: What each reset does alone
    :header-rows: 1
 
@@ -215,13 +228,23 @@ With ranging idle and no register traffic to these units, the gate is closed in
 every cycle of an idle epoch, which is 0 open cycles of 8,184. The one
 exception is the first idle epoch after ranging, whose first cycles still carry
 the processing of the ranging epoch before it, within the 2,000-cycle budget
-(`Discriminator`_). Only the epoch timer, the register file, the bus path, the
-capture side of the buffers and the correlator's own gates stay on the free
-clock.
+(`Discriminator`_). Only the epoch timer, the register file, the bus path and
+the correlator's own gates stay on the free core_clk. On the forwarded clocks
+only the capture flops and the reset synchronizers of the buffers' write sides
+keep running, because both write sides are held in reset and their own gates
+are closed.
 
 Correlator gates. The correlator instantiates its own gates through the
 ``clock_gate`` wrapper, one for each tap group slot and one for each group
 register, on the free clock.
+
+Write-side gates. Each elastic buffer gates the clock of its own write side
+(``u_wr_gate`` in ``u_rx_buf`` on rx_fclk and in ``u_lb_buf`` on lb_fclk,
+behind the ``clock_gate`` wrapper). The gate is open while the write side is
+out of reset, so the receive write side stops while ``CTRL.RX_EN`` is clear,
+and the loopback write side stops outside the loopback requests. The 21 capture
+flops of each port and the two flops of the write side's reset synchronizer
+stay on the forwarded clock.
 
 Inferred gates. Synthesis turns register enables into gates (sdlclkp) in every
 unit, behind the ranging gate as well as on the free clock, with at most eight
@@ -232,7 +255,11 @@ registers were spread, needed one more buffer level, which two gate levels
 cannot afford within the 3.5 ns insertion limit (runs table, runs 18 to 20). The layout flow connects the test
 enables of the inferred gates to scan_en, so that they open while shifting and
 act on their enables in capture, as the registers' enables do in the RTL. The
-``clock_gate`` wrapper's test enable is scan_mode.
+``clock_gate`` wrapper's test enable is scan_mode. Some registers get no gate.
+In the epoch timer 27 registers clock in every cycle: the cycle counter with
+its strobes, the receive buffer enable and the PPS edge detector, which load in
+every cycle, and lb_adc_en and four single-bit schedule flags, for which
+synthesis builds no gate.
 
 Clock tree. The ranging gate is placed beside the core_clk pin and driven by the
 root buffer, so its subtree starts where the free one does, and the tree
@@ -305,7 +332,14 @@ Each buffer has 8 entries of 21 bits, with 4-bit Gray pointers.
 Write side. While out of reset it writes the captured word at every edge of
 its clock and advances its pointer. Its reset is the port's reset or the
 buffer's enable being low, asserted asynchronously and released through a
-reset synchronizer in the write clock's domain.
+reset synchronizer in the write clock's domain. The entries, the write pointer
+and the flag that carries the reset state run on a gated copy of the write
+clock, whose gate opens with the synchronized reset. The write side therefore
+gets no clock edge while it is in reset, which includes every cycle in which
+the buffer is disabled. The reset synchronizer stays on the forwarded clock,
+because it needs edges to release the reset. The gate's latch takes the
+release in the low phase that follows it, so the first edge after the release
+reaches the write side as it would without the gate.
 
 Read side. The write pointer crosses through a two-stage synchronizer, and the
 visible count V is the synchronized write pointer minus the read pointer,
@@ -688,17 +722,17 @@ Budget, in core cycles from the epoch end:
      - 20
      - 20
    * - filter run at the largest g, with a channel and a partner update (measured)
-     - 347
-     - 347
-     - 347
+     - 364
+     - 364
+     - 364
    * - window accesses, one in 12 cycles at most
      - 50
      - 70
      - 90
    * - total
-     - about 1,050
-     - about 1,340
-     - about 1,630
+     - about 1,060
+     - about 1,360
+     - about 1,650
 
 Kalman filter
 -------------
@@ -729,20 +763,25 @@ wrapped into -4,092 to +4,092 samples before use.
 
 The partner's value arrives late, after crossing the link. At each partner
 channel measurement update the filter stores the predicted third measurement,
--o + r + h after the update, in a ring of 32 entries, tagged with the full
-32-bit number of the block's newest epoch. A partner value is compared with the
-entries whose tag equals its 32-bit ``PARTNER_EPOCH``, and the newest of them is
-used. If none matches, because the value's block is older than the 32 newest
-partner blocks or its epoch ended no partner block, the value is rejected and
-counted in ``KF_REJECTS``.
+-o + r + h after the update and wrapped into one code period, in a ring of 32
+entries. Each entry is tagged with the low 12 bits of the number of the
+block's newest epoch, and an entry is dropped once it is 2,048 epochs old. A
+partner value is compared with the entries whose tag equals its
+``PARTNER_EPOCH`` modulo 4,096, and the newest of them is used. The value is
+rejected and counted in ``KF_REJECTS`` if ``PARTNER_EPOCH`` does not lie 0 to
+2,047 epochs before the run's epoch. It is also rejected if no entry matches,
+because its block is older than the 32 newest partner blocks or than 2,048
+epochs, or its epoch ended no partner block.
 
 Link range. A partner value is accepted only while its block is among the 32
-newest partner blocks. With N = ``CTRL.BLOCK_LEN`` + 1 and no calibration epochs
-that reach is 32 N epochs. Calibration epochs lengthen it, because they add no
-partner block. The value can reach the bus no earlier than two one-way light
-times after its epoch (this terminal's code out to the partner, and the
-partner's measurement back over the crosslink), plus the partner's own block of
-N epochs and its processing. With 10 ms allowed for the partner's processing
+newest partner blocks and less than 2,048 epochs (204.8 ms) old. With
+N = ``CTRL.BLOCK_LEN`` + 1 and no calibration epochs the reach is 32 N epochs.
+Calibration epochs lengthen it, because they add no partner block, up to
+1,024 epochs at N = 16 with a calibration epoch in every other epoch. The age
+limit therefore does not shorten the reach in steady ranging. The value can
+reach the bus no earlier than two one-way light times after its epoch (this
+terminal's code out to the partner, and the partner's measurement back over
+the crosslink), plus the partner's own block of N epochs and its processing. With 10 ms allowed for the partner's processing
 and the software path, the longest one-way light time that the ring serves is
 (3.2 N - 0.1 N - 10) / 2 ms. You must choose ``CTRL.BLOCK_LEN`` for the link's
 range from this table:
@@ -788,9 +827,11 @@ range from this table:
      - 5,936 km
 
 Beyond about 5,900 km no value of N serves the link, and every partner value is
-rejected. Ranging off and on does not clear the ring, but a stale entry cannot
-match a later value, because its tag is the full epoch number, which repeats
-only after 2^32 epochs (about 5 days).
+rejected. Ranging off and on does not clear the ring, but every filter run
+drops the entries that have grown 2,048 epochs old, and the first run after an
+idle stretch of 2,048 epochs or more empties the ring. A stale entry cannot
+match a later value, even though its tag repeats every 4,096 epochs, because
+it is dropped before its tag comes round.
 
 The fixed-point formats, the update sequence and the divider are given in
 `Filter arithmetic`_.
@@ -832,8 +873,9 @@ only where this section says so.
      - 32 bits unsigned
      - one epoch
    * - prediction ring entry
-     - valid bit, 32-bit epoch tag, 32-bit prediction
-     - state format
+     - valid bit, 12-bit tag (epoch number mod 4,096), 21-bit signed
+       prediction from -1,047,552 to +1,047,551
+     - one epoch (tag), state format (prediction)
 
 The covariance LSB is the square of the state LSB, so the default ``KF_R_RX``
 of 0x0001_0000 is 1 sample^2 and the default ``KF_P0`` of 0x0100_0000 is
@@ -853,24 +895,32 @@ channel. E is the epoch whose end started the run, and for a measurement it is
 also the newest epoch of its block. The run also takes the pending partner
 pair, if there is one. A run then performs these steps in order:
 
-#. Time update. The epoch gap is g = (E - E') mod 2^32, where E' is the previous
-   run's E (the value that ``KF_EPOCH`` holds). The first run after core reset
-   and the first run after a LOAD take g = 1. Then P_oo = sat(P_oo + g Q_o),
-   P_rr = sat(P_rr + g Q_r) and P_hh = sat(P_hh + g Q_h), with Q from
-   ``KF_Q_OFFSET``, ``KF_Q_RANGE`` and ``KF_Q_HW``, and with each product g Q
-   exact. The state and the off-diagonal terms do not change.
+#. Time update and ring age. The epoch gap is g = (E - E') mod 2^32, where E'
+   is the previous run's E (the value that ``KF_EPOCH`` holds). The first run
+   after core reset and the first run after a LOAD take g = 1. Then
+   P_oo = sat(P_oo + g Q_o), P_rr = sat(P_rr + g Q_r) and
+   P_hh = sat(P_hh + g Q_h), with Q from ``KF_Q_OFFSET``, ``KF_Q_RANGE`` and
+   ``KF_Q_HW``, and with each product g Q exact. The state and the
+   off-diagonal terms do not change. Every valid ring entry whose age
+   (E - tag) mod 4,096 is 2,048 or more is marked invalid. If g is 2,048 or
+   more, every entry is marked invalid instead, because the age modulo 4,096
+   is then ambiguous. This step runs whatever ``KF_EN`` holds.
 #. Channel measurement, with meas_valid and ``KF_EN`` set. The update below
    runs with h = [1 1 1] and R = ``KF_R_RX`` on the partner channel, or
    h = [0 0 1] and R = ``KF_R_LB`` on the loopback channel, and with
    nu = wrap(z - (h_o x_o + h_r x_r + h_h x_h)).
 #. Prediction, after a partner channel measurement only. The filter writes
-   sat(-x_o + x_r + x_h), from the state after step 2, into the ring with the
-   tag E.
+   wrap(sat(-x_o + x_r + x_h)), from the state after step 2, into the ring
+   with the tag E mod 4,096.
 #. Partner measurement, with a pair taken and ``KF_EN`` set. The ring is
-   searched for valid entries whose tag equals ``PARTNER_EPOCH``, all 32 bits,
-   and the newest of them is used. The update below then runs with
-   h = [-1 1 1], R = ``KF_R_PARTNER`` and nu = wrap(``PARTNER_MEAS`` - stored
-   prediction), on the state after step 3. If no entry matches, the pair is
+   searched for valid entries whose tag equals ``PARTNER_EPOCH`` mod 4,096,
+   and the newest of them is used. No entry matches if
+   (E - ``PARTNER_EPOCH``) mod 2^32 is 2,048 or more, that is, if
+   ``PARTNER_EPOCH`` lies 2,048 or more epochs before E or after it. With a
+   match, the update below runs with h = [-1 1 1], R = ``KF_R_PARTNER`` and
+   nu = wrap(``PARTNER_MEAS`` - stored prediction), on the state after
+   step 3. Since wrap(v - p) = wrap(v - wrap(p)) for every p, nu is the same
+   as with the unwrapped prediction. If no entry matches, the pair is
    rejected: the filter pulses reject, ``KF_REJECTS`` counts up (it holds at
    65,535) and the state does not change.
 #. End. The filter pulses solution and loads ``KF_EPOCH``, then applies
@@ -906,19 +956,28 @@ is (q + 1) / 2, rounded down, limited to 2^17 - 1. A quotient that would
 exceed the gain range therefore saturates and never wraps. S of 0 or below
 never reaches the divider. The same divider forms wrap(d) from the remainder
 of d + 1,047,552 + 2,095,104 x 2^13, which is positive and below 2^35 for
-every d the filter can form, divided by 2,095,104.
+every d the filter can form, divided by 2,095,104. It forms both the wrapped
+innovation and the wrapped prediction that step 3 stores.
 The time update forms g Q_i in a serial multiplier, one bit of g a cycle from
 the top, and limits the partial product to -2^32 .. 2^32 - 1. The limit changes
 no result, because a term of that size saturates the sum whatever P_ii holds.
 With g of 0 or 1 the multiplier takes the last bit only.
 
 Prediction ring. The ring holds the 32 most recent predictions, each with a
-valid bit and its 32-bit tag. Each write replaces the oldest entry. Core reset
+valid bit and its 12-bit tag. Each write replaces the oldest entry. Core reset
 and LOAD mark every entry invalid, and ranging off and on leaves the entries as
-they are. An entry is not consumed when a partner pair uses it. A pair whose
-block is older than the 32 newest partner blocks, or whose epoch was not the
-newest epoch of a partner block, finds no entry and is rejected. The search
-reads all 32 entries, one a cycle, whatever it finds.
+they are. An entry is not consumed when a partner pair uses it. The ring is a
+shift register read at its oldest entry. From the start of every run it
+rotates once round in 32 cycles, beside the time update and the channel
+update, and the age check of step 1 clears each entry's valid bit as it
+passes. The prediction write, the search and the solution pulse wait until
+that rotation has ended. Every valid entry is younger than 2,048 epochs after
+each run, and a run with a smaller gap adds less than 2,048 to each age, so
+the 12-bit age is the true age and a 12-bit tag names exactly one epoch within
+the last 2,048. A pair whose block is older than the 32 newest partner blocks
+or than 2,048 epochs, or whose epoch was not the newest epoch of a partner
+block, finds no entry and is rejected. The search rotates the ring once round
+again and reads all 32 entries, one a cycle, whatever it finds.
 
 Partner pairs. A write to ``PARTNER_EPOCH`` submits the pair, with
 ``PARTNER_MEAS`` as it stands at that write. A pair submitted before a run
@@ -940,14 +999,16 @@ LOAD is applied whatever ``KF_EN`` holds.
 Timing. A run starts on the discriminator's pulse, which follows the dump of
 the epoch that just ended, and it ends with the solution pulse at most 400
 cycles later. A run with a partner channel update and a partner update takes
-254 cycles from its start pulse to its solution pulse with g of 0 or 1, and 347
+271 cycles from its start pulse to its solution pulse with g of 0 or 1, and 364
 cycles with any larger g, because the multiplier then takes all 32 bits of g.
-Without a partner pair the 32-cycle ring search is left out. busy is high from the cycle after the start pulse to the cycle
-of the solution pulse. ``KF_EPOCH`` is loaded with E in the cycle of the
-solution pulse. The state and covariance registers change while a run
-proceeds, so you should read them after the solution interrupt. A start pulse
-that arrives during a run is ignored, which cannot happen in normal operation
-because the discriminator gives one pulse for each processed epoch.
+Without a partner pair the 32-cycle ring search is left out. A run takes at
+least 33 cycles, because its solution pulse waits for the ring's age rotation.
+busy is high from the cycle after the start pulse to the cycle of the solution
+pulse. ``KF_EPOCH`` is loaded with E in the cycle of the solution pulse. The
+state and covariance registers change while a run proceeds, so you should read
+them after the solution interrupt. A start pulse that arrives during a run is
+ignored, which cannot happen in normal operation because the discriminator
+gives one pulse for each processed epoch.
 
 At the ports, meas_channel is 1 for the loopback channel. kf_load and
 partner_wr are one-cycle pulses from the register file. The filter holds a
