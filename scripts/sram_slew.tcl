@@ -11,11 +11,19 @@ if {[llength $macros] == 0} {
 }
 set worst_all 0.0
 set misses 0
+set tied 0
 foreach macro [lsort [lmap cell $macros {get_full_name $cell}]] {
   set groups {}
   foreach pin [get_pins -of_objects [get_cells $macro] -filter "direction == input"] {
     set group [regsub {\[.*} [get_property $pin lib_pin_name] ""]
     if {[string match clk* $group]} {
+      continue
+    }
+
+    # Leave out pins tied to a constant (the unused port 1 address), whose slew never occurs.
+    set drivers [get_pins -quiet -of_objects [get_nets -quiet -of_objects $pin] -filter "direction == output"]
+    if {[llength $drivers] == 1 && [string match *conb* [get_property [get_cells -of_objects $drivers] ref_name]]} {
+      incr tied
       continue
     }
     set slew 0.0
@@ -43,6 +51,7 @@ foreach macro [lsort [lmap cell $macros {get_full_name $cell}]] {
   }
   puts "$check_name: $macro: [join $line {, }]"
 }
+puts "$check_name: $tied input pins tied to a constant, left out"
 puts [format "FIGURE sram_input_slew_ns %.3f" $worst_all]
 if {$misses > 0} {
   fail [format "%d pin groups over %.3f ns, worst %.3f ns" $misses $limit $worst_all]
