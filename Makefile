@@ -318,7 +318,7 @@ POWER_JUDGED_CORNER := ss_100C_1v60
 POWER_CORNERS := ss_100C_1v60 tt_025C_1v80
 GATED_SHARE_MIN_PCT := 85
 
-.PHONY: lane-spread clock-tree gated-share idle-power sram-slew scan-shift xcheck check-scripts own-checks
+.PHONY: lane-spread clock-tree gated-share idle-power sram-slew scan-shift xcheck check-scripts own-checks formal worst-paths
 
 # Time every ADC lane at each corner, one session a corner.
 LANE_SPREAD_SDC ?= constraints/func.sdc
@@ -425,6 +425,28 @@ sram-slew:
 	exit $$status
 
 own-checks: lane-spread clock-tree gated-share idle-power sram-slew scan-shift xcheck gate-probe
+
+# Report the worst path of each path group, setup at ss and hold at ff, in each mode, for the run records.
+worst-paths:
+	@mkdir -p $(CHECKS)
+	@status=0; \
+	for run in func:ss_100C_1v60:max func:ff_n40C_1v95:min shift:ss_100C_1v60:max shift:ff_n40C_1v95:min; do \
+	  set -- $$(echo $$run | tr : ' '); \
+	  $(CHECK_ENV) CHECK_SDC="$(abspath constraints/$$1.sdc)" CHECK_CORNER=$$2 PATHS_MODE=$$1 PATHS_DELAY=$$3 CHECK_THREADS=4 \
+	    $(VIEW_EXE) -exit -no_init scripts/worst_paths.tcl > $(CHECKS)/worst_paths.$$1.$$2.log 2>&1 || status=1; \
+	  grep -E "^(worst_paths|GROUP|Error)" $(CHECKS)/worst_paths.$$1.$$2.log | grep -v "^worst_paths: reading"; \
+	done; \
+	exit $$status
+
+# Prove the discriminator's surviving table-tag mutant invisible at its ports (tests/formal), outside CI
+# because each of the nine tasks takes about three minutes. Every task must end in a pass.
+FORMAL := $(BUILD)/formal
+formal:
+	@mkdir -p $(FORMAL)
+	patch -s -r - -o - rtl/discriminator.sv tests/formal/discriminator_tag/mutant.patch > $(FORMAL)/discriminator_mutant.sv
+	DISCRIMINATOR_MUTANT=$(FORMAL)/discriminator_mutant.sv sby -f -j 4 --prefix $(FORMAL)/discriminator_tag \
+	  tests/formal/discriminator_tag/discriminator_tag.sby > $(FORMAL)/discriminator_tag.log 2>&1 || { tail -20 $(FORMAL)/discriminator_tag.log; exit 1; }
+	@tasks=$$(grep -c "DONE (PASS, rc=0)" $(FORMAL)/discriminator_tag.log); echo "formal: $$tasks tasks passed"; [ $$tasks -eq 10 ]
 
 # Show each check failing on its bad input in tests/cases, then judge the routed design.
 check-scripts:
