@@ -242,9 +242,13 @@ clock edges, and worked cases through budgets and mode changes.
        gate to dump an empty epoch and run the discriminator and filter.
      - The gate opens at an epoch end only if ranging was on in that epoch,
        so it stays closed through an idle epoch, and the filter's next run
-       adds g epochs of process noise. Leaf gating behind the ranging gate,
-       with its subtree built apart within the 3.5 ns insertion, and idle and
-       full-load power in mW are the layout's part.
+       adds g epochs of process noise. Gates are inferred behind the ranging
+       gate again, at most eight bits to a gate, with the gated nets weighted
+       in placement so that each gate drives its registers directly, and the
+       ranging gate sits beside the core_clk pin. The buffers' write sides and
+       the epoch timer's event registers stop while idle. Run 21: 3.18 ns of
+       insertion, idle 2.16 of 17.36 mW at ss (12.5%), full load 21.5 mW at
+       tt against run 16's 20.6 mW.
      - testbench run ``test=partner_reach,idle_gate``; the gate probe
        (``make gate-probe``), which counts the ranging gate's open cycles in
        the idle epochs and expects none; the project's power, gated-share and

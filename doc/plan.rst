@@ -73,9 +73,11 @@ Main sizes
 The tap count NUM_TAPS is the sizing parameter (planned 48, accepted from 32 to
 64, a multiple of 4). It is 32. The first placed netlist, at 48 taps, had
 44,883 placed cells (runs table, run 1), and each tap costs about 277
-synthesized cells. With clock gates inferred, synthesis gave 37,320 cells at 48
-taps and 32,886 at 32, and placement adds about 12%, so even 32 taps lie above
-the planned 36,000 placed cells and 32 is the value nearest to it. The bank
+synthesized cells. With gates inferred behind the ranging gate, eight bits to a
+gate, and the review's fixes in (runs table, run 21), synthesis gives 31,499
+cells at 32 taps and placement 36,765, about 17% more for the clock tree,
+repair and hold buffers. At 48 taps that would be about 41,900 placed cells, so
+32 is the value nearest the planned 36,000, which it passes by 2%. The bank
 then spans 32 samples (390 m of range) around the replica. The history address map keeps 64 tap slots for every
 epoch, so the memories do not change with NUM_TAPS.
 
@@ -1098,6 +1100,8 @@ only.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 61c2587, its last change. From there on a change to
-the RTL needs a reason from a report, a review or a failing test, and the
-sign-off run that follows it.
+The RTL was frozen at commit 61c2587. From there on a change to the RTL needs a
+reason from a report, a review or a failing test, and the sign-off run that
+follows it. The changes since then answer the review of the later changes
+(rows LR1 to LR4 of the design review), each commit naming its row, and run 21
+of the runs table is the sign-off that follows them.
