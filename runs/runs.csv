@@ -16,3 +16,7 @@ run,record,stage,num_taps,wns_core_clk_ns,tns_ns,hold_ns,overflow_tracks,drc,cel
 15,10_inferred_gates.rst,gds,32,0.374,0.000,0.126,,0,,29921,35284
 16,11_signoff_pass.rst,signoff,32,1.270,0.000,0.130,,0,433717,29874,35356
 17,12_ranging_gate.rst,signoff,32,1.049,0.000,0.118,,0,455951,34394,40168
+18,13_nested_gates.rst,gds,32,0.368,0.000,0.137,,,,31224,37198
+19,13_nested_gates.rst,gds,32,1.119,0.000,0.136,,,,31801,37621
+20,14_closure.rst,signoff failed,32,0.515,0.000,0.129,,0,441310,31499,
+21,14_closure.rst,signoff,32,1.303,0.000,0.128,,0,444058,31499,36765
