@@ -155,7 +155,13 @@ The mutant run caught 28 of 30 and 17 of 20 control mutants. Survivors:
   NUM_TAPS, that no input sequence at the discriminator's ports shows it (``tests/formal/``), so no
   bench run can catch it.
 - 107, the bridge's read-data capture held open: changes hrdata only while hreadyout is low.
-- 111, new: ``sched_period != 0`` held true in the calibration decision.
+- 111, new: ``sched_period != 0`` held true in the calibration decision. With CAL_EN set and
+  CAL_PERIOD 0 the schedule remainder equals the low 16 bits of EPOCH_COUNT (a formal induction on
+  a scratch copy of the timer showed it from core reset), so the mutant first makes a calibration
+  epoch of epoch 65,535, 6.55 s of chip time after reset. A scratch bench run that idles to that
+  epoch failed with the mutant (lb_adc_en high from cycle 7,928 of epoch 65,534) and passed without
+  it, but took about 2,100 s of simulation against the bench's 40 s for all twelve runs, so it is
+  not in the bench. It is a long-counter survivor, which the bars allow for.
 
 What failed or went unchecked
 -----------------------------
