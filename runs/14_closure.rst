@@ -68,6 +68,23 @@ Before the bound, a trial layout of the same flow read up to 0.63 ns at din0 and
 script. Run 17's power counts lb_fclk's stopped network. Paths through the SRAMs, the macros' power and the IR drop (0.036% per
 rail, fed over the block's met5 pins) are estimates, because the SRAM views are typical only.
 
+Clean checkout
+--------------
+
+``make signoff`` in a fresh clone of commit 67be225, with an empty HOME and no build folder,
+rebuilt everything from synthesis to the hand-off views and judged it::
+
+  PASS  record       20 of 20 items passed
+  SIGNOFF PASS twtt: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+  clock_tree: PASS, insertion 3.181 ns within 3.500 ns, skew 0.276 ns within 0.600 ns
+  idle_power: PASS, idle power 12.5% of full load at ss_100C_1v60, within 15%
+  sram_slew: PASS, worst SRAM input slew 0.118 ns within 0.150 ns at ss_100C_1v60
+  SCAN PASS
+  XCHECK PASS
+  GATE PROBE DONE: 3 idle epochs watched
+
+The lock check had nothing to compare there, since that clone had no locked files beside it.
+
 SRAM input slew
 ---------------
 
