@@ -1,4 +1,4 @@
-# Corner views of the routed block
+# Timing model of one corner and mode
 
 read_db $::env(VIEW_ODB)
 read_liberty $::env(VIEW_CELL_LIB)
@@ -6,20 +6,28 @@ foreach lib $::env(VIEW_MACRO_LIBS) {
   read_liberty $lib
 }
 set corner $::env(VIEW_CORNER)
-puts "Views: corner $corner, extraction rules [file tail $::env(VIEW_RC_RULES)]"
+set mode $::env(VIEW_MODE)
+set spef $::env(VIEW_OUT)/$::env(VIEW_DESIGN).$corner.spef
+puts "Views: corner $corner, mode $mode"
 
-# extract the routed wires with the corner's rules
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(VIEW_RC_RULES)
-write_spef $::env(VIEW_OUT)/$::env(VIEW_DESIGN).$corner.spef
+# Extract the routed wires with the corner's rules, once a corner.
+if {[info exists ::env(VIEW_RC_RULES)]} {
+  puts "Views: extraction rules [file tail $::env(VIEW_RC_RULES)]"
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(VIEW_RC_RULES)
+  write_spef $spef
+}
 
 # Read the constraints before the parasitics, because a load set after them is timed wrongly.
+# The port budgets are counted from the clock tree's mean arrival, so the tree counts as built.
+set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
-read_spef $::env(VIEW_OUT)/$::env(VIEW_DESIGN).$corner.spef
+read_spef $spef
 set_propagated_clock [all_clocks]
 
-# write the timing model of the corner
+# write the model
 report_worst_slack -max
 report_worst_slack -min
-write_timing_model -library_name $::env(VIEW_DESIGN)_$corner $::env(VIEW_OUT)/$::env(VIEW_DESIGN).$corner.lib
-puts "Views: wrote $::env(VIEW_DESIGN).$corner.spef and $::env(VIEW_DESIGN).$corner.lib"
+set model $::env(VIEW_DESIGN).$corner.$mode
+write_timing_model -library_name $::env(VIEW_DESIGN)_${corner}_$mode $::env(VIEW_OUT)/$model.lib
+puts "Views: wrote $model.lib"

@@ -171,3 +171,12 @@ modes = ["func"]
 from = ["lb_rst_n", "u_epoch.lb_adc_en"]
 to = ["u_lb_buf.u_wr_rst.stage1", "u_lb_buf.u_wr_rst.stage2"]
 reason = "the loopback port reset and the buffer enable, which together clear the write side through its reset_sync"
+
+# hand-off views
+[[rebuilt]]
+committed = "views/twtt.lef"
+built = "build/twtt/handoff/twtt.lef"
+
+[[rebuilt]]
+committed = "views/twtt.*.lib"
+built = "build/twtt/handoff/twtt.*.lib"
