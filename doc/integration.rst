@@ -1,62 +1,495 @@
 Integration notes
 =================
 
-These notes are for the chip top that instantiates ``twtt``. The block is hard:
-you receive its GDS, LEF, routed netlist, SPEF, a Liberty timing model for each
-corner and an SDC for each mode, all built by ``make views``.
+``twtt`` reaches the chip top as a hard macro. You place it, connect its two
+supplies and its 163 signal pins, time the chip with its models and run its scan
+chains. Everything here comes from the layout of run 21 in the runs table
+(commit 2b43ae3, recorded in ``runs/14_closure.rst``), unless a figure names
+another source. ``make views`` writes the hand-off files into
+``build/twtt/handoff``, and the abstract and the six models are also committed
+in ``views/``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - contents
+   * - ``twtt.gds``
+     - the final GDS, with every pin shape also on the drawing datatype, so that
+       your wires reach it
+   * - ``twtt.lef``
+     - the abstract, with li1 and met1 to met5 blocked over the whole die
+   * - ``twtt.v``
+     - the routed netlist, without taps, fill, decaps and the 50 antenna diodes
+       (the SPEF still names the diodes, and a timer drops them with a warning)
+   * - ``twtt.CORNER.spef``
+     - parasitics of ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, extracted
+       with the kit's max, nom and min rules
+   * - ``twtt.CORNER.MODE.lib``
+     - the timing model of each corner in the modes func and shift
+   * - ``twtt.func.sdc``, ``twtt.shift.sdc``
+     - the block's constraints as its timer holds them, for timing the block
+       alone
+
+In the two SDC files the core_clk and hclk port delays stand against the clock
+edge at the pin. The constraints in ``constraints/`` count them from the mean
+clock arrival at the block's registers, as the budgets below do. A timing run
+with the written files therefore moves those ports by one insertion, so the
+outputs lose that much setup slack and the inputs that much hold slack (at ss,
+lb_adc_en keeps +0.09 ns of setup and pps_in misses hold by 2.14 ns).
+
+Outline and pins
+----------------
+
+The die is 1,987.48 by 1,336.92 um (2,657,100 um2, aspect 1.487), with its
+origin at the lower left corner (``FOREIGN twtt 0 0``). The core lies at least
+15 um inside the die edges. That margin holds no rows, and the pins sit on the
+die edge. The positions below are pin centres in the abstract of run 21,
+and the DEF of the same layout (``build/twtt/views/final.def``) gives the same
+ones. The west and east pins are met3 shapes of 0.8 by 0.3 um, and the north
+and south pins met2 shapes of 0.14 by 0.485 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - edge, layer
+     - order (west and east from the bottom, north and south from the left)
+     - pitch
+     - first and last pin
+   * - loopback ADC, 23 pins
+     - west, met3
+     - lb_rst_n, lb_q[9] to lb_q[0], lb_fclk, lb_i[0] to lb_i[9], lb_ovr
+     - 5.44 um
+     - y = 500.82 (lb_rst_n) to 620.50 (lb_ovr), lb_fclk at 560.66
+   * - loopback request
+     - west, met3
+     - lb_adc_en, 2.72 um below lb_rst_n
+     -
+     - y = 498.10
+   * - receive ADC, 23 pins
+     - west, met3
+     - rx_rst_n, rx_q[9] to rx_q[0], rx_fclk, rx_i[0] to rx_i[9], rx_ovr
+     - 5.44 um
+     - y = 723.86 (rx_rst_n) to 843.54 (rx_ovr), rx_fclk at 783.70
+   * - modulator and PPS
+     - east, met3
+     - mod_chip, mod_epoch, pps_in
+     - 5.44 um, then 112.88 um
+     - y = 783.70 (mod_chip) to 902.02 (pps_in)
+   * - AHB-Lite and irq, 93 pins
+     - north, met2
+     - as the pin placer chose, not by bus: 70 pins from haddr[0] to hclk,
+       then irq, hwdata[30] and hrdata[14], htrans[0] alone, and 19 pins from
+       hwdata[29] to hrdata[16]
+     - 0.92 um
+     - x = 1,393.11 (haddr[0]) to 1,520.99 (hrdata[16]), hclk at 1,456.59,
+       hresetn at 1,421.63, irq at 1,469.47
+   * - core clock, core reset and scan, 20 pins
+     - south, met2
+     - scan_in[4], scan_in[7], scan_out[3], scan_out[7], scan_mode, then
+       core_clk, scan_en, scan_in[0] to [3], scan_in[5], scan_in[6],
+       scan_out[0] to [2], scan_out[4] to [6], core_rst_n
+     - 0.92 um
+     - x = 698.51 (scan_in[4]) to 738.07 (core_rst_n), core_clk at 725.19
+
+Each ADC lane group is centred on its forwarded clock pin, as the
+specification asks. Read the exact position of any AHB pin from the abstract.
+
+The abstract blocks li1 and met1 to met5 over the whole die, so your router
+must not cross the block on any layer. The one exception is met5 in the west
+and east margins, where you extend the supply straps (see `Supplies and
+power`_). Reach every signal pin from outside the die, on its own layer.
+
+Supplies and power
+------------------
+
+The block has one supply pair, VDD and VSS, at the core voltage of the
+corner. Inside, the cells' VPWR and VPB and the SRAMs' vccd1 join VDD, and
+VGND, VNB and vssd1 join VSS. The block's grid is met1 rails, met4 straps
+(1.6 um wide, 27.14 um pitch) and met5 straps, which also pass over the
+macros and join their met4 supply stripes.
+
+You connect the chip's supply to the met5 straps, which are the block's only
+supply pins. They run horizontally from x = 15.18 to 1,972.48 um:
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - straps
+     - width
+     - pitch
+     - lowest and highest strap (y of the lower edge)
+   * - VDD
+     - 47
+     - 1.6 um
+     - 27.2 um
+     - 50.88 and 1,302.08 um
+   * - VSS
+     - 48
+     - 1.6 um
+     - 27.2 um
+     - 37.28 and 1,315.68 um
+
+VDD and VSS alternate 13.6 um apart. You extend each strap in its own width
+across the gap between the die edge and its end (15.18 um on the west, 15.0 um
+on the east), from your ring or from your met5 straps outside the block. A top
+grid of met5 straps at the same pitch and offset meets them directly. Feed both
+ends of every strap, except the VDD strap at y = 785.28 um. The gaps hold no
+metal of the block on met5 but one jog of the rx_i[7] route, at x = 11.18 to
+12.78 um and y = 787.78 um on the west, whose edge lies 0.1 um from that
+strap's line, so feed that strap from the east end alone.
+
+IR drop. Sign-off of run 21 found a static drop of 0.035% on VDD (0.622 mV)
+and 0.036% on VSS (0.641 mV) at tt, 1.8 V, with 61.8 mW drawn. It fed the
+grid over the whole length of every met5 strap, so these figures are a lower
+bound. At the top the current reaches the straps only at their ends. A strap
+is 1,957.3 um of 1.6 um met5, about 1,223 squares at the kit's 0.0285 ohm per
+square, or 34.9 ohm. 61.8 mW at 1.8 V is 34.3 mA a rail, about 0.73 mA a
+strap. Spread evenly along a strap fed at both ends, that current drops
+I R / 8 = 3.2 mV (0.18%) at its middle. Fed at one end, it would drop
+I R / 2 = 12.7 mV (0.71%). The specification's limit is 3% per rail for the
+block and the levels above it together, because their drops add. With both
+ends fed, about 2.8% per rail therefore remains for the top's grid up to the
+strap ends. This estimate is not a run, and it rests on the SRAM power below.
+
+Power. The block's own check (``make idle-power``, run 21) compares two
+windows of the testbench workload of the same length, one at full load with
+partner ranging on and one with ranging idle. lb_fclk was stopped in both, as
+outside calibration epochs. Sign-off reports the average over the whole
+workload at tt.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (run 21)
+     - ss_100C_1v60
+     - tt_025C_1v80
+   * - cells at full load (clock tree)
+     - 17.36 mW (7.57 mW)
+     - 21.51 mW (9.32 mW)
+   * - cells with ranging idle (clock tree)
+     - 2.16 mW (1.52 mW)
+     - 2.34 mW (1.83 mW)
+   * - idle over full load
+     - 12.5%
+     - 10.9%
+   * - six SRAMs at full load, idle
+     - 12.27 mW, 0.17 mW
+     - 12.27 mW, 0.17 mW
+   * - sign-off, whole workload
+     - not run
+     - 61.8 mW
+
+The SRAMs have a typical view only, so their figures are the same at both
+corners and are estimates. Sign-off's 61.8 mW is 20.1 mW of cells and 41.7 mW
+of macros, which is the SRAM view's 11.7 mW plus the 5 mW a macro that the
+specification sets for the IR-drop analysis. For the chip's supply budget at
+full load, 21.5 mW of cells and 30 mW for the macros (51.5 mW at tt) covers
+both SRAM estimates.
 
 Clocks
 ------
 
-Drive core_clk from the chip synthesizer at 81.84 MHz. It times the
-transmitter through mod_epoch and mod_chip, so its jitter is the transmitter's.
-rx_fclk and lb_fclk come straight from the ADCs' forwarded clock pins, on the
-west edge beside their lanes. Keep their routes at the top short and matched to
-their lanes, because the capture is hold-bound: the data changes 1.0 ns after
-the forwarded edge. hclk is the fabric's 50 MHz clock.
+.. list-table::
+   :header-rows: 1
 
-In shift mode every clock runs at 20 MHz with scan_mode and scan_en high.
+   * - clock
+     - source
+     - functional
+     - what the block needs
+   * - core_clk
+     - chip synthesizer, times the transmitter
+     - 81.84 MHz (timed at 12.218 ns)
+     - balanced at the top against its insertion (below)
+   * - rx_fclk
+     - receive ADC, forwarded
+     - 81.84 MHz, asynchronous
+     - within 244 ppm of core_clk, routed matched to its lanes
+   * - lb_fclk
+     - loopback ADC, forwarded
+     - 81.84 MHz, asynchronous, may stop outside calibration
+     - as rx_fclk
+   * - hclk
+     - fabric
+     - 50 MHz, asynchronous
+     - above 27.3 MHz
 
-Resets
-------
+Each elastic buffer absorbs two entries of drift within an epoch, which is
+244 ppm between its ADC clock and core_clk. A larger offset marks the epoch
+invalid (see the plan, section Elastic buffer). The bridge's acknowledge tags
+need the hclk period to be shorter than three core_clk periods (see the plan,
+section Register interface and interrupts). In the shift mode every clock runs
+at 20 MHz.
 
-Each clock domain has its own active-low reset. core_rst_n, rx_rst_n and
-lb_rst_n may be asserted asynchronously; hold each for at least its minimum
-length from the plan's reset table. hresetn must be released synchronously to
-hclk, as AHB-Lite requires.
+Insertion. mod_epoch, mod_chip and pps_in are timed against core_clk at the
+top, so your tree must deliver core_clk to the block early by its insertion,
+like any other sink. The AHB pins are timed against hclk in the same way. The
+table gives the latency from each clock pin to the clock pins of its
+registers:
 
-Loopback ADC
-------------
+.. list-table::
+   :header-rows: 1
 
-lb_adc_en requests the loopback ADC. Start lb_fclk and its data no later than
-``LB_LEAD`` - 32 core cycles after lb_adc_en rises, and stop it, if you wish,
-after lb_adc_en falls. A late start makes that calibration epoch invalid; it is
-reported, never silently used.
+   * - clock
+     - corner
+     - mean
+     - spread without derate
+     - with the block's 5% derate (early to late)
+   * - core_clk
+     - ss
+     - 2.799 ns
+     - 2.68 to 2.97 ns
+     - 2.55 to 3.12 ns
+   * - core_clk
+     - tt
+     - 1.538 ns
+     - 1.48 to 1.62 ns
+     - 1.40 to 1.70 ns
+   * - core_clk
+     - ff
+     - 1.030 ns
+     - 0.99 to 1.08 ns
+     - 0.94 to 1.13 ns
+   * - rx_fclk
+     - ss, tt, ff
+     - 1.317, 0.724, 0.487 ns
+     - 1.31 to 1.33, 0.72 to 0.74, 0.48 to 0.50 ns
+     - 1.25 to 1.39, 0.68 to 0.78, 0.46 to 0.53 ns
+   * - lb_fclk
+     - ss, tt, ff
+     - 1.282, 0.707, 0.476 ns
+     - 1.27 to 1.31, 0.70 to 0.74, 0.47 to 0.50 ns
+     - 1.21 to 1.37, 0.67 to 0.77, 0.45 to 0.53 ns
+   * - hclk
+     - ss, tt, ff
+     - 0.943, 0.515, 0.345 ns
+     - 0.84 to 0.97, 0.48 to 0.53, 0.33 to 0.35 ns
+     - 0.80 to 1.02, 0.45 to 0.55, 0.31 to 0.37 ns
+
+These figures were measured on run 21's routed netlist (``twtt.v``), in one
+OpenSTA session a corner with that corner's SPEF and cell Liberty and the
+SRAMs' typical view. The four clocks were propagated from their pins at a
+0.1 ns input transition, with scan_mode and scan_en at 0. The mean is the
+average, over the clock's edge-triggered registers (8,285, 200, 200 and 93),
+of the midpoint between early and late arrival. Clock gates, the scan lockup
+latch and the SRAMs are left out. Without derate the SRAMs' clock pins see
+core_clk at 2.68 to 2.71 ns at ss and the lockup latch sees rx_fclk at
+1.25 ns. A 0.2 ns transition at the pin adds about 0.05 ns at ss, 0.03 ns at
+tt and 0.02 ns at ff. Sign-off drives each clock pin from a buf_4 and reports
+the mean from that buffer's input, which at ss is 2.877 ns for core_clk and
+1.235 ns for hclk. The late core_clk figure at ss is the one that the
+specification limits to 3.5 ns, and the block's own check (``make
+clock-tree``, run 21) gives it as 3.18 ns with a skew of 0.28 ns.
+
+The ADC clocks are not balanced at the top. Their lanes are timed against the
+forwarded clock at the block's pin, so route each lane group and its clock pin
+with matched delays. The capture is hold-bound, since data changes 1.0 ns
+after the forwarded edge. Inside the block the spread across the 21 lanes of a
+port is 0.210 ns at worst (``make lane-spread``, run 21, against 0.5 ns).
 
 Timing at the boundary
 ----------------------
+
+The budgets below are those of the block's constraints and of sign-off. An
+input range gives the earliest and latest change of the data after the
+reference edge, and an output range the minimum and maximum output delay
+outside the block. The ADC lanes in the functional mode count from the
+forwarded clock's edge at the pin. Every other budget counts from the mean
+arrival of its clock at the block's registers (the mean column above), so it
+holds as stated when your tree balances the block's insertion against its own
+sinks. Each budget assumes a buf_4 driving every input and 10 fF on every
+output.
 
 .. list-table::
    :header-rows: 1
 
    * - ports
-     - budget
-   * - rx_i, rx_q, rx_ovr and the lb equivalents
-     - data valid 1.0 to 6.1 ns after the forwarded edge, at the pins
+     - clock
+     - func
+     - shift (20 MHz)
+     - worst slack, func, run 21 (setup at ss, hold at ff)
+   * - rx_i, rx_q, rx_ovr
+     - rx_fclk
+     - input 1.0 to 6.1 ns, at the pin
+     - input 1.0 to 6.1 ns
+     - +5.240, +0.806 ns
+   * - lb_i, lb_q, lb_ovr
+     - lb_fclk
+     - input 1.0 to 6.1 ns, at the pin
+     - input 1.0 to 6.1 ns
+     - +5.312, +0.812 ns
    * - mod_epoch, mod_chip, lb_adc_en
-     - 5.5 ns output delay against core_clk
+     - core_clk
+     - output 0.0 to 5.5 ns
+     - output 0.0 to 5.5 ns
+     - +3.097 (lb_adc_en), +0.416 ns (mod_epoch)
    * - pps_in
-     - 4.9 ns input delay against core_clk
-   * - AHB inputs and outputs, irq
-     - 9.0 ns against hclk
+     - core_clk
+     - input 0.0 to 4.9 ns
+     - input 0.0 to 4.9 ns
+     - +5.402, +0.138 ns
+   * - hsel, haddr, htrans, hwrite, hsize, hready, hwdata, hresetn
+     - hclk
+     - input 0.0 to 9.0 ns
+     - input 0.0 to 9.0 ns
+     - +7.324, +0.127 ns
+   * - hrdata, hreadyout, hresp, irq
+     - hclk
+     - output 0.0 to 9.0 ns
+     - output 0.0 to 9.0 ns
+     - +8.339, +0.270 ns
+   * - scan_in[5:0], scan_out[5:0]
+     - core_clk
+     - 0.0 to 2.4 ns
+     - 0.0 to 10.0 ns
+     - +7.511 (in), +6.357 ns (out) for all scan pins, hold +0.194 and
+       +0.394 ns
+   * - scan_in[6], scan_out[6]
+     - hclk
+     - 0.0 to 4.0 ns
+     - 0.0 to 10.0 ns
+     - (as above)
+   * - scan_in[7], scan_out[7]
+     - rx_fclk in, lb_fclk out
+     - 0.0 to 2.4 ns
+     - 0.0 to 10.0 ns
+     - (as above)
    * - core_rst_n, rx_rst_n, lb_rst_n
-     - asynchronous, at most 12.0 ns to their synchronizers
+     - none
+     - asynchronous
+     - asynchronous
+     - the block bounds each pin to its synchronizers to 12.0 ns
+   * - scan_mode, scan_en
+     - none
+     - held at 0
+     - held at 1
+     -
 
-Power
------
+The slacks are those of ``make worst-paths`` on run 21 (``runs/14_closure.rst``,
+section Worst paths). In the shift mode every setup slack is above +9 ns, and
+hold is as in the functional mode except for the ADC lanes (+1.29 ns). The
+smallest margins are the hold of the AHB inputs and of pps_in, about 0.13 ns.
 
-The block's supplies are VPWR and VGND for the cells and vccd1 and vssd1 of the
-macros, joined to one grid on met4 and met5. The static IR-drop limit of 3% per
-rail is the block's own share. At the chip top the drops of the top grid and
-the block grid add, so the top must keep its own drop to what is left of the
-chip's budget.
+Timing models
+-------------
+
+One Liberty model is written for each corner and mode, with the cell
+``twtt``: ``views/twtt.CORNER.MODE.lib`` for ss_100C_1v60, tt_025C_1v80 and
+ff_n40C_1v95 in func and shift. Use the func models with scan_mode and scan_en
+at 0 and the shift models for shifting at 20 MHz. Each model is written from
+its mode's constraints without driving cells and with propagated clocks, so
+its arcs take the input transition and the load that your design gives. The
+models hold timing only, no power. The writer leaves out path exceptions with
+``-through`` or ``-to``, so a model may be tighter than the block. Every path
+through an SRAM is an estimate, because the SRAMs have a typical view only.
+The models include the block's own derates (5% early and late, 10% on the
+SRAMs), so you must not derate the twtt cell again at the top.
+
+Each clock pin carries min_clock_tree_path and max_clock_tree_path arcs. At
+ss and a 0.1 ns transition they give 2.68 and 2.97 ns for core_clk and 1.25
+and 1.33 ns for rx_fclk, the earliest and latest clock pin of the domain,
+SRAMs and lockup latch included, as in the spread column above.
+
+The check ``make boundary-model`` compares each port group of the model with
+the routed netlist at each corner and mode. Its result is recorded in
+``runs/15_handoff.rst``. The models belong to run 21's layout only. After a
+change of the layout ``make update-views`` writes them again, and sign-off
+holds the committed copies equal to the built ones within 1%.
+
+Resets
+------
+
+Each clock domain has its own active-low reset. core_rst_n, rx_rst_n and
+lb_rst_n may be asserted at any time, and each is released through a
+two-stage synchronizer in its own domain. hresetn must be released
+synchronously to hclk, as AHB-Lite requires, and is timed as an AHB input.
+All four may be asserted together in any order. Hold each for at least its
+minimum length, which covers the synchronizers, the buffer pointers and the
+bridge handshake that it must clear:
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - minimum length
+     - what it does alone
+   * - core_rst_n
+     - 16 core_clk cycles and 4 hclk cycles
+     - Every core_clk register returns to reset, and the first epoch starts in
+       the third core cycle after the release. lb_adc_en, mod_epoch and
+       mod_chip fall at once. Both buffers' read sides go idle, the history
+       records are marked invalid (the memories keep their contents), and
+       every AHB access is answered with ERROR until the release has crossed
+       into hclk.
+   * - rx_rst_n
+     - 4 rx_fclk cycles with the clock running, and at least 4 core_clk cycles
+     - The receive write side clears. The read side goes idle, shows
+       ``STATUS.RX_RUNNING`` low, marks the current receive epoch invalid and
+       restarts on its own after the release.
+   * - lb_rst_n
+     - 4 lb_fclk cycles with the clock running, and at least 4 core_clk cycles
+     - As rx_rst_n, for the loopback buffer. With lb_fclk stopped the reset
+       asserts at once and is released at the second lb_fclk edge after
+       lb_rst_n rises.
+   * - hresetn
+     - 2 hclk cycles
+     - The AHB slave and the hclk side of the bridge clear. An access that
+       the core had already received is completed there, and one that it had
+       not is not performed. The first transfer after the release is accepted
+       and completed. irq keeps following ``IRQ_STATUS``.
+
+The plan (section Clocks and resets) and the interface document (section Bus
+protocol) give the cycle-exact behaviour, including when the first AHB
+transfer after a core reset is accepted.
+
+Loopback ADC
+------------
+
+lb_adc_en requests the loopback ADC around each calibration epoch. Start
+lb_fclk and its data no later than ``LB_LEAD`` - 32 core cycles after
+lb_adc_en rises (``LB_LEAD`` is 256 after reset), and stop them, if you wish,
+once lb_adc_en has fallen. A late start makes that calibration epoch invalid,
+which the block reports rather than uses (see the plan, section Epoch timer).
+
+Scan
+----
+
+The block has eight chains, stitched by location after placement. Their
+lengths come from the placement log of run 21
+(``3_1_place_gp_skip_io.log``), and ``make scan-shift`` shifted a marker
+through every chain of run 21's netlist at 20 MHz (SCAN PASS).
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain (scan_in, scan_out)
+     - clock
+     - flops
+   * - 0 to 4
+     - core_clk
+     - 1,381 each
+   * - 5
+     - core_clk
+     - 1,380
+   * - 6
+     - hclk
+     - 93
+   * - 7
+     - rx_fclk, then lb_fclk through a lockup latch
+     - 200 + 200
+
+The longest chain takes 1,381 shift cycles, 69.1 us at 20 MHz. In the
+functional mode you hold scan_mode and scan_en at 0. To shift, hold both at 1
+and run every clock at 20 MHz. With scan_mode high every clock gate of the
+RTL is open and every reset synchronizer passes its raw reset pin, so hold
+core_rst_n, rx_rst_n and lb_rst_n high while shifting. scan_en also opens the
+clock gates that synthesis inferred.
+
+The lockup latch (``scan_lockup``) is transparent while rx_fclk is low and
+holds the last rx_fclk bit of chain 7 through the high phase. Drive rx_fclk and
+lb_fclk from the same tester clock while shifting, so that both rise together
+and the latch absorbs the difference between their trees. The shift budgets
+are in `Timing at the boundary`_. A capture cycle, with scan_mode high and
+scan_en low, is not a mode of the constraints and has not been timed.
