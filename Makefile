@@ -335,7 +335,7 @@ POWER_JUDGED_CORNER := ss_100C_1v60
 POWER_CORNERS := ss_100C_1v60 tt_025C_1v80
 GATED_SHARE_MIN_PCT := 85
 
-.PHONY: lane-spread clock-tree gated-share idle-power sram-slew scan-shift xcheck check-scripts own-checks formal worst-paths
+.PHONY: lane-spread clock-tree gated-share idle-power sram-slew scan-shift xcheck check-scripts own-checks formal worst-paths boundary-model
 
 # Time every ADC lane at each corner, one session a corner.
 LANE_SPREAD_SDC ?= constraints/func.sdc
@@ -441,7 +441,7 @@ sram-slew:
 	done; \
 	exit $$status
 
-own-checks: lane-spread clock-tree gated-share idle-power sram-slew scan-shift xcheck gate-probe
+own-checks: lane-spread clock-tree gated-share idle-power sram-slew scan-shift xcheck gate-probe boundary-model
 
 # Report the worst path of each path group, setup at ss and hold at ff, in each mode, for the run records.
 worst-paths:
@@ -453,6 +453,46 @@ worst-paths:
 	    $(VIEW_EXE) -exit -no_init scripts/worst_paths.tcl > $(CHECKS)/worst_paths.$$1.$$2.log 2>&1 || status=1; \
 	  grep -E "^(worst_paths|GROUP|Error)" $(CHECKS)/worst_paths.$$1.$$2.log | grep -v "^worst_paths: reading"; \
 	done; \
+	exit $$status
+
+# Time the boundary of each corner and mode once through the model and once through the routed netlist
+# with the corner's parasitics, under the mode's clocks, case analysis, drive, load and derates, and
+# compare each port group. The twelve sessions run side by side. A pairs file of "CORNER:MODEL_CORNER"
+# words times a netlist corner against another corner's model.
+TIMER_EXE ?= $(shell command -v sta)
+BOUNDARY_MODELS ?= views
+BOUNDARY_PAIRS_FILE ?=
+BOUNDARY_PAIRS = $(if $(BOUNDARY_PAIRS_FILE),$(shell grep -v "^#" $(BOUNDARY_PAIRS_FILE)),$(foreach corner,$(TIMING_CORNERS),$(corner):$(corner)))
+BOUNDARY_MODES := func shift
+BOUNDARY_TOLERANCE_PS := 10
+BOUNDARY_TOLERANCE_PCT := 1
+boundary-model:
+	@rm -rf $(CHECKS)/boundary_model
+	@mkdir -p $(CHECKS)/boundary_model
+	@echo "boundary-model: netlist:model corners $(BOUNDARY_PAIRS), modes $(BOUNDARY_MODES), models from $(BOUNDARY_MODELS)"
+	@pids=""; \
+	for pair in $(BOUNDARY_PAIRS); do \
+	  corner=$${pair%%:*}; model=$${pair#*:}; \
+	  for mode in $(BOUNDARY_MODES); do \
+	    for side in netlist model; do \
+	      $(CHECK_ENV) CHECK_WORK=$(abspath $(CHECKS))/boundary_model CHECK_SDC=$(abspath constraints/$$mode.sdc) \
+	        CHECK_CORNER=$$corner CHECK_MODE=$$mode BOUNDARY_SIDE=$$side \
+	        BOUNDARY_NETLIST=$(abspath $(HANDOFF))/$(DESIGN).v BOUNDARY_SPEF=$(abspath $(HANDOFF))/$(DESIGN).$$corner.spef \
+	        BOUNDARY_MODEL=$(abspath $(BOUNDARY_MODELS))/$(DESIGN).$$model.$$mode.lib \
+	        $(TIMER_EXE) -no_init -exit scripts/boundary_model.tcl > $(CHECKS)/boundary_model/$$side.$$corner.$$mode.log 2>&1 & \
+	      pids="$$pids $$!"; \
+	    done; \
+	  done; \
+	done; \
+	status=0; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for log in $(CHECKS)/boundary_model/*.log; do \
+	  grep -E "^boundary_model: (FAIL|netlist at|model at|model library)|^Error" $$log; \
+	done; \
+	CHECK_WORK=$(abspath $(CHECKS))/boundary_model BOUNDARY_PAIRS="$(BOUNDARY_PAIRS)" BOUNDARY_MODES="$(BOUNDARY_MODES)" \
+	  BOUNDARY_TOLERANCE_PS=$(BOUNDARY_TOLERANCE_PS) BOUNDARY_TOLERANCE_PCT=$(BOUNDARY_TOLERANCE_PCT) \
+	  tclsh scripts/boundary_table.tcl > $(CHECKS)/boundary_model/table.txt || status=1; \
+	cat $(CHECKS)/boundary_model/table.txt; \
 	exit $$status
 
 # Prove the discriminator's surviving table-tag mutant invisible at its ports (tests/formal), outside CI

@@ -53,6 +53,8 @@ expect_miss gate_probe "open cycles in idle epoch" gate-probe \
   GATE_PROBE_RTL='$(filter-out rtl/ranging_clock.sv,$(RTL_FILES)) tests/cases/gate_probe/ranging_clock_open.sv'
 # The kit's own 0.04 ns limit, which no cell meets, must fail on the routed design.
 expect_miss sram_slew "pin groups over 0.040" sram-slew SRAM_INPUT_SLEW_NS=0.04
+expect_miss boundary_model "^(core_outputs|ahb_outputs) +max .*MISS" boundary-model \
+  BOUNDARY_PAIRS_FILE=tests/cases/boundary_model/ss_against_ff.txt
 
 # The gated bank passes, so the share check is seen to pass on a small input too.
 expect_pass gated_share "its gated case" gated-share GATED_NETLIST=tests/cases/gated_share/register_banks.v GATED_TOP=gated_banks
@@ -66,6 +68,7 @@ expect_pass xcheck "the RTL" xcheck
 expect_pass idle_power "the routed design" idle-power
 expect_pass sram_slew "the routed design" sram-slew
 expect_pass gate_probe "the RTL" gate-probe
+expect_pass boundary_model "the routed design" boundary-model
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
