@@ -65,6 +65,10 @@ export PLACE_DENSITY = 0.62
 export GPL_ROUTABILITY_DRIVEN = 0
 export GPL_TIMING_DRIVEN = 1
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/padding.tcl
+# Buffer each data input beside its pin where its nearest load is farther away (flow/port_buffers.tcl).
+export POST_RESIZE_TCL = $(FLOW_DIR)/port_buffers.tcl
+export PORT_BUFFER_DISTANCE_UM = 100
+export PORT_BUFFER_CELL = sky130_fd_sc_hd__buf_4
 # Keep each inferred gate's registers together (flow/place_gates.tcl).
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place_gates.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place_gates.tcl
