@@ -3,8 +3,8 @@ Integration notes
 
 ``twtt`` reaches the chip top as a hard macro. You place it, connect its two
 supplies and its 163 signal pins, time the chip with its models and run its scan
-chains. Everything here comes from the layout of run 21 in the runs table
-(commit 2b43ae3, recorded in ``runs/14_closure.rst``), unless a figure names
+chains. Everything here comes from the layout of run 22 in the runs table
+(commit 8769f80, recorded in ``runs/15_handoff.rst``), unless a figure names
 another source. ``make views`` writes the hand-off files into
 ``build/twtt/handoff``, and the abstract and the six models are also committed
 in ``views/``:
@@ -20,7 +20,7 @@ in ``views/``:
    * - ``twtt.lef``
      - the abstract, with li1 and met1 to met5 blocked over the whole die
    * - ``twtt.v``
-     - the routed netlist, without taps, fill, decaps and the 50 antenna diodes
+     - the routed netlist, without taps, fill, decaps and the 47 antenna diodes
        (the SPEF still names the diodes, and a timer drops them with a warning)
    * - ``twtt.CORNER.spef``
      - parasitics of ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, extracted
@@ -28,15 +28,18 @@ in ``views/``:
    * - ``twtt.CORNER.MODE.lib``
      - the timing model of each corner in the modes func and shift
    * - ``twtt.func.sdc``, ``twtt.shift.sdc``
-     - the block's constraints as its timer holds them, for timing the block
-       alone
+     - the block's constraints as its timer holds them after the clock tree
+       is built
 
-In the two SDC files the core_clk and hclk port delays stand against the clock
-edge at the pin. The constraints in ``constraints/`` count them from the mean
-clock arrival at the block's registers, as the budgets below do. A timing run
-with the written files therefore moves those ports by one insertion, so the
-outputs lose that much setup slack and the inputs that much hold slack (at ss,
-lb_adc_en keeps +0.09 ns of setup and pps_in misses hold by 2.14 ns).
+Use the two SDC files with ``twtt.v`` and a SPEF to time the block alone, for
+example to try a change of its budgets, and use the models at the chip top. The
+clocks in them are propagated, and each core_clk and hclk budget keeps its
+reference pin, a register that its clock reaches near the mean arrival, so the
+budgets count from the same point as in `Timing at the boundary`_. Timed this way with
+the SPEF of each corner, lb_adc_en keeps +2.26 ns of setup at ss and pps_in
++0.19 ns of hold at ff, where sign-off found +2.29 and +0.18 ns. Paths inside
+the block come out up to 0.13 ns tighter than in sign-off, which extracts its
+own parasitics from the layout.
 
 Outline and pins
 ----------------
@@ -44,7 +47,7 @@ Outline and pins
 The die is 1,987.48 by 1,336.92 um (2,657,100 um2, aspect 1.487), with its
 origin at the lower left corner (``FOREIGN twtt 0 0``). The core lies at least
 15 um inside the die edges. That margin holds no rows, and the pins sit on the
-die edge. The positions below are pin centres in the abstract of run 21,
+die edge. The positions below are pin centres in the abstract of run 22,
 and the DEF of the same layout (``build/twtt/views/final.def``) gives the same
 ones. The west and east pins are met3 shapes of 0.8 by 0.3 um, and the north
 and south pins met2 shapes of 0.14 by 0.485 um.
@@ -136,25 +139,26 @@ VDD and VSS alternate 13.6 um apart. You extend each strap in its own width
 across the gap between the die edge and its end (15.18 um on the west, 15.0 um
 on the east), from your ring or from your met5 straps outside the block. A top
 grid of met5 straps at the same pitch and offset meets them directly. Feed both
-ends of every strap, except the VDD strap at y = 785.28 um. The gaps hold no
-metal of the block on met5 but one jog of the rx_i[7] route, at x = 11.18 to
-12.78 um and y = 787.78 um on the west, whose edge lies 0.1 um from that
-strap's line, so feed that strap from the east end alone.
+ends of every strap. The gaps hold no metal of the block on met5 but one jog
+of the rx_i[2] route on the west, at x = 10.70 to 12.30 um and y = 752.68 to
+755.88 um. It lies 2.2 um below the VDD strap at y = 758.08 um, more than the
+1.6 um spacing of met5, so that strap's extension clears it, but put no other
+met5 in that part of the gap.
 
-IR drop. Sign-off of run 21 found a static drop of 0.035% on VDD (0.622 mV)
-and 0.036% on VSS (0.641 mV) at tt, 1.8 V, with 61.8 mW drawn. It fed the
+IR drop. Sign-off of run 22 found a static drop of 0.035% on VDD (0.622 mV)
+and 0.036% on VSS (0.641 mV) at tt, 1.8 V, with 62.15 mW drawn. It fed the
 grid over the whole length of every met5 strap, so these figures are a lower
 bound. At the top the current reaches the straps only at their ends. A strap
 is 1,957.3 um of 1.6 um met5, about 1,223 squares at the kit's 0.0285 ohm per
-square, or 34.9 ohm. 61.8 mW at 1.8 V is 34.3 mA a rail, about 0.73 mA a
-strap. Spread evenly along a strap fed at both ends, that current drops
+square, or 34.9 ohm. 62.15 mW at 1.8 V is 34.5 mA a rail, about 0.73 mA a
+VDD strap. Spread evenly along a strap fed at both ends, that current drops
 I R / 8 = 3.2 mV (0.18%) at its middle. Fed at one end, it would drop
-I R / 2 = 12.7 mV (0.71%). The specification's limit is 3% per rail for the
+I R / 2 = 12.8 mV (0.71%). The specification's limit is 3% per rail for the
 block and the levels above it together, because their drops add. With both
 ends fed, about 2.8% per rail therefore remains for the top's grid up to the
 strap ends. This estimate is not a run, and it rests on the SRAM power below.
 
-Power. The block's own check (``make idle-power``, run 21) compares two
+Power. The block's own check (``make idle-power``, run 22) compares two
 windows of the testbench workload of the same length, one at full load with
 partner ranging on and one with ranging idle. lb_fclk was stopped in both, as
 outside calibration epochs. Sign-off reports the average over the whole
@@ -163,31 +167,31 @@ workload at tt.
 .. list-table::
    :header-rows: 1
 
-   * - figure (run 21)
+   * - figure (run 22)
      - ss_100C_1v60
      - tt_025C_1v80
    * - cells at full load (clock tree)
-     - 17.36 mW (7.57 mW)
-     - 21.51 mW (9.32 mW)
+     - 17.67 mW (7.83 mW)
+     - 21.87 mW (9.64 mW)
    * - cells with ranging idle (clock tree)
-     - 2.16 mW (1.52 mW)
-     - 2.34 mW (1.83 mW)
+     - 2.26 mW (1.62 mW)
+     - 2.46 mW (1.95 mW)
    * - idle over full load
-     - 12.5%
-     - 10.9%
+     - 12.8%
+     - 11.3%
    * - six SRAMs at full load, idle
      - 12.27 mW, 0.17 mW
      - 12.27 mW, 0.17 mW
    * - sign-off, whole workload
      - not run
-     - 61.8 mW
+     - 62.15 mW
 
 The SRAMs have a typical view only, so their figures are the same at both
-corners and are estimates. Sign-off's 61.8 mW is 20.1 mW of cells and 41.7 mW
-of macros, which is the SRAM view's 11.7 mW plus the 5 mW a macro that the
-specification sets for the IR-drop analysis. For the chip's supply budget at
-full load, 21.5 mW of cells and 30 mW for the macros (51.5 mW at tt) covers
-both SRAM estimates.
+corners and are estimates. Sign-off's 62.15 mW is 20.5 mW of cells and
+41.7 mW of macros, which is the SRAM view's 11.7 mW plus the 5 mW a macro
+that the specification sets for the IR-drop analysis. For the chip's supply
+budget at full load, 21.9 mW of cells and 30 mW for the macros (51.9 mW at
+tt) covers both SRAM estimates.
 
 Clocks
 ------
@@ -234,60 +238,90 @@ registers:
 
    * - clock
      - corner
-     - mean
-     - spread without derate
-     - with the block's 5% derate (early to late)
+     - mean (ns)
+     - spread without derate (ns)
+     - with the block's 5% derate, early to late (ns)
    * - core_clk
      - ss
-     - 2.799 ns
-     - 2.68 to 2.97 ns
-     - 2.55 to 3.12 ns
+     - 2.963
+     - 2.785 to 3.117
+     - 2.646 to 3.272
    * - core_clk
      - tt
-     - 1.538 ns
-     - 1.48 to 1.62 ns
-     - 1.40 to 1.70 ns
+     - 1.623
+     - 1.522 to 1.699
+     - 1.446 to 1.784
    * - core_clk
      - ff
-     - 1.030 ns
-     - 0.99 to 1.08 ns
-     - 0.94 to 1.13 ns
+     - 1.084
+     - 1.005 to 1.133
+     - 0.955 to 1.190
    * - rx_fclk
-     - ss, tt, ff
-     - 1.317, 0.724, 0.487 ns
-     - 1.31 to 1.33, 0.72 to 0.74, 0.48 to 0.50 ns
-     - 1.25 to 1.39, 0.68 to 0.78, 0.46 to 0.53 ns
+     - ss
+     - 1.358
+     - 1.354 to 1.366
+     - 1.286 to 1.434
+   * - rx_fclk
+     - tt
+     - 0.754
+     - 0.751 to 0.768
+     - 0.713 to 0.807
+   * - rx_fclk
+     - ff
+     - 0.512
+     - 0.510 to 0.523
+     - 0.484 to 0.549
    * - lb_fclk
-     - ss, tt, ff
-     - 1.282, 0.707, 0.476 ns
-     - 1.27 to 1.31, 0.70 to 0.74, 0.47 to 0.50 ns
-     - 1.21 to 1.37, 0.67 to 0.77, 0.45 to 0.53 ns
+     - ss
+     - 1.292
+     - 1.284 to 1.303
+     - 1.220 to 1.368
+   * - lb_fclk
+     - tt
+     - 0.716
+     - 0.708 to 0.735
+     - 0.673 to 0.771
+   * - lb_fclk
+     - ff
+     - 0.488
+     - 0.480 to 0.500
+     - 0.456 to 0.524
    * - hclk
-     - ss, tt, ff
-     - 0.943, 0.515, 0.345 ns
-     - 0.84 to 0.97, 0.48 to 0.53, 0.33 to 0.35 ns
-     - 0.80 to 1.02, 0.45 to 0.55, 0.31 to 0.37 ns
+     - ss
+     - 0.913
+     - 0.815 to 0.950
+     - 0.774 to 0.997
+   * - hclk
+     - tt
+     - 0.502
+     - 0.467 to 0.519
+     - 0.444 to 0.545
+   * - hclk
+     - ff
+     - 0.338
+     - 0.319 to 0.349
+     - 0.303 to 0.366
 
-These figures were measured on run 21's routed netlist (``twtt.v``), in one
+These figures were measured on run 22's routed netlist (``twtt.v``), in one
 OpenSTA session a corner with that corner's SPEF and cell Liberty and the
 SRAMs' typical view. The four clocks were propagated from their pins at a
 0.1 ns input transition, with scan_mode and scan_en at 0. The mean is the
 average, over the clock's edge-triggered registers (8,285, 200, 200 and 93),
 of the midpoint between early and late arrival. Clock gates, the scan lockup
 latch and the SRAMs are left out. Without derate the SRAMs' clock pins see
-core_clk at 2.68 to 2.71 ns at ss and the lockup latch sees rx_fclk at
-1.25 ns. A 0.2 ns transition at the pin adds about 0.05 ns at ss, 0.03 ns at
+core_clk at 2.851 to 2.890 ns at ss and the lockup latch sees rx_fclk at
+1.26 ns. A 0.2 ns transition at the pin adds about 0.05 ns at ss, 0.03 ns at
 tt and 0.02 ns at ff. Sign-off drives each clock pin from a buf_4 and reports
-the mean from that buffer's input, which at ss is 2.877 ns for core_clk and
-1.235 ns for hclk. The late core_clk figure at ss is the one that the
+the mean from that buffer's input, which at ss is 3.060 ns for core_clk and
+1.087 ns for hclk. The late core_clk figure at ss is the one that the
 specification limits to 3.5 ns, and the block's own check (``make
-clock-tree``, run 21) gives it as 3.18 ns with a skew of 0.28 ns.
+clock-tree``, run 22) gives it as 3.40 ns with a skew of 0.35 ns.
 
 The ADC clocks are not balanced at the top. Their lanes are timed against the
 forwarded clock at the block's pin, so route each lane group and its clock pin
 with matched delays. The capture is hold-bound, since data changes 1.0 ns
 after the forwarded edge. Inside the block the spread across the 21 lanes of a
-port is 0.210 ns at worst (``make lane-spread``, run 21, against 0.5 ns).
+port is 0.218 ns at worst (``make lane-spread``, run 22, against 0.5 ns).
 
 Timing at the boundary
 ----------------------
@@ -300,7 +334,10 @@ forwarded clock's edge at the pin. Every other budget counts from the mean
 arrival of its clock at the block's registers (the mean column above), so it
 holds as stated when your tree balances the block's insertion against its own
 sinks. Each budget assumes a buf_4 driving every input and 10 fF on every
-output.
+output. Inside the block, each input whose first load lay more than 100 um
+from its pin drives a buf_4 placed just inside the core beside the pin. In
+run 22 these are 20 inputs: scan_in[0] to [7], pps_in, core_rst_n, scan_mode,
+haddr[11], hwdata[5] and hwdata[25] to [31].
 
 .. list-table::
    :header-rows: 1
@@ -309,43 +346,43 @@ output.
      - clock
      - func
      - shift (20 MHz)
-     - worst slack, func, run 21 (setup at ss, hold at ff)
+     - worst slack, func, run 22 (setup at ss, hold at ff)
    * - rx_i, rx_q, rx_ovr
      - rx_fclk
      - input 1.0 to 6.1 ns, at the pin
      - input 1.0 to 6.1 ns
-     - +5.240, +0.806 ns
+     - +5.296, +0.779 ns
    * - lb_i, lb_q, lb_ovr
      - lb_fclk
      - input 1.0 to 6.1 ns, at the pin
      - input 1.0 to 6.1 ns
-     - +5.312, +0.812 ns
+     - +5.309, +0.814 ns
    * - mod_epoch, mod_chip, lb_adc_en
      - core_clk
      - output 0.0 to 5.5 ns
      - output 0.0 to 5.5 ns
-     - +3.097 (lb_adc_en), +0.416 ns (mod_epoch)
+     - +2.290 (lb_adc_en), +0.470 ns (mod_chip)
    * - pps_in
      - core_clk
      - input 0.0 to 4.9 ns
      - input 0.0 to 4.9 ns
-     - +5.402, +0.138 ns
+     - +5.170, +0.179 ns
    * - hsel, haddr, htrans, hwrite, hsize, hready, hwdata, hresetn
      - hclk
      - input 0.0 to 9.0 ns
      - input 0.0 to 9.0 ns
-     - +7.324, +0.127 ns
+     - +7.486, +0.136 ns
    * - hrdata, hreadyout, hresp, irq
      - hclk
      - output 0.0 to 9.0 ns
      - output 0.0 to 9.0 ns
-     - +8.339, +0.270 ns
+     - +8.408, +0.261 ns
    * - scan_in[5:0], scan_out[5:0]
      - core_clk
      - 0.0 to 2.4 ns
      - 0.0 to 10.0 ns
-     - +7.511 (in), +6.357 ns (out) for all scan pins, hold +0.194 and
-       +0.394 ns
+     - +7.020 (in), +6.285 ns (out) for all scan pins, hold +0.212 and
+       +0.451 ns
    * - scan_in[6], scan_out[6]
      - hclk
      - 0.0 to 4.0 ns
@@ -367,10 +404,10 @@ output.
      - held at 1
      -
 
-The slacks are those of ``make worst-paths`` on run 21 (``runs/14_closure.rst``,
-section Worst paths). In the shift mode every setup slack is above +9 ns, and
-hold is as in the functional mode except for the ADC lanes (+1.29 ns). The
-smallest margins are the hold of the AHB inputs and of pps_in, about 0.13 ns.
+The slacks are those of ``make worst-paths`` on run 22. In the shift mode
+every setup slack at the boundary is above +36 ns, and hold is as in the
+functional mode except for the ADC lanes (+1.25 ns). The smallest margins are
+the hold of the AHB inputs (+0.136 ns) and of pps_in (+0.179 ns).
 
 Timing models
 -------------
@@ -382,19 +419,30 @@ at 0 and the shift models for shifting at 20 MHz. Each model is written from
 its mode's constraints without driving cells and with propagated clocks, so
 its arcs take the input transition and the load that your design gives. The
 models hold timing only, no power. The writer leaves out path exceptions with
-``-through`` or ``-to``, so a model may be tighter than the block. Every path
-through an SRAM is an estimate, because the SRAMs have a typical view only.
-The models include the block's own derates (5% early and late, 10% on the
-SRAMs), so you must not derate the twtt cell again at the top.
+``-through`` or ``-to``, so a model may be tighter than the block. No arc of
+the models passes through an SRAM. A timing run of run 22's netlist in both
+modes found no path from an input to an SRAM pin and none from an SRAM to an
+output, so the SRAMs' typical-only view does not enter the models.
 
-Each clock pin carries min_clock_tree_path and max_clock_tree_path arcs. At
-ss and a 0.1 ns transition they give 2.68 and 2.97 ns for core_clk and 1.25
-and 1.33 ns for rx_fclk, the earliest and latest clock pin of the domain,
-SRAMs and lockup latch included, as in the spread column above.
+Derate the twtt instance at the top with the chip's 5% early and late derate,
+like any other cell. The models' setup and hold arcs already include the
+block's derates, but their clock-to-output arcs do not, and a timer derates a
+model's delay arcs but not its check arcs. The chip's derate on the instance
+therefore reproduces the block's own timing, and the boundary check below
+times the models in the same way.
 
-The check ``make boundary-model`` compares each port group of the model with
-the routed netlist at each corner and mode. Its result is recorded in
-``runs/15_handoff.rst``. The models belong to run 21's layout only. After a
+Each clock pin carries min_clock_tree_path and max_clock_tree_path arcs,
+without derate. At ss and a 0.1 ns transition they give 2.786 and 3.116 ns
+for core_clk and 1.262 and 1.366 ns for rx_fclk, the earliest and latest
+clock pin of the domain with the SRAMs and the lockup latch included. The
+lockup latch is the earliest rx_fclk pin.
+
+The check ``make boundary-model`` times each port group at every corner and
+mode through the model and through the routed netlist with its SPEF, with a
+buf_4 driving every input, 10 fF on every output and the derates on both
+sides. On run 22 every group agrees within 8.3 ps, against a tolerance of
+10 ps or 1% of the arc, whichever is larger. The record is
+``runs/15_handoff.rst``. The models belong to run 22's layout only. After a
 change of the layout ``make update-views`` writes them again, and sign-off
 holds the committed copies equal to the built ones within 1%.
 
@@ -457,9 +505,9 @@ Scan
 ----
 
 The block has eight chains, stitched by location after placement. Their
-lengths come from the placement log of run 21
+lengths come from the placement log of run 22
 (``3_1_place_gp_skip_io.log``), and ``make scan-shift`` shifted a marker
-through every chain of run 21's netlist at 20 MHz (SCAN PASS).
+through every chain of run 22's netlist at 20 MHz (SCAN PASS).
 
 .. list-table::
    :header-rows: 1
