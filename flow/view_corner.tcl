@@ -10,14 +10,6 @@ set mode $::env(VIEW_MODE)
 set spef $::env(VIEW_OUT)/$::env(VIEW_DESIGN).$corner.spef
 puts "Views: corner $corner, mode $mode"
 
-# Extract the routed wires with the corner's rules, once a corner.
-if {[info exists ::env(VIEW_RC_RULES)]} {
-  puts "Views: extraction rules [file tail $::env(VIEW_RC_RULES)]"
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $::env(VIEW_RC_RULES)
-  write_spef $spef
-}
-
 # Read the constraints before the parasitics, because a load set after them is timed wrongly.
 # The port budgets are counted from the clock tree's mean arrival, so the tree counts as built.
 set ::clock_tree_built 1
