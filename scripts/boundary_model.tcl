@@ -146,7 +146,17 @@ if {$side eq "netlist"} {
   if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
     fail "cannot read the parasitic annotation report"
   }
-  set bare_ports [lsearch -all -inline -regexp [split $annotation \n] {^\s*[^\s/]+\s*$}]
+  set bare_ports {}
+  foreach line [lsearch -all -inline -regexp [split $annotation \n] {^\s*[^\s/]+\s*$}] {
+    set name [string trim $line]
+    # An unread input drives no pin, so it has no wire to extract and no arc to compare.
+    set net [get_nets -quiet $name]
+    if {$net eq "" || [llength [get_pins -quiet -of_objects $net]] == 0} {
+      puts "$check_name: $name drives nothing and carries no parasitics"
+      continue
+    }
+    lappend bare_ports $name
+  }
   if {[llength $bare_ports] > 0} {
     fail "ports without parasitics: [join $bare_ports]"
   }
