@@ -20,11 +20,12 @@ in ``views/``:
    * - ``twtt.lef``
      - the abstract, with li1 and met1 to met5 blocked over the whole die
    * - ``twtt.v``
-     - the routed netlist, without taps, fill, decaps and the 47 antenna diodes
-       (the SPEF still names the diodes, and a timer drops them with a warning)
+     - the routed netlist with its 47 antenna diodes, without taps, fill and
+       decaps
    * - ``twtt.CORNER.spef``
      - parasitics of ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, extracted
-       with the kit's max, nom and min rules
+       with the kit's max, nom and min rules from the same DEF and by the same
+       extractor as in sign-off
    * - ``twtt.CORNER.MODE.lib``
      - the timing model of each corner in the modes func and shift
    * - ``twtt.func.sdc``, ``twtt.shift.sdc``
@@ -35,11 +36,9 @@ Use the two SDC files with ``twtt.v`` and a SPEF to time the block alone, for
 example to try a change of its budgets, and use the models at the chip top. The
 clocks in them are propagated, and each core_clk and hclk budget keeps its
 reference pin, a register that its clock reaches near the mean arrival, so the
-budgets count from the same point as in `Timing at the boundary`_. Timed this way with
-the SPEF of each corner, lb_adc_en keeps +2.26 ns of setup at ss and pps_in
-+0.19 ns of hold at ff, where sign-off found +2.29 and +0.18 ns. Paths inside
-the block come out up to 0.13 ns tighter than in sign-off, which extracts its
-own parasitics from the layout.
+budgets count from the same point as in `Timing at the boundary`_. Timed this
+way with the ss SPEF, the worst setup slack is +1.414 ns and lb_adc_en keeps
++2.290 ns, as in the worst-path report of the same layout.
 
 Outline and pins
 ----------------
@@ -440,7 +439,7 @@ lockup latch is the earliest rx_fclk pin.
 The check ``make boundary-model`` times each port group at every corner and
 mode through the model and through the routed netlist with its SPEF, with a
 buf_4 driving every input, 10 fF on every output and the derates on both
-sides. On run 22 every group agrees within 8.3 ps, against a tolerance of
+sides. On run 22 every group agrees within 7.9 ps, against a tolerance of
 10 ps or 1% of the arc, whichever is larger. The record is
 ``runs/15_handoff.rst``. The models belong to run 22's layout only. After a
 change of the layout ``make update-views`` writes them again, and sign-off
