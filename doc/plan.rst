@@ -74,10 +74,10 @@ The tap count NUM_TAPS is the sizing parameter (planned 48, accepted from 32 to
 64, a multiple of 4). It is 32. The first placed netlist, at 48 taps, had
 44,883 placed cells (runs table, run 1), and each tap costs about 277
 synthesized cells. With gates inferred behind the ranging gate, eight bits to a
-gate, and the review's fixes in (runs table, run 21), synthesis gives 31,499
-cells at 32 taps and placement 36,765, about 17% more for the clock tree,
-repair and hold buffers. At 48 taps that would be about 41,900 placed cells, so
-32 is the value nearest the planned 36,000, which it passes by 2%. The bank
+gate, and the review's fixes in (runs table, run 22), synthesis gives 31,499
+cells at 32 taps and placement 36,976, about 17% more for the clock tree,
+repair, hold and port buffers. At 48 taps that would be about 42,100 placed
+cells, so 32 is the value nearest the planned 36,000, which it passes by 3%. The bank
 then spans 32 samples (390 m of range) around the replica. The history address map keeps 64 tap slots for every
 epoch, so the memories do not change with NUM_TAPS.
 

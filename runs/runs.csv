@@ -20,3 +20,4 @@ run,record,stage,num_taps,wns_core_clk_ns,tns_ns,hold_ns,overflow_tracks,drc,cel
 19,13_nested_gates.rst,gds,32,1.119,0.000,0.136,,,,31801,37621
 20,14_closure.rst,signoff failed,32,0.515,0.000,0.129,,0,441310,31499,
 21,14_closure.rst,signoff,32,1.303,0.000,0.128,,0,444058,31499,36765
+22,15_handoff.rst,signoff,32,1.412,0.000,0.133,,0,447452,31499,36976
