@@ -116,7 +116,7 @@ lef = "build/twtt/kit/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
 [[timing.macro_pin]]
 name = ["u_hist.*.u_sram/addr0", "u_hist.*.u_sram/addr1"]
-reason = "the SRAM views limit slew to 0.04 ns on the address pins, which no cell of the kit meets (a buf_8 beside the pin gives about 0.05 ns at ss); the plan bounds every SRAM data and control input to 0.15 ns, the layout holds repair to that bound, and the own check sram-slew measured 0.114 ns at worst on a switching address pin at ss (run 21); port 1's address is tied to a constant; the constraints hold these pins to 1.0 ns"
+reason = "the SRAM views limit slew to 0.04 ns on the address pins, which no cell of the kit meets (a buf_8 beside the pin gives about 0.05 ns at ss); the plan bounds every SRAM data and control input to 0.15 ns, the layout holds repair to that bound, and the own check sram-slew measured 0.113 ns at worst on a switching address pin at ss (run 22); port 1's address is tied to a constant; the constraints hold these pins to 1.0 ns"
 
 [[inserted]]
 hold = { scan_en = 0 }
