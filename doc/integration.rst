@@ -242,79 +242,83 @@ registers:
      - with the block's 5% derate, early to late (ns)
    * - core_clk
      - ss
-     - 2.963
-     - 2.785 to 3.117
-     - 2.646 to 3.272
+     - 3.015
+     - 2.861 to 3.195
+     - 2.718 to 3.355
    * - core_clk
      - tt
-     - 1.623
-     - 1.522 to 1.699
-     - 1.446 to 1.784
+     - 1.684
+     - 1.594 to 1.777
+     - 1.514 to 1.865
    * - core_clk
      - ff
-     - 1.084
-     - 1.005 to 1.133
-     - 0.955 to 1.190
+     - 1.125
+     - 1.051 to 1.178
+     - 0.999 to 1.237
    * - rx_fclk
      - ss
-     - 1.358
-     - 1.354 to 1.366
-     - 1.286 to 1.434
+     - 1.354
+     - 1.351 to 1.359
+     - 1.284 to 1.427
    * - rx_fclk
      - tt
-     - 0.754
-     - 0.751 to 0.768
-     - 0.713 to 0.807
+     - 0.756
+     - 0.752 to 0.767
+     - 0.715 to 0.805
    * - rx_fclk
      - ff
-     - 0.512
-     - 0.510 to 0.523
-     - 0.484 to 0.549
+     - 0.513
+     - 0.510 to 0.522
+     - 0.485 to 0.548
    * - lb_fclk
      - ss
-     - 1.292
-     - 1.284 to 1.303
-     - 1.220 to 1.368
+     - 1.290
+     - 1.284 to 1.296
+     - 1.220 to 1.361
    * - lb_fclk
      - tt
-     - 0.716
-     - 0.708 to 0.735
-     - 0.673 to 0.771
+     - 0.718
+     - 0.711 to 0.731
+     - 0.676 to 0.767
    * - lb_fclk
      - ff
      - 0.488
-     - 0.480 to 0.500
-     - 0.456 to 0.524
+     - 0.482 to 0.497
+     - 0.458 to 0.522
    * - hclk
      - ss
      - 0.913
-     - 0.815 to 0.950
-     - 0.774 to 0.997
+     - 0.817 to 0.946
+     - 0.776 to 0.994
    * - hclk
      - tt
-     - 0.502
-     - 0.467 to 0.519
-     - 0.444 to 0.545
+     - 0.506
+     - 0.471 to 0.521
+     - 0.447 to 0.547
    * - hclk
      - ff
-     - 0.338
-     - 0.319 to 0.349
-     - 0.303 to 0.366
+     - 0.340
+     - 0.321 to 0.350
+     - 0.305 to 0.367
 
-These figures were measured on run 22's routed netlist (``twtt.v``), in one
-OpenSTA session a corner with that corner's SPEF and cell Liberty and the
-SRAMs' typical view. The four clocks were propagated from their pins at a
-0.1 ns input transition, with scan_mode and scan_en at 0. The mean is the
-average, over the clock's edge-triggered registers (8,285, 200, 200 and 93),
-of the midpoint between early and late arrival. Clock gates, the scan lockup
-latch and the SRAMs are left out. Without derate the SRAMs' clock pins see
-core_clk at 2.851 to 2.890 ns at ss and the lockup latch sees rx_fclk at
-1.26 ns. A 0.2 ns transition at the pin adds about 0.05 ns at ss, 0.03 ns at
-tt and 0.02 ns at ff. Sign-off drives each clock pin from a buf_4 and reports
-the mean from that buffer's input, which at ss is 3.060 ns for core_clk and
-1.087 ns for hclk. The late core_clk figure at ss is the one that the
-specification limits to 3.5 ns, and the block's own check (``make
-clock-tree``, run 22) gives it as 3.40 ns with a skew of 0.35 ns.
+These figures were measured on the hand-off files of run 22, the routed
+netlist ``twtt.v`` with its antenna diodes and the SPEF of each corner, in one
+OpenSTA session a corner with that corner's cell Liberty and the SRAMs'
+typical view. The four clocks were propagated from their pins at a 0.1 ns
+input transition, with scan_mode and scan_en at 0. The mean is the average,
+over the clock's edge-triggered registers (8,285, 200, 200 and 93), of the
+midpoint between early and late arrival. Clock gates, the scan lockup latch
+and the SRAMs are left out. Without derate the SRAMs' clock pins see core_clk
+at 2.893 to 2.941 ns at ss and the lockup latch sees rx_fclk at 1.25 ns. A
+0.2 ns transition at the pin adds about 0.05 ns at ss, 0.03 ns at tt and
+0.02 ns at ff. Sign-off drives each clock pin from a buf_4 and reports the
+mean from that buffer's input, which at ss is 3.060 ns for core_clk and
+1.087 ns for hclk. The same session with a buf_4 on each clock pin gives 3.055
+and 1.086 ns, and every clock at every corner comes within 8 ps of sign-off's
+mean, so the hand-off parasitics reproduce sign-off's clock arrivals. The late
+core_clk figure at ss is the one that the specification limits to 3.5 ns, and
+the block's own check (``make clock-tree``, run 22) gives it as 3.40 ns with a
+skew of 0.35 ns.
 
 The ADC clocks are not balanced at the top. Their lanes are timed against the
 forwarded clock at the block's pin, so route each lane group and its clock pin
@@ -431,10 +435,12 @@ therefore reproduces the block's own timing, and the boundary check below
 times the models in the same way.
 
 Each clock pin carries min_clock_tree_path and max_clock_tree_path arcs,
-without derate. At ss and a 0.1 ns transition they give 2.786 and 3.116 ns
-for core_clk and 1.262 and 1.366 ns for rx_fclk, the earliest and latest
+without derate. At ss and a 0.1 ns transition they give 2.862 and 3.196 ns
+for core_clk and 1.252 and 1.359 ns for rx_fclk, the earliest and latest
 clock pin of the domain with the SRAMs and the lockup latch included. The
-lockup latch is the earliest rx_fclk pin.
+lockup latch is the earliest rx_fclk pin. For every clock and corner these
+arcs agree within 1 ps with the earliest and latest clock pin in the
+measurement of the insertion table.
 
 The check ``make boundary-model`` times each port group at every corner and
 mode through the model and through the routed netlist with its SPEF, with a
