@@ -64,38 +64,92 @@ corner with the open extractor from the DEF that sign-off reads, and the SPEF to
 sign-off's (360.0, 325.2 and 290.0 pF at ss, tt and ff). The hand-off netlist now keeps the 47
 antenna diodes, which the flow's netlist leaves out and the SPEF names.
 
-Every group passes. The worst difference (model minus netlist) of each group over both modes:
+Every group passes. The table gives each group's figure at its worst port, through the model and
+through the netlist in ns, and their difference (model minus netlist) in ps, from the mode with the
+larger difference. The release run of commit 6aa7f07 gave the same table.
 
-================  =====  ==========  ==========  ==========
-Group             Check  ss (ps)     tt (ps)     ff (ps)
-================  =====  ==========  ==========  ==========
-rx lanes          setup  -0.7        -0.2        +0.0
-rx lanes          hold   +1.3        +0.5        +0.4
-lb lanes          setup  -0.2        -0.2        -0.1
-lb lanes          hold   +0.3        +0.5        +0.4
-pps_in            setup  -1.6        -0.9        -0.4
-pps_in            hold   +2.0        +1.0        +0.4
-AHB inputs        setup  -1.5        -0.7        -0.5
-AHB inputs        hold   +1.5        +0.4        +0.2
-hresetn           setup  -1.3        -0.7        -0.5
-hresetn           hold   +1.8        +1.0        +0.6
-core outputs      max    +7.9        +4.3        +0.9
-core outputs      min    +1.3        +0.7        -0.1
-AHB outputs, irq  max    +5.1        +1.7        +1.2
-AHB outputs, irq  min    +2.5        +0.8        +0.7
-scan_in[5:0]      setup  -0.5        -0.1        -0.2
-scan_in[5:0]      hold   +1.3        +0.9        +0.2
-scan_in[6]        setup  -2.4        -0.8        -0.6
-scan_in[6]        hold   +2.2        +1.1        +0.6
-scan_in[7]        setup  -1.0        -0.2        -0.4
-scan_in[7]        hold   +1.3        +0.5        +0.4
-scan_out[5:0]     max    +6.3        +0.9        +1.2
-scan_out[5:0]     min    +1.4        +0.7        +0.1
-scan_out[6]       max    +6.7        +0.1        -1.8
-scan_out[6]       min    +3.5        -0.1        -0.6
-scan_out[7]       max    +3.4        +1.7        +0.8
-scan_out[7]       min    +1.6        +0.6        +0.1
-================  =====  ==========  ==========  ==========
+================  =====  ======  ==========  ==========  ==========
+Group             Check  Corner  Model (ns)  Netlist     Diff (ps)
+================  =====  ======  ==========  ==========  ==========
+rx lanes          setup  ss      0.4517      0.4524      -0.7
+rx lanes          setup  tt      0.1192      0.1194      -0.2
+rx lanes          setup  ff      0.0561      0.0561      +0.0
+rx lanes          hold   ss      0.3569      0.3556      +1.3
+rx lanes          hold   tt      0.2579      0.2574      +0.5
+rx lanes          hold   ff      0.1710      0.1706      +0.4
+lb lanes          setup  ss      0.4387      0.4389      -0.2
+lb lanes          setup  tt      0.1121      0.1123      -0.2
+lb lanes          setup  ff      0.0477      0.0478      -0.1
+lb lanes          hold   ss      0.2577      0.2574      +0.3
+lb lanes          hold   tt      0.2035      0.2030      +0.5
+lb lanes          hold   ff      0.1363      0.1359      +0.4
+pps_in            setup  ss      -1.4095     -1.4079     -1.6
+pps_in            setup  tt      -0.8748     -0.8739     -0.9
+pps_in            setup  ff      -0.6133     -0.6129     -0.4
+pps_in            hold   ss      2.2102      2.2082      +2.0
+pps_in            hold   tt      1.2397      1.2387      +1.0
+pps_in            hold   ff      0.8255      0.8251      +0.4
+AHB inputs        setup  ss      1.7796      1.7811      -1.5
+AHB inputs        setup  tt      0.6900      0.6907      -0.7
+AHB inputs        setup  ff      0.3585      0.3590      -0.5
+AHB inputs        hold   ss      0.4557      0.4542      +1.5
+AHB inputs        hold   tt      0.2499      0.2495      +0.4
+AHB inputs        hold   ff      0.1822      0.1820      +0.2
+hresetn           setup  ss      1.5257      1.5270      -1.3
+hresetn           setup  tt      0.6066      0.6073      -0.7
+hresetn           setup  ff      0.3187      0.3192      -0.5
+hresetn           hold   ss      0.1722      0.1704      +1.8
+hresetn           hold   tt      0.1307      0.1297      +1.0
+hresetn           hold   ff      0.1029      0.1023      +0.6
+core outputs      max    ss      7.2522      7.2443      +7.9
+core outputs      max    tt      3.9147      3.9104      +4.3
+core outputs      max    ff      2.5607      2.5598      +0.9
+core outputs      min    ss      4.3605      4.3592      +1.3
+core outputs      min    tt      2.3936      2.3929      +0.7
+core outputs      min    ff      1.5744      1.5745      -0.1
+AHB outputs, irq  max    ss      3.1297      3.1246      +5.1
+AHB outputs, irq  max    tt      1.6254      1.6237      +1.7
+AHB outputs, irq  max    ff      1.0361      1.0349      +1.2
+AHB outputs, irq  min    ss      1.9777      1.9752      +2.5
+AHB outputs, irq  min    tt      1.0431      1.0423      +0.8
+AHB outputs, irq  min    ff      0.6794      0.6787      +0.7
+scan_in[5:0]      setup  ss      -0.7585     -0.7580     -0.5
+scan_in[5:0]      setup  tt      -0.4984     -0.4983     -0.1
+scan_in[5:0]      setup  ff      -0.3631     -0.3629     -0.2
+scan_in[5:0]      hold   ss      2.0686      2.0673      +1.3
+scan_in[5:0]      hold   tt      1.1826      1.1817      +0.9
+scan_in[5:0]      hold   ff      0.7928      0.7926      +0.2
+scan_in[6]        setup  ss      1.7589      1.7613      -2.4
+scan_in[6]        setup  tt      0.9187      0.9195      -0.8
+scan_in[6]        setup  ff      0.5831      0.5837      -0.6
+scan_in[6]        hold   ss      -1.1716     -1.1738     +2.2
+scan_in[6]        hold   tt      -0.5559     -0.5570     +1.1
+scan_in[6]        hold   ff      -0.3368     -0.3374     +0.6
+scan_in[7]        setup  ss      0.4510      0.4520      -1.0
+scan_in[7]        setup  tt      0.1739      0.1741      -0.2
+scan_in[7]        setup  ff      0.0772      0.0776      -0.4
+scan_in[7]        hold   ss      0.0572      0.0559      +1.3
+scan_in[7]        hold   tt      0.0615      0.0610      +0.5
+scan_in[7]        hold   ff      0.0764      0.0760      +0.4
+scan_out[5:0]     max    ss      6.3551      6.3488      +6.3
+scan_out[5:0]     max    tt      3.3925      3.3916      +0.9
+scan_out[5:0]     max    ff      2.2094      2.2082      +1.2
+scan_out[5:0]     min    ss      4.3573      4.3559      +1.4
+scan_out[5:0]     min    tt      2.3711      2.3704      +0.7
+scan_out[5:0]     min    ff      1.5556      1.5555      +0.1
+scan_out[6]       max    ss      3.1014      3.0947      +6.7
+scan_out[6]       max    tt      1.6526      1.6525      +0.1
+scan_out[6]       max    ff      1.0699      1.0717      -1.8
+scan_out[6]       min    ss      2.7868      2.7833      +3.5
+scan_out[6]       min    tt      1.4863      1.4864      -0.1
+scan_out[6]       min    ff      0.9620      0.9626      -0.6
+scan_out[7]       max    ss      4.3752      4.3718      +3.4
+scan_out[7]       max    tt      2.2805      2.2788      +1.7
+scan_out[7]       max    ff      1.4739      1.4731      +0.8
+scan_out[7]       min    ss      3.6575      3.6559      +1.6
+scan_out[7]       min    tt      1.8961      1.8955      +0.6
+scan_out[7]       min    ff      1.2276      1.2275      +0.1
+================  =====  ======  ==========  ==========  ==========
 
 The largest, +7.9 ps, is 0.1% of lb_adc_en's clock-to-output of 7.24 ns at ss (tolerance 72 ps).
 htrans[0], which the block does not read, drives no pin and has no wire, so it has no parasitics
