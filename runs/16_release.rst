@@ -3,7 +3,7 @@ Release 1.0
 
 Release 1.0 of ``twtt`` is commit 6aa7f07, tagged ``v1.0``. It holds run 22's layout
 (``runs/15_handoff.rst``), the hand-off views in ``views/`` and the integration notes. Later
-commits change only this record and the README.
+commits change only the run records and the README.
 
 Runs
 ----
