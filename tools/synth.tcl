@@ -28,7 +28,7 @@ set_keep_registers
 set_tie_cells -high {sky130_fd_sc_hd__conb_1 HI} -low {sky130_fd_sc_hd__conb_1 LO} -per_port
 
 # Turn register enables into latch-based clock gates. Their test enable is tied low here and moved
-# to scan_mode when the scan flops are swapped in.
+# to scan_en when the scan flops are swapped in.
 if {$::env(SYNTH_CLOCK_GATING)} {
   set gating [list -cells $::env(SYNTH_CLOCK_GATE) -max_bits $::env(SYNTH_CLOCK_GATE_MAX_BITS)]
   if {$::env(SYNTH_CLOCK_GATE_EXCEPT) ne ""} {
