@@ -6,8 +6,9 @@ were given only the statement of work and the plan. Each worked concrete cases
 through it and reported only faults that a failing case could show. The plan
 was then fixed. A second reading of the plan followed, and its cases are listed
 after the first round's. The changes made after that, up to run 17, had a
-review of their own, whose cases close this document. The last column names
-the testbench run or layout run that covers each row.
+review of their own, and so did the changes from run 17 to release 1.0, whose
+points close this document. In the tables of failing cases the last column
+names the testbench run or layout run that covers each row.
 
 First round
 -----------
@@ -267,3 +268,72 @@ clock edges, and worked cases through budgets and mode changes.
        BLOCK_LEN as the supported link range, about 5,900 km at N = 16. The
        figure is corrected.
      - testbench run ``test=partner_reach,idle_gate``; reference model tests
+
+Review of the changes after the later review
+--------------------------------------------
+
+This review read the changes made after run 17, up to release 1.0, against the
+statement of work, the plan, the interface document and this review: the
+ranging gate kept closed through idle epochs, the move flags of each channel,
+the filter's time update across idle epochs and its 32-entry ring with 12-bit
+tags, the elastic buffers' write sides stopped by their own gates in reset, the
+epoch timer's reset on clock edges, the nested inferred gates at the clock root
+and the buffers beside the long data inputs. It worked cases in ordinary
+operation, at mode changes and resets and against the budgets, cycle by cycle
+in the RTL, and found no high or medium fault. It did not read the
+discriminator, the correlator tap, the filter's multiply-accumulate unit, the
+AHB units, the capture flops, the reference model or the integration notes. The points below have no failing
+case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 12 34 30 18
+
+   * - id
+     - kind
+     - finding
+     - what was done
+     - status
+   * - PR1
+     - clock integrity
+     - The ranging gate's enable includes the asynchronously asserted core
+       reset. A reset asserted at a core_clk rising edge with the gate closed
+       can catch the gate's latch as it closes and pass a short pulse on
+       ranging_clk. The front end, buffer read sides and filter are in reset
+       then. The history controller and discriminator are reset an edge or two
+       later, but they are idle and every macro's chip select is off, so no
+       harm was found.
+     - The case is stated in the plan (Clock gating). The enable is not
+       changed, because the RTL is frozen for this release.
+     - open. It needs a testbench run that asserts core reset at each phase
+       of core_clk with the gate closed, planned for the next release, when
+       the testbench may change.
+   * - PR2
+     - document
+     - The plan's read-side paragraph gave the re-centring step as clamped to
+       0 to 3, while the RTL and the plan's paragraph on re-centring below 2
+       give -1 to 3.
+     - The plan now gives -1 to 3 in both places.
+     - closed
+   * - PR3
+     - document
+     - A comment in the synthesis script said that the inferred gates' test
+       enable moves to scan_mode. The layout flow connects it to scan_en, as
+       the plan says.
+     - The comment now names scan_en.
+     - closed
+   * - PR4
+     - specification
+     - The run after the one that applies a LOAD takes g = 1 even after an
+       idle stretch, so k idle epochs before it add no process noise.
+     - Kept as specified, because the RTL is frozen for this release. The
+       plan states the effect and how to restart the filter after such a
+       stretch (Filter arithmetic, LOAD).
+     - closed, behaviour kept
+   * - PR5
+     - specification
+     - No filter run follows an idle epoch, while the statement of work asks
+       for the filter to finish within 2,000 cycles of each epoch end.
+     - The plan reads the requirement as the end of each ranging epoch and
+       gives the reason beside the budget (Discriminator).
+     - closed

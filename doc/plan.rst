@@ -236,6 +236,21 @@ only the capture flops and the reset synchronizers of the buffers' write sides
 keep running, because both write sides are held in reset and their own gates
 are closed.
 
+Core reset at a closed gate. The gate's enable includes the synchronized core
+reset, which is asserted asynchronously, so the enable can rise anywhere in
+the core_clk period. If core_rst_n is asserted at a core_clk rising edge
+while the gate is closed, the enable rises as the gate's latch closes, and
+``ranging_clk`` can carry a short pulse in that cycle. The front end, the
+buffers' read sides and the filter are reset asynchronously and are already in
+reset when the pulse arrives. The history controller and the discriminator
+take the reset on clock edges, so they are reset only from the next edge or
+the one after. With the gate closed they are idle, however, and request no
+macro access. The chip-select registers of the six macros hold the inactive
+value and take it again, so the pulse cannot start a read or a write. From the
+next cycle on the reset holds the gate open, and full edges reset these units.
+No testbench run asserts core reset at each phase of core_clk with the gate
+closed. The design review lists that test as open.
+
 Correlator gates. The correlator instantiates its own gates through the
 ``clock_gate`` wrapper, one for each tap group slot and one for each group
 register, on the free clock.
@@ -353,7 +368,7 @@ modulo 16. The write side's reset state crosses through its own synchronizer.
   in which V is at least 3.
 - Running: the read register takes the entry at the read pointer in every
   cycle. The pointer advances by 1, except in the epoch's first cycle, where it
-  advances by V - 2 clamped to 0 to 3. That drops or repeats up to two samples
+  advances by V - 2 clamped to -1 to 3. That drops or repeats up to two samples
   and brings V back to 3. This re-centring is the only place where the
   latency from pin to accumulator changes.
 - Occupancy: V in the cycle after the epoch start, saturated at 7, is the
@@ -736,6 +751,16 @@ Budget, in core cycles from the epoch end:
      - about 1,360
      - about 1,650
 
+The statement of work asks for the filter to finish within 2,000 cycles of
+each epoch end. This specification reads that as the end of each ranging epoch
+and of the first epoch after core reset, which are the epochs after which the
+filter runs. An idle epoch correlates no samples and gives no measurement, and
+the next run's time update covers it through the epoch gap g, with the same
+result as a run of its own except after a load (`Filter arithmetic`_). A run
+after every idle epoch would also open the ranging gate in each of them and add
+to the idle power that the specification limits. No solution interrupt is
+raised after an idle epoch.
+
 Kalman filter
 -------------
 
@@ -929,7 +954,8 @@ pair, if there is one. A run then performs these steps in order:
    LOAD if it is set.
 
 In steady ranging every epoch end starts a run and g is 1. The filter does not
-run after an idle epoch, and the next run's g counts the idle epochs too. The
+run after an idle epoch, and the next run's g counts the idle epochs too,
+except in the run that follows a load (LOAD, below). The
 terms g Q_i of one run all have the sign of Q_i, so sat(P_ii + g Q_i) equals g
 one-epoch time updates in a row, and the filter's result does not depend on
 which epochs ran. A gap of 2^32 epochs or more (about 5 days) is counted modulo
@@ -997,6 +1023,13 @@ and P_hh to ``KF_P0`` and the off-diagonal terms to 0, marks the ring invalid,
 and makes the next run take g = 1. The updates of that run are overwritten, so after its solution
 interrupt the state reads exactly the initial values, and LOAD reads 0 again.
 LOAD is applied whatever ``KF_EN`` holds.
+
+The run after the load takes g = 1 even when idle epochs lie between the two
+runs. If k idle epochs come first, that run adds one epoch of process noise for
+k + 1 epochs, so the k idle epochs add none and the covariance is short of
+k Q. The behaviour is kept, because the RTL is frozen for this release. If
+ranging stops soon after a load, you can write LOAD again before you turn
+ranging back on, so that the initial values apply from the restart.
 
 Timing. A run starts on the discriminator's pulse, which follows the dump of
 the epoch that just ended, and it ends with the solution pulse at most 400
