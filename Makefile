@@ -397,14 +397,18 @@ scan-shift:
 POWER_WINDOWS ?= $(CHECKS)/workload.log
 ACTIVITY_SOURCES = $(filter tb/%,$(WORKLOAD_FILES)) tb/activity_tb.sv
 EPOCH_NS := $(shell awk 'BEGIN {printf "%d", 8184 * $(CORE_PERIOD_NS) + 0.5}')
+
+# Set load_from, load_to, idle_from and idle_to in the shell from the figures in POWER_WINDOWS.
+power_windows = figure() { awk -v name=$$1 '$$1 == "FIGURE" && $$2 == name {value = $$3} END {print value}' $(POWER_WINDOWS); }; \
+	idle_from=$$(figure idle_start_ns); idle_to=$$(figure idle_end_ns); \
+	load_from=$$(figure load_start_ns); load_to=$$(figure load_end_ns); \
+	[ -n "$$idle_from" ] && [ -n "$$idle_to" ] || { echo "$(1): no idle window in $(POWER_WINDOWS)"; exit 1; }; \
+	if [ -z "$$load_from" ]; then load_to=$$((idle_from - $(EPOCH_NS))); load_from=$$((load_to - idle_to + idle_from)); fi
+
 idle-power: $(POWER_WINDOWS)
 	@mkdir -p $(CHECKS)/activity
 	@grep -E "^(BENCH|simulator)" $(POWER_WINDOWS) | sed 's/^/idle-power: workload run ended with /' || true
-	@figure() { awk -v name=$$1 '$$1 == "FIGURE" && $$2 == name {value = $$3} END {print value}' $(POWER_WINDOWS); }; \
-	idle_from=$$(figure idle_start_ns); idle_to=$$(figure idle_end_ns); \
-	load_from=$$(figure load_start_ns); load_to=$$(figure load_end_ns); \
-	[ -n "$$idle_from" ] && [ -n "$$idle_to" ] || { echo "idle-power: no idle window in $(POWER_WINDOWS)"; exit 1; }; \
-	if [ -z "$$load_from" ]; then load_to=$$((idle_from - $(EPOCH_NS))); load_from=$$((load_to - idle_to + idle_from)); fi; \
+	@$(call power_windows,idle-power); \
 	echo "idle-power: full load from $$load_from to $$load_to ns, idle from $$idle_from to $$idle_to ns"; \
 	previous=""; \
 	for window in "$$load_from $$load_to" "$$idle_from $$idle_to"; do \
