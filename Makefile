@@ -338,7 +338,7 @@ POWER_JUDGED_CORNER := ss_100C_1v60
 POWER_CORNERS := ss_100C_1v60 tt_025C_1v80
 GATED_SHARE_MIN_PCT := 85
 
-.PHONY: lane-spread clock-tree gated-share idle-power sram-slew scan-shift xcheck check-scripts own-checks formal worst-paths boundary-model
+.PHONY: lane-spread clock-tree gated-share idle-power power-breakdown sram-slew scan-shift xcheck check-scripts own-checks formal worst-paths boundary-model
 
 # Time every ADC lane at each corner, one session a corner.
 LANE_SPREAD_SDC ?= constraints/func.sdc
@@ -434,6 +434,33 @@ idle-power: $(POWER_WINDOWS)
 	    POWER_IDLE_VCD=$(abspath $(CHECKS))/activity/window_$${idle_from}_$${idle_to}.vcd \
 	    $(VIEW_EXE) -exit -no_init scripts/idle_power.tcl > $(CHECKS)/idle_power.$$corner.log 2>&1 || status=1; \
 	  grep -E "^(idle_power|FIGURE|Group|Sequential|Combinational|Clock|Macro|Pad|Total|Error)" $(CHECKS)/idle_power.$$corner.log | grep -v "^idle_power: reading"; \
+	done; \
+	exit $$status
+
+# Break the power of both windows down by group, unit and clock cell type at each power corner, from
+# the dumps that idle-power leaves in POWER_ACTIVITY. Give POWER_SPEF, with % for the corner, to read
+# saved parasitics in place of extracting them again.
+POWER_ACTIVITY ?= $(abspath $(CHECKS))/activity
+POWER_SPEF ?=
+POWER_SUM_TOLERANCE_PCT := 0.5
+power-breakdown:
+	@mkdir -p $(CHECKS)/power_breakdown
+	@$(call power_windows,power-breakdown); \
+	echo "power-breakdown: full load from $$load_from to $$load_to ns, idle from $$idle_from to $$idle_to ns"; \
+	load_vcd=$(POWER_ACTIVITY)/window_$${load_from}_$${load_to}.vcd; \
+	idle_vcd=$(POWER_ACTIVITY)/window_$${idle_from}_$${idle_to}.vcd; \
+	for vcd in $$load_vcd $$idle_vcd; do \
+	  [ -s $$vcd ] || { echo "power-breakdown: FAIL: no activity dump $$vcd, which make idle-power writes"; exit 1; }; \
+	done; \
+	status=0; \
+	for corner in $(POWER_CORNERS); do \
+	  $(CHECK_ENV) CHECK_SDC="$(abspath constraints/func.sdc)" CHECK_CORNER=$$corner CHECK_THREADS=4 \
+	    CHECK_SPEF=$(subst %,$$corner,$(POWER_SPEF)) POWER_VCD_SCOPE=activity_tb/bench/dut \
+	    POWER_SUM_TOLERANCE_PCT=$(POWER_SUM_TOLERANCE_PCT) POWER_TABLE_DIR=$(abspath $(CHECKS))/power_breakdown \
+	    POWER_LOAD_VCD=$$load_vcd POWER_IDLE_VCD=$$idle_vcd \
+	    $(VIEW_EXE) -exit -no_init scripts/power_breakdown.tcl > $(CHECKS)/power_breakdown/$$corner.log 2>&1 || status=1; \
+	  grep -v -E "^\[|^(OpenROAD|Features|This program|Components|Annotated) |^power_breakdown: reading" \
+	    $(CHECKS)/power_breakdown/$$corner.log; \
 	done; \
 	exit $$status
 
