@@ -49,6 +49,7 @@ expect_miss gated_share "is below" gated-share \
 expect_miss scan_shift "^ERROR: chain|SCAN FAIL" scan-shift SCAN_LENGTHS=tests/cases/scan_shift/short_chain.log
 expect_miss xcheck "XCHECK FAIL" xcheck XCHECK_FILES=tests/cases/xcheck/twtt_unreset.sv
 expect_miss idle_power "over 15%" idle-power POWER_WINDOWS=tests/cases/idle_power/busy_idle.txt
+expect_miss power_breakdown "no activity dump" power-breakdown POWER_WINDOWS=tests/cases/power_breakdown/undumped_window.txt
 expect_miss gate_probe "open cycles in idle epoch" gate-probe \
   GATE_PROBE_RTL='$(filter-out rtl/ranging_clock.sv,$(RTL_FILES)) tests/cases/gate_probe/ranging_clock_open.sv'
 # The kit's own 0.04 ns limit, which no cell meets, must fail on the routed design.
@@ -66,6 +67,7 @@ expect_pass gated_share "the routed design" gated-share
 expect_pass scan_shift "the routed design" scan-shift
 expect_pass xcheck "the RTL" xcheck
 expect_pass idle_power "the routed design" idle-power
+expect_pass power_breakdown "the routed design" power-breakdown
 expect_pass sram_slew "the routed design" sram-slew
 expect_pass gate_probe "the RTL" gate-probe
 expect_pass boundary_model "the routed design" boundary-model
