@@ -12,10 +12,12 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # standard-cell grid
-define_pdn_grid -name core -voltage_domains CORE -pins met5
+# Run the met5 straps out to the west and east die edges, where the grid builder pins each strap end.
+# A chip top can reach the block's met5 only there, so the supply is fed at those pins alone.
+define_pdn_grid -name core -voltage_domains CORE
 add_pdn_stripe -grid core -layer met1 -width 0.48 -followpins
 add_pdn_stripe -grid core -layer met4 -width 1.6 -pitch 27.14 -offset 13.57
-add_pdn_stripe -grid core -layer met5 -width 1.6 -pitch 27.2 -offset 13.6
+add_pdn_stripe -grid core -layer met5 -width 1.6 -pitch 27.2 -offset 13.6 -extend_to_boundary
 add_pdn_connect -grid core -layers {met1 met4}
 add_pdn_connect -grid core -layers {met4 met5}
 
