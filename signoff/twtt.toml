@@ -180,3 +180,11 @@ built = "build/twtt/handoff/twtt.lef"
 [[rebuilt]]
 committed = "views/twtt.*.lib"
 built = "build/twtt/handoff/twtt.*.lib"
+
+# power grid
+# Hold the static drop to the block's share of the specification's 3% per rail, since the chip top's
+# drop adds to it. The included limits already set ir_drop_pct, and a second [limits] value is refused
+# even when tighter, so the share is a goal.
+[[goal]]
+figure = "ir_drop_pct"
+max = 1.0
