@@ -1097,6 +1097,34 @@ ports and its clocks. The SRAMs' setup and hold tables do not change with slew,
 and every path through a macro is an estimate, because the views are typical
 only.
 
+Power grid
+~~~~~~~~~~
+
+The grid has met1 rails along the rows, met4 straps running north to south
+(1.6 um wide, 27.14 um pitch) and met5 straps running west to east (1.6 um
+wide, 27.2 um pitch for each net, with VDD and VSS alternating 13.6 um apart).
+The met5 straps pass over the macros and join their met4 supply stripes.
+Signals are routed on met5 as well, so a chip top can reach the grid only at
+the die edges. Every met5 strap is therefore extended across the margin to the
+west and east die edges, and the supply pins are its two ends there, squares of
+1.6 by 1.6 um. The west and east signal pins are on met3 and never meet them.
+
+The specification allows a static drop of 3% of the supply on each rail. That
+figure counts from the chip's supply pads to the cells, so the drop in the top's
+grid and the drop in the block's grid add. The top carries the current of the
+whole chip, the modem's included, from its pads to the block's edges, so it
+takes the larger part, 2.0% (36 mV at 1.8 V). The block's share is
+1.0% (18 mV), and sign-off holds the block to it.
+
+One strap shows what the share must cover. A strap is 1,987.5 um of 1.6 um met5,
+which is 1,242 squares at 0.0285 ohm per square, or 35.4 ohm. At tt the block
+draws about 62 mW with the specification's 5 mW for each SRAM, which is
+34.5 mA on each rail and 0.73 mA on each strap. Spread evenly along a strap
+fed at both ends, that current drops I R / 8 = 3.2 mV (0.18%) at the middle.
+Fed at one end only, it drops I R / 2 = 13.0 mV (0.72%). By this estimate the
+share holds even where the top can feed only one edge, and it leaves room for the
+SRAM power, which rests on a typical-only view.
+
 RTL freeze
 ----------
 
