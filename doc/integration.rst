@@ -99,9 +99,9 @@ Each ADC lane group is centred on its forwarded clock pin, as the
 specification asks. Read the exact position of any AHB pin from the abstract.
 
 The abstract blocks li1 and met1 to met5 over the whole die, so your router
-must not cross the block on any layer. The one exception is met5 in the west
-and east margins, where you extend the supply straps (see `Supplies and
-power`_). Reach every signal pin from outside the die, on its own layer.
+must not cross the block on any layer. Reach every signal pin from outside the
+die, on its own layer, and the supply pins at the die edge (see `Supplies and
+power`_).
 
 Supplies and power
 ------------------
@@ -112,50 +112,70 @@ VGND, VNB and vssd1 join VSS. The block's grid is met1 rails, met4 straps
 (1.6 um wide, 27.14 um pitch) and met5 straps, which also pass over the
 macros and join their met4 supply stripes.
 
-You connect the chip's supply to the met5 straps, which are the block's only
-supply pins. They run horizontally from x = 15.18 to 1,972.48 um:
+Every met5 strap runs horizontally across the whole die, from x = 0 to
+1,987.48 um, and ends in a supply pin at each die edge. The pins are met5
+squares of 1.6 by 1.6 um, at x = 0 to 1.6 um on the west edge and at
+x = 1,985.88 to 1,987.48 um on the east edge. They are the block's only supply
+pins:
 
 .. list-table::
    :header-rows: 1
 
    * - net
-     - straps
-     - width
+     - pins
+     - strap width
      - pitch
      - lowest and highest strap (y of the lower edge)
    * - VDD
-     - 47
+     - 94, 47 on each edge
      - 1.6 um
      - 27.2 um
      - 50.88 and 1,302.08 um
    * - VSS
-     - 48
+     - 96, 48 on each edge
      - 1.6 um
      - 27.2 um
      - 37.28 and 1,315.68 um
 
-VDD and VSS alternate 13.6 um apart. You extend each strap in its own width
-across the gap between the die edge and its end (15.18 um on the west, 15.0 um
-on the east), from your ring or from your met5 straps outside the block. A top
-grid of met5 straps at the same pitch and offset meets them directly. Feed both
-ends of every strap. The gaps hold no metal of the block on met5 but one jog
-of the rx_i[2] route on the west, at x = 10.70 to 12.30 um and y = 752.68 to
-755.88 um. It lies 2.2 um below the VDD strap at y = 758.08 um, more than the
-1.6 um spacing of met5, so that strap's extension clears it, but put no other
-met5 in that part of the gap.
+VDD and VSS alternate 13.6 um apart. Bring a met5 wire of the same net, at
+least 1.6 um wide, up to each pin so that it abuts the die edge over the pin's
+full height, from your ring or from your met5 straps. A top grid of met5
+straps at the same pitch and offset meets the pins directly. Feed every pin on
+both edges. The abstract blocks met5 over the whole die, pins included, so
+your wires end at the die edge. The west and east signal pins are met3, so
+your met5 supply wires pass over their routes.
 
-IR drop. Sign-off of run 22 found a static drop of 0.035% on VDD (0.622 mV)
-and 0.036% on VSS (0.641 mV) at tt, 1.8 V, with 62.15 mW drawn. It fed the
-grid over the whole length of every met5 strap, so these figures are a lower
-bound. At the top the current reaches the straps only at their ends. A strap
-is 1,957.3 um of 1.6 um met5, about 1,223 squares at the kit's 0.0285 ohm per
-square, or 34.9 ohm. 62.15 mW at 1.8 V is 34.5 mA a rail, about 0.73 mA a
-VDD strap. Spread evenly along a strap fed at both ends, that current drops
-I R / 8 = 3.2 mV (0.18%) at its middle. Fed at one end, it would drop
-I R / 2 = 12.8 mV (0.71%). The specification's limit is 3% per rail for the
-block and the levels above it together, because their drops add. With both
-ends fed, about 2.8% per rail therefore remains for the top's grid up to the
-strap ends. This estimate is not a run, and it rests on the SRAM power below.
+IR drop. The specification's limit of 3% per rail covers the block and the
+levels above it together, because their drops add. The block's share is 1.0%
+(18 mV at 1.8 V), derived in the plan (section Floorplan, Power grid), and
+sign-off holds the block to it. The other 2.0% (36 mV) is left to your grid,
+from the chip's supply pads to the block's pins. Sign-off of the grid run
+(commit 2800c9f, the flow rebuilt with the supply pins at the strap ends)
+fed each net at its pins alone, at tt and 1.8 V with 62.12 mW drawn:
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - static drop
+     - worst place
+     - current through the west and east pins
+   * - VDD
+     - 0.149% (2.68 mV)
+     - u_hist.u_hist_rx1.u_sram, at (1,079.83, 232.75)
+     - 18.8 and 15.7 mA, at most 2.1 mA a pin
+   * - VSS
+     - 0.141% (2.54 mV)
+     - u_hist.u_hist_lb1.u_sram, at (1,079.83, 1,113.65)
+     - 18.8 and 15.7 mA, at most 2.3 mA a pin
+
+Of the 62.12 mW, 41.66 mW is the macros' (the SRAM view's power plus the 5 mW
+a macro that the specification sets for this analysis). The SRAMs have a
+typical view only, so these figures are estimates. Sign-off reports current
+density without judging it. The densest segment in the grid run is a met4
+strap beside the west history macros (x = 20.81 um), with 2.4 mA in 1.6 um
+(1.5 mA per um of width). A feed from one edge alone was not run. The plan's
+hand estimate puts it at 0.72%, still within the block's share.
 
 Power. The block's own check (``make idle-power``, run 22) compares two
 windows of the testbench workload of the same length, one at full load with
