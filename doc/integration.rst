@@ -172,9 +172,9 @@ fed each net at its pins alone, at tt and 1.8 V with 62.12 mW drawn:
 Of the 62.12 mW, 41.66 mW is the macros' (the SRAM view's power plus the 5 mW
 a macro that the specification sets for this analysis). The SRAMs have a
 typical view only, so these figures are estimates. Sign-off reports current
-density without judging it. The densest segment in the grid run is a met4
-strap beside the west history macros (x = 20.81 um), with 2.4 mA in 1.6 um
-(1.5 mA per um of width). A feed from one edge alone was not run. The plan's
+density without judging it. In the grid run the densest segments lie on the
+outermost met4 straps beside the edge macros (x = 20.81 and 1,970.25 um), with
+2.4 mA in 1.6 um (1.5 mA per um of width). A feed from one edge alone was not run. The plan's
 hand estimate puts it at 0.72%, still within the block's share.
 
 Power. The block's own check (``make idle-power``, run 22) compares two
