@@ -188,3 +188,9 @@ built = "build/twtt/handoff/twtt.*.lib"
 [[goal]]
 figure = "ir_drop_pct"
 max = 1.0
+
+# Standard-cell power over the whole workload at the typical corner, 2 mW under release 1.0's
+# 62.15 mW, with the SRAMs' estimate unchanged.
+[[goal]]
+figure = "power_mw"
+max = 60.1
