@@ -127,7 +127,7 @@ place: $(RESULTS)/3_place.odb
 
 # clock tree
 $(STAMPS)/cts.sum: FORCE $(RESULTS)/3_place.odb
-	$(call stamp,$(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc flow/cts_pre.tcl flow/cts_post.tcl flow/padding.tcl flow/flow.sdc constraints/func.sdc,$(call settings,clock))
+	$(call stamp,$(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc flow/cts_pre.tcl flow/clock_trunk.tcl flow/clock_pads.tcl flow/cts_post.tcl flow/padding.tcl flow/flow.sdc constraints/func.sdc,$(call settings,clock))
 
 $(RESULTS)/4_cts.odb: $(STAMPS)/cts.sum
 	$(ORFS) do-cts
@@ -136,7 +136,7 @@ cts: $(RESULTS)/4_cts.odb
 
 # global route and antennas
 $(STAMPS)/grt.sum: FORCE $(RESULTS)/4_cts.odb
-	$(call stamp,$(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc flow/grt_pre.tcl flow/grt_post.tcl,$(call settings,routing))
+	$(call stamp,$(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc flow/grt_pre.tcl flow/grt_post.tcl flow/clock_pads.tcl,$(call settings,routing))
 
 $(RESULTS)/5_1_grt.odb: $(STAMPS)/grt.sum
 	$(ORFS) do-5_1_grt
@@ -330,8 +330,10 @@ CHECK_ENV = CHECK_LIBS=$(CELL_LIBS) CHECK_PLATFORM=$(PLATFORM_DIR) CHECK_KIT=$(K
 
 # limits of the specification
 LANE_SPREAD_MAX_NS := 0.5
-CLOCK_INSERTION_MAX_NS := 3.5
-CLOCK_SKEW_MAX_NS := 0.6
+# Hold core_clk to the trunk's aims, which keep 0.5 ns of the 3.5 ns insertion limit and 0.2 ns of
+# the 0.6 ns skew limit in hand for the chip top.
+CLOCK_INSERTION_MAX_NS := 3.0
+CLOCK_SKEW_MAX_NS := 0.4
 IDLE_POWER_MAX_PCT := 15
 # The specification's corner is judged; the typical corner is reported beside it.
 POWER_JUDGED_CORNER := ss_100C_1v60

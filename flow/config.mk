@@ -79,20 +79,37 @@ export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
 
 # clock tree
-# Build the tree from clock buffers and inverters of drive 8 and 16 only, whose stages came out
-# faster than the mixed sizes that the builder otherwise picks. Aim at 0.2 ns at the register clock
-# pins, which keeps them under 0.15 ns at the typical corner. Bound the skew, since the builder
+# The trunk script (flow/clock_trunk.tcl) builds core_clk from the root buffer at the pin to one tap
+# for each column of the core and each of the free and ranging clocks. The tree builder builds only
+# the leaves below the taps, from clock buffers sized to their loads. Aim at 0.2 ns at the register
+# clock pins, which keeps them under 0.15 ns at the typical corner. Bound the skew, since the builder
 # otherwise spends skew on timing.
-CTS_CELLS = sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkinv_8 sky130_fd_sc_hd__clkinv_16
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 0.4 -max_slew 0.2 -apply_ndr full -buf_list {$(CTS_CELLS)} -root_buf sky130_fd_sc_hd__clkbuf_16
-export SKIP_CTS_REPAIR_TIMING = 1
-# Put the ranging gate, at its largest size, beside the core_clk pin.
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
 export RANGING_GATE_CELL = sky130_fd_sc_hd__sdlclkp_4
-export RANGING_GATE_OFFSET_UM = 10
+export CLOCK_RISER_CELL = sky130_fd_sc_hd__clkbuf_16
+export CLOCK_FREE_HEAD_CELL = sky130_fd_sc_hd__clkbuf_2
+export CLOCK_SPINE_CELL = sky130_fd_sc_hd__clkbuf_16
+export CLOCK_TAP_CELL = sky130_fd_sc_hd__clkbuf_16
+export CLOCK_TRUNK_COLUMNS = 8
+export CLOCK_TAP_MAX_LOADS = 8
+export CLOCK_SPINE_SEGMENTS = 4
+export CLOCK_DELAY_MAX_LEAVES = 6
+export CLOCK_DELAY_CELL = sky130_fd_sc_hd__clkbuf_8
+export CLOCK_LEAF_MAX_SINKS = 14
+export CLOCK_LEAF_CELLS = sky130_fd_sc_hd__clkbuf_4 6 sky130_fd_sc_hd__clkbuf_8 14
+export CLOCK_GATED_NET_MIN_SINKS = 24
+export CLOCK_PAD_CELL = sky130_fd_sc_hd__clkbuf_2
+export CLOCK_PAD_STEP_NS = 0.15
+export CLOCK_SIZE_UP_NS = 0.05
+export CLOCK_PAD_MOST = 3
+export CLOCK_PAD_TARGET_PCT = 90
+export CLOCK_LEAF_SIZES = sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
+CTS_CELLS = sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
+export CTS_ARGS = -max_skew 0.4 -max_slew 0.2 -apply_ndr half -buf_list {$(CTS_CELLS)} -root_buf sky130_fd_sc_hd__clkbuf_16
+export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
 export HOLD_SLACK_MARGIN = 0.15
-export SETUP_SLACK_MARGIN = 0.0
+export SETUP_SLACK_MARGIN = 0.4
 
 # routing
 export MIN_ROUTING_LAYER = met1

@@ -1,4 +1,13 @@
-# Antenna repair
+# Clock padding and antenna repair
+
+# Delay the core_clk leaves that still come early on the global routes, and repair hold behind them.
+global_route -start_incremental
+estimate_parasitics -global_routing
+source $::env(FLOW_DIR)/clock_pads.tcl
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+source $::env(FLOW_DIR)/padding.tcl
+detailed_placement
+global_route -end_incremental
 
 repair_antennas -iterations 5 -ratio_margin 30
 check_antennas

@@ -27,10 +27,39 @@ if {[llength $arrivals] == 0} {
 }
 puts "$check_name: [llength $arrivals] flops on core_clk, late arrivals at $corner"
 
-# report the earliest and latest registers
+# Trace a clock pin back to the port, and return the cells on the way, nearest first.
+proc clock_path {pin} {
+  set cells {}
+  while {1} {
+    set driver [get_pins -quiet -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction==output"]
+    if {$driver eq ""} {
+      return $cells
+    }
+    set cell [get_cells -of_objects $driver]
+    lappend cells [get_full_name $cell]
+    set pin ""
+    foreach name {A CLK} {
+      if {[get_pins -quiet [get_full_name $cell]/$name] ne ""} {
+        set pin [get_full_name $cell]/$name
+        break
+      }
+    }
+    if {$pin eq "" || [llength $cells] > 40} {
+      fail "cannot trace the clock of [get_full_name $cell]"
+    }
+  }
+}
+
+# report the earliest registers, and the latest with their depth and the trunk point that feeds them
 set arrivals [lsort -real -index 0 $arrivals]
-foreach entry [concat [lrange $arrivals 0 2] [lrange $arrivals end-2 end]] {
+foreach entry [lrange $arrivals 0 2] {
   puts [format "%8.3f  %s" {*}$entry]
+}
+puts [format "%8s  %5s  %-28s  %s" arrival depth "trunk point" register]
+foreach entry [lrange $arrivals end-9 end] {
+  set path [clock_path [lindex $entry 1]]
+  set point [lsearch -inline -regexp $path {_tap_|_driver$}]
+  puts [format "%8.3f  %5d  %-28s  %s" [lindex $entry 0] [llength $path] [expr {$point eq "" ? "-" : $point}] [lindex $entry 1]]
 }
 set earliest [lindex $arrivals 0 0]
 set latest [lindex $arrivals end 0]
