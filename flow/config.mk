@@ -79,11 +79,13 @@ export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
 
 # clock tree
-# The trunk script (flow/clock_trunk.tcl) builds core_clk from the root buffer at the pin to one tap
-# for each column of the core and each of the free and ranging clocks. The tree builder builds only
-# the leaves below the taps, from clock buffers sized to their loads. Aim at 0.2 ns at the register
-# clock pins, which keeps them under 0.15 ns at the typical corner. Bound the skew, since the builder
-# otherwise spends skew on timing.
+# flow/clock_trunk.tcl builds core_clk: the ranging gate and the free clock's head at the pin, a
+# riser for each to the band's middle, four spine segments, taps of at most 8 loads, leaves of at
+# most 14 sinks, and a delay buffer in front of the leaves of registers without a gate.
+# flow/clock_pads.tcl pads the early leaves with up to three clkbuf_2 of about 0.15 ns each, towards
+# the 90th percentile of the leaves' arrivals, and sizes up or unpads those more than 0.05 ns after
+# it. The tree builder builds the other clocks, aiming at 0.2 ns at the register clock pins, which
+# keeps them under 0.15 ns at the typical corner, with bounded skew.
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
 export RANGING_GATE_CELL = sky130_fd_sc_hd__sdlclkp_4
 export CLOCK_RISER_CELL = sky130_fd_sc_hd__clkbuf_16
@@ -109,6 +111,7 @@ export CTS_ARGS = -max_skew 0.4 -max_slew 0.2 -apply_ndr half -buf_list {$(CTS_C
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
 export HOLD_SLACK_MARGIN = 0.15
+# Keep setup slack in hand, since the free and ranging branches differ by up to the skew.
 export SETUP_SLACK_MARGIN = 0.4
 
 # routing
