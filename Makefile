@@ -269,7 +269,17 @@ $(VIEWS)/%.png: $(VIEWS)/%.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $<) PICTURE_KIT=$(KIT) PICTURE_PNG=$(abspath $@) PICTURE_RESOLUTION=2.0 \
 	  $(VIEW_EXE) -exit -no_init flow/picture.tcl > $(@:.png=.picture.log) 2>&1
 
-pictures: $(VIEWS)/place.png $(VIEWS)/final.png
+pictures: $(VIEWS)/place.png $(VIEWS)/final.png $(VIEWS)/trunk.png
+
+# Draw core_clk's trunk over the floorplan: the risers from the pin, the spine segments and the taps'
+# connections to their leaves, as straight lines from each driver to its loads.
+$(VIEWS)/trunk.png: $(VIEWS)/final.def flow/trunk_picture.tcl
+	PICTURE_DEF=$(abspath $<) PICTURE_KIT=$(KIT) PICTURE_WIDTH=900 PICTURE_DRAW=$(abspath $(VIEWS))/trunk.mvg \
+	  $(VIEW_EXE) -exit -no_init flow/trunk_picture.tcl > $(VIEWS)/trunk.picture.log 2>&1 || { tail -3 $(VIEWS)/trunk.picture.log; exit 1; }
+	convert mvg:$(VIEWS)/trunk.mvg $@
+
+doc/trunk.png: $(VIEWS)/trunk.png
+	cp $< $@
 
 # Scale the routed picture down for the README.
 doc/layout.png: $(VIEWS)/final.png

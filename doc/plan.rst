@@ -278,11 +278,62 @@ its strobes, the receive buffer enable and the PPS edge detector, which load in
 every cycle, and lb_adc_en and four single-bit schedule flags, for which
 synthesis builds no gate.
 
-Clock tree. The ranging gate is placed beside the core_clk pin and driven by the
-root buffer, so its subtree starts where the free one does, and the tree
-builder balances the two subtrees against each other. The tree is built from
-clock buffers and inverters of drive 8 and 16 only, with its levels under a
-non-default rule.
+Clock tree. core_clk has a trunk designed from the floorplan, and the tree
+builder builds only rx_fclk, lb_fclk and hclk. The insertion limit is 3.5 ns at
+ss_100C_1v60 with the 5% late derate. The trunk aims at 3.0 ns and 0.4 ns of
+skew, which keeps 0.5 ns of the limit for the chip top's own tree. core_clk
+enters at the south edge at x = 725 um, and the logic band lies between the
+macro rows, from y = 441 to 905 um, 1,957 um wide. Every register sees six
+levels between the pin and its clock pin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - cell
+     - place
+     - load
+   * - 1
+     - the ranging gate (sdlclkp_4), or the free clock's head (clkbuf_2)
+     - beside the pin
+     - its riser
+   * - 2
+     - a riser (clkbuf_16) for each of the two clocks
+     - beside the pin
+     - the wire to the band's middle and four spine segments
+   * - 3
+     - spine segments (clkbuf_16), four for each clock
+     - the band's middle, on the line y = 673 um
+     - the taps of one quarter of the core's width
+   * - 4
+     - taps (clkbuf_16), and the correlator's gates of more than 16 registers
+     - on the spine's line, above the middle of their loads
+     - at most 8 leaves or delay buffers of one eighth of the width
+   * - 5
+     - leaves (clkbuf_4 up to 6 sinks, clkbuf_8 up to 14, a size larger for
+       registers spread over 120 um), or the buffer behind a large gate
+       (clkbuf_16)
+     - the middle of their sinks, within 300 um of half-perimeter
+     - at most 14 gates or registers
+   * - 6
+     - the inferred gate (sdlclkp_4), or a delay buffer (clkbuf_8) in front
+       of the leaf of registers without a gate
+     - among its registers
+     - at most 8 registers
+
+The ranging gate and the head sit side by side, so both branches take the same
+wire from the pin, and the head's delay stands in for the gate's. A stage of
+the trunk at ss takes 0.35 to 0.6 ns, by its load, and the wire from the pin
+adds about 0.45 ns over levels 1 and 2, so the six levels come to 2.7 to
+3.0 ns. The loads of the columns differ fourfold (6 to 185 gates), which
+would give skew of 0.9 ns. Leaves that come early therefore get up to three
+small buffers (clkbuf_2, about 0.15 ns each) in front, towards the 90th
+percentile of the leaves' estimated arrivals, once at placement and once on
+the global routes, and a leaf more than 0.05 ns late loses a pad or takes
+the next size. The trunk's nets from the riser to the taps are routed at twice
+the width and spacing. The script is ``flow/clock_trunk.tcl``, and the padding
+is ``flow/clock_pads.tcl``. The run records give the measured levels and
+delays (``runs/18_clock_trunk.rst``).
 
 At least 85% of the flops must sit behind a gate. The gated share, the
 insertion, the skew and the idle-power ratio are measured by the project's own
