@@ -81,6 +81,12 @@ proc large_gate {iterm} {
 set ::trunk_cells {}
 set ::trunk_nets {}
 
+# Build the other clocks' trees first, with core_clk left out, so that the tree builder balances each
+# of them as a whole, gated branches included. The constraints are read again afterwards.
+delete_clock [get_clocks core_clk]
+clock_tree_synthesis {*}$::env(CTS_ARGS)
+read_sdc $::env(FLOW_SDC)
+
 # band between the macro rows
 set middle [expr {([$core yMin] + [$core yMax]) / 2}]
 set band_low [$core yMin]
@@ -156,15 +162,16 @@ proc sink_point {iterm} {
   return [list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]]
 }
 
-# Split sinks in two at the median of the longer side of their box, until each group fits a leaf.
+# Split sinks in two at the median of the longer side of their box, until each group is few and
+# close enough for one driver.
 proc leaf_groups {points most} {
-  if {[llength $points] <= $most} {
-    return [list $points]
-  }
   set xs [lmap point $points {lindex $point 0}]
   set ys [lmap point $points {lindex $point 1}]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $points] == 1 || ([llength $points] <= $most && $width + $height <= $::env(CLOCK_GROUP_MAX_SPAN_UM))} {
+    return [list $points]
+  }
   set sorted [lsort -real -index [expr {$width >= $height ? 0 : 1}] $points]
   set half [expr {[llength $sorted] / 2}]
   return [concat [leaf_groups [lrange $sorted 0 $half-1] $most] [leaf_groups [lrange $sorted $half end] $most]]
@@ -324,25 +331,9 @@ foreach net_name $trunk_net_names {
   assign_ndr -ndr clock_trunk -net $net_name
 }
 
-# The other clocks keep whole trees of their own, with their gated nets of more than a few sinks.
-set other_nets {}
-foreach clock_port {rx_fclk lb_fclk hclk} {
-  set pending [list [[$block findBTerm $clock_port] getNet]]
-  while {[llength $pending] > 0} {
-    set net [lindex $pending 0]
-    set pending [lrange $pending 1 end]
-    lappend other_nets [$net getName]
-    foreach iterm [sinks_of $net NULL] {
-      if {[large_gate $iterm]} {
-        lappend pending [[[$iterm getInst] findITerm GCLK] getNet]
-      }
-    }
-  }
-}
-
-# Let the tree builder build the other clocks' trees only.
-set ::env(CTS_ARGS) "$::env(CTS_ARGS) -clk_nets {$other_nets}"
-puts "clock trunk: [llength $::trunk_cells] cells on core_clk, the tree builder on [llength $other_nets] nets of the other clocks"
+# Keep the other clocks' trees, and build nothing more.
+set ::env(CTS_ARGS) "$::env(CTS_ARGS) -keep_tree"
+puts "clock trunk: [llength $::trunk_cells] cells on core_clk"
 
 detailed_placement
 
