@@ -199,7 +199,7 @@ proc centre {group} {
 }
 
 # Put a leaf buffer at the centre of each group of sinks, and return the leaves with their places.
-proc build_leaves {sinks name} {
+proc build_leaves {sinks name {widen 0}} {
   set points {}
   foreach sink $sinks {
     $sink disconnect
@@ -209,7 +209,17 @@ proc build_leaves {sinks name} {
   foreach group [leaf_groups $points $::env(CLOCK_LEAF_MAX_SINKS)] {
     lassign [centre $group] x y
     set index [llength $leaves]
-    set leaf [trunk_cell [leaf_cell [llength $group]] ${name}_leaf_$index $x $y quiet]
+    set cell [leaf_cell [llength $group]]
+
+    # Take the next size for a group of registers spread wide, whose wire outweighs its pins.
+    set xs [lmap point $group {lindex $point 0}]
+    set ys [lmap point $group {lindex $point 1}]
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set size [lsearch $::env(CLOCK_LEAF_SIZES) $cell]
+    if {$widen && $span > $::env(CLOCK_LEAF_WIDE_UM) && $size >= 0 && $size < [llength $::env(CLOCK_LEAF_SIZES)] - 1} {
+      set cell [lindex $::env(CLOCK_LEAF_SIZES) $size+1]
+    }
+    set leaf [trunk_cell $cell ${name}_leaf_$index $x $y quiet]
     set leaf_net [new_net ${name}_leaf_${index}_net]
     [output_of $leaf] connect $leaf_net
     foreach point $group {
@@ -290,7 +300,7 @@ foreach {label spine_net sinks offset} [list ranging $riser_net(ranging) $rangin
     }
 
     if {[dict exists $column_sinks $column,register]} {
-      set leaves [build_leaves [dict get $column_sinks $column,register] clk_${label}_${column}_register]
+      set leaves [build_leaves [dict get $column_sinks $column,register] clk_${label}_${column}_register 1]
       set delays 0
       foreach group [leaf_groups $leaves $::env(CLOCK_DELAY_MAX_LEAVES)] {
         lassign [centre $group] x y

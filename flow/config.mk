@@ -83,10 +83,11 @@ export CAP_MARGIN = 20
 # register clock pins, which keeps them under 0.15 ns at the typical corner, with bounded skew. Then
 # flow/clock_trunk.tcl builds core_clk: the ranging gate and the free clock's head at the pin, a
 # riser for each to the band's middle, four spine segments, taps of at most 8 loads, and leaves of
-# at most 14 sinks within 300 um (half-perimeter), with a delay buffer in front of the leaves of
-# registers without a gate. Gates of more than 16 registers hang on the spine. flow/clock_pads.tcl
-# pads the early leaves with up to three clkbuf_2 of about 0.15 ns each, towards the 90th percentile
-# of the leaves' arrivals, and unpads or sizes up those more than 0.05 ns after it.
+# at most 14 sinks within 300 um of half-perimeter, with a delay buffer in front of the leaves of
+# registers without a gate, a size larger beyond 120 um. Gates of more than 16 registers hang
+# on the spine. flow/clock_pads.tcl pads the early leaves with up to three clkbuf_2 of about
+# 0.15 ns each, towards the 90th percentile of the leaves' arrivals, and unpads or sizes up those
+# more than 0.05 ns after it.
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
 export RANGING_GATE_CELL = sky130_fd_sc_hd__sdlclkp_4
 export CLOCK_RISER_CELL = sky130_fd_sc_hd__clkbuf_16
@@ -102,6 +103,7 @@ export CLOCK_LEAF_MAX_SINKS = 14
 export CLOCK_LEAF_CELLS = sky130_fd_sc_hd__clkbuf_4 6 sky130_fd_sc_hd__clkbuf_8 14
 export CLOCK_GATED_NET_MIN_SINKS = 16
 export CLOCK_GROUP_MAX_SPAN_UM = 300
+export CLOCK_LEAF_WIDE_UM = 120
 export CLOCK_PAD_CELL = sky130_fd_sc_hd__clkbuf_2
 export CLOCK_PAD_STEP_NS = 0.15
 export CLOCK_SIZE_UP_NS = 0.05
