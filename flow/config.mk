@@ -115,8 +115,7 @@ export CTS_ARGS = -max_skew 0.4 -max_slew 0.2 -apply_ndr half -buf_list {$(CTS_C
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
 export HOLD_SLACK_MARGIN = 0.15
-# Keep setup slack in hand, since the free and ranging branches differ by up to the skew.
-export SETUP_SLACK_MARGIN = 0.4
+export SETUP_SLACK_MARGIN = 0.0
 
 # routing
 export MIN_ROUTING_LAYER = met1
