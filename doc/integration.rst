@@ -3,8 +3,8 @@ Integration notes
 
 ``twtt`` reaches the chip top as a hard macro. You place it, connect its two
 supplies and its 163 signal pins, time the chip with its models and run its scan
-chains. Everything here comes from the layout of run 22 in the runs table
-(commit 8769f80, recorded in ``runs/15_handoff.rst``), unless a figure names
+chains. Everything here comes from the layout of run 25 in the runs table
+(release 1.1, recorded in ``runs/18_clock_trunk.rst``), unless a figure names
 another source. ``make views`` writes the hand-off files into
 ``build/twtt/handoff``, and the abstract and the six models are also committed
 in ``views/``:
@@ -46,7 +46,7 @@ Outline and pins
 The die is 1,987.48 by 1,336.92 um (2,657,100 um2, aspect 1.487), with its
 origin at the lower left corner (``FOREIGN twtt 0 0``). The core lies at least
 15 um inside the die edges. That margin holds no rows, and the pins sit on the
-die edge. The positions below are pin centres in the abstract of run 22,
+die edge. The positions below are pin centres in the abstract of run 25,
 and the DEF of the same layout (``build/twtt/views/final.def``) gives the same
 ones. The west and east pins are met3 shapes of 0.8 by 0.3 um, and the north
 and south pins met2 shapes of 0.14 by 0.485 um.
@@ -177,7 +177,7 @@ outermost met4 straps beside the edge macros (x = 20.81 and 1,970.25 um), with
 2.4 mA in 1.6 um (1.5 mA per um of width). A feed from one edge alone was not run. The plan's
 hand estimate puts it at 0.72%, still within the block's share.
 
-Power. The block's own check (``make idle-power``, run 22) compares two
+Power. The block's own check (``make idle-power``, run 25) compares two
 windows of the testbench workload of the same length, one at full load with
 partner ranging on and one with ranging idle. lb_fclk was stopped in both, as
 outside calibration epochs. Sign-off reports the average over the whole
@@ -186,30 +186,30 @@ workload at tt.
 .. list-table::
    :header-rows: 1
 
-   * - figure (run 22)
+   * - figure (run 25)
      - ss_100C_1v60
      - tt_025C_1v80
    * - cells at full load (clock tree)
-     - 17.67 mW (7.83 mW)
-     - 21.87 mW (9.64 mW)
+     - 18.96 mW (9.14 mW)
+     - 23.44 mW (11.23 mW)
    * - cells with ranging idle (clock tree)
-     - 2.26 mW (1.62 mW)
-     - 2.46 mW (1.95 mW)
+     - 2.30 mW (1.65 mW)
+     - 2.50 mW (2.00 mW)
    * - idle over full load
-     - 12.8%
-     - 11.3%
+     - 12.1%
+     - 10.7%
    * - six SRAMs at full load, idle
      - 12.27 mW, 0.17 mW
      - 12.27 mW, 0.17 mW
    * - sign-off, whole workload
      - not run
-     - 62.15 mW
+     - 63.61 mW
 
 The SRAMs have a typical view only, so their figures are the same at both
-corners and are estimates. Sign-off's 62.15 mW is 20.5 mW of cells and
+corners and are estimates. Sign-off's 63.61 mW is 21.9 mW of cells and
 41.7 mW of macros, which is the SRAM view's 11.7 mW plus the 5 mW a macro
 that the specification sets for the IR-drop analysis. For the chip's supply
-budget at full load, 21.9 mW of cells and 30 mW for the macros (51.9 mW at
+budget at full load, 23.4 mW of cells and 30 mW for the macros (53.4 mW at
 tt) covers both SRAM estimates.
 
 Clocks
@@ -262,89 +262,87 @@ registers:
      - with the block's 5% derate, early to late (ns)
    * - core_clk
      - ss
-     - 3.015
-     - 2.861 to 3.195
-     - 2.718 to 3.355
+     - 2.671
+     - 2.509 to 2.772
+     - 2.384 to 2.911
    * - core_clk
      - tt
-     - 1.684
-     - 1.594 to 1.777
-     - 1.514 to 1.865
+     - 1.468
+     - 1.392 to 1.531
+     - 1.323 to 1.608
    * - core_clk
      - ff
-     - 1.125
-     - 1.051 to 1.178
-     - 0.999 to 1.237
+     - 0.970
+     - 0.919 to 1.022
+     - 0.873 to 1.073
    * - rx_fclk
      - ss
-     - 1.354
-     - 1.351 to 1.359
-     - 1.284 to 1.427
+     - 1.335
+     - 1.327 to 1.360
+     - 1.260 to 1.428
    * - rx_fclk
      - tt
-     - 0.756
-     - 0.752 to 0.767
-     - 0.715 to 0.805
+     - 0.738
+     - 0.731 to 0.764
+     - 0.694 to 0.802
    * - rx_fclk
      - ff
-     - 0.513
-     - 0.510 to 0.522
-     - 0.485 to 0.548
+     - 0.497
+     - 0.492 to 0.519
+     - 0.467 to 0.545
    * - lb_fclk
      - ss
-     - 1.290
-     - 1.284 to 1.296
-     - 1.220 to 1.361
+     - 1.277
+     - 1.274 to 1.281
+     - 1.210 to 1.345
    * - lb_fclk
      - tt
-     - 0.718
-     - 0.711 to 0.731
-     - 0.676 to 0.767
+     - 0.708
+     - 0.706 to 0.713
+     - 0.671 to 0.748
    * - lb_fclk
      - ff
-     - 0.488
-     - 0.482 to 0.497
-     - 0.458 to 0.522
+     - 0.477
+     - 0.475 to 0.480
+     - 0.451 to 0.504
    * - hclk
      - ss
-     - 0.913
-     - 0.817 to 0.946
-     - 0.776 to 0.994
+     - 0.939
+     - 0.894 to 0.954
+     - 0.850 to 1.002
    * - hclk
      - tt
-     - 0.506
-     - 0.471 to 0.521
-     - 0.447 to 0.547
+     - 0.520
+     - 0.510 to 0.526
+     - 0.484 to 0.552
    * - hclk
      - ff
-     - 0.340
-     - 0.321 to 0.350
-     - 0.305 to 0.367
+     - 0.350
+     - 0.345 to 0.354
+     - 0.327 to 0.372
 
-These figures were measured on the hand-off files of run 22, the routed
+These figures were measured on the hand-off files of run 25, the routed
 netlist ``twtt.v`` with its antenna diodes and the SPEF of each corner, in one
 OpenSTA session a corner with that corner's cell Liberty and the SRAMs'
 typical view. The four clocks were propagated from their pins at a 0.1 ns
 input transition, with scan_mode and scan_en at 0. The mean is the average,
 over the clock's edge-triggered registers (8,285, 200, 200 and 93), of the
 midpoint between early and late arrival. Clock gates, the scan lockup latch
-and the SRAMs are left out. Without derate the SRAMs' clock pins see core_clk
-at 2.893 to 2.941 ns at ss and the lockup latch sees rx_fclk at 1.25 ns. A
-0.2 ns transition at the pin adds about 0.05 ns at ss, 0.03 ns at tt and
-0.02 ns at ff. Sign-off drives each clock pin from a buf_4 and reports the
-mean from that buffer's input, which at ss is 3.060 ns for core_clk and
-1.087 ns for hclk. The same session with a buf_4 on each clock pin gives 3.055
-and 1.086 ns, and every clock at every corner comes within 8 ps of sign-off's
-mean, so the hand-off parasitics reproduce sign-off's clock arrivals. The late
-core_clk figure at ss is the one that the specification limits to 3.5 ns, and
-the block's own check (``make clock-tree``, run 22) gives it as 3.40 ns with a
-skew of 0.35 ns.
+and the SRAMs are left out. On run 22, without derate, the SRAMs' clock pins
+saw core_clk at 2.893 to 2.941 ns at ss and the lockup latch saw rx_fclk at
+1.25 ns, a 0.2 ns transition at the pin added about 0.05 ns at ss, and every
+clock at every corner came within 8 ps of sign-off's mean, so the hand-off
+parasitics reproduced sign-off's clock arrivals. These comparisons were not
+repeated on run 25. The late core_clk figure at ss is the one that the
+specification limits to 3.5 ns, and
+the block's own check (``make clock-tree``, run 25) gives it as 2.95 ns with a
+skew of 0.28 ns.
 
 The ADC clocks are not balanced at the top. Their lanes are timed against the
 forwarded clock at the block's pin, so route each lane group and its clock pin
 with matched delays. The capture is hold-bound, since data changes 1.0 ns
 after the forwarded edge. Inside the block the spread across the 21 lanes of a
-port is 0.218 ns at worst (``make lane-spread``, run 22, against 0.5 ns).
+port is 0.219 ns at worst (``make lane-spread``, run 25, against 0.5 ns).
 
 Timing at the boundary
 ----------------------
@@ -359,7 +357,7 @@ holds as stated when your tree balances the block's insertion against its own
 sinks. Each budget assumes a buf_4 driving every input and 10 fF on every
 output. Inside the block, each input whose first load lay more than 100 um
 from its pin drives a buf_4 placed just inside the core beside the pin. In
-run 22 these are 20 inputs: scan_in[0] to [7], pps_in, core_rst_n, scan_mode,
+run 25 these are 20 inputs: scan_in[0] to [7], pps_in, core_rst_n, scan_mode,
 haddr[11], hwdata[5] and hwdata[25] to [31].
 
 .. list-table::
@@ -369,43 +367,43 @@ haddr[11], hwdata[5] and hwdata[25] to [31].
      - clock
      - func
      - shift (20 MHz)
-     - worst slack, func, run 22 (setup at ss, hold at ff)
+     - worst slack, func, run 25 (setup at ss, hold at ff)
    * - rx_i, rx_q, rx_ovr
      - rx_fclk
      - input 1.0 to 6.1 ns, at the pin
      - input 1.0 to 6.1 ns
-     - +5.296, +0.779 ns
+     - +5.295, +0.783 ns
    * - lb_i, lb_q, lb_ovr
      - lb_fclk
      - input 1.0 to 6.1 ns, at the pin
      - input 1.0 to 6.1 ns
-     - +5.309, +0.814 ns
+     - +5.299, +0.832 ns
    * - mod_epoch, mod_chip, lb_adc_en
      - core_clk
      - output 0.0 to 5.5 ns
      - output 0.0 to 5.5 ns
-     - +2.290 (lb_adc_en), +0.470 ns (mod_chip)
+     - +1.896 (lb_adc_en), +0.471 ns (mod_epoch)
    * - pps_in
      - core_clk
      - input 0.0 to 4.9 ns
      - input 0.0 to 4.9 ns
-     - +5.170, +0.179 ns
+     - +5.160, +0.186 ns
    * - hsel, haddr, htrans, hwrite, hsize, hready, hwdata, hresetn
      - hclk
      - input 0.0 to 9.0 ns
      - input 0.0 to 9.0 ns
-     - +7.486, +0.136 ns
+     - +7.472, +0.137 ns
    * - hrdata, hreadyout, hresp, irq
      - hclk
      - output 0.0 to 9.0 ns
      - output 0.0 to 9.0 ns
-     - +8.408, +0.261 ns
+     - +8.442, +0.270 ns
    * - scan_in[5:0], scan_out[5:0]
      - core_clk
      - 0.0 to 2.4 ns
      - 0.0 to 10.0 ns
-     - +7.020 (in), +6.285 ns (out) for all scan pins, hold +0.212 and
-       +0.451 ns
+     - +7.197 (in), +6.763 ns (out) for all scan pins, hold +0.207 and
+       +0.391 ns
    * - scan_in[6], scan_out[6]
      - hclk
      - 0.0 to 4.0 ns
@@ -427,10 +425,10 @@ haddr[11], hwdata[5] and hwdata[25] to [31].
      - held at 1
      -
 
-The slacks are those of ``make worst-paths`` on run 22. In the shift mode
+The slacks are those of ``make worst-paths`` on run 25. In the shift mode
 every setup slack at the boundary is above +36 ns, and hold is as in the
-functional mode except for the ADC lanes (+1.25 ns). The smallest margins are
-the hold of the AHB inputs (+0.136 ns) and of pps_in (+0.179 ns).
+functional mode except for the ADC lanes (+1.28 ns). The smallest margins are
+the hold of the AHB inputs (+0.137 ns) and of pps_in (+0.186 ns).
 
 Timing models
 -------------
@@ -455,19 +453,17 @@ therefore reproduces the block's own timing, and the boundary check below
 times the models in the same way.
 
 Each clock pin carries min_clock_tree_path and max_clock_tree_path arcs,
-without derate. At ss and a 0.1 ns transition they give 2.862 and 3.196 ns
-for core_clk and 1.252 and 1.359 ns for rx_fclk, the earliest and latest
-clock pin of the domain with the SRAMs and the lockup latch included. The
-lockup latch is the earliest rx_fclk pin. For every clock and corner these
-arcs agree within 1 ps with the earliest and latest clock pin in the
-measurement of the insertion table.
+without derate, for the earliest and latest clock pin of the domain with the
+SRAMs and the lockup latch included. On run 22 they agreed within 1 ps with
+the earliest and latest clock pin in the measurement of the insertion table;
+on run 25 they were not compared.
 
 The check ``make boundary-model`` times each port group at every corner and
 mode through the model and through the routed netlist with its SPEF, with a
 buf_4 driving every input, 10 fF on every output and the derates on both
-sides. On run 22 every group agrees within 7.9 ps, against a tolerance of
-10 ps or 1% of the arc, whichever is larger. The record is
-``runs/15_handoff.rst``. The models belong to run 22's layout only. After a
+sides. On run 25 every group agrees within 6.3 ps, against a tolerance of
+10 ps or 1% of the arc, whichever is larger. The method is in
+``runs/15_handoff.rst``. The models belong to run 25's layout only. After a
 change of the layout ``make update-views`` writes them again, and sign-off
 holds the committed copies equal to the built ones within 1%.
 
@@ -530,9 +526,9 @@ Scan
 ----
 
 The block has eight chains, stitched by location after placement. Their
-lengths come from the placement log of run 22
+lengths come from the placement log of run 25
 (``3_1_place_gp_skip_io.log``), and ``make scan-shift`` shifted a marker
-through every chain of run 22's netlist at 20 MHz (SCAN PASS).
+through every chain of run 25's netlist at 20 MHz (SCAN PASS).
 
 .. list-table::
    :header-rows: 1

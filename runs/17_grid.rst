@@ -72,3 +72,13 @@ Not checked
   are written again from the layout that is signed off.
 - A feed from one edge alone was not run. The plan's hand estimate for it is 0.72%.
 - The SRAMs have a typical view only, so the power and the IR drop are estimates.
+
+Run 23
+------
+
+The same grid was rebuilt from a clean build folder at commit 49d71a6 with the flow's fixed thread
+count, the views were written again, and sign-off ran whole (``--record``). It passed every check
+but the new power goal: SIGNOFF OPEN, 29 passed, open: goals (power_mw 62.12 mW against 60.1 mW,
+listed in ``signoff/pending``). The IR-drop goal passed. Every own check passed, with core_clk
+insertion 3.411 ns and skew 0.354 ns, idle power 12.8% at ss and the boundary check within 7.8 ps.
+Run 23 is the reference layout of the clock trunk's and the power record's comparisons.

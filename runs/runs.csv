@@ -21,3 +21,6 @@ run,record,stage,num_taps,wns_core_clk_ns,tns_ns,hold_ns,overflow_tracks,drc,cel
 20,14_closure.rst,signoff failed,32,0.515,0.000,0.129,,0,441310,31499,
 21,14_closure.rst,signoff,32,1.303,0.000,0.128,,0,444058,31499,36765
 22,15_handoff.rst,signoff,32,1.412,0.000,0.133,,0,447452,31499,36976
+23,17_grid.rst,signoff open,32,1.244,0.000,0.116,,0,445630,31499,
+24,18_clock_trunk.rst,signoff failed,32,1.564,0.000,0.124,,0,458160,31499,
+25,18_clock_trunk.rst,signoff open,32,1.150,0.000,0.119,,0,451770,31499,37887

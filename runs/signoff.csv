@@ -4,16 +4,16 @@ twtt,bench_idle_end_ns,2.63203e+06
 twtt,bench_idle_start_ns,2.50009e+06
 twtt,bench_samples_per_epoch,8184
 twtt,bench_solution_cycles,716
-twtt,cell_area_um2,445630
+twtt,cell_area_um2,451775
 twtt,core_area_um2,2.53948e+06
 twtt,die_area_um2,2.6571e+06
 twtt,excepted_endpoints,2658
 twtt,exceptions,17
-twtt,hold_slack_ns,0.11612
+twtt,hold_slack_ns,0.118557
 twtt,max_delays_ns,12
 twtt,period_ns,12.218
-twtt,power_mw,62.119
-twtt,setup_slack_ns,1.24402
+twtt,power_mw,63.608
+twtt,setup_slack_ns,1.14954
 twtt,synth_cells,31499
 twtt,timed_endpoints,39247
-twtt,wire_length_um,1.85213e+06
+twtt,wire_length_um,1.86064e+06
