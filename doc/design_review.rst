@@ -337,3 +337,12 @@ case.
      - The plan reads the requirement as the end of each ranging epoch and
        gives the reason beside the budget (Discriminator).
      - closed
+
+Not yet reviewed
+----------------
+
+Release 1.1 replaced the tree builder's core_clk tree with a trunk designed from
+the floorplan and padded leaves (the plan's clock tree paragraph), and moved
+the block's supply pins to the ends of the met5 straps. Neither change has had
+a review reading yet. They are listed for the next round, with the clock
+structure behind the ranging gate.
