@@ -20,7 +20,7 @@ group, ss_100C_1v60         full 22  full 25  idle 22  idle 25
 clock network                 7.831    9.140    1.619    1.652
 sequential                    6.861    6.864    0.454    0.454
 combinational                 2.974    2.959    0.190    0.190
-standard cells                17.665   18.962    2.264    2.296
+standard cells               17.665   18.962    2.264    2.296
 SRAM macros (estimate)       12.271   12.271    0.172    0.172
 ==========================  =======  =======  =======  =======
 
@@ -30,7 +30,7 @@ group, tt_025C_1v80         full 22  full 25  idle 22  idle 25
 clock network                 9.635   11.226    1.953    1.996
 sequential                    8.646    8.643    0.408    0.409
 combinational                 3.591    3.568    0.101    0.099
-standard cells                21.871   23.435    2.463    2.504
+standard cells               21.871   23.435    2.463    2.504
 SRAM macros (estimate)       12.271   12.271    0.172    0.172
 ==========================  =======  =======  =======  =======
 
