@@ -6,9 +6,7 @@ module hist_ctrl
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic                  scan_mode,
-  /* verilator lint_on UNUSEDSIGNAL */
 
   input  logic                  epoch_end,
   input  logic                  epoch_cal,
@@ -330,65 +328,71 @@ module hist_ctrl
 
   // partner history
   sram_512x32 u_hist_rx0 (
-    .clk   (clk),
-    .rst_n (rst_n),
-    .req   (mem_req[MAC_RX0]),
-    .we    (mem_we[MAC_RX0]),
-    .addr  (mem_addr[MAC_RX0]),
-    .wdata (mem_wdata[MAC_RX0]),
-    .rdata (mem_rdata[MAC_RX0])
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_mode (scan_mode),
+    .req       (mem_req[MAC_RX0]),
+    .we        (mem_we[MAC_RX0]),
+    .addr      (mem_addr[MAC_RX0]),
+    .wdata     (mem_wdata[MAC_RX0]),
+    .rdata     (mem_rdata[MAC_RX0])
   );
 
   sram_512x32 u_hist_rx1 (
-    .clk   (clk),
-    .rst_n (rst_n),
-    .req   (mem_req[MAC_RX1]),
-    .we    (mem_we[MAC_RX1]),
-    .addr  (mem_addr[MAC_RX1]),
-    .wdata (mem_wdata[MAC_RX1]),
-    .rdata (mem_rdata[MAC_RX1])
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_mode (scan_mode),
+    .req       (mem_req[MAC_RX1]),
+    .we        (mem_we[MAC_RX1]),
+    .addr      (mem_addr[MAC_RX1]),
+    .wdata     (mem_wdata[MAC_RX1]),
+    .rdata     (mem_rdata[MAC_RX1])
   );
 
   // loopback history
   sram_512x32 u_hist_lb0 (
-    .clk   (clk),
-    .rst_n (rst_n),
-    .req   (mem_req[MAC_LB0]),
-    .we    (mem_we[MAC_LB0]),
-    .addr  (mem_addr[MAC_LB0]),
-    .wdata (mem_wdata[MAC_LB0]),
-    .rdata (mem_rdata[MAC_LB0])
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_mode (scan_mode),
+    .req       (mem_req[MAC_LB0]),
+    .we        (mem_we[MAC_LB0]),
+    .addr      (mem_addr[MAC_LB0]),
+    .wdata     (mem_wdata[MAC_LB0]),
+    .rdata     (mem_rdata[MAC_LB0])
   );
 
   sram_512x32 u_hist_lb1 (
-    .clk   (clk),
-    .rst_n (rst_n),
-    .req   (mem_req[MAC_LB1]),
-    .we    (mem_we[MAC_LB1]),
-    .addr  (mem_addr[MAC_LB1]),
-    .wdata (mem_wdata[MAC_LB1]),
-    .rdata (mem_rdata[MAC_LB1])
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_mode (scan_mode),
+    .req       (mem_req[MAC_LB1]),
+    .we        (mem_we[MAC_LB1]),
+    .addr      (mem_addr[MAC_LB1]),
+    .wdata     (mem_wdata[MAC_LB1]),
+    .rdata     (mem_rdata[MAC_LB1])
   );
 
   // delay tables
   sram_256x32 u_tab_tx (
-    .clk   (clk),
-    .rst_n (rst_n),
-    .req   (mem_req[MAC_TX_TABLE]),
-    .we    (mem_we[MAC_TX_TABLE]),
-    .addr  (mem_addr[MAC_TX_TABLE][7:0]),
-    .wdata (mem_wdata[MAC_TX_TABLE]),
-    .rdata (mem_rdata[MAC_TX_TABLE])
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_mode (scan_mode),
+    .req       (mem_req[MAC_TX_TABLE]),
+    .we        (mem_we[MAC_TX_TABLE]),
+    .addr      (mem_addr[MAC_TX_TABLE][7:0]),
+    .wdata     (mem_wdata[MAC_TX_TABLE]),
+    .rdata     (mem_rdata[MAC_TX_TABLE])
   );
 
   sram_256x32 u_tab_rx (
-    .clk   (clk),
-    .rst_n (rst_n),
-    .req   (mem_req[MAC_RX_TABLE]),
-    .we    (mem_we[MAC_RX_TABLE]),
-    .addr  (mem_addr[MAC_RX_TABLE][7:0]),
-    .wdata (mem_wdata[MAC_RX_TABLE]),
-    .rdata (mem_rdata[MAC_RX_TABLE])
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .scan_mode (scan_mode),
+    .req       (mem_req[MAC_RX_TABLE]),
+    .we        (mem_we[MAC_RX_TABLE]),
+    .addr      (mem_addr[MAC_RX_TABLE][7:0]),
+    .wdata     (mem_wdata[MAC_RX_TABLE]),
+    .rdata     (mem_rdata[MAC_RX_TABLE])
   );
 
 endmodule

@@ -2,6 +2,7 @@
 module sram_256x32 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_mode,
   input  logic        req,
   input  logic        we,
   input  logic [7:0]  addr,
@@ -16,6 +17,8 @@ module sram_256x32 (
   logic [7:0]  addr_q;
   logic [31:0] wdata_q;
   logic [31:0] dout;
+  logic        macro_enable;
+  logic        macro_clk;
 
   // register chip select and write enable, reset on clock edges
   always_ff @(posedge clk) begin
@@ -40,9 +43,21 @@ module sram_256x32 (
     end
   end
 
+  // clock the macro only on edges that select it
+  // The enable comes straight from csb_q, so it settles a whole cycle before the gate's latch
+  // closes on the edge that the macro latches csb_q with.
+  assign macro_enable = ~csb_q;
+
+  clock_gate u_macro_gate (
+    .clk       (clk),
+    .enable    (macro_enable),
+    .scan_mode (scan_mode),
+    .gclk      (macro_clk)
+  );
+
   // use port 0 only and tie port 1 off
   sky130_sram_1kbyte_1rw1r_32x256_8 u_sram (
-    .clk0   (clk),
+    .clk0   (macro_clk),
     .csb0   (csb_q),
     .web0   (web_q),
     .wmask0 (4'hF),
@@ -61,5 +76,11 @@ module sram_256x32 (
       rdata <= dout;
     end
   end
+
+`ifndef SYNTHESIS
+  // flag a chip select on an edge that the gate removes
+  assert property (@(posedge clk) !csb_q |-> (macro_enable || scan_mode))
+  else $error("%m: chip select on a macro clock edge that the gate removes");
+`endif
 
 endmodule
