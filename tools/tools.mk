@@ -73,3 +73,8 @@ gate-probe:
 	  +test=idle_gate +period_ns=$(CORE_PERIOD_NS) > gate_probe.log 2>&1; \
 	  status=$$?; grep -E "gate probe:|GATE PROBE|BENCH|Error|error" gate_probe.log | head -20; \
 	  [ $$status -eq 0 ] && grep -q "^GATE PROBE DONE" gate_probe.log && ! grep -q "ranging gate open" gate_probe.log
+
+# Run the workload on the RTL from the wrapper of sram-edges, which dumps only the macro clocks,
+# their chip selects and the epoch strobe.
+SRAM_EDGES_RUN = $(SIM_EXE) sim $(SIM_MODELS) -I$(abspath tb) -f sram_edges.f --top sram_edges_tb --seed 1 \
+	+test=workload +period_ns=$(CORE_PERIOD_NS)
