@@ -350,7 +350,7 @@ POWER_JUDGED_CORNER := ss_100C_1v60
 POWER_CORNERS := ss_100C_1v60 tt_025C_1v80
 GATED_SHARE_MIN_PCT := 85
 
-.PHONY: lane-spread clock-tree gated-share idle-power power-breakdown sram-slew scan-shift xcheck check-scripts own-checks formal worst-paths boundary-model
+.PHONY: lane-spread clock-tree gated-share idle-power power-breakdown sram-slew sram-edges scan-shift xcheck check-scripts own-checks formal worst-paths boundary-model
 
 # Time every ADC lane at each corner, one session a corner.
 LANE_SPREAD_SDC ?= constraints/func.sdc
@@ -487,7 +487,22 @@ sram-slew:
 	done; \
 	exit $$status
 
-own-checks: lane-spread clock-tree gated-share idle-power sram-slew scan-shift xcheck gate-probe boundary-model
+# Count each macro's clock edges and selected edges over the workload's RTL run, and delete the dump,
+# whatever the count gives.
+SRAM_EDGES_RTL ?= $(RTL_FILES)
+SRAM_EDGES_FILES = $(SRAM_EDGES_RTL) tb/twtt_tb_pkg.sv tb/adc_source.sv tb/ahb_master.sv tb/twtt_tb.sv tests/sram_edges/sram_edges_tb.sv
+sram-edges:
+	@mkdir -p $(CHECKS)/sram_edges
+	@printf '%s\n' $(abspath $(SRAM_EDGES_FILES)) > $(CHECKS)/sram_edges/sram_edges.f
+	@echo "sram-edges: workload run on $(words $(SRAM_EDGES_RTL)) design files, dumping the macro clocks and chip selects"
+	@cd $(CHECKS)/sram_edges && rm -f edges.vcd && $(SRAM_EDGES_RUN) +edges_file=edges.vcd > run.log 2>&1; \
+	  run_status=$$?; grep -E "^(BENCH|SRAM EDGES)|Error|error:" run.log | head -10; \
+	  SRAM_EDGES_VCD=edges.vcd tclsh $(abspath scripts/sram_edges.tcl); \
+	  status=$$?; rm -f edges.vcd; \
+	  [ $$run_status -eq 0 ] || echo "sram-edges: FAIL: the workload run ended with status $$run_status"; \
+	  [ $$run_status -eq 0 ] && [ $$status -eq 0 ]
+
+own-checks: lane-spread clock-tree gated-share idle-power sram-slew sram-edges scan-shift xcheck gate-probe boundary-model
 
 # Report the worst path of each path group, setup at ss and hold at ff, in each mode, for the run records.
 worst-paths:

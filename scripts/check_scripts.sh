@@ -52,6 +52,8 @@ expect_miss idle_power "over 15%" idle-power POWER_WINDOWS=tests/cases/idle_powe
 expect_miss power_breakdown "no activity dump" power-breakdown POWER_WINDOWS=tests/cases/power_breakdown/undumped_window.txt
 expect_miss gate_probe "open cycles in idle epoch" gate-probe \
   GATE_PROBE_RTL='$(filter-out rtl/ranging_clock.sv,$(RTL_FILES)) tests/cases/gate_probe/ranging_clock_open.sv'
+expect_miss sram_edges "clock edges with no port selected" sram-edges \
+  SRAM_EDGES_RTL='$(filter-out rtl/sram_512x32.sv,$(RTL_FILES)) tests/cases/sram_edges/sram_512x32_ungated.sv'
 # The kit's own 0.04 ns limit, which no cell meets, must fail on the routed design.
 expect_miss sram_slew "pin groups over 0.040" sram-slew SRAM_INPUT_SLEW_NS=0.04
 expect_miss boundary_model "^(core_outputs|ahb_outputs) +max .*MISS" boundary-model \
@@ -70,6 +72,7 @@ expect_pass idle_power "the routed design" idle-power
 expect_pass power_breakdown "the routed design" power-breakdown
 expect_pass sram_slew "the routed design" sram-slew
 expect_pass gate_probe "the RTL" gate-probe
+expect_pass sram_edges "the RTL" sram-edges
 expect_pass boundary_model "the routed design" boundary-model
 
 echo "$passed passed, $failed failed"

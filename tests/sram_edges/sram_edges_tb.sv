@@ -1,0 +1,40 @@
+// SRAM clock edge dump
+`timescale 1ns / 1ps
+
+module sram_edges_tb;
+
+  twtt_tb bench ();
+
+  string file;
+
+  // Dump only the epoch strobe and each macro's clock and chip selects, over the whole run. The
+  // testbench writes no files of its own, so the dump is made here around it.
+  initial begin
+    if (!$value$plusargs("edges_file=%s", file)) begin
+      $display("ERROR: sram_edges_tb needs +edges_file=F");
+      $display("SRAM EDGES FAIL");
+      $finish;
+    end
+    $display("[%0t] sram edges: dumping the macro clocks and chip selects to %s", $realtime, file);
+    $dumpfile(file);
+    $dumpvars(0, bench.dut.mod_epoch);
+    $dumpvars(0, bench.dut.u_hist.u_hist_rx0.u_sram.clk0, bench.dut.u_hist.u_hist_rx0.u_sram.csb0,
+              bench.dut.u_hist.u_hist_rx0.u_sram.clk1, bench.dut.u_hist.u_hist_rx0.u_sram.csb1);
+    $dumpvars(0, bench.dut.u_hist.u_hist_rx1.u_sram.clk0, bench.dut.u_hist.u_hist_rx1.u_sram.csb0,
+              bench.dut.u_hist.u_hist_rx1.u_sram.clk1, bench.dut.u_hist.u_hist_rx1.u_sram.csb1);
+    $dumpvars(0, bench.dut.u_hist.u_hist_lb0.u_sram.clk0, bench.dut.u_hist.u_hist_lb0.u_sram.csb0,
+              bench.dut.u_hist.u_hist_lb0.u_sram.clk1, bench.dut.u_hist.u_hist_lb0.u_sram.csb1);
+    $dumpvars(0, bench.dut.u_hist.u_hist_lb1.u_sram.clk0, bench.dut.u_hist.u_hist_lb1.u_sram.csb0,
+              bench.dut.u_hist.u_hist_lb1.u_sram.clk1, bench.dut.u_hist.u_hist_lb1.u_sram.csb1);
+    $dumpvars(0, bench.dut.u_hist.u_tab_tx.u_sram.clk0, bench.dut.u_hist.u_tab_tx.u_sram.csb0,
+              bench.dut.u_hist.u_tab_tx.u_sram.clk1, bench.dut.u_hist.u_tab_tx.u_sram.csb1);
+    $dumpvars(0, bench.dut.u_hist.u_tab_rx.u_sram.clk0, bench.dut.u_hist.u_tab_rx.u_sram.csb0,
+              bench.dut.u_hist.u_tab_rx.u_sram.clk1, bench.dut.u_hist.u_tab_rx.u_sram.csb1);
+  end
+
+  final begin
+    $dumpflush;
+    $display("SRAM EDGES DONE");
+  end
+
+endmodule
