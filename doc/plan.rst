@@ -191,7 +191,9 @@ Clock gating
 
 Every gate is a sky130_fd_sc_hd__sdlclkp cell. A register sits behind two
 gates at most, the ranging gate and a gate inferred from its own enable below
-it, so gating adds up to two gate delays to the core_clk insertion.
+it, so gating adds up to two gate delays to the core_clk insertion. A macro's
+clock sits behind the ranging gate and its own macro gate, which is two gates
+as well.
 
 Ranging gate. The front end, history controller, discriminator, filter and the
 elastic buffers' read sides run on ``ranging_clk``, which one gate high in the
@@ -246,7 +248,9 @@ reset when the pulse arrives. The history controller and the discriminator
 take the reset on clock edges, so they are reset only from the next edge or
 the one after. With the gate closed they are idle, however, and request no
 macro access. The chip-select registers of the six macros hold the inactive
-value and take it again, so the pulse cannot start a read or a write. From the
+value and take it again, so the pulse cannot start a read or a write. The
+macro gates take their enables from these registers, so they are closed and
+the pulse does not reach the macros at all. From the
 next cycle on the reset holds the gate open, and full edges reset these units.
 No testbench run asserts core reset at each phase of core_clk with the gate
 closed. The design review lists that test as open.
@@ -262,6 +266,14 @@ out of reset, so the receive write side stops while ``CTRL.RX_EN`` is clear,
 and the loopback write side stops outside the loopback requests. The 21 capture
 flops of each port and the two flops of the write side's reset synchronizer
 stay on the forwarded clock.
+
+Macro gates. Each SRAM wrapper drives its macro's clk0 through a gate of its
+own (``u_macro_gate`` in each of the six wrappers, behind the ``clock_gate``
+wrapper) on ranging_clk. Its enable is the inverted registered chip select
+(~csb_q), so the macro receives exactly the edges at which it latches a
+selected port, and its test enable is scan_mode. The wrapper's registers stay
+on ranging_clk, and port 1's clock stays tied low. The timing of the macro
+clock is derived in `History controller`_.
 
 Inferred gates. Synthesis turns register enables into gates (sdlclkp) in every
 unit, behind the ranging gate as well as on the free clock, with at most eight
@@ -316,10 +328,11 @@ levels between the pin and its clock pin:
      - the middle of their sinks, within 300 um of half-perimeter
      - at most 14 gates or registers
    * - 6
-     - the inferred gate (sdlclkp_4), or a delay buffer (clkbuf_8) in front
-       of the leaf of registers without a gate
-     - among its registers
-     - at most 8 registers
+     - the inferred gate (sdlclkp_4), a macro gate (sdlclkp_4), or a delay
+       buffer (clkbuf_8) in front of the leaf of registers without a gate
+     - among its registers, or drawn to its macro's clk0 pin by the same net
+       weight
+     - at most 8 registers, or one macro
 
 The ranging gate and the head sit side by side, so both branches take the same
 wire from the pin, and the head's delay stands in for the gate's. A stage of
@@ -692,6 +705,88 @@ to a history never reaches the macro. The dump of a history blocks window
 accesses to both of its macros from its first word to its last. ``done`` is
 high in the cycle after the last word, when the newest slot, epoch, replica
 phase and slot record already hold the new values.
+
+Macro clocks. Each macro is clocked only on the edges at which one of its
+ports is selected. Its wrapper registers the request into csb_q, web_q,
+addr_q and wdata_q at edge n, the macro latches them at edge n + 1, and the
+macro gate (``u_macro_gate``, `Clock gating`_) passes edge n + 1 because its
+enable is ~csb_q. The enable comes straight from a register on the wrapper's
+clock, so it settles a whole cycle before the gate's latch closes, and the
+gate's own setup and hold at its enable are those of any register-to-register
+path. In shift mode scan_mode holds every macro gate open. The reason is the
+sign-off power report's per-macro internal power at tt: 2.148 mW for each
+512x32 macro and 1.492 mW for each 256x32 macro, equal across the four history
+macros whatever their access counts, because every ranging_clk edge reached
+them (11.7 of 33.6 mW of instance power). Over the workload the busiest
+history macro now takes 44 edges an epoch on average, against about 7,600 for
+every history macro before.
+
+Two checks hold the rule. Each wrapper asserts, in simulation only, that no
+port is selected on an edge that its gate removes. ``make sram-edges`` runs
+the workload on the RTL, counts each macro's clock edges and the edges at
+which a port is selected, and fails if a macro has any edge more than it has
+selected edges.
+
+Timing of the macro clock. The gate puts one cell delay into the macro's
+clock path. In the core_clk trunk (`Clock gating`_) the tap output, at
+arrival A, feeds three kinds of branch into the wrapper:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock pin
+     - path from the tap
+     - arrival
+   * - csb_q, web_q
+     - delay buffer, leaf
+     - t_R = A + d_D + d_L
+   * - addr_q, wdata_q, rdata
+     - leaf, inferred gate
+     - t_E = A + d_L + d_G
+   * - macro clk0
+     - leaf, macro gate
+     - t_M = A + d_L + d_G
+
+Here d_D is the delay buffer, d_L a leaf and d_G a gate, each at its own
+load. Before the macro gates, clk0 sat on the leaf of csb_q and web_q, so t_M
+was t_R. With t_cq the launching register's clock-to-output delay, d_in the
+path to a macro input, t_h and t_s the macro's hold and setup, u_h and u_s
+the hold and setup uncertainty, t_acc the macro's read delay from the falling
+edge of clk0, d_out the path from dout0 to rdata, t_su rdata's setup and T
+the core_clk period, the budgets are:
+
+- hold at csb0 and web0: t_R + t_cq + d_in >= t_M + t_h + u_h, so the hold
+  slack changes by d_D - d_G against the release without macro gates;
+- hold at addr0 and din0: t_E + t_cq + d_in >= t_M + t_h + u_h, where both
+  sides now pass a gate, so only the difference of the two gates' loads and
+  leaves counts;
+- setup at every macro input: t_X + t_cq + d_in + t_s + u_s <= t_M + T, with
+  t_X = t_R or t_E, which gains what hold loses;
+- setup of the half-cycle read: t_M + T/2 + t_acc + d_out + t_su + u_s <=
+  t_E + T, so the read keeps T/2 - t_acc - d_out - t_su - u_s less the
+  difference t_M - t_E.
+
+The delay buffer stands in for a gate's delay, so d_D and d_G are close, but
+each gate drives a single pin while a delay buffer drives a leaf, and the
+padding of the leaves (`Clock gating`_) moves the register leaves and the
+gate leaves apart. By the library's tables the macro gate alone (sdlclkp_4
+driving the pin's 6.9 fF and about 10 fF of wire) takes about 0.33 ns at
+ss_100C_1v60 and 0.11 ns at ff_n40C_1v95. The measured worst setup slack of
+the read at ss_100C_1v60 and worst hold slack at the macro inputs at
+ff_n40C_1v95 come from the first layout run with the macro gates (path groups
+sram_read and sram_write of ``make worst-paths``). Every path through a macro
+rests on the macros' typical view, so these are estimates.
+
+Select held while the clock is stopped. The macro latches csb0 and web0 on
+the rising edge of clk0 and reads or writes after the falling edge. After a
+selected edge the gate closes, so clk0 stops low and the macro keeps the
+latched, active select until its next edge, which can come epochs later.
+The behavioural model acts only on clock edges and does nothing in that time.
+The macro's own control, however, may keep a word line or the sense path
+active while clk0 is low. This weakness was found by reasoning and is not
+shown by any simulation. Only the macro's datasheet or a transistor-level view
+can settle it, and the project has only the typical Liberty view and the
+behavioural model.
 
 Discriminator
 -------------
