@@ -84,6 +84,7 @@ module corr_group
     corr_tap u_tap (
       .clk_active (clk_active),
       .clk_idle   (clk_idle),
+      .scan_mode  (scan_mode),
       .sample_i   (group_i),
       .sample_q   (group_q),
       .chip       (group_chips[k]),

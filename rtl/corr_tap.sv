@@ -4,6 +4,7 @@ module corr_tap
 (
   input  logic                   clk_active,
   input  logic                   clk_idle,
+  input  logic                   scan_mode,
   input  logic [SAMPLE_BITS-1:0] sample_i,
   input  logic [SAMPLE_BITS-1:0] sample_q,
   input  logic                   chip,
@@ -14,33 +15,93 @@ module corr_tap
   output logic [ACC_BITS-4:0]    idle_q
 );
 
-  localparam int EXTEND = ACC_BITS - SAMPLE_BITS;
+  localparam int LOW_BITS = 8;
+  localparam int HIGH_BITS = ACC_BITS - LOW_BITS;
+  localparam int EXTEND = LOW_BITS - SAMPLE_BITS;
 
-  logic [ACC_BITS-1:0]    active_i;
-  logic [ACC_BITS-1:0]    active_q;
-  logic [ACC_BITS-1:0]    base_i;
-  logic [ACC_BITS-1:0]    base_q;
+  logic [LOW_BITS-1:0]    low_i;
+  logic [LOW_BITS-1:0]    low_q;
+  logic [HIGH_BITS-1:0]   high_i;
+  logic [HIGH_BITS-1:0]   high_q;
+  logic [LOW_BITS-1:0]    base_i;
+  logic [LOW_BITS-1:0]    base_q;
   logic [SAMPLE_BITS-1:0] flip_i;
   logic [SAMPLE_BITS-1:0] flip_q;
-  logic [ACC_BITS-1:0]    term_i;
-  logic [ACC_BITS-1:0]    term_q;
-  logic [ACC_BITS-1:0]    carry;
+  logic [LOW_BITS-1:0]    term_i;
+  logic [LOW_BITS-1:0]    term_q;
+  logic [LOW_BITS:0]      low_sum_i;
+  logic [LOW_BITS:0]      low_sum_q;
+  logic                   sign_i;
+  logic                   sign_q;
+  logic                   carry_i;
+  logic                   carry_q;
+  logic                   move_i;
+  logic                   move_q;
+  logic [HIGH_BITS-1:0]   step_i;
+  logic [HIGH_BITS-1:0]   step_q;
+  logic [HIGH_BITS-1:0]   restart_i;
+  logic [HIGH_BITS-1:0]   restart_q;
+  logic                   clk_high_i;
+  logic                   clk_high_q;
 
   // restart the sum with the first sample
-  assign base_i = first ? '0 : active_i;
-  assign base_q = first ? '0 : active_q;
+  assign base_i = first ? '0 : low_i;
+  assign base_q = first ? '0 : low_q;
 
   // negate by the chip as inverted bits plus a carry in
   assign flip_i = sample_i ^ {SAMPLE_BITS{chip}};
   assign flip_q = sample_q ^ {SAMPLE_BITS{chip}};
   assign term_i = {{EXTEND{flip_i[SAMPLE_BITS-1]}}, flip_i};
   assign term_q = {{EXTEND{flip_q[SAMPLE_BITS-1]}}, flip_q};
-  assign carry = {{(ACC_BITS-1){1'b0}}, chip};
 
-  // accumulate into the active slot
+  // add the low bits
+  assign low_sum_i = {1'b0, base_i} + {1'b0, term_i} + (LOW_BITS + 1)'(chip);
+  assign low_sum_q = {1'b0, base_q} + {1'b0, term_q} + (LOW_BITS + 1)'(chip);
+
+  // accumulate the low bits on every sample
   always_ff @(posedge clk_active) begin
-    active_i <= base_i + term_i + carry;
-    active_q <= base_q + term_q + carry;
+    low_i <= low_sum_i[LOW_BITS-1:0];
+    low_q <= low_sum_q[LOW_BITS-1:0];
+  end
+
+  // open the upper bits' gates only when they change
+  // The upper bits move by the low carry less the term's sign, so they hold
+  // whenever the two are equal, and the first sample restarts them.
+  assign sign_i = flip_i[SAMPLE_BITS-1];
+  assign sign_q = flip_q[SAMPLE_BITS-1];
+  assign carry_i = low_sum_i[LOW_BITS];
+  assign carry_q = low_sum_q[LOW_BITS];
+  assign move_i = first | (carry_i ^ sign_i);
+  assign move_q = first | (carry_q ^ sign_q);
+
+  clock_gate u_gate_high_i (
+    .clk       (clk_active),
+    .enable    (move_i),
+    .scan_mode (scan_mode),
+    .gclk      (clk_high_i)
+  );
+
+  clock_gate u_gate_high_q (
+    .clk       (clk_active),
+    .enable    (move_q),
+    .scan_mode (scan_mode),
+    .gclk      (clk_high_q)
+  );
+
+  // step the upper bits by one, or restart them at -1, 0 or +1
+  // The next value is right only in a cycle in which the gate opens, so the
+  // upper bits have no hold path and rely on the enable being exact.
+  assign step_i = carry_i ? high_i + 1'b1 : high_i - 1'b1;
+  assign step_q = carry_q ? high_q + 1'b1 : high_q - 1'b1;
+  assign restart_i = (carry_i ^ sign_i) ? {{(HIGH_BITS - 1){sign_i}}, 1'b1} : '0;
+  assign restart_q = (carry_q ^ sign_q) ? {{(HIGH_BITS - 1){sign_q}}, 1'b1} : '0;
+
+  always_ff @(posedge clk_high_i) begin
+    high_i <= first ? restart_i : step_i;
+  end
+
+  always_ff @(posedge clk_high_q) begin
+    high_q <= first ? restart_q : step_q;
   end
 
   // take the finished sum at the swap, then shift towards tap 0
@@ -48,8 +109,8 @@ module corr_tap
   // leaves them out.
   always_ff @(posedge clk_idle) begin
     if (first) begin
-      idle_i <= active_i[ACC_BITS-1:3];
-      idle_q <= active_q[ACC_BITS-1:3];
+      idle_i <= {high_i, low_i[LOW_BITS-1:3]};
+      idle_q <= {high_q, low_q[LOW_BITS-1:3]};
     end else begin
       idle_i <= shift_i;
       idle_q <= shift_q;
