@@ -350,7 +350,7 @@ POWER_JUDGED_CORNER := ss_100C_1v60
 POWER_CORNERS := ss_100C_1v60 tt_025C_1v80
 GATED_SHARE_MIN_PCT := 85
 
-.PHONY: lane-spread clock-tree gated-share idle-power power-breakdown sram-slew scan-shift xcheck check-scripts own-checks formal worst-paths boundary-model
+.PHONY: lane-spread clock-tree gated-share idle-power power-breakdown sram-slew scan-shift xcheck check-scripts own-checks formal formal-corr-tap formal-discriminator worst-paths boundary-model
 
 # Time every ADC lane at each corner, one session a corner.
 LANE_SPREAD_SDC ?= constraints/func.sdc
@@ -541,13 +541,28 @@ boundary-model:
 	cat $(CHECKS)/boundary_model/table.txt; \
 	exit $$status
 
+FORMAL := $(BUILD)/formal
+FORMAL_JOBS ?= 4
+formal: formal-corr-tap formal-discriminator
+
+# Prove the correlator tap equal to its released version at every edge (tests/formal/corr_tap), and
+# see the proof fail on a tap whose upper gates miss the first sample. The three tasks take seconds.
+formal-corr-tap:
+	@mkdir -p $(FORMAL)
+	patch -s -r - -o - rtl/corr_tap.sv tests/formal/corr_tap/mutants/first_dropped.patch > $(FORMAL)/corr_tap_broken.sv
+	CORR_TAP_BROKEN=$(FORMAL)/corr_tap_broken.sv sby -f -j $(FORMAL_JOBS) --prefix $(FORMAL)/corr_tap \
+	  tests/formal/corr_tap/corr_tap.sby > $(FORMAL)/corr_tap.log 2>&1 || { tail -20 $(FORMAL)/corr_tap.log; exit 1; }
+	@grep -q "corr_tap_prove\] summary: successful proof by k-induction" $(FORMAL)/corr_tap.log \
+	  && grep -q "corr_tap_prove\] DONE (PASS, rc=0)" $(FORMAL)/corr_tap.log && echo "formal: corr_tap proved by induction"
+	@grep -q "corr_tap_broken\] DONE (FAIL, rc=0)" $(FORMAL)/corr_tap.log && echo "formal: corr_tap with the first term dropped fails"
+	@grep -q "corr_tap_reach\] DONE (PASS, rc=0)" $(FORMAL)/corr_tap.log && echo "formal: corr_tap swaps reached"
+
 # Prove the discriminator's surviving table-tag mutant invisible at its ports (tests/formal), outside CI
 # because each of the nine tasks takes about three minutes. Every task must end in a pass.
-FORMAL := $(BUILD)/formal
-formal:
+formal-discriminator:
 	@mkdir -p $(FORMAL)
 	patch -s -r - -o - rtl/discriminator.sv tests/formal/discriminator_tag/mutant.patch > $(FORMAL)/discriminator_mutant.sv
-	DISCRIMINATOR_MUTANT=$(FORMAL)/discriminator_mutant.sv sby -f -j 4 --prefix $(FORMAL)/discriminator_tag \
+	DISCRIMINATOR_MUTANT=$(FORMAL)/discriminator_mutant.sv sby -f -j $(FORMAL_JOBS) --prefix $(FORMAL)/discriminator_tag \
 	  tests/formal/discriminator_tag/discriminator_tag.sby > $(FORMAL)/discriminator_tag.log 2>&1 || { tail -20 $(FORMAL)/discriminator_tag.log; exit 1; }
 	@tasks=$$(grep -c "DONE (PASS, rc=0)" $(FORMAL)/discriminator_tag.log); echo "formal: $$tasks tasks passed"; [ $$tasks -eq 10 ]
 
