@@ -61,6 +61,20 @@ SCAN_RUN = $(GATE_RUN) $(abspath $(ROUTED_NETLIST) tb/scan_shift_tb.sv) --top sc
 ACTIVITY_RUN = $(GATE_RUN) -I$(abspath tb) $(abspath $(ROUTED_NETLIST) $(filter tb/%,$(WORKLOAD_FILES)) tb/activity_tb.sv) \
 	--top activity_tb +test=workload +period_ns=$(CORE_PERIOD_NS)
 
+# Count the correlator taps' upper-bit edges over the workload for each split of the accumulators,
+# and the edges that their gates passed, from a wrapper around the testbench. The full-load window
+# of the power check gives the share of cycles with a live sample.
+CARRY_PROBE_FILES = $(RTL_FILES) tb/twtt_tb_pkg.sv tb/adc_source.sv tb/ahb_master.sv tb/twtt_tb.sv tests/corr_tap/carry_probe_tb.sv
+carry-probe: $(BUILD)/checks/workload.log
+	@mkdir -p $(BUILD)/checks
+	@printf '%s\n' $(abspath $(CARRY_PROBE_FILES)) > $(BUILD)/checks/carry_probe.f
+	@$(call power_windows,carry-probe); \
+	echo "carry-probe: workload run, full-load window from $$load_from to $$load_to ns"; \
+	cd $(BUILD)/checks && $(SIM_EXE) sim $(SIM_MODELS) -I$(abspath tb) -f carry_probe.f --top carry_probe_tb --seed 1 \
+	  +test=workload +period_ns=$(CORE_PERIOD_NS) +window_from_ns=$$load_from +window_to_ns=$$load_to > carry_probe.log 2>&1; \
+	  status=$$?; grep -E "^carry probe:|CARRY PROBE|BENCH" carry_probe.log; \
+	  [ $$status -eq 0 ] && grep -q "^CARRY PROBE DONE" carry_probe.log
+
 # Count the ranging gate's open cycles in the idle epochs of the idle_gate run, from a wrapper around
 # the testbench, because the sign-off testbench stays at the ports.
 GATE_PROBE_RTL ?= $(RTL_FILES)
