@@ -191,7 +191,8 @@ Clock gating
 
 Every gate is a sky130_fd_sc_hd__sdlclkp cell. A register sits behind two
 gates at most, the ranging gate and a gate inferred from its own enable below
-it, so gating adds up to two gate delays to the core_clk insertion.
+it, or a correlator slot gate and a tap's upper gate below it, so gating adds
+up to two gate delays to the core_clk insertion.
 
 Ranging gate. The front end, history controller, discriminator, filter and the
 elastic buffers' read sides run on ``ranging_clk``, which one gate high in the
@@ -253,7 +254,8 @@ closed. The design review lists that test as open.
 
 Correlator gates. The correlator instantiates its own gates through the
 ``clock_gate`` wrapper, one for each tap group slot and one for each group
-register, on the free clock.
+register, on the free clock, and two in each tap below its group's active slot
+gate.
 
 Write-side gates. Each elastic buffer gates the clock of its own write side
 (``u_wr_gate`` in ``u_rx_buf`` on rx_fclk and in ``u_lb_buf`` on lb_fclk,
@@ -622,7 +624,9 @@ when the dump ends.
 Clock gates. Each group has a gate for each slot. A slot's gate opens while it
 is active and a live sample is in its group register, or while the bank dumps.
 The group registers have a gate that opens while a live sample or a first flag
-is in the central sample register.
+is in the central sample register. Below the active slots' gate each tap has
+two gates of its own for the upper bits of its I and Q sums (Split
+accumulators, below).
 
 Slot roles. In the implementation each tap keeps its running sum in an active
 slot and the finished sum in an idle slot. At the swap the active slot's sum
@@ -632,6 +636,128 @@ accumulate loop. The active slots' gate therefore opens for a live sample or a
 first flag in the group register, and the idle slots' gate for the first flag
 and during the dump. The idle slots hold the upper 17 bits of each sum, which
 are all that the rounding needs. Each group gates its own group register.
+
+Split accumulators. Each active I and Q sum is kept as 8 low bits and 12 upper
+bits. The low bits take the low add (sign flip, 8-bit add with the chip as
+carry in, restart on ``first``) on every edge of the active slots' clock. The
+upper bits sit behind a gate of their own in the tap, one for I and one for Q,
+below the active slots' gate, and take an edge only when they change. Because
+a sample has at most 7 bits, one sample moves the upper bits by -1, 0 or +1,
+namely by the carry out of the low add less the sign of the sign-extended term.
+The upper gate therefore opens when ``first`` is set or when that carry differs
+from that sign, and the upper bits then take +1 or -1 by the carry (after
+``first``, from 0). The register values are those of a single 20-bit
+accumulator after every edge, so the swap, the dump and the accumulate loop of
+one cycle are unchanged. The upper bits' next value is right only in a cycle in
+which their gate opens, so the enable must be exact in both directions. A
+formal proof holds the tap equal to the release 1.1 tap after every edge
+(``tests/formal/corr_tap``).
+
+Choice of the split. Each live sample clocks every low bit and every upper
+gate, and an upper register only when its gate opens. The rate at which the
+upper bits move was measured over the workload run with ``make carry-probe``
+(the mean magnitude was 63.0 for I and 0.9 for Q). The Q rate does not fall
+with more low bits, because Q's sums mostly cross zero, where all the upper
+bits change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - low bits
+     - upper edges a sample, I
+     - upper edges a sample, Q
+     - clock-pin events a tap and sample, gate for each of I and Q
+     - the same, one gate for both
+   * - 7
+     - 0.491
+     - 0.010
+     - 22.5
+     - 27.9
+   * - 8
+     - 0.246
+     - 0.009
+     - 21.1
+     - 23.1
+   * - 9
+     - 0.123
+     - 0.009
+     - 21.5
+     - 21.9
+   * - 10
+     - 0.062
+     - 0.009
+     - 22.7
+     - 22.4
+   * - 12
+     - 0.017
+     - 0.009
+     - 26.2
+     - 25.4
+
+The events count each gate's clock pin as one, although its internal energy at
+ss is 0.021 pJ a cycle against 0.031 pJ for a register's clock pin. Eight low
+bits with a gate for each of I and Q give the fewest events. One gate for both
+would also clock Q's upper bits on each of I's carries, which in the workload
+are 26 times as frequent. Weighting each gate's clock pin by its energy keeps
+the same order (20.5 events for 8 bits with two gates, 21.6 for 9 bits with
+one). The gates are
+instances of the ``clock_gate`` wrapper rather than inferred from an enable,
+because synthesis puts at most eight bits behind an inferred gate and would
+build two gates for each 12-bit group. The upper register's next value is
+chosen between its value plus one and minus one, which change only when the
+register does, so the carry that toggles with most samples drives only the
+selection. A single incrementer by the carry would take 537 fewer cells but
+toggle on every sample.
+
+Upper gate timing. The enable runs from the group's chip and sample registers
+through the sign flip, the 8-bit low add and the comparison of its carry with
+the sign to the gate's GATE pin, 6.9 ns at ss by synthesis's timing with ideal
+clocks. The gate's latch closes at the next rising edge of the
+active slots' clock, so the enable settles with 4.5 ns to spare after the
+0.37 ns uncertainty and the gate's 0.45 ns setup. The low accumulate loop takes
+6.0 ns, against 9.7 ns for the released 20-bit loop. The upper gates lie one
+gate level below the registers beside them, about 0.3 ns at ss for a
+sdlclkp_4 with 12 registers. The clock trunk keeps the tree balanced only if
+it drives these gates in place of a leaf of the slot gate.
+
+Power of the split. The reason for the split is the correlator row (u_corr) of
+the unit table of ``make power-breakdown`` at ss_100C_1v60 in the full-load
+window, 5.77 mW on run 22, of which the active accumulators' 1,280 registers
+clocking in every live sample were the largest part. A live sample is in the
+group registers in every cycle of the full-load window (10,799 of 10,799). The
+prediction below takes the clock-pin energies of the ss library at 81.84 MHz.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, 32 taps, each live sample
+     - release 1.1
+     - split at 8 bits
+   * - registers clocked on every live sample
+     - 1,280
+     - 512
+   * - upper registers clocked behind their gates (mean)
+     - none
+     - 98
+   * - gate clock pins switched
+     - none
+     - 64
+   * - carry registers
+     - none
+     - none
+   * - register and gate clock-pin internal power
+     - 3.22 mW
+     - 1.64 mW
+   * - clock-pin capacitance switched by the tree
+     - 2.1 pF
+     - 1.1 pF
+
+The correlator row is predicted to fall by 1.57 mW, to about 4.2 mW. The clock
+network row is predicted to fall by about 0.2 mW for the pin capacitance, plus
+the wire and about half of the slot gates' leaves, which are not estimated.
+Idle power does not change, because no live sample reaches the taps in an idle
+epoch and the upper gates see no edge. The measured saving of the layout run is
+recorded in the run records.
 
 Dump timing. dump_valid rises three cycles after sample_first with tap 0's
 word, and the following taps come one a cycle, with dump_tap counting from 0.
