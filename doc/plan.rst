@@ -656,9 +656,9 @@ formal proof holds the tap equal to the release 1.1 tap after every edge
 Choice of the split. Each live sample clocks every low bit and every upper
 gate, and an upper register only when its gate opens. The rate at which the
 upper bits move was measured over the workload run with ``make carry-probe``
-(the mean magnitude was 63.0 for I and 0.9 for Q). The Q rate does not fall
-with more low bits, because Q's sums mostly cross zero, where all the upper
-bits change.
+(the mean sample magnitude was 63.0 for I and 0.9 for Q). The Q rate does not
+fall with more low bits, because Q's sums stay near zero, and each crossing of
+zero changes all the upper bits.
 
 .. list-table::
    :header-rows: 1
