@@ -4,9 +4,7 @@ module regfile
 (
   input  logic                  clk,
   input  logic                  rst_n,
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic                  scan_mode,
-  /* verilator lint_on UNUSEDSIGNAL */
 
   // bus from the bridge
   input  logic                  bus_req,
@@ -171,6 +169,15 @@ module regfile
   result_t     lb_result;
   result_t     meas_result;
 
+  logic        filter_hit;
+  logic        irq_next;
+  logic        setting_enable;
+  logic        filter_enable;
+  logic        status_enable;
+  logic        setting_clk;
+  logic        filter_clk;
+  logic        status_clk;
+
   // decode the word address
   assign addr = {bus_addr[15:2], 2'b00};
   assign write = bus_req & bus_write;
@@ -195,8 +202,44 @@ module regfile
   assign win_write = bus_write;
   assign win_wdata = bus_wdata;
 
+  // gate the register clocks
+  // Each group is clocked only in the cycles in which one of its registers can
+  // change, which is on a bus access or a core event. Synthesis is told to infer
+  // no gates below these, because a second gate level would not fit the core_clk
+  // insertion.
+  assign filter_hit = addr[9] | (addr[7:6] == 2'b11);
+  assign irq_next = |(irq_status & irq_enable);
+  assign setting_enable = ~rst_n | (write & ~filter_hit);
+  assign filter_enable = ~rst_n | (write & filter_hit);
+  assign status_enable = ~rst_n | bus_req | reg_done | win_req
+                       | cfg_rx_slew_wr | cfg_lb_slew_wr | partner_wr | kf_load
+                       | (load_pending & ~load_armed)
+                       | kf_solution | kf_reject | meas_valid | hist_done | pps_event
+                       | (irq != irq_next);
+
+  clock_gate u_setting_gate (
+    .clk       (clk),
+    .enable    (setting_enable),
+    .scan_mode (scan_mode),
+    .gclk      (setting_clk)
+  );
+
+  clock_gate u_filter_gate (
+    .clk       (clk),
+    .enable    (filter_enable),
+    .scan_mode (scan_mode),
+    .gclk      (filter_clk)
+  );
+
+  clock_gate u_status_gate (
+    .clk       (clk),
+    .enable    (status_enable),
+    .scan_mode (scan_mode),
+    .gclk      (status_clk)
+  );
+
   // sequence register and window accesses
-  always_ff @(posedge clk) begin
+  always_ff @(posedge status_clk) begin
     if (!rst_n) begin
       reg_done <= 1'b0;
       win_req <= 1'b0;
@@ -291,7 +334,7 @@ module regfile
   end
 
   // write control
-  always_ff @(posedge clk) begin
+  always_ff @(posedge setting_clk) begin
     if (!rst_n) begin
       cfg_rx_en <= 1'b0;
       cfg_cal_en <= 1'b0;
@@ -306,7 +349,7 @@ module regfile
   end
 
   // write interrupt enables
-  always_ff @(posedge clk) begin
+  always_ff @(posedge setting_clk) begin
     if (!rst_n) begin
       irq_enable <= '0;
     end else if (write && addr == REG_IRQ_ENABLE) begin
@@ -315,7 +358,7 @@ module regfile
   end
 
   // write epoch schedule and temperature
-  always_ff @(posedge clk) begin
+  always_ff @(posedge setting_clk) begin
     if (!rst_n) begin
       cfg_cal_period <= '0;
     end else if (write && addr == REG_CAL_PERIOD) begin
@@ -323,7 +366,7 @@ module regfile
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge setting_clk) begin
     if (!rst_n) begin
       cfg_lb_lead <= 16'd256;
     end else if (write && addr == REG_LB_LEAD) begin
@@ -331,7 +374,7 @@ module regfile
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge setting_clk) begin
     if (!rst_n) begin
       cfg_temp <= '0;
     end else if (write && addr == REG_TEMP) begin
@@ -340,7 +383,7 @@ module regfile
   end
 
   // write receive carrier and code
-  always_ff @(posedge clk) begin
+  always_ff @(posedge setting_clk) begin
     if (!rst_n) begin
       cfg_rx_carr_freq <= '0;
     end else if (write && addr == REG_RX_CARR_FREQ) begin
@@ -348,7 +391,7 @@ module regfile
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge setting_clk) begin
     if (!rst_n) begin
       cfg_rx_carr_phase <= '0;
     end else if (write && addr == REG_RX_CARR_PHASE) begin
@@ -356,7 +399,7 @@ module regfile
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge setting_clk) begin
     if (!rst_n) begin
       cfg_rx_code_rate <= 32'h4000_0000;
     end else if (write && addr == REG_RX_CODE_RATE) begin
@@ -364,7 +407,7 @@ module regfile
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge setting_clk) begin
     if (!rst_n) begin
       cfg_rx_code_sel <= 11'h001;
     end else if (write && addr == REG_RX_CODE_SEL) begin
@@ -372,7 +415,7 @@ module regfile
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge setting_clk) begin
     if (!rst_n) begin
       cfg_rx_slew <= '0;
     end else if (write && addr == REG_RX_CODE_SLEW) begin
@@ -381,7 +424,7 @@ module regfile
   end
 
   // write loopback carrier and code
-  always_ff @(posedge clk) begin
+  always_ff @(posedge setting_clk) begin
     if (!rst_n) begin
       cfg_lb_carr_freq <= '0;
     end else if (write && addr == REG_LB_CARR_FREQ) begin
@@ -389,7 +432,7 @@ module regfile
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge setting_clk) begin
     if (!rst_n) begin
       cfg_lb_carr_phase <= '0;
     end else if (write && addr == REG_LB_CARR_PHASE) begin
@@ -397,7 +440,7 @@ module regfile
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge setting_clk) begin
     if (!rst_n) begin
       cfg_lb_code_rate <= 32'h4000_0000;
     end else if (write && addr == REG_LB_CODE_RATE) begin
@@ -405,7 +448,7 @@ module regfile
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge setting_clk) begin
     if (!rst_n) begin
       cfg_lb_code_sel <= 11'h001;
     end else if (write && addr == REG_LB_CODE_SEL) begin
@@ -413,7 +456,7 @@ module regfile
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge setting_clk) begin
     if (!rst_n) begin
       cfg_lb_slew <= '0;
     end else if (write && addr == REG_LB_CODE_SLEW) begin
@@ -425,7 +468,7 @@ module regfile
   assign rx_slew_start = write & (addr == REG_RX_CODE_SLEW) & (bus_wdata[12:0] != 13'd0) & (bus_wdata[12:0] <= SLEW_MAX);
   assign lb_slew_start = write & (addr == REG_LB_CODE_SLEW) & (bus_wdata[12:0] != 13'd0) & (bus_wdata[12:0] <= SLEW_MAX);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge status_clk) begin
     if (!rst_n) begin
       cfg_rx_slew_wr <= 1'b0;
       cfg_lb_slew_wr <= 1'b0;
@@ -436,7 +479,7 @@ module regfile
   end
 
   // write partner measurement
-  always_ff @(posedge clk) begin
+  always_ff @(posedge filter_clk) begin
     if (!rst_n) begin
       partner_meas <= '0;
     end else if (write && addr == REG_PARTNER_MEAS) begin
@@ -444,7 +487,7 @@ module regfile
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge filter_clk) begin
     if (!rst_n) begin
       partner_epoch <= '0;
     end else if (write && addr == REG_PARTNER_EPOCH) begin
@@ -453,7 +496,7 @@ module regfile
   end
 
   // submit the pair with the stored epoch
-  always_ff @(posedge clk) begin
+  always_ff @(posedge status_clk) begin
     if (!rst_n) begin
       partner_wr <= 1'b0;
     end else begin
@@ -462,7 +505,7 @@ module regfile
   end
 
   // write filter control
-  always_ff @(posedge clk) begin
+  always_ff @(posedge filter_clk) begin
     if (!rst_n) begin
       kf_en <= 1'b0;
     end else if (write && addr == REG_KF_CTRL) begin
@@ -470,7 +513,7 @@ module regfile
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge status_clk) begin
     if (!rst_n) begin
       kf_load <= 1'b0;
     end else begin
@@ -481,7 +524,7 @@ module regfile
   // Keep LOAD set until a run that started after the request has ended. The
   // request is armed only once the filter is seen idle, so a run already under
   // way when the request arrives does not clear it.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge status_clk) begin
     if (!rst_n) begin
       load_pending <= 1'b0;
       load_armed <= 1'b0;
@@ -496,7 +539,7 @@ module regfile
   end
 
   // write filter noise settings
-  always_ff @(posedge clk) begin
+  always_ff @(posedge filter_clk) begin
     if (!rst_n) begin
       kf_q_offset <= '0;
     end else if (write && addr == REG_KF_Q_OFFSET) begin
@@ -504,7 +547,7 @@ module regfile
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge filter_clk) begin
     if (!rst_n) begin
       kf_q_range <= '0;
     end else if (write && addr == REG_KF_Q_RANGE) begin
@@ -512,7 +555,7 @@ module regfile
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge filter_clk) begin
     if (!rst_n) begin
       kf_q_hw <= '0;
     end else if (write && addr == REG_KF_Q_HW) begin
@@ -520,7 +563,7 @@ module regfile
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge filter_clk) begin
     if (!rst_n) begin
       kf_r_rx <= 32'h0001_0000;
     end else if (write && addr == REG_KF_R_RX) begin
@@ -528,7 +571,7 @@ module regfile
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge filter_clk) begin
     if (!rst_n) begin
       kf_r_lb <= 32'h0001_0000;
     end else if (write && addr == REG_KF_R_LB) begin
@@ -536,7 +579,7 @@ module regfile
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge filter_clk) begin
     if (!rst_n) begin
       kf_r_partner <= 32'h0001_0000;
     end else if (write && addr == REG_KF_R_PARTNER) begin
@@ -544,7 +587,7 @@ module regfile
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge filter_clk) begin
     if (!rst_n) begin
       kf_p0 <= 32'h0100_0000;
     end else if (write && addr == REG_KF_P0) begin
@@ -553,7 +596,7 @@ module regfile
   end
 
   // write initial filter state
-  always_ff @(posedge clk) begin
+  always_ff @(posedge filter_clk) begin
     if (!rst_n) begin
       kf_init_offset <= '0;
     end else if (write && addr == REG_KF_X_OFFSET) begin
@@ -561,7 +604,7 @@ module regfile
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge filter_clk) begin
     if (!rst_n) begin
       kf_init_range <= '0;
     end else if (write && addr == REG_KF_X_RANGE) begin
@@ -569,7 +612,7 @@ module regfile
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge filter_clk) begin
     if (!rst_n) begin
       kf_init_hw <= '0;
     end else if (write && addr == REG_KF_X_HW) begin
@@ -587,7 +630,7 @@ module regfile
   assign meas_result.epoch = meas_epoch[15:0];
 
   // keep the last measurement of each channel
-  always_ff @(posedge clk) begin
+  always_ff @(posedge status_clk) begin
     if (!rst_n) begin
       rx_result <= '0;
     end else if (meas_valid && !meas_channel) begin
@@ -595,7 +638,7 @@ module regfile
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge status_clk) begin
     if (!rst_n) begin
       lb_result <= '0;
     end else if (meas_valid && meas_channel) begin
@@ -614,7 +657,7 @@ module regfile
   assign irq_clear = (write && addr == REG_IRQ_STATUS) ? bus_wdata[5:0] : 6'd0;
 
   // clear on a written 1, with a new event winning
-  always_ff @(posedge clk) begin
+  always_ff @(posedge status_clk) begin
     if (!rst_n) begin
       irq_status <= '0;
     end else if ((irq_event | irq_clear) != 6'd0) begin
@@ -623,7 +666,7 @@ module regfile
   end
 
   // drive the interrupt from a flop for its synchronizer
-  always_ff @(posedge clk) begin
+  always_ff @(posedge status_clk) begin
     if (!rst_n) begin
       irq <= 1'b0;
     end else begin
