@@ -8,9 +8,9 @@ NUM_CORES ?= 8
 SYNTH_EFFORT ?= medium
 SYNTH_CLOCK_GATING ?= 1
 SYNTH_CLOCK_GATE ?= sky130_fd_sc_hd__sdlclkp_4
-# The register file gates its own registers, in groups that open only on events, so synthesis infers
-# no second gate level below those gates.
-SYNTH_CLOCK_GATE_EXCEPT ?= u_regs
+# The register file and the epoch timer gate their own registers, in groups that open only on events,
+# so synthesis infers no second gate level below those gates.
+SYNTH_CLOCK_GATE_EXCEPT ?= u_regs u_epoch
 # Put at most eight register bits behind one inferred gate, so that each gate sits among its registers
 # and drives them without a buffer level of its own, which keeps core_clk insertion within its limit
 # with the inferred gates nested behind the ranging gate.

@@ -5,9 +5,7 @@ module epoch_timer
   input  logic        clk,
   input  logic        rst_n,
   input  logic        sync_rst_n,
-  /* verilator lint_off UNUSEDSIGNAL */
   input  logic        scan_mode,
-  /* verilator lint_on UNUSEDSIGNAL */
   input  logic        cfg_rx_en,
   input  logic        cfg_cal_en,
   input  logic [15:0] cfg_cal_period,
@@ -35,8 +33,17 @@ module epoch_timer
 
   // epoch counter
   logic        started;
+  logic [1:0]  cycle_low;
+  logic [10:0] cycle_high;
   logic [12:0] cycle_next;
   logic        start_next;
+  logic        end_next;
+
+  // gated clocks
+  logic        count_enable;
+  logic        event_enable;
+  logic        count_clk;
+  logic        event_clk;
 
   // schedule remainder, epoch_count mod sched_period
   logic [15:0] sched_rem;
@@ -46,6 +53,7 @@ module epoch_timer
   logic [16:0] trial;
   logic [16:0] rem_plus_one;
   logic [15:0] rem_next;
+  logic        period_changed;
   logic        sched_ready;
 
   // calibration decision
@@ -65,33 +73,72 @@ module epoch_timer
   logic pps_edge;
 
   // count cycles within the epoch
+  assign epoch_cycle = {cycle_high, cycle_low};
   assign cycle_next = (!started || epoch_end) ? '0 : epoch_cycle + 1'b1;
   assign start_next = ~started | epoch_end;
+  assign end_next = started & (epoch_cycle == LAST_CYCLE - 1'b1);
+
+  // gate the upper count and the event registers
+  // Only the two lowest count bits and mod_chip change in every cycle. The
+  // upper bits change on the carry out of them, and the event registers only
+  // around an epoch boundary, while the schedule is recomputed or on a PPS
+  // edge.
+  assign count_enable = cycle_low == 2'b11;
+  assign event_enable = ~sync_rst_n | ~started | end_next | epoch_end | epoch_start
+                      | pending | dividing | period_changed
+                      | (pps_sample ^ pps_prev) | pps_event;
+
+  clock_gate u_count_gate (
+    .clk       (clk),
+    .enable    (count_enable),
+    .scan_mode (scan_mode),
+    .gclk      (count_clk)
+  );
+
+  clock_gate u_event_gate (
+    .clk       (clk),
+    .enable    (event_enable),
+    .scan_mode (scan_mode),
+    .gclk      (event_clk)
+  );
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      started <= 1'b0;
-      epoch_cycle <= '0;
-      epoch_start <= 1'b0;
-      epoch_end <= 1'b0;
-      mod_epoch <= 1'b0;
+      cycle_low <= '0;
       mod_chip <= 1'b0;
     end else begin
-      started <= 1'b1;
-      epoch_cycle <= cycle_next;
-      epoch_start <= start_next;
-      epoch_end <= started & (epoch_cycle == LAST_CYCLE - 1'b1);
-      mod_epoch <= start_next;
+      cycle_low <= cycle_next[1:0];
       mod_chip <= cycle_next[1:0] == 2'b00;
     end
   end
 
+  always_ff @(posedge count_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cycle_high <= '0;
+    end else begin
+      cycle_high <= cycle_next[12:2];
+    end
+  end
+
+  // mark the epoch start and end
+  always_ff @(posedge event_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      started <= 1'b0;
+      epoch_start <= 1'b0;
+      epoch_end <= 1'b0;
+      mod_epoch <= 1'b0;
+    end else begin
+      started <= 1'b1;
+      epoch_start <= start_next;
+      epoch_end <= end_next;
+      mod_epoch <= start_next;
+    end
+  end
+
   // count epochs
-  // The registers that load only on events take the synchronous core reset,
-  // because an enable that is unknown in an asynchronous reset keeps its
-  // multiplexer and gets no clock gate. The strobes, the cycle counter and
-  // lb_adc_en keep the asynchronous reset.
-  always_ff @(posedge clk) begin
+  // The event registers take the synchronous core reset. The strobes, the
+  // cycle counter and lb_adc_en keep the asynchronous reset.
+  always_ff @(posedge event_clk) begin
     if (!sync_rst_n) begin
       epoch_count <= '0;
     end else if (epoch_end) begin
@@ -105,15 +152,16 @@ module epoch_timer
 
   // divide the epoch count bit by bit after a period change
   assign trial = {sched_rem, epoch_count[divide_bit]};
-  assign sched_ready = ~dividing & (cfg_cal_period == sched_period);
+  assign period_changed = cfg_cal_period != sched_period;
+  assign sched_ready = ~dividing & ~period_changed;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge event_clk) begin
     if (!sync_rst_n) begin
       sched_rem <= '0;
       sched_period <= '0;
       dividing <= 1'b0;
       divide_bit <= '0;
-    end else if (!dividing && cfg_cal_period != sched_period) begin
+    end else if (!dividing && period_changed) begin
       sched_rem <= '0;
       sched_period <= cfg_cal_period;
       dividing <= 1'b1;
@@ -134,7 +182,7 @@ module epoch_timer
   assign decision = cfg_cal_en & (sched_period != '0) & (rem_next == sched_period - 1'b1);
   assign ahead = decided ? next_cal : ((epoch_start | pending) & sched_ready & decision);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge event_clk) begin
     if (!sync_rst_n) begin
       next_cal <= 1'b0;
       decided <= 1'b0;
@@ -151,7 +199,7 @@ module epoch_timer
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge event_clk) begin
     if (!sync_rst_n) begin
       epoch_cal <= 1'b0;
     end else if (epoch_end) begin
@@ -162,7 +210,7 @@ module epoch_timer
   // take the clamped lead for the next epoch
   assign lead_clamped = (cfg_lb_lead < LEAD_MIN) ? LEAD_MIN[12:0] : (cfg_lb_lead > LEAD_MAX) ? LEAD_MAX[12:0] : cfg_lb_lead[12:0];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge event_clk) begin
     if (!sync_rst_n) begin
       threshold <= THRESHOLD_RESET;
     end else if (epoch_end) begin
@@ -171,6 +219,9 @@ module epoch_timer
   end
 
   // request the loopback ADC ahead of calibration epochs
+  // lb_adc_en and the receive buffer enable stay on the free clock. They
+  // reach the buffers' write-side resets through logic, and the simulator
+  // misses the reset edge when either comes from a gated clock.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       lb_adc_en <= 1'b0;
@@ -201,16 +252,22 @@ module epoch_timer
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pps_sample <= 1'b1;
+    end else begin
+      pps_sample <= pps_in;
+    end
+  end
+
+  always_ff @(posedge event_clk or negedge rst_n) begin
+    if (!rst_n) begin
       pps_prev <= 1'b1;
       pps_event <= 1'b0;
     end else begin
-      pps_sample <= pps_in;
       pps_prev <= pps_sample;
       pps_event <= pps_edge;
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge event_clk or negedge rst_n) begin
     if (!rst_n) begin
       pps_epoch <= '0;
       pps_cycle <= '0;
