@@ -127,10 +127,9 @@ synchronously.
 The epoch timer's registers that load only at epoch boundaries or when the
 schedule changes take the same reset: ``EPOCH_COUNT``, the schedule remainder
 and period with their division, the calibration decision, epoch_cal and the
-loopback request threshold. Under an asynchronous reset their enables would be
-unknown while the reset is asserted, and synthesis would keep their
-multiplexers instead of turning the enables into clock gates. These registers
-reach their reset values at the second core_clk edge after core_rst_n is
+loopback request threshold. They sit behind the epoch timer's event gate
+(`Clock gating`_), which this reset holds open. These registers reach their
+reset values at the second core_clk edge after core_rst_n is
 asserted. They leave reset one cycle after the epoch counter, so they take the
 first epoch start. The epoch counter, the epoch and chip strobes, lb_adc_en,
 the receive buffer enable, the PPS edge detector, ``PPS_EPOCH`` and
@@ -230,11 +229,39 @@ With ranging idle and no register traffic to these units, the gate is closed in
 every cycle of an idle epoch, which is 0 open cycles of 8,184. The one
 exception is the first idle epoch after ranging, whose first cycles still carry
 the processing of the ranging epoch before it, within the 2,000-cycle budget
-(`Discriminator`_). Only the epoch timer, the register file, the bus path and
-the correlator's own gates stay on the free core_clk. On the forwarded clocks
-only the capture flops and the reset synchronizers of the buffers' write sides
-keep running, because both write sides are held in reset and their own gates
-are closed.
+(`Discriminator`_). The registers and gates in the table below clock in every
+cycle of an idle epoch. Behind them, the epoch timer's upper count bits clock
+in one cycle of four and its event registers in three cycles of each epoch,
+and no other core_clk register clocks while there is no register traffic. On
+the forwarded clocks only the capture flops and
+the reset synchronizers of the buffers' write sides keep running, because both
+write sides are held in reset and their own gates are closed.
+
+.. list-table:: Sinks of the free core_clk in an idle epoch
+   :header-rows: 1
+
+   * - unit
+     - registers
+     - gates
+   * - epoch timer
+     - the two lowest cycle-count bits, mod_chip, the pps_in register,
+       lb_adc_en and the receive buffer enable (6)
+     - ``u_count_gate``, ``u_event_gate``
+   * - register file
+     - none
+     - ``u_setting_gate``, ``u_filter_gate``, ``u_status_gate``
+   * - ranging gate control
+     - hold, window and strobe registers (3)
+     - ``u_ranging_gate``
+   * - core reset
+     - synchronizer and the synchronous reset register (3)
+     -
+   * - bridge, core side
+     - request synchronizer, handshake state, c_req and dropped (6)
+     - 11 inferred gates of the request and response words
+   * - correlator
+     - swap, dump and group flag registers (12)
+     - 12 tap group and group register gates, 6 inferred gates
 
 Core reset at a closed gate. The gate's enable includes the synchronized core
 reset, which is asserted asynchronously, so the enable can rise anywhere in
@@ -255,6 +282,56 @@ Correlator gates. The correlator instantiates its own gates through the
 ``clock_gate`` wrapper, one for each tap group slot and one for each group
 register, on the free clock.
 
+Register file gates. The register file clocks its registers through three
+``clock_gate`` wrappers on the free clock, and synthesis infers no gates
+below them. Each gate opens only in the cycles in which one of its registers
+can change:
+
+.. list-table::
+   :header-rows: 1
+
+   * - gate
+     - registers
+     - open in a cycle with
+   * - ``u_setting_gate``
+     - control, schedule, temperature, interrupt enables, carrier and code
+       settings (304 bits)
+     - core reset, or a bus write below 0x80
+   * - ``u_filter_gate``
+     - filter control, noise settings, initial state and the partner pair
+       (385 bits)
+     - core reset, or a bus write to 0xC0 to 0xFC or from 0x200
+   * - ``u_status_gate``
+     - access sequencing, the strobes, ``KF_CTRL.LOAD``, ``IRQ_STATUS``,
+       irq and the last measurement of each channel (249 bits)
+     - core reset, a bus request, a register answer or window access in
+       progress, a strobe, a pending LOAD not yet armed, a solution, a
+       rejection, a measurement, a history record, a PPS event, or irq
+       differing from its next value
+
+These gates replace 119 inferred gates and 12 one-bit registers that clocked
+in every cycle of an idle epoch in release 1.1 (power breakdown by unit, idle
+window at ss_100C_1v60, row u_regs at 0.256 mW, with about 0.45 mW of the
+clock tree row's 1.324 mW in the taps and leaves that fed them). Every
+register access clocks the 249 status registers in two cycles, a write clocks
+the 304 or 385 registers of its group once, and a window access holds the
+status gate open until it is done. That costs less at full load too than
+gates that clock in every cycle.
+
+Epoch timer gates. The two lowest bits of the cycle counter and mod_chip load
+in every cycle. The eleven upper bits sit behind ``u_count_gate``, which opens
+on the carry out of the two lowest bits, one cycle in four. Every other
+register of the timer except the pps_in register, lb_adc_en and the receive
+buffer enable sits behind ``u_event_gate``, which opens in the last two cycles
+and the first cycle of every epoch, while a schedule decision is pending or
+the remainder is recomputed, when ``CAL_PERIOD`` differs from the period in
+use, for a PPS edge, after core reset until the first epoch start, and while
+the synchronous core reset is asserted. lb_adc_en and the receive buffer
+enable stay on the free clock because they reach the write sides' resets
+through logic, and the simulator missed that reset edge when either came from
+a gated clock. The reason for these gates is the epoch timer's row (u_epoch,
+0.136 mW) of the same idle table, and its share of the clock tree row.
+
 Write-side gates. Each elastic buffer gates the clock of its own write side
 (``u_wr_gate`` in ``u_rx_buf`` on rx_fclk and in ``u_lb_buf`` on lb_fclk,
 behind the ``clock_gate`` wrapper). The gate is open while the write side is
@@ -272,11 +349,10 @@ registers were spread, needed one more buffer level, which two gate levels
 cannot afford within the 3.5 ns insertion limit (runs table, runs 18 to 20). The layout flow connects the test
 enables of the inferred gates to scan_en, so that they open while shifting and
 act on their enables in capture, as the registers' enables do in the RTL. The
-``clock_gate`` wrapper's test enable is scan_mode. Some registers get no gate.
-In the epoch timer 27 registers clock in every cycle: the cycle counter with
-its strobes, the receive buffer enable and the PPS edge detector, which load in
-every cycle, and lb_adc_en and four single-bit schedule flags, for which
-synthesis builds no gate.
+``clock_gate`` wrapper's test enable is scan_mode. Synthesis infers no gates
+in the register file and the epoch timer, which gate their registers
+themselves. In the epoch timer 6 registers clock in every cycle, as the table
+of free core_clk sinks lists.
 
 Clock tree. core_clk has a trunk designed from the floorplan, and the tree
 builder builds only rx_fclk, lb_fclk and hclk. The insertion limit is 3.5 ns at
@@ -306,7 +382,8 @@ levels between the pin and its clock pin:
      - the band's middle, on the line y = 673 um
      - the taps of one quarter of the core's width
    * - 4
-     - taps (clkbuf_16), and the correlator's gates of more than 16 registers
+     - taps (clkbuf_16), and the ``clock_gate`` wrappers of more than 16
+       registers (correlator, register file, epoch timer event gate)
      - on the spine's line, above the middle of their loads
      - at most 8 leaves or delay buffers of one eighth of the width
    * - 5
