@@ -328,8 +328,9 @@ the remainder is recomputed, when ``CAL_PERIOD`` differs from the period in
 use, for a PPS edge, after core reset until the first epoch start, and while
 the synchronous core reset is asserted. lb_adc_en and the receive buffer
 enable stay on the free clock because they reach the write sides' resets
-through logic, and the simulator missed that reset edge when either came from
-a gated clock. The reason for these gates is the epoch timer's row (u_epoch,
+through logic, and Verilator, which runs the sign-off testbench, missed that
+reset edge when either came from a gated clock (the testbench's resets run
+failed). The reason for these gates is the epoch timer's row (u_epoch,
 0.136 mW) of the same idle table, and its share of the clock tree row.
 
 Write-side gates. Each elastic buffer gates the clock of its own write side

@@ -220,8 +220,9 @@ module epoch_timer
 
   // request the loopback ADC ahead of calibration epochs
   // lb_adc_en and the receive buffer enable stay on the free clock. They
-  // reach the buffers' write-side resets through logic, and the simulator
-  // misses the reset edge when either comes from a gated clock.
+  // reach the buffers' write-side resets through logic, and Verilator, which
+  // runs the sign-off bench, missed that reset edge when either came from a
+  // gated clock.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       lb_adc_en <= 1'b0;
