@@ -114,7 +114,7 @@ floorplan: $(RESULTS)/2_floorplan.odb
 
 # placement, with the scan chains stitched after the first pass
 $(STAMPS)/place.sum: FORCE $(RESULTS)/2_floorplan.odb
-	$(call stamp,$(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc flow/scan_stitch.tcl flow/pins.tcl flow/padding.tcl flow/place_gates.tcl flow/port_buffers.tcl,$(call settings,scan placement))
+	$(call stamp,$(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc flow/scan_stitch.tcl flow/pins.tcl flow/padding.tcl flow/place_gates.tcl flow/place_post.tcl flow/place_launch.tcl flow/port_buffers.tcl,$(call settings,scan placement))
 
 $(RESULTS)/3_place.odb: $(STAMPS)/place.sum
 	$(ORFS) do-place

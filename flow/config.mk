@@ -69,10 +69,12 @@ export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/padding.tcl
 export POST_RESIZE_TCL = $(FLOW_DIR)/port_buffers.tcl
 export PORT_BUFFER_DISTANCE_UM = 100
 export PORT_BUFFER_CELL = sky130_fd_sc_hd__buf_4
-# Keep each inferred gate's registers together (flow/place_gates.tcl).
+# Keep each inferred gate's registers together (flow/place_gates.tcl), and set the weights back after global placement.
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place_gates.tcl
-export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place_gates.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place_post.tcl
 export GATE_NET_WEIGHT = 16
+# Keep lb_adc_en's register beside its pin (flow/place_launch.tcl).
+export LAUNCH_BESIDE_PINS = lb_adc_en
 # Keep a fifth of each slew and load limit in hand, since sign-off extracts about a tenth more
 # wire load than the flow's estimate.
 export SLEW_MARGIN = 20
@@ -92,11 +94,15 @@ export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
 export RANGING_GATE_CELL = sky130_fd_sc_hd__sdlclkp_4
 export CLOCK_RISER_CELL = sky130_fd_sc_hd__clkbuf_16
 export CLOCK_FREE_HEAD_CELL = sky130_fd_sc_hd__clkbuf_2
+export CLOCK_FREE_RISER_CELL = sky130_fd_sc_hd__clkbuf_16
 export CLOCK_SPINE_CELL = sky130_fd_sc_hd__clkbuf_16
-export CLOCK_TAP_CELL = sky130_fd_sc_hd__clkbuf_16
+export CLOCK_FREE_SPINE_CELL = sky130_fd_sc_hd__clkbuf_16
+export CLOCK_TAP_CELLS = sky130_fd_sc_hd__clkbuf_16 48
+export CLOCK_FREE_TAP_CELLS = sky130_fd_sc_hd__clkbuf_16 48
 export CLOCK_TRUNK_COLUMNS = 8
 export CLOCK_TAP_MAX_LOADS = 8
-export CLOCK_SPINE_SEGMENTS = 4
+export CLOCK_SPINE_SEGMENTS = 8
+export CLOCK_FREE_SPINE_SEGMENTS = 4
 export CLOCK_DELAY_MAX_LEAVES = 6
 export CLOCK_DELAY_CELL = sky130_fd_sc_hd__clkbuf_8
 export CLOCK_LEAF_MAX_SINKS = 14
@@ -104,11 +110,13 @@ export CLOCK_LEAF_CELLS = sky130_fd_sc_hd__clkbuf_4 6 sky130_fd_sc_hd__clkbuf_8 
 export CLOCK_GATED_NET_MIN_SINKS = 16
 export CLOCK_GROUP_MAX_SPAN_UM = 300
 export CLOCK_LEAF_WIDE_UM = 120
-export CLOCK_PAD_CELL = sky130_fd_sc_hd__clkbuf_2
-export CLOCK_PAD_STEP_NS = 0.15
+export CLOCK_PAD_CELLS = sky130_fd_sc_hd__clkbuf_2 0.22 sky130_fd_sc_hd__clkdlybuf4s15_1 0.39 sky130_fd_sc_hd__clkdlybuf4s25_1 0.52 sky130_fd_sc_hd__clkdlybuf4s50_1 0.85
 export CLOCK_SIZE_UP_NS = 0.05
-export CLOCK_PAD_MOST = 3
 export CLOCK_PAD_TARGET_PCT = 90
+export CLOCK_TRUNK_MARGIN_NS = 0.10
+export CLOCK_RESIZE_LEVELS = 2 3
+export CLOCK_GATE_SIZES = sky130_fd_sc_hd__sdlclkp_1 sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_4
+export CLOCK_TRUNK_SIZES = sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
 export CLOCK_LEAF_SIZES = sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
 CTS_CELLS = sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
 export CTS_ARGS = -max_skew 0.4 -max_slew 0.2 -apply_ndr half -buf_list {$(CTS_CELLS)} -root_buf sky130_fd_sc_hd__clkbuf_16
