@@ -189,8 +189,8 @@ built = "build/twtt/handoff/twtt.*.lib"
 figure = "ir_drop_pct"
 max = 1.0
 
-# Standard-cell power over the whole workload at the typical corner, 2 mW under release 1.0's
-# 62.15 mW, with the SRAMs' estimate unchanged.
+# Power over the whole workload at the typical corner, with the SRAM macros clocked only on their
+# accesses and the correlator's upper accumulator bits gated (release 1.1: 63.61 mW).
 [[goal]]
 figure = "power_mw"
-max = 60.1
+max = 55.0
