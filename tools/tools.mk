@@ -92,3 +92,16 @@ gate-probe:
 # their chip selects and the epoch strobe.
 SRAM_EDGES_RUN = $(SIM_EXE) sim $(SIM_MODELS) -I$(abspath tb) -f sram_edges.f --top sram_edges_tb --seed 1 \
 	+test=workload +period_ns=$(CORE_PERIOD_NS)
+
+# Watch each macro's latched port 0 select over the idle_gate run, from a wrapper around the testbench,
+# and fail when a macro keeps a select latched for more than a cycle with its clock stopped.
+REVIEW_SRAM_HOLD_RTL ?= $(RTL_FILES)
+REVIEW_SRAM_HOLD_FILES = $(REVIEW_SRAM_HOLD_RTL) tb/twtt_tb_pkg.sv tb/adc_source.sv tb/ahb_master.sv tb/twtt_tb.sv tb/review_sram_hold_tb.sv
+review-sram-hold:
+	@mkdir -p $(BUILD)/checks
+	@printf '%s\n' $(abspath $(REVIEW_SRAM_HOLD_FILES)) > $(BUILD)/checks/review_sram_hold.f
+	@echo "review-sram-hold: idle_gate run with each macro's latched select watched"
+	@cd $(BUILD)/checks && $(SIM_EXE) sim $(SIM_MODELS) -I$(abspath tb) -f review_sram_hold.f --top review_sram_hold_tb --seed 1 \
+	  +test=idle_gate +period_ns=$(CORE_PERIOD_NS) > review_sram_hold.log 2>&1; \
+	  status=$$?; grep -E "sram hold|SRAM HOLD" review_sram_hold.log; \
+	  [ $$status -eq 0 ] && grep -q "^SRAM HOLD PASS" review_sram_hold.log
