@@ -6,8 +6,8 @@ were given only the statement of work and the plan. Each worked concrete cases
 through it and reported only faults that a failing case could show. The plan
 was then fixed. A second reading of the plan followed, and its cases are listed
 after the first round's. The changes made after that, up to run 17, had a
-review of their own, and so did the changes from run 17 to release 1.0, whose
-points close this document. In the tables of failing cases the last column
+review of their own, and so did the changes from run 17 to release 1.0 and
+the RTL changes of release 1.2. In the tables of failing cases the last column
 names the testbench run or layout run that covers each row.
 
 First round
@@ -337,6 +337,134 @@ case.
      - The plan reads the requirement as the end of each ranging epoch and
        gives the reason beside the budget (Discriminator).
      - closed
+
+Review of release 1.2
+---------------------
+
+This review read the RTL changes of release 1.2 (from commit ed25edb) against
+the plan and the behaviour of release 1.1: the macro gates in the two SRAM
+wrappers, the split tap accumulators with their upper gates, and the register
+file and epoch timer gates. It worked through ordinary operation, each core
+reset alone and in mid-access, the first cycle after reset, scan shift,
+ranging off and on, the ranging gate closing behind an access, and the timing
+budgets that the plan gives for the new gates. Every register behind the
+register file's three gates and the epoch timer's two gates was checked
+against its gate's enable, and none can change in a cycle in which its gate
+is closed. The split tap's restart and step values were checked by hand
+against the 20-bit sum. The macro budgets were checked against the macros'
+typical Liberty view (setup 0.103 ns and hold -0.056 ns at csb0, web0, addr0
+and din0, read data 0.38 to 0.53 ns after the falling edge, minimum pulse
+0.978 ns), and they hold with several nanoseconds to spare.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 22 25 25 15
+
+   * - id
+     - severity
+     - finding
+     - failing case
+     - fix
+     - status
+   * - RR1
+     - medium
+     - After every access a macro keeps its select latched while its clock
+       is stopped. The macros' own control logic (``control_logic_rw`` in
+       the kit's transistor netlist of each macro) drives wl_en from the
+       inverted clock and the latched select, and s_en as well after a read,
+       with precharge off. The last accessed row's word line therefore stays
+       on, and after a read the sense amplifiers stay enabled, until the
+       macro's next access. In release 1.1 the next ranging_clk edge
+       deselected the macro. The behavioural model shows nothing, and the
+       plan's remark that only a datasheet could settle this overlooks the
+       transistor netlist that the kit ships.
+     - ``make review-sram-hold`` (idle_gate run). After the discriminator's
+       four table reads, u_tab_tx and u_tab_rx hold their select through the
+       idle epochs for 65,470 core cycles, and u_hist_rx0 for 65,607, with
+       350 such stretches over the six macros. In orbit the hold lasts for
+       the whole idle time.
+     - Pass one deselecting edge after each selected edge: enable
+       ~csb_q | deselect_q, with deselect_q taking ~csb_q on every edge and
+       resetting to 1. sram-edges must then allow one unselected edge after
+       each run of selected edges. With this change on a copy of the wrappers
+       the same run passes, at 43 to 738 edges for each macro over the run.
+     - open
+   * - RR2
+     - medium
+     - The clock trunk script was not changed for the tap upper gates. It
+       puts the active slot gate's sinks on leaves, and the upper gates are
+       among them, so the 768 upper-bit registers sit behind seven cells
+       instead of the six that the plan derives. The plan's own figure for
+       the extra gate is about 0.3 ns at ss. No layout run of release 1.2
+       exists, so the enable margin of the upper gates (4.5 ns) and the
+       macro gates' hold and read slack are not measured either.
+     - Run 25 gave 2.953 ns of insertion and 0.278 ns of skew against the
+       aims of 3.0 ns and 0.4 ns. Adding about 0.3 ns to the upper-bit
+       registers, which the padding towards the 90th percentile of the
+       leaves leaves late, is expected to miss both aims and to approach
+       the specification's 0.6 ns skew limit.
+     - Have the trunk drive each tap's upper gates from the slot gate's
+       driver in place of a leaf, as the plan states, then make a layout run
+       and take the clock-tree, worst-paths and sram-edges figures before
+       the release.
+     - open
+   * - RR3
+     - low
+     - The wrappers' assertion cannot fail. Its antecedent !csb_q implies
+       macro_enable, which is assigned ~csb_q, so it holds whatever the gate
+       passes. sram-edges checks only for macro edges without a select, not
+       for a selected cycle whose edge the gate removed.
+     - A wrapper whose gate took a delayed or wrong clock, or dropped the
+       latching edge, passes the assertion and sram-edges. Only a later
+       data check in the testbench would catch it.
+     - Check the gate output instead: count in each wrapper the cycles with
+       csb_q low and the rising edges of the macro clock, and compare them
+       at every falling edge of clk, in both directions. Extend sram-edges
+       to the same rule.
+     - open
+   * - RR4
+     - low
+     - The epoch timer's event gate takes ~started and its count gate takes
+       cycle_low, and both are cleared by the asynchronous core reset. A
+       reset asserted as either gate's latch closes can give a short pulse
+       on event_clk or count_clk, as row PR1 describes for the ranging gate.
+     - core_rst_n asserted at a core_clk rising edge. Every register behind
+       these gates is reset, asynchronously or at the second edge, so no
+       lasting effect was found. The register file's gates take the reset
+       on clock edges and are not affected.
+     - No change to the RTL. The core reset test at each phase of core_clk
+       that row PR1 plans should also watch these two gates.
+     - open
+   * - RR5
+     - low
+     - The 64 tap upper gates, like every ``clock_gate`` wrapper, take
+       scan_mode as their test enable, so they are open throughout capture.
+       The enables (the carry against the sign, and first) then never act,
+       and their faults cannot be detected in scan test. The inferred gates
+       take scan_en and do not lose theirs.
+     - Any stuck-at fault in the enable cone of an upper gate, in a capture
+       cycle with scan_mode high and scan_en low.
+     - Connect the test enable of the upper gates to scan_en, as for the
+       inferred gates, or accept the loss of coverage and state it in the
+       plan.
+     - open
+
+The review ran the probe of row RR1 in the simulator on the RTL as
+committed, on a copy with the proposed fix, and on a copy whose macro gates
+are always open (which passes, as release 1.1 would). A four-state run of the
+testbench's regs test reads unwritten history words as unknown and reports a
+testbench failure in all three, so the probe's verdict is taken from its own
+lines. This comes from the simulator's four-state memory model, and the
+sign-off testbench runs in two states.
+
+The review did not run the sign-off testbench, the formal proof of the split
+tap, synthesis, equivalence checking, the layout flow or any of the project's
+own checks on a layout. It read the three units' RTL in full, the SRAM
+wrappers, ranging_clock, the bridge's core side, the register file's address
+map and the clock trunk script's leaf building. It did not read the
+discriminator, the filter, the front end, the elastic buffers, the AHB slave,
+the history controller beyond its macro ports, the formal proof and carry
+probe files, the constraints or the power records.
 
 Not yet reviewed
 ----------------
