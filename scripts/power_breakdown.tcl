@@ -237,6 +237,7 @@ proc break_down {name} {
   array set unit_sums {}
   array set clock_sums {}
   array set traced_counts {}
+  array set macro_sums {}
   foreach inst [get_cells *] {
     set master [get_property $inst ref_name]
     set kind [dict get $library_cells $master]
@@ -252,6 +253,7 @@ proc break_down {name} {
     if {$kind eq "memory"} {
       set group Macro
       set unit "SRAM macros"
+      add_power macro_sums $instance_name $power
     } elseif {[in_clock_network $inst]} {
       set group Clock
       add_power clock_sums $master $power
@@ -343,6 +345,14 @@ proc break_down {name} {
   set clock_rows [lsort -real -decreasing -index end $clock_rows]
   write_table "Clock network by cell type, $corner, $name window (mW)" clock_cells.$stem.tsv \
     {cell count internal switching leakage total} [concat $clock_rows [list [total_row $clock_rows]]]
+
+  # macro table, by instance
+  set macro_rows {}
+  foreach macro [lsort [array names macro_sums]] {
+    lappend macro_rows [list $macro {*}$macro_sums($macro)]
+  }
+  write_table "SRAM macros by instance (estimate), $corner, $name window (mW)" macros.$stem.tsv \
+    {macro count internal switching leakage total} [concat $macro_rows [list [total_row $macro_rows]]]
 
   set ::figures($name) [list [expr {$reported - [dict get $groups Macro total] - [dict get $groups Pad total]}] \
     [dict get $groups Clock total]]
