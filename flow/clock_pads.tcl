@@ -113,10 +113,13 @@ proc latest_below {leaves} {
 proc resize_step {inst sizes step leaves bound} {
   set size [lsearch $sizes [[$inst getMaster] getName]]
   set previous [$inst getMaster]
+  set before [latest_below $leaves]
   unset_dont_touch [$inst getName]
   $inst swapMaster [[ord::get_db] findMaster [lindex $sizes $size+$step]]
   set latest [latest_below $leaves]
-  set kept [expr {$step < 0 ? $latest <= $bound : $latest < $bound}]
+
+  # A smaller gate with a light load can be faster, which would widen the skew.
+  set kept [expr {$step < 0 ? $latest <= $bound && $latest >= $before : $latest < $bound}]
   if {!$kept} {
     $inst swapMaster $previous
   }
@@ -125,8 +128,8 @@ proc resize_step {inst sizes step leaves bound} {
 }
 
 # On the global routes, size the delay buffers and the inferred gates down, each by as many steps
-# as keep every register below it a margin inside the target, so that early branches lose delay in
-# smaller cells rather than gain it in pads. The risers, spines and taps drive long wires, whose
+# as keep every register below it a margin inside the target and none earlier, so that early
+# branches lose delay in smaller cells rather than gain it in pads. The risers, spines and taps drive long wires, whose
 # delay the estimate misjudged by up to 0.2 ns for a small driver, so they keep their size.
 set downsized 0
 foreach level [expr {$::clock_pads_stage eq "routes" ? $::env(CLOCK_RESIZE_LEVELS) : {}}] {

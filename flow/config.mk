@@ -84,12 +84,15 @@ export CAP_MARGIN = 20
 # The tree builder first builds rx_fclk, lb_fclk and hclk, each as a whole, aiming at 0.2 ns at the
 # register clock pins, which keeps them under 0.15 ns at the typical corner, with bounded skew. Then
 # flow/clock_trunk.tcl builds core_clk: the ranging gate and the free clock's head at the pin, a
-# riser for each to the band's middle, four spine segments, taps of at most 8 loads, and leaves of
-# at most 14 sinks within 300 um of half-perimeter, with a delay buffer in front of the leaves of
-# registers without a gate, a size larger beyond 120 um. Gates of more than 16 registers hang
-# on the spine. flow/clock_pads.tcl pads the early leaves with up to three clkbuf_2 of about
-# 0.15 ns each, towards the 90th percentile of the leaves' arrivals, and unpads or sizes up those
-# more than 0.05 ns after it.
+# riser for each to the band's middle, a spine segment for each eighth of the width on the ranging
+# clock and each quarter on the free clock, taps of at most 8 loads, and leaves of at most 14 sinks
+# within 300 um of half-perimeter, with a delay buffer in front of the leaves of registers without
+# a gate, a size larger beyond 120 um. Gates of more than 16 registers hang on the spine with a
+# driver of their own, which also drives any gates below them. flow/clock_pads.tcl puts one
+# delay cell in front of each early leaf, towards the 90th percentile of the leaves' arrivals, on
+# the placement's estimate and again on the global routes, where it also sizes delay buffers and
+# inferred gates down within 0.10 ns of the target. A leaf more than 0.05 ns late has its delay
+# cell shortened or takes the next size.
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
 export RANGING_GATE_CELL = sky130_fd_sc_hd__sdlclkp_4
 export CLOCK_RISER_CELL = sky130_fd_sc_hd__clkbuf_16
