@@ -14,6 +14,7 @@ module sram_512x32 (
   logic        web_q;
   logic        read_q;
   logic        read_qq;
+  logic        selected_q;
   logic [8:0]  addr_q;
   logic [31:0] wdata_q;
   logic [31:0] dout;
@@ -27,11 +28,13 @@ module sram_512x32 (
       web_q <= 1'b1;
       read_q <= 1'b0;
       read_qq <= 1'b0;
+      selected_q <= 1'b1;
     end else begin
       csb_q <= ~req;
       web_q <= ~(req & we);
       read_q <= req & ~we;
       read_qq <= read_q;
+      selected_q <= ~csb_q;
     end
   end
 
@@ -43,10 +46,12 @@ module sram_512x32 (
     end
   end
 
-  // clock the macro only on edges that select it
-  // The enable comes straight from csb_q, so it settles a whole cycle before the gate's latch
-  // closes on the edge that the macro latches csb_q with.
-  assign macro_enable = ~csb_q;
+  // clock the macro on selected edges and on the edge after each
+  // The macro's control drives the word line from the inverted clock and the latched select, so
+  // the edge after a selected one must reach the macro to latch csb0 high again. selected_q resets
+  // to 1, so that edges in reset and the first edge after it deselect as well. Both terms come
+  // from registers on clk and settle a whole cycle before the gate's latch closes.
+  assign macro_enable = ~csb_q | selected_q;
 
   clock_gate u_macro_gate (
     .clk       (clk),
