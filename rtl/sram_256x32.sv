@@ -83,9 +83,34 @@ module sram_256x32 (
   end
 
 `ifndef SYNTHESIS
-  // flag a chip select on an edge that the gate removes
-  assert property (@(posedge clk) !csb_q |-> (macro_enable || scan_mode))
-  else $error("%m: chip select on a macro clock edge that the gate removes");
+  // check the gate's output against the selects
+  // Each rising edge of clk is judged at the falling edge after it. The selects are read before the
+  // edge, as the macro latches them, and the edge is allowed without a select only after a selected
+  // or reset edge. Nothing here reads macro_enable or selected_q.
+  logic check_selected;
+  logic check_deselect;
+  logic check_before = 1'b1;
+  bit   check_rose = 1'b0;
+
+  always @(posedge macro_clk) begin
+    check_rose = 1'b1;
+  end
+
+  always @(posedge clk) begin
+    check_selected <= ~csb_q;
+    check_deselect <= check_before;
+    check_before <= ~csb_q | ~rst_n;
+  end
+
+  always @(negedge clk) begin
+    if (!scan_mode) begin
+      assert (!(check_selected === 1'b1 && !check_rose))
+      else $error("%m: chip select on a clock edge that the gate removed");
+      assert (!(check_rose && check_selected === 1'b0 && check_deselect === 1'b0))
+      else $error("%m: macro clock edge with no port selected and no select to clear");
+    end
+    check_rose = 1'b0;
+  end
 `endif
 
 endmodule
