@@ -496,7 +496,7 @@ SRAM_EDGES_FILES = $(SRAM_EDGES_RTL) tb/twtt_tb_pkg.sv tb/adc_source.sv tb/ahb_m
 sram-edges:
 	@mkdir -p $(CHECKS)/sram_edges
 	@printf '%s\n' $(abspath $(SRAM_EDGES_FILES)) > $(CHECKS)/sram_edges/sram_edges.f
-	@echo "sram-edges: workload run on $(words $(SRAM_EDGES_RTL)) design files, dumping the macro clocks and chip selects"
+	@echo "sram-edges: workload run on $(words $(SRAM_EDGES_RTL)) design files, dumping the macro and wrapper clocks and the chip selects"
 	@cd $(CHECKS)/sram_edges && rm -f edges.vcd && $(SRAM_EDGES_RUN) +edges_file=edges.vcd > run.log 2>&1; \
 	  run_status=$$?; grep -E "^(BENCH|SRAM EDGES)|Error|error:" run.log | head -10; \
 	  SRAM_EDGES_VCD=edges.vcd tclsh $(abspath scripts/sram_edges.tcl); \

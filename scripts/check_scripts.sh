@@ -52,8 +52,12 @@ expect_miss idle_power "over 15%" idle-power POWER_WINDOWS=tests/cases/idle_powe
 expect_miss power_breakdown "no activity dump" power-breakdown POWER_WINDOWS=tests/cases/power_breakdown/undumped_window.txt
 expect_miss gate_probe "open cycles in idle epoch" gate-probe \
   GATE_PROBE_RTL='$(filter-out rtl/ranging_clock.sv,$(RTL_FILES)) tests/cases/gate_probe/ranging_clock_open.sv'
-expect_miss sram_edges "clock edges with no port selected" sram-edges \
+expect_miss sram_edges "clock edges neither selected nor deselecting" sram-edges \
   SRAM_EDGES_RTL='$(filter-out rtl/sram_512x32.sv,$(RTL_FILES)) tests/cases/sram_edges/sram_512x32_ungated.sv'
+expect_miss sram_edges_late "selected cycles without a macro clock edge" sram-edges \
+  SRAM_EDGES_RTL='$(filter-out rtl/sram_512x32.sv,$(RTL_FILES)) tests/cases/sram_edges/sram_512x32_late_enable.sv'
+expect_miss sram_edges_held "with no deselecting edge after them" sram-edges \
+  SRAM_EDGES_RTL='$(filter-out rtl/sram_256x32.sv,$(RTL_FILES)) tests/cases/sram_edges/sram_256x32_no_deselect.sv'
 # The kit's own 0.04 ns limit, which no cell meets, must fail on the routed design.
 expect_miss sram_slew "pin groups over 0.040" sram-slew SRAM_INPUT_SLEW_NS=0.04
 expect_miss boundary_model "^(core_outputs|ahb_outputs) +max .*MISS" boundary-model \
