@@ -89,7 +89,7 @@ gate-probe:
 	  [ $$status -eq 0 ] && grep -q "^GATE PROBE DONE" gate_probe.log && ! grep -q "ranging gate open" gate_probe.log
 
 # Run the workload on the RTL from the wrapper of sram-edges, which dumps only the macro clocks,
-# their chip selects and the epoch strobe.
+# their chip selects, the SRAM wrappers' clocks and resets, and the epoch strobe.
 SRAM_EDGES_RUN = $(SIM_EXE) sim $(SIM_MODELS) -I$(abspath tb) -f sram_edges.f --top sram_edges_tb --seed 1 \
 	+test=workload +period_ns=$(CORE_PERIOD_NS)
 
