@@ -388,7 +388,10 @@ and din0, read data 0.38 to 0.53 ns after the falling edge, minimum pulse
        resetting to 1. sram-edges must then allow one unselected edge after
        each run of selected edges. With this change on a copy of the wrappers
        the same run passes, at 43 to 738 edges for each macro over the run.
-     - open
+     - closed by the deselecting edge in both SRAM wrappers (enable
+       ~csb_q | selected_q, selected_q reset to 1). ``make review-sram-hold``
+       passes with no stretch, at 24 to 738 edges for each macro, and
+       sram-edges now fails on a selected run without a deselecting edge.
    * - RR2
      - medium
      - The clock trunk script was not changed for the tap upper gates. It
@@ -421,7 +424,11 @@ and din0, read data 0.38 to 0.53 ns after the falling edge, minimum pulse
        csb_q low and the rising edges of the macro clock, and compare them
        at every falling edge of clk, in both directions. Extend sram-edges
        to the same rule.
-     - open
+     - closed by a check of the macro clock pin in each wrapper, which fails
+       on a selected edge that does not reach the macro and on an edge that
+       is neither selected nor after a selected or reset edge, and by
+       sram-edges judging each wrapper cycle the same way. Both were seen to
+       fail on a wrapper gated a cycle late and on an ungated one.
    * - RR4
      - low
      - The epoch timer's event gate takes ~started and its count gate takes

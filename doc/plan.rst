@@ -276,8 +276,12 @@ take the reset on clock edges, so they are reset only from the next edge or
 the one after. With the gate closed they are idle, however, and request no
 macro access. The chip-select registers of the six macros hold the inactive
 value and take it again, so the pulse cannot start a read or a write. The
-macro gates take their enables from these registers, so they are closed and
-the pulse does not reach the macros at all. From the
+macro gates take their enables from these registers and from selected_q. The
+deselecting edge of every access comes before the gate can close (a window
+access keeps it open until win_done, three cycles after issue, and the dump
+and the discriminator's reads end before the solution pulse), so selected_q is
+clear as well. The macro gates are closed and the pulse does not reach the
+macros at all. From the
 next cycle on the reset holds the gate open, and full edges reset these units.
 No testbench run asserts core reset at each phase of core_clk with the gate
 closed. The design review lists that test as open.
@@ -348,9 +352,9 @@ stay on the forwarded clock.
 
 Macro gates. Each SRAM wrapper drives its macro's clk0 through a gate of its
 own (``u_macro_gate`` in each of the six wrappers, behind the ``clock_gate``
-wrapper) on ranging_clk. Its enable is the inverted registered chip select
-(~csb_q), so the macro receives exactly the edges at which it latches a
-selected port, and its test enable is scan_mode. The wrapper's registers stay
+wrapper) on ranging_clk. Its enable is ~csb_q | selected_q, so the macro
+receives the edges at which it latches a selected port and one deselecting
+edge after each of them, and its test enable is scan_mode. The wrapper's registers stay
 on ranging_clk, and port 1's clock stays tied low. The timing of the macro
 clock is derived in `History controller`_.
 
@@ -909,26 +913,47 @@ accesses to both of its macros from its first word to its last. ``done`` is
 high in the cycle after the last word, when the newest slot, epoch, replica
 phase and slot record already hold the new values.
 
-Macro clocks. Each macro is clocked only on the edges at which one of its
-ports is selected. Its wrapper registers the request into csb_q, web_q,
-addr_q and wdata_q at edge n, the macro latches them at edge n + 1, and the
-macro gate (``u_macro_gate``, `Clock gating`_) passes edge n + 1 because its
-enable is ~csb_q. The enable comes straight from a register on the wrapper's
-clock, so it settles a whole cycle before the gate's latch closes, and the
-gate's own setup and hold at its enable are those of any register-to-register
-path. In shift mode scan_mode holds every macro gate open. The reason is the
-sign-off power report's per-macro internal power at tt: 2.148 mW for each
-512x32 macro and 1.492 mW for each 256x32 macro, equal across the four history
-macros whatever their access counts, because every ranging_clk edge reached
-them (11.7 of 33.6 mW of instance power). Over the workload the busiest
-history macro now takes 44 edges an epoch on average, against about 7,600 for
-every history macro before.
+Macro clocks. Each macro is clocked on the edges at which one of its ports is
+selected and on one edge after each of them. Its wrapper registers the request
+into csb_q, web_q, addr_q and wdata_q at edge n, and the macro latches them at
+edge n + 1. The macro gate (``u_macro_gate``, `Clock gating`_) takes the
+enable ~csb_q | selected_q, where selected_q is a wrapper register that takes
+~csb_q at every edge and is reset to 1. The gate therefore passes edge n + 1,
+at which the select is latched, and edge n + 2, at which the macro latches the
+inactive select again unless the next access follows. The deselecting edge is
+needed because the macro's own control (``control_logic_rw`` in the kit's
+transistor netlist of each macro) drives the word line enable from the
+inverted clock and the latched select, and after a read the sense amplifier
+enable as well, with precharge off. With the enable ~csb_q alone the clock
+stopped low after each access, and the last row's word line stayed on until
+the macro's next access, epochs later (design review, row RR1). The
+behavioural model acts only on clock edges and shows none of this. Because
+selected_q is reset to 1, the edges during reset and the first edge after it
+also reach the macro, so a select latched at power-up or before a reset is
+cleared. Both terms of the enable are registers on the wrapper's clock, so the
+enable settles a whole cycle before the gate's latch closes, and the gate's own
+setup and hold at its enable are those of any register-to-register path
+through one OR gate. In shift mode scan_mode holds every macro gate open.
 
-Two checks hold the rule. Each wrapper asserts, in simulation only, that no
-port is selected on an edge that its gate removes. ``make sram-edges`` runs
-the workload on the RTL, counts each macro's clock edges and the edges at
-which a port is selected, and fails if a macro has any edge more than it has
-selected edges.
+The gates are there because of the sign-off power report's per-macro internal
+power at tt: 2.148 mW for each 512x32 macro and 1.492 mW for each 256x32 macro,
+equal across the four history macros whatever their access counts, because
+every ranging_clk edge reached them (11.7 of 33.6 mW of instance power). Over
+the workload the busiest history macro (u_hist_rx0) now takes 62 edges an
+epoch on average, 44 selected and 18 deselecting, against about 7,600 for every
+history macro before.
+
+Two checks hold the rule. In simulation, each wrapper judges every edge of
+its clock at the falling edge after it, from the macro's clock pin and the
+selects before the edge. A selected edge must reach the macro, and an edge
+that reaches it must be selected or follow a selected edge or an edge in
+reset. The check does not read the enable. ``make sram-edges`` runs the
+workload on the RTL and sorts each macro's edges, cycle by cycle of its
+wrapper's clock, into selected, deselecting and other edges. It fails on any
+other edge, on a selected cycle without a macro edge, and on a run of selected
+cycles with no deselecting edge after it. ``make review-sram-hold`` runs the
+idle_gate test and fails when a macro keeps a select latched for more than one
+core cycle with its clock stopped.
 
 Timing of the macro clock. The gate puts one cell delay into the macro's
 clock path. In the core_clk trunk (`Clock gating`_) the tap output, at
@@ -979,17 +1004,6 @@ the read at ss_100C_1v60 and worst hold slack at the macro inputs at
 ff_n40C_1v95 come from the first layout run with the macro gates (path groups
 sram_read and sram_write of ``make worst-paths``). Every path through a macro
 rests on the macros' typical view, so these are estimates.
-
-Select held while the clock is stopped. The macro latches csb0 and web0 on
-the rising edge of clk0 and reads or writes after the falling edge. After a
-selected edge the gate closes, so clk0 stops low and the macro keeps the
-latched, active select until its next edge, which can come epochs later.
-The behavioural model acts only on clock edges and does nothing in that time.
-The macro's own control, however, may keep a word line or the sense path
-active while clk0 is low. This weakness was found by reasoning and is not
-shown by any simulation. Only the macro's datasheet or a transistor-level view
-can settle it, and the project has only the typical Liberty view and the
-behavioural model.
 
 Discriminator
 -------------
