@@ -86,10 +86,12 @@ module sram_512x32 (
   // check the gate's output against the selects
   // Each rising edge of clk is judged at the falling edge after it. The selects are read before the
   // edge, as the macro latches them, and the edge is allowed without a select only after a selected
-  // or reset edge. Nothing here reads macro_enable or selected_q.
+  // or reset edge. Nothing here reads macro_enable or selected_q. scan_mode is taken before the edge
+  // as well, because the gate latches it while clk is low, and the bench can drop it while clk is high.
   logic check_selected;
   logic check_deselect;
   logic check_before = 1'b1;
+  logic check_scan = 1'b1;
   bit   check_rose = 1'b0;
 
   always @(posedge macro_clk) begin
@@ -100,10 +102,11 @@ module sram_512x32 (
     check_selected <= ~csb_q;
     check_deselect <= check_before;
     check_before <= ~csb_q | ~rst_n;
+    check_scan <= scan_mode;
   end
 
   always @(negedge clk) begin
-    if (!scan_mode) begin
+    if (!scan_mode && !check_scan) begin
       assert (!(check_selected === 1'b1 && !check_rose))
       else $error("%m: chip select on a clock edge that the gate removed");
       assert (!(check_rose && check_selected === 1'b0 && check_deselect === 1'b0))
