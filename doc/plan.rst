@@ -281,10 +281,10 @@ deselecting edge of every access comes before the gate can close (a window
 access keeps it open until win_done, three cycles after issue, and the dump
 and the discriminator's reads end before the solution pulse), so selected_q is
 clear as well. The macro gates are closed and the pulse does not reach the
-macros at all. From the
-next cycle on the reset holds the gate open, and full edges reset these units.
-No testbench run asserts core reset at each phase of core_clk with the gate
-closed. The design review lists that test as open.
+macros at all. From the next cycle on the reset holds the gate open, and
+full edges reset these units. No testbench run asserts core reset at each
+phase of core_clk with the gate closed. The design review lists that test as
+open.
 
 Correlator gates. The correlator instantiates its own gates through the
 ``clock_gate`` wrapper, one for each tap group slot and one for each group
@@ -354,9 +354,9 @@ Macro gates. Each SRAM wrapper drives its macro's clk0 through a gate of its
 own (``u_macro_gate`` in each of the six wrappers, behind the ``clock_gate``
 wrapper) on ranging_clk. Its enable is ~csb_q | selected_q, so the macro
 receives the edges at which it latches a selected port and one deselecting
-edge after each of them, and its test enable is scan_mode. The wrapper's registers stay
-on ranging_clk, and port 1's clock stays tied low. The timing of the macro
-clock is derived in `History controller`_.
+edge after each of them, and its test enable is scan_mode. The wrapper's
+registers stay on ranging_clk, and port 1's clock stays tied low. The timing
+of the macro clock is derived in `History controller`_.
 
 Inferred gates. Synthesis turns register enables into gates (sdlclkp) in every
 unit, behind the ranging gate as well as on the free clock, with at most eight
