@@ -14,6 +14,7 @@ module sram_512x32 (
   logic        web_q;
   logic        read_q;
   logic        read_qq;
+  logic        selected_q;
   logic [8:0]  addr_q;
   logic [31:0] wdata_q;
   logic [31:0] dout;
@@ -27,11 +28,13 @@ module sram_512x32 (
       web_q <= 1'b1;
       read_q <= 1'b0;
       read_qq <= 1'b0;
+      selected_q <= 1'b1;
     end else begin
       csb_q <= ~req;
       web_q <= ~(req & we);
       read_q <= req & ~we;
       read_qq <= read_q;
+      selected_q <= ~csb_q;
     end
   end
 
@@ -43,10 +46,12 @@ module sram_512x32 (
     end
   end
 
-  // clock the macro only on edges that select it
-  // The enable comes straight from csb_q, so it settles a whole cycle before the gate's latch
-  // closes on the edge that the macro latches csb_q with.
-  assign macro_enable = ~csb_q;
+  // clock the macro on selected edges and on the edge after each
+  // The macro's control drives the word line from the inverted clock and the latched select, so
+  // the edge after a selected one must reach the macro to latch csb0 high again. selected_q resets
+  // to 1, so that edges in reset and the first edge after it deselect as well. Both terms come
+  // from registers on clk and settle a whole cycle before the gate's latch closes.
+  assign macro_enable = ~csb_q | selected_q;
 
   clock_gate u_macro_gate (
     .clk       (clk),
@@ -78,9 +83,37 @@ module sram_512x32 (
   end
 
 `ifndef SYNTHESIS
-  // flag a chip select on an edge that the gate removes
-  assert property (@(posedge clk) !csb_q |-> (macro_enable || scan_mode))
-  else $error("%m: chip select on a macro clock edge that the gate removes");
+  // check the gate's output against the selects
+  // Each rising edge of clk is judged at the falling edge after it. The selects are read before the
+  // edge, as the macro latches them, and the edge is allowed without a select only after a selected
+  // or reset edge. Nothing here reads macro_enable or selected_q. scan_mode is taken before the edge
+  // as well, because the gate latches it while clk is low, and the bench can drop it while clk is high.
+  logic check_selected;
+  logic check_deselect;
+  logic check_before = 1'b1;
+  logic check_scan = 1'b1;
+  bit   check_rose = 1'b0;
+
+  always @(posedge macro_clk) begin
+    check_rose = 1'b1;
+  end
+
+  always @(posedge clk) begin
+    check_selected <= ~csb_q;
+    check_deselect <= check_before;
+    check_before <= ~csb_q | ~rst_n;
+    check_scan <= scan_mode;
+  end
+
+  always @(negedge clk) begin
+    if (!scan_mode && !check_scan) begin
+      assert (!(check_selected === 1'b1 && !check_rose))
+      else $error("%m: chip select on a clock edge that the gate removed");
+      assert (!(check_rose && check_selected === 1'b0 && check_deselect === 1'b0))
+      else $error("%m: macro clock edge with no port selected and no select to clear");
+    end
+    check_rose = 1'b0;
+  end
 `endif
 
 endmodule
