@@ -367,7 +367,10 @@ registers were spread, needed one more buffer level, which two gate levels
 cannot afford within the 3.5 ns insertion limit (runs table, runs 18 to 20). The layout flow connects the test
 enables of the inferred gates to scan_en, so that they open while shifting and
 act on their enables in capture, as the registers' enables do in the RTL. The
-``clock_gate`` wrapper's test enable is scan_mode. Synthesis infers no gates
+``clock_gate`` wrapper's test enable is scan_mode. These gates are therefore open
+throughout capture, so scan test cannot detect a stuck-at fault in their
+enable logic, such as the carry and sign terms of the tap upper gates, while
+the inferred gates keep theirs (review row RR5). Synthesis infers no gates
 in the register file and the epoch timer, which gate their registers
 themselves. In the epoch timer 6 registers clock in every cycle, as the table
 of free core_clk sinks lists.
@@ -394,12 +397,11 @@ levels between the pin and its clock pin:
    * - 2
      - a riser (clkbuf_16) for each of the two clocks
      - beside the pin
-     - the wire to the band's middle and the spine segments
+     - the wire to the band's middle and four spine segments
    * - 3
-     - spine segments (clkbuf_16), one for each eighth of the core's width
-       on the ranging clock and one for each quarter on the free clock
+     - spine segments (clkbuf_16), four for each clock
      - the band's middle, on the line y = 673 um
-     - the taps of their part of the width
+     - the taps of one quarter of the core's width
    * - 4
      - taps (clkbuf_16), and the ``clock_gate`` wrappers of more than 16
        registers (correlator, register file, epoch timer event gate)
@@ -412,9 +414,9 @@ levels between the pin and its clock pin:
      - the middle of their sinks, within 300 um of half-perimeter
      - at most 14 gates or registers
    * - 6
-     - the inferred gate (sdlclkp_1, 2 or 4), a macro gate or a tap's upper
-       gate (sdlclkp_4), or a delay buffer (clkbuf_4 or clkbuf_8) in front of
-       the leaf of registers without a gate
+     - the inferred gate (sdlclkp_4), a macro gate or a tap's upper gate
+       (sdlclkp_4), or a delay buffer (clkbuf_8) in front of the leaf of
+       registers without a gate
      - among its registers, or drawn to its macro's clk0 pin by the same net
        weight
      - at most 8 registers, 12 for an upper gate, or one macro
@@ -423,23 +425,16 @@ The ranging gate and the head sit side by side, so both branches take the same
 wire from the pin, and the head's delay stands in for the gate's. A stage of
 the trunk at ss takes 0.35 to 0.6 ns, by its load, and the wire from the pin
 adds about 0.45 ns over levels 1 and 2, so the six levels come to 2.7 to
-3.0 ns. A spine segment that drives the far end of the band takes 0.2 ns more
-than one at the middle, and the columns' loads differ fourfold, so the leaves'
-arrivals spread over about 0.9 ns. The padding script balances them twice. On
-the placement's estimate, each early leaf gets one delay cell in front
-(clkbuf_2, clkdlybuf4s15, clkdlybuf4s25 or clkdlybuf4s50, about 0.22, 0.39,
-0.52 and 0.85 ns), towards the 90th percentile of the leaves' arrivals. On the
-global routes, whose estimate places the late end up to 0.3 ns later, those
-cells are taken off again. Delay buffers and inferred gates are then sized
-down wherever every register behind them stays 0.10 ns inside the target and
-none comes earlier, and the early leaves get their delay cells again. A leaf
-more than 0.05 ns late has its delay cell shortened, or takes the next
-size. Taps, spines and risers keep their size, because the estimate misjudged
-a small driver on a long wire by up to 0.2 ns. The trunk's nets from the riser
-to the taps are routed at twice the width and spacing. The script is
-``flow/clock_trunk.tcl``, and the padding is ``flow/clock_pads.tcl``. The run
-records give the measured levels and delays (``runs/18_clock_trunk.rst`` and
-``runs/21_power_release.rst``).
+3.0 ns. The loads of the columns differ fourfold (6 to 185 gates), which
+would give skew of 0.9 ns. Leaves that come early therefore get up to three
+small buffers (clkbuf_2, about 0.15 ns each) in front, towards the 90th
+percentile of the leaves' estimated arrivals, once at placement and once on
+the global routes, and a leaf more than 0.05 ns late loses a pad or takes
+the next size. The trunk's nets from the riser to the taps are routed at twice
+the width and spacing. The script is ``flow/clock_trunk.tcl``, and the padding
+is ``flow/clock_pads.tcl``. The run records give the measured levels and
+delays (``runs/18_clock_trunk.rst``), and the balancing schemes that release
+1.2 tried in place of the pads (``runs/21_power_release.rst``).
 
 At least 85% of the flops must sit behind a gate. The gated share, the
 insertion, the skew and the idle-power ratio are measured by the project's own

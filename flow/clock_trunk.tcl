@@ -143,11 +143,11 @@ set head_net [new_net clk_free_head_net]
 [input_of $head] connect $free_net
 [output_of $head] connect $head_net
 
-foreach label {ranging free} source [list $ranging_net $head_net] shift {-10.0 10.0} riser_cell [list $::env(CLOCK_RISER_CELL) $::env(CLOCK_FREE_RISER_CELL)] {
+foreach label {ranging free} source [list $ranging_net $head_net] shift {-10.0 10.0} {
   foreach sink [sinks_of $source NULL] {
     $sink disconnect
   }
-  set riser [trunk_cell $riser_cell clk_${label}_riser [expr {$pin_x + $shift}] [expr {$pin_y + 6.0}]]
+  set riser [trunk_cell $::env(CLOCK_RISER_CELL) clk_${label}_riser [expr {$pin_x + $shift}] [expr {$pin_y + 6.0}]]
   set riser_net($label) [new_net clk_${label}_riser_net]
   [input_of $riser] connect $source
   [output_of $riser] connect $riser_net($label)
@@ -187,19 +187,9 @@ proc leaf_cell {count} {
   error "clock trunk: no leaf cell for $count sinks"
 }
 
-# Pick the smallest tap cell that drives a given number of loads.
-proc tap_cell {cells count} {
-  foreach {cell most} $cells {
-    if {$count <= $most} {
-      return $cell
-    }
-  }
-  error "clock trunk: no tap cell for $count loads"
-}
-
 proc segment_of {x} {
-  set width [expr {$::core_width / $::segments}]
-  return [expr {min($::segments - 1, max(0, int(($x - $::core_left) / $width)))}]
+  set width [expr {$::core_width / $::env(CLOCK_SPINE_SEGMENTS)}]
+  return [expr {min($::env(CLOCK_SPINE_SEGMENTS) - 1, max(0, int(($x - $::core_left) / $width)))}]
 }
 
 proc centre {group} {
@@ -248,18 +238,15 @@ proc build_leaves {sinks name {widen 0}} {
 set columns $::env(CLOCK_TRUNK_COLUMNS)
 set column_width [expr {$::core_width / $columns}]
 set trunk_net_names [list clk_ranging_riser_net clk_free_riser_net]
-foreach {label spine_net sinks offset spine_cell tap_cells} [list \
-  ranging $riser_net(ranging) $ranging_sinks -6.0 $::env(CLOCK_SPINE_CELL) $::env(CLOCK_TAP_CELLS) \
-  free $riser_net(free) $free_sinks 6.0 $::env(CLOCK_FREE_SPINE_CELL) $::env(CLOCK_FREE_TAP_CELLS)] {
+foreach {label spine_net sinks offset} [list ranging $riser_net(ranging) $ranging_sinks -6.0 free $riser_net(free) $free_sinks 6.0] {
   foreach sink $sinks {
     $sink disconnect
   }
 
   # Split each spine into segments along the core, with their drivers at the middle.
-  set segments [expr {$label eq "ranging" ? $::env(CLOCK_SPINE_SEGMENTS) : $::env(CLOCK_FREE_SPINE_SEGMENTS)}]
-  set ::segments $segments
+  set segments $::env(CLOCK_SPINE_SEGMENTS)
   for {set segment 0} {$segment < $segments} {incr segment} {
-    set spine [trunk_cell $spine_cell clk_${label}_spine_$segment [expr {$trunk_x + 4.0 * ($segment - $segments / 2)}] [expr {$trunk_y + $offset}]]
+    set spine [trunk_cell $::env(CLOCK_SPINE_CELL) clk_${label}_spine_$segment [expr {$trunk_x + 4.0 * ($segment - $segments / 2)}] [expr {$trunk_y + $offset}]]
     set spine_out($segment) [new_net clk_${label}_spine_${segment}_net]
     lappend trunk_net_names clk_${label}_spine_${segment}_net
     [input_of $spine] connect $spine_net
@@ -281,31 +268,28 @@ foreach {label spine_net sinks offset spine_cell tap_cells} [list \
         $gate_sink disconnect
       }
       lassign [sink_point $sink] gate_x gate_y
+      set driver [trunk_cell $::env(CLOCK_TAP_CELL) ${gate_name}_driver [expr {$gate_x + 6.0}] $gate_y quiet]
+      set driver_net [new_net ${gate_name}_driver_net]
+      [input_of $driver] connect $gate_net
+      [output_of $driver] connect $driver_net
 
       # Gates below the large gate take the place of leaves on its driver, so that their registers
       # see no more levels than the others.
-      set nested {}
       set registers {}
+      set nested 0
       foreach gate_sink $gate_sinks {
         if {[string match *dlclkp* [[[$gate_sink getInst] getMaster] getName]]} {
-          lappend nested $gate_sink
+          $gate_sink connect $driver_net
+          incr nested
         } else {
           lappend registers $gate_sink
         }
       }
       set leaves [expr {$registers eq {} ? {} : [build_leaves $registers $gate_name]}]
-      set loads [expr {[llength $leaves] + [llength $nested]}]
-      set driver [trunk_cell [tap_cell $::env(CLOCK_TAP_CELLS) $loads] ${gate_name}_driver [expr {$gate_x + 6.0}] $gate_y quiet]
-      set driver_net [new_net ${gate_name}_driver_net]
-      [input_of $driver] connect $gate_net
-      [output_of $driver] connect $driver_net
       foreach leaf $leaves {
         [input_of [lindex $leaf 2]] connect $driver_net
       }
-      foreach gate_sink $nested {
-        $gate_sink connect $driver_net
-      }
-      puts "clock trunk: $label spine drives the gate [[$sink getInst] getName], on [llength $leaves] leaves and [llength $nested] gates"
+      puts "clock trunk: $label spine drives the gate [[$sink getInst] getName], on [llength $leaves] leaves and $nested gates"
       continue
     } elseif {[string match *dlclkp* [[$inst getMaster] getName]]} {
       set kind gate
@@ -349,7 +333,7 @@ foreach {label spine_net sinks offset spine_cell tap_cells} [list \
     set taps 0
     foreach group [leaf_groups $loads $::env(CLOCK_TAP_MAX_LOADS)] {
       lassign [centre $group] x y
-      set tap [trunk_cell [tap_cell $tap_cells [llength $group]] clk_${label}_tap_${column}_$taps $x [expr {$trunk_y + $offset}] quiet]
+      set tap [trunk_cell $::env(CLOCK_TAP_CELL) clk_${label}_tap_${column}_$taps $x [expr {$trunk_y + $offset}] quiet]
       set tap_net [new_net clk_${label}_tap_${column}_${taps}_net]
       lappend trunk_net_names [$tap_net getName]
       [input_of $tap] connect $spine_out([segment_of $x])
@@ -380,7 +364,6 @@ detailed_placement
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-set ::clock_pads_stage placement
 source $::env(FLOW_DIR)/clock_pads.tcl
 detailed_placement
 

@@ -69,7 +69,8 @@ export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/padding.tcl
 export POST_RESIZE_TCL = $(FLOW_DIR)/port_buffers.tcl
 export PORT_BUFFER_DISTANCE_UM = 100
 export PORT_BUFFER_CELL = sky130_fd_sc_hd__buf_4
-# Keep each inferred gate's registers together (flow/place_gates.tcl), and set the weights back after global placement.
+# Keep each inferred gate's registers together (flow/place_gates.tcl), and set the weights back
+# after global placement (flow/place_post.tcl).
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place_gates.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place_post.tcl
 export GATE_NET_WEIGHT = 16
@@ -84,28 +85,21 @@ export CAP_MARGIN = 20
 # The tree builder first builds rx_fclk, lb_fclk and hclk, each as a whole, aiming at 0.2 ns at the
 # register clock pins, which keeps them under 0.15 ns at the typical corner, with bounded skew. Then
 # flow/clock_trunk.tcl builds core_clk: the ranging gate and the free clock's head at the pin, a
-# riser for each to the band's middle, a spine segment for each eighth of the width on the ranging
-# clock and each quarter on the free clock, taps of at most 8 loads, and leaves of at most 14 sinks
-# within 300 um of half-perimeter, with a delay buffer in front of the leaves of registers without
-# a gate, a size larger beyond 120 um. Gates of more than 16 registers hang on the spine with a
-# driver of their own, which also drives any gates below them. flow/clock_pads.tcl puts one
-# delay cell in front of each early leaf, towards the 90th percentile of the leaves' arrivals, on
-# the placement's estimate and again on the global routes, where it also sizes delay buffers and
-# inferred gates down within 0.10 ns of the target. A leaf more than 0.05 ns late has its delay
-# cell shortened or takes the next size.
+# riser for each to the band's middle, four spine segments, taps of at most 8 loads, and leaves of
+# at most 14 sinks within 300 um of half-perimeter, with a delay buffer in front of the leaves of
+# registers without a gate, a size larger beyond 120 um. Gates of more than 16 registers hang
+# on the spine, and their buffer also drives any gates below them. flow/clock_pads.tcl pads the
+# early leaves with up to three clkbuf_2 of about 0.15 ns each, towards the 90th percentile of the
+# leaves' arrivals, and unpads or sizes up those more than 0.05 ns after it.
 export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
 export RANGING_GATE_CELL = sky130_fd_sc_hd__sdlclkp_4
 export CLOCK_RISER_CELL = sky130_fd_sc_hd__clkbuf_16
 export CLOCK_FREE_HEAD_CELL = sky130_fd_sc_hd__clkbuf_2
-export CLOCK_FREE_RISER_CELL = sky130_fd_sc_hd__clkbuf_16
 export CLOCK_SPINE_CELL = sky130_fd_sc_hd__clkbuf_16
-export CLOCK_FREE_SPINE_CELL = sky130_fd_sc_hd__clkbuf_16
-export CLOCK_TAP_CELLS = sky130_fd_sc_hd__clkbuf_16 48
-export CLOCK_FREE_TAP_CELLS = sky130_fd_sc_hd__clkbuf_16 48
+export CLOCK_TAP_CELL = sky130_fd_sc_hd__clkbuf_16
 export CLOCK_TRUNK_COLUMNS = 8
 export CLOCK_TAP_MAX_LOADS = 8
-export CLOCK_SPINE_SEGMENTS = 8
-export CLOCK_FREE_SPINE_SEGMENTS = 4
+export CLOCK_SPINE_SEGMENTS = 4
 export CLOCK_DELAY_MAX_LEAVES = 6
 export CLOCK_DELAY_CELL = sky130_fd_sc_hd__clkbuf_8
 export CLOCK_LEAF_MAX_SINKS = 14
@@ -113,13 +107,11 @@ export CLOCK_LEAF_CELLS = sky130_fd_sc_hd__clkbuf_4 6 sky130_fd_sc_hd__clkbuf_8 
 export CLOCK_GATED_NET_MIN_SINKS = 16
 export CLOCK_GROUP_MAX_SPAN_UM = 300
 export CLOCK_LEAF_WIDE_UM = 120
-export CLOCK_PAD_CELLS = sky130_fd_sc_hd__clkbuf_2 0.22 sky130_fd_sc_hd__clkdlybuf4s15_1 0.39 sky130_fd_sc_hd__clkdlybuf4s25_1 0.52 sky130_fd_sc_hd__clkdlybuf4s50_1 0.85
+export CLOCK_PAD_CELL = sky130_fd_sc_hd__clkbuf_2
+export CLOCK_PAD_STEP_NS = 0.15
 export CLOCK_SIZE_UP_NS = 0.05
+export CLOCK_PAD_MOST = 3
 export CLOCK_PAD_TARGET_PCT = 90
-export CLOCK_TRUNK_MARGIN_NS = 0.10
-export CLOCK_RESIZE_LEVELS = 2 3
-export CLOCK_GATE_SIZES = sky130_fd_sc_hd__sdlclkp_1 sky130_fd_sc_hd__sdlclkp_2 sky130_fd_sc_hd__sdlclkp_4
-export CLOCK_TRUNK_SIZES = sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
 export CLOCK_LEAF_SIZES = sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
 CTS_CELLS = sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
 export CTS_ARGS = -max_skew 0.4 -max_slew 0.2 -apply_ndr half -buf_list {$(CTS_CELLS)} -root_buf sky130_fd_sc_hd__clkbuf_16

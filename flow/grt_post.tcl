@@ -3,7 +3,6 @@
 # Delay the core_clk leaves that still come early on the global routes, and repair hold behind them.
 global_route -start_incremental
 estimate_parasitics -global_routing
-set ::clock_pads_stage routes
 source $::env(FLOW_DIR)/clock_pads.tcl
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 source $::env(FLOW_DIR)/padding.tcl
