@@ -63,6 +63,9 @@ export PRE_IO_PLACEMENT_TCL = $(FLOW_DIR)/pins.tcl
 export SIDE_PIN_PITCH_UM = 1.38
 export PLACE_DENSITY = 0.62
 export GPL_ROUTABILITY_DRIVEN = 0
+# Keep timing repair off the clock delay buffers, so that every ADC lane's port buffer becomes the
+# same delay cell and the lanes' spread stays within the specification's 0.5 ns.
+export DONT_USE_CELLS = sky130_fd_sc_hd__clkdlybuf4s*
 export GPL_TIMING_DRIVEN = 1
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/padding.tcl
 # Buffer each data input beside its pin where its nearest load is farther away (flow/port_buffers.tcl).

@@ -23,10 +23,11 @@ proc capture_end {port_name clock_name} {
   if {$clock eq "" || [get_full_name $clock] ne $clock_name} {
     error "the capture flop of $port_name is not clocked by $clock_name"
   }
+  # Pass the port buffer, which hold repair may have sized into any buffer or delay cell.
   foreach point [lrange [get_property $end points] 1 end-1] {
     set cell [get_cells -of_objects [get_property $point pin]]
     set master [get_property $cell ref_name]
-    if {![regexp {__(buf|bufbuf|clkbuf|dlygate\w*|dlymetal\w*)_\d+$} $master]} {
+    if {![regexp {__(buf|bufbuf|clkbuf|clkdlybuf\w*|dlygate\w*|dlymetal\w*)_\d+$} $master]} {
       error "$port_name passes [get_full_name $cell] ($master) ahead of its capture flop"
     }
   }
