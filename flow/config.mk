@@ -68,10 +68,13 @@ export GPL_ROUTABILITY_DRIVEN = 0
 export DONT_USE_CELLS = sky130_fd_sc_hd__clkdlybuf4s*
 export GPL_TIMING_DRIVEN = 1
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/padding.tcl
-# Buffer each data input beside its pin where its nearest load is farther away (flow/port_buffers.tcl).
+# Buffer each data input beside its pin where its nearest load is farther away, and give each ADC
+# lane the same delay cell in front of its capture flop (flow/port_buffers.tcl).
 export POST_RESIZE_TCL = $(FLOW_DIR)/port_buffers.tcl
 export PORT_BUFFER_DISTANCE_UM = 100
 export PORT_BUFFER_CELL = sky130_fd_sc_hd__buf_4
+export ADC_LANE_PORTS = rx_i[*] rx_q[*] rx_ovr lb_i[*] lb_q[*] lb_ovr
+export ADC_LANE_DELAY_CELL = sky130_fd_sc_hd__dlygate4sd3_1
 # Keep each inferred gate's registers together (flow/place_gates.tcl), and set the weights back
 # after global placement (flow/place_post.tcl).
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place_gates.tcl

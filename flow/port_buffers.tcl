@@ -36,3 +36,32 @@ foreach port [all_inputs -no_clocks] {
   incr inserted
 }
 puts "Port buffer: $inserted inputs buffered beside their pins"
+
+# Give the buffer in front of each ADC lane's capture flop one and the same delay cell, which hold
+# repair would otherwise choose lane by lane, so that the lanes keep an equal delay to their flops.
+set lane_master [[ord::get_db] findMaster $::env(ADC_LANE_DELAY_CELL)]
+set equalised 0
+foreach port [get_ports $::env(ADC_LANE_PORTS)] {
+  set net [[$block findBTerm [get_full_name $port]] getNet]
+  set last ""
+  while {$net ne "NULL"} {
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]}}]
+    if {[llength $loads] != 1} {
+      error "Port buffer: [get_full_name $port] reaches [llength $loads] cells on [$net getName], not one"
+    }
+    set inst [lindex $loads 0]
+    if {![regexp {__(buf|clkbuf|dlygate\w*)_\d+$} [[$inst getMaster] getName]]} {
+      break
+    }
+    set last $inst
+    set net [[$inst findITerm X] getNet]
+  }
+  if {$last eq ""} {
+    error "Port buffer: no buffer in front of the capture flop of [get_full_name $port]"
+  }
+  unset_dont_touch [$last getName]
+  $last swapMaster $lane_master
+  set_dont_touch [$last getName]
+  incr equalised
+}
+puts "Port buffer: $equalised ADC lanes given $::env(ADC_LANE_DELAY_CELL) in front of their capture flops"
