@@ -410,7 +410,9 @@ and din0, read data 0.38 to 0.53 ns after the falling edge, minimum pulse
        driver in place of a leaf, as the plan states, then make a layout run
        and take the clock-tree, worst-paths and sram-edges figures before
        the release.
-     - open
+     - closed by the trunk script, which hangs the gates below a large gate
+       on its buffer in place of a leaf. The release layout's figures are in
+       the release 1.2 run record.
    * - RR3
      - low
      - The wrappers' assertion cannot fail. Its antecedent !csb_q implies
@@ -454,7 +456,8 @@ and din0, read data 0.38 to 0.53 ns after the falling edge, minimum pulse
      - Connect the test enable of the upper gates to scan_en, as for the
        inferred gates, or accept the loss of coverage and state it in the
        plan.
-     - open
+     - accepted and stated in the plan's clock gating section; no fault
+       coverage figure was computed
 
 The review ran the probe of row RR1 in the simulator on the RTL as
 committed, on a copy with the proposed fix, and on a copy whose macro gates

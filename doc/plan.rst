@@ -1004,11 +1004,12 @@ each gate drives a single pin while a delay buffer drives a leaf, and the
 padding of the leaves (`Clock gating`_) moves the register leaves and the
 gate leaves apart. By the library's tables the macro gate alone (sdlclkp_4
 driving the pin's 6.9 fF and about 10 fF of wire) takes about 0.33 ns at
-ss_100C_1v60 and 0.11 ns at ff_n40C_1v95. The measured worst setup slack of
-the read at ss_100C_1v60 and worst hold slack at the macro inputs at
-ff_n40C_1v95 come from the first layout run with the macro gates (path groups
-sram_read and sram_write of ``make worst-paths``). Every path through a macro
-rests on the macros' typical view, so these are estimates.
+ss_100C_1v60 and 0.11 ns at ff_n40C_1v95. On run 38, the release layout, the
+half-cycle read keeps 3.546 ns of setup slack at ss_100C_1v60 and the macro
+inputs keep 0.224 ns of hold slack at ff_n40C_1v95, in the functional mode
+(path groups sram_read and sram_write of ``make worst-paths``). Every path
+through a macro rests on the macros' typical view, so these figures are
+estimates.
 
 Discriminator
 -------------

@@ -24,3 +24,16 @@ run,record,stage,num_taps,wns_core_clk_ns,tns_ns,hold_ns,overflow_tracks,drc,cel
 23,17_grid.rst,signoff open,32,1.244,0.000,0.116,,0,445630,31499,
 24,18_clock_trunk.rst,signoff failed,32,1.564,0.000,0.124,,0,458160,31499,
 25,18_clock_trunk.rst,signoff open,32,1.150,0.000,0.119,,0,451770,31499,37887
+26,21_power_release.rst,clock trial,32,0.923,0.000,0.126,,,,34673,
+27,21_power_release.rst,clock trial,32,,,,,,,34673,
+28,21_power_release.rst,clock trial,32,,,,,,,34673,
+29,21_power_release.rst,clock trial,32,,,,,,,34673,
+30,21_power_release.rst,clock trial,32,,,,,,,34402,
+31,21_power_release.rst,clock trial,32,,,,,,,34402,
+32,21_power_release.rst,clock trial,32,,,,,,,34402,
+33,21_power_release.rst,clock trial,32,,,,,,,34402,
+34,21_power_release.rst,clock trial,32,,,,,,,34402,
+35,21_power_release.rst,clock trial,32,0.401,0.000,0.121,,,,34402,
+36,21_power_release.rst,clock trial,32,,,,,,,34402,
+37,21_power_release.rst,clock trial,32,,,,,,,34402,
+38,21_power_release.rst,signoff,32,0.977,0.000,0.124,,0,467898,34396,41303
