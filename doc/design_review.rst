@@ -484,3 +484,10 @@ the floorplan and padded leaves (the plan's clock tree paragraph), and moved
 the block's supply pins to the ends of the met5 straps. Neither change has had
 a review reading yet. They are listed for the next round, with the clock
 structure behind the ranging gate.
+
+Release 1.2 changed the layout flow as well: the tap upper gates hang on their
+slot gate's buffer, lb_adc_en's register is moved beside its pin after global
+placement, timing repair may no longer use the clock delay buffers, and each
+ADC lane is given the same delay cell in front of its capture flop. The review
+of release 1.2 read the RTL only, so these flow changes are listed for the next
+round as well.
