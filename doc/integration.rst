@@ -3,8 +3,8 @@ Integration notes
 
 ``twtt`` reaches the chip top as a hard macro. You place it, connect its two
 supplies and its 163 signal pins, time the chip with its models and run its scan
-chains. Everything here comes from the layout of run 25 in the runs table
-(release 1.1, recorded in ``runs/18_clock_trunk.rst``), unless a figure names
+chains. Everything here comes from the layout of run 38 (release 1.2) in the
+runs table, recorded in ``runs/21_power_release.rst``, unless a figure names
 another source. ``make views`` writes the hand-off files into
 ``build/twtt/handoff``, and the abstract and the six models are also committed
 in ``views/``:
@@ -20,7 +20,7 @@ in ``views/``:
    * - ``twtt.lef``
      - the abstract, with li1 and met1 to met5 blocked over the whole die
    * - ``twtt.v``
-     - the routed netlist with its 47 antenna diodes, without taps, fill and
+     - the routed netlist with its 39 antenna diodes, without taps, fill and
        decaps
    * - ``twtt.CORNER.spef``
      - parasitics of ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, extracted
@@ -37,19 +37,20 @@ example to try a change of its budgets, and use the models at the chip top. The
 clocks in them are propagated, and each core_clk and hclk budget keeps its
 reference pin, a register that its clock reaches near the mean arrival, so the
 budgets count from the same point as in `Timing at the boundary`_. Timed this
-way with the ss SPEF, the worst setup slack is +1.414 ns and lb_adc_en keeps
-+2.290 ns, as in the worst-path report of the same layout.
+way with the ss SPEF, the worst setup slack is +0.976 ns and lb_adc_en keeps
++3.994 ns, as in the worst-path report of the same layout.
 
 Outline and pins
 ----------------
 
-The die is 1,987.48 by 1,336.92 um (2,657,100 um2, aspect 1.487), with its
+The die is 1,998.06 by 1,336.92 um (2,671,246 um2, aspect 1.494), with its
 origin at the lower left corner (``FOREIGN twtt 0 0``). The core lies at least
 15 um inside the die edges. That margin holds no rows, and the pins sit on the
-die edge. The positions below are pin centres in the abstract of run 25,
-and the DEF of the same layout (``build/twtt/views/final.def``) gives the same
-ones. The west and east pins are met3 shapes of 0.8 by 0.3 um, and the north
-and south pins met2 shapes of 0.14 by 0.485 um.
+die edge. The positions below are pin centres in the abstract of run 38
+(release 1.2), and the DEF of the same layout (``build/twtt/views/final.def``)
+gives the same ones for all 163 signal pins. The west and east pins are met3
+shapes of 0.8 by 0.3 um, and the north and south pins met2 shapes of 0.14 by
+0.485 um.
 
 .. list-table::
    :header-rows: 1
@@ -76,24 +77,26 @@ and south pins met2 shapes of 0.14 by 0.485 um.
      - y = 723.86 (rx_rst_n) to 843.54 (rx_ovr), rx_fclk at 783.70
    * - modulator and PPS
      - east, met3
-     - mod_chip, mod_epoch, pps_in
-     - 5.44 um, then 112.88 um
-     - y = 783.70 (mod_chip) to 902.02 (pps_in)
+     - mod_epoch, mod_chip, pps_in
+     - 9.52 um, then 1.36 um
+     - y = 770.10 (mod_epoch) to 780.98 (pps_in), mod_chip at 779.62
    * - AHB-Lite and irq, 93 pins
      - north, met2
-     - as the pin placer chose, not by bus: 70 pins from haddr[0] to hclk,
-       then irq, hwdata[30] and hrdata[14], htrans[0] alone, and 19 pins from
-       hwdata[29] to hrdata[16]
+     - as the pin placer chose, not by bus: 70 pins from haddr[0] to
+       htrans[0], then hrdata[27] alone, and 22 pins from hresetn to
+       hrdata[0]
      - 0.92 um
-     - x = 1,393.11 (haddr[0]) to 1,520.99 (hrdata[16]), hclk at 1,456.59,
-       hresetn at 1,421.63, irq at 1,469.47
+     - x = 1,398.63 (haddr[0]) to 1,525.59 (hrdata[0]), hclk at 1,461.19,
+       hresetn at 1,506.27, irq at 1,458.43
    * - core clock, core reset and scan, 20 pins
      - south, met2
-     - scan_in[4], scan_in[7], scan_out[3], scan_out[7], scan_mode, then
-       core_clk, scan_en, scan_in[0] to [3], scan_in[5], scan_in[6],
-       scan_out[0] to [2], scan_out[4] to [6], core_rst_n
+     - scan_in[7], scan_out[7], scan_in[1], scan_out[0], scan_in[2],
+       scan_out[1], scan_mode, then after a gap of 23 um scan_en, core_clk,
+       scan_in[4], scan_in[0], scan_out[5], scan_in[6], scan_in[5],
+       core_rst_n, scan_out[4], scan_out[6], scan_in[3], scan_out[2],
+       scan_out[3]
      - 0.92 um
-     - x = 698.51 (scan_in[4]) to 738.07 (core_rst_n), core_clk at 725.19
+     - x = 698.51 (scan_in[7]) to 738.07 (scan_out[3]), core_clk at 727.95
 
 Each ADC lane group is centred on its forwarded clock pin, as the
 specification asks. Read the exact position of any AHB pin from the abstract.
@@ -113,9 +116,9 @@ VGND, VNB and vssd1 join VSS. The block's grid is met1 rails, met4 straps
 macros and join their met4 supply stripes.
 
 Every met5 strap runs horizontally across the whole die, from x = 0 to
-1,987.48 um, and ends in a supply pin at each die edge. The pins are met5
+1,998.06 um, and ends in a supply pin at each die edge. The pins are met5
 squares of 1.6 by 1.6 um, at x = 0 to 1.6 um on the west edge and at
-x = 1,985.88 to 1,987.48 um on the east edge. They are the block's only supply
+x = 1,996.46 to 1,998.06 um on the east edge. They are the block's only supply
 pins:
 
 .. list-table::
@@ -149,9 +152,8 @@ IR drop. The specification's limit of 3% per rail covers the block and the
 levels above it together, because their drops add. The block's share is 1.0%
 (18 mV at 1.8 V), derived in the plan (section Floorplan, Power grid), and
 sign-off holds the block to it. The other 2.0% (36 mV) is left to your grid,
-from the chip's supply pads to the block's pins. Sign-off of the grid run
-(commit 2800c9f, the flow rebuilt with the supply pins at the strap ends)
-fed each net at its pins alone, at tt and 1.8 V with 62.12 mW drawn:
+from the chip's supply pads to the block's pins. Sign-off of run 38 (release
+1.2) fed each net at its pins alone, at tt and 1.8 V with 50.10 mW drawn:
 
 .. list-table::
    :header-rows: 1
@@ -161,55 +163,57 @@ fed each net at its pins alone, at tt and 1.8 V with 62.12 mW drawn:
      - worst place
      - current through the west and east pins
    * - VDD
-     - 0.149% (2.68 mV)
-     - u_hist.u_hist_rx1.u_sram, at (1,079.83, 232.75)
-     - 18.8 and 15.7 mA, at most 2.1 mA a pin
+     - 0.127% (2.28 mV)
+     - a correlator cell (``_27988_``), at (634.57, 636.48)
+     - 15.4 and 12.5 mA, at most 1.5 mA a pin
    * - VSS
-     - 0.141% (2.54 mV)
-     - u_hist.u_hist_lb1.u_sram, at (1,079.83, 1,113.65)
-     - 18.8 and 15.7 mA, at most 2.3 mA a pin
+     - 0.120% (2.15 mV)
+     - a correlator cell (``_27995_``), at (634.57, 639.20)
+     - 15.3 and 12.5 mA, at most 1.7 mA a pin
 
-Of the 62.12 mW, 41.66 mW is the macros' (the SRAM view's power plus the 5 mW
+Of the 50.10 mW, 30.12 mW is the macros' (the SRAM view's power plus the 5 mW
 a macro that the specification sets for this analysis). The SRAMs have a
 typical view only, so these figures are estimates. Sign-off reports current
-density without judging it. In the grid run the densest segments lie on the
-outermost met4 straps beside the edge macros (x = 20.81 and 1,970.25 um), with
-2.4 mA in 1.6 um (1.5 mA per um of width). A feed from one edge alone was not run. The plan's
-hand estimate puts it at 0.72%, still within the block's share.
+density without judging it. In run 38 the densest segments lie on the edge
+macros' own met4 supply stripes, 1.74 um wide, where the met5 straps join
+them (x = 20.81 um on VDD and 1,980.83 um on VSS), with 1.75 and 1.85 mA in
+one segment (1.1 mA per um of width). A feed from one edge alone was not run.
+The plan's hand estimate puts it at 0.72%, still within the block's share.
 
-Power. The block's own check (``make idle-power``, run 25) compares two
-windows of the testbench workload of the same length, one at full load with
-partner ranging on and one with ranging idle. lb_fclk was stopped in both, as
-outside calibration epochs. Sign-off reports the average over the whole
+Power. The block's own check (``make idle-power``, run 38, release 1.2)
+compares two windows of the testbench workload of the same length, one at full
+load with partner ranging on and one with ranging idle. lb_fclk was stopped in
+both, as outside calibration epochs. Sign-off reports the average over the whole
 workload at tt.
 
 .. list-table::
    :header-rows: 1
 
-   * - figure (run 25)
+   * - figure (run 38, release 1.2)
      - ss_100C_1v60
      - tt_025C_1v80
    * - cells at full load (clock tree)
-     - 18.96 mW (9.14 mW)
-     - 23.44 mW (11.23 mW)
+     - 17.40 mW (7.95 mW)
+     - 21.33 mW (9.73 mW)
    * - cells with ranging idle (clock tree)
-     - 2.30 mW (1.65 mW)
-     - 2.50 mW (2.00 mW)
+     - 1.67 mW (1.09 mW)
+     - 1.70 mW (1.29 mW)
    * - idle over full load
-     - 12.1%
-     - 10.7%
+     - 9.6%
+     - 8.0%
    * - six SRAMs at full load, idle
-     - 12.27 mW, 0.17 mW
-     - 12.27 mW, 0.17 mW
+     - 0.23 mW, 0.10 mW
+     - 0.23 mW, 0.10 mW
    * - sign-off, whole workload
      - not run
-     - 63.61 mW
+     - 50.10 mW
 
 The SRAMs have a typical view only, so their figures are the same at both
-corners and are estimates. Sign-off's 63.61 mW is 21.9 mW of cells and
-41.7 mW of macros, which is the SRAM view's 11.7 mW plus the 5 mW a macro
-that the specification sets for the IR-drop analysis. For the chip's supply
-budget at full load, 23.4 mW of cells and 30 mW for the macros (53.4 mW at
+corners and are estimates. Each macro is clocked only for its accesses, so
+the view's figures are small. Sign-off's 50.10 mW is 20.0 mW of cells and
+30.1 mW of macros, which is the SRAM view's 0.1 mW plus the 5 mW a macro that
+the specification sets for the IR-drop analysis. For the chip's supply
+budget at full load, 21.3 mW of cells and 30 mW for the macros (51.3 mW at
 tt) covers both SRAM estimates.
 
 Clocks
@@ -262,87 +266,96 @@ registers:
      - with the block's 5% derate, early to late (ns)
    * - core_clk
      - ss
-     - 2.671
-     - 2.509 to 2.772
-     - 2.384 to 2.911
+     - 2.781
+     - 2.620 to 2.916
+     - 2.489 to 3.062
    * - core_clk
      - tt
-     - 1.468
-     - 1.392 to 1.531
-     - 1.323 to 1.608
+     - 1.516
+     - 1.420 to 1.603
+     - 1.349 to 1.684
    * - core_clk
      - ff
-     - 0.970
-     - 0.919 to 1.022
-     - 0.873 to 1.073
+     - 0.998
+     - 0.935 to 1.068
+     - 0.888 to 1.122
    * - rx_fclk
      - ss
-     - 1.335
-     - 1.327 to 1.360
-     - 1.260 to 1.428
+     - 1.260
+     - 1.255 to 1.265
+     - 1.192 to 1.328
    * - rx_fclk
      - tt
-     - 0.738
-     - 0.731 to 0.764
-     - 0.694 to 0.802
+     - 0.699
+     - 0.694 to 0.706
+     - 0.659 to 0.741
    * - rx_fclk
      - ff
-     - 0.497
-     - 0.492 to 0.519
-     - 0.467 to 0.545
+     - 0.470
+     - 0.466 to 0.477
+     - 0.443 to 0.501
    * - lb_fclk
      - ss
-     - 1.277
-     - 1.274 to 1.281
-     - 1.210 to 1.345
+     - 1.346
+     - 1.328 to 1.352
+     - 1.262 to 1.420
    * - lb_fclk
      - tt
-     - 0.708
-     - 0.706 to 0.713
-     - 0.671 to 0.748
+     - 0.741
+     - 0.738 to 0.743
+     - 0.701 to 0.780
    * - lb_fclk
      - ff
-     - 0.477
-     - 0.475 to 0.480
-     - 0.451 to 0.504
+     - 0.498
+     - 0.497 to 0.500
+     - 0.472 to 0.525
    * - hclk
      - ss
-     - 0.939
-     - 0.894 to 0.954
-     - 0.850 to 1.002
+     - 0.725
+     - 0.706 to 0.738
+     - 0.670 to 0.775
    * - hclk
      - tt
-     - 0.520
-     - 0.510 to 0.526
-     - 0.484 to 0.552
+     - 0.406
+     - 0.396 to 0.418
+     - 0.376 to 0.439
    * - hclk
      - ff
-     - 0.350
-     - 0.345 to 0.354
-     - 0.327 to 0.372
+     - 0.274
+     - 0.266 to 0.289
+     - 0.253 to 0.303
 
-These figures were measured on the hand-off files of run 25, the routed
-netlist ``twtt.v`` with its antenna diodes and the SPEF of each corner, in one
-OpenSTA session a corner with that corner's cell Liberty and the SRAMs'
-typical view. The four clocks were propagated from their pins at a 0.1 ns
-input transition, with scan_mode and scan_en at 0. The mean is the average,
-over the clock's edge-triggered registers (8,285, 200, 200 and 93), of the
-midpoint between early and late arrival. Clock gates, the scan lockup latch
-and the SRAMs are left out. On run 22, without derate, the SRAMs' clock pins
-saw core_clk at 2.893 to 2.941 ns at ss and the lockup latch saw rx_fclk at
-1.25 ns, a 0.2 ns transition at the pin added about 0.05 ns at ss, and every
-clock at every corner came within 8 ps of sign-off's mean, so the hand-off
-parasitics reproduced sign-off's clock arrivals. These comparisons were not
-repeated on run 25. The late core_clk figure at ss is the one that the
-specification limits to 3.5 ns, and
-the block's own check (``make clock-tree``, run 25) gives it as 2.95 ns with a
-skew of 0.28 ns.
+These figures were measured on the hand-off files of run 38 (release 1.2),
+the routed netlist ``twtt.v`` with its antenna diodes and the SPEF of each
+corner, in one OpenSTA session a corner with that corner's cell Liberty and
+the SRAMs' typical view. The four clocks were propagated from their pins at a
+0.1 ns input transition, with scan_mode and scan_en at 0. The mean is the
+average, over the clock's edge-triggered registers (8,291, 200, 200 and 93),
+of the midpoint between early and late arrival. Clock gates, the scan lockup
+latch and the SRAMs are left out. Without derate, the SRAMs' clock pins see
+core_clk at 2.725 to 2.786 ns at ss and the lockup latch sees rx_fclk at
+1.233 ns. A 0.2 ns transition at the pin adds about 0.05 ns at ss, 0.03 ns at
+tt and 0.02 ns at ff. Sign-off drives each clock pin from a buf_4 and reports
+the mean from that buffer's input, which at ss is 2.822 ns for core_clk. The
+same session with a buf_4 on each clock pin gives 2.816 ns, and every clock
+at every corner comes within 8 ps of sign-off's mean, so the hand-off
+parasitics reproduce sign-off's clock arrivals.
+
+The late core_clk figure at ss is the one that the specification limits to
+3.5 ns. At the table's 0.1 ns transition it is 3.062 ns. Driven from a buf_4,
+as in the block's constraints, it is 3.097 ns, which is also the figure of
+the block's check ``make clock-tree`` (run 38, release 1.2), with a skew of
+0.311 ns. This misses the block's aim of 3.0 ns and stays within the 3.5 ns
+limit. Your core_clk tree must allow for the full 3.097 ns when it balances
+the block against its other sinks. That is 0.144 ns more than the 2.953 ns of
+release 1.1.
 
 The ADC clocks are not balanced at the top. Their lanes are timed against the
 forwarded clock at the block's pin, so route each lane group and its clock pin
 with matched delays. The capture is hold-bound, since data changes 1.0 ns
 after the forwarded edge. Inside the block the spread across the 21 lanes of a
-port is 0.219 ns at worst (``make lane-spread``, run 25, against 0.5 ns).
+port is 0.288 ns at worst (``make lane-spread``, run 38, release 1.2, against
+0.5 ns).
 
 Timing at the boundary
 ----------------------
@@ -357,8 +370,9 @@ holds as stated when your tree balances the block's insertion against its own
 sinks. Each budget assumes a buf_4 driving every input and 10 fF on every
 output. Inside the block, each input whose first load lay more than 100 um
 from its pin drives a buf_4 placed just inside the core beside the pin. In
-run 25 these are 20 inputs: scan_in[0] to [7], pps_in, core_rst_n, scan_mode,
-haddr[11], hwdata[5] and hwdata[25] to [31].
+run 38 (release 1.2) these are 19 inputs: scan_in[0] to [7], pps_in,
+core_rst_n, rx_ovr, haddr[12], haddr[13], hwdata[1], hwdata[2], hwdata[5] to
+[7] and hwrite.
 
 .. list-table::
    :header-rows: 1
@@ -367,43 +381,43 @@ haddr[11], hwdata[5] and hwdata[25] to [31].
      - clock
      - func
      - shift (20 MHz)
-     - worst slack, func, run 25 (setup at ss, hold at ff)
+     - worst slack, func, run 38 (setup at ss, hold at ff)
    * - rx_i, rx_q, rx_ovr
      - rx_fclk
      - input 1.0 to 6.1 ns, at the pin
      - input 1.0 to 6.1 ns
-     - +5.295, +0.783 ns
+     - +5.111, +0.823 ns
    * - lb_i, lb_q, lb_ovr
      - lb_fclk
      - input 1.0 to 6.1 ns, at the pin
      - input 1.0 to 6.1 ns
-     - +5.299, +0.832 ns
+     - +5.344, +0.822 ns
    * - mod_epoch, mod_chip, lb_adc_en
      - core_clk
      - output 0.0 to 5.5 ns
      - output 0.0 to 5.5 ns
-     - +1.896 (lb_adc_en), +0.471 ns (mod_epoch)
+     - +3.994 (lb_adc_en), +0.487 ns (mod_epoch)
    * - pps_in
      - core_clk
      - input 0.0 to 4.9 ns
      - input 0.0 to 4.9 ns
-     - +5.160, +0.186 ns
+     - +5.101, +0.139 ns
    * - hsel, haddr, htrans, hwrite, hsize, hready, hwdata, hresetn
      - hclk
      - input 0.0 to 9.0 ns
      - input 0.0 to 9.0 ns
-     - +7.472, +0.137 ns
+     - +8.249, +0.137 ns
    * - hrdata, hreadyout, hresp, irq
      - hclk
      - output 0.0 to 9.0 ns
      - output 0.0 to 9.0 ns
-     - +8.442, +0.270 ns
+     - +8.630, +0.265 ns
    * - scan_in[5:0], scan_out[5:0]
      - core_clk
      - 0.0 to 2.4 ns
      - 0.0 to 10.0 ns
-     - +7.197 (in), +6.763 ns (out) for all scan pins, hold +0.207 and
-       +0.391 ns
+     - +6.007 (in), +6.838 ns (out) for all scan pins, hold +0.240 and
+       +0.548 ns
    * - scan_in[6], scan_out[6]
      - hclk
      - 0.0 to 4.0 ns
@@ -425,10 +439,11 @@ haddr[11], hwdata[5] and hwdata[25] to [31].
      - held at 1
      -
 
-The slacks are those of ``make worst-paths`` on run 25. In the shift mode
-every setup slack at the boundary is above +36 ns, and hold is as in the
-functional mode except for the ADC lanes (+1.28 ns). The smallest margins are
-the hold of the AHB inputs (+0.137 ns) and of pps_in (+0.186 ns).
+The slacks are those of ``make worst-paths`` on run 38 (release 1.2). In the
+shift mode every setup slack at the ports with a budget is above +36 ns, and
+hold is as in the functional mode except for the ADC lanes (+1.30 ns). The
+smallest margins are the hold of the AHB inputs (+0.137 ns) and of pps_in
+(+0.139 ns).
 
 Timing models
 -------------
@@ -441,9 +456,10 @@ its mode's constraints without driving cells and with propagated clocks, so
 its arcs take the input transition and the load that your design gives. The
 models hold timing only, no power. The writer leaves out path exceptions with
 ``-through`` or ``-to``, so a model may be tighter than the block. No arc of
-the models passes through an SRAM. A timing run of run 22's netlist in both
-modes found no path from an input to an SRAM pin and none from an SRAM to an
-output, so the SRAMs' typical-only view does not enter the models.
+the models passes through an SRAM. Timing run 38's hand-off netlist with the
+hand-off constraints (func and shift at ss, func at ff) found no path from an
+input to an SRAM pin and none from an SRAM to an output, so the SRAMs'
+typical-only view does not enter the models.
 
 Derate the twtt instance at the top with the chip's 5% early and late derate,
 like any other cell. The models' setup and hold arcs already include the
@@ -454,16 +470,18 @@ times the models in the same way.
 
 Each clock pin carries min_clock_tree_path and max_clock_tree_path arcs,
 without derate, for the earliest and latest clock pin of the domain with the
-SRAMs and the lockup latch included. On run 22 they agreed within 1 ps with
-the earliest and latest clock pin in the measurement of the insertion table;
-on run 25 they were not compared.
+SRAMs and the lockup latch included. At a 0.1 ns transition, the models of
+run 38 (release 1.2) agree within 1 ps with the earliest and latest clock pin
+in the measurement of the insertion table, for every clock, corner and mode.
+At ss they give 2.619 and 2.916 ns for core_clk and 1.233 and 1.265 ns for
+rx_fclk, whose earliest pin is the lockup latch.
 
 The check ``make boundary-model`` times each port group at every corner and
 mode through the model and through the routed netlist with its SPEF, with a
 buf_4 driving every input, 10 fF on every output and the derates on both
-sides. On run 25 every group agrees within 6.3 ps, against a tolerance of
-10 ps or 1% of the arc, whichever is larger. The method is in
-``runs/15_handoff.rst``. The models belong to run 25's layout only. After a
+sides. On run 38 (release 1.2) every group agrees within 3.6 ps, against a
+tolerance of 10 ps or 1% of the arc, whichever is larger. The method is in
+``runs/15_handoff.rst``. The models belong to run 38's layout only. After a
 change of the layout ``make update-views`` writes them again, and sign-off
 holds the committed copies equal to the built ones within 1%.
 
@@ -526,9 +544,9 @@ Scan
 ----
 
 The block has eight chains, stitched by location after placement. Their
-lengths come from the placement log of run 25
+lengths come from the placement log of run 38, release 1.2
 (``3_1_place_gp_skip_io.log``), and ``make scan-shift`` shifted a marker
-through every chain of run 25's netlist at 20 MHz (SCAN PASS).
+through every chain of run 38's routed netlist at 20 MHz (SCAN PASS).
 
 .. list-table::
    :header-rows: 1
@@ -538,10 +556,10 @@ through every chain of run 25's netlist at 20 MHz (SCAN PASS).
      - flops
    * - 0 to 4
      - core_clk
-     - 1,381 each
+     - 1,382 each
    * - 5
      - core_clk
-     - 1,380
+     - 1,381
    * - 6
      - hclk
      - 93
@@ -549,7 +567,7 @@ through every chain of run 25's netlist at 20 MHz (SCAN PASS).
      - rx_fclk, then lb_fclk through a lockup latch
      - 200 + 200
 
-The longest chain takes 1,381 shift cycles, 69.1 us at 20 MHz. In the
+The longest chain takes 1,382 shift cycles, 69.1 us at 20 MHz. In the
 functional mode you hold scan_mode and scan_en at 0. To shift, hold both at 1
 and run every clock at 20 MHz. With scan_mode high every clock gate of the
 RTL is open and every reset synchronizer passes its raw reset pin, so hold
