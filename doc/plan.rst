@@ -1483,7 +1483,12 @@ so pins that face outward can still be wired. The west history macros are
 mirrored to face channel A, at least 25 um wide, because port 0's control pins
 lie on the macro's left edge. The band carries the data west to east. Each
 capture unit is fenced within 50 um of its pins. core_clk enters through the
-south channel nearest the middle.
+south channel nearest the middle. lb_adc_en's register, and the buffers between
+it and its pin, are moved to the west edge beside the pin after global
+placement, so that the output's clock-to-pin delay does not depend on where the
+epoch timer lands. Every ADC lane takes the same delay cell (dlygate4sd3_1) in
+front of its capture flop, because hold repair chose them lane by lane and
+spread one port's lanes by 0.558 ns at ss (run 36).
 
 SRAM input slew. The SRAM views limit the slew at the address and mask pins to
 0.04 ns, which no cell of the library meets at ss: a buf_8 beside the pin gives
