@@ -138,7 +138,9 @@ Release 1.1 against release 1.2
 What was not checked
 --------------------
 
-- CI_LINE
+- ``.ci/run`` (apt packages and ``make ci``) passed 7 of 7 steps with an empty HOME in about six
+  minutes, but in the same clone after ``make signoff``, so its build folder was not empty and its
+  placement step reused the rebuilt stages.
 - ``make formal`` was run on the split tap and the discriminator before the release commit, on the
   same RTL, not in these clean clones.
 - The full-load and insertion aims and the die area aim are not met, as the project's rows in
