@@ -116,7 +116,7 @@ floorplan: $(RESULTS)/2_floorplan.odb
 
 # placement, with the scan chains stitched after the first pass
 $(STAMPS)/place.sum: FORCE $(RESULTS)/2_floorplan.odb
-	$(call stamp,$(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc flow/scan_stitch.tcl flow/pins.tcl flow/padding.tcl flow/place_gates.tcl flow/place_post.tcl flow/place_launch.tcl flow/port_buffers.tcl,$(call settings,scan placement))
+	$(call stamp,$(RESULTS)/2_floorplan.odb $(RESULTS)/2_floorplan.sdc flow/scan_stitch.tcl flow/pins.tcl flow/padding.tcl flow/place_pre.tcl flow/spares.tcl flow/place_gates.tcl flow/place_post.tcl flow/place_launch.tcl flow/port_buffers.tcl,$(call settings,scan placement spares))
 
 $(RESULTS)/3_place.odb: $(STAMPS)/place.sum
 	$(ORFS) do-place
@@ -352,7 +352,7 @@ POWER_JUDGED_CORNER := ss_100C_1v60
 POWER_CORNERS := ss_100C_1v60 tt_025C_1v80
 GATED_SHARE_MIN_PCT := 85
 
-.PHONY: lane-spread clock-tree gated-share idle-power power-breakdown sram-slew sram-edges scan-shift xcheck check-scripts own-checks formal formal-corr-tap formal-discriminator worst-paths boundary-model
+.PHONY: spares lane-spread clock-tree gated-share idle-power power-breakdown sram-slew sram-edges scan-shift xcheck check-scripts own-checks formal formal-corr-tap formal-discriminator worst-paths boundary-model
 
 # Time every ADC lane at each corner, one session a corner.
 LANE_SPREAD_SDC ?= constraints/func.sdc
@@ -504,7 +504,24 @@ sram-edges:
 	  [ $$run_status -eq 0 ] || echo "sram-edges: FAIL: the workload run ended with status $$run_status"; \
 	  [ $$run_status -eq 0 ] && [ $$status -eq 0 ]
 
-own-checks: lane-spread clock-tree gated-share idle-power sram-slew sram-edges scan-shift xcheck gate-probe boundary-model
+# List every spare cell by cluster, cell, place and state (free, or used with its nets), and check that
+# each free one has its inputs tied and its outputs open. A sed script given as SPARES_DEF_EDIT
+# edits a copy of the layout first.
+SPARE_SETTINGS = $(shell sed -n 's/^export \(SPARE_[A-Z_]*\) = \(.*\)/\1="\2"/p' flow/config.mk)
+SPARES_DEF ?= $(ROUTED_DEF)
+SPARES_DEF_EDIT ?=
+spares:
+	@mkdir -p $(CHECKS)
+	@def=$(abspath $(SPARES_DEF)); \
+	if [ -n "$(SPARES_DEF_EDIT)" ]; then \
+	  sed -f $(SPARES_DEF_EDIT) $$def > $(CHECKS)/spares_edited.def; def=$(abspath $(CHECKS))/spares_edited.def; \
+	  echo "spares: $(SPARES_DEF) edited by $(SPARES_DEF_EDIT)"; \
+	fi; \
+	$(SPARE_SETTINGS) CHECK_PLATFORM=$(PLATFORM_DIR) CHECK_KIT=$(KIT) CHECK_DEF=$$def \
+	  $(VIEW_EXE) -exit -no_init scripts/spare_report.tcl > $(CHECKS)/spares.log 2>&1; \
+	status=$$?; grep -v -E "^\[|^(OpenROAD|Features|This program|Components) |^spares: reading" $(CHECKS)/spares.log; exit $$status
+
+own-checks: spares lane-spread clock-tree gated-share idle-power sram-slew sram-edges scan-shift xcheck gate-probe boundary-model
 
 # Report the worst path of each path group, setup at ss and hold at ff, in each mode, for the run records.
 worst-paths:

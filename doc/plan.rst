@@ -1504,6 +1504,76 @@ ports and its clocks. The SRAMs' setup and hold tables do not change with slew,
 and every path through a macro is an estimate, because the views are typical
 only.
 
+Spare cells
+~~~~~~~~~~~
+
+The block carries clusters of spare cells in its base layers, so that a later
+fix can be made in the metal layers alone. Each cluster holds one cell of each
+kind below and a tie cell. The mix follows the routed netlist of release 1.2
+and the changes that a metal-only ECO of this block is likely to need. Its
+registers are 88% sdfxtp and 11% sdfrtp, and most fixes to enables and
+selects need a two-input gate, an AND-OR term, a multiplexer or an inverter.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - area (um2)
+     - use in an ECO
+   * - dfxtp_1, dfrtp_1
+     - 20.02, 25.02
+     - a register added outside the chains, without or with the core reset
+   * - sdfxtp_1
+     - 26.28
+     - a register that must join a scan chain
+   * - sdlclkp_1, clkbuf_4
+     - 18.77, 7.51
+     - a clock gate with a test enable, as the design's gates have, and a
+       clock buffer
+   * - buf_8, buf_2
+     - 15.01, 5.00
+     - a load moved onto a new branch, such as a test enable tree, and a
+       local repeater
+   * - mux2_1, xor2_1
+     - 11.26, 8.76
+     - a select, a compare or a parity term
+   * - a21oi_1, o21ai_1, nand2_1, nor2_1, inv_1
+     - 5.00, 5.00, 3.75, 3.75, 3.75
+     - enable and polarity terms
+   * - conb_1
+     - 3.75
+     - the tie for every input of the cluster
+
+A cluster takes 162.6 um2. Every standard cell should have a cluster within
+110 um, so that an ECO's new wires stay a small share of a net's load. The
+band's rows, those
+wider than twice that reach, span 1,975 by 481 um. A grid of 3 rows of 14
+clusters over it gives cells of 141 by 160 um, whose half-diagonal (106.6 um)
+is the farthest a band cell can be from a cluster. Each of the four channels
+beside the macros is about 408 um long and takes two clusters, evenly spaced
+along its middle. One more cluster sits 20 um inside the core above
+core_clk's pin, beside the trunk's head, for a fix to the clock root.
+
+The 51 clusters take 8,295 um2, which is 1.96% of the netlist's standard-cell
+area at placement. The floorplan reserves 2.0% of the synthesized
+standard-cell area for them, at scan size, before it sizes the core at 45%
+utilization. With the reserve the die is 2,005.42 by 1,336.92 um
+(2,681,145 um2) against 1,998.06 by 1,336.92 um in release 1.2, within the
+goal of 2,690,000 um2.
+
+flow/spares.tcl places the clusters before global placement, by querying the
+rows, the fixed cells and the capture fences, and fixes them there. Every
+input, clock, reset and scan pins included, is tied to the cluster's conb_1
+low output, and every output is left open. The conb_1 stands one site clear of
+its neighbours, because conb_1 beside some cells breaks npc.2. The spares are
+kept out of repair and resizing by dont_touch, except the flops, which the
+tree builder refuses to see kept. Their tied clock pins keep them out of the
+clock tree, their open outputs keep them out of repair, and the chains are
+stitched before the spares exist. ``make spares`` lists every spare by
+cluster, cell, place and state (free, or used by an ECO with its nets), checks
+that every free spare has its inputs tied and its outputs open, and measures
+the distance from each standard cell to its nearest cluster.
+
 Power grid
 ~~~~~~~~~~
 

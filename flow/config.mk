@@ -27,6 +27,8 @@ export FAST_LIB_FILES = $(CELL_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_LI
 
 # floorplan
 export CORE_UTILIZATION_FREE = 45
+# Count the spare cells into the utilization, as a share of the netlist's standard-cell area.
+export SPARE_AREA_PCT = 2.0
 export OUTLINE_ASPECT = 1.5
 export CORE_MARGIN_UM = 15
 export MACRO_HALO_UM = 10
@@ -77,7 +79,7 @@ export ADC_LANE_PORTS = rx_i[*] rx_q[*] rx_ovr lb_i[*] lb_q[*] lb_ovr
 export ADC_LANE_DELAY_CELL = sky130_fd_sc_hd__dlygate4sd3_1
 # Keep each inferred gate's registers together (flow/place_gates.tcl), and set the weights back
 # after global placement (flow/place_post.tcl).
-export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place_gates.tcl
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place_pre.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place_post.tcl
 export GATE_NET_WEIGHT = 16
 # Keep lb_adc_en's register beside its pin (flow/place_launch.tcl).
@@ -86,6 +88,17 @@ export LAUNCH_BESIDE_PINS = lb_adc_en
 # wire load than the flow's estimate.
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
+
+# spares
+# Place clusters of spare cells, fixed and tied off, before global placement (flow/spares.tcl): one
+# beside the clock trunk's head, a grid over the band and a row along each channel, so that every
+# cell has a cluster within the reach.
+export SPARE_CELLS = sky130_fd_sc_hd__dfrtp_1 sky130_fd_sc_hd__sdfxtp_1 sky130_fd_sc_hd__dfxtp_1 sky130_fd_sc_hd__sdlclkp_1 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__mux2_1 sky130_fd_sc_hd__xor2_1 sky130_fd_sc_hd__a21oi_1 sky130_fd_sc_hd__o21ai_1 sky130_fd_sc_hd__nand2_1 sky130_fd_sc_hd__nor2_1 sky130_fd_sc_hd__inv_1
+export SPARE_TIE_CELL = sky130_fd_sc_hd__conb_1
+export SPARE_REACH_UM = 110
+export SPARE_SPAN_UM = 30
+export SPARE_HEAD_PIN = core_clk
+export SPARE_HEAD_CLEARANCE_UM = 20
 
 # clock tree
 # The tree builder first builds rx_fclk, lb_fclk and hclk, each as a whole, aiming at 0.2 ns at the

@@ -28,6 +28,10 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
 
+# Reserve the spare cells' share of the standard-cell area.
+set spare_area [expr {$cell_area * $::env(SPARE_AREA_PCT) / 100.0}]
+set cell_area [expr {$cell_area + $spare_area}]
+
 # size the macros
 set macro_2k [[ord::get_db] findMaster sky130_sram_2kbyte_1rw1r_32x512_8]
 set macro_1k [[ord::get_db] findMaster sky130_sram_1kbyte_1rw1r_32x256_8]
@@ -107,6 +111,6 @@ if {$core_ury - $core_lly < 2 * $h2 + $::env(BAND_MIN_UM)} {
 set ::env(CORE_AREA) [format "%.2f %.2f %.2f %.2f" $core_llx $core_lly $core_urx $core_ury]
 set ::env(DIE_AREA) [format "%.2f %.2f %.2f %.2f" 0 0 $die_urx $die_ury]
 
-puts "Floorplan: standard cells [format %.0f $cell_area] um2 at scan size, macros with halos [format %.0f $macro_area] um2"
+puts "Floorplan: standard cells [format %.0f $cell_area] um2 at scan size with [format %.0f $spare_area] um2 of spares, macros with halos [format %.0f $macro_area] um2"
 puts "Floorplan: free area [format %.0f $free_area] um2 for $::env(CORE_UTILIZATION_FREE)% with taps"
 puts "Floorplan: die $::env(DIE_AREA), core $::env(CORE_AREA)"

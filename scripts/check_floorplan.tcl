@@ -264,19 +264,32 @@ foreach port {rx lb} {
   check "$port fence" [expr {$members > 0 && $astray == 0 && $loose == 0}] "$members members, $astray outside the fence, $loose capture cells left out"
 }
 
-# scan chains
+# scan chains, with the spare flops left out, since each stays tied off until an ECO uses it
 set flops 0
-foreach inst [$block getInsts] {
-  if {[regexp {^sky130_fd_sc_hd__(s|sc)?e?df} [[$inst getMaster] getName]]} {
-    incr flops
-  }
-}
 set plain 0
+set spare_flops 0
+set spares_chained 0
 foreach inst [$block getInsts] {
-  if {[regexp {^sky130_fd_sc_hd__e?df} [[$inst getMaster] getName]]} {
+  set master_name [[$inst getMaster] getName]
+  if {![regexp {^sky130_fd_sc_hd__(s|sc)?e?df} $master_name]} {
+    continue
+  }
+  if {[string match spare_* [$inst getName]]} {
+    incr spare_flops
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isInputSignal] && $net ne "NULL" && ![string match spare_*_tie_lo [$net getName]]} {
+        incr spares_chained
+      }
+    }
+    continue
+  }
+  incr flops
+  if {[regexp {^sky130_fd_sc_hd__e?df} $master_name]} {
     incr plain
   }
 }
+check "spare flops" [expr {$spares_chained == 0}] "$spare_flops spare flops, $spares_chained of their inputs off the tie"
 check "scan flops" [expr {$plain == 0}] "$plain flops without scan among $flops"
 
 # Follow a net back through buffers and inverters to the cell output that drives it.

@@ -60,6 +60,7 @@ expect_miss sram_edges_held "with no deselecting edge after them" sram-edges \
   SRAM_EDGES_RTL='$(filter-out rtl/sram_256x32.sv,$(RTL_FILES)) tests/cases/sram_edges/sram_256x32_no_deselect.sv'
 # The kit's own 0.04 ns limit, which no cell meets, must fail on the routed design.
 expect_miss sram_slew "pin groups over 0.040" sram-slew SRAM_INPUT_SLEW_NS=0.04
+expect_miss spares "has inputs not tied" spares SPARES_DEF_EDIT=tests/cases/spares/untied_input.sed
 expect_miss boundary_model "^(core_outputs|ahb_outputs) +max .*MISS" boundary-model \
   BOUNDARY_PAIRS_FILE=tests/cases/boundary_model/ss_against_ff.txt
 
@@ -67,6 +68,7 @@ expect_miss boundary_model "^(core_outputs|ahb_outputs) +max .*MISS" boundary-mo
 expect_pass gated_share "its gated case" gated-share GATED_NETLIST=tests/cases/gated_share/register_banks.v GATED_TOP=gated_banks
 
 # real design
+expect_pass spares "the routed design" spares
 expect_pass lane_spread "the routed design" lane-spread
 expect_pass clock_tree "the routed design" clock-tree
 expect_pass gated_share "the routed design" gated-share

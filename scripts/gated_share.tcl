@@ -64,6 +64,9 @@ proc clock_source {iterm} {
     if {[regexp {__s?dlclkp_} $name]} {
       return "gate"
     }
+    if {[regexp {__conb_} $name]} {
+      return "tied"
+    }
     if {![regexp {__(clkbuf|clkinv|clkinvlp|buf|bufinv|inv|clkdlybuf4s\d+|dlygate4sd\d+|dlymetal6s\d+s)_\d+$} $name]} {
       return "logic"
     }
@@ -84,6 +87,7 @@ proc clock_source {iterm} {
 # Sort every flop by the source of its clock. Flops are told by their cell names, since the
 # database may carry no Liberty.
 set counts [dict create gate 0 port 0 logic 0 none 0 deep 0]
+set tied 0
 set ungated [dict create]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -98,6 +102,10 @@ foreach inst [$block getInsts] {
     fail "no clock pin on [$inst getName] ([$master getName])"
   }
   set source [clock_source $clock_pin]
+  if {$source eq "tied"} {
+    incr tied
+    continue
+  }
   dict incr counts $source
   if {$source ne "gate"} {
     regexp {^[^.]+} [$inst getName] unit
@@ -109,7 +117,8 @@ if {$total == 0} {
   fail "no flops found"
 }
 
-# report the ungated flops by unit
+# report the ungated flops by unit, and the spare flops, whose clock pins are tied and which are left out
+puts "$check_name: $tied flops with a tied clock pin (spares), left out of the share"
 dict for {source count} $counts {
   puts "$check_name: $count flops clocked from $source"
 }
