@@ -290,11 +290,17 @@ doc/layout.png: $(VIEWS)/final.png
 early: $(VIEWS)/place.def
 	signoff run signoff/$(DESIGN).toml --early $(VIEWS)/place.def
 
-# Rebuild every result through the views, then run sign-off and the own checks, both whatever the other says.
+# Rebuild every result through the views, then run sign-off and the own checks, both whatever the other
+# says. Only SIGNOFF PASS and own checks within the specification's limits end with status 0; an aim
+# that the project set itself prints as AIM MISS and stands in signoff/pending.
 signoff: views
+	@mkdir -p $(BUILD)
 	@status=0; \
-	signoff run signoff/$(DESIGN).toml || status=1; \
-	$(MAKE) -k --no-print-directory own-checks || status=1; \
+	signoff run signoff/$(DESIGN).toml 2>&1 | tee $(BUILD)/signoff.log; \
+	grep -q "^SIGNOFF PASS" $(BUILD)/signoff.log || { echo "make signoff: sign-off did not pass"; status=1; }; \
+	{ $(MAKE) -k --no-print-directory own-checks 2>&1 || echo "make signoff: an own check failed"; } | tee $(BUILD)/own_checks.log; \
+	! grep -q "^make signoff: an own check failed" $(BUILD)/own_checks.log || status=1; \
+	grep "AIM MISS" $(BUILD)/own_checks.log | sed 's/^/make signoff: /'; \
 	exit $$status
 
 # continuous integration: bench, placement, equivalence, floorplan check and early sign-off
@@ -342,11 +348,16 @@ CHECK_ENV = CHECK_LIBS=$(CELL_LIBS) CHECK_PLATFORM=$(PLATFORM_DIR) CHECK_KIT=$(K
 
 # limits of the specification
 LANE_SPREAD_MAX_NS := 0.5
-# Hold core_clk to the trunk's aims, which keep 0.5 ns of the 3.5 ns insertion limit and 0.2 ns of
-# the 0.6 ns skew limit in hand for the chip top.
-CLOCK_INSERTION_MAX_NS := 3.0
-CLOCK_SKEW_MAX_NS := 0.4
+# Hold core_clk to the specification's limits, and report the trunk's aims, which keep 0.5 ns of the
+# insertion limit and 0.2 ns of the skew limit in hand for the chip top.
+CLOCK_INSERTION_MAX_NS := 3.5
+CLOCK_SKEW_MAX_NS := 0.6
+CLOCK_INSERTION_AIM_NS := 3.0
+CLOCK_SKEW_AIM_NS := 0.4
 IDLE_POWER_MAX_PCT := 15
+# Report the standard-cell power aims at the judged corner, which do not fail the check.
+POWER_LOAD_AIM_MW := 15.9
+POWER_IDLE_AIM_MW := 2.0
 # The specification's corner is judged; the typical corner is reported beside it.
 POWER_JUDGED_CORNER := ss_100C_1v60
 POWER_CORNERS := ss_100C_1v60 tt_025C_1v80
@@ -377,6 +388,7 @@ clock-tree:
 	@mkdir -p $(CHECKS)
 	@$(CHECK_ENV) CHECK_SDC="$(abspath $(CLOCK_TREE_SDC))" CHECK_CORNER=ss_100C_1v60 \
 	  CLOCK_INSERTION_MAX_NS=$(CLOCK_INSERTION_MAX_NS) CLOCK_SKEW_MAX_NS=$(CLOCK_SKEW_MAX_NS) \
+	  CLOCK_INSERTION_AIM_NS=$(CLOCK_INSERTION_AIM_NS) CLOCK_SKEW_AIM_NS=$(CLOCK_SKEW_AIM_NS) \
 	  $(VIEW_EXE) -exit -no_init scripts/clock_tree.tcl > $(CHECKS)/clock_tree.log 2>&1; \
 	  status=$$?; grep -v -E "^\[|^OpenROAD|^Features|^This program|^Components" $(CHECKS)/clock_tree.log; exit $$status
 
@@ -443,6 +455,7 @@ idle-power: $(POWER_WINDOWS)
 	status=0; \
 	for corner in $(POWER_CORNERS); do \
 	  $(CHECK_ENV) CHECK_SDC="$(abspath constraints/func.sdc)" CHECK_CORNER=$$corner IDLE_POWER_MAX_PCT=$(IDLE_POWER_MAX_PCT) \
+	    POWER_LOAD_AIM_MW=$(POWER_LOAD_AIM_MW) POWER_IDLE_AIM_MW=$(POWER_IDLE_AIM_MW) \
 	    POWER_JUDGED=$$([ $$corner = $(POWER_JUDGED_CORNER) ] && echo 1 || echo 0) POWER_VCD_SCOPE=activity_tb/bench/dut CHECK_THREADS=4 \
 	    POWER_LOAD_VCD=$(abspath $(CHECKS))/activity/window_$${load_from}_$${load_to}.vcd \
 	    POWER_IDLE_VCD=$(abspath $(CHECKS))/activity/window_$${idle_from}_$${idle_to}.vcd \

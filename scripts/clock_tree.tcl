@@ -4,6 +4,8 @@ set check_name clock_tree
 source [file join [file dirname [info script]] routed_design.tcl]
 set insertion_limit [setting CLOCK_INSERTION_MAX_NS]
 set skew_limit [setting CLOCK_SKEW_MAX_NS]
+set insertion_aim [setting CLOCK_INSERTION_AIM_NS]
+set skew_aim [setting CLOCK_SKEW_AIM_NS]
 
 # collect the clock pins of the core_clk flops
 set clock [get_clocks -quiet core_clk]
@@ -67,7 +69,14 @@ set skew [expr {$latest - $earliest}]
 puts [format "FIGURE core_clk_insertion_ns %.3f" $latest]
 puts [format "FIGURE core_clk_skew_ns %.3f" $skew]
 
-# judge both limits
+# judge both limits, and report the aims, which hold margin for the chip top but do not fail the check
+foreach {name figure aim} [list insertion $latest $insertion_aim skew $skew $skew_aim] {
+  if {$figure > $aim} {
+    puts [format "$check_name: AIM MISS %s %.3f ns over the aim of %.3f ns" $name $figure $aim]
+  } else {
+    puts [format "$check_name: aim met, %s %.3f ns within %.3f ns" $name $figure $aim]
+  }
+}
 set misses 0
 if {$latest > $insertion_limit} {
   puts [format "$check_name: MISS insertion %.3f ns over %.3f ns" $latest $insertion_limit]

@@ -82,6 +82,13 @@ if {![setting POWER_JUDGED]} {
   puts [format "$check_name: %s reported, idle power %.1f%% of full load (judged at another corner)" $corner $ratio]
   exit 0
 }
+foreach {name figure aim} [list full_load [expr {$load * 1e3}] [setting POWER_LOAD_AIM_MW] idle [expr {$idle * 1e3}] [setting POWER_IDLE_AIM_MW]] {
+  if {$figure > $aim} {
+    puts [format "$check_name: AIM MISS %s %.3f mW over the aim of %s mW" $name $figure $aim]
+  } else {
+    puts [format "$check_name: aim met, %s %.3f mW within %s mW" $name $figure $aim]
+  }
+}
 if {$ratio > $limit} {
   fail [format "idle power is %.1f%% of full load at %s, over %s%%" $ratio $corner $limit]
 }
