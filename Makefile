@@ -271,7 +271,7 @@ $(VIEWS)/%.png: $(VIEWS)/%.def flow/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $<) PICTURE_KIT=$(KIT) PICTURE_PNG=$(abspath $@) PICTURE_RESOLUTION=2.0 \
 	  $(VIEW_EXE) -exit -no_init flow/picture.tcl > $(@:.png=.picture.log) 2>&1
 
-pictures: $(VIEWS)/place.png $(VIEWS)/final.png $(VIEWS)/trunk.png
+pictures: $(VIEWS)/place.png $(VIEWS)/final.png $(VIEWS)/trunk.png $(VIEWS)/spares.png
 
 # Draw core_clk's trunk over the floorplan: the risers from the pin, the spine segments and the taps'
 # connections to their leaves, as straight lines from each driver to its loads.
@@ -279,6 +279,15 @@ $(VIEWS)/trunk.png: $(VIEWS)/final.def flow/trunk_picture.tcl
 	PICTURE_DEF=$(abspath $<) PICTURE_KIT=$(KIT) PICTURE_WIDTH=900 PICTURE_DRAW=$(abspath $(VIEWS))/trunk.mvg \
 	  $(VIEW_EXE) -exit -no_init flow/trunk_picture.tcl > $(VIEWS)/trunk.picture.log 2>&1 || { tail -3 $(VIEWS)/trunk.picture.log; exit 1; }
 	convert mvg:$(VIEWS)/trunk.mvg $@
+
+# Draw the spare clusters over the floorplan, each with a circle of its reach, in red where an ECO uses it.
+$(VIEWS)/spares.png: $(VIEWS)/final.def flow/spare_picture.tcl
+	$(SPARE_SETTINGS) PICTURE_DEF=$(abspath $<) PICTURE_KIT=$(KIT) PICTURE_WIDTH=900 PICTURE_DRAW=$(abspath $(VIEWS))/spares.mvg \
+	  $(VIEW_EXE) -exit -no_init flow/spare_picture.tcl > $(VIEWS)/spares.picture.log 2>&1 || { tail -3 $(VIEWS)/spares.picture.log; exit 1; }
+	convert mvg:$(VIEWS)/spares.mvg $@
+
+doc/spares.png: $(VIEWS)/spares.png
+	cp $< $@
 
 doc/trunk.png: $(VIEWS)/trunk.png
 	cp $< $@

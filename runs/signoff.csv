@@ -4,16 +4,16 @@ twtt,bench_idle_end_ns,2.63203e+06
 twtt,bench_idle_start_ns,2.50009e+06
 twtt,bench_samples_per_epoch,8184
 twtt,bench_solution_cycles,716
-twtt,cell_area_um2,467898
-twtt,core_area_um2,2.55321e+06
-twtt,die_area_um2,2.67125e+06
-twtt,excepted_endpoints,2658
+twtt,cell_area_um2,473019
+twtt,core_area_um2,2.56276e+06
+twtt,die_area_um2,2.68109e+06
+twtt,excepted_endpoints,2660
 twtt,exceptions,17
-twtt,hold_slack_ns,0.124293
+twtt,hold_slack_ns,0.127204
 twtt,max_delays_ns,12
 twtt,period_ns,12.218
-twtt,power_mw,50.1021
-twtt,setup_slack_ns,0.976534
+twtt,power_mw,49.9307
+twtt,setup_slack_ns,0.6062
 twtt,synth_cells,34396
-twtt,timed_endpoints,39149
-twtt,wire_length_um,1.93449e+06
+twtt,timed_endpoints,39150
+twtt,wire_length_um,2.0008e+06

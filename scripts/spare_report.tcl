@@ -136,6 +136,12 @@ foreach label [lsort -dictionary [dict keys $clusters]] {
     } else {
       incr used
       puts [format "%-10s %-28s %s %-5s %s" $label [$inst getName] $place used [join [concat $inputs $driving] " "]]
+      foreach input $inputs {
+        if {[string match *=open $input]} {
+          puts "$check_name: ERROR used spare [$inst getName] has an open input: $input"
+          incr errors
+        }
+      }
     }
   }
   if {[lsort $masters] ne $kit} {
