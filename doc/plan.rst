@@ -181,7 +181,8 @@ Modes
 In the functional mode ``func`` scan_en and scan_mode are 0. In the shift mode
 ``shift`` both are 1 and every clock runs at 20 MHz. With scan_mode high every
 clock gate of the RTL is open and every reset synchronizer passes its raw reset
-port. Scan uses 8 chains (ports scan_in[7:0] and scan_out[7:0]): chains 0 to 5
+port. The tap upper gates open on scan_en instead, which is also 1 in this
+mode. Scan uses 8 chains (ports scan_in[7:0] and scan_out[7:0]): chains 0 to 5
 are core_clk, chain 6 is hclk, and chain 7 is rx_fclk then lb_fclk through a
 lockup latch. No chain ends on a synchronizer's first stage.
 
@@ -367,10 +368,14 @@ registers were spread, needed one more buffer level, which two gate levels
 cannot afford within the 3.5 ns insertion limit (runs table, runs 18 to 20). The layout flow connects the test
 enables of the inferred gates to scan_en, so that they open while shifting and
 act on their enables in capture, as the registers' enables do in the RTL. The
-``clock_gate`` wrapper's test enable is scan_mode. These gates are therefore open
-throughout capture, so scan test cannot detect a stuck-at fault in their
-enable logic, such as the carry and sign terms of the tap upper gates, while
-the inferred gates keep theirs (review row RR5). Synthesis infers no gates
+``clock_gate`` wrapper's test enable is scan_mode, so those gates are open
+throughout capture and scan test cannot detect a stuck-at fault in their
+enable logic. Release 1.4 gives the 64 tap upper gates scan_en in place of
+scan_mode (review row RR5), so their carry and sign terms act in capture as
+the inferred gates' enables do. The wrapper's port keeps its name. The change
+stands as a patch in ``eco/`` and reaches the layout by a metal-only ECO of
+release 1.3, which feeds the gates' test enables from scan_en's tree through
+spare buffers. The other wrappers keep scan_mode. Synthesis infers no gates
 in the register file and the epoch timer, which gate their registers
 themselves. In the epoch timer 6 registers clock in every cycle, as the table
 of free core_clk sinks lists.

@@ -155,3 +155,12 @@ export SKIP_INCREMENTAL_REPAIR = 0
 # finishing
 export USE_FILL = 1
 export SKIP_REPORT_METRICS = 1
+
+# eco
+# Release 1.4 moves the test enables of the correlator's upper gates onto scan_en, each through a
+# buffer of its nearest spare cluster: a buf_8 for five gates or more, else a buf_2.
+export ECO_GATE_PATTERN = u_corr.*u_gate_high_*
+export ECO_GATE_COUNT = 64
+export ECO_STRONG_MIN_LOADS = 5
+export ECO_STRONG_BUFFER = sky130_fd_sc_hd__buf_8
+export ECO_WEAK_BUFFER = sky130_fd_sc_hd__buf_2

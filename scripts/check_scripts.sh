@@ -61,6 +61,7 @@ expect_miss sram_edges_held "with no deselecting edge after them" sram-edges \
 # The kit's own 0.04 ns limit, which no cell meets, must fail on the routed design.
 expect_miss sram_slew "pin groups over 0.040" sram-slew SRAM_INPUT_SLEW_NS=0.04
 expect_miss spares "has inputs not tied" spares SPARES_DEF_EDIT=tests/cases/spares/untied_input.sed
+expect_miss spares_used "has an open input" spares SPARES_DEF_EDIT=tests/cases/spares/used_open_input.sed
 expect_miss boundary_model "^(core_outputs|ahb_outputs) +max .*MISS" boundary-model \
   BOUNDARY_PAIRS_FILE=tests/cases/boundary_model/ss_against_ff.txt
 

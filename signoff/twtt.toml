@@ -1,12 +1,19 @@
 # Sign-off configuration of the twtt block
 
 include = "signoff/twtt.limits.toml"
-design = "design.json"
+design = "eco/design.json"
 
 [files]
-synth = "build/twtt/synth/twtt.v"
+synth = "build/twtt/eco_synth/synth/twtt.v"
 def = "build/twtt/views/final.def"
-gds = "build/twtt/orfs/results/sky130hd/twtt/base/6_final.gds"
+gds = "build/twtt/orfs/results/sky130hd/twtt/eco/6_final.gds"
+
+# Release 1.4 is a metal-only ECO of release 1.3, whose routed layout the Makefile rebuilds from its
+# own commit.
+[frozen]
+start = "build/twtt/base/twtt/views/final.def"
+keep = ["base_layers", "pins", "pin_order", "outline"]
+reason = "the test enables of the correlator's upper gates move onto scan_en through spare buffers, in the metal layers only"
 
 [[mode]]
 name = "func"
