@@ -153,7 +153,7 @@ def main():
     chains = []
     mismatch = False
     for index in range(CHAINS):
-        flops, out_parity = netlist.chain(index)
+        flops, _ = netlist.chain(index)
         chains.append(flops)
         log_length = logged.get(index)
         inverted = sum(parity for _, parity in flops)
