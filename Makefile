@@ -703,6 +703,9 @@ formal-discriminator:
 	  tests/formal/discriminator_tag/discriminator_tag.sby > $(FORMAL)/discriminator_tag.log 2>&1 || { tail -20 $(FORMAL)/discriminator_tag.log; exit 1; }
 	@tasks=$$(grep -c "DONE (PASS, rc=0)" $(FORMAL)/discriminator_tag.log); echo "formal: $$tasks tasks passed"; [ $$tasks -eq 10 ]
 
+# capture test of the tap upper gates' enables (review row RR5)
+include tests/rr5_capture/capture.mk
+
 # Show each check failing on its bad input in tests/cases, then judge the routed design.
 check-scripts:
 	@bash scripts/check_scripts.sh "$(MAKE) --no-print-directory" $(CHECKS)/cases

@@ -62,6 +62,7 @@ expect_miss sram_edges_held "with no deselecting edge after them" sram-edges \
 expect_miss sram_slew "pin groups over 0.040" sram-slew SRAM_INPUT_SLEW_NS=0.04
 expect_miss spares "has inputs not tied" spares SPARES_DEF_EDIT=tests/cases/spares/untied_input.sed
 expect_miss spares_used "has an open input" spares SPARES_DEF_EDIT=tests/cases/spares/used_open_input.sed
+expect_miss capture_faults "length does not match" capture-faults SCAN_LENGTHS=tests/cases/capture_faults/short_chain.log
 expect_miss boundary_model "^(core_outputs|ahb_outputs) +max .*MISS" boundary-model \
   BOUNDARY_PAIRS_FILE=tests/cases/boundary_model/ss_against_ff.txt
 
@@ -70,6 +71,7 @@ expect_pass gated_share "its gated case" gated-share GATED_NETLIST=tests/cases/g
 
 # real design
 expect_pass spares "the routed design" spares
+expect_pass capture_faults "the routed design" capture-faults CAPTURE_EXPECT=detected
 expect_pass lane_spread "the routed design" lane-spread
 expect_pass clock_tree "the routed design" clock-tree
 expect_pass gated_share "the routed design" gated-share
