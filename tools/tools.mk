@@ -105,3 +105,7 @@ review-sram-hold:
 	  +test=idle_gate +period_ns=$(CORE_PERIOD_NS) > review_sram_hold.log 2>&1; \
 	  status=$$?; grep -E "sram hold|SRAM HOLD" review_sram_hold.log; \
 	  [ $$status -eq 0 ] && grep -q "^SRAM HOLD PASS" review_sram_hold.log
+
+# Gate-level capture runs of the tap upper gates' faults, which include the tasks that the setup
+# script writes into the run folder
+CAPTURE_RUN = $(GATE_RUN) -I$(abspath $(CAPTURE_DIR)) $(abspath $(ROUTED_NETLIST) tests/rr5_capture/capture_tb.sv) --top capture_tb
