@@ -456,8 +456,11 @@ and din0, read data 0.38 to 0.53 ns after the falling edge, minimum pulse
      - Connect the test enable of the upper gates to scan_en, as for the
        inferred gates, or accept the loss of coverage and state it in the
        plan.
-     - accepted and stated in the plan's clock gating section; no fault
-       coverage figure was computed
+     - accepted in release 1.2; closed in release 1.4, whose metal-only
+       ECO gives the 64 upper gates scan_en. ``make capture-faults`` forces
+       each gate's enable stuck at 0 and at 1 in a capture cycle: every one
+       of the 128 faults changes the captured state on release 1.4's routed
+       netlist, and none does on release 1.3's
 
 The review ran the probe of row RR1 in the simulator on the RTL as
 committed, on a copy with the proposed fix, and on a copy whose macro gates
@@ -476,18 +479,186 @@ discriminator, the filter, the front end, the elastic buffers, the AHB slave,
 the history controller beyond its macro ports, the formal proof and carry
 probe files, the constraints or the power records.
 
+Releases 1.3 and 1.4
+--------------------
+
+A fresh reader reviewed the spare cells of release 1.3, the metal-only ECO
+and the RTL change of release 1.4, and the flow changes that earlier rounds
+had left for the next review: the core_clk trunk, the supply pins at the met5
+strap ends and the balancing (clock pads, the upper gates on the slot gate's
+buffer, the launch register beside its pin and the ADC lane delay cells). It
+read the layout of commit 1c8898b, which is run 39's, and the ECO script run
+on it, before release 1.3 took run 40.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - id
+     - severity
+     - failing case
+     - what was done
+     - covered by
+   * - SR1
+     - high
+     - The ECO can only be as clean as its base, and commit 1c8898b, the
+       release 1.3 candidate, fails sign-off's electrical check. Rebuilt from
+       scratch and then taken through ``flow/eco_test_enable.tcl``, the layout
+       fails slew at ss in both modes: rebuffer1280/Y and rebuffer5934/A reach
+       1.105 ns against 1.0 ns. The ECO does not touch that net, and a
+       metal-only change cannot resize or add a cell, so release 1.4 cannot
+       pass sign-off from this base. The Makefile also leaves
+       ``ECO_BASE_COMMIT`` as the placeholder ``@ECO_BASE_COMMIT@``, so
+       ``make eco-base`` stops at ``git archive``.
+     - Fixed in release 1.3: repair keeps three tenths of each slew limit
+       in hand (commit 7eeea99), and ``ECO_BASE_COMMIT`` names release 1.3,
+       commit 28c6b65.
+     - run 40's sign-off (electrical 19 of 19) and release 1.4's sign-off
+   * - SR2
+     - medium
+     - The RTL change and the formal harness change are committed in
+       ``rtl/`` and ``tests/`` rather than kept as a patch in ``eco/`` that
+       make applies to a copy, as the statement of work requires for an ECO.
+       On the release 1.4 tree, ``make place``, ``ci-equivalence``,
+       ``ci-early`` and ``check-floorplan-cases`` therefore lay out and judge
+       a fresh placement of the patched RTL, which the release does not ship.
+       The shipped layout (release 1.3's database, rebuilt from its commit,
+       plus the ECO) is judged only by ``make signoff``.
+     - Fixed: the change stands as ``eco/rr5_test_enable.patch``, which
+       make applies to a copy of ``rtl/``, and ``eco/design.json`` names the
+       copy. ``rtl/`` and the flow stay as release 1.3 froze them, so CI
+       places and proves the frozen base.
+     - ``make ci`` on the release 1.4 tree
+   * - SR3
+     - low
+     - Six buffers of scan_mode's tree drove upper-gate test enables only,
+       and the ECO leaves them with no load: input916 (buf_1), rebuffer986,
+       rebuffer994, rebuffer996, rebuffer997 and load_slew6456. They still
+       load scan_mode's tree and leak, and no cell now uses their outputs.
+       Sign-off's structure check passes them.
+     - Not changed. The ECO uses spare cells only, so that it proves the
+       spare flow, and the six buffers are cells of the frozen netlist whose
+       function the patched RTL does not ask for. They stay in place with
+       their inputs on scan_mode's tree and are listed in the release 1.4
+       record.
+     - the release 1.4 record
+   * - SR4
+     - low
+     - ``make spares`` judges the inputs of free spares only. On the ECO's
+       output with ``tests/review/spares_used_open_input.sed``, which opens
+       spare_03_buf_8's A pin, the listing shows ``A=open`` on a used spare
+       and the check still prints ``spares: PASS``. An ECO that forgets to
+       connect a moved pin leaves a floating CMOS input.
+     - Fixed: ``make spares`` fails on an open input of any spare, and
+       ``tests/cases/spares/used_open_input.sed`` must fail in
+       ``make check-scripts``.
+     - ``make check-scripts``
+   * - SR5
+     - low
+     - After the RTL change, the plan still says that with scan_mode high
+       every clock gate of the RTL is open (Modes). The Clock gating section
+       still says that the ``clock_gate`` wrappers, the upper gates among
+       them, are open throughout capture, with row RR5 accepted. In a capture
+       cycle (scan_mode 1, scan_en 0) the 64 upper gates follow move_i and
+       move_q, as the RTL now requires. The wrapper's port is named scan_mode,
+       but the upper gates drive it from scan_en.
+     - Fixed: the plan's Modes and Clock gating sections and row RR5 give
+       the upper gates scan_en. The wrapper's port keeps its name, and a
+       comment at the upper gates in the patch says what drives it.
+     - reading
+   * - SR6
+     - low
+     - The committed abstract is release 1.2's. ``views/twtt.lef`` gives
+       ``SIZE 1998.06 BY 1336.92``, but the layout of 1c8898b, with the spare
+       reserve, has a die of 2,005.42 by 1,336.92 um. On a clean clone, sign-off's
+       rebuilt check compares the committed views with the views just built,
+       and so fails.
+     - Fixed: commit 28c6b65 holds run 40's views.
+     - sign-off's rebuilt check from a clean clone
+   * - SR7
+     - low
+     - The plan and the clock settings say that an early leaf gets up to
+       three clkbuf_2 pads. ``flow/clock_pads.tcl`` applies
+       ``CLOCK_PAD_MOST`` to each pass, however, and the pass on the global
+       routes adds after the existing pads, so a leaf can take six. In the
+       layout of 1c8898b, 7 leaves carry four pads and 2 carry five
+       (``clk_free_5_register_leaf_0`` and ``clk_ranging_2_register_leaf_0``).
+       The limits still hold (insertion 3.094 ns, skew 0.332 ns), but the
+       plan's bound on the padded branch does not.
+     - The plan now gives the bound for each pass (three at placement and
+       three on the global routes) and the counts of run 40. The script is
+       unchanged, because it is part of the frozen base.
+     - reading
+
+The RTL change is sound in every mode that was worked through. In the
+functional mode both test inputs are 0, and in shift both are 1, so the upper
+gates behave as before. In capture (scan_mode 1, scan_en 0) the slot gates stay
+open and the upper gates act on move_i and move_q, as the inferred gates act on
+their enables. The upper bits then stay the 20-bit sum that the low add implies,
+because their next value and their enable come from the same scanned-in state.
+The upper registers have no reset, so none of the four resets changes. The
+gate's latch holds while the clock is high, so a change of scan_en there cannot
+clip a pulse. The ECO keeps to its rule. Its output has the same instances,
+masters, places and orientations as its base. It reroutes 55 nets, 11 of them new,
+and 11 spare buffers (7 buf_8, 4 buf_2) feed the 64 test enables over branches
+of 118 to 426 um of wire.
+
+No fault was found in the core_clk trunk, the strap-end supply pins or the
+balancing, beyond row SR7. Every core_clk register in the layout of 1c8898b
+sees six trunk levels, not counting pads, as the plan's table gives. The
+latest registers are the upper bits behind the slot gates' buffers, at
+3.094 ns, and the skew is 0.332 ns (release 1.2: 3.097 ns and 0.311 ns). The
+six macro clocks arrive at 2.795 to 2.903 ns, inside the registers' window of
+2.762 to 3.094 ns, although the clock-tree check leaves them out. The worst
+lane spread at ss is 0.290 ns (lb, fall). The abstract's supply pins are
+1.6 um squares at both ends of every met5 strap, on the west and east die
+edges only.
+
+What was read in full: the plan's sections Normal operation, Clocks and
+resets, Modes, Clock gating, Correlator bank, Floorplan with Spare cells and
+Power grid; the earlier review rounds' rows RR1 to RR5 and the list of items
+not yet reviewed; ``flow/spares.tcl``, ``flow/place_pre.tcl``,
+``flow/floorplan.tcl`` (the reserve), ``scripts/spare_report.tcl``, the
+changes to ``scripts/check_floorplan.tcl`` and ``scripts/gated_share.tcl``,
+``flow/config.mk``, the Makefile's layout, ECO, spares and own-check rules,
+``flow/eco_test_enable.tcl`` and the release 1.4 changes to the Makefile,
+``flow/config.mk`` and ``signoff/twtt.toml``, ``rtl/corr_tap.sv``,
+``rtl/clock_gate.sv`` and the RTL commit of release 1.4,
+``flow/clock_trunk.tcl``, ``flow/clock_pads.tcl``, ``flow/cts_pre.tcl``,
+``flow/cts_post.tcl``, ``flow/grt_pre.tcl``, ``flow/grt_post.tcl``,
+``flow/pdn.tcl``, ``flow/place_launch.tcl``, ``flow/port_buffers.tcl``,
+``flow/padding.tcl``, ``flow/place_gates.tcl``, ``scripts/clock_tree.tcl``,
+and the supply pins of ``views/twtt.lef``.
+
+What was run: the layout of 1c8898b through ``make final`` in a build folder
+of its own; ``make spares``, ``make clock-tree`` and ``make lane-spread`` on it;
+the ECO script on its routed database, and ``make spares`` and
+``make scan-shift`` (SCAN PASS, 8 chains) on the ECO's output; sign-off with
+``--only`` on a copy of the release 1.4 tree with the ECO's output as its DEF
+(frozen, structure, equiv, rtl, antenna, routing, parasitics and slack pass,
+electrical fails as row SR1 gives, and design and bench pass on the new RTL);
+sign-off's equiv on the same tree with the un-ECO'd layout as its DEF, which
+fails on the 768 upper-bit registers, so sign-off sees where the test
+enables go; and a probe of the macro clock arrivals and of the trunk depth of
+every core_clk register. ``tests/review/upper_gate_test_enable.tcl`` traces
+the test enable of each upper gate back to a port. It fails on the layout of
+1c8898b (64 of 64 gates on scan_mode) and passes on the ECO's output. To run
+it, give it the routed DEF, the platform folder and the kit folder as
+``CHECK_DEF``, ``CHECK_PLATFORM`` and ``CHECK_KIT``, in the Tcl shell that
+runs the own checks (``VIEW_EXE``).
+
+What was not run: a whole sign-off, sign-off's DRC, LVS, power, IR drop,
+gatesim and rebuilt checks on the ECO's output, the project's equivalence
+check, the formal proof of the split tap, the power checks, and a layout from
+scratch of the release 1.4 RTL. What was not read: the discriminator, the
+filter, the front end, the history controller, the constraints beyond the
+scan lines, ``flow/scan_stitch.tcl`` and ``flow/scan_swap.tcl`` beyond their
+test enable handling, and the run records.
+
 Not yet reviewed
 ----------------
 
-Release 1.1 replaced the tree builder's core_clk tree with a trunk designed from
-the floorplan and padded leaves (the plan's clock tree paragraph), and moved
-the block's supply pins to the ends of the met5 straps. Neither change has had
-a review reading yet. They are listed for the next round, with the clock
-structure behind the ranging gate.
-
-Release 1.2 changed the layout flow as well: the tap upper gates hang on their
-slot gate's buffer, lb_adc_en's register is moved beside its pin after global
-placement, timing repair may no longer use the clock delay buffers, and each
-ADC lane is given the same delay cell in front of its capture flop. The review
-of release 1.2 read the RTL only, so these flow changes are listed for the next
-round as well.
+The trunk and the strap-end supply pins of release 1.1, and the flow changes
+of release 1.2, were read in the round of releases 1.3 and 1.4, which found
+row SR7 in them. The reset test of rows PR1 and RR4, which release 1.3 adds,
+and the capture test of row RR5 have had no review reading.

@@ -431,11 +431,12 @@ wire from the pin, and the head's delay stands in for the gate's. A stage of
 the trunk at ss takes 0.35 to 0.6 ns, by its load, and the wire from the pin
 adds about 0.45 ns over levels 1 and 2, so the six levels come to 2.7 to
 3.0 ns. The loads of the columns differ fourfold (6 to 185 gates), which
-would give skew of 0.9 ns. Leaves that come early therefore get up to three
-small buffers (clkbuf_2, about 0.15 ns each) in front, towards the 90th
-percentile of the leaves' estimated arrivals, once at placement and once on
-the global routes, and a leaf more than 0.05 ns late loses a pad or takes
-the next size. The trunk's nets from the riser to the taps are routed at twice
+would give skew of 0.9 ns. Leaves that come early therefore get small
+buffers (clkbuf_2, about 0.15 ns each) in front, towards the 90th
+percentile of the leaves' estimated arrivals, up to three at placement and up
+to three more on the global routes, and a leaf more than 0.05 ns late loses a
+pad or takes the next size. In run 40, 10 leaves carry four pads and one
+carries five. The trunk's nets from the riser to the taps are routed at twice
 the width and spacing. The script is ``flow/clock_trunk.tcl``, and the padding
 is ``flow/clock_pads.tcl``. The run records give the measured levels and
 delays (``runs/18_clock_trunk.rst``), and the balancing schemes that release
