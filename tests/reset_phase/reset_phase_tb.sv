@@ -1,0 +1,507 @@
+// Core reset at each phase of core_clk with a gate closed
+`timescale 1ns / 1ps
+
+module reset_phase_tb;
+
+  localparam real PERIOD_NS = 12.218;
+  localparam int RESET_CYCLES = 16;
+  localparam int SETTLE_LIMIT = 30000;
+
+  // clocks, with lb_fclk stopped as outside calibration
+  logic core_clk = 0;
+  logic rx_fclk = 0;
+  logic lb_fclk = 0;
+  logic hclk = 0;
+  always #(PERIOD_NS / 2) core_clk = ~core_clk;
+  always #6.113 rx_fclk = ~rx_fclk;
+  always #10.0 hclk = ~hclk;
+
+  logic core_rst_n = 0;
+  logic rx_rst_n = 0;
+  logic lb_rst_n = 0;
+  logic hresetn = 0;
+
+  wire        hsel;
+  wire [15:0] haddr;
+  wire [1:0]  htrans;
+  wire        hwrite;
+  wire [2:0]  hsize;
+  wire [31:0] hwdata;
+  wire [31:0] hrdata;
+  wire        hreadyout;
+  wire        hresp;
+  wire        irq;
+  wire        lb_adc_en;
+  wire        mod_epoch;
+  wire        mod_chip;
+  wire [7:0]  scan_out;
+
+  twtt dut (
+    .rx_fclk(rx_fclk), .rx_rst_n(rx_rst_n), .rx_i(10'd0), .rx_q(10'd0), .rx_ovr(1'b0),
+    .lb_fclk(lb_fclk), .lb_rst_n(lb_rst_n), .lb_i(10'd0), .lb_q(10'd0), .lb_ovr(1'b0),
+    .lb_adc_en(lb_adc_en), .mod_epoch(mod_epoch), .mod_chip(mod_chip), .pps_in(1'b0),
+    .hclk(hclk), .hresetn(hresetn), .hsel(hsel), .haddr(haddr), .htrans(htrans), .hwrite(hwrite),
+    .hsize(hsize), .hready(hreadyout), .hwdata(hwdata), .hrdata(hrdata), .hreadyout(hreadyout),
+    .hresp(hresp), .irq(irq), .core_clk(core_clk), .core_rst_n(core_rst_n),
+    .scan_en(1'b0), .scan_mode(1'b0), .scan_in(8'd0), .scan_out(scan_out)
+  );
+
+  ahb_master u_ahb (
+    .hclk(hclk), .hresetn(hresetn), .hsel(hsel), .haddr(haddr), .htrans(htrans), .hwrite(hwrite),
+    .hsize(hsize), .hwdata(hwdata), .hrdata(hrdata), .hreadyout(hreadyout), .hresp(hresp)
+  );
+
+  // ranging gate, watched in every sweep because every sweep starts with it closed
+  wire ranging_enable = dut.\u_ranging_gate.u_cell .GATE;
+
+  // Measure the pulses of one gated net while a trial is watched. The net is named in the task's
+  // event control, not connected to a port, so that the free-running clock costs nothing between
+  // trials. Each task waits on its net alone, because tasks that also wait on one shared signal
+  // slow every edge, and it ends at its first edge after its window.
+`define WATCH_PIN(INDEX, PIN, HIGH_NS, LOW_NS, NAME) \
+  task automatic watch_``INDEX(); \
+    int window = watch_window; \
+    realtime rose; \
+    realtime fell; \
+    bit risen = 0; \
+    bit fallen = 0; \
+    forever begin \
+      @(PIN); \
+      if (!watching || watch_window != window) break; \
+      if (PIN === 1'b1) begin \
+        if (fallen) take_pulse(INDEX, NAME, 0, $realtime - fell, LOW_NS); \
+        rose = $realtime; \
+        risen = 1; \
+      end else if (PIN === 1'b0) begin \
+        if (risen) take_pulse(INDEX, NAME, 1, $realtime - rose, HIGH_NS); \
+        fell = $realtime; \
+        fallen = 1; \
+      end else begin \
+        take_unknown(NAME); \
+      end \
+    end \
+  endtask
+
+  // gate under test, its watched pins and the registers with a reset value
+  bit watching = 0;
+  int watch_window = 0;
+`include "reset_phase_probes.svh"
+
+  // sweep and findings
+  string mode = "ranging";
+  string corner = "";
+  real offset_ns = 0.0;
+  int trial = -1;
+  int trials_run = 0;
+  int failures = 0;
+
+  int trial_short_nets;
+  int trial_short_sinks;
+  int trial_window;
+  int trial_registers_off;
+  int trial_words_changed;
+  int trial_unknown;
+  real trial_out_high;
+
+  int total_short_nets = 0;
+  int total_short_sinks = 0;
+  int total_window = 0;
+  int total_registers_off = 0;
+  int total_words_changed = 0;
+  int total_unknown = 0;
+
+  real net_high[string];
+  real net_high_offset[string];
+  real net_low[string];
+  real net_low_offset[string];
+  int short_sink_count[string];
+  real short_sink_offset[string];
+  int off_register_count[string];
+  real window_offsets[$];
+
+  // Record one pulse of a gated net. Every pulse under the net's limit is a finding, and so is each
+  // clock pin on the net whose own limit the pulse misses.
+  function automatic void short_pin(input string name, input bit short);
+    if (!short) return;
+    trial_short_sinks++;
+    if (!short_sink_count.exists(name)) short_sink_offset[name] = offset_ns;
+    short_sink_count[name]++;
+  endfunction
+
+  function automatic void take_pulse(input int net, input string name, input bit high, input real width, input real limit);
+    if (high) begin
+      if (!net_high.exists(name) || width < net_high[name]) begin
+        net_high[name] = width;
+        net_high_offset[name] = offset_ns;
+      end
+      if (name == {GATE_NAME, "/GCLK"} && width < trial_out_high) trial_out_high = width;
+    end else if (!net_low.exists(name) || width < net_low[name]) begin
+      net_low[name] = width;
+      net_low_offset[name] = offset_ns;
+    end
+    if (width < limit) begin
+      trial_short_nets++;
+      short_pins(net, high, width);
+      if (trial_short_nets <= 4)
+        $display("reset phase: %s offset %.3f ns: %s pulse of %.3f ns on the net of %s, limit %.3f ns",
+                 GATE_NAME, offset_ns, high ? "high" : "low", width, name, limit);
+    end
+  endfunction
+
+  function automatic void take_unknown(input string name);
+    trial_unknown++;
+    if (trial_unknown <= 4)
+      $display("reset phase: %s offset %.3f ns: unknown level on %s", GATE_NAME, offset_ns, name);
+  endfunction
+
+  function automatic void register_off(input string name, input logic want, input logic got);
+    trial_registers_off++;
+    off_register_count[name]++;
+    if (trial_registers_off <= 8)
+      $display("reset phase: %s offset %.3f ns: %s is %b after reset, reset value %b", GATE_NAME, offset_ns, name, got, want);
+  endfunction
+
+  // Check the enable against the gate's setup and hold at every rising edge of its clock pin.
+  // A negative hold ends the window before the edge.
+  realtime enable_changes[$];
+  bit enable_rises[$];
+  realtime last_clock_rise = -1.0;
+
+  function automatic bit inside_window(input real lead, input bit rise);
+    real setup = rise ? GATE_SETUP_RISE_NS : GATE_SETUP_FALL_NS;
+    real hold = rise ? GATE_HOLD_RISE_NS : GATE_HOLD_FALL_NS;
+    return lead < setup && lead > -hold;
+  endfunction
+
+  function automatic void enable_in_window(input real lead, input bit rise);
+    trial_window++;
+    window_offsets.push_back(offset_ns);
+    $display("reset phase: %s offset %.3f ns: enable %s %.3f ns before the clock edge, window %.3f to %.3f ns",
+             GATE_NAME, offset_ns, rise ? "rose" : "fell", lead,
+             rise ? GATE_SETUP_RISE_NS : GATE_SETUP_FALL_NS, rise ? -GATE_HOLD_RISE_NS : -GATE_HOLD_FALL_NS);
+  endfunction
+
+  // time from the assertion of core_rst_n to the first change of the enable, in the first trial
+  real enable_delay = -1.0;
+  realtime asserted_at = -1.0;
+
+  always @(gate_enable) begin
+    if (trial == 0 && asserted_at >= 0.0 && enable_delay < 0.0)
+      enable_delay = $realtime - asserted_at;
+    if (watching && (gate_enable === 1'b0 || gate_enable === 1'b1)) begin
+      if (last_clock_rise >= 0.0 && inside_window(last_clock_rise - $realtime, gate_enable))
+        enable_in_window(last_clock_rise - $realtime, gate_enable);
+      enable_changes.push_back($realtime);
+      enable_rises.push_back(gate_enable);
+    end else if (watching) begin
+      take_unknown({GATE_NAME, "/GATE"});
+    end
+  end
+
+  always @(posedge gate_clk) begin
+    if (watching) begin
+      foreach (enable_changes[i])
+        if (inside_window($realtime - enable_changes[i], enable_rises[i]))
+          enable_in_window($realtime - enable_changes[i], enable_rises[i]);
+    end
+    enable_changes.delete();
+    enable_rises.delete();
+    last_clock_rise = $realtime;
+  end
+
+  // macro contents
+  logic [31:0] history_words[4][512];
+  logic [31:0] table_words[2][256];
+
+  function automatic logic [31:0] pattern(input int macro, input int address);
+    logic [31:0] word;
+    word = 32'h9e37_79b9 * (macro * 1024 + address + 1);
+    return word ^ (word >> 13) ^ 32'h5a5a_0000;
+  endfunction
+
+  // Put a known word in every address of the six macros before the run.
+  task automatic load_macros();
+    for (int a = 0; a < 512; a++) begin
+      dut.\u_hist.u_hist_rx0.u_sram .mem[a] = pattern(0, a);
+      dut.\u_hist.u_hist_rx1.u_sram .mem[a] = pattern(1, a);
+      dut.\u_hist.u_hist_lb0.u_sram .mem[a] = pattern(2, a);
+      dut.\u_hist.u_hist_lb1.u_sram .mem[a] = pattern(3, a);
+    end
+    for (int a = 0; a < 256; a++) begin
+      dut.\u_hist.u_tab_rx.u_sram .mem[a] = pattern(4, a);
+      dut.\u_hist.u_tab_tx.u_sram .mem[a] = pattern(5, a);
+    end
+  endtask
+
+  task automatic take_macros();
+    for (int a = 0; a < 512; a++) begin
+      history_words[0][a] = dut.\u_hist.u_hist_rx0.u_sram .mem[a];
+      history_words[1][a] = dut.\u_hist.u_hist_rx1.u_sram .mem[a];
+      history_words[2][a] = dut.\u_hist.u_hist_lb0.u_sram .mem[a];
+      history_words[3][a] = dut.\u_hist.u_hist_lb1.u_sram .mem[a];
+    end
+    for (int a = 0; a < 256; a++) begin
+      table_words[0][a] = dut.\u_hist.u_tab_rx.u_sram .mem[a];
+      table_words[1][a] = dut.\u_hist.u_tab_tx.u_sram .mem[a];
+    end
+  endtask
+
+  function automatic void word_changed(input string macro, input int address, input logic [31:0] old_word, input logic [31:0] new_word);
+    trial_words_changed++;
+    if (trial_words_changed <= 8)
+      $display("reset phase: %s offset %.3f ns: %s word %0d changed from %h to %h", GATE_NAME, offset_ns, macro, address, old_word, new_word);
+  endfunction
+
+  task automatic compare_macros();
+    for (int a = 0; a < 512; a++) begin
+      if (dut.\u_hist.u_hist_rx0.u_sram .mem[a] !== history_words[0][a]) word_changed("u_hist.u_hist_rx0", a, history_words[0][a], dut.\u_hist.u_hist_rx0.u_sram .mem[a]);
+      if (dut.\u_hist.u_hist_rx1.u_sram .mem[a] !== history_words[1][a]) word_changed("u_hist.u_hist_rx1", a, history_words[1][a], dut.\u_hist.u_hist_rx1.u_sram .mem[a]);
+      if (dut.\u_hist.u_hist_lb0.u_sram .mem[a] !== history_words[2][a]) word_changed("u_hist.u_hist_lb0", a, history_words[2][a], dut.\u_hist.u_hist_lb0.u_sram .mem[a]);
+      if (dut.\u_hist.u_hist_lb1.u_sram .mem[a] !== history_words[3][a]) word_changed("u_hist.u_hist_lb1", a, history_words[3][a], dut.\u_hist.u_hist_lb1.u_sram .mem[a]);
+    end
+    for (int a = 0; a < 256; a++) begin
+      if (dut.\u_hist.u_tab_rx.u_sram .mem[a] !== table_words[0][a]) word_changed("u_hist.u_tab_rx", a, table_words[0][a], dut.\u_hist.u_tab_rx.u_sram .mem[a]);
+      if (dut.\u_hist.u_tab_tx.u_sram .mem[a] !== table_words[1][a]) word_changed("u_hist.u_tab_tx", a, table_words[1][a], dut.\u_hist.u_tab_tx.u_sram .mem[a]);
+    end
+  endtask
+
+  task automatic stop_run(input string why);
+    $display("reset phase: %s: %s", GATE_NAME, why);
+    $display("RESET PHASE FAIL: %s %s, the run did not finish", GATE_NAME, corner);
+    $finish;
+  endtask
+
+  // Wait until the ranging gate's enable has been low at the port edge for 16 edges in a row.
+  task automatic settle();
+    int quiet = 0;
+    int waited = 0;
+    while (quiet < 16) begin
+      @(posedge core_clk);
+      waited++;
+      quiet = (ranging_enable === 1'b0) ? quiet + 1 : 0;
+      if (waited > SETTLE_LIMIT)
+        stop_run($sformatf("the ranging gate stayed open for %0d cycles before trial %0d", SETTLE_LIMIT, trial));
+    end
+  endtask
+
+  // Give the register file values other than its reset values, without opening the ranging gate.
+  task automatic write_registers();
+    logic [31:0] data;
+    int resp;
+    u_ahb.access(16'h028, 1, 32'(trial * 97 + 5), 3'd2, data, resp);
+    u_ahb.access(16'h018, 1, 32'(300 + trial), 3'd2, data, resp);
+    u_ahb.access(16'h010, 1, 32'h0000_0005, 3'd2, data, resp);
+    u_ahb.access(16'h0E4, 1, 32'h0001_2345 + trial, 3'd2, data, resp);
+    if (resp != 0)
+      stop_run($sformatf("register write before trial %0d answered %0d", trial, resp));
+  endtask
+
+  // Pick the port edge whose arrival at the gate is the reference of the trial, three or more edges
+  // ahead of the port edge at which this task returns.
+  task automatic pick_edge(output int ahead);
+    int quiet = 0;
+    int waited = 0;
+    if (mode == "count_open" || mode == "count_closed") begin
+      // The count gate opens in one cycle of four. Its enable is high at the port edge before the
+      // edge that opens it.
+      do begin
+        @(posedge core_clk);
+        waited++;
+      end while (gate_enable !== 1'b1 && waited < 16);
+      ahead = (mode == "count_open") ? 4 : 3;
+    end else begin
+      while (quiet < 8 && waited < SETTLE_LIMIT) begin
+        @(posedge core_clk);
+        waited++;
+        quiet = (gate_enable === 1'b0) ? quiet + 1 : 0;
+      end
+      ahead = 3;
+    end
+    if (waited >= SETTLE_LIMIT || (mode != "ranging" && mode != "event" && waited >= 16))
+      stop_run($sformatf("no edge of the wanted kind before trial %0d", trial));
+  endtask
+
+  task automatic run_trial(input real offset);
+    int ahead;
+    realtime latency;
+    realtime assert_at;
+    realtime port_edge;
+    trial++;
+    offset_ns = offset;
+    trial_short_nets = 0;
+    trial_short_sinks = 0;
+    trial_window = 0;
+    trial_registers_off = 0;
+    trial_words_changed = 0;
+    trial_unknown = 0;
+    trial_out_high = 1.0e9;
+
+    // settle, write the registers and settle again
+    settle();
+    write_registers();
+    settle();
+
+    // measure the clock arrival at the gate
+    @(posedge core_clk);
+    port_edge = $realtime;
+    @(posedge gate_clk);
+    latency = $realtime - port_edge;
+
+    // assert core reset at the offset from the chosen edge's arrival at the gate
+    pick_edge(ahead);
+    port_edge = $realtime;
+    take_macros();
+    assert_at = port_edge + ahead * PERIOD_NS + latency + offset;
+    if (assert_at - $realtime < 2 * PERIOD_NS)
+      stop_run($sformatf("trial %0d would start in the past", trial));
+    #(assert_at - $realtime - 2 * PERIOD_NS);
+    watching = 1;
+    watch_window++;
+    start_watch();
+    #(assert_at - $realtime);
+    core_rst_n = 0;
+    asserted_at = $realtime;
+
+    // hold the reset for its minimum length and check every register and word before the release
+    repeat (RESET_CYCLES) @(posedge core_clk);
+    #5.0;
+    check_registers();
+    compare_macros();
+    core_rst_n = 1;
+    asserted_at = -1.0;
+    repeat (4) @(posedge core_clk);
+    watching = 0;
+
+    trials_run++;
+    total_short_nets += trial_short_nets;
+    total_short_sinks += trial_short_sinks;
+    total_window += trial_window;
+    total_registers_off += trial_registers_off;
+    total_words_changed += trial_words_changed;
+    total_unknown += trial_unknown;
+    $display("trial %0d offset %.3f ns: gate clock latency %.3f ns, shortest high pulse at the gate %s, short on nets %0d, short at clock pins %0d, enable in window %0d, registers off %0d, words changed %0d, unknown %0d",
+             trial, offset, latency, trial_out_high < 1.0e8 ? $sformatf("%.3f ns", trial_out_high) : "none",
+             trial_short_nets, trial_short_sinks, trial_window, trial_registers_off, trial_words_changed, trial_unknown);
+  endtask
+
+  // Print the figures of the sweep, with each gated net's shortest pulses in a table of their own.
+  task automatic summary(input string table_file);
+    int file;
+    string shortest_net = "";
+    int listed = 0;
+    file = $fopen(table_file, "w");
+    $fdisplay(file, "net\tshortest_high_ns\toffset_ns\tshortest_low_ns\toffset_ns");
+    foreach (net_high[name]) begin
+      $fdisplay(file, "%s\t%.3f\t%.3f\t%.3f\t%.3f", name, net_high[name], net_high_offset[name],
+                net_low.exists(name) ? net_low[name] : 0.0, net_low.exists(name) ? net_low_offset[name] : 0.0);
+      if (shortest_net == "" || net_high[name] < net_high[shortest_net]) shortest_net = name;
+    end
+    $fclose(file);
+
+    $display("SUMMARY %s %s: trials %0d", GATE_NAME, corner, trials_run);
+    $display("SUMMARY %s %s: watched %0d gated nets driving %0d clock pins (%0d with a width check), checked %0d of %0d flops against their reset values",
+             GATE_NAME, corner, WATCHED_NETS, WATCHED_SINKS, JUDGED_SINKS, CHECKED_REGISTERS, NETLIST_FLOPS);
+    if (net_high.exists({GATE_NAME, "/GCLK"}))
+      $display("SUMMARY %s %s: shortest high pulse at the gate output %.3f ns (offset %.3f ns)",
+               GATE_NAME, corner, net_high[{GATE_NAME, "/GCLK"}], net_high_offset[{GATE_NAME, "/GCLK"}]);
+    else
+      $display("SUMMARY %s %s: no complete high pulse at the gate output", GATE_NAME, corner);
+    if (shortest_net != "")
+      $display("SUMMARY %s %s: shortest high pulse on the gated nets %.3f ns at %s (offset %.3f ns), limit %.3f ns",
+               GATE_NAME, corner, net_high[shortest_net], shortest_net, net_high_offset[shortest_net], 0.0 + GATE_NET_LIMIT_NS);
+    $display("SUMMARY %s %s: short pulses on gated nets %0d, at clock pins %0d on %0d registers",
+             GATE_NAME, corner, total_short_nets, total_short_sinks, short_sink_count.num());
+    foreach (short_sink_count[name]) begin
+      if (listed++ < 20)
+        $display("SUMMARY %s %s: short pulse at %s (%0d, first at offset %.3f ns)", GATE_NAME, corner, name, short_sink_count[name], short_sink_offset[name]);
+    end
+    $display("SUMMARY %s %s: enable changes inside the setup and hold window %0d%s", GATE_NAME, corner, total_window,
+             window_offsets.size() > 0 ? $sformatf(" (offsets %.3f to %.3f ns)", window_offsets.min()[0], window_offsets.max()[0]) : "");
+    $display("SUMMARY %s %s: registers not at their reset value %0d in all trials, on %0d registers", GATE_NAME, corner,
+             total_registers_off, off_register_count.num());
+    $display("SUMMARY %s %s: macro words changed %0d", GATE_NAME, corner, total_words_changed);
+    $display("SUMMARY %s %s: unknown levels on watched pins %0d", GATE_NAME, corner, total_unknown);
+  endtask
+
+  initial begin
+    real fine_ns = 0.5;
+    real fine_step_ns = 0.010;
+    real coarse_step_ns = 0.250;
+    real offsets[$];
+    real o;
+    real aim;
+    string table_file = "nets.txt";
+    int trial_limit = 0;
+    void'($value$plusargs("mode=%s", mode));
+    void'($value$plusargs("corner=%s", corner));
+    void'($value$plusargs("table=%s", table_file));
+    void'($value$plusargs("trials=%d", trial_limit));
+    if (mode != "ranging" && mode != "event" && mode != "count_open" && mode != "count_closed")
+      stop_run($sformatf("unknown mode %s", mode));
+
+    // Stop a run that outlasts its trials, so that a hung trial fails instead of running on.
+    fork
+      begin
+        #(1.0 * 400 * SETTLE_LIMIT * PERIOD_NS);
+        stop_run("the run outlasted its trials");
+      end
+    join_none
+
+    // power on
+    load_macros();
+    repeat (20) @(posedge core_clk);
+    #2;
+    rx_rst_n = 1;
+    lb_rst_n = 1;
+    core_rst_n = 1;
+    @(posedge hclk);
+    #1;
+    hresetn = 1;
+
+    // Assert at the edge first, to find how long the reset takes to reach the enable.
+    run_trial(0.0);
+    if (enable_delay >= 0.0)
+      $display("reset phase: %s %s, the enable follows core_rst_n after %.3f ns", GATE_NAME, corner, enable_delay);
+    else
+      $display("reset phase: %s %s, the enable does not follow core_rst_n", GATE_NAME, corner);
+
+    // Step finely within 0.5 ns of the edge, and of the offset at which the enable reaches the
+    // gate as its latch closes, and coarsely over the rest of the period.
+    for (int i = 0; i <= int'(2 * fine_ns / fine_step_ns); i++) begin
+      o = -fine_ns + i * fine_step_ns;
+      if (i != int'(fine_ns / fine_step_ns)) offsets.push_back(o);
+      if (enable_delay >= 0.0 && (o - enable_delay < -fine_ns - fine_step_ns / 2 || o - enable_delay > fine_ns + fine_step_ns / 2)
+          && o - enable_delay > -PERIOD_NS / 2)
+        offsets.push_back(o - enable_delay);
+    end
+    for (o = -PERIOD_NS / 2; o < PERIOD_NS / 2; o += coarse_step_ns) begin
+      if ((o < -fine_ns || o > fine_ns) && (enable_delay < 0.0 || o + enable_delay < -fine_ns || o + enable_delay > fine_ns))
+        offsets.push_back(o);
+    end
+
+    // Keep only the trials nearest the enable's arrival at the edge when a shorter run is asked for.
+    if (trial_limit > 0 && trial_limit < offsets.size() + 1) begin
+      aim = enable_delay >= 0.0 ? -enable_delay : 0.0;
+      offsets.sort() with ((item - aim) * (item - aim));
+      offsets = offsets[0:trial_limit - 2];
+    end
+    offsets.sort();
+    $display("reset phase: %s %s, mode %s, %0d more trials over one core_clk period", GATE_NAME, corner, mode, offsets.size());
+
+    foreach (offsets[i]) begin
+      run_trial(offsets[i]);
+      if (i % 20 == 19) $display("reset phase: %0d of %0d trials done at %.1f us", i + 1, offsets.size(), $realtime / 1000.0);
+    end
+
+    summary(table_file);
+    failures = total_short_nets + total_short_sinks + total_window + total_registers_off + total_words_changed + total_unknown;
+    if (trials_run != offsets.size() + 1)
+      $display("RESET PHASE FAIL: %s %s, %0d of %0d trials ran", GATE_NAME, corner, trials_run, offsets.size() + 1);
+    else if (failures != 0)
+      $display("RESET PHASE FAIL: %s %s, %0d findings", GATE_NAME, corner, failures);
+    else
+      $display("RESET PHASE PASS: %s %s, %0d trials", GATE_NAME, corner, trials_run);
+    $finish;
+  end
+
+endmodule
