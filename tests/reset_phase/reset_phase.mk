@@ -1,0 +1,92 @@
+# Core reset at each phase of core_clk with a gate closed, gate-level runs with SDF
+
+RESET_PHASE_DIR := $(BUILD)/checks/reset_phase
+RESET_PHASE_JOBS := 3
+# Seconds one sweep may take before it counts as a run that did not finish.
+RESET_PHASE_TIMEOUT := 1800
+# Give a number of trials for a short run near the enable's arrival at the edge, or an SDF file
+# whose entries override the corner's.
+RESET_PHASE_TRIALS ?=
+RESET_PHASE_OVERLAY ?=
+RESET_PHASE_SWEEPS ?= ranging event count_closed count_open
+RESET_PHASE_CORNERS ?= ss_100C_1v60 ff_n40C_1v95
+
+# gate of each sweep, and the delays that each corner takes from its SDF
+RESET_PHASE_GATE_ranging := u_ranging_gate.u_cell
+RESET_PHASE_GATE_event := u_epoch.u_event_gate.u_cell
+RESET_PHASE_GATE_count_closed := u_epoch.u_count_gate.u_cell
+RESET_PHASE_GATE_count_open := u_epoch.u_count_gate.u_cell
+RESET_PHASE_DELAYS_ss_100C_1v60 := max
+RESET_PHASE_DELAYS_ff_n40C_1v95 := min
+
+.PHONY: reset-phase reset-phase-cases
+
+reset-phase: $(SRAM_VIEWS)
+	@rm -rf $(RESET_PHASE_DIR)
+	@mkdir -p $(RESET_PHASE_DIR)
+	@echo "reset-phase: netlist $(ROUTED_NETLIST), layout $(ROUTED_DEF)"
+	@started=$$(date +%s); \
+	status=0; \
+	echo "reset-phase: finding each register's value after core reset in the RTL"; \
+	python3 tests/reset_phase/probes.py reference --netlist $(ROUTED_NETLIST) --out $(RESET_PHASE_DIR)/reset_reference_probes.svh || exit 1; \
+	printf '%s\n' $(abspath $(RTL_FILES) tests/reset_phase/reset_reference_tb.sv) > $(RESET_PHASE_DIR)/reference.f; \
+	(cd $(RESET_PHASE_DIR) && $(RESET_REFERENCE_RUN) -I. -f reference.f --top reset_reference_tb > reference.log 2>&1); \
+	grep -q "^RESET REFERENCE DONE" $(RESET_PHASE_DIR)/reference.log || { echo "reset-phase: FAIL: the RTL reference run did not finish"; tail -5 $(RESET_PHASE_DIR)/reference.log; exit 1; }; \
+	echo "reset-phase: $$(grep -c '^RESET_VALUE .* [01]$$' $(RESET_PHASE_DIR)/reference.log) register bits have a value after core reset"; \
+	echo "reset-phase: writing the SDF of $(RESET_PHASE_CORNERS) from the routed layout"; \
+	for corner in $(RESET_PHASE_CORNERS); do \
+	  $(CHECK_ENV) CHECK_WORK=$(abspath $(RESET_PHASE_DIR)) CHECK_SDC="$(abspath constraints/func.sdc)" CHECK_CORNER=$$corner \
+	    SDF_OUT=$(abspath $(RESET_PHASE_DIR))/twtt.$$corner.sdf GATES_OUT=$(abspath $(RESET_PHASE_DIR))/gates.$$corner.txt \
+	    RESET_PHASE_GATES="$(sort $(foreach sweep,$(RESET_PHASE_SWEEPS),$(RESET_PHASE_GATE_$(sweep))))" \
+	    $(VIEW_EXE) -exit -no_init tests/reset_phase/write_sdf.tcl > $(RESET_PHASE_DIR)/sdf.$$corner.log 2>&1 & \
+	done; \
+	wait; \
+	for corner in $(RESET_PHASE_CORNERS); do \
+	  grep -E "^reset_phase_sdf: (corner|.*drivers|.*reaches|FAIL)" $(RESET_PHASE_DIR)/sdf.$$corner.log; \
+	  [ -s $(RESET_PHASE_DIR)/twtt.$$corner.sdf ] && [ -s $(RESET_PHASE_DIR)/gates.$$corner.txt ] \
+	    || { echo "reset-phase: FAIL: no SDF or gate list for $$corner"; exit 1; }; \
+	done; \
+	echo "reset-phase: running $(words $(RESET_PHASE_SWEEPS)) sweeps at $(words $(RESET_PHASE_CORNERS)) corners, $(RESET_PHASE_JOBS) at a time"; \
+	for corner in $(RESET_PHASE_CORNERS); do for sweep in $(RESET_PHASE_SWEEPS); do echo "$$sweep $$corner"; done; done \
+	  | xargs -P $(RESET_PHASE_JOBS) -n 2 sh -c '\
+	    sweep=$$0; corner=$$1; run=$(abspath $(RESET_PHASE_DIR))/$$sweep.$$corner; mkdir -p $$run; \
+	    case $$sweep in ranging) gate=$(RESET_PHASE_GATE_ranging);; event) gate=$(RESET_PHASE_GATE_event);; \
+	      count_closed) gate=$(RESET_PHASE_GATE_count_closed);; count_open) gate=$(RESET_PHASE_GATE_count_open);; esac; \
+	    case $$corner in ss_100C_1v60) delays=$(RESET_PHASE_DELAYS_ss_100C_1v60);; ff_n40C_1v95) delays=$(RESET_PHASE_DELAYS_ff_n40C_1v95);; esac; \
+	    python3 $(abspath tests/reset_phase/probes.py) gate --netlist $(abspath $(ROUTED_NETLIST)) --gates $$run/../gates.$$corner.txt \
+	      --sdf $$run/../twtt.$$corner.sdf --gate $$gate --reference $$run/../reference.log --out $$run/reset_phase_probes.svh > $$run/probes.log 2>&1; \
+	    started=$$(date +%s); \
+	    cd $$run && timeout $(RESET_PHASE_TIMEOUT) $(call reset_phase_run,$$delays,../twtt.$$corner.sdf,tchk.txt) \
+	      $(if $(RESET_PHASE_OVERLAY),-sdf $$delays:reset_phase_tb.dut=$(abspath $(RESET_PHASE_OVERLAY))) \
+	      -I. $(abspath $(ROUTED_NETLIST) tb/ahb_master.sv tests/reset_phase/reset_phase_tb.sv) --top reset_phase_tb \
+	      +mode=$$sweep +corner=$$corner +table=nets.txt $(if $(RESET_PHASE_TRIALS),+trials=$(RESET_PHASE_TRIALS)) > run.log 2>&1; \
+	    echo "simulator exit status $$? after $$(( $$(date +%s) - started )) s" >> run.log'; \
+	for corner in $(RESET_PHASE_CORNERS); do for sweep in $(RESET_PHASE_SWEEPS); do \
+	  run=$(RESET_PHASE_DIR)/$$sweep.$$corner; \
+	  case $$sweep in ranging) gate=$(RESET_PHASE_GATE_ranging);; event) gate=$(RESET_PHASE_GATE_event);; \
+	    count_closed) gate=$(RESET_PHASE_GATE_count_closed);; count_open) gate=$(RESET_PHASE_GATE_count_open);; esac; \
+	  echo "reset-phase: $$sweep sweep of $$gate at $$corner"; \
+	  grep -E "^reset_phase_probes" $$run/probes.log; \
+	  grep -E "the enable (follows|does not)|^SUMMARY|^RESET PHASE|^simulator exit" $$run/run.log | sed 's/^/  /'; \
+	  if { $(call reset_phase_sdf_check,$$run/run.log,$(RESET_PHASE_DIR)/twtt.$$corner.sdf); }; then \
+	    echo "  SDF read in full"; \
+	  else \
+	    echo "  FAIL: the SDF was not read in full:"; grep -m1 '^\[sdf\]' $$run/run.log | cut -c1-400 | sed 's/^/  /'; status=1; \
+	  fi; \
+	  echo "  simulator timing checks on the gate $$($(call reset_phase_tchk_rows,$$gate,$$run/tchk.txt)), in the whole run $$(($$(wc -l < $$run/tchk.txt) - 1))"; \
+	  grep -q "^RESET PHASE PASS" $$run/run.log && grep -q "^simulator exit status 0 " $$run/run.log || status=1; \
+	done; done; \
+	echo "reset-phase: $$(( $$(date +%s) - started )) s in all"; \
+	if [ $$status -eq 0 ]; then echo "RESET PHASE PASS"; else echo "RESET PHASE FAIL"; fi; \
+	exit $$status
+
+# Show the check failing on a gate whose output rises late and falls early, which gives a short
+# pulse on every edge that it passes.
+reset-phase-cases:
+	@echo "reset-phase-cases: short gate pulse, must fail"
+	@if $(MAKE) --no-print-directory reset-phase RESET_PHASE_SWEEPS=ranging RESET_PHASE_CORNERS=ss_100C_1v60 RESET_PHASE_TRIALS=3 \
+	    RESET_PHASE_OVERLAY=tests/cases/reset_phase/short_pulse.sdf; then \
+	  echo "reset-phase-cases: FAIL: the short pulse case passed"; exit 1; \
+	else \
+	  echo "reset-phase-cases: PASS: the short pulse case failed as it must"; \
+	fi
