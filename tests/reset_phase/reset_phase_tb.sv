@@ -6,6 +6,7 @@ module reset_phase_tb;
   localparam real PERIOD_NS = 12.218;
   localparam int RESET_CYCLES = 16;
   localparam int SETTLE_LIMIT = 30000;
+  localparam real CALIBRATION_NS = -PERIOD_NS / 2 + 0.109;
 
   // clocks, with lb_fclk stopped as outside calibration
   logic core_clk = 0;
@@ -186,7 +187,7 @@ module reset_phase_tb;
   realtime asserted_at = -1.0;
 
   always @(gate_enable) begin
-    if (trial == 0 && asserted_at >= 0.0 && enable_delay < 0.0)
+    if (trial == 0 && asserted_at >= 0.0 && enable_delay < 0.0 && $realtime - asserted_at < PERIOD_NS / 2)
       enable_delay = $realtime - asserted_at;
     if (watching && (gate_enable === 1'b0 || gate_enable === 1'b1)) begin
       if (last_clock_rise >= 0.0 && inside_window(last_clock_rise - $realtime, gate_enable))
@@ -458,8 +459,9 @@ module reset_phase_tb;
     #1;
     hresetn = 1;
 
-    // Assert at the edge first, to find how long the reset takes to reach the enable.
-    run_trial(0.0);
+    // Assert early in the cycle first, to find how long the reset takes to reach the enable. Half
+    // a period leaves the edge before and the edge after out of the measurement.
+    run_trial(CALIBRATION_NS);
     if (enable_delay >= 0.0)
       $display("reset phase: %s %s, the enable follows core_rst_n after %.3f ns", GATE_NAME, corner, enable_delay);
     else
@@ -469,13 +471,13 @@ module reset_phase_tb;
     // gate as its latch closes, and coarsely over the rest of the period.
     for (int i = 0; i <= int'(2 * fine_ns / fine_step_ns); i++) begin
       o = -fine_ns + i * fine_step_ns;
-      if (i != int'(fine_ns / fine_step_ns)) offsets.push_back(o);
+      offsets.push_back(o);
       if (enable_delay >= 0.0 && (o - enable_delay < -fine_ns - fine_step_ns / 2 || o - enable_delay > fine_ns + fine_step_ns / 2)
           && o - enable_delay > -PERIOD_NS / 2)
         offsets.push_back(o - enable_delay);
     end
     for (o = -PERIOD_NS / 2; o < PERIOD_NS / 2; o += coarse_step_ns) begin
-      if ((o < -fine_ns || o > fine_ns) && (enable_delay < 0.0 || o + enable_delay < -fine_ns || o + enable_delay > fine_ns))
+      if (o != CALIBRATION_NS && (o < -fine_ns || o > fine_ns) && (enable_delay < 0.0 || o + enable_delay < -fine_ns || o + enable_delay > fine_ns))
         offsets.push_back(o);
     end
 
