@@ -1,6 +1,6 @@
 # Core reset at each phase of core_clk with a gate closed, gate-level runs with SDF
 
-RESET_PHASE_DIR := $(BUILD)/checks/reset_phase
+RESET_PHASE_DIR ?= $(BUILD)/checks/reset_phase
 RESET_PHASE_JOBS := 3
 # Seconds one sweep may take before it counts as a run that did not finish.
 RESET_PHASE_TIMEOUT := 1800
@@ -73,7 +73,10 @@ reset-phase: $(SRAM_VIEWS)
 	  else \
 	    echo "  FAIL: the SDF was not read in full:"; grep -m1 '^\[sdf\]' $$run/run.log | cut -c1-400 | sed 's/^/  /'; status=1; \
 	  fi; \
-	  echo "  simulator timing checks on the gate $$($(call reset_phase_tchk_rows,$$gate,$$run/tchk.txt)), in the whole run $$(($$(wc -l < $$run/tchk.txt) - 1))"; \
+	  for watched in $(sort $(foreach sweep,$(RESET_PHASE_SWEEPS),$(RESET_PHASE_GATE_$(sweep)))); do \
+	    echo "  simulator timing check rows on $$watched: $$($(call reset_phase_tchk_rows,$$watched,$$run/tchk.txt))"; \
+	  done; \
+	  echo "  simulator timing check rows in the whole run: $$(($$(wc -l < $$run/tchk.txt) - 1))"; \
 	  grep -q "^RESET PHASE PASS" $$run/run.log && grep -q "^simulator exit status 0 " $$run/run.log || status=1; \
 	done; done; \
 	echo "reset-phase: $$(( $$(date +%s) - started )) s in all"; \
@@ -85,7 +88,7 @@ reset-phase: $(SRAM_VIEWS)
 reset-phase-cases:
 	@echo "reset-phase-cases: short gate pulse, must fail"
 	@if $(MAKE) --no-print-directory reset-phase RESET_PHASE_SWEEPS=ranging RESET_PHASE_CORNERS=ss_100C_1v60 RESET_PHASE_TRIALS=3 \
-	    RESET_PHASE_OVERLAY=tests/cases/reset_phase/short_pulse.sdf; then \
+	    RESET_PHASE_OVERLAY=tests/cases/reset_phase/short_pulse.sdf RESET_PHASE_DIR=$(BUILD)/checks/reset_phase_cases; then \
 	  echo "reset-phase-cases: FAIL: the short pulse case passed"; exit 1; \
 	else \
 	  echo "reset-phase-cases: PASS: the short pulse case failed as it must"; \

@@ -22,4 +22,4 @@ reset_phase_sdf_check = line=$$(grep -m1 '^\[sdf\]' $(1)); \
 	&& echo "$$line" | grep -qE "applied, $$diodes unresolved\)"
 
 # Count the simulator's timing check rows on one instance of the design.
-reset_phase_tchk_rows = awk -F'\t' -v instance='reset_phase_tb.dut.$(1)' '$$2 == instance' $(2) | wc -l
+reset_phase_tchk_rows = awk -F'\t' -v instance="reset_phase_tb.dut.$(1)" '$$2 == instance' $(2) | wc -l
