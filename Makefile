@@ -624,7 +624,7 @@ spares:
 	  $(VIEW_EXE) -exit -no_init scripts/spare_report.tcl > $(CHECKS)/spares.log 2>&1; \
 	status=$$?; grep -v -E "^\[|^(OpenROAD|Features|This program|Components) |^spares: reading" $(CHECKS)/spares.log; exit $$status
 
-own-checks: spares lane-spread clock-tree gated-share idle-power sram-slew sram-edges scan-shift xcheck gate-probe boundary-model
+own-checks: spares lane-spread clock-tree gated-share idle-power sram-slew sram-edges scan-shift xcheck gate-probe boundary-model reset-phase
 
 # Report the worst path of each path group, setup at ss and hold at ff, in each mode, for the run records.
 worst-paths:
@@ -705,6 +705,9 @@ formal-discriminator:
 
 # capture test of the tap upper gates' enables (review row RR5)
 include tests/rr5_capture/capture.mk
+
+# core reset at each phase of core_clk with a gate closed (review rows PR1 and RR4)
+include tests/reset_phase/reset_phase.mk
 
 # Show each check failing on its bad input in tests/cases, then judge the routed design.
 check-scripts:

@@ -1,7 +1,7 @@
 # Core reset at each phase of core_clk with a gate closed, gate-level runs with SDF
 
 RESET_PHASE_DIR ?= $(BUILD)/checks/reset_phase
-RESET_PHASE_JOBS := 3
+RESET_PHASE_JOBS ?= 6
 # Seconds one sweep may take before it counts as a run that did not finish.
 RESET_PHASE_TIMEOUT := 1800
 # Give a number of trials for a short run near the enable's arrival at the edge, or an SDF file
@@ -21,15 +21,16 @@ RESET_PHASE_DELAYS_ff_n40C_1v95 := min
 
 .PHONY: reset-phase reset-phase-cases
 
-reset-phase: $(SRAM_VIEWS)
+reset-phase: $(SRAM_VIEWS) eco-rtl
 	@rm -rf $(RESET_PHASE_DIR)
 	@mkdir -p $(RESET_PHASE_DIR)
 	@echo "reset-phase: netlist $(ROUTED_NETLIST), layout $(ROUTED_DEF)"
 	@started=$$(date +%s); \
 	status=0; \
+	windows=0; \
 	echo "reset-phase: finding each register's value after core reset in the RTL"; \
 	python3 tests/reset_phase/probes.py reference --netlist $(ROUTED_NETLIST) --out $(RESET_PHASE_DIR)/reset_reference_probes.svh || exit 1; \
-	printf '%s\n' $(abspath $(RTL_FILES) tests/reset_phase/reset_reference_tb.sv) > $(RESET_PHASE_DIR)/reference.f; \
+	printf '%s\n' $(abspath $(CHECK_RTL_FILES) tests/reset_phase/reset_reference_tb.sv) > $(RESET_PHASE_DIR)/reference.f; \
 	(cd $(RESET_PHASE_DIR) && $(RESET_REFERENCE_RUN) -I. -f reference.f --top reset_reference_tb > reference.log 2>&1); \
 	grep -q "^RESET REFERENCE DONE" $(RESET_PHASE_DIR)/reference.log || { echo "reset-phase: FAIL: the RTL reference run did not finish"; tail -5 $(RESET_PHASE_DIR)/reference.log; exit 1; }; \
 	echo "reset-phase: $$(grep -c '^RESET_VALUE .* [01]$$' $(RESET_PHASE_DIR)/reference.log) register bits have a value after core reset"; \
@@ -68,6 +69,7 @@ reset-phase: $(SRAM_VIEWS)
 	  echo "reset-phase: $$sweep sweep of $$gate at $$corner"; \
 	  grep -E "^reset_phase_probes" $$run/probes.log; \
 	  grep -E "the enable (follows|does not)|^SUMMARY|^RESET PHASE|^simulator exit" $$run/run.log | sed 's/^/  /'; \
+	  windows=$$((windows + $$(sed -n -E 's/^RESET PHASE WINDOW: .*, ([0-9]+) enable changes.*/\1/p' $$run/run.log | head -1) + 0)); \
 	  if { $(call reset_phase_sdf_check,$$run/run.log,$(RESET_PHASE_DIR)/twtt.$$corner.sdf); }; then \
 	    echo "  SDF read in full"; \
 	  else \
@@ -80,6 +82,7 @@ reset-phase: $(SRAM_VIEWS)
 	  grep -q "^RESET PHASE PASS" $$run/run.log && grep -q "^simulator exit status 0 " $$run/run.log || status=1; \
 	done; done; \
 	echo "reset-phase: $$(( $$(date +%s) - started )) s in all"; \
+	[ $$windows -eq 0 ] || echo "reset-phase: LISTED $$windows enable changes inside a latch window in all sweeps (signoff/pending)"; \
 	if [ $$status -eq 0 ]; then echo "RESET PHASE PASS"; else echo "RESET PHASE FAIL"; fi; \
 	exit $$status
 
