@@ -305,9 +305,15 @@ case.
        harm was found.
      - The case is stated in the plan (Clock gating). The enable is not
        changed, because the RTL is frozen for this release.
-     - open. It needs a testbench run that asserts core reset at each phase
-       of core_clk with the gate closed, planned for the next release, when
-       the testbench may change.
+     - closed for lasting effects by ``make reset-phase`` (release 1.3's
+       netlist, run 40, with SDF at ss and ff): in 454 trials with the gate
+       closed the shortest high pulse on a ranging-gated net was 5.865 ns
+       (clockgate$_159/GCLK, ss, reset 1.859 ns before the gate's clock
+       edge) against a minimum width of 0.978 ns, no register took a short
+       pulse, none was off its reset value after the reset, and no macro word
+       changed. The enable changed inside the latch's window in 7 trials,
+       which the cell model shows as a whole pulse or none; that hazard stands
+       in ``signoff/pending`` with its fix for an RTL release
    * - PR2
      - document
      - The plan's read-side paragraph gave the re-centring step as clamped to
@@ -443,7 +449,13 @@ and din0, read data 0.38 to 0.53 ns after the falling edge, minimum pulse
        on clock edges and are not affected.
      - No change to the RTL. The core reset test at each phase of core_clk
        that row PR1 plans should also watch these two gates.
-     - open
+     - closed for lasting effects by ``make reset-phase`` (release 1.3's
+       netlist): in 1,167 trials with the event gate closed and the count
+       gate closed and open, the shortest high pulse on a gated net was
+       5.935 ns (u_epoch.u_count_gate's output, ss) against 0.655 ns, no
+       register took a short pulse or was off its reset value, and no macro
+       word changed. The enables changed inside their latches' windows in 12
+       trials, listed with row PR1's
    * - RR5
      - low
      - The 64 tap upper gates, like every ``clock_gate`` wrapper, take
