@@ -60,7 +60,9 @@ checks, and ended with exit status 0 after 2,038 s::
 
 The rebuild repeated run 40 exactly: the rebuilt views equal the committed
 ones, the record check holds all 20 recorded figures, and every own figure is
-run 40's.
+run 40's. ``signoff run signoff/twtt.toml --release`` then judged the same
+build under the release bars and gave SIGNOFF PASS (31 checks, lock, rebuilt,
+goals and record among them) after 1,066 s.
 
 Release 1.2 against release 1.3
 -------------------------------
@@ -166,6 +168,10 @@ it reports every group of both modes in ``build/twtt/checks/worst_paths.*``.
 
 Tests
 -----
+
+Sign-off's equiv and rtl checks passed with the 153 spare flops in the
+netlist: they drive nothing, so neither check took one for an unmatched
+register, and no declaration of logic that the RTL lacks was needed.
 
 Every own check passed on run 40: spares, lane spread, clock tree (limits),
 gated share, idle power, SRAM slew in both modes, SRAM edges, scan shift

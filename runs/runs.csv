@@ -39,3 +39,4 @@ run,record,stage,num_taps,wns_core_clk_ns,tns_ns,hold_ns,overflow_tracks,drc,cel
 38,21_power_release.rst,signoff,32,0.977,0.000,0.124,,0,467898,34396,41303
 39,23_release.rst,signoff,32,1.359,0.000,0.125,,0,478430,34396,
 40,23_release.rst,signoff,32,0.606,0.000,0.127,,0,473019,34396,41955
+41,24_release.rst,signoff,32,0.606,0.000,0.127,,0,473019,35070,41955
