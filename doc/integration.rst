@@ -3,8 +3,8 @@ Integration notes
 
 ``twtt`` reaches the chip top as a hard macro. You place it, connect its two
 supplies and its 163 signal pins, time the chip with its models and run its scan
-chains. Everything here comes from the layout of run 38 (release 1.2) in the
-runs table, recorded in ``runs/21_power_release.rst``, unless a figure names
+chains. Everything here was measured on the layout of run 41 (release 1.4) in
+the runs table, recorded in ``runs/24_release.rst``, unless a figure names
 another source. ``make views`` writes the hand-off files into
 ``build/twtt/handoff``, and the abstract and the six models are also committed
 in ``views/``:
@@ -20,12 +20,13 @@ in ``views/``:
    * - ``twtt.lef``
      - the abstract, with li1 and met1 to met5 blocked over the whole die
    * - ``twtt.v``
-     - the routed netlist with its 39 antenna diodes, without taps, fill and
+     - the routed netlist with its 42 antenna diodes, without taps, fill and
        decaps
    * - ``twtt.CORNER.spef``
      - parasitics of ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, extracted
        with the kit's max, nom and min rules from the same DEF and by the same
-       extractor as in sign-off
+       extractor as in sign-off, but without sign-off's via resistances (see
+       `Clocks`_)
    * - ``twtt.CORNER.MODE.lib``
      - the timing model of each corner in the modes func and shift
    * - ``twtt.func.sdc``, ``twtt.shift.sdc``
@@ -37,20 +38,24 @@ example to try a change of its budgets, and use the models at the chip top. The
 clocks in them are propagated, and each core_clk and hclk budget keeps its
 reference pin, a register that its clock reaches near the mean arrival, so the
 budgets count from the same point as in `Timing at the boundary`_. Timed this
-way with the ss SPEF, the worst setup slack is +0.976 ns and lb_adc_en keeps
-+3.994 ns, as in the worst-path report of the same layout.
+way with the ss SPEF of run 41, the worst setup slack is +0.610 ns and
+lb_adc_en keeps +4.005 ns, as in the worst-path report of the same layout.
+Sign-off, on its own extraction, reports +0.606 ns on the same path.
 
 Outline and pins
 ----------------
 
-The die is 1,998.06 by 1,336.92 um (2,671,246 um2, aspect 1.494), with its
-origin at the lower left corner (``FOREIGN twtt 0 0``). The core lies at least
-15 um inside the die edges. That margin holds no rows, and the pins sit on the
-die edge. The positions below are pin centres in the abstract of run 38
-(release 1.2), and the DEF of the same layout (``build/twtt/views/final.def``)
-gives the same ones for all 163 signal pins. The west and east pins are met3
-shapes of 0.8 by 0.3 um, and the north and south pins met2 shapes of 0.14 by
-0.485 um.
+The die is 2,005.42 by 1,336.92 um (2,681,086 um2, aspect 1.500), with its
+origin at the lower left corner (``FOREIGN twtt 0 0``). Release 1.3 widened it
+by 7.36 um, from release 1.2's 1,998.06 um, when it added the spare cells.
+The core lies at least 15 um inside the die edges. That margin holds no rows,
+and the pins sit on the die edge. The positions below are pin centres in the
+abstract of run 41 (release 1.4), and the DEF of the same layout
+(``build/twtt/views/final.def``) gives the same ones for all 163 signal pins.
+The west pins kept release 1.2's positions. The east, north and south pins
+were placed again for release 1.3, so most of them moved and their order
+changed. The west and east pins are met3 shapes of 0.8 by 0.3 um, and the
+north and south pins met2 shapes of 0.14 by 0.485 um.
 
 .. list-table::
    :header-rows: 1
@@ -77,26 +82,27 @@ shapes of 0.8 by 0.3 um, and the north and south pins met2 shapes of 0.14 by
      - y = 723.86 (rx_rst_n) to 843.54 (rx_ovr), rx_fclk at 783.70
    * - modulator and PPS
      - east, met3
-     - mod_epoch, mod_chip, pps_in
-     - 9.52 um, then 1.36 um
-     - y = 770.10 (mod_epoch) to 780.98 (pps_in), mod_chip at 779.62
+     - mod_chip, mod_epoch, pps_in
+     - 9.52 um, then 5.44 um
+     - y = 771.46 (mod_chip) to 786.42 (pps_in), mod_epoch at 780.98
    * - AHB-Lite and irq, 93 pins
      - north, met2
-     - as the pin placer chose, not by bus: 70 pins from haddr[0] to
-       htrans[0], then hrdata[27] alone, and 22 pins from hresetn to
-       hrdata[0]
+     - as the pin placer chose, not by bus: 50 pins from haddr[10] to
+       htrans[0], then seven hrdata pins (hrdata[25] to hrdata[23]) with
+       gaps between them, and after a gap of 35 um 36 pins from hclk to
+       haddr[0]
      - 0.92 um
-     - x = 1,398.63 (haddr[0]) to 1,525.59 (hrdata[0]), hclk at 1,461.19,
-       hresetn at 1,506.27, irq at 1,458.43
+     - x = 1,402.31 (haddr[10]) to 1,529.27 (haddr[0]), hclk at 1,497.07,
+       hresetn at 1,508.11, irq at 1,502.59
    * - core clock, core reset and scan, 20 pins
      - south, met2
-     - scan_in[7], scan_out[7], scan_in[1], scan_out[0], scan_in[2],
-       scan_out[1], scan_mode, then after a gap of 23 um scan_en, core_clk,
-       scan_in[4], scan_in[0], scan_out[5], scan_in[6], scan_in[5],
-       core_rst_n, scan_out[4], scan_out[6], scan_in[3], scan_out[2],
+     - scan_in[2], scan_out[1], scan_in[7], scan_out[7], scan_out[0],
+       scan_in[1], scan_mode, then after a gap of 23 um core_clk, scan_en,
+       scan_out[6], scan_in[4], scan_in[0], scan_out[5], scan_in[6],
+       scan_out[4], scan_in[5], core_rst_n, scan_out[2], scan_in[3],
        scan_out[3]
      - 0.92 um
-     - x = 698.51 (scan_in[7]) to 738.07 (scan_out[3]), core_clk at 727.95
+     - x = 698.51 (scan_in[2]) to 738.07 (scan_out[3]), core_clk at 727.03
 
 Each ADC lane group is centred on its forwarded clock pin, as the
 specification asks. Read the exact position of any AHB pin from the abstract.
@@ -105,6 +111,22 @@ The abstract blocks li1 and met1 to met5 over the whole die, so your router
 must not cross the block on any layer. Reach every signal pin from outside the
 die, on its own layer, and the supply pins at the die edge (see `Supplies and
 power`_).
+
+Spare cells and release 1.4
+---------------------------
+
+Release 1.3 (run 40) placed 51 clusters of spare cells in the base layers, so
+that a later fix to the block needs only its metal layers. ``make spares``
+lists every spare cell by cluster, cell, place and state. The spares are
+internal to the block and ask nothing of the chip top.
+
+Release 1.4 (run 41) is a metal-only change of release 1.3. The correlator's
+64 upper clock gates take scan_en as their test enable, fed through 11 of the
+spare buffers, and no cell was added, removed, resized or moved. The outline,
+the pins and the blockages are therefore release 1.3's, and the abstract
+``twtt.lef`` of release 1.4 is identical to release 1.3's, byte for byte. If
+your floorplan already holds release 1.3, take the new GDS, netlist, SPEF and
+models, and keep the abstract.
 
 Supplies and power
 ------------------
@@ -116,10 +138,12 @@ VGND, VNB and vssd1 join VSS. The block's grid is met1 rails, met4 straps
 macros and join their met4 supply stripes.
 
 Every met5 strap runs horizontally across the whole die, from x = 0 to
-1,998.06 um, and ends in a supply pin at each die edge. The pins are met5
+2,005.42 um, and ends in a supply pin at each die edge. The pins are met5
 squares of 1.6 by 1.6 um, at x = 0 to 1.6 um on the west edge and at
-x = 1,996.46 to 1,998.06 um on the east edge. They are the block's only supply
-pins:
+x = 2,003.82 to 2,005.42 um on the east edge. They are the block's only supply
+pins. The table gives the abstract of run 41 (release 1.4), whose supply pins
+have the same heights as release 1.2's. Only the east column moved, with the
+die edge:
 
 .. list-table::
    :header-rows: 1
@@ -152,8 +176,8 @@ IR drop. The specification's limit of 3% per rail covers the block and the
 levels above it together, because their drops add. The block's share is 1.0%
 (18 mV at 1.8 V), derived in the plan (section Floorplan, Power grid), and
 sign-off holds the block to it. The other 2.0% (36 mV) is left to your grid,
-from the chip's supply pads to the block's pins. Sign-off of run 38 (release
-1.2) fed each net at its pins alone, at tt and 1.8 V with 50.10 mW drawn:
+from the chip's supply pads to the block's pins. Sign-off of run 41 (release
+1.4) fed each net at its pins alone, at tt and 1.8 V with 49.93 mW drawn:
 
 .. list-table::
    :header-rows: 1
@@ -163,24 +187,32 @@ from the chip's supply pads to the block's pins. Sign-off of run 38 (release
      - worst place
      - current through the west and east pins
    * - VDD
-     - 0.127% (2.28 mV)
-     - a correlator cell (``_27988_``), at (634.57, 636.48)
-     - 15.4 and 12.5 mA, at most 1.5 mA a pin
+     - 0.122% (2.20 mV)
+     - a buffer of the ranging clock's spine (``clk_ranging_spine_2``), at
+       (1,006.94, 674.56)
+     - 15.4 and 12.3 mA, at most 1.5 mA a pin
    * - VSS
-     - 0.120% (2.15 mV)
-     - a correlator cell (``_27995_``), at (634.57, 639.20)
-     - 15.3 and 12.5 mA, at most 1.7 mA a pin
+     - 0.116% (2.09 mV)
+     - the clock driver of a correlator group's gate
+       (``clk_u_corr_g_group_0__u_group_u_gate_active_u_cell_driver``), at
+       (530.84, 742.56)
+     - 15.4 and 12.3 mA, at most 1.7 mA a pin
 
-Of the 50.10 mW, 30.12 mW is the macros' (the SRAM view's power plus the 5 mW
-a macro that the specification sets for this analysis). The SRAMs have a
+The drops are read from sign-off's voltage and current files of run 41, and
+the pin currents are the sums over the met5 segments that leave each edge's
+pins. Of the 49.93 mW, 30.12 mW is the macros' (the SRAM view's power plus the
+5 mW a macro that the specification sets for this analysis). The SRAMs have a
 typical view only, so these figures are estimates. Sign-off reports current
-density without judging it. In run 38 the densest segments lie on the edge
+density without judging it. In run 41 the densest segments lie on the edge
 macros' own met4 supply stripes, 1.74 um wide, where the met5 straps join
-them (x = 20.81 um on VDD and 1,980.83 um on VSS), with 1.75 and 1.85 mA in
-one segment (1.1 mA per um of width). A feed from one edge alone was not run.
-The plan's hand estimate puts it at 0.72%, still within the block's share.
+them (x = 20.81 um on VDD and 1,988.19 um on VSS), with 1.74 and 1.78 mA in
+one segment (1.0 mA per um of width). A feed from one edge alone was not run
+by sign-off. The plan's hand estimate puts it at 0.72% for 62 mW (section
+Floorplan, Power grid). The same estimate for run 41's 2,005.42 um straps and
+sign-off's 49.93 mW gives 10.5 mV (0.59%). Both are within the block's
+share.
 
-Power. The block's own check (``make idle-power``, run 38, release 1.2)
+Power. The block's own check (``make idle-power``, run 41, release 1.4)
 compares two windows of the testbench workload of the same length, one at full
 load with partner ranging on and one with ranging idle. lb_fclk was stopped in
 both, as outside calibration epochs. Sign-off reports the average over the whole
@@ -189,32 +221,35 @@ workload at tt.
 .. list-table::
    :header-rows: 1
 
-   * - figure (run 38, release 1.2)
+   * - figure (run 41, release 1.4)
      - ss_100C_1v60
      - tt_025C_1v80
    * - cells at full load (clock tree)
-     - 17.40 mW (7.95 mW)
-     - 21.33 mW (9.73 mW)
+     - 17.256 mW (7.879 mW)
+     - 21.161 mW (9.655 mW)
    * - cells with ranging idle (clock tree)
-     - 1.67 mW (1.09 mW)
-     - 1.70 mW (1.29 mW)
+     - 1.588 mW (1.003 mW)
+     - 1.598 mW (1.190 mW)
    * - idle over full load
-     - 9.6%
-     - 8.0%
+     - 9.2%
+     - 7.5%
    * - six SRAMs at full load, idle
-     - 0.23 mW, 0.10 mW
-     - 0.23 mW, 0.10 mW
+     - 0.232 mW, 0.097 mW
+     - 0.232 mW, 0.097 mW
    * - sign-off, whole workload
      - not run
-     - 50.10 mW
+     - 49.93 mW
 
 The SRAMs have a typical view only, so their figures are the same at both
 corners and are estimates. Each macro is clocked only for its accesses, so
-the view's figures are small. Sign-off's 50.10 mW is 20.0 mW of cells and
-30.1 mW of macros, which is the SRAM view's 0.1 mW plus the 5 mW a macro that
-the specification sets for the IR-drop analysis. For the chip's supply
-budget at full load, 21.3 mW of cells and 30 mW for the macros (51.3 mW at
-tt) covers both SRAM estimates.
+the view's figures are small. Sign-off's 49.93 mW is 19.81 mW of cells and
+30.12 mW of macros, which is the SRAM view's 0.12 mW plus the 5 mW a macro
+that the specification sets for the IR-drop analysis. For the chip's supply
+budget at full load, 21.2 mW of cells and 30 mW for the macros (51.2 mW at
+tt) covers both SRAM estimates. The figures include the 765 spare cells and
+ties. The free ones add only their leakage, 5.76 uW at ss by the Liberty's
+cell leakage, and the 11 spare buffers that release 1.4 uses switch only with
+scan_en.
 
 Clocks
 ------
@@ -266,96 +301,107 @@ registers:
      - with the block's 5% derate, early to late (ns)
    * - core_clk
      - ss
-     - 2.781
-     - 2.620 to 2.916
-     - 2.489 to 3.062
+     - 2.724
+     - 2.569 to 2.912
+     - 2.440 to 3.058
    * - core_clk
      - tt
-     - 1.516
-     - 1.420 to 1.603
-     - 1.349 to 1.684
+     - 1.489
+     - 1.391 to 1.601
+     - 1.321 to 1.681
    * - core_clk
      - ff
-     - 0.998
-     - 0.935 to 1.068
-     - 0.888 to 1.122
+     - 0.980
+     - 0.915 to 1.052
+     - 0.869 to 1.105
    * - rx_fclk
-     - ss
-     - 1.260
-     - 1.255 to 1.265
-     - 1.192 to 1.328
-   * - rx_fclk
-     - tt
-     - 0.699
-     - 0.694 to 0.706
-     - 0.659 to 0.741
-   * - rx_fclk
-     - ff
-     - 0.470
-     - 0.466 to 0.477
-     - 0.443 to 0.501
-   * - lb_fclk
      - ss
      - 1.346
-     - 1.328 to 1.352
-     - 1.262 to 1.420
+     - 1.339 to 1.378
+     - 1.272 to 1.447
+   * - rx_fclk
+     - tt
+     - 0.743
+     - 0.738 to 0.768
+     - 0.701 to 0.806
+   * - rx_fclk
+     - ff
+     - 0.501
+     - 0.497 to 0.519
+     - 0.472 to 0.545
+   * - lb_fclk
+     - ss
+     - 1.241
+     - 1.229 to 1.246
+     - 1.168 to 1.308
    * - lb_fclk
      - tt
-     - 0.741
-     - 0.738 to 0.743
-     - 0.701 to 0.780
+     - 0.690
+     - 0.683 to 0.693
+     - 0.649 to 0.728
    * - lb_fclk
      - ff
-     - 0.498
-     - 0.497 to 0.500
-     - 0.472 to 0.525
+     - 0.465
+     - 0.459 to 0.467
+     - 0.436 to 0.490
    * - hclk
      - ss
-     - 0.725
-     - 0.706 to 0.738
-     - 0.670 to 0.775
+     - 0.891
+     - 0.847 to 0.943
+     - 0.804 to 0.990
    * - hclk
      - tt
-     - 0.406
-     - 0.396 to 0.418
-     - 0.376 to 0.439
+     - 0.489
+     - 0.476 to 0.511
+     - 0.452 to 0.536
    * - hclk
      - ff
-     - 0.274
-     - 0.266 to 0.289
-     - 0.253 to 0.303
+     - 0.329
+     - 0.322 to 0.341
+     - 0.306 to 0.358
 
-These figures were measured on the hand-off files of run 38 (release 1.2),
+These figures were measured on the hand-off files of run 41 (release 1.4),
 the routed netlist ``twtt.v`` with its antenna diodes and the SPEF of each
 corner, in one OpenSTA session a corner with that corner's cell Liberty and
 the SRAMs' typical view. The four clocks were propagated from their pins at a
 0.1 ns input transition, with scan_mode and scan_en at 0. The mean is the
 average, over the clock's edge-triggered registers (8,291, 200, 200 and 93),
 of the midpoint between early and late arrival. Clock gates, the scan lockup
-latch and the SRAMs are left out. Without derate, the SRAMs' clock pins see
-core_clk at 2.725 to 2.786 ns at ss and the lockup latch sees rx_fclk at
-1.233 ns. A 0.2 ns transition at the pin adds about 0.05 ns at ss, 0.03 ns at
-tt and 0.02 ns at ff. Sign-off drives each clock pin from a buf_4 and reports
-the mean from that buffer's input, which at ss is 2.822 ns for core_clk. The
-same session with a buf_4 on each clock pin gives 2.816 ns, and every clock
-at every corner comes within 8 ps of sign-off's mean, so the hand-off
-parasitics reproduce sign-off's clock arrivals.
+latch and the SRAMs are left out. The spare flops carry no clock and are not
+counted. Without derate, the SRAMs' clock pins see core_clk at 2.627 to
+2.725 ns at ss and the lockup latch sees rx_fclk at 1.270 ns. A 0.2 ns
+transition at the pin adds about 0.04 ns at ss, 0.03 ns at tt and 0.02 ns at
+ff.
+
+Sign-off drives each clock pin from a buf_4 and reports the mean from that
+buffer's input. The same session with a buf_4 on each clock pin comes within
+1.3 ps of sign-off's mean for rx_fclk, lb_fclk and hclk at every corner, but
+gives core_clk 20 to 27 ps earlier than sign-off does (2.756 against
+2.782 ns at ss, 1.496 against 1.519 ns at tt, 0.983 against 1.003 ns at ff).
+Sign-off sets a resistance for each via layer before it extracts the same
+layout, which the hand-off extraction does not. Its parasitics give every net
+the same capacitance as the hand-off SPEF but more resistance (491 against
+337 ohm on ``clk_ranging_riser_net``, a net of the core_clk trunk), which
+slows the long core_clk trunk most. Read with sign-off's ss parasitics, the
+same session gives sign-off's 2.782 ns.
 
 The late core_clk figure at ss is the one that the specification limits to
-3.5 ns. At the table's 0.1 ns transition it is 3.062 ns. Driven from a buf_4,
-as in the block's constraints, it is 3.097 ns, which is also the figure of
-the block's check ``make clock-tree`` (run 38, release 1.2), with a skew of
-0.311 ns. This misses the block's aim of 3.0 ns and stays within the 3.5 ns
-limit. Your core_clk tree must allow for the full 3.097 ns when it balances
-the block against its other sinks. That is 0.144 ns more than the 2.953 ns of
-release 1.1.
+3.5 ns. At the table's 0.1 ns transition it is 3.058 ns. Driven from a buf_4,
+as in the block's constraints, it is 3.090 ns, which is also the figure of
+the block's check ``make clock-tree`` (run 41, release 1.4), with a skew of
+0.358 ns. This misses the block's aim of 3.0 ns and stays within the 3.5 ns
+limit. Read with sign-off's ss parasitics (above), the same late figure is
+3.130 ns. Your core_clk tree must allow for 3.130 ns when it balances the
+block against its other sinks, which covers both extractions. Release 1.2
+gave 3.097 ns by the block's check.
 
 The ADC clocks are not balanced at the top. Their lanes are timed against the
 forwarded clock at the block's pin, so route each lane group and its clock pin
 with matched delays. The capture is hold-bound, since data changes 1.0 ns
 after the forwarded edge. Inside the block the spread across the 21 lanes of a
-port is 0.288 ns at worst (``make lane-spread``, run 38, release 1.2, against
-0.5 ns).
+port is 0.301 ns at worst, on the loopback port for falling data at ss
+(``make lane-spread``, run 41, release 1.4, against 0.5 ns). The receive port
+spreads 0.118 ns at worst.
 
 Timing at the boundary
 ----------------------
@@ -370,9 +416,10 @@ holds as stated when your tree balances the block's insertion against its own
 sinks. Each budget assumes a buf_4 driving every input and 10 fF on every
 output. Inside the block, each input whose first load lay more than 100 um
 from its pin drives a buf_4 placed just inside the core beside the pin. In
-run 38 (release 1.2) these are 19 inputs: scan_in[0] to [7], pps_in,
-core_rst_n, rx_ovr, haddr[12], haddr[13], hwdata[1], hwdata[2], hwdata[5] to
-[7] and hwrite.
+run 41 (release 1.4) these are 19 inputs, as placed for release 1.3:
+scan_in[0] to [5], scan_in[7], scan_en, scan_mode, pps_in, core_rst_n,
+lb_q[6], lb_q[7], haddr[14], haddr[15], hwdata[27], hwdata[30], hwdata[31]
+and hwrite.
 
 .. list-table::
    :header-rows: 1
@@ -381,43 +428,43 @@ core_rst_n, rx_ovr, haddr[12], haddr[13], hwdata[1], hwdata[2], hwdata[5] to
      - clock
      - func
      - shift (20 MHz)
-     - worst slack, func, run 38 (setup at ss, hold at ff)
+     - worst slack, func, run 41 (setup at ss, hold at ff)
    * - rx_i, rx_q, rx_ovr
      - rx_fclk
      - input 1.0 to 6.1 ns, at the pin
      - input 1.0 to 6.1 ns
-     - +5.111, +0.823 ns
+     - +5.327, +0.797 ns
    * - lb_i, lb_q, lb_ovr
      - lb_fclk
      - input 1.0 to 6.1 ns, at the pin
      - input 1.0 to 6.1 ns
-     - +5.344, +0.822 ns
+     - +5.036, +0.844 ns
    * - mod_epoch, mod_chip, lb_adc_en
      - core_clk
      - output 0.0 to 5.5 ns
      - output 0.0 to 5.5 ns
-     - +3.994 (lb_adc_en), +0.487 ns (mod_epoch)
+     - +4.005 (lb_adc_en), +0.452 ns (mod_epoch)
    * - pps_in
      - core_clk
      - input 0.0 to 4.9 ns
      - input 0.0 to 4.9 ns
-     - +5.101, +0.139 ns
+     - +5.070, +0.202 ns
    * - hsel, haddr, htrans, hwrite, hsize, hready, hwdata, hresetn
      - hclk
      - input 0.0 to 9.0 ns
      - input 0.0 to 9.0 ns
-     - +8.249, +0.137 ns
+     - +7.739, +0.135 ns
    * - hrdata, hreadyout, hresp, irq
      - hclk
      - output 0.0 to 9.0 ns
      - output 0.0 to 9.0 ns
-     - +8.630, +0.265 ns
+     - +8.748, +0.255 ns
    * - scan_in[5:0], scan_out[5:0]
      - core_clk
      - 0.0 to 2.4 ns
      - 0.0 to 10.0 ns
-     - +6.007 (in), +6.838 ns (out) for all scan pins, hold +0.240 and
-       +0.548 ns
+     - +6.157 (in), +5.334 ns (out) for all scan pins, hold +0.302 and
+       +0.565 ns
    * - scan_in[6], scan_out[6]
      - hclk
      - 0.0 to 4.0 ns
@@ -439,11 +486,11 @@ core_rst_n, rx_ovr, haddr[12], haddr[13], hwdata[1], hwdata[2], hwdata[5] to
      - held at 1
      -
 
-The slacks are those of ``make worst-paths`` on run 38 (release 1.2). In the
-shift mode every setup slack at the ports with a budget is above +36 ns, and
-hold is as in the functional mode except for the ADC lanes (+1.30 ns). The
-smallest margins are the hold of the AHB inputs (+0.137 ns) and of pps_in
-(+0.139 ns).
+The slacks are those of ``make worst-paths`` on run 41 (release 1.4), and the
+hand-off SDC files of run 41 hold the budgets of the table. In the shift mode every setup slack at the ports with a
+budget is above +35 ns, and hold is as in the functional mode except for the
+ADC lanes (+1.28 ns). The smallest margins are the hold of the AHB inputs
+(+0.135 ns) and of pps_in (+0.202 ns).
 
 Timing models
 -------------
@@ -456,10 +503,11 @@ its mode's constraints without driving cells and with propagated clocks, so
 its arcs take the input transition and the load that your design gives. The
 models hold timing only, no power. The writer leaves out path exceptions with
 ``-through`` or ``-to``, so a model may be tighter than the block. No arc of
-the models passes through an SRAM. Timing run 38's hand-off netlist with the
+the models passes through an SRAM. Timing run 41's hand-off netlist with the
 hand-off constraints (func and shift at ss, func at ff) found no path from an
-input to an SRAM pin and none from an SRAM to an output, so the SRAMs'
-typical-only view does not enter the models.
+input to an SRAM pin and none from an SRAM to an output, constrained or not,
+so the SRAMs' typical-only view does not enter the models. The same search
+finds paths from registers into the SRAMs and from the SRAMs to registers.
 
 Derate the twtt instance at the top with the chip's 5% early and late derate,
 like any other cell. The models' setup and hold arcs already include the
@@ -471,19 +519,24 @@ times the models in the same way.
 Each clock pin carries min_clock_tree_path and max_clock_tree_path arcs,
 without derate, for the earliest and latest clock pin of the domain with the
 SRAMs and the lockup latch included. At a 0.1 ns transition, the models of
-run 38 (release 1.2) agree within 1 ps with the earliest and latest clock pin
+run 41 (release 1.4) agree within 1 ps with the earliest and latest clock pin
 in the measurement of the insertion table, for every clock, corner and mode.
-At ss they give 2.619 and 2.916 ns for core_clk and 1.233 and 1.265 ns for
-rx_fclk, whose earliest pin is the lockup latch.
+At ss they give 2.569 and 2.912 ns for core_clk and 1.270 and 1.378 ns for
+rx_fclk, whose earliest pin is the lockup latch. Like the table, they rest on
+the hand-off SPEF, so their core_clk arcs are 20 to 40 ps shorter than
+sign-off's parasitics give (see `Clocks`_).
 
 The check ``make boundary-model`` times each port group at every corner and
 mode through the model and through the routed netlist with its SPEF, with a
 buf_4 driving every input, 10 fF on every output and the derates on both
-sides. On run 38 (release 1.2) every group agrees within 3.6 ps, against a
-tolerance of 10 ps or 1% of the arc, whichever is larger. The method is in
-``runs/15_handoff.rst``. The models belong to run 38's layout only. After a
-change of the layout ``make update-views`` writes them again, and sign-off
-holds the committed copies equal to the built ones within 1%.
+sides. On run 41 (release 1.4) every group agrees within 5.3 ps at ss,
+2.2 ps at tt and 1.7 ps at ff, against a tolerance of 10 ps or 1% of the arc,
+whichever is larger. The method is in ``runs/15_handoff.rst``. The models
+belong to run 41's layout only. Release 1.4's rerouting changed their table
+values by up to 9 ps against release 1.3's, so take the new ones even though
+the abstract stays. After a change of the layout ``make update-views`` writes
+them again, and sign-off holds the committed copies equal to the built ones
+within 1%.
 
 Resets
 ------
@@ -544,9 +597,11 @@ Scan
 ----
 
 The block has eight chains, stitched by location after placement. Their
-lengths come from the placement log of run 38, release 1.2
-(``3_1_place_gp_skip_io.log``), and ``make scan-shift`` shifted a marker
-through every chain of run 38's routed netlist at 20 MHz (SCAN PASS).
+lengths come from the placement log of release 1.3's layout (run 40,
+``3_1_place_gp_skip_io.log``), which release 1.4 keeps, and ``make
+scan-shift`` shifted a marker through every chain of run 41's routed netlist
+at 20 MHz (SCAN PASS). The lengths are the same as in release 1.2, since the
+spare flops stay outside the chains.
 
 .. list-table::
    :header-rows: 1
@@ -569,10 +624,12 @@ through every chain of run 38's routed netlist at 20 MHz (SCAN PASS).
 
 The longest chain takes 1,382 shift cycles, 69.1 us at 20 MHz. In the
 functional mode you hold scan_mode and scan_en at 0. To shift, hold both at 1
-and run every clock at 20 MHz. With scan_mode high every clock gate of the
-RTL is open and every reset synchronizer passes its raw reset pin, so hold
-core_rst_n, rx_rst_n and lb_rst_n high while shifting. scan_en also opens the
-clock gates that synthesis inferred.
+and run every clock at 20 MHz. With scan_mode high every reset synchronizer
+passes its raw reset pin, so hold core_rst_n, rx_rst_n and lb_rst_n high while
+shifting. scan_mode also opens every clock gate of the RTL except the
+correlator's 64 upper tap gates, which since release 1.4 take scan_en as their
+test enable. scan_en opens those and the clock gates that synthesis inferred.
+In a capture cycle the upper tap gates therefore follow their own enables.
 
 The lockup latch (``scan_lockup``) is transparent while rx_fclk is low and
 holds the last rx_fclk bit of chain 7 through the high phase. Drive rx_fclk and
