@@ -130,7 +130,36 @@ The equivalence check compared run 41 with the synthesis of the patched RTL
 changed ports anew), and the RTL check with the patched RTL. Every own check
 passed on run 41, the reset phase run included.
 
-@CLONE@
+Release runs
+~~~~~~~~~~~~
+
+Both runs started from a fresh clone of 4a4077f beside the locked files, with
+an empty build folder and an empty HOME. ``make signoff`` extracted commit
+28c6b65, built release 1.3's layout from it, patched and synthesized the RTL,
+ran the ECO, the final report, the GDS and the hand-off views, then sign-off
+and the own checks, and ended with exit status 0 after 2,640 s::
+
+  eco-base: release 1.3 from commit 28c6b65
+  PASS  lock         3 of 3 items passed
+  PASS  rebuilt      7 of 7 items passed
+  PASS  frozen       4 of 4 items passed
+  PASS  goals        5 of 5 items passed
+  PASS  record       20 of 20 items passed
+  SIGNOFF PASS twtt: 32 passed; not applicable: levels, faults
+  RESET PHASE PASS
+  make signoff: clock_tree: AIM MISS insertion 3.090 ns over the aim of 3.000 ns
+  make signoff: idle_power: AIM MISS full_load 17.256 mW over the aim of 15.9 mW
+
+The rebuild repeated run 41 exactly: the rebuilt views equal the committed
+ones and the record check holds all 20 figures of run 41.
+``signoff run signoff/twtt.toml --release`` then judged the same build under
+the release bars and gave SIGNOFF PASS (32 checks, frozen, lock, rebuilt,
+goals and record among them) after 1,014 s.
+
+``make ci`` from another fresh clone of 4a4077f, with an empty build folder
+and HOME, passed its 7 steps in 520 s. ``make check-scripts`` on the release
+tree passed 32 of 32: every own check failed on its bad input and passed on
+run 41, the capture test with all 128 faults detected.
 
 Release 1.3 against release 1.4
 -------------------------------
