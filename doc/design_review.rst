@@ -667,6 +667,42 @@ filter, the front end, the history controller, the constraints beyond the
 scan lines, ``flow/scan_stitch.tcl`` and ``flow/scan_swap.tcl`` beyond their
 test enable handling, and the run records.
 
+Release 1.5
+-----------
+
+Release 1.5 closes the enable-window hazard that rows PR1 and RR4 left
+behind. Its RTL change is row GR1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - id
+     - severity
+     - failing case
+     - what was done
+     - covered by
+   * - GR1
+     - medium
+     - Core reset reached the enables of the ranging gate and of the epoch
+       timer's count and event gates asynchronously, through the ranging
+       gate's own reset term and through the registers behind each enable
+       that the core reset clears or sets. When core_rst_n fell at one phase
+       of each core_clk period, an enable changed inside its latch's setup
+       and hold window: 19 of 1,621 trials of ``make reset-phase`` on release
+       1.3's netlist. No trial showed a short pulse or a lasting effect, but
+       the cell model cannot show what a metastable latch passes.
+     - Those registers and the reset term take a gate reset,
+       ``core_arst_n | (core_srst_n & ~scan_mode)``, which is asserted after
+       the first core_clk edge once core_rst_n falls and released with the
+       synchronized core reset, so every enable changes only just after a
+       clock edge. lb_adc_en is and'ed with the synchronized core reset at
+       the pin, so it still falls at once. Made in the metal layers of
+       release 1.4 with spare cells, as the plan's Clocks and resets section
+       describes.
+     - ``make reset-phase`` (fails on an enable change in a window; its
+       bad case is release 1.4's netlist)
+
 Not yet reviewed
 ----------------
 
