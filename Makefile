@@ -27,20 +27,24 @@ LOGS := $(WORK)/logs/sky130hd/$(DESIGN)/base
 REPORTS := $(WORK)/reports/sky130hd/$(DESIGN)/base
 VIEWS := $(BUILD)/views
 
-# The release is a metal-only ECO of release 1.3 (review row RR5). Release 1.3's routed database is
-# rebuilt from its own commit in a folder of its own, and FINAL holds the ECO's results, which the
-# views, the pictures and the own checks read.
+# The release is a metal-only ECO of release 1.4 (review row GR1), which is itself a metal-only ECO
+# of release 1.3 (review row RR5). Release 1.3's routed database is rebuilt from its own commit in a
+# folder of its own. TEST_ENABLE holds release 1.4's results, and FINAL those of release 1.5, which
+# the views, the pictures and the own checks read.
 ECO_BASE_COMMIT := 28c6b65
 ECO_BASE := $(abspath $(BUILD))/base
 ECO_BASE_RESULTS := $(ECO_BASE)/$(DESIGN)/orfs/results/sky130hd/$(DESIGN)/base
 ECO_BASE_LOGS := $(ECO_BASE)/$(DESIGN)/orfs/logs/sky130hd/$(DESIGN)/base
-FINAL := $(WORK)/results/sky130hd/$(DESIGN)/eco
-FINAL_LOGS := $(WORK)/logs/sky130hd/$(DESIGN)/eco
+TEST_ENABLE := $(WORK)/results/sky130hd/$(DESIGN)/eco
+TEST_ENABLE_LOGS := $(WORK)/logs/sky130hd/$(DESIGN)/eco
+FINAL := $(WORK)/results/sky130hd/$(DESIGN)/gate_reset
+FINAL_LOGS := $(WORK)/logs/sky130hd/$(DESIGN)/gate_reset
 
-# The ECO's RTL change stands as patches in eco/, which make applies to a copy of rtl/. rtl/ and the
-# flow stay as release 1.3 froze them. The release's own checks and sign-off read the patched copy,
-# and its synthesis is the netlist that the equivalence check compares the layout with.
-ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+# Each ECO's RTL change stands as a patch in eco/, which make applies, in release order, to a copy of
+# rtl/. rtl/ and the flow stay as release 1.3 froze them. The release's own checks and sign-off read
+# the patched copy, and its synthesis is the netlist that the equivalence check compares the layout
+# with.
+ECO_PATCHES := eco/rr5_test_enable.patch eco/gr1_gate_reset.patch
 ECO_RTL := $(BUILD)/eco_rtl
 ECO_RTL_FILES = $(patsubst $(RTL_DIR)/%,$(ECO_RTL)/rtl/%,$(RTL_FILES))
 ECO_SYNTH_NETLIST := $(BUILD)/eco_synth/synth/$(DESIGN).v
@@ -54,9 +58,10 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
 	WORK_HOME=$(WORK) FLOW_VARIANT=base NUM_CORES=$(NUM_CORES) OPENROAD_EXE=$(PNR_EXE) TWTT_KIT=$(KIT) \
 	KLAYOUT_TECH_FILE=$(KIT)/sky130hd.lyt
-ORFS_ECO = $(subst FLOW_VARIANT=base,FLOW_VARIANT=eco,$(ORFS))
+ORFS_TEST_ENABLE = $(subst FLOW_VARIANT=base,FLOW_VARIANT=eco,$(ORFS))
+ORFS_GATE_RESET = $(subst FLOW_VARIANT=base,FLOW_VARIANT=gate_reset,$(ORFS))
 
-.PHONY: all synth floorplan place cts grt route base-final eco-rtl eco-synth eco-base final gds views update-views eco check-floorplan early signoff ci ci-gate-probe ci-bench ci-place ci-equivalence ci-check-floorplan-cases ci-early pictures check-floorplan-cases equivalence clean FORCE
+.PHONY: all synth floorplan place cts grt route base-final eco-rtl eco-synth eco-base test-enable-final final gds views update-views eco check-floorplan early signoff ci ci-gate-probe ci-bench ci-place ci-equivalence ci-check-floorplan-cases ci-early pictures check-floorplan-cases equivalence clean FORCE
 all: place
 
 # Take a stage's settings from its own sections of the flow configuration.
@@ -227,30 +232,55 @@ $(STAMPS)/eco_test_enable.sum: FORCE eco-base
 	$(call stamp,$(ECO_BASE_RESULTS)/5_route.odb $(ECO_BASE_RESULTS)/5_route.sdc flow/eco_test_enable.tcl flow/liberty.tcl flow/flow.sdc constraints/func.sdc,$(call settings,eco))
 
 ECO_SETTINGS = $(shell sed -n 's/^export \(ECO_[A-Z_]*\) = \(.*\)/\1="\2"/p' flow/config.mk)
-$(FINAL)/6_1_fill.odb: $(STAMPS)/eco_test_enable.sum $(SRAM_VIEWS)
+ECO_ENV = $(ECO_SETTINGS) NUM_CORES=$(NUM_CORES) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(abspath flow) \
+	FLOW_SDC=$(abspath flow/flow.sdc) FUNC_SDC=$(abspath constraints/func.sdc) FILL_CONFIG=$(PLATFORM_DIR)/fill.json \
+	SLOW_LIB_FILES="$(CELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib $(filter %.lib,$(SRAM_VIEWS))" \
+	FAST_LIB_FILES="$(CELL_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(filter %.lib,$(SRAM_VIEWS))"
+
+$(TEST_ENABLE)/6_1_fill.odb: $(STAMPS)/eco_test_enable.sum $(SRAM_VIEWS)
+	@mkdir -p $(TEST_ENABLE) $(TEST_ENABLE_LOGS)
+	cp $(ECO_BASE_RESULTS)/5_route.sdc $(TEST_ENABLE)/5_route.sdc
+	$(ECO_ENV) ECO_IN=$(ECO_BASE_RESULTS)/5_route.odb ECO_OUT=$@.new ECO_DRC_REPORT=$(TEST_ENABLE_LOGS)/6_0_eco_drc.rpt \
+	  $(PNR_EXE) -exit -no_init flow/eco_test_enable.tcl > $(TEST_ENABLE_LOGS)/6_0_eco.log 2>&1 || { tail -20 $(TEST_ENABLE_LOGS)/6_0_eco.log; exit 1; }
+	mv $@.new $@
+	@grep "^ECO:" $(TEST_ENABLE_LOGS)/6_0_eco.log
+
+# release 1.4's final database, and its DEF, from which the frozen check of release 1.5 starts
+$(TEST_ENABLE)/6_final.odb: $(TEST_ENABLE)/6_1_fill.odb
+	$(ORFS_TEST_ENABLE) do-6_1_fill.sdc do-6_final.sdc do-6_report
+
+$(VIEWS)/test_enable_final.def: $(TEST_ENABLE)/6_final.odb
+	@mkdir -p $(VIEWS)
+	EXPORT_ODB=$< EXPORT_DEF=$(abspath $@) $(PNR_EXE) -exit -no_init flow/export.tcl > $(TEST_ENABLE_LOGS)/6_export.log 2>&1
+
+# Take the enables of the ranging gate and the epoch timer's gates out of the asynchronous core reset
+# through spare cells, reroute the changed nets, and lay the metal fill again (flow/eco_gate_reset.tcl).
+$(STAMPS)/eco_gate_reset.sum: FORCE $(TEST_ENABLE)/6_final.odb
+	$(call stamp,$(TEST_ENABLE)/6_final.odb $(TEST_ENABLE)/6_final.sdc flow/eco_gate_reset.tcl flow/liberty.tcl flow/flow.sdc constraints/func.sdc,$(call settings,gate reset))
+
+$(FINAL)/6_1_fill.odb: $(STAMPS)/eco_gate_reset.sum $(SRAM_VIEWS)
 	@mkdir -p $(FINAL) $(FINAL_LOGS)
-	cp $(ECO_BASE_RESULTS)/5_route.sdc $(FINAL)/5_route.sdc
-	$(ECO_SETTINGS) NUM_CORES=$(NUM_CORES) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(abspath flow) \
-	  FLOW_SDC=$(abspath flow/flow.sdc) FUNC_SDC=$(abspath constraints/func.sdc) FILL_CONFIG=$(PLATFORM_DIR)/fill.json \
-	  SLOW_LIB_FILES="$(CELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib $(filter %.lib,$(SRAM_VIEWS))" \
-	  FAST_LIB_FILES="$(CELL_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(filter %.lib,$(SRAM_VIEWS))" \
-	  ECO_IN=$(ECO_BASE_RESULTS)/5_route.odb ECO_OUT=$@.new ECO_DRC_REPORT=$(FINAL_LOGS)/6_0_eco_drc.rpt \
-	  $(PNR_EXE) -exit -no_init flow/eco_test_enable.tcl > $(FINAL_LOGS)/6_0_eco.log 2>&1 || { tail -20 $(FINAL_LOGS)/6_0_eco.log; exit 1; }
+	cp $(TEST_ENABLE)/5_route.sdc $(FINAL)/5_route.sdc
+	$(ECO_ENV) ECO_IN=$(TEST_ENABLE)/6_final.odb ECO_OUT=$@.new ECO_DRC_REPORT=$(FINAL_LOGS)/6_0_eco_drc.rpt \
+	  $(PNR_EXE) -exit -no_init flow/eco_gate_reset.tcl > $(FINAL_LOGS)/6_0_eco.log 2>&1 || { tail -20 $(FINAL_LOGS)/6_0_eco.log; exit 1; }
 	mv $@.new $@
 	@grep "^ECO:" $(FINAL_LOGS)/6_0_eco.log
 
 $(FINAL)/6_final.odb: $(FINAL)/6_1_fill.odb
-	$(ORFS_ECO) do-6_1_fill.sdc do-6_final.sdc do-6_report
-	$(ORFS_ECO) run RUN_SCRIPT=$(abspath flow/report.tcl) RUN_LOG_NAME_STEM=6_timing REPORT_ODB=6_final.odb REPORT_SDC=6_final.sdc \
+	$(ORFS_GATE_RESET) do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(ORFS_GATE_RESET) run RUN_SCRIPT=$(abspath flow/report.tcl) RUN_LOG_NAME_STEM=6_timing REPORT_ODB=6_final.odb REPORT_SDC=6_final.sdc \
 	  REPORT_SPEF=$(FINAL)/6_final.spef > /dev/null
 	@grep "^Summary" $(FINAL_LOGS)/6_timing.log
 	@mkdir -p $(VIEWS)
 	EXPORT_ODB=$@ EXPORT_DEF=$(abspath $(VIEWS))/final.def $(PNR_EXE) -exit -no_init flow/export.tcl > $(FINAL_LOGS)/6_export.log 2>&1
 
-final: $(FINAL)/6_final.odb
+# release 1.4, as its own commit builds it
+test-enable-final: $(TEST_ENABLE)/6_final.odb $(VIEWS)/test_enable_final.def
+
+final: $(FINAL)/6_final.odb $(VIEWS)/test_enable_final.def
 
 gds: $(FINAL)/6_final.odb $(KIT)/sky130hd.lyt
-	$(ORFS_ECO) do-gds
+	$(ORFS_GATE_RESET) do-gds
 
 # hand-off views: GDS, abstract, netlist, SPEF per corner, Liberty per corner and mode, SDC per mode
 PYTHON_EXE ?= python3
@@ -627,14 +657,16 @@ spares:
 own-checks: spares lane-spread clock-tree gated-share idle-power sram-slew sram-edges scan-shift xcheck gate-probe boundary-model reset-phase
 
 # Report the worst path of each path group, setup at ss and hold at ff, in each mode, for the run records.
+# the gates whose enables release 1.5 takes out of the asynchronous core reset
+ECO_RESET_GATES := $(shell sed -n 's/^export ECO_RESET_GATES = //p' flow/config.mk)
 worst-paths:
 	@mkdir -p $(CHECKS)
 	@status=0; \
 	for run in func:ss_100C_1v60:max func:ff_n40C_1v95:min shift:ss_100C_1v60:max shift:ff_n40C_1v95:min; do \
 	  set -- $$(echo $$run | tr : ' '); \
-	  $(CHECK_ENV) CHECK_SDC="$(abspath constraints/$$1.sdc)" CHECK_CORNER=$$2 PATHS_MODE=$$1 PATHS_DELAY=$$3 CHECK_THREADS=4 \
+	  $(CHECK_ENV) CHECK_SDC="$(abspath constraints/$$1.sdc)" CHECK_CORNER=$$2 PATHS_MODE=$$1 PATHS_DELAY=$$3 CHECK_THREADS=4 PATHS_GATES="$(ECO_RESET_GATES)" \
 	    $(VIEW_EXE) -exit -no_init scripts/worst_paths.tcl > $(CHECKS)/worst_paths.$$1.$$2.log 2>&1 || status=1; \
-	  grep -E "^(worst_paths|GROUP|Error)" $(CHECKS)/worst_paths.$$1.$$2.log | grep -v "^worst_paths: reading"; \
+	  grep -E "^(worst_paths|GROUP|NET|Error)" $(CHECKS)/worst_paths.$$1.$$2.log | grep -v "^worst_paths: reading"; \
 	done; \
 	exit $$status
 

@@ -164,3 +164,18 @@ export ECO_GATE_COUNT = 64
 export ECO_STRONG_MIN_LOADS = 5
 export ECO_STRONG_BUFFER = sky130_fd_sc_hd__buf_8
 export ECO_WEAK_BUFFER = sky130_fd_sc_hd__buf_2
+
+# gate reset
+# Release 1.5 moves the registers behind the enables of these gates from the core reset to a gate
+# reset, asserted on the clock edge after the core reset, through spare cells. Beside the clocked
+# reset register, a clkbuf_4 drives the pins within reach and a buf_8 the trunk, which reaches each
+# group beyond through buf_8s at most a hop apart. The loopback request port is then cleared by the
+# core reset at the pin.
+export ECO_RESET_GATES = u_ranging_gate.u_cell u_epoch.u_event_gate.u_cell u_epoch.u_count_gate.u_cell
+export ECO_RESET_SOURCE = u_core_rst.stage2*
+export ECO_CLOCKED_RESET = core_srst_n
+export ECO_RESET_BUFFER = sky130_fd_sc_hd__buf_8
+export ECO_RESET_LOCAL_BUFFER = sky130_fd_sc_hd__clkbuf_4
+export ECO_RESET_REACH_UM = 400
+export ECO_RESET_HOP_UM = 600
+export ECO_RESET_PORT = lb_adc_en

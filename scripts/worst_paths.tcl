@@ -63,4 +63,25 @@ group_path ahb_inputs -from [get_ports {hsel haddr[*] htrans[*] hwrite hsize[*] 
 group_path ahb_outputs -to [get_ports {hrdata[*] hreadyout hresp irq}]
 group_path scan_inputs -from [get_ports {scan_in[*] scan_en}]
 group_path scan_outputs -to [get_ports {scan_out[*]}]
+
+# the gate enables, the gate reset's pins and the loopback request's reset path
+foreach gate [expr {[info exists ::env(PATHS_GATES)] ? $::env(PATHS_GATES) : {}}] {
+  group_path enable_$gate -to [get_pins $gate/GATE]
+}
+set gate_reset_pins {}
+foreach pin [get_pins -quiet -of_objects [get_nets -quiet eco_gate_reset*] -filter "direction == input"] {
+  if {![string match spare_* [get_full_name [get_cells -of_objects $pin]]]} {
+    lappend gate_reset_pins $pin
+  }
+}
+if {[llength $gate_reset_pins] > 0} {
+  group_path gate_reset_pins -to $gate_reset_pins
+  group_path loopback_request_reset -from [get_ports core_rst_n] -to [get_ports lb_adc_en]
+}
+
+# slew, capacitance and fanout of the nets that an ECO made
+foreach net [get_nets -quiet eco_*] {
+  puts "NET [get_full_name $net]: [llength [get_pins -of_objects $net -filter {direction == input}]] loads"
+  report_check_types -max_slew -max_capacitance -max_fanout -net $net -digits 3
+}
 puts "$check_name: done"

@@ -6,14 +6,14 @@ design = "eco/design.json"
 [files]
 synth = "build/twtt/eco_synth/synth/twtt.v"
 def = "build/twtt/views/final.def"
-gds = "build/twtt/orfs/results/sky130hd/twtt/eco/6_final.gds"
+gds = "build/twtt/orfs/results/sky130hd/twtt/gate_reset/6_final.gds"
 
-# Release 1.4 is a metal-only ECO of release 1.3, whose routed layout the Makefile rebuilds from its
-# own commit.
+# Release 1.5 is a metal-only ECO of release 1.4, which is a metal-only ECO of release 1.3. The
+# Makefile rebuilds release 1.3 from its own commit and release 1.4 from it.
 [frozen]
-start = "build/twtt/base/twtt/views/final.def"
+start = "build/twtt/views/test_enable_final.def"
 keep = ["base_layers", "pins", "pin_order", "outline"]
-reason = "the test enables of the correlator's upper gates move onto scan_en through spare buffers, in the metal layers only"
+reason = "the registers behind the enables of the ranging gate and the epoch timer's gates move onto a gate reset that is asserted on a clock edge, and lb_adc_en is cleared at the pin by the asynchronous reset, through spare cells in the metal layers only"
 
 [[mode]]
 name = "func"
