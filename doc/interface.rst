@@ -149,6 +149,17 @@ edge and is captured at the next rising edge. The loopback ADC must start
 lb_fclk and valid data no later than ``LB_LEAD`` - 32 core cycles after
 lb_adc_en rises, and may stop it once lb_adc_en has fallen.
 
+Core reset. lb_adc_en, mod_epoch and mod_chip fall as soon as core_rst_n is
+asserted, whether or not core_clk runs, and every register reads its reset
+value from the first access that the slave accepts after the release. The
+first epoch starts in the third core cycle after core_rst_n rises. Release
+1.5 changes none of this. Inside the block, the registers behind the clock
+gates' enables now clear at the first core_clk edge after core_rst_n falls
+rather than at once, and lb_adc_en is driven from the loopback request through
+a gate that the synchronized core reset closes, so the pin falls at once as
+before. core_clk must run for the reset's minimum length (16 cycles), as it
+already had to.
+
 Bus protocol
 ------------
 

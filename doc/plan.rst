@@ -131,10 +131,88 @@ loopback request threshold. They sit behind the epoch timer's event gate
 (`Clock gating`_), which this reset holds open. These registers reach their
 reset values at the second core_clk edge after core_rst_n is
 asserted. They leave reset one cycle after the epoch counter, so they take the
-first epoch start. The epoch counter, the epoch and chip strobes, lb_adc_en,
-the receive buffer enable, the PPS edge detector, ``PPS_EPOCH`` and
-``PPS_CYCLE`` keep the asynchronous reset, so mod_epoch, mod_chip and lb_adc_en
-fall as soon as the reset is asserted.
+first epoch start. mod_epoch, mod_chip, the receive buffer enable,
+``PPS_EPOCH`` and ``PPS_CYCLE`` keep the asynchronous reset. The epoch
+counter, the epoch strobes, the PPS edge detector and the loopback request take
+the gate reset below.
+
+The registers that feed the enable of a clock gate on the free clock take a
+third core reset, the gate reset:
+
+.. code-block:: systemverilog
+
+   assign core_gate_rst_n = core_arst_n | (core_srst_n & ~scan_mode);
+
+It is asserted just after the first core_clk edge after core_rst_n falls,
+when core_srst_n falls, and released with the synchronized core reset, just
+after the second edge after core_rst_n rises. Both changes follow a clock
+edge, so a core reset can no longer change a gate's enable inside its latch's
+setup and hold window. The gates are the ranging gate and the epoch timer's
+count and event gates. The registers are those at the start of their enables'
+fan-in that the core reset clears or sets:
+
+.. list-table:: Registers on the gate reset
+   :header-rows: 1
+
+   * - unit
+     - registers
+     - enable
+   * - ranging gate control
+     - hold, window, strobe, and the enable's own reset term
+     - ranging gate
+   * - epoch timer
+     - cycle count (13 bits), started, epoch start and end, PPS sample,
+       previous PPS and PPS event
+     - event gate, and count gate through the two low count bits
+   * - epoch timer
+     - loopback request (lb_adc_en's register)
+     - ranging gate, through ranging on
+   * - filter
+     - phase, sweep flag, reject strobe
+     - ranging gate, through solution and reject
+
+lb_adc_en must fall as soon as core_rst_n is asserted, as before, so the pin
+takes the loopback request and'ed with core_arst_n, while the ranging gate and
+the loopback buffer take the request itself. The gate reset does not delay the
+release against core_arst_n, so the first epoch still starts in the third core
+cycle after the release and the registers on the synchronous core reset still
+leave reset one cycle after the epoch counter.
+
+The gate reset needs core_clk to run while core_rst_n is low, which the
+minimum reset length of 16 core_clk cycles already requires. It takes effect
+at the first of them. With core_clk stopped, lb_adc_en, mod_epoch and mod_chip
+still fall at once, and the registers on the gate reset hold until the first
+edge, as do the enables, which change only after an edge.
+
+In scan, core_srst_n shifts chain data, since its register is a scan flop
+(its scan input follows the epoch timer's started register). The gate reset
+then passes core_arst_n, which is core_rst_n through the reset synchronizer's
+bypass, so every asynchronous reset pin stays controlled from core_rst_n in
+both modes. A plain multiplexer, scan_mode ? core_arst_n : core_srst_n, would
+have needed one spare cell less, but it would release these registers one
+cycle after the rest of the core. The epoch counter would then start one
+cycle after the units that read it, which changes the first epoch's timing at
+the ports.
+
+.. list-table:: Gate enables at a core reset (edge 1 is the first core_clk edge after core_rst_n falls, edge R the first after it rises)
+   :header-rows: 1
+
+   * - gate
+     - after edge 1
+     - after edge R + 1
+     - after edge R + 2
+   * - ranging gate
+     - open (the reset terms)
+     - open (core_srst_n still low)
+     - open (window, until the first solution)
+   * - event gate
+     - open (core_srst_n low, started low)
+     - open
+     - follows the epoch timer (started set at edge R + 2)
+   * - count gate
+     - closed (low count bits 0)
+     - closed
+     - opens in every fourth cycle from the count
 
 .. list-table:: What each reset does alone
    :header-rows: 1
@@ -266,26 +344,29 @@ write sides are held in reset and their own gates are closed.
      - swap, dump and group flag registers (12)
      - 12 tap group and group register gates, 6 inferred gates
 
-Core reset at a closed gate. The gate's enable includes the synchronized core
-reset, which is asserted asynchronously, so the enable can rise anywhere in
-the core_clk period. If core_rst_n is asserted at a core_clk rising edge
-while the gate is closed, the enable rises as the gate's latch closes, and
-``ranging_clk`` can carry a short pulse in that cycle. The front end, the
-buffers' read sides and the filter are reset asynchronously and are already in
-reset when the pulse arrives. The history controller and the discriminator
-take the reset on clock edges, so they are reset only from the next edge or
-the one after. With the gate closed they are idle, however, and request no
-macro access. The chip-select registers of the six macros hold the inactive
-value and take it again, so the pulse cannot start a read or a write. The
-macro gates take their enables from these registers and from selected_q. The
-deselecting edge of every access comes before the gate can close (a window
-access keeps it open until win_done, three cycles after issue, and the dump
-and the discriminator's reads end before the solution pulse), so selected_q is
-clear as well. The macro gates are closed and the pulse does not reach the
-macros at all. From the next cycle on the reset holds the gate open, and
-full edges reset these units. No testbench run asserts core reset at each
-phase of core_clk with the gate closed. The design review lists that test as
-open.
+Core reset at a closed gate. Up to release 1.4 the ranging gate's enable
+took the synchronized core reset directly, and the registers behind the
+enables of the ranging, event and count gates were cleared by it at once, so a
+core reset could change an enable anywhere in the core_clk period, also as the
+gate's latch closed. In release 1.5 every such register and the reset term
+take the gate reset (`Clocks and resets`_), so an enable changes only just
+after a core_clk edge, as it does in normal operation. When core_rst_n falls
+while the ranging gate is closed, the gate reset opens it after the first
+edge, and the gate passes full edges from the second edge on. The units behind
+it that are reset asynchronously are in reset by then, and the history
+controller and the discriminator take the synchronous core reset from those
+full edges.
+
+``make reset-phase`` (tests/reset_phase) checks this on the routed netlist
+with SDF at ss_100C_1v60 and ff_n40C_1v95. It asserts core_rst_n at every
+phase of core_clk, in 10 ps steps within 0.5 ns of the enable's arrival at the
+edge and 0.25 ns steps elsewhere, with the ranging gate closed and with it
+open, with the count gate's enable about to rise and fall, and, at ss, with
+receive traffic running and an AHB write in its data phase. It fails on an
+enable change of the three gates inside their latch's setup and hold window,
+on a pulse at a gated clock pin shorter than that pin's minimum width, on a
+register off its reset value after the reset, and on a changed table or
+history word.
 
 Correlator gates. The correlator instantiates its own gates through the
 ``clock_gate`` wrapper, one for each tap group slot and one for each group
@@ -1579,6 +1660,43 @@ stitched before the spares exist. ``make spares`` lists every spare by
 cluster, cell, place and state (free, or used by an ECO with its nets), checks
 that every free spare has its inputs tied and its outputs open, and measures
 the distance from each standard cell to its nearest cluster.
+
+Release 1.4 takes 11 buffers (7 buf_8 and 4 buf_2) for the test enables of
+the correlator's upper gates. Release 1.5 takes nine cells for the gate reset:
+an inv_1, an o21ai_1, a buf_8 and a clkbuf_4 of spare_22 beside core_srst_n's
+register, a buf_8 each of spare_18, spare_01 and spare_26 for the branches to
+lb_adc_en's register and the filter, and an inv_1 and a nor2_1 of spare_01
+beside lb_adc_en's pin. Neither release uses a spare flop.
+
+Slew after rerouting
+~~~~~~~~~~~~~~~~~~~~
+
+Slew and load are repaired at placement, after the clock tree and on the
+first global routes, each time with a share of every limit kept in hand
+(``SLEW_MARGIN``). The steps that follow in global routing, which are timing
+and hold repair, the clock pads and antenna repair, make the router reroute
+nets around congested gcells, and nothing repairs slew after them. A net with
+setup slack to spare can then come out two or three times as long. Run 39
+failed slew on such a net. The inv_2 rebuffer1280, at (1061.7, 810.6), drives
+rebuffer5934 at (1061.2, 538.6), 272 um below it. The net was 304 um long on
+the first global route (0.415 ns by the flow's estimate) when its slew was
+repaired. Timing repair at global route then resized 2,199 cells, and the
+reroute that followed took the net round the congestion in the middle of the
+band (x 1,030 to 1,170 um, y 560 to 800 um) to 869 um. The detailed route ran
+653 um, mostly on met4 and met5, and sign-off read 1.105 ns against the 1.0 ns
+limit. It was not one net. 82 nets of run 39 grew by more than 100 um after
+the slew repair, and run 40, with three tenths in hand, still reached 0.963 ns
+on a net routed 1,950 um between pins 649 um apart. No blockage, macro halo,
+trunk buffer, strap or spare cluster lies on the detour.
+
+In the next base layout you keep a fifth of each limit in hand
+(``SLEW_MARGIN = 20``) and repair slew and load once more after the last change
+to the global routes, then reroute the nets that this repair touches and
+repair antennas again. A trial of this on run 39's layout passed sign-off's
+electrical check (worst slew 0.913 ns) with setup at +1.361 ns against +1.359
+ns, and added 38 buffers and 33 resized cells. Expect setup near run 39's
++1.36 ns rather than the +0.606 ns of run 40, most of which came from the
+resizing at global route that run 40 gave back.
 
 Power grid
 ~~~~~~~~~~
