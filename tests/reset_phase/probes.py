@@ -47,11 +47,12 @@ def write_reference(args):
     print(f"reset_phase_probes: {len(lines)} of {len(flops)} flops probed in the RTL, {unnamed} without an RTL name")
 
 
-def sdf_limits(path, instances):
-    """Width, setup and hold limits of the listed instances, in ns, from the SDF."""
+def sdf_limits(path, instances, delays):
+    """Width, setup and hold limits of the listed instances, in ns, from the SDF. delays picks the
+    minimum or maximum of each triple, as the simulator does."""
     limits = {}
     current = None
-    check = re.compile(r"\((WIDTH|SETUP|HOLD) \((posedge|negedge) (\w+)\)(?: \((posedge|negedge) (\w+)\))? \(([-\d.]+)")
+    check = re.compile(r"\((WIDTH|SETUP|HOLD) \((posedge|negedge) (\w+)\)(?: \((posedge|negedge) (\w+)\))? \(([-\d.]*):[-\d.]*:([-\d.]*)\)")
     with open(path) as sdf:
         for line in sdf:
             if line.startswith("  (INSTANCE"):
@@ -60,7 +61,8 @@ def sdf_limits(path, instances):
             elif current and "(" in line:
                 found = check.search(line)
                 if found:
-                    kind, edge, pin, _, _, value = found.groups()
+                    kind, edge, pin, _, _, low, high = found.groups()
+                    value = high if delays == "max" and high else low
                     limits.setdefault(current, {})[(kind, edge, pin)] = float(value)
     return limits
 
@@ -90,7 +92,8 @@ def write_gate_probes(args):
         elif row[0] == "sink":
             nets[-1][2].append((row[2], row[3], row[4]))
             sinks.append((row[2], row[3], row[4]))
-    limits = sdf_limits(args.sdf, {args.gate} | {inst for inst, _, _ in sinks})
+    watched = args.watch or [args.gate]
+    limits = sdf_limits(args.sdf, {args.gate} | set(watched) | {inst for inst, _, _ in sinks}, args.delays)
 
     # Take each flop's high and low limits from its clock pin's width checks in the SDF, which come
     # from the corner's Liberty.
@@ -126,24 +129,28 @@ def write_gate_probes(args):
     sink_lines = []
     judged = len(sink_limit)
 
-    # setup and hold of the gate's enable at its clock pin
-    own = limits.get(args.gate, {})
-    window = {}
-    for edge in ("posedge", "negedge"):
-        setup = own.get(("SETUP", edge, "GATE"))
-        hold = own.get(("HOLD", edge, "GATE"))
-        if setup is None or hold is None:
-            fail(f"no setup or hold of {args.gate}/GATE on its {edge} in {args.sdf}")
-        window[edge] = (setup, hold)
+    # setup and hold of each watched gate's enable at its clock pin
+    window_lines = []
+    for index, name in enumerate(watched):
+        own = limits.get(name, {})
+        window = []
+        for edge in ("posedge", "negedge"):
+            setup = own.get(("SETUP", edge, "GATE"))
+            hold = own.get(("HOLD", edge, "GATE"))
+            if setup is None or hold is None:
+                fail(f"no setup or hold of {name}/GATE on its {edge} in {args.sdf}")
+            window += [setup, hold]
+        ref = f"dut.{escaped(name)}"
+        values = ", ".join(f"{value:.4f}" for value in window)
+        window_lines.append(f'  `WATCH_WINDOW({index}, {ref}.CLK, {ref}.GATE, "{name}", {values})')
 
     gate_ref = f"dut.{escaped(args.gate)}"
+    names = ", ".join(f'"{name}"' for name in watched)
     lines = [
         f"  localparam string GATE_NAME = \"{args.gate}\";",
-        f"  localparam real GATE_SETUP_RISE_NS = {window['posedge'][0]:.4f};",
-        f"  localparam real GATE_HOLD_RISE_NS = {window['posedge'][1]:.4f};",
-        f"  localparam real GATE_SETUP_FALL_NS = {window['negedge'][0]:.4f};",
-        f"  localparam real GATE_HOLD_FALL_NS = {window['negedge'][1]:.4f};",
         f"  localparam real GATE_NET_LIMIT_NS = {widest_high:.4f};",
+        f"  localparam int WINDOW_GATES = {len(watched)};",
+        f"  localparam string WINDOW_GATE_NAMES[{len(watched)}] = '{{{names}}};",
         f"  localparam int WATCHED_NETS = {len(net_lines)};",
         f"  localparam int WATCHED_SINKS = {len(sinks)};",
         f"  localparam int JUDGED_SINKS = {judged};",
@@ -152,6 +159,7 @@ def write_gate_probes(args):
         f"  wire gate_out = {gate_ref}.GCLK;",
     ]
     lines += net_lines
+    lines += window_lines
     lines.append("  task automatic start_watch();")
     lines.append("    fork")
     lines += [f"      watch_{i}();" for i in range(len(net_lines))]
@@ -183,6 +191,7 @@ def write_gate_probes(args):
     Path(args.out).write_text("\n".join(lines) + "\n")
     print(f"reset_phase_probes: {args.gate}: {len(net_lines)} gated nets, {len(sinks)} clock pins "
           f"({judged} with width checks), {len(checked)} registers with a reset value of {len(flops)} flops")
+    print(f"reset_phase_probes: enables watched for their latch window at {', '.join(watched)}")
 
 
 def main():
@@ -197,6 +206,8 @@ def main():
     gate.add_argument("--sdf", required=True)
     gate.add_argument("--gate", required=True)
     gate.add_argument("--reference", required=True)
+    gate.add_argument("--watch", action="append", help="gate whose enable is held to its latch window, once for each")
+    gate.add_argument("--delays", choices=("min", "max"), default="min")
     gate.add_argument("--out", required=True)
     args = parser.parse_args()
     if args.mode == "reference":

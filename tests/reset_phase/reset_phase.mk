@@ -19,6 +19,9 @@ RESET_PHASE_GATE_count_open := u_epoch.u_count_gate.u_cell
 RESET_PHASE_DELAYS_ss_100C_1v60 := max
 RESET_PHASE_DELAYS_ff_n40C_1v95 := min
 
+# gates whose enables every sweep holds to their latch's setup and hold window
+RESET_PHASE_WATCHED := u_ranging_gate.u_cell u_epoch.u_event_gate.u_cell u_epoch.u_count_gate.u_cell
+
 .PHONY: reset-phase reset-phase-cases
 
 reset-phase: $(SRAM_VIEWS) eco-rtl
@@ -28,6 +31,7 @@ reset-phase: $(SRAM_VIEWS) eco-rtl
 	@started=$$(date +%s); \
 	status=0; \
 	windows=0; \
+	window_trials=0; \
 	echo "reset-phase: finding each register's value after core reset in the RTL"; \
 	python3 tests/reset_phase/probes.py reference --netlist $(ROUTED_NETLIST) --out $(RESET_PHASE_DIR)/reset_reference_probes.svh || exit 1; \
 	printf '%s\n' $(abspath $(CHECK_RTL_FILES) tests/reset_phase/reset_reference_tb.sv) > $(RESET_PHASE_DIR)/reference.f; \
@@ -38,7 +42,7 @@ reset-phase: $(SRAM_VIEWS) eco-rtl
 	for corner in $(RESET_PHASE_CORNERS); do \
 	  $(CHECK_ENV) CHECK_WORK=$(abspath $(RESET_PHASE_DIR)) CHECK_SDC="$(abspath constraints/func.sdc)" CHECK_CORNER=$$corner \
 	    SDF_OUT=$(abspath $(RESET_PHASE_DIR))/twtt.$$corner.sdf GATES_OUT=$(abspath $(RESET_PHASE_DIR))/gates.$$corner.txt \
-	    RESET_PHASE_GATES="$(sort $(foreach sweep,$(RESET_PHASE_SWEEPS),$(RESET_PHASE_GATE_$(sweep))))" \
+	    RESET_PHASE_GATES="$(sort $(RESET_PHASE_WATCHED) $(foreach sweep,$(RESET_PHASE_SWEEPS),$(RESET_PHASE_GATE_$(sweep))))" \
 	    $(VIEW_EXE) -exit -no_init tests/reset_phase/write_sdf.tcl > $(RESET_PHASE_DIR)/sdf.$$corner.log 2>&1 & \
 	done; \
 	wait; \
@@ -55,7 +59,8 @@ reset-phase: $(SRAM_VIEWS) eco-rtl
 	      count_closed) gate=$(RESET_PHASE_GATE_count_closed);; count_open) gate=$(RESET_PHASE_GATE_count_open);; esac; \
 	    case $$corner in ss_100C_1v60) delays=$(RESET_PHASE_DELAYS_ss_100C_1v60);; ff_n40C_1v95) delays=$(RESET_PHASE_DELAYS_ff_n40C_1v95);; esac; \
 	    python3 $(abspath tests/reset_phase/probes.py) gate --netlist $(abspath $(ROUTED_NETLIST)) --gates $$run/../gates.$$corner.txt \
-	      --sdf $$run/../twtt.$$corner.sdf --gate $$gate --reference $$run/../reference.log --out $$run/reset_phase_probes.svh > $$run/probes.log 2>&1; \
+	      --sdf $$run/../twtt.$$corner.sdf --gate $$gate $(addprefix --watch ,$(RESET_PHASE_WATCHED)) --delays $$delays \
+	      --reference $$run/../reference.log --out $$run/reset_phase_probes.svh > $$run/probes.log 2>&1; \
 	    started=$$(date +%s); \
 	    cd $$run && timeout $(RESET_PHASE_TIMEOUT) $(call reset_phase_run,$$delays,../twtt.$$corner.sdf,tchk.txt) \
 	      $(if $(RESET_PHASE_OVERLAY),-sdf $$delays:reset_phase_tb.dut=$(abspath $(RESET_PHASE_OVERLAY))) \
@@ -69,20 +74,28 @@ reset-phase: $(SRAM_VIEWS) eco-rtl
 	  echo "reset-phase: $$sweep sweep of $$gate at $$corner"; \
 	  grep -E "^reset_phase_probes" $$run/probes.log; \
 	  grep -E "the enable (follows|does not)|^SUMMARY|^RESET PHASE|^simulator exit" $$run/run.log | sed 's/^/  /'; \
-	  windows=$$((windows + $$(sed -n -E 's/^RESET PHASE WINDOW: .*, ([0-9]+) enable changes.*/\1/p' $$run/run.log | head -1) + 0)); \
+	  windows=$$((windows + $$(grep -c '^RESET PHASE WINDOW TRIAL:' $$run/run.log))); \
+	  window_trials=$$((window_trials + $$(sed -n -E 's/^RESET PHASE WINDOW TRIAL: .*, trial ([0-9]+),.*/\1/p' $$run/run.log | sort -u | wc -l))); \
 	  if { $(call reset_phase_sdf_check,$$run/run.log,$(RESET_PHASE_DIR)/twtt.$$corner.sdf); }; then \
 	    echo "  SDF read in full"; \
 	  else \
 	    echo "  FAIL: the SDF was not read in full:"; grep -m1 '^\[sdf\]' $$run/run.log | cut -c1-400 | sed 's/^/  /'; status=1; \
 	  fi; \
-	  for watched in $(sort $(foreach sweep,$(RESET_PHASE_SWEEPS),$(RESET_PHASE_GATE_$(sweep)))); do \
-	    echo "  simulator timing check rows on $$watched: $$($(call reset_phase_tchk_rows,$$watched,$$run/tchk.txt))"; \
+	  for watched in $(RESET_PHASE_WATCHED); do \
+	    rows=$$($(call reset_phase_tchk_rows,$$watched,$$run/tchk.txt)); \
+	    named=$$(sed -n -E "s/^SUMMARY .*: enable changes inside the window at $$watched ([0-9]+)$$/\1/p" $$run/run.log); \
+	    echo "  simulator timing check rows on $$watched: $$rows, enable changes in its window that the testbench named: $${named:-none}"; \
+	    if [ -z "$$named" ] || [ $$rows -gt $$named ]; then \
+	      echo "  FAIL: the simulator reports timing check rows on $$watched that the testbench did not name"; status=1; \
+	    fi; \
 	  done; \
 	  echo "  simulator timing check rows in the whole run: $$(($$(wc -l < $$run/tchk.txt) - 1))"; \
 	  grep -q "^RESET PHASE PASS" $$run/run.log && grep -q "^simulator exit status 0 " $$run/run.log || status=1; \
 	done; done; \
 	echo "reset-phase: $$(( $$(date +%s) - started )) s in all"; \
-	[ $$windows -eq 0 ] || echo "reset-phase: LISTED $$windows enable changes inside a latch window in all sweeps (signoff/pending)"; \
+	echo "reset-phase: $$windows enable changes inside a latch window in $$window_trials trials of all sweeps"; \
+	[ $$windows -eq 0 ] || grep -h "^RESET PHASE WINDOW TRIAL:" $(foreach sweep,$(RESET_PHASE_SWEEPS),$(foreach corner,$(RESET_PHASE_CORNERS),$(RESET_PHASE_DIR)/$(sweep).$(corner)/run.log)) \
+	  | sed 's/^RESET PHASE WINDOW TRIAL: /reset-phase: window: /'; \
 	if [ $$status -eq 0 ]; then echo "RESET PHASE PASS"; else echo "RESET PHASE FAIL"; fi; \
 	exit $$status
 

@@ -83,7 +83,34 @@ module reset_phase_tb;
     end \
   endtask
 
-  // gate under test, its watched pins and the registers with a reset value
+  // Check one gate's enable against its setup and hold at every rising edge of its clock pin. A
+  // change is judged at the edge that follows it, or at once if an edge lies within the hold window
+  // before it. A negative hold ends the window before the edge.
+`define WATCH_WINDOW(INDEX, CLK, ENABLE, NAME, SETUP_RISE, HOLD_RISE, SETUP_FALL, HOLD_FALL) \
+  realtime window_edge_``INDEX = -1.0; \
+  realtime window_changes_``INDEX[$]; \
+  bit window_rises_``INDEX[$]; \
+  always @(ENABLE) begin \
+    if (watching && (ENABLE === 1'b0 || ENABLE === 1'b1)) begin \
+      if (window_edge_``INDEX >= 0.0) \
+        window_check(INDEX, NAME, window_edge_``INDEX, $realtime, ENABLE, SETUP_RISE, HOLD_RISE, SETUP_FALL, HOLD_FALL); \
+      window_changes_``INDEX.push_back($realtime); \
+      window_rises_``INDEX.push_back(ENABLE); \
+    end else if (watching) begin \
+      take_unknown({NAME, "/GATE"}); \
+    end \
+  end \
+  always @(posedge CLK) begin \
+    if (watching) \
+      foreach (window_changes_``INDEX[i]) \
+        window_check(INDEX, NAME, $realtime, window_changes_``INDEX[i], window_rises_``INDEX[i], \
+                     SETUP_RISE, HOLD_RISE, SETUP_FALL, HOLD_FALL); \
+    window_changes_``INDEX.delete(); \
+    window_rises_``INDEX.delete(); \
+    window_edge_``INDEX = $realtime; \
+  end
+
+  // gate under test, its watched pins, the watched enables and the registers with a reset value
   bit watching = 0;
   int watch_window = 0;
 `include "reset_phase_probes.svh"
@@ -95,6 +122,7 @@ module reset_phase_tb;
   int trial = -1;
   int trials_run = 0;
   int failures = 0;
+  realtime trial_asserted_at = -1.0;
 
   int trial_short_nets;
   int trial_short_sinks;
@@ -110,6 +138,8 @@ module reset_phase_tb;
   int total_registers_off = 0;
   int total_words_changed = 0;
   int total_unknown = 0;
+  int window_trials = 0;
+  int gate_windows[WINDOW_GATES];
 
   real net_high[string];
   real net_high_offset[string];
@@ -118,7 +148,6 @@ module reset_phase_tb;
   int short_sink_count[string];
   real short_sink_offset[string];
   int off_register_count[string];
-  real window_offsets[$];
 
   // Record one pulse of a gated net. Every pulse under the net's limit is a finding, and so is each
   // clock pin on the net whose own limit the pulse misses.
@@ -162,24 +191,26 @@ module reset_phase_tb;
       $display("reset phase: %s offset %.3f ns: %s is %b after reset, reset value %b", GATE_NAME, offset_ns, name, got, want);
   endfunction
 
-  // Check the enable against the gate's setup and hold at every rising edge of its clock pin.
-  // A negative hold ends the window before the edge.
-  realtime enable_changes[$];
-  bit enable_rises[$];
-  realtime last_clock_rise = -1.0;
-
-  function automatic bit inside_window(input real lead, input bit rise);
-    real setup = rise ? GATE_SETUP_RISE_NS : GATE_SETUP_FALL_NS;
-    real hold = rise ? GATE_HOLD_RISE_NS : GATE_HOLD_FALL_NS;
-    return lead < setup && lead > -hold;
+  // Name the clock edge of a window by its count from the assertion of core_rst_n, the first edge
+  // after it being edge 1.
+  function automatic string edge_name(input real edge_at);
+    if (trial_asserted_at < 0.0 || edge_at < trial_asserted_at)
+      return $sformatf("the edge before the assertion (%.3f ns)", edge_at - trial_asserted_at);
+    return $sformatf("edge %0d after the assertion (+%.3f ns)", int'($floor((edge_at - trial_asserted_at) / PERIOD_NS)) + 1,
+                     edge_at - trial_asserted_at);
   endfunction
 
-  function automatic void enable_in_window(input real lead, input bit rise);
+  function automatic void window_check(input int gate, input string name, input real edge_at, input real change_at,
+                                       input bit rise, input real setup_rise, input real hold_rise,
+                                       input real setup_fall, input real hold_fall);
+    real lead = edge_at - change_at;
+    real setup = rise ? setup_rise : setup_fall;
+    real hold = rise ? hold_rise : hold_fall;
+    if (!(lead < setup && lead > -hold)) return;
     trial_window++;
-    window_offsets.push_back(offset_ns);
-    $display("reset phase: %s offset %.3f ns: enable %s %.3f ns before the clock edge, window %.3f to %.3f ns",
-             GATE_NAME, offset_ns, rise ? "rose" : "fell", lead,
-             rise ? GATE_SETUP_RISE_NS : GATE_SETUP_FALL_NS, rise ? -GATE_HOLD_RISE_NS : -GATE_HOLD_FALL_NS);
+    gate_windows[gate]++;
+    $display("RESET PHASE WINDOW TRIAL: sweep %s, corner %s, trial %0d, offset %.3f ns, %s, %s, enable %s, lead %.3f ns, window %.3f to %.3f ns",
+             mode, corner, trial, offset_ns, name, edge_name(edge_at), rise ? "rise" : "fall", lead, setup, -hold);
   endfunction
 
   // time from the assertion of core_rst_n to the first change of the enable, in the first trial
@@ -189,25 +220,6 @@ module reset_phase_tb;
   always @(gate_enable) begin
     if (trial == 0 && asserted_at >= 0.0 && enable_delay < 0.0 && $realtime - asserted_at < PERIOD_NS / 2)
       enable_delay = $realtime - asserted_at;
-    if (watching && (gate_enable === 1'b0 || gate_enable === 1'b1)) begin
-      if (last_clock_rise >= 0.0 && inside_window(last_clock_rise - $realtime, gate_enable))
-        enable_in_window(last_clock_rise - $realtime, gate_enable);
-      enable_changes.push_back($realtime);
-      enable_rises.push_back(gate_enable);
-    end else if (watching) begin
-      take_unknown({GATE_NAME, "/GATE"});
-    end
-  end
-
-  always @(posedge gate_clk) begin
-    if (watching) begin
-      foreach (enable_changes[i])
-        if (inside_window($realtime - enable_changes[i], enable_rises[i]))
-          enable_in_window($realtime - enable_changes[i], enable_rises[i]);
-    end
-    enable_changes.delete();
-    enable_rises.delete();
-    last_clock_rise = $realtime;
   end
 
   // macro contents
@@ -362,6 +374,7 @@ module reset_phase_tb;
     #(assert_at - $realtime);
     core_rst_n = 0;
     asserted_at = $realtime;
+    trial_asserted_at = $realtime;
 
     // hold the reset for its minimum length and check every register and word before the release
     repeat (RESET_CYCLES) @(posedge core_clk);
@@ -380,6 +393,7 @@ module reset_phase_tb;
     total_registers_off += trial_registers_off;
     total_words_changed += trial_words_changed;
     total_unknown += trial_unknown;
+    if (trial_window != 0) window_trials++;
     $display("trial %0d offset %.3f ns: gate clock latency %.3f ns, shortest high pulse at the gate %s, short on nets %0d, short at clock pins %0d, enable in window %0d, registers off %0d, words changed %0d, unknown %0d",
              trial, offset, latency, trial_out_high < 1.0e8 ? $sformatf("%.3f ns", trial_out_high) : "none",
              trial_short_nets, trial_short_sinks, trial_window, trial_registers_off, trial_words_changed, trial_unknown);
@@ -416,8 +430,10 @@ module reset_phase_tb;
       if (listed++ < 20)
         $display("SUMMARY %s %s: short pulse at %s (%0d, first at offset %.3f ns)", GATE_NAME, corner, name, short_sink_count[name], short_sink_offset[name]);
     end
-    $display("SUMMARY %s %s: enable changes inside the setup and hold window %0d%s", GATE_NAME, corner, total_window,
-             window_offsets.size() > 0 ? $sformatf(" (offsets %.3f to %.3f ns)", window_offsets.min()[0], window_offsets.max()[0]) : "");
+    $display("SUMMARY %s %s: enable changes inside the setup and hold window %0d in %0d trials", GATE_NAME, corner,
+             total_window, window_trials);
+    foreach (gate_windows[g])
+      $display("SUMMARY %s %s: enable changes inside the window at %s %0d", GATE_NAME, corner, WINDOW_GATE_NAMES[g], gate_windows[g]);
     $display("SUMMARY %s %s: registers not at their reset value %0d in all trials, on %0d registers", GATE_NAME, corner,
              total_registers_off, off_register_count.num());
     $display("SUMMARY %s %s: macro words changed %0d", GATE_NAME, corner, total_words_changed);
@@ -497,16 +513,16 @@ module reset_phase_tb;
 
     summary(table_file);
 
-    // Fail on a short pulse, an unknown level or a lasting effect. An enable change inside the
-    // latch's window is reported and listed, because the gate model cannot show what a metastable
-    // latch would pass, and no trial showed a lasting effect of one.
-    failures = total_short_nets + total_short_sinks + total_registers_off + total_words_changed + total_unknown;
-    if (total_window != 0)
-      $display("RESET PHASE WINDOW: %s %s, %0d enable changes inside the latch window", GATE_NAME, corner, total_window);
+    // Fail on an enable change inside a latch's window as on a short pulse, an unknown level or a
+    // lasting effect. The cell model cannot show what a metastable latch would pass, so a trial
+    // without a lasting effect does not clear a window.
+    failures = total_window + total_short_nets + total_short_sinks + total_registers_off + total_words_changed + total_unknown;
     if (trials_run != offsets.size() + 1)
       $display("RESET PHASE FAIL: %s %s, %0d of %0d trials ran", GATE_NAME, corner, trials_run, offsets.size() + 1);
     else if (failures != 0)
-      $display("RESET PHASE FAIL: %s %s, %0d findings", GATE_NAME, corner, failures);
+      $display("RESET PHASE FAIL: %s %s, %0d findings: windows %0d in %0d trials, short pulses %0d on nets and %0d at clock pins, registers off %0d, words changed %0d, unknown %0d",
+               GATE_NAME, corner, failures, total_window, window_trials, total_short_nets, total_short_sinks,
+               total_registers_off, total_words_changed, total_unknown);
     else
       $display("RESET PHASE PASS: %s %s, %0d trials", GATE_NAME, corner, trials_run);
     $finish;
