@@ -1,4 +1,4 @@
-# Core reset at each phase of core_clk with a gate closed, gate-level runs with SDF
+# Core reset at each phase of core_clk with a gate closed or with receive traffic, gate-level runs with SDF
 
 RESET_PHASE_DIR ?= $(BUILD)/checks/reset_phase
 RESET_PHASE_JOBS ?= 6
@@ -8,16 +8,22 @@ RESET_PHASE_TIMEOUT := 1800
 # whose entries override the corner's.
 RESET_PHASE_TRIALS ?=
 RESET_PHASE_OVERLAY ?=
-RESET_PHASE_SWEEPS ?= ranging event count_closed count_open
+RESET_PHASE_SWEEPS ?= ranging traffic event count_closed count_open
 RESET_PHASE_CORNERS ?= ss_100C_1v60 ff_n40C_1v95
 
 # gate of each sweep, and the delays that each corner takes from its SDF
 RESET_PHASE_GATE_ranging := u_ranging_gate.u_cell
+RESET_PHASE_GATE_traffic := u_ranging_gate.u_cell
 RESET_PHASE_GATE_event := u_epoch.u_event_gate.u_cell
 RESET_PHASE_GATE_count_closed := u_epoch.u_count_gate.u_cell
 RESET_PHASE_GATE_count_open := u_epoch.u_count_gate.u_cell
 RESET_PHASE_DELAYS_ss_100C_1v60 := max
 RESET_PHASE_DELAYS_ff_n40C_1v95 := min
+
+# The traffic sweep runs at the slow corner only. Every other sweep runs at each corner.
+RESET_PHASE_CORNERS_traffic := ss_100C_1v60
+RESET_PHASE_RUNS = $(foreach sweep,$(RESET_PHASE_SWEEPS),$(addprefix $(sweep).,$(if $(RESET_PHASE_CORNERS_$(sweep)),\
+	$(filter $(RESET_PHASE_CORNERS_$(sweep)),$(RESET_PHASE_CORNERS)),$(RESET_PHASE_CORNERS))))
 
 # gates whose enables every sweep holds to their latch's setup and hold window
 RESET_PHASE_WATCHED := u_ranging_gate.u_cell u_epoch.u_event_gate.u_cell u_epoch.u_count_gate.u_cell
@@ -51,26 +57,21 @@ reset-phase: $(SRAM_VIEWS) eco-rtl
 	  [ -s $(RESET_PHASE_DIR)/twtt.$$corner.sdf ] && [ -s $(RESET_PHASE_DIR)/gates.$$corner.txt ] \
 	    || { echo "reset-phase: FAIL: no SDF or gate list for $$corner"; exit 1; }; \
 	done; \
-	echo "reset-phase: running $(words $(RESET_PHASE_SWEEPS)) sweeps at $(words $(RESET_PHASE_CORNERS)) corners, $(RESET_PHASE_JOBS) at a time"; \
-	for corner in $(RESET_PHASE_CORNERS); do for sweep in $(RESET_PHASE_SWEEPS); do echo "$$sweep $$corner"; done; done \
-	  | xargs -P $(RESET_PHASE_JOBS) -n 2 sh -c '\
-	    sweep=$$0; corner=$$1; run=$(abspath $(RESET_PHASE_DIR))/$$sweep.$$corner; mkdir -p $$run; \
-	    case $$sweep in ranging) gate=$(RESET_PHASE_GATE_ranging);; event) gate=$(RESET_PHASE_GATE_event);; \
-	      count_closed) gate=$(RESET_PHASE_GATE_count_closed);; count_open) gate=$(RESET_PHASE_GATE_count_open);; esac; \
-	    case $$corner in ss_100C_1v60) delays=$(RESET_PHASE_DELAYS_ss_100C_1v60);; ff_n40C_1v95) delays=$(RESET_PHASE_DELAYS_ff_n40C_1v95);; esac; \
+	echo "reset-phase: running $(words $(RESET_PHASE_RUNS)) sweeps ($(RESET_PHASE_RUNS)), $(RESET_PHASE_JOBS) at a time"; \
+	printf '%s\n' $(foreach run,$(RESET_PHASE_RUNS),"$(run) $(RESET_PHASE_GATE_$(basename $(run))) $(RESET_PHASE_DELAYS_$(subst .,,$(suffix $(run))))") \
+	  | xargs -P $(RESET_PHASE_JOBS) -n 3 sh -c '\
+	    sweep=$${0%%.*}; corner=$${0#*.}; gate=$$1; delays=$$2; run=$(abspath $(RESET_PHASE_DIR))/$$0; mkdir -p $$run; \
 	    python3 $(abspath tests/reset_phase/probes.py) gate --netlist $(abspath $(ROUTED_NETLIST)) --gates $$run/../gates.$$corner.txt \
 	      --sdf $$run/../twtt.$$corner.sdf --gate $$gate $(addprefix --watch ,$(RESET_PHASE_WATCHED)) --delays $$delays \
 	      --reference $$run/../reference.log --out $$run/reset_phase_probes.svh > $$run/probes.log 2>&1; \
 	    started=$$(date +%s); \
 	    cd $$run && timeout $(RESET_PHASE_TIMEOUT) $(call reset_phase_run,$$delays,../twtt.$$corner.sdf,tchk.txt) \
 	      $(if $(RESET_PHASE_OVERLAY),-sdf $$delays:reset_phase_tb.dut=$(abspath $(RESET_PHASE_OVERLAY))) \
-	      -I. $(abspath $(ROUTED_NETLIST) tb/ahb_master.sv tests/reset_phase/reset_phase_tb.sv) --top reset_phase_tb \
+	      -I. $(abspath $(ROUTED_NETLIST) tb/twtt_tb_pkg.sv tb/adc_source.sv tb/ahb_master.sv tests/reset_phase/reset_phase_tb.sv) --top reset_phase_tb \
 	      +mode=$$sweep +corner=$$corner +table=nets.txt $(if $(RESET_PHASE_TRIALS),+trials=$(RESET_PHASE_TRIALS)) > run.log 2>&1; \
 	    echo "simulator exit status $$? after $$(( $$(date +%s) - started )) s" >> run.log'; \
-	for corner in $(RESET_PHASE_CORNERS); do for sweep in $(RESET_PHASE_SWEEPS); do \
-	  run=$(RESET_PHASE_DIR)/$$sweep.$$corner; \
-	  case $$sweep in ranging) gate=$(RESET_PHASE_GATE_ranging);; event) gate=$(RESET_PHASE_GATE_event);; \
-	    count_closed) gate=$(RESET_PHASE_GATE_count_closed);; count_open) gate=$(RESET_PHASE_GATE_count_open);; esac; \
+	for entry in $(foreach run,$(RESET_PHASE_RUNS),$(run):$(RESET_PHASE_GATE_$(basename $(run)))); do \
+	  name=$${entry%%:*}; gate=$${entry#*:}; sweep=$${name%%.*}; corner=$${name#*.}; run=$(RESET_PHASE_DIR)/$$name; \
 	  echo "reset-phase: $$sweep sweep of $$gate at $$corner"; \
 	  grep -E "^reset_phase_probes" $$run/probes.log; \
 	  grep -E "the enable (follows|does not)|^SUMMARY|^RESET PHASE|^simulator exit" $$run/run.log | sed 's/^/  /'; \
@@ -91,10 +92,10 @@ reset-phase: $(SRAM_VIEWS) eco-rtl
 	  done; \
 	  echo "  simulator timing check rows in the whole run: $$(($$(wc -l < $$run/tchk.txt) - 1))"; \
 	  grep -q "^RESET PHASE PASS" $$run/run.log && grep -q "^simulator exit status 0 " $$run/run.log || status=1; \
-	done; done; \
+	done; \
 	echo "reset-phase: $$(( $$(date +%s) - started )) s in all"; \
 	echo "reset-phase: $$windows enable changes inside a latch window in $$window_trials trials of all sweeps"; \
-	[ $$windows -eq 0 ] || grep -h "^RESET PHASE WINDOW TRIAL:" $(foreach sweep,$(RESET_PHASE_SWEEPS),$(foreach corner,$(RESET_PHASE_CORNERS),$(RESET_PHASE_DIR)/$(sweep).$(corner)/run.log)) \
+	[ $$windows -eq 0 ] || grep -h "^RESET PHASE WINDOW TRIAL:" $(foreach run,$(RESET_PHASE_RUNS),$(RESET_PHASE_DIR)/$(run)/run.log) \
 	  | sed 's/^RESET PHASE WINDOW TRIAL: /reset-phase: window: /'; \
 	if [ $$status -eq 0 ]; then echo "RESET PHASE PASS"; else echo "RESET PHASE FAIL"; fi; \
 	exit $$status

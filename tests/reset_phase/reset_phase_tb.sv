@@ -1,21 +1,51 @@
-// Core reset at each phase of core_clk with a gate closed
+// Core reset at each phase of core_clk, with a gate closed or with traffic
 `timescale 1ns / 1ps
 
 module reset_phase_tb;
 
   localparam real PERIOD_NS = 12.218;
+  localparam real HCLK_PERIOD_NS = 20.0;
   localparam int RESET_CYCLES = 16;
   localparam int SETTLE_LIMIT = 30000;
   localparam real CALIBRATION_NS = -PERIOD_NS / 2 + 0.109;
 
+  // register offsets and windows
+  localparam logic [15:0] CTRL = 16'h004, STATUS = 16'h008, IRQ_ENABLE = 16'h010, LB_LEAD = 16'h018, TEMP = 16'h028;
+  localparam logic [15:0] RX_CARR_FREQ = 16'h040, RX_CODE_SEL = 16'h048, KF_Q_OFFSET = 16'h0E4;
+  localparam logic [15:0] WIN_TX_TABLE = 16'h3000, WIN_RX_TABLE = 16'h3400;
+
+  // responses seen by the master
+  localparam int OKAY = 0, ERROR = 1;
+
+  // receive signal and channel settings of the traffic sweep, and how long the receive buffer
+  // runs before the reset
+  localparam logic [31:0] TRAFFIC_CARRIER = 32'h0200_0000;
+  localparam int TRAFFIC_CODE_SEL = 1;
+  localparam int TRAFFIC_CYCLES = 64;
+  localparam int TRAFFIC_POLLS = 32;
+
   // clocks, with lb_fclk stopped as outside calibration
   logic core_clk = 0;
-  logic rx_fclk = 0;
+  logic quiet_fclk = 0;
   logic lb_fclk = 0;
   logic hclk = 0;
   always #(PERIOD_NS / 2) core_clk = ~core_clk;
-  always #6.113 rx_fclk = ~rx_fclk;
-  always #10.0 hclk = ~hclk;
+  always #6.113 quiet_fclk = ~quiet_fclk;
+  always #(HCLK_PERIOD_NS / 2) hclk = ~hclk;
+
+  // receive port, quiet but for its clock except in the traffic sweep
+  bit traffic = 0;
+  longint sample_cycle = 0;
+  wire       adc_fclk;
+  wire [9:0] adc_i;
+  wire [9:0] adc_q;
+  wire       adc_ovr;
+  always @(posedge core_clk) if (traffic) sample_cycle <= sample_cycle + 1;
+  adc_source u_rx_adc (.cycle(sample_cycle), .fclk(adc_fclk), .i(adc_i), .q(adc_q), .ovr(adc_ovr));
+  wire       rx_fclk = traffic ? adc_fclk : quiet_fclk;
+  wire [9:0] rx_i = traffic ? adc_i : 10'd0;
+  wire [9:0] rx_q = traffic ? adc_q : 10'd0;
+  wire       rx_ovr = traffic ? adc_ovr : 1'b0;
 
   logic core_rst_n = 0;
   logic rx_rst_n = 0;
@@ -38,7 +68,7 @@ module reset_phase_tb;
   wire [7:0]  scan_out;
 
   twtt dut (
-    .rx_fclk(rx_fclk), .rx_rst_n(rx_rst_n), .rx_i(10'd0), .rx_q(10'd0), .rx_ovr(1'b0),
+    .rx_fclk(rx_fclk), .rx_rst_n(rx_rst_n), .rx_i(rx_i), .rx_q(rx_q), .rx_ovr(rx_ovr),
     .lb_fclk(lb_fclk), .lb_rst_n(lb_rst_n), .lb_i(10'd0), .lb_q(10'd0), .lb_ovr(1'b0),
     .lb_adc_en(lb_adc_en), .mod_epoch(mod_epoch), .mod_chip(mod_chip), .pps_in(1'b0),
     .hclk(hclk), .hresetn(hresetn), .hsel(hsel), .haddr(haddr), .htrans(htrans), .hwrite(hwrite),
@@ -140,6 +170,23 @@ module reset_phase_tb;
   int total_unknown = 0;
   int window_trials = 0;
   int gate_windows[WINDOW_GATES];
+
+  // table write cut by the reset, in the traffic sweep
+  int trial_write_faults;
+  int write_table;
+  int write_entry;
+  logic [31:0] write_old;
+  logic [31:0] write_new;
+  int write_resp;
+  int write_span = 1;
+  bit write_pending = 0;
+  bit write_armed = 0;
+  bit write_in_data = 0;
+  realtime write_address_at = -1.0;
+  int total_write_faults = 0;
+  int writes_okay = 0;
+  int writes_error_kept = 0;
+  int writes_error_written = 0;
 
   real net_high[string];
   real net_high_offset[string];
@@ -301,10 +348,10 @@ module reset_phase_tb;
   task automatic write_registers();
     logic [31:0] data;
     int resp;
-    u_ahb.access(16'h028, 1, 32'(trial * 97 + 5), 3'd2, data, resp);
-    u_ahb.access(16'h018, 1, 32'(300 + trial), 3'd2, data, resp);
-    u_ahb.access(16'h010, 1, 32'h0000_0005, 3'd2, data, resp);
-    u_ahb.access(16'h0E4, 1, 32'h0001_2345 + trial, 3'd2, data, resp);
+    u_ahb.access(TEMP, 1, 32'(trial * 97 + 5), 3'd2, data, resp);
+    u_ahb.access(LB_LEAD, 1, 32'(300 + trial), 3'd2, data, resp);
+    u_ahb.access(IRQ_ENABLE, 1, 32'h0000_0005, 3'd2, data, resp);
+    u_ahb.access(KF_Q_OFFSET, 1, 32'h0001_2345 + trial, 3'd2, data, resp);
     if (resp != 0)
       stop_run($sformatf("register write before trial %0d answered %0d", trial, resp));
   endtask
@@ -314,7 +361,11 @@ module reset_phase_tb;
   task automatic pick_edge(output int ahead);
     int quiet = 0;
     int waited = 0;
-    if (mode == "count_open" || mode == "count_closed") begin
+    if (traffic) begin
+      // The cut write starts up to twelve hclk cycles ahead of the reset.
+      @(posedge core_clk);
+      ahead = 24;
+    end else if (mode == "count_open" || mode == "count_closed") begin
       // The count gate opens in one cycle of four. Its enable is high at the port edge before the
       // edge that opens it.
       do begin
@@ -330,8 +381,111 @@ module reset_phase_tb;
       end
       ahead = 3;
     end
-    if (waited >= SETTLE_LIMIT || (mode != "ranging" && mode != "event" && waited >= 16))
+    if (waited >= SETTLE_LIMIT || ((mode == "count_open" || mode == "count_closed") && waited >= 16))
       stop_run($sformatf("no edge of the wanted kind before trial %0d", trial));
+  endtask
+
+  // Program the receive channel and ranging through the bus, and run until the receive buffer
+  // reports that it runs.
+  task automatic start_traffic();
+    logic [31:0] data;
+    int resp;
+    int polls = 0;
+    repeat (8) @(posedge hclk);
+    write_registers();
+    u_ahb.access(RX_CARR_FREQ, 1, TRAFFIC_CARRIER, 3'd2, data, resp);
+    u_ahb.access(RX_CODE_SEL, 1, TRAFFIC_CODE_SEL, 3'd2, data, resp);
+    u_ahb.access(CTRL, 1, 32'h0000_0A01, 3'd2, data, resp);
+    if (resp != OKAY)
+      stop_run($sformatf("CTRL write before trial %0d answered %0d", trial, resp));
+    do begin
+      u_ahb.access(STATUS, 0, 0, 3'd2, data, resp);
+      polls++;
+    end while (data[0] !== 1'b1 && polls < TRAFFIC_POLLS);
+    if (data[0] !== 1'b1)
+      stop_run($sformatf("STATUS.RX_RUNNING still low after %0d reads before trial %0d", polls, trial));
+    repeat (TRAFFIC_CYCLES) @(posedge core_clk);
+    if (ranging_enable !== 1'b1)
+      stop_run($sformatf("the ranging gate is closed with ranging on before trial %0d", trial));
+  endtask
+
+  // Time a few table writes that keep each word, so that the cut writes' address phases can end in
+  // every cycle of the shortest data phase before the reset.
+  task automatic time_writes();
+    logic [31:0] data;
+    int resp;
+    int most = 0;
+    repeat (8) @(posedge hclk);
+    write_span = 1 << 30;
+    for (int n = 0; n < 8; n++) begin
+      u_ahb.access(WIN_TX_TABLE + 16'(4 * n), 1, dut.\u_hist.u_tab_tx.u_sram .mem[n], 3'd2, data, resp);
+      if (resp != OKAY)
+        stop_run($sformatf("table write %0d before the trials answered %0d", n, resp));
+      if (u_ahb.last_wait_states < write_span) write_span = u_ahb.last_wait_states;
+      if (u_ahb.last_wait_states > most) most = u_ahb.last_wait_states;
+    end
+    $display("reset phase: table writes take %0d to %0d wait states, so cut writes end their address phase 1 to %0d hclk edges before the reset",
+             write_span, most, write_span);
+  endtask
+
+  // Follow the table write's address and data phases at each hclk edge.
+  always @(posedge hclk) begin
+    if (write_in_data && hreadyout === 1'b1)
+      write_in_data = 0;
+    if (write_armed && hsel && htrans[1] && hwrite && hreadyout === 1'b1) begin
+      write_armed = 0;
+      write_in_data = 1;
+      write_address_at = $realtime;
+    end
+  end
+
+  // Start a table write whose address phase ends lead hclk edges before the reset, and take its
+  // response.
+  task automatic cut_write(input realtime assert_at, input int lead);
+    logic [31:0] data;
+    realtime address_end;
+    address_end = HCLK_PERIOD_NS / 2 + HCLK_PERIOD_NS * ($floor((assert_at - HCLK_PERIOD_NS / 2) / HCLK_PERIOD_NS) - lead + 1);
+    if (address_end - 1.5 * HCLK_PERIOD_NS < $realtime)
+      stop_run($sformatf("the write of trial %0d would start in the past", trial));
+    #(address_end - 1.5 * HCLK_PERIOD_NS - $realtime);
+    write_table = trial % 2;
+    write_entry = (trial * 37 + 11) % 256;
+    write_old = write_table ? dut.\u_hist.u_tab_tx.u_sram .mem[write_entry] : dut.\u_hist.u_tab_rx.u_sram .mem[write_entry];
+    write_new = ~write_old;
+    write_pending = 1;
+    write_armed = 1;
+    u_ahb.access((write_table ? WIN_TX_TABLE : WIN_RX_TABLE) + 16'(4 * write_entry), 1, write_new, 3'd2, data, write_resp);
+    write_pending = 0;
+  endtask
+
+  // Judge the cut write by its response. OKAY means that the word was written. ERROR allows the old
+  // word or the new one, as the core may have taken the write before the slave saw the reset.
+  task automatic judge_write();
+    string macro = write_table ? "u_hist.u_tab_tx" : "u_hist.u_tab_rx";
+    logic [31:0] word = write_table ? dut.\u_hist.u_tab_tx.u_sram .mem[write_entry] : dut.\u_hist.u_tab_rx.u_sram .mem[write_entry];
+    string outcome;
+    if (write_pending) begin
+      trial_write_faults++;
+      outcome = "no response";
+    end else if (write_resp == OKAY) begin
+      writes_okay++;
+      table_words[write_table][write_entry] = write_new;
+      outcome = "OKAY";
+    end else if (write_resp == ERROR) begin
+      if (word === write_new) begin
+        writes_error_written++;
+        table_words[write_table][write_entry] = write_new;
+        outcome = "ERROR, word written";
+      end else begin
+        writes_error_kept++;
+        outcome = "ERROR, word kept";
+      end
+    end else begin
+      trial_write_faults++;
+      outcome = $sformatf("response %0d", write_resp);
+    end
+    $display("reset phase: %s offset %.3f ns: %s word %0d write, address phase %.3f ns before the reset, %s",
+             GATE_NAME, offset_ns, macro, write_entry, trial_asserted_at - write_address_at, outcome);
   endtask
 
   task automatic run_trial(input real offset);
@@ -347,12 +501,17 @@ module reset_phase_tb;
     trial_registers_off = 0;
     trial_words_changed = 0;
     trial_unknown = 0;
+    trial_write_faults = 0;
     trial_out_high = 1.0e9;
 
-    // settle, write the registers and settle again
-    settle();
-    write_registers();
-    settle();
+    // settle, write the registers and settle again, or start the traffic
+    if (traffic) begin
+      start_traffic();
+    end else begin
+      settle();
+      write_registers();
+      settle();
+    end
 
     // measure the clock arrival at the gate
     @(posedge core_clk);
@@ -367,6 +526,10 @@ module reset_phase_tb;
     assert_at = port_edge + ahead * PERIOD_NS + latency + offset;
     if (assert_at - $realtime < 2 * PERIOD_NS)
       stop_run($sformatf("trial %0d would start in the past", trial));
+    if (traffic)
+      fork
+        cut_write(assert_at, 1 + trial % write_span);
+      join_none
     #(assert_at - $realtime - 2 * PERIOD_NS);
     watching = 1;
     watch_window++;
@@ -375,11 +538,16 @@ module reset_phase_tb;
     core_rst_n = 0;
     asserted_at = $realtime;
     trial_asserted_at = $realtime;
+    if (traffic && !write_in_data) begin
+      trial_write_faults++;
+      $display("reset phase: %s offset %.3f ns: the table write was not in its data phase when core_rst_n fell", GATE_NAME, offset_ns);
+    end
 
     // hold the reset for its minimum length and check every register and word before the release
     repeat (RESET_CYCLES) @(posedge core_clk);
     #5.0;
     check_registers();
+    if (traffic) judge_write();
     compare_macros();
     core_rst_n = 1;
     asserted_at = -1.0;
@@ -393,10 +561,12 @@ module reset_phase_tb;
     total_registers_off += trial_registers_off;
     total_words_changed += trial_words_changed;
     total_unknown += trial_unknown;
+    total_write_faults += trial_write_faults;
     if (trial_window != 0) window_trials++;
-    $display("trial %0d offset %.3f ns: gate clock latency %.3f ns, shortest high pulse at the gate %s, short on nets %0d, short at clock pins %0d, enable in window %0d, registers off %0d, words changed %0d, unknown %0d",
+    $display("trial %0d offset %.3f ns: gate clock latency %.3f ns, shortest high pulse at the gate %s, short on nets %0d, short at clock pins %0d, enable in window %0d, registers off %0d, words changed %0d, unknown %0d%s",
              trial, offset, latency, trial_out_high < 1.0e8 ? $sformatf("%.3f ns", trial_out_high) : "none",
-             trial_short_nets, trial_short_sinks, trial_window, trial_registers_off, trial_words_changed, trial_unknown);
+             trial_short_nets, trial_short_sinks, trial_window, trial_registers_off, trial_words_changed, trial_unknown,
+             traffic ? $sformatf(", write faults %0d", trial_write_faults) : "");
   endtask
 
   // Print the figures of the sweep, with each gated net's shortest pulses in a table of their own.
@@ -438,6 +608,10 @@ module reset_phase_tb;
              total_registers_off, off_register_count.num());
     $display("SUMMARY %s %s: macro words changed %0d", GATE_NAME, corner, total_words_changed);
     $display("SUMMARY %s %s: unknown levels on watched pins %0d", GATE_NAME, corner, total_unknown);
+    if (traffic)
+      $display("SUMMARY %s %s: table writes cut by the reset: OKAY and written %0d, ERROR and kept %0d, ERROR and written %0d, faults %0d",
+               GATE_NAME, corner, writes_okay, writes_error_kept, writes_error_written, total_write_faults);
+    $display("SUMMARY %s %s: bus protocol errors %0d", GATE_NAME, corner, u_ahb.errors);
   endtask
 
   initial begin
@@ -453,8 +627,9 @@ module reset_phase_tb;
     void'($value$plusargs("corner=%s", corner));
     void'($value$plusargs("table=%s", table_file));
     void'($value$plusargs("trials=%d", trial_limit));
-    if (mode != "ranging" && mode != "event" && mode != "count_open" && mode != "count_closed")
+    if (mode != "ranging" && mode != "event" && mode != "count_open" && mode != "count_closed" && mode != "traffic")
       stop_run($sformatf("unknown mode %s", mode));
+    traffic = mode == "traffic";
 
     // Stop a run that outlasts its trials, so that a hung trial fails instead of running on.
     fork
@@ -464,8 +639,14 @@ module reset_phase_tb;
       end
     join_none
 
-    // power on
+    // power on, with the receive ADC on core_clk's period 4 ns behind it in the traffic sweep
     load_macros();
+    if (traffic) begin
+      u_rx_adc.set_signal('{sel: TRAFFIC_CODE_SEL, delay: 5, frac: 1, freq: TRAFFIC_CARRIER, phase: 32'h4000_0000,
+                            amp: 200, seed: 16'hACE1});
+      @(posedge core_clk);
+      u_rx_adc.start($realtime + 4.0);
+    end
     repeat (20) @(posedge core_clk);
     #2;
     rx_rst_n = 1;
@@ -474,6 +655,7 @@ module reset_phase_tb;
     @(posedge hclk);
     #1;
     hresetn = 1;
+    if (traffic) time_writes();
 
     // Assert early in the cycle first, to find how long the reset takes to reach the enable. Half
     // a period leaves the edge before and the edge after out of the measurement.
@@ -483,18 +665,26 @@ module reset_phase_tb;
     else
       $display("reset phase: %s %s, the enable does not follow core_rst_n", GATE_NAME, corner);
 
-    // Step finely within 0.5 ns of the edge, and of the offset at which the enable reaches the
-    // gate as its latch closes, and coarsely over the rest of the period.
-    for (int i = 0; i <= int'(2 * fine_ns / fine_step_ns); i++) begin
-      o = -fine_ns + i * fine_step_ns;
-      offsets.push_back(o);
-      if (enable_delay >= 0.0 && (o - enable_delay < -fine_ns - fine_step_ns / 2 || o - enable_delay > fine_ns + fine_step_ns / 2)
-          && o - enable_delay > -PERIOD_NS / 2)
-        offsets.push_back(o - enable_delay);
-    end
-    for (o = -PERIOD_NS / 2; o < PERIOD_NS / 2; o += coarse_step_ns) begin
-      if (o != CALIBRATION_NS && (o < -fine_ns || o > fine_ns) && (enable_delay < 0.0 || o + enable_delay < -fine_ns || o + enable_delay > fine_ns))
+    // With traffic, step finely over the whole period. Ranging holds the ranging gate open, so the
+    // enables that follow the reset are the event and count gates', whose arrival the first trial
+    // does not measure, and a trial of this sweep is short.
+    if (traffic) begin
+      for (int i = 0; i < int'($floor(PERIOD_NS / fine_step_ns)); i++)
+        offsets.push_back(-PERIOD_NS / 2 + i * fine_step_ns);
+    end else begin
+      // Step finely within 0.5 ns of the edge, and of the offset at which the enable reaches the
+      // gate as its latch closes, and coarsely over the rest of the period.
+      for (int i = 0; i <= int'(2 * fine_ns / fine_step_ns); i++) begin
+        o = -fine_ns + i * fine_step_ns;
         offsets.push_back(o);
+        if (enable_delay >= 0.0 && (o - enable_delay < -fine_ns - fine_step_ns / 2 || o - enable_delay > fine_ns + fine_step_ns / 2)
+            && o - enable_delay > -PERIOD_NS / 2)
+          offsets.push_back(o - enable_delay);
+      end
+      for (o = -PERIOD_NS / 2; o < PERIOD_NS / 2; o += coarse_step_ns) begin
+        if (o != CALIBRATION_NS && (o < -fine_ns || o > fine_ns) && (enable_delay < 0.0 || o + enable_delay < -fine_ns || o + enable_delay > fine_ns))
+          offsets.push_back(o);
+      end
     end
 
     // Keep only the trials nearest the enable's arrival at the edge when a shorter run is asked for.
@@ -516,13 +706,14 @@ module reset_phase_tb;
     // Fail on an enable change inside a latch's window as on a short pulse, an unknown level or a
     // lasting effect. The cell model cannot show what a metastable latch would pass, so a trial
     // without a lasting effect does not clear a window.
-    failures = total_window + total_short_nets + total_short_sinks + total_registers_off + total_words_changed + total_unknown;
+    failures = total_window + total_short_nets + total_short_sinks + total_registers_off + total_words_changed + total_unknown
+               + total_write_faults + u_ahb.errors;
     if (trials_run != offsets.size() + 1)
       $display("RESET PHASE FAIL: %s %s, %0d of %0d trials ran", GATE_NAME, corner, trials_run, offsets.size() + 1);
     else if (failures != 0)
-      $display("RESET PHASE FAIL: %s %s, %0d findings: windows %0d in %0d trials, short pulses %0d on nets and %0d at clock pins, registers off %0d, words changed %0d, unknown %0d",
+      $display("RESET PHASE FAIL: %s %s, %0d findings: windows %0d in %0d trials, short pulses %0d on nets and %0d at clock pins, registers off %0d, words changed %0d, unknown %0d, write faults %0d, bus errors %0d",
                GATE_NAME, corner, failures, total_window, window_trials, total_short_nets, total_short_sinks,
-               total_registers_off, total_words_changed, total_unknown);
+               total_registers_off, total_words_changed, total_unknown, total_write_faults, u_ahb.errors);
     else
       $display("RESET PHASE PASS: %s %s, %0d trials", GATE_NAME, corner, trials_run);
     $finish;
