@@ -100,13 +100,41 @@ reset-phase: $(SRAM_VIEWS) eco-rtl
 	if [ $$status -eq 0 ]; then echo "RESET PHASE PASS"; else echo "RESET PHASE FAIL"; fi; \
 	exit $$status
 
-# Show the check failing on a gate whose output rises late and falls early, which gives a short
-# pulse on every edge that it passes.
+# Release 1.4's routed results, kept in the ECO's variant folder. Its enables change inside their
+# latch windows at a few phases of the reset.
+RESET_PHASE_BAD_RESULTS := $(WORK)/results/sky130hd/$(DESIGN)/eco
+RESET_PHASE_CASES_DIR := $(BUILD)/checks/reset_phase_cases
+
+# Show the check failing for each reason that it stands for: a gate whose output rises late and falls
+# early, which gives a short pulse on every edge that it passes, and release 1.4's layout, whose
+# event gate enable rises inside its latch window at ff_n40C_1v95. Each case passes only if the
+# check fails and its findings are of the case's own kind.
 reset-phase-cases:
-	@echo "reset-phase-cases: short gate pulse, must fail"
-	@if $(MAKE) --no-print-directory reset-phase RESET_PHASE_SWEEPS=ranging RESET_PHASE_CORNERS=ss_100C_1v60 RESET_PHASE_TRIALS=3 \
-	    RESET_PHASE_OVERLAY=tests/cases/reset_phase/short_pulse.sdf RESET_PHASE_DIR=$(BUILD)/checks/reset_phase_cases; then \
-	  echo "reset-phase-cases: FAIL: the short pulse case passed"; exit 1; \
-	else \
-	  echo "reset-phase-cases: PASS: the short pulse case failed as it must"; \
-	fi
+	@mkdir -p $(RESET_PHASE_CASES_DIR)
+	@echo "reset-phase-cases: short gate pulse, must fail on short pulses"
+	@$(MAKE) --no-print-directory reset-phase RESET_PHASE_SWEEPS=ranging RESET_PHASE_CORNERS=ss_100C_1v60 RESET_PHASE_TRIALS=3 \
+	    RESET_PHASE_OVERLAY=tests/cases/reset_phase/short_pulse.sdf RESET_PHASE_DIR=$(RESET_PHASE_CASES_DIR)/short_pulse \
+	    > $(RESET_PHASE_CASES_DIR)/short_pulse.log 2>&1; \
+	  status=$$?; \
+	  grep -E "^ *RESET PHASE (PASS|FAIL):" $(RESET_PHASE_CASES_DIR)/short_pulse.log; \
+	  if [ $$status -eq 0 ]; then \
+	    echo "reset-phase-cases: FAIL: the short pulse case passed"; exit 1; \
+	  elif ! grep -qE "^ *RESET PHASE FAIL: .* short pulses ([1-9][0-9]* on nets|[0-9]+ on nets and [1-9])" $(RESET_PHASE_CASES_DIR)/short_pulse.log; then \
+	    echo "reset-phase-cases: FAIL: the short pulse case failed without a short pulse"; exit 1; \
+	  else \
+	    echo "reset-phase-cases: PASS: the short pulse case failed on short pulses"; \
+	  fi
+	@echo "reset-phase-cases: release 1.4's layout ($(RESET_PHASE_BAD_RESULTS)), must fail on enable changes in a latch window alone"
+	@$(MAKE) --no-print-directory reset-phase RESET_PHASE_SWEEPS=event RESET_PHASE_CORNERS=ff_n40C_1v95 RESET_PHASE_TRIALS=24 \
+	    ROUTED_NETLIST=$(RESET_PHASE_BAD_RESULTS)/6_final.v ROUTED_DEF=$(RESET_PHASE_BAD_RESULTS)/6_final.def \
+	    RESET_PHASE_DIR=$(RESET_PHASE_CASES_DIR)/window > $(RESET_PHASE_CASES_DIR)/window.log 2>&1; \
+	  status=$$?; \
+	  grep -E "^ *RESET PHASE (PASS|FAIL):|^reset-phase: window:" $(RESET_PHASE_CASES_DIR)/window.log; \
+	  if [ $$status -eq 0 ]; then \
+	    echo "reset-phase-cases: FAIL: the window case passed"; exit 1; \
+	  elif ! grep -qE "^ *RESET PHASE FAIL: .* findings: windows [1-9][0-9]* in [0-9]+ trials, short pulses 0 on nets and 0 at clock pins, registers off 0, words changed 0, unknown 0, write faults 0, bus errors 0$$" \
+	      $(RESET_PHASE_CASES_DIR)/window.log || grep -qE "^ *FAIL: |^reset-phase: FAIL" $(RESET_PHASE_CASES_DIR)/window.log; then \
+	    echo "reset-phase-cases: FAIL: the window case failed for another reason than enable changes in a latch window"; exit 1; \
+	  else \
+	    echo "reset-phase-cases: PASS: the window case failed on $$(grep -c '^reset-phase: window:' $(RESET_PHASE_CASES_DIR)/window.log) enable changes in a latch window"; \
+	  fi
