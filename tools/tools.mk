@@ -106,6 +106,19 @@ review-sram-hold:
 	  status=$$?; grep -E "sram hold|SRAM HOLD" review_sram_hold.log; \
 	  [ $$status -eq 0 ] && grep -q "^SRAM HOLD PASS" review_sram_hold.log
 
+# Assert core reset at random phases of core_clk, with the clock running, and stopped before the
+# reset and started in it or after it, and fail on a gate enable that changes between core_clk edges.
+REVIEW_GATE_RESET_RTL ?= $(CHECK_RTL_FILES)
+REVIEW_GATE_RESET_FILES = $(REVIEW_GATE_RESET_RTL) tb/twtt_tb_pkg.sv tb/adc_source.sv tb/ahb_master.sv tests/review/gate_reset_edges_tb.sv
+review-gate-reset-edges:
+	@mkdir -p $(BUILD)/checks
+	@printf '%s\n' $(abspath $(REVIEW_GATE_RESET_FILES)) > $(BUILD)/checks/gate_reset_edges.f
+	@echo "review-gate-reset-edges: $(words $(REVIEW_GATE_RESET_RTL)) design files"
+	@cd $(BUILD)/checks && $(SIM_EXE) sim $(SIM_MODELS) -I$(abspath tb) -f gate_reset_edges.f --top gate_reset_edges_tb --seed 1 \
+	  > gate_reset_edges.log 2>&1; \
+	  status=$$?; grep -E "^gate_reset_edges: (FAIL|[0-9]+ core resets)|GATE RESET EDGES" gate_reset_edges.log | head -20; \
+	  [ $$status -eq 0 ] && grep -q "^GATE RESET EDGES PASS" gate_reset_edges.log
+
 # Gate-level capture runs of the tap upper gates' faults, which include the tasks that the setup
 # script writes into the run folder
 CAPTURE_RUN = $(GATE_RUN) -I$(abspath $(CAPTURE_DIR)) $(abspath $(ROUTED_NETLIST) tests/rr5_capture/capture_tb.sv) --top capture_tb
