@@ -208,7 +208,7 @@ $(ECO_RTL)/rtl/%.sv: $(ECO_RTL)/applied ;
 
 # The own checks of the RTL run on the release's patched copy.
 CHECK_RTL_FILES = $(ECO_RTL_FILES)
-xcheck sram-edges gate-probe carry-probe review-sram-hold: eco-rtl
+xcheck sram-edges gate-probe carry-probe review-sram-hold review-gate-reset-edges: eco-rtl
 
 # Synthesize the patched RTL in a build folder of its own.
 $(ECO_SYNTH_NETLIST): $(ECO_RTL)/applied FORCE
@@ -667,6 +667,20 @@ worst-paths:
 	  $(CHECK_ENV) CHECK_SDC="$(abspath constraints/$$1.sdc)" CHECK_CORNER=$$2 PATHS_MODE=$$1 PATHS_DELAY=$$3 CHECK_THREADS=4 PATHS_GATES="$(ECO_RESET_GATES)" \
 	    $(VIEW_EXE) -exit -no_init scripts/worst_paths.tcl > $(CHECKS)/worst_paths.$$1.$$2.log 2>&1 || status=1; \
 	  grep -E "^(worst_paths|GROUP|NET|Error)" $(CHECKS)/worst_paths.$$1.$$2.log | grep -v "^worst_paths: reading"; \
+	done; \
+	exit $$status
+
+# Time core reset through the registers' reset-to-output arcs, which the timer leaves out by default:
+# from core_rst_n to the three core_clk output pins against their 6.5 ns (the 12 ns reset bound less
+# the 5.5 ns output delay), and from core_srst_n through the gate reset into the three gate enables.
+review-reset-pin-paths:
+	@mkdir -p $(CHECKS)
+	@status=0; \
+	for run in ss_100C_1v60:max ff_n40C_1v95:min; do \
+	  set -- $$(echo $$run | tr : ' '); \
+	  $(CHECK_ENV) CHECK_SDC="$(abspath constraints/func.sdc)" CHECK_CORNER=$$1 PATHS_DELAY=$$2 PIN_BUDGET_NS=6.5 \
+	    $(VIEW_EXE) -exit -no_init tests/review/reset_pin_paths.tcl > $(CHECKS)/reset_pin_paths.$$1.log 2>&1 || status=1; \
+	  grep -E "^(reset_pin_paths|Error)" $(CHECKS)/reset_pin_paths.$$1.log | grep -v "^reset_pin_paths: reading"; \
 	done; \
 	exit $$status
 
