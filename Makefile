@@ -654,7 +654,7 @@ spares:
 	  $(VIEW_EXE) -exit -no_init scripts/spare_report.tcl > $(CHECKS)/spares.log 2>&1; \
 	status=$$?; grep -v -E "^\[|^(OpenROAD|Features|This program|Components) |^spares: reading" $(CHECKS)/spares.log; exit $$status
 
-own-checks: spares lane-spread clock-tree gated-share idle-power sram-slew sram-edges scan-shift xcheck gate-probe boundary-model reset-phase
+own-checks: spares lane-spread clock-tree gated-share idle-power sram-slew sram-edges scan-shift xcheck gate-probe boundary-model reset-phase review-reset-pin-paths
 
 # Report the worst path of each path group, setup at ss and hold at ff, in each mode, for the run records.
 # the gates whose enables release 1.5 takes out of the asynchronous core reset

@@ -247,10 +247,24 @@ foreach entry $core_reset {
 }
 puts "ECO: core reset from [$bypass getName], [llength $core_reset] nets"
 
+# Take the core reset after the first buffer of its tree rather than at a leaf, since the new
+# gates start paths to the ranging gate's enable and to a port.
+set core_reset_head ""
+foreach entry $core_reset {
+  lassign $entry net inverted
+  set driver [driver_of $net]
+  if {$core_reset_head eq "" && !$inverted && $driver ne "" && [[$driver getInst] findITerm A] ne "NULL"
+      && [[[$driver getInst] findITerm A] getNet] eq [[$bypass findITerm X] getNet]} {
+    set core_reset_head $net
+  }
+}
+if {$core_reset_head eq ""} {
+  utl::error FLW 968 "no buffer after [$bypass getName]"
+}
+
 # the clocked core reset's complement, and scan_mode
 set clocked_reset_complement [taps [follow [$block findNet $::env(ECO_CLOCKED_RESET)]] 1]
 set scan_mode [taps [follow [[$block findBTerm scan_mode] getNet]] 0]
-set core_reset_taps [taps $core_reset 0]
 if {[llength $clocked_reset_complement] == 0 || [llength $scan_mode] == 0} {
   utl::error FLW 964 "no complement of $::env(ECO_CLOCKED_RESET) or no scan_mode tap"
 }
@@ -302,28 +316,30 @@ foreach fill [$block getFills] {
 global_route -start_incremental
 
 # Build the gate reset beside the clocked reset register: core reset or'ed with the clocked reset
-# outside scan, from an inverter and an o21ai. A buffer drives the trunk, and a smaller one the
-# pins within reach.
+# outside scan, from an inverter and an o21ai. A buffer of the same cluster drives the pins within
+# reach and, since the o21ai is weak, the buffer of the nearest other cluster, which drives the
+# trunk to the groups beyond.
 set here [centre [[driver_of [$block findNet $::env(ECO_CLOCKED_RESET)]] getInst]]
-set label [nearest_cluster $here [list sky130_fd_sc_hd__inv_1 sky130_fd_sc_hd__o21ai_1 $::env(ECO_RESET_BUFFER) $::env(ECO_RESET_LOCAL_BUFFER)]]
+set label [nearest_cluster $here [list sky130_fd_sc_hd__inv_1 sky130_fd_sc_hd__o21ai_1 $::env(ECO_RESET_BUFFER)]]
 set inverter [take_spare $label sky130_fd_sc_hd__inv_1]
 set gate_logic [take_spare $label sky130_fd_sc_hd__o21ai_1]
-set trunk_buffer [take_spare $label $::env(ECO_RESET_BUFFER)]
-set local_buffer [take_spare $label $::env(ECO_RESET_LOCAL_BUFFER)]
+set local_buffer [take_spare $label $::env(ECO_RESET_BUFFER)]
+set trunk_label [nearest_cluster [centre $local_buffer] [list $::env(ECO_RESET_BUFFER)]]
+set trunk_buffer [take_spare $trunk_label $::env(ECO_RESET_BUFFER)]
 set reset_complement [odb::dbNet_create $block eco_core_reset_$label]
 set gate_reset [odb::dbNet_create $block eco_gate_reset]
 set trunk [odb::dbNet_create $block eco_gate_reset_trunk]
 set local [odb::dbNet_create $block eco_gate_reset_$label]
-join_pin $inverter A [nearest_net $core_reset_taps [centre $inverter]]
+join_pin $inverter A $core_reset_head
 join_pin $inverter Y $reset_complement
 join_pin $gate_logic A1 [nearest_net $clocked_reset_complement [centre $gate_logic]]
 join_pin $gate_logic A2 [nearest_net $scan_mode [centre $gate_logic]]
 join_pin $gate_logic B1 $reset_complement
 join_pin $gate_logic Y $gate_reset
-join_pin $trunk_buffer A $gate_reset
-join_pin $trunk_buffer X $trunk
 join_pin $local_buffer A $gate_reset
 join_pin $local_buffer X $local
+join_pin $trunk_buffer A $local
+join_pin $trunk_buffer X $trunk
 
 # Group the pins beyond reach by the nearest cluster with a free buffer.
 set reach [expr {int($::env(ECO_RESET_REACH_UM) * $dbu)}]
@@ -383,20 +399,7 @@ dict for {branch pins} $loads {
 }
 
 # Clear the loopback request at the pin with the core reset itself, which the port's register no
-# longer takes: the port's buffer takes the register's complement nor'ed with the reset's. Take the
-# reset after the first buffer of its tree rather than at a leaf, since this is a path to a port.
-set core_reset_head ""
-foreach entry $core_reset {
-  lassign $entry net inverted
-  set driver [driver_of $net]
-  if {$core_reset_head eq "" && !$inverted && $driver ne "" && [[$driver getInst] findITerm A] ne "NULL"
-      && [[[$driver getInst] findITerm A] getNet] eq [[$bypass findITerm X] getNet]} {
-    set core_reset_head $net
-  }
-}
-if {$core_reset_head eq ""} {
-  utl::error FLW 968 "no buffer after [$bypass getName]"
-}
+# longer takes: the port's buffer takes the register's complement nor'ed with the reset's.
 set port_buffer [[driver_of [[$block findBTerm $::env(ECO_RESET_PORT)] getNet]] getInst]
 set request [start_insts [get_ports $::env(ECO_RESET_PORT)]]
 if {[llength $request] != 1} {
@@ -416,6 +419,28 @@ join_pin $clear Y $port_net
 join_pin $port_buffer A $port_net
 puts [format "ECO: %s/A of port %s from %s" [$port_buffer getName] $::env(ECO_RESET_PORT) [$port_net getName]]
 
+# Take the reset of the registers behind the other core_clk outputs from the tree's head too, so
+# that these pins fall within the reset's budget. Their leaves gave about 8.5 ns from core_rst_n.
+foreach port $::env(ECO_RESET_HEAD_PORTS) {
+  foreach register [start_insts [get_ports $port]] {
+    set iterm [$register findITerm RESET_B]
+    if {$iterm eq "NULL" || [lsearch -exact $core_reset_nets [[$iterm getNet] getName]] < 0} {
+      utl::error FLW 969 "[$register getName] behind $port has no RESET_B on the core reset"
+    }
+    puts [format "ECO: %s/RESET_B behind port %s from %s to %s" [$register getName] $port [[$iterm getNet] getName] \
+      [$core_reset_head getName]]
+    join_pin $register RESET_B $core_reset_head
+  }
+}
+
+# List the cells that the edits leave driving nothing. They stay, because the ECO moves no cell.
+foreach net [lsort -unique $touched] {
+  set driver [driver_of $net]
+  if {$driver ne "" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+    puts [format "ECO: %s (%s) now drives nothing" [[$driver getInst] getName] [[[$driver getInst] getMaster] getName]]
+  }
+}
+
 # Reroute every net whose pins changed.
 set rerouted 0
 foreach net [lsort -unique $touched] {
@@ -427,7 +452,25 @@ foreach net [lsort -unique $touched] {
 }
 puts "ECO: $rerouted nets to reroute"
 global_route -end_incremental
+
+# Hold every other net's wires fixed while the changed nets are routed. Left free, the router
+# rerouted 144 more nets round the new wires, the core_clk spines among them.
+set touched_names {}
+foreach net [lsort -unique $touched] {
+  lappend touched_names [$net getName]
+}
+set held {}
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL" && [$net getWireType] eq "ROUTED" && [lsearch -exact $touched_names [$net getName]] < 0} {
+    $net setWireType FIXED
+    lappend held $net
+  }
+}
+puts "ECO: [llength $held] other nets held fixed"
 detailed_route -output_drc $::env(ECO_DRC_REPORT) -bottom_routing_layer met1 -top_routing_layer met5
+foreach net $held {
+  $net setWireType ROUTED
+}
 
 # metal fill, as the flow's last step lays it
 density_fill -rules $::env(FILL_CONFIG)

@@ -63,8 +63,11 @@ expect_miss sram_slew "pin groups over 0.040" sram-slew SRAM_INPUT_SLEW_NS=0.04
 expect_miss spares "has inputs not tied" spares SPARES_DEF_EDIT=tests/cases/spares/untied_input.sed
 expect_miss spares_used "has an open input" spares SPARES_DEF_EDIT=tests/cases/spares/used_open_input.sed
 expect_miss capture_faults "length does not match" capture-faults SCAN_LENGTHS=tests/cases/capture_faults/short_chain.log
-expect_miss reset_phase "RESET PHASE FAIL" reset-phase RESET_PHASE_SWEEPS=ranging RESET_PHASE_CORNERS=ss_100C_1v60 \
-  RESET_PHASE_TRIALS=3 RESET_PHASE_OVERLAY=tests/cases/reset_phase/short_pulse.sdf RESET_PHASE_DIR='$(BUILD)/checks/reset_phase_cases'
+# Release 1.4's layout takes mod_epoch's and mod_chip's reset from deep leaves of the reset tree.
+expect_miss reset_pin_paths "FAIL core_rst_n to mod_epoch" review-reset-pin-paths \
+  ROUTED_DEF='$(VIEWS)/test_enable_final.def' CHECKS='$(BUILD)/checks/reset_pin_paths_case'
+# The reset phase cases pass only if the check fails on each bad input for that input's own reason.
+expect_pass reset_phase_cases "its short pulse and release 1.4's layout" reset-phase-cases
 expect_miss boundary_model "^(core_outputs|ahb_outputs) +max .*MISS" boundary-model \
   BOUNDARY_PAIRS_FILE=tests/cases/boundary_model/ss_against_ff.txt
 
@@ -75,6 +78,7 @@ expect_pass gated_share "its gated case" gated-share GATED_NETLIST=tests/cases/g
 expect_pass spares "the routed design" spares
 expect_pass capture_faults "the routed design" capture-faults CAPTURE_EXPECT=detected
 expect_pass reset_phase "the routed design" reset-phase
+expect_pass reset_pin_paths "the routed design" review-reset-pin-paths
 expect_pass lane_spread "the routed design" lane-spread
 expect_pass clock_tree "the routed design" clock-tree
 expect_pass gated_share "the routed design" gated-share

@@ -64,7 +64,7 @@ group_path ahb_outputs -to [get_ports {hrdata[*] hreadyout hresp irq}]
 group_path scan_inputs -from [get_ports {scan_in[*] scan_en}]
 group_path scan_outputs -to [get_ports {scan_out[*]}]
 
-# the gate enables, the gate reset's pins and the loopback request's reset path
+# the gate enables and the gate reset's pins
 foreach gate [expr {[info exists ::env(PATHS_GATES)] ? $::env(PATHS_GATES) : {}}] {
   group_path enable_$gate -to [get_pins $gate/GATE]
 }
@@ -76,7 +76,6 @@ foreach pin [get_pins -quiet -of_objects [get_nets -quiet eco_gate_reset*] -filt
 }
 if {[llength $gate_reset_pins] > 0} {
   group_path gate_reset_pins -to $gate_reset_pins
-  group_path loopback_request_reset -from [get_ports core_rst_n] -to [get_ports lb_adc_en]
 }
 
 # slew, capacitance and fanout of the nets that an ECO made
