@@ -703,6 +703,80 @@ behind. Its RTL change is row GR1.
      - ``make reset-phase`` (fails on an enable change in a window; its
        bad case is release 1.4's netlist)
 
+A fresh reader then reviewed the RTL change in the functional mode, in scan
+shift and capture, each reset alone and together and the release at each
+reset's end, the ECO script and its layout, and the new plan text. It worked
+on the layout of commit d959b73 with the ECO's first trunk. Its bench
+``tests/review/gate_reset_edges_tb.sv`` (``make review-gate-reset-edges``)
+asserts core reset 48 times at random phases, aimed at epoch ends and at
+lb_adc_en's rise, with core_clk running, stopped before the reset and started
+in it, or stopped until after the release. On the patched RTL every one of
+333,702 enable changes followed a core_clk edge, and the pins and the first
+epoch behaved as the interface says. On release 1.4's RTL it failed 55 times.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - id
+     - severity
+     - failing case
+     - what was done
+     - covered by
+   * - GR2
+     - medium
+     - Nothing timed core reset to the pins through the registers'
+       reset-to-output arcs, which the timer leaves out by default. With them
+       on, at ss, mod_epoch fell 8.531 ns and mod_chip 8.401 ns after
+       core_rst_n (release 1.4: 8.417 and 8.287 ns), over the 6.5 ns that
+       the 12 ns reset bound leaves after the 5.5 ns output delay, because
+       their registers sat on deep leaves of the reset tree.
+     - The ECO takes mod_epoch's and mod_chip's reset pins, and the inverter
+       of lb_adc_en's pin gate, from the first buffer of the core reset
+       tree. On release 1.5 the three pins fall 5.509, 5.379 and 4.375 ns
+       after core_rst_n at ss. With the arcs on, the timer also shows the gate
+       reset reaching the ranging gate's enable a second time, through the
+       filter's cleared phase and the enable's and-term. That change cannot
+       pass, because the gate reset itself holds the enable's nand at 1 from
+       an earlier arrival, and the gate-level reset run shows no enable change
+       in a window.
+     - ``make review-reset-pin-paths``, which fails on release 1.4;
+       ``make reset-phase``
+   * - GR3
+     - low
+     - The ECO leaves rebuffer5906 (inv_1), which fed lb_adc_en's output
+       buffer, and load_slew6535 (buf_6), which fed lb_adc_en's register's
+       reset, driving nothing, and said so nowhere.
+     - A metal-only ECO cannot remove them, and their inputs stay connected.
+       The ECO now prints every cell that its edits leave without a load,
+       and the plan's Spare cells section names these two.
+     - the ECO's log
+   * - GR4
+     - low
+     - The plan's paragraph Slew after rerouting quoted figures of a trial
+       layout and of run 40 that no run record held.
+     - The release 1.5 run record holds the analysis of run 39, the trial's
+       change and its sign-off lines.
+     - ``runs/25_release.rst``
+
+What was read in full: the statement of work, the three commits of the
+change, the patched ``twtt.sv``, ``epoch_timer.sv``, ``ranging_clock.sv``,
+``reset_sync.sv``, ``clock_gate.sv``, ``elastic_buffer.sv`` and
+``sync_2ff.sv``, ``flow/eco_gate_reset.tcl`` and its settings. Read in part:
+the filter (phase, sweep, finish, reject and the ring's write and reset), the
+history controller, the dump, first-sample and interrupt logic of the
+correlator, front end, register file and bridge, the Makefile's ECO and
+worst-paths rules, the constraints, the plan's Clocks and resets, Clock gating
+and Floorplan sections and the interface's reset and bus paragraphs. What was
+run: sign-off with ``--only`` (rtl, equiv, frozen, slack, electrical, bench,
+gatesim, structure, routing, antenna and lvs), ``make worst-paths``,
+``make xcheck``, ``make scan-shift``, ``make gate-probe``, static timing with
+the reset arcs on for both releases, the edge bench on both RTLs in the
+simulator and in Verilator, two reruns of the ECO, which gave the same DEF,
+and netlist queries. What was not run: ``make reset-phase``, a whole
+sign-off, DRC, mutants, coverage, power and IR drop, and any layout. The rest
+of the RTL, the reset phase test and the other flow scripts were not read.
+
 Not yet reviewed
 ----------------
 

@@ -150,7 +150,8 @@ lb_fclk and valid data no later than ``LB_LEAD`` - 32 core cycles after
 lb_adc_en rises, and may stop it once lb_adc_en has fallen.
 
 Core reset. lb_adc_en, mod_epoch and mod_chip fall as soon as core_rst_n is
-asserted, whether or not core_clk runs, and every register reads its reset
+asserted, whether or not core_clk runs, at most 5.6 ns after it at ss (release
+1.5, run 42, ``make review-reset-pin-paths``), and every register reads its reset
 value from the first access that the slave accepts after the release. The
 first epoch starts in the third core cycle after core_rst_n rises. Release
 1.5 changes none of this. Inside the block, the registers behind the clock

@@ -366,7 +366,15 @@ receive traffic running and an AHB write in its data phase. It fails on an
 enable change of the three gates inside their latch's setup and hold window,
 on a pulse at a gated clock pin shorter than that pin's minimum width, on a
 register off its reset value after the reset, and on a changed table or
-history word.
+history word. On release 1.5 (run 42) it passed 2,398 trials at both corners
+with no enable change in a window, no short pulse (the shortest high pulse
+behind a watched gate was 5.855 ns, against a minimum width of 0.978 ns), no
+register off its reset value and no word changed. On release 1.4's layout it
+fails: 34 of its 1,621 closed-gate trials and 15 of 1,222 traffic trials
+change an enable inside a window, all at the first edge after the assertion.
+In the traffic sweep the cut write was answered OKAY and written 361 times,
+ERROR with the old word kept 386 times and ERROR with the new word written 475
+times, as the interface allows.
 
 Correlator gates. The correlator instantiates its own gates through the
 ``clock_gate`` wrapper, one for each tap group slot and one for each group
@@ -1662,11 +1670,17 @@ that every free spare has its inputs tied and its outputs open, and measures
 the distance from each standard cell to its nearest cluster.
 
 Release 1.4 takes 11 buffers (7 buf_8 and 4 buf_2) for the test enables of
-the correlator's upper gates. Release 1.5 takes nine cells for the gate reset:
-an inv_1, an o21ai_1, a buf_8 and a clkbuf_4 of spare_22 beside core_srst_n's
-register, a buf_8 each of spare_18, spare_01 and spare_26 for the branches to
-lb_adc_en's register and the filter, and an inv_1 and a nor2_1 of spare_01
-beside lb_adc_en's pin. Neither release uses a spare flop.
+the correlator's upper gates. Release 1.5 takes ten cells for the gate reset:
+an inv_1, an o21ai_1 and a buf_8 of spare_22 beside core_srst_n's register,
+the buf_8 of spare_23 for the trunk, buf_8s of spare_06, spare_17 and spare_01
+on the way to lb_adc_en's register and of spare_26 for the filter, and an
+inv_1 and a nor2_1 of spare_01 beside lb_adc_en's pin. Neither release uses a
+spare flop. The same ECO moves the reset pins of mod_epoch's and mod_chip's
+registers to the first buffer of the core reset tree, so that these pins fall
+within 5.6 ns of core_rst_n at ss, and it leaves two cells driving nothing,
+rebuffer5906 (inv_1) and load_slew6535 (buf_6), which fed lb_adc_en's pin
+buffer and its register's reset. They stay in place, because the ECO moves no
+cell.
 
 Slew after rerouting
 ~~~~~~~~~~~~~~~~~~~~
