@@ -413,7 +413,7 @@ early: $(VIEWS)/place.def
 # Rebuild every result through the views, then run sign-off and the own checks, both whatever the other
 # says. Only SIGNOFF PASS and own checks within the specification's limits end with status 0; an aim
 # that the project set itself prints as AIM MISS and stands in signoff/pending.
-signoff: views $(ECO_SYNTH_NETLIST)
+signoff: views $(ECO_SYNTH_NETLIST) $(VIEWS)/test_enable_final.def
 	@mkdir -p $(BUILD)
 	@status=0; \
 	signoff run signoff/$(DESIGN).toml 2>&1 | tee $(BUILD)/signoff.log; \
