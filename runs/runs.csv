@@ -40,3 +40,4 @@ run,record,stage,num_taps,wns_core_clk_ns,tns_ns,hold_ns,overflow_tracks,drc,cel
 39,23_release.rst,signoff,32,1.359,0.000,0.125,,0,478430,34396,
 40,23_release.rst,signoff,32,0.606,0.000,0.127,,0,473019,34396,41955
 41,24_release.rst,signoff,32,0.606,0.000,0.127,,0,473019,35070,41955
+42,25_release.rst,signoff,32,0.612,0.000,0.126,,0,473019,34305,41949

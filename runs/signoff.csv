@@ -7,13 +7,13 @@ twtt,bench_solution_cycles,716
 twtt,cell_area_um2,473019
 twtt,core_area_um2,2.56276e+06
 twtt,die_area_um2,2.68109e+06
-twtt,excepted_endpoints,2660
+twtt,excepted_endpoints,2664
 twtt,exceptions,17
-twtt,hold_slack_ns,0.126817
+twtt,hold_slack_ns,0.126237
 twtt,max_delays_ns,12
 twtt,period_ns,12.218
-twtt,power_mw,49.9323
-twtt,setup_slack_ns,0.6062
-twtt,synth_cells,35070
-twtt,timed_endpoints,39150
-twtt,wire_length_um,2.00178e+06
+twtt,power_mw,49.9355
+twtt,setup_slack_ns,0.611697
+twtt,synth_cells,34305
+twtt,timed_endpoints,39151
+twtt,wire_length_um,2.00571e+06
