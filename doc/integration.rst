@@ -112,8 +112,8 @@ must not cross the block on any layer. Reach every signal pin from outside the
 die, on its own layer, and the supply pins at the die edge (see `Supplies and
 power`_).
 
-Spare cells and release 1.4
----------------------------
+Spare cells and releases 1.4 and 1.5
+------------------------------------
 
 Release 1.3 (run 40) placed 51 clusters of spare cells in the base layers, so
 that a later fix to the block needs only its metal layers. ``make spares``
@@ -127,6 +127,20 @@ the pins and the blockages are therefore release 1.3's, and the abstract
 ``twtt.lef`` of release 1.4 is identical to release 1.3's, byte for byte. If
 your floorplan already holds release 1.3, take the new GDS, netlist, SPEF and
 models, and keep the abstract.
+
+Release 1.5 (run 42) is a metal-only change of release 1.4 that moves the
+registers behind the clock gates' enables onto a gate reset, through ten more
+spare cells, with no cell added, removed, resized or moved. Its abstract is
+again identical to release 1.4's, and its models differ in their timing
+tables. Nothing changes at the ports in normal operation. When you assert
+core_rst_n, lb_adc_en, mod_epoch and mod_chip fall at most 5.6 ns later at ss
+(4.375, 5.509 and 5.379 ns, ``make review-reset-pin-paths``), where release
+1.4 took up to 9.5 ns. core_clk must run while core_rst_n is low, for the
+reset's minimum length of 16 cycles, as before. The other figures in these
+notes were measured on run 41 and were not measured again on run 42. Sign-off
+of run 42 gives setup slack +0.612 ns and hold slack +0.126 ns in the
+functional mode, and +2.794 ns of shift-mode setup slack, now on the path from
+core_rst_n to lb_adc_en.
 
 Supplies and power
 ------------------

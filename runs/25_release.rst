@@ -1,8 +1,8 @@
 Release 1.5: gate reset, a functional metal-only ECO of release 1.4
 ====================================================================
 
-Release 1.5 of ``twtt`` is a metal-only ECO of release 1.4 (commit 4a4077f,
-run 41), made in run 42. The registers behind the enables of the ranging gate
+Release 1.5 of ``twtt`` is commit 420dd8f. It is a metal-only ECO of release
+1.4 (commit 4a4077f, run 41), made in run 42. No tag marks it. The registers behind the enables of the ranging gate
 and of the epoch timer's count and event gates take a gate reset that is
 asserted just after the first core_clk edge once core_rst_n falls and released
 with the synchronized core reset, so no enable can change inside its latch's
@@ -241,6 +241,32 @@ modes (sign-off's electrical check). The worst slews by ``make worst-paths``
 were 0.677 ns at spare_06_buf_8/A on the trunk and 0.606 ns at
 u_epoch.pps_sample's SET_B, against 1.0 ns; the o21ai drives 0.010 pF against
 0.048 pF.
+
+Release runs
+~~~~~~~~~~~~
+
+Both runs started from a fresh clone of 420dd8f beside the locked files, with
+an empty build folder and an empty HOME. ``make signoff`` extracted commit
+28c6b65, built release 1.3's layout, ran both ECOs, patched and synthesized
+the RTL, wrote the GDS and the hand-off views, then ran sign-off and the own
+checks, and ended with exit status 0 after 2,357 s::
+
+  eco-base: release 1.3 from commit 28c6b65
+  PASS  lock         3 of 3 items passed
+  PASS  rebuilt      7 of 7 items passed
+  PASS  frozen       4 of 4 items passed
+  PASS  record       20 of 20 items passed
+  SIGNOFF PASS twtt: 32 passed; not applicable: levels, faults
+  RESET PHASE PASS
+  reset_pin_paths: PASS
+  make signoff: clock_tree: AIM MISS insertion 3.090 ns over the aim of 3.000 ns
+  make signoff: idle_power: AIM MISS full_load 17.259 mW over the aim of 15.9 mW
+
+Every figure of run 42 above repeated in it. ``signoff run
+signoff/twtt.toml --release`` then gave SIGNOFF PASS (32 checks, record 20 of
+20) in 1,060 s.
+CI (``.ci/run``, which runs ``make ci``) passed 7 of 7 in another fresh clone
+of 420dd8f with an empty HOME, in 530 s.
 
 Reset phase check
 ~~~~~~~~~~~~~~~~~
