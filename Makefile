@@ -27,28 +27,6 @@ LOGS := $(WORK)/logs/sky130hd/$(DESIGN)/base
 REPORTS := $(WORK)/reports/sky130hd/$(DESIGN)/base
 VIEWS := $(BUILD)/views
 
-# The release is a metal-only ECO of release 1.4 (review row GR1), which is itself a metal-only ECO
-# of release 1.3 (review row RR5). Release 1.3's routed database is rebuilt from its own commit in a
-# folder of its own. TEST_ENABLE holds release 1.4's results, and FINAL those of release 1.5, which
-# the views, the pictures and the own checks read.
-ECO_BASE_COMMIT := 28c6b65
-ECO_BASE := $(abspath $(BUILD))/base
-ECO_BASE_RESULTS := $(ECO_BASE)/$(DESIGN)/orfs/results/sky130hd/$(DESIGN)/base
-ECO_BASE_LOGS := $(ECO_BASE)/$(DESIGN)/orfs/logs/sky130hd/$(DESIGN)/base
-TEST_ENABLE := $(WORK)/results/sky130hd/$(DESIGN)/eco
-TEST_ENABLE_LOGS := $(WORK)/logs/sky130hd/$(DESIGN)/eco
-FINAL := $(WORK)/results/sky130hd/$(DESIGN)/gate_reset
-FINAL_LOGS := $(WORK)/logs/sky130hd/$(DESIGN)/gate_reset
-
-# Each ECO's RTL change stands as a patch in eco/, which make applies, in release order, to a copy of
-# rtl/. rtl/ and the flow stay as release 1.3 froze them. The release's own checks and sign-off read
-# the patched copy, and its synthesis is the netlist that the equivalence check compares the layout
-# with.
-ECO_PATCHES := eco/rr5_test_enable.patch eco/gr1_gate_reset.patch
-ECO_RTL := $(BUILD)/eco_rtl
-ECO_RTL_FILES = $(patsubst $(RTL_DIR)/%,$(ECO_RTL)/rtl/%,$(RTL_FILES))
-ECO_SYNTH_NETLIST := $(BUILD)/eco_synth/synth/$(DESIGN).v
-
 SRAM_DIR := $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 SRAM_NAMES := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
 SRAM_VIEWS := $(foreach name,$(SRAM_NAMES),$(KIT)/$(name).lef $(KIT)/$(name)_TT_1p8V_25C.lib)
@@ -58,10 +36,8 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/sky130hd
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
 	WORK_HOME=$(WORK) FLOW_VARIANT=base NUM_CORES=$(NUM_CORES) OPENROAD_EXE=$(PNR_EXE) TWTT_KIT=$(KIT) \
 	KLAYOUT_TECH_FILE=$(KIT)/sky130hd.lyt
-ORFS_TEST_ENABLE = $(subst FLOW_VARIANT=base,FLOW_VARIANT=eco,$(ORFS))
-ORFS_GATE_RESET = $(subst FLOW_VARIANT=base,FLOW_VARIANT=gate_reset,$(ORFS))
 
-.PHONY: all synth floorplan place cts grt route base-final eco-rtl eco-synth eco-base test-enable-final final gds views update-views eco check-floorplan early signoff ci ci-gate-probe ci-bench ci-place ci-equivalence ci-check-floorplan-cases ci-early pictures check-floorplan-cases equivalence clean FORCE
+.PHONY: all synth floorplan place cts grt route final gds views update-views eco check-floorplan early signoff ci ci-gate-probe ci-bench ci-place ci-equivalence ci-check-floorplan-cases ci-early pictures check-floorplan-cases equivalence clean FORCE
 all: place
 
 # Take a stage's settings from its own sections of the flow configuration.
@@ -188,106 +164,19 @@ $(RESULTS)/6_final.odb: $(STAMPS)/final.sum
 	  REPORT_SPEF=$(RESULTS)/6_final.spef > /dev/null
 	@grep "^Summary" $(LOGS)/6_timing.log
 	@mkdir -p $(VIEWS)
-	EXPORT_ODB=$@ EXPORT_DEF=$(abspath $(VIEWS))/base_final.def $(PNR_EXE) -exit -no_init flow/export.tcl > $(LOGS)/6_export.log 2>&1
+	EXPORT_ODB=$@ EXPORT_DEF=$(abspath $(VIEWS))/final.def $(PNR_EXE) -exit -no_init flow/export.tcl > $(LOGS)/6_export.log 2>&1
 
-# the current RTL laid out from scratch, which the release does not use
-base-final: $(RESULTS)/6_final.odb
+final: $(RESULTS)/6_final.odb
 
-$(STAMPS)/eco_rtl.sum: FORCE
-	$(call stamp,$(RTL_FILES) $(ECO_PATCHES),true)
-
-$(ECO_RTL)/applied: $(STAMPS)/eco_rtl.sum
-	rm -rf $(ECO_RTL) && mkdir -p $(ECO_RTL)/rtl
-	cp $(RTL_FILES) $(ECO_RTL)/rtl/
-	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_RTL) < $$patch || exit 1; done
-	touch $@
-
-eco-rtl: $(ECO_RTL)/applied
-
-$(ECO_RTL)/rtl/%.sv: $(ECO_RTL)/applied ;
-
-# The own checks of the RTL run on the release's patched copy.
-CHECK_RTL_FILES = $(ECO_RTL_FILES)
-xcheck sram-edges gate-probe carry-probe review-sram-hold review-gate-reset-edges: eco-rtl
-
-# Synthesize the patched RTL in a build folder of its own.
-$(ECO_SYNTH_NETLIST): $(ECO_RTL)/applied FORCE
-	$(MAKE) --no-print-directory synth RTL_DIR=$(ECO_RTL)/rtl BUILD=$(BUILD)/eco_synth NUM_CORES=$(NUM_CORES)
-
-eco-synth: $(ECO_SYNTH_NETLIST)
-
-# release 1.3's routed database, from its own commit
-eco-base:
-	@if [ "$$(cat $(ECO_BASE)/commit 2>/dev/null)" != "$(ECO_BASE_COMMIT)" ]; then \
-	  echo "eco-base: release 1.3 from commit $(ECO_BASE_COMMIT)"; \
-	  rm -rf $(ECO_BASE)/src && mkdir -p $(ECO_BASE)/src && \
-	  git archive $(ECO_BASE_COMMIT) | tar -x -C $(ECO_BASE)/src && \
-	  echo $(ECO_BASE_COMMIT) > $(ECO_BASE)/commit; \
-	fi
-	$(MAKE) --no-print-directory -C $(ECO_BASE)/src final BUILD=$(ECO_BASE)/$(DESIGN) NUM_CORES=$(NUM_CORES)
-
-# Move the test enables of the correlator's upper gates onto scan_en through spare buffers, reroute
-# the changed nets, and lay the metal fill again (flow/eco_test_enable.tcl).
-$(STAMPS)/eco_test_enable.sum: FORCE eco-base
-	$(call stamp,$(ECO_BASE_RESULTS)/5_route.odb $(ECO_BASE_RESULTS)/5_route.sdc flow/eco_test_enable.tcl flow/liberty.tcl flow/flow.sdc constraints/func.sdc,$(call settings,eco))
-
-ECO_SETTINGS = $(shell sed -n 's/^export \(ECO_[A-Z_]*\) = \(.*\)/\1="\2"/p' flow/config.mk)
-ECO_ENV = $(ECO_SETTINGS) NUM_CORES=$(NUM_CORES) PLATFORM_DIR=$(PLATFORM_DIR) FLOW_DIR=$(abspath flow) \
-	FLOW_SDC=$(abspath flow/flow.sdc) FUNC_SDC=$(abspath constraints/func.sdc) FILL_CONFIG=$(PLATFORM_DIR)/fill.json \
-	SLOW_LIB_FILES="$(CELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib $(filter %.lib,$(SRAM_VIEWS))" \
-	FAST_LIB_FILES="$(CELL_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(filter %.lib,$(SRAM_VIEWS))"
-
-$(TEST_ENABLE)/6_1_fill.odb: $(STAMPS)/eco_test_enable.sum $(SRAM_VIEWS)
-	@mkdir -p $(TEST_ENABLE) $(TEST_ENABLE_LOGS)
-	cp $(ECO_BASE_RESULTS)/5_route.sdc $(TEST_ENABLE)/5_route.sdc
-	$(ECO_ENV) ECO_IN=$(ECO_BASE_RESULTS)/5_route.odb ECO_OUT=$@.new ECO_DRC_REPORT=$(TEST_ENABLE_LOGS)/6_0_eco_drc.rpt \
-	  $(PNR_EXE) -exit -no_init flow/eco_test_enable.tcl > $(TEST_ENABLE_LOGS)/6_0_eco.log 2>&1 || { tail -20 $(TEST_ENABLE_LOGS)/6_0_eco.log; exit 1; }
-	mv $@.new $@
-	@grep "^ECO:" $(TEST_ENABLE_LOGS)/6_0_eco.log
-
-# release 1.4's final database, and its DEF, from which the frozen check of release 1.5 starts
-$(TEST_ENABLE)/6_final.odb: $(TEST_ENABLE)/6_1_fill.odb
-	$(ORFS_TEST_ENABLE) do-6_1_fill.sdc do-6_final.sdc do-6_report
-
-$(VIEWS)/test_enable_final.def: $(TEST_ENABLE)/6_final.odb
-	@mkdir -p $(VIEWS)
-	EXPORT_ODB=$< EXPORT_DEF=$(abspath $@) $(PNR_EXE) -exit -no_init flow/export.tcl > $(TEST_ENABLE_LOGS)/6_export.log 2>&1
-
-# Take the enables of the ranging gate and the epoch timer's gates out of the asynchronous core reset
-# through spare cells, reroute the changed nets, and lay the metal fill again (flow/eco_gate_reset.tcl).
-$(STAMPS)/eco_gate_reset.sum: FORCE $(TEST_ENABLE)/6_final.odb
-	$(call stamp,$(TEST_ENABLE)/6_final.odb $(TEST_ENABLE)/6_final.sdc flow/eco_gate_reset.tcl flow/liberty.tcl flow/flow.sdc constraints/func.sdc,$(call settings,gate reset))
-
-$(FINAL)/6_1_fill.odb: $(STAMPS)/eco_gate_reset.sum $(SRAM_VIEWS)
-	@mkdir -p $(FINAL) $(FINAL_LOGS)
-	cp $(TEST_ENABLE)/5_route.sdc $(FINAL)/5_route.sdc
-	$(ECO_ENV) ECO_IN=$(TEST_ENABLE)/6_final.odb ECO_OUT=$@.new ECO_DRC_REPORT=$(FINAL_LOGS)/6_0_eco_drc.rpt \
-	  $(PNR_EXE) -exit -no_init flow/eco_gate_reset.tcl > $(FINAL_LOGS)/6_0_eco.log 2>&1 || { tail -20 $(FINAL_LOGS)/6_0_eco.log; exit 1; }
-	mv $@.new $@
-	@grep "^ECO:" $(FINAL_LOGS)/6_0_eco.log
-
-$(FINAL)/6_final.odb: $(FINAL)/6_1_fill.odb
-	$(ORFS_GATE_RESET) do-6_1_fill.sdc do-6_final.sdc do-6_report
-	$(ORFS_GATE_RESET) run RUN_SCRIPT=$(abspath flow/report.tcl) RUN_LOG_NAME_STEM=6_timing REPORT_ODB=6_final.odb REPORT_SDC=6_final.sdc \
-	  REPORT_SPEF=$(FINAL)/6_final.spef > /dev/null
-	@grep "^Summary" $(FINAL_LOGS)/6_timing.log
-	@mkdir -p $(VIEWS)
-	EXPORT_ODB=$@ EXPORT_DEF=$(abspath $(VIEWS))/final.def $(PNR_EXE) -exit -no_init flow/export.tcl > $(FINAL_LOGS)/6_export.log 2>&1
-
-# release 1.4, as its own commit builds it
-test-enable-final: $(TEST_ENABLE)/6_final.odb $(VIEWS)/test_enable_final.def
-
-final: $(FINAL)/6_final.odb $(VIEWS)/test_enable_final.def
-
-gds: $(FINAL)/6_final.odb $(KIT)/sky130hd.lyt
-	$(ORFS_GATE_RESET) do-gds
+gds: $(RESULTS)/6_final.odb $(KIT)/sky130hd.lyt
+	$(ORFS) do-gds
 
 # hand-off views: GDS, abstract, netlist, SPEF per corner, Liberty per corner and mode, SDC per mode
 PYTHON_EXE ?= python3
 HANDOFF := $(BUILD)/handoff
 VIEW_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 VIEW_MODES := func shift
-VIEW_ENV = VIEW_ODB=$(FINAL)/6_final.odb VIEW_DESIGN=$(DESIGN) VIEW_OUT=$(abspath $(HANDOFF)) \
+VIEW_ENV = VIEW_ODB=$(RESULTS)/6_final.odb VIEW_DESIGN=$(DESIGN) VIEW_OUT=$(abspath $(HANDOFF)) \
 	VIEW_MACRO_LIBS="$(abspath $(filter %.lib,$(SRAM_VIEWS)))"
 VIEW_FILES = $(DESIGN).gds $(DESIGN).lef $(DESIGN).v $(DESIGN).func.sdc $(DESIGN).shift.sdc \
 	$(foreach corner,$(VIEW_CORNERS),$(DESIGN).$(corner).spef $(foreach mode,$(VIEW_MODES),$(DESIGN).$(corner).$(mode).lib))
@@ -308,7 +197,7 @@ mark_generated = sed -i -e '1s|^\# generated-by: .*|\# $(GENERATED_LINE)|' -e '1
 # sign-off's (394.5 against 360.0 pF at ss on run 22's layout).
 views: gds $(foreach mode,$(VIEW_MODES),$(HANDOFF)/$(mode)_views.sdc)
 	@mkdir -p $(HANDOFF)
-	VIEW_GDS_IN=$(FINAL)/6_final.gds VIEW_GDS_OUT=$(abspath $(HANDOFF))/$(DESIGN).gds $(PYTHON_EXE) flow/gds_pins.py > $(HANDOFF)/gds.log 2>&1
+	VIEW_GDS_IN=$(RESULTS)/6_final.gds VIEW_GDS_OUT=$(abspath $(HANDOFF))/$(DESIGN).gds $(PYTHON_EXE) flow/gds_pins.py > $(HANDOFF)/gds.log 2>&1
 	$(VIEW_ENV) $(PNR_EXE) -exit -no_init flow/view_block.tcl > $(HANDOFF)/block.log 2>&1
 	@pids=""; \
 	for corner in $(VIEW_CORNERS); do \
@@ -413,7 +302,7 @@ early: $(VIEWS)/place.def
 # Rebuild every result through the views, then run sign-off and the own checks, both whatever the other
 # says. Only SIGNOFF PASS and own checks within the specification's limits end with status 0; an aim
 # that the project set itself prints as AIM MISS and stands in signoff/pending.
-signoff: views $(ECO_SYNTH_NETLIST) $(VIEWS)/test_enable_final.def
+signoff: views
 	@mkdir -p $(BUILD)
 	@status=0; \
 	signoff run signoff/$(DESIGN).toml 2>&1 | tee $(BUILD)/signoff.log; \
@@ -435,7 +324,7 @@ ci:
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-ci-bench: eco-rtl
+ci-bench:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,mutants,coverage
 
 ci-gate-probe: gate-probe
@@ -449,16 +338,16 @@ ci-check-floorplan-cases: check-floorplan-cases
 ci-early: early
 
 clean:
-	rm -rf $(BUILD)/orfs $(BUILD)/stamps $(BUILD)/synth $(BUILD)/views $(BUILD)/eco $(BUILD)/equiv $(BUILD)/base
+	rm -rf $(BUILD)/orfs $(BUILD)/stamps $(BUILD)/synth $(BUILD)/views $(BUILD)/eco $(BUILD)/equiv
 
 # tools, last so that their rules see the paths above
 include tools/tools.mk
 
 # own checks of the targets that sign-off does not measure
 CHECKS := $(BUILD)/checks
-ROUTED_DEF ?= $(FINAL)/6_final.def
-ROUTED_ODB ?= $(FINAL)/6_final.odb
-ROUTED_NETLIST ?= $(FINAL)/6_final.v
+ROUTED_DEF ?= $(RESULTS)/6_final.def
+ROUTED_ODB ?= $(RESULTS)/6_final.odb
+ROUTED_NETLIST ?= $(RESULTS)/6_final.v
 CELL_MODELS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
 SRAM_MODELS := $(foreach name,$(SRAM_NAMES),$(SRAM_DIR)/verilog/$(name).v)
 TIMING_CORNERS := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
@@ -525,7 +414,7 @@ gated-share:
 	status=$$?; grep -E "^(gated_share|FIGURE|u_|Error)" $(CHECKS)/gated_share.log; exit $$status
 
 # Shift a pattern through every chain, with the lengths that the stitching reported.
-SCAN_LENGTHS ?= $(ECO_BASE_LOGS)/3_1_place_gp_skip_io.log
+SCAN_LENGTHS ?= $(LOGS)/3_1_place_gp_skip_io.log
 scan-shift:
 	@mkdir -p $(CHECKS)/scan
 	@lengths=$$(sed -n -E 's/^Scan: chain ([0-9]+) has ([0-9]+) flops.*/+chain\1=\2/p' $(SCAN_LENGTHS)); \
@@ -624,7 +513,7 @@ sram-slew:
 
 # Count each macro's clock edges and selected edges over the workload's RTL run, and delete the dump,
 # whatever the count gives.
-SRAM_EDGES_RTL ?= $(CHECK_RTL_FILES)
+SRAM_EDGES_RTL ?= $(RTL_FILES)
 SRAM_EDGES_FILES = $(SRAM_EDGES_RTL) tb/twtt_tb_pkg.sv tb/adc_source.sv tb/ahb_master.sv tb/twtt_tb.sv tests/sram_edges/sram_edges_tb.sv
 sram-edges:
 	@mkdir -p $(CHECKS)/sram_edges
@@ -657,14 +546,14 @@ spares:
 own-checks: spares lane-spread clock-tree gated-share idle-power sram-slew sram-edges scan-shift xcheck gate-probe boundary-model reset-phase review-reset-pin-paths
 
 # Report the worst path of each path group, setup at ss and hold at ff, in each mode, for the run records.
-# the gates whose enables release 1.5 takes out of the asynchronous core reset
-ECO_RESET_GATES := $(shell sed -n 's/^export ECO_RESET_GATES = //p' flow/config.mk)
+# the free-clock gates whose enables take the gate reset
+RESET_GATES := u_ranging_gate.u_cell u_epoch.u_event_gate.u_cell u_epoch.u_count_gate.u_cell
 worst-paths:
 	@mkdir -p $(CHECKS)
 	@status=0; \
 	for run in func:ss_100C_1v60:max func:ff_n40C_1v95:min shift:ss_100C_1v60:max shift:ff_n40C_1v95:min; do \
 	  set -- $$(echo $$run | tr : ' '); \
-	  $(CHECK_ENV) CHECK_SDC="$(abspath constraints/$$1.sdc)" CHECK_CORNER=$$2 PATHS_MODE=$$1 PATHS_DELAY=$$3 CHECK_THREADS=4 PATHS_GATES="$(ECO_RESET_GATES)" \
+	  $(CHECK_ENV) CHECK_SDC="$(abspath constraints/$$1.sdc)" CHECK_CORNER=$$2 PATHS_MODE=$$1 PATHS_DELAY=$$3 CHECK_THREADS=4 PATHS_GATES="$(RESET_GATES)" \
 	    $(VIEW_EXE) -exit -no_init scripts/worst_paths.tcl > $(CHECKS)/worst_paths.$$1.$$2.log 2>&1 || status=1; \
 	  grep -E "^(worst_paths|GROUP|NET|Error)" $(CHECKS)/worst_paths.$$1.$$2.log | grep -v "^worst_paths: reading"; \
 	done; \

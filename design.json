@@ -3,6 +3,7 @@
   "files": [
     "rtl/twtt_pkg.sv",
     "rtl/reset_sync.sv",
+    "rtl/core_reset.sv",
     "rtl/sync_2ff.sv",
     "rtl/clock_gate.sv",
     "rtl/sram_512x32.sv",

@@ -156,27 +156,3 @@ export SKIP_INCREMENTAL_REPAIR = 0
 export USE_FILL = 1
 export SKIP_REPORT_METRICS = 1
 
-# eco
-# Release 1.4 moves the test enables of the correlator's upper gates onto scan_en, each through a
-# buffer of its nearest spare cluster: a buf_8 for five gates or more, else a buf_2.
-export ECO_GATE_PATTERN = u_corr.*u_gate_high_*
-export ECO_GATE_COUNT = 64
-export ECO_STRONG_MIN_LOADS = 5
-export ECO_STRONG_BUFFER = sky130_fd_sc_hd__buf_8
-export ECO_WEAK_BUFFER = sky130_fd_sc_hd__buf_2
-
-# gate reset
-# Release 1.5 moves the registers behind the enables of these gates from the core reset to a gate
-# reset, asserted on the clock edge after the core reset, through spare cells. Beside the clocked
-# reset register, a buf_8 drives the pins within reach, and the buf_8 of the nearest other cluster
-# the trunk, which reaches each group beyond through buf_8s at most a hop apart. The loopback request
-# port is then cleared by the core reset at the pin, and the registers behind the other core_clk
-# outputs take the core reset from its tree's head.
-export ECO_RESET_GATES = u_ranging_gate.u_cell u_epoch.u_event_gate.u_cell u_epoch.u_count_gate.u_cell
-export ECO_RESET_SOURCE = u_core_rst.stage2*
-export ECO_CLOCKED_RESET = core_srst_n
-export ECO_RESET_BUFFER = sky130_fd_sc_hd__buf_8
-export ECO_RESET_REACH_UM = 400
-export ECO_RESET_HOP_UM = 600
-export ECO_RESET_PORT = lb_adc_en
-export ECO_RESET_HEAD_PORTS = mod_epoch mod_chip

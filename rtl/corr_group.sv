@@ -7,6 +7,7 @@ module corr_group
   input  logic                   clk,
   input  logic                   rst_n,
   input  logic                   scan_mode,
+  input  logic                   scan_en,
   input  logic [SAMPLE_BITS-1:0] sample_i,
   input  logic [SAMPLE_BITS-1:0] sample_q,
   input  logic                   sample_first,
@@ -84,7 +85,7 @@ module corr_group
     corr_tap u_tap (
       .clk_active (clk_active),
       .clk_idle   (clk_idle),
-      .scan_mode  (scan_mode),
+      .scan_en    (scan_en),
       .sample_i   (group_i),
       .sample_q   (group_q),
       .chip       (group_chips[k]),

@@ -4,7 +4,7 @@ module corr_tap
 (
   input  logic                   clk_active,
   input  logic                   clk_idle,
-  input  logic                   scan_mode,
+  input  logic                   scan_en,
   input  logic [SAMPLE_BITS-1:0] sample_i,
   input  logic [SAMPLE_BITS-1:0] sample_q,
   input  logic                   chip,
@@ -74,17 +74,19 @@ module corr_tap
   assign move_i = first | (carry_i ^ sign_i);
   assign move_q = first | (carry_q ^ sign_q);
 
+  // Open the upper gates on scan_en, as the inferred gates are, so that their enables act in
+  // capture cycles and faults in the enable logic can be detected.
   clock_gate u_gate_high_i (
     .clk       (clk_active),
     .enable    (move_i),
-    .scan_mode (scan_mode),
+    .scan_mode (scan_en),
     .gclk      (clk_high_i)
   );
 
   clock_gate u_gate_high_q (
     .clk       (clk_active),
     .enable    (move_q),
-    .scan_mode (scan_mode),
+    .scan_mode (scan_en),
     .gclk      (clk_high_q)
   );
 

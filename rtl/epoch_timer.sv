@@ -4,6 +4,7 @@ module epoch_timer
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        gate_rst_n,
   input  logic        sync_rst_n,
   input  logic        scan_mode,
   input  logic        cfg_rx_en,
@@ -18,6 +19,7 @@ module epoch_timer
   output logic [31:0] epoch_count,
   output logic        rx_buf_enable,
   output logic        lb_buf_enable,
+  output logic        lb_adc_request,
   output logic        lb_adc_en,
   output logic        mod_epoch,
   output logic        mod_chip,
@@ -66,6 +68,7 @@ module epoch_timer
   // loopback request
   logic [12:0] lead_clamped;
   logic [12:0] threshold;
+  logic        lb_adc_next;
 
   // pulse per second
   logic pps_sample;
@@ -102,18 +105,27 @@ module epoch_timer
     .gclk      (event_clk)
   );
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  // The counter, the strobes and the PPS edge registers feed the gates' enables, so they take the
+  // gate reset, which is asserted on a clock edge. mod_chip and mod_epoch keep the asynchronous
+  // reset and fall at once.
+  always_ff @(posedge clk or negedge gate_rst_n) begin
+    if (!gate_rst_n) begin
       cycle_low <= '0;
-      mod_chip <= 1'b0;
     end else begin
       cycle_low <= cycle_next[1:0];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mod_chip <= 1'b0;
+    end else begin
       mod_chip <= cycle_next[1:0] == 2'b00;
     end
   end
 
-  always_ff @(posedge count_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge count_clk or negedge gate_rst_n) begin
+    if (!gate_rst_n) begin
       cycle_high <= '0;
     end else begin
       cycle_high <= cycle_next[12:2];
@@ -121,23 +133,29 @@ module epoch_timer
   end
 
   // mark the epoch start and end
-  always_ff @(posedge event_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge event_clk or negedge gate_rst_n) begin
+    if (!gate_rst_n) begin
       started <= 1'b0;
       epoch_start <= 1'b0;
       epoch_end <= 1'b0;
-      mod_epoch <= 1'b0;
     end else begin
       started <= 1'b1;
       epoch_start <= start_next;
       epoch_end <= end_next;
+    end
+  end
+
+  always_ff @(posedge event_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mod_epoch <= 1'b0;
+    end else begin
       mod_epoch <= start_next;
     end
   end
 
   // count epochs
   // The event registers take the synchronous core reset. The strobes, the
-  // cycle counter and lb_adc_en keep the asynchronous reset.
+  // cycle counter and the loopback request take the gate reset.
   always_ff @(posedge event_clk) begin
     if (!sync_rst_n) begin
       epoch_count <= '0;
@@ -219,23 +237,32 @@ module epoch_timer
   end
 
   // request the loopback ADC ahead of calibration epochs
-  // lb_adc_en and the receive buffer enable stay on the free clock. They
+  // The request and the receive buffer enable stay on the free clock. They
   // reach the buffers' write-side resets through logic, and Verilator, which
   // runs the sign-off bench, missed that reset edge when either came from a
   // gated clock.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      lb_adc_en <= 1'b0;
-    end else if (lb_adc_en) begin
-      if (epoch_end && !ahead) begin
-        lb_adc_en <= 1'b0;
-      end
-    end else if (ahead && epoch_cycle >= threshold) begin
-      lb_adc_en <= 1'b1;
+  assign lb_adc_next = lb_adc_request ? !(epoch_end && !ahead) : (ahead && epoch_cycle >= threshold);
+
+  always_ff @(posedge clk or negedge gate_rst_n) begin
+    if (!gate_rst_n) begin
+      lb_adc_request <= 1'b0;
+    end else begin
+      lb_adc_request <= lb_adc_next;
     end
   end
 
-  assign lb_buf_enable = lb_adc_en;
+  // drive the port from a copy on the asynchronous reset
+  // The request takes the gate reset, which waits for clock edges, while the port must fall as soon
+  // as core_rst_n does.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      lb_adc_en <= 1'b0;
+    end else begin
+      lb_adc_en <= lb_adc_next;
+    end
+  end
+
+  assign lb_buf_enable = lb_adc_request;
 
   // enable the receive buffer
   always_ff @(posedge clk or negedge rst_n) begin
@@ -250,16 +277,16 @@ module epoch_timer
   // The edge detector resets high so that a pulse already high at reset release is not taken for an edge.
   assign pps_edge = pps_sample & ~pps_prev;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge gate_rst_n) begin
+    if (!gate_rst_n) begin
       pps_sample <= 1'b1;
     end else begin
       pps_sample <= pps_in;
     end
   end
 
-  always_ff @(posedge event_clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge event_clk or negedge gate_rst_n) begin
+    if (!gate_rst_n) begin
       pps_prev <= 1'b1;
       pps_event <= 1'b0;
     end else begin

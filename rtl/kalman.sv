@@ -4,6 +4,7 @@ module kalman
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        gate_rst_n,
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic        scan_mode,
   /* verilator lint_on UNUSEDSIGNAL */
@@ -615,15 +616,23 @@ module kalman
     endcase
   end
 
+  // The phase, the sweep flag and the reject strobe reach the ranging gate's enable through
+  // solution and reject, so they take the gate reset, which is asserted on a clock edge.
+  always_ff @(posedge clk or negedge gate_rst_n) begin
+    if (!gate_rst_n) begin
+      phase <= PHASE_IDLE;
+    end else if (advance) begin
+      phase <= next_phase;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      phase <= PHASE_IDLE;
       step <= '0;
       index <= '0;
       count <= '0;
       partner_kind <= 1'b0;
     end else if (advance) begin
-      phase <= next_phase;
       step <= next_step;
       index <= next_index;
       count <= next_count;
@@ -662,15 +671,22 @@ module kalman
   // Rotate the ring once round from the start of every run, beside the other phases, so that the
   // age check reaches every entry. The prediction write, the search and the end of the run wait
   // for it. After a gap of 2,048 epochs or more the ring is cleared instead.
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge gate_rst_n) begin
+    if (!gate_rst_n) begin
       sweeping <= 1'b0;
-      sweep_count <= '0;
     end else if (start) begin
       sweeping <= 1'b1;
-      sweep_count <= '0;
     end else if (sweeping) begin
       sweeping <= (sweep_count != 5'd31);
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      sweep_count <= '0;
+    end else if (start) begin
+      sweep_count <= '0;
+    end else if (sweeping) begin
       sweep_count <= sweep_count + 5'd1;
     end
   end
@@ -1025,8 +1041,8 @@ module kalman
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge gate_rst_n) begin
+    if (!gate_rst_n) begin
       reject <= 1'b0;
     end else if (reject_event || reject) begin
       reject <= reject_event;

@@ -53,6 +53,8 @@ module twtt
   // core resets
   logic core_arst_n;
   logic core_srst_n;
+  logic core_gate_rst_n;
+  logic lb_adc_request;
 
   // captured words
   logic [WORD_BITS-1:0] rx_cap_word;
@@ -220,27 +222,27 @@ module twtt
   assign scan_out = '0;
 
   // synchronize core reset
-  reset_sync u_core_rst (
-    .clk       (core_clk),
-    .rst_in_n  (core_rst_n),
-    .scan_mode (scan_mode),
-    .rst_out_n (core_arst_n)
+  // The clocked reset and the gate reset are asserted on the second clock edge after core_rst_n
+  // falls. The gate reset is released with the asynchronous reset and the clocked reset one edge
+  // later.
+  core_reset u_core_rst (
+    .clk        (core_clk),
+    .rst_in_n   (core_rst_n),
+    .scan_mode  (scan_mode),
+    .arst_n     (core_arst_n),
+    .srst_n     (core_srst_n),
+    .gate_rst_n (core_gate_rst_n)
   );
-
-  // assert and release the SRAM-side reset on clock edges
-  always_ff @(posedge core_clk) begin
-    core_srst_n <= core_arst_n;
-  end
 
   // gate the ranging units' clock while ranging is idle
   // The front end, history controller, discriminator, filter and the buffers'
   // read sides stop in idle epochs. The correlator keeps the free clock,
   // because its own group gates already stop it.
-  assign ranging_on = cfg_rx_en | cfg_cal_en | lb_adc_en;
+  assign ranging_on = cfg_rx_en | cfg_cal_en | lb_adc_request;
 
   ranging_clock u_ranging_clock (
     .clk           (core_clk),
-    .rst_n         (core_arst_n),
+    .rst_n         (core_gate_rst_n),
     .sync_rst_n    (core_srst_n),
     .ranging_on    (ranging_on),
     .epoch_start   (epoch_start),
@@ -318,6 +320,7 @@ module twtt
   epoch_timer u_epoch (
     .clk            (core_clk),
     .rst_n          (core_arst_n),
+    .gate_rst_n     (core_gate_rst_n),
     .sync_rst_n     (core_srst_n),
     .scan_mode      (scan_mode),
     .cfg_rx_en      (cfg_rx_en),
@@ -332,6 +335,7 @@ module twtt
     .epoch_count    (epoch_count),
     .rx_buf_enable  (rx_buf_enable),
     .lb_buf_enable  (lb_buf_enable),
+    .lb_adc_request (lb_adc_request),
     .lb_adc_en      (lb_adc_en),
     .mod_epoch      (mod_epoch),
     .mod_chip       (mod_chip),
@@ -385,6 +389,7 @@ module twtt
     .clk          (core_clk),
     .rst_n        (core_srst_n),
     .scan_mode    (scan_mode),
+    .scan_en      (scan_en),
     .sample_i     (sample_i),
     .sample_q     (sample_q),
     .sample_first (sample_first),
@@ -487,6 +492,7 @@ module twtt
   kalman u_kalman (
     .clk            (ranging_clk),
     .rst_n          (core_arst_n),
+    .gate_rst_n     (core_gate_rst_n),
     .scan_mode      (scan_mode),
     .epoch_count    (epoch_count),
     .kf_en          (kf_en),

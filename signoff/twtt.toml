@@ -1,19 +1,12 @@
 # Sign-off configuration of the twtt block
 
 include = "signoff/twtt.limits.toml"
-design = "eco/design.json"
+design = "design.json"
 
 [files]
-synth = "build/twtt/eco_synth/synth/twtt.v"
+synth = "build/twtt/synth/twtt.v"
 def = "build/twtt/views/final.def"
-gds = "build/twtt/orfs/results/sky130hd/twtt/gate_reset/6_final.gds"
-
-# Release 1.5 is a metal-only ECO of release 1.4, which is a metal-only ECO of release 1.3. The
-# Makefile rebuilds release 1.3 from its own commit and release 1.4 from it.
-[frozen]
-start = "build/twtt/views/test_enable_final.def"
-keep = ["base_layers", "pins", "pin_order", "outline"]
-reason = "the registers behind the enables of the ranging gate and the epoch timer's gates move onto a gate reset that is asserted on a clock edge, and lb_adc_en is cleared at the pin by the asynchronous reset, through spare cells in the metal layers only"
+gds = "build/twtt/orfs/results/sky130hd/twtt/base/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -144,7 +137,7 @@ reason = "the AHB-Lite slave takes NONSEQ and SEQ transfers alike, by htrans[1] 
 # crossings
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_rx_buf.wr_gray", "u_lb_buf.wr_gray", "u_rx_buf.wr_alive", "u_lb_buf.wr_alive", "u_ahb.state[0]", "u_bridge.state[0]", "u_regs.irq", "core_srst_n"]
+from = ["u_rx_buf.wr_gray", "u_lb_buf.wr_gray", "u_rx_buf.wr_alive", "u_lb_buf.wr_alive", "u_ahb.state[0]", "u_bridge.state[0]", "u_regs.irq", "u_core_rst.srst_n"]
 reason = "Gray write pointers and single-bit handshake, interrupt and ready levels, each into a sync_2ff of the reading clock"
 
 [[crossing]]

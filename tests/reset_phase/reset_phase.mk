@@ -30,7 +30,7 @@ RESET_PHASE_WATCHED := u_ranging_gate.u_cell u_epoch.u_event_gate.u_cell u_epoch
 
 .PHONY: reset-phase reset-phase-cases
 
-reset-phase: $(SRAM_VIEWS) eco-rtl
+reset-phase: $(SRAM_VIEWS)
 	@rm -rf $(RESET_PHASE_DIR)
 	@mkdir -p $(RESET_PHASE_DIR)
 	@echo "reset-phase: netlist $(ROUTED_NETLIST), layout $(ROUTED_DEF)"
@@ -40,7 +40,7 @@ reset-phase: $(SRAM_VIEWS) eco-rtl
 	window_trials=0; \
 	echo "reset-phase: finding each register's value after core reset in the RTL"; \
 	python3 tests/reset_phase/probes.py reference --netlist $(ROUTED_NETLIST) --out $(RESET_PHASE_DIR)/reset_reference_probes.svh || exit 1; \
-	printf '%s\n' $(abspath $(CHECK_RTL_FILES) tests/reset_phase/reset_reference_tb.sv) > $(RESET_PHASE_DIR)/reference.f; \
+	printf '%s\n' $(abspath $(RTL_FILES) tests/reset_phase/reset_reference_tb.sv) > $(RESET_PHASE_DIR)/reference.f; \
 	(cd $(RESET_PHASE_DIR) && $(RESET_REFERENCE_RUN) -I. -f reference.f --top reset_reference_tb > reference.log 2>&1); \
 	grep -q "^RESET REFERENCE DONE" $(RESET_PHASE_DIR)/reference.log || { echo "reset-phase: FAIL: the RTL reference run did not finish"; tail -5 $(RESET_PHASE_DIR)/reference.log; exit 1; }; \
 	echo "reset-phase: $$(grep -c '^RESET_VALUE .* [01]$$' $(RESET_PHASE_DIR)/reference.log) register bits have a value after core reset"; \

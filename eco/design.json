@@ -1,126 +1,0 @@
-{
-  "top": "twtt",
-  "files": [
-    "build/twtt/eco_rtl/rtl/twtt_pkg.sv",
-    "build/twtt/eco_rtl/rtl/reset_sync.sv",
-    "build/twtt/eco_rtl/rtl/sync_2ff.sv",
-    "build/twtt/eco_rtl/rtl/clock_gate.sv",
-    "build/twtt/eco_rtl/rtl/sram_512x32.sv",
-    "build/twtt/eco_rtl/rtl/sram_256x32.sv",
-    "build/twtt/eco_rtl/rtl/adc_capture.sv",
-    "build/twtt/eco_rtl/rtl/elastic_buffer.sv",
-    "build/twtt/eco_rtl/rtl/epoch_timer.sv",
-    "build/twtt/eco_rtl/rtl/ranging_clock.sv",
-    "build/twtt/eco_rtl/rtl/code_replica.sv",
-    "build/twtt/eco_rtl/rtl/front_end.sv",
-    "build/twtt/eco_rtl/rtl/corr_tap.sv",
-    "build/twtt/eco_rtl/rtl/corr_group.sv",
-    "build/twtt/eco_rtl/rtl/corr_bank.sv",
-    "build/twtt/eco_rtl/rtl/hist_ctrl.sv",
-    "build/twtt/eco_rtl/rtl/disc_divider.sv",
-    "build/twtt/eco_rtl/rtl/discriminator.sv",
-    "build/twtt/eco_rtl/rtl/kalman_adder.sv",
-    "build/twtt/eco_rtl/rtl/kalman_mac.sv",
-    "build/twtt/eco_rtl/rtl/kalman_divider.sv",
-    "build/twtt/eco_rtl/rtl/kalman_ring.sv",
-    "build/twtt/eco_rtl/rtl/kalman.sv",
-    "build/twtt/eco_rtl/rtl/regfile.sv",
-    "build/twtt/eco_rtl/rtl/ahb_bridge.sv",
-    "build/twtt/eco_rtl/rtl/ahb_slave.sv",
-    "build/twtt/eco_rtl/rtl/twtt.sv"
-  ],
-  "inc": [],
-  "clocks": [
-    {
-      "port": "core_clk",
-      "period_ns": 12.218,
-      "target_ns": 12.218
-    },
-    {
-      "port": "rx_fclk",
-      "period_ns": 12.218,
-      "target_ns": 12.218
-    },
-    {
-      "port": "lb_fclk",
-      "period_ns": 12.218,
-      "target_ns": 12.218
-    },
-    {
-      "port": "hclk",
-      "period_ns": 20.0,
-      "target_ns": 20.0
-    }
-  ],
-  "reset": {
-    "port": "core_rst_n",
-    "active": "low",
-    "sync": false
-  },
-  "more_resets": [
-    {
-      "port": "rx_rst_n",
-      "active": "low",
-      "sync": false
-    },
-    {
-      "port": "lb_rst_n",
-      "active": "low",
-      "sync": false
-    },
-    {
-      "port": "hresetn",
-      "active": "low",
-      "sync": true
-    }
-  ],
-  "bench": {
-    "top": "twtt_tb",
-    "files": [
-      "tb/twtt_tb_pkg.sv",
-      "tb/ahb_master.sv",
-      "tb/adc_source.sv",
-      "tb/twtt_tb.sv"
-    ],
-    "inc": [],
-    "data": [
-      "tests/cases"
-    ],
-    "seconds": 40,
-    "plusargs": [
-      "+test=workload",
-      "+test=regs",
-      "+test=latency",
-      "+test=resets",
-      "+test=reset_min +seed=1",
-      "+test=reset_min +seed=2",
-      "+test=lb_restart",
-      "+test=drift",
-      "+test=cases +cases=near,slew,replica_phase,calibration,occupancy,block16,filter",
-      "+test=slew_cross",
-      "+test=cal_clear,ranging_restart",
-      "+test=partner_reach,idle_gate"
-    ]
-  },
-  "spec": "doc/plan.rst",
-  "model": "model/generate.py",
-  "macros": [
-    "sky130_sram_2kbyte_1rw1r_32x512_8",
-    "sky130_sram_1kbyte_1rw1r_32x256_8"
-  ],
-  "platform": "sky130hd",
-  "flow": {
-    "config": "flow/config.mk",
-    "sdc": [
-      "constraints/func.sdc"
-    ]
-  },
-  "goal": {
-    "figure": "placed_cells",
-    "claimed": 36000
-  },
-  "lineage": {
-    "kind": "own",
-    "documents": []
-  }
-}

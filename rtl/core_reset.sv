@@ -1,0 +1,44 @@
+// Core reset synchronizer
+module core_reset (
+  input  logic clk,
+  input  logic rst_in_n,
+  input  logic scan_mode,
+  output logic arst_n,
+  output logic srst_n,
+  output logic gate_rst_n
+);
+
+  logic stage1;
+  logic stage2;
+  logic assert1;
+
+  // assert at once, release after two edges
+  always_ff @(posedge clk or negedge rst_in_n) begin
+    if (!rst_in_n) begin
+      stage1 <= 1'b0;
+      stage2 <= 1'b0;
+    end else begin
+      stage1 <= 1'b1;
+      stage2 <= stage1;
+    end
+  end
+
+  // take the assertion through two stages and the release on the next edge
+  // stage2 falls between clock edges, so assert1 can go metastable and srst_n waits one more edge
+  // for it. While assert1 settles it is still high from the cycle before, which holds the second
+  // stage's input high whatever stage2 does, and stage2 only rises on a clock edge.
+  always_ff @(posedge clk) begin
+    assert1 <= stage2;
+    srst_n <= stage2 | assert1;
+  end
+
+  // pass the raw reset in scan so that it stays controllable
+  assign arst_n = scan_mode ? rst_in_n : stage2;
+
+  // assert the gate reset with the clocked reset and release it with the asynchronous one
+  // Both inputs of the OR are register outputs, and stage2 falls only while srst_n is high unless
+  // core_rst_n falls again within three edges of its release, so the gate reset changes only on
+  // clock edges.
+  assign gate_rst_n = scan_mode ? rst_in_n : (stage2 | srst_n);
+
+endmodule
