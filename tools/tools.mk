@@ -33,8 +33,8 @@ equivalence: $(SYNTH_NETLIST)
 SIM_EXE ?= poppy
 SIM_MODELS = --threads 1 --build-threads 2 -DFUNCTIONAL -DUNIT_DELAY= -v $(CELL_MODELS)/primitives.v -v $(CELL_MODELS)/sky130_fd_sc_hd.v \
 	$(foreach model,$(SRAM_MODELS),-v $(model))
-XCHECK_FILES ?= $(CHECK_RTL_FILES)
-WORKLOAD_FILES = $(CHECK_RTL_FILES) tb/twtt_tb_pkg.sv tb/adc_source.sv tb/ahb_master.sv tb/twtt_tb.sv
+XCHECK_FILES ?= $(RTL_FILES)
+WORKLOAD_FILES = $(RTL_FILES) tb/twtt_tb_pkg.sv tb/adc_source.sv tb/ahb_master.sv tb/twtt_tb.sv
 
 # Check that no control output is unknown after the resets.
 xcheck:
@@ -64,7 +64,7 @@ ACTIVITY_RUN = $(GATE_RUN) -I$(abspath tb) $(abspath $(ROUTED_NETLIST) $(filter 
 # Count the correlator taps' upper-bit edges over the workload for each split of the accumulators,
 # and the edges that their gates passed, from a wrapper around the testbench. The full-load window
 # of the power check gives the share of cycles with a live sample.
-CARRY_PROBE_FILES = $(CHECK_RTL_FILES) tb/twtt_tb_pkg.sv tb/adc_source.sv tb/ahb_master.sv tb/twtt_tb.sv tests/corr_tap/carry_probe_tb.sv
+CARRY_PROBE_FILES = $(RTL_FILES) tb/twtt_tb_pkg.sv tb/adc_source.sv tb/ahb_master.sv tb/twtt_tb.sv tests/corr_tap/carry_probe_tb.sv
 carry-probe: $(BUILD)/checks/workload.log
 	@mkdir -p $(BUILD)/checks
 	@printf '%s\n' $(abspath $(CARRY_PROBE_FILES)) > $(BUILD)/checks/carry_probe.f
@@ -77,7 +77,7 @@ carry-probe: $(BUILD)/checks/workload.log
 
 # Count the ranging gate's open cycles in the idle epochs of the idle_gate run, from a wrapper around
 # the testbench, because the sign-off testbench stays at the ports.
-GATE_PROBE_RTL ?= $(CHECK_RTL_FILES)
+GATE_PROBE_RTL ?= $(RTL_FILES)
 GATE_PROBE_FILES = $(GATE_PROBE_RTL) tb/twtt_tb_pkg.sv tb/adc_source.sv tb/ahb_master.sv tb/twtt_tb.sv tb/gate_probe_tb.sv
 gate-probe:
 	@mkdir -p $(BUILD)/checks
@@ -95,7 +95,7 @@ SRAM_EDGES_RUN = $(SIM_EXE) sim $(SIM_MODELS) -I$(abspath tb) -f sram_edges.f --
 
 # Watch each macro's latched port 0 select over the idle_gate run, from a wrapper around the testbench,
 # and fail when a macro keeps a select latched for more than a cycle with its clock stopped.
-REVIEW_SRAM_HOLD_RTL ?= $(CHECK_RTL_FILES)
+REVIEW_SRAM_HOLD_RTL ?= $(RTL_FILES)
 REVIEW_SRAM_HOLD_FILES = $(REVIEW_SRAM_HOLD_RTL) tb/twtt_tb_pkg.sv tb/adc_source.sv tb/ahb_master.sv tb/twtt_tb.sv tb/review_sram_hold_tb.sv
 review-sram-hold:
 	@mkdir -p $(BUILD)/checks
@@ -108,7 +108,7 @@ review-sram-hold:
 
 # Assert core reset at random phases of core_clk, with the clock running, and stopped before the
 # reset and started in it or after it, and fail on a gate enable that changes between core_clk edges.
-REVIEW_GATE_RESET_RTL ?= $(CHECK_RTL_FILES)
+REVIEW_GATE_RESET_RTL ?= $(RTL_FILES)
 REVIEW_GATE_RESET_FILES = $(REVIEW_GATE_RESET_RTL) tb/twtt_tb_pkg.sv tb/adc_source.sv tb/ahb_master.sv tests/review/gate_reset_edges_tb.sv
 review-gate-reset-edges:
 	@mkdir -p $(BUILD)/checks
