@@ -346,6 +346,20 @@ foreach {label spine_net sinks offset} [list ranging $riser_net(ranging) $rangin
     append report ", $taps taps"
     puts $report
   }
+
+  # Remove the segments that no column feeds, which would switch on every edge and load the riser.
+  for {set segment 0} {$segment < $segments} {incr segment} {
+    if {[llength [$spine_out($segment) getITerms]] > 1} {
+      continue
+    }
+    set name clk_${label}_spine_$segment
+    odb::dbInst_destroy [[ord::get_db_block] findInst $name]
+    odb::dbNet_destroy $spine_out($segment)
+    set ::trunk_cells [lsearch -all -inline -not -exact $::trunk_cells $name]
+    set ::trunk_nets [lsearch -all -inline -not -exact $::trunk_nets ${name}_net]
+    set trunk_net_names [lsearch -all -inline -not -exact $trunk_net_names ${name}_net]
+    puts "clock trunk: $name drives nothing and is removed"
+  }
 }
 
 # Route the trunk's long nets at twice the width and spacing.

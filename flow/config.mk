@@ -84,10 +84,11 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place_post.tcl
 export GATE_NET_WEIGHT = 16
 # Keep lb_adc_en's register beside its pin (flow/place_launch.tcl).
 export LAUNCH_BESIDE_PINS = lb_adc_en
-# Keep a fifth of each load limit and three tenths of each slew limit in hand, since sign-off
-# extracts about a tenth more wire load than the flow's estimate, and the router can detour a long
-# net (an inv_2 driving 653 um of wire to a load 272 um away reached 1.105 ns at ss, run 39).
-export SLEW_MARGIN = 30
+# Keep a fifth of each slew and load limit in hand, since sign-off extracts about a tenth more wire
+# load than the flow's estimate. Slew is repaired once more on the last global routes, because the
+# reroutes after timing repair detoured long nets (an inv_2 driving 653 um of wire to a load 272 um
+# away reached 1.105 ns at ss, run 39).
+export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
 
 # spares
