@@ -119,6 +119,20 @@ review-gate-reset-edges:
 	  status=$$?; grep -E "^gate_reset_edges: (FAIL|[0-9]+ core resets)|GATE RESET EDGES" gate_reset_edges.log | head -20; \
 	  [ $$status -eq 0 ] && grep -q "^GATE RESET EDGES PASS" gate_reset_edges.log
 
+# Reset the core with core_clk stopped from before the assertion until after the release, and with it
+# running, and fail when the first epoch is not at the third edge, lb_adc_en rises, the filter keeps its
+# phase or no edge sees the gate reset.
+REVIEW_STOPPED_CLOCK_RTL ?= $(RTL_FILES)
+REVIEW_STOPPED_CLOCK_FILES = $(REVIEW_STOPPED_CLOCK_RTL) tb/twtt_tb_pkg.sv tb/adc_source.sv tb/ahb_master.sv tests/review/stopped_clock_reset_tb.sv
+review-stopped-clock-reset:
+	@mkdir -p $(BUILD)/checks
+	@printf '%s\n' $(abspath $(REVIEW_STOPPED_CLOCK_FILES)) > $(BUILD)/checks/stopped_clock_reset.f
+	@echo "review-stopped-clock-reset: $(words $(REVIEW_STOPPED_CLOCK_RTL)) design files"
+	@cd $(BUILD)/checks && $(SIM_EXE) sim $(SIM_MODELS) -I$(abspath tb) -f stopped_clock_reset.f --top stopped_clock_reset_tb --seed 1 \
+	  > stopped_clock_reset.log 2>&1; \
+	  status=$$?; grep -E "^stopped_clock_reset: |STOPPED CLOCK RESET" stopped_clock_reset.log | head -40; \
+	  [ $$status -eq 0 ] && grep -q "^STOPPED CLOCK RESET PASS" stopped_clock_reset.log
+
 # Gate-level capture runs of the tap upper gates' faults, which include the tasks that the setup
 # script writes into the run folder
 CAPTURE_RUN = $(GATE_RUN) -I$(abspath $(CAPTURE_DIR)) $(abspath $(ROUTED_NETLIST) tests/rr5_capture/capture_tb.sv) --top capture_tb
