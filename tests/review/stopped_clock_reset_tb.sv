@@ -1,4 +1,4 @@
-// Core reset with core_clk stopped
+// Core reset that no core_clk edge sees
 `timescale 1ns / 1ps
 
 module stopped_clock_reset_tb;
@@ -110,14 +110,17 @@ module stopped_clock_reset_tb;
   end
 
   // Reset with the clock stopped low from before the assertion until after the release, as at power-on
-  // ahead of the synthesizer's lock, or with it running for the minimum length.
-  task automatic core_reset(input bit stopped);
+  // ahead of the synthesizer's lock, with a pulse that no clock edge sees, or with the clock running for
+  // the minimum length.
+  localparam int RUNNING = 0, STOPPED = 1, SHORT = 2;
+
+  task automatic core_reset(input int kind);
     longint start_edges;
     int epoch_edge;
     bit request_seen;
     @(posedge core_clk);
     gate_reset_edges = 0;
-    if (stopped) begin
+    if (kind == STOPPED) begin
       #(PERIOD / 2.0 + 0.5);
       clock_on = 0;
       #(PERIOD * 3.0);
@@ -127,6 +130,12 @@ module stopped_clock_reset_tb;
       #(PERIOD * 2.0);
       start_edges = edges;
       clock_on = 1;
+    end else if (kind == SHORT) begin
+      #(PERIOD * 0.3);
+      core_rst_n = 0;
+      #(PERIOD * 0.4);
+      start_edges = edges;
+      core_rst_n = 1;
     end else begin
       #(PERIOD * 0.3);
       core_rst_n = 0;
@@ -148,10 +157,10 @@ module stopped_clock_reset_tb;
       if (edges - start_edges == 3 && dut.u_kalman.phase !== '0)
         fail($sformatf("the filter is in phase %0d after the reset", dut.u_kalman.phase));
     end
-    // A stopped clock may take one more edge, as the clocked reset needs two edges to assert.
-    if (epoch_edge != 3 && !(stopped && epoch_edge == 4))
+    // A reset that no edge saw may take one more edge, as the clocked reset needs two edges to assert.
+    if (epoch_edge != 3 && !(kind != RUNNING && epoch_edge == 4))
       fail($sformatf("first mod_epoch at core_clk edge %0d after the release, expected 3%s", epoch_edge,
-                     stopped ? " or 4" : ""));
+                     kind != RUNNING ? " or 4" : ""));
     if (request_seen)
       fail("lb_adc_en rose in the first epoch after the reset, with CTRL cleared");
     if (gate_reset_edges == 0)
@@ -161,7 +170,7 @@ module stopped_clock_reset_tb;
   initial begin
     int seed;
     int aim;
-    bit stopped;
+    int kind;
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     void'($urandom(seed));
     $display("stopped_clock_reset: %0d core resets, seed %0d", TRIALS, seed);
@@ -183,17 +192,18 @@ module stopped_clock_reset_tb;
     start_ranging();
 
     for (int trial = 0; trial < TRIALS; trial++) begin
-      // every fourth reset runs the clock, as a control
-      stopped = trial % 4 != 3;
+      // every fourth reset runs the clock for the minimum length, as a control
+      kind = (trial % 4 == 3) ? RUNNING : (trial % 4 == 2) ? SHORT : STOPPED;
       aim = trial % 3;
 
       // aim at a random cycle, at the loopback request, or at a filter run
       repeat ($urandom_range(100, 8184)) @(posedge core_clk);
       if (aim == 1) @(posedge lb_adc_en);
       if (aim == 2) wait (dut.u_kalman.phase != '0);
-      trial_name = $sformatf("trial %0d, clock %s, aimed at %s", trial, stopped ? "stopped" : "running",
+      trial_name = $sformatf("trial %0d, %s, aimed at %s", trial,
+                             kind == STOPPED ? "clock stopped" : kind == SHORT ? "pulse between edges" : "clock running",
                              aim == 0 ? "a random cycle" : aim == 1 ? "the loopback request" : "a filter run");
-      core_reset(stopped);
+      core_reset(kind);
       $display("stopped_clock_reset: %s, gate reset seen at %0d edges, %0d errors so far", trial_name, gate_reset_edges, errors);
       start_ranging();
     end
