@@ -130,7 +130,8 @@ review-stopped-clock-reset:
 	@echo "review-stopped-clock-reset: $(words $(REVIEW_STOPPED_CLOCK_RTL)) design files"
 	@cd $(BUILD)/checks && $(SIM_EXE) sim $(SIM_MODELS) -I$(abspath tb) -f stopped_clock_reset.f --top stopped_clock_reset_tb --seed 1 \
 	  > stopped_clock_reset.log 2>&1; \
-	  status=$$?; grep -E "^stopped_clock_reset: |STOPPED CLOCK RESET" stopped_clock_reset.log | head -40; \
+	  status=$$?; grep -E "^stopped_clock_reset: (FAIL|[0-9]+ core resets)" stopped_clock_reset.log | head -20; \
+	  grep -E "^stopped_clock_reset: trial" stopped_clock_reset.log | tail -1; grep -E "STOPPED CLOCK RESET" stopped_clock_reset.log; \
 	  [ $$status -eq 0 ] && grep -q "^STOPPED CLOCK RESET PASS" stopped_clock_reset.log
 
 # Gate-level capture runs of the tap upper gates' faults, which include the tasks that the setup
