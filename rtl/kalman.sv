@@ -4,7 +4,7 @@ module kalman
 (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        gate_rst_n,
+  input  logic        sync_rst_n,
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic        scan_mode,
   /* verilator lint_on UNUSEDSIGNAL */
@@ -617,9 +617,10 @@ module kalman
   end
 
   // The phase, the sweep flag and the reject strobe reach the ranging gate's enable through
-  // solution and reject, so they take the gate reset, which is asserted on a clock edge.
-  always_ff @(posedge clk or negedge gate_rst_n) begin
-    if (!gate_rst_n) begin
+  // solution and reject, so they take the clocked reset. The ranging gate is open while either core
+  // reset is asserted, so they see its edges.
+  always_ff @(posedge clk) begin
+    if (!sync_rst_n) begin
       phase <= PHASE_IDLE;
     end else if (advance) begin
       phase <= next_phase;
@@ -671,8 +672,8 @@ module kalman
   // Rotate the ring once round from the start of every run, beside the other phases, so that the
   // age check reaches every entry. The prediction write, the search and the end of the run wait
   // for it. After a gap of 2,048 epochs or more the ring is cleared instead.
-  always_ff @(posedge clk or negedge gate_rst_n) begin
-    if (!gate_rst_n) begin
+  always_ff @(posedge clk) begin
+    if (!sync_rst_n) begin
       sweeping <= 1'b0;
     end else if (start) begin
       sweeping <= 1'b1;
@@ -1041,8 +1042,8 @@ module kalman
     end
   end
 
-  always_ff @(posedge clk or negedge gate_rst_n) begin
-    if (!gate_rst_n) begin
+  always_ff @(posedge clk) begin
+    if (!sync_rst_n) begin
       reject <= 1'b0;
     end else if (reject_event || reject) begin
       reject <= reject_event;

@@ -492,7 +492,7 @@ module twtt
   kalman u_kalman (
     .clk            (ranging_clk),
     .rst_n          (core_arst_n),
-    .gate_rst_n     (core_gate_rst_n),
+    .sync_rst_n     (core_srst_n),
     .scan_mode      (scan_mode),
     .epoch_count    (epoch_count),
     .kf_en          (kf_en),
