@@ -168,7 +168,7 @@ reason = "the receive port reset and the buffer enable, which together clear the
 [[crossing]]
 scheme = "reset"
 modes = ["func"]
-from = ["lb_rst_n", "u_epoch.lb_adc_en"]
+from = ["lb_rst_n", "u_epoch.lb_adc_request"]
 to = ["u_lb_buf.u_wr_rst.stage1", "u_lb_buf.u_wr_rst.stage2"]
 reason = "the loopback port reset and the buffer enable, which together clear the write side through its reset_sync"
 
