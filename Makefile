@@ -561,13 +561,16 @@ worst-paths:
 
 # Time core reset through the registers' reset-to-output arcs, which the timer leaves out by default:
 # from core_rst_n to the three core_clk output pins against their 6.5 ns (the 12 ns reset bound less
-# the 5.5 ns output delay), and from core_srst_n through the gate reset into the three gate enables.
+# the 5.5 ns output delay), and from the clocked reset register and from core_rst_n through the gate
+# reset into the three gate enables. Further constraint files given in RESET_PIN_PATHS_SDC are read
+# after the mode's own.
+RESET_PIN_PATHS_SDC ?=
 review-reset-pin-paths:
 	@mkdir -p $(CHECKS)
 	@status=0; \
 	for run in ss_100C_1v60:max ff_n40C_1v95:min; do \
 	  set -- $$(echo $$run | tr : ' '); \
-	  $(CHECK_ENV) CHECK_SDC="$(abspath constraints/func.sdc)" CHECK_CORNER=$$1 PATHS_DELAY=$$2 PIN_BUDGET_NS=6.5 \
+	  $(CHECK_ENV) CHECK_SDC="$(abspath constraints/func.sdc $(RESET_PIN_PATHS_SDC))" CHECK_CORNER=$$1 PATHS_DELAY=$$2 PIN_BUDGET_NS=6.5 \
 	    $(VIEW_EXE) -exit -no_init tests/review/reset_pin_paths.tcl > $(CHECKS)/reset_pin_paths.$$1.log 2>&1 || status=1; \
 	  grep -E "^(reset_pin_paths|Error)" $(CHECKS)/reset_pin_paths.$$1.log | grep -v "^reset_pin_paths: reading"; \
 	done; \
@@ -647,3 +650,11 @@ include tests/reset_phase/reset_phase.mk
 # Show each check failing on its bad input in tests/cases, then judge the routed design.
 check-scripts:
 	@bash scripts/check_scripts.sh "$(MAKE) --no-print-directory" $(CHECKS)/cases
+
+# Count the routed nets whose wire is more than twice their pins' half perimeter, and list the longest.
+DETOUR_DEF ?= $(ROUTED_DEF)
+detours:
+	@mkdir -p $(CHECKS)
+	@CHECK_PLATFORM=$(PLATFORM_DIR) CHECK_KIT=$(KIT) CHECK_DEF=$(abspath $(DETOUR_DEF)) DETOUR_RATIO=2.0 DETOUR_LIST=6 \
+	  $(VIEW_EXE) -exit -no_init scripts/route_detours.tcl > $(CHECKS)/detours.log 2>&1; \
+	status=$$?; grep -E "^(route_detours|signal net |clock net |FIGURE|Error)|^[a-zA-Z_\\].*[0-9]+$$" $(CHECKS)/detours.log | grep -v "reading"; exit $$status

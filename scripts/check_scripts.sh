@@ -63,9 +63,11 @@ expect_miss sram_slew "pin groups over 0.040" sram-slew SRAM_INPUT_SLEW_NS=0.04
 expect_miss spares "has inputs not tied" spares SPARES_DEF_EDIT=tests/cases/spares/untied_input.sed
 expect_miss spares_used "has an open input" spares SPARES_DEF_EDIT=tests/cases/spares/used_open_input.sed
 expect_miss capture_faults "length does not match" capture-faults SCAN_LENGTHS=tests/cases/capture_faults/short_chain.log
-# Release 1.4's layout takes mod_epoch's and mod_chip's reset from deep leaves of the reset tree.
+# A load of 1 pF on the clocked reset and on the synchronizer's last stage makes both parts miss.
 expect_miss reset_pin_paths "FAIL core_rst_n to mod_epoch" review-reset-pin-paths \
-  ROUTED_DEF='$(VIEWS)/test_enable_final.def' CHECKS='$(BUILD)/checks/reset_pin_paths_case'
+  RESET_PIN_PATHS_SDC=tests/cases/reset_pin_paths/late_resets.sdc CHECKS='$(BUILD)/checks/reset_pin_paths_case'
+expect_miss reset_pin_paths_gates "FAIL u_core_rst.srst_n.* to u_ranging_gate" review-reset-pin-paths \
+  RESET_PIN_PATHS_SDC=tests/cases/reset_pin_paths/late_resets.sdc CHECKS='$(BUILD)/checks/reset_pin_paths_case'
 # The reset phase cases pass only if the check fails on each bad input for that input's own reason.
 expect_pass reset_phase_cases "its short pulse and release 1.4's layout" reset-phase-cases
 expect_miss boundary_model "^(core_outputs|ahb_outputs) +max .*MISS" boundary-model \

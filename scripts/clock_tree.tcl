@@ -60,7 +60,7 @@ foreach entry [lrange $arrivals 0 2] {
 puts [format "%8s  %5s  %-28s  %s" arrival depth "trunk point" register]
 foreach entry [lrange $arrivals end-9 end] {
   set path [clock_path [lindex $entry 1]]
-  set point [lsearch -inline -regexp $path {_tap_|_driver$}]
+  set point [lsearch -inline -regexp $path {_tap_|_driver(_[0-9]+)?$}]
   puts [format "%8.3f  %5d  %-28s  %s" [lindex $entry 0] [llength $path] [expr {$point eq "" ? "-" : $point}] [lindex $entry 1]]
 }
 set earliest [lindex $arrivals 0 0]

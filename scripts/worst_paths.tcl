@@ -68,19 +68,20 @@ group_path scan_outputs -to [get_ports {scan_out[*]}]
 foreach gate [expr {[info exists ::env(PATHS_GATES)] ? $::env(PATHS_GATES) : {}}] {
   group_path enable_$gate -to [get_pins $gate/GATE]
 }
+
+# The gate reset is the one reset that the clocked reset register reaches, so its pins are the reset
+# pins among that register's endpoints.
 set gate_reset_pins {}
-foreach pin [get_pins -quiet -of_objects [get_nets -quiet eco_gate_reset*] -filter "direction == input"] {
-  if {![string match spare_* [get_full_name [get_cells -of_objects $pin]]]} {
-    lappend gate_reset_pins $pin
+set clocked [get_cells -quiet {u_core_rst.srst_n*}]
+if {[llength $clocked] == 1} {
+  foreach pin [all_fanout -from [get_pins -of_objects $clocked -filter "direction == output"] -endpoints_only -flat] {
+    if {[get_property $pin lib_pin_name] in {RESET_B SET_B}} {
+      lappend gate_reset_pins $pin
+    }
   }
 }
+puts "$check_name: [llength $gate_reset_pins] gate reset pins"
 if {[llength $gate_reset_pins] > 0} {
   group_path gate_reset_pins -to $gate_reset_pins
-}
-
-# slew, capacitance and fanout of the nets that an ECO made
-foreach net [get_nets -quiet eco_*] {
-  puts "NET [get_full_name $net]: [llength [get_pins -of_objects $net -filter {direction == input}]] loads"
-  report_check_types -max_slew -max_capacitance -max_fanout -net $net -digits 3
 }
 puts "$check_name: done"

@@ -11,13 +11,6 @@ set failed 0
 set ::sta_preset_clear_arcs_enabled 1
 catch {sta::set_preset_clr_arcs_enabled 1}
 
-# Drop the gate reset's core reset input for the pin paths. It cannot move the gate reset while
-# core_srst_n is still high, which it is when core_rst_n falls.
-set gate_logic [get_cells -quiet spare_22_o21ai_1]
-if {[llength $gate_logic] == 1} {
-  set_false_path -through [get_pins spare_22_o21ai_1/B1] -to [get_ports {lb_adc_en mod_epoch mod_chip}]
-}
-
 # report each pin's fall after core_rst_n against the budget
 if {$delay eq "max"} {
   foreach port {lb_adc_en mod_epoch mod_chip} {
@@ -39,16 +32,35 @@ if {$delay eq "max"} {
   }
 }
 
-# report the gate reset's assertion into each gate's enable
+# Report the gate reset's assertion into each gate's enable, from the clocked reset register that
+# launches it and from the core reset port through the asynchronous stage, and fail on a path that
+# misses.
+set clocked [get_cells -quiet {u_core_rst.srst_n*}]
+if {[llength $clocked] != 1} {
+  fail "no single clocked reset register u_core_rst.srst_n"
+}
+# The constraints drop the hold checks of the asynchronous reset ports, so the port is timed for setup
+# alone.
+set sources [list [get_full_name $clocked] $clocked]
+if {$delay eq "max"} {
+  lappend sources core_rst_n [get_ports core_rst_n]
+}
 foreach gate {u_ranging_gate.u_cell u_epoch.u_event_gate.u_cell u_epoch.u_count_gate.u_cell} {
-  set ends [find_timing_paths -path_delay $delay -from [get_cells {core_srst_n$_DFF_P_}] -to [get_pins $gate/GATE] -group_path_count 1]
-  if {[llength $ends] == 0} {
-    puts "$check_name: no path from core_srst_n to $gate"
-    continue
+  foreach {label from} $sources {
+    set ends [find_timing_paths -path_delay $delay -from $from -to [get_pins $gate/GATE] -group_path_count 1]
+    if {[llength $ends] == 0} {
+      puts "$check_name: FAIL: no path from $label to $gate/GATE"
+      set failed 1
+      continue
+    }
+    set slack [get_property [lindex $ends 0] slack]
+    set verdict [expr {$slack < 0 ? "FAIL" : "PASS"}]
+    puts [format "%s: %s %s to %s/GATE, %s slack %.3f ns" $check_name $verdict $label $gate $delay $slack]
+    if {$verdict eq "FAIL"} {
+      set failed 1
+    }
+    report_checks -path_delay $delay -from $from -to [get_pins $gate/GATE] -digits 3
   }
-  set end [lindex $ends 0]
-  puts [format "%s: core_srst_n to %s/GATE, %s slack %.3f ns" $check_name $gate $delay [get_property $end slack]]
-  report_checks -path_delay $delay -from [get_cells {core_srst_n$_DFF_P_}] -to [get_pins $gate/GATE] -digits 3
 }
 
 puts "$check_name: [expr {$failed ? {FAIL} : {PASS}}]"

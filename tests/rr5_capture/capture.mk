@@ -5,7 +5,7 @@
 # Force each upper gate's enable stuck at 0 and at 1 in a capture of the routed netlist, and count the
 # faults that change the captured state. CAPTURE_EXPECT says whether every fault or none must do so.
 # The simulator slows with every force it has released, so the gates are shared out between short runs.
-CAPTURE_EXPECT ?= undetected
+CAPTURE_EXPECT ?= detected
 CAPTURE_GATES_PER_RUN ?= 4
 CAPTURE_JOBS ?= 2
 CAPTURE_DIR = $(CHECKS)/capture
