@@ -37,8 +37,12 @@ module corr_tap
   logic                   carry_q;
   logic                   move_i;
   logic                   move_q;
-  logic [HIGH_BITS-1:0]   step_i;
-  logic [HIGH_BITS-1:0]   step_q;
+  logic                   rise_i;
+  logic                   rise_q;
+  logic [HIGH_BITS-1:0]   upper_i;
+  logic [HIGH_BITS-1:0]   upper_q;
+  logic                   fill_i;
+  logic                   fill_q;
   logic [HIGH_BITS-1:0]   restart_i;
   logic [HIGH_BITS-1:0]   restart_q;
   logic                   clk_high_i;
@@ -90,20 +94,31 @@ module corr_tap
     .gclk      (clk_high_q)
   );
 
-  // step the upper bits by one, or restart them at -1, 0 or +1
-  // The next value is right only in a cycle in which the gate opens, so the
-  // upper bits have no hold path and rely on the enable being exact.
-  assign step_i = carry_i ? high_i + 1'b1 : high_i - 1'b1;
-  assign step_q = carry_q ? high_q + 1'b1 : high_q - 1'b1;
-  assign restart_i = (carry_i ^ sign_i) ? {{(HIGH_BITS - 1){sign_i}}, 1'b1} : '0;
-  assign restart_q = (carry_q ^ sign_q) ? {{(HIGH_BITS - 1){sign_q}}, 1'b1} : '0;
+  // defer each step of the upper bits to their next edge
+  // The upper registers hold the sum's upper bits less one pending step, which rise_i and rise_q
+  // keep (up when set, down when clear). Their next value then follows registers only, so their
+  // inputs stay still between their own edges, whatever the carry and sign do. The next value is
+  // right only in a cycle in which the gate opens, so the upper bits rely on the enable being exact.
+  assign upper_i = rise_i ? high_i + 1'b1 : high_i - 1'b1;
+  assign upper_q = rise_q ? high_q + 1'b1 : high_q - 1'b1;
+
+  // restart at -1, 0 or +1 less the first pending step
+  // The first step is up on a carry and down without one, so the restart value is -1 for a carry
+  // with a negative term, +1 for neither, and 0 otherwise. It is forced to 0 outside the first
+  // sample to keep the carry and sign away from the upper registers' inputs.
+  assign fill_i = first & carry_i & sign_i;
+  assign fill_q = first & carry_q & sign_q;
+  assign restart_i = {{(HIGH_BITS - 1){fill_i}}, first & !(carry_i ^ sign_i)};
+  assign restart_q = {{(HIGH_BITS - 1){fill_q}}, first & !(carry_q ^ sign_q)};
 
   always_ff @(posedge clk_high_i) begin
-    high_i <= first ? restart_i : step_i;
+    high_i <= first ? restart_i : upper_i;
+    rise_i <= carry_i;
   end
 
   always_ff @(posedge clk_high_q) begin
-    high_q <= first ? restart_q : step_q;
+    high_q <= first ? restart_q : upper_q;
+    rise_q <= carry_q;
   end
 
   // take the finished sum at the swap, then shift towards tap 0
@@ -111,8 +126,8 @@ module corr_tap
   // leaves them out.
   always_ff @(posedge clk_idle) begin
     if (first) begin
-      idle_i <= {high_i, low_i[LOW_BITS-1:3]};
-      idle_q <= {high_q, low_q[LOW_BITS-1:3]};
+      idle_i <= {upper_i, low_i[LOW_BITS-1:3]};
+      idle_q <= {upper_q, low_q[LOW_BITS-1:3]};
     end else begin
       idle_i <= shift_i;
       idle_q <= shift_q;

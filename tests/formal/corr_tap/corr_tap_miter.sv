@@ -3,6 +3,7 @@ module corr_tap_miter
   import twtt_pkg::*;
 (
   input  logic                   scan_mode,
+  input  logic                   scan_en,
   input  logic                   next_active,
   input  logic                   next_idle,
   input  logic [SAMPLE_BITS-1:0] next_sample_i,
@@ -84,7 +85,7 @@ module corr_tap_miter
   corr_tap u_new (
     .clk_active (clk_active),
     .clk_idle   (clk_idle),
-    .scan_mode  (scan_mode),
+    .scan_en    (scan_en),
     .sample_i   (sample_i),
     .sample_q   (sample_q),
     .chip       (chip),
@@ -105,11 +106,12 @@ module corr_tap_miter
   logic [ACC_BITS-1:0] new_sum_i;
   logic [ACC_BITS-1:0] new_sum_q;
 
-  assign new_sum_i = {u_new.high_i, u_new.low_i};
-  assign new_sum_q = {u_new.high_q, u_new.low_q};
+  assign new_sum_i = {u_new.upper_i, u_new.low_i};
+  assign new_sum_q = {u_new.upper_q, u_new.low_q};
 
   always_comb begin
     assume (!scan_mode);
+    assume (!scan_en);
     if (start) begin
       assume (u_released.active_i == new_sum_i);
       assume (u_released.active_q == new_sum_q);
