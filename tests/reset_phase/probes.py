@@ -93,7 +93,15 @@ def write_gate_probes(args):
             nets[-1][2].append((row[2], row[3], row[4]))
             sinks.append((row[2], row[3], row[4]))
     watched = args.watch or [args.gate]
-    limits = sdf_limits(args.sdf, {args.gate} | set(watched) | {inst for inst, _, _ in sinks}, args.delays)
+    wanted = {args.gate} | set(watched) | {inst for inst, _, _ in sinks}
+    limits = sdf_limits(args.sdf, wanted, args.delays)
+
+    # An overlay's checks replace the corner's, as they do in the simulator, which reads it last.
+    if args.overlay:
+        for inst, checks in sdf_limits(args.overlay, wanted, args.delays).items():
+            limits.setdefault(inst, {}).update(checks)
+            for (kind, edge, pin), value in sorted(checks.items()):
+                print(f"reset_phase_probes: {inst}: {kind} of {edge} {pin} {value:.4f} ns from {Path(args.overlay).name}")
 
     # Take each flop's high and low limits from its clock pin's width checks in the SDF, which come
     # from the corner's Liberty.
@@ -204,6 +212,7 @@ def main():
     gate.add_argument("--netlist", required=True)
     gate.add_argument("--gates", required=True)
     gate.add_argument("--sdf", required=True)
+    gate.add_argument("--overlay", help="SDF file read after --sdf, whose checks replace the corner's")
     gate.add_argument("--gate", required=True)
     gate.add_argument("--reference", required=True)
     gate.add_argument("--watch", action="append", help="gate whose enable is held to its latch window, once for each")

@@ -62,7 +62,8 @@ reset-phase: $(SRAM_VIEWS)
 	  | xargs -P $(RESET_PHASE_JOBS) -n 3 sh -c '\
 	    sweep=$${0%%.*}; corner=$${0#*.}; gate=$$1; delays=$$2; run=$(abspath $(RESET_PHASE_DIR))/$$0; mkdir -p $$run; \
 	    python3 $(abspath tests/reset_phase/probes.py) gate --netlist $(abspath $(ROUTED_NETLIST)) --gates $$run/../gates.$$corner.txt \
-	      --sdf $$run/../twtt.$$corner.sdf --gate $$gate $(addprefix --watch ,$(RESET_PHASE_WATCHED)) --delays $$delays \
+	      --sdf $$run/../twtt.$$corner.sdf $(if $(RESET_PHASE_OVERLAY),--overlay $(abspath $(RESET_PHASE_OVERLAY))) \
+	      --gate $$gate $(addprefix --watch ,$(RESET_PHASE_WATCHED)) --delays $$delays \
 	      --reference $$run/../reference.log --out $$run/reset_phase_probes.svh > $$run/probes.log 2>&1; \
 	    started=$$(date +%s); \
 	    cd $$run && timeout $(RESET_PHASE_TIMEOUT) $(call reset_phase_run,$$delays,../twtt.$$corner.sdf,tchk.txt) \
@@ -75,7 +76,7 @@ reset-phase: $(SRAM_VIEWS)
 	  echo "reset-phase: $$sweep sweep of $$gate at $$corner"; \
 	  grep -E "^reset_phase_probes" $$run/probes.log; \
 	  grep -E "the enable (follows|does not)|^SUMMARY|^RESET PHASE|^simulator exit" $$run/run.log | sed 's/^/  /'; \
-	  windows=$$((windows + $$(grep -c '^RESET PHASE WINDOW TRIAL:' $$run/run.log))); \
+	  windows=$$((windows + $$(grep -cE '^RESET PHASE WINDOW (TRIAL|BETWEEN TRIALS):' $$run/run.log))); \
 	  window_trials=$$((window_trials + $$(sed -n -E 's/^RESET PHASE WINDOW TRIAL: .*, trial ([0-9]+),.*/\1/p' $$run/run.log | sort -u | wc -l))); \
 	  if { $(call reset_phase_sdf_check,$$run/run.log,$(RESET_PHASE_DIR)/twtt.$$corner.sdf); }; then \
 	    echo "  SDF read in full"; \
@@ -94,9 +95,9 @@ reset-phase: $(SRAM_VIEWS)
 	  grep -q "^RESET PHASE PASS" $$run/run.log && grep -q "^simulator exit status 0 " $$run/run.log || status=1; \
 	done; \
 	echo "reset-phase: $$(( $$(date +%s) - started )) s in all"; \
-	echo "reset-phase: $$windows enable changes inside a latch window in $$window_trials trials of all sweeps"; \
-	[ $$windows -eq 0 ] || grep -h "^RESET PHASE WINDOW TRIAL:" $(foreach run,$(RESET_PHASE_RUNS),$(RESET_PHASE_DIR)/$(run)/run.log) \
-	  | sed 's/^RESET PHASE WINDOW TRIAL: /reset-phase: window: /'; \
+	echo "reset-phase: $$windows enable changes inside a latch window, in $$window_trials trials of all sweeps and between them"; \
+	[ $$windows -eq 0 ] || grep -hE "^RESET PHASE WINDOW (TRIAL|BETWEEN TRIALS):" $(foreach run,$(RESET_PHASE_RUNS),$(RESET_PHASE_DIR)/$(run)/run.log) \
+	  | sed -E 's/^RESET PHASE WINDOW (TRIAL|BETWEEN TRIALS): /reset-phase: window: /'; \
 	if [ $$status -eq 0 ]; then echo "RESET PHASE PASS"; else echo "RESET PHASE FAIL"; fi; \
 	exit $$status
 
@@ -132,7 +133,7 @@ reset-phase-cases:
 	  grep -E "^ *RESET PHASE (PASS|FAIL):|^reset-phase: window:" $(RESET_PHASE_CASES_DIR)/window.log; \
 	  if [ $$status -eq 0 ]; then \
 	    echo "reset-phase-cases: FAIL: the window case passed"; exit 1; \
-	  elif ! grep -qE "^ *RESET PHASE FAIL: .* findings: windows [1-9][0-9]* in [0-9]+ trials, short pulses 0 on nets and 0 at clock pins, registers off 0, words changed 0, unknown 0, write faults 0, bus errors 0$$" \
+	  elif ! grep -qE "^ *RESET PHASE FAIL: .* findings: windows [1-9][0-9]* in [0-9]+ trials and [0-9]+ between trials, short pulses 0 on nets and 0 at clock pins, registers off 0, words changed 0, unknown 0, write faults 0, bus errors 0$$" \
 	      $(RESET_PHASE_CASES_DIR)/window.log || grep -qE "^ *FAIL: |^reset-phase: FAIL" $(RESET_PHASE_CASES_DIR)/window.log; then \
 	    echo "reset-phase-cases: FAIL: the window case failed for another reason than enable changes in a latch window"; exit 1; \
 	  else \

@@ -115,13 +115,14 @@ module reset_phase_tb;
 
   // Check one gate's enable against its setup and hold at every rising edge of its clock pin. A
   // change is judged at the edge that follows it, or at once if an edge lies within the hold window
-  // before it. A negative hold ends the window before the edge.
+  // before it. A negative hold ends the window before the edge. Changes between trials are judged
+  // too, as the simulator's own checks run for the whole run.
 `define WATCH_WINDOW(INDEX, CLK, ENABLE, NAME, SETUP_RISE, HOLD_RISE, SETUP_FALL, HOLD_FALL) \
   realtime window_edge_``INDEX = -1.0; \
   realtime window_changes_``INDEX[$]; \
   bit window_rises_``INDEX[$]; \
   always @(ENABLE) begin \
-    if (watching && (ENABLE === 1'b0 || ENABLE === 1'b1)) begin \
+    if (ENABLE === 1'b0 || ENABLE === 1'b1) begin \
       if (window_edge_``INDEX >= 0.0) \
         window_check(INDEX, NAME, window_edge_``INDEX, $realtime, ENABLE, SETUP_RISE, HOLD_RISE, SETUP_FALL, HOLD_FALL); \
       window_changes_``INDEX.push_back($realtime); \
@@ -131,10 +132,9 @@ module reset_phase_tb;
     end \
   end \
   always @(posedge CLK) begin \
-    if (watching) \
-      foreach (window_changes_``INDEX[i]) \
-        window_check(INDEX, NAME, $realtime, window_changes_``INDEX[i], window_rises_``INDEX[i], \
-                     SETUP_RISE, HOLD_RISE, SETUP_FALL, HOLD_FALL); \
+    foreach (window_changes_``INDEX[i]) \
+      window_check(INDEX, NAME, $realtime, window_changes_``INDEX[i], window_rises_``INDEX[i], \
+                   SETUP_RISE, HOLD_RISE, SETUP_FALL, HOLD_FALL); \
     window_changes_``INDEX.delete(); \
     window_rises_``INDEX.delete(); \
     window_edge_``INDEX = $realtime; \
@@ -153,6 +153,7 @@ module reset_phase_tb;
   int trials_run = 0;
   int failures = 0;
   realtime trial_asserted_at = -1.0;
+  int asserted_trial = -1;
 
   int trial_short_nets;
   int trial_short_sinks;
@@ -169,6 +170,7 @@ module reset_phase_tb;
   int total_words_changed = 0;
   int total_unknown = 0;
   int window_trials = 0;
+  int windows_between = 0;
   int gate_windows[WINDOW_GATES];
 
   // table write cut by the reset, in the traffic sweep
@@ -241,7 +243,9 @@ module reset_phase_tb;
   // Name the clock edge of a window by its count from the assertion of core_rst_n, the first edge
   // after it being edge 1.
   function automatic string edge_name(input real edge_at);
-    if (trial_asserted_at < 0.0 || edge_at < trial_asserted_at)
+    if (trial_asserted_at < 0.0)
+      return $sformatf("the edge at %.3f ns", edge_at);
+    if (edge_at < trial_asserted_at)
       return $sformatf("the edge before the assertion (%.3f ns)", edge_at - trial_asserted_at);
     return $sformatf("edge %0d after the assertion (+%.3f ns)", int'($floor((edge_at - trial_asserted_at) / PERIOD_NS)) + 1,
                      edge_at - trial_asserted_at);
@@ -254,10 +258,17 @@ module reset_phase_tb;
     real setup = rise ? setup_rise : setup_fall;
     real hold = rise ? hold_rise : hold_fall;
     if (!(lead < setup && lead > -hold)) return;
-    trial_window++;
     gate_windows[gate]++;
-    $display("RESET PHASE WINDOW TRIAL: sweep %s, corner %s, trial %0d, offset %.3f ns, %s, %s, enable %s, lead %.3f ns, window %.3f to %.3f ns",
-             mode, corner, trial, offset_ns, name, edge_name(edge_at), rise ? "rise" : "fall", lead, setup, -hold);
+    if (watching) begin
+      trial_window++;
+      $display("RESET PHASE WINDOW TRIAL: sweep %s, corner %s, trial %0d, offset %.3f ns, %s, %s, enable %s, lead %.3f ns, window %.3f to %.3f ns",
+               mode, corner, trial, offset_ns, name, edge_name(edge_at), rise ? "rise" : "fall", lead, setup, -hold);
+    end else begin
+      windows_between++;
+      $display("RESET PHASE WINDOW BETWEEN TRIALS: sweep %s, corner %s, %s, %s, %s, enable %s, lead %.3f ns, window %.3f to %.3f ns",
+               mode, corner, asserted_trial < 0 ? "before the first assertion" : $sformatf("after the assertion of trial %0d", asserted_trial),
+               name, edge_name(edge_at), rise ? "rise" : "fall", lead, setup, -hold);
+    end
   endfunction
 
   // time from the assertion of core_rst_n to the first change of the enable, in the first trial
@@ -538,6 +549,7 @@ module reset_phase_tb;
     core_rst_n = 0;
     asserted_at = $realtime;
     trial_asserted_at = $realtime;
+    asserted_trial = trial;
     if (traffic && !write_in_data) begin
       trial_write_faults++;
       $display("reset phase: %s offset %.3f ns: the table write was not in its data phase when core_rst_n fell", GATE_NAME, offset_ns);
@@ -600,8 +612,8 @@ module reset_phase_tb;
       if (listed++ < 20)
         $display("SUMMARY %s %s: short pulse at %s (%0d, first at offset %.3f ns)", GATE_NAME, corner, name, short_sink_count[name], short_sink_offset[name]);
     end
-    $display("SUMMARY %s %s: enable changes inside the setup and hold window %0d in %0d trials", GATE_NAME, corner,
-             total_window, window_trials);
+    $display("SUMMARY %s %s: enable changes inside the setup and hold window %0d in %0d trials, %0d between trials", GATE_NAME, corner,
+             total_window, window_trials, windows_between);
     foreach (gate_windows[g])
       $display("SUMMARY %s %s: enable changes inside the window at %s %0d", GATE_NAME, corner, WINDOW_GATE_NAMES[g], gate_windows[g]);
     $display("SUMMARY %s %s: registers not at their reset value %0d in all trials, on %0d registers", GATE_NAME, corner,
@@ -706,13 +718,13 @@ module reset_phase_tb;
     // Fail on an enable change inside a latch's window as on a short pulse, an unknown level or a
     // lasting effect. The cell model cannot show what a metastable latch would pass, so a trial
     // without a lasting effect does not clear a window.
-    failures = total_window + total_short_nets + total_short_sinks + total_registers_off + total_words_changed + total_unknown
+    failures = total_window + windows_between + total_short_nets + total_short_sinks + total_registers_off + total_words_changed + total_unknown
                + total_write_faults + u_ahb.errors;
     if (trials_run != offsets.size() + 1)
       $display("RESET PHASE FAIL: %s %s, %0d of %0d trials ran", GATE_NAME, corner, trials_run, offsets.size() + 1);
     else if (failures != 0)
-      $display("RESET PHASE FAIL: %s %s, %0d findings: windows %0d in %0d trials, short pulses %0d on nets and %0d at clock pins, registers off %0d, words changed %0d, unknown %0d, write faults %0d, bus errors %0d",
-               GATE_NAME, corner, failures, total_window, window_trials, total_short_nets, total_short_sinks,
+      $display("RESET PHASE FAIL: %s %s, %0d findings: windows %0d in %0d trials and %0d between trials, short pulses %0d on nets and %0d at clock pins, registers off %0d, words changed %0d, unknown %0d, write faults %0d, bus errors %0d",
+               GATE_NAME, corner, failures, total_window, window_trials, windows_between, total_short_nets, total_short_sinks,
                total_registers_off, total_words_changed, total_unknown, total_write_faults, u_ahb.errors);
     else
       $display("RESET PHASE PASS: %s %s, %0d trials", GATE_NAME, corner, trials_run);
