@@ -69,7 +69,7 @@ expect_miss reset_pin_paths "FAIL core_rst_n to mod_epoch" review-reset-pin-path
 expect_miss reset_pin_paths_gates "FAIL u_core_rst.srst_n.* to u_ranging_gate" review-reset-pin-paths \
   RESET_PIN_PATHS_SDC=tests/cases/reset_pin_paths/late_resets.sdc CHECKS='$(BUILD)/checks/reset_pin_paths_case'
 # The reset phase cases pass only if the check fails on each bad input for that input's own reason.
-expect_pass reset_phase_cases "its short pulse and release 1.4's layout" reset-phase-cases
+expect_pass reset_phase_cases "its short pulse and wide window overlays" reset-phase-cases
 expect_miss boundary_model "^(core_outputs|ahb_outputs) +max .*MISS" boundary-model \
   BOUNDARY_PAIRS_FILE=tests/cases/boundary_model/ss_against_ff.txt
 

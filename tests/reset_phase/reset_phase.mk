@@ -101,21 +101,19 @@ reset-phase: $(SRAM_VIEWS)
 	if [ $$status -eq 0 ]; then echo "RESET PHASE PASS"; else echo "RESET PHASE FAIL"; fi; \
 	exit $$status
 
-# Release 1.4's routed results, kept in the ECO's variant folder. Its enables change inside their
-# latch windows at a few phases of the reset.
-RESET_PHASE_BAD_RESULTS := $(WORK)/results/sky130hd/$(DESIGN)/eco
 RESET_PHASE_CASES_DIR := $(BUILD)/checks/reset_phase_cases
+RESET_PHASE_CASE_TRIALS := 3
 
 # Show the check failing for each reason that it stands for: a gate whose output rises late and falls
-# early, which gives a short pulse on every edge that it passes, and release 1.4's layout, whose
-# event gate enable rises inside its latch window at ff_n40C_1v95. Each case passes only if the
-# check fails and its findings are of the case's own kind.
+# early, which gives a short pulse on every edge that it passes, and a setup limit of 12 ns on the
+# ranging and event gates' enables, which puts every change of those enables inside the latch window.
+# Each case passes only if the check fails and its findings are of the case's own kind.
 reset-phase-cases:
 	@mkdir -p $(RESET_PHASE_CASES_DIR)
 	@echo "reset-phase-cases: short gate pulse, must fail on short pulses"
-	@$(MAKE) --no-print-directory reset-phase RESET_PHASE_SWEEPS=ranging RESET_PHASE_CORNERS=ss_100C_1v60 RESET_PHASE_TRIALS=3 \
-	    RESET_PHASE_OVERLAY=tests/cases/reset_phase/short_pulse.sdf RESET_PHASE_DIR=$(RESET_PHASE_CASES_DIR)/short_pulse \
-	    > $(RESET_PHASE_CASES_DIR)/short_pulse.log 2>&1; \
+	@$(MAKE) --no-print-directory reset-phase RESET_PHASE_SWEEPS=ranging RESET_PHASE_CORNERS=ss_100C_1v60 \
+	    RESET_PHASE_TRIALS=$(RESET_PHASE_CASE_TRIALS) RESET_PHASE_OVERLAY=tests/cases/reset_phase/short_pulse.sdf \
+	    RESET_PHASE_DIR=$(RESET_PHASE_CASES_DIR)/short_pulse > $(RESET_PHASE_CASES_DIR)/short_pulse.log 2>&1; \
 	  status=$$?; \
 	  grep -E "^ *RESET PHASE (PASS|FAIL):" $(RESET_PHASE_CASES_DIR)/short_pulse.log; \
 	  if [ $$status -eq 0 ]; then \
@@ -125,17 +123,17 @@ reset-phase-cases:
 	  else \
 	    echo "reset-phase-cases: PASS: the short pulse case failed on short pulses"; \
 	  fi
-	@echo "reset-phase-cases: release 1.4's layout ($(RESET_PHASE_BAD_RESULTS)), must fail on enable changes in a latch window alone"
-	@$(MAKE) --no-print-directory reset-phase RESET_PHASE_SWEEPS=event RESET_PHASE_CORNERS=ff_n40C_1v95 RESET_PHASE_TRIALS=24 \
-	    ROUTED_NETLIST=$(RESET_PHASE_BAD_RESULTS)/6_final.v ROUTED_DEF=$(RESET_PHASE_BAD_RESULTS)/6_final.def \
+	@echo "reset-phase-cases: wide latch window, must fail on enable changes in a latch window alone, in every trial"
+	@$(MAKE) --no-print-directory reset-phase RESET_PHASE_SWEEPS=ranging RESET_PHASE_CORNERS=ss_100C_1v60 \
+	    RESET_PHASE_TRIALS=$(RESET_PHASE_CASE_TRIALS) RESET_PHASE_OVERLAY=tests/cases/reset_phase/wide_window.sdf \
 	    RESET_PHASE_DIR=$(RESET_PHASE_CASES_DIR)/window > $(RESET_PHASE_CASES_DIR)/window.log 2>&1; \
 	  status=$$?; \
-	  grep -E "^ *RESET PHASE (PASS|FAIL):|^reset-phase: window:" $(RESET_PHASE_CASES_DIR)/window.log; \
+	  grep -E "^reset_phase_probes: .* from wide_window.sdf|simulator timing check rows on|^ *RESET PHASE (PASS|FAIL):" $(RESET_PHASE_CASES_DIR)/window.log; \
 	  if [ $$status -eq 0 ]; then \
 	    echo "reset-phase-cases: FAIL: the window case passed"; exit 1; \
-	  elif ! grep -qE "^ *RESET PHASE FAIL: .* findings: windows [1-9][0-9]* in [0-9]+ trials and [0-9]+ between trials, short pulses 0 on nets and 0 at clock pins, registers off 0, words changed 0, unknown 0, write faults 0, bus errors 0$$" \
+	  elif ! grep -qE "^ *RESET PHASE FAIL: .* findings: windows [1-9][0-9]* in $(RESET_PHASE_CASE_TRIALS) trials and [0-9]+ between trials, short pulses 0 on nets and 0 at clock pins, registers off 0, words changed 0, unknown 0, write faults 0, bus errors 0$$" \
 	      $(RESET_PHASE_CASES_DIR)/window.log || grep -qE "^ *FAIL: |^reset-phase: FAIL" $(RESET_PHASE_CASES_DIR)/window.log; then \
-	    echo "reset-phase-cases: FAIL: the window case failed for another reason than enable changes in a latch window"; exit 1; \
+	    echo "reset-phase-cases: FAIL: the window case failed for another reason than enable changes in a latch window, or not in every trial"; exit 1; \
 	  else \
 	    echo "reset-phase-cases: PASS: the window case failed on $$(grep -c '^reset-phase: window:' $(RESET_PHASE_CASES_DIR)/window.log) enable changes in a latch window"; \
 	  fi
