@@ -82,8 +82,11 @@ export ADC_LANE_DELAY_CELL = sky130_fd_sc_hd__dlygate4sd3_1
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place_pre.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place_post.tcl
 export GATE_NET_WEIGHT = 16
-# Keep lb_adc_en's register beside its pin (flow/place_launch.tcl).
-export LAUNCH_BESIDE_PINS = lb_adc_en
+# Keep the registers behind lb_adc_en and mod_chip beside their pins, so that the port's
+# clock-to-output and its fall after core_rst_n stay short (flow/place_launch.tcl). mod_epoch's
+# register stays among the event gate's registers, since a register of that gate at the die's edge
+# made the gate's whole net late.
+export LAUNCH_BESIDE_PINS = lb_adc_en mod_chip
 # Keep a fifth of each slew and load limit in hand, since sign-off extracts about a tenth more wire
 # load than the flow's estimate. Slew is repaired once more on the last global routes, because the
 # reroutes after timing repair detoured long nets (an inv_2 driving 653 um of wire to a load 272 um
@@ -139,7 +142,9 @@ export CTS_ARGS = -max_skew 0.4 -max_slew 0.2 -apply_ndr half -buf_list {$(CTS_C
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
 export HOLD_SLACK_MARGIN = 0.15
-export SETUP_SLACK_MARGIN = 0.0
+# Repair setup towards 1.0 ns in hand, the release's aim for sign-off's extraction; with none in
+# hand the first layouts of release 2.0 reached +0.04 ns there.
+export SETUP_SLACK_MARGIN = 1.0
 
 # routing
 export MIN_ROUTING_LAYER = met1

@@ -12,12 +12,17 @@ global_route -end_incremental
 repair_antennas -iterations 5 -ratio_margin 30
 
 # Repair slew and load again on the final routes, since the reroutes above detour congested nets
-# after their last repair, then reroute what changed and repair antennas on it.
-estimate_parasitics -global_routing
-global_route -start_incremental
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-source $::env(FLOW_DIR)/padding.tcl
-detailed_placement
-global_route -end_incremental
-repair_antennas -iterations 5 -ratio_margin 30
+# after their last repair, then reroute what changed and repair antennas on it. Antenna repair loads
+# the nets that it fixes, so slew and load are repaired once more after it.
+foreach pass {1 2} {
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+  source $::env(FLOW_DIR)/padding.tcl
+  detailed_placement
+  global_route -end_incremental
+  if {$pass == 1} {
+    repair_antennas -iterations 5 -ratio_margin 30
+  }
+}
 check_antennas
