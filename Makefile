@@ -147,7 +147,7 @@ grt: $(RESULTS)/5_1_grt.odb
 
 # detailed route
 $(STAMPS)/route.sum: FORCE $(RESULTS)/5_1_grt.odb
-	$(call stamp,$(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt.sdc,$(call settings,routing))
+	$(call stamp,$(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt.sdc flow/drt_post.tcl flow/clock_pads.tcl,$(call settings,routing))
 
 $(RESULTS)/5_route.odb: $(STAMPS)/route.sum
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc

@@ -151,6 +151,10 @@ export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met5
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_post.tcl
+# Pad the core_clk leaves once more on the detailed routes, timed with the kit's max extraction rules
+# as the clock tree check times them (flow/drt_post.tcl).
+export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/drt_post.tcl
+export CLOCK_PAD_RC_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
 export GRT_ADJUST_MET1 = 0.45
 export GRT_ADJUST_MET2 = 0.45
 export GRT_ADJUST_MET3 = 0.35
