@@ -372,7 +372,7 @@ POWER_JUDGED_CORNER := ss_100C_1v60
 POWER_CORNERS := ss_100C_1v60 tt_025C_1v80
 GATED_SHARE_MIN_PCT := 85
 
-.PHONY: spares lane-spread clock-tree gated-share idle-power power-breakdown sram-slew sram-edges scan-shift xcheck check-scripts own-checks formal formal-corr-tap formal-discriminator worst-paths boundary-model
+.PHONY: spares unloaded-cells detours lane-spread clock-tree gated-share idle-power power-breakdown sram-slew sram-edges scan-shift xcheck check-scripts own-checks formal formal-corr-tap formal-discriminator worst-paths boundary-model
 
 # Time every ADC lane at each corner, one session a corner.
 LANE_SPREAD_SDC ?= constraints/func.sdc
@@ -543,7 +543,7 @@ spares:
 	  $(VIEW_EXE) -exit -no_init scripts/spare_report.tcl > $(CHECKS)/spares.log 2>&1; \
 	status=$$?; grep -v -E "^\[|^(OpenROAD|Features|This program|Components) |^spares: reading" $(CHECKS)/spares.log; exit $$status
 
-own-checks: spares lane-spread clock-tree gated-share idle-power sram-slew sram-edges scan-shift xcheck gate-probe boundary-model reset-phase review-reset-pin-paths
+own-checks: spares unloaded-cells lane-spread clock-tree gated-share idle-power sram-slew sram-edges scan-shift xcheck gate-probe boundary-model reset-phase review-reset-pin-paths
 
 # Report the worst path of each path group, setup at ss and hold at ff, in each mode, for the run records.
 # the free-clock gates whose enables take the gate reset
@@ -658,3 +658,17 @@ detours:
 	@CHECK_PLATFORM=$(PLATFORM_DIR) CHECK_KIT=$(KIT) CHECK_DEF=$(abspath $(DETOUR_DEF)) DETOUR_RATIO=2.0 DETOUR_LIST=6 \
 	  $(VIEW_EXE) -exit -no_init scripts/route_detours.tcl > $(CHECKS)/detours.log 2>&1; \
 	status=$$?; grep -E "^(route_detours|signal net |clock net |FIGURE|Error)|^[a-zA-Z_\\].*[0-9]+$$" $(CHECKS)/detours.log | grep -v "reading"; exit $$status
+
+# List every logic and clock cell whose outputs reach no pin or port, spares, ties and physical cells
+# aside. A sed script given as UNLOADED_DEF_EDIT edits a copy of the layout first.
+UNLOADED_DEF_EDIT ?=
+unloaded-cells:
+	@mkdir -p $(CHECKS)
+	@def=$(abspath $(ROUTED_DEF)); \
+	if [ -n "$(UNLOADED_DEF_EDIT)" ]; then \
+	  sed -f $(UNLOADED_DEF_EDIT) $$def > $(CHECKS)/unloaded_edited.def; def=$(abspath $(CHECKS))/unloaded_edited.def; \
+	  echo "unloaded-cells: $(ROUTED_DEF) edited by $(UNLOADED_DEF_EDIT)"; \
+	fi; \
+	CHECK_PLATFORM=$(PLATFORM_DIR) CHECK_KIT=$(KIT) CHECK_DEF=$$def \
+	  $(VIEW_EXE) -exit -no_init scripts/unloaded_cells.tcl > $(CHECKS)/unloaded_cells.log 2>&1; \
+	status=$$?; grep -E "^(unloaded_cells|FIGURE|Error)" $(CHECKS)/unloaded_cells.log | grep -v "reading"; exit $$status

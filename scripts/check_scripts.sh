@@ -61,6 +61,7 @@ expect_miss sram_edges_held "with no deselecting edge after them" sram-edges \
 # The kit's own 0.04 ns limit, which no cell meets, must fail on the routed design.
 expect_miss sram_slew "pin groups over 0.040" sram-slew SRAM_INPUT_SLEW_NS=0.04
 expect_miss spares "has inputs not tied" spares SPARES_DEF_EDIT=tests/cases/spares/untied_input.sed
+expect_miss unloaded_cells "cell .* drives nothing" unloaded-cells UNLOADED_DEF_EDIT=tests/cases/unloaded_cells/open_port.sed
 expect_miss spares_used "has an open input" spares SPARES_DEF_EDIT=tests/cases/spares/used_open_input.sed
 expect_miss capture_faults "length does not match" capture-faults SCAN_LENGTHS=tests/cases/capture_faults/short_chain.log
 # A load of 1 pF on the clocked reset and on the synchronizer's last stage makes both parts miss.
@@ -78,6 +79,7 @@ expect_pass gated_share "its gated case" gated-share GATED_NETLIST=tests/cases/g
 
 # real design
 expect_pass spares "the routed design" spares
+expect_pass unloaded_cells "the routed design" unloaded-cells
 expect_pass capture_faults "the routed design" capture-faults CAPTURE_EXPECT=detected
 expect_pass reset_phase "the routed design" reset-phase
 expect_pass reset_pin_paths "the routed design" review-reset-pin-paths
