@@ -31,10 +31,26 @@ proc register_arrival {inst} {
   return $latest
 }
 
+# Pad the leaves, and the gates that hang on a large gate's driver in place of leaves, whose
+# registers would otherwise stay the earliest of the tree.
+proc pad_base {inst} {
+  return [string map {. _ [ _ ] _ \\ {}} [$inst getName]]
+}
+
+proc pad_input {inst} {
+  set pin [$inst findITerm A]
+  return [expr {$pin eq "NULL" ? [$inst findITerm CLK] : $pin}]
+}
+
 set leaves {}
 foreach inst [$block getInsts] {
   if {[regexp {^clk_.*_leaf_[0-9]+$} [$inst getName]]} {
     lappend leaves $inst
+  } elseif {[string match *dlclkp* [[$inst getMaster] getName]]} {
+    set net [[$inst findITerm CLK] getNet]
+    if {$net ne "NULL" && [regexp {^clk_.*_driver_net$} [$net getName]]} {
+      lappend leaves $inst
+    }
   }
 }
 set arrivals [lmap leaf $leaves {register_arrival $leaf}]
@@ -49,14 +65,14 @@ foreach leaf $leaves arrival $arrivals {
   # Take the last pad off a leaf that comes late, or else size it up by one size.
   set late [expr {$arrival > $target + $::env(CLOCK_SIZE_UP_NS)}]
   set last -1
-  while {[$block findInst [$leaf getName]_pad_[expr {$last + 1}]] ne "NULL"} {
+  while {[$block findInst [pad_base $leaf]_pad_[expr {$last + 1}]] ne "NULL"} {
     incr last
   }
   if {$late && $last >= 0} {
-    set pad [$block findInst [$leaf getName]_pad_$last]
+    set pad [$block findInst [pad_base $leaf]_pad_$last]
     set pad_net [[pad_output $pad] getNet]
     set source [[$pad findITerm A] getNet]
-    set input [$leaf findITerm A]
+    set input [pad_input $leaf]
     unset_dont_touch [list [$leaf getName] [$pad getName] [$source getName]]
     $input disconnect
     odb::dbInst_destroy $pad
@@ -79,21 +95,21 @@ foreach leaf $leaves arrival $arrivals {
   if {$count <= 0} {
     continue
   }
-  set input [$leaf findITerm A]
+  set input [pad_input $leaf]
   set source [$input getNet]
   set held [list [$leaf getName] [$source getName]]
   unset_dont_touch $held
   $input disconnect
   lassign [$leaf getLocation] x y
   set first 0
-  while {[$block findInst [$leaf getName]_pad_$first] ne "NULL"} {
+  while {[$block findInst [pad_base $leaf]_pad_$first] ne "NULL"} {
     incr first
   }
   for {set index $first} {$index < $first + $count} {incr index} {
-    set pad [odb::dbInst_create $block $pad_master [$leaf getName]_pad_$index]
+    set pad [odb::dbInst_create $block $pad_master [pad_base $leaf]_pad_$index]
     $pad setLocation $x $y
     $pad setPlacementStatus PLACED
-    set pad_net [odb::dbNet_create $block [$leaf getName]_pad_${index}_net]
+    set pad_net [odb::dbNet_create $block [pad_base $leaf]_pad_${index}_net]
     $pad_net setSigType CLOCK
     [$pad findITerm A] connect $source
     [pad_output $pad] connect $pad_net

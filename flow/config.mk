@@ -83,9 +83,8 @@ export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place_pre.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place_post.tcl
 export GATE_NET_WEIGHT = 16
 # Keep the registers behind lb_adc_en and mod_chip beside their pins, so that the port's
-# clock-to-output and its fall after core_rst_n stay short (flow/place_launch.tcl). mod_epoch's
-# register stays among the event gate's registers, since a register of that gate at the die's edge
-# made the gate's whole net late.
+# clock-to-output stays short (flow/place_launch.tcl). mod_epoch's register stays among the event
+# gate's registers, since a register of that gate at the die's edge made the gate's whole net late.
 export LAUNCH_BESIDE_PINS = lb_adc_en mod_chip
 # Keep a fifth of each slew and load limit in hand, since sign-off extracts about a tenth more wire
 # load than the flow's estimate. Slew is repaired once more on the last global routes, because the
@@ -151,6 +150,10 @@ export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met5
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_post.tcl
+# Drive the clears of the registers behind the core_clk output pins from the core reset tree's root,
+# through a buffer of their own on each side (flow/pin_resets.tcl).
+export PIN_RESET_REGISTERS = u_epoch.lb_adc_en$$* u_epoch.mod_epoch* u_epoch.mod_chip*
+export PIN_RESET_BUFFER = sky130_fd_sc_hd__buf_8
 # Pad the core_clk leaves once more on the detailed routes, timed with the kit's max extraction rules
 # as the clock tree check times them (flow/drt_post.tcl).
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/drt_post.tcl

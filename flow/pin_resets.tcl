@@ -1,0 +1,75 @@
+# Core reset to the output registers
+
+# Take the clears of the registers behind the core_clk output pins off the core reset tree, where
+# repair left them ten or more buffers deep, and drive them from its root through a buffer of their
+# own on each side of the die, so that the pins fall within 6.5 ns of core_rst_n.
+set block [ord::get_db_block]
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# Follow the first register's clear back through buffers and inverters to the tree's root.
+set registers {}
+foreach name $::env(PIN_RESET_REGISTERS) {
+  set found [lsearch -all -inline -glob [lmap inst [$block getInsts] {$inst getName}] $name]
+  if {[llength $found] != 1} {
+    error "pin_resets: $name matches [llength $found] cells"
+  }
+  lappend registers [$block findInst [lindex $found 0]]
+}
+set net [[[lindex $registers 0] findITerm RESET_B] getNet]
+set inverted 0
+while {1} {
+  set driver [driver_of $net]
+  if {$driver eq "NULL"} {
+    error "pin_resets: no driver on [$net getName]"
+  }
+  set cell [[[$driver getInst] getMaster] getName]
+  if {[regexp {__(clk)?buf_[0-9]+$} $cell]} {
+    set net [[[$driver getInst] findITerm A] getNet]
+  } elseif {[regexp {__(clk)?inv_[0-9]+$} $cell]} {
+    set net [[[$driver getInst] findITerm A] getNet]
+    set inverted [expr {!$inverted}]
+  } else {
+    break
+  }
+}
+if {$inverted} {
+  error "pin_resets: the clear reaches [$net getName] through an odd number of inverters"
+}
+set root $net
+lassign [[$driver getInst] getLocation] root_x root_y
+puts "pin_resets: root [$root getName], driven by [[$driver getInst] getName] at [ord::dbu_to_microns $root_x] [ord::dbu_to_microns $root_y] um"
+
+# one buffer beside the root for the registers on each side of it
+set master [[ord::get_db] findMaster $::env(PIN_RESET_BUFFER)]
+foreach side {west east} {
+  set group {}
+  foreach register $registers {
+    lassign [$register getLocation] x y
+    if {($side eq "west") == ($x < $root_x)} {
+      lappend group $register
+    }
+  }
+  if {$group eq {}} {
+    continue
+  }
+  set buffer [odb::dbInst_create $block $master pin_reset_$side]
+  $buffer setLocation $root_x $root_y
+  $buffer setPlacementStatus PLACED
+  set out [odb::dbNet_create $block pin_reset_${side}_net]
+  [$buffer findITerm A] connect $root
+  [$buffer findITerm X] connect $out
+  foreach register $group {
+    set clear [$register findITerm RESET_B]
+    $clear disconnect
+    $clear connect $out
+    puts "pin_resets: [$register getName] on pin_reset_$side"
+  }
+}
