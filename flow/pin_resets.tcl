@@ -48,6 +48,7 @@ lassign [[$driver getInst] getLocation] root_x root_y
 puts "pin_resets: root [$root getName], driven by [[$driver getInst] getName] at [ord::dbu_to_microns $root_x] [ord::dbu_to_microns $root_y] um"
 
 # one buffer beside the root for the registers on each side of it
+set released {}
 set master [[ord::get_db] findMaster $::env(PIN_RESET_BUFFER)]
 foreach side {west east} {
   set group {}
@@ -68,8 +69,32 @@ foreach side {west east} {
   [$buffer findITerm X] connect $out
   foreach register $group {
     set clear [$register findITerm RESET_B]
+    lappend released [$clear getNet]
     $clear disconnect
     $clear connect $out
     puts "pin_resets: [$register getName] on pin_reset_$side"
   }
+
+  # Keep repair off the branch, which it would size for area and buffer for slew alone, since it sees
+  # no timed path through the clears.
+  set_dont_touch [list [$buffer getName] [$out getName]]
+}
+
+# Remove the tree's buffers and inverters that drove only those clears, back towards the root.
+while {[llength $released] > 0} {
+  set net [lindex $released 0]
+  set released [lrange $released 1 end]
+  if {[llength [$net getITerms]] != 1 || [llength [$net getBTerms]] > 0} {
+    continue
+  }
+  set driver [driver_of $net]
+  if {$driver eq "NULL" || ![regexp {__(clk)?(buf|inv)_[0-9]+$} [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set inst [$driver getInst]
+  set input [[$inst findITerm A] getNet]
+  puts "pin_resets: [$inst getName] drove only those clears and is removed"
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+  lappend released $input
 }
