@@ -70,14 +70,35 @@ foreach gate [expr {[info exists ::env(PATHS_GATES)] ? $::env(PATHS_GATES) : {}}
 }
 
 # The gate reset is the one reset that the clocked reset register reaches, so its pins are the reset
-# pins among that register's endpoints.
+# pins that the register's output reaches through logic, without passing a register.
 set gate_reset_pins {}
 set clocked [get_cells -quiet {u_core_rst.srst_n*}]
 if {[llength $clocked] == 1} {
-  foreach pin [all_fanout -from [get_pins -of_objects $clocked -filter "direction == output"] -endpoints_only -flat] {
-    if {[get_property $pin lib_pin_name] in {RESET_B SET_B}} {
-      lappend gate_reset_pins $pin
+  set seen [dict create]
+  set frontier [get_nets -of_objects [get_pins -of_objects $clocked -filter "direction == output"]]
+  while {[llength $frontier] > 0} {
+    set next {}
+    foreach net $frontier {
+      foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        set cell [get_cells -of_objects $pin]
+        if {[get_property $pin lib_pin_name] in {RESET_B SET_B}} {
+          lappend gate_reset_pins $pin
+          continue
+        }
+        if {[regexp {__(s?df|s?dl|dlx)|sky130_sram} [get_property $cell ref_name]]} {
+          continue
+        }
+        set name [get_full_name $cell]
+        if {[dict exists $seen $name]} {
+          continue
+        }
+        dict set seen $name 1
+        foreach out [get_pins -quiet -of_objects $cell -filter "direction == output"] {
+          lappend next {*}[get_nets -quiet -of_objects $out]
+        }
+      }
     }
+    set frontier $next
   }
 }
 puts "$check_name: [llength $gate_reset_pins] gate reset pins"
