@@ -13,15 +13,12 @@ module core_reset (
   logic assert1;
 
   // assert at once, release after two edges
-  // The release also waits for assert1 to have taken the assertion, so that a reset that no clock
-  // edge saw, with core_clk stopped or a pulse between two edges, still asserts the clocked and gate
-  // resets before it ends. stage2 holds stage1 once released, so that stage1 feeds stage2 alone.
   always_ff @(posedge clk or negedge rst_in_n) begin
     if (!rst_in_n) begin
       stage1 <= 1'b0;
       stage2 <= 1'b0;
     end else begin
-      stage1 <= stage2 | ~assert1;
+      stage1 <= 1'b1;
       stage2 <= stage1;
     end
   end
