@@ -129,7 +129,7 @@ place: $(RESULTS)/3_place.odb
 
 # clock tree
 $(STAMPS)/cts.sum: FORCE $(RESULTS)/3_place.odb
-	$(call stamp,$(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc flow/cts_pre.tcl flow/clock_trunk.tcl flow/clock_pads.tcl flow/cts_post.tcl flow/padding.tcl flow/flow.sdc constraints/func.sdc,$(call settings,clock))
+	$(call stamp,$(RESULTS)/3_place.odb $(RESULTS)/3_place.sdc flow/cts_pre.tcl flow/gate_centres.tcl flow/clock_trunk.tcl flow/clock_pads.tcl flow/cts_post.tcl flow/padding.tcl flow/flow.sdc constraints/func.sdc,$(call settings,clock))
 
 $(RESULTS)/4_cts.odb: $(STAMPS)/cts.sum
 	$(ORFS) do-cts

@@ -115,90 +115,121 @@ asserted asynchronously and released through a two-stage reset synchronizer in
 their own domain. hresetn is released synchronously by the fabric, as AHB-Lite
 requires, and resets the AHB slave directly.
 
+Core reset comes out of one wrapper, ``core_reset``, as three resets. The
+asynchronous core reset (core_arst_n) is asserted when core_rst_n falls and
+released through two stages. The clocked reset (core_srst_n) is asserted and
+released on core_clk edges. The gate reset (core_gate_rst_n) is asserted with
+the clocked reset and released with the asynchronous one. No reset net passes
+through logic outside the wrapper.
+
+.. code-block:: systemverilog
+
+   stage1 <= 1;                     // cleared by core_rst_n
+   stage2 <= stage1;                // cleared by core_rst_n
+   assert1 <= stage2;
+   srst_n <= stage2 | assert1;
+   arst_n = scan_mode ? core_rst_n : stage2;
+   gate_rst_n = scan_mode ? core_rst_n : (stage2 | srst_n);
+
+stage2 falls between clock edges, so the first register that samples it,
+assert1, can go metastable. The clocked reset waits one more edge for it: while
+assert1 settles it is still high from the cycle before, which holds
+``stage2 | assert1`` high whatever stage2 does. The clocked and gate resets are
+therefore asserted just after the second core_clk edge after core_rst_n falls,
+or the third if assert1 settles high. At 81.84 MHz assert1 has a full period,
+less one OR gate and the setup time (about 11.5 ns at ss), to settle. The
+release is unchanged from the earlier releases: core_arst_n and the gate reset
+are released just after edge R, the second edge after core_rst_n rises, and the
+clocked reset one edge later. The clocked and gate resets need core_clk to
+run while core_rst_n is low, which the minimum reset length of 16 core_clk
+cycles already requires. A reset that no clock edge sees, with core_clk
+stopped through it or a core_rst_n pulse between two edges, leaves the gate
+reset high, so the registers on it keep their state (review row RS2, open).
+
 The core logic that feeds SRAM pins (correlator bank, history controller,
-discriminator, register file and the core side of the bridge) takes a second
-core reset that is asserted and released on core_clk edges. It is the
-synchronized core reset delayed by one register. An asynchronous assertion
-there could clear an address register's source ahead of the chip-select
-register's and write a wrong word. The SRAM address, data and mask registers
-have no reset, and the chip-select and write-enable registers are reset
-synchronously.
+discriminator, register file and the core side of the bridge) takes the
+clocked reset. An asynchronous assertion there could clear an address
+register's source ahead of the chip-select register's and write a wrong word.
+The SRAM address, data and mask registers have no reset, and the chip-select
+and write-enable registers are reset synchronously.
 
 The epoch timer's registers that load only at epoch boundaries or when the
 schedule changes take the same reset: ``EPOCH_COUNT``, the schedule remainder
 and period with their division, the calibration decision, epoch_cal and the
 loopback request threshold. They sit behind the epoch timer's event gate
 (`Clock gating`_), which this reset holds open. These registers reach their
-reset values at the second core_clk edge after core_rst_n is
-asserted. They leave reset one cycle after the epoch counter, so they take the
-first epoch start. mod_epoch, mod_chip, the receive buffer enable,
-``PPS_EPOCH`` and ``PPS_CYCLE`` keep the asynchronous reset. The epoch
-counter, the epoch strobes, the PPS edge detector and the loopback request take
-the gate reset below.
+reset values at the third core_clk edge after core_rst_n is asserted. They
+leave reset one cycle after the epoch counter, so they take the first epoch
+start. mod_epoch, mod_chip, lb_adc_en, the receive buffer enable,
+``PPS_EPOCH`` and ``PPS_CYCLE`` keep the asynchronous reset.
 
-The registers that feed the enable of a clock gate on the free clock take a
-third core reset, the gate reset:
+The registers that feed the enable of a clock gate on the free clock must not
+change between clock edges when core_rst_n falls, or an enable could change
+inside its latch's setup and hold window. The gates are the ranging gate and
+the epoch timer's count and event gates. The registers at the start of their
+enables' fan-in take the gate reset, or, behind the ranging gate, the clocked
+reset:
 
-.. code-block:: systemverilog
-
-   assign core_gate_rst_n = core_arst_n | (core_srst_n & ~scan_mode);
-
-It is asserted just after the first core_clk edge after core_rst_n falls,
-when core_srst_n falls, and released with the synchronized core reset, just
-after the second edge after core_rst_n rises. Both changes follow a clock
-edge, so a core reset can no longer change a gate's enable inside its latch's
-setup and hold window. The gates are the ranging gate and the epoch timer's
-count and event gates. The registers are those at the start of their enables'
-fan-in that the core reset clears or sets:
-
-.. list-table:: Registers on the gate reset
+.. list-table:: Registers behind the free-clock gates' enables
    :header-rows: 1
 
    * - unit
      - registers
+     - reset
      - enable
    * - ranging gate control
      - hold, window, strobe, and the enable's own reset term
+     - gate reset
      - ranging gate
    * - epoch timer
      - cycle count (13 bits), started, epoch start and end, PPS sample,
        previous PPS and PPS event
+     - gate reset
      - event gate, and count gate through the two low count bits
    * - epoch timer
-     - loopback request (lb_adc_en's register)
+     - loopback request
+     - gate reset
      - ranging gate, through ranging on
    * - filter
      - phase, sweep flag, reject strobe
+     - clocked reset, synchronous
      - ranging gate, through solution and reject
 
-lb_adc_en must fall as soon as core_rst_n is asserted, as before, so the pin
-takes the loopback request and'ed with core_arst_n, while the ranging gate and
-the loopback buffer take the request itself. The gate reset does not delay the
-release against core_arst_n, so the first epoch still starts in the third core
-cycle after the release and the registers on the synchronous core reset still
-leave reset one cycle after the epoch counter.
+The filter's three registers are clocked by the ranging gate, which either
+core reset holds open, so they see the edges that a synchronous reset needs.
+With an asynchronous gate reset, their change reached the ranging gate's
+enable through the filter's solution logic, a path that the timer follows only
+with the registers' reset arcs on, and it missed setup by 1.36 ns at ss on the
+first layout of this release. As a synchronous reset it is an ordinary timed
+path.
 
-The gate reset needs core_clk to run while core_rst_n is low, which the
-minimum reset length of 16 core_clk cycles already requires. It takes effect
-at the first of them. With core_clk stopped, lb_adc_en, mod_epoch and mod_chip
-still fall at once, and the registers on the gate reset hold until the first
-edge, as do the enables, which change only after an edge.
+lb_adc_en must fall as soon as core_rst_n is asserted, so the port is driven by
+its own register on core_arst_n, while the ranging gate and the loopback buffer
+take the request, a register with the same next value on the gate reset. The
+two are equal from the first edge after any reset that the clock sees.
+mod_epoch and mod_chip also stay on core_arst_n. The flow drives the clears of
+these three registers from the root of the core reset tree (`Floorplan`_), so
+that the pins fall within the 6.5 ns that the 12 ns reset bound leaves after
+the 5.5 ns output delay.
 
-In scan, core_srst_n shifts chain data, since its register is a scan flop
-(its scan input follows the epoch timer's started register). The gate reset
-then passes core_arst_n, which is core_rst_n through the reset synchronizer's
-bypass, so every asynchronous reset pin stays controlled from core_rst_n in
-both modes. A plain multiplexer, scan_mode ? core_arst_n : core_srst_n, would
-have needed one spare cell less, but it would release these registers one
-cycle after the rest of the core. The epoch counter would then start one
-cycle after the units that read it, which changes the first epoch's timing at
-the ports.
+The gate reset does not delay the release against core_arst_n, so the first
+epoch still starts in the third core cycle after the release and the
+registers on the clocked reset still leave reset one cycle after the epoch
+counter.
 
-.. list-table:: Gate enables at a core reset (edge 1 is the first core_clk edge after core_rst_n falls, edge R the first after it rises)
+core_rst_n must stay high for at least three core_clk cycles between two
+resets. If it falls again between edge R and the next edge, stage2 falls while
+the clocked reset is still low, and the gate reset falls between edges.
+
+In scan, assert1 and srst_n are scan flops with no reset and shift chain data.
+The asynchronous and gate resets then pass core_rst_n itself, so every
+asynchronous reset pin stays controlled from core_rst_n in both modes.
+
+.. list-table:: Gate enables at a core reset (edge 1 is the first core_clk edge after core_rst_n falls, edge R the second after it rises)
    :header-rows: 1
 
    * - gate
-     - after edge 1
+     - after edge 2
      - after edge R + 1
      - after edge R + 2
    * - ranging gate
@@ -213,6 +244,10 @@ the ports.
      - closed (low count bits 0)
      - closed
      - opens in every fourth cycle from the count
+
+The two-stage assertion, with assert1 settling either way, rests on the
+reasoning above. The gate-level reset phase runs cannot show it, because the
+cell models resolve a setup violation at assert1 one way without an unknown.
 
 .. list-table:: What each reset does alone
    :header-rows: 1
@@ -344,18 +379,16 @@ write sides are held in reset and their own gates are closed.
      - swap, dump and group flag registers (12)
      - 12 tap group and group register gates, 6 inferred gates
 
-Core reset at a closed gate. Up to release 1.4 the ranging gate's enable
-took the synchronized core reset directly, and the registers behind the
-enables of the ranging, event and count gates were cleared by it at once, so a
-core reset could change an enable anywhere in the core_clk period, also as the
-gate's latch closed. In release 1.5 every such register and the reset term
-take the gate reset (`Clocks and resets`_), so an enable changes only just
-after a core_clk edge, as it does in normal operation. When core_rst_n falls
-while the ranging gate is closed, the gate reset opens it after the first
-edge, and the gate passes full edges from the second edge on. The units behind
-it that are reset asynchronously are in reset by then, and the history
-controller and the discriminator take the synchronous core reset from those
-full edges.
+Core reset at a closed gate. The registers behind the enables of the ranging,
+event and count gates take the gate reset or, behind the ranging gate, the
+clocked reset (`Clocks and resets`_), so an enable changes only just after a
+core_clk edge, as it does in normal operation. When core_rst_n falls while the
+ranging gate is closed, the reset terms open it after the second edge, and the
+gate passes full edges from the third edge on. The units behind it that are
+reset asynchronously are in reset by then, and the filter, the history
+controller and the discriminator take the clocked reset from those full edges.
+Releases up to 1.4 cleared these registers at once, so a core reset could
+change an enable anywhere in the period, also as the gate's latch closed.
 
 ``make reset-phase`` (tests/reset_phase) checks this on the routed netlist
 with SDF at ss_100C_1v60 and ff_n40C_1v95. It asserts core_rst_n at every
@@ -366,15 +399,15 @@ receive traffic running and an AHB write in its data phase. It fails on an
 enable change of the three gates inside their latch's setup and hold window,
 on a pulse at a gated clock pin shorter than that pin's minimum width, on a
 register off its reset value after the reset, and on a changed table or
-history word. On release 1.5 (run 42) it passed 2,398 trials at both corners
-with no enable change in a window, no short pulse (the shortest high pulse
-behind a watched gate was 5.855 ns, against a minimum width of 0.978 ns), no
-register off its reset value and no word changed. On release 1.4's layout it
-fails: 34 of its 1,621 closed-gate trials and 15 of 1,222 traffic trials
-change an enable inside a window, all at the first edge after the assertion.
-In the traffic sweep the cut write was answered OKAY and written 361 times,
-ERROR with the old word kept 386 times and ERROR with the new word written 475
-times, as the interface allows.
+history word. FIG_RESET_PHASE In the traffic sweep a cut write may be answered
+OKAY and written, or ERROR with the old or the new word, as the interface
+allows.
+
+With the reset arcs on, the timer also follows the gate reset's assertion into
+the enables, from the clocked reset register and from core_rst_n through the
+synchronizer. ``make review-reset-pin-paths`` fails on any of these paths that
+misses, at ss for setup and at ff for hold, and on a core_clk output pin that
+falls later than 6.5 ns after core_rst_n. FIG_RESET_PINS
 
 Correlator gates. The correlator instantiates its own gates through the
 ``clock_gate`` wrapper, one for each tap group slot and one for each group
@@ -459,12 +492,9 @@ enables of the inferred gates to scan_en, so that they open while shifting and
 act on their enables in capture, as the registers' enables do in the RTL. The
 ``clock_gate`` wrapper's test enable is scan_mode, so those gates are open
 throughout capture and scan test cannot detect a stuck-at fault in their
-enable logic. Release 1.4 gives the 64 tap upper gates scan_en in place of
-scan_mode (review row RR5), so their carry and sign terms act in capture as
-the inferred gates' enables do. The wrapper's port keeps its name. The change
-stands as a patch in ``eco/`` and reaches the layout by a metal-only ECO of
-release 1.3, which feeds the gates' test enables from scan_en's tree through
-spare buffers. The other wrappers keep scan_mode. Synthesis infers no gates
+enable logic. The 64 tap upper gates therefore take scan_en as their test
+enable (review row RR5), so their carry and sign terms act in capture as the
+inferred gates' enables do. The wrapper's port keeps its name. The other wrappers keep scan_mode. Synthesis infers no gates
 in the register file and the epoch timer, which gate their registers
 themselves. In the epoch timer 6 registers clock in every cycle, as the table
 of free core_clk sinks lists.
@@ -475,7 +505,13 @@ ss_100C_1v60 with the 5% late derate. The trunk aims at 3.0 ns and 0.4 ns of
 skew, which keeps 0.5 ns of the limit for the chip top's own tree. core_clk
 enters at the south edge at x = 725 um, and the logic band lies between the
 macro rows, from y = 441 to 905 um, 1,957 um wide. Every register sees six
-levels between the pin and its clock pin:
+levels between the pin and its clock pin: Before the trunk is built, each clock gate that drives
+its registers straight is moved to the centre of those registers, since sign-off
+holds every register clock pin to 150 ps of slew at tt, and gates left at one
+edge of a spread group of release 2.0's placement reached 168 ps. A gate whose
+registers span more than 100 um, or that drives 12 or more (the tap upper
+gates drive 13 since their pending step), drives them through a clkbuf_8 of
+its own beside it.
 
 .. list-table::
    :header-rows: 1
@@ -839,12 +875,20 @@ below the active slots' gate, and take an edge only when they change. Because
 a sample has at most 7 bits, one sample moves the upper bits by -1, 0 or +1,
 namely by the carry out of the low add less the sign of the sign-extended term.
 The upper gate therefore opens when ``first`` is set or when that carry differs
-from that sign, and the upper bits then take +1 or -1 by the carry (after
-``first``, from 0). The register values are those of a single 20-bit
-accumulator after every edge, so the swap, the dump and the accumulate loop of
-one cycle are unchanged. The upper bits' next value is right only in a cycle in
-which their gate opens, so the enable must be exact in both directions. A
-formal proof holds the tap equal to the release 1.1 tap after every edge
+from that sign. Each upper register holds the sum's upper bits less one
+pending step of +1 or -1, and a register of its own behind the same gate keeps
+that step's direction, which is the carry of the move that set it. In a cycle
+in which the gate opens, the upper bits take their value with the pending step
+applied, and the new carry becomes the pending step. ``first`` restarts them at
+-1, 0 or +1 less its own step. Their next value therefore follows registers
+only and does not switch with the carry or sign of each sample, as it did with
+the step taken at once (release 1.2 to 1.5), when the step and restart logic
+took back about 0.8 of the 1.0 mW that the upper gates saved. The swap takes
+the upper bits with the pending step applied, so the dump word and the
+accumulate loop of one cycle are unchanged, and each upper gate drives 13
+registers. The upper bits' next value is right only in a cycle in which their
+gate opens, so the enable must be exact in both directions. A formal proof
+holds the tap's sum equal to that of the release 1.1 tap after every edge
 (``tests/formal/corr_tap``).
 
 Choice of the split. Each live sample clocks every low bit and every upper
@@ -898,10 +942,8 @@ one). The gates are
 instances of the ``clock_gate`` wrapper rather than inferred from an enable,
 because synthesis puts at most eight bits behind an inferred gate and would
 build two gates for each 12-bit group. The upper register's next value is
-chosen between its value plus one and minus one, which change only when the
-register does, so the carry that toggles with most samples drives only the
-selection. A single incrementer by the carry would take 537 fewer cells but
-toggle on every sample.
+chosen between its value plus one and minus one by the pending step, all of
+which change only when the register does.
 
 Upper gate timing. The enable runs from the group's chip and sample registers
 through the sign flip, the 8-bit low add and the comparison of its carry with
@@ -1578,10 +1620,22 @@ so pins that face outward can still be wired. The west history macros are
 mirrored to face channel A, at least 25 um wide, because port 0's control pins
 lie on the macro's left edge. The band carries the data west to east. Each
 capture unit is fenced within 50 um of its pins. core_clk enters through the
-south channel nearest the middle. lb_adc_en's register, and the buffers between
-it and its pin, are moved to the west edge beside the pin after global
-placement, so that the output's clock-to-pin delay does not depend on where the
-epoch timer lands. Every ADC lane takes the same delay cell (dlygate4sd3_1) in
+south channel nearest the middle. The registers of lb_adc_en and mod_chip, and
+the buffers between each and its pin, are moved to the die's edge beside the
+pin after global placement, so that the output's clock-to-pin delay does not
+depend on where the epoch timer lands. mod_epoch's register stays among the
+event gate's other registers: on one trial layout, moved to the east edge, it
+drew the gate's whole net out and put those registers 4.9 ns into the clock
+tree. Repair builds the core reset's tree for slew and load alone, since the
+timer does not follow the reset's assertion through the registers' reset arcs,
+and on the first layouts of this release it left these three registers ten or
+more buffers deep. After the clock tree, the flow takes their clears off the
+tree and drives each from its root through a buf_8 of its own, with a buf_8
+repeater halfway to a register more than 600 um away (``flow/pin_resets.tcl``). Bounds on these paths in the flow's
+constraints were tried first. Repair keeps its setup margin on such bounds
+too, and works from the worst end, so a bound that it could not reach left
+every other path short of its margin (setup +0.146 ns at sign-off in one
+trial). Every ADC lane takes the same delay cell (dlygate4sd3_1) in
 front of its capture flop, because hold repair chose them lane by lane and
 spread one port's lanes by 0.558 ns at ss (run 36).
 
@@ -1669,48 +1723,30 @@ cluster, cell, place and state (free, or used by an ECO with its nets), checks
 that every free spare has its inputs tied and its outputs open, and measures
 the distance from each standard cell to its nearest cluster.
 
-Release 1.4 takes 11 buffers (7 buf_8 and 4 buf_2) for the test enables of
-the correlator's upper gates. Release 1.5 takes ten cells for the gate reset:
-an inv_1, an o21ai_1 and a buf_8 of spare_22 beside core_srst_n's register,
-the buf_8 of spare_23 for the trunk, buf_8s of spare_06, spare_17 and spare_01
-on the way to lb_adc_en's register and of spare_26 for the filter, and an
-inv_1 and a nor2_1 of spare_01 beside lb_adc_en's pin. Neither release uses a
-spare flop. The same ECO moves the reset pins of mod_epoch's and mod_chip's
-registers to the first buffer of the core reset tree, so that these pins fall
-within 5.6 ns of core_rst_n at ss, and it leaves two cells driving nothing,
-rebuffer5906 (inv_1) and load_slew6535 (buf_6), which fed lb_adc_en's pin
-buffer and its register's reset. They stay in place, because the ECO moves no
-cell.
+Release 2.0 uses no spare. Releases 1.4 and 1.5 were metal-only ECOs that
+took 21 of them, for the upper gates' test enables and for the gate reset;
+release 2.0 has both in its RTL and is laid out afresh, so every cluster is
+free again and no cell drives nothing.
 
 Slew after rerouting
 ~~~~~~~~~~~~~~~~~~~~
 
 Slew and load are repaired at placement, after the clock tree and on the
-first global routes, each time with a share of every limit kept in hand
-(``SLEW_MARGIN``). The steps that follow in global routing, which are timing
-and hold repair, the clock pads and antenna repair, make the router reroute
-nets around congested gcells, and nothing repairs slew after them. A net with
-setup slack to spare can then come out two or three times as long. Run 39
-failed slew on such a net. The inv_2 rebuffer1280, at (1061.7, 810.6), drives
-rebuffer5934 at (1061.2, 538.6), 272 um below it. The net was 304 um long on
-the first global route (0.415 ns by the flow's estimate) when its slew was
-repaired. Timing repair at global route then resized 2,199 cells, and the
-reroute that followed took the net round the congestion in the middle of the
-band (x 1,030 to 1,170 um, y 560 to 800 um) to 869 um. The detailed route ran
-653 um, mostly on met4 and met5, and sign-off read 1.105 ns against the 1.0 ns
-limit. It was not one net. 82 nets of run 39 grew by more than 100 um after
-the slew repair, and run 40, with three tenths in hand, still reached 0.963 ns
-on a net routed 1,950 um between pins 649 um apart. No blockage, macro halo,
-trunk buffer, strap or spare cluster lies on the detour.
+first global routes, each time with a fifth of every limit kept in hand
+(``SLEW_MARGIN = 20``), since sign-off extracts about a tenth more wire load
+than the flow's estimate. The steps that follow in global routing, which are
+timing and hold repair, the clock pads and antenna repair, make the router
+reroute nets around congested gcells. A net with setup slack to spare can then
+come out two or three times as long as when its slew was repaired. Run 39
+failed slew on such a net: an inv_2 drove a load 272 um below it, the net was
+304 um long when its slew was repaired, and after the reroute that followed
+timing repair it was routed 653 um and reached 1.105 ns at ss against the
+1.0 ns limit. Releases 1.3 to 1.5 kept three tenths in hand instead, which cost
+their setup margin (run 40: +0.606 ns against run 39's +1.359 ns).
 
-In the next base layout you keep a fifth of each limit in hand
-(``SLEW_MARGIN = 20``) and repair slew and load once more after the last change
-to the global routes, then reroute the nets that this repair touches and
-repair antennas again. A trial of this on run 39's layout passed sign-off's
-electrical check (worst slew 0.913 ns) with setup at +1.361 ns against +1.359
-ns, and added 38 buffers and 33 resized cells. Expect setup near run 39's
-+1.36 ns rather than the +0.606 ns of run 40, most of which came from the
-resizing at global route that run 40 gave back.
+The flow therefore repairs slew and load once more after the last change to
+the global routes (``flow/grt_post.tcl``), reroutes the nets that this repair
+touches and repairs antennas again. FIG_DETOURS
 
 Power grid
 ~~~~~~~~~~

@@ -135,6 +135,11 @@ export CLOCK_PAD_STEP_NS = 0.15
 export CLOCK_SIZE_UP_NS = 0.05
 export CLOCK_PAD_MOST = 3
 export CLOCK_PAD_TARGET_PCT = 90
+# A clock gate whose registers span more than this (half perimeter), or that drives this many, drives
+# them through a buffer (flow/gate_centres.tcl). The tap upper gates drive 13 and reached 152 ps at tt.
+export CLOCK_GATE_BUFFER_SPAN_UM = 100
+export CLOCK_GATE_BUFFER_SINKS = 12
+export CLOCK_GATE_BUFFER_CELL = sky130_fd_sc_hd__clkbuf_8
 export CLOCK_LEAF_SIZES = sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
 CTS_CELLS = sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16
 export CTS_ARGS = -max_skew 0.4 -max_slew 0.2 -apply_ndr half -buf_list {$(CTS_CELLS)} -root_buf sky130_fd_sc_hd__clkbuf_16
@@ -150,10 +155,11 @@ export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met5
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_post.tcl
-# Drive the clears of the registers behind the core_clk output pins from the core reset tree's root,
-# through a buffer of their own on each side (flow/pin_resets.tcl).
+# Drive the clear of each register behind a core_clk output pin from the core reset tree's root,
+# through a buffer of its own and a repeater halfway to a register far from it (flow/pin_resets.tcl).
 export PIN_RESET_REGISTERS = u_epoch.lb_adc_en$$* u_epoch.mod_epoch* u_epoch.mod_chip*
 export PIN_RESET_BUFFER = sky130_fd_sc_hd__buf_8
+export PIN_RESET_REPEAT_UM = 600
 # Pad the core_clk leaves once more on the detailed routes, timed with the kit's max extraction rules
 # as the clock tree check times them (flow/drt_post.tcl).
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/drt_post.tcl

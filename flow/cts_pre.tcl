@@ -1,6 +1,7 @@
 # Clock tree preparation
 
 source $::env(FLOW_DIR)/padding.tcl
+source $::env(FLOW_DIR)/gate_centres.tcl
 source $::env(FLOW_DIR)/clock_trunk.tcl
 
 # Repair slew and load again, because the ranging gate's enable and scan_mode nets now reach the trunk.

@@ -8,6 +8,10 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(CLOCK_PAD_RC_RULES)
 write_spef $::env(RESULTS_DIR)/5_2_route_pads.spef
 read_spef $::env(RESULTS_DIR)/5_2_route_pads.spef
+
+# Repair slew and load on the detailed routes, which can run longer than the global routes that the
+# last repair saw (1.29 ns at ss on one trial).
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 source $::env(FLOW_DIR)/clock_pads.tcl
 detailed_placement
 check_placement

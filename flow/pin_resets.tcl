@@ -2,7 +2,7 @@
 
 # Take the clears of the registers behind the core_clk output pins off the core reset tree, where
 # repair left them ten or more buffers deep, and drive them from its root through a buffer of their
-# own on each side of the die, so that the pins fall within 6.5 ns of core_rst_n.
+# own, so that the pins fall within 6.5 ns of core_rst_n.
 set block [ord::get_db_block]
 
 proc driver_of {net} {
@@ -47,37 +47,38 @@ set root $net
 lassign [[$driver getInst] getLocation] root_x root_y
 puts "pin_resets: root [$root getName], driven by [[$driver getInst] getName] at [ord::dbu_to_microns $root_x] [ord::dbu_to_microns $root_y] um"
 
-# one buffer beside the root for the registers on each side of it
+# one buffer beside the root for each register, and a repeater halfway to a register far from it
 set released {}
 set master [[ord::get_db] findMaster $::env(PIN_RESET_BUFFER)]
-foreach side {west east} {
-  set group {}
-  foreach register $registers {
-    lassign [$register getLocation] x y
-    if {($side eq "west") == ($x < $root_x)} {
-      lappend group $register
-    }
-  }
-  if {$group eq {}} {
-    continue
-  }
-  set buffer [odb::dbInst_create $block $master pin_reset_$side]
+foreach register $registers {
+  set label [string map {. _ [ _ ] _ $ _} [lindex [split [$register getName] $] 0]]
+  set buffer [odb::dbInst_create $block $master pin_reset_$label]
   $buffer setLocation $root_x $root_y
   $buffer setPlacementStatus PLACED
-  set out [odb::dbNet_create $block pin_reset_${side}_net]
+  set out [odb::dbNet_create $block pin_reset_${label}_net]
   [$buffer findITerm A] connect $root
   [$buffer findITerm X] connect $out
-  foreach register $group {
-    set clear [$register findITerm RESET_B]
-    lappend released [$clear getNet]
-    $clear disconnect
-    $clear connect $out
-    puts "pin_resets: [$register getName] on pin_reset_$side"
+  set held [list [$buffer getName] [$out getName]]
+  lassign [$register getLocation] x y
+  if {abs($x - $root_x) + abs($y - $root_y) > [ord::microns_to_dbu $::env(PIN_RESET_REPEAT_UM)]} {
+    set repeater [odb::dbInst_create $block $master pin_reset_${label}_repeater]
+    $repeater setLocation [expr {($root_x + $x) / 2}] [expr {($root_y + $y) / 2}]
+    $repeater setPlacementStatus PLACED
+    set far [odb::dbNet_create $block pin_reset_${label}_far_net]
+    [$repeater findITerm A] connect $out
+    [$repeater findITerm X] connect $far
+    lappend held [$repeater getName] [$far getName]
+    set out $far
   }
+  set clear [$register findITerm RESET_B]
+  lappend released [$clear getNet]
+  $clear disconnect
+  $clear connect $out
+  puts "pin_resets: [$register getName] on [$out getName]"
 
   # Keep repair off the branch, which it would size for area and buffer for slew alone, since it sees
   # no timed path through the clears.
-  set_dont_touch [list [$buffer getName] [$out getName]]
+  set_dont_touch $held
 }
 
 # Remove the tree's buffers and inverters that drove only those clears, back towards the root.
