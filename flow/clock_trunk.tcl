@@ -285,7 +285,7 @@ foreach {label spine_net sinks offset} [list ranging $riser_net(ranging) $rangin
           lappend registers $gate_sink
         }
       }
-      set leaves [expr {$registers eq {} ? {} : [build_leaves $registers $gate_name]}]
+      set leaves [expr {$registers eq {} ? {} : [build_leaves $registers $gate_name 1]}]
       foreach leaf $leaves {
         [input_of [lindex $leaf 2]] connect $driver_net
       }

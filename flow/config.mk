@@ -158,7 +158,8 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_post.tcl
 # Drive the clear of each register behind a core_clk output pin from the core reset tree's root,
 # through a buffer of its own and a repeater halfway to a register far from it (flow/pin_resets.tcl).
 export PIN_RESET_REGISTERS = u_epoch.lb_adc_en$$* u_epoch.mod_epoch* u_epoch.mod_chip*
-export PIN_RESET_BUFFER = sky130_fd_sc_hd__buf_8
+export PIN_RESET_BUFFER = sky130_fd_sc_hd__buf_16
+export PIN_RESET_INVERTER = sky130_fd_sc_hd__inv_16
 export PIN_RESET_REPEAT_UM = 600
 # Pad the core_clk leaves once more on the detailed routes, timed with the kit's max extraction rules
 # as the clock tree check times them (flow/drt_post.tcl).

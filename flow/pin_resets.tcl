@@ -14,7 +14,7 @@ proc driver_of {net} {
   return NULL
 }
 
-# Follow the first register's clear back through buffers and inverters to the tree's root.
+# Follow the first register's clear back through buffers and inverters towards the tree's head.
 set registers {}
 foreach name $::env(PIN_RESET_REGISTERS) {
   set found [lsearch -all -inline -glob [lmap inst [$block getInsts] {$inst getName}] $name]
@@ -31,33 +31,32 @@ while {1} {
     error "pin_resets: no driver on [$net getName]"
   }
   set cell [[[$driver getInst] getMaster] getName]
-  if {[regexp {__(clk)?buf_[0-9]+$} $cell]} {
-    set net [[[$driver getInst] findITerm A] getNet]
-  } elseif {[regexp {__(clk)?inv_[0-9]+$} $cell]} {
-    set net [[[$driver getInst] findITerm A] getNet]
-    set inverted [expr {!$inverted}]
-  } else {
+  if {![regexp {__(clk)?(buf|inv)_[0-9]+$} $cell]} {
     break
   }
+  if {[string match *inv* $cell]} {
+    set inverted [expr {!$inverted}]
+  }
+  set net [[[$driver getInst] findITerm A] getNet]
 }
-if {$inverted} {
-  error "pin_resets: the clear reaches [$net getName] through an odd number of inverters"
-}
+
+# The tree's head may carry the clear inverted, and then each branch starts with an inverter.
 set root $net
+set first_master [[ord::get_db] findMaster [expr {$inverted ? $::env(PIN_RESET_INVERTER) : $::env(PIN_RESET_BUFFER)}]]
 lassign [[$driver getInst] getLocation] root_x root_y
-puts "pin_resets: root [$root getName], driven by [[$driver getInst] getName] at [ord::dbu_to_microns $root_x] [ord::dbu_to_microns $root_y] um"
+puts "pin_resets: root [$root getName] ([expr {$inverted ? {inverted} : {true}}]), driven by [[$driver getInst] getName] at [ord::dbu_to_microns $root_x] [ord::dbu_to_microns $root_y] um"
 
 # one buffer beside the root for each register, and a repeater halfway to a register far from it
 set released {}
 set master [[ord::get_db] findMaster $::env(PIN_RESET_BUFFER)]
 foreach register $registers {
   set label [string map {. _ [ _ ] _ $ _} [lindex [split [$register getName] $] 0]]
-  set buffer [odb::dbInst_create $block $master pin_reset_$label]
+  set buffer [odb::dbInst_create $block $first_master pin_reset_$label]
   $buffer setLocation $root_x $root_y
   $buffer setPlacementStatus PLACED
   set out [odb::dbNet_create $block pin_reset_${label}_net]
   [$buffer findITerm A] connect $root
-  [$buffer findITerm X] connect $out
+  [$buffer findITerm [expr {$inverted ? "Y" : "X"}]] connect $out
   set held [list [$buffer getName] [$out getName]]
   lassign [$register getLocation] x y
   if {abs($x - $root_x) + abs($y - $root_y) > [ord::microns_to_dbu $::env(PIN_RESET_REPEAT_UM)]} {

@@ -36,9 +36,10 @@ module core_reset (
   assign arst_n = scan_mode ? rst_in_n : stage2;
 
   // assert the gate reset with the clocked reset and release it with the asynchronous one
-  // Both inputs of the OR are register outputs, and stage2 falls only while srst_n is high unless
-  // core_rst_n falls again within three edges of its release, so the gate reset changes only on
-  // clock edges.
-  assign gate_rst_n = scan_mode ? rst_in_n : (stage2 | srst_n);
+  // Both terms are register outputs in the functional mode, and stage2 falls only while srst_n is
+  // high unless core_rst_n falls again within three edges of its release, so the gate reset changes
+  // only on clock edges. In scan it is the asynchronous reset itself, the same net that the
+  // simulator of the sign-off bench follows there.
+  assign gate_rst_n = arst_n | (srst_n & ~scan_mode);
 
 endmodule
