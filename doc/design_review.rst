@@ -777,10 +777,216 @@ and netlist queries. What was not run: ``make reset-phase``, a whole
 sign-off, DRC, mutants, coverage, power and IR drop, and any layout. The rest
 of the RTL, the reset phase test and the other flow scripts were not read.
 
+Release 2.0
+-----------
+
+Release 2.0 folds the RTL changes of releases 1.4 and 1.5 into the RTL and is
+laid out afresh in all layers. Row RS1 is the finding that started it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - id
+     - severity
+     - failing case
+     - what was done
+     - covered by
+   * - RS1
+     - medium
+     - In release 1.5 the clocked core reset, core_srst_n, was one register
+       without reset whose input was core_arst_n, which falls asynchronously
+       to core_clk. A core_rst_n that fell inside that register's setup and
+       hold window could leave it metastable, and through an o21ai outside any
+       wrapper its output reached the reset pins of the 29 registers behind
+       the gate enables. With the reset arcs on, the timer also put the gate
+       reset's path into the ranging gate's enable, through the filter's
+       phase, at -1.221 ns of setup slack at ss.
+     - The new wrapper ``core_reset`` gives the asynchronous, clocked and gate
+       resets. The clocked reset is asserted through two register stages, and
+       the gate reset is the OR of two register outputs inside the wrapper.
+       lb_adc_en's port has its own register on the asynchronous reset in
+       place of the AND gate at the pin. The filter's phase, sweep flag and
+       reject strobe take the clocked reset synchronously. On run 45 the reset
+       arcs give -0.143 ns from the clocked reset into the ranging gate's
+       enable, through the clocked reset's tree ahead of the gate reset's
+       logic; a register of its own for the gate reset's clocked term is the
+       fix, and it is not made (open).
+     - ``make review-reset-pin-paths``, which now fails on any reset path
+       into a gate enable that misses; ``make review-gate-reset-edges``;
+       ``make reset-phase``
+
+A fresh reader then reviewed the RTL of release 2.0 at commit 7b7a2ab (the
+wrapper, the folded patches and lb_adc_en's register) in the functional mode,
+in scan shift and capture, with each reset alone and together, a reset in
+mid-traffic and at a transfer between clocks, and read the reset phase test
+and the capture test, which no review had read before. The reader's bench
+``tests/review/stopped_clock_reset_tb.sv`` (``make review-stopped-clock-reset``)
+resets the core 24 times, 18 of them with core_clk stopped through the reset
+or a core_rst_n pulse between two edges, and fails when the first epoch is not
+at the third or fourth edge, lb_adc_en rises after the reset, the filter keeps
+its phase or no edge sees the gate reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - id
+     - severity
+     - failing case
+     - what was done
+     - covered by
+   * - RS2
+     - medium
+     - A core reset that no core_clk edge sees, with core_clk stopped from
+       before core_rst_n falls until after it rises, or a core_rst_n pulse
+       between two edges. stage2 then rose at the second edge after the clock
+       started, the edge at which the clocked reset would have fallen, so the
+       gate reset never went low and its 30 registers kept their state: the
+       first mod_epoch came 255 to 8,144 edges after the release in place of
+       the third, and lb_adc_en rose again at the first edge. Release 1.5
+       asserted its gate reset at the first edge and did not have this fault.
+     - Not changed. Two forms of the fix held the synchronizer's first stage
+       until assert1 had taken the assertion, ``stage1 <= stage1 | ~assert1``
+       and ``stage1 <= stage2 | ~assert1``. Both pass the bench below, the
+       locked bench in the RTL and the gate reset bench, but sign-off's
+       crossings check refuses a first stage that feeds itself or is fed by
+       the second, and with the second form the locked bench's core reset in
+       scan mode never started an epoch in gate-level simulation of both
+       netlists. The interface requires core_clk to run through the reset and
+       now says what a reset that no edge sees leaves behind. Open.
+     - ``make review-stopped-clock-reset``, which fails on release 2.0
+       (a listed miss)
+   * - RS3
+     - medium
+     - On the first layout of release 2.0, core_rst_n reached lb_adc_en 9.167
+       ns, mod_epoch 7.484 ns and mod_chip 7.806 ns after it fell at ss,
+       through 10 to 13 repair buffers of the 984-load core reset tree,
+       against 6.5 ns. Release 1.5 met the bound with a hand ECO that
+       release 2.0 no longer has (row GR2).
+     - After the clock tree the flow drives each of the three registers'
+       clears from the core reset tree's root through a buf_8 of its own, with
+       a repeater halfway to a far register, and keeps the registers of
+       lb_adc_en and mod_chip beside their pins. On run 45 the pins fall 4.449,
+       4.946 and 5.029 ns after core_rst_n at ss.
+     - ``make review-reset-pin-paths``
+   * - RS4
+     - low
+     - The crossing list named ``u_epoch.lb_adc_en`` as the source of the
+       loopback write-side reset, which in release 2.0 comes from the
+       loopback request, so sign-off's crossings check failed.
+     - The entry names ``u_epoch.lb_adc_request``.
+     - sign-off's crossings check
+   * - RS5
+     - low
+     - The plan, the interface and the integration notes still described
+       release 1.5: the gate reset's old expression, the edges at which the
+       resets are asserted, lb_adc_en's gate, the patch in ``eco/``, and the
+       figure of 5.6 ns.
+     - The documents describe release 2.0.
+     - reading
+   * - RS6
+     - low
+     - Own checks still depended on builds of releases 1.4 and 1.5: the bad
+       inputs of the reset pin paths and of the reset phase window, the
+       register name in ``tests/review/reset_pin_paths.tcl``, the gate reset
+       group of ``scripts/worst_paths.tcl``, and the capture test's default.
+     - Each check queries the release 2.0 names and is seen to fail on a bad
+       input made from the current layout (``tests/cases``).
+     - ``make check-scripts``
+   * - RS7
+     - low
+     - The reset phase test does not aim at the new synchronizer's window.
+       The simulator reported setup violations at assert1 and resolved each
+       one way with no unknown, so the assertion at the third edge, with
+       assert1 settling high, was never run at gate level.
+     - The plan says that the two-stage assertion rests on reasoning. Both
+       outcomes take the same RTL paths one edge apart.
+     - open
+   * - RS8
+     - low
+     - core_rst_n falling again between edge R and the next edge makes stage2
+       fall while the clocked reset is still low, so the gate reset falls
+       between edges. Release 1.5 behaved the same.
+     - The interface asks for core_rst_n to stay high for at least three
+       core_clk cycles between resets.
+     - reading
+   * - RS9
+     - low
+     - The hclk side learns of a core reset only through the clocked reset's
+       synchronizer, so it accepts transfers for about three core and three
+       hclk cycles after core_rst_n falls, and with core_clk stopped it never
+       sees the reset. Release 1.5 behaved the same, one core cycle shorter.
+     - Not changed in this release. Synchronizing ``core_arst_n & core_srst_n``
+       into hclk would end it, but puts logic in front of a synchronizer.
+     - open
+
+The same reader then read the correlator tap's change (the deferred step of
+the upper bits, in the plan's section Correlator bank) on its own branch, checked it
+by hand, and ran the tap's induction proof, the locked bench (18 of 18) and the
+capture test (128 of 128) on it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - id
+     - severity
+     - failing case
+     - what was done
+     - covered by
+   * - RS10
+     - low
+     - The fold left the tap proof's harness on the tap's old port name
+       (scan_mode), so ``make formal-corr-tap`` failed to elaborate on release
+       2.0.
+     - The harness takes scan_en, assumed low, and the proof passes.
+     - ``make formal``
+   * - RS11
+     - low
+     - The plan still said that the upper registers hold the plain 20-bit sum
+       after every edge.
+     - The plan describes the pending step.
+     - reading
+   * - RS12
+     - low
+     - By the tap change's own trial figures, idle power rose (1.629 to 1.727
+       mW) and setup slack fell (0.979 to 0.748 ns), yet the change was kept.
+     - The change was kept because no target was lost: the idle rise came
+       from trunk pads that moved with the placement, not from the tap, whose
+       gates are closed in idle. On run 45, after the clock slew fixes, full
+       load is 17.402 mW and setup +1.307 ns.
+     - ``make idle-power``, sign-off's slack check
+
+What the reader read in full: the statement of work; the plan's sections
+Normal operation, Main sizes, Clocks and resets, Modes, Clock gating and
+Correlator bank; the interface's Ports, Core reset and Bus protocol sections;
+this review; the RTL commit and 1.5's two patches; ``core_reset.sv``,
+``twtt.sv``, ``epoch_timer.sv``, ``ranging_clock.sv``, ``reset_sync.sv``,
+``sync_2ff.sv``, ``clock_gate.sv``, ``ahb_bridge.sv``, ``corr_tap.sv`` and
+``corr_group.sv``; ``tests/reset_phase``, ``tests/rr5_capture``,
+``tests/review``, ``scripts/check_scripts.sh``, ``flow/place_launch.tcl`` and
+the crossing entries of the sign-off configuration. Read in part: the filter,
+the elastic buffer, the Makefile and tool rules, the release 1.5 run record,
+the constraints' reset lines and ``scripts/worst_paths.tcl``. Not read: the
+discriminator, history controller, front end, register file, AHB slave, the
+rest of the flow, the formal tests, the model and the other run records. What
+was run: the locked bench (18 of 18), ``make review-gate-reset-edges``,
+``make xcheck``, ``make gate-probe``, ``make scan-shift``, a layout of
+7b7a2ab in a build folder of its own, ``make review-reset-pin-paths``, a
+reduced ``make reset-phase`` (120 trials at ss), ``make capture-faults``
+(128 of 128 detected), sign-off's crossings check, and the new bench on
+release 2.0, on release 1.5's RTL and on the fix. Not run: the full reset
+phase check, ``check-scripts``, other sign-off checks, gate-level simulation,
+mutants, coverage, formal, equivalence and the power checks.
+
 Not yet reviewed
 ----------------
 
-The trunk and the strap-end supply pins of release 1.1, and the flow changes
-of release 1.2, were read in the round of releases 1.3 and 1.4, which found
-row SR7 in them. The reset test of rows PR1 and RR4, which release 1.3 adds,
-and the capture test of row RR5 have had no review reading.
+The RTL changes made after the review of release 2.0 read them, the gate
+reset's form ``arst_n | (srst_n & ~scan_mode)`` and the revert of row RS2's
+fix, and the flow changes of release 2.0 (``flow/pin_resets.tcl``,
+``flow/gate_centres.tcl``, ``flow/drt_post.tcl`` and the trunk's changes),
+have had no review reading. The trunk and the strap-end supply pins of release
+1.1, and the flow changes of release 1.2, were read in the round of releases
+1.3 and 1.4.

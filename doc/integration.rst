@@ -3,9 +3,12 @@ Integration notes
 
 ``twtt`` reaches the chip top as a hard macro. You place it, connect its two
 supplies and its 163 signal pins, time the chip with its models and run its scan
-chains. Everything here was measured on the layout of run 41 (release 1.4) in
-the runs table, recorded in ``runs/24_release.rst``, unless a figure names
-another source. ``make views`` writes the hand-off files into
+chains. The pin positions, the boundary slacks, the IR drop and the clock
+figures with sign-off's parasitics were measured on a trial layout of release
+2.0 with the same floorplan, before its last clock and reset-branch changes,
+and were not measured again on run 45. Every other figure here was measured on
+the layout of release 2.0 (run 45)
+unless it names another source. ``make views`` writes the hand-off files into
 ``build/twtt/handoff``, and the abstract and the six models are also committed
 in ``views/``:
 
@@ -20,8 +23,7 @@ in ``views/``:
    * - ``twtt.lef``
      - the abstract, with li1 and met1 to met5 blocked over the whole die
    * - ``twtt.v``
-     - the routed netlist with its 42 antenna diodes, without taps, fill and
-       decaps
+     - the routed netlist, without taps, fill and decaps
    * - ``twtt.CORNER.spef``
      - parasitics of ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95, extracted
        with the kit's max, nom and min rules from the same DEF and by the same
@@ -37,25 +39,18 @@ Use the two SDC files with ``twtt.v`` and a SPEF to time the block alone, for
 example to try a change of its budgets, and use the models at the chip top. The
 clocks in them are propagated, and each core_clk and hclk budget keeps its
 reference pin, a register that its clock reaches near the mean arrival, so the
-budgets count from the same point as in `Timing at the boundary`_. Timed this
-way with the ss SPEF of run 41, the worst setup slack is +0.610 ns and
-lb_adc_en keeps +4.005 ns, as in the worst-path report of the same layout.
-Sign-off, on its own extraction, reports +0.606 ns on the same path.
+budgets count from the same point as in `Timing at the boundary`_.
 
 Outline and pins
 ----------------
 
-The die is 2,005.42 by 1,336.92 um (2,681,086 um2, aspect 1.500), with its
-origin at the lower left corner (``FOREIGN twtt 0 0``). Release 1.3 widened it
-by 7.36 um, from release 1.2's 1,998.06 um, when it added the spare cells.
-The core lies at least 15 um inside the die edges. That margin holds no rows,
-and the pins sit on the die edge. The positions below are pin centres in the
-abstract of run 41 (release 1.4), and the DEF of the same layout
-(``build/twtt/views/final.def``) gives the same ones for all 163 signal pins.
-The west pins kept release 1.2's positions. The east, north and south pins
-were placed again for release 1.3, so most of them moved and their order
-changed. The west and east pins are met3 shapes of 0.8 by 0.3 um, and the
-north and south pins met2 shapes of 0.14 by 0.485 um.
+The die is 2,005.88 by 1,336.92 um (2,681,701 um2, aspect 1.501), with its
+origin at the lower left corner (``FOREIGN twtt 0 0``). The core lies at least
+15 um inside the die edges. That margin holds no rows, and the pins sit on the
+die edge. The positions below are pin centres in the abstract, and the DEF of
+the same layout gives the same ones for all 163 signal pins. The west and east
+pins are met3 shapes of 0.8 by 0.3 um, and the north and south pins met2 shapes
+of 0.14 by 0.485 um.
 
 .. list-table::
    :header-rows: 1
@@ -83,26 +78,23 @@ north and south pins met2 shapes of 0.14 by 0.485 um.
    * - modulator and PPS
      - east, met3
      - mod_chip, mod_epoch, pps_in
-     - 9.52 um, then 5.44 um
-     - y = 771.46 (mod_chip) to 786.42 (pps_in), mod_epoch at 780.98
+     - 1.36 um, then 43.52 um
+     - y = 692.58 (mod_chip) to 737.46 (pps_in), mod_epoch at 693.94
    * - AHB-Lite and irq, 93 pins
      - north, met2
-     - as the pin placer chose, not by bus: 50 pins from haddr[10] to
-       htrans[0], then seven hrdata pins (hrdata[25] to hrdata[23]) with
-       gaps between them, and after a gap of 35 um 36 pins from hclk to
-       haddr[0]
+     - as the pin placer chose, not by bus: 7 pins from hwdata[18] to
+       htrans[0], then after a gap of 39.6 um 86 pins from hrdata[19] to
+       hsize[1], with gaps of 2.76 um after hrdata[18] and hrdata[20]
      - 0.92 um
-     - x = 1,402.31 (haddr[10]) to 1,529.27 (haddr[0]), hclk at 1,497.07,
-       hresetn at 1,508.11, irq at 1,502.59
+     - x = 1,403.23 (hwdata[18]) to 1,530.19 (hsize[1]), hclk at 1,493.39,
+       irq at 1,497.99, hresetn at 1,519.15
    * - core clock, core reset and scan, 20 pins
      - south, met2
-     - scan_in[2], scan_out[1], scan_in[7], scan_out[7], scan_out[0],
-       scan_in[1], scan_mode, then after a gap of 23 um core_clk, scan_en,
-       scan_out[6], scan_in[4], scan_in[0], scan_out[5], scan_in[6],
-       scan_out[4], scan_in[5], core_rst_n, scan_out[2], scan_in[3],
-       scan_out[3]
+     - scan_in[7], scan_out[7], scan_mode, then after a gap of 23.0 um
+       core_clk, scan_en, scan_in[0] to scan_in[6], scan_out[0] to
+       scan_out[6], core_rst_n
      - 0.92 um
-     - x = 698.51 (scan_in[2]) to 738.07 (scan_out[3]), core_clk at 727.03
+     - x = 698.51 (scan_in[7]) to 738.07 (core_rst_n), core_clk at 723.35
 
 Each ADC lane group is centred on its forwarded clock pin, as the
 specification asks. Read the exact position of any AHB pin from the abstract.
@@ -112,35 +104,53 @@ must not cross the block on any layer. Reach every signal pin from outside the
 die, on its own layer, and the supply pins at the die edge (see `Supplies and
 power`_).
 
-Spare cells and releases 1.4 and 1.5
-------------------------------------
+Release 2.0 against release 1.5
+-------------------------------
 
-Release 1.3 (run 40) placed 51 clusters of spare cells in the base layers, so
-that a later fix to the block needs only its metal layers. ``make spares``
-lists every spare cell by cluster, cell, place and state. The spares are
-internal to the block and ask nothing of the chip top.
+Release 2.0 is an all-layer revision of release 1.5 with the same function at
+the ports. Its RTL holds both of release 1.5's metal-only changes and a new core
+reset synchronizer, and it was synthesized, placed and routed again from the
+start. For you the following changed:
 
-Release 1.4 (run 41) is a metal-only change of release 1.3. The correlator's
-64 upper clock gates take scan_en as their test enable, fed through 11 of the
-spare buffers, and no cell was added, removed, resized or moved. The outline,
-the pins and the blockages are therefore release 1.3's, and the abstract
-``twtt.lef`` of release 1.4 is identical to release 1.3's, byte for byte. If
-your floorplan already holds release 1.3, take the new GDS, netlist, SPEF and
-models, and keep the abstract.
+.. list-table::
+   :header-rows: 1
 
-Release 1.5 (run 42) is a metal-only change of release 1.4 that moves the
-registers behind the clock gates' enables onto a gate reset, through ten more
-spare cells, with no cell added, removed, resized or moved. Its abstract is
-again identical to release 1.4's, and its models differ in their timing
-tables. Nothing changes at the ports in normal operation. When you assert
-core_rst_n, lb_adc_en, mod_epoch and mod_chip fall at most 5.6 ns later at ss
-(4.375, 5.509 and 5.379 ns, ``make review-reset-pin-paths``), where release
-1.4 took up to 9.5 ns. core_clk must run while core_rst_n is low, for the
-reset's minimum length of 16 cycles, as before. The other figures in these
-notes were measured on run 41 and were not measured again on run 42. Sign-off
-of run 42 gives setup slack +0.612 ns and hold slack +0.126 ns in the
-functional mode, and +2.794 ns of shift-mode setup slack, now on the path from
-core_rst_n to lb_adc_en.
+   * - view
+     - release 1.5 (run 42)
+     - release 2.0 (run 45)
+   * - outline
+     - 2,005.42 by 1,336.92 um
+     - 2,005.88 by 1,336.92 um, 0.46 um wider
+   * - west pins (ADC ports, lb_adc_en)
+     - 47 pins from y = 498.10 to 843.54 um
+     - unchanged, all 47
+   * - east, north and south pins
+     - east pins at y = 771.46 to 786.42 um, north pins from
+       x = 1,402.31 um, south pins in another order
+     - all 116 placed again, most in a new order (see `Outline and pins`_),
+       east pins at y = 692.58 to 737.46 um; only hwrite kept its position
+   * - supply pins
+     - 94 VDD and 96 VSS on met5, east column at x = 2,003.82 to 2,005.42 um
+     - the same pins at the same heights, east column at x = 2,005.20 to
+       2,005.88 um
+   * - blockages of the abstract
+     - li1 and met1 to met5 over the whole die
+     - the same, over the new outline
+   * - models
+     - six, with an arc from core_rst_n to lb_adc_en in the shift models
+     - six, with the same 174 pins and arc types and new values; the
+       shift models have no arc from core_rst_n to lb_adc_en, which now comes
+       from its own register
+   * - core reset
+     - see `Resets`_
+     - the clocked and gate resets assert one edge later, a reset that no
+       core_clk edge sees leaves the registers on the gate reset as they
+       were, and core_rst_n must stay high for three core_clk cycles between
+       resets
+
+Take the new abstract, GDS, netlist, SPEF and models together, and place the
+block again, because none of release 1.5's views fits release 2.0. The
+budgets, the clocks, the supply pair and the scan protocol are unchanged.
 
 Supplies and power
 ------------------
@@ -152,12 +162,10 @@ VGND, VNB and vssd1 join VSS. The block's grid is met1 rails, met4 straps
 macros and join their met4 supply stripes.
 
 Every met5 strap runs horizontally across the whole die, from x = 0 to
-2,005.42 um, and ends in a supply pin at each die edge. The pins are met5
+2,005.88 um, and ends in a supply pin at each die edge. The pins are met5
 squares of 1.6 by 1.6 um, at x = 0 to 1.6 um on the west edge and at
-x = 2,003.82 to 2,005.42 um on the east edge. They are the block's only supply
-pins. The table gives the abstract of run 41 (release 1.4), whose supply pins
-have the same heights as release 1.2's. Only the east column moved, with the
-die edge:
+x = 2,004.28 to 2,005.88 um on the east edge. They are the block's only supply
+pins:
 
 .. list-table::
    :header-rows: 1
@@ -190,80 +198,46 @@ IR drop. The specification's limit of 3% per rail covers the block and the
 levels above it together, because their drops add. The block's share is 1.0%
 (18 mV at 1.8 V), derived in the plan (section Floorplan, Power grid), and
 sign-off holds the block to it. The other 2.0% (36 mV) is left to your grid,
-from the chip's supply pads to the block's pins. Sign-off of run 41 (release
-1.4) fed each net at its pins alone, at tt and 1.8 V with 49.93 mW drawn:
+from the chip's supply pads to the block's pins.
+
+Sign-off's static IR-drop analysis of run 45 takes 49.3 mW at 1.8 V (the
+cells' power over the whole workload at tt and 5 mW for each macro), with
+ideal supplies at every pin on both edges. The worst drop inside the block is
+2.16 mV (0.12%) on VDD and 2.04 mV (0.11%) on VSS, both at the clock spine
+near the centre of the die, well within the block's 18 mV. Of the 27.4 mA,
+15.0 mA enter through the west pins and 12.4 mA through the east pins, and no
+pin carries more than 1.53 mA on VDD or 1.67 mA on VSS.
+
+Power. The block's own check (``make idle-power``) compares two windows of the
+testbench workload of the same length, one at full load with partner ranging
+on and one with ranging idle. lb_fclk was stopped in both, as outside
+calibration epochs.
 
 .. list-table::
    :header-rows: 1
 
-   * - net
-     - static drop
-     - worst place
-     - current through the west and east pins
-   * - VDD
-     - 0.122% (2.20 mV)
-     - a buffer of the ranging clock's spine (``clk_ranging_spine_2``), at
-       (1,006.94, 674.56)
-     - 15.4 and 12.3 mA, at most 1.5 mA a pin
-   * - VSS
-     - 0.116% (2.09 mV)
-     - the clock driver of a correlator group's gate
-       (``clk_u_corr_g_group_0__u_group_u_gate_active_u_cell_driver``), at
-       (530.84, 742.56)
-     - 15.4 and 12.3 mA, at most 1.7 mA a pin
-
-The drops are read from sign-off's voltage and current files of run 41, and
-the pin currents are the sums over the met5 segments that leave each edge's
-pins. Of the 49.93 mW, 30.12 mW is the macros' (the SRAM view's power plus the
-5 mW a macro that the specification sets for this analysis). The SRAMs have a
-typical view only, so these figures are estimates. Sign-off reports current
-density without judging it. In run 41 the densest segments lie on the edge
-macros' own met4 supply stripes, 1.74 um wide, where the met5 straps join
-them (x = 20.81 um on VDD and 1,988.19 um on VSS), with 1.74 and 1.78 mA in
-one segment (1.0 mA per um of width). A feed from one edge alone was not run
-by sign-off. The plan's hand estimate puts it at 0.72% for 62 mW (section
-Floorplan, Power grid). The same estimate for run 41's 2,005.42 um straps and
-sign-off's 49.93 mW gives 10.5 mV (0.59%). Both are within the block's
-share.
-
-Power. The block's own check (``make idle-power``, run 41, release 1.4)
-compares two windows of the testbench workload of the same length, one at full
-load with partner ranging on and one with ranging idle. lb_fclk was stopped in
-both, as outside calibration epochs. Sign-off reports the average over the whole
-workload at tt.
-
-.. list-table::
-   :header-rows: 1
-
-   * - figure (run 41, release 1.4)
+   * - figure (run 45)
      - ss_100C_1v60
      - tt_025C_1v80
    * - cells at full load (clock tree)
-     - 17.256 mW (7.879 mW)
-     - 21.161 mW (9.655 mW)
+     - 17.402 mW
+     - 21.333 mW
    * - cells with ranging idle (clock tree)
-     - 1.588 mW (1.003 mW)
-     - 1.598 mW (1.190 mW)
+     - 1.879 mW
+     - 1.931 mW
    * - idle over full load
-     - 9.2%
-     - 7.5%
+     - 10.8%
+     - 9.1%
    * - six SRAMs at full load, idle
      - 0.232 mW, 0.097 mW
      - 0.232 mW, 0.097 mW
-   * - sign-off, whole workload
-     - not run
-     - 49.93 mW
 
 The SRAMs have a typical view only, so their figures are the same at both
 corners and are estimates. Each macro is clocked only for its accesses, so
-the view's figures are small. Sign-off's 49.93 mW is 19.81 mW of cells and
-30.12 mW of macros, which is the SRAM view's 0.12 mW plus the 5 mW a macro
-that the specification sets for the IR-drop analysis. For the chip's supply
-budget at full load, 21.2 mW of cells and 30 mW for the macros (51.2 mW at
-tt) covers both SRAM estimates. The figures include the 765 spare cells and
-ties. The free ones add only their leakage, 5.76 uW at ss by the Liberty's
-cell leakage, and the 11 spare buffers that release 1.4 uses switch only with
-scan_en.
+the view's figures are small. For the chip's supply budget at full load, allow
+51.4 mW at tt: the cells' 21.333 mW and 5 mW for each of the six
+macros, the figure that the specification sets for the IR-drop analysis,
+which covers the view's estimate.
 
 Clocks
 ------
@@ -302,138 +276,74 @@ at 20 MHz.
 Insertion. mod_epoch, mod_chip and pps_in are timed against core_clk at the
 top, so your tree must deliver core_clk to the block early by its insertion,
 like any other sink. The AHB pins are timed against hclk in the same way. The
-table gives the latency from each clock pin to the clock pins of its
-registers:
+table gives the latency from each clock pin to its earliest and latest
+register clock pin, SRAMs and the scan lockup latch included, at a 0.1 ns
+transition at the pin and without derate. These are the figures of the
+models' clock tree arcs (`Timing models`_), which rest on the hand-off SPEF.
 
 .. list-table::
    :header-rows: 1
 
    * - clock
-     - corner
-     - mean (ns)
-     - spread without derate (ns)
-     - with the block's 5% derate, early to late (ns)
+     - ss_100C_1v60 (ns)
+     - tt_025C_1v80 (ns)
+     - ff_n40C_1v95 (ns)
    * - core_clk
-     - ss
-     - 2.724
-     - 2.569 to 2.912
-     - 2.440 to 3.058
-   * - core_clk
-     - tt
-     - 1.489
-     - 1.391 to 1.601
-     - 1.321 to 1.681
-   * - core_clk
-     - ff
-     - 0.980
-     - 0.915 to 1.052
-     - 0.869 to 1.105
+     - 2.674 to 2.962
+     - 1.440 to 1.620
+     - 0.940 to 1.071
    * - rx_fclk
-     - ss
-     - 1.346
-     - 1.339 to 1.378
-     - 1.272 to 1.447
-   * - rx_fclk
-     - tt
-     - 0.743
-     - 0.738 to 0.768
-     - 0.701 to 0.806
-   * - rx_fclk
-     - ff
-     - 0.501
-     - 0.497 to 0.519
-     - 0.472 to 0.545
+     - 1.318 to 1.334
+     - 0.725 to 0.753
+     - 0.488 to 0.513
    * - lb_fclk
-     - ss
-     - 1.241
-     - 1.229 to 1.246
-     - 1.168 to 1.308
-   * - lb_fclk
-     - tt
-     - 0.690
-     - 0.683 to 0.693
-     - 0.649 to 0.728
-   * - lb_fclk
-     - ff
-     - 0.465
-     - 0.459 to 0.467
-     - 0.436 to 0.490
+     - 1.322 to 1.358
+     - 0.728 to 0.756
+     - 0.489 to 0.508
    * - hclk
-     - ss
-     - 0.891
-     - 0.847 to 0.943
-     - 0.804 to 0.990
-   * - hclk
-     - tt
-     - 0.489
-     - 0.476 to 0.511
-     - 0.452 to 0.536
-   * - hclk
-     - ff
-     - 0.329
-     - 0.322 to 0.341
-     - 0.306 to 0.358
-
-These figures were measured on the hand-off files of run 41 (release 1.4),
-the routed netlist ``twtt.v`` with its antenna diodes and the SPEF of each
-corner, in one OpenSTA session a corner with that corner's cell Liberty and
-the SRAMs' typical view. The four clocks were propagated from their pins at a
-0.1 ns input transition, with scan_mode and scan_en at 0. The mean is the
-average, over the clock's edge-triggered registers (8,291, 200, 200 and 93),
-of the midpoint between early and late arrival. Clock gates, the scan lockup
-latch and the SRAMs are left out. The spare flops carry no clock and are not
-counted. Without derate, the SRAMs' clock pins see core_clk at 2.627 to
-2.725 ns at ss and the lockup latch sees rx_fclk at 1.270 ns. A 0.2 ns
-transition at the pin adds about 0.04 ns at ss, 0.03 ns at tt and 0.02 ns at
-ff.
-
-Sign-off drives each clock pin from a buf_4 and reports the mean from that
-buffer's input. The same session with a buf_4 on each clock pin comes within
-1.3 ps of sign-off's mean for rx_fclk, lb_fclk and hclk at every corner, but
-gives core_clk 20 to 27 ps earlier than sign-off does (2.756 against
-2.782 ns at ss, 1.496 against 1.519 ns at tt, 0.983 against 1.003 ns at ff).
-Sign-off sets a resistance for each via layer before it extracts the same
-layout, which the hand-off extraction does not. Its parasitics give every net
-the same capacitance as the hand-off SPEF but more resistance (491 against
-337 ohm on ``clk_ranging_riser_net``, a net of the core_clk trunk), which
-slows the long core_clk trunk most. Read with sign-off's ss parasitics, the
-same session gives sign-off's 2.782 ns.
+     - 0.837 to 0.886
+     - 0.469 to 0.485
+     - 0.315 to 0.331
 
 The late core_clk figure at ss is the one that the specification limits to
-3.5 ns. At the table's 0.1 ns transition it is 3.058 ns. Driven from a buf_4,
-as in the block's constraints, it is 3.090 ns, which is also the figure of
-the block's check ``make clock-tree`` (run 41, release 1.4), with a skew of
-0.358 ns. This misses the block's aim of 3.0 ns and stays within the 3.5 ns
-limit. Read with sign-off's ss parasitics (above), the same late figure is
-3.130 ns. Your core_clk tree must allow for 3.130 ns when it balances the
-block against its other sinks, which covers both extractions. Release 1.2
-gave 3.097 ns by the block's check.
+3.5 ns. The block's check ``make clock-tree`` drives core_clk from a buf_4, as
+the block's constraints do, and applies the block's 5% late derate. It gives
+3.318 ns with a skew of 0.556 ns across the core_clk flops, within the
+limits of 3.5 and 0.6 ns. The block aims at 3.0 and 0.4 ns
+to leave room for the chip top, and run 45 misses the first of them.
+
+Sign-off extracts the same layout with a resistance set for each via layer,
+which the hand-off extraction leaves out. Read with sign-off's ss parasitics
+of run 45, ``make clock-tree`` gives 3.149 ns and a skew of 0.263 ns, 4 ps
+later than with the hand-off extraction. Your core_clk tree must allow for
+3.149 ns when it balances the block against its other sinks, which covers
+both extractions.
 
 The ADC clocks are not balanced at the top. Their lanes are timed against the
 forwarded clock at the block's pin, so route each lane group and its clock pin
 with matched delays. The capture is hold-bound, since data changes 1.0 ns
 after the forwarded edge. Inside the block the spread across the 21 lanes of a
-port is 0.301 ns at worst, on the loopback port for falling data at ss
-(``make lane-spread``, run 41, release 1.4, against 0.5 ns). The receive port
-spreads 0.118 ns at worst.
+port is 0.076 ns at worst, on the loopback port for falling data at ss
+(``make lane-spread``, against 0.5 ns). The receive port spreads 0.065 ns at
+worst.
 
 Timing at the boundary
 ----------------------
 
-The budgets below are those of the block's constraints and of sign-off. An
-input range gives the earliest and latest change of the data after the
-reference edge, and an output range the minimum and maximum output delay
-outside the block. The ADC lanes in the functional mode count from the
-forwarded clock's edge at the pin. Every other budget counts from the mean
-arrival of its clock at the block's registers (the mean column above), so it
-holds as stated when your tree balances the block's insertion against its own
-sinks. Each budget assumes a buf_4 driving every input and 10 fF on every
-output. Inside the block, each input whose first load lay more than 100 um
-from its pin drives a buf_4 placed just inside the core beside the pin. In
-run 41 (release 1.4) these are 19 inputs, as placed for release 1.3:
-scan_in[0] to [5], scan_in[7], scan_en, scan_mode, pps_in, core_rst_n,
-lb_q[6], lb_q[7], haddr[14], haddr[15], hwdata[27], hwdata[30], hwdata[31]
-and hwrite.
+The budgets below are those of the block's constraints and of sign-off, and
+they are release 1.5's. An input range gives the earliest and latest change of
+the data after the reference edge, and an output range the minimum and
+maximum output delay outside the block. The ADC lanes in the functional mode
+count from the forwarded clock's edge at the pin. Every other budget counts
+from the mean arrival of its clock at the block's registers, so it holds as
+stated when your tree balances the block's insertion against its own sinks.
+Each budget assumes a buf_4 driving every input and 10 fF on every output.
+Inside the block, each input whose first load lay more than 100 um from its
+pin drives a buf_4 placed just inside the core beside the pin. In release 2.0
+these are 23 inputs: core_rst_n, hresetn, haddr[8] and [9], hwdata[8], [11],
+[13], [16] to [20] and [22], pps_in, scan_in[0] to [7] and scan_mode. Each of
+the 42 ADC data lanes passes a delay cell (dlygate4sd3_1) in front of its
+capture flop.
 
 .. list-table::
    :header-rows: 1
@@ -442,43 +352,43 @@ and hwrite.
      - clock
      - func
      - shift (20 MHz)
-     - worst slack, func, run 41 (setup at ss, hold at ff)
+     - worst slack, func, run 45 (setup at ss, hold at ff)
    * - rx_i, rx_q, rx_ovr
      - rx_fclk
      - input 1.0 to 6.1 ns, at the pin
      - input 1.0 to 6.1 ns
-     - +5.327, +0.797 ns
+     - +5.395, +0.784 ns
    * - lb_i, lb_q, lb_ovr
      - lb_fclk
      - input 1.0 to 6.1 ns, at the pin
      - input 1.0 to 6.1 ns
-     - +5.036, +0.844 ns
+     - +5.381, +0.796 ns
    * - mod_epoch, mod_chip, lb_adc_en
      - core_clk
      - output 0.0 to 5.5 ns
      - output 0.0 to 5.5 ns
-     - +4.005 (lb_adc_en), +0.452 ns (mod_epoch)
+     - +3.960 (mod_epoch), +0.312 ns (mod_chip)
    * - pps_in
      - core_clk
      - input 0.0 to 4.9 ns
      - input 0.0 to 4.9 ns
-     - +5.070, +0.202 ns
+     - +4.889, +0.295 ns
    * - hsel, haddr, htrans, hwrite, hsize, hready, hwdata, hresetn
      - hclk
      - input 0.0 to 9.0 ns
      - input 0.0 to 9.0 ns
-     - +7.739, +0.135 ns
+     - +8.036, +0.135 ns
    * - hrdata, hreadyout, hresp, irq
      - hclk
      - output 0.0 to 9.0 ns
      - output 0.0 to 9.0 ns
-     - +8.748, +0.255 ns
+     - +8.824, +0.268 ns
    * - scan_in[5:0], scan_out[5:0]
      - core_clk
      - 0.0 to 2.4 ns
      - 0.0 to 10.0 ns
-     - +6.157 (in), +5.334 ns (out) for all scan pins, hold +0.302 and
-       +0.565 ns
+     - +5.871 (in), +5.404 ns (out) for all scan pins, hold +0.192 and
+       +0.381 ns
    * - scan_in[6], scan_out[6]
      - hclk
      - 0.0 to 4.0 ns
@@ -500,11 +410,12 @@ and hwrite.
      - held at 1
      -
 
-The slacks are those of ``make worst-paths`` on run 41 (release 1.4), and the
-hand-off SDC files of run 41 hold the budgets of the table. In the shift mode every setup slack at the ports with a
-budget is above +35 ns, and hold is as in the functional mode except for the
+The slacks are those of ``make worst-paths`` on run 45, which times the routed
+layout with the open extractor's parasitics, and the hand-off SDC files hold
+the budgets of the table. In the shift mode every setup slack at the ports with
+a budget is above +35 ns, and hold is as in the functional mode except for the
 ADC lanes (+1.28 ns). The smallest margins are the hold of the AHB inputs
-(+0.135 ns) and of pps_in (+0.202 ns).
+(+0.135 ns) and of the scan inputs (+0.192 ns).
 
 Timing models
 -------------
@@ -516,41 +427,32 @@ at 0 and the shift models for shifting at 20 MHz. Each model is written from
 its mode's constraints without driving cells and with propagated clocks, so
 its arcs take the input transition and the load that your design gives. The
 models hold timing only, no power. The writer leaves out path exceptions with
-``-through`` or ``-to``, so a model may be tighter than the block. No arc of
-the models passes through an SRAM. Timing run 41's hand-off netlist with the
-hand-off constraints (func and shift at ss, func at ff) found no path from an
-input to an SRAM pin and none from an SRAM to an output, constrained or not,
-so the SRAMs' typical-only view does not enter the models. The same search
-finds paths from registers into the SRAMs and from the SRAMs to registers.
+``-through`` or ``-to``, so a model may be tighter than the block.
 
 Derate the twtt instance at the top with the chip's 5% early and late derate,
 like any other cell. The models' setup and hold arcs already include the
 block's derates, but their clock-to-output arcs do not, and a timer derates a
 model's delay arcs but not its check arcs. The chip's derate on the instance
-therefore reproduces the block's own timing, and the boundary check below
-times the models in the same way.
+therefore reproduces the block's own timing.
 
 Each clock pin carries min_clock_tree_path and max_clock_tree_path arcs,
 without derate, for the earliest and latest clock pin of the domain with the
-SRAMs and the lockup latch included. At a 0.1 ns transition, the models of
-run 41 (release 1.4) agree within 1 ps with the earliest and latest clock pin
-in the measurement of the insertion table, for every clock, corner and mode.
-At ss they give 2.569 and 2.912 ns for core_clk and 1.270 and 1.378 ns for
-rx_fclk, whose earliest pin is the lockup latch. Like the table, they rest on
-the hand-off SPEF, so their core_clk arcs are 20 to 40 ps shorter than
-sign-off's parasitics give (see `Clocks`_).
+SRAMs and the lockup latch included. The insertion table in `Clocks`_ reads
+them at a 0.1 ns transition. Like the hand-off SPEF they rest on, their
+core_clk arcs are a few picoseconds shorter than sign-off's parasitics give
+(see `Clocks`_).
 
 The check ``make boundary-model`` times each port group at every corner and
 mode through the model and through the routed netlist with its SPEF, with a
 buf_4 driving every input, 10 fF on every output and the derates on both
-sides. On run 41 (release 1.4) every group agrees within 5.3 ps at ss,
-2.2 ps at tt and 1.7 ps at ff, against a tolerance of 10 ps or 1% of the arc,
-whichever is larger. The method is in ``runs/15_handoff.rst``. The models
-belong to run 41's layout only. Release 1.4's rerouting changed their table
-values by up to 9 ps against release 1.3's, so take the new ones even though
-the abstract stays. After a change of the layout ``make update-views`` writes
-them again, and sign-off holds the committed copies equal to the built ones
-within 1%.
+sides. On run 45 every group agrees within 5.1 ps at ss, 2.0 ps at tt and
+1.1 ps at ff, against a tolerance of 10 ps or 1% of the arc, whichever is
+larger. The run record Hand-off views and the boundary check gives the
+method.
+
+The models belong to run 45's layout only. After a change of the layout
+``make update-views`` writes them again, and sign-off holds the committed
+copies equal to the built ones within 1%.
 
 Resets
 ------
@@ -570,7 +472,8 @@ bridge handshake that it must clear:
      - minimum length
      - what it does alone
    * - core_rst_n
-     - 16 core_clk cycles and 4 hclk cycles
+     - 16 core_clk cycles with the clock running and 4 hclk cycles, then
+       high for at least 3 core_clk cycles before the next assertion
      - Every core_clk register returns to reset, and the first epoch starts in
        the third core cycle after the release. lb_adc_en, mod_epoch and
        mod_chip fall at once. Both buffers' read sides go idle, the history
@@ -594,6 +497,41 @@ bridge handshake that it must clear:
        not is not performed. The first transfer after the release is accepted
        and completed. irq keeps following ``IRQ_STATUS``.
 
+Core reset. core_rst_n clears the registers on the asynchronous core reset at
+once, whether or not core_clk runs. The registers of lb_adc_en, mod_epoch and
+mod_chip are among them. At ss they fall at most 6.30 ns after core_rst_n
+(lb_adc_en 4.449, mod_epoch 4.946 and mod_chip 5.029 ns by ``make
+review-reset-pin-paths``), within the 6.5 ns that the 12 ns reset bound leaves
+beside the 5.5 ns output delay. Inside the block, a synchronizer derives two
+more resets from core_rst_n. The clocked reset, which the logic in front of the
+SRAM pins takes, and the gate reset, which the registers behind the clock
+gates' enables take, are asserted at the second core_clk edge after core_rst_n
+falls, or at the third when the register that samples the assertion settles
+late. Both change only on clock edges, so no enable changes inside a clock
+gate's latch window. At the release, the asynchronous and gate resets end at
+the second edge after core_rst_n rises and the clocked reset one edge later,
+and the first epoch starts in the third core cycle.
+
+Keep core_rst_n high for at least three core_clk cycles between two resets.
+A reset asserted again sooner can change the gate reset between clock edges.
+
+core_clk must run while core_rst_n is low. A reset that no core_clk edge sees,
+because core_clk is stopped from before core_rst_n falls until after it rises
+or because core_rst_n pulses between two edges, clears only the registers on
+the asynchronous reset, and the pins fall at once as above. The synchronizer's
+first stage is released at the first edge whatever the clocked reset has done,
+so its second stage rises again at the second edge, the edge at which the
+clocked reset falls. The gate reset, which needs both low, is then never
+asserted, and the registers on it (the epoch counter, the ranging gate control
+and the loopback request) keep the state they had before the reset, so the
+first epoch does not start in the third cycle after the release. This is open
+in the design review (row RS2), and the simulator bench ``make
+review-stopped-clock-reset`` fails on release 2.0 for this reason. Release 1.5
+asserted its gate reset at the first edge and did not have this fault. The AHB
+slave learns of the core reset only through the clocked reset, so while
+core_clk is stopped it does not answer with ERROR. Keep the bus idle until
+core_clk runs and the reset has ended.
+
 The plan (section Clocks and resets) and the interface document (section Bus
 protocol) give the cycle-exact behaviour, including when the first AHB
 transfer after a core reset is accepted.
@@ -611,11 +549,8 @@ Scan
 ----
 
 The block has eight chains, stitched by location after placement. Their
-lengths come from the placement log of release 1.3's layout (run 40,
-``3_1_place_gp_skip_io.log``), which release 1.4 keeps, and ``make
-scan-shift`` shifted a marker through every chain of run 41's routed netlist
-at 20 MHz (SCAN PASS). The lengths are the same as in release 1.2, since the
-spare flops stay outside the chains.
+lengths come from the placement log of run 45. ``make scan-shift`` shifted a
+marker through every chain of the routed netlist at 20 MHz (SCAN PASS).
 
 .. list-table::
    :header-rows: 1
@@ -625,10 +560,10 @@ spare flops stay outside the chains.
      - flops
    * - 0 to 4
      - core_clk
-     - 1,382 each
+     - 1,393 each
    * - 5
      - core_clk
-     - 1,381
+     - 1,392
    * - 6
      - hclk
      - 93
@@ -636,14 +571,14 @@ spare flops stay outside the chains.
      - rx_fclk, then lb_fclk through a lockup latch
      - 200 + 200
 
-The longest chain takes 1,382 shift cycles, 69.1 us at 20 MHz. In the
+The longest chain takes 1,393 shift cycles, 69.65 us at 20 MHz. In the
 functional mode you hold scan_mode and scan_en at 0. To shift, hold both at 1
 and run every clock at 20 MHz. With scan_mode high every reset synchronizer
 passes its raw reset pin, so hold core_rst_n, rx_rst_n and lb_rst_n high while
 shifting. scan_mode also opens every clock gate of the RTL except the
-correlator's 64 upper tap gates, which since release 1.4 take scan_en as their
-test enable. scan_en opens those and the clock gates that synthesis inferred.
-In a capture cycle the upper tap gates therefore follow their own enables.
+correlator's 64 upper tap gates, which take scan_en as their test enable.
+scan_en opens those and the clock gates that synthesis inferred. In a capture
+cycle the upper tap gates therefore follow their own enables.
 
 The lockup latch (``scan_lockup``) is transparent while rx_fclk is low and
 holds the last rx_fclk bit of chain 7 through the high phase. Drive rx_fclk and
@@ -651,3 +586,21 @@ lb_fclk from the same tester clock while shifting, so that both rise together
 and the latch absorbs the difference between their trees. The shift budgets
 are in `Timing at the boundary`_. A capture cycle, with scan_mode high and
 scan_en low, is not a mode of the constraints and has not been timed.
+
+What was not measured
+---------------------
+
+The following were not measured on run 45:
+
+- sign-off's setup and hold slacks, because its full run on run 45 was
+  stopped after the IR-drop analysis and wrote no report. Its timing stages
+  had passed by then, and two slew limits had failed: 1.001 ns against 1 ns
+  at the clear pin of mod_chip's register at ss, and 168.53 ps against
+  150 ps at 29 of the 8,851 register clock pins at tt
+- the mean clock arrival at the registers, which the budgets count from
+- whether any path runs from an input to an SRAM pin or from an SRAM to an
+  output, which would bring the SRAMs' typical-only view into the models
+- the capture cycle of scan, as before
+
+The SRAMs have a typical view only, so their power and every path through them
+are estimates.

@@ -150,16 +150,15 @@ lb_fclk and valid data no later than ``LB_LEAD`` - 32 core cycles after
 lb_adc_en rises, and may stop it once lb_adc_en has fallen.
 
 Core reset. lb_adc_en, mod_epoch and mod_chip fall as soon as core_rst_n is
-asserted, whether or not core_clk runs, at most 5.6 ns after it at ss (release
-1.5, run 42, ``make review-reset-pin-paths``), and every register reads its reset
-value from the first access that the slave accepts after the release. The
-first epoch starts in the third core cycle after core_rst_n rises. Release
-1.5 changes none of this. Inside the block, the registers behind the clock
-gates' enables now clear at the first core_clk edge after core_rst_n falls
-rather than at once, and lb_adc_en is driven from the loopback request through
-a gate that the synchronized core reset closes, so the pin falls at once as
-before. core_clk must run for the reset's minimum length (16 cycles), as it
-already had to.
+asserted, whether or not core_clk runs, at most 5.1 ns after it at ss (release 2.0, run 45),
+and every register reads its reset value from the first access that the slave
+accepts after the release. The first epoch starts in the third core cycle
+after core_rst_n rises. core_clk must run for the reset's minimum length (16
+cycles). A reset that no core_clk edge sees leaves the epoch counter, the
+ranging gate control and the loopback request as they were. core_rst_n must
+stay high for at least 3 core_clk cycles between two resets. Inside the block, the registers behind
+the clock gates' enables clear at the second or third core_clk edge after
+core_rst_n falls rather than at once.
 
 Bus protocol
 ------------
@@ -200,9 +199,11 @@ OKAY, or ERROR over two cycles as AHB-Lite requires.
      - as above
      - performed
 
-The slave sees the core in reset from core_rst_n falling until the core's
-synchronized reset, which is released 3 core cycles after core_rst_n rises, has
-passed a two-stage synchronizer into hclk. A transfer whose address phase ends
+The slave sees the core in reset from the core's clocked reset, which is
+asserted 2 or 3 core cycles after core_rst_n falls and released 3 core cycles
+after it rises, once that reset has passed a two-stage synchronizer into hclk.
+A transfer that ends before the assertion has passed the synchronizer is
+accepted and may be cut by the reset, as the table gives. A transfer whose address phase ends
 at the fourth rising edge of hclk after that release, or later, is accepted.
 One that ends at the second edge or earlier is answered with ERROR, and one
 that ends at the third edge can get either response.

@@ -129,7 +129,7 @@ through logic outside the wrapper.
    assert1 <= stage2;
    srst_n <= stage2 | assert1;
    arst_n = scan_mode ? core_rst_n : stage2;
-   gate_rst_n = scan_mode ? core_rst_n : (stage2 | srst_n);
+   gate_rst_n = arst_n | (srst_n & ~scan_mode);
 
 stage2 falls between clock edges, so the first register that samples it,
 assert1, can go metastable. The clocked reset waits one more edge for it: while
@@ -399,7 +399,7 @@ receive traffic running and an AHB write in its data phase. It fails on an
 enable change of the three gates inside their latch's setup and hold window,
 on a pulse at a gated clock pin shorter than that pin's minimum width, on a
 register off its reset value after the reset, and on a changed table or
-history word. FIG_RESET_PHASE In the traffic sweep a cut write may be answered
+history word. On release 1.5 (run 42) it passed 2,398 trials at both corners with no enable change in a window; its run on release 2.0 (run 45) is not recorded. In the traffic sweep a cut write may be answered
 OKAY and written, or ERROR with the old or the new word, as the interface
 allows.
 
@@ -407,7 +407,10 @@ With the reset arcs on, the timer also follows the gate reset's assertion into
 the enables, from the clocked reset register and from core_rst_n through the
 synchronizer. ``make review-reset-pin-paths`` fails on any of these paths that
 misses, at ss for setup and at ff for hold, and on a core_clk output pin that
-falls later than 6.5 ns after core_rst_n. FIG_RESET_PINS
+falls later than 6.5 ns after core_rst_n. On run 45 the pins fall 4.449, 4.946
+and 5.029 ns after core_rst_n, and one path, from the clocked reset through
+the gate reset into the ranging gate's enable, misses by 0.143 ns at ss, which
+stays open.
 
 Correlator gates. The correlator instantiates its own gates through the
 ``clock_gate`` wrapper, one for each tap group slot and one for each group
@@ -1746,7 +1749,13 @@ their setup margin (run 40: +0.606 ns against run 39's +1.359 ns).
 
 The flow therefore repairs slew and load once more after the last change to
 the global routes (``flow/grt_post.tcl``), reroutes the nets that this repair
-touches and repairs antennas again. FIG_DETOURS
+touches and repairs antennas again, then once more after antenna repair, and
+``flow/drt_post.tcl`` repairs slew and load on the extracted detailed routes.
+``make detours`` counts the routed nets whose wire is more than twice their
+pins' half perimeter. Release 1.5 (run 42) had 94 such signal nets, the
+longest routed 1,950 um between pins 649 um apart. Release 2.0 (run 45) has
+106, the longest 1,186 um between pins 584 um apart, and every one of them is
+within sign-off's slew limit; its setup slack is +1.307 ns at ss.
 
 Power grid
 ~~~~~~~~~~

@@ -41,3 +41,6 @@ run,record,stage,num_taps,wns_core_clk_ns,tns_ns,hold_ns,overflow_tracks,drc,cel
 40,23_release.rst,signoff,32,0.606,0.000,0.127,,0,473019,34396,41955
 41,24_release.rst,signoff,32,0.606,0.000,0.127,,0,473019,35070,41955
 42,25_release.rst,signoff,32,0.612,0.000,0.126,,0,473019,34305,41949
+43,26_release.rst,slack,32,1.176,0.000,0.126,,,,34982,
+44,26_release.rst,slack,32,0.678,0.000,0.102,,,,31617,
+45,26_release.rst,signoff,32,1.307,0.000,0.085,,0,488310,32732,41440
