@@ -294,7 +294,7 @@ doc/trunk.png: $(VIEWS)/trunk.png
 
 # Scale the routed picture down for the README.
 doc/layout.png: $(VIEWS)/final.png
-	convert $< -resize 640x -colors 64 $@
+	convert $< -resize 480x -colors 16 -strip $@
 
 early: $(VIEWS)/place.def
 	signoff run signoff/$(DESIGN).toml --early $(VIEWS)/place.def
