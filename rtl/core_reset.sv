@@ -11,7 +11,6 @@ module core_reset (
   logic stage1;
   logic stage2;
   logic assert1;
-  logic gate_srst_n;
 
   // assert at once, release after two edges
   always_ff @(posedge clk or negedge rst_in_n) begin
@@ -33,13 +32,6 @@ module core_reset (
     srst_n <= stage2 | assert1;
   end
 
-  // copy the clocked reset for the gate reset alone
-  // The clocked reset's own tree reaches thousands of registers, and the gate reset taken from it
-  // arrived at the ranging gate's enable after the gate's setup time at ss.
-  always_ff @(posedge clk) begin
-    gate_srst_n <= stage2 | assert1;
-  end
-
   // pass the raw reset in scan so that it stays controllable
   assign arst_n = scan_mode ? rst_in_n : stage2;
 
@@ -48,6 +40,6 @@ module core_reset (
   // high unless core_rst_n falls again within three edges of its release, so the gate reset changes
   // only on clock edges. In scan it is the asynchronous reset itself, the same net that the
   // simulator of the sign-off bench follows there.
-  assign gate_rst_n = arst_n | (gate_srst_n & ~scan_mode);
+  assign gate_rst_n = arst_n | (srst_n & ~scan_mode);
 
 endmodule

@@ -67,7 +67,7 @@ expect_miss capture_faults "length does not match" capture-faults SCAN_LENGTHS=t
 # A load of 1 pF on the clocked reset and on the synchronizer's last stage makes both parts miss.
 expect_miss reset_pin_paths "FAIL core_rst_n to mod_epoch" review-reset-pin-paths \
   RESET_PIN_PATHS_SDC=tests/cases/reset_pin_paths/late_resets.sdc CHECKS='$(BUILD)/checks/reset_pin_paths_case'
-expect_miss reset_pin_paths_gates "FAIL u_core_rst.gate_srst_n.* to u_ranging_gate" review-reset-pin-paths \
+expect_miss reset_pin_paths_gates "FAIL u_core_rst.srst_n.* to u_ranging_gate" review-reset-pin-paths \
   RESET_PIN_PATHS_SDC=tests/cases/reset_pin_paths/late_resets.sdc CHECKS='$(BUILD)/checks/reset_pin_paths_case'
 # The reset phase cases pass only if the check fails on each bad input for that input's own reason.
 expect_pass reset_phase_cases "its short pulse and wide window overlays" reset-phase-cases

@@ -69,10 +69,10 @@ foreach gate [expr {[info exists ::env(PATHS_GATES)] ? $::env(PATHS_GATES) : {}}
   group_path enable_$gate -to [get_pins $gate/GATE]
 }
 
-# The gate reset is the one reset that its own clocked register reaches, so its pins are the reset
+# The gate reset is the one reset that the clocked reset register reaches, so its pins are the reset
 # pins that the register's output reaches through logic, without passing a register.
 set gate_reset_pins {}
-set clocked [get_cells -quiet {u_core_rst.gate_srst_n*}]
+set clocked [get_cells -quiet {u_core_rst.srst_n*}]
 if {[llength $clocked] == 1} {
   set seen [dict create]
   set frontier [get_nets -of_objects [get_pins -of_objects $clocked -filter "direction == output"]]

@@ -32,12 +32,12 @@ if {$delay eq "max"} {
   }
 }
 
-# Report the gate reset's assertion into each gate's enable, from the gate reset register that
+# Report the gate reset's assertion into each gate's enable, from the clocked reset register that
 # launches it and from the core reset port through the asynchronous stage, and fail on a path that
 # misses.
-set clocked [get_cells -quiet {u_core_rst.gate_srst_n*}]
+set clocked [get_cells -quiet {u_core_rst.srst_n*}]
 if {[llength $clocked] != 1} {
-  fail "no single gate reset register u_core_rst.gate_srst_n"
+  fail "no single clocked reset register u_core_rst.srst_n"
 }
 # The constraints drop the hold checks of the asynchronous reset ports, so the port is timed for setup
 # alone.
