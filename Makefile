@@ -138,7 +138,7 @@ cts: $(RESULTS)/4_cts.odb
 
 # global route and antennas
 $(STAMPS)/grt.sum: FORCE $(RESULTS)/4_cts.odb
-	$(call stamp,$(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc flow/grt_pre.tcl flow/grt_post.tcl flow/clock_pads.tcl flow/pin_resets.tcl,$(call settings,routing))
+	$(call stamp,$(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc flow/grt_pre.tcl flow/grt_post.tcl flow/clock_pads.tcl flow/pin_resets.tcl flow/gate_reset_branch.tcl,$(call settings,routing))
 
 $(RESULTS)/5_1_grt.odb: $(STAMPS)/grt.sum
 	$(ORFS) do-5_1_grt

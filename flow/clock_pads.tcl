@@ -21,6 +21,9 @@ proc register_arrival {inst} {
   set latest 0.0
   foreach iterm [pad_sinks [[pad_output $inst] getNet]] {
     set sink [$iterm getInst]
+    if {[string match sky130_sram_* [[$sink getMaster] getName]]} {
+      continue
+    }
     if {[string match *dlclkp* [[$sink getMaster] getName]] || [string match clk_* [$sink getName]]} {
       set arrival [register_arrival $sink]
     } else {
@@ -34,7 +37,7 @@ proc register_arrival {inst} {
 # Pad the leaves, and the gates that hang on a large gate's driver in place of leaves, whose
 # registers would otherwise stay the earliest of the tree.
 proc pad_base {inst} {
-  return [string map {. _ [ _ ] _ \\ {}} [$inst getName]]
+  return [string map {. _ [ _ ] _ \$ _ \\ {}} [$inst getName]]
 }
 
 proc pad_input {inst} {
@@ -42,10 +45,31 @@ proc pad_input {inst} {
   return [expr {$pin eq "NULL" ? [$inst findITerm CLK] : $pin}]
 }
 
+# Pad the gates beside an SRAM's gate one by one rather than their leaf, since the SRAM's clock pin
+# comes latest on such a leaf but is timed by the macro's own paths and not counted in the skew.
+proc drives_sram {inst} {
+  foreach iterm [pad_sinks [[pad_output $inst] getNet]] {
+    if {[string match sky130_sram_* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
 set leaves {}
 foreach inst [$block getInsts] {
   if {[regexp {^clk_.*_leaf_[0-9]+$} [$inst getName]]} {
-    lappend leaves $inst
+    set gates [lmap iterm [pad_sinks [[pad_output $inst] getNet]] {expr {[string match *dlclkp* [[[$iterm getInst] getMaster] getName]] ? [$iterm getInst] : [continue]}}]
+    set beside_sram [lmap gate $gates {expr {[drives_sram $gate] ? $gate : [continue]}}]
+    if {[llength $beside_sram] == 0} {
+      lappend leaves $inst
+    } else {
+      foreach gate $gates {
+        if {$gate ni $beside_sram} {
+          lappend leaves $gate
+        }
+      }
+    }
   } elseif {[string match *dlclkp* [[$inst getMaster] getName]]} {
     set net [[$inst findITerm CLK] getNet]
     if {$net ne "NULL" && [regexp {^clk_.*_driver_net$} [$net getName]]} {

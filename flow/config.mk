@@ -161,6 +161,11 @@ export PIN_RESET_REGISTERS = u_epoch.lb_adc_en$$* u_epoch.mod_epoch* u_epoch.mod
 export PIN_RESET_BUFFER = sky130_fd_sc_hd__buf_16
 export PIN_RESET_INVERTER = sky130_fd_sc_hd__inv_16
 export PIN_RESET_REPEAT_UM = 600
+# Drive the gate reset's clocked term from the clocked reset register through a branch of its own
+# (flow/gate_reset_branch.tcl).
+export GATE_RESET_SOURCE = u_core_rst.srst_n$$*
+export GATE_RESET_BUFFER = sky130_fd_sc_hd__buf_8
+export GATE_RESET_INVERTER = sky130_fd_sc_hd__inv_8
 # Pad the core_clk leaves once more on the detailed routes, timed with the kit's max extraction rules
 # as the clock tree check times them (flow/drt_post.tcl).
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/drt_post.tcl

@@ -22,6 +22,12 @@ foreach inst [[ord::get_db_block] getInsts] {
   if {[llength $sinks] == 0 || [llength $sinks] > $::env(CLOCK_GATED_NET_MIN_SINKS)} {
     continue
   }
+
+  # Leave an SRAM's gate where placement drew it, beside the macro's clock pin, since a macro's
+  # location is its corner and not its pin.
+  if {[lsearch -exact [lmap iterm $sinks {[[$iterm getInst] getMaster] isBlock}] 1] >= 0} {
+    continue
+  }
   set sum_x 0
   set sum_y 0
   foreach iterm $sinks {
