@@ -81,6 +81,25 @@ proc large_gate {iterm} {
 set ::trunk_cells {}
 set ::trunk_nets {}
 
+# Tell the kind of leaf that a gate sits on: gates that drive their registers through a buffer of
+# their own, and SRAM gates, sit on leaves apart from the other gates, so that each leaf's sinks
+# come out together and the pads can balance the leaf as a whole.
+proc gate_kind {inst} {
+  set net [[$inst findITerm GCLK] getNet]
+  if {$net eq "NULL"} {
+    return gate
+  }
+  foreach iterm [sinks_of $net NULL] {
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      return macro_gate
+    }
+    if {[string match clk_*_buffer [[$iterm getInst] getName]]} {
+      return buffered_gate
+    }
+  }
+  return gate
+}
+
 # Build the other clocks' trees first, with core_clk left out, so that the tree builder balances each
 # of them as a whole, gated branches included. The constraints are read again afterwards.
 delete_clock [get_clocks core_clk]
@@ -292,7 +311,7 @@ foreach {label spine_net sinks offset} [list ranging $riser_net(ranging) $rangin
       puts "clock trunk: $label spine drives the gate [[$sink getInst] getName], on [llength $leaves] leaves and $nested gates"
       continue
     } elseif {[string match *dlclkp* [[$inst getMaster] getName]]} {
-      set kind gate
+      set kind [gate_kind $inst]
     } else {
       set kind register
     }
@@ -300,16 +319,18 @@ foreach {label spine_net sinks offset} [list ranging $riser_net(ranging) $rangin
   }
 
   for {set column 0} {$column < $columns} {incr column} {
-    if {![dict exists $column_sinks $column,gate] && ![dict exists $column_sinks $column,register]} {
+    if {[llength [dict keys $column_sinks $column,*]] == 0} {
       continue
     }
     set report "clock trunk: $label column $column"
     set loads {}
 
-    if {[dict exists $column_sinks $column,gate]} {
-      set leaves [build_leaves [dict get $column_sinks $column,gate] clk_${label}_${column}_gate]
-      set loads [concat $loads $leaves]
-      append report ", [llength [dict get $column_sinks $column,gate]] gates on [llength $leaves] leaves"
+    foreach kind {gate buffered_gate macro_gate} {
+      if {[dict exists $column_sinks $column,$kind]} {
+        set leaves [build_leaves [dict get $column_sinks $column,$kind] clk_${label}_${column}_$kind]
+        set loads [concat $loads $leaves]
+        append report ", [llength [dict get $column_sinks $column,$kind]] [string map {_ { }} $kind]s on [llength $leaves] leaves"
+      }
     }
 
     if {[dict exists $column_sinks $column,register]} {
