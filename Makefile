@@ -372,7 +372,7 @@ POWER_JUDGED_CORNER := ss_100C_1v60
 POWER_CORNERS := ss_100C_1v60 tt_025C_1v80
 GATED_SHARE_MIN_PCT := 85
 
-.PHONY: spares unloaded-cells detours lane-spread clock-tree gated-share idle-power power-breakdown sram-slew sram-edges scan-shift xcheck check-scripts own-checks formal formal-corr-tap formal-discriminator worst-paths boundary-model
+.PHONY: review-macro-gate-reach spares unloaded-cells detours lane-spread clock-tree gated-share idle-power power-breakdown sram-slew sram-edges scan-shift xcheck check-scripts own-checks formal formal-corr-tap formal-discriminator worst-paths boundary-model
 
 # Time every ADC lane at each corner, one session a corner.
 LANE_SPREAD_SDC ?= constraints/func.sdc
@@ -543,7 +543,7 @@ spares:
 	  $(VIEW_EXE) -exit -no_init scripts/spare_report.tcl > $(CHECKS)/spares.log 2>&1; \
 	status=$$?; grep -v -E "^\[|^(OpenROAD|Features|This program|Components) |^spares: reading" $(CHECKS)/spares.log; exit $$status
 
-own-checks: spares unloaded-cells lane-spread clock-tree gated-share idle-power sram-slew sram-edges scan-shift xcheck gate-probe boundary-model reset-phase review-reset-pin-paths
+own-checks: spares unloaded-cells lane-spread clock-tree gated-share idle-power sram-slew sram-edges scan-shift xcheck gate-probe boundary-model reset-phase review-reset-pin-paths review-macro-gate-reach
 
 # Report the worst path of each path group, setup at ss and hold at ff, in each mode, for the run records.
 # the free-clock gates whose enables take the gate reset
@@ -575,6 +575,20 @@ review-reset-pin-paths:
 	  grep -E "^(reset_pin_paths|Error)" $(CHECKS)/reset_pin_paths.$$1.log | grep -v "^reset_pin_paths: reading"; \
 	done; \
 	exit $$status
+
+# Measure each SRAM's clock gate against the macro's clk0 pin, which the plan's macro clock timing
+# takes as adjacent. MACRO_GATE_DEF_EDIT names a sed script that edits the routed DEF first.
+MACRO_GATE_DEF_EDIT ?=
+review-macro-gate-reach:
+	@mkdir -p $(CHECKS)
+	@def=$(abspath $(ROUTED_DEF)); \
+	if [ -n "$(MACRO_GATE_DEF_EDIT)" ]; then \
+	  sed -f $(MACRO_GATE_DEF_EDIT) $$def > $(CHECKS)/macro_gate_edited.def; def=$(abspath $(CHECKS))/macro_gate_edited.def; \
+	  echo "review-macro-gate-reach: $(ROUTED_DEF) edited by $(MACRO_GATE_DEF_EDIT)"; \
+	fi; \
+	CHECK_PLATFORM=$(PLATFORM_DIR) CHECK_KIT=$(KIT) CHECK_DEF=$$def \
+	  $(VIEW_EXE) -exit -no_init tests/review/macro_gate_reach.tcl > $(CHECKS)/macro_gate_reach.log 2>&1; \
+	status=$$?; grep -E "^(macro_gate_reach|Error)" $(CHECKS)/macro_gate_reach.log | grep -v "reading"; exit $$status
 
 # Time the boundary of each corner and mode once through the model and once through the routed netlist
 # with the corner's parasitics, under the mode's clocks, case analysis, drive, load and derates, and

@@ -62,6 +62,7 @@ expect_miss sram_edges_held "with no deselecting edge after them" sram-edges \
 expect_miss sram_slew "pin groups over 0.040" sram-slew SRAM_INPUT_SLEW_NS=0.04
 expect_miss spares "has inputs not tied" spares SPARES_DEF_EDIT=tests/cases/spares/untied_input.sed
 expect_miss unloaded_cells "cell .* drives nothing" unloaded-cells UNLOADED_DEF_EDIT=tests/cases/unloaded_cells/open_port.sed
+expect_miss macro_gate_reach "macro gates more than" review-macro-gate-reach MACRO_GATE_DEF_EDIT=tests/cases/macro_gate_reach/far_gate.sed
 expect_miss spares_used "has an open input" spares SPARES_DEF_EDIT=tests/cases/spares/used_open_input.sed
 expect_miss capture_faults "length does not match" capture-faults SCAN_LENGTHS=tests/cases/capture_faults/short_chain.log
 # A load of 1 pF on the clocked reset and on the synchronizer's last stage makes both parts miss.
