@@ -407,10 +407,16 @@ With the reset arcs on, the timer also follows the gate reset's assertion into
 the enables, from the clocked reset register and from core_rst_n through the
 synchronizer. ``make review-reset-pin-paths`` fails on any of these paths that
 misses, at ss for setup and at ff for hold, and on a core_clk output pin that
-falls later than 6.5 ns after core_rst_n. On run 45 the pins fall 4.449, 4.946
-and 5.029 ns after core_rst_n, and one path, from the clocked reset through
-the gate reset into the ranging gate's enable, misses by 0.143 ns at ss, which
-stays open.
+falls later than 6.5 ns after core_rst_n. Repair builds the clocked reset's
+tree for slew and load alone, and on run 45 it left the gate reset's logic
+eight buffers down that tree, so the path from the clocked reset register
+through the gate reset into the ranging gate's enable missed by 0.143 ns at
+ss. After the clock tree the flow therefore drives the gate reset's input from
+the clocked reset register through a branch of its own, a buf_8, or an inv_8
+where the tree carries the reset inverted (``flow/gate_reset_branch.tcl``).
+On run 46 the pins fall 3.993, 4.972 and 4.630 ns after core_rst_n, and the
+paths into the three enables have at least +2.042 ns of setup slack at ss and
++0.963 ns of hold slack at ff.
 
 Correlator gates. The correlator instantiates its own gates through the
 ``clock_gate`` wrapper, one for each tap group slot and one for each group
@@ -508,13 +514,21 @@ ss_100C_1v60 with the 5% late derate. The trunk aims at 3.0 ns and 0.4 ns of
 skew, which keeps 0.5 ns of the limit for the chip top's own tree. core_clk
 enters at the south edge at x = 725 um, and the logic band lies between the
 macro rows, from y = 441 to 905 um, 1,957 um wide. Every register sees six
-levels between the pin and its clock pin: Before the trunk is built, each clock gate that drives
+levels between the pin and its clock pin, or seven behind a gate with a buffer
+of its own (below). Before the trunk is built, each clock gate that drives
 its registers straight is moved to the centre of those registers, since sign-off
 holds every register clock pin to 150 ps of slew at tt, and gates left at one
 edge of a spread group of release 2.0's placement reached 168 ps. A gate whose
 registers span more than 100 um, or that drives 12 or more (the tap upper
 gates drive 13 since their pending step), drives them through a clkbuf_8 of
-its own beside it.
+its own beside it (67 gates on run 46). An SRAM's gate is not moved, because a
+macro's location is its corner and not its clk0 pin, and the net weight keeps
+the gate beside the pin (19 to 33 um on run 46). In each column of the trunk,
+the gates with a buffer of their own and the SRAM gates sit on leaves apart
+from the other gates, so that the registers behind one leaf come out together
+and the pads below can balance the leaf as a whole. On run 45, with all of a
+column's gates on shared leaves, the unbuffered gates beside a buffered one
+came out 0.2 ns early and set the skew.
 
 .. list-table::
    :header-rows: 1
@@ -553,6 +567,10 @@ its own beside it.
      - among its registers, or drawn to its macro's clk0 pin by the same net
        weight
      - at most 8 registers, 12 for an upper gate, or one macro
+   * - 7
+     - the buffer (clkbuf_8) of a gate whose registers are spread or many
+     - the centre of the gate's registers
+     - the gate's registers
 
 The ranging gate and the head sit side by side, so both branches take the same
 wire from the pin, and the head's delay stands in for the gate's. A stage of
@@ -561,10 +579,15 @@ adds about 0.45 ns over levels 1 and 2, so the six levels come to 2.7 to
 3.0 ns. The loads of the columns differ fourfold (6 to 185 gates), which
 would give skew of 0.9 ns. Leaves that come early therefore get small
 buffers (clkbuf_2, about 0.15 ns each) in front, towards the 90th
-percentile of the leaves' estimated arrivals, up to three at placement and up
-to three more on the global routes, and a leaf more than 0.05 ns late loses a
-pad or takes the next size. In run 40, 10 leaves carry four pads and one
-carries five. The trunk's nets from the riser to the taps are routed at twice
+percentile of the leaves' estimated arrivals, up to three in each of three
+passes (after the tree, on the global routes, and on the extracted detailed
+routes in ``flow/drt_post.tcl``), and a leaf more than 0.05 ns late loses a
+pad or takes the next size. A leaf's arrival is that of the latest register
+behind it. SRAM clock pins are left out, because the macros' own setup and
+hold paths time them and the skew does not count them, and where a leaf drives
+an SRAM gate its other gates are padded one by one. On run 46, 437 leaves and
+gates carry 938 pads: 206 carry one, 68 two, 105 three, 34 four and 24 five
+to seven. The trunk's nets from the riser to the taps are routed at twice
 the width and spacing. The script is ``flow/clock_trunk.tcl``, and the padding
 is ``flow/clock_pads.tcl``. The run records give the measured levels and
 delays (``runs/18_clock_trunk.rst``), and the balancing schemes that release
@@ -1633,8 +1656,12 @@ tree. Repair builds the core reset's tree for slew and load alone, since the
 timer does not follow the reset's assertion through the registers' reset arcs,
 and on the first layouts of this release it left these three registers ten or
 more buffers deep. After the clock tree, the flow takes their clears off the
-tree and drives each from its root through a buf_8 of its own, with a buf_8
-repeater halfway to a register more than 600 um away (``flow/pin_resets.tcl``). Bounds on these paths in the flow's
+tree and drives each from its root through a buf_16 of its own, or an inv_16
+where the tree's head carries the clear inverted, as it does in this netlist,
+with a buf_16 repeater halfway to a register more than 600 um away
+(``flow/pin_resets.tcl``). The branch is kept from later repair, which sees no
+timed path through a clear, so sign-off's electrical check is its only slew
+check. Bounds on these paths in the flow's
 constraints were tried first. Repair keeps its setup margin on such bounds
 too, and works from the worst end, so a bound that it could not reach left
 every other path short of its margin (setup +0.146 ns at sign-off in one

@@ -222,9 +222,9 @@ module twtt
   assign scan_out = '0;
 
   // synchronize core reset
-  // The clocked reset and the gate reset are asserted on the second clock edge after core_rst_n
-  // falls. The gate reset is released with the asynchronous reset and the clocked reset one edge
-  // later.
+  // The clocked reset and the gate reset are asserted on the second or third clock edge after
+  // core_rst_n falls, by how assert1 settles. The gate reset is released with the asynchronous reset
+  // and the clocked reset one edge later.
   core_reset u_core_rst (
     .clk        (core_clk),
     .rst_in_n   (core_rst_n),
