@@ -19,7 +19,7 @@ foreach {name value} $::env(SYNTH_PARAMETERS) {
   lappend parameters -parameter $name=$value
 }
 # Name the reset ports. Without them synthesis did not follow the core reset through its
-# synchronizer, whose first stage waits for the clocked reset, and turned 630 fewer register bits
+# synchronizer, and turned 630 fewer register bits
 # into clock gates (523 gates for 3,958 bits, against 625 for 4,581).
 set_reset_inputs {core_rst_n rx_rst_n lb_rst_n hresetn}
 read_rtl -top $::env(SYNTH_TOP) {*}$parameters {*}$::env(SYNTH_FILES)
