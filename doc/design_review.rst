@@ -808,10 +808,15 @@ laid out afresh in all layers. Row RS1 is the finding that started it.
        lb_adc_en's port has its own register on the asynchronous reset in
        place of the AND gate at the pin. The filter's phase, sweep flag and
        reject strobe take the clocked reset synchronously. On run 45 the reset
-       arcs give -0.143 ns from the clocked reset into the ranging gate's
-       enable, through the clocked reset's tree ahead of the gate reset's
-       logic; a register of its own for the gate reset's clocked term is the
-       fix, and it is not made (open).
+       arcs gave -0.143 ns from the clocked reset into the ranging gate's
+       enable, through eight buffers of the clocked reset's tree ahead of the
+       gate reset's logic. A register of its own for the gate reset's clocked
+       term was tried, but with it the locked bench's core reset in scan mode
+       never started an epoch in sign-off's gate-level simulation of either
+       netlist, so the RTL keeps the one register and the flow drives the gate
+       reset's input from it through a branch of its own
+       (``flow/gate_reset_branch.tcl``). On run 46 the path has +2.042 ns at
+       ss and +2.355 ns of hold slack at ff. Closed.
      - ``make review-reset-pin-paths``, which now fails on any reset path
        into a gate enable that misses; ``make review-gate-reset-edges``;
        ``make reset-phase``
@@ -865,10 +870,12 @@ its phase or no edge sees the gate reset.
        against 6.5 ns. Release 1.5 met the bound with a hand ECO that
        release 2.0 no longer has (row GR2).
      - After the clock tree the flow drives each of the three registers'
-       clears from the core reset tree's root through a buf_8 of its own, with
-       a repeater halfway to a far register, and keeps the registers of
-       lb_adc_en and mod_chip beside their pins. On run 45 the pins fall 4.449,
-       4.946 and 5.029 ns after core_rst_n at ss.
+       clears from the core reset tree's root through a buf_16 of its own, or
+       an inv_16 where the tree's head carries the clear inverted (as in this
+       netlist), with a buf_16 repeater halfway to a register more than 600 um
+       away, and keeps the registers of lb_adc_en and mod_chip beside their
+       pins. On run 46 the pins fall 3.993, 4.972 and 4.630 ns after
+       core_rst_n at ss.
      - ``make review-reset-pin-paths``
    * - RS4
      - low
@@ -980,13 +987,100 @@ release 2.0, on release 1.5's RTL and on the fix. Not run: the full reset
 phase check, ``check-scripts``, other sign-off checks, gate-level simulation,
 mutants, coverage, formal, equivalence and the power checks.
 
+A second fresh reader then reviewed the RTL and flow changes made after that
+reading: ``core_reset.sv`` in its final form, with a trial copy of the clocked
+reset register for the gate reset (later taken out, row RS1), the epoch timer's
+lb_adc_en register, and the flow scripts that change the netlist after
+synthesis (``flow/pin_resets.tcl``, ``flow/gate_centres.tcl``,
+``flow/drt_post.tcl``, ``flow/clock_pads.tcl`` and ``flow/grt_post.tcl``). No
+fault was found in the RTL: the gate reset changes only on core_clk edges in
+the functional mode and is core_rst_n itself in scan, and every reset stays
+controllable in scan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - id
+     - severity
+     - failing case
+     - what was done
+     - covered by
+   * - RS13
+     - medium
+     - ``flow/gate_centres.tcl`` moved every gate of up to 16 sinks to the
+       mean of its sinks' locations, the six SRAM gates among them, and a
+       macro's location is its corner, not its clk0 pin. On run 45 four of the
+       six gates stood 387 to 702 um from their pins, against the plan's
+       macro clock timing with the gate beside the pin on about 10 fF of wire.
+       Sign-off passed, so margin was lost rather than a check failed.
+     - The script leaves a gate that drives a macro where placement put it.
+       On run 46 the gates stand 19 to 33 um from their pins.
+     - ``make review-macro-gate-reach`` (own checks; fails on run 45's DEF and
+       on its bad case)
+   * - RS14
+     - low
+     - ``flow/pin_resets.tcl`` keeps later repair off the branches it builds,
+       so their slew rests on the fixed buf_16 or inv_16 and one repeater past
+       600 um. The integration notes gave mod_chip's clear pin at 1.001 ns
+       against 1 ns at ss on a trial layout that they named run 45, while run
+       45's sign-off record gave electrical 19 of 19.
+     - The integration notes name each figure's run, and one run number names
+       one layout. Sign-off's electrical check judges the branches on every
+       layout (19 of 19 on run 46). A repeater every 600 um was not added.
+     - sign-off's electrical check
+   * - RS15
+     - low
+     - The plan and row RS3 gave the output registers' reset branches as
+       buf_8, where the flow uses buf_16, or inv_16 where the tree's head
+       carries the clear inverted, as it does in this netlist.
+     - The plan and row RS3 say so.
+     - reading
+   * - RS16
+     - low
+     - The plan's clock tree text left out the buffer that
+       ``gate_centres.tcl`` puts behind a spread or large gate, and the third
+       pad pass on the detailed routes, and quoted run 40's pad counts.
+     - The plan gives the seventh level, the three passes with their bound
+       and run 46's pad counts.
+     - reading
+   * - RS17
+     - low
+     - ``twtt.sv`` said that the clocked and gate resets are asserted on the
+       second edge after core_rst_n falls, where it can be the third, and the
+       synthesis script said that the synchronizer's first stage waits for the
+       clocked reset, which it no longer does.
+     - Both comments are corrected.
+     - reading
+   * - RS18
+     - low
+     - The documents and the pending list did not follow the change to the gate
+       reset, and nothing on a layout showed the ranging gate's reset path
+       closed.
+     - The documents describe release 2.0 as laid out in run 46, and ``make
+       review-reset-pin-paths`` passes on it (row RS1).
+     - ``make review-reset-pin-paths``
+
+The reader read in full the statement of work, the plan's sections on clocks,
+resets, modes, clock gating, the epoch timer, the floorplan, slew after
+rerouting and the history controller's macro clock, the interface's ports and
+core reset, this review, the RTL history of ``core_reset.sv``, and the five flow
+scripts above with the flow configuration; and read in part the top, the
+elastic buffer, the filter, the trunk script, the synthesis script and the
+crossing entries. What was run: synthesis, the locked bench (18 of 18),
+``make xcheck``, ``make review-gate-reset-edges``, ``make formal``, a
+simulation of ``core_reset`` alone from random power-up states with 400
+random resets (not kept), and a small placement trial of
+``gate_centres.tcl`` with one macro in each orientation, on which the new
+check was seen to fail and pass. Not run by the reader: any layout of the
+block, the reset phase check, equivalence, gate-level simulation, scan and the
+capture faults.
+
 Not yet reviewed
 ----------------
 
-The RTL changes made after the review of release 2.0 read them, the gate
-reset's form ``arst_n | (srst_n & ~scan_mode)`` and the revert of row RS2's
-fix, and the flow changes of release 2.0 (``flow/pin_resets.tcl``,
-``flow/gate_centres.tcl``, ``flow/drt_post.tcl`` and the trunk's changes),
-have had no review reading. The trunk and the strap-end supply pins of release
+``flow/gate_reset_branch.tcl``, the leaves by kind in ``flow/clock_trunk.tcl``
+and the SRAM rule in ``flow/clock_pads.tcl``, which came after the second
+reading, have had no review reading. The trunk and the strap-end supply pins of release
 1.1, and the flow changes of release 1.2, were read in the round of releases
 1.3 and 1.4.
