@@ -45,8 +45,8 @@ proc pad_input {inst} {
   return [expr {$pin eq "NULL" ? [$inst findITerm CLK] : $pin}]
 }
 
-# Pad the gates beside an SRAM's gate one by one rather than their leaf, since the SRAM's clock pin
-# comes latest on such a leaf but is timed by the macro's own paths and not counted in the skew.
+# Leave out the leaves of SRAM gates, which the trunk builds apart from the other gates. An SRAM's
+# clock pin is timed by the macro's own setup and hold paths and is not counted in the skew.
 proc drives_sram {inst} {
   foreach iterm [pad_sinks [[pad_output $inst] getNet]] {
     if {[string match sky130_sram_* [[[$iterm getInst] getMaster] getName]]} {
@@ -60,15 +60,8 @@ set leaves {}
 foreach inst [$block getInsts] {
   if {[regexp {^clk_.*_leaf_[0-9]+$} [$inst getName]]} {
     set gates [lmap iterm [pad_sinks [[pad_output $inst] getNet]] {expr {[string match *dlclkp* [[[$iterm getInst] getMaster] getName]] ? [$iterm getInst] : [continue]}}]
-    set beside_sram [lmap gate $gates {expr {[drives_sram $gate] ? $gate : [continue]}}]
-    if {[llength $beside_sram] == 0} {
+    if {[lsearch -exact [lmap gate $gates {drives_sram $gate}] 1] < 0} {
       lappend leaves $inst
-    } else {
-      foreach gate $gates {
-        if {$gate ni $beside_sram} {
-          lappend leaves $gate
-        }
-      }
     }
   } elseif {[string match *dlclkp* [[$inst getMaster] getName]]} {
     set net [[$inst findITerm CLK] getNet]

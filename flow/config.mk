@@ -164,6 +164,8 @@ export PIN_RESET_REPEAT_UM = 600
 # Drive the gate reset's clocked term from the clocked reset register through a branch of its own
 # (flow/gate_reset_branch.tcl).
 export GATE_RESET_SOURCE = u_core_rst.srst_n$$*
+# the gate reset's one cell (arst_n | (srst_n & ~scan_mode)) takes the clocked reset on one input
+export GATE_RESET_INPUTS = 1
 export GATE_RESET_BUFFER = sky130_fd_sc_hd__buf_8
 export GATE_RESET_INVERTER = sky130_fd_sc_hd__inv_8
 # Pad the core_clk leaves once more on the detailed routes, timed with the kit's max extraction rules

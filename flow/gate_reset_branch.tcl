@@ -56,8 +56,8 @@ set source [$block findInst [lindex $found 0]]
 set root [output_net $source]
 lassign [$source getLocation] root_x root_y
 
-# Walk the clocked reset's tree through repeaters, and collect each logic input on it whose cell
-# drives a clear: those cells form the gate reset.
+# Walk the clocked reset's tree through repeaters, and collect each input of another cell on it whose
+# output reaches a clear through repeaters: those cells form the gate reset.
 set pins {}
 set frontier [list $root 0]
 while {[llength $frontier] > 0} {
@@ -74,8 +74,10 @@ while {[llength $frontier] > 0} {
     }
   }
 }
-if {[llength $pins] == 0} {
-  error "gate_reset_branch: no gate reset cell on the tree of [$source getName]"
+# Stop on any other count than the netlist's, since a cell that reached its clears only through
+# logic would be passed over without a word, and the path left on the tree.
+if {[llength $pins] / 2 != $::env(GATE_RESET_INPUTS)} {
+  error "gate_reset_branch: [expr {[llength $pins] / 2}] gate reset inputs on the tree of [$source getName], expected $::env(GATE_RESET_INPUTS)"
 }
 
 # one buffer, or an inverter where the tree carries the reset inverted, beside the register for
