@@ -166,6 +166,8 @@ export PIN_RESET_REPEAT_UM = 600
 export GATE_RESET_SOURCE = u_core_rst.srst_n$$*
 # the gate reset's one cell (arst_n | (srst_n & ~scan_mode)) takes the clocked reset on one input
 export GATE_RESET_INPUTS = 1
+# a register that the gate reset clears, which the branch script traces back to the cell it rewires
+export GATE_RESET_REGISTER = u_ranging_clock.hold$$*
 export GATE_RESET_BUFFER = sky130_fd_sc_hd__buf_8
 export GATE_RESET_INVERTER = sky130_fd_sc_hd__inv_8
 # Pad the core_clk leaves once more on the detailed routes, timed with the kit's max extraction rules

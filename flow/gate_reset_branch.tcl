@@ -80,6 +80,20 @@ if {[llength $pins] / 2 != $::env(GATE_RESET_INPUTS)} {
   error "gate_reset_branch: [expr {[llength $pins] / 2}] gate reset inputs on the tree of [$source getName], expected $::env(GATE_RESET_INPUTS)"
 }
 
+# Stop unless the cell found is the one that clears a register of the gate reset, traced back from
+# that register's clear through repeaters.
+set found [lsearch -all -inline -glob [lmap inst [$block getInsts] {$inst getName}] $::env(GATE_RESET_REGISTER)]
+if {[llength $found] != 1} {
+  error "gate_reset_branch: $::env(GATE_RESET_REGISTER) matches [llength $found] cells"
+}
+set net [[[$block findInst [lindex $found 0]] findITerm RESET_B] getNet]
+while {[set driver [reset_driver $net]] ne "NULL" && [is_repeater [$driver getInst]]} {
+  set net [[[$driver getInst] findITerm A] getNet]
+}
+if {$driver eq "NULL" || [$driver getInst] ni [lmap {pin inverted} $pins {$pin getInst}]} {
+  error "gate_reset_branch: the clear of [lindex $found 0] is not driven by a gate reset cell on the tree"
+}
+
 # one buffer, or an inverter where the tree carries the reset inverted, beside the register for
 # each gate reset input
 set released {}
