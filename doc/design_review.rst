@@ -1076,11 +1076,72 @@ check was seen to fail and pass. Not run by the reader: any layout of the
 block, the reset phase check, equivalence, gate-level simulation, scan and the
 capture faults.
 
+A third fresh reader then read the three flow changes made after the second
+reading: ``flow/gate_reset_branch.tcl``, the leaves by kind in
+``flow/clock_trunk.tcl`` and the SRAM rule in ``flow/clock_pads.tcl``. None of
+them changes function, scan, reset behaviour or the crossings' structure. The
+reader laid the block out again from the same commit and got run 46's figures
+exactly (insertion 3.289 ns, skew 0.295 ns, reset paths +2.042 ns at ss and
++0.963 ns at ff, macro gates 19.3 to 32.6 um from their pins, no unloaded
+cell, sign-off's electrical, slack, clocks and crossings checks passed), and
+ran the branch script on three made-up netlists (two inputs of one cell on
+the tree, clock buffers on the tree, a repeater shared by two inputs).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - id
+     - severity
+     - failing case
+     - what was done
+     - covered by
+   * - RS19
+     - low
+     - ``flow/clock_pads.tcl`` padded the gates beside an SRAM gate one by
+       one, but the trunk now puts every SRAM gate on a leaf of its own (six
+       gates on four leaves in run 46), so that branch was never taken, and
+       its comment gave a reason that no longer held.
+     - The script leaves the SRAM gates' leaves unpadded without the branch,
+       and the plan and the comment say so. The routed DEF of run 46 is
+       unchanged, byte for byte.
+     - ``make clock-tree``; reading
+   * - RS20
+     - low
+     - A gate on a large gate's driver that takes a pad in one pass hangs on
+       the pad's net afterwards, so the later passes no longer select it. On
+       run 46, 16 of the 64 such gates carry one pad that no later pass
+       revised.
+     - Not changed: the skew is 0.294 ns against 0.4 ns. The plan says so.
+       Open.
+     - ``make clock-tree``
+   * - RS21
+     - low
+     - ``flow/gate_reset_branch.tcl`` stopped only when it found no gate
+       reset input. Had synthesis built the gate reset so that its input on
+       the tree reached the clears only through logic, while another cell on
+       the tree drove a clear, the script would have rewired that cell
+       without a word (shown on a made-up tree).
+     - The script stops on any count of inputs other than the netlist's one,
+       and unless the cell it rewires is the one that clears
+       ``u_ranging_clock.hold``, traced back from that register's clear. Both
+       stops were seen to fire (two inputs expected; mod_epoch's register,
+       which the asynchronous reset clears, named instead). The routed DEF is
+       unchanged.
+     - the flow; ``make review-reset-pin-paths``
+   * - RS22
+     - low
+     - The plan and rows RS1, RS13, RS14 and RS18 gave run 46's figures
+       before the run table, its record and the pending list had them, and
+       the plan's pad counts mixed leaves with leaves and gates.
+     - The run table, ``runs/26_release.rst`` and ``signoff/pending`` give
+       run 46, and the plan counts 938 pads on 453 leaves and gates.
+     - reading
+
 Not yet reviewed
 ----------------
 
-``flow/gate_reset_branch.tcl``, the leaves by kind in ``flow/clock_trunk.tcl``
-and the SRAM rule in ``flow/clock_pads.tcl``, which came after the second
-reading, have had no review reading. The trunk and the strap-end supply pins of release
+The changes that answer rows RS19 and RS21 came after the third reading and
+have had no review reading. The trunk and the strap-end supply pins of release
 1.1, and the flow changes of release 1.2, were read in the round of releases
 1.3 and 1.4.

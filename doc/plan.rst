@@ -583,11 +583,12 @@ percentile of the leaves' estimated arrivals, up to three in each of three
 passes (after the tree, on the global routes, and on the extracted detailed
 routes in ``flow/drt_post.tcl``), and a leaf more than 0.05 ns late loses a
 pad or takes the next size. A leaf's arrival is that of the latest register
-behind it. SRAM clock pins are left out, because the macros' own setup and
-hold paths time them and the skew does not count them, and where a leaf drives
-an SRAM gate its other gates are padded one by one. On run 46, 437 leaves and
-gates carry 938 pads: 206 carry one, 68 two, 105 three, 34 four and 24 five
-to seven. The trunk's nets from the riser to the taps are routed at twice
+behind it. The leaves of SRAM gates are not padded, because the macros' own
+setup and hold paths time their clock pins and the skew does not count them.
+On run 46, 938 pads stand in front of 453 leaves and gates: 222 carry one,
+68 two, 105 three, 34 four and 24 five to seven. A gate on a large gate's
+driver that takes a pad in one pass drops out of the later passes, since its
+clock pin then hangs on the pad's net (review row RS20). The trunk's nets from the riser to the taps are routed at twice
 the width and spacing. The script is ``flow/clock_trunk.tcl``, and the padding
 is ``flow/clock_pads.tcl``. The run records give the measured levels and
 delays (``runs/18_clock_trunk.rst``), and the balancing schemes that release
