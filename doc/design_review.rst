@@ -1112,7 +1112,7 @@ the tree, clock buffers on the tree, a repeater shared by two inputs).
        the pad's net afterwards, so the later passes no longer select it. On
        run 46, 16 of the 64 such gates carry one pad that no later pass
        revised.
-     - Not changed: the skew is 0.294 ns against 0.4 ns. The plan says so.
+     - Not changed: the skew is 0.295 ns against 0.4 ns. The plan says so.
        Open.
      - ``make clock-tree``
    * - RS21
