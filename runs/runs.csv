@@ -44,3 +44,4 @@ run,record,stage,num_taps,wns_core_clk_ns,tns_ns,hold_ns,overflow_tracks,drc,cel
 43,26_release.rst,slack,32,1.176,0.000,0.126,,,,34982,
 44,26_release.rst,slack,32,0.678,0.000,0.102,,,,31617,
 45,26_release.rst,signoff,32,1.307,0.000,0.085,,0,488310,32732,41440
+46,26_release.rst,signoff,32,1.217,0.000,0.090,,0,488350,32732,41593
