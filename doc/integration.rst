@@ -3,11 +3,7 @@ Integration notes
 
 ``twtt`` reaches the chip top as a hard macro. You place it, connect its two
 supplies and its 163 signal pins, time the chip with its models and run its scan
-chains. The pin positions, the boundary slacks, the IR drop and the clock
-figures with sign-off's parasitics were measured on a trial layout of release
-2.0 with the same floorplan, before its last clock and reset-branch changes,
-and were not measured again on run 45. Every other figure here was measured on
-the layout of release 2.0 (run 45)
+chains. Every figure here was measured on the layout of release 2.0 (run 46)
 unless it names another source. ``make views`` writes the hand-off files into
 ``build/twtt/handoff``, and the abstract and the six models are also committed
 in ``views/``:
@@ -44,7 +40,7 @@ budgets count from the same point as in `Timing at the boundary`_.
 Outline and pins
 ----------------
 
-The die is 2,005.88 by 1,336.92 um (2,681,701 um2, aspect 1.501), with its
+The die is 2,005.88 by 1,336.92 um (2,681,701 um2, aspect 1.500), with its
 origin at the lower left corner (``FOREIGN twtt 0 0``). The core lies at least
 15 um inside the die edges. That margin holds no rows, and the pins sit on the
 die edge. The positions below are pin centres in the abstract, and the DEF of
@@ -75,26 +71,29 @@ of 0.14 by 0.485 um.
      - rx_rst_n, rx_q[9] to rx_q[0], rx_fclk, rx_i[0] to rx_i[9], rx_ovr
      - 5.44 um
      - y = 723.86 (rx_rst_n) to 843.54 (rx_ovr), rx_fclk at 783.70
-   * - modulator and PPS
+   * - PPS and modulator
      - east, met3
-     - mod_chip, mod_epoch, pps_in
-     - 1.36 um, then 43.52 um
-     - y = 692.58 (mod_chip) to 737.46 (pps_in), mod_epoch at 693.94
+     - pps_in, mod_epoch, mod_chip
+     - 88.40 um, then 55.76 um
+     - y = 760.58 (pps_in) to 904.74 (mod_chip), mod_epoch at 848.98
    * - AHB-Lite and irq, 93 pins
      - north, met2
-     - as the pin placer chose, not by bus: 7 pins from hwdata[18] to
-       htrans[0], then after a gap of 39.6 um 86 pins from hrdata[19] to
-       hsize[1], with gaps of 2.76 um after hrdata[18] and hrdata[20]
+     - as the pin placer chose, not by bus: 67 pins from haddr[10] to
+       hrdata[25], then 14 pins with gaps of up to 8.28 um from hwdata[13]
+       to hrdata[17], then after a gap of 17.48 um 12 pins from hrdata[5]
+       to hwdata[18]
      - 0.92 um
-     - x = 1,403.23 (hwdata[18]) to 1,530.19 (hsize[1]), hclk at 1,493.39,
-       irq at 1,497.99, hresetn at 1,519.15
+     - x = 1,402.31 (haddr[10]) to 1,530.19 (hwdata[18]), hresetn at
+       1,439.11, irq at 1,457.51, hclk at 1,458.43
    * - core clock, core reset and scan, 20 pins
      - south, met2
-     - scan_in[7], scan_out[7], scan_mode, then after a gap of 23.0 um
-       core_clk, scan_en, scan_in[0] to scan_in[6], scan_out[0] to
-       scan_out[6], core_rst_n
-     - 0.92 um
-     - x = 698.51 (scan_in[7]) to 738.07 (core_rst_n), core_clk at 723.35
+     - scan_in[7], scan_out[7], scan_in[5], scan_out[4], scan_mode, then
+       after a gap of 20.24 um core_clk, scan_en, scan_in[3], scan_in[0],
+       scan_in[6], scan_out[5], scan_out[6], scan_out[1], scan_in[2],
+       scan_out[0], scan_in[1], scan_in[4], scan_out[3], core_rst_n,
+       scan_out[2]
+     - 0.92 um, 3.68 um before scan_mode
+     - x = 698.51 (scan_in[7]) to 738.07 (scan_out[2]), core_clk at 725.19
 
 Each ADC lane group is centred on its forwarded clock pin, as the
 specification asks. Read the exact position of any AHB pin from the abstract.
@@ -117,7 +116,7 @@ start. For you the following changed:
 
    * - view
      - release 1.5 (run 42)
-     - release 2.0 (run 45)
+     - release 2.0 (run 46)
    * - outline
      - 2,005.42 by 1,336.92 um
      - 2,005.88 by 1,336.92 um, 0.46 um wider
@@ -127,11 +126,12 @@ start. For you the following changed:
    * - east, north and south pins
      - east pins at y = 771.46 to 786.42 um, north pins from
        x = 1,402.31 um, south pins in another order
-     - all 116 placed again, most in a new order (see `Outline and pins`_),
-       east pins at y = 692.58 to 737.46 um; only hwrite kept its position
+     - 112 placed again, most in a new order (see `Outline and pins`_),
+       with the east pins at y = 760.58 to 904.74 um. haddr[10] to
+       haddr[13] kept their positions.
    * - supply pins
      - 94 VDD and 96 VSS on met5, east column at x = 2,003.82 to 2,005.42 um
-     - the same pins at the same heights, east column at x = 2,005.20 to
+     - the same pins at the same heights, east column at x = 2,004.28 to
        2,005.88 um
    * - blockages of the abstract
      - li1 and met1 to met5 over the whole die
@@ -200,13 +200,13 @@ levels above it together, because their drops add. The block's share is 1.0%
 sign-off holds the block to it. The other 2.0% (36 mV) is left to your grid,
 from the chip's supply pads to the block's pins.
 
-Sign-off's static IR-drop analysis of run 45 takes 49.3 mW at 1.8 V (the
+Sign-off's static IR-drop analysis of run 46 takes 49.9 mW at 1.8 V (the
 cells' power over the whole workload at tt and 5 mW for each macro), with
 ideal supplies at every pin on both edges. The worst drop inside the block is
-2.16 mV (0.12%) on VDD and 2.04 mV (0.11%) on VSS, both at the clock spine
-near the centre of the die, well within the block's 18 mV. Of the 27.4 mA,
-15.0 mA enter through the west pins and 12.4 mA through the east pins, and no
-pin carries more than 1.53 mA on VDD or 1.67 mA on VSS.
+2.12 mV (0.12%) on VDD and 2.05 mV (0.11%) on VSS, both in the logic band at
+about x = 645 um, y = 695 um, well within the block's 18 mV. Of the 27.7 mA,
+14.9 mA enter through the west pins and 12.8 mA through the east pins, and no
+pin carries more than 1.55 mA on VDD or 1.68 mA on VSS.
 
 Power. The block's own check (``make idle-power``) compares two windows of the
 testbench workload of the same length, one at full load with partner ranging
@@ -216,18 +216,18 @@ calibration epochs.
 .. list-table::
    :header-rows: 1
 
-   * - figure (run 45)
+   * - figure (run 46)
      - ss_100C_1v60
      - tt_025C_1v80
    * - cells at full load (clock tree)
-     - 17.402 mW
-     - 21.333 mW
+     - 17.182 mW (9.026 mW)
+     - 21.072 mW (11.034 mW)
    * - cells with ranging idle (clock tree)
-     - 1.879 mW
-     - 1.931 mW
+     - 1.889 mW (1.283 mW)
+     - 1.944 mW (1.520 mW)
    * - idle over full load
-     - 10.8%
-     - 9.1%
+     - 11.0%
+     - 9.2%
    * - six SRAMs at full load, idle
      - 0.232 mW, 0.097 mW
      - 0.232 mW, 0.097 mW
@@ -235,7 +235,7 @@ calibration epochs.
 The SRAMs have a typical view only, so their figures are the same at both
 corners and are estimates. Each macro is clocked only for its accesses, so
 the view's figures are small. For the chip's supply budget at full load, allow
-51.4 mW at tt: the cells' 21.333 mW and 5 mW for each of the six
+51.1 mW at tt: the cells' 21.072 mW and 5 mW for each of the six
 macros, the figure that the specification sets for the IR-drop analysis,
 which covers the view's estimate.
 
@@ -289,42 +289,49 @@ models' clock tree arcs (`Timing models`_), which rest on the hand-off SPEF.
      - tt_025C_1v80 (ns)
      - ff_n40C_1v95 (ns)
    * - core_clk
-     - 2.674 to 2.962
-     - 1.440 to 1.620
-     - 0.940 to 1.071
+     - 2.204 to 3.098
+     - 1.183 to 1.706
+     - 0.779 to 1.131
    * - rx_fclk
-     - 1.318 to 1.334
-     - 0.725 to 0.753
-     - 0.488 to 0.513
+     - 1.319 to 1.341
+     - 0.724 to 0.756
+     - 0.485 to 0.515
    * - lb_fclk
-     - 1.322 to 1.358
-     - 0.728 to 0.756
-     - 0.489 to 0.508
+     - 1.297 to 1.315
+     - 0.713 to 0.726
+     - 0.477 to 0.489
    * - hclk
-     - 0.837 to 0.886
-     - 0.469 to 0.485
-     - 0.315 to 0.331
+     - 0.874 to 0.908
+     - 0.477 to 0.508
+     - 0.320 to 0.347
+
+The earliest core_clk figures are those of the six SRAMs' clock pins. Their
+gates stay beside the macros, and their leaves are not padded (see the plan,
+section Clock gating), so the earliest core_clk flop comes about 0.58 ns later
+at ss.
 
 The late core_clk figure at ss is the one that the specification limits to
 3.5 ns. The block's check ``make clock-tree`` drives core_clk from a buf_4, as
 the block's constraints do, and applies the block's 5% late derate. It gives
-3.318 ns with a skew of 0.556 ns across the core_clk flops, within the
+3.289 ns with a skew of 0.295 ns across the core_clk flops, within the
 limits of 3.5 and 0.6 ns. The block aims at 3.0 and 0.4 ns
-to leave room for the chip top, and run 45 misses the first of them.
+to leave room for the chip top, and run 46 misses the first of them.
 
 Sign-off extracts the same layout with a resistance set for each via layer,
 which the hand-off extraction leaves out. Read with sign-off's ss parasitics
-of run 45, ``make clock-tree`` gives 3.149 ns and a skew of 0.263 ns, 4 ps
+of run 46, ``make clock-tree`` gives 3.304 ns and a skew of 0.309 ns, 15 ps
 later than with the hand-off extraction. Your core_clk tree must allow for
-3.149 ns when it balances the block against its other sinks, which covers
-both extractions.
+3.304 ns when it balances the block against its other sinks, which covers
+both extractions. Sign-off's clock check puts the mean core_clk arrival at the
+16 core_clk port registers at 3.006 ns at ss, with every one of them within
+0.085 ns of it.
 
 The ADC clocks are not balanced at the top. Their lanes are timed against the
 forwarded clock at the block's pin, so route each lane group and its clock pin
 with matched delays. The capture is hold-bound, since data changes 1.0 ns
 after the forwarded edge. Inside the block the spread across the 21 lanes of a
-port is 0.076 ns at worst, on the loopback port for falling data at ss
-(``make lane-spread``, against 0.5 ns). The receive port spreads 0.065 ns at
+port is 0.090 ns at worst, on the receive port for rising data at ss
+(``make lane-spread``, against 0.5 ns). The loopback port spreads 0.055 ns at
 worst.
 
 Timing at the boundary
@@ -339,9 +346,9 @@ from the mean arrival of its clock at the block's registers, so it holds as
 stated when your tree balances the block's insertion against its own sinks.
 Each budget assumes a buf_4 driving every input and 10 fF on every output.
 Inside the block, each input whose first load lay more than 100 um from its
-pin drives a buf_4 placed just inside the core beside the pin. In release 2.0
-these are 23 inputs: core_rst_n, hresetn, haddr[8] and [9], hwdata[8], [11],
-[13], [16] to [20] and [22], pps_in, scan_in[0] to [7] and scan_mode. Each of
+pin drives a buf_4 placed just inside the core beside the pin. On run 46
+these are 50 inputs: core_rst_n, haddr[2], [4], [6] to [9], [11] and [13],
+hwdata[0] to [31], pps_in and scan_in[0] to [7]. Each of
 the 42 ADC data lanes passes a delay cell (dlygate4sd3_1) in front of its
 capture flop.
 
@@ -352,43 +359,43 @@ capture flop.
      - clock
      - func
      - shift (20 MHz)
-     - worst slack, func, run 45 (setup at ss, hold at ff)
+     - worst slack, func, run 46 (setup at ss, hold at ff)
    * - rx_i, rx_q, rx_ovr
      - rx_fclk
      - input 1.0 to 6.1 ns, at the pin
      - input 1.0 to 6.1 ns
-     - +5.395, +0.784 ns
+     - +5.360, +0.785 ns
    * - lb_i, lb_q, lb_ovr
      - lb_fclk
      - input 1.0 to 6.1 ns, at the pin
      - input 1.0 to 6.1 ns
-     - +5.381, +0.796 ns
+     - +5.362, +0.815 ns
    * - mod_epoch, mod_chip, lb_adc_en
      - core_clk
      - output 0.0 to 5.5 ns
      - output 0.0 to 5.5 ns
-     - +3.960 (mod_epoch), +0.312 ns (mod_chip)
+     - +4.010 (mod_epoch), +0.348 ns (lb_adc_en)
    * - pps_in
      - core_clk
      - input 0.0 to 4.9 ns
      - input 0.0 to 4.9 ns
-     - +4.889, +0.295 ns
+     - +4.744, +0.174 ns
    * - hsel, haddr, htrans, hwrite, hsize, hready, hwdata, hresetn
      - hclk
      - input 0.0 to 9.0 ns
      - input 0.0 to 9.0 ns
-     - +8.036, +0.135 ns
+     - +8.315, +0.139 ns
    * - hrdata, hreadyout, hresp, irq
      - hclk
      - output 0.0 to 9.0 ns
      - output 0.0 to 9.0 ns
-     - +8.824, +0.268 ns
+     - +8.910, +0.259 ns
    * - scan_in[5:0], scan_out[5:0]
      - core_clk
      - 0.0 to 2.4 ns
      - 0.0 to 10.0 ns
-     - +5.871 (in), +5.404 ns (out) for all scan pins, hold +0.192 and
-       +0.381 ns
+     - +6.754 (in), +6.716 ns (out) for all scan pins, hold +0.224 and
+       +0.450 ns
    * - scan_in[6], scan_out[6]
      - hclk
      - 0.0 to 4.0 ns
@@ -410,12 +417,17 @@ capture flop.
      - held at 1
      -
 
-The slacks are those of ``make worst-paths`` on run 45, which times the routed
+The slacks are those of ``make worst-paths`` on run 46, which times the routed
 layout with the open extractor's parasitics, and the hand-off SDC files hold
 the budgets of the table. In the shift mode every setup slack at the ports with
-a budget is above +35 ns, and hold is as in the functional mode except for the
-ADC lanes (+1.28 ns). The smallest margins are the hold of the AHB inputs
-(+0.135 ns) and of the scan inputs (+0.192 ns).
+a budget is above +36 ns, and hold is as in the functional mode except for the
+ADC lanes (+1.27 ns). The smallest margins are the hold of the AHB inputs
+(+0.139 ns) and of pps_in (+0.174 ns).
+
+Sign-off's full run on run 46 passed. With its own extraction it gives a worst
+setup slack of +1.217 ns (func, ss) and a worst hold slack of +0.090 ns (ff),
+both inside the block, and its worst register clock pin slew is 127 ps at tt,
+against 150 ps.
 
 Timing models
 -------------
@@ -439,18 +451,18 @@ Each clock pin carries min_clock_tree_path and max_clock_tree_path arcs,
 without derate, for the earliest and latest clock pin of the domain with the
 SRAMs and the lockup latch included. The insertion table in `Clocks`_ reads
 them at a 0.1 ns transition. Like the hand-off SPEF they rest on, their
-core_clk arcs are a few picoseconds shorter than sign-off's parasitics give
+core_clk arcs are about 15 ps shorter at ss than sign-off's parasitics give
 (see `Clocks`_).
 
 The check ``make boundary-model`` times each port group at every corner and
 mode through the model and through the routed netlist with its SPEF, with a
 buf_4 driving every input, 10 fF on every output and the derates on both
-sides. On run 45 every group agrees within 5.1 ps at ss, 2.0 ps at tt and
-1.1 ps at ff, against a tolerance of 10 ps or 1% of the arc, whichever is
+sides. On run 46 every group agrees within 7.8 ps at ss, 4.3 ps at tt and
+2.9 ps at ff, against a tolerance of 10 ps or 1% of the arc, whichever is
 larger. The run record Hand-off views and the boundary check gives the
 method.
 
-The models belong to run 45's layout only. After a change of the layout
+The models belong to run 46's layout only. After a change of the layout
 ``make update-views`` writes them again, and sign-off holds the committed
 copies equal to the built ones within 1%.
 
@@ -499,8 +511,8 @@ bridge handshake that it must clear:
 
 Core reset. core_rst_n clears the registers on the asynchronous core reset at
 once, whether or not core_clk runs. The registers of lb_adc_en, mod_epoch and
-mod_chip are among them. At ss they fall at most 6.30 ns after core_rst_n
-(lb_adc_en 4.449, mod_epoch 4.946 and mod_chip 5.029 ns by ``make
+mod_chip are among them. At ss they fall at most 4.972 ns after core_rst_n
+(lb_adc_en 3.993, mod_epoch 4.972 and mod_chip 4.630 ns by ``make
 review-reset-pin-paths``), within the 6.5 ns that the 12 ns reset bound leaves
 beside the 5.5 ns output delay. Inside the block, a synchronizer derives two
 more resets from core_rst_n. The clocked reset, which the logic in front of the
@@ -549,7 +561,7 @@ Scan
 ----
 
 The block has eight chains, stitched by location after placement. Their
-lengths come from the placement log of run 45. ``make scan-shift`` shifted a
+lengths come from the placement log of run 46. ``make scan-shift`` shifted a
 marker through every chain of the routed netlist at 20 MHz (SCAN PASS).
 
 .. list-table::
@@ -590,14 +602,11 @@ scan_en low, is not a mode of the constraints and has not been timed.
 What was not measured
 ---------------------
 
-The following were not measured on run 45:
+The following were not measured on run 46:
 
-- sign-off's setup and hold slacks, because its full run on run 45 was
-  stopped after the IR-drop analysis and wrote no report. Its timing stages
-  had passed by then, and two slew limits had failed: 1.001 ns against 1 ns
-  at the clear pin of mod_chip's register at ss, and 168.53 ps against
-  150 ps at 29 of the 8,851 register clock pins at tt
-- the mean clock arrival at the registers, which the budgets count from
+- the mean clock arrival over all of a clock's registers, which the budgets
+  count from. Sign-off gives the mean over the port registers only (see
+  `Clocks`_)
 - whether any path runs from an input to an SRAM pin or from an SRAM to an
   output, which would bring the SRAMs' typical-only view into the models
 - the capture cycle of scan, as before
