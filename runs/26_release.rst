@@ -400,16 +400,26 @@ The third attempts at the two project aims, and their outcome:
      - 3.090 ns (release 1.5)
      - 3.289 ns, missed; no further attempt
    * - full-load power, 15.9 mW at ss
-     - the SRAM clocks and split accumulators (1.2), the tap's upper gates
-       (1.2), the deferred upper step (2.0, kept)
+     - the levers judged by group and unit (1.1), the SRAM clocks by access
+       and the split tap accumulators (1.2), the deferred upper step (2.0,
+       kept)
      - 14.992 mW (run 44, before the clock slew fixes)
      - 17.182 mW, missed; no further attempt
 
 What was not checked
 --------------------
 
-- The clean-clone ``make signoff``, ``signoff run signoff/twtt.toml
-  --release`` and CI are recorded in the README with their commit.
+- The clean-clone runs were made on commit f2b23c2 with an empty build folder
+  and an empty HOME: ``make signoff`` rebuilt the same routed DEF and gave
+  SIGNOFF PASS with every own check passed (exit 0, 40 minutes), ``--release``
+  gave SIGNOFF PASS, and ``.ci/run`` passed on 287ae40, which adds only the
+  integration notes. In a clean clone sign-off's lock
+  check has no locked copy beside it and is not applicable; in the working
+  tree it passed (3 of 3) on the record run.
+- ``make formal`` (10 tasks), ``make equivalence`` (equivalent), ``make
+  capture-faults`` (128 of 128) and ``make check-scripts`` (38 passed, 0
+  failed, each own check failing on its bad input, the new macro gate case
+  among them) passed on the release.
 - Row RS2 (a core reset that no core_clk edge sees) stays open, and ``make
   review-stopped-clock-reset`` fails on release 2.0 as a listed miss.
 - Row RS20 (a padded gate on a large gate's driver drops out of the later pad
