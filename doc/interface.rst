@@ -150,15 +150,18 @@ lb_fclk and valid data no later than ``LB_LEAD`` - 32 core cycles after
 lb_adc_en rises, and may stop it once lb_adc_en has fallen.
 
 Core reset. lb_adc_en, mod_epoch and mod_chip fall as soon as core_rst_n is
-asserted, whether or not core_clk runs, at most 5.1 ns after it at ss (release 2.0, run 45),
-and every register reads its reset value from the first access that the slave
+asserted, whether or not core_clk runs, at most 6.5 ns after it at ss, and
+every register reads its reset value from the first access that the slave
 accepts after the release. The first epoch starts in the third core cycle
 after core_rst_n rises. core_clk must run for the reset's minimum length (16
-cycles). A reset that no core_clk edge sees leaves the epoch counter, the
-ranging gate control and the loopback request as they were. core_rst_n must
-stay high for at least 3 core_clk cycles between two resets. Inside the block, the registers behind
-the clock gates' enables clear at the second or third core_clk edge after
-core_rst_n falls rather than at once.
+cycles). A reset that no core_clk edge sees, because core_clk is stopped
+through it or the pulse falls between two edges, clears the block as if
+core_rst_n had risen just before the first core_clk edge: every register reads
+its reset value from the first edges after core_clk starts, and the first epoch
+starts in the third cycle. core_rst_n must stay high for at least 3 core_clk
+cycles between two resets. Inside the block, the registers behind the clock
+gates' enables clear at a core_clk edge after core_rst_n falls rather than at
+once.
 
 Bus protocol
 ------------
@@ -189,22 +192,26 @@ OKAY, or ERROR over two cycles as AHB-Lite requires.
    * - write to a read-only register
      - OKAY
      - none
-   * - any transfer while the core is in reset, as seen in the hclk domain
+   * - any transfer whose address phase ends after core_rst_n falls and
+       before the core is out of reset, as seen in the hclk domain
      - ERROR
      - none
-   * - a transfer in progress when core_rst_n asserts
+   * - a transfer in progress when core_rst_n falls
      - ERROR, or OKAY if the core had already answered it
      - a write may or may not have been performed (it has been under OKAY)
    * - a transfer in the first cycle after hresetn is released
      - as above
      - performed
 
-The slave sees the core in reset from the core's clocked reset, which is
-asserted 2 or 3 core cycles after core_rst_n falls and released 3 core cycles
-after it rises, once that reset has passed a two-stage synchronizer into hclk.
-A transfer that ends before the assertion has passed the synchronizer is
-accepted and may be cut by the reset, as the table gives. A transfer whose address phase ends
-at the fourth rising edge of hclk after that release, or later, is accepted.
+The slave sees the core in reset from two sources. A reset synchronizer in
+the hclk domain is cleared by core_rst_n itself and released at the second
+hclk edge after core_rst_n rises, so the slave refuses a transfer from the
+moment core_rst_n falls, whether or not core_clk runs. The core's clocked
+reset, released 3 core cycles after core_rst_n rises, reaches hclk through a
+two-stage synchronizer and keeps the slave refusing until the core is out of
+reset. No request reaches the core from a transfer whose address phase ends
+after core_rst_n falls. A transfer whose address phase ends at the fourth
+rising edge of hclk after the clocked reset's release, or later, is accepted.
 One that ends at the second edge or earlier is answered with ERROR, and one
 that ends at the third edge can get either response.
 
