@@ -56,6 +56,26 @@ proc drives_sram {inst} {
   return 0
 }
 
+# Find the net ahead of a leaf's pads. A gate that took a pad in an earlier pass hangs on the pad's
+# net, so it is found through its pads.
+proc pad_source {inst} {
+  set prefix "[pad_base $inst]_pad_"
+  set net [[pad_input $inst] getNet]
+  while {$net ne "NULL"} {
+    set driver NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL" || [string first $prefix [$driver getName]] != 0} {
+      break
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return $net
+}
+
 set leaves {}
 foreach inst [$block getInsts] {
   if {[regexp {^clk_.*_leaf_[0-9]+$} [$inst getName]]} {
@@ -64,7 +84,7 @@ foreach inst [$block getInsts] {
       lappend leaves $inst
     }
   } elseif {[string match *dlclkp* [[$inst getMaster] getName]]} {
-    set net [[$inst findITerm CLK] getNet]
+    set net [pad_source $inst]
     if {$net ne "NULL" && [regexp {^clk_.*_driver_net$} [$net getName]]} {
       lappend leaves $inst
     }
