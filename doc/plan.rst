@@ -587,8 +587,9 @@ behind it. The leaves of SRAM gates are not padded, because the macros' own
 setup and hold paths time their clock pins and the skew does not count them.
 On run 46, 938 pads stand in front of 453 leaves and gates: 222 carry one,
 68 two, 105 three, 34 four and 24 five to seven. A gate on a large gate's
-driver that takes a pad in one pass drops out of the later passes, since its
-clock pin then hangs on the pad's net (review row RS20). The trunk's nets from the riser to the taps are routed at twice
+driver that took a pad in one pass hangs on the pad's net, so the later passes
+find it through its pads and revise it like any other leaf (review row RS20).
+The trunk's nets from the riser to the taps are routed at twice
 the width and spacing. The script is ``flow/clock_trunk.tcl``, and the padding
 is ``flow/clock_pads.tcl``. The run records give the measured levels and
 delays (``runs/18_clock_trunk.rst``), and the balancing schemes that release
@@ -1781,9 +1782,21 @@ touches and repairs antennas again, then once more after antenna repair, and
 ``flow/drt_post.tcl`` repairs slew and load on the extracted detailed routes.
 ``make detours`` counts the routed nets whose wire is more than twice their
 pins' half perimeter. Release 1.5 (run 42) had 94 such signal nets, the
-longest routed 1,950 um between pins 649 um apart. Release 2.0 (run 45) has
-106, the longest 1,186 um between pins 584 um apart, and every one of them is
-within sign-off's slew limit; its setup slack is +1.307 ns at ss.
+longest routed 1,950 um between pins 649 um apart. Release 2.0 (run 46) had
+102, the longest net9032 at 1,876 um for pins 110 um apart.
+
+That detour was made in global routing. Antenna repair put a repeater and a
+diode on a net into channel C and rerouted it off met4, and the mouth of
+channel C, at the lower left corner of u_tab_rx, was full on met2 at the
+global router's derated capacity, although the detailed router still had
+tracks there. The router therefore led the net round u_tab_rx along the die's
+east and north edges (2,590 um), and the slew repair after it cut the detour
+into buffered nets that kept its route. Later reroutes after slew repair did
+the same to other nets through that mouth on some trial settings. met2 is
+therefore derated by 0.3 at global routing, against 0.45 on met1. With that,
+no signal net goes round a macro: 103 signal nets are over twice their half
+perimeter, the longest a 23-pin net of 471 um for a 214 um box, and the
+routes are clean.
 
 Power grid
 ~~~~~~~~~~
