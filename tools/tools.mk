@@ -163,3 +163,11 @@ reset_phase_sdf_check = line=$$(grep -m1 '^\[sdf\]' $(1)); \
 
 # Count the simulator's timing check rows on one instance of the design.
 reset_phase_tchk_rows = awk -F'\t' -v instance="reset_phase_tb.dut.$(1)" '$$2 == instance' $(2) | wc -l
+
+# Runs of the reset tests at the ports (tests/reset_bus), one simulation thread each: the RTL in four
+# states, or from a random two-state start of the design, and the routed netlist with SDF and the
+# kit's timing models, as the reset phase check runs it.
+RESET_BUS_RUN = $(SIM_EXE) sim --threads 1 --build-threads 1 -DFUNCTIONAL -DUNIT_DELAY= \
+	-v $(CELL_MODELS)/primitives.v -v $(CELL_MODELS)/sky130_fd_sc_hd.v $(foreach model,$(SRAM_MODELS),-v $(model))
+reset_bus_random = --two-state=random:$(1) --two-state-module $(DESIGN)
+reset_bus_gate_run = $(SIM_EXE) sim $(RESET_PHASE_MODELS) -sdf $(1):reset_bus_tb.dut=$(2) -tchk_report $(3)
