@@ -661,6 +661,125 @@ include tests/rr5_capture/capture.mk
 # core reset at each phase of core_clk with a gate closed (review rows PR1 and RR4)
 include tests/reset_phase/reset_phase.mk
 
+# Resets of each domain at the ports (tests/reset_bus): every test on the RTL in four states and from
+# random two-state starts of the design, and on the routed netlist with SDF at each corner.
+RESET_BUS_DIR ?= $(BUILD)/checks/reset_bus
+RESET_BUS_RTL ?= $(RTL_FILES)
+RESET_BUS_BENCH = tb/twtt_tb_pkg.sv tb/adc_source.sv tb/ahb_master.sv tests/reset_bus/reset_bus_tb.sv
+RESET_BUS_TESTS ?= core_bus core hresetn rx lb together
+# random starts of the RTL, as test:seed
+RESET_BUS_RANDOM ?= together:11 together:12 core_bus:13 core:14 hresetn:15 rx:16 lb:17
+RESET_BUS_GATE_TESTS ?= $(RESET_BUS_TESTS)
+RESET_BUS_CORNERS ?= ss_100C_1v60 ff_n40C_1v95
+RESET_BUS_DELAYS_ss_100C_1v60 := max
+RESET_BUS_DELAYS_ff_n40C_1v95 := min
+RESET_BUS_JOBS ?= 3
+# plusargs or a -f file for every run, as the bad cases give them
+RESET_BUS_ARGS ?=
+# Seconds one run may take before it counts as a run that did not finish.
+RESET_BUS_TIMEOUT := 900
+
+# Print each run's verdict, time and first failures, and set status to 1 unless it passed.
+reset_bus_report = for name in $(1); do \
+	  log=$(2)/$$name.log; \
+	  verdict=$$(grep -ohE "RESET BUS (PASS|FAIL): .*" $$log | tail -1); \
+	  echo "reset-bus: $$name: $${verdict:-no verdict}; $$(grep "^simulator exit status" $$log)"; \
+	  grep -E "^reset_bus: (FAIL|refused|  )" $$log | head -12 | sed 's/^reset_bus: /  /'; \
+	  grep -q "^RESET BUS PASS" $$log && grep -q "^simulator exit status 0 " $$log || status=1; \
+	done
+
+.PHONY: reset-bus reset-bus-gate reset-bus-cases
+
+reset-bus:
+	@rm -rf $(RESET_BUS_DIR)/rtl
+	@mkdir -p $(RESET_BUS_DIR)/rtl
+	@printf '%s\n' $(abspath $(RESET_BUS_RTL) $(RESET_BUS_BENCH)) > $(RESET_BUS_DIR)/rtl/files.f
+	@echo "reset-bus: $(words $(RESET_BUS_TESTS)) tests in four states and $(words $(RESET_BUS_RANDOM)) from random starts of the RTL, $(RESET_BUS_JOBS) at a time"
+	@started=$$(date +%s); \
+	printf '%s\n' $(foreach test,$(RESET_BUS_TESTS),"$(test) 1 0") $(foreach run,$(RESET_BUS_RANDOM),"$(subst :, ,$(run)) 1") \
+	  | xargs -P $(RESET_BUS_JOBS) -n 3 sh -c '\
+	    test=$$0; seed=$$1; name=$$0; start=""; \
+	    if [ $$2 = 1 ]; then name=$$test.random$$seed; start="$(call reset_bus_random,$$seed)"; fi; \
+	    cd $(abspath $(RESET_BUS_DIR))/rtl; began=$$(date +%s); \
+	    timeout $(RESET_BUS_TIMEOUT) $(RESET_BUS_RUN) $$start -f files.f --top reset_bus_tb --seed $$seed \
+	      +test=$$test +seed=$$seed $(RESET_BUS_ARGS) > $$name.log 2>&1; \
+	    echo "simulator exit status $$? after $$(( $$(date +%s) - began )) s" >> $$name.log'; \
+	status=0; \
+	$(call reset_bus_report,$(RESET_BUS_TESTS) $(foreach run,$(RESET_BUS_RANDOM),$(subst :,.random,$(run))),$(RESET_BUS_DIR)/rtl); \
+	echo "reset-bus: $$(( $$(date +%s) - started )) s in all"; \
+	if [ $$status -eq 0 ]; then echo "RESET BUS PASS"; else echo "RESET BUS FAIL"; fi; \
+	exit $$status
+
+# The gate-level runs also list the simulator's timing check violations by cell, which they report
+# but do not judge: the first stages of the synchronizers violate by design.
+reset-bus-gate: $(SRAM_VIEWS)
+	@rm -rf $(RESET_BUS_DIR)/gate
+	@mkdir -p $(RESET_BUS_DIR)/gate
+	@echo "reset-bus-gate: netlist $(ROUTED_NETLIST), layout $(ROUTED_DEF), corners $(RESET_BUS_CORNERS)"
+	@started=$$(date +%s); \
+	for corner in $(RESET_BUS_CORNERS); do \
+	  $(CHECK_ENV) CHECK_WORK=$(abspath $(RESET_BUS_DIR))/gate CHECK_SDC="$(abspath constraints/func.sdc)" CHECK_CORNER=$$corner \
+	    SDF_OUT=$(abspath $(RESET_BUS_DIR))/gate/twtt.$$corner.sdf GATES_OUT=$(abspath $(RESET_BUS_DIR))/gate/gates.$$corner.txt \
+	    RESET_PHASE_GATES=u_ranging_gate.u_cell \
+	    $(VIEW_EXE) -exit -no_init tests/reset_phase/write_sdf.tcl > $(RESET_BUS_DIR)/gate/sdf.$$corner.log 2>&1 & \
+	done; \
+	wait; \
+	for corner in $(RESET_BUS_CORNERS); do \
+	  [ -s $(RESET_BUS_DIR)/gate/twtt.$$corner.sdf ] || { echo "reset-bus-gate: FAIL: no SDF for $$corner"; tail -3 $(RESET_BUS_DIR)/gate/sdf.$$corner.log; exit 1; }; \
+	done; \
+	echo "reset-bus-gate: SDF written for $(RESET_BUS_CORNERS) in $$(( $$(date +%s) - started )) s"; \
+	printf '%s\n' $(foreach corner,$(RESET_BUS_CORNERS),$(foreach test,$(RESET_BUS_GATE_TESTS),"$(test) $(corner) $(RESET_BUS_DELAYS_$(corner))")) \
+	  | xargs -P $(RESET_BUS_JOBS) -n 3 sh -c '\
+	    test=$$0; corner=$$1; name=$$test.$$corner; \
+	    cd $(abspath $(RESET_BUS_DIR))/gate; began=$$(date +%s); \
+	    timeout $(RESET_BUS_TIMEOUT) $(call reset_bus_gate_run,$$2,twtt.$$corner.sdf,$$name.tchk.txt) --seed 1 \
+	      $(abspath $(ROUTED_NETLIST) $(RESET_BUS_BENCH)) --top reset_bus_tb +test=$$test +seed=1 $(RESET_BUS_ARGS) > $$name.log 2>&1; \
+	    echo "simulator exit status $$? after $$(( $$(date +%s) - began )) s" >> $$name.log'; \
+	status=0; \
+	$(call reset_bus_report,$(foreach corner,$(RESET_BUS_CORNERS),$(addsuffix .$(corner),$(RESET_BUS_GATE_TESTS))),$(RESET_BUS_DIR)/gate); \
+	for corner in $(RESET_BUS_CORNERS); do \
+	  for test in $(RESET_BUS_GATE_TESTS); do \
+	    name=$$test.$$corner; log=$(RESET_BUS_DIR)/gate/$$name.log; \
+	    if ! { $(call reset_phase_sdf_check,$$log,$(RESET_BUS_DIR)/gate/twtt.$$corner.sdf); }; then \
+	      echo "reset-bus-gate: FAIL: $$name did not read the SDF in full:"; grep -m1 '^\[sdf\]' $$log | cut -c1-300; status=1; \
+	    fi; \
+	    echo "reset-bus-gate: $$name: timing check violations by cell (reported): $$(awk -F'\t' 'NR > 1 {print $$3}' $(RESET_BUS_DIR)/gate/$$name.tchk.txt | sort | uniq -c | tr -s ' ' | tr '\n' ';')"; \
+	  done; \
+	done; \
+	echo "reset-bus-gate: $$(( $$(date +%s) - started )) s in all"; \
+	if [ $$status -eq 0 ]; then echo "RESET BUS GATE PASS"; else echo "RESET BUS GATE FAIL"; fi; \
+	exit $$status
+
+# Show the checks failing on wrong expectations (tests/cases/reset_bus): responses expected two hclk
+# edges early and two late, a wrong reset value and a late first epoch. Each case passes only if its
+# run fails with a finding of the case's own kind.
+RESET_BUS_CASES := early_accept late_accept wrong_reset_value late_first_epoch
+RESET_BUS_CASE_TEST_early_accept := core_bus
+RESET_BUS_CASE_FINDING_early_accept := answered ERROR, expected OKAY
+RESET_BUS_CASE_TEST_late_accept := core_bus
+RESET_BUS_CASE_FINDING_late_accept := answered OKAY, expected ERROR
+RESET_BUS_CASE_TEST_wrong_reset_value := together
+RESET_BUS_CASE_FINDING_wrong_reset_value := 0x0004 reads 0x00000a00, reset value 0x00000a01
+RESET_BUS_CASE_TEST_late_first_epoch := together
+RESET_BUS_CASE_FINDING_late_first_epoch := first mod_epoch after core edge 3 from the release, expected 4
+
+reset-bus-cases:
+	@mkdir -p $(RESET_BUS_DIR)/cases
+	@status=0; \
+	$(foreach case,$(RESET_BUS_CASES),\
+	echo "reset-bus-cases: $(case) on test $(RESET_BUS_CASE_TEST_$(case)), must fail with: $(RESET_BUS_CASE_FINDING_$(case))"; \
+	$(MAKE) --no-print-directory reset-bus RESET_BUS_TESTS=$(RESET_BUS_CASE_TEST_$(case)) RESET_BUS_RANDOM= \
+	  RESET_BUS_ARGS="-f $(abspath tests/cases/reset_bus/$(case).f)" RESET_BUS_DIR=$(RESET_BUS_DIR)/cases/$(case) \
+	  > $(RESET_BUS_DIR)/cases/$(case).log 2>&1; \
+	if [ $$? -eq 0 ]; then \
+	  echo "reset-bus-cases: FAIL: $(case) passed"; status=1; \
+	elif found=$$(grep -c "$(RESET_BUS_CASE_FINDING_$(case))" $(RESET_BUS_DIR)/cases/$(case)/rtl/$(RESET_BUS_CASE_TEST_$(case)).log); then \
+	  echo "reset-bus-cases: PASS: $(case) failed, $$found findings of its kind, as: $$(grep -m1 "$(RESET_BUS_CASE_FINDING_$(case))" $(RESET_BUS_DIR)/cases/$(case)/rtl/$(RESET_BUS_CASE_TEST_$(case)).log | cut -c1-160)"; \
+	else \
+	  echo "reset-bus-cases: FAIL: $(case) failed without a finding of its kind"; status=1; \
+	fi;) \
+	exit $$status
+
 # Show each check failing on its bad input in tests/cases, then judge the routed design.
 check-scripts:
 	@bash scripts/check_scripts.sh "$(MAKE) --no-print-directory" $(CHECKS)/cases
