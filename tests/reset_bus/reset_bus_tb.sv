@@ -945,7 +945,8 @@ module reset_bus_tb;
       endcase
       #($urandom_range(0, 1200) / 100.0);
       length = (n < 2) ? CORE_RESET_CYCLES : $urandom_range(CORE_RESET_CYCLES, 60);
-      $display("reset_bus: core reset %0d, %0d cycles, lb_adc_en %b, %0d transfers so far", n, length, lb_adc_en, traffic_transfers);
+      $display("reset_bus: core reset %0d at %.3f ns, %0d cycles, lb_adc_en %b, %0d transfers so far", n, $realtime, length,
+               lb_adc_en, traffic_transfers);
       core_reset(length);
       check_first_epoch();
       repeat (30) @(posedge hclk);
