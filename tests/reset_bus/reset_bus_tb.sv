@@ -108,11 +108,11 @@ module reset_bus_tb;
   bit quick = 0;
   bit trace = 0;
 
-  task automatic fail(input string message);
+  function automatic void fail(input string message);
     failures++;
     if (failures <= 60) $display("reset_bus: FAIL %0t %s: %s", $time, phase_name, message);
     if (failures == 60) $display("reset_bus: further failures are counted only");
-  endtask
+  endfunction
 
   function automatic void check(input bit ok, input string message);
     checks++;
@@ -228,7 +228,6 @@ module reset_bus_tb;
 
   bit core_in_reset = 0;
   int core_falls = 0;
-  realtime core_fall_time = 0;
   longint core_rise_cycle = 0;
 
   // Classify one transfer by the core resets, from the edge that ended its address phase and the
@@ -473,7 +472,6 @@ module reset_bus_tb;
     core_rst_n = 0;
     core_in_reset = 1;
     core_falls++;
-    core_fall_time = $realtime;
     epoch_known = 0;
     r.fall_edge = u_ahb.edges;
     r.released = 0;
@@ -538,7 +536,7 @@ module reset_bus_tb;
     int resp;
     int kind;
     logic [31:0] rdata;
-    int step = 0;
+    static int step = 0;
     forever begin
       wait (traffic_on);
       traffic_idle = 0;
@@ -1292,7 +1290,7 @@ module reset_bus_tb;
     failures += u_ahb.errors;
     $display("reset_bus: responses by what the interface allows (OKAY/ERROR):");
     for (int c = 0; c < 4; c++)
-      $display("reset_bus:   %-12s %0d/%0d", class_name(c), count_by_class[c][OKAY], count_by_class[c][ERROR]);
+      $display("reset_bus:   %s %0d/%0d", {class_name(c), ":"}, count_by_class[c][OKAY], count_by_class[c][ERROR]);
     if (refusal_waits_max > 0)
       $display("reset_bus: refused transfers ended %0d to %0d hclk edges after their address phase", refusal_waits_min, refusal_waits_max);
     $display("reset_bus: writes accepted %0d, refused %0d; bus protocol errors %0d", writes_accepted, writes_refused, u_ahb.errors);
