@@ -4,9 +4,8 @@ module ahb_bridge (
   input  logic        hresetn,
   input  logic        core_clk,
   input  logic        core_rst_n,
-  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic        core_rst_raw_n,
   input  logic        scan_mode,
-  /* verilator lint_on UNUSEDSIGNAL */
   input  logic        h_req,
   input  logic        h_write,
   /* verilator lint_off UNUSEDSIGNAL */
@@ -49,6 +48,8 @@ module ahb_bridge (
   logic [13:0] addr_word;
   logic        error_hold;
   logic [31:0] rdata_hold;
+  logic        core_seen_ready;
+  logic        core_pin_ready;
 
   // An AHB reset can withdraw a request after the core has finished it, and
   // its late acknowledge could then complete the next request. Tag each
@@ -61,7 +62,7 @@ module ahb_bridge (
   end
 
   always_ff @(posedge hclk) begin
-    if (!h_core_ready) begin
+    if (!core_seen_ready) begin
       tag <= 1'b0;
     end else if (req_last && !h_req) begin
       tag <= ~tag;
@@ -174,13 +175,25 @@ module ahb_bridge (
   // waits for it to drop before it sends the next request.
   assign h_ack = ack_seen & (~h_req | (tag_echo == tag));
 
-  // see the core reset from hclk
+  // see the core's clocked reset from hclk
   sync_2ff u_ready_sync (
     .clk   (hclk),
     .rst_n (1'b1),
     .d     (core_rst_n),
-    .q     (h_core_ready)
+    .q     (core_seen_ready)
   );
+
+  // see the core reset pin from hclk at once
+  reset_sync u_pin_sync (
+    .clk       (hclk),
+    .rst_in_n  (core_rst_raw_n),
+    .scan_mode (scan_mode),
+    .rst_out_n (core_pin_ready)
+  );
+
+  // The pin term falls between hclk edges. The slave samples it with one state bit at a time, and
+  // the tag above takes only the clocked term, which changes on hclk edges.
+  assign h_core_ready = core_pin_ready & core_seen_ready;
 
   // synchronize the interrupt, which only a core reset clears
   sync_2ff u_irq_sync (

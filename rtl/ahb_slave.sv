@@ -39,14 +39,22 @@ module ahb_slave (
   logic        accept;
   logic        refuse;
   logic        issue;
+  logic        ready_last;
   logic [13:0] addr_word;
 
   // qualify the address phase
   assign accept = hsel & hready & htrans[1];
-  assign refuse = (hsize != 3'd2) | (haddr[1:0] != 2'b00) | ~core_ready;
+  assign refuse = (hsize != 3'd2) | (haddr[1:0] != 2'b00);
 
-  // send a request only once the previous acknowledge has dropped
-  assign issue = (state == DATA) & core_ready & ~ack;
+  // capture write data in every cycle that can send the request
+  assign issue = (state == DATA) & ~ack;
+
+  // core_ready falls between hclk edges, so the state bits that take it can each see it high or
+  // low at the edge where it falls. Every state lets it reach one bit alone: hresp when an address
+  // phase ends, req in DATA. The other moves wait for ready_last, which has held it for a cycle.
+  always_ff @(posedge hclk) begin
+    ready_last <= core_ready;
+  end
 
   // step the transfer
   always_comb begin
@@ -57,20 +65,20 @@ module ahb_slave (
         if (accept && refuse) begin
           state_next = ERROR1;
         end else if (accept) begin
-          state_next = DATA;
+          state_next = core_ready ? DATA : ERROR1;
         end else begin
           state_next = IDLE;
         end
       end
       DATA: begin
-        if (!core_ready) begin
+        if (!ready_last) begin
           state_next = ERROR1;
-        end else if (!ack) begin
+        end else if (core_ready && !ack) begin
           state_next = WAIT;
         end
       end
       WAIT: begin
-        if (!core_ready) begin
+        if (!ready_last) begin
           state_next = ERROR1;
         end else if (ack && ack_error) begin
           state_next = ERROR1;

@@ -11,6 +11,8 @@ module core_reset (
   logic stage1;
   logic stage2;
   logic assert1;
+  logic hold;
+  logic released;
 
   // assert at once, release after two edges
   always_ff @(posedge clk or negedge rst_in_n) begin
@@ -23,23 +25,37 @@ module core_reset (
     end
   end
 
+  // A reset that no edge saw leaves stage2 low and srst_n high. hold is cleared with the
+  // synchronizer and set again only once srst_n is low, so it keeps the released term of both
+  // resets low until the clocked reset has been asserted. It is set at the first edge after a
+  // normal release, which leaves that release's timing as it was.
+  always_ff @(posedge clk or negedge rst_in_n) begin
+    if (!rst_in_n) begin
+      hold <= 1'b0;
+    end else begin
+      hold <= stage2 | ~srst_n;
+    end
+  end
+
+  assign released = stage2 & hold;
+
   // take the assertion through two stages and the release on the next edge
   // stage2 falls between clock edges, so assert1 can go metastable and srst_n waits one more edge
   // for it. While assert1 settles it is still high from the cycle before, which holds the second
   // stage's input high whatever stage2 does, and stage2 only rises on a clock edge.
   always_ff @(posedge clk) begin
     assert1 <= stage2;
-    srst_n <= stage2 | assert1;
+    srst_n <= released | assert1;
   end
 
   // pass the raw reset in scan so that it stays controllable
   assign arst_n = scan_mode ? rst_in_n : stage2;
 
   // assert the gate reset with the clocked reset and release it with the asynchronous one
-  // Both terms are register outputs in the functional mode, and stage2 falls only while srst_n is
-  // high unless core_rst_n falls again within three edges of its release, so the gate reset changes
-  // only on clock edges. In scan it is the asynchronous reset itself, the same net that the
-  // simulator of the sign-off bench follows there.
-  assign gate_rst_n = arst_n | (srst_n & ~scan_mode);
+  // Every term is a register output in the functional mode, and released falls only while srst_n
+  // is high unless core_rst_n falls again within three edges of its release, so the gate reset
+  // changes only on clock edges. In scan it is the asynchronous reset itself, the same net that
+  // the simulator of the sign-off bench follows there.
+  assign gate_rst_n = (arst_n & (hold | scan_mode)) | (srst_n & ~scan_mode);
 
 endmodule
