@@ -25,16 +25,13 @@ module core_reset (
     end
   end
 
-  // A reset that no edge saw leaves stage2 low and srst_n high. hold is cleared with the
-  // synchronizer and set again only once srst_n is low, so it keeps the released term of both
-  // resets low until the clocked reset has been asserted. It is set at the first edge after a
-  // normal release, which leaves that release's timing as it was.
-  always_ff @(posedge clk or negedge rst_in_n) begin
-    if (!rst_in_n) begin
-      hold <= 1'b0;
-    end else begin
-      hold <= stage2 | ~srst_n;
-    end
+  // A reset that no edge saw leaves stage2 low and srst_n high, which hold takes in at the first
+  // edge. It then keeps the released term low until srst_n has been low for an edge, so every
+  // reset is released at the third edge, one edge after the clocked reset's assertion. In a reset
+  // that the clock sees, hold is high again before the release, whose timing stays as it was. hold
+  // can go metastable when stage2 falls, but stage2 masks it wherever it goes until the edge after.
+  always_ff @(posedge clk) begin
+    hold <= stage2 | ~srst_n;
   end
 
   assign released = stage2 & hold;
@@ -49,13 +46,13 @@ module core_reset (
   end
 
   // pass the raw reset in scan so that it stays controllable
-  assign arst_n = scan_mode ? rst_in_n : stage2;
+  assign arst_n = scan_mode ? rst_in_n : released;
 
   // assert the gate reset with the clocked reset and release it with the asynchronous one
-  // Every term is a register output in the functional mode, and released falls only while srst_n
+  // Both terms come from registers in the functional mode, and released falls only while srst_n
   // is high unless core_rst_n falls again within three edges of its release, so the gate reset
   // changes only on clock edges. In scan it is the asynchronous reset itself, the same net that
   // the simulator of the sign-off bench follows there.
-  assign gate_rst_n = (arst_n & (hold | scan_mode)) | (srst_n & ~scan_mode);
+  assign gate_rst_n = arst_n | (srst_n & ~scan_mode);
 
 endmodule

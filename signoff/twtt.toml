@@ -161,6 +161,13 @@ reason = "the asynchronous core reset, released through its reset_sync"
 [[crossing]]
 scheme = "reset"
 modes = ["func"]
+from = ["core_rst_n"]
+to = ["u_bridge.u_pin_sync.stage1", "u_bridge.u_pin_sync.stage2"]
+reason = "the core reset seen from hclk, asserted at once and released through a reset_sync of hclk, so that the AHB slave refuses transfers from the moment core_rst_n falls"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
 from = ["rx_rst_n", "u_epoch.rx_buf_enable"]
 to = ["u_rx_buf.u_wr_rst.stage1", "u_rx_buf.u_wr_rst.stage2"]
 reason = "the receive port reset and the buffer enable, which together clear the write side through its reset_sync"
