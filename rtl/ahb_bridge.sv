@@ -4,7 +4,7 @@ module ahb_bridge (
   input  logic        hresetn,
   input  logic        core_clk,
   input  logic        core_rst_n,
-  input  logic        core_rst_raw_n,
+  input  logic        core_arst_n,
   input  logic        scan_mode,
   input  logic        h_req,
   input  logic        h_write,
@@ -49,7 +49,7 @@ module ahb_bridge (
   logic        error_hold;
   logic [31:0] rdata_hold;
   logic        core_seen_ready;
-  logic        core_pin_ready;
+  logic        core_async_ready;
 
   // An AHB reset can withdraw a request after the core has finished it, and
   // its late acknowledge could then complete the next request. Tag each
@@ -183,17 +183,19 @@ module ahb_bridge (
     .q     (core_seen_ready)
   );
 
-  // see the core reset pin from hclk at once
-  reset_sync u_pin_sync (
+  // See the core's asynchronous reset from hclk. It falls as core_rst_n falls, whether or not
+  // core_clk runs, and rises only once the core has been reset, also after a reset that no core_clk
+  // edge saw.
+  reset_sync u_arst_sync (
     .clk       (hclk),
-    .rst_in_n  (core_rst_raw_n),
+    .rst_in_n  (core_arst_n),
     .scan_mode (scan_mode),
-    .rst_out_n (core_pin_ready)
+    .rst_out_n (core_async_ready)
   );
 
-  // The pin term falls between hclk edges. The slave samples it with one state bit at a time, and
-  // the tag above takes only the clocked term, which changes on hclk edges.
-  assign h_core_ready = core_pin_ready & core_seen_ready;
+  // The asynchronous term falls between hclk edges. The slave lets it reach one state bit at a
+  // time, and the tag above takes only the clocked term, which changes on hclk edges.
+  assign h_core_ready = core_async_ready & core_seen_ready;
 
   // synchronize the interrupt, which only a core reset clears
   sync_2ff u_irq_sync (

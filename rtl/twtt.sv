@@ -636,7 +636,7 @@ module twtt
     .hresetn     (hresetn),
     .core_clk    (core_clk),
     .core_rst_n  (core_srst_n),
-    .core_rst_raw_n(core_rst_n),
+    .core_arst_n (core_arst_n),
     .scan_mode   (scan_mode),
     .h_req       (ahb_req),
     .h_write     (ahb_write),

@@ -162,8 +162,8 @@ reason = "the asynchronous core reset, released through its reset_sync"
 scheme = "reset"
 modes = ["func"]
 from = ["core_rst_n"]
-to = ["u_bridge.u_pin_sync.stage1", "u_bridge.u_pin_sync.stage2"]
-reason = "the core reset seen from hclk, asserted at once and released through a reset_sync of hclk, so that the AHB slave refuses transfers from the moment core_rst_n falls"
+to = ["u_bridge.u_arst_sync.stage1", "u_bridge.u_arst_sync.stage2"]
+reason = "the core's asynchronous reset seen from hclk, asserted as core_rst_n falls and released through a reset_sync of hclk, so that the AHB slave refuses transfers from the fall until the core has been reset"
 
 [[crossing]]
 scheme = "reset"
