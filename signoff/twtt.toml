@@ -161,9 +161,9 @@ reason = "the asynchronous core reset, released through its reset_sync"
 [[crossing]]
 scheme = "reset"
 modes = ["func"]
-from = ["core_rst_n"]
+from = ["u_core_rst.stage2", "u_core_rst.hold"]
 to = ["u_bridge.u_arst_sync.stage1", "u_bridge.u_arst_sync.stage2"]
-reason = "the core's asynchronous reset seen from hclk, asserted as core_rst_n falls and released through a reset_sync of hclk, so that the AHB slave refuses transfers from the fall until the core has been reset"
+reason = "the core's asynchronous reset (stage2 and hold), which falls as core_rst_n falls and rises once on a core_clk edge, clears a reset_sync of hclk and is released through it, so that the AHB slave refuses transfers from the fall until the core has been reset"
 
 [[crossing]]
 scheme = "reset"
