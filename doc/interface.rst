@@ -156,9 +156,9 @@ accepts after the release. The first epoch starts in the third core cycle
 after core_rst_n rises. core_clk must run for the reset's minimum length (16
 cycles). A reset that no core_clk edge sees, because core_clk is stopped
 through it or the pulse falls between two edges, clears the block as if
-core_rst_n had risen just before the first core_clk edge: every register reads
+core_rst_n had risen just before the second core_clk edge: every register reads
 its reset value from the first edges after core_clk starts, and the first epoch
-starts in the third cycle. core_rst_n must stay high for at least 3 core_clk
+starts in the fourth cycle. core_rst_n must stay high for at least 3 core_clk
 cycles between two resets. Inside the block, the registers behind the clock
 gates' enables clear at a core_clk edge after core_rst_n falls rather than at
 once.
@@ -204,16 +204,20 @@ OKAY, or ERROR over two cycles as AHB-Lite requires.
      - performed
 
 The slave sees the core in reset from two sources. A reset synchronizer in
-the hclk domain is cleared by core_rst_n itself and released at the second
-hclk edge after core_rst_n rises, so the slave refuses a transfer from the
-moment core_rst_n falls, whether or not core_clk runs. The core's clocked
-reset, released 3 core cycles after core_rst_n rises, reaches hclk through a
-two-stage synchronizer and keeps the slave refusing until the core is out of
-reset. No request reaches the core from a transfer whose address phase ends
-after core_rst_n falls. A transfer whose address phase ends at the fourth
-rising edge of hclk after the clocked reset's release, or later, is accepted.
-One that ends at the second edge or earlier is answered with ERROR, and one
-that ends at the third edge can get either response.
+the hclk domain is cleared by the core's asynchronous reset, which falls as
+core_rst_n falls, whether or not core_clk runs, and is released with the core's
+reset. The synchronizer is released at the second hclk edge after that, so the
+slave refuses transfers from the moment core_rst_n falls until the core has
+been reset, also when core_clk is stopped. The core's clocked reset, released
+3 core cycles after core_rst_n rises (4 after core_clk starts, after a reset
+that no core_clk edge sees), reaches hclk through a two-stage synchronizer and
+keeps the slave refusing until the core is out of reset. No request reaches
+the core from a transfer whose address phase ends after core_rst_n falls. A
+transfer in progress sends no request after the first hclk edge that follows
+the fall. A transfer whose address phase ends at the fourth rising edge of
+hclk after the clocked reset's release, or later, is accepted. One that ends
+at the second edge or earlier is answered with ERROR, and one that ends at the
+third edge can get either response.
 
 Register map
 ------------

@@ -126,25 +126,40 @@ through logic outside the wrapper.
 
    stage1 <= 1;                     // cleared by core_rst_n
    stage2 <= stage1;                // cleared by core_rst_n
+   hold <= stage2 | ~srst_n;
+   released = stage2 & hold;
    assert1 <= stage2;
-   srst_n <= stage2 | assert1;
-   arst_n = scan_mode ? core_rst_n : stage2;
+   srst_n <= released | assert1;
+   arst_n = scan_mode ? core_rst_n : released;
    gate_rst_n = arst_n | (srst_n & ~scan_mode);
 
 stage2 falls between clock edges, so the first register that samples it,
 assert1, can go metastable. The clocked reset waits one more edge for it: while
 assert1 settles it is still high from the cycle before, which holds
-``stage2 | assert1`` high whatever stage2 does. The clocked and gate resets are
+``released | assert1`` high whatever stage2 does. The clocked and gate resets are
 therefore asserted just after the second core_clk edge after core_rst_n falls,
 or the third if assert1 settles high. At 81.84 MHz assert1 has a full period,
-less one OR gate and the setup time (about 11.5 ns at ss), to settle. The
-release is unchanged from the earlier releases: core_arst_n and the gate reset
-are released just after edge R, the second edge after core_rst_n rises, and the
-clocked reset one edge later. The clocked and gate resets need core_clk to
-run while core_rst_n is low, which the minimum reset length of 16 core_clk
-cycles already requires. A reset that no clock edge sees, with core_clk
-stopped through it or a core_rst_n pulse between two edges, leaves the gate
-reset high, so the registers on it keep their state (review row RS2, open).
+less one OR gate and the setup time (about 11.5 ns at ss), to settle. hold
+samples stage2 at the same edge and can go metastable too, but stage2 is low
+in both places that hold reaches until the next edge, where hold samples a
+steady value. The release is unchanged from the earlier releases:
+core_arst_n and the gate reset are released just after edge R, the second edge
+after core_rst_n rises, and the clocked reset one edge later. hold has been
+high since the edge after the clocked reset's assertion, so it does not delay
+that release.
+
+A reset that no clock edge sees, with core_clk stopped through it or a
+core_rst_n pulse between two edges, leaves stage2 low and srst_n high. hold
+takes this in at the first edge and keeps ``released`` low until srst_n has
+been low for one edge. The clocked and gate resets are then asserted just after
+the second edge, every reset is released just after the third, which acts as
+edge R, and the clocked reset one edge later, so the first epoch starts at the
+fourth edge. Every register on the gate reset therefore reads its reset value
+from the first edges after core_clk starts (review row RS2). The release
+cannot come earlier, because before the second edge the only registers that
+have changed are stage1, assert1 and hold, which can all be metastable in a
+reset that the clock sees. A reset that a single edge sees behaves as one of the two
+cases, by how assert1 settles at that edge.
 
 The core logic that feeds SRAM pins (correlator bank, history controller,
 discriminator, register file and the core side of the bridge) takes the
@@ -221,9 +236,50 @@ core_rst_n must stay high for at least three core_clk cycles between two
 resets. If it falls again between edge R and the next edge, stage2 falls while
 the clocked reset is still low, and the gate reset falls between edges.
 
-In scan, assert1 and srst_n are scan flops with no reset and shift chain data.
+In scan, hold, assert1 and srst_n are scan flops with no reset and shift chain data.
 The asynchronous and gate resets then pass core_rst_n itself, so every
 asynchronous reset pin stays controlled from core_rst_n in both modes.
+
+The AHB slave sees the core in reset through two synchronizers in hclk,
+whose outputs are combined in an AND gate after the last stages
+(h_core_ready). A reset synchronizer (``u_arst_sync``, a ``reset_sync``) is
+cleared by core_arst_n and released at the second hclk edge after it. It falls
+as core_rst_n falls, whether or not core_clk runs, and after a reset that no
+edge saw it stays low until the core has been reset. A two-stage synchronizer
+of the clocked reset keeps the slave refusing until the core side of the bridge
+is out of reset. Release 2.0 had only the second, so the slave accepted
+transfers for about three core and three hclk cycles after core_rst_n fell,
+and never saw a reset with core_clk stopped (review row RS9). In scan the
+reset synchronizer passes core_arst_n, which is core_rst_n there. The bridge's
+request tag is cleared by the clocked term alone, which changes only on hclk
+edges.
+
+The first term falls between hclk edges, so each state bit of the slave that
+takes it can see it high or low at the edge where it falls. The slave lets it
+reach one bit in each state, and every other step waits for ``ready_last``, a
+register that holds it for one cycle. Every mix of old and new next states is
+then one of the two:
+
+.. list-table:: Slave steps that take the asynchronous term
+   :header-rows: 1
+
+   * - state, inputs
+     - term seen high
+     - term seen low
+     - what follows with the term low
+   * - IDLE or ERROR2, a legal address phase ends
+     - DATA (hresp low)
+     - ERROR1 (hresp high)
+     - DATA holds req low and goes to ERROR1 once ready_last is low
+   * - DATA, ack low, ready_last high
+     - WAIT (req high)
+     - DATA (req low)
+     - WAIT is the transfer in progress, and goes to ERROR1 once ready_last
+       is low unless the core has answered. DATA goes to ERROR1.
+
+Had the term been fed into the steps of release 2.0, where DATA and WAIT go
+to ERROR1 on it, a mix could give hresp and req together, or ERROR2 without
+ERROR1.
 
 .. list-table:: Gate enables at a core reset (edge 1 is the first core_clk edge after core_rst_n falls, edge R the second after it rises)
    :header-rows: 1

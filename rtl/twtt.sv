@@ -223,8 +223,9 @@ module twtt
 
   // synchronize core reset
   // The clocked reset and the gate reset are asserted on the second or third clock edge after
-  // core_rst_n falls, by how assert1 settles. The gate reset is released with the asynchronous reset
-  // and the clocked reset one edge later.
+  // core_rst_n falls, by how assert1 settles, or on the second edge after core_clk starts when no
+  // edge saw the reset. The gate reset is released with the asynchronous reset and the clocked reset
+  // one edge later.
   core_reset u_core_rst (
     .clk        (core_clk),
     .rst_in_n   (core_rst_n),
