@@ -152,14 +152,14 @@ A reset that no clock edge sees, with core_clk stopped through it or a
 core_rst_n pulse between two edges, leaves stage2 low and srst_n high. hold
 takes this in at the first edge and keeps ``released`` low until srst_n has
 been low for one edge. The clocked and gate resets are then asserted just after
-the second edge, every reset is released just after the third, which acts as
-edge R, and the clocked reset one edge later, so the first epoch starts at the
-fourth edge. Every register on the gate reset therefore reads its reset value
+the second edge, core_arst_n and the gate reset are released just after the
+third, which acts as edge R, and the clocked reset one edge later, so the first
+epoch starts at the fourth edge. Every register on the gate reset therefore reads its reset value
 from the first edges after core_clk starts (review row RS2). The release
 cannot come earlier, because before the second edge the only registers that
 have changed are stage1, assert1 and hold, which can all be metastable in a
-reset that the clock sees. A reset that a single edge sees behaves as one of the two
-cases, by how assert1 settles at that edge.
+reset that the clock sees. A reset that a single edge sees behaves as one of
+the two cases, by how assert1 settles at that edge.
 
 The core logic that feeds SRAM pins (correlator bank, history controller,
 discriminator, register file and the core side of the bridge) takes the
