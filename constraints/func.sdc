@@ -66,11 +66,34 @@ set_output_delay {*}$ahb_outside -max 9.0 $ahb_outputs
 # asynchronous resets
 set async_resets [get_ports {core_rst_n rx_rst_n lb_rst_n}]
 if {![info exists ::synth_resets_timed]} {
-  # Bound the asynchronous resets to one core period. They are asserted at any time and released
-  # through a reset_sync in their own domain.
-  set_max_delay 12.0 -ignore_clock_latency -from $async_resets
+  # Time the registers' clear and preset arcs, which the timer leaves out by default, so that a
+  # reset's way through the registers it clears is timed like any other path. The clocked reset's
+  # path through the gate reset into the gate enables is then an ordinary core_clk path.
+  set ::sta_preset_clear_arcs_enabled 1
+
+  # Bound the asynchronous resets to one core period at every register clear that they reach, also
+  # through the reset synchronizers' clears. They are asserted at any time and released through a
+  # reset_sync in their own domain. Their way on from a clear into a register's data input is left
+  # untimed: the port falls at any time, so no bound can place that change against a clock, and a
+  # register that takes it mid-change settles long before the release, at least 16 cycles later.
+  set_max_delay 12.0 -ignore_clock_latency -from $async_resets -to [all_registers -async_pins]
   # Drop the hold checks of the asynchronous resets, which have no launching clock.
   set_false_path -hold -from $async_resets
+
+  # Bound core_rst_n to the three core_clk output pins by the specification's 12 ns reset bound.
+  # The 5.5 ns output delay counts against it, so each pin must fall within 6.5 ns of core_rst_n.
+  set_max_delay 12.0 -ignore_clock_latency -from [get_ports core_rst_n] -to $core_outputs
+
+  # Bound core_rst_n to the enables of the three gates that the gate reset feeds, which must change
+  # only just after a core_clk edge. The clocked term of the gate reset masks this way through its
+  # asynchronous term at the assertion, and the bound keeps it within a period all the same.
+  set_max_delay 12.0 -ignore_clock_latency -from [get_ports core_rst_n] \
+    -to [get_pins {u_ranging_gate.u_cell/GATE u_epoch.u_event_gate.u_cell/GATE u_epoch.u_count_gate.u_cell/GATE}]
+
+  # Drop the setup checks of a falling output of a reset synchronizer's second stage (stage2) at its
+  # own clock edge. Its clear also holds the first stage low, so it falls only through that clear.
+  set second_stages [get_cells {*.stage2*}]
+  set_false_path -setup -from $second_stages -fall_through [get_pins -of_objects $second_stages -filter "direction == output"]
 }
 
 # Bound the crossings out of core_clk to one core period. Each ends on a synchronizer or on a

@@ -61,6 +61,9 @@ set_output_delay {*}$ahb_outside -max 9.0 $ahb_outputs
 
 # asynchronous resets
 set async_resets [get_ports {core_rst_n rx_rst_n lb_rst_n}]
+# Leave the registers' clear and preset arcs untimed in this mode, which the functional mode times.
+# The tester holds every reset port high while it shifts, so no reset is asserted here.
+set ::sta_preset_clear_arcs_enabled 0
 # Bound the asynchronous resets to one core period. They are asserted at any time and released
 # through a reset_sync in their own domain.
 set_max_delay 12.0 -ignore_clock_latency -from $async_resets
