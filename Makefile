@@ -101,7 +101,7 @@ SYNTH_DONT_USE = sky130_fd_sc_hd__edf* sky130_fd_sc_hd__dfbb* sky130_fd_sc_hd__p
 synth: $(SYNTH_NETLIST)
 
 # floorplan, macros, taps, grid and scan flops
-FLOORPLAN_SCRIPTS = flow/floorplan.tcl flow/floorplan_post.tcl flow/scan_swap.tcl flow/queries.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl flow/flow.sdc constraints/func.sdc
+FLOORPLAN_SCRIPTS = flow/reset_arcs.tcl flow/floorplan.tcl flow/floorplan_post.tcl flow/scan_swap.tcl flow/queries.tcl flow/macros.tcl flow/tapcell.tcl flow/pdn.tcl flow/flow.sdc constraints/func.sdc
 
 $(STAMPS)/floorplan.sum: FORCE $(SYNTH_NETLIST)
 	$(call stamp,$(SYNTH_NETLIST) $(FLOORPLAN_SCRIPTS),$(call settings,floorplan ADC macros taps))
@@ -138,7 +138,7 @@ cts: $(RESULTS)/4_cts.odb
 
 # global route and antennas
 $(STAMPS)/grt.sum: FORCE $(RESULTS)/4_cts.odb
-	$(call stamp,$(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc flow/grt_pre.tcl flow/grt_post.tcl flow/clock_pads.tcl flow/pin_resets.tcl flow/gate_reset_branch.tcl,$(call settings,routing))
+	$(call stamp,$(RESULTS)/4_cts.odb $(RESULTS)/4_cts.sdc flow/grt_pre.tcl flow/grt_post.tcl flow/clock_pads.tcl,$(call settings,routing))
 
 $(RESULTS)/5_1_grt.odb: $(STAMPS)/grt.sum
 	$(ORFS) do-5_1_grt

@@ -11,6 +11,8 @@ export FLOW_DIR = $(TWTT_ROOT)/flow
 export SDC_FILE = $(TWTT_ROOT)/flow/flow.sdc
 export FLOW_SDC = $(TWTT_ROOT)/flow/flow.sdc
 export FUNC_SDC = $(TWTT_ROOT)/constraints/func.sdc
+# Time the registers' clear and preset arcs in every stage that loads the design (flow/reset_arcs.tcl).
+export PLATFORM_TCL = $(FLOW_DIR)/reset_arcs.tcl
 
 # SRAM views, with run-time copies of Liberty and LEF
 SRAM_NAMES = sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
@@ -155,21 +157,6 @@ export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met5
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_post.tcl
-# Drive the clear of each register behind a core_clk output pin from the core reset tree's root,
-# through a buffer of its own and a repeater halfway to a register far from it (flow/pin_resets.tcl).
-export PIN_RESET_REGISTERS = u_epoch.lb_adc_en$$* u_epoch.mod_epoch* u_epoch.mod_chip*
-export PIN_RESET_BUFFER = sky130_fd_sc_hd__buf_16
-export PIN_RESET_INVERTER = sky130_fd_sc_hd__inv_16
-export PIN_RESET_REPEAT_UM = 600
-# Drive the gate reset's clocked term from the clocked reset register through a branch of its own
-# (flow/gate_reset_branch.tcl).
-export GATE_RESET_SOURCE = u_core_rst.srst_n$$*
-# the gate reset's one cell (arst_n | (srst_n & ~scan_mode)) takes the clocked reset on one input
-export GATE_RESET_INPUTS = 1
-# a register that the gate reset clears, which the branch script traces back to the cell it rewires
-export GATE_RESET_REGISTER = u_ranging_clock.hold$$*
-export GATE_RESET_BUFFER = sky130_fd_sc_hd__buf_8
-export GATE_RESET_INVERTER = sky130_fd_sc_hd__inv_8
 # Pad the core_clk leaves once more on the detailed routes, timed with the kit's max extraction rules
 # as the clock tree check times them (flow/drt_post.tcl).
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/drt_post.tcl

@@ -1,6 +1,7 @@
 # Timing ECO on the final database
 
 read_db $::env(ECO_IN)
+source $::env(FLOW_DIR)/reset_arcs.tcl
 source $::env(FLOW_DIR)/liberty.tcl
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)

@@ -4,8 +4,6 @@
 global_route -start_incremental
 estimate_parasitics -global_routing
 source $::env(FLOW_DIR)/clock_pads.tcl
-source $::env(FLOW_DIR)/pin_resets.tcl
-source $::env(FLOW_DIR)/gate_reset_branch.tcl
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 source $::env(FLOW_DIR)/padding.tcl
 detailed_placement
