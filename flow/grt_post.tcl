@@ -18,6 +18,13 @@ foreach pass {1 2} {
   estimate_parasitics -global_routing
   global_route -start_incremental
   repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+
+  # Repair setup once more on the first pass, because the pads and hold buffers above sit on the
+  # reset paths through the gate reset and took most of their margin on the first trial (1.13 ns
+  # after the stage's own repair, 0.19 ns at its end).
+  if {$pass == 1} {
+    repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+  }
   source $::env(FLOW_DIR)/padding.tcl
   detailed_placement
   global_route -end_incremental
