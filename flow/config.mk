@@ -84,10 +84,12 @@ export ADC_LANE_DELAY_CELL = sky130_fd_sc_hd__dlygate4sd3_1
 export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place_pre.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place_post.tcl
 export GATE_NET_WEIGHT = 16
-# Keep the registers behind lb_adc_en and mod_chip beside their pins, so that the port's
-# clock-to-output stays short (flow/place_launch.tcl). mod_epoch's register stays among the event
-# gate's registers, since a register of that gate at the die's edge made the gate's whole net late.
-export LAUNCH_BESIDE_PINS = lb_adc_en mod_chip
+# Move no output register beside its pin (flow/place_launch.tcl takes a list of ports). With the
+# reset arcs timed, placement keeps the registers of lb_adc_en, mod_chip and mod_epoch near the core
+# reset tree, and the pins fall 5.25, 4.83 and 4.92 ns after core_rst_n. Beside their pins, the
+# tree's branches across the band left lb_adc_en at 6.02 ns and mod_chip at 5.64 ns, against the
+# 6.5 ns bound and the 1.0 ns setup margin.
+export LAUNCH_BESIDE_PINS =
 # Keep a fifth of each slew and load limit in hand, since sign-off extracts about a tenth more wire
 # load than the flow's estimate. Slew is repaired once more on the last global routes, because the
 # reroutes after timing repair detoured long nets (an inv_2 driving 653 um of wire to a load 272 um
