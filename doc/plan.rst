@@ -222,10 +222,11 @@ lb_adc_en must fall as soon as core_rst_n is asserted, so the port is driven by
 its own register on core_arst_n, while the ranging gate and the loopback buffer
 take the request, a register with the same next value on the gate reset. The
 two are equal from the first edge after any reset that the clock sees.
-mod_epoch and mod_chip also stay on core_arst_n. The flow drives the clears of
-these three registers from the root of the core reset tree (`Floorplan`_), so
-that the pins fall within the 6.5 ns that the 12 ns reset bound leaves after
-the 5.5 ns output delay.
+mod_epoch and mod_chip also stay on core_arst_n. The functional constraints
+bound core_rst_n to these three pins by the 12 ns reset bound, which leaves
+6.5 ns at the pin after the 5.5 ns output delay, and the layout flow times the
+registers' reset arcs, so placement and repair keep the pins within it
+(`Floorplan`_).
 
 The gate reset does not delay the release against core_arst_n, so the first
 epoch still starts in the third core cycle after the release and the
@@ -459,20 +460,44 @@ history word. On release 1.5 (run 42) it passed 2,398 trials at both corners wit
 OKAY and written, or ERROR with the old or the new word, as the interface
 allows.
 
-With the reset arcs on, the timer also follows the gate reset's assertion into
-the enables, from the clocked reset register and from core_rst_n through the
-synchronizer. ``make review-reset-pin-paths`` fails on any of these paths that
+The functional constraints turn on the timer's reset arcs, and every stage of
+the layout flow times with them. The gate reset's assertion into the enables is
+then an ordinary core_clk path from the clocked reset register, which placement
+and repair treat like any other. The path from core_rst_n through the gate
+reset's asynchronous term is masked by the clocked term at the assertion, and
+keeps the 12 ns reset bound. Two kinds of reset path are not timed: a path from
+a reset port through a clear into a register's data input, because the port
+falls at any time and the register settles long before the release, and a
+path that a synchronizer's second stage would launch with a falling output at
+its own clock edge, because that stage falls only through its clear.
+
+``make review-reset-pin-paths`` fails on any path into the three enables that
 misses, at ss for setup and at ff for hold, and on a core_clk output pin that
-falls later than 6.5 ns after core_rst_n. Repair builds the clocked reset's
-tree for slew and load alone, and on run 45 it left the gate reset's logic
-eight buffers down that tree, so the path from the clocked reset register
-through the gate reset into the ranging gate's enable missed by 0.143 ns at
-ss. After the clock tree the flow therefore drives the gate reset's input from
-the clocked reset register through a branch of its own, a buf_8, or an inv_8
-where the tree carries the reset inverted (``flow/gate_reset_branch.tcl``).
-On run 46 the pins fall 3.993, 4.972 and 4.630 ns after core_rst_n, and the
-paths into the three enables have at least +2.042 ns of setup slack at ss and
-+0.963 ns of hold slack at ff.
+falls later than 6.5 ns after core_rst_n. Release 2.0 drove the gate reset's
+input from the clocked reset register through a branch built by hand and kept
+from repair, because repair did not see these paths and on run 45 left the gate
+reset eight buffers down the clocked reset's tree (-0.143 ns at ss). Release 2.1
+has no such branch. On its first trial layout the reset arcs showed a path from
+the clocked reset register through the gate reset and a cleared epoch timer
+register into the front end, at +0.227 ns at ss, because the leaf pads and the
+hold buffers for the gate reset's removal check come after the global route's
+setup repair. The flow now repairs setup once more on the final global routes.
+
+.. list-table:: Reset paths into the gate enables, worst slack in ns
+   :header-rows: 1
+
+   * - path
+     - release 2.0, run 46
+     - 2.1 trial layout of this branch
+   * - clocked reset register to the enables, setup at ss
+     - +2.042
+     - +2.177
+   * - core_rst_n to the enables, setup at ss
+     - +3.220
+     - +3.345
+   * - clocked reset register to the enables, hold at ff
+     - +0.963
+     - +0.955
 
 Correlator gates. The correlator instantiates its own gates through the
 ``clock_gate`` wrapper, one for each tap group slot and one for each group
@@ -1704,26 +1729,34 @@ so pins that face outward can still be wired. The west history macros are
 mirrored to face channel A, at least 25 um wide, because port 0's control pins
 lie on the macro's left edge. The band carries the data west to east. Each
 capture unit is fenced within 50 um of its pins. core_clk enters through the
-south channel nearest the middle. The registers of lb_adc_en and mod_chip, and
-the buffers between each and its pin, are moved to the die's edge beside the
-pin after global placement, so that the output's clock-to-pin delay does not
-depend on where the epoch timer lands. mod_epoch's register stays among the
-event gate's other registers: on one trial layout, moved to the east edge, it
-drew the gate's whole net out and put those registers 4.9 ns into the clock
-tree. Repair builds the core reset's tree for slew and load alone, since the
-timer does not follow the reset's assertion through the registers' reset arcs,
-and on the first layouts of this release it left these three registers ten or
-more buffers deep. After the clock tree, the flow takes their clears off the
-tree and drives each from its root through a buf_16 of its own, or an inv_16
-where the tree's head carries the clear inverted, as it does in this netlist,
-with a buf_16 repeater halfway to a register more than 600 um away
-(``flow/pin_resets.tcl``). The branch is kept from later repair, which sees no
-timed path through a clear, so sign-off's electrical check is its only slew
-check. Bounds on these paths in the flow's
-constraints were tried first. Repair keeps its setup margin on such bounds
-too, and works from the worst end, so a bound that it could not reach left
-every other path short of its margin (setup +0.146 ns at sign-off in one
-trial). Every ADC lane takes the same delay cell (dlygate4sd3_1) in
+south channel nearest the middle. The registers of lb_adc_en, mod_epoch and mod_chip stay where timing-driven
+placement puts them. With the reset arcs timed, placement and repair see
+core_rst_n's way to each pin through the core reset tree and the register's
+clear, and keep the registers near the tree. Release 2.0 moved the registers
+of lb_adc_en and mod_chip beside their pins, and drove the three clears from
+the tree's root through a buf_16 or inv_16 branch of their own, kept from
+repair, which saw no path through a clear. On the 2.1 trial layouts with those
+registers beside their pins and no branch, the tree's branch across the band
+left lb_adc_en 6.02 ns and, on another, mod_chip 5.64 ns after core_rst_n, so
+setup was under its 1.0 ns aim.
+
+.. list-table:: core_rst_n to the core_clk output pins at ss, in ns (bound 6.5)
+   :header-rows: 1
+
+   * - pin
+     - release 2.0, run 46
+     - 2.1 trial layout of this branch
+   * - lb_adc_en
+     - 3.993
+     - 5.248
+   * - mod_epoch
+     - 4.972
+     - 4.924
+   * - mod_chip
+     - 4.630
+     - 4.828
+
+Every ADC lane takes the same delay cell (dlygate4sd3_1) in
 front of its capture flop, because hold repair chose them lane by lane and
 spread one port's lanes by 0.558 ns at ss (run 36).
 
