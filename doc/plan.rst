@@ -456,7 +456,7 @@ receive traffic running and an AHB write in its data phase. It fails on an
 enable change of the three gates inside their latch's setup and hold window,
 on a pulse at a gated clock pin shorter than that pin's minimum width, on a
 register off its reset value after the reset, and on a changed table or
-history word. On release 1.5 (run 42) it passed 2,398 trials at both corners with no enable change in a window; its run on release 2.0 (run 45) is not recorded. In the traffic sweep a cut write may be answered
+history word. On release 1.5 (run 42) it passed 2,398 trials at both corners with no enable change in a window; its run on release 2.0 (run 45) is not recorded, and on the 2.1 trial layout of this branch it passed 2,398 trials with no enable change in a window (shortest pulse at a gate output 5.928 ns). In the traffic sweep a cut write may be answered
 OKAY and written, or ERROR with the old or the new word, as the interface
 allows.
 
