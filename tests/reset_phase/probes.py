@@ -2,6 +2,7 @@
 """Probe files of the reset phase run."""
 
 import argparse
+import fnmatch
 import re
 import sys
 from pathlib import Path
@@ -45,6 +46,68 @@ def write_reference(args):
         lines.append(f'    $display("RESET_VALUE %s %b", "{name}", dut.{path});')
     Path(args.out).write_text("\n".join(lines) + "\n")
     print(f"reset_phase_probes: {len(lines)} of {len(flops)} flops probed in the RTL, {unnamed} without an RTL name")
+
+
+def sdf_clock_to_q(path, instance, delays):
+    """Rise and fall delays of a flop's clock to Q arc, in ns, from the SDF."""
+    arc = re.compile(r"\(IOPATH (?:\(posedge CLK\)|CLK) Q \(([-\d.]*):[-\d.]*:([-\d.]*)\) \(([-\d.]*):[-\d.]*:([-\d.]*)\)\)")
+    current = False
+    with open(path) as sdf:
+        for line in sdf:
+            if line.startswith("  (INSTANCE"):
+                current = line.strip()[len("(INSTANCE"):-1].strip().replace("\\", "") == instance
+            elif current:
+                found = arc.search(line)
+                if found:
+                    rise_low, rise_high, fall_low, fall_high = found.groups()
+                    pick = (lambda low, high: high) if delays == "max" else (lambda low, high: low)
+                    return float(pick(rise_low, rise_high)), float(pick(fall_low, fall_high))
+    return None
+
+
+def one_flop(flops, pattern, what):
+    matched = sorted(name for name in flops if fnmatch.fnmatchcase(name, pattern))
+    if len(matched) != 1:
+        fail(f"{len(matched)} flops match {what} pattern {pattern} in the netlist, not one: {' '.join(matched[:4])}")
+    return matched[0]
+
+
+def settle_lines(args, flops):
+    """Probes of the synchronizer register whose resolution the settle sweeps force, and of the
+    clocked reset register behind it."""
+    settle = one_flop(flops, args.settle, "settle")
+    clocked = one_flop(flops, args.clocked, "clocked reset")
+    limits = sdf_limits(args.sdf, {settle}, args.delays).get(settle, {})
+    setup = limits.get(("SETUP", "negedge", "D"))
+    hold = limits.get(("HOLD", "negedge", "D"))
+    if setup is None or hold is None:
+        fail(f"no setup or hold of {settle}/D on its fall in {args.sdf}")
+    delays = sdf_clock_to_q(args.sdf, settle, args.delays)
+    if delays is None:
+        fail(f"no clock to Q arc of {settle} in {args.sdf}")
+    settle_ref = f"dut.{escaped(settle)}"
+    clocked_ref = f"dut.{escaped(clocked)}"
+    print(f"reset_phase_probes: settle register {settle}, setup {setup:.4f} ns and hold {hold:.4f} ns of its D fall, "
+          f"clock to Q {delays[0]:.4f} ns rising and {delays[1]:.4f} ns falling; clocked reset register {clocked}")
+    return [
+        f"  localparam string SETTLE_NAME = \"{settle}\";",
+        f"  localparam string CLOCKED_NAME = \"{clocked}\";",
+        f"  localparam real SETTLE_SETUP_NS = {setup:.4f};",
+        f"  localparam real SETTLE_HOLD_NS = {hold:.4f};",
+        f"  localparam real SETTLE_RISE_NS = {delays[0]:.4f};",
+        f"  localparam real SETTLE_FALL_NS = {delays[1]:.4f};",
+        f"  wire settle_clk = {settle_ref}.CLK;",
+        f"  wire settle_d = {settle_ref}.D;",
+        f"  wire settle_q = {settle_ref}.Q;",
+        f"  wire clocked_q = {clocked_ref}.Q;",
+        "  task automatic settle_force(input bit value);",
+        f"    if (value) force {settle_ref}.Q = 1'b1;",
+        f"    else force {settle_ref}.Q = 1'b0;",
+        "  endtask",
+        "  task automatic settle_release();",
+        f"    release {settle_ref}.Q;",
+        "  endtask",
+    ]
 
 
 def sdf_limits(path, instances, delays):
@@ -189,6 +252,7 @@ def write_gate_probes(args):
     if not values:
         fail(f"no register values in {args.reference}")
     flops = {name for cell, name in netlist_instances(args.netlist) if FLOP_CELL.match(cell)}
+    lines += settle_lines(args, flops)
     checked = [(name, value) for name, value in sorted(values.items()) if value in ("0", "1") and name in flops]
     lines.append(f"  localparam int CHECKED_REGISTERS = {len(checked)};")
     lines.append(f"  localparam int NETLIST_FLOPS = {len(flops)};")
@@ -217,6 +281,8 @@ def main():
     gate.add_argument("--reference", required=True)
     gate.add_argument("--watch", action="append", help="gate whose enable is held to its latch window, once for each")
     gate.add_argument("--delays", choices=("min", "max"), default="min")
+    gate.add_argument("--settle", default="u_core_rst.assert1*", help="name pattern of the register whose resolution is forced")
+    gate.add_argument("--clocked", default="u_core_rst.srst_n*", help="name pattern of the clocked reset register")
     gate.add_argument("--out", required=True)
     args = parser.parse_args()
     if args.mode == "reference":

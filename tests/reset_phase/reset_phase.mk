@@ -8,7 +8,7 @@ RESET_PHASE_TIMEOUT := 1800
 # whose entries override the corner's.
 RESET_PHASE_TRIALS ?=
 RESET_PHASE_OVERLAY ?=
-RESET_PHASE_SWEEPS ?= ranging traffic event count_closed count_open
+RESET_PHASE_SWEEPS ?= ranging traffic event count_closed count_open settle_high settle_low
 RESET_PHASE_CORNERS ?= ss_100C_1v60 ff_n40C_1v95
 
 # gate of each sweep, and the delays that each corner takes from its SDF
@@ -17,6 +17,8 @@ RESET_PHASE_GATE_traffic := u_ranging_gate.u_cell
 RESET_PHASE_GATE_event := u_epoch.u_event_gate.u_cell
 RESET_PHASE_GATE_count_closed := u_epoch.u_count_gate.u_cell
 RESET_PHASE_GATE_count_open := u_epoch.u_count_gate.u_cell
+RESET_PHASE_GATE_settle_high := u_ranging_gate.u_cell
+RESET_PHASE_GATE_settle_low := u_ranging_gate.u_cell
 RESET_PHASE_DELAYS_ss_100C_1v60 := max
 RESET_PHASE_DELAYS_ff_n40C_1v95 := min
 
@@ -24,6 +26,13 @@ RESET_PHASE_DELAYS_ff_n40C_1v95 := min
 RESET_PHASE_CORNERS_traffic := ss_100C_1v60
 RESET_PHASE_RUNS = $(foreach sweep,$(RESET_PHASE_SWEEPS),$(addprefix $(sweep).,$(if $(RESET_PHASE_CORNERS_$(sweep)),\
 	$(filter $(RESET_PHASE_CORNERS_$(sweep)),$(RESET_PHASE_CORNERS)),$(RESET_PHASE_CORNERS))))
+
+# The settle sweeps force the core reset synchronizer's assert1 register high or low at the edge where
+# its falling D violates its setup or hold, and find it by name, so that added registers leave them
+# working. A netlist edit given as RESET_PHASE_NETLIST_EDIT (a sed script) runs on a copy first.
+RESET_PHASE_SETTLE := u_core_rst.assert1*
+RESET_PHASE_NETLIST_EDIT ?=
+RESET_PHASE_NETLIST = $(if $(RESET_PHASE_NETLIST_EDIT),$(RESET_PHASE_DIR)/edited.v,$(ROUTED_NETLIST))
 
 # gates whose enables every sweep holds to their latch's setup and hold window
 RESET_PHASE_WATCHED := u_ranging_gate.u_cell u_epoch.u_event_gate.u_cell u_epoch.u_count_gate.u_cell
@@ -34,6 +43,11 @@ reset-phase: $(SRAM_VIEWS)
 	@rm -rf $(RESET_PHASE_DIR)
 	@mkdir -p $(RESET_PHASE_DIR)
 	@echo "reset-phase: netlist $(ROUTED_NETLIST), layout $(ROUTED_DEF)"
+	@if [ -n "$(RESET_PHASE_NETLIST_EDIT)" ]; then \
+	  sed -f $(RESET_PHASE_NETLIST_EDIT) $(ROUTED_NETLIST) > $(RESET_PHASE_NETLIST); \
+	  cmp -s $(ROUTED_NETLIST) $(RESET_PHASE_NETLIST) && { echo "reset-phase: FAIL: $(RESET_PHASE_NETLIST_EDIT) changed nothing"; exit 1; }; \
+	  echo "reset-phase: simulating $(ROUTED_NETLIST) edited by $(RESET_PHASE_NETLIST_EDIT)"; \
+	fi
 	@started=$$(date +%s); \
 	status=0; \
 	windows=0; \
@@ -61,14 +75,14 @@ reset-phase: $(SRAM_VIEWS)
 	printf '%s\n' $(foreach run,$(RESET_PHASE_RUNS),"$(run) $(RESET_PHASE_GATE_$(basename $(run))) $(RESET_PHASE_DELAYS_$(subst .,,$(suffix $(run))))") \
 	  | xargs -P $(RESET_PHASE_JOBS) -n 3 sh -c '\
 	    sweep=$${0%%.*}; corner=$${0#*.}; gate=$$1; delays=$$2; run=$(abspath $(RESET_PHASE_DIR))/$$0; mkdir -p $$run; \
-	    python3 $(abspath tests/reset_phase/probes.py) gate --netlist $(abspath $(ROUTED_NETLIST)) --gates $$run/../gates.$$corner.txt \
+	    python3 $(abspath tests/reset_phase/probes.py) gate --netlist $(abspath $(RESET_PHASE_NETLIST)) --gates $$run/../gates.$$corner.txt \
 	      --sdf $$run/../twtt.$$corner.sdf $(if $(RESET_PHASE_OVERLAY),--overlay $(abspath $(RESET_PHASE_OVERLAY))) \
 	      --gate $$gate $(addprefix --watch ,$(RESET_PHASE_WATCHED)) --delays $$delays \
-	      --reference $$run/../reference.log --out $$run/reset_phase_probes.svh > $$run/probes.log 2>&1; \
+	      --settle "$(RESET_PHASE_SETTLE)" --reference $$run/../reference.log --out $$run/reset_phase_probes.svh > $$run/probes.log 2>&1; \
 	    started=$$(date +%s); \
 	    cd $$run && timeout $(RESET_PHASE_TIMEOUT) $(call reset_phase_run,$$delays,../twtt.$$corner.sdf,tchk.txt) \
 	      $(if $(RESET_PHASE_OVERLAY),-sdf $$delays:reset_phase_tb.dut=$(abspath $(RESET_PHASE_OVERLAY))) \
-	      -I. $(abspath $(ROUTED_NETLIST) tb/twtt_tb_pkg.sv tb/adc_source.sv tb/ahb_master.sv tests/reset_phase/reset_phase_tb.sv) --top reset_phase_tb \
+	      -I. $(abspath $(RESET_PHASE_NETLIST) tb/twtt_tb_pkg.sv tb/adc_source.sv tb/ahb_master.sv tests/reset_phase/reset_phase_tb.sv) --top reset_phase_tb \
 	      +mode=$$sweep +corner=$$corner +table=nets.txt $(if $(RESET_PHASE_TRIALS),+trials=$(RESET_PHASE_TRIALS)) > run.log 2>&1; \
 	    echo "simulator exit status $$? after $$(( $$(date +%s) - started )) s" >> run.log'; \
 	for entry in $(foreach run,$(RESET_PHASE_RUNS),$(run):$(RESET_PHASE_GATE_$(basename $(run)))); do \
@@ -92,6 +106,15 @@ reset-phase: $(SRAM_VIEWS)
 	    fi; \
 	  done; \
 	  echo "  simulator timing check rows in the whole run: $$(($$(wc -l < $$run/tchk.txt) - 1))"; \
+	  case $$sweep in settle_*) \
+	    settle=$$(sed -n -E 's/^reset_phase_probes: settle register ([^,]+), .*/\1/p' $$run/probes.log); \
+	    rows=$$($(call reset_phase_tchk_rows,$$settle,$$run/tchk.txt)); \
+	    forced=$$(sed -n -E 's/^SUMMARY .* resolved (high|low) at its violating edge in ([0-9]+) trials.*/\2/p' $$run/run.log); \
+	    echo "  simulator timing check rows on $$settle: $$rows, trials that forced its resolution: $${forced:-none}"; \
+	    if [ -z "$$settle" ] || [ -z "$$forced" ] || [ $$forced -eq 0 ] || [ $$rows -ne $$forced ]; then \
+	      echo "  FAIL: the forced trials and the simulator's timing checks on the settle register differ"; status=1; \
+	    fi;; \
+	  esac; \
 	  grep -q "^RESET PHASE PASS" $$run/run.log && grep -q "^simulator exit status 0 " $$run/run.log || status=1; \
 	done; \
 	echo "reset-phase: $$(( $$(date +%s) - started )) s in all"; \

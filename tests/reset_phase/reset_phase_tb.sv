@@ -190,6 +190,27 @@ module reset_phase_tb;
   int writes_error_kept = 0;
   int writes_error_written = 0;
 
+  // settle sweeps, which force the synchronizer register's resolution at the edge whose timing
+  // check its falling D violates, and check the edge of the clocked reset and the first epoch
+  localparam int SETTLE_TRIALS = 12;
+  localparam int EPOCH_EDGE = 3;
+  bit settle_sweep = 0;
+  bit settle_value = 0;
+  real settle_delay = -1.0;
+  realtime settle_fell_at = -1.0;
+  realtime settle_edge_at = -1.0;
+  realtime settle_forced_edge = -1.0;
+  bit settle_judged = 0;
+  int clocked_edge = -1;
+  int trial_unforced;
+  int trial_clocked_wrong;
+  int trial_epoch_wrong;
+  int total_unforced = 0;
+  int total_clocked_wrong = 0;
+  int total_epoch_wrong = 0;
+  int forced_trials = 0;
+  int clocked_edges[int];
+
   real net_high[string];
   real net_high_offset[string];
   real net_low[string];
@@ -279,6 +300,99 @@ module reset_phase_tb;
     if (trial == 0 && asserted_at >= 0.0 && enable_delay < 0.0 && $realtime - asserted_at < PERIOD_NS / 2)
       enable_delay = $realtime - asserted_at;
   end
+
+  // Judge the register's falling D against its setup and hold as the simulator does, by the lead
+  // of the edge over the change.
+  function automatic bit settle_in_window(input real lead);
+    return lead < SETTLE_SETUP_NS && lead > -SETTLE_HOLD_NS;
+  endfunction
+
+  // Hold the register's output at the forced value from the violating edge until the next edge's
+  // clock to Q, after which the register holds its D (stage2, low) in either case. A forced high
+  // starts at the edge, while the output still holds its old high. A forced low starts at the
+  // edge's clock to Q, as an ordinary fall would.
+  task automatic settle_hold(input realtime edge_at, input bit value);
+    realtime from = edge_at + (value ? 0.0 : SETTLE_FALL_NS);
+    if (from > $realtime) #(from - $realtime);
+    settle_force(value);
+    @(posedge settle_clk);
+    #(SETTLE_FALL_NS);
+    settle_release();
+  endtask
+
+  task automatic settle_resolve(input realtime edge_at, input real lead);
+    settle_forced_edge = edge_at;
+    $display("reset phase: %s offset %.3f ns: %s D fell %.3f ns before %s, inside its window %.3f to %.3f ns, resolved %s",
+             GATE_NAME, offset_ns, SETTLE_NAME, lead, edge_name(edge_at), SETTLE_SETUP_NS, -SETTLE_HOLD_NS, settle_value ? "high" : "low");
+    fork
+      settle_hold(edge_at, settle_value);
+    join_none
+  endtask
+
+  // a change after an edge, inside its hold
+  always @(negedge settle_d) begin
+    if (settle_sweep && watching && settle_fell_at < 0.0) begin
+      settle_fell_at = $realtime;
+      if (trial == 0 && settle_delay < 0.0) settle_delay = $realtime - trial_asserted_at;
+      if (settle_edge_at >= 0.0 && settle_in_window(settle_edge_at - $realtime)) begin
+        settle_judged = 1;
+        settle_resolve(settle_edge_at, settle_edge_at - $realtime);
+      end
+    end
+  end
+
+  // a change before an edge, inside its setup
+  always @(posedge settle_clk) begin
+    if (settle_sweep && watching) begin
+      settle_edge_at = $realtime;
+      if (settle_fell_at >= 0.0 && !settle_judged) begin
+        settle_judged = 1;
+        if (settle_in_window($realtime - settle_fell_at)) settle_resolve($realtime, $realtime - settle_fell_at);
+      end
+    end
+  end
+
+  // Count the clocked reset's assertion in edges from the violating one, by time, as its register
+  // shares the settle register's clock leaf.
+  always @(negedge clocked_q) begin
+    if (settle_sweep && watching && settle_forced_edge >= 0.0 && clocked_edge < 0)
+      clocked_edge = int'($floor(($realtime - settle_forced_edge) / PERIOD_NS + 0.5));
+  end
+
+  // Sample mod_epoch late in each core cycle after the release. The first epoch must start in the
+  // third.
+  task automatic check_first_epoch();
+    int first = -1;
+    for (int k = 1; k <= EPOCH_EDGE + 3; k++) begin
+      @(posedge core_clk);
+      #(PERIOD_NS - 0.3);
+      if (mod_epoch === 1'b1 && first < 0) first = k;
+    end
+    if (first != EPOCH_EDGE) begin
+      trial_epoch_wrong++;
+      $display("reset phase: %s offset %.3f ns: first epoch in core cycle %0d after the release, expected %0d",
+               GATE_NAME, offset_ns, first, EPOCH_EDGE);
+    end
+  endtask
+
+  // Judge a settle trial: its D fell inside the window, and the clocked reset fell at the second
+  // edge after the violating one if forced high, or at the first if forced low.
+  task automatic judge_settle();
+    int expected = settle_value ? 2 : 1;
+    if (trial == 0) return;
+    if (settle_forced_edge < 0.0) begin
+      trial_unforced++;
+      $display("reset phase: %s offset %.3f ns: %s D fell outside its window, nothing forced", GATE_NAME, offset_ns, SETTLE_NAME);
+      return;
+    end
+    forced_trials++;
+    clocked_edges[clocked_edge]++;
+    if (clocked_edge != expected) begin
+      trial_clocked_wrong++;
+      $display("reset phase: %s offset %.3f ns: %s fell at edge %0d after the violating edge, expected %0d",
+               GATE_NAME, offset_ns, CLOCKED_NAME, clocked_edge, expected);
+    end
+  endtask
 
   // macro contents
   logic [31:0] history_words[4][512];
@@ -514,6 +628,14 @@ module reset_phase_tb;
     trial_unknown = 0;
     trial_write_faults = 0;
     trial_out_high = 1.0e9;
+    trial_unforced = 0;
+    trial_clocked_wrong = 0;
+    trial_epoch_wrong = 0;
+    settle_fell_at = -1.0;
+    settle_edge_at = -1.0;
+    settle_forced_edge = -1.0;
+    settle_judged = 0;
+    clocked_edge = -1;
 
     // settle, write the registers and settle again, or start the traffic
     if (traffic) begin
@@ -524,11 +646,16 @@ module reset_phase_tb;
       settle();
     end
 
-    // measure the clock arrival at the gate
+    // measure the clock arrival at the gate, or at the settle register with its D's delay taken off
     @(posedge core_clk);
     port_edge = $realtime;
-    @(posedge gate_clk);
-    latency = $realtime - port_edge;
+    if (settle_sweep) begin
+      @(posedge settle_clk);
+      latency = $realtime - port_edge - (settle_delay > 0.0 ? settle_delay : 0.0);
+    end else begin
+      @(posedge gate_clk);
+      latency = $realtime - port_edge;
+    end
 
     // assert core reset at the offset from the chosen edge's arrival at the gate
     pick_edge(ahead);
@@ -563,7 +690,12 @@ module reset_phase_tb;
     compare_macros();
     core_rst_n = 1;
     asserted_at = -1.0;
-    repeat (4) @(posedge core_clk);
+    if (settle_sweep) begin
+      check_first_epoch();
+      judge_settle();
+    end else begin
+      repeat (4) @(posedge core_clk);
+    end
     watching = 0;
 
     trials_run++;
@@ -574,11 +706,15 @@ module reset_phase_tb;
     total_words_changed += trial_words_changed;
     total_unknown += trial_unknown;
     total_write_faults += trial_write_faults;
+    total_unforced += trial_unforced;
+    total_clocked_wrong += trial_clocked_wrong;
+    total_epoch_wrong += trial_epoch_wrong;
     if (trial_window != 0) window_trials++;
-    $display("trial %0d offset %.3f ns: gate clock latency %.3f ns, shortest high pulse at the gate %s, short on nets %0d, short at clock pins %0d, enable in window %0d, registers off %0d, words changed %0d, unknown %0d%s",
-             trial, offset, latency, trial_out_high < 1.0e8 ? $sformatf("%.3f ns", trial_out_high) : "none",
+    $display("trial %0d offset %.3f ns: %s %.3f ns, shortest high pulse at the gate %s, short on nets %0d, short at clock pins %0d, enable in window %0d, registers off %0d, words changed %0d, unknown %0d%s%s",
+             trial, offset, settle_sweep ? "settle clock latency less its D delay" : "gate clock latency", latency, trial_out_high < 1.0e8 ? $sformatf("%.3f ns", trial_out_high) : "none",
              trial_short_nets, trial_short_sinks, trial_window, trial_registers_off, trial_words_changed, trial_unknown,
-             traffic ? $sformatf(", write faults %0d", trial_write_faults) : "");
+             traffic ? $sformatf(", write faults %0d", trial_write_faults) : "",
+             settle_sweep ? $sformatf(", clocked reset at edge %0d after the violating edge, epoch faults %0d", clocked_edge, trial_epoch_wrong) : "");
   endtask
 
   // Print the figures of the sweep, with each gated net's shortest pulses in a table of their own.
@@ -624,6 +760,14 @@ module reset_phase_tb;
       $display("SUMMARY %s %s: table writes cut by the reset: OKAY and written %0d, ERROR and kept %0d, ERROR and written %0d, faults %0d",
                GATE_NAME, corner, writes_okay, writes_error_kept, writes_error_written, total_write_faults);
     $display("SUMMARY %s %s: bus protocol errors %0d", GATE_NAME, corner, u_ahb.errors);
+    if (settle_sweep) begin
+      $display("SUMMARY %s %s: %s resolved %s at its violating edge in %0d trials, D outside its window in %0d",
+               GATE_NAME, corner, SETTLE_NAME, settle_value ? "high" : "low", forced_trials, total_unforced);
+      foreach (clocked_edges[k])
+        $display("SUMMARY %s %s: %s fell at edge %0d after the violating edge in %0d trials", GATE_NAME, corner, CLOCKED_NAME, k, clocked_edges[k]);
+      $display("SUMMARY %s %s: clocked reset at the wrong edge %0d, first epoch at the wrong edge %0d", GATE_NAME, corner,
+               total_clocked_wrong, total_epoch_wrong);
+    end
   endtask
 
   initial begin
@@ -639,9 +783,12 @@ module reset_phase_tb;
     void'($value$plusargs("corner=%s", corner));
     void'($value$plusargs("table=%s", table_file));
     void'($value$plusargs("trials=%d", trial_limit));
-    if (mode != "ranging" && mode != "event" && mode != "count_open" && mode != "count_closed" && mode != "traffic")
+    if (mode != "ranging" && mode != "event" && mode != "count_open" && mode != "count_closed" && mode != "traffic"
+        && mode != "settle_high" && mode != "settle_low")
       stop_run($sformatf("unknown mode %s", mode));
     traffic = mode == "traffic";
+    settle_sweep = mode == "settle_high" || mode == "settle_low";
+    settle_value = mode == "settle_high";
 
     // Stop a run that outlasts its trials, so that a hung trial fails instead of running on.
     fork
@@ -680,7 +827,17 @@ module reset_phase_tb;
     // With traffic, step finely over the whole period. Ranging holds the ranging gate open, so the
     // enables that follow the reset are the event and count gates', whose arrival the first trial
     // does not measure, and a trial of this sweep is short.
-    if (traffic) begin
+    if (settle_sweep) begin
+      // Spread the D's fall evenly over the register's window, so that its timing check fires in
+      // every trial.
+      if (settle_delay < 0.0)
+        stop_run($sformatf("%s D did not fall after core_rst_n", SETTLE_NAME));
+      if (SETTLE_SETUP_NS + SETTLE_HOLD_NS <= 0.0)
+        stop_run($sformatf("%s has no setup and hold window", SETTLE_NAME));
+      $display("reset phase: %s D falls %.3f ns after core_rst_n", SETTLE_NAME, settle_delay);
+      for (int i = 0; i < (trial_limit > 0 ? trial_limit - 1 : SETTLE_TRIALS); i++)
+        offsets.push_back(-SETTLE_SETUP_NS + (i + 0.5) * (SETTLE_SETUP_NS + SETTLE_HOLD_NS) / (trial_limit > 0 ? trial_limit - 1 : SETTLE_TRIALS));
+    end else if (traffic) begin
       for (int i = 0; i < int'($floor(PERIOD_NS / fine_step_ns)); i++)
         offsets.push_back(-PERIOD_NS / 2 + i * fine_step_ns);
     end else begin
@@ -700,7 +857,7 @@ module reset_phase_tb;
     end
 
     // Keep only the trials nearest the enable's arrival at the edge when a shorter run is asked for.
-    if (trial_limit > 0 && trial_limit < offsets.size() + 1) begin
+    if (!settle_sweep && trial_limit > 0 && trial_limit < offsets.size() + 1) begin
       aim = enable_delay >= 0.0 ? -enable_delay : 0.0;
       offsets.sort() with ((item - aim) * (item - aim));
       offsets = offsets[0:trial_limit - 2];
@@ -719,13 +876,14 @@ module reset_phase_tb;
     // lasting effect. The cell model cannot show what a metastable latch would pass, so a trial
     // without a lasting effect does not clear a window.
     failures = total_window + windows_between + total_short_nets + total_short_sinks + total_registers_off + total_words_changed + total_unknown
-               + total_write_faults + u_ahb.errors;
+               + total_write_faults + u_ahb.errors + total_unforced + total_clocked_wrong + total_epoch_wrong;
     if (trials_run != offsets.size() + 1)
       $display("RESET PHASE FAIL: %s %s, %0d of %0d trials ran", GATE_NAME, corner, trials_run, offsets.size() + 1);
     else if (failures != 0)
-      $display("RESET PHASE FAIL: %s %s, %0d findings: windows %0d in %0d trials and %0d between trials, short pulses %0d on nets and %0d at clock pins, registers off %0d, words changed %0d, unknown %0d, write faults %0d, bus errors %0d",
+      $display("RESET PHASE FAIL: %s %s, %0d findings: windows %0d in %0d trials and %0d between trials, short pulses %0d on nets and %0d at clock pins, registers off %0d, words changed %0d, unknown %0d, write faults %0d, bus errors %0d%s",
                GATE_NAME, corner, failures, total_window, window_trials, windows_between, total_short_nets, total_short_sinks,
-               total_registers_off, total_words_changed, total_unknown, total_write_faults, u_ahb.errors);
+               total_registers_off, total_words_changed, total_unknown, total_write_faults, u_ahb.errors,
+               settle_sweep ? $sformatf(", unforced %0d, clocked reset edge %0d, first epoch %0d", total_unforced, total_clocked_wrong, total_epoch_wrong) : "");
     else
       $display("RESET PHASE PASS: %s %s, %0d trials", GATE_NAME, corner, trials_run);
     $finish;
