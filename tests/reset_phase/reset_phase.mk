@@ -128,8 +128,10 @@ RESET_PHASE_CASES_DIR := $(BUILD)/checks/reset_phase_cases
 RESET_PHASE_CASE_TRIALS := 3
 
 # Show the check failing for each reason that it stands for: a gate whose output rises late and falls
-# early, which gives a short pulse on every edge that it passes, and a setup limit of 12 ns on the
-# ranging and event gates' enables, which puts every change of those enables inside the latch window.
+# early, which gives a short pulse on every edge that it passes, a setup limit of 12 ns on the
+# ranging and event gates' enables, which puts every change of those enables inside the latch window,
+# and a clocked reset that samples stage2 without assert1, which with assert1 forced high asserts it
+# an edge early.
 # Each case passes only if the check fails and its findings are of the case's own kind.
 reset-phase-cases:
 	@mkdir -p $(RESET_PHASE_CASES_DIR)
@@ -159,4 +161,18 @@ reset-phase-cases:
 	    echo "reset-phase-cases: FAIL: the window case failed for another reason than enable changes in a latch window, or not in every trial"; exit 1; \
 	  else \
 	    echo "reset-phase-cases: PASS: the window case failed on $$(grep -c '^reset-phase: window:' $(RESET_PHASE_CASES_DIR)/window.log) enable changes in a latch window"; \
+	  fi
+	@echo "reset-phase-cases: one-stage assertion, must fail on the clocked reset's edge alone with assert1 forced high"
+	@$(MAKE) --no-print-directory reset-phase RESET_PHASE_SWEEPS=settle_high RESET_PHASE_CORNERS=ss_100C_1v60 \
+	    RESET_PHASE_TRIALS=$(RESET_PHASE_CASE_TRIALS) RESET_PHASE_NETLIST_EDIT=tests/cases/reset_phase/one_stage_assert.sed \
+	    RESET_PHASE_DIR=$(RESET_PHASE_CASES_DIR)/one_stage > $(RESET_PHASE_CASES_DIR)/one_stage.log 2>&1; \
+	  status=$$?; \
+	  grep -E "^reset-phase: simulating|fell at edge|^ *RESET PHASE (PASS|FAIL):" $(RESET_PHASE_CASES_DIR)/one_stage.log; \
+	  if [ $$status -eq 0 ]; then \
+	    echo "reset-phase-cases: FAIL: the one-stage case passed"; exit 1; \
+	  elif ! grep -qE "^ *RESET PHASE FAIL: .* findings: windows 0 in 0 trials and 0 between trials, short pulses 0 on nets and 0 at clock pins, registers off 0, words changed 0, unknown 0, write faults 0, bus errors 0, unforced 0, clocked reset edge [1-9][0-9]*, first epoch 0$$" \
+	      $(RESET_PHASE_CASES_DIR)/one_stage.log || grep -qE "^ *FAIL: |^reset-phase: FAIL" $(RESET_PHASE_CASES_DIR)/one_stage.log; then \
+	    echo "reset-phase-cases: FAIL: the one-stage case failed for another reason than the clocked reset's edge"; exit 1; \
+	  else \
+	    echo "reset-phase-cases: PASS: the one-stage case failed on the clocked reset's edge"; \
 	  fi
