@@ -71,7 +71,9 @@ expect_miss reset_pin_paths "FAIL core_rst_n to mod_epoch" review-reset-pin-path
 expect_miss reset_pin_paths_gates "FAIL u_core_rst.srst_n.* to u_ranging_gate" review-reset-pin-paths \
   RESET_PIN_PATHS_SDC=tests/cases/reset_pin_paths/late_resets.sdc CHECKS='$(BUILD)/checks/reset_pin_paths_case'
 # The reset phase cases pass only if the check fails on each bad input for that input's own reason.
-expect_pass reset_phase_cases "its short pulse and wide window overlays" reset-phase-cases
+expect_pass reset_phase_cases "its short pulse and wide window overlays and its one-stage assertion netlist" reset-phase-cases
+# The reset tests at the ports pass only if each wrong expectation is reported.
+expect_pass reset_bus_cases "its four wrong expectations" reset-bus-cases
 expect_miss boundary_model "^(core_outputs|ahb_outputs) +max .*MISS" boundary-model \
   BOUNDARY_PAIRS_FILE=tests/cases/boundary_model/ss_against_ff.txt
 
@@ -89,6 +91,7 @@ expect_pass clock_tree "the routed design" clock-tree
 expect_pass gated_share "the routed design" gated-share
 expect_pass scan_shift "the routed design" scan-shift
 expect_pass xcheck "the RTL" xcheck
+expect_pass reset_bus "the RTL" reset-bus
 expect_pass idle_power "the routed design" idle-power
 expect_pass power_breakdown "the routed design" power-breakdown
 expect_pass sram_slew "the routed design" sram-slew
