@@ -15,6 +15,13 @@ repair_antennas -iterations 5 -ratio_margin 30
 # after their last repair, then reroute what changed and repair antennas on it. Antenna repair loads
 # the nets that it fixes, so slew and load are repaired once more after it.
 foreach pass {1 2} {
+
+  # Route every net again before the second pass, so that its repair sees no detour. An incremental
+  # reroute keeps every other route, and a repaired net that meets the mouth of channel C, full at
+  # the derated capacity, goes round u_tab_rx along the die edges.
+  if {$pass == 2} {
+    global_route -congestion_iterations 30
+  }
   estimate_parasitics -global_routing
   global_route -start_incremental
   repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
@@ -28,8 +35,10 @@ foreach pass {1 2} {
   source $::env(FLOW_DIR)/padding.tcl
   detailed_placement
   global_route -end_incremental
-  if {$pass == 1} {
-    repair_antennas -iterations 5 -ratio_margin 30
-  }
+  repair_antennas -iterations 5 -ratio_margin 30
 }
+
+# Route every net again after the last antenna repair, which keeps the nets that it fixes on met1
+# to met3 and led them round u_tab_rx the same way. The detailed router repairs any antenna left.
+global_route -congestion_iterations 30
 check_antennas
