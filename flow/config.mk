@@ -163,13 +163,13 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_post.tcl
 # as the clock tree check times them (flow/drt_post.tcl).
 export POST_DETAIL_ROUTE_TCL = $(FLOW_DIR)/drt_post.tcl
 export CLOCK_PAD_RC_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
-# Derate met2 less than met1. At 0.45 the global router took the mouth of channel C, at the lower left
-# corner of u_tab_rx, for full where the detailed router still had tracks, and its reroutes after
-# antenna and slew repair led nets round u_tab_rx along the die's east and north edges (net9032,
-# 1,876 um for pins 110 um apart, run 46).
+# Derate met2 and met3 less than met1. The global router takes the band's middle and the mouth of
+# channel C for full on met2 and met3 where the detailed router still has tracks, and leads horizontal
+# nets in the band up or down to its edges. flow/grt_post.tcl routes every net again after the
+# repairs, because their incremental reroutes went round u_tab_rx at any of these derates.
 export GRT_ADJUST_MET1 = 0.45
 export GRT_ADJUST_MET2 = 0.3
-export GRT_ADJUST_MET3 = 0.35
+export GRT_ADJUST_MET3 = 0.3
 export GRT_ADJUST_MET4 = 0.1
 export GRT_ADJUST_MET5 = 0.1
 export SKIP_INCREMENTAL_REPAIR = 0
