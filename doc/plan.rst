@@ -1866,26 +1866,64 @@ timing repair it was routed 653 um and reached 1.105 ns at ss against the
 their setup margin (run 40: +0.606 ns against run 39's +1.359 ns).
 
 The flow therefore repairs slew and load once more after the last change to
-the global routes (``flow/grt_post.tcl``), reroutes the nets that this repair
-touches and repairs antennas again, then once more after antenna repair, and
+the global routes (``flow/grt_post.tcl``), in two passes that each reroute the
+nets that the repair touches and repair antennas on them, and
 ``flow/drt_post.tcl`` repairs slew and load on the extracted detailed routes.
 ``make detours`` counts the routed nets whose wire is more than twice their
 pins' half perimeter. Release 1.5 (run 42) had 94 such signal nets, the
 longest routed 1,950 um between pins 649 um apart. Release 2.0 (run 46) had
 102, the longest net9032 at 1,876 um for pins 110 um apart.
 
-That detour was made in global routing. Antenna repair put a repeater and a
-diode on a net into channel C and rerouted it off met4, and the mouth of
-channel C, at the lower left corner of u_tab_rx, was full on met2 at the
-global router's derated capacity, although the detailed router still had
-tracks there. The router therefore led the net round u_tab_rx along the die's
-east and north edges (2,590 um), and the slew repair after it cut the detour
-into buffered nets that kept its route. Later reroutes after slew repair did
-the same to other nets through that mouth on some trial settings. met2 is
-therefore derated by 0.3 at global routing, against 0.45 on met1. With that,
-no signal net goes round a macro: 103 signal nets are over twice their half
-perimeter, the longest a 23-pin net of 471 um for a 214 um box, and the
-routes are clean.
+Such detours are made by the incremental reroutes that follow each repair in
+global routing. An incremental reroute keeps the route of every net that the
+repair did not touch, so a repaired net finds the gcells that the others
+already fill up to the derated capacity. The mouth of channel C, at the lower
+left corner of u_tab_rx, is full in this way on met2 and met3, although the
+detailed router still has tracks there. A repaired net through the mouth is
+therefore led round u_tab_rx along the die's east and north edges, where the
+core margin holds no cells, and the next slew repair cuts the detour into
+buffered nets that keep its route. Antenna repair also keeps the nets that it
+fixes on met1 to met3. On release 2.0 an antenna repeater made net9032 in this
+way, and a lower met2 derate (0.3 in place of 0.45) removed it on that
+placement only. On the 2.1 layout, at the same derate, the slew buffers placed
+after the first pass's antenna repair kept two such routes, net12622 and
+net12619.
+
+The flow therefore routes every net again, with the router's congestion
+rounds, before the second pass and after its antenna repair. The repaired
+nets then share the mouth with the others, and no net goes round a macro. The
+detailed router repairs the few antennas that the last route leaves (one on
+the 2.1 layout). met3 is derated by 0.3 as well, against 0.45 on met1,
+because horizontal nets in the band's middle were led up or down to its
+edges.
+
+.. list-table:: Routed signal nets on the 2.1 layout
+   :header-rows: 1
+
+   * - figure
+     - incremental reroutes, met3 at 0.35
+     - every net routed again, met3 at 0.3
+   * - nets over twice their box
+     - 110
+     - 100
+   * - longest route
+     - net12622, 1,794.3 um for a 124.3 um box (2 pins)
+     - net2153, 857.1 um for 412.8 um (8 pins)
+   * - next longest
+     - net12619, 1,785.6 um for 197.5 um (2 pins)
+     - net2158, 849.7 um for 419.5 um (8 pins)
+   * - worst 2-pin net over 500 um
+     - 14.4 times its box
+     - 2.6 times (_15437_, 711.9 um for 269.4 um)
+
+The count of nets over twice their box is not a stable figure. With every
+net routed again it came to 100, 103, 108 and 110 for met3 derates of 0.3,
+0.25, 0.35 and 0.2, and to 113 with met1 at 0.35. Most of these nets have ten
+pins or more, and their trees are longer than twice their box whatever the
+router does. No net went round a macro at any of these derates, and no 2-pin
+net over 500 um was more than 2.8 times its box. The routes are clean, and
+sign-off gives +1.095 ns of setup (func, ss) and +0.086 ns of hold on the
+layout with met3 at 0.3.
 
 Power grid
 ~~~~~~~~~~
