@@ -372,7 +372,7 @@ POWER_JUDGED_CORNER := ss_100C_1v60
 POWER_CORNERS := ss_100C_1v60 tt_025C_1v80
 GATED_SHARE_MIN_PCT := 85
 
-.PHONY: review-macro-gate-reach spares unloaded-cells detours lane-spread clock-tree gated-share idle-power power-breakdown sram-slew sram-edges scan-shift xcheck check-scripts own-checks formal formal-corr-tap formal-discriminator worst-paths boundary-model
+.PHONY: review-macro-gate-reach spares unloaded-cells detours lane-spread clock-tree gated-share idle-power power-breakdown sram-slew sram-edges scan-shift xcheck check-scripts own-checks formal formal-corr-tap formal-reset-stage2 formal-discriminator worst-paths boundary-model
 
 # Time every ADC lane at each corner, one session a corner.
 LANE_SPREAD_SDC ?= constraints/func.sdc
@@ -632,7 +632,7 @@ boundary-model:
 
 FORMAL := $(BUILD)/formal
 FORMAL_JOBS ?= 4
-formal: formal-corr-tap formal-discriminator
+formal: formal-corr-tap formal-reset-stage2 formal-discriminator
 
 # Prove the correlator tap equal to its released version at every edge (tests/formal/corr_tap), and
 # see the proof fail on a tap whose upper gates miss the first sample. The three tasks take seconds.
@@ -645,6 +645,40 @@ formal-corr-tap:
 	  && grep -q "corr_tap_prove\] DONE (PASS, rc=0)" $(FORMAL)/corr_tap.log && echo "formal: corr_tap proved by induction"
 	@grep -q "corr_tap_broken\] DONE (FAIL, rc=0)" $(FORMAL)/corr_tap.log && echo "formal: corr_tap with the first term dropped fails"
 	@grep -q "corr_tap_reach\] DONE (PASS, rc=0)" $(FORMAL)/corr_tap.log && echo "formal: corr_tap swaps reached"
+
+# Prove that the second stage of each reset synchronizer falls only through its clear
+# (tests/formal/reset_stage2), which the functional constraints' false path on stage2 rests on, and
+# see the proof fail on a second stage without its clear. The five tasks take seconds. The time-out
+# turns a solver that hangs into a failure.
+RESET_STAGE2_SYNC ?= rtl/reset_sync.sv
+RESET_STAGE2_CORE ?= rtl/core_reset.sv
+RESET_STAGE2_LOG = $(FORMAL)/reset_stage2.log
+
+formal-reset-stage2:
+	@mkdir -p $(FORMAL)
+	@echo "formal-reset-stage2: second stages of $(RESET_STAGE2_SYNC) and $(RESET_STAGE2_CORE)"
+	@rm -rf $(FORMAL)/reset_stage2_*
+	@RESET_STAGE2_SYNC=$(RESET_STAGE2_SYNC) RESET_STAGE2_CORE=$(RESET_STAGE2_CORE) timeout 300 \
+	  sby -f -j $(FORMAL_JOBS) --prefix $(FORMAL)/reset_stage2 tests/formal/reset_stage2/reset_stage2.sby \
+	  > $(RESET_STAGE2_LOG) 2>&1; \
+	status=$$?; \
+	[ $$status -eq 124 ] && echo "formal-reset-stage2: FAIL: sby did not finish in 300 s"; \
+	grep -E "summary:   (failed|reached)|DONE" $(RESET_STAGE2_LOG) | sed -e 's/^SBY *[0-9:]* //' -e 's/^\[[^]]*reset_stage2_/[/'; \
+	for task in sync_prove core_prove; do \
+	  if grep -q "reset_stage2_$$task\] summary: successful proof by k-induction" $(RESET_STAGE2_LOG) \
+	    && grep -q "reset_stage2_$$task\] DONE (PASS, rc=0)" $(RESET_STAGE2_LOG); then \
+	    echo "formal-reset-stage2: $$task proved by induction"; \
+	  else echo "formal-reset-stage2: FAIL: $$task not proved"; status=1; fi; \
+	done; \
+	for task in sync_reach core_reach; do \
+	  grep -q "reset_stage2_$$task\] DONE (PASS, rc=0)" $(RESET_STAGE2_LOG) \
+	    || { echo "formal-reset-stage2: FAIL: $$task did not reach every cover"; status=1; }; \
+	done; \
+	if grep -q "reset_stage2_sync_unheld\] DONE (FAIL, rc=0)" $(RESET_STAGE2_LOG); then \
+	  echo "formal-reset-stage2: tests/cases/reset_stage2/reset_sync_unheld.sv fails, as it must"; \
+	else echo "formal-reset-stage2: FAIL: the unheld second stage was not seen to fail"; status=1; fi; \
+	if [ $$status -eq 0 ]; then echo "FORMAL RESET STAGE2 PASS"; else echo "FORMAL RESET STAGE2 FAIL"; fi; \
+	exit $$status
 
 # Prove the discriminator's surviving table-tag mutant invisible at its ports (tests/formal), outside CI
 # because each of the nine tasks takes about three minutes. Every task must end in a pass.
