@@ -76,6 +76,8 @@ expect_pass reset_phase_cases "its short pulse and wide window overlays and its 
 expect_pass reset_bus_cases "its four wrong expectations" reset-bus-cases
 expect_miss boundary_model "^(core_outputs|ahb_outputs) +max .*MISS" boundary-model \
   BOUNDARY_PAIRS_FILE=tests/cases/boundary_model/ss_against_ff.txt
+expect_miss reset_stage2 "FAIL: sync_prove not proved" formal-reset-stage2 FORMAL_JOBS=2 \
+  RESET_STAGE2_SYNC=tests/cases/reset_stage2/reset_sync_scan_clear.sv
 
 # The gated bank passes, so the share check is seen to pass on a small input too.
 expect_pass gated_share "its gated case" gated-share GATED_NETLIST=tests/cases/gated_share/register_banks.v GATED_TOP=gated_banks
@@ -98,6 +100,7 @@ expect_pass sram_slew "the routed design" sram-slew
 expect_pass gate_probe "the RTL" gate-probe
 expect_pass sram_edges "the RTL" sram-edges
 expect_pass boundary_model "the routed design" boundary-model
+expect_pass reset_stage2 "the RTL" formal-reset-stage2 FORMAL_JOBS=2
 
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
