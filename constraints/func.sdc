@@ -92,6 +92,7 @@ if {![info exists ::synth_resets_timed]} {
 
   # Drop the setup checks of a falling output of a reset synchronizer's second stage (stage2) at its
   # own clock edge. Its clear also holds the first stage low, so it falls only through that clear.
+  # make formal-reset-stage2 proves this by induction for reset_sync and core_reset.
   set second_stages [get_cells {*.stage2*}]
   set_false_path -setup -from $second_stages -fall_through [get_pins -of_objects $second_stages -filter "direction == output"]
 }

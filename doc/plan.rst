@@ -470,6 +470,8 @@ a reset port through a clear into a register's data input, because the port
 falls at any time and the register settles long before the release, and a
 path that a synchronizer's second stage would launch with a falling output at
 its own clock edge, because that stage falls only through its clear.
+``make formal-reset-stage2`` proves that fall by induction for ``reset_sync``
+and ``core_reset``, with the clear, the clock and scan_mode free.
 
 ``make review-reset-pin-paths`` fails on any path into the three enables that
 misses, at ss for setup and at ff for hold, and on a core_clk output pin that
