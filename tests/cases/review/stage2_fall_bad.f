@@ -1,0 +1,1 @@
+-DSTAGE2_FALL_BAD_CASE
