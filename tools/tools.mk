@@ -134,6 +134,45 @@ review-stopped-clock-reset:
 	  grep -E "^stopped_clock_reset: trial" stopped_clock_reset.log | tail -1; grep -E "STOPPED CLOCK RESET" stopped_clock_reset.log; \
 	  [ $$status -eq 0 ] && grep -q "^STOPPED CLOCK RESET PASS" stopped_clock_reset.log
 
+# Start the core reset synchronizer alone from each power-up value of its registers without reset, with
+# core_clk stopped through the reset and running through it, and fail on an edge at which stage2 rises
+# while hold falls. REVIEW_POWER_UP_PATCH applies a patch to a copy of the wrapper first.
+.PHONY: review-power-up-release review-stage2-fall
+REVIEW_POWER_UP_PATCH ?=
+review-power-up-release:
+	@mkdir -p $(BUILD)/checks/power_up_release
+	@src=$(abspath rtl/core_reset.sv); \
+	if [ -n "$(REVIEW_POWER_UP_PATCH)" ]; then \
+	  patch -s -r - -o - rtl/core_reset.sv $(REVIEW_POWER_UP_PATCH) > $(BUILD)/checks/power_up_release/core_reset.sv || exit 1; \
+	  src=$(abspath $(BUILD))/checks/power_up_release/core_reset.sv; \
+	  echo "review-power-up-release: core_reset patched with $(REVIEW_POWER_UP_PATCH)"; \
+	fi; \
+	cd $(BUILD)/checks/power_up_release && $(SIM_EXE) sim --threads 1 $$src $(abspath tests/review/power_up_release_tb.sv) \
+	  --top power_up_release_tb --seed 1 > power_up_release.log 2>&1; \
+	status=$$?; grep -E "^power_up_release: (FAIL|trial 16)|POWER UP RELEASE" power_up_release.log; \
+	[ $$status -eq 0 ] && grep -q "^POWER UP RELEASE PASS" power_up_release.log
+
+# Run reset tests at the ports with the second stage of every reset synchronizer watched, and fail on
+# a fall with its clear input high, which the functional constraints' false path on those falls
+# excludes. With REVIEW_STAGE2_ARGS="-f $(abspath tests/cases/review/stage2_fall_bad.f)" the bench
+# also watches the clocked reset's synchronizer in hclk, whose output falls at its clock edge, and
+# must fail.
+REVIEW_STAGE2_TESTS ?= together core_bus
+REVIEW_STAGE2_ARGS ?=
+review-stage2-fall:
+	@mkdir -p $(BUILD)/checks/stage2_fall
+	@printf '%s\n' $(abspath $(RTL_FILES) $(RESET_BUS_BENCH) tests/review/stage2_fall_tb.sv) > $(BUILD)/checks/stage2_fall/files.f
+	@echo "review-stage2-fall: tests $(REVIEW_STAGE2_TESTS) $(REVIEW_STAGE2_ARGS)"
+	@status=0; \
+	for test in $(REVIEW_STAGE2_TESTS); do \
+	  log=$(abspath $(BUILD))/checks/stage2_fall/$$test.log; \
+	  ( cd $(BUILD)/checks/stage2_fall && timeout $(RESET_BUS_TIMEOUT) $(RESET_BUS_RUN) $(REVIEW_STAGE2_ARGS) -f files.f \
+	    --top stage2_fall_tb --seed 1 +test=$$test +seed=1 > $$log 2>&1 ) || status=1; \
+	  grep -E "^stage2_fall: |^STAGE2 FALL|^RESET BUS" $$log | head -12; \
+	  grep -q "^STAGE2 FALL PASS" $$log || status=1; \
+	done; \
+	exit $$status
+
 # Gate-level capture runs of the tap upper gates' faults, which include the tasks that the setup
 # script writes into the run folder
 CAPTURE_RUN = $(GATE_RUN) -I$(abspath $(CAPTURE_DIR)) $(abspath $(ROUTED_NETLIST) tests/rr5_capture/capture_tb.sv) --top capture_tb
