@@ -1138,10 +1138,140 @@ the tree, clock buffers on the tree, a repeater shared by two inputs).
        run 46, and the plan counts 938 pads on 453 leaves and gates.
      - reading
 
+Release 2.1
+-----------
+
+A fourth fresh reader then read the changes of release 2.1 at commit 718d6ac:
+the hold register in ``core_reset``, the hclk reset synchronizer in the
+bridge and the slave's steps that take it, the reset paths timed through the
+clear arcs with their new exceptions, the flow changes that go with them, the
+met2 derate and the answers to rows RS19 to RS21. The reader worked through
+the functional mode, scan shift and capture, each reset alone and together, a
+core reset in mid-traffic and at each cycle of a transfer between clocks, a
+reset that no core_clk edge sees or that one edge sees, a fall just before an
+hclk edge and a second fall within three cycles of the release.
+
+No high or medium fault was found. A cycle model of ``core_reset`` gave, for
+every sequence of up to nine cycles that keeps the three-cycle gap from the
+steady state, the resets that the interface gives, with no release before the
+clocked reset has been low and no gate reset change between edges. The
+slave's mixes hold in the routed netlist too. core_ready reaches the inputs of
+all three state registers and ready_last, but a three-valued evaluation with
+core_ready unknown, in every legal state and for every value of the 16 other
+inputs of those cones, changes only hresp's input in IDLE and ERROR2 and
+req's in DATA, as the plan's table says, and shows no hazard elsewhere. The
+functional constraints' new exceptions match what their comments say: the
+stage2 pattern matches the four second stages and nothing else, the three
+gate enable pins exist by those names, and none is wider than its reason. The
+answer to RS19 holds on the reader's layout: the six SRAM gates hang on four
+leaves that drive SRAM gates only, and none hangs on a driver net. Nothing of
+the deleted gate reset branch survives in the flow, its settings or the
+checks, and none is needed, because placement and repair now see the clocked
+reset's path into the ranging gate's enable (+1.898 ns at ss, hold +2.122 ns
+at ff).
+
+What the reader read in full: the statement of work, the interface's Core
+reset and Bus protocol sections, the plan's Clocks and resets section, this
+review, the changes since release 2.0 in ``rtl/``, ``constraints/`` and
+``flow/``, and ``tests/reset_bus/README.rst``. Read in part: the reset tests'
+bench, the two earlier review benches, the elastic buffer, the integration
+notes, the README and the tool rules. What was run: ``make reset-bus`` (13 of
+13), ``make review-stopped-clock-reset`` (24 of 24), ``make
+review-gate-reset-edges`` (48 trials, 333,752 enable changes on edges), ``make
+xcheck``, sign-off's lock, design and bench checks (18 of 18) and its
+crossings check (9 of 9), a layout from an empty build folder (``make final
+NUM_CORES=3``; core_clk setup +1.133 ns at ss in the flow's report), sign-off's
+slack, sdc, constrained and exceptions checks on that layout (setup +1.248 ns,
+hold +0.081 ns), ``make review-reset-pin-paths`` (the pins fall 5.114, 4.770
+and 5.121 ns after core_rst_n), ``make scan-shift`` (8 chains), ``make
+reset-bus-gate`` (12 of 12 at ss and ff), the cycle model, the three-valued
+evaluation and the two benches below. Not run: a whole sign-off, the reset
+phase check, equivalence, mutants, coverage, gate-level simulation in
+sign-off, power, IR drop, DRC and LVS, and sign-off's crossings check on the
+fix proposed in RS23.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - id
+     - severity
+     - failing case
+     - what was done
+     - covered by
+   * - RS23
+     - low
+     - A power-on reset that no core_clk edge sees, with assert1 powering up
+       high and srst_n low (two of the eight power-up values of hold, assert1
+       and srst_n). srst_n rises at the first edge, and at the second edge
+       hold falls as stage2 rises, so released (stage2 & hold) can pulse high
+       for the difference of the two registers' clock-to-output delays. That
+       is a short release of core_arst_n, just after the edge, at every
+       register it clears (the three output registers among them) and at the
+       hclk reset synchronizer. After any reset that an edge sees, or any
+       later reset that keeps the three-cycle gap, the two registers never
+       change in opposite directions at one edge.
+     - Proposed: ``hold <= stage2 | ~srst_n | (hold & stage1)``, which keeps
+       hold high in the cycle before stage2 rises and gives the same resets
+       as now in every sequence of the cycle model. On a copy
+       (``tests/cases/review/hold_keeps_release.patch``) the bench passes, and
+       so do ``make review-stopped-clock-reset``, ``make
+       review-gate-reset-edges`` and ``make reset-bus``. stage1 then feeds a
+       second register, so sign-off's crossings check must be run on it.
+       Otherwise the interface can require core_clk edges in the power-on
+       reset.
+     - ``make review-power-up-release``, which fails on release 2.1 (2 of 16
+       trials) and passes with
+       ``REVIEW_POWER_UP_PATCH=tests/cases/review/hold_keeps_release.patch``
+   * - RS24
+     - low
+     - Sign-off's exceptions check passes the new false path on the reset
+       synchronizers' second stages, but lists it as a false path inside one
+       clock that it does not prove and that needs the project's proof or
+       assertion. The project had none. The false path is right: each first
+       stage is cleared with its second, so a second stage falls only through
+       its clear.
+     - A bench watches the four second stages through the reset tests at the
+       ports and fails on a fall with the stage's clear input high. It passes
+       (283, 283, 1 and 1 falls in ``core_bus``, 5, 5, 5 and 1 in
+       ``together``) and fails on its bad case, which also watches the
+       clocked reset's synchronizer in hclk. Proposed: name the bench in the
+       false path's reason.
+     - ``make review-stage2-fall``, and with
+       ``REVIEW_STAGE2_ARGS="-f tests/cases/review/stage2_fall_bad.f"``,
+       which fails
+   * - RS25
+     - low
+     - hold falls at an edge only while stage2 is already low, so released
+       never falls through it, but the constraints drop only the second
+       stages' falls. With the clear arcs on, the timer times hold's fall
+       through the core reset tree and every register it clears as ordinary
+       core_clk paths. On the reader's layout these reach u_front.i_cos[11]
+       with +1.377 ns at ss, beside the block's worst path at +1.250 ns, and
+       the three output pins with +2.122 ns. Placement and repair spend
+       effort on them.
+     - Proposed: add ``set_false_path -setup -from`` u_core_rst.hold
+       ``-fall_through`` its output, with the reason above. The one case
+       where the fall matters is RS23's, which no timing check can close.
+     - static timing of the reader's layout
+   * - RS26
+     - low
+     - The README's open list and the integration notes' Core reset
+       paragraph still describe release 2.0: the gate reset left unasserted
+       by a reset that no edge sees (RS2 open), ``make
+       review-stopped-clock-reset`` failing, and a slave that learns of a
+       core reset only through the clocked reset and gives no ERROR with
+       core_clk stopped. The flow guide says that the constraints a stage
+       writes do not carry the clear arc setting, but every stage's written
+       constraints and the hand-off constraints end with it.
+     - Proposed: bring both documents to release 2.1, and say in the flow
+       guide that ``reset_arcs.tcl`` only sets the arcs before the first
+       constraints are read.
+     - reading
+
 Not yet reviewed
 ----------------
 
-The changes that answer rows RS19 and RS21 came after the third reading and
-have had no review reading. The trunk and the strap-end supply pins of release
-1.1, and the flow changes of release 1.2, were read in the round of releases
-1.3 and 1.4.
+The trunk and the strap-end supply pins of release 1.1, and the flow changes
+of release 1.2, were read in the round of releases 1.3 and 1.4. The changes
+that answer rows RS19 and RS21 were read with release 2.1.
