@@ -201,3 +201,9 @@ max = 1.0
 [[goal]]
 figure = "power_mw"
 max = 55.0
+
+# Bus responses around a core reset's release and the response register, judged at the ports
+[[extra_bench]]
+top = "bus_edges_tb"
+files = ["tests/extra_bench/bus_edges_tb.sv"]
+plusargs = ["+test=core_release", "+test=response_hold"]
