@@ -30,8 +30,11 @@ module core_reset (
   // reset is released at the third edge, one edge after the clocked reset's assertion. In a reset
   // that the clock sees, hold is high again before the release, whose timing stays as it was. hold
   // can go metastable when stage2 falls, but stage2 masks it wherever it goes until the edge after.
+  // hold also waits for assert1 to be low, so a power-up state with srst_n low and assert1 high
+  // cannot set it an edge before stage2 rises and let it fall at that edge, which would release
+  // the asynchronous reset for a moment.
   always_ff @(posedge clk) begin
-    hold <= stage2 | ~srst_n;
+    hold <= stage2 | (~srst_n & ~assert1);
   end
 
   assign released = stage2 & hold;
