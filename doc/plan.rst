@@ -126,7 +126,7 @@ through logic outside the wrapper.
 
    stage1 <= 1;                     // cleared by core_rst_n
    stage2 <= stage1;                // cleared by core_rst_n
-   hold <= stage2 | ~srst_n;
+   hold <= stage2 | (~srst_n & ~assert1);
    released = stage2 & hold;
    assert1 <= stage2;
    srst_n <= released | assert1;
@@ -146,7 +146,11 @@ steady value. The release is unchanged from the earlier releases:
 core_arst_n and the gate reset are released just after edge R, the second edge
 after core_rst_n rises, and the clocked reset one edge later. hold has been
 high since the edge after the clocked reset's assertion, so it does not delay
-that release.
+that release. hold takes the clocked reset only once assert1 is low as well.
+At power-up srst_n can start low and assert1 high, and hold would then rise
+at the first edge and fall at the second, where stage2 rises, which releases
+core_arst_n for a moment (review row RS23). With assert1 in the term, hold
+falls only where stage2 stays low.
 
 A reset that no clock edge sees, with core_clk stopped through it or a
 core_rst_n pulse between two edges, leaves stage2 low and srst_n high. hold
