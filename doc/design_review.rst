@@ -858,10 +858,14 @@ its phase or no edge sees the gate reset.
        crossings check refuses a first stage that feeds itself or is fed by
        the second, and with the second form the locked bench's core reset in
        scan mode never started an epoch in gate-level simulation of both
-       netlists. The interface requires core_clk to run through the reset and
-       now says what a reset that no edge sees leaves behind. Open.
-     - ``make review-stopped-clock-reset``, which fails on release 2.0
-       (a listed miss)
+       netlists. Release 2.1 adds ``hold``, a register with no reset fed by
+       stage2 and the clocked reset, which keeps the released term low until
+       the clocked reset has been asserted, and releases core_arst_n through
+       it. Such a reset now asserts the clocked and gate resets at the second
+       edge after core_clk starts and releases them as a normal reset, with
+       the first epoch at the fourth edge. Closed in release 2.1.
+     - ``make review-stopped-clock-reset``, which failed on release 2.0 and
+       passes, unchanged, on release 2.1
    * - RS3
      - medium
      - On the first layout of release 2.0, core_rst_n reached lb_adc_en 9.167
@@ -908,8 +912,13 @@ its phase or no edge sees the gate reset.
        one way with no unknown, so the assertion at the third edge, with
        assert1 settling high, was never run at gate level.
      - The plan says that the two-stage assertion rests on reasoning. Both
-       outcomes take the same RTL paths one edge apart.
-     - open
+       outcomes take the same RTL paths one edge apart. Release 2.1 adds two
+       sweeps to the reset phase check that force assert1's output high or
+       low at the edge whose timing check its falling input violates, 12
+       trials each at ss and ff, and check the clocked reset's edge and the
+       first epoch. Both outcomes pass. Closed in release 2.1.
+     - ``make reset-phase`` (sweeps settle_high and settle_low), which fails
+       on ``tests/cases/reset_phase/one_stage_assert.sed``
    * - RS8
      - low
      - core_rst_n falling again between edge R and the next edge makes stage2
@@ -924,9 +933,14 @@ its phase or no edge sees the gate reset.
        synchronizer, so it accepts transfers for about three core and three
        hclk cycles after core_rst_n falls, and with core_clk stopped it never
        sees the reset. Release 1.5 behaved the same, one core cycle shorter.
-     - Not changed in this release. Synchronizing ``core_arst_n & core_srst_n``
-       into hclk would end it, but puts logic in front of a synchronizer.
-     - open
+     - Release 2.1 adds a reset synchronizer in hclk, cleared by core_arst_n,
+       whose output is combined with the clocked reset's synchronizer after
+       both last stages. The slave takes that term into one state bit in each
+       state and waits one cycle for the rest, so every transfer whose
+       address phase ends after core_rst_n falls is answered with ERROR and
+       sends no request. Closed in release 2.1.
+     - ``make reset-bus`` (test core_bus) and ``make reset-bus-gate``, which
+       fail on release 2.0 with core_clk stopped
 
 The same reader then read the correlator tap's change (the deferred step of
 the upper bits, in the plan's section Correlator bank) on its own branch, checked it
@@ -1028,7 +1042,10 @@ controllable in scan.
      - The integration notes name each figure's run, and one run number names
        one layout. Sign-off's electrical check judges the branches on every
        layout (19 of 19 on run 46). A repeater every 600 um was not added.
-     - sign-off's electrical check
+       Release 2.1 removes the branches: the flow times the reset arcs, and
+       placement and repair build these paths like any other. Closed in
+       release 2.1.
+     - sign-off's electrical check; ``make review-reset-pin-paths``
    * - RS15
      - low
      - The plan and row RS3 gave the output registers' reset branches as
@@ -1112,8 +1129,10 @@ the tree, clock buffers on the tree, a repeater shared by two inputs).
        the pad's net afterwards, so the later passes no longer select it. On
        run 46, 16 of the 64 such gates carry one pad that no later pass
        revised.
-     - Not changed: the skew is 0.295 ns against 0.4 ns. The plan says so.
-       Open.
+     - Release 2.1 finds such a gate through its pads, so the later passes
+       weigh all 64 and revise a padded one like any other leaf. On release
+       2.0's placement the pass left the 16 within 0.03 ns of its target and
+       the layout unchanged. Closed in release 2.1.
      - ``make clock-tree``
    * - RS21
      - low
@@ -1127,8 +1146,10 @@ the tree, clock buffers on the tree, a repeater shared by two inputs).
        ``u_ranging_clock.hold``, traced back from that register's clear. Both
        stops were seen to fire (two inputs expected; mod_epoch's register,
        which the asynchronous reset clears, named instead). The routed DEF is
-       unchanged.
-     - the flow; ``make review-reset-pin-paths``
+       unchanged. Release 2.1 deletes the script, since the flow times the
+       reset arcs, and the release 2.1 reading found nothing of it left.
+       Closed in release 2.1.
+     - ``make review-reset-pin-paths``
    * - RS22
      - low
      - The plan and rows RS1, RS13, RS14 and RS18 gave run 46's figures
@@ -1211,18 +1232,17 @@ fix proposed in RS23.
        hclk reset synchronizer. After any reset that an edge sees, or any
        later reset that keeps the three-cycle gap, the two registers never
        change in opposite directions at one edge.
-     - Proposed: ``hold <= stage2 | ~srst_n | (hold & stage1)``, which keeps
-       hold high in the cycle before stage2 rises and gives the same resets
-       as now in every sequence of the cycle model. On a copy
-       (``tests/cases/review/hold_keeps_release.patch``) the bench passes, and
-       so do ``make review-stopped-clock-reset``, ``make
-       review-gate-reset-edges`` and ``make reset-bus``. stage1 then feeds a
-       second register, so sign-off's crossings check must be run on it.
-       Otherwise the interface can require core_clk edges in the power-on
-       reset.
-     - ``make review-power-up-release``, which fails on release 2.1 (2 of 16
-       trials) and passes with
-       ``REVIEW_POWER_UP_PATCH=tests/cases/review/hold_keeps_release.patch``
+     - Proposed: ``hold <= stage2 | ~srst_n | (hold & stage1)``. Sign-off's
+       crossings check refused that form, because the synchronizer's first
+       stage then feeds two registers. Fixed instead with
+       ``hold <= stage2 | (~srst_n & ~assert1)``: hold can then fall only
+       where stage2 stays low, since assert1 and srst_n are both low from the
+       second edge of a reset until its release. The bench, ``make
+       review-stopped-clock-reset``, ``make review-gate-reset-edges``, ``make
+       reset-bus``, ``make formal-reset-stage2`` and the crossings check pass.
+     - ``make review-power-up-release``, which fails with the reading's form
+       (``REVIEW_POWER_UP_PATCH=tests/cases/review/hold_without_assert1.patch``,
+       2 of 16 trials)
    * - RS24
      - low
      - Sign-off's exceptions check passes the new false path on the reset
@@ -1235,9 +1255,11 @@ fix proposed in RS23.
        ports and fails on a fall with the stage's clear input high. It passes
        (283, 283, 1 and 1 falls in ``core_bus``, 5, 5, 5 and 1 in
        ``together``) and fails on its bad case, which also watches the
-       clocked reset's synchronizer in hclk. Proposed: name the bench in the
-       false path's reason.
-     - ``make review-stage2-fall``, and with
+       clocked reset's synchronizer in hclk. The false path's reason names
+       ``make formal-reset-stage2``, which proves by induction, with the
+       clear, clock and scan_mode free, that the second stage of
+       ``reset_sync`` and of ``core_reset`` falls only through its clear.
+     - ``make formal-reset-stage2``; ``make review-stage2-fall``, and with
        ``REVIEW_STAGE2_ARGS="-f tests/cases/review/stage2_fall_bad.f"``,
        which fails
    * - RS25
@@ -1251,9 +1273,11 @@ fix proposed in RS23.
        the three output pins with +2.122 ns. Placement and repair spend
        effort on them.
      - Proposed: add ``set_false_path -setup -from`` u_core_rst.hold
-       ``-fall_through`` its output, with the reason above. The one case
-       where the fall matters is RS23's, which no timing check can close.
-     - static timing of the reader's layout
+       ``-fall_through`` its output, with the reason above. Not changed: on
+       run 48 these paths are the block's worst at +1.329 ns at ss, above the
+       release's 1.0 ns aim, and a false path inside one clock needs a proof
+       of its own, which was not written. They stay timed as they are.
+     - static timing of the reader's layout; sign-off's slack check
    * - RS26
      - low
      - The README's open list and the integration notes' Core reset
@@ -1264,9 +1288,8 @@ fix proposed in RS23.
        core_clk stopped. The flow guide says that the constraints a stage
        writes do not carry the clear arc setting, but every stage's written
        constraints and the hand-off constraints end with it.
-     - Proposed: bring both documents to release 2.1, and say in the flow
-       guide that ``reset_arcs.tcl`` only sets the arcs before the first
-       constraints are read.
+     - Both documents describe release 2.1, and the flow guide says that
+       ``reset_arcs.tcl`` sets the arcs before the first constraints are read.
      - reading
 
 Not yet reviewed
