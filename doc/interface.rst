@@ -169,10 +169,10 @@ Bus protocol
 The slave follows AHB-Lite with 32-bit data. It accepts NONSEQ and SEQ
 transfers. Every transfer goes through the bridge into the core domain, so
 each one has wait states (typically 8 to 12 hclk cycles). The response is
-OKAY, or ERROR over two cycles as AHB-Lite requires. HRDATA changes only in
-the last cycle of a transfer that the core answered, and then holds until the
-next such cycle. It reads 0 from hresetn's assertion until the first answer
-after it.
+OKAY, or ERROR over two cycles as AHB-Lite requires. HRDATA changes only at
+the start of the cycle before hreadyout rises, or before the first cycle of an
+ERROR, in a transfer that the core answered, and then holds until the next
+answer. It reads 0 from hresetn's assertion until the first answer after it.
 
 .. list-table:: Transfer outcomes
    :header-rows: 1
