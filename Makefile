@@ -648,7 +648,8 @@ formal-corr-tap:
 
 # Prove that the second stage of each reset synchronizer falls only through its clear
 # (tests/formal/reset_stage2), which the functional constraints' false path on stage2 rests on, and
-# see the proof fail on a second stage without its clear. The five tasks take seconds. The time-out
+# see the proof fail on a second stage without its clear, and hold fall where stage2 rises with hold taking the
+# clocked reset alone. The six tasks take seconds. The time-out
 # turns a solver that hangs into a failure.
 RESET_STAGE2_SYNC ?= rtl/reset_sync.sv
 RESET_STAGE2_CORE ?= rtl/core_reset.sv
@@ -677,6 +678,9 @@ formal-reset-stage2:
 	if grep -q "reset_stage2_sync_unheld\] DONE (FAIL, rc=0)" $(RESET_STAGE2_LOG); then \
 	  echo "formal-reset-stage2: tests/cases/reset_stage2/reset_sync_unheld.sv fails, as it must"; \
 	else echo "formal-reset-stage2: FAIL: the unheld second stage was not seen to fail"; status=1; fi; \
+	if grep -q "reset_stage2_core_power_up\] DONE (FAIL, rc=0)" $(RESET_STAGE2_LOG); then \
+	  echo "formal-reset-stage2: tests/cases/reset_stage2/core_reset_hold_without_assert1.sv fails, as it must"; \
+	else echo "formal-reset-stage2: FAIL: hold without assert1 was not seen to fail"; status=1; fi; \
 	if [ $$status -eq 0 ]; then echo "FORMAL RESET STAGE2 PASS"; else echo "FORMAL RESET STAGE2 FAIL"; fi; \
 	exit $$status
 

@@ -95,6 +95,12 @@ if {![info exists ::synth_resets_timed]} {
   # make formal-reset-stage2 proves this by induction for reset_sync and core_reset.
   set second_stages [get_cells {*.stage2*}]
   set_false_path -setup -from $second_stages -fall_through [get_pins -of_objects $second_stages -filter "direction == output"]
+
+  # Drop the setup checks of a falling output of the core reset's hold register at its own edge. The
+  # released term is stage2 & hold, and hold falls only where stage2 stays low, so its fall never
+  # reaches the asynchronous or gate reset. make formal-reset-stage2 proves this by induction too.
+  set hold_register [get_cells {u_core_rst.hold*}]
+  set_false_path -setup -from $hold_register -fall_through [get_pins -of_objects $hold_register -filter "direction == output"]
 }
 
 # Bound the crossings out of core_clk to one core period. Each ends on a synchronizer or on a

@@ -1273,11 +1273,15 @@ fix proposed in RS23.
        the three output pins with +2.122 ns. Placement and repair spend
        effort on them.
      - Proposed: add ``set_false_path -setup -from`` u_core_rst.hold
-       ``-fall_through`` its output, with the reason above. Not changed: on
-       run 48 these paths are the block's worst at +1.329 ns at ss, above the
-       release's 1.0 ns aim, and a false path inside one clock needs a proof
-       of its own, which was not written. They stay timed as they are.
-     - static timing of the reader's layout; sign-off's slack check
+       ``-fall_through`` its output, with the reason above. On run 48 these
+       paths were the block's worst (+1.329 ns at ss), and they gave the
+       timing models a clock-to-output arc to lb_adc_en of 6.639 ns at ss
+       where the netlist gives 4.813 ns, so ``make boundary-model`` failed.
+       The false path was added with that reason, and ``make
+       formal-reset-stage2`` proves by induction that hold falls only where
+       stage2 stays low (its bounded task finds the fall on the reading's
+       form of hold).
+     - ``make formal-reset-stage2``; ``make boundary-model``
    * - RS26
      - low
      - The README's open list and the integration notes' Core reset

@@ -473,9 +473,11 @@ keeps the 12 ns reset bound. Two kinds of reset path are not timed: a path from
 a reset port through a clear into a register's data input, because the port
 falls at any time and the register settles long before the release, and a
 path that a synchronizer's second stage would launch with a falling output at
-its own clock edge, because that stage falls only through its clear.
-``make formal-reset-stage2`` proves that fall by induction for ``reset_sync``
-and ``core_reset``, with the clear, the clock and scan_mode free.
+its own clock edge, because that stage falls only through its clear. The same
+holds for a fall of ``core_reset``'s hold register, which happens only where
+stage2 stays low, so it never reaches the released term (review row RS25).
+``make formal-reset-stage2`` proves both by induction for ``reset_sync`` and
+``core_reset``, with the clear, the clock and scan_mode free.
 
 ``make review-reset-pin-paths`` fails on any path into the three enables that
 misses, at ss for setup and at ff for hold, and on a core_clk output pin that

@@ -25,18 +25,22 @@ module core_reset_check (
   logic reset_seen = 1'b0;
   logic clk_before;
   logic stage2_before;
+  logic hold_before;
 
   always_ff @(posedge solver_clock) begin
     stepped <= 1'b1;
     reset_seen <= reset_seen | !rst_in_n;
     clk_before <= clk;
     stage2_before <= dut.stage2;
+    hold_before <= dut.hold;
   end
 
   logic stage2_fell;
+  logic hold_fell;
   logic clock_rose;
 
   assign stage2_fell = stepped && stage2_before && !dut.stage2;
+  assign hold_fell = stepped && hold_before && !dut.hold;
   assign clock_rose = stepped && !clk_before && clk;
 
   // A register's state at power-up is free, so stage2 can fall at the first edge before any reset.
@@ -46,6 +50,14 @@ module core_reset_check (
       assert (dut.stage1 || !dut.stage2);
       if (stage2_fell) begin
         assert (!rst_in_n);
+      end
+`ifndef FALL_ONLY
+      if (dut.stage1 && !dut.stage2 && dut.hold) begin
+        assert (!dut.srst_n && !dut.assert1);
+      end
+`endif
+      if (hold_fell) begin
+        assert (!dut.stage2);
       end
     end
   end
