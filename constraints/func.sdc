@@ -91,16 +91,27 @@ if {![info exists ::synth_resets_timed]} {
     -to [get_pins {u_ranging_gate.u_cell/GATE u_epoch.u_event_gate.u_cell/GATE u_epoch.u_count_gate.u_cell/GATE}]
 
   # Drop the setup checks of a falling output of a reset synchronizer's second stage (stage2) at its
-  # own clock edge. Its clear also holds the first stage low, so it falls only through that clear.
-  # make formal-reset-stage2 proves this by induction for reset_sync and core_reset.
-  set second_stages [get_cells {*.stage2*}]
-  set_false_path -setup -from $second_stages -fall_through [get_pins -of_objects $second_stages -filter "direction == output"]
+  # own clock edge, to registers of that clock. Its clear also holds the first stage low, so it falls
+  # only through that clear. make formal-reset-stage2 proves this by induction for reset_sync and
+  # core_reset. Paths into other clocks keep the crossings' bound below.
+  foreach {second_stage clock} {
+    u_core_rst.stage2* core_clk
+    u_rx_buf.u_wr_rst.stage2* rx_fclk
+    u_lb_buf.u_wr_rst.stage2* lb_fclk
+    u_bridge.u_arst_sync.stage2* hclk
+  } {
+    set register [get_cells $second_stage]
+    set_false_path -setup -from $register -fall_through [get_pins -of_objects $register -filter "direction == output"] \
+      -to [get_clocks $clock]
+  }
 
-  # Drop the setup checks of a falling output of the core reset's hold register at its own edge. The
-  # released term is stage2 & hold, and hold falls only where stage2 stays low, so its fall never
-  # reaches the asynchronous or gate reset. make formal-reset-stage2 proves this by induction too.
+  # Drop the setup checks of a falling output of the core reset's hold register at its own edge, to
+  # core_clk registers. The released term is stage2 & hold, and hold falls only where stage2 stays
+  # low, so its fall never reaches the asynchronous or gate reset. make formal-reset-stage2 proves
+  # this by induction too.
   set hold_register [get_cells {u_core_rst.hold*}]
-  set_false_path -setup -from $hold_register -fall_through [get_pins -of_objects $hold_register -filter "direction == output"]
+  set_false_path -setup -from $hold_register -fall_through [get_pins -of_objects $hold_register -filter "direction == output"] \
+    -to [get_clocks core_clk]
 }
 
 # Bound the crossings out of core_clk to one core period. Each ends on a synchronizer or on a
