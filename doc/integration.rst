@@ -3,10 +3,10 @@ Integration notes
 
 ``twtt`` reaches the chip top as a hard macro. You place it, connect its two
 supplies and its 163 signal pins, time the chip with its models and run its scan
-chains. Every figure here was measured on the layout of release 2.0 (run 46)
-unless it names another source. ``make views`` writes the hand-off files into
-``build/twtt/handoff``, and the abstract and the six models are also committed
-in ``views/``:
+chains. Every figure here was measured on the layout of release 2.1 (run 48)
+unless it names another run or says that it was not remeasured. ``make views``
+writes the hand-off files into ``build/twtt/handoff``, and the abstract and the
+six models are also committed in ``views/``:
 
 .. list-table::
    :header-rows: 1
@@ -35,18 +35,28 @@ Use the two SDC files with ``twtt.v`` and a SPEF to time the block alone, for
 example to try a change of its budgets, and use the models at the chip top. The
 clocks in them are propagated, and each core_clk and hclk budget keeps its
 reference pin, a register that its clock reaches near the mean arrival, so the
-budgets count from the same point as in `Timing at the boundary`_.
+budgets count from the same point as in `Timing at the boundary`_. The
+functional SDC of release 2.1 also times the reset arcs, which changes what
+your timer must do with it (see `Timing the block alone`_).
+
+The copies in ``views/`` were last written from run 46 and do not fit run 48,
+whose outline and pins differ (see `Release 2.1 against release 2.0`_). Take
+the abstract and the models from ``make views`` on run 48, or from ``views/``
+once ``make update-views`` has written them again. The abstract and the models
+of run 48 that these notes describe were written by the scripts of ``make
+views`` from run 48's routed database. The GDS of run 48 had not been written
+yet, so no figure here comes from it.
 
 Outline and pins
 ----------------
 
-The die is 2,005.88 by 1,336.92 um (2,681,701 um2, aspect 1.500), with its
+The die is 2,004.50 by 1,336.92 um (2,679,856 um2, aspect 1.499), with its
 origin at the lower left corner (``FOREIGN twtt 0 0``). The core lies at least
 15 um inside the die edges. That margin holds no rows, and the pins sit on the
 die edge. The positions below are pin centres in the abstract, and the DEF of
-the same layout gives the same ones for all 163 signal pins. The west and east
-pins are met3 shapes of 0.8 by 0.3 um, and the north and south pins met2 shapes
-of 0.14 by 0.485 um.
+the same layout gives the same shapes for all 163 signal pins and both supply
+nets. The west and east pins are met3 shapes of 0.8 by 0.3 um, and the north
+and south pins met2 shapes of 0.14 by 0.485 um.
 
 .. list-table::
    :header-rows: 1
@@ -63,37 +73,36 @@ of 0.14 by 0.485 um.
      - y = 500.82 (lb_rst_n) to 620.50 (lb_ovr), lb_fclk at 560.66
    * - loopback request
      - west, met3
-     - lb_adc_en, 2.72 um below lb_rst_n
+     - lb_adc_en, 34.00 um below lb_rst_n
      -
-     - y = 498.10
+     - y = 466.82
    * - receive ADC, 23 pins
      - west, met3
      - rx_rst_n, rx_q[9] to rx_q[0], rx_fclk, rx_i[0] to rx_i[9], rx_ovr
      - 5.44 um
      - y = 723.86 (rx_rst_n) to 843.54 (rx_ovr), rx_fclk at 783.70
-   * - PPS and modulator
+   * - modulator and PPS
      - east, met3
-     - pps_in, mod_epoch, mod_chip
-     - 88.40 um, then 55.76 um
-     - y = 760.58 (pps_in) to 904.74 (mod_chip), mod_epoch at 848.98
+     - mod_epoch, mod_chip, pps_in
+     - 5.44 um, then 59.84 um
+     - y = 464.10 (mod_epoch) to 529.38 (pps_in), mod_chip at 469.54
    * - AHB-Lite and irq, 93 pins
      - north, met2
-     - as the pin placer chose, not by bus: 67 pins from haddr[10] to
-       hrdata[25], then 14 pins with gaps of up to 8.28 um from hwdata[13]
-       to hrdata[17], then after a gap of 17.48 um 12 pins from hrdata[5]
-       to hwdata[18]
+     - as the pin placer chose, not by bus: 75 pins from haddr[0] to
+       hrdata[17], then htrans[0] after a gap of 38.64 um, then after a gap
+       of 6.44 um 17 pins from hwdata[9] to hrdata[14]
      - 0.92 um
-     - x = 1,402.31 (haddr[10]) to 1,530.19 (hwdata[18]), hresetn at
-       1,439.11, irq at 1,457.51, hclk at 1,458.43
+     - x = 1,401.39 (haddr[0]) to 1,529.27 (hrdata[14]), hclk at 1,441.87,
+       hresetn at 1,459.35, irq at 1,468.55
    * - core clock, core reset and scan, 20 pins
      - south, met2
-     - scan_in[7], scan_out[7], scan_in[5], scan_out[4], scan_mode, then
-       after a gap of 20.24 um core_clk, scan_en, scan_in[3], scan_in[0],
-       scan_in[6], scan_out[5], scan_out[6], scan_out[1], scan_in[2],
-       scan_out[0], scan_in[1], scan_in[4], scan_out[3], core_rst_n,
-       scan_out[2]
-     - 0.92 um, 3.68 um before scan_mode
-     - x = 698.51 (scan_in[7]) to 738.07 (scan_out[2]), core_clk at 725.19
+     - scan_in[7], scan_out[7], scan_in[5], scan_out[4], scan_out[3],
+       scan_in[4], then after a gap of 23.00 um scan_mode, core_clk,
+       scan_en, scan_in[3], scan_out[2], scan_in[6], scan_out[6],
+       scan_out[5], scan_in[0], scan_out[0], scan_in[1], scan_in[2],
+       scan_out[1], core_rst_n
+     - 0.92 um
+     - x = 698.51 (scan_in[7]) to 738.07 (core_rst_n), core_clk at 727.03
 
 Each ADC lane group is centred on its forwarded clock pin, as the
 specification asks. Read the exact position of any AHB pin from the abstract.
@@ -103,54 +112,75 @@ must not cross the block on any layer. Reach every signal pin from outside the
 die, on its own layer, and the supply pins at the die edge (see `Supplies and
 power`_).
 
-Release 2.0 against release 1.5
+Release 2.1 against release 2.0
 -------------------------------
 
-Release 2.0 is an all-layer revision of release 1.5 with the same function at
-the ports. Its RTL holds both of release 1.5's metal-only changes and a new core
-reset synchronizer, and it was synthesized, placed and routed again from the
+Release 2.1 is an all-layer revision of release 2.0. Its RTL changes the core
+reset and the AHB slave's response during a core reset, its constraints time
+the reset arcs, and it was synthesized, placed and routed again from the
 start. For you the following changed:
 
 .. list-table::
    :header-rows: 1
 
    * - view
-     - release 1.5 (run 42)
      - release 2.0 (run 46)
+     - release 2.1 (run 48)
    * - outline
-     - 2,005.42 by 1,336.92 um
-     - 2,005.88 by 1,336.92 um, 0.46 um wider
+     - 2,005.88 by 1,336.92 um
+     - 2,004.50 by 1,336.92 um, 1.38 um narrower
    * - west pins (ADC ports, lb_adc_en)
      - 47 pins from y = 498.10 to 843.54 um
-     - unchanged, all 47
+     - the 46 ADC port pins unchanged, lb_adc_en moved to y = 466.82 um
    * - east, north and south pins
-     - east pins at y = 771.46 to 786.42 um, north pins from
+     - east pins at y = 760.58 to 904.74 um, north pins from
        x = 1,402.31 um, south pins in another order
-     - 112 placed again, most in a new order (see `Outline and pins`_),
-       with the east pins at y = 760.58 to 904.74 um. haddr[10] to
-       haddr[13] kept their positions.
+     - 106 of 116 placed again (see `Outline and pins`_), with the east pins
+       at y = 464.10 to 529.38 um. haddr[10] to haddr[15], scan_in[5],
+       scan_in[7], scan_out[4] and scan_out[7] kept their positions.
    * - supply pins
-     - 94 VDD and 96 VSS on met5, east column at x = 2,003.82 to 2,005.42 um
-     - the same pins at the same heights, east column at x = 2,004.28 to
-       2,005.88 um
+     - 94 VDD and 96 VSS on met5, east column at x = 2,004.28 to 2,005.88 um
+     - the same pins at the same heights, west column unchanged, east column
+       at x = 2,002.90 to 2,004.50 um
    * - blockages of the abstract
      - li1 and met1 to met5 over the whole die
      - the same, over the new outline
    * - models
-     - six, with an arc from core_rst_n to lb_adc_en in the shift models
-     - six, with the same 174 pins and arc types and new values; the
-       shift models have no arc from core_rst_n to lb_adc_en, which now comes
-       from its own register
-   * - core reset
-     - see `Resets`_
-     - the clocked and gate resets assert one edge later, a reset that no
-       core_clk edge sees leaves the registers on the gate reset as they
-       were, and core_rst_n must stay high for three core_clk cycles between
-       resets
+     - six, with 174 pins
+     - six, with the same pins and new values. The func models add an arc
+       from core_rst_n to each of mod_epoch, mod_chip and lb_adc_en and
+       recovery checks of core_rst_n against hclk, rx_fclk and lb_fclk and
+       of rx_rst_n and lb_rst_n against core_clk, and the shift models one of
+       core_rst_n against hclk (see `Timing models`_)
+   * - hand-off constraints
+     - one 12 ns bound from each asynchronous reset pin
+     - the func SDC turns the clear and preset arcs on, bounds core_rst_n at
+       every clear, at the three core_clk output pins and at three gate
+       enables, and drops the setup check of a reset synchronizer's second
+       stage falling at its own edge (see `Timing the block alone`_)
+   * - core reset with core_clk stopped
+     - a reset that no core_clk edge sees leaves the epoch counter, the
+       ranging gate control and the loopback request as they were
+     - such a reset clears the block, and the first epoch starts at the
+       fourth core_clk edge (see `Resets`_)
+   * - AHB response during a core reset
+     - transfers accepted for about three core and three hclk cycles after
+       core_rst_n falls, and never refused with core_clk stopped
+     - ERROR for every transfer whose address phase ends after core_rst_n
+       falls, whether or not core_clk runs, until the core is out of reset
+   * - scan chain 6 (hclk)
+     - 93 flops
+     - 96 flops
 
-Take the new abstract, GDS, netlist, SPEF and models together, and place the
-block again, because none of release 1.5's views fits release 2.0. The
-budgets, the clocks, the supply pair and the scan protocol are unchanged.
+The change at the AHB port is visible to software. A transfer to the block
+that was answered with OKAY in release 2.0, because it came just after
+core_rst_n fell or while core_clk was stopped, is now answered with ERROR and
+has no effect.
+
+None of release 2.0's views fits release 2.1. Take the new abstract, GDS,
+netlist, SPEF and models together, place the block again and route its pins
+again. The budgets, the clocks, the supply pair, the grid and the scan
+protocol are unchanged.
 
 Supplies and power
 ------------------
@@ -162,9 +192,9 @@ VGND, VNB and vssd1 join VSS. The block's grid is met1 rails, met4 straps
 macros and join their met4 supply stripes.
 
 Every met5 strap runs horizontally across the whole die, from x = 0 to
-2,005.88 um, and ends in a supply pin at each die edge. The pins are met5
+2,004.50 um, and ends in a supply pin at each die edge. The pins are met5
 squares of 1.6 by 1.6 um, at x = 0 to 1.6 um on the west edge and at
-x = 2,004.28 to 2,005.88 um on the east edge. They are the block's only supply
+x = 2,002.90 to 2,004.50 um on the east edge. They are the block's only supply
 pins:
 
 .. list-table::
@@ -210,24 +240,24 @@ pin carries more than 1.55 mA on VDD or 1.68 mA on VSS.
 
 Power. The block's own check (``make idle-power``) compares two windows of the
 testbench workload of the same length, one at full load with partner ranging
-on and one with ranging idle. lb_fclk was stopped in both, as outside
-calibration epochs.
+on and one with ranging idle, on the routed netlist of run 48. lb_fclk was
+stopped in both, as outside calibration epochs.
 
 .. list-table::
    :header-rows: 1
 
-   * - figure (run 46)
+   * - figure (run 48)
      - ss_100C_1v60
      - tt_025C_1v80
    * - cells at full load (clock tree)
-     - 17.182 mW (9.026 mW)
-     - 21.072 mW (11.034 mW)
+     - 16.335 mW (8.255 mW)
+     - 20.053 mW (10.121 mW)
    * - cells with ranging idle (clock tree)
-     - 1.889 mW (1.283 mW)
-     - 1.944 mW (1.520 mW)
+     - 1.564 mW (0.960 mW)
+     - 1.552 mW (1.136 mW)
    * - idle over full load
-     - 11.0%
-     - 9.2%
+     - 9.6%
+     - 7.7%
    * - six SRAMs at full load, idle
      - 0.232 mW, 0.097 mW
      - 0.232 mW, 0.097 mW
@@ -235,7 +265,7 @@ calibration epochs.
 The SRAMs have a typical view only, so their figures are the same at both
 corners and are estimates. Each macro is clocked only for its accesses, so
 the view's figures are small. For the chip's supply budget at full load, allow
-51.1 mW at tt: the cells' 21.072 mW and 5 mW for each of the six
+50.1 mW at tt: the cells' 20.053 mW and 5 mW for each of the six
 macros, the figure that the specification sets for the IR-drop analysis,
 which covers the view's estimate.
 
@@ -278,7 +308,7 @@ top, so your tree must deliver core_clk to the block early by its insertion,
 like any other sink. The AHB pins are timed against hclk in the same way. The
 table gives the latency from each clock pin to its earliest and latest
 register clock pin, SRAMs and the scan lockup latch included, at a 0.1 ns
-transition at the pin and without derate. These are the figures of the
+transition at the pin and without derate. These are the figures of run 48's
 models' clock tree arcs (`Timing models`_), which rest on the hand-off SPEF.
 
 .. list-table::
@@ -289,49 +319,49 @@ models' clock tree arcs (`Timing models`_), which rest on the hand-off SPEF.
      - tt_025C_1v80 (ns)
      - ff_n40C_1v95 (ns)
    * - core_clk
-     - 2.204 to 3.098
-     - 1.183 to 1.706
-     - 0.779 to 1.131
+     - 2.249 to 2.995
+     - 1.214 to 1.649
+     - 0.799 to 1.092
    * - rx_fclk
-     - 1.319 to 1.341
-     - 0.724 to 0.756
-     - 0.485 to 0.515
+     - 1.333 to 1.357
+     - 0.734 to 0.762
+     - 0.491 to 0.515
    * - lb_fclk
-     - 1.297 to 1.315
-     - 0.713 to 0.726
-     - 0.477 to 0.489
+     - 1.333 to 1.346
+     - 0.733 to 0.746
+     - 0.490 to 0.503
    * - hclk
-     - 0.874 to 0.908
-     - 0.477 to 0.508
-     - 0.320 to 0.347
+     - 0.705 to 0.746
+     - 0.394 to 0.418
+     - 0.264 to 0.290
 
-The earliest core_clk figures are those of the six SRAMs' clock pins. Their
-gates stay beside the macros, and their leaves are not padded (see the plan,
-section Clock gating), so the earliest core_clk flop comes about 0.58 ns later
-at ss.
+On run 46 the earliest core_clk figures were those of the six SRAMs' clock
+pins, whose gates stay beside the macros with unpadded leaves (see the plan,
+section Clock gating), and the earliest core_clk flop came about 0.58 ns later
+at ss. Which pin is earliest was not remeasured on run 48.
 
 The late core_clk figure at ss is the one that the specification limits to
 3.5 ns. The block's check ``make clock-tree`` drives core_clk from a buf_4, as
 the block's constraints do, and applies the block's 5% late derate. It gives
-3.289 ns with a skew of 0.295 ns across the core_clk flops, within the
+3.180 ns with a skew of 0.304 ns across the core_clk flops, within the
 limits of 3.5 and 0.6 ns. The block aims at 3.0 and 0.4 ns
-to leave room for the chip top, and run 46 misses the first of them.
+to leave room for the chip top, and run 48 misses the first of them.
 
 Sign-off extracts the same layout with a resistance set for each via layer,
 which the hand-off extraction leaves out. Read with sign-off's ss parasitics
-of run 46, ``make clock-tree`` gives 3.304 ns and a skew of 0.309 ns, 15 ps
+of run 48, the same check gives 3.199 ns and a skew of 0.315 ns, 19 ps
 later than with the hand-off extraction. Your core_clk tree must allow for
-3.304 ns when it balances the block against its other sinks, which covers
+3.199 ns when it balances the block against its other sinks, which covers
 both extractions. Sign-off's clock check puts the mean core_clk arrival at the
-16 core_clk port registers at 3.006 ns at ss, with every one of them within
-0.085 ns of it.
+16 core_clk port registers at 2.913 ns at ss, with every one of them within
+0.113 ns of it.
 
 The ADC clocks are not balanced at the top. Their lanes are timed against the
 forwarded clock at the block's pin, so route each lane group and its clock pin
 with matched delays. The capture is hold-bound, since data changes 1.0 ns
 after the forwarded edge. Inside the block the spread across the 21 lanes of a
-port is 0.090 ns at worst, on the receive port for rising data at ss
-(``make lane-spread``, against 0.5 ns). The loopback port spreads 0.055 ns at
+port is 0.099 ns at worst, on the loopback port for falling data at ss
+(``make lane-spread``, against 0.5 ns). The receive port spreads 0.095 ns at
 worst.
 
 Timing at the boundary
@@ -346,11 +376,11 @@ from the mean arrival of its clock at the block's registers, so it holds as
 stated when your tree balances the block's insertion against its own sinks.
 Each budget assumes a buf_4 driving every input and 10 fF on every output.
 Inside the block, each input whose first load lay more than 100 um from its
-pin drives a buf_4 placed just inside the core beside the pin. On run 46
-these are 50 inputs: core_rst_n, haddr[2], [4], [6] to [9], [11] and [13],
-hwdata[0] to [31], pps_in and scan_in[0] to [7]. Each of
-the 42 ADC data lanes passes a delay cell (dlygate4sd3_1) in front of its
-capture flop.
+pin drives a buf_4 placed just inside the core beside the pin. On run 48
+these are 60 inputs: haddr[2] to [15], hsel, hwrite, hresetn, hwdata[0] to
+[31], pps_in, scan_in[0] to [7], scan_en and scan_mode. core_rst_n, which had
+one in run 46, has none. Each of the 42 ADC data lanes passes a delay cell
+(dlygate4sd3_1) in front of its capture flop.
 
 .. list-table::
    :header-rows: 1
@@ -359,43 +389,44 @@ capture flop.
      - clock
      - func
      - shift (20 MHz)
-     - worst slack, func, run 46 (setup at ss, hold at ff)
+     - worst slack, func, run 48 (setup at ss, hold at ff)
    * - rx_i, rx_q, rx_ovr
      - rx_fclk
      - input 1.0 to 6.1 ns, at the pin
      - input 1.0 to 6.1 ns
-     - +5.360, +0.785 ns
+     - +5.357, +0.785 ns
    * - lb_i, lb_q, lb_ovr
      - lb_fclk
      - input 1.0 to 6.1 ns, at the pin
      - input 1.0 to 6.1 ns
-     - +5.362, +0.815 ns
+     - +5.302, +0.809 ns
    * - mod_epoch, mod_chip, lb_adc_en
      - core_clk
      - output 0.0 to 5.5 ns
      - output 0.0 to 5.5 ns
-     - +4.010 (mod_epoch), +0.348 ns (lb_adc_en)
+     - +2.821 (lb_adc_en), +0.412 ns (mod_epoch), and +1.789 ns on the
+       reset bound (lb_adc_en)
    * - pps_in
      - core_clk
      - input 0.0 to 4.9 ns
      - input 0.0 to 4.9 ns
-     - +4.744, +0.174 ns
+     - +4.968, +0.181 ns
    * - hsel, haddr, htrans, hwrite, hsize, hready, hwdata, hresetn
      - hclk
      - input 0.0 to 9.0 ns
      - input 0.0 to 9.0 ns
-     - +8.315, +0.139 ns
+     - +7.377, +0.145 ns
    * - hrdata, hreadyout, hresp, irq
      - hclk
      - output 0.0 to 9.0 ns
      - output 0.0 to 9.0 ns
-     - +8.910, +0.259 ns
+     - +8.171, +0.251 ns
    * - scan_in[5:0], scan_out[5:0]
      - core_clk
      - 0.0 to 2.4 ns
      - 0.0 to 10.0 ns
-     - +6.754 (in), +6.716 ns (out) for all scan pins, hold +0.224 and
-       +0.450 ns
+     - +6.476 (in), +7.033 ns (out) for all scan pins, hold +0.190 and
+       +0.375 ns
    * - scan_in[6], scan_out[6]
      - hclk
      - 0.0 to 4.0 ns
@@ -408,26 +439,61 @@ capture flop.
      - (as above)
    * - core_rst_n, rx_rst_n, lb_rst_n
      - none
-     - asynchronous
-     - asynchronous
-     - the block bounds each pin to its synchronizers to 12.0 ns
+     - asynchronous, 12.0 ns to every clear that the pin reaches
+     - asynchronous, 12.0 ns from the pin
+     - see `Timing the block alone`_
    * - scan_mode, scan_en
      - none
      - held at 0
      - held at 1
      -
 
-The slacks are those of ``make worst-paths`` on run 46, which times the routed
-layout with the open extractor's parasitics, and the hand-off SDC files hold
-the budgets of the table. In the shift mode every setup slack at the ports with
-a budget is above +36 ns, and hold is as in the functional mode except for the
-ADC lanes (+1.27 ns). The smallest margins are the hold of the AHB inputs
-(+0.139 ns) and of pps_in (+0.174 ns).
+The slacks are those of the scripts of ``make worst-paths`` on run 48, which
+time the routed layout with the open extractor's parasitics, and the hand-off
+SDC files hold the budgets of the table. With the clear arcs on, the worst
+setup path to the three core_clk outputs starts at the core reset
+synchronizer's hold register and passes the asynchronous core reset tree and
+a register's clear arc (+2.821 ns to lb_adc_en). From their own registers the
+three outputs have at least +4.652 ns. In the shift mode every setup slack at
+the ports with a budget is above +36 ns, and hold is as in the functional mode
+except for the ADC lanes (+1.28 ns). The smallest margins are the hold of the
+AHB inputs (+0.145 ns) and of pps_in (+0.181 ns).
 
-Sign-off's full run on run 46 passed. With its own extraction it gives a worst
-setup slack of +1.217 ns (func, ss) and a worst hold slack of +0.090 ns (ff),
-both inside the block, and its worst register clock pin slew is 127 ps at tt,
-against 150 ps.
+Sign-off's quick run on run 48 (slack, electrical, clocks, crossings,
+exceptions and gate-level simulation) passed. With its own extraction it
+gives a worst setup slack of +1.329 ns (func, ss, from u_core_rst.hold into
+u_front.q_sin[14] through the clear arcs) and a worst hold slack of +0.076 ns
+(ff), both inside the block, and its worst register clock pin slew is 118 ps
+at tt, against 150 ps.
+
+Timing the block alone
+~~~~~~~~~~~~~~~~~~~~~~
+
+``twtt.func.sdc`` sets ``::sta_preset_clear_arcs_enabled`` to 1, which turns
+on the registers' clear and preset arcs that a timer leaves out by default.
+The reset constraints of the functional mode only work with these arcs on.
+They bound core_rst_n by 12.0 ns at every register clear that it reaches, at
+mod_epoch, mod_chip and lb_adc_en (6.5 ns at the pin, because the 5.5 ns
+output delay counts against the bound) and at the enables of the ranging gate
+and the epoch timer's event and count gates. Use a timer that takes this
+variable, or set the same option of your own timer before you read the SDC.
+Without it those paths end at the clears, and the bounds to the pins and the
+gate enables have no path to time.
+
+With the arcs on, core_clk paths also run from the core reset synchronizer's
+hold register through the asynchronous reset tree and the clear arcs of the
+registers it reaches. On run 48 these are the block's worst setup paths. hold
+falls only while the synchronizer's second stage is already low, so the
+asynchronous reset never falls through it and these paths are pessimistic, but
+the block keeps them timed (review row RS25). Expect them at the top of your
+report.
+
+The SDC also drops the setup check of a falling output of each reset
+synchronizer's second stage (``*.stage2*``) at its own clock edge. The same
+clear holds the first stage low, so the second stage falls only through its
+clear, which ``make formal-reset-stage2`` proves by induction. Keep this
+exception when you edit the SDC. ``twtt.shift.sdc`` leaves the clear arcs
+off, because every reset pin is held high while shifting.
 
 Timing models
 -------------
@@ -439,7 +505,18 @@ at 0 and the shift models for shifting at 20 MHz. Each model is written from
 its mode's constraints without driving cells and with propagated clocks, so
 its arcs take the input transition and the load that your design gives. The
 models hold timing only, no power. The writer leaves out path exceptions with
-``-through`` or ``-to``, so a model may be tighter than the block.
+``-through`` or ``-to``, so a model may be tighter than the block. The 12 ns
+bound from core_rst_n to the three core_clk output pins is such an exception.
+The func models carry an arc from core_rst_n to each of these pins, so set
+that bound at the top if you want it timed there.
+
+The func models are written with the clear arcs on, so the clock-to-output
+arcs of mod_epoch, mod_chip and lb_adc_en include the paths from the core reset
+synchronizer's hold register through the reset tree (see `Timing the block
+alone`_). At ss they give lb_adc_en 6.639 ns after the clock edge at the pin,
+where its own register gives 4.813 ns. This is pessimistic for the same reason
+as in the block, and the block's own timing of these paths leaves +2.821 ns
+against the output budget at ss.
 
 Derate the twtt instance at the top with the chip's 5% early and late derate,
 like any other cell. The models' setup and hold arcs already include the
@@ -451,20 +528,30 @@ Each clock pin carries min_clock_tree_path and max_clock_tree_path arcs,
 without derate, for the earliest and latest clock pin of the domain with the
 SRAMs and the lockup latch included. The insertion table in `Clocks`_ reads
 them at a 0.1 ns transition. Like the hand-off SPEF they rest on, their
-core_clk arcs are about 15 ps shorter at ss than sign-off's parasitics give
+core_clk arcs are about 19 ps shorter at ss than sign-off's parasitics give
 (see `Clocks`_).
 
 The check ``make boundary-model`` times each port group at every corner and
 mode through the model and through the routed netlist with its SPEF, with a
 buf_4 driving every input, 10 fF on every output and the derates on both
-sides. On run 46 every group agrees within 7.8 ps at ss, 4.3 ps at tt and
-2.9 ps at ff, against a tolerance of 10 ps or 1% of the arc, whichever is
-larger. The run record Hand-off views and the boundary check gives the
-method.
+sides, against a tolerance of 10 ps or 1% of the arc, whichever is larger. The
+run record Hand-off views and the boundary check gives the method. Its scripts
+were run on run 48's models, netlist and SPEF. Every group of the shift models
+agrees within 5.4 ps at ss, 2.1 ps at tt and 1.8 ps at ff, and so does every
+group of the func models but one. The func models' core_outputs maximum misses
+at every corner (1,825.6 ps at ss, 947.7 ps at tt and 627.9 ps at ff, all at
+lb_adc_en), because the check's netlist side keeps the clear arcs off and so
+leaves out the reset tree paths that the models hold. With the arcs turned on
+in the netlist side as well, the gap at ss falls to 109 ps, which still misses
+the 67 ps tolerance. Until the check and the models agree, time the three
+core_clk outputs at the top with the netlist and SPEF, or accept the models'
+pessimistic figure. ``make boundary-model`` in the own checks of run 48 read
+run 46's hand-off netlist, SPEF and models, so its pass (7.8 ps at worst) is a
+run 46 figure.
 
-The models belong to run 46's layout only. After a change of the layout
-``make update-views`` writes them again, and sign-off holds the committed
-copies equal to the built ones within 1%.
+The models belong to one layout only. After a change of the layout ``make
+update-views`` writes them again, and sign-off holds the committed copies equal
+to the built ones within 1%.
 
 Resets
 ------
@@ -490,8 +577,8 @@ bridge handshake that it must clear:
        the third core cycle after the release. lb_adc_en, mod_epoch and
        mod_chip fall at once. Both buffers' read sides go idle, the history
        records are marked invalid (the memories keep their contents), and
-       every AHB access is answered with ERROR until the release has crossed
-       into hclk.
+       every AHB transfer whose address phase ends after core_rst_n falls is
+       answered with ERROR until the release has crossed into hclk.
    * - rx_rst_n
      - 4 rx_fclk cycles with the clock running, and at least 4 core_clk cycles
      - The receive write side clears. The read side goes idle, shows
@@ -511,8 +598,8 @@ bridge handshake that it must clear:
 
 Core reset. core_rst_n clears the registers on the asynchronous core reset at
 once, whether or not core_clk runs. The registers of lb_adc_en, mod_epoch and
-mod_chip are among them. At ss they fall at most 4.972 ns after core_rst_n
-(lb_adc_en 3.993, mod_epoch 4.972 and mod_chip 4.630 ns by ``make
+mod_chip are among them. On run 48 at ss the pins fall at most 4.711 ns after
+core_rst_n (lb_adc_en 4.711, mod_epoch 4.572 and mod_chip 4.668 ns by ``make
 review-reset-pin-paths``), within the 6.5 ns that the 12 ns reset bound leaves
 beside the 5.5 ns output delay. Inside the block, a synchronizer derives two
 more resets from core_rst_n. The clocked reset, which the logic in front of the
@@ -521,32 +608,42 @@ gates' enables take, are asserted at the second core_clk edge after core_rst_n
 falls, or at the third when the register that samples the assertion settles
 late. Both change only on clock edges, so no enable changes inside a clock
 gate's latch window. At the release, the asynchronous and gate resets end at
-the second edge after core_rst_n rises and the clocked reset one edge later,
-and the first epoch starts in the third core cycle.
+the second edge after core_rst_n rises (edge R) and the clocked reset one edge
+later, and the first epoch starts in the third core cycle.
 
 Keep core_rst_n high for at least three core_clk cycles between two resets.
 A reset asserted again sooner can change the gate reset between clock edges.
 
-core_clk must run while core_rst_n is low. A reset that no core_clk edge sees,
-because core_clk is stopped from before core_rst_n falls until after it rises
-or because core_rst_n pulses between two edges, clears only the registers on
-the asynchronous reset, and the pins fall at once as above. The synchronizer's
-first stage is released at the first edge whatever the clocked reset has done,
-so its second stage rises again at the second edge, the edge at which the
-clocked reset falls. The gate reset, which needs both low, is then never
-asserted, and the registers on it (the epoch counter, the ranging gate control
-and the loopback request) keep the state they had before the reset, so the
-first epoch does not start in the third cycle after the release. This is open
-in the design review (row RS2), and the simulator bench ``make
-review-stopped-clock-reset`` fails on release 2.0 for this reason. Release 1.5
-asserted its gate reset at the first edge and did not have this fault. The AHB
-slave learns of the core reset only through the clocked reset, so while
-core_clk is stopped it does not answer with ERROR. Keep the bus idle until
-core_clk runs and the reset has ended.
+A reset that no core_clk edge sees, because core_clk is stopped from before
+core_rst_n falls until after it rises or because core_rst_n pulses between two
+edges, clears the block like any other. The pins fall at once as above. When
+core_clk runs, the clocked and gate resets are asserted at its second edge,
+the third edge acts as edge R, and the first epoch starts at the fourth, so
+every register reads its reset value from the first edges after core_clk
+starts. Release 2.0 left the epoch counter, the ranging gate control and the
+loopback request as they were after such a reset (review row RS2). ``make
+review-stopped-clock-reset``, which failed on release 2.0, passes on the
+release 2.1 RTL.
+
+Bus responses during a core reset. Release 2.1 changes what your bus master
+sees at the AHB port. The slave refuses, with the two-cycle ERROR response,
+every transfer whose address phase ends after core_rst_n falls, whether or not
+core_clk runs, until the core is out of reset. No request reaches the core
+from such a transfer. A reset synchronizer in hclk, cleared by the core's
+asynchronous reset, starts the refusal as core_rst_n falls. A transfer in
+progress at the fall ends with ERROR, or with OKAY if the core had already
+answered it, and a write may or may not have been performed. After the
+release, a transfer whose address phase ends at the fourth rising hclk edge
+after the clocked reset's release, or later, is accepted. One that ends at the
+second edge or earlier is answered with ERROR, and one that ends at the third
+can get either response. Release 2.0 accepted transfers for about three core
+and three hclk cycles after core_rst_n fell, and with core_clk stopped it
+never refused one. Software that can reach the block during a core reset must
+take ERROR there as a refused transfer and repeat it after the reset.
 
 The plan (section Clocks and resets) and the interface document (section Bus
-protocol) give the cycle-exact behaviour, including when the first AHB
-transfer after a core reset is accepted.
+protocol) give the cycle-exact behaviour. The interface document now also
+states when HRDATA may change. The logic behind that rule is release 2.0's.
 
 Loopback ADC
 ------------
@@ -561,8 +658,8 @@ Scan
 ----
 
 The block has eight chains, stitched by location after placement. Their
-lengths come from the placement log of run 46. ``make scan-shift`` shifted a
-marker through every chain of the routed netlist at 20 MHz (SCAN PASS).
+lengths come from the placement log of run 48. ``make scan-shift`` shifted a
+marker through every chain of run 48's routed netlist at 20 MHz (SCAN PASS).
 
 .. list-table::
    :header-rows: 1
@@ -578,7 +675,7 @@ marker through every chain of the routed netlist at 20 MHz (SCAN PASS).
      - 1,392
    * - 6
      - hclk
-     - 93
+     - 96
    * - 7
      - rx_fclk, then lb_fclk through a lockup latch
      - 200 + 200
@@ -602,8 +699,12 @@ scan_en low, is not a mode of the constraints and has not been timed.
 What was not measured
 ---------------------
 
-The following were not measured on run 46:
+The following were not measured on run 48:
 
+- static IR drop, which the full sign-off run of run 48 gives (see `Supplies
+  and power`_)
+- which core_clk clock pin is the earliest (see `Clocks`_)
+- run 48's GDS, which had not been written, and so the hand-off GDS
 - the mean clock arrival over all of a clock's registers, which the budgets
   count from. Sign-off gives the mean over the port registers only (see
   `Clocks`_)
