@@ -230,9 +230,10 @@ levels above it together, because their drops add. The block's share is 1.0%
 sign-off holds the block to it. The other 2.0% (36 mV) is left to your grid,
 from the chip's supply pads to the block's pins.
 
-Sign-off's static IR-drop analysis of run 46 takes 49.9 mW at 1.8 V (the
-cells' power over the whole workload at tt and 5 mW for each macro), with
-ideal supplies at every pin on both edges. The worst drop inside the block is
+IR drop was not remeasured on run 48. The figures below are run 46's, whose
+grid and supply pin heights run 48 keeps. Sign-off's static IR-drop analysis
+of run 46 takes 49.9 mW at 1.8 V (the cells' power over the whole workload at
+tt and 5 mW for each macro), with ideal supplies at every pin on both edges. The worst drop inside the block is
 2.12 mV (0.12%) on VDD and 2.05 mV (0.11%) on VSS, both in the logic band at
 about x = 645 um, y = 695 um, well within the block's 18 mV. Of the 27.7 mA,
 14.9 mA enter through the west pins and 12.8 mA through the east pins, and no
@@ -348,9 +349,9 @@ limits of 3.5 and 0.6 ns. The block aims at 3.0 and 0.4 ns
 to leave room for the chip top, and run 48 misses the first of them.
 
 Sign-off extracts the same layout with a resistance set for each via layer,
-which the hand-off extraction leaves out. Read with sign-off's ss parasitics
-of run 48, the same check gives 3.199 ns and a skew of 0.315 ns, 19 ps
-later than with the hand-off extraction. Your core_clk tree must allow for
+which the hand-off extraction leaves out. Read with the ss parasitics of
+sign-off's quick run on run 48, the same check gives 3.199 ns and a skew of
+0.315 ns, 19 ps later than with the hand-off extraction. Your core_clk tree must allow for
 3.199 ns when it balances the block against its other sinks, which covers
 both extractions. Sign-off's clock check puts the mean core_clk arrival at the
 16 core_clk port registers at 2.913 ns at ss, with every one of them within
@@ -471,14 +472,14 @@ Timing the block alone
 
 ``twtt.func.sdc`` sets ``::sta_preset_clear_arcs_enabled`` to 1, which turns
 on the registers' clear and preset arcs that a timer leaves out by default.
-The reset constraints of the functional mode only work with these arcs on.
-They bound core_rst_n by 12.0 ns at every register clear that it reaches, at
-mod_epoch, mod_chip and lb_adc_en (6.5 ns at the pin, because the 5.5 ns
-output delay counts against the bound) and at the enables of the ranging gate
-and the epoch timer's event and count gates. Use a timer that takes this
-variable, or set the same option of your own timer before you read the SDC.
-Without it those paths end at the clears, and the bounds to the pins and the
-gate enables have no path to time.
+The functional constraints bound core_rst_n by 12.0 ns at every register clear
+that it reaches, at mod_epoch, mod_chip and lb_adc_en (6.5 ns at the pin,
+because the 5.5 ns output delay counts against the bound) and at the enables of
+the ranging gate and the epoch timer's event and count gates. The paths to the
+pins and to the gate enables pass through clear arcs, so they exist only with
+the arcs on. Use a timer that takes this variable, or set the same option of
+your own timer before you read the SDC. Without it those two bounds have no
+path to time, and only the bound at the clears is checked.
 
 With the arcs on, core_clk paths also run from the core reset synchronizer's
 hold register through the asynchronous reset tree and the clear arcs of the
@@ -667,12 +668,9 @@ marker through every chain of run 48's routed netlist at 20 MHz (SCAN PASS).
    * - chain (scan_in, scan_out)
      - clock
      - flops
-   * - 0 to 4
+   * - 0 to 5
      - core_clk
      - 1,393 each
-   * - 5
-     - core_clk
-     - 1,392
    * - 6
      - hclk
      - 96
