@@ -149,8 +149,8 @@ start. For you the following changed:
      - six, with 174 pins
      - six, with the same pins and new values. The func models add an arc
        from core_rst_n to each of mod_epoch, mod_chip and lb_adc_en and
-       recovery checks of core_rst_n against hclk, rx_fclk and lb_fclk and
-       of rx_rst_n and lb_rst_n against core_clk, and the shift models one of
+       setup checks of core_rst_n against hclk, rx_fclk and lb_fclk and of
+       rx_rst_n and lb_rst_n against core_clk, and the shift models one of
        core_rst_n against hclk (see `Timing models`_)
    * - hand-off constraints
      - one 12 ns bound from each asynchronous reset pin
@@ -624,7 +624,7 @@ every register reads its reset value from the first edges after core_clk
 starts. Release 2.0 left the epoch counter, the ranging gate control and the
 loopback request as they were after such a reset (review row RS2). ``make
 review-stopped-clock-reset``, which failed on release 2.0, passes on the
-release 2.1 RTL.
+release 2.1 RTL (24 resets).
 
 Bus responses during a core reset. Release 2.1 changes what your bus master
 sees at the AHB port. The slave refuses, with the two-cycle ERROR response,
