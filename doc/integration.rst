@@ -483,11 +483,11 @@ path to time, and only the bound at the clears is checked.
 
 With the arcs on, core_clk paths also run from the core reset synchronizer's
 hold register through the asynchronous reset tree and the clear arcs of the
-registers it reaches. On run 48 these are the block's worst setup paths. hold
-falls only while the synchronizer's second stage is already low, so the
-asynchronous reset never falls through it and these paths are pessimistic, but
-the block keeps them timed (review row RS25). Expect them at the top of your
-report.
+registers it reaches. On run 48 these are the block's worst setup paths. The
+hold register falls only while the synchronizer's second stage is already low,
+so the asynchronous reset never falls through it and these paths are
+pessimistic, but the block keeps them timed (review row RS25). Expect them at
+the top of your report.
 
 The SDC also drops the setup check of a falling output of each reset
 synchronizer's second stage (``*.stage2*``) at its own clock edge. The same
