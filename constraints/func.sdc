@@ -91,9 +91,9 @@ if {![info exists ::synth_resets_timed]} {
     -to [get_pins {u_ranging_gate.u_cell/GATE u_epoch.u_event_gate.u_cell/GATE u_epoch.u_count_gate.u_cell/GATE}]
 
   # Drop the setup checks of a falling output of a reset synchronizer's second stage (stage2) at its
-  # own clock edge, to registers of that clock. Its clear also holds the first stage low, so it falls
-  # only through that clear. make formal-reset-stage2 proves this by induction for reset_sync and
-  # core_reset. Paths into other clocks keep the crossings' bound below.
+  # own clock edge, through the clears of registers of that clock. Its clear also holds the first
+  # stage low, so it falls only through that clear. make formal-reset-stage2 proves this by induction
+  # for reset_sync and core_reset. Its way into another clock's clears keeps the crossings' bound.
   foreach {second_stage clock} {
     u_core_rst.stage2* core_clk
     u_rx_buf.u_wr_rst.stage2* rx_fclk
@@ -102,16 +102,16 @@ if {![info exists ::synth_resets_timed]} {
   } {
     set register [get_cells $second_stage]
     set_false_path -setup -from $register -fall_through [get_pins -of_objects $register -filter "direction == output"] \
-      -to [get_clocks $clock]
+      -through [all_registers -clock [get_clocks $clock] -async_pins]
   }
 
-  # Drop the setup checks of a falling output of the core reset's hold register at its own edge, to
-  # core_clk registers. The released term is stage2 & hold, and hold falls only where stage2 stays
-  # low, so its fall never reaches the asynchronous or gate reset. make formal-reset-stage2 proves
-  # this by induction too.
+  # Drop the setup checks of a falling output of the core reset's hold register at its own edge,
+  # through the clears of core_clk registers. The released term is stage2 & hold, and hold falls
+  # only where stage2 stays low, so its fall never reaches the asynchronous or gate reset. make
+  # formal-reset-stage2 proves this by induction too.
   set hold_register [get_cells {u_core_rst.hold*}]
   set_false_path -setup -from $hold_register -fall_through [get_pins -of_objects $hold_register -filter "direction == output"] \
-    -to [get_clocks core_clk]
+    -through [all_registers -clock [get_clocks core_clk] -async_pins]
 }
 
 # Bound the crossings out of core_clk to one core period. Each ends on a synchronizer or on a
