@@ -4,16 +4,16 @@ twtt,bench_idle_end_ns,2.63203e+06
 twtt,bench_idle_start_ns,2.50009e+06
 twtt,bench_samples_per_epoch,8184
 twtt,bench_solution_cycles,716
-twtt,cell_area_um2,487991
+twtt,cell_area_um2,491406
 twtt,core_area_um2,2.56156e+06
 twtt,die_area_um2,2.67986e+06
-twtt,excepted_endpoints,9713
+twtt,excepted_endpoints,10464
 twtt,exceptions,21
-twtt,hold_slack_ns,0.102297
+twtt,hold_slack_ns,0.083003
 twtt,max_delays_ns,12
 twtt,period_ns,12.218
-twtt,power_mw,48.4924
-twtt,setup_slack_ns,1.01535
+twtt,power_mw,48.6949
+twtt,setup_slack_ns,1.13972
 twtt,synth_cells,31376
 twtt,timed_endpoints,39496
-twtt,wire_length_um,1.92073e+06
+twtt,wire_length_um,1.93796e+06
