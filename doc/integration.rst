@@ -3,7 +3,7 @@ Integration notes
 
 ``twtt`` reaches the chip top as a hard macro. You place it, connect its two
 supplies and its 163 signal pins, time the chip with its models and run its scan
-chains. Every figure here was measured on the layout of release 2.1 (run 48)
+chains. Every figure here was measured on the layout of release 2.1 (run 51)
 unless it names another run or says that it was not remeasured. ``make views``
 writes the hand-off files into ``build/twtt/handoff``, and the abstract and the
 six models are also committed in ``views/``:
@@ -39,13 +39,10 @@ budgets count from the same point as in `Timing at the boundary`_. The
 functional SDC of release 2.1 also times the reset arcs, which changes what
 your timer must do with it (see `Timing the block alone`_).
 
-The copies in ``views/`` were last written from run 46 and do not fit run 48,
-whose outline and pins differ (see `Release 2.1 against release 2.0`_). Take
-the abstract and the models from ``make views`` on run 48, or from ``views/``
-once ``make update-views`` has written them again. The abstract and the models
-of run 48 that these notes describe were written by the scripts of ``make
-views`` from run 48's routed database. The GDS of run 48 had not been written
-yet, so no figure here comes from it.
+The abstract and the six models in ``views/`` were written by ``make views``
+from run 51's routed database and are the same files as those in
+``build/twtt/handoff``. The same run wrote run 51's GDS, with 353 pin shapes
+copied to the drawing datatype. No figure here comes from the GDS.
 
 Outline and pins
 ----------------
@@ -53,8 +50,8 @@ Outline and pins
 The die is 2,004.50 by 1,336.92 um (2,679,856 um2, aspect 1.499), with its
 origin at the lower left corner (``FOREIGN twtt 0 0``). The core lies at least
 15 um inside the die edges. That margin holds no rows, and the pins sit on the
-die edge. The positions below are pin centres in the abstract, and the DEF of
-the same layout gives the same shapes for all 163 signal pins and both supply
+die edge. The positions below are pin centres in run 51's abstract, and run
+51's final DEF gives the same shapes for all 163 signal pins and both supply
 nets. The west and east pins are met3 shapes of 0.8 by 0.3 um, and the north
 and south pins met2 shapes of 0.14 by 0.485 um.
 
@@ -73,9 +70,9 @@ and south pins met2 shapes of 0.14 by 0.485 um.
      - y = 500.82 (lb_rst_n) to 620.50 (lb_ovr), lb_fclk at 560.66
    * - loopback request
      - west, met3
-     - lb_adc_en, 34.00 um below lb_rst_n
+     - lb_adc_en, 2.72 um below lb_rst_n
      -
-     - y = 466.82
+     - y = 498.10
    * - receive ADC, 23 pins
      - west, met3
      - rx_rst_n, rx_q[9] to rx_q[0], rx_fclk, rx_i[0] to rx_i[9], rx_ovr
@@ -83,26 +80,25 @@ and south pins met2 shapes of 0.14 by 0.485 um.
      - y = 723.86 (rx_rst_n) to 843.54 (rx_ovr), rx_fclk at 783.70
    * - modulator and PPS
      - east, met3
-     - mod_epoch, mod_chip, pps_in
-     - 5.44 um, then 59.84 um
-     - y = 464.10 (mod_epoch) to 529.38 (pps_in), mod_chip at 469.54
+     - mod_epoch, pps_in, mod_chip
+     - 1.36 um, then 35.36 um
+     - y = 887.06 (mod_epoch) to 923.78 (mod_chip), pps_in at 888.42
    * - AHB-Lite and irq, 93 pins
      - north, met2
-     - as the pin placer chose, not by bus: 75 pins from haddr[0] to
-       hrdata[17], then htrans[0] after a gap of 38.64 um, then after a gap
-       of 6.44 um 17 pins from hwdata[9] to hrdata[14]
+     - as the pin placer chose, not by bus: 13 pins from haddr[10] to
+       htrans[0], then after a gap of 6.44 um 80 pins from hrdata[18] to
+       hrdata[10], broken by five gaps of 1.84 to 29.44 um (the largest
+       before hrdata[31])
      - 0.92 um
-     - x = 1,401.39 (haddr[0]) to 1,529.27 (hrdata[14]), hclk at 1,441.87,
-       hresetn at 1,459.35, irq at 1,468.55
+     - x = 1,401.39 (haddr[10]) to 1,529.27 (hrdata[10]), hclk at 1,428.07,
+       irq at 1,438.19, hresetn at 1,458.43
    * - core clock, core reset and scan, 20 pins
      - south, met2
-     - scan_in[7], scan_out[7], scan_in[5], scan_out[4], scan_out[3],
-       scan_in[4], then after a gap of 23.00 um scan_mode, core_clk,
-       scan_en, scan_in[3], scan_out[2], scan_in[6], scan_out[6],
-       scan_out[5], scan_in[0], scan_out[0], scan_in[1], scan_in[2],
-       scan_out[1], core_rst_n
+     - scan_in[7], scan_out[7], then after a gap of 23.00 um scan_en,
+       scan_mode, core_clk, scan_in[0] to scan_in[6], scan_out[0] to
+       scan_out[6], core_rst_n
      - 0.92 um
-     - x = 698.51 (scan_in[7]) to 738.07 (core_rst_n), core_clk at 727.03
+     - x = 698.51 (scan_in[7]) to 738.07 (core_rst_n), core_clk at 724.27
 
 Each ADC lane group is centred on its forwarded clock pin, as the
 specification asks. Read the exact position of any AHB pin from the abstract.
@@ -125,19 +121,19 @@ start. For you the following changed:
 
    * - view
      - release 2.0 (run 46)
-     - release 2.1 (run 48)
+     - release 2.1 (run 51)
    * - outline
      - 2,005.88 by 1,336.92 um
      - 2,004.50 by 1,336.92 um, 1.38 um narrower
    * - west pins (ADC ports, lb_adc_en)
      - 47 pins from y = 498.10 to 843.54 um
-     - the 46 ADC port pins unchanged, lb_adc_en moved to y = 466.82 um
+     - all 47 unchanged
    * - east, north and south pins
      - east pins at y = 760.58 to 904.74 um, north pins from
        x = 1,402.31 um, south pins in another order
-     - 106 of 116 placed again (see `Outline and pins`_), with the east pins
-       at y = 464.10 to 529.38 um. haddr[10] to haddr[15], scan_in[5],
-       scan_in[7], scan_out[4] and scan_out[7] kept their positions.
+     - 113 of 116 placed again (see `Outline and pins`_), with the east pins
+       at y = 887.06 to 923.78 um. hsize[0], scan_in[7] and scan_out[7]
+       kept their positions.
    * - supply pins
      - 94 VDD and 96 VSS on met5, east column at x = 2,004.28 to 2,005.88 um
      - the same pins at the same heights, west column unchanged, east column
@@ -148,16 +144,17 @@ start. For you the following changed:
    * - models
      - six, with 174 pins
      - six, with the same pins and new values. The func models add an arc
-       from core_rst_n to each of mod_epoch, mod_chip and lb_adc_en and
-       setup checks of core_rst_n against hclk, rx_fclk and lb_fclk and of
+       from core_rst_n to each of mod_epoch, mod_chip, lb_adc_en, scan_out[2]
+       and scan_out[4] and setup checks of core_rst_n against hclk, rx_fclk and lb_fclk and of
        rx_rst_n and lb_rst_n against core_clk, and the shift models one of
        core_rst_n against hclk (see `Timing models`_)
    * - hand-off constraints
      - one 12 ns bound from each asynchronous reset pin
      - the func SDC turns the clear and preset arcs on, bounds core_rst_n at
        every clear, at the three core_clk output pins and at three gate
-       enables, and drops the setup check of a reset synchronizer's second
-       stage falling at its own edge (see `Timing the block alone`_)
+       enables, and drops the setup checks of the reset synchronizers' second
+       stages and of the core reset's hold register falling at their own
+       edge (see `Timing the block alone`_)
    * - core reset with core_clk stopped
      - a reset that no core_clk edge sees leaves the epoch counter, the
        ranging gate control and the loopback request as they were
@@ -309,7 +306,7 @@ top, so your tree must deliver core_clk to the block early by its insertion,
 like any other sink. The AHB pins are timed against hclk in the same way. The
 table gives the latency from each clock pin to its earliest and latest
 register clock pin, SRAMs and the scan lockup latch included, at a 0.1 ns
-transition at the pin and without derate. These are the figures of run 48's
+transition at the pin and without derate. These are the figures of run 51's
 models' clock tree arcs (`Timing models`_), which rest on the hand-off SPEF.
 
 .. list-table::
@@ -320,40 +317,40 @@ models' clock tree arcs (`Timing models`_), which rest on the hand-off SPEF.
      - tt_025C_1v80 (ns)
      - ff_n40C_1v95 (ns)
    * - core_clk
-     - 2.249 to 2.995
-     - 1.214 to 1.649
-     - 0.799 to 1.092
+     - 2.235 to 3.004
+     - 1.204 to 1.654
+     - 0.793 to 1.093
    * - rx_fclk
-     - 1.333 to 1.357
-     - 0.734 to 0.762
-     - 0.491 to 0.515
+     - 1.330 to 1.358
+     - 0.734 to 0.767
+     - 0.493 to 0.522
    * - lb_fclk
-     - 1.333 to 1.346
-     - 0.733 to 0.746
-     - 0.490 to 0.503
+     - 1.303 to 1.337
+     - 0.719 to 0.749
+     - 0.484 to 0.507
    * - hclk
-     - 0.705 to 0.746
-     - 0.394 to 0.418
-     - 0.264 to 0.290
+     - 0.850 to 0.898
+     - 0.470 to 0.490
+     - 0.315 to 0.337
 
 On run 46 the earliest core_clk figures were those of the six SRAMs' clock
 pins, whose gates stay beside the macros with unpadded leaves (see the plan,
 section Clock gating), and the earliest core_clk flop came about 0.58 ns later
-at ss. Which pin is earliest was not remeasured on run 48.
+at ss. Which pin is earliest was not remeasured on run 51.
 
 The late core_clk figure at ss is the one that the specification limits to
 3.5 ns. The block's check ``make clock-tree`` drives core_clk from a buf_4, as
-the block's constraints do, and applies the block's 5% late derate. It gives
-3.180 ns with a skew of 0.304 ns across the core_clk flops, within the
-limits of 3.5 and 0.6 ns. The block aims at 3.0 and 0.4 ns
-to leave room for the chip top, and run 48 misses the first of them.
+the block's constraints do, and applies the block's 5% late derate. On run 51
+it gives 3.192 ns with a skew of 0.300 ns across the 8,358 core_clk flops,
+within the limits of 3.5 and 0.6 ns. The block aims at 3.0 and 0.4 ns to
+leave room for the chip top, and run 51 misses the first of them.
 
 Sign-off extracts the same layout with a resistance set for each via layer,
 which the hand-off extraction leaves out. Read with the ss parasitics of
-sign-off's quick run on run 48, the same check gives 3.199 ns and a skew of
-0.315 ns, 19 ps later than with the hand-off extraction. Your core_clk tree must allow for
-3.199 ns when it balances the block against its other sinks, which covers
-both extractions. Sign-off's clock check puts the mean core_clk arrival at the
+sign-off's quick run on run 51, the same check gives 3.203 ns and a skew of
+0.279 ns, 11 ps later than with the hand-off extraction. Your core_clk tree
+must allow for 3.203 ns when it balances the block against its other sinks,
+which covers both extractions. Sign-off's clock check puts the mean core_clk arrival at the
 16 core_clk port registers at 2.913 ns at ss, with every one of them within
 0.113 ns of it.
 
@@ -361,9 +358,9 @@ The ADC clocks are not balanced at the top. Their lanes are timed against the
 forwarded clock at the block's pin, so route each lane group and its clock pin
 with matched delays. The capture is hold-bound, since data changes 1.0 ns
 after the forwarded edge. Inside the block the spread across the 21 lanes of a
-port is 0.099 ns at worst, on the loopback port for falling data at ss
-(``make lane-spread``, against 0.5 ns). The receive port spreads 0.095 ns at
-worst.
+port is 0.114 ns at worst, on the loopback port for rising data at ss
+(``make lane-spread`` on run 51, against 0.5 ns). The receive port spreads
+0.085 ns at worst.
 
 Timing at the boundary
 ----------------------
@@ -529,7 +526,7 @@ Each clock pin carries min_clock_tree_path and max_clock_tree_path arcs,
 without derate, for the earliest and latest clock pin of the domain with the
 SRAMs and the lockup latch included. The insertion table in `Clocks`_ reads
 them at a 0.1 ns transition. Like the hand-off SPEF they rest on, their
-core_clk arcs are about 19 ps shorter at ss than sign-off's parasitics give
+core_clk arcs are about 11 ps shorter at ss than sign-off's parasitics give
 (see `Clocks`_).
 
 The check ``make boundary-model`` times each port group at every corner and
