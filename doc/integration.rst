@@ -374,10 +374,10 @@ from the mean arrival of its clock at the block's registers, so it holds as
 stated when your tree balances the block's insertion against its own sinks.
 Each budget assumes a buf_4 driving every input and 10 fF on every output.
 Inside the block, each input whose first load lay more than 100 um from its
-pin drives a buf_4 placed just inside the core beside the pin. On run 48
-these are 60 inputs: haddr[2] to [15], hsel, hwrite, hresetn, hwdata[0] to
-[31], pps_in, scan_in[0] to [7], scan_en and scan_mode. core_rst_n, which had
-one in run 46, has none. Each of the 42 ADC data lanes passes a delay cell
+pin drives a buf_4 placed just inside the core beside the pin. On run 51
+these are 59 inputs: haddr[2] to [15], hsel, hwrite, hresetn, hwdata[0] to
+[31], pps_in, scan_in[0] to [7] and scan_mode. core_rst_n and scan_en have
+none. Each of the 42 ADC data lanes passes a delay cell
 (dlygate4sd3_1) in front of its capture flop.
 
 .. list-table::
@@ -387,44 +387,44 @@ one in run 46, has none. Each of the 42 ADC data lanes passes a delay cell
      - clock
      - func
      - shift (20 MHz)
-     - worst slack, func, run 48 (setup at ss, hold at ff)
+     - worst slack, func, run 51 (setup at ss, hold at ff)
    * - rx_i, rx_q, rx_ovr
      - rx_fclk
      - input 1.0 to 6.1 ns, at the pin
      - input 1.0 to 6.1 ns
-     - +5.357, +0.785 ns
+     - +5.373, +0.779 ns
    * - lb_i, lb_q, lb_ovr
      - lb_fclk
      - input 1.0 to 6.1 ns, at the pin
      - input 1.0 to 6.1 ns
-     - +5.302, +0.809 ns
+     - +5.296, +0.803 ns
    * - mod_epoch, mod_chip, lb_adc_en
      - core_clk
      - output 0.0 to 5.5 ns
      - output 0.0 to 5.5 ns
-     - +2.821 (lb_adc_en), +0.412 ns (mod_epoch), and +1.789 ns on the
+     - +4.636 (lb_adc_en), +0.345 ns (mod_epoch), and +1.225 ns on the
        reset bound (lb_adc_en)
    * - pps_in
      - core_clk
      - input 0.0 to 4.9 ns
      - input 0.0 to 4.9 ns
-     - +4.968, +0.181 ns
+     - +4.740, +0.253 ns
    * - hsel, haddr, htrans, hwrite, hsize, hready, hwdata, hresetn
      - hclk
      - input 0.0 to 9.0 ns
      - input 0.0 to 9.0 ns
-     - +7.377, +0.145 ns
+     - +7.429, +0.131 ns
    * - hrdata, hreadyout, hresp, irq
      - hclk
      - output 0.0 to 9.0 ns
      - output 0.0 to 9.0 ns
-     - +8.171, +0.251 ns
+     - +8.645, +0.264 ns
    * - scan_in[5:0], scan_out[5:0]
      - core_clk
      - 0.0 to 2.4 ns
      - 0.0 to 10.0 ns
-     - +6.476 (in), +7.033 ns (out) for all scan pins, hold +0.190 and
-       +0.375 ns
+     - +5.860 (in), +6.724 ns (out) for all scan pins, hold +0.137 and
+       +0.377 ns
    * - scan_in[6], scan_out[6]
      - hclk
      - 0.0 to 4.0 ns
@@ -446,23 +446,22 @@ one in run 46, has none. Each of the 42 ADC data lanes passes a delay cell
      - held at 1
      -
 
-The slacks are those of the scripts of ``make worst-paths`` on run 48, which
-time the routed layout with the open extractor's parasitics, and the hand-off
-SDC files hold the budgets of the table. With the clear arcs on, the worst
-setup path to the three core_clk outputs starts at the core reset
-synchronizer's hold register and passes the asynchronous core reset tree and
-a register's clear arc (+2.821 ns to lb_adc_en). From their own registers the
-three outputs have at least +4.652 ns. In the shift mode every setup slack at
-the ports with a budget is above +36 ns, and hold is as in the functional mode
+The slacks are those of ``make worst-paths`` on run 51, which times the
+routed layout with the open extractor's parasitics, and the hand-off SDC files
+hold the budgets of the table. The setup slacks of the three core_clk outputs
+are those of their own registers. The reset bound is tighter, and its worst
+path runs from core_rst_n through the asynchronous core reset tree and the
+clear arc of lb_adc_en's register. In the shift mode every setup slack at the
+ports with a budget is above +36 ns, and hold is as in the functional mode
 except for the ADC lanes (+1.28 ns). The smallest margins are the hold of the
-AHB inputs (+0.145 ns) and of pps_in (+0.181 ns).
+AHB inputs (+0.131 ns) and of the scan inputs (+0.137 ns).
 
-Sign-off's quick run on run 48 (slack, electrical, clocks, crossings,
-exceptions and gate-level simulation) passed. With its own extraction it
-gives a worst setup slack of +1.329 ns (func, ss, from u_core_rst.hold into
-u_front.q_sin[14] through the clear arcs) and a worst hold slack of +0.076 ns
-(ff), both inside the block, and its worst register clock pin slew is 118 ps
-at tt, against 150 ps.
+Sign-off's quick run on run 51 (slack, electrical, constrained, sdc and
+exceptions) passed. With its own extraction it gives a worst setup slack of
++1.140 ns (func, ss, from u_kalman.u_mac.partial_low[7] to
+u_kalman.u_mac.rounded[33]) and a worst hold slack of +0.083 ns (ff, into the
+scan data pin of a correlator tap register), both inside the block.
+REGSLEW
 
 Timing the block alone
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -478,19 +477,27 @@ the arcs on. Use a timer that takes this variable, or set the same option of
 your own timer before you read the SDC. Without it those two bounds have no
 path to time, and only the bound at the clears is checked.
 
-With the arcs on, core_clk paths also run from the core reset synchronizer's
-hold register through the asynchronous reset tree and the clear arcs of the
-registers it reaches. On run 48 these are the block's worst setup paths. The
-hold register falls only while the synchronizer's second stage is already low,
-so the asynchronous reset never falls through it and these paths are
-pessimistic, but the block keeps them timed (review row RS25). Expect them at
-the top of your report.
+With the arcs on, a register that drives a reset tree would also start setup
+paths through the clear arcs of every register that the tree reaches. Two of
+these cannot occur, and the SDC drops their setup checks, each only through the
+clears of registers of the register's own clock:
 
-The SDC also drops the setup check of a falling output of each reset
-synchronizer's second stage (``*.stage2*``) at its own clock edge. The same
-clear holds the first stage low, so the second stage falls only through its
-clear, which ``make formal-reset-stage2`` proves by induction. Keep this
-exception when you edit the SDC. ``twtt.shift.sdc`` leaves the clear arcs
+- a falling output of each reset synchronizer's second stage (``*.stage2*``)
+  at its own clock edge. The same clear holds the first stage low, so the
+  second stage falls only through its clear.
+- a falling output of the core reset's ``hold`` register at its own edge.
+  ``hold`` falls only while the second stage is already low, so its fall
+  never reaches the asynchronous or gate reset.
+
+``make formal-reset-stage2`` proves both by induction. Your timer must take
+``-fall_through`` and a ``-through`` list of clear pins for these exceptions
+to match the block's. The core reset's path from its second stage through the
+clear of the hclk reset synchronizer is a crossing into hclk, so the exceptions
+leave it under the crossings' 12 ns bound (+6.559 ns at ss on run 51). The rise of
+``hold`` is still timed, as recovery at the clears (+5.886 ns at ss). With the
+exceptions in place the block's worst setup paths are ordinary register paths
+(see `Timing at the boundary`_). Keep both exceptions when you edit the SDC.
+``twtt.shift.sdc`` leaves the clear arcs
 off, because every reset pin is held high while shifting.
 
 Timing models
@@ -508,13 +515,12 @@ bound from core_rst_n to the three core_clk output pins is such an exception.
 The func models carry an arc from core_rst_n to each of these pins, so set
 that bound at the top if you want it timed there.
 
-The func models are written with the clear arcs on, so the clock-to-output
-arcs of mod_epoch, mod_chip and lb_adc_en include the paths from the core reset
-synchronizer's hold register through the reset tree (see `Timing the block
-alone`_). At ss they give lb_adc_en 6.639 ns after the clock edge at the pin,
-where its own register gives 4.813 ns. This is pessimistic for the same reason
-as in the block, and the block's own timing of these paths leaves +2.821 ns
-against the output budget at ss.
+The func models are written with the clear arcs on and with the two reset
+exceptions of `Timing the block alone`_, so the clock-to-output arcs of
+mod_epoch, mod_chip and lb_adc_en come from their own registers. The reset
+tree reaches these pins only from core_rst_n. The func models also carry arcs
+from core_rst_n to scan_out[2] and scan_out[4], because chains 2 and 4 end on
+registers that the core reset clears. The block gives those two arcs no bound.
 
 Derate the twtt instance at the top with the chip's 5% early and late derate,
 like any other cell. The models' setup and hold arcs already include the
@@ -533,19 +539,11 @@ The check ``make boundary-model`` times each port group at every corner and
 mode through the model and through the routed netlist with its SPEF, with a
 buf_4 driving every input, 10 fF on every output and the derates on both
 sides, against a tolerance of 10 ps or 1% of the arc, whichever is larger. The
-run record Hand-off views and the boundary check gives the method. Its scripts
-were run on run 48's models, netlist and SPEF. Every group of the shift models
-agrees within 5.4 ps at ss, 2.1 ps at tt and 1.8 ps at ff, and so does every
-group of the func models but one. The func models' core_outputs maximum misses
-at every corner (1,825.6 ps at ss, 947.7 ps at tt and 627.9 ps at ff, all at
-lb_adc_en), because the check's netlist side keeps the clear arcs off and so
-leaves out the reset tree paths that the models hold. With the arcs turned on
-in the netlist side as well, the gap at ss falls to 109 ps, which still misses
-the 67 ps tolerance. Until the check and the models agree, time the three
-core_clk outputs at the top with the netlist and SPEF, or accept the models'
-pessimistic figure. ``make boundary-model`` in the own checks of run 48 read
-run 46's hand-off netlist, SPEF and models, so its pass (7.8 ps at worst) is a
-run 46 figure.
+run record Hand-off views and the boundary check gives the method. On run 51's
+models, netlist and SPEF it passes with all 156 group figures within
+tolerance. The models agree with the netlist within 3.6 ps at ss, 3.2 ps at
+tt and 2.1 ps at ff in both modes, and lb_adc_en's clock-to-output maximum
+within 3.2 ps at ss.
 
 The models belong to one layout only. After a change of the layout ``make
 update-views`` writes them again, and sign-off holds the committed copies equal
