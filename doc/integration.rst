@@ -145,8 +145,8 @@ start. For you the following changed:
      - six, with 174 pins
      - six, with the same pins and new values. The func models add an arc
        from core_rst_n to each of mod_epoch, mod_chip, lb_adc_en, scan_out[2]
-       and scan_out[4] and setup checks of core_rst_n against hclk, rx_fclk and lb_fclk and of
-       rx_rst_n and lb_rst_n against core_clk, and the shift models one of
+       and scan_out[4] and setup checks of core_rst_n against hclk, rx_fclk
+       and lb_fclk and of rx_rst_n and lb_rst_n against core_clk, and the shift models one of
        core_rst_n against hclk (see `Timing models`_)
    * - hand-off constraints
      - one 12 ns bound from each asynchronous reset pin
@@ -238,24 +238,24 @@ pin carries more than 1.55 mA on VDD or 1.68 mA on VSS.
 
 Power. The block's own check (``make idle-power``) compares two windows of the
 testbench workload of the same length, one at full load with partner ranging
-on and one with ranging idle, on the routed netlist of run 48. lb_fclk was
+on and one with ranging idle, on the routed netlist of run 51. lb_fclk was
 stopped in both, as outside calibration epochs.
 
 .. list-table::
    :header-rows: 1
 
-   * - figure (run 48)
+   * - figure (run 51)
      - ss_100C_1v60
      - tt_025C_1v80
    * - cells at full load (clock tree)
-     - 16.335 mW (8.255 mW)
-     - 20.053 mW (10.121 mW)
+     - 16.147 mW (8.328 mW)
+     - 19.831 mW (10.208 mW)
    * - cells with ranging idle (clock tree)
-     - 1.564 mW (0.960 mW)
-     - 1.552 mW (1.136 mW)
+     - 1.552 mW (0.953 mW)
+     - 1.538 mW (1.127 mW)
    * - idle over full load
      - 9.6%
-     - 7.7%
+     - 7.8%
    * - six SRAMs at full load, idle
      - 0.232 mW, 0.097 mW
      - 0.232 mW, 0.097 mW
@@ -263,7 +263,7 @@ stopped in both, as outside calibration epochs.
 The SRAMs have a typical view only, so their figures are the same at both
 corners and are estimates. Each macro is clocked only for its accesses, so
 the view's figures are small. For the chip's supply budget at full load, allow
-50.1 mW at tt: the cells' 20.053 mW and 5 mW for each of the six
+49.9 mW at tt: the cells' 19.831 mW and 5 mW for each of the six
 macros, the figure that the specification sets for the IR-drop analysis,
 which covers the view's estimate.
 
@@ -594,8 +594,8 @@ bridge handshake that it must clear:
 
 Core reset. core_rst_n clears the registers on the asynchronous core reset at
 once, whether or not core_clk runs. The registers of lb_adc_en, mod_epoch and
-mod_chip are among them. On run 48 at ss the pins fall at most 4.711 ns after
-core_rst_n (lb_adc_en 4.711, mod_epoch 4.572 and mod_chip 4.668 ns by ``make
+mod_chip are among them. On run 51 at ss the pins fall at most 5.275 ns after
+core_rst_n (lb_adc_en 5.275, mod_epoch 5.023 and mod_chip 5.100 ns by ``make
 review-reset-pin-paths``), within the 6.5 ns that the 12 ns reset bound leaves
 beside the 5.5 ns output delay. Inside the block, a synchronizer derives two
 more resets from core_rst_n. The clocked reset, which the logic in front of the
@@ -654,8 +654,8 @@ Scan
 ----
 
 The block has eight chains, stitched by location after placement. Their
-lengths come from the placement log of run 48. ``make scan-shift`` shifted a
-marker through every chain of run 48's routed netlist at 20 MHz (SCAN PASS).
+lengths come from the placement log of run 51. ``make scan-shift`` shifted a
+marker through every chain of run 51's routed netlist at 20 MHz (SCAN PASS).
 
 .. list-table::
    :header-rows: 1
