@@ -227,14 +227,15 @@ levels above it together, because their drops add. The block's share is 1.0%
 sign-off holds the block to it. The other 2.0% (36 mV) is left to your grid,
 from the chip's supply pads to the block's pins.
 
-IR drop was not remeasured on run 48. The figures below are run 46's, whose
-grid and supply pin heights run 48 keeps. Sign-off's static IR-drop analysis
-of run 46 takes 49.9 mW at 1.8 V (the cells' power over the whole workload at
-tt and 5 mW for each macro), with ideal supplies at every pin on both edges. The worst drop inside the block is
-2.12 mV (0.12%) on VDD and 2.05 mV (0.11%) on VSS, both in the logic band at
-about x = 645 um, y = 695 um, well within the block's 18 mV. Of the 27.7 mA,
-14.9 mA enter through the west pins and 12.8 mA through the east pins, and no
-pin carries more than 1.55 mA on VDD or 1.68 mA on VSS.
+Sign-off's static IR-drop analysis of run 51, with ideal supplies at every
+pin on both edges, gives a worst drop inside the block of 2.03 mV (0.11%) on
+VDD and 1.95 mV (0.11%) on VSS, both at the driver of a correlator clock gate
+at about x = 645 um, y = 745 um, well within the block's 18 mV. Sign-off puts
+the block's power at 48.69 mW at tt over the whole workload, 30.12 mW of it in
+the macros. How the current divides between the edges was not remeasured. On
+run 46, whose grid and supply pin heights run 51 keeps, 14.9 mA of 27.7 mA
+entered through the west pins and 12.8 mA through the east pins, and no pin
+carried more than 1.55 mA on VDD or 1.68 mA on VSS.
 
 Power. The block's own check (``make idle-power``) compares two windows of the
 testbench workload of the same length, one at full load with partner ranging
@@ -350,9 +351,9 @@ which the hand-off extraction leaves out. Read with the ss parasitics of
 sign-off's quick run on run 51, the same check gives 3.203 ns and a skew of
 0.279 ns, 11 ps later than with the hand-off extraction. Your core_clk tree
 must allow for 3.203 ns when it balances the block against its other sinks,
-which covers both extractions. Sign-off's clock check puts the mean core_clk arrival at the
-16 core_clk port registers at 2.913 ns at ss, with every one of them within
-0.113 ns of it.
+which covers both extractions. Sign-off's clock check on run 51 puts the mean
+core_clk arrival at the 16 core_clk port registers at 2.926 ns at ss, with
+every one of them within 0.089 ns of it.
 
 The ADC clocks are not balanced at the top. Their lanes are timed against the
 forwarded clock at the block's pin, so route each lane group and its clock pin
@@ -460,8 +461,10 @@ Sign-off's quick run on run 51 (slack, electrical, constrained, sdc and
 exceptions) passed. With its own extraction it gives a worst setup slack of
 +1.140 ns (func, ss, from u_kalman.u_mac.partial_low[7] to
 u_kalman.u_mac.rounded[33]) and a worst hold slack of +0.083 ns (ff, into the
-scan data pin of a correlator tap register), both inside the block.
-REGSLEW
+scan data pin of a correlator tap register), both inside the block. The full
+sign-off run on run 51 passed as well (SIGNOFF PASS, 30 checks), with the same
+slacks, and gives a worst register clock pin slew of 126 ps at tt, against
+150 ps.
 
 Timing the block alone
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -692,12 +695,11 @@ scan_en low, is not a mode of the constraints and has not been timed.
 What was not measured
 ---------------------
 
-The following were not measured on run 48:
+The following were not measured on run 51:
 
-- static IR drop, which the full sign-off run of run 48 gives (see `Supplies
-  and power`_)
+- how the supply current divides between the pins (see `Supplies and power`_)
 - which core_clk clock pin is the earliest (see `Clocks`_)
-- run 48's GDS, which had not been written, and so the hand-off GDS
+- the hand-off GDS, which no figure here reads
 - the mean clock arrival over all of a clock's registers, which the budgets
   count from. Sign-off gives the mean over the port registers only (see
   `Clocks`_)
