@@ -146,8 +146,8 @@ start. For you the following changed:
      - six, with the same pins and new values. The func models add an arc
        from core_rst_n to each of mod_epoch, mod_chip, lb_adc_en, scan_out[2]
        and scan_out[4] and setup checks of core_rst_n against hclk, rx_fclk
-       and lb_fclk and of rx_rst_n and lb_rst_n against core_clk, and the shift models one of
-       core_rst_n against hclk (see `Timing models`_)
+       and lb_fclk and of rx_rst_n and lb_rst_n against core_clk, and the
+       shift models one of core_rst_n against hclk (see `Timing models`_)
    * - hand-off constraints
      - one 12 ns bound from each asynchronous reset pin
      - the func SDC turns the clear and preset arcs on, bounds core_rst_n at
@@ -496,11 +496,11 @@ clears of registers of the register's own clock:
 ``-fall_through`` and a ``-through`` list of clear pins for these exceptions
 to match the block's. The core reset's path from its second stage through the
 clear of the hclk reset synchronizer is a crossing into hclk, so the exceptions
-leave it under the crossings' 12 ns bound (+6.559 ns at ss on run 51). The rise of
-``hold`` is still timed, as recovery at the clears (+5.886 ns at ss). With the
-exceptions in place the block's worst setup paths are ordinary register paths
-(see `Timing at the boundary`_). Keep both exceptions when you edit the SDC.
-``twtt.shift.sdc`` leaves the clear arcs
+leave it under the crossings' 12 ns bound (+6.559 ns at ss on run 51). The
+rise of ``hold`` is still timed, as recovery at the clears (+5.886 ns at ss).
+With the exceptions in place the block's worst setup paths are ordinary
+register paths (see `Timing at the boundary`_). Keep both exceptions when you
+edit the SDC. ``twtt.shift.sdc`` leaves the clear arcs
 off, because every reset pin is held high while shifting.
 
 Timing models
@@ -518,10 +518,11 @@ bound from core_rst_n to the three core_clk output pins is such an exception.
 The func models carry an arc from core_rst_n to each of these pins, so set
 that bound at the top if you want it timed there.
 
-The func models are written with the clear arcs on and with the two reset
-exceptions of `Timing the block alone`_, so the clock-to-output arcs of
-mod_epoch, mod_chip and lb_adc_en come from their own registers. The reset
-tree reaches these pins only from core_rst_n. The func models also carry arcs
+The func models are written with the clear arcs on. On run 51 their
+clock-to-output arcs of mod_epoch, mod_chip and lb_adc_en are those of the
+pins' own registers, within 11 ps at ss, so the falls that the block's SDC
+drops (see `Timing the block alone`_) do not reach them. The reset tree
+reaches these pins only from core_rst_n. The func models also carry arcs
 from core_rst_n to scan_out[2] and scan_out[4], because chains 2 and 4 end on
 registers that the core reset clears. The block gives those two arcs no bound.
 
@@ -542,11 +543,11 @@ The check ``make boundary-model`` times each port group at every corner and
 mode through the model and through the routed netlist with its SPEF, with a
 buf_4 driving every input, 10 fF on every output and the derates on both
 sides, against a tolerance of 10 ps or 1% of the arc, whichever is larger. The
-run record Hand-off views and the boundary check gives the method. On run 51's
-models, netlist and SPEF it passes with all 156 group figures within
-tolerance. The models agree with the netlist within 3.6 ps at ss, 3.2 ps at
-tt and 2.1 ps at ff in both modes, and lb_adc_en's clock-to-output maximum
-within 3.2 ps at ss.
+run record Hand-off views and the boundary check gives the method. In the own
+checks of run 51 it read run 51's models, netlist and SPEF and passed, with all
+156 group figures within tolerance. The models agree with the netlist within
+3.6 ps at ss, 3.2 ps at tt and 2.1 ps at ff in both modes, and lb_adc_en's
+clock-to-output maximum within 3.2 ps at ss.
 
 The models belong to one layout only. After a change of the layout ``make
 update-views`` writes them again, and sign-off holds the committed copies equal
