@@ -454,7 +454,7 @@ are those of their own registers. The reset bound is tighter, and its worst
 path runs from core_rst_n through the asynchronous core reset tree and the
 clear arc of lb_adc_en's register. In the shift mode every setup slack at the
 ports with a budget is above +36 ns, and hold is as in the functional mode
-except for the ADC lanes (+1.28 ns). The smallest margins are the hold of the
+except for the ADC lanes (+1.275 ns). The smallest margins are the hold of the
 AHB inputs (+0.131 ns) and of the scan inputs (+0.137 ns).
 
 Sign-off's quick run on run 51 (slack, electrical, constrained, sdc and
