@@ -476,6 +476,9 @@ path that a synchronizer's second stage would launch with a falling output at
 its own clock edge, because that stage falls only through its clear. The same
 holds for a fall of ``core_reset``'s hold register, which happens only where
 stage2 stays low, so it never reaches the released term (review row RS25).
+Both exceptions end at the clears of registers of the register's own clock, so
+the core reset's way into the hclk reset synchronizer keeps the crossings'
+bound, and the timing models carry no such fall to an output.
 ``make formal-reset-stage2`` proves both by induction for ``reset_sync`` and
 ``core_reset``, with the clear, the clock and scan_mode free.
 

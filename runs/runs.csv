@@ -45,3 +45,8 @@ run,record,stage,num_taps,wns_core_clk_ns,tns_ns,hold_ns,overflow_tracks,drc,cel
 44,26_release.rst,slack,32,0.678,0.000,0.102,,,,31617,
 45,26_release.rst,signoff,32,1.307,0.000,0.085,,0,488310,32732,41440
 46,26_release.rst,signoff,32,1.217,0.000,0.090,,0,488350,32732,41593
+47,27_release.rst,slack,32,1.248,0.000,0.081,,,,,
+48,27_release.rst,slack,32,1.329,0.000,0.076,,,,,
+49,27_release.rst,signoff,32,,,,,,,31376,
+50,27_release.rst,signoff,32,1.015,0.000,0.102,,0,487990,31376,
+51,27_release.rst,signoff,32,1.140,0.000,0.083,,0,491406,31376,40672
