@@ -1296,6 +1296,43 @@ fix proposed in RS23.
        ``reset_arcs.tcl`` sets the arcs before the first constraints are read.
      - reading
 
+The reset tests at the ports, run on the routed netlist with SDF, report the
+simulator's timing checks without judging them. Two of those reports were read
+after the reading above and are kept here, since they touch clock gates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - id
+     - severity
+     - failing case
+     - what was done
+     - covered by
+   * - RS27
+     - low
+     - On run 51 at ss, a core reset in mid-traffic gave a setup violation at
+       the enables of two inferred gates below the ranging gate
+       (``clockgate$_608`` and ``$_609``), whose enable is the front end's
+       product_live, a register on the asynchronous core reset. On release
+       2.0 the same was seen at ``clockgate$_594``. A short or lost pulse can
+       then reach the sample registers behind them, which have no reset.
+     - Not changed. The ranging gate stays open through the reset, the
+       registers behind these gates hold data that every unit behind them
+       discards until the first epoch after the release, and the reset phase
+       check watches only the three gates on the free clock. Moving the front
+       end's live flags to the clocked reset would end it.
+     - ``make reset-bus-gate`` (reported, not judged)
+   * - RS28
+     - low
+     - At ss, rx_rst_n falling gave a setup violation at the enable of the
+       receive buffer's write-side gate, which is the write side's own reset,
+       asserted at once by design.
+     - Not changed: the pointer registers behind the gate are cleared by the
+       same reset, and the data registers are read only through pointers
+       that it clears.
+     - ``make reset-bus-gate`` (reported, not judged)
+
 Not yet reviewed
 ----------------
 

@@ -414,11 +414,11 @@ What was not checked
   within three cycles of the first (outside the interface) and an exact step
   of rx_rst_n and lb_rst_n through each phase of their clocks. Their random
   start states run on the RTL only.
-- In ``make reset-bus-gate`` the receive buffer's write-side clock gate
-  reports a setup violation of its enable when rx_rst_n falls at ss. The
-  enable is the write side's own reset, asserted at once by design, and the
-  registers behind the gate are cleared by it or read only through pointers
-  that it clears. The timing checks there are reported, not judged.
+- ``make reset-bus-gate`` reports the simulator's timing checks without
+  judging them. At ss a core reset changed the enables of two inferred gates
+  below the ranging gate inside their latch window, and rx_rst_n the enable
+  of the receive buffer's write-side gate (review rows RS27 and RS28, not
+  changed).
 - The proofs are two-state and on the RTL. Which clear each proved register
   takes in the netlist is read, not proved.
 - The split tap's proof (``make formal-corr-tap``) declares its solver clock
