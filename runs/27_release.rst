@@ -396,6 +396,18 @@ register to a loopback buffer entry, through the clears of the buffer's write
 side, and the core reset's way into the hclk reset synchronizer keeps
 +6.559 ns against its 12 ns bound.
 
+A clean clone of commit f19f66b, with an empty build folder and an empty
+HOME, rebuilt run 51's routed DEF byte for byte. There ``make signoff`` gave
+SIGNOFF PASS (30 checks, record 20 of 20), passed every own check and exited
+0 in 33 minutes, and ``signoff run signoff/twtt.toml --release`` gave SIGNOFF
+PASS in 13 minutes. ``.ci/run`` passed its 7 steps in 7 minutes on a clean
+clone of 5fb102a. ``make formal`` passed (the split tap, the discriminator's
+ten tasks and the six tasks of ``formal-reset-stage2``). ``make
+check-scripts`` first gave 41 of 42: the reset phase check's one-stage bad
+input still named release 2.0's form of the clocked reset's gate, so it
+changed nothing in the 2.1 netlist. With the 2.1 form added (1a8247d) the
+case fails on the clocked reset's edge alone, as it must, and ``make check-scripts`` passes 42 of 42.
+
 Review
 ------
 
