@@ -406,7 +406,15 @@ ten tasks and the six tasks of ``formal-reset-stage2``). ``make
 check-scripts`` first gave 41 of 42: the reset phase check's one-stage bad
 input still named release 2.0's form of the clocked reset's gate, so it
 changed nothing in the 2.1 netlist. With the 2.1 form added (1a8247d) the
-case fails on the clocked reset's edge alone, as it must, and ``make check-scripts`` passes 42 of 42.
+case fails on the clocked reset's edge alone, as it must, and ``make
+check-scripts`` passes 42 of 42.
+
+A later clean clone of f7fe58a, with an empty build folder and an empty HOME,
+gave the same result: ``make signoff`` exited 0 with SIGNOFF PASS (30 checks,
+record 20 of 20) and every own check passed in 34 minutes, with insertion
+3.192 ns and full load 16.147 mW as on run 51, and ``make detours`` counted
+the same 94 signal nets (120 nets with the 26 clock nets). Its DEF was not
+compared byte for byte with run 51's, whose build folder was not kept.
 
 Review
 ------
