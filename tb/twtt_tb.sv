@@ -2244,7 +2244,7 @@ module twtt_tb;
       wait_epoch(3, 2600);
       check_idle(2, 0, -1);
 
-      // ranging on in epoch 3: the first run after the load takes g = 1
+      // ranging on in epoch 3: the first run after the load counts the epochs since the loading run, g = 3
       wait_later(4000, "idle_gate");
       note("idle_gate: receive ranging from epoch 4");
       set_schedule(0, 1, 0, 256);
@@ -2254,7 +2254,7 @@ module twtt_tb;
       check_epoch(3, want_of(3, first));
       check_status(3, invalid_irq_of(3, want_of(3, first)));
       expect_reg(KF_EPOCH, 3, "KF_EPOCH after epoch 3");
-      expect_time_update(p0, q, 1, "idle_gate: first run after the load, three epochs later");
+      expect_time_update(p0, q, 3, "idle_gate: first run after the load, three epochs later");
       follow_epochs(4, first);
 
       // ranging off: the epoch is processed, then idle epochs with the gate closed
