@@ -8,6 +8,7 @@ module code_replica
   input  logic                  clk,
   input  logic                  rst_n,
   input  logic                  epoch_start,
+  input  logic                  ranging,
   input  logic                  active,
   input  logic                  start,
   input  logic [31:0]           cfg_code_rate,
@@ -74,11 +75,12 @@ module code_replica
     end
   end
 
-  // queue a slew until the next epoch start
+  // queue a slew until the next epoch start with ranging on
   // A write in the epoch's first cycle was completed in the cycle before, so
-  // it is taken at once with the value it wrote.
+  // it is taken at once with the value it wrote. At the epoch start at which
+  // ranging goes off, active is still set for that cycle, so ranging decides.
   assign live = active | start;
-  assign slew_start = epoch_start & live & (slew_pending | cfg_slew_wr);
+  assign slew_start = epoch_start & ranging & (slew_pending | cfg_slew_wr);
   assign slew_length = cfg_slew_wr ? cfg_slew : slew_amount;
   assign slew_go = slew_start & (slew_length != '0);
 
@@ -99,8 +101,12 @@ module code_replica
   end
 
   // hold the NCO for the slew's length from the epoch start
+  // A slew in progress ends with ranging, as the replica returns to its reset
+  // state in the next cycle.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      slew_count <= '0;
+    end else if (!ranging) begin
       slew_count <= '0;
     end else if (slew_go) begin
       slew_count <= slew_length - 13'd1;
