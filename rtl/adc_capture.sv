@@ -9,8 +9,8 @@ module adc_capture
   output logic [WORD_BITS-1:0] word
 );
 
-  // Every lane, the unread over-range lane included, keeps a flop of its own
-  // beside the pin, so that the port's lanes can be matched.
+  // Every lane, the over-range lane included, keeps a flop of its own beside
+  // the pin, so that the port's lanes can be matched.
   (* keep *) logic [WORD_BITS-1:0] lanes;
 
   // capture every lane straight from its pin
