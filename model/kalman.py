@@ -11,6 +11,7 @@ RING_ENTRIES = 32
 EPOCH_MASK = 0xFFFFFFFF
 TAG_MASK = 0xFFF
 AGE_LIMIT = 2048
+LOADING = 6
 
 
 def sat(value):
@@ -79,15 +80,22 @@ class Filter:
 
     def update(self, row, noise, innovation):
         h = dict(zip(STATES, row))
-        g = {i: sat(sum(h[j] * self.covariance(i, j) for j in STATES)) for i in STATES}
+        g = {i: sum(h[j] * self.covariance(i, j) for j in STATES) for i in STATES}
         s = sum(h[i] * g[i] for i in STATES) + noise
         if s <= 0:
             return
         k = {i: gain(g[i], s) for i in STATES}
+        d = {i: g[i] - rnd(s * k[i]) for i in STATES}
         for i in STATES:
             self.x[i] = sat(self.x[i] + rnd(k[i] * innovation))
+
+        # P - K g' - g K' + S K K', as K_a g_b + K_b d_a with d = g - S K
         for a, b in PAIRS:
-            self.p[(a, b)] = sat(self.p[(a, b)] - rnd(k[a] * g[b]))
+            term = sat(self.p[(a, b)] - rnd(k[a] * g[b]))
+            if a == b:
+                self.p[(a, b)] = sat(term - (rnd(k[b] * d[a]) - LOADING))
+            else:
+                self.p[(a, b)] = sat(term - rnd(k[b] * d[a]))
 
     def predict(self, row):
         return sum(c * self.x[i] for c, i in zip(row, STATES))
@@ -148,7 +156,6 @@ class Filter:
             for pair_name in PAIRS:
                 self.p[pair_name] = settings.p0 if pair_name[0] == pair_name[1] else 0
             self.ring = [None] * RING_ENTRIES
-            self.fresh = True
         return events
 
     def registers(self):

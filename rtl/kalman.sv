@@ -99,7 +99,10 @@ module kalman
     ACC_P_HH,
     ACC_P_OR,
     ACC_P_OH,
-    ACC_P_RH
+    ACC_P_RH,
+    ACC_D_O,
+    ACC_D_R,
+    ACC_D_H
   } acc_dest_t;
 
   // weights are {use, negate} for o, r and h
@@ -158,10 +161,13 @@ module kalman
   logic [11:0] taken_tag;
 
   // working values
-  logic [31:0] column_o;
-  logic [31:0] column_r;
-  logic [31:0] column_h;
-  logic [33:0] variance;
+  logic [33:0] column_o;
+  logic [33:0] column_r;
+  logic [33:0] column_h;
+  logic [35:0] variance;
+  logic [33:0] residual_o;
+  logic [33:0] residual_r;
+  logic [33:0] residual_h;
   logic [20:0] innovation;
   logic        variance_positive;
   logic [5:0]  row;
@@ -196,17 +202,19 @@ module kalman
 
   // multiply-accumulate controls
   logic        mac_issue;
-  logic [31:0] mac_multiplicand;
+  logic [35:0] mac_multiplicand;
   logic        mac_subtract;
+  logic        mac_saturate;
+  logic        mac_loading;
   acc_dest_t   mac_dest;
   logic [3:0]  mac_addend_dest;
-  logic [31:0] mac_addend;
+  logic [33:0] mac_addend;
   logic        mac_valid;
   logic [3:0]  mac_result_dest;
-  logic [31:0] mac_result;
+  logic [33:0] mac_result;
   logic        mac_busy;
   logic        mac_last;
-  logic [1:0]  product;
+  logic [2:0]  product;
 
   // ring
   logic        sweeping;
@@ -261,12 +269,12 @@ module kalman
     end
   end
 
-  // count the epochs since the previous run, 1 after reset or LOAD
+  // count the epochs since the previous run, 1 after reset
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fresh <= 1'b1;
     end else if (finish) begin
-      fresh <= load_taken;
+      fresh <= 1'b0;
     end
   end
 
@@ -362,7 +370,7 @@ module kalman
   end
 
   assign negated_row = row ^ {1'b0, row[5], 1'b0, row[3], 1'b0, row[1]};
-  assign variance_positive = !variance[33] && (variance != '0);
+  assign variance_positive = !variance[35] && (variance != '0);
   assign ring_hit = taken_recent && ring_valid && (ring_tag == taken_tag);
 
   // choose what follows an update
@@ -463,21 +471,18 @@ module kalman
             sum_issue = 1'b1;
             sum_source = SOURCE_ROW_O;
             sum_weights = row;
-            sum_saturate = 1'b1;
             sum_dest = SUM_COLUMN_O;
           end
           3'd1: begin
             sum_issue = 1'b1;
             sum_source = SOURCE_ROW_R;
             sum_weights = row;
-            sum_saturate = 1'b1;
             sum_dest = SUM_COLUMN_R;
           end
           3'd2: begin
             sum_issue = 1'b1;
             sum_source = SOURCE_ROW_H;
             sum_weights = row;
-            sum_saturate = 1'b1;
             sum_dest = SUM_COLUMN_H;
           end
           3'd3: begin
@@ -728,9 +733,9 @@ module kalman
         triple_c = {{4{p_hh[31]}}, p_hh};
       end
       SOURCE_COLUMN: begin
-        triple_a = {{4{column_o[31]}}, column_o};
-        triple_b = {{4{column_r[31]}}, column_r};
-        triple_c = {{4{column_h[31]}}, column_h};
+        triple_a = {{2{column_o[33]}}, column_o};
+        triple_b = {{2{column_r[33]}}, column_r};
+        triple_c = {{2{column_h[33]}}, column_h};
       end
       SOURCE_STATE: begin
         triple_a = {{4{x_offset[31]}}, x_offset};
@@ -788,25 +793,25 @@ module kalman
   // store the adder's results
   always_ff @(posedge clk) begin
     if (sum_valid && (sum_result_dest == SUM_COLUMN_O)) begin
-      column_o <= sum_result[31:0];
+      column_o <= sum_result[33:0];
     end
   end
 
   always_ff @(posedge clk) begin
     if (sum_valid && (sum_result_dest == SUM_COLUMN_R)) begin
-      column_r <= sum_result[31:0];
+      column_r <= sum_result[33:0];
     end
   end
 
   always_ff @(posedge clk) begin
     if (sum_valid && (sum_result_dest == SUM_COLUMN_H)) begin
-      column_h <= sum_result[31:0];
+      column_h <= sum_result[33:0];
     end
   end
 
   always_ff @(posedge clk) begin
     if (sum_valid && (sum_result_dest == SUM_VARIANCE)) begin
-      variance <= sum_result[33:0];
+      variance <= sum_result;
     end
   end
 
@@ -818,11 +823,11 @@ module kalman
     if (!divide_gain) begin
       dividend = sum_result[34:0];
     end else if (index == 2'd0) begin
-      dividend = {{3{column_o[31]}}, column_o};
+      dividend = {column_o[33], column_o};
     end else if (index == 2'd1) begin
-      dividend = {{3{column_r[31]}}, column_r};
+      dividend = {column_r[33], column_r};
     end else begin
-      dividend = {{3{column_h[31]}}, column_h};
+      dividend = {column_h[33], column_h};
     end
   end
 
@@ -832,7 +837,7 @@ module kalman
     .start      (divide_start),
     .wrap       (divide_wrap),
     .dividend   (dividend),
-    .variance   (variance[32:0]),
+    .variance   (variance[34:0]),
     .busy       (divider_busy),
     .gain       (gain),
     .innovation (wrapped)
@@ -845,58 +850,120 @@ module kalman
   end
 
   // pick each product of the gain
-  assign product = step[1:0] - 2'd2;
+  // With d = g - S K, each term K_a g_b + K_b d_a (a before b) is the update's share of
+  // K g' + g K' - S K K', the Joseph form, which keeps P positive semidefinite whatever the
+  // gain's rounding. The residual d_b comes first, so that the variance's second term can use it.
+  assign product = step - 3'd2;
 
   always_comb begin
-    mac_multiplicand = {{11{innovation[20]}}, innovation};
-    mac_subtract = (product != 2'd0);
-    mac_dest = ACC_X_O;
-    mac_last = 1'b0;
-    case ({index, product})
-      4'b00_00: mac_dest = ACC_X_O;
-      4'b00_01: begin
-        mac_multiplicand = column_o;
-        mac_dest = ACC_P_OO;
+    mac_multiplicand = {{2{column_o[33]}}, column_o};
+    mac_subtract = 1'b1;
+    mac_saturate = 1'b1;
+    mac_loading = 1'b0;
+    mac_dest = ACC_P_OO;
+    mac_last = (product == 3'd5);
+    case (product)
+      3'd0: begin
+        mac_multiplicand = variance;
+        mac_saturate = 1'b0;
+        case (index)
+          2'd0: mac_dest = ACC_D_O;
+          2'd1: mac_dest = ACC_D_R;
+          default: mac_dest = ACC_D_H;
+        endcase
       end
-      4'b00_10: begin
-        mac_multiplicand = column_r;
-        mac_dest = ACC_P_OR;
+      3'd1: begin
+        mac_multiplicand = {{15{innovation[20]}}, innovation};
+        mac_subtract = 1'b0;
+        case (index)
+          2'd0: mac_dest = ACC_X_O;
+          2'd1: mac_dest = ACC_X_R;
+          default: mac_dest = ACC_X_H;
+        endcase
       end
-      4'b00_11: begin
-        mac_multiplicand = column_h;
-        mac_dest = ACC_P_OH;
-        mac_last = 1'b1;
+      3'd2: begin
+        case (index)
+          2'd0: begin
+            mac_multiplicand = {{2{column_o[33]}}, column_o};
+            mac_dest = ACC_P_OO;
+          end
+          2'd1: begin
+            mac_multiplicand = {{2{column_r[33]}}, column_r};
+            mac_dest = ACC_P_RR;
+          end
+          default: begin
+            mac_multiplicand = {{2{column_h[33]}}, column_h};
+            mac_dest = ACC_P_HH;
+          end
+        endcase
       end
-      4'b01_00: mac_dest = ACC_X_R;
-      4'b01_01: begin
-        mac_multiplicand = column_r;
-        mac_dest = ACC_P_RR;
+      3'd3: begin
+        case (index)
+          2'd0: begin
+            mac_multiplicand = {{2{column_r[33]}}, column_r};
+            mac_dest = ACC_P_OR;
+          end
+          2'd1: begin
+            mac_multiplicand = {{2{column_h[33]}}, column_h};
+            mac_dest = ACC_P_RH;
+          end
+          default: begin
+            mac_multiplicand = {{2{residual_o[33]}}, residual_o};
+            mac_dest = ACC_P_OH;
+          end
+        endcase
       end
-      4'b01_10: begin
-        mac_multiplicand = column_h;
-        mac_dest = ACC_P_RH;
-        mac_last = 1'b1;
+      3'd4: begin
+        case (index)
+          2'd0: begin
+            mac_multiplicand = {{2{column_h[33]}}, column_h};
+            mac_dest = ACC_P_OH;
+          end
+          2'd1: begin
+            mac_multiplicand = {{2{residual_o[33]}}, residual_o};
+            mac_dest = ACC_P_OR;
+          end
+          default: begin
+            mac_multiplicand = {{2{residual_r[33]}}, residual_r};
+            mac_dest = ACC_P_RH;
+          end
+        endcase
       end
-      4'b10_00: mac_dest = ACC_X_H;
       default: begin
-        mac_multiplicand = column_h;
-        mac_dest = ACC_P_HH;
-        mac_last = 1'b1;
+        // Add six LSBs to the variance, which covers the rounding of this update's six terms.
+        mac_loading = 1'b1;
+        case (index)
+          2'd0: begin
+            mac_multiplicand = {{2{residual_o[33]}}, residual_o};
+            mac_dest = ACC_P_OO;
+          end
+          2'd1: begin
+            mac_multiplicand = {{2{residual_r[33]}}, residual_r};
+            mac_dest = ACC_P_RR;
+          end
+          default: begin
+            mac_multiplicand = {{2{residual_h[33]}}, residual_h};
+            mac_dest = ACC_P_HH;
+          end
+        endcase
       end
     endcase
   end
 
   always_comb begin
     case (mac_addend_dest)
-      ACC_X_O: mac_addend = x_offset;
-      ACC_X_R: mac_addend = x_range;
-      ACC_X_H: mac_addend = x_hw;
-      ACC_P_OO: mac_addend = p_oo;
-      ACC_P_RR: mac_addend = p_rr;
-      ACC_P_HH: mac_addend = p_hh;
-      ACC_P_OR: mac_addend = p_or;
-      ACC_P_OH: mac_addend = p_oh;
-      default: mac_addend = p_rh;
+      ACC_X_O: mac_addend = {{2{x_offset[31]}}, x_offset};
+      ACC_X_R: mac_addend = {{2{x_range[31]}}, x_range};
+      ACC_X_H: mac_addend = {{2{x_hw[31]}}, x_hw};
+      ACC_P_OO: mac_addend = {{2{p_oo[31]}}, p_oo};
+      ACC_P_RR: mac_addend = {{2{p_rr[31]}}, p_rr};
+      ACC_P_HH: mac_addend = {{2{p_hh[31]}}, p_hh};
+      ACC_P_OR: mac_addend = {{2{p_or[31]}}, p_or};
+      ACC_P_OH: mac_addend = {{2{p_oh[31]}}, p_oh};
+      ACC_P_RH: mac_addend = {{2{p_rh[31]}}, p_rh};
+      ACC_D_O: mac_addend = column_o;
+      ACC_D_R: mac_addend = column_r;
+      default: mac_addend = column_h;
     endcase
   end
 
@@ -907,6 +974,8 @@ module kalman
     .multiplicand (mac_multiplicand),
     .multiplier   (gain),
     .subtract     (mac_subtract),
+    .saturate     (mac_saturate),
+    .loading      (mac_loading),
     .dest         (mac_dest),
     .busy         (mac_busy),
     .addend_dest  (mac_addend_dest),
@@ -923,7 +992,7 @@ module kalman
     end else if (load) begin
       x_offset <= init_offset;
     end else if (mac_valid && (mac_result_dest == ACC_X_O)) begin
-      x_offset <= mac_result;
+      x_offset <= mac_result[31:0];
     end
   end
 
@@ -933,7 +1002,7 @@ module kalman
     end else if (load) begin
       x_range <= init_range;
     end else if (mac_valid && (mac_result_dest == ACC_X_R)) begin
-      x_range <= mac_result;
+      x_range <= mac_result[31:0];
     end
   end
 
@@ -943,7 +1012,26 @@ module kalman
     end else if (load) begin
       x_hw <= init_hw;
     end else if (mac_valid && (mac_result_dest == ACC_X_H)) begin
-      x_hw <= mac_result;
+      x_hw <= mac_result[31:0];
+    end
+  end
+
+  // keep the residuals of the gains
+  always_ff @(posedge clk) begin
+    if (mac_valid && (mac_result_dest == ACC_D_O)) begin
+      residual_o <= mac_result;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (mac_valid && (mac_result_dest == ACC_D_R)) begin
+      residual_r <= mac_result;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (mac_valid && (mac_result_dest == ACC_D_H)) begin
+      residual_h <= mac_result;
     end
   end
 
@@ -956,7 +1044,7 @@ module kalman
     end else if (sum_valid && (sum_result_dest == SUM_P_OO)) begin
       p_oo <= sum_result[31:0];
     end else if (mac_valid && (mac_result_dest == ACC_P_OO)) begin
-      p_oo <= mac_result;
+      p_oo <= mac_result[31:0];
     end
   end
 
@@ -968,7 +1056,7 @@ module kalman
     end else if (sum_valid && (sum_result_dest == SUM_P_RR)) begin
       p_rr <= sum_result[31:0];
     end else if (mac_valid && (mac_result_dest == ACC_P_RR)) begin
-      p_rr <= mac_result;
+      p_rr <= mac_result[31:0];
     end
   end
 
@@ -980,7 +1068,7 @@ module kalman
     end else if (sum_valid && (sum_result_dest == SUM_P_HH)) begin
       p_hh <= sum_result[31:0];
     end else if (mac_valid && (mac_result_dest == ACC_P_HH)) begin
-      p_hh <= mac_result;
+      p_hh <= mac_result[31:0];
     end
   end
 
@@ -991,7 +1079,7 @@ module kalman
     end else if (load) begin
       p_or <= '0;
     end else if (mac_valid && (mac_result_dest == ACC_P_OR)) begin
-      p_or <= mac_result;
+      p_or <= mac_result[31:0];
     end
   end
 
@@ -1001,7 +1089,7 @@ module kalman
     end else if (load) begin
       p_oh <= '0;
     end else if (mac_valid && (mac_result_dest == ACC_P_OH)) begin
-      p_oh <= mac_result;
+      p_oh <= mac_result[31:0];
     end
   end
 
@@ -1011,7 +1099,7 @@ module kalman
     end else if (load) begin
       p_rh <= '0;
     end else if (mac_valid && (mac_result_dest == ACC_P_RH)) begin
-      p_rh <= mac_result;
+      p_rh <= mac_result[31:0];
     end
   end
 

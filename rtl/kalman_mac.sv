@@ -3,39 +3,49 @@ module kalman_mac (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        issue,
-  input  logic [31:0] multiplicand,
+  input  logic [35:0] multiplicand,
   input  logic [17:0] multiplier,
   input  logic        subtract,
+  input  logic        saturate,
+  input  logic        loading,
   input  logic [3:0]  dest,
   output logic        busy,
   output logic [3:0]  addend_dest,
-  input  logic [31:0] addend,
+  input  logic [33:0] addend,
   output logic        result_valid,
   output logic [3:0]  result_dest,
-  output logic [31:0] result
+  output logic [33:0] result
 );
 
+  // half an LSB of the result, and that less six LSBs for a loaded variance, at the top term's scale
+  localparam logic [41:0] HALF = 42'd8;
+  localparam logic [41:0] HALF_LESS_LOADING = 42'd8 - 42'd96;
+
   logic        operand_valid;
-  logic [31:0] operand_a;
+  logic [35:0] operand_a;
   logic [17:0] operand_b;
   logic        operand_subtract;
+  logic        operand_saturate;
+  logic        operand_loading;
   logic [3:0]  operand_dest;
 
   logic        partial_valid;
-  logic [37:0] partial_low;
-  logic [37:0] partial_mid;
-  logic [37:0] partial_high;
+  logic [41:0] partial_low;
+  logic [41:0] partial_mid;
+  logic [41:0] partial_high;
   logic        partial_subtract;
+  logic        partial_saturate;
   logic [3:0]  partial_dest;
 
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [49:0] product;
+  logic [53:0] product;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic [33:0] rounded;
+  logic [37:0] rounded;
   logic        rounded_subtract;
-  logic [31:0] rounded_addend;
+  logic        rounded_saturate;
+  logic [33:0] rounded_addend;
 
-  logic [34:0] total;
+  logic [38:0] total;
   logic        overflow;
 
   // register the operands
@@ -56,17 +66,20 @@ module kalman_mac (
       operand_a <= multiplicand;
       operand_b <= multiplier;
       operand_subtract <= subtract;
+      operand_saturate <= saturate;
+      operand_loading <= loading;
       operand_dest <= dest;
     end
   end
 
-  // form three 32 x 6 partial products, the rounding half added to the top one
+  // form three 36 x 6 partial products, the rounding constant added to the top one
   always_ff @(posedge clk) begin
     if (operand_valid) begin
-      partial_low <= 38'($signed(operand_a) * $signed({1'b0, operand_b[5:0]}));
-      partial_mid <= 38'($signed(operand_a) * $signed({1'b0, operand_b[11:6]}));
-      partial_high <= 38'($signed(operand_a) * $signed(operand_b[17:12])) + 38'd8;
+      partial_low <= 42'($signed(operand_a) * $signed({1'b0, operand_b[5:0]}));
+      partial_mid <= 42'($signed(operand_a) * $signed({1'b0, operand_b[11:6]}));
+      partial_high <= 42'($signed(operand_a) * $signed(operand_b[17:12])) + (operand_loading ? HALF_LESS_LOADING : HALF);
       partial_subtract <= operand_subtract;
+      partial_saturate <= operand_saturate;
       partial_dest <= operand_dest;
     end
   end
@@ -74,21 +87,22 @@ module kalman_mac (
   assign busy = operand_valid || partial_valid || result_valid;
 
   // sum the partial products and drop 16 fraction bits
-  assign product = {{12{partial_low[37]}}, partial_low} + {{6{partial_mid[37]}}, partial_mid, 6'd0} + {partial_high, 12'd0};
+  assign product = {{12{partial_low[41]}}, partial_low} + {{6{partial_mid[41]}}, partial_mid, 6'd0} + {partial_high, 12'd0};
   assign addend_dest = partial_dest;
 
   always_ff @(posedge clk) begin
     if (partial_valid) begin
-      rounded <= product[49:16];
+      rounded <= product[53:16];
       rounded_subtract <= partial_subtract;
+      rounded_saturate <= partial_saturate;
       rounded_addend <= addend;
       result_dest <= partial_dest;
     end
   end
 
-  // accumulate and saturate
-  assign total = {{3{rounded_addend[31]}}, rounded_addend} + ({rounded[33], rounded} ^ {35{rounded_subtract}}) + {34'd0, rounded_subtract};
-  assign overflow = (total[34:31] != 4'b0000) && (total[34:31] != 4'b1111);
-  assign result = overflow ? (total[34] ? 32'h8000_0000 : 32'h7FFF_FFFF) : total[31:0];
+  // accumulate, and saturate to 32 bits where asked
+  assign total = {{5{rounded_addend[33]}}, rounded_addend} + ({rounded[37], rounded} ^ {39{rounded_subtract}}) + {38'd0, rounded_subtract};
+  assign overflow = rounded_saturate && (total[38:31] != 8'h00) && (total[38:31] != 8'hFF);
+  assign result = overflow ? (total[38] ? 34'h3_8000_0000 : 34'h0_7FFF_FFFF) : total[33:0];
 
 endmodule

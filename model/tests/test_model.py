@@ -444,8 +444,9 @@ def test_time_update_gap_after_reset_load_and_wrap():
     assert [kalman.p[(name, name)] for name in STATES] == [1, 2, 3]
     kalman.run(20, None, None)
     assert [kalman.p[(name, name)] for name in STATES] == [settings.p0] * 3
+    # The run after the load counts the epochs from the loading run.
     kalman.run(26, None, None)
-    assert [kalman.p[(name, name)] for name in STATES] == [settings.p0 + 1, settings.p0 + 2, settings.p0 + 3]
+    assert [kalman.p[(name, name)] for name in STATES] == [settings.p0 + 6, settings.p0 + 12, settings.p0 + 18]
 
     # A gap of nearly the whole count saturates the sum.
     kalman.run(25, None, None)
@@ -498,3 +499,80 @@ def test_filter_covariance_matches_spread():
         reported = covariance[(name, name)] ** 0.5
         print(f"state {name}: spread {spread:.1f}, reported {reported:.1f} (1/256 sample)")
         assert 0.75 <= spread / reported <= 1.33
+
+
+def positive_semidefinite(kalman):
+    """All principal minors of P are 0 or more, in exact integers."""
+    p = [[kalman.covariance(a, b) for b in STATES] for a in STATES]
+    for i in range(3):
+        if p[i][i] < 0:
+            return False
+    for i, j in ((0, 1), (0, 2), (1, 2)):
+        if p[i][i] * p[j][j] - p[i][j] * p[j][i] < 0:
+            return False
+    determinant = (p[0][0] * (p[1][1] * p[2][2] - p[1][2] * p[2][1])
+                   - p[0][1] * (p[1][0] * p[2][2] - p[1][2] * p[2][0])
+                   + p[0][2] * (p[1][0] * p[2][1] - p[1][1] * p[2][0]))
+    return determinant >= 0
+
+
+def noise_free_run(p0, noise, q, seed, epochs=40):
+    """Partner, loopback and partner pair values exactly o + r + h, h and -o + r + h, with a
+    calibration epoch in every third epoch and each run taking the newest partner block's pair."""
+    rng = random.Random(seed)
+    settings = Settings(q=(q, q, q), r=(noise, noise, noise), p0=p0)
+    settings.enable_from = 0
+    kalman = Filter(settings)
+    truth = {"o": rng.randint(-3000, 3000) * 256, "r": rng.randint(0, 3000) * 256, "h": rng.randint(0, 500) * 256}
+    deviation = p0 ** 0.5
+    kalman.x = {name: int(truth[name] + rng.uniform(-0.6, 0.6) * deviation) for name in STATES}
+    kalman.p = {pair: (p0 if pair[0] == pair[1] else 0) for pair in kalman.p}
+    kalman.fresh = False
+    semidefinite = True
+    pair = None
+    for epoch in range(1, epochs + 1):
+        if epoch % 3 == 0:
+            measurement = Synthetic("lb", epoch, truth["h"])
+        else:
+            measurement = Synthetic("rx", epoch, truth["o"] + truth["r"] + truth["h"])
+        kalman.run(epoch, measurement, pair)
+        semidefinite = semidefinite and positive_semidefinite(kalman)
+        if measurement.channel == "rx":
+            pair = (-truth["o"] + truth["r"] + truth["h"], epoch)
+    errors = [(kalman.x[name] - truth[name]) / 256 for name in STATES]
+    return errors, semidefinite, kalman
+
+
+def test_filter_converges_with_a_large_initial_variance():
+    for p0 in (0x1000_0000, 0x2000_0000, 0x4000_0000, 0x7FFF_FFFF):
+        for seed in (1, 2, 3):
+            errors, semidefinite, kalman = noise_free_run(p0, 0x4000, 1, seed)
+            variances = [kalman.p[(name, name)] for name in STATES]
+            print(f"KF_P0 {p0:#x}, seed {seed}: errors {[f'{e:.2f}' for e in errors]} samples, variances {variances}")
+            assert semidefinite
+            assert all(abs(error) <= 8 for error in errors)
+
+
+def test_covariance_stays_positive_semidefinite():
+    # Every update adds 6 LSB to each variance, which covers the six rounded terms of an update, so P
+    # stays positive semidefinite and S stays at least R for every positive KF_P0 and KF_R_*.
+    skipped = []
+    original = Filter.update
+
+    def update(kalman, row, noise, innovation):
+        h = dict(zip(STATES, row))
+        g = {i: sum(h[j] * kalman.covariance(i, j) for j in STATES) for i in STATES}
+        if sum(h[i] * g[i] for i in STATES) + noise <= 0:
+            skipped.append(row)
+        original(kalman, row, noise, innovation)
+
+    Filter.update = update
+    try:
+        for noise_power in range(0, 31, 3):
+            for p0 in (1, 1 << 8, 1 << 16, 1 << 24, 1 << 28, 1 << 30, 0x7FFF_FFFF):
+                for q in (0, 1, 0x100):
+                    errors, semidefinite, kalman = noise_free_run(p0, 1 << noise_power, q, noise_power + p0 % 97)
+                    assert semidefinite, (noise_power, p0, q)
+    finally:
+        Filter.update = original
+    assert not skipped
