@@ -94,7 +94,7 @@ Ports
      - 1
      - (clock)
      - north
-     - AHB clock, 50 MHz
+     - AHB clock, 27.3 to 50 MHz
    * - hresetn
      - in
      - 1
@@ -167,12 +167,16 @@ Bus protocol
 ------------
 
 The slave follows AHB-Lite with 32-bit data. It accepts NONSEQ and SEQ
-transfers. Every transfer goes through the bridge into the core domain, so
-each one has wait states (typically 8 to 12 hclk cycles). The response is
-OKAY, or ERROR over two cycles as AHB-Lite requires. HRDATA changes only at
-the start of the cycle before hreadyout rises, or before the first cycle of an
-ERROR, in a transfer that the core answered, and then holds until the next
-answer. It reads 0 from hresetn's assertion until the first answer after it.
+transfers. The response is OKAY, or ERROR over two cycles as AHB-Lite
+requires. A transfer with HSIZE other than 2 or haddr[1:0] not 0, and one whose
+address phase ends while the slave sees the core in reset, is answered at once
+with ERROR. Every other transfer goes through the bridge into the core domain
+and has wait states (typically 7 to 12 hclk cycles). HRDATA is valid in the
+last cycle of an OKAY read. It reads 0 from the first hclk edge at which
+hresetn is low until an answer reaches it. The late answer of a transfer that
+hresetn withdrew, or that a core reset ended with ERROR, can reach HRDATA
+after that transfer has ended, in a later transfer's wait states or with the
+bus idle.
 
 .. list-table:: Transfer outcomes
    :header-rows: 1
@@ -534,8 +538,9 @@ Where requests meet
        the replicas running.
    * - CTRL write that turns ranging off, then one that turns it on
      - The replicas return to phase 0 at the first epoch start with ranging
-       on. Earlier slews are lost, and a slew written while ranging was off
-       runs from that epoch start. The move flags make the epoch in which
+       on. Slews that have run are lost. A slew that has not started when
+       ranging goes off, or that is written while ranging is off, runs from
+       that epoch start. The move flags make the epoch in which
        ranging comes back on invalid, and the next epoch of each channel after
        it, so every block count restarts.
    * - register strobe or window access in an idle epoch
