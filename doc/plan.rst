@@ -714,9 +714,10 @@ epoch is taken at the start of the epoch before it, from the registers as they
 stand then.
 
 Loopback ADC request. lb_adc_en rises in cycle 8,184 - ``LB_LEAD`` of the epoch
-before each calibration epoch and falls at the end of the calibration epoch,
-unless the next epoch is a calibration epoch too. ``LB_LEAD`` is clamped to 64
-to 8,183 cycles (default 256). The loopback ADC must deliver lb_fclk and data
+before each calibration epoch. It stays high through cycle 8,183 of the
+calibration epoch and is low from cycle 0 of the next epoch, unless that epoch
+is a calibration epoch too. ``LB_LEAD`` is clamped to 64 to 8,183 cycles
+(default 256). The loopback ADC must deliver lb_fclk and data
 no later than ``LB_LEAD`` - 32 core cycles after lb_adc_en rises. That leaves
 32 cycles for the write side's reset release (2 lb_fclk edges), three samples
 to fill the buffer to its centre and the pointer synchronizer. If it starts
@@ -775,7 +776,10 @@ modulo 16. The write side's reset state crosses through its own synchronizer.
   and brings V back to 3. This re-centring is the only place where the
   latency from pin to accumulator changes.
 - Occupancy: V in the cycle after the epoch start, saturated at 7, is the
-  epoch's occupancy. It is held for the rest of the epoch.
+  epoch's occupancy. It is held for the rest of the epoch. An epoch in which
+  ranging comes on after cycle 0, after idle epochs, keeps the occupancy of
+  the last epoch start that the read side took, because the ranging gate did
+  not pass this one. Such an epoch is always recorded invalid.
 - Fault: the buffer marks the epoch faulty if it is not running in the
   epoch's first cycle, if its occupancy is outside 2 to 4, or if V leaves 1 to
   5 in any later cycle of the epoch. The fault is cleared at each epoch start.
@@ -860,7 +864,10 @@ after you turn ranging on again you must write the slews again.
   with the channel's ``CODE_SEL``. Core reset sets the fraction and the chip
   count to 0 and loads the generators in the same way.
 - The rate word and ``CODE_SEL`` are taken from their registers at every epoch
-  start.
+  start. A chip-count wrap in the step from cycle 8,183 to cycle 0 loads G2
+  with the ``CODE_SEL`` taken at the epoch start before. With the replica at
+  phase 0, a new ``CODE_SEL`` is therefore used from the second epoch start
+  after the write, and a new rate from the first.
 - The replica chip paired with the word in the read register in cycle n is the
   generator's chip in cycle n. Tap k uses the chip of k cycles earlier, from a
   delay line per channel that shifts every cycle.
@@ -934,8 +941,7 @@ phase in cycle 0 is ``CARR_PHASE``, the step from cycle 0 to cycle 1 uses the
 new frequency and code rate, and the new requantizer shift applies to the
 epoch's first sample. epoch_cal must therefore be valid from cycle 0 of its
 epoch. One carrier NCO serves both channels, because its phase is reloaded at
-every epoch start and only the epoch's channel is mixed. The over-range bit is
-not used.
+every epoch start and only the epoch's channel is mixed.
 
 The code delay lines hold NUM_TAPS + 1 chips, so that their outputs line up
 with the central sample register. They shift while the replica runs, hold
@@ -1702,12 +1708,14 @@ request drops, and the slave takes only an acknowledge that echoes the current
 tag. The scheme needs the hclk period to be shorter than three core_clk
 periods (hclk above 27.3 MHz), because the acknowledge of a withdrawn request
 can last a single core cycle and the next response follows it three cycles
-later at the earliest.
+later at the earliest. hclk can run from 27.3 to 50 MHz, the frequency that
+the constraints time.
 
 ``KF_CTRL.LOAD`` reads 1 from the write until the end of the first filter run
-that starts after it. ``IRQ_STATUS.EPOCH_INVALID`` is set when the history
-controller records an invalid epoch of a channel whose enable is set at that
-time (``CTRL.RX_EN`` for the partner channel, ``CTRL.CAL_EN`` for loopback).
+that starts after it. ``IRQ_STATUS.EPOCH_INVALID`` is set when the dump of an
+epoch recorded invalid ends, about NUM_TAPS + 5 cycles after the epoch end, if
+the channel's enable (``CTRL.RX_EN`` for the partner channel, ``CTRL.CAL_EN``
+for loopback) is set in that cycle.
 irq passes through a synchronizer that hresetn does not clear, so it keeps
 following ``IRQ_STATUS`` across an AHB reset.
 
