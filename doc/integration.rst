@@ -293,7 +293,7 @@ Clocks
    * - hclk
      - fabric
      - 50 MHz, asynchronous
-     - above 27.3 MHz
+     - 27.3 to 50 MHz
 
 Each elastic buffer absorbs two entries of drift within an epoch, which is
 244 ppm between its ADC clock and core_clk. A larger offset marks the epoch
