@@ -642,8 +642,9 @@ never refused one. Software that can reach the block during a core reset must
 take ERROR there as a refused transfer and repeat it after the reset.
 
 The plan (section Clocks and resets) and the interface document (section Bus
-protocol) give the cycle-exact behaviour. The interface document now also
-states when HRDATA may change. The logic behind that rule is release 2.0's.
+protocol) give the cycle-exact behaviour. HRDATA is valid only in the last
+cycle of an OKAY read, since a late answer of a withdrawn or refused transfer
+can reach it afterwards.
 
 Loopback ADC
 ------------

@@ -460,7 +460,8 @@ two-stage synchronizer into hclk. The events are:
   epochs raise none.
 - RX_MEAS, LB_MEAS: the discriminator produced a measurement on that channel.
 - PARTNER_REJECT: a partner value found no stored prediction.
-- EPOCH_INVALID: an epoch of an enabled channel was recorded invalid.
+- EPOCH_INVALID: an epoch was recorded invalid, and its channel's enable was
+  set when its dump ended.
 - PPS: a rising edge on pps_in.
 
 Memory windows
@@ -519,7 +520,8 @@ Where requests meet
    * - configuration writes and an epoch start
      - Carrier, code and requantizer settings are taken at every epoch start,
        as they stand in that cycle. A write completed in an epoch's cycle 0
-       takes effect at the next epoch start.
+       takes effect at the next epoch start, except that a replica at phase 0
+       loads a new ``CODE_SEL`` one epoch start later (the plan, Code replica).
    * - CODE_SLEW write while a slew runs
      - The running slew completes; the new one starts at the next epoch start.
        The register file's strobe reaches the front end one cycle after the

@@ -876,7 +876,9 @@ Code slew. Writing ``CODE_SLEW`` with k (1 to 8,183) delays the channel's
 replica by exactly k samples: from the next epoch start the NCO holds still for
 k cycles. To advance the replica by j samples, write 8,184 - j. A write during
 a slew replaces any slew not yet started. A slew written while the replicas are
-held waits for the epoch start at which they start, and runs from there.
+held, or not yet started when ranging goes off, waits for the epoch start at
+which they start, and runs from there. A slew that is running when ranging goes
+off ends with it.
 
 Move flag. Each channel has a move flag. It is set in every cycle in which the
 channel's replica does not advance normally: while a slew holds its NCO, while
@@ -1708,8 +1710,8 @@ request drops, and the slave takes only an acknowledge that echoes the current
 tag. The scheme needs the hclk period to be shorter than three core_clk
 periods (hclk above 27.3 MHz), because the acknowledge of a withdrawn request
 can last a single core cycle and the next response follows it three cycles
-later at the earliest. hclk can run from 27.3 to 50 MHz, the frequency that
-the constraints time.
+later at the earliest. hclk can run from 27.3 to 50 MHz, and the
+constraints time it at 50 MHz.
 
 ``KF_CTRL.LOAD`` reads 1 from the write until the end of the first filter run
 that starts after it. ``IRQ_STATUS.EPOCH_INVALID`` is set when the dump of an

@@ -234,6 +234,8 @@ module bus_edges_tb;
   // Response register. hresetn clears it, and it is loaded only after the synchronized acknowledge,
   // so HRDATA keeps the last response's word between transfers and through the wait states, and
   // changes only in the last wait state before HREADYOUT rises (or before an ERROR's first cycle).
+  // No transfer is withdrawn by hresetn or cut off by a core reset here, whose late answer could
+  // change HRDATA later.
 
   bit watch_rdata = 0;
   bit have_sample = 0;
