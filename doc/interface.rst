@@ -406,7 +406,7 @@ registers read back what was written, except where noted.
      - KF_Q_OFFSET, KF_Q_RANGE, KF_Q_HW
      - RW
      - 0
-     - process noise of one epoch, in the covariance format; a filter run adds it once for every epoch since the previous run
+     - process noise of one epoch, in the covariance format; a filter run adds it once for every epoch since the previous run (or since the run that applied a LOAD)
    * - 0x0F0 to 0x0F8
      - KF_R_RX, KF_R_LB, KF_R_PARTNER
      - RW
@@ -436,7 +436,7 @@ registers read back what was written, except where noted.
      - KF_P_OO, KF_P_RR, KF_P_HH, KF_P_OR, KF_P_OH, KF_P_RH
      - RO
      - 0
-     - covariance, in the covariance format
+     - covariance, in the covariance format, rounded down from the filter's 8 further fraction bits
    * - 0x224
      - KF_EPOCH
      - RO

@@ -1373,24 +1373,24 @@ Budget, in core cycles from the epoch end:
      - 20
      - 20
    * - filter run at the largest g, with a channel and a partner update (measured)
-     - 364
-     - 364
-     - 364
+     - 382
+     - 382
+     - 382
    * - window accesses, one in 12 cycles at most
      - 50
      - 70
      - 90
    * - total
-     - about 1,060
-     - about 1,360
-     - about 1,650
+     - about 1,080
+     - about 1,380
+     - about 1,670
 
 The statement of work asks for the filter to finish within 2,000 cycles of
 each epoch end. This specification reads that as the end of each ranging epoch
 and of the first epoch after core reset, which are the epochs after which the
 filter runs. An idle epoch correlates no samples and gives no measurement, and
 the next run's time update covers it through the epoch gap g, with the same
-result as a run of its own except after a load (`Filter arithmetic`_). A run
+result as a run of its own (`Filter arithmetic`_). A run
 after every idle epoch would also open the ranging gate in each of them and add
 to the idle power that the specification limits. No solution interrupt is
 raised after an idle epoch.
@@ -1501,7 +1501,9 @@ Filter arithmetic
 ~~~~~~~~~~~~~~~~~
 
 The filter works in exact integer arithmetic. Values are rounded or saturated
-only where this section says so.
+only where this section says so. The covariance is kept with 8 fraction bits
+below the registers' LSB, so that its rounding stays far below the smallest
+``KF_R_*``.
 
 .. list-table::
    :header-rows: 1
@@ -1512,18 +1514,21 @@ only where this section says so.
    * - state x_o, x_r, x_h
      - 32 bits signed
      - 2^-8 sample (the state format)
-   * - covariance P_oo, P_rr, P_hh, P_or, P_oh, P_rh
+   * - ``KF_Q_*``, ``KF_R_*``, ``KF_P0``, ``KF_P_*``
      - 32 bits signed
      - 2^-16 sample^2 (the covariance format)
-   * - ``KF_Q_*``, ``KF_R_*``, ``KF_P0``
-     - 32 bits signed
-     - covariance format
+   * - covariance P_oo, P_rr, P_hh, P_or, P_oh, P_rh
+     - 40 bits signed
+     - 2^-24 sample^2 (the inner covariance format)
    * - column g = P h'
-     - 32 bits signed, saturated
-     - covariance format
+     - 42 bits signed, exact
+     - inner covariance format
    * - innovation variance S
-     - exact, below 2^33
-     - covariance format
+     - 44 bits signed, exact, below 2^43
+     - inner covariance format
+   * - residual d = g - rnd(S K)
+     - 42 bits signed
+     - inner covariance format
    * - gain K
      - 18 bits signed, 16 fraction bits, -(2^17 - 1) to 2^17 - 1
      - 2^-16
@@ -1540,9 +1545,12 @@ only where this section says so.
 
 The covariance LSB is the square of the state LSB, so the default ``KF_R_RX``
 of 0x0001_0000 is 1 sample^2 and the default ``KF_P0`` of 0x0100_0000 is
-256 sample^2. Three operators are used below, on integers:
+256 sample^2. A register value v enters the filter as 2^8 v, and ``KF_P_*``
+read the inner value divided by 2^8 and rounded down. Four operators are used
+below, on integers:
 
 - sat(v) clamps v to -2^31 .. 2^31 - 1.
+- satp(v) clamps v to -2^39 .. 2^39 - 1.
 - rnd(v) = floor((v + 2^15) / 2^16), which rounds a product to the nearest
   integer with halves going up.
 - wrap(d) = ((d + 1,047,552) mod 2,095,104) - 1,047,552, where mod gives a
@@ -1558,10 +1566,10 @@ pair, if there is one. A run then performs these steps in order:
 
 #. Time update and ring age. The epoch gap is g = (E - E') mod 2^32, where E'
    is the previous run's E (the value that ``KF_EPOCH`` holds). The first run
-   after core reset and the first run after a LOAD take g = 1. Then
-   P_oo = sat(P_oo + g Q_o), P_rr = sat(P_rr + g Q_r) and
-   P_hh = sat(P_hh + g Q_h), with Q from ``KF_Q_OFFSET``, ``KF_Q_RANGE`` and
-   ``KF_Q_HW``, and with each product g Q exact. The state and the
+   after core reset takes g = 1. Then P_oo = satp(P_oo + 2^8 g Q_o),
+   P_rr = satp(P_rr + 2^8 g Q_r) and P_hh = satp(P_hh + 2^8 g Q_h), with Q
+   from ``KF_Q_OFFSET``, ``KF_Q_RANGE`` and ``KF_Q_HW``, and with each product
+   g Q exact. The state and the
    off-diagonal terms do not change. Every valid ring entry whose age
    (E - tag) mod 4,096 is 2,048 or more is marked invalid. If g is 2,048 or
    more, every entry is marked invalid instead, because the age modulo 4,096
@@ -1588,29 +1596,46 @@ pair, if there is one. A run then performs these steps in order:
    LOAD if it is set.
 
 In steady ranging every epoch end starts a run and g is 1. The filter does not
-run after an idle epoch, and the next run's g counts the idle epochs too,
-except in the run that follows a load (LOAD, below). The
-terms g Q_i of one run all have the sign of Q_i, so sat(P_ii + g Q_i) equals g
-one-epoch time updates in a row, and the filter's result does not depend on
-which epochs ran. A gap of 2^32 epochs or more (about 5 days) is counted modulo
+run after an idle epoch, and the next run's g counts the idle epochs too. The
+terms g Q_i of one run all have the sign of Q_i, so satp(P_ii + 2^8 g Q_i)
+equals g one-epoch time updates in a row, and the filter's result does not
+depend on which epochs ran. A gap of 2^32 epochs or more (about 5 days) is counted modulo
 2^32.
 
 Measurement update. For a row h with elements in {-1, 0, 1}, noise R and
 innovation nu, the filter computes every value from x and P as they stand
 before the update:
 
-#. g_i = sat(h_o P_io + h_r P_ir + h_h P_ih) for i = o, r, h, where P_ro
-   stands for P_or and so on. Because h has no other values, hPh' and hP
-   need no multiplication.
-#. S = h_o g_o + h_r g_r + h_h g_h + R. If S is 0 or negative, the update
+#. g_i = h_o P_io + h_r P_ir + h_h P_ih for i = o, r, h, where P_ro stands
+   for P_or and so on. Because h has no other values, hPh' and hP need no
+   multiplication.
+#. S = h_o g_o + h_r g_r + h_h g_h + 2^8 R. If S is 0 or negative, the update
    ends here and x and P keep their values.
 #. K_i = sign(g_i) min(floor(2^16 abs(g_i) / S + 1/2), 2^17 - 1).
+#. d_i = g_i - rnd(S K_i) for i = o, r, h.
 #. x_i = sat(x_i + rnd(K_i nu)) for i = o, r, h.
-#. P_ab = sat(P_ab - rnd(K_a g_b)) for ab = oo, rr, hh, or, oh, rh. The gain
-   of the first index is used, so P_or takes K_o g_r.
+#. P_ab = satp(satp(P_ab - rnd(K_a g_b)) - rnd(K_b d_a)) for ab = or, oh,
+   rh, and P_aa = satp(satp(P_aa - rnd(K_a g_a)) - rnd(K_a d_a) + 6) for
+   aa = oo, rr, hh.
 
-The multiply-accumulate unit forms each 18 x 32-bit product exactly in 50
-bits, rounds it once with rnd and saturates only the sum. The divider is a
+Step 6 is the Joseph form of the update, P - K g' - g K' + S K K', which
+equals (I - K h) P (I - K h)' + K R K' for every K, written as
+K_a g_b + K_b d_a. It is positive semidefinite whatever the gain's rounding
+and saturation, so the gain's rounding does not reach P as a first-order
+error. Each term K_a g_b + K_b d_a is off by less than 2 inner LSBs (two
+roundings, and the rounding of d times a gain below 2). By Gershgorin's
+theorem the six errors move an eigenvalue of P by less than 6, which the 6
+added to each variance covers. P therefore stays positive semidefinite from a
+load or reset to every later update, as long as no variance reaches the
+saturation limit, and S stays at least 2^8 R, so a positive ``KF_R_*`` never
+makes an update end at step 2. The variances never become negative. The 6
+inner LSBs are 2^-22 sample^2 an update, far below any ``KF_R_*`` of 1 or
+more.
+
+The multiply-accumulate unit forms each 18 x 44-bit product exactly in 62
+bits, rounds it once with rnd and saturates only the sum, with sat for the
+state and satp for the covariance. It forms d_i with S as the multiplicand and
+g_i as the addend, and takes the 6 of step 6 into its rounding constant. The divider is a
 restoring divider that gives one quotient bit a cycle. For a gain it first
 compares abs(g_i) with 4S. If abs(g_i) is at least 4S the gain saturates at once.
 Otherwise 19 steps give q = floor(2^17 abs(g_i) / S), and the gain magnitude
@@ -1622,7 +1647,8 @@ every d the filter can form, divided by 2,095,104. It forms both the wrapped
 innovation and the wrapped prediction that step 3 stores.
 The time update forms g Q_i in a serial multiplier, one bit of g a cycle from
 the top, and limits the partial product to -2^32 .. 2^32 - 1. The limit changes
-no result, because a term of that size saturates the sum whatever P_ii holds.
+no result, because a term of that size, times 2^8, saturates the sum whatever
+P_ii holds.
 With g of 0 or 1 the multiplier takes the last bit only.
 
 Prediction ring. The ring holds the 32 most recent predictions, each with a
@@ -1653,22 +1679,17 @@ takes is dropped without counting as a rejection.
 LOAD. A write of 1 to ``KF_CTRL.LOAD`` requests a load, which the first run
 that starts after the write applies at its end. The filter then sets x_o, x_r
 and x_h from ``KF_X_OFFSET``, ``KF_X_RANGE`` and ``KF_X_HW``, sets P_oo, P_rr
-and P_hh to ``KF_P0`` and the off-diagonal terms to 0, marks the ring invalid,
-and makes the next run take g = 1. The updates of that run are overwritten, so after its solution
-interrupt the state reads exactly the initial values, and LOAD reads 0 again.
-LOAD is applied whatever ``KF_EN`` holds.
-
-The run after the load takes g = 1 even when idle epochs lie between the two
-runs. If k idle epochs come first, that run adds one epoch of process noise for
-k + 1 epochs, so the k idle epochs add none and the covariance is short of
-k Q. The behaviour is kept, because the RTL is frozen for this release. If
-ranging stops soon after a load, you can write LOAD again before you turn
-ranging back on, so that the initial values apply from the restart.
+and P_hh to 2^8 ``KF_P0`` and the off-diagonal terms to 0, and marks the ring
+invalid. The updates of that run are overwritten, so after its solution interrupt the
+state reads exactly the initial values, and LOAD reads 0 again. The next run's
+gap counts from the loading run, whose epoch ``KF_EPOCH`` holds, so idle
+epochs after a load add their process noise as any others do. LOAD is applied
+whatever ``KF_EN`` holds.
 
 Timing. A run starts on the discriminator's pulse, which follows the dump of
 the epoch that just ended, and it ends with the solution pulse at most 400
 cycles later. A run with a partner channel update and a partner update takes
-271 cycles from its start pulse to its solution pulse with g of 0 or 1, and 364
+289 cycles from its start pulse to its solution pulse with g of 0 or 1, and 382
 cycles with any larger g, because the multiplier then takes all 32 bits of g.
 Without a partner pair the 32-cycle ring search is left out. A run takes at
 least 33 cycles, because its solution pulse waits for the ring's age rotation.

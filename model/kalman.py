@@ -1,6 +1,8 @@
 # Kalman filter
 
 LIMIT = 1 << 31
+EXTRA = 8
+COVARIANCE_LIMIT = LIMIT << EXTRA
 GAIN_MAX = (1 << 17) - 1
 HALF_PERIOD = 1047552
 PERIOD = 2095104
@@ -16,6 +18,10 @@ LOADING = 6
 
 def sat(value):
     return max(-LIMIT, min(LIMIT - 1, value))
+
+
+def sat_covariance(value):
+    return max(-COVARIANCE_LIMIT, min(COVARIANCE_LIMIT - 1, value))
 
 
 def rnd(value):
@@ -78,10 +84,13 @@ class Filter:
             return self.p[(a, b)]
         return self.p[(b, a)]
 
+    def load_covariance(self, p0):
+        self.p = {pair: (signed32(p0) << EXTRA if pair[0] == pair[1] else 0) for pair in PAIRS}
+
     def update(self, row, noise, innovation):
         h = dict(zip(STATES, row))
         g = {i: sum(h[j] * self.covariance(i, j) for j in STATES) for i in STATES}
-        s = sum(h[i] * g[i] for i in STATES) + noise
+        s = sum(h[i] * g[i] for i in STATES) + (signed32(noise) << EXTRA)
         if s <= 0:
             return
         k = {i: gain(g[i], s) for i in STATES}
@@ -91,11 +100,11 @@ class Filter:
 
         # P - K g' - g K' + S K K', as K_a g_b + K_b d_a with d = g - S K
         for a, b in PAIRS:
-            term = sat(self.p[(a, b)] - rnd(k[a] * g[b]))
+            term = sat_covariance(self.p[(a, b)] - rnd(k[a] * g[b]))
             if a == b:
-                self.p[(a, b)] = sat(term - (rnd(k[b] * d[a]) - LOADING))
+                self.p[(a, b)] = sat_covariance(term - (rnd(k[b] * d[a]) - LOADING))
             else:
-                self.p[(a, b)] = sat(term - rnd(k[b] * d[a]))
+                self.p[(a, b)] = sat_covariance(term - rnd(k[b] * d[a]))
 
     def predict(self, row):
         return sum(c * self.x[i] for c, i in zip(row, STATES))
@@ -109,7 +118,7 @@ class Filter:
         # add the process noise of every epoch since the previous run
         gap = 1 if self.fresh else (epoch - self.epoch) & EPOCH_MASK
         for name, q in zip(STATES, settings.q):
-            self.p[(name, name)] = sat(self.p[(name, name)] + gap * signed32(q))
+            self.p[(name, name)] = sat_covariance(self.p[(name, name)] + ((gap * signed32(q)) << EXTRA))
 
         # drop the ring entries that are 2,048 epochs old or more, by their 12-bit tags
         if gap >= AGE_LIMIT:
@@ -153,11 +162,10 @@ class Filter:
         if settings.load_at == epoch:
             for name, value in zip(STATES, settings.x0):
                 self.x[name] = signed32(value)
-            for pair_name in PAIRS:
-                self.p[pair_name] = settings.p0 if pair_name[0] == pair_name[1] else 0
+            self.load_covariance(settings.p0)
             self.ring = [None] * RING_ENTRIES
         return events
 
     def registers(self):
-        values = [self.x[i] for i in STATES] + [self.p[pair] for pair in PAIRS]
+        values = [self.x[i] for i in STATES] + [self.p[pair] >> EXTRA for pair in PAIRS]
         return [v & 0xFFFFFFFF for v in values] + [self.epoch & 0xFFFFFFFF, self.rejects]

@@ -111,8 +111,8 @@ module kalman
   localparam logic [5:0] ROW_LB = 6'b00_00_10;
 
   // half a code period plus 2^13 periods, so that every wrap dividend is positive
-  localparam logic [35:0] PERIOD = 36'(EPOCH_CYCLES) << FRAC_BITS;
-  localparam logic [35:0] WRAP_OFFSET = (PERIOD >> 1) + (PERIOD << 13);
+  localparam logic [43:0] PERIOD = 44'(EPOCH_CYCLES) << FRAC_BITS;
+  localparam logic [43:0] WRAP_OFFSET = (PERIOD >> 1) + (PERIOD << 13);
 
   // sequencer
   phase_t      phase;
@@ -160,14 +160,22 @@ module kalman
   logic [31:0] taken_meas;
   logic [11:0] taken_tag;
 
+  // covariance, with 8 fraction bits below the registers' LSB
+  logic [39:0] cov_oo;
+  logic [39:0] cov_rr;
+  logic [39:0] cov_hh;
+  logic [39:0] cov_or;
+  logic [39:0] cov_oh;
+  logic [39:0] cov_rh;
+
   // working values
-  logic [33:0] column_o;
-  logic [33:0] column_r;
-  logic [33:0] column_h;
-  logic [35:0] variance;
-  logic [33:0] residual_o;
-  logic [33:0] residual_r;
-  logic [33:0] residual_h;
+  logic [41:0] column_o;
+  logic [41:0] column_r;
+  logic [41:0] column_h;
+  logic [43:0] variance;
+  logic [41:0] residual_o;
+  logic [41:0] residual_r;
+  logic [41:0] residual_h;
   logic [20:0] innovation;
   logic        variance_positive;
   logic [5:0]  row;
@@ -179,39 +187,41 @@ module kalman
   logic [5:0]  sum_weights;
   extra_t      sum_extra;
   logic        sum_saturate;
+  logic        sum_wide;
   sum_dest_t   sum_dest;
-  logic [35:0] triple_a;
-  logic [35:0] triple_b;
-  logic [35:0] triple_c;
-  logic [35:0] extra;
+  logic [43:0] triple_a;
+  logic [43:0] triple_b;
+  logic [43:0] triple_c;
+  logic [43:0] extra;
   logic [31:0] process_noise;
   logic [31:0] meas_noise;
   logic        sum_valid;
   logic [3:0]  sum_result_dest;
-  logic [35:0] sum_result;
+  logic [43:0] sum_result;
   logic        adder_busy;
 
   // divider controls
   logic        divide_gain;
   logic        divide_start;
   logic        divide_wrap;
-  logic [34:0] dividend;
+  logic [42:0] dividend;
   logic        divider_busy;
   logic [17:0] gain;
   logic [20:0] wrapped;
 
   // multiply-accumulate controls
   logic        mac_issue;
-  logic [35:0] mac_multiplicand;
+  logic [43:0] mac_multiplicand;
   logic        mac_subtract;
   logic        mac_saturate;
+  logic        mac_wide;
   logic        mac_loading;
   acc_dest_t   mac_dest;
   logic [3:0]  mac_addend_dest;
-  logic [33:0] mac_addend;
+  logic [41:0] mac_addend;
   logic        mac_valid;
   logic [3:0]  mac_result_dest;
-  logic [33:0] mac_result;
+  logic [41:0] mac_result;
   logic        mac_busy;
   logic        mac_last;
   logic [2:0]  product;
@@ -370,7 +380,7 @@ module kalman
   end
 
   assign negated_row = row ^ {1'b0, row[5], 1'b0, row[3], 1'b0, row[1]};
-  assign variance_positive = !variance[35] && (variance != '0);
+  assign variance_positive = !variance[43] && (variance != '0);
   assign ring_hit = taken_recent && ring_valid && (ring_tag == taken_tag);
 
   // choose what follows an update
@@ -398,6 +408,7 @@ module kalman
     sum_weights = '0;
     sum_extra = EXTRA_ZERO;
     sum_saturate = 1'b0;
+    sum_wide = 1'b0;
     sum_dest = SUM_NONE;
     divide_gain = 1'b0;
     mac_issue = 1'b0;
@@ -431,6 +442,7 @@ module kalman
             sum_issue = 1'b1;
             sum_extra = EXTRA_PROCESS;
             sum_saturate = 1'b1;
+            sum_wide = 1'b1;
             next_count = gap_top;
             next_index = index + 2'd1;
             next_step = (index == 2'd2) ? 3'd3 : 3'd1;
@@ -718,32 +730,32 @@ module kalman
   always_comb begin
     case (sum_source)
       SOURCE_ROW_O: begin
-        triple_a = {{4{p_oo[31]}}, p_oo};
-        triple_b = {{4{p_or[31]}}, p_or};
-        triple_c = {{4{p_oh[31]}}, p_oh};
+        triple_a = {{4{cov_oo[39]}}, cov_oo};
+        triple_b = {{4{cov_or[39]}}, cov_or};
+        triple_c = {{4{cov_oh[39]}}, cov_oh};
       end
       SOURCE_ROW_R: begin
-        triple_a = {{4{p_or[31]}}, p_or};
-        triple_b = {{4{p_rr[31]}}, p_rr};
-        triple_c = {{4{p_rh[31]}}, p_rh};
+        triple_a = {{4{cov_or[39]}}, cov_or};
+        triple_b = {{4{cov_rr[39]}}, cov_rr};
+        triple_c = {{4{cov_rh[39]}}, cov_rh};
       end
       SOURCE_ROW_H: begin
-        triple_a = {{4{p_oh[31]}}, p_oh};
-        triple_b = {{4{p_rh[31]}}, p_rh};
-        triple_c = {{4{p_hh[31]}}, p_hh};
+        triple_a = {{4{cov_oh[39]}}, cov_oh};
+        triple_b = {{4{cov_rh[39]}}, cov_rh};
+        triple_c = {{4{cov_hh[39]}}, cov_hh};
       end
       SOURCE_COLUMN: begin
-        triple_a = {{2{column_o[33]}}, column_o};
-        triple_b = {{2{column_r[33]}}, column_r};
-        triple_c = {{2{column_h[33]}}, column_h};
+        triple_a = {{2{column_o[41]}}, column_o};
+        triple_b = {{2{column_r[41]}}, column_r};
+        triple_c = {{2{column_h[41]}}, column_h};
       end
       SOURCE_STATE: begin
-        triple_a = {{4{x_offset[31]}}, x_offset};
-        triple_b = {{4{x_range[31]}}, x_range};
-        triple_c = {{4{x_hw[31]}}, x_hw};
+        triple_a = {{12{x_offset[31]}}, x_offset};
+        triple_b = {{12{x_range[31]}}, x_range};
+        triple_c = {{12{x_hw[31]}}, x_hw};
       end
       SOURCE_RING: begin
-        triple_a = {{15{match_prediction[20]}}, match_prediction};
+        triple_a = {{23{match_prediction[20]}}, match_prediction};
         triple_b = '0;
         triple_c = '0;
       end
@@ -765,9 +777,9 @@ module kalman
 
   always_comb begin
     case (sum_extra)
-      EXTRA_MEAS: extra = partner_kind ? {{4{taken_meas[31]}}, taken_meas} : {{4{run_meas[31]}}, run_meas};
-      EXTRA_NOISE: extra = {{4{meas_noise[31]}}, meas_noise};
-      EXTRA_PROCESS: extra = {{3{scaled[32]}}, scaled};
+      EXTRA_MEAS: extra = partner_kind ? {{12{taken_meas[31]}}, taken_meas} : {{12{run_meas[31]}}, run_meas};
+      EXTRA_NOISE: extra = {{4{meas_noise[31]}}, meas_noise, 8'd0};
+      EXTRA_PROCESS: extra = {{3{scaled[32]}}, scaled, 8'd0};
       EXTRA_WRAP: extra = WRAP_OFFSET;
       default: extra = '0;
     endcase
@@ -777,12 +789,13 @@ module kalman
     .clk          (clk),
     .rst_n        (rst_n),
     .issue        (sum_issue),
-    .operand_a    (sum_weights[5] ? triple_a : 36'd0),
-    .operand_b    (sum_weights[3] ? triple_b : 36'd0),
-    .operand_c    (sum_weights[1] ? triple_c : 36'd0),
+    .operand_a    (sum_weights[5] ? triple_a : 44'd0),
+    .operand_b    (sum_weights[3] ? triple_b : 44'd0),
+    .operand_c    (sum_weights[1] ? triple_c : 44'd0),
     .operand_d    (extra),
     .negate       ({sum_weights[0], sum_weights[2], sum_weights[4]}),
     .saturate     (sum_saturate),
+    .wide         (sum_wide),
     .dest         (sum_dest),
     .busy         (adder_busy),
     .result_valid (sum_valid),
@@ -793,19 +806,19 @@ module kalman
   // store the adder's results
   always_ff @(posedge clk) begin
     if (sum_valid && (sum_result_dest == SUM_COLUMN_O)) begin
-      column_o <= sum_result[33:0];
+      column_o <= sum_result[41:0];
     end
   end
 
   always_ff @(posedge clk) begin
     if (sum_valid && (sum_result_dest == SUM_COLUMN_R)) begin
-      column_r <= sum_result[33:0];
+      column_r <= sum_result[41:0];
     end
   end
 
   always_ff @(posedge clk) begin
     if (sum_valid && (sum_result_dest == SUM_COLUMN_H)) begin
-      column_h <= sum_result[33:0];
+      column_h <= sum_result[41:0];
     end
   end
 
@@ -821,13 +834,13 @@ module kalman
 
   always_comb begin
     if (!divide_gain) begin
-      dividend = sum_result[34:0];
+      dividend = {8'd0, sum_result[34:0]};
     end else if (index == 2'd0) begin
-      dividend = {column_o[33], column_o};
+      dividend = {column_o[41], column_o};
     end else if (index == 2'd1) begin
-      dividend = {column_r[33], column_r};
+      dividend = {column_r[41], column_r};
     end else begin
-      dividend = {column_h[33], column_h};
+      dividend = {column_h[41], column_h};
     end
   end
 
@@ -837,7 +850,7 @@ module kalman
     .start      (divide_start),
     .wrap       (divide_wrap),
     .dividend   (dividend),
-    .variance   (variance[34:0]),
+    .variance   (variance[42:0]),
     .busy       (divider_busy),
     .gain       (gain),
     .innovation (wrapped)
@@ -856,9 +869,10 @@ module kalman
   assign product = step - 3'd2;
 
   always_comb begin
-    mac_multiplicand = {{2{column_o[33]}}, column_o};
+    mac_multiplicand = {{2{column_o[41]}}, column_o};
     mac_subtract = 1'b1;
     mac_saturate = 1'b1;
+    mac_wide = 1'b1;
     mac_loading = 1'b0;
     mac_dest = ACC_P_OO;
     mac_last = (product == 3'd5);
@@ -873,8 +887,9 @@ module kalman
         endcase
       end
       3'd1: begin
-        mac_multiplicand = {{15{innovation[20]}}, innovation};
+        mac_multiplicand = {{23{innovation[20]}}, innovation};
         mac_subtract = 1'b0;
+        mac_wide = 1'b0;
         case (index)
           2'd0: mac_dest = ACC_X_O;
           2'd1: mac_dest = ACC_X_R;
@@ -884,15 +899,15 @@ module kalman
       3'd2: begin
         case (index)
           2'd0: begin
-            mac_multiplicand = {{2{column_o[33]}}, column_o};
+            mac_multiplicand = {{2{column_o[41]}}, column_o};
             mac_dest = ACC_P_OO;
           end
           2'd1: begin
-            mac_multiplicand = {{2{column_r[33]}}, column_r};
+            mac_multiplicand = {{2{column_r[41]}}, column_r};
             mac_dest = ACC_P_RR;
           end
           default: begin
-            mac_multiplicand = {{2{column_h[33]}}, column_h};
+            mac_multiplicand = {{2{column_h[41]}}, column_h};
             mac_dest = ACC_P_HH;
           end
         endcase
@@ -900,15 +915,15 @@ module kalman
       3'd3: begin
         case (index)
           2'd0: begin
-            mac_multiplicand = {{2{column_r[33]}}, column_r};
+            mac_multiplicand = {{2{column_r[41]}}, column_r};
             mac_dest = ACC_P_OR;
           end
           2'd1: begin
-            mac_multiplicand = {{2{column_h[33]}}, column_h};
+            mac_multiplicand = {{2{column_h[41]}}, column_h};
             mac_dest = ACC_P_RH;
           end
           default: begin
-            mac_multiplicand = {{2{residual_o[33]}}, residual_o};
+            mac_multiplicand = {{2{residual_o[41]}}, residual_o};
             mac_dest = ACC_P_OH;
           end
         endcase
@@ -916,15 +931,15 @@ module kalman
       3'd4: begin
         case (index)
           2'd0: begin
-            mac_multiplicand = {{2{column_h[33]}}, column_h};
+            mac_multiplicand = {{2{column_h[41]}}, column_h};
             mac_dest = ACC_P_OH;
           end
           2'd1: begin
-            mac_multiplicand = {{2{residual_o[33]}}, residual_o};
+            mac_multiplicand = {{2{residual_o[41]}}, residual_o};
             mac_dest = ACC_P_OR;
           end
           default: begin
-            mac_multiplicand = {{2{residual_r[33]}}, residual_r};
+            mac_multiplicand = {{2{residual_r[41]}}, residual_r};
             mac_dest = ACC_P_RH;
           end
         endcase
@@ -934,15 +949,15 @@ module kalman
         mac_loading = 1'b1;
         case (index)
           2'd0: begin
-            mac_multiplicand = {{2{residual_o[33]}}, residual_o};
+            mac_multiplicand = {{2{residual_o[41]}}, residual_o};
             mac_dest = ACC_P_OO;
           end
           2'd1: begin
-            mac_multiplicand = {{2{residual_r[33]}}, residual_r};
+            mac_multiplicand = {{2{residual_r[41]}}, residual_r};
             mac_dest = ACC_P_RR;
           end
           default: begin
-            mac_multiplicand = {{2{residual_h[33]}}, residual_h};
+            mac_multiplicand = {{2{residual_h[41]}}, residual_h};
             mac_dest = ACC_P_HH;
           end
         endcase
@@ -952,15 +967,15 @@ module kalman
 
   always_comb begin
     case (mac_addend_dest)
-      ACC_X_O: mac_addend = {{2{x_offset[31]}}, x_offset};
-      ACC_X_R: mac_addend = {{2{x_range[31]}}, x_range};
-      ACC_X_H: mac_addend = {{2{x_hw[31]}}, x_hw};
-      ACC_P_OO: mac_addend = {{2{p_oo[31]}}, p_oo};
-      ACC_P_RR: mac_addend = {{2{p_rr[31]}}, p_rr};
-      ACC_P_HH: mac_addend = {{2{p_hh[31]}}, p_hh};
-      ACC_P_OR: mac_addend = {{2{p_or[31]}}, p_or};
-      ACC_P_OH: mac_addend = {{2{p_oh[31]}}, p_oh};
-      ACC_P_RH: mac_addend = {{2{p_rh[31]}}, p_rh};
+      ACC_X_O: mac_addend = {{10{x_offset[31]}}, x_offset};
+      ACC_X_R: mac_addend = {{10{x_range[31]}}, x_range};
+      ACC_X_H: mac_addend = {{10{x_hw[31]}}, x_hw};
+      ACC_P_OO: mac_addend = {{2{cov_oo[39]}}, cov_oo};
+      ACC_P_RR: mac_addend = {{2{cov_rr[39]}}, cov_rr};
+      ACC_P_HH: mac_addend = {{2{cov_hh[39]}}, cov_hh};
+      ACC_P_OR: mac_addend = {{2{cov_or[39]}}, cov_or};
+      ACC_P_OH: mac_addend = {{2{cov_oh[39]}}, cov_oh};
+      ACC_P_RH: mac_addend = {{2{cov_rh[39]}}, cov_rh};
       ACC_D_O: mac_addend = column_o;
       ACC_D_R: mac_addend = column_r;
       default: mac_addend = column_h;
@@ -975,6 +990,7 @@ module kalman
     .multiplier   (gain),
     .subtract     (mac_subtract),
     .saturate     (mac_saturate),
+    .wide         (mac_wide),
     .loading      (mac_loading),
     .dest         (mac_dest),
     .busy         (mac_busy),
@@ -1016,6 +1032,14 @@ module kalman
     end
   end
 
+  // show the covariance at the registers' LSB
+  assign p_oo = cov_oo[39:8];
+  assign p_rr = cov_rr[39:8];
+  assign p_hh = cov_hh[39:8];
+  assign p_or = cov_or[39:8];
+  assign p_oh = cov_oh[39:8];
+  assign p_rh = cov_rh[39:8];
+
   // keep the residuals of the gains
   always_ff @(posedge clk) begin
     if (mac_valid && (mac_result_dest == ACC_D_O)) begin
@@ -1038,68 +1062,68 @@ module kalman
   // update the diagonal
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      p_oo <= '0;
+      cov_oo <= '0;
     end else if (load) begin
-      p_oo <= p0;
+      cov_oo <= {p0, 8'd0};
     end else if (sum_valid && (sum_result_dest == SUM_P_OO)) begin
-      p_oo <= sum_result[31:0];
+      cov_oo <= sum_result[39:0];
     end else if (mac_valid && (mac_result_dest == ACC_P_OO)) begin
-      p_oo <= mac_result[31:0];
+      cov_oo <= mac_result[39:0];
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      p_rr <= '0;
+      cov_rr <= '0;
     end else if (load) begin
-      p_rr <= p0;
+      cov_rr <= {p0, 8'd0};
     end else if (sum_valid && (sum_result_dest == SUM_P_RR)) begin
-      p_rr <= sum_result[31:0];
+      cov_rr <= sum_result[39:0];
     end else if (mac_valid && (mac_result_dest == ACC_P_RR)) begin
-      p_rr <= mac_result[31:0];
+      cov_rr <= mac_result[39:0];
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      p_hh <= '0;
+      cov_hh <= '0;
     end else if (load) begin
-      p_hh <= p0;
+      cov_hh <= {p0, 8'd0};
     end else if (sum_valid && (sum_result_dest == SUM_P_HH)) begin
-      p_hh <= sum_result[31:0];
+      cov_hh <= sum_result[39:0];
     end else if (mac_valid && (mac_result_dest == ACC_P_HH)) begin
-      p_hh <= mac_result[31:0];
+      cov_hh <= mac_result[39:0];
     end
   end
 
   // update the off-diagonal terms
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      p_or <= '0;
+      cov_or <= '0;
     end else if (load) begin
-      p_or <= '0;
+      cov_or <= '0;
     end else if (mac_valid && (mac_result_dest == ACC_P_OR)) begin
-      p_or <= mac_result[31:0];
+      cov_or <= mac_result[39:0];
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      p_oh <= '0;
+      cov_oh <= '0;
     end else if (load) begin
-      p_oh <= '0;
+      cov_oh <= '0;
     end else if (mac_valid && (mac_result_dest == ACC_P_OH)) begin
-      p_oh <= mac_result[31:0];
+      cov_oh <= mac_result[39:0];
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      p_rh <= '0;
+      cov_rh <= '0;
     end else if (load) begin
-      p_rh <= '0;
+      cov_rh <= '0;
     end else if (mac_valid && (mac_result_dest == ACC_P_RH)) begin
-      p_rh <= mac_result[31:0];
+      cov_rh <= mac_result[39:0];
     end
   end
 

@@ -6,15 +6,15 @@ module kalman_divider
   input  logic        rst_n,
   input  logic        start,
   input  logic        wrap,
-  input  logic [34:0] dividend,
-  input  logic [34:0] variance,
+  input  logic [42:0] dividend,
+  input  logic [42:0] variance,
   output logic        busy,
   output logic [17:0] gain,
   output logic [20:0] innovation
 );
 
   // one code period and half of it, in 1/256 sample
-  localparam logic [34:0] PERIOD = 35'(EPOCH_CYCLES) << FRAC_BITS;
+  localparam logic [42:0] PERIOD = 43'(EPOCH_CYCLES) << FRAC_BITS;
   localparam logic [20:0] HALF_PERIOD = 21'(PERIOD >> 1);
 
   logic        wrap_mode;
@@ -22,17 +22,17 @@ module kalman_divider
   logic        negative;
   logic        saturated;
   logic [4:0]  count;
-  logic [34:0] remainder;
+  logic [42:0] remainder;
   logic [18:0] pending;
   logic [18:0] quotient;
 
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [34:0] magnitude;
+  logic [42:0] magnitude;
   /* verilator lint_on UNUSEDSIGNAL */
-  logic [34:0] divisor;
-  logic [35:0] partial;
+  logic [42:0] divisor;
+  logic [43:0] partial;
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [36:0] difference;
+  logic [44:0] difference;
   /* verilator lint_on UNUSEDSIGNAL */
   logic        fits;
 
@@ -40,13 +40,13 @@ module kalman_divider
   logic [17:0] rounded;
 
   // take the magnitude of a column term
-  assign magnitude = dividend[34] ? (~dividend + 35'd1) : dividend;
+  assign magnitude = dividend[42] ? (~dividend + 43'd1) : dividend;
 
   // trial subtraction, with no shift in the range check
   assign divisor = wrap_mode ? PERIOD : variance;
   assign partial = check ? {1'b0, remainder} : {remainder, pending[18]};
   assign difference = {1'b0, partial} - {2'b00, divisor};
-  assign fits = !difference[36];
+  assign fits = !difference[44];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -61,18 +61,18 @@ module kalman_divider
   always_ff @(posedge clk) begin
     if (start) begin
       wrap_mode <= wrap;
-      negative <= !wrap && dividend[34];
+      negative <= !wrap && dividend[42];
       saturated <= 1'b0;
       quotient <= '0;
       if (wrap) begin
         check <= 1'b0;
         count <= 5'd15;
-        remainder <= {15'd0, dividend[34:15]};
+        remainder <= {23'd0, dividend[34:15]};
         pending <= {dividend[14:0], 4'd0};
       end else begin
         check <= 1'b1;
         count <= 5'd19;
-        remainder <= {4'd0, magnitude[32:2]};
+        remainder <= {4'd0, magnitude[40:2]};
         pending <= {magnitude[1:0], 17'd0};
       end
     end else if (busy) begin
@@ -81,7 +81,7 @@ module kalman_divider
         saturated <= fits;
       end else begin
         count <= count - 5'd1;
-        remainder <= fits ? difference[34:0] : partial[34:0];
+        remainder <= fits ? difference[42:0] : partial[42:0];
         pending <= {pending[17:0], 1'b0};
         quotient <= {quotient[17:0], fits};
       end

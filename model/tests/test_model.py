@@ -8,7 +8,7 @@ import pytest
 from model import scenario as engine_model
 from model.discriminator import LATENCY_ALIGN, interpolate, table_correction
 from model.front_end import CHIPS, EPOCH, CodeReplica, gold_chips, gold_step
-from model.kalman import STATES, Filter, Settings, wrap
+from model.kalman import EXTRA, STATES, Filter, Settings, wrap
 from model.scenario import Channel, Engine, Scenario
 from model.signal import Signal, lfsr_step
 
@@ -318,7 +318,7 @@ def test_filter_separates_offset_and_range():
     settings.enable_from = 0
     kalman = Filter(settings)
     kalman.x = dict.fromkeys(STATES, 0)
-    kalman.p = {pair: (settings.p0 if pair[0] == pair[1] else 0) for pair in kalman.p}
+    kalman.load_covariance(settings.p0)
 
     # Offset and range move in opposite directions, so only the partner value can split them.
     def truth(epoch):
@@ -420,19 +420,24 @@ def test_wrapped_prediction_keeps_the_innovation():
         assert wrap(value - prediction) == wrap(value - wrap(prediction))
 
 
+def variances(kalman):
+    """The variances as KF_P_OO, KF_P_RR and KF_P_HH read them."""
+    return [kalman.p[(name, name)] >> EXTRA for name in STATES]
+
+
 def test_time_update_covers_idle_epochs():
     q = (0x123, 0x4567, 0x7FFFFFFF)
     gapped = Filter(Settings(q=q))
     stepped = Filter(Settings(q=q))
     for kalman in (gapped, stepped):
-        kalman.p = {pair: (-(1 << 30) if pair[0] == pair[1] else 0) for pair in kalman.p}
+        kalman.load_covariance(-(1 << 30))
     gapped.run(3, None, None)
     stepped.run(3, None, None)
     for gap in (1, 2, 7, 1000):
         gapped.run(gapped.epoch + gap, None, None)
         for _ in range(gap):
             stepped.run(stepped.epoch + 1, None, None)
-        print(f"gap {gap}: P diagonal {[gapped.p[(name, name)] for name in STATES]}")
+        print(f"gap {gap}: P diagonal {variances(gapped)}")
         assert gapped.p == stepped.p
 
 
@@ -441,22 +446,22 @@ def test_time_update_gap_after_reset_load_and_wrap():
     settings.load_at = 20
     kalman = Filter(settings)
     kalman.run(9, None, None)
-    assert [kalman.p[(name, name)] for name in STATES] == [1, 2, 3]
+    assert variances(kalman) == [1, 2, 3]
     kalman.run(20, None, None)
-    assert [kalman.p[(name, name)] for name in STATES] == [settings.p0] * 3
+    assert variances(kalman) == [settings.p0] * 3
     # The run after the load counts the epochs from the loading run.
     kalman.run(26, None, None)
-    assert [kalman.p[(name, name)] for name in STATES] == [settings.p0 + 6, settings.p0 + 12, settings.p0 + 18]
+    assert variances(kalman) == [settings.p0 + 6, settings.p0 + 12, settings.p0 + 18]
 
     # A gap of nearly the whole count saturates the sum.
     kalman.run(25, None, None)
-    assert [kalman.p[(name, name)] for name in STATES] == [(1 << 31) - 1] * 3
+    assert variances(kalman) == [(1 << 31) - 1] * 3
 
     # The epoch count wraps, and the gap is taken modulo 2^32.
     kalman = Filter(Settings(q=(1, 2, 3)))
     kalman.run(0xFFFFFFFE, None, None)
     kalman.run(1, None, None)
-    assert [kalman.p[(name, name)] for name in STATES] == [4, 8, 12]
+    assert variances(kalman) == [4, 8, 12]
 
 
 def test_wrap_range():
@@ -476,7 +481,7 @@ def test_filter_covariance_matches_spread():
         settings = Settings(q=(0, 0, 0), r=(0x10000, 0x10000, 0x10000), p0=0x01000000)
         settings.enable_from = 0
         kalman = Filter(settings)
-        kalman.p = {pair: (settings.p0 if pair[0] == pair[1] else 0) for pair in kalman.p}
+        kalman.load_covariance(settings.p0)
         offset, range_, hardware = 500, 3000, 640
         pending = None
         for epoch in range(1, 61):
@@ -492,7 +497,7 @@ def test_filter_covariance_matches_spread():
                 pending = (int(round(-offset + range_ + hardware + rng.gauss(0, 256))), epoch)
         for name, truth in zip(STATES, (offset, range_, hardware)):
             errors[name].append(kalman.x[name] - truth)
-        covariance = kalman.p
+        covariance = {pair: value >> EXTRA for pair, value in kalman.p.items()}
 
     for name in STATES:
         spread = float(np.std(errors[name]))
@@ -526,7 +531,7 @@ def noise_free_run(p0, noise, q, seed, epochs=40):
     truth = {"o": rng.randint(-3000, 3000) * 256, "r": rng.randint(0, 3000) * 256, "h": rng.randint(0, 500) * 256}
     deviation = p0 ** 0.5
     kalman.x = {name: int(truth[name] + rng.uniform(-0.6, 0.6) * deviation) for name in STATES}
-    kalman.p = {pair: (p0 if pair[0] == pair[1] else 0) for pair in kalman.p}
+    kalman.load_covariance(p0)
     kalman.fresh = False
     semidefinite = True
     pair = None
@@ -547,8 +552,7 @@ def test_filter_converges_with_a_large_initial_variance():
     for p0 in (0x1000_0000, 0x2000_0000, 0x4000_0000, 0x7FFF_FFFF):
         for seed in (1, 2, 3):
             errors, semidefinite, kalman = noise_free_run(p0, 0x4000, 1, seed)
-            variances = [kalman.p[(name, name)] for name in STATES]
-            print(f"KF_P0 {p0:#x}, seed {seed}: errors {[f'{e:.2f}' for e in errors]} samples, variances {variances}")
+            print(f"KF_P0 {p0:#x}, seed {seed}: errors {[f'{e:.2f}' for e in errors]} samples, variances {variances(kalman)}")
             assert semidefinite
             assert all(abs(error) <= 8 for error in errors)
 
