@@ -210,3 +210,29 @@ RESET_BUS_RUN = $(SIM_EXE) sim --threads 1 --build-threads 1 -DFUNCTIONAL -DUNIT
 	-v $(CELL_MODELS)/primitives.v -v $(CELL_MODELS)/sky130_fd_sc_hd.v $(foreach model,$(SRAM_MODELS),-v $(model))
 reset_bus_random = --two-state=random:$(1) --two-state-module $(DESIGN)
 reset_bus_gate_run = $(SIM_EXE) sim $(RESET_PHASE_MODELS) -sdf $(1):reset_bus_tb.dut=$(2) -tchk_report $(3)
+
+# Compare the filter with the reference model over random runs, and show the comparison failing on
+# an expectation that is off by one.
+.PHONY: kalman-unit kalman-unit-cases
+KALMAN_UNIT_DIR = $(abspath $(BUILD))/kalman_unit
+KALMAN_UNIT_RUNS ?= 20000
+KALMAN_UNIT_SEED ?= 1
+KALMAN_UNIT_FILES = rtl/twtt_pkg.sv rtl/kalman_adder.sv rtl/kalman_mac.sv rtl/kalman_divider.sv rtl/kalman_ring.sv rtl/kalman.sv \
+	tests/kalman_unit/kalman_unit_tb.sv
+kalman_unit_run = mkdir -p $(KALMAN_UNIT_DIR) && \
+	/usr/bin/python3 -m tests.kalman_unit.generate $(abspath $(KALMAN_UNIT_DIR))/$(1).txt $(KALMAN_UNIT_RUNS) $(KALMAN_UNIT_SEED) $(2) && \
+	printf '%s\n' $(abspath $(KALMAN_UNIT_FILES)) > $(KALMAN_UNIT_DIR)/files.f && \
+	cd $(KALMAN_UNIT_DIR) && $(SIM_EXE) sim --threads 1 --build-threads 2 -f files.f --top kalman_unit_tb --seed 1 \
+	  +runs=$(1).txt > $(1).log 2>&1; echo "simulator exit status $$?" >> $(KALMAN_UNIT_DIR)/$(1).log; \
+	grep -E "^kalman-unit: (run|[0-9]+ runs compared|longest)" $(KALMAN_UNIT_DIR)/$(1).log | head -8
+
+kalman-unit:
+	@$(call kalman_unit_run,runs)
+	@grep -q "^simulator exit status 0" $(KALMAN_UNIT_DIR)/runs.log && grep -q "^BENCH PASS" $(KALMAN_UNIT_DIR)/runs.log \
+	  && echo "KALMAN UNIT PASS" || { echo "KALMAN UNIT FAIL"; exit 1; }
+
+kalman-unit-cases:
+	@$(call kalman_unit_run,corrupt,1000)
+	@if grep -q "^BENCH FAIL" $(KALMAN_UNIT_DIR)/corrupt.log && grep -q "run 1000 .*KF_P_OO" $(KALMAN_UNIT_DIR)/corrupt.log; then \
+	  echo "kalman-unit-cases: the expectation off by one in run 1000 is reported, as it must be"; \
+	else echo "kalman-unit-cases: FAIL: the expectation off by one was not reported"; exit 1; fi
