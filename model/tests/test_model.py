@@ -580,3 +580,38 @@ def test_covariance_stays_positive_semidefinite():
     finally:
         Filter.update = original
     assert not skipped
+
+
+def test_filter_follows_exact_arithmetic():
+    # The same update sequence in rationals, without rounding, loading or saturation.
+    from fractions import Fraction
+
+    def exact_update(kalman, row, noise, innovation):
+        h = dict(zip(STATES, row))
+        g = {i: sum(h[j] * kalman.covariance(i, j) for j in STATES) for i in STATES}
+        s = sum(h[i] * g[i] for i in STATES) + (noise << EXTRA)
+        for i in STATES:
+            kalman.x[i] = kalman.x[i] + Fraction(g[i]) / s * innovation
+        for a, b in kalman.p:
+            kalman.p[(a, b)] = kalman.p[(a, b)] - Fraction(g[a] * g[b]) / s
+
+    original = Filter.update
+    worst = 0
+    try:
+        for noise in (1, 4, 0x100, 0x4000):
+            for p0 in (1 << 16, 1 << 24, 0x7FFF_FFFF):
+                for q in (0, 1):
+                    fixed, _, _ = noise_free_run(p0, noise, q, 5)
+                    Filter.update = exact_update
+                    exact, _, _ = noise_free_run(p0, noise, q, 5)
+                    Filter.update = original
+                    difference = max(abs(a - b) for a, b in zip(fixed, exact))
+                    worst = max(worst, difference)
+                    print(f"KF_R {noise:#x}, KF_P0 {p0:#x}, Q {q}: fixed {[f'{e:.2f}' for e in fixed]}, "
+                          f"exact {[f'{float(e):.2f}' for e in exact]} samples")
+                    assert difference <= 5
+                    if max(abs(error) for error in exact) <= 4:
+                        assert all(abs(error) <= 8 for error in fixed)
+    finally:
+        Filter.update = original
+    print(f"largest difference from exact arithmetic: {worst:.2f} samples")
