@@ -1333,9 +1333,97 @@ after the reading above and are kept here, since they touch clock gates.
        that it clears.
      - ``make reset-bus-gate`` (reported, not judged)
 
+Release 2.2
+-----------
+
+A fifth fresh reader, given only the statement of work and the plan at commit
+9d5903a, read the plan's changed parts of release 2.2: the Filter arithmetic
+section (the covariance with 8 fraction bits below the registers' LSB, the
+residual and the Joseph form with the loaded variances, the formats, the
+multiply-accumulate unit and the divider, the scaled time update, LOAD and the
+Timing paragraph with the budget table that uses it) and the Code slew
+paragraph's slews across a stop of ranging. The reader wrote an integer model
+of the section's steps and ran 12,000 sequences of 60 runs and 12,000 of 200
+runs with register values from their extremes, and 700,000 single updates from
+near-singular matrices. It found no P that was not positive semidefinite below
+the saturation limit, no negative variance and no S of 0 or below with
+register values of 0 or more, and found the stated widths, the divider's range
+check and the cycle counts to hold. Not read: the RTL, the model, the tests and
+the other documents.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - id
+     - severity
+     - failing case
+     - what was done
+     - covered by
+   * - RS29
+     - medium
+     - ``KF_P0``, ``KF_Q_*`` and ``KF_R_*`` are 32 bits signed and nothing
+       clamps them. With ``KF_R_LB`` of 0xFF80_0000 and the default
+       ``KF_P0``, one loopback update leaves ``KF_P_HH`` at 0xFF00_0000
+       (-256 sample^2), against "the variances never become negative".
+     - The plan states the positive semidefinite argument for register
+       values of 0 or more, and the interface gives the three registers'
+       range as 0 or more and says that a negative value is not clamped. The
+       RTL is not changed: a negative variance or noise is outside the
+       filter's function.
+     - reading
+   * - RS30
+     - medium
+     - A slew queued for the epoch start at which lb_adc_en ends ranging
+       (the first epoch after a calibration epoch whose CAL_EN was cleared)
+       meets both "a slew running when ranging goes off ends with it" and
+       "a slew not yet started waits".
+     - The plan says that a slew, like the replicas, starts only at an epoch
+       start at which ranging is on in that cycle, with lb_adc_en as it
+       stands in cycle 0, so such a slew waits and runs whole at the restart.
+       The RTL does so.
+     - ``make slew-filter`` (run ``slew_restart``)
+   * - RS31
+     - low
+     - "After you turn ranging on again you must write the slews again" can
+       double a slew that was kept across the stop, when the rewrite comes
+       after the epoch start at which the replicas start.
+     - The plan tells you to write the slews again before that epoch start,
+       where a write replaces a kept slew, and says that a later write adds
+       to it.
+     - reading
+   * - RS32
+     - low
+     - With a negative P_ii near -2^39 and a large Q_i, the serial
+       multiplier's limit changes the time update's result, against "the
+       limit changes no result".
+     - The plan states the claim for P_ii and Q_i of 0 or more (RS29).
+     - reading
+   * - RS33
+     - low
+     - A gap within 2,047 epochs of a multiple of 2^32 (about 5 days) leaves
+       the ring's entries valid, and a pair can match a prediction that old.
+     - Not changed in the RTL. The plan states it beside the gap's modulo
+       and tells you to write LOAD after ranging has been off for days.
+     - reading
+   * - RS34
+     - low
+     - The 6 inner LSBs added to each variance are 1.5 x 2^-22 sample^2, not
+       2^-22 as stated.
+     - The plan gives 6 x 2^-24 sample^2, 2.3% of one ``KF_R_*`` LSB.
+     - reading
+   * - RS35
+     - low
+     - The discriminator's "about 800 cycles" at 48 taps and N = 16 disagrees
+       with its own budget rows, which give 868.
+     - The plan says about 870 cycles.
+     - reading
+
 Not yet reviewed
 ----------------
 
 The trunk and the strap-end supply pins of release 1.1, and the flow changes
 of release 1.2, were read in the round of releases 1.3 and 1.4. The changes
-that answer rows RS19 and RS21 were read with release 2.1.
+that answer rows RS19 and RS21 were read with release 2.1. The RTL, the tests and
+the layout of release 2.2 were not read by a fresh reader, only the plan's
+changed parts.

@@ -406,17 +406,17 @@ registers read back what was written, except where noted.
      - KF_Q_OFFSET, KF_Q_RANGE, KF_Q_HW
      - RW
      - 0
-     - process noise of one epoch, in the covariance format; a filter run adds it once for every epoch since the previous run (or since the run that applied a LOAD)
+     - process noise of one epoch, in the covariance format, 0 or more; a filter run adds it once for every epoch since the previous run (or since the run that applied a LOAD)
    * - 0x0F0 to 0x0F8
      - KF_R_RX, KF_R_LB, KF_R_PARTNER
      - RW
      - 0x0001_0000
-     - measurement noise, in the covariance format
+     - measurement noise, in the covariance format, 0 or more
    * - 0x0FC
      - KF_P0
      - RW
      - 0x0100_0000
-     - initial variance of each state on LOAD
+     - initial variance of each state on LOAD, 0 or more; a negative KF_P0, KF_Q_* or KF_R_* is not clamped and can make a variance negative
    * - 0x100 + 4s
      - RX_SLOT[s], s = 0 to 15
      - RO

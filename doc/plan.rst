@@ -848,10 +848,13 @@ while ranging is on (``CTRL.RX_EN``, ``CTRL.CAL_EN`` or lb_adc_en, the
 condition that opens the ranging gate), whatever the epoch's channel, so the
 partner's code phase keeps advancing through calibration epochs. While ranging
 is off both are held in their reset state. They start at the first epoch start
-at which ranging is on, so the first epoch after a start has a replica phase of
-0, and they return to the reset state in the cycle after ranging goes off. A
-hold loses the replica's position, and with it every slew that has run, so
-after you turn ranging on again you must write the slews again.
+at which ranging is on in that cycle (with lb_adc_en as it stands in cycle 0),
+so the first epoch after a start has a replica phase of 0, and they return to
+the reset state in the cycle after ranging goes off. A hold loses the
+replica's position, and with it every slew that has run. After you turn
+ranging on again, write the slews again before the epoch start at which the
+replicas start. Such a write replaces a slew kept from before the stop, while
+a later write adds to it.
 
 - The NCO is a 32-bit fraction with an 11-bit chip count (0 to 2,045). Each
   cycle it adds the channel's rate word (default 0x4000_0000, a quarter chip a
@@ -877,7 +880,10 @@ replica by exactly k samples: from the next epoch start the NCO holds still for
 k cycles. To advance the replica by j samples, write 8,184 - j. A write during
 a slew replaces any slew not yet started. A slew written while the replicas are
 held, or not yet started when ranging goes off, waits for the epoch start at
-which they start, and runs from there. A slew that is running when ranging goes
+which they start, and runs from there. A slew starts only at an epoch start at
+which ranging is on, so one queued for the epoch start at which ranging goes
+off (the first after a calibration epoch that ends ranging, for example) waits
+too. A slew that is running when ranging goes
 off ends with it.
 
 Move flag. Each channel has a move flag. It is set in every cycle in which the
@@ -1337,7 +1343,7 @@ It reads the four table entries first and then the history, tap by tap with the
 block's epochs inside, one read a cycle. A tap shifted outside the bank is read
 all the same and counts as zero. P[k] is kept only for the running maximum and
 its two neighbours, so the sum needs no array. The measurement is the exact
-difference taken modulo 2^32. At 48 taps and N = 16 a run takes about 800
+difference taken modulo 2^32. At 48 taps and N = 16 a run takes about 870
 cycles from ``done`` to ``meas_valid``, and the result outputs hold their
 values until the next run starts. A block that completes while a run is busy
 is dropped and reported as ``meas_none``, which at one dump an epoch does not
@@ -1599,8 +1605,10 @@ In steady ranging every epoch end starts a run and g is 1. The filter does not
 run after an idle epoch, and the next run's g counts the idle epochs too. The
 terms g Q_i of one run all have the sign of Q_i, so satp(P_ii + 2^8 g Q_i)
 equals g one-epoch time updates in a row, and the filter's result does not
-depend on which epochs ran. A gap of 2^32 epochs or more (about 5 days) is counted modulo
-2^32.
+depend on which epochs ran. A gap of 2^32 epochs or more (about 5 days) is
+counted modulo 2^32, so after such a gap the ring's entries can stay valid and
+a pair can match a prediction that old. After ranging has been off for days,
+write LOAD before you turn it on again.
 
 Measurement update. For a row h with elements in {-1, 0, 1}, noise R and
 innovation nu, the filter computes every value from x and P as they stand
@@ -1626,11 +1634,13 @@ error. Each term K_a g_b + K_b d_a is off by less than 2 inner LSBs (two
 roundings, and the rounding of d times a gain below 2). By Gershgorin's
 theorem the six errors move an eigenvalue of P by less than 6, which the 6
 added to each variance covers. P therefore stays positive semidefinite from a
-load or reset to every later update, as long as no variance reaches the
-saturation limit, and S stays at least 2^8 R, so a positive ``KF_R_*`` never
-makes an update end at step 2. The variances never become negative. The 6
-inner LSBs are 2^-22 sample^2 an update, far below any ``KF_R_*`` of 1 or
-more.
+load or reset to every later update, as long as ``KF_P0``, ``KF_Q_*`` and
+``KF_R_*`` are 0 or more and no variance reaches the saturation limit, and S
+stays at least 2^8 R, so a positive ``KF_R_*`` never makes an update end at
+step 2. The variances then never become negative. The filter does not clamp
+a negative register value, which is outside its range and can make a variance
+negative. The 6 inner LSBs are 6 x 2^-24 sample^2 an update, 2.3% of one
+``KF_R_*`` LSB.
 
 The multiply-accumulate unit forms each 18 x 44-bit product exactly in 62
 bits, rounds it once with rnd and saturates only the sum, with sat for the
@@ -1646,9 +1656,9 @@ of d + 1,047,552 + 2,095,104 x 2^13, which is positive and below 2^35 for
 every d the filter can form, divided by 2,095,104. It forms both the wrapped
 innovation and the wrapped prediction that step 3 stores.
 The time update forms g Q_i in a serial multiplier, one bit of g a cycle from
-the top, and limits the partial product to -2^32 .. 2^32 - 1. The limit changes
-no result, because a term of that size, times 2^8, saturates the sum whatever
-P_ii holds.
+the top, and limits the partial product to -2^32 .. 2^32 - 1. With P_ii and
+Q_i of 0 or more the limit changes no result, because a term of that size,
+times 2^8, saturates the sum.
 With g of 0 or 1 the multiplier takes the last bit only.
 
 Prediction ring. The ring holds the 32 most recent predictions, each with a
