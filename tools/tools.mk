@@ -236,3 +236,44 @@ kalman-unit-cases:
 	@if grep -q "^BENCH FAIL" $(KALMAN_UNIT_DIR)/corrupt.log && grep -q "run 1000 .*KF_P_OO" $(KALMAN_UNIT_DIR)/corrupt.log; then \
 	  echo "kalman-unit-cases: the expectation off by one in run 1000 is reported, as it must be"; \
 	else echo "kalman-unit-cases: FAIL: the expectation off by one was not reported"; exit 1; fi
+
+# Slew restart, filter variance and load gap runs at the ports (tb/slew_filter_tb.sv), with the design
+# at 32 taps, and at 64 for the slew run. Each run's log stays in $(SLEW_FILTER_DIR)/runs. The SRAM
+# models are copies with VERBOSE cleared, because the kit's models print a line for every access.
+.PHONY: slew-filter
+SLEW_FILTER_DIR ?= $(abspath $(BUILD))/slew_filter
+SLEW_FILTER_RTL ?= $(RTL_FILES)
+SLEW_FILTER_BENCH = tb/twtt_tb_pkg.sv tb/adc_source.sv tb/ahb_master.sv tb/slew_filter_tb.sv
+SLEW_FILTER_RUNS ?= slew_restart:32 filter_p0:32 load_gap:32 slew_restart:64
+SLEW_FILTER_JOBS ?= 4
+SLEW_FILTER_TIMEOUT := 300
+
+slew-filter:
+	@rm -rf $(SLEW_FILTER_DIR)/runs
+	@mkdir -p $(SLEW_FILTER_DIR)/models $(SLEW_FILTER_DIR)/runs
+	@for name in $(SRAM_NAMES); do \
+	  sed 's/parameter VERBOSE = 1/parameter VERBOSE = 0/' $(SRAM_DIR)/verilog/$$name.v > $(SLEW_FILTER_DIR)/models/$$name.v; \
+	done
+	@printf '%s\n' $(abspath $(SLEW_FILTER_RTL) $(SLEW_FILTER_BENCH)) > $(SLEW_FILTER_DIR)/files.f
+	@echo "slew-filter: $(words $(SLEW_FILTER_RUNS)) runs, $(SLEW_FILTER_JOBS) at a time"
+	@started=$$(date +%s); \
+	printf '%s\n' $(subst :, ,$(SLEW_FILTER_RUNS)) | xargs -P $(SLEW_FILTER_JOBS) -n 2 sh -c '\
+	  test=$$0; taps=$$1; log=$(SLEW_FILTER_DIR)/runs/$$test.taps$$taps.log; began=$$(date +%s); \
+	  mkdir -p $(SLEW_FILTER_DIR)/work/$$test.taps$$taps; cd $(SLEW_FILTER_DIR)/work/$$test.taps$$taps; \
+	  timeout $(SLEW_FILTER_TIMEOUT) $(SIM_EXE) sim --threads 1 --build-threads 2 -DFUNCTIONAL -DUNIT_DELAY= \
+	    -v $(CELL_MODELS)/primitives.v -v $(CELL_MODELS)/sky130_fd_sc_hd.v \
+	    $(foreach name,$(SRAM_NAMES),-v $(SLEW_FILTER_DIR)/models/$(name).v) \
+	    -f $(SLEW_FILTER_DIR)/files.f --top slew_filter_tb -G NUM_TAPS=$$taps --seed 1 \
+	    +test=$$test +period_ns=$(CORE_PERIOD_NS) > $$log 2>&1; \
+	  echo "simulator exit status $$? after $$(( $$(date +%s) - began )) s" >> $$log'; \
+	status=0; \
+	for run in $(SLEW_FILTER_RUNS); do \
+	  test=$${run%%:*}; taps=$${run#*:}; log=$(SLEW_FILTER_DIR)/runs/$$test.taps$$taps.log; \
+	  verdict=$$(grep -E "^BENCH (PASS|FAIL)$$" $$log | tail -1); \
+	  echo "slew-filter: $$test at $$taps taps: $${verdict:-no verdict, the run did not finish}; $$(grep -h "^simulator exit status" $$log || echo "not run")"; \
+	  grep -m4 "ERROR" $$log | sed 's/^/  /'; \
+	  { [ "$$verdict" = "BENCH PASS" ] && ! grep -q "^BENCH FAIL" $$log && grep -q "^simulator exit status 0 " $$log; } || status=1; \
+	done; \
+	echo "slew-filter: $$(( $$(date +%s) - started )) s of runs"; \
+	if [ $$status -eq 0 ]; then echo "SLEW FILTER PASS"; else echo "SLEW FILTER FAIL"; fi; \
+	exit $$status
