@@ -543,7 +543,7 @@ spares:
 	  $(VIEW_EXE) -exit -no_init scripts/spare_report.tcl > $(CHECKS)/spares.log 2>&1; \
 	status=$$?; grep -v -E "^\[|^(OpenROAD|Features|This program|Components) |^spares: reading" $(CHECKS)/spares.log; exit $$status
 
-own-checks: spares unloaded-cells lane-spread clock-tree gated-share idle-power sram-slew sram-edges scan-shift xcheck gate-probe boundary-model reset-phase review-reset-pin-paths review-macro-gate-reach reset-bus reset-bus-gate
+own-checks: spares unloaded-cells lane-spread clock-tree gated-share idle-power sram-slew sram-edges scan-shift xcheck gate-probe boundary-model reset-phase review-reset-pin-paths review-macro-gate-reach reset-bus reset-bus-gate slew-filter kalman-unit
 
 # Report the worst path of each path group, setup at ss and hold at ff, in each mode, for the run records.
 # the free-clock gates whose enables take the gate reset
