@@ -237,13 +237,20 @@ foreach row [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getB
     lappend stacks [list [$box xMin] [$box xMax] [$box yMin] [$box yMax] [list [expr {([$box xMin] + [$box xMax]) / 2}]]]
   }
 }
+# Space them so that the channel's far corners, beside the axis, stay within reach too.
 foreach stack $stacks {
   lassign $stack x_low x_high y_low y_high centres
   set centres [lsort -integer $centres]
   set axis [lindex $centres [expr {[llength $centres] / 2}]]
   set length [expr {$y_high - $y_low}]
-  set count [expr {int(ceil(double($length) / (2 * $reach)))}]
-  puts [format "Spares: channel at x %.1f um, %.0f um long, %d clusters" [expr {double($axis) / $dbu}] [expr {double($length) / $dbu}] $count]
+  set half_width [expr {double(max($axis - $x_low, $x_high - $axis))}]
+  if {$half_width >= $reach} {
+    utl::error FLW 942 [format "channel at x %.1f um is wider than twice the reach" [expr {double($axis) / $dbu}]]
+  }
+  set along [expr {sqrt(double($reach) * $reach - $half_width * $half_width)}]
+  set count [expr {int(ceil(double($length) / (2 * $along)))}]
+  puts [format "Spares: channel at x %.1f um, %.0f um long, %.0f um from its axis to the far side, %d clusters" \
+    [expr {double($axis) / $dbu}] [expr {double($length) / $dbu}] [expr {$half_width / $dbu}] $count]
   for {set index 0} {$index < $count} {incr index} {
     place_cluster $axis [expr {int($y_low + double($length) * (2 * $index + 1) / (2 * $count))}]
   }
