@@ -1758,8 +1758,8 @@ Floorplan
 The outline is 1.5:1, wider than tall. Starting utilization is the standard-cell
 area of the synthesized netlist, scan flops and taps included, over the core
 area that the macros and their halos leave free, and is 45%. The six macros
-take most of the core: 1.52 mm2 against about 0.40 mm2 of cells, which gives a
-core of about 1,960 by 1,310 um.
+take most of the core: 1.52 mm2 against about 0.45 mm2 of cells, which gives a
+core of 1,995 by 1,311 um in release 2.2.
 
 ::
 
@@ -1868,20 +1868,24 @@ selects need a two-input gate, an AND-OR term, a multiplexer or an inverter.
 
 A cluster takes 162.6 um2. Every standard cell should have a cluster within
 110 um, so that an ECO's new wires stay a small share of a net's load. The
-band's rows, those
-wider than twice that reach, span 1,975 by 481 um. A grid of 3 rows of 14
-clusters over it gives cells of 141 by 160 um, whose half-diagonal (106.6 um)
-is the farthest a band cell can be from a cluster. Each of the four channels
-beside the macros is about 408 um long and takes two clusters, evenly spaced
-along its middle. One more cluster sits 20 um inside the core above
-core_clk's pin, beside the trunk's head, for a fix to the clock root.
+band's rows, those wider than twice that reach, span 1,995 by 495 um. A grid
+of 3 rows of 14 clusters over it gives cells of 142.5 by 165 um, whose
+half-diagonal (109.0 um) is the farthest a band cell can be from a cluster's
+target. Each of the four channels beside the macros is about 408 um long, and
+its clusters sit evenly along its middle, spaced so that the channel's far
+corners stay within reach too. The two west channels, 20 um wide, take two
+clusters each, and the two east channels, 88 um wide, take three. One more
+cluster sits 20 um inside the core above core_clk's pin, beside the trunk's
+head, for a fix to the clock root.
 
-The 51 clusters take 8,295 um2, which is 1.96% of the netlist's standard-cell
-area at placement. The floorplan reserves 2.0% of the synthesized
-standard-cell area for them, at scan size, before it sizes the core at 45%
-utilization. With the reserve the die is 2,005.42 by 1,336.92 um
-(2,681,145 um2) against 1,998.06 by 1,336.92 um in release 1.2, within the
-goal of 2,690,000 um2.
+The 53 clusters take 8,621 um2, which is 1.69% of the netlist's standard-cell
+area at placement. The farthest cell lies 109.8 um from its nearest cluster's
+centre (``make spares``, run 52). The floorplan reserves 2.0% of the
+synthesized standard-cell area for them, at scan size, before it sizes the
+core at 45% utilization. With the reserve the die is 2,025.20 by 1,350.52 um
+(2,735,070 um2). That is over the goal of 2,690,000 um2, which the outline of
+the frozen RTL set at 45%, because release 2.2's filter adds 5.5% to the
+standard-cell area.
 
 flow/spares.tcl places the clusters before global placement, by querying the
 rows, the fixed cells and the capture fences, and fixes them there. Every
@@ -1896,10 +1900,10 @@ cluster, cell, place and state (free, or used by an ECO with its nets), checks
 that every free spare has its inputs tied and its outputs open, and measures
 the distance from each standard cell to its nearest cluster.
 
-Release 2.0 uses no spare. Releases 1.4 and 1.5 were metal-only ECOs that
-took 21 of them, for the upper gates' test enables and for the gate reset;
-release 2.0 has both in its RTL and is laid out afresh, so every cluster is
-free again and no cell drives nothing.
+Release 2.2 uses no spare. Releases 1.4 and 1.5 were metal-only ECOs that
+took 21 of them, for the upper gates' test enables and for the gate reset.
+Every later release has both in its RTL and is laid out afresh, so every
+cluster is free and no cell drives nothing.
 
 Slew after rerouting
 ~~~~~~~~~~~~~~~~~~~~
