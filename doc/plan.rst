@@ -1883,7 +1883,7 @@ area at placement. The farthest cell lies 109.8 um from its nearest cluster's
 centre (``make spares``, run 52). The floorplan reserves 2.0% of the
 synthesized standard-cell area for them, at scan size, before it sizes the
 core at 45% utilization. With the reserve the die is 2,025.20 by 1,350.52 um
-(2,735,070 um2). That is over the goal of 2,690,000 um2, which the outline of
+(2,735,073 um2). That is over the goal of 2,690,000 um2, which the outline of
 the frozen RTL set at 45%, because release 2.2's filter adds 5.5% to the
 standard-cell area.
 
