@@ -74,6 +74,10 @@ expect_miss reset_pin_paths_gates "FAIL u_core_rst.srst_n.* to u_ranging_gate" r
 expect_pass reset_phase_cases "its short pulse and wide window overlays and its one-stage assertion netlist" reset-phase-cases
 # The reset tests at the ports pass only if each wrong expectation is reported.
 expect_pass reset_bus_cases "its four wrong expectations" reset-bus-cases
+expect_miss slew_filter "slew_restart: trial [0-9]+: RX_REP 0x000000" slew-filter SLEW_FILTER_RUNS=slew_restart:32 \
+  SLEW_FILTER_RTL='$(filter-out rtl/code_replica.sv,$(RTL_FILES)) tests/cases/slew_filter/code_replica_live_start.sv'
+# The filter's comparison with the model passes only if the expectation off by one is reported.
+expect_pass kalman_unit_cases "its expectation off by one" kalman-unit-cases
 expect_miss boundary_model "^(core_outputs|ahb_outputs) +max .*MISS" boundary-model \
   BOUNDARY_PAIRS_FILE=tests/cases/boundary_model/ss_against_ff.txt
 expect_miss reset_stage2 "FAIL: sync_prove not proved" formal-reset-stage2 FORMAL_JOBS=2 \
@@ -94,6 +98,8 @@ expect_pass gated_share "the routed design" gated-share
 expect_pass scan_shift "the routed design" scan-shift
 expect_pass xcheck "the RTL" xcheck
 expect_pass reset_bus "the RTL" reset-bus
+expect_pass slew_filter "the RTL" slew-filter
+expect_pass kalman_unit "the RTL" kalman-unit
 expect_pass idle_power "the routed design" idle-power
 expect_pass power_breakdown "the routed design" power-breakdown
 expect_pass sram_slew "the routed design" sram-slew
