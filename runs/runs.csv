@@ -50,3 +50,7 @@ run,record,stage,num_taps,wns_core_clk_ns,tns_ns,hold_ns,overflow_tracks,drc,cel
 49,27_release.rst,signoff,32,,,,,,,31376,
 50,27_release.rst,signoff,32,1.015,0.000,0.102,,0,487990,31376,
 51,27_release.rst,signoff,32,1.140,0.000,0.083,,0,491406,31376,40672
+52,28_release.rst,signoff,32,1.049,0.000,0.117,,0,518106,35185,46023
+53,28_release.rst,route,32,0.217,0.000,0.166,,,,35191,
+54,28_release.rst,route,32,0.047,0.000,0.165,,,,33882,
+55,28_release.rst,route,32,0.656,0.000,0.168,,,,32558,
