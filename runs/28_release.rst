@@ -6,8 +6,8 @@ from commit 010f87e. It is a functional revision of release 2.1 (run 51). It
 mends three faults that release 2.1 shows at its ports and corrects one
 comment. Every change goes into one new layout, followed by sign-off. The
 floorplan script sizes the die for 45% starting utilization as before, and the
-filter's larger netlist makes it 2.1% larger than the outline goal that the
-frozen RTL set, so release 2.2 is not signed off (see `Outline`_). No tag
+filter's larger netlist makes it 2.1% larger than release 2.1's and 1.7% over
+the outline goal that the frozen RTL set, so release 2.2 is not signed off (see `Outline`_). No tag
 marks the release.
 
 Faults and fixes
