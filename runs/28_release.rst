@@ -267,7 +267,18 @@ xcheck, gate probe, boundary model (6.5 ps at worst), reset phase (2,450
 trials), reset pin paths (5.340 to 5.407 ns), macro gate reach, reset bus in
 RTL and at gate level with SDF, the slew, filter and load gap runs, and the
 filter unit against the model. ``make capture-faults`` detected 128 of 128
-faults and ``make review-stopped-clock-reset`` passed 24 of 24 trials.
+faults and ``make review-stopped-clock-reset`` passed 24 of 24 trials. ``make
+check-scripts`` passed 46 of 46, among them the slew restart run on its bad
+input and the filter comparison's expectation off by one. The scan shift and
+capture fault bad inputs were given run 52's chain lengths first, since each
+stands for one chain one flop short.
+
+A clean clone of commit 1232988, with an empty build folder and an empty
+HOME, rebuilt run 52's routed DEF byte for byte. There ``make signoff`` ran
+sign-off, which gave SIGNOFF OPEN (29 checks passed, record 20 of 20, the die
+goal open), and the own checks, which all passed with the same figures, and
+then failed as it must while sign-off does not pass (56 minutes, beside a
+``make check-scripts`` run). ``signoff lock`` passes.
 
 What was not checked
 --------------------
