@@ -278,7 +278,8 @@ HOME, rebuilt run 52's routed DEF byte for byte. There ``make signoff`` ran
 sign-off, which gave SIGNOFF OPEN (29 checks passed, record 20 of 20, the die
 goal open), and the own checks, which all passed with the same figures, and
 then failed as it must while sign-off does not pass (56 minutes, beside a
-``make check-scripts`` run). ``signoff lock`` passes.
+``make check-scripts`` run). ``signoff lock`` passes. ``.ci/run`` passed its
+7 steps in 8 minutes on a clean clone of 162acbc, with an empty HOME.
 
 What was not checked
 --------------------
