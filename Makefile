@@ -15,6 +15,10 @@ SYNTH_CLOCK_GATE_EXCEPT ?= u_regs u_epoch
 # and drives them without a buffer level of its own, which keeps core_clk insertion within its limit
 # with the inferred gates nested behind the ranging gate.
 SYNTH_CLOCK_GATE_MAX_BITS ?= 8
+# Let every enable be weighed for a gate, however few bits share it. Left to the cost estimate, synthesis
+# of release 2.2 dropped the gates of the front end's 164 epoch-start register bits, which then took
+# every edge of the ranging clock.
+SYNTH_CLOCK_GATE_MIN_BITS ?= 1
 RTL_DIR ?= rtl
 RTL_FILES ?= $(RTL_DIR)/twtt_pkg.sv $(sort $(filter-out $(RTL_DIR)/twtt_pkg.sv,$(wildcard $(RTL_DIR)/*.sv)))
 
@@ -78,7 +82,7 @@ SYNTH_NETLIST := $(SYNTH_DIR)/$(DESIGN).v
 SYNTH_INPUTS = $(RTL_FILES) constraints/func.sdc flow/synth.sdc tools/synth.tcl $(SRAM_VIEWS)
 
 $(STAMPS)/synth.sum: FORCE $(SRAM_VIEWS)
-	$(call stamp,$(SYNTH_INPUTS),echo NUM_TAPS=$(NUM_TAPS) SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_CLOCK_GATING=$(SYNTH_CLOCK_GATING) SYNTH_CLOCK_GATE=$(SYNTH_CLOCK_GATE) SYNTH_CLOCK_GATE_EXCEPT="$(SYNTH_CLOCK_GATE_EXCEPT)" SYNTH_CLOCK_GATE_MAX_BITS=$(SYNTH_CLOCK_GATE_MAX_BITS))
+	$(call stamp,$(SYNTH_INPUTS),echo NUM_TAPS=$(NUM_TAPS) SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_CLOCK_GATING=$(SYNTH_CLOCK_GATING) SYNTH_CLOCK_GATE=$(SYNTH_CLOCK_GATE) SYNTH_CLOCK_GATE_EXCEPT="$(SYNTH_CLOCK_GATE_EXCEPT)" SYNTH_CLOCK_GATE_MAX_BITS=$(SYNTH_CLOCK_GATE_MAX_BITS) SYNTH_CLOCK_GATE_MIN_BITS=$(SYNTH_CLOCK_GATE_MIN_BITS))
 
 $(SYNTH_NETLIST): $(STAMPS)/synth.sum
 	@mkdir -p $(@D)
@@ -87,7 +91,7 @@ $(SYNTH_NETLIST): $(STAMPS)/synth.sum
 	  SYNTH_LIBS="$(CELL_LIBS)/sky130_fd_sc_hd__ss_100C_1v60.lib $(filter %.lib,$(SRAM_VIEWS))" \
 	  SYNTH_TECH_LEF=$(PLATFORM_DIR)/lef/sky130_fd_sc_hd.tlef \
 	  SYNTH_LEFS="$(PLATFORM_DIR)/lef/sky130_fd_sc_hd_merged.lef $(filter %.lef,$(SRAM_VIEWS))" \
-	  SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_CLOCK_GATING=$(SYNTH_CLOCK_GATING) SYNTH_CLOCK_GATE=$(SYNTH_CLOCK_GATE) SYNTH_CLOCK_GATE_EXCEPT="$(SYNTH_CLOCK_GATE_EXCEPT)" SYNTH_CLOCK_GATE_MAX_BITS=$(SYNTH_CLOCK_GATE_MAX_BITS) \
+	  SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_CLOCK_GATING=$(SYNTH_CLOCK_GATING) SYNTH_CLOCK_GATE=$(SYNTH_CLOCK_GATE) SYNTH_CLOCK_GATE_EXCEPT="$(SYNTH_CLOCK_GATE_EXCEPT)" SYNTH_CLOCK_GATE_MAX_BITS=$(SYNTH_CLOCK_GATE_MAX_BITS) SYNTH_CLOCK_GATE_MIN_BITS=$(SYNTH_CLOCK_GATE_MIN_BITS) \
 	  SYNTH_SDC=$(abspath flow/synth.sdc) FUNC_SDC=$(abspath constraints/func.sdc) \
 	  SYNTH_REPORTS=$(abspath $(@D)) SYNTH_NETLIST=$(abspath $@).new SYNTH_STAGES=$(abspath $(@D))/stages \
 	  $(SYNTH_RUN) > $(SYNTH_LOG_NAME) 2>&1 || { tail -30 $(SYNTH_LOG_NAME); exit 1; }
