@@ -34,7 +34,7 @@ set_tie_cells -high {sky130_fd_sc_hd__conb_1 HI} -low {sky130_fd_sc_hd__conb_1 L
 # Turn register enables into latch-based clock gates. Their test enable is tied low here and moved
 # to scan_en when the scan flops are swapped in.
 if {$::env(SYNTH_CLOCK_GATING)} {
-  set gating [list -cells $::env(SYNTH_CLOCK_GATE) -max_bits $::env(SYNTH_CLOCK_GATE_MAX_BITS)]
+  set gating [list -cells $::env(SYNTH_CLOCK_GATE) -min_bits $::env(SYNTH_CLOCK_GATE_MIN_BITS) -max_bits $::env(SYNTH_CLOCK_GATE_MAX_BITS)]
   if {$::env(SYNTH_CLOCK_GATE_EXCEPT) ne ""} {
     lappend gating -except $::env(SYNTH_CLOCK_GATE_EXCEPT)
   }
