@@ -173,9 +173,6 @@ module kalman
   logic [41:0] column_r;
   logic [41:0] column_h;
   logic [43:0] variance;
-  logic [41:0] residual_o;
-  logic [41:0] residual_r;
-  logic [41:0] residual_h;
   logic [20:0] innovation;
   logic        variance_positive;
   logic [5:0]  row;
@@ -807,18 +804,24 @@ module kalman
   always_ff @(posedge clk) begin
     if (sum_valid && (sum_result_dest == SUM_COLUMN_O)) begin
       column_o <= sum_result[41:0];
+    end else if (mac_valid && (mac_result_dest == ACC_D_O)) begin
+      column_o <= mac_result;
     end
   end
 
   always_ff @(posedge clk) begin
     if (sum_valid && (sum_result_dest == SUM_COLUMN_R)) begin
       column_r <= sum_result[41:0];
+    end else if (mac_valid && (mac_result_dest == ACC_D_R)) begin
+      column_r <= mac_result;
     end
   end
 
   always_ff @(posedge clk) begin
     if (sum_valid && (sum_result_dest == SUM_COLUMN_H)) begin
       column_h <= sum_result[41:0];
+    end else if (mac_valid && (mac_result_dest == ACC_D_H)) begin
+      column_h <= mac_result;
     end
   end
 
@@ -865,7 +868,9 @@ module kalman
   // pick each product of the gain
   // With d = g - S K, each term K_a g_b + K_b d_a (a before b) is the update's share of
   // K g' + g K' - S K K', the Joseph form, which keeps P positive semidefinite whatever the
-  // gain's rounding. The residual d_b comes first, so that the variance's second term can use it.
+  // gain's rounding. The residual d_a comes first, so that the variance's second term can use it.
+  // d_a replaces g_a in its column register. Its result lands three cycles after its issue, one
+  // cycle after the issue of K_a g_a, the last product that reads g_a.
   assign product = step - 3'd2;
 
   always_comb begin
@@ -923,7 +928,7 @@ module kalman
             mac_dest = ACC_P_RH;
           end
           default: begin
-            mac_multiplicand = {{2{residual_o[41]}}, residual_o};
+            mac_multiplicand = {{2{column_o[41]}}, column_o};
             mac_dest = ACC_P_OH;
           end
         endcase
@@ -935,11 +940,11 @@ module kalman
             mac_dest = ACC_P_OH;
           end
           2'd1: begin
-            mac_multiplicand = {{2{residual_o[41]}}, residual_o};
+            mac_multiplicand = {{2{column_o[41]}}, column_o};
             mac_dest = ACC_P_OR;
           end
           default: begin
-            mac_multiplicand = {{2{residual_r[41]}}, residual_r};
+            mac_multiplicand = {{2{column_r[41]}}, column_r};
             mac_dest = ACC_P_RH;
           end
         endcase
@@ -949,15 +954,15 @@ module kalman
         mac_loading = 1'b1;
         case (index)
           2'd0: begin
-            mac_multiplicand = {{2{residual_o[41]}}, residual_o};
+            mac_multiplicand = {{2{column_o[41]}}, column_o};
             mac_dest = ACC_P_OO;
           end
           2'd1: begin
-            mac_multiplicand = {{2{residual_r[41]}}, residual_r};
+            mac_multiplicand = {{2{column_r[41]}}, column_r};
             mac_dest = ACC_P_RR;
           end
           default: begin
-            mac_multiplicand = {{2{residual_h[41]}}, residual_h};
+            mac_multiplicand = {{2{column_h[41]}}, column_h};
             mac_dest = ACC_P_HH;
           end
         endcase
@@ -1039,25 +1044,6 @@ module kalman
   assign p_or = cov_or[39:8];
   assign p_oh = cov_oh[39:8];
   assign p_rh = cov_rh[39:8];
-
-  // keep the residuals of the gains
-  always_ff @(posedge clk) begin
-    if (mac_valid && (mac_result_dest == ACC_D_O)) begin
-      residual_o <= mac_result;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (mac_valid && (mac_result_dest == ACC_D_R)) begin
-      residual_r <= mac_result;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (mac_valid && (mac_result_dest == ACC_D_H)) begin
-      residual_h <= mac_result;
-    end
-  end
 
   // update the diagonal
   always_ff @(posedge clk or negedge rst_n) begin
