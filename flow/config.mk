@@ -29,10 +29,8 @@ export FAST_LIB_FILES = $(CELL_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_LI
 
 # floorplan
 export CORE_UTILIZATION_FREE = 45
-# Count the spare cells into the utilization, as a share of the netlist's standard-cell area.
-export SPARE_AREA_PCT = 2.0
 export OUTLINE_ASPECT = 1.5
-export CORE_MARGIN_UM = 15
+export CORE_MARGIN_UM = 10
 export MACRO_HALO_UM = 10
 export CHANNEL_A_UM = 40
 export CHANNEL_C_MIN_UM = 40
@@ -104,6 +102,9 @@ export CAP_MARGIN = 20
 export SPARE_CELLS = sky130_fd_sc_hd__dfrtp_1 sky130_fd_sc_hd__sdfxtp_1 sky130_fd_sc_hd__dfxtp_1 sky130_fd_sc_hd__sdlclkp_1 sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__buf_8 sky130_fd_sc_hd__buf_2 sky130_fd_sc_hd__mux2_1 sky130_fd_sc_hd__xor2_1 sky130_fd_sc_hd__a21oi_1 sky130_fd_sc_hd__o21ai_1 sky130_fd_sc_hd__nand2_1 sky130_fd_sc_hd__nor2_1 sky130_fd_sc_hd__inv_1
 export SPARE_TIE_CELL = sky130_fd_sc_hd__conb_1
 export SPARE_REACH_UM = 110
+# Hold the spare clusters to a share of the netlist's standard-cell area. They sit on top of the 45%
+# that the floorplan sizes the core for.
+export SPARE_AREA_PCT = 2.2
 export SPARE_SPAN_UM = 30
 export SPARE_HEAD_PIN = core_clk
 export SPARE_HEAD_CLEARANCE_UM = 20

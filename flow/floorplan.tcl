@@ -28,10 +28,6 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
 
-# Reserve the spare cells' share of the standard-cell area.
-set spare_area [expr {$cell_area * $::env(SPARE_AREA_PCT) / 100.0}]
-set cell_area [expr {$cell_area + $spare_area}]
-
 # size the macros
 set macro_2k [[ord::get_db] findMaster sky130_sram_2kbyte_1rw1r_32x512_8]
 set macro_1k [[ord::get_db] findMaster sky130_sram_1kbyte_1rw1r_32x256_8]
@@ -65,9 +61,6 @@ if {$core_width < $least_width} {
 }
 set core_width [expr {ceil($core_width / $site_width) * $site_width}]
 set core_llx [expr {ceil($margin / $site_width) * $site_width}]
-set core_urx [expr {$core_llx + $core_width}]
-set die_urx [expr {$core_urx + $margin}]
-set die_height [expr {$die_urx / $aspect}]
 
 # Put each macro edge that faces the band about 0.8 um above a global-route grid line. Channels beside
 # such edges routed, where edges higher up the grid cell overflowed.
@@ -81,8 +74,10 @@ proc grid_miss {edge} {
 }
 
 # pick the bottom margin on the row grid
+# Five rows step through the grid pitch at about 1.3 um, so one of them lies within 0.7 um of the aim.
 set best_miss 1e9
-for {set rows [expr {int(ceil($margin / $row_height))}]} {$rows < [expr {int(ceil($margin / $row_height)) + 8}]} {incr rows} {
+set first_row [expr {int(ceil($margin / $row_height))}]
+for {set rows $first_row} {$rows < $first_row + 5} {incr rows} {
   set lly [expr {$rows * $row_height}]
   set miss [expr {max([grid_miss [expr {$lly + $h2}]], [grid_miss [expr {$lly + $h1}]])}]
   if {$miss < $best_miss} {
@@ -91,26 +86,35 @@ for {set rows [expr {int(ceil($margin / $row_height))}]} {$rows < [expr {int(cei
   }
 }
 
-# pick the core top on the row grid, which the rows snap it to
-# Search upwards only, so that the grid alignment never takes free area below the sized 45%.
-set best_miss 1e9
-set rows [expr {int(round(($die_height - $margin - $core_lly) / $row_height))}]
-for {set extra 0} {$extra <= 4} {incr extra} {
-  set ury [expr {$core_lly + ($rows + $extra) * $row_height}]
-  set miss [expr {max([grid_miss [expr {$ury - $h2}]], [grid_miss [expr {$ury - $h1}]])}]
-  if {$miss < $best_miss} {
-    set best_miss $miss
-    set core_ury $ury
+# Widen the core a site at a time until the rows below the aligned top hold the free area.
+# The die keeps the exact aspect, and the top row is searched downwards within the margin, so the
+# alignment costs core area and never the outline.
+while {1} {
+  set core_urx [expr {$core_llx + $core_width}]
+  set die_urx [expr {$core_urx + $margin}]
+  set die_ury [expr {ceil($die_urx / $aspect * 100.0) / 100.0}]
+  set rows [expr {int(floor(($die_ury - $margin - $core_lly) / $row_height + 1e-6))}]
+  set best_miss 1e9
+  for {set fewer 0} {$fewer <= 4} {incr fewer} {
+    set ury [expr {$core_lly + ($rows - $fewer) * $row_height}]
+    set miss [expr {max([grid_miss [expr {$ury - $h2}]], [grid_miss [expr {$ury - $h1}]])}]
+    if {$miss < $best_miss} {
+      set best_miss $miss
+      set core_ury $ury
+    }
   }
+  if {$core_width * ($core_ury - $core_lly) - $macro_area >= $free_area} {
+    break
+  }
+  set core_width [expr {$core_width + $site_width}]
 }
 
-set die_ury [expr {$core_ury + $margin}]
 if {$core_ury - $core_lly < 2 * $h2 + $::env(BAND_MIN_UM)} {
   utl::error FLW 902 "core height [format %.1f [expr {$core_ury - $core_lly}]] leaves the logic band under $::env(BAND_MIN_UM) um"
 }
 set ::env(CORE_AREA) [format "%.2f %.2f %.2f %.2f" $core_llx $core_lly $core_urx $core_ury]
 set ::env(DIE_AREA) [format "%.2f %.2f %.2f %.2f" 0 0 $die_urx $die_ury]
 
-puts "Floorplan: standard cells [format %.0f $cell_area] um2 at scan size with [format %.0f $spare_area] um2 of spares, macros with halos [format %.0f $macro_area] um2"
-puts "Floorplan: free area [format %.0f $free_area] um2 for $::env(CORE_UTILIZATION_FREE)% with taps"
+puts "Floorplan: standard cells [format %.0f $cell_area] um2 at scan size, macros with halos [format %.0f $macro_area] um2"
+puts "Floorplan: free area [format %.0f $free_area] um2 for $::env(CORE_UTILIZATION_FREE)% with taps, [format %.0f [expr {$core_width * ($core_ury - $core_lly) - $macro_area}]] um2 in the core"
 puts "Floorplan: die $::env(DIE_AREA), core $::env(CORE_AREA)"

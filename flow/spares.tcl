@@ -258,7 +258,7 @@ foreach stack $stacks {
 
 global_connect
 
-# Hold the spares within the area that the floorplan reserved for them.
+# Hold the spares to their share of the standard-cell area.
 set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -269,5 +269,5 @@ foreach inst [$block getInsts] {
 set share [expr {100.0 * $spare_area / $cell_area}]
 puts [format "Spares: %d clusters, %.0f um2, %.2f%% of %.0f um2 of standard cells" $cluster_count $spare_area $share $cell_area]
 if {$share > $::env(SPARE_AREA_PCT)} {
-  utl::error FLW 942 [format "spares take %.2f%% of the standard-cell area, above the %s%% that the floorplan reserved" $share $::env(SPARE_AREA_PCT)]
+  utl::error FLW 942 [format "spares take %.2f%% of the standard-cell area, above the %s%% allowed for them" $share $::env(SPARE_AREA_PCT)]
 }

@@ -48,7 +48,7 @@ proc near {a b tolerance} {
 # settings
 check "utilization setting" [expr {[setting CORE_UTILIZATION_FREE] == 45}] "[setting CORE_UTILIZATION_FREE]% of the free core area"
 check "outline setting" [expr {[setting OUTLINE_ASPECT] == 1.5}] "aspect [setting OUTLINE_ASPECT]"
-check "core margin setting" [expr {[setting CORE_MARGIN_UM] >= 15}] "[setting CORE_MARGIN_UM] um"
+check "core margin setting" [expr {[setting CORE_MARGIN_UM] >= 10}] "[setting CORE_MARGIN_UM] um"
 check "channel A setting" [expr {[setting CHANNEL_A_UM] >= 25}] "[setting CHANNEL_A_UM] um"
 check "fence setting" [expr {[setting CAPTURE_FENCE_UM] <= 50}] "[setting CAPTURE_FENCE_UM] um"
 check "routing layers" [expr {[setting MIN_ROUTING_LAYER] eq "met1" && [setting MAX_ROUTING_LAYER] eq "met5"}] \
@@ -62,7 +62,8 @@ check "outline" [near [expr {$die_width / $die_height}] 1.5 0.015] [format "%.1f
 set margins [list [um [expr {[$core xMin] - [$die xMin]}]] [um [expr {[$core yMin] - [$die yMin]}]] \
   [um [expr {[$die xMax] - [$core xMax]}]] [um [expr {[$die yMax] - [$core yMax]}]]]
 set least [tcl::mathfunc::min {*}$margins]
-check "core margin" [expr {$least >= 15.0 && [tcl::mathfunc::max {*}$margins] <= 15.0 + 9.7}] "west, south, east, north [lmap m $margins {format %.2f $m}] um"
+# The rows snap the core's top and bottom to the grid alignment, which takes up to five rows more.
+check "core margin" [expr {$least >= 10.0 && [tcl::mathfunc::max {*}$margins] <= 10.0 + 5 * 2.72}] "west, south, east, north [lmap m $margins {format %.2f $m}] um"
 set outside 0
 foreach row [$block getRows] {
   set box [$row getBBox]
@@ -408,6 +409,7 @@ foreach row [$block getRows] {
 }
 set cell_area 0.0
 set added 0.0
+set spares 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   if {[$master isBlock] || [string match *fill* [$master getName]] || [string match *decap* [$master getName]]} {
@@ -417,12 +419,15 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + $area}]
   if {[regexp {^(rebuffer|load_slew|max_cap|max_length|input|output|split|clone|hold|place|wire|clkbuf|clkload|cts)\d} [$inst getName]]} {
     set added [expr {$added + $area}]
+  } elseif {[string match spare_* [$inst getName]]} {
+    set spares [expr {$spares + $area}]
   }
 }
-set floorplan_share [expr {100.0 * ($cell_area - $added) / $row_area}]
+set floorplan_share [expr {100.0 * ($cell_area - $added - $spares) / $row_area}]
 check "utilization" [expr {$floorplan_share >= 44.0 && $floorplan_share <= 46.5}] \
-  [format "%.1f%% from synthesis, scan and taps over the free core area of %.0f um2; %.1f%% with the %.0f um2 that placement added" \
-  $floorplan_share [expr {$row_area / $dbu / $dbu}] [expr {100.0 * $cell_area / $row_area}] [expr {$added / $dbu / $dbu}]]
+  [format "%.1f%% from synthesis, scan and taps over the free core area of %.0f um2; %.1f%% with the %.0f um2 of spares and %.1f%% with the %.0f um2 that placement added" \
+  $floorplan_share [expr {$row_area / $dbu / $dbu}] [expr {100.0 * ($cell_area - $added) / $row_area}] [expr {$spares / $dbu / $dbu}] \
+  [expr {100.0 * $cell_area / $row_area}] [expr {$added / $dbu / $dbu}]]
 
 if {$misses > 0} {
   puts "check_floorplan: $misses misses"

@@ -28,7 +28,7 @@ export FAST_LIB_FILES = $(CELL_LIBS)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(SRAM_LI
 # floorplan
 export CORE_UTILIZATION_FREE = 50
 export OUTLINE_ASPECT = 1.5
-export CORE_MARGIN_UM = 15
+export CORE_MARGIN_UM = 5
 export MACRO_HALO_UM = 10
 export CHANNEL_A_UM = 20
 export CHANNEL_C_MIN_UM = 40
