@@ -584,7 +584,11 @@ of the macro clock is derived in `History controller`_.
 
 Inferred gates. Synthesis turns register enables into gates (sdlclkp) in every
 unit, behind the ranging gate as well as on the free clock, with at most eight
-register bits behind one gate. Global placement weights the net from each
+register bits behind one gate. Every enable is weighed for a gate, however few
+bits share it, because the synthesizer's own cost estimate can leave whole
+groups ungated, such as the front end's epoch-start registers, which then take
+every edge of the ranging clock.
+Global placement weights the net from each
 inferred gate to its registers, so that a gate lies among its registers and
 drives them with no buffer of its own. A gate of sixteen bits, or one whose
 registers were spread, needed one more buffer level, which two gate levels
@@ -1533,7 +1537,7 @@ below the registers' LSB, so that its rounding stays far below the smallest
      - 44 bits signed, exact, below 2^43
      - inner covariance format
    * - residual d = g - rnd(S K)
-     - 42 bits signed
+     - 42 bits signed, in g's register once K g has been issued
      - inner covariance format
    * - gain K
      - 18 bits signed, 16 fraction bits, -(2^17 - 1) to 2^17 - 1
@@ -1758,8 +1762,21 @@ Floorplan
 The outline is 1.5:1, wider than tall. Starting utilization is the standard-cell
 area of the synthesized netlist, scan flops and taps included, over the core
 area that the macros and their halos leave free, and is 45%. The six macros
-take most of the core: 1.52 mm2 against about 0.45 mm2 of cells, which gives a
-core of 1,995 by 1,311 um in release 2.2.
+take most of the core: 1.52 mm2 against about 0.44 mm2 of cells, which gives a
+die of 2,001.80 by 1,334.54 um (2,671,502 um2) in release 2.3, within the
+outline goal of 2,690,000 um2.
+
+flow/floorplan.tcl derives the outline from the netlist. It sums the standard
+cells at scan size, reserves one 0.46 um tap every 28 um of row, and solves for
+the core width that gives the die its aspect with the margins included. The
+macro edges that face the band are then put about 0.8 um above a global-route
+grid line: the bottom row is picked from the first five rows beyond the margin,
+and the top row from the last five below it, so the die stays exactly 1.5:1.
+Because the alignment takes rows, the core is widened a site at a time until
+the rows between the aligned edges hold the netlist at 45%. The spare clusters
+are not part of the netlist and sit on top of the 45% (about 0.8% of the free
+area). ``make check-floorplan`` measures the placed rows: 45.6% from
+synthesis, scan and taps on run 56, and 46.4% with the spares.
 
 ::
 
@@ -1776,8 +1793,10 @@ core of 1,995 by 1,311 um in release 2.2.
    west: ADC pins and lb_adc_en            south: core_clk, scan
 
 Both macro rows sit flush with the core edges, with their port 0 pins facing the
-logic band. The core sits 15 um inside the die, and that margin holds no rows,
-so pins that face outward can still be wired. The west history macros are
+logic band. The core sits at least 10 um inside the die, and that margin
+holds no rows, so pins that face outward can still be wired. Those are the
+port 1 ties of every macro and the control pins at a row's end, a few wires
+per macro edge, for which 10 um gives about 14 met2 and 10 met3 tracks. The west history macros are
 mirrored to face channel A, at least 25 um wide, because port 0's control pins
 lie on the macro's left edge. The band carries the data west to east. Each
 capture unit is fenced within 50 um of its pins. core_clk enters through the
@@ -1868,24 +1887,22 @@ selects need a two-input gate, an AND-OR term, a multiplexer or an inverter.
 
 A cluster takes 162.6 um2. Every standard cell should have a cluster within
 110 um, so that an ECO's new wires stay a small share of a net's load. The
-band's rows, those wider than twice that reach, span 1,995 by 495 um. A grid
-of 3 rows of 14 clusters over it gives cells of 142.5 by 165 um, whose
-half-diagonal (109.0 um) is the farthest a band cell can be from a cluster's
+band's rows, those wider than twice that reach, span 1,982 by 495 um. A grid
+of 3 rows of 14 clusters over it gives cells of 141.6 by 165 um, whose
+half-diagonal (108.7 um) is the farthest a band cell can be from a cluster's
 target. Each of the four channels beside the macros is about 408 um long, and
 its clusters sit evenly along its middle, spaced so that the channel's far
-corners stay within reach too. The two west channels, 20 um wide, take two
-clusters each, and the two east channels, 88 um wide, take three. One more
+corners stay within reach too. The two west channels, 20 um wide, and the two
+east channels, 76 um wide, take two clusters each. One more
 cluster sits 20 um inside the core above core_clk's pin, beside the trunk's
 head, for a fix to the clock root.
 
-The 53 clusters take 8,621 um2, which is 1.69% of the netlist's standard-cell
-area at placement. The farthest cell lies 109.8 um from its nearest cluster's
-centre (``make spares``, run 52). The floorplan reserves 2.0% of the
-synthesized standard-cell area for them, at scan size, before it sizes the
-core at 45% utilization. With the reserve the die is 2,025.20 by 1,350.52 um
-(2,735,073 um2). That is over the goal of 2,690,000 um2, which the outline of
-the frozen RTL set at 45%, because release 2.2's filter adds 5.5% to the
-standard-cell area.
+The 51 clusters take 8,295 um2, which is 1.66% of the netlist's standard-cell
+area at placement. The farthest cell lies 109.5 um from its nearest cluster's
+centre (``make spares``, run 56). The clusters sit on top of the 45% that
+the floorplan sizes the core for, and flow/spares.tcl stops the flow if they
+take more than 2.2% of the standard-cell area at placement. The count follows
+the channels' shape, and 51 to 56 clusters have been seen.
 
 flow/spares.tcl places the clusters before global placement, by querying the
 rows, the fixed cells and the capture fences, and fixes them there. Every
@@ -1900,7 +1917,7 @@ cluster, cell, place and state (free, or used by an ECO with its nets), checks
 that every free spare has its inputs tied and its outputs open, and measures
 the distance from each standard cell to its nearest cluster.
 
-Release 2.2 uses no spare. Releases 1.4 and 1.5 were metal-only ECOs that
+Release 2.3 uses no spare. Releases 1.4 and 1.5 were metal-only ECOs that
 took 21 of them, for the upper gates' test enables and for the gate reset.
 Every later release has both in its RTL and is laid out afresh, so every
 cluster is free and no cell drives nothing.
