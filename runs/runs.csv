@@ -54,3 +54,7 @@ run,record,stage,num_taps,wns_core_clk_ns,tns_ns,hold_ns,overflow_tracks,drc,cel
 53,28_release.rst,route,32,0.217,0.000,0.166,,,,35191,
 54,28_release.rst,route,32,0.047,0.000,0.165,,,,33882,
 55,28_release.rst,route,32,0.656,0.000,0.168,,,,32558,
+56,29_release.rst,signoff,32,0.975,0.000,0.082,,0,507722,33156,43119
+57,29_release.rst,place,32,,,,,,,34536,
+58,29_release.rst,place,32,,,,,,,34536,
+59,29_release.rst,route,32,0.465,0.000,0.167,,,,34536,
