@@ -1795,8 +1795,10 @@ synthesis, scan and taps on run 56, and 46.4% with the spares.
 Both macro rows sit flush with the core edges, with their port 0 pins facing the
 logic band. The core sits at least 10 um inside the die, and that margin
 holds no rows, so pins that face outward can still be wired. Those are the
-port 1 ties of every macro and the control pins at a row's end, a few wires
-per macro edge, for which 10 um gives about 14 met2 and 10 met3 tracks. The west history macros are
+port 1 ties of every macro and the control pins at a row's end. The block's
+pin nets use the margin too: on run 56, 92 nets run more than 2 um along it,
+most of them AHB and ADC pin nets. 10 um gives 21 met2 and 14 met3 tracks
+along each edge, and run 56 routes there with no DRC fault. The west history macros are
 mirrored to face channel A, at least 25 um wide, because port 0's control pins
 lie on the macro's left edge. The band carries the data west to east. Each
 capture unit is fenced within 50 um of its pins. core_clk enters through the

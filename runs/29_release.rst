@@ -157,7 +157,10 @@ fits the goal (a model of the script gives 2,696,402 um2 at 5 um). Without the
 reserve, 15 and 12 um give 2,736,018 and 2,724,847 um2, and 10 um gives
 2,682,851 um2. The margin holds no rows, and the macro pins that face outwards
 (port 1 ties and the control pins at a row's end) are routed through it on
-run 56 with no DRC, antenna or open-pin fault.
+run 56 with no DRC, antenna or open-pin fault. The pin nets use it too: in run
+56's final DEF, 92 nets run more than 2 um along the margin (a count of the
+routed segments outside the core box, made for this record and not kept as a
+check), most of them AHB and ADC pin nets.
 
 Run 56:
 
