@@ -74,7 +74,8 @@ proc grid_miss {edge} {
 }
 
 # pick the bottom margin on the row grid
-# Five rows step through the grid pitch at about 1.3 um, so one of them lies within 0.7 um of the aim.
+# Five rows step through the grid pitch at about 1.3 um. The pick takes the worse of the two macro heights'
+# misses, which can exceed 1 um.
 set best_miss 1e9
 set first_row [expr {int(ceil($margin / $row_height))}]
 for {set rows $first_row} {$rows < $first_row + 5} {incr rows} {

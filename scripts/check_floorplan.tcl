@@ -425,7 +425,7 @@ foreach inst [$block getInsts] {
 }
 set floorplan_share [expr {100.0 * ($cell_area - $added - $spares) / $row_area}]
 check "utilization" [expr {$floorplan_share >= 44.0 && $floorplan_share <= 46.5}] \
-  [format "%.1f%% from synthesis, scan and taps over the free core area of %.0f um2; %.1f%% with the %.0f um2 of spares and %.1f%% with the %.0f um2 that placement added" \
+  [format "%.1f%% from synthesis, scan and taps, at their placed sizes, over the free core area of %.0f um2; %.1f%% with the %.0f um2 of spares and %.1f%% with the %.0f um2 that placement added" \
   $floorplan_share [expr {$row_area / $dbu / $dbu}] [expr {100.0 * ($cell_area - $added) / $row_area}] [expr {$spares / $dbu / $dbu}] \
   [expr {100.0 * $cell_area / $row_area}] [expr {$added / $dbu / $dbu}]]
 
