@@ -76,9 +76,11 @@ First round
      - The west history macros faced their port 0 control pins, clk0 among
        them, into the core boundary, and every macro's port 1 ties faced it
        too.
-     - The core sits 15 um inside the die with no rows in the margin, and the
-       west history macros are mirrored to face channel A (at least 25 um).
-     - floorplan check in CI; routed design
+     - The core sits at least 10 um inside the die (15 um until release 2.2)
+       with no rows in the margin, and the west history macros are mirrored
+       to face channel A (at least 25 um).
+     - floorplan check in CI; routed design (run 56: no DRC, LVS or antenna
+       fault, no open macro pin)
    * - DR8
      - medium
      - An asynchronous reset reaching an SRAM address register before its chip
@@ -1419,6 +1421,109 @@ the other documents.
      - The plan says about 870 cycles.
      - reading
 
+Release 2.3
+-----------
+
+A sixth fresh reader, given the statement of work and the repository at
+commit f6293c9, read release 2.3's changes: the filter's residual kept in its
+column register (the whole sequencing of the filter, its multiply-accumulate
+unit and adder), the least set size of inferred gates, the new floorplan
+sizing, the floorplan check and the documents' statements on them, against
+the run logs of run 56. The reader ran the filter unit of release 2.3 beside
+release 2.2's, every port compared in every cycle, over the unit's own random
+runs and over runs with aborted updates (4,383 aborts), core resets at random
+cycles (1,291 inside a run) and back-to-back starts, with a monitor of which
+value each column register held when it was read: no difference from release
+2.2 and no wrong read, while a deliberate swap of the residual's and K_a g_a's
+slots was caught. Not read: the rest of the plan and of this review, the ring,
+the view libraries and the unchanged parts of the integration notes. Not run:
+synthesis, layout, sign-off, gate-level or scan simulation and equivalence.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - id
+     - severity
+     - failing case
+     - what was done
+     - covered by
+   * - RV1
+     - medium
+     - The die crosses the goal when the cells at scan size grow 0.94% past
+       release 2.3's, and because an aligned top row comes only every fifth
+       row, the sized utilization steps between about 43.8% and 45% with the
+       netlist's size, while the floorplan check's band starts at 44.0%.
+     - The plan and the run record state the headroom and the steps. The
+       script is not changed in this release: run 56 sits at 45.0% sized and
+       passes the check.
+     - reading; ``make check-floorplan``
+   * - RV2
+     - medium
+     - Row DR7 still gave a 15 um core margin.
+     - Row DR7 gives the 10 um margin and run 56's routing.
+     - reading
+   * - RV3
+     - low
+     - 2,001.80 by 1,334.54 um is 2,671,482 um2, not 2,671,502, and run 58's
+       die is 2,689,605 um2.
+     - Corrected in the README, the plan, the integration notes and the run
+       record.
+     - sign-off's die_area_um2
+   * - RV4
+     - low
+     - The run record's dies at 15, 12 and 10 um margins came from no model of
+       the committed script.
+     - The record gives the figures of a model that reproduces run 56's die,
+       for release 2.3's netlist.
+     - reading
+   * - RV5
+     - low
+     - The 45.6% placed utilization was put down to port buffers and ties;
+       it is repair's upsizing of cells that keep their names (45.1% at
+       synthesized sizes).
+     - The record and the plan say so, and the check's line says that it
+       counts placed sizes.
+     - ``make check-floorplan``
+   * - RV6
+     - low
+     - The margin's track count mixed the routing directions and was not
+       derived from what runs there.
+     - The plan derives it from the AHB pins' overhang over channel C, per
+       layer and edge, with run 56's busiest cross-section.
+     - reading
+   * - RV7
+     - low
+     - The row alignment misses by up to 1.18 um on run 56, not within
+       0.7 um.
+     - The script's comment and the plan give the misses.
+     - reading
+   * - RV8
+     - low
+     - The filter unit's comparison never ran aborted updates, a reset inside
+       a run or back-to-back runs, the orders on which the residual's sharing
+       of the column register rests.
+     - See the release record of 2.3.
+     - ``make kalman-unit``
+   * - RV9
+     - low
+     - The README's spare target of 1 to 2% disagreed with the flow's cap of
+       2.2%.
+     - The README gives both, each with the area it is counted on.
+     - reading
+   * - RV10
+     - low
+     - The integration notes said that synthesis gates every enable group;
+       81 bits in small sets stay ungated.
+     - Corrected.
+     - reading
+   * - RV11
+     - low
+     - The plan's clock tree paragraph gave release 2.2's pin and band
+       coordinates.
+     - It gives run 56's.
+     - reading
+
 Not yet reviewed
 ----------------
 
@@ -1426,4 +1531,6 @@ The trunk and the strap-end supply pins of release 1.1, and the flow changes
 of release 1.2, were read in the round of releases 1.3 and 1.4. The changes
 that answer rows RS19 and RS21 were read with release 2.1. The RTL, the tests and
 the layout of release 2.2 were not read by a fresh reader, only the plan's
-changed parts.
+changed parts. Of release 2.3 the RTL change, the flow changes and the
+documents' statements on them were read (above); the layout itself was not
+reviewed beyond its logs.

@@ -47,7 +47,7 @@ copied to the drawing datatype. No figure here comes from the GDS.
 Outline and pins
 ----------------
 
-The die is 2,001.80 by 1,334.54 um (2,671,502 um2, aspect 1.500), with its
+The die is 2,001.80 by 1,334.54 um (2,671,482 um2, aspect 1.500), with its
 origin at the lower left corner (``FOREIGN twtt 0 0``). The core lies at least
 10 um inside the die edges (10.12 um on the west, 10.88 um on the south,
 10.00 um on the east and 12.62 um on the north edge). That margin holds no
@@ -116,9 +116,10 @@ Release 2.3 against release 2.2
 Release 2.3 is an all-layer revision of release 2.2, synthesized, placed and
 routed again from the start. Its RTL keeps each gain's residual of the filter
 in the gain's column register, in place of three registers of its own, and the
-arithmetic and the cycle counts are unchanged. Synthesis gates every enable
-group again. Release 2.2 had left the front end's epoch-start registers without
-their inferred gates, so they took every edge of the ranging clock, and the
+arithmetic and the cycle counts are unchanged. Synthesis gates the front
+end's epoch-start registers again (81 register bits in small sets stay without
+a gate of their own). Release 2.2 had left those registers without their
+inferred gates, so they took every edge of the ranging clock, and the
 new gates lower the power at full load. The ports, the registers and the
 cycle timing at the ports are as in release 2.2.
 
@@ -177,7 +178,7 @@ The block's constraints are unchanged, and so are the budgets, the clocks, the
 supply pair, the grid's pitches and the scan protocol. The hand-off SDC files,
 which name the netlist's pins, were written again from them.
 
-The die of 2,671,502 um2 is within the outline goal of 2,690,000 um2 that the
+The die of 2,671,482 um2 is within the outline goal of 2,690,000 um2 that the
 frozen RTL set, which release 2.2 missed. Sign-off passes on run 56, so
 release 2.3 is signed off. The figures that you need at the chip top compare
 as follows:
@@ -190,7 +191,7 @@ as follows:
      - release 2.3 (run 56)
    * - die
      - 2,735,073 um2
-     - 2,671,502 um2
+     - 2,671,482 um2
    * - pin shift from release 2.2
      -
      - west -10.88 um (loopback port and lb_adc_en) or -16.32 um (receive

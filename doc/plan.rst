@@ -608,8 +608,8 @@ Clock tree. core_clk has a trunk designed from the floorplan, and the tree
 builder builds only rx_fclk, lb_fclk and hclk. The insertion limit is 3.5 ns at
 ss_100C_1v60 with the 5% late derate. The trunk aims at 3.0 ns and 0.4 ns of
 skew, which keeps 0.5 ns of the limit for the chip top's own tree. core_clk
-enters at the south edge at x = 725 um, and the logic band lies between the
-macro rows, from y = 441 to 905 um, 1,957 um wide. Every register sees six
+enters at the south edge at x = 719.67 um on run 56, and the logic band lies
+between the macro rows, from y = 427.42 to 905.38 um, 1,981.68 um wide. Every register sees six
 levels between the pin and its clock pin, or seven behind a gate with a buffer
 of its own (below). Before the trunk is built, each clock gate that drives
 its registers straight is moved to the centre of those registers, since sign-off
@@ -1763,20 +1763,28 @@ The outline is 1.5:1, wider than tall. Starting utilization is the standard-cell
 area of the synthesized netlist, scan flops and taps included, over the core
 area that the macros and their halos leave free, and is 45%. The six macros
 take most of the core: 1.52 mm2 against about 0.44 mm2 of cells, which gives a
-die of 2,001.80 by 1,334.54 um (2,671,502 um2) in release 2.3, within the
+die of 2,001.80 by 1,334.54 um (2,671,482 um2) in release 2.3, within the
 outline goal of 2,690,000 um2.
 
 flow/floorplan.tcl derives the outline from the netlist. It sums the standard
 cells at scan size, reserves one 0.46 um tap every 28 um of row, and solves for
 the core width that gives the die its aspect with the margins included. The
-macro edges that face the band are then put about 0.8 um above a global-route
+macro edges that face the band are then put near 0.8 um above a global-route
 grid line: the bottom row is picked from the first five rows beyond the margin,
-and the top row from the last five below it, so the die stays exactly 1.5:1.
-Because the alignment takes rows, the core is widened a site at a time until
-the rows between the aligned edges hold the netlist at 45%. The spare clusters
-are not part of the netlist and sit on top of the 45% (about 0.8% of the free
-area). ``make check-floorplan`` measures the placed rows: 45.6% from
-synthesis, scan and taps on run 56, and 46.4% with the spares.
+and the top row from the last five below it, each by the worse of the two macro
+heights' misses (1.18 and 0.98 um on run 56), so the die stays 1.5:1 to the
+0.01 um grid. Because the alignment takes rows, the core is widened a site at a
+time until the rows between the aligned edges hold the netlist at 45%. An
+aligned top row comes only every fifth row, so where the top row jumps by five
+rows the free area jumps with it, and for some netlist sizes the sized
+utilization falls to about 43.8%. The spare clusters are not part of the
+netlist and sit on top of the 45% (about 0.8% of the free area). ``make
+check-floorplan`` measures the placed rows, with cells at their placed sizes:
+45.6% on run 56 (about 45.1% at synthesized sizes), and 46.4% with the spares.
+
+The goal leaves little room. By a model of flow/floorplan.tcl, release 2.3's
+die crosses 2,690,000 um2 when the standard cells at scan size reach about
+440,900 um2, 0.94% more than release 2.3's 436,773 um2 (about 157 scan flops).
 
 ::
 
@@ -1797,8 +1805,13 @@ logic band. The core sits at least 10 um inside the die, and that margin
 holds no rows, so pins that face outward can still be wired. Those are the
 port 1 ties of every macro and the control pins at a row's end. The block's
 pin nets use the margin too: on run 56, 92 nets run more than 2 um along it,
-most of them AHB and ADC pin nets. 10 um gives 21 met2 and 14 met3 tracks
-along each edge, and run 56 routes there with no DRC fault. The west history macros are
+most of them AHB and ADC pin nets. The 93 AHB pins span 127 um over channel
+C's 96 um, so about 15 um of them on each side lie over u_tab_rx and
+u_hist_lb1, and their nets jog along the north margin to the channel. There
+the horizontal layers (met1 and met3) carry them, 14 met3 tracks in 10 um, and
+the busiest cross-section on run 56 holds 11 met3 and 5 met1 wires. Along the
+west and east edges met2 and met4 carry the wires, 21 met2 tracks in 10 um.
+Run 56 routes the margin with no DRC fault. The west history macros are
 mirrored to face channel A, at least 25 um wide, because port 0's control pins
 lie on the macro's left edge. The band carries the data west to east. Each
 capture unit is fenced within 50 um of its pins. core_clk enters through the

@@ -6,7 +6,7 @@ from commit a98ff5a. It keeps release 2.2's function at the ports and takes
 back the area and power that release 2.2 added without serving its mends.
 Run 52, release 2.2's layout, was over the locked die goal (2,735,073 against
 2,690,000 um2) and over release 1.5's full-load power (17.556 against
-17.259 mW). Run 56 is 2,671,502 um2 and 16.348 mW, and sign-off passes. No
+17.259 mW). Run 56 is 2,671,482 um2 and 16.348 mW, and sign-off passes. No
 tag marks the release.
 
 Where release 2.2's cells came from
@@ -139,8 +139,8 @@ at margins of 8, 7 and 6 um gave:
        reserve
    * - 58
      - 7 um
-     - 2,003.40 by 1,342.52 um, 2,689,585 um2, 1.492:1
-     - within the goal by 415 um2; stopped at placement like run 57
+     - 2,003.40 by 1,342.52 um, 2,689,605 um2, 1.492:1
+     - within the goal by 395 um2; stopped at placement like run 57
    * - 59
      - 6 um
      - 2,001.02 by 1,341.52 um, 2,684,408 um2, 1.492:1
@@ -152,10 +152,14 @@ the top row from the five below the margin, and widens the core a site at a
 time until the rows between the aligned edges hold the netlist at 45%. That
 is the plan's starting utilization: the synthesized netlist, scan flops and
 taps, over the free core area. The spares are not part of the netlist and go
-on top of it. Sized so with the spare reserve in, no margin of 5 um or more
-fits the goal (a model of the script gives 2,696,402 um2 at 5 um). Without the
-reserve, 15 and 12 um give 2,736,018 and 2,724,847 um2, and 10 um gives
-2,682,851 um2. The margin holds no rows, and the macro pins that face outwards
+on top of it. A model of the new script in Python, which gives run 56's die
+exactly, sizes release 2.3's netlist (436,773 um2) as follows. With the 2.0%
+spare reserve in the sizing, margins of 10, 6 and 5 um give 2,712,152,
+2,691,538 and 2,685,159 um2, so only 5 um or less fits. Without the reserve,
+15 and 12 um give 2,736,782 and 2,723,735 um2, and 10 um gives 2,671,482 um2.
+The die crosses the goal at about 440,900 um2 of cells, 0.94% above this
+netlist, and an aligned top row comes only every fifth row, so the sized
+utilization steps between about 43.8% and 45% with the netlist's size. The margin holds no rows, and the macro pins that face outwards
 (port 1 ties and the control pins at a row's end) are routed through it on
 run 56 with no DRC, antenna or open-pin fault. The pin nets use it too: in run
 56's final DEF, 92 nets run more than 2 um along the margin (a count of the
@@ -172,8 +176,9 @@ Run 56:
     PASS  core margin: west, south, east, north 10.12 10.88 10.00 12.62 um
     PASS  utilization: 45.6% from synthesis, scan and taps over the free core area of 1005529 um2; 46.4% with the 8295 um2 of spares and 49.5% with the 30464 um2 that placement added
 
-The placed rows count port buffers and ties that the floorplan's sum does
-not, which gives 45.6% where the script sized 45.0%. The 51 spare clusters
+The check counts cells at their placed sizes, and repair's upsizing of cells
+that keep their synthesized names (about 4,900 um2) gives 45.6% where the script
+sized 45.0%; at synthesized sizes the rows hold about 45.1%. The 51 spare clusters
 take 1.66% of the cells (``make spares``), and flow/spares.tcl now stops the
 flow above 2.2%, since 51 to 56 clusters have been seen on these floorplans.
 ``make final`` with 8 threads and with 6 threads gave the same routed DEF.
