@@ -71,6 +71,11 @@ class Filter:
 
     def __init__(self, settings):
         self.settings = settings
+        self.skipped_updates = 0
+        self.reset()
+
+    def reset(self):
+        """State after core reset, with an empty ring and g = 1 for the next run."""
         self.x = dict.fromkeys(STATES, 0)
         self.p = {pair: 0 for pair in PAIRS}
         self.ring = [None] * RING_ENTRIES
@@ -92,6 +97,7 @@ class Filter:
         g = {i: sum(h[j] * self.covariance(i, j) for j in STATES) for i in STATES}
         s = sum(h[i] * g[i] for i in STATES) + (signed32(noise) << EXTRA)
         if s <= 0:
+            self.skipped_updates += 1
             return
         k = {i: gain(g[i], s) for i in STATES}
         d = {i: g[i] - rnd(s * k[i]) for i in STATES}

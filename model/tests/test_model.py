@@ -615,3 +615,40 @@ def test_filter_follows_exact_arithmetic():
     finally:
         Filter.update = original
     print(f"largest difference from exact arithmetic: {worst:.2f} samples")
+
+
+def test_filter_reset_state():
+    settings = Settings(q=(0x400, 0x400, 0x10))
+    settings.enable_from = 0
+    kalman = Filter(settings)
+    for epoch in range(10, 20):
+        kalman.run(epoch, Synthetic("rx", epoch, 5000), (700, epoch - 1))
+    assert kalman.registers() != Filter(settings).registers()
+
+    # every register returns to its reset value, and the ring is empty
+    kalman.reset()
+    assert kalman.registers() == [0] * 11
+    assert kalman.ring == [None] * len(kalman.ring)
+
+    # the next run takes g = 1 whatever its epoch, and finds no pair
+    kalman.run(5000, None, (700, 19))
+    assert kalman.p[("o", "o")] == 0x400 << EXTRA
+    assert kalman.rejects == 1
+
+
+def test_filter_skips_update_without_variance():
+    settings = Settings(q=(0, 0, 0), r=(0, 0, 0), p0=0)
+    settings.enable_from = 0
+    kalman = Filter(settings)
+    kalman.run(1, Synthetic("rx", 1, 5000), None)
+    kalman.run(2, Synthetic("lb", 2, -300), (900, 1))
+    print(f"updates skipped {kalman.skipped_updates}")
+    assert kalman.skipped_updates == 3
+    assert kalman.registers()[:9] == [0] * 9
+    assert kalman.rejects == 0
+
+    # a variance of 1 on the loopback row lets that update through
+    settings.q = (0, 0, 1)
+    kalman.run(3, Synthetic("lb", 3, -300), None)
+    assert kalman.skipped_updates == 3
+    assert kalman.x["h"] == -300
