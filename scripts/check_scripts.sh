@@ -76,8 +76,9 @@ expect_pass reset_phase_cases "its short pulse and wide window overlays and its 
 expect_pass reset_bus_cases "its four wrong expectations" reset-bus-cases
 expect_miss slew_filter "slew_restart: trial [0-9]+: RX_REP 0x000000" slew-filter SLEW_FILTER_RUNS=slew_restart:32 \
   SLEW_FILTER_RTL='$(filter-out rtl/code_replica.sv,$(RTL_FILES)) tests/cases/slew_filter/code_replica_live_start.sv'
-# The filter's comparison with the model passes only if the expectation off by one is reported.
-expect_pass kalman_unit_cases "its expectation off by one" kalman-unit-cases
+# The filter's comparison with the model passes only if the expectation off by one and each bad
+# filter are reported.
+expect_pass kalman_unit_cases "its expectation off by one and its three bad filters" kalman-unit-cases
 expect_miss boundary_model "^(core_outputs|ahb_outputs) +max .*MISS" boundary-model \
   BOUNDARY_PAIRS_FILE=tests/cases/boundary_model/ss_against_ff.txt
 expect_miss reset_stage2 "FAIL: sync_prove not proved" formal-reset-stage2 FORMAL_JOBS=2 \
