@@ -211,31 +211,49 @@ RESET_BUS_RUN = $(SIM_EXE) sim --threads 1 --build-threads 1 -DFUNCTIONAL -DUNIT
 reset_bus_random = --two-state=random:$(1) --two-state-module $(DESIGN)
 reset_bus_gate_run = $(SIM_EXE) sim $(RESET_PHASE_MODELS) -sdf $(1):reset_bus_tb.dut=$(2) -tchk_report $(3)
 
-# Compare the filter with the reference model over random runs, and show the comparison failing on
-# an expectation that is off by one.
+# Compare the filter with the reference model over random runs and over runs with aborted updates,
+# core resets inside a run and back-to-back starts. Show the comparison failing on an expectation
+# that is off by one, and on bad filters that only the added runs reach.
 .PHONY: kalman-unit kalman-unit-cases
 KALMAN_UNIT_DIR = $(abspath $(BUILD))/kalman_unit
 KALMAN_UNIT_RUNS ?= 20000
+KALMAN_UNIT_ORDER_RUNS ?= 10000
 KALMAN_UNIT_SEED ?= 1
-KALMAN_UNIT_FILES = rtl/twtt_pkg.sv rtl/kalman_adder.sv rtl/kalman_mac.sv rtl/kalman_divider.sv rtl/kalman_ring.sv rtl/kalman.sv \
-	tests/kalman_unit/kalman_unit_tb.sv
+KALMAN_UNIT_FILES = rtl/twtt_pkg.sv rtl/core_reset.sv rtl/kalman_adder.sv rtl/kalman_mac.sv rtl/kalman_divider.sv \
+	rtl/kalman_ring.sv
+KALMAN_UNIT_CASES = zero_variance_gain first_run_gap pair_dropped_at_solution
+
+# Run $(1) with the generator's options $(2) on the filter source $(3).
 kalman_unit_run = mkdir -p $(KALMAN_UNIT_DIR) && \
-	/usr/bin/python3 -m tests.kalman_unit.generate $(abspath $(KALMAN_UNIT_DIR))/$(1).txt $(KALMAN_UNIT_RUNS) $(KALMAN_UNIT_SEED) $(2) && \
-	printf '%s\n' $(abspath $(KALMAN_UNIT_FILES)) > $(KALMAN_UNIT_DIR)/files.f && \
-	cd $(KALMAN_UNIT_DIR) && $(SIM_EXE) sim --threads 1 --build-threads 2 -f files.f --top kalman_unit_tb --seed 1 \
-	  +runs=$(1).txt > $(1).log 2>&1; echo "simulator exit status $$?" >> $(KALMAN_UNIT_DIR)/$(1).log; \
-	grep -E "^kalman-unit: (run|[0-9]+ runs compared|longest)" $(KALMAN_UNIT_DIR)/$(1).log | head -8
+	/usr/bin/python3 -m tests.kalman_unit.generate $(KALMAN_UNIT_DIR)/$(1).txt $(KALMAN_UNIT_RUNS) $(KALMAN_UNIT_SEED) $(2) && \
+	printf '%s\n' $(abspath $(KALMAN_UNIT_FILES) $(3) tests/kalman_unit/kalman_unit_tb.sv) > $(KALMAN_UNIT_DIR)/$(1).f && \
+	(cd $(KALMAN_UNIT_DIR) && $(SIM_EXE) sim --threads 1 --build-threads 2 -f $(1).f --top kalman_unit_tb --seed 1 \
+	  +runs=$(1).txt > $(1).log 2>&1; echo "simulator exit status $$?" >> $(1).log); \
+	grep -E "^kalman-unit: (run|[0-9]+ runs compared|[0-9]+ aborted|[0-9]+ starts|the unit|longest)" $(KALMAN_UNIT_DIR)/$(1).log | head -8
 
 kalman-unit:
-	@$(call kalman_unit_run,runs)
+	@$(call kalman_unit_run,runs,--order-runs $(KALMAN_UNIT_ORDER_RUNS),rtl/kalman.sv)
 	@grep -q "^simulator exit status 0" $(KALMAN_UNIT_DIR)/runs.log && grep -q "^BENCH PASS" $(KALMAN_UNIT_DIR)/runs.log \
 	  && echo "KALMAN UNIT PASS" || { echo "KALMAN UNIT FAIL"; exit 1; }
 
 kalman-unit-cases:
-	@$(call kalman_unit_run,corrupt,1000)
+	@$(call kalman_unit_run,corrupt,--order-runs $(KALMAN_UNIT_ORDER_RUNS) --corrupt 1000,rtl/kalman.sv)
 	@if grep -q "^BENCH FAIL" $(KALMAN_UNIT_DIR)/corrupt.log && grep -q "run 1000 .*KF_P_OO" $(KALMAN_UNIT_DIR)/corrupt.log; then \
 	  echo "kalman-unit-cases: the expectation off by one in run 1000 is reported, as it must be"; \
 	else echo "kalman-unit-cases: FAIL: the expectation off by one was not reported"; exit 1; fi
+	@for name in $(KALMAN_UNIT_CASES); do \
+	  echo "kalman-unit-cases: $$name on the random runs alone and with the added runs"; \
+	  sed -f tests/cases/kalman_unit/$$name.sed rtl/kalman.sv > $(KALMAN_UNIT_DIR)/$$name.sv; \
+	  if cmp -s rtl/kalman.sv $(KALMAN_UNIT_DIR)/$$name.sv; then echo "kalman-unit-cases: FAIL: $$name.sed changes nothing"; exit 1; fi; \
+	  { $(call kalman_unit_run,$$name.random,,$(KALMAN_UNIT_DIR)/$$name.sv); } > /dev/null; \
+	  { $(call kalman_unit_run,$$name.all,--order-runs $(KALMAN_UNIT_ORDER_RUNS),$(KALMAN_UNIT_DIR)/$$name.sv); } > /dev/null; \
+	  if ! grep -q "^BENCH PASS" $(KALMAN_UNIT_DIR)/$$name.random.log; then \
+	    echo "kalman-unit-cases: FAIL: $$name does not pass the random runs"; exit 1; fi; \
+	  if grep -q "^BENCH FAIL" $(KALMAN_UNIT_DIR)/$$name.all.log && grep -qE "^kalman-unit: run [0-9]+ \(epoch" $(KALMAN_UNIT_DIR)/$$name.all.log; then \
+	    echo "kalman-unit-cases: $$name passes the random runs and is reported on the added ones, as it must be"; \
+	    grep -m 1 -E "^kalman-unit: run [0-9]+ \(epoch" $(KALMAN_UNIT_DIR)/$$name.all.log; \
+	  else echo "kalman-unit-cases: FAIL: $$name is not reported on the added runs"; exit 1; fi; \
+	done
 
 # Slew restart, filter variance and load gap runs at the ports (tb/slew_filter_tb.sv), with the design
 # at 32 taps, and at 64 for the slew run. Each run's log stays in $(SLEW_FILTER_DIR)/runs. The SRAM
