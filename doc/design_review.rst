@@ -1503,8 +1503,14 @@ synthesis, layout, sign-off, gate-level or scan simulation and equivalence.
      - The filter unit's comparison never ran aborted updates, a reset inside
        a run or back-to-back runs, the orders on which the residual's sharing
        of the column register rests.
-     - See the release record of 2.3.
-     - ``make kalman-unit``
+     - ``make kalman-unit`` follows its 20,000 random runs with 10,000 runs
+       of aborted updates (1,840), core resets inside a run (1,494) and
+       back-to-back starts (3,265), 0 differences in 30,000. ``make
+       kalman-unit-cases`` shows three bad filters that pass the random runs
+       and fail the added ones. Each update rebuilds its column before it
+       reads it, so these runs check the sequencing around the residual; the
+       random runs check the residual's own cycle.
+     - ``make kalman-unit``, ``make kalman-unit-cases``
    * - RV9
      - low
      - The README's spare target of 1 to 2% disagreed with the flow's cap of

@@ -111,7 +111,12 @@ cells at scan size, against 452,161 um2 with run 52's spare reserve).
 
 ``make kalman-unit`` compares the filter unit with the model over 20,000
 random runs: 0 differences, longest runs 289 and 382 cycles, as in release
-2.2. The slew, filter and load gap runs (``make slew-filter``) and the locked
+2.2. A fresh reading of the change (row RV8 of the design review) found that
+those runs never abort an update, reset the core inside a run or start a run
+in the first idle cycle after a solution. The comparison now adds 10,000 such
+runs (1,840 aborted updates, 1,494 resets inside a run, 3,265 back-to-back
+starts), with 0 differences in 30,000, and three bad filters that pass the
+random runs fail the added ones (``make kalman-unit-cases``). The slew, filter and load gap runs (``make slew-filter``) and the locked
 bench (18 of 18) pass.
 
 Outline
