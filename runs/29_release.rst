@@ -219,3 +219,47 @@ Full load is within release 1.5's 17.259 mW and still over the aim of
 15.9 mW. Idle power is 10.6% of full load (bound 15%) and 1.726 mW (bound
 2.0 mW); the extra inferred gates sit on the free clock's tree too. The
 clock tree is still 0.32 mW over run 51's, with 743 gates against 714.
+
+Sign-off and own checks
+-----------------------
+
+``signoff run signoff/twtt.toml --record`` on run 56, with the die row taken
+out of ``signoff/pending``:
+
+::
+
+    PASS  slack        45 of 45 items passed, 112 s
+    PASS  mutants      2 of 2 items passed, 838 s
+    PASS  drc          3 of 3 items passed, 1096 s
+    PASS  goals        5 of 5 items passed, 0 s
+    N/A   record       18 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS twtt: 30 passed; not applicable: frozen, levels, faults, record
+
+The goals give the die 2.6715e+06 um2 (at most 2.69e+06), the workload's
+solution 726 cycles after the epoch end (at most 2,000), power 48.918 mW at tt
+(at most 55, SRAMs by estimate) and IR drop 0.112%. Setup is +0.975 ns at ss
+in func, on the path from core_rst_n to mod_chip, 0.025 ns under the release's
+aim of +1.0 ns; register paths have +1.125 ns. Hold is +0.082 ns at ff. The
+bench passes 18 of 18 runs, gate-level simulation 24 of 24, coverage 99.5% of
+lines and 98.6% of branches, and the mutants 28 of 30 and 18 of 20 with the
+same survivors as release 2.2.
+
+``make own-checks`` on run 56 passed every check, with two aims missed
+(insertion 3.195 ns against 3.0 ns, full load 16.348 mW against 15.9 mW):
+spares (51 clusters, reach 109.5 um), unloaded cells, lane spread (0.127 ns at
+worst), clock tree (skew 0.315 ns), gated share (99.0%), idle power (10.6%),
+SRAM slew (0.118 ns), SRAM edges, scan shift (chains of 1,427 x 5, 1,423, 96
+and 400), xcheck, gate probe, boundary model (5.2 ps at worst), reset phase
+(2,450 trials, shortest pulse 5.848 ns), reset pin paths (5.101, 5.348 and
+5.511 ns), macro gate reach, reset bus in RTL and at gate level, the slew,
+filter and load gap runs, and the filter unit against the model. ``make
+capture-faults`` detected 128 of 128 faults, ``make
+review-stopped-clock-reset`` passed 24 of 24 trials, and ``make detours``
+found 89 signal and 16 clock nets over twice their pins' half perimeter.
+
+A first ``make check-scripts`` on run 56 passed 45 of 46: the one-stage reset
+case's edit no longer matched run 56's netlist, whose repair put a buffer in
+front of the clocked reset's term, so the case failed for that reason. The case
+was pointed at the new term (242e027), and ``make reset-phase-cases`` then
+passed. The scan shift and capture fault bad inputs were given run 56's chain
+lengths first.
