@@ -263,3 +263,26 @@ front of the clocked reset's term, so the case failed for that reason. The case
 was pointed at the new term (242e027), and ``make reset-phase-cases`` then
 passed. The scan shift and capture fault bad inputs were given run 56's chain
 lengths first.
+
+A clean clone of commit 6a4ea28, with an empty build folder and an empty HOME,
+rebuilt run 56's routed DEF byte for byte. Its ``make signoff`` gave SIGNOFF
+PASS (30 checks passed, record 20 of 20) and passed every own check with the
+same figures, in 58 minutes. ``.ci/run`` passed its 7 steps on a clean clone of
+the same commit with an empty HOME (12 minutes beside the other runs), and
+``make check-scripts`` passed 46 of 46 there, among them the one-stage reset
+case and the filter unit's three bad filters.
+
+What was not checked
+--------------------
+
+- ``make formal`` was not run again: the units its proofs cover did not
+  change.
+- The layout of release 2.3 was not read by a fresh reviewer, only its logs
+  and the changes that made it (rows RV1 to RV11).
+- No margin between 10 and 15 um was laid out, and no layout with the new
+  floorplan script other than run 56 was made.
+- The residual's sharing of the column register has no proof; it rests on the
+  reading of the sequencing and on the filter unit's comparison with the
+  model.
+- The SRAM figures (paths, macro power, IR drop) rest on typical-only views
+  and are estimates.
