@@ -97,7 +97,7 @@
       "+test=reset_min +seed=2",
       "+test=lb_restart",
       "+test=drift",
-      "+test=cases +cases=near,slew,replica_phase,calibration,occupancy,block16,filter",
+      "+test=cases +cases=near,slew,replica_phase,calibration,occupancy,block16,filter,filter_wide",
       "+test=slew_cross",
       "+test=cal_clear,ranging_restart",
       "+test=partner_reach,idle_gate"

@@ -168,7 +168,36 @@ def partner_reach():
     return case
 
 
-SCENARIOS = [near, slew, replica_phase, calibration, occupancy, block16, kalman, slew_cross, partner_reach]
+def filter_wide():
+    rx = Signal(sel=0x001, delay=14, frac=3, amp=150, seed=0x2A2A)
+    lb = Signal(sel=0x0F5, delay=9, frac=1, amp=150, seed=0x5A5A)
+    case = Scenario("filter_wide", 18, rx, lb, lb=Channel(code_sel=0x0F5), cal_period=4)
+    case.temps = {0: 0x1000}
+    case.tables["rx"] = {16: 256, 17: 256}
+    case.tables["tx"] = {16: 0, 17: 0}
+    case.controls = {9: (True, False)}
+
+    # Start every variance at the top of its range, where the first time update saturates it, and
+    # keep each covariance word for some runs outside -2^30 to 2^30 - 1 in register units, where
+    # bit 38 of its 40-bit word differs from its sign. Until the pairs start in epoch 10 the offset
+    # less the range goes unmeasured, and once the loopback stops after epoch 11 the range less the
+    # hardware delay does, so the off-diagonal words grow large as well.
+    settings = Settings(q=(0x2000_0000, 0x0800_0000, 0x2000_0000), p0=0x7FFF_FFFF, x0=(0, 0, 0))
+    settings.load_at = 1
+    settings.enable_from = 1
+    truth = 1392
+    previous = None
+    for epoch in range(2, 19):
+        if case.is_calibration(epoch):
+            continue
+        if previous is not None and epoch >= 10:
+            settings.pairs[epoch] = (truth + (epoch * 29) % 37 - 18, previous)
+        previous = epoch
+    case.filter = settings
+    return case
+
+
+SCENARIOS = [near, slew, replica_phase, calibration, occupancy, block16, kalman, slew_cross, partner_reach, filter_wide]
 
 
 def setup_writes(case):

@@ -8,7 +8,8 @@ import pytest
 from model import scenario as engine_model
 from model.discriminator import LATENCY_ALIGN, interpolate, table_correction
 from model.front_end import CHIPS, EPOCH, CodeReplica, gold_chips, gold_step
-from model.kalman import EXTRA, STATES, Filter, Settings, wrap
+from model.generate import filter_wide
+from model.kalman import EXTRA, PAIRS, STATES, Filter, Settings, wrap
 from model.scenario import Channel, Engine, Scenario
 from model.signal import Signal, lfsr_step
 
@@ -652,3 +653,27 @@ def test_filter_skips_update_without_variance():
     kalman.run(3, Synthetic("lb", 3, -300), None)
     assert kalman.skipped_updates == 3
     assert kalman.x["h"] == -300
+
+
+def test_filter_wide_case_reaches_the_upper_half_of_every_covariance():
+    # Bit 38 of a 40-bit covariance word differs from its sign bit only while the register value
+    # lies outside -2^30 to 2^30 - 1. The filter_wide case must start at least two runs so for each
+    # of the six words, or a wrong sign extension of that word into the adder or the
+    # multiply-accumulate unit could pass the bench.
+    reached = {pair: [] for pair in PAIRS}
+    original = Filter.run
+
+    def run(kalman, epoch, measurement, pair):
+        for key, value in kalman.p.items():
+            if (value >> 38) & 1 != (value >> 39) & 1:
+                reached[key].append(epoch)
+        return original(kalman, epoch, measurement, pair)
+
+    Filter.run = run
+    try:
+        Engine(filter_wide()).run()
+    finally:
+        Filter.run = original
+    for (a, b), epochs in reached.items():
+        print(f"KF_P_{a.upper()}{b.upper()} outside -2^30 to 2^30 - 1 at the start of the runs of epochs {epochs}")
+    assert all(len(epochs) >= 2 for epochs in reached.values())
