@@ -275,26 +275,24 @@ case and the filter unit's three bad filters.
 After the release: the filter_wide case
 ---------------------------------------
 
-No generated case of the bench had taken a covariance register outside -2^30
-to 2^30 - 1, where bit 38 of its 40-bit word differs from its sign bit, so a
-sign extension of ``cov_rr`` from bit 38 in the adder's row-r term passed
-every step of ``make ci``. ``make slew-filter`` (its filter_p0 run) and ``make
-kalman-unit`` showed that fault on the RTL, and neither is part of ``make ci``.
-
 The case ``filter_wide`` (``tests/cases/README.rst``, commit 5fbd1b3) starts
 from ``KF_P0`` 0x7FFF_FFFF with large process noise, and each of the six
-covariance registers starts two or more of its runs outside that range. The
-bench compares every filter register with the model after each epoch. Each
-of the fifteen sign extensions of a covariance word in ``rtl/kalman.sv``
-(nine adder terms, six multiply-accumulate addends) was changed from bit 39
-to bit 38 one at a time, and the RTL bench was run on each: all fifteen fail
-in ``filter_wide``, and before it one of them (``cov_hh`` in the row-h term)
-failed a run. The fault on ``cov_rr`` fails at the filter registers after
-epoch 2. The bench's 12 runs took 69 to 75 s in all, against 40 s in the
-sign-off command's help, which was exceeded before.
+covariance registers starts two or more of its runs outside -2^30 to 2^30 - 1,
+where bit 38 of its 40-bit word differs from its sign bit. The bench compares
+every filter register with the model after each epoch. Each of the fifteen
+sign extensions of a covariance word in ``rtl/kalman.sv`` (nine adder terms,
+six multiply-accumulate addends) was changed from bit 39 to bit 38 one at a
+time, and the RTL bench was run on each: all fifteen fail in ``filter_wide``.
+Of the bench's other runs and cases, only ``partner_reach,idle_gate`` fails,
+and on one of them alone (``cov_hh`` in the row-h term). The one on ``cov_rr``
+in the row-r term fails at the filter registers after epoch 2; ``make
+slew-filter`` (its filter_p0 run) and ``make kalman-unit`` also fail on it,
+and neither is part of ``make ci``. The bench's 12 runs took 69 to 75 s in
+all, against 40 s in the sign-off command's help, which the bench exceeded
+without this case too.
 
-Run 56 was rebuilt from commit 5fbd1b3 in an empty build folder on another
-machine; ``make update-views`` left every committed view unchanged. ``signoff
+Run 56 was rebuilt from commit 5fbd1b3 in an empty build folder; ``make
+update-views`` left every committed view unchanged. ``signoff
 run signoff/twtt.toml --record`` on it gave SIGNOFF PASS with 30 checks
 passed, coverage 99.5% of lines and 98.6% of branches, mutants 28 of 30 and
 18 of 20 with the same four survivors, and ``runs/signoff.csv`` unchanged.
