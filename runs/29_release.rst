@@ -296,6 +296,14 @@ update-views`` left every committed view unchanged. ``signoff
 run signoff/twtt.toml --record`` on it gave SIGNOFF PASS with 30 checks
 passed, coverage 99.5% of lines and 98.6% of branches, mutants 28 of 30 and
 18 of 20 with the same four survivors, and ``runs/signoff.csv`` unchanged.
+A clean clone of commit 01f48f6, with an empty build folder and an empty HOME,
+rebuilt the same routed DEF byte for byte; its ``make signoff`` gave SIGNOFF
+PASS (30 checks passed, record 20 of 20) and passed every own check with
+run 56's figures, in 56 minutes, with the two aims missed as before
+(insertion 3.195 ns, full load 16.348 mW). ``.ci/run`` on a clean clone of
+commit 8443f0f, which differs from 01f48f6 in documents alone, passed its 7
+steps in 9 minutes with an empty HOME. ``make check-scripts`` was not run
+again: no check script changed.
 
 What was not checked
 --------------------
